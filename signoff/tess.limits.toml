@@ -1,0 +1,66 @@
+kind = "block"
+kit = "asap7"
+
+# twice the planned 82,000 cells
+cells = 164000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.5
+
+# clocks
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.689655
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+# curve input, west
+[[timing.port]]
+name = "cin_*"
+modes = ["func"]
+input_ns = [0.0, 0.310]
+
+# vertex output, east
+[[timing.port]]
+name = "vout_*"
+modes = ["func"]
+output_ns = [0.0, 0.345]
+
+# register ring, north
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# throughput and latency
+[[goal]]
+figure = "bench_vertices_per_lane_cycle"
+min = 0.999
+
+[[goal]]
+figure = "bench_max_first_vertex_cycles"
+max = 64
