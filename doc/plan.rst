@@ -69,7 +69,7 @@ value            computation
 ``y``            sqrt(z)
 ================ ====================================================================
 
-Scaling by a power of two changes only the exponent and is exact.
+Scaling by a power of two changes only the exponent and is exact. For legal records and tolerances the exponents stay within about -49 to 66, by reasoning over the operand ranges and by the model's random and extreme tests (not proved), which leaves margin in the 8-bit exponent.
 
 Count
 ~~~~~
@@ -116,7 +116,7 @@ point        sign(N) x floor((|N| x 2^27 + D) / (2 D)), limited to -2^23 .. 2^23
 
 round4(v, f) = floor((v + 2^(f - 5)) / 2^(f - 4)) takes v with f fraction bits to 4 fraction bits, rounding half up; round(v, s) = floor((v + 2^(s-1)) / 2^s). Values h1, h2 and N carry 4 fraction bits, and D carries 30. The point is N / D rounded to the nearest unit with ties away from zero, computed exactly: this is the correctly rounded divide for conics, and for a cubic (D = 1) the plain rounding of N. Vertex k = 0 is P0 and vertex k = n is Pe, copied. x and y are evaluated alike, each with its own coefficients.
 
-The largest error against the exact curve point at t = k/n is given in the model's test report (section Error bound).
+The largest error of a point against the exact curve point at t = k/n is at most 161/256 unit for a cubic and 188/256 unit for a conic, by the error analysis in the model's README (section Error bound). The model's tests hold every evaluated point to these bounds; on 44,687 test points (seed 7340) the largest errors measured were 0.566 and 0.571 unit.
 
 Units and pipeline
 ------------------

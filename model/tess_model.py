@@ -1,0 +1,634 @@
+#!/usr/bin/env python3
+import math
+import random
+import sys
+from fractions import Fraction
+
+MANTISSA_BITS = 16
+MANTISSA_MIN = 1 << (MANTISSA_BITS - 1)
+MANTISSA_MAX = (1 << MANTISSA_BITS) - 1
+EXPONENT_MIN = -128
+EXPONENT_MAX = 127
+
+COORD_BITS = 24
+COORD_MIN = -(1 << (COORD_BITS - 1))
+COORD_MAX = (1 << (COORD_BITS - 1)) - 1
+WEIGHT_ONE = 1 << 14
+CLAMP_LIMIT = 1024
+
+
+class F:
+    """Short float m x 2^e with 2^15 <= m < 2^16, or zero (m = 0, e = 0)."""
+
+    __slots__ = ("m", "e")
+
+    def __init__(self, m, e):
+        if m == 0:
+            e = 0
+        elif not (MANTISSA_MIN <= m <= MANTISSA_MAX):
+            raise ValueError(f"mantissa {m:#x} out of range")
+        elif not (EXPONENT_MIN <= e <= EXPONENT_MAX):
+            raise OverflowError(f"exponent {e} out of range")
+        self.m = m
+        self.e = e
+
+    def __eq__(self, other):
+        return isinstance(other, F) and (self.m, self.e) == (other.m, other.e)
+
+    def __hash__(self):
+        return hash((self.m, self.e))
+
+    def __repr__(self):
+        return f"F({self.m:#06x}, {self.e})"
+
+    def fraction(self):
+        return Fraction(self.m) * Fraction(2) ** self.e
+
+    def is_zero(self):
+        return self.m == 0
+
+    def scaled(self, shift):
+        if self.m == 0:
+            return self
+        return F(self.m, self.e + shift)
+
+    def packed(self):
+        return ((self.e & 0xFF) << 16) | self.m
+
+    def __le__(self, other):
+        return compare(self, other) <= 0
+
+    def __gt__(self, other):
+        return compare(self, other) > 0
+
+    def __ge__(self, other):
+        return compare(self, other) >= 0
+
+
+ZERO = F(0, 0)
+NINE_SIXTEENTHS = F(0x9000, -16)
+
+
+def ceil_div(num, den):
+    return -((-num) // den)
+
+
+def ceil_isqrt(value):
+    root = math.isqrt(value)
+    return root if root * root == value else root + 1
+
+
+def shifted_ratio(num, den, exp):
+    """num / den x 2^exp as an integer pair (numerator, denominator)."""
+    if exp >= 0:
+        return num << exp, den
+    return num, den << -exp
+
+
+def round_up(num, den=1, exp=0):
+    """Smallest F at or above num / den x 2^exp, for num >= 0, den > 0."""
+    if num < 0 or den <= 0:
+        raise ValueError("round_up takes a non-negative value")
+    if num == 0:
+        return ZERO
+    top, bottom = shifted_ratio(num, den, exp)
+    e = top.bit_length() - bottom.bit_length() - MANTISSA_BITS
+    while True:
+        scaled_top, scaled_bottom = shifted_ratio(top, bottom, -e)
+        m = ceil_div(scaled_top, scaled_bottom)
+        if m > MANTISSA_MAX:
+            e += 1
+        elif m < MANTISSA_MIN:
+            e -= 1
+        else:
+            return F(m, e)
+
+
+def round_up_sqrt(num, exp=0):
+    """Smallest F at or above sqrt(num x 2^exp), for an integer num >= 0."""
+    if num < 0:
+        raise ValueError("round_up_sqrt takes a non-negative value")
+    if num == 0:
+        return ZERO
+    if exp % 2:
+        num <<= 1
+        exp -= 1
+    e = (num.bit_length() + exp) // 2 - MANTISSA_BITS
+    while True:
+        shift = exp - 2 * e
+        if shift >= 0:
+            m = ceil_isqrt(num << shift)
+        else:
+            # m squared is an integer, so rounding the quotient up first is exact
+            m = ceil_isqrt(ceil_div(num, 1 << -shift))
+        if m > MANTISSA_MAX:
+            e += 1
+        elif m < MANTISSA_MIN:
+            e -= 1
+        else:
+            return F(m, e)
+
+
+def f_of(value, frac_bits=0):
+    """F of a non-negative integer or fixed-point value with frac_bits fraction bits."""
+    return round_up(value, 1, -frac_bits)
+
+
+def compare(a, b):
+    diff = a.fraction() - b.fraction()
+    return (diff > 0) - (diff < 0)
+
+
+def aligned(a, b):
+    """Both mantissas on the smaller exponent, and that exponent."""
+    base = min(a.e, b.e)
+    return a.m << (a.e - base), b.m << (b.e - base), base
+
+
+def mul(a, b):
+    if a.is_zero() or b.is_zero():
+        return ZERO
+    return round_up(a.m * b.m, 1, a.e + b.e)
+
+
+def add(a, b):
+    if a.is_zero():
+        return b
+    if b.is_zero():
+        return a
+    ma, mb, base = aligned(a, b)
+    return round_up(ma + mb, 1, base)
+
+
+def sub1(a):
+    one = F(MANTISSA_MIN, -(MANTISSA_BITS - 1))
+    if a.is_zero() or a <= one:
+        return ZERO
+    ma, mb, base = aligned(a, one)
+    return round_up(ma - mb, 1, base)
+
+
+def div(a, b):
+    if b.is_zero():
+        raise ZeroDivisionError("div by a zero F")
+    if a.is_zero():
+        return ZERO
+    return round_up(a.m, b.m, a.e - b.e)
+
+
+def sqrt(a):
+    if a.is_zero():
+        return ZERO
+    return round_up_sqrt(a.m, a.e)
+
+
+def ceilint(a):
+    if a.is_zero():
+        return 0
+    if a.e >= 0:
+        return a.m << a.e
+    return ceil_div(a.m, 1 << -a.e)
+
+
+def f_max(a, b):
+    return a if a >= b else b
+
+
+def itol(tol):
+    """F(1 / TOLERANCE), or zero for a tolerance of 0."""
+    if tol == 0:
+        return ZERO
+    return round_up(1, tol)
+
+
+def effective_clamp(clamp):
+    if 1 <= clamp <= CLAMP_LIMIT:
+        return clamp
+    return CLAMP_LIMIT
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def field(value, low, width):
+    return (value >> low) & ((1 << width) - 1)
+
+
+class Curve:
+    """A decoded curve record."""
+
+    def __init__(self, record):
+        data = record & ((1 << 256) - 1)
+        self.tag = field(record, 256, 16)
+        self.xs = [signed(field(data, 48 * i, 24), 24) for i in range(4)]
+        self.ys = [signed(field(data, 48 * i + 24, 24), 24) for i in range(4)]
+        self.w = field(data, 192, 16)
+        self.conic = bool(field(data, 208, 1))
+
+    def end(self):
+        last = 2 if self.conic else 3
+        return self.xs[last], self.ys[last]
+
+
+def pack_record(tag, points, w=0, conic=False, reserved=0):
+    data = 0
+    for i, (x, y) in enumerate(points):
+        data |= (x & 0xFFFFFF) << (48 * i)
+        data |= (y & 0xFFFFFF) << (48 * i + 24)
+    data |= (w & 0xFFFF) << 192
+    data |= int(conic) << 208
+    data |= (reserved & ((1 << 47) - 1)) << 209
+    return (tag & 0xFFFF) << 256 | data
+
+
+def squared_length(dx, dy):
+    fx = f_of(abs(dx))
+    fy = f_of(abs(dy))
+    return add(mul(fx, fx), mul(fy, fy))
+
+
+def second_differences(curve):
+    xs, ys = curve.xs, curve.ys
+    d1 = (xs[0] - 2 * xs[1] + xs[2], ys[0] - 2 * ys[1] + ys[2])
+    d2 = (xs[1] - 2 * xs[2] + xs[3], ys[1] - 2 * ys[2] + ys[3])
+    return d1, d2
+
+
+def conic_dp(curve):
+    xs, ys = curve.xs, curve.ys
+    dpx = (xs[0] + xs[2]) * WEIGHT_ONE - 2 * curve.w * xs[1]
+    dpy = (ys[0] + ys[2]) * WEIGHT_ONE - 2 * curve.w * ys[1]
+    return dpx, dpy
+
+
+def conic_offsets(curve):
+    xs, ys = curve.xs[:3], curve.ys[:3]
+    cx = (min(xs) + max(xs)) >> 1
+    cy = (min(ys) + max(ys)) >> 1
+    return [(x - cx, y - cy) for x, y in zip(xs, ys)]
+
+
+def cubic_y(curve, inverse_tol):
+    d1, d2 = second_differences(curve)
+    length = f_max(squared_length(*d1), squared_length(*d2))
+    z = mul(mul(length, mul(inverse_tol, inverse_tol)), NINE_SIXTEENTHS)
+    return sqrt(sqrt(z))
+
+
+def conic_y(curve, inverse_tol):
+    dpn = sqrt(squared_length(*conic_dp(curve))).scaled(-14)
+    radius2 = ZERO
+    for dx, dy in conic_offsets(curve):
+        radius2 = f_max(radius2, squared_length(dx, dy))
+    r = sqrt(radius2)
+    a = mul(dpn, inverse_tol)
+    weight_term = f_of(abs(2 * WEIGHT_ONE - 2 * curve.w), 14)
+    b = mul(sub1(mul(r, inverse_tol)), weight_term)
+    denominator = f_of(min(curve.w, WEIGHT_ONE), 12)
+    z = div(add(a, b), denominator)
+    return sqrt(z)
+
+
+def count(record, tol, clamp):
+    """Segment count n for a TOLERANCE and a CLAMP register value."""
+    limit = effective_clamp(clamp)
+    curve = Curve(record)
+    if tol == 0 or (curve.conic and curve.w == 0):
+        return limit
+    inverse_tol = itol(tol)
+    y = conic_y(curve, inverse_tol) if curve.conic else cubic_y(curve, inverse_tol)
+    if y > F(0x8000, -5):
+        return limit
+    return min(limit, max(1, ceilint(y)))
+
+
+def sqrt_sum_at_most(bound, p, q):
+    """True when sqrt(p) + sqrt(q) <= bound, exactly, for integers."""
+    if bound < 0:
+        return False
+    rest = bound * bound - p - q
+    return rest >= 0 and rest * rest >= 4 * p * q
+
+
+def exact_cubic_fits(n, tol, l2):
+    return 16 * tol * tol * n ** 4 >= 9 * l2
+
+
+def exact_conic_fits(n, tol, w, q, r2):
+    # n^2 x 4 min(w, 1) x tol >= |dp| + max(0, R - tol) x |2 - 2w|, all times 2^14
+    lhs = n * n * 4 * min(w, WEIGHT_ONE) * tol
+    weight = abs(2 * WEIGHT_ONE - 2 * w)
+    if r2 <= tol * tol or weight == 0:
+        return sqrt_sum_at_most(lhs, q, 0)
+    return sqrt_sum_at_most(lhs + weight * tol, q, weight * weight * r2)
+
+
+def exact_count(record, tol, clamp):
+    """Exact Wang count (cubic) or exact conic bound, clamped."""
+    limit = effective_clamp(clamp)
+    curve = Curve(record)
+    if tol == 0 or (curve.conic and curve.w == 0):
+        return limit
+    if curve.conic:
+        dpx, dpy = conic_dp(curve)
+        q = dpx * dpx + dpy * dpy
+        r2 = max(dx * dx + dy * dy for dx, dy in conic_offsets(curve))
+
+        def fits(n):
+            return exact_conic_fits(n, tol, curve.w, q, r2)
+    else:
+        d1, d2 = second_differences(curve)
+        l2 = max(d1[0] ** 2 + d1[1] ** 2, d2[0] ** 2 + d2[1] ** 2)
+
+        def fits(n):
+            return exact_cubic_fits(n, tol, l2)
+
+    if not fits(limit):
+        return limit
+    low, high = 1, limit
+    while low < high:
+        middle = (low + high) // 2
+        if fits(middle):
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def reciprocal(n):
+    if n == 1:
+        return 0
+    return ((1 << 41) + n) // (2 * n)
+
+
+def pack_point(x, y):
+    return (x & 0xFFFFFF) | (y & 0xFFFFFF) << 24
+
+
+def entry(record, n):
+    """320-bit coefficient queue entry of a curve with count n."""
+    if not (1 <= n <= CLAMP_LIMIT):
+        raise ValueError(f"count {n} out of range")
+    curve = Curve(record)
+    xs, ys = curve.xs, curve.ys
+    value = pack_point(xs[0], ys[0])
+    value |= pack_point(*curve.end()) << 48
+    value |= curve.tag << 96
+    value |= n << 112
+    value |= int(curve.conic) << 123
+    value |= reciprocal(n) << 124
+    if curve.conic:
+        hx = curve.w * xs[1] - xs[0] * WEIGHT_ONE
+        hy = curve.w * ys[1] - ys[0] * WEIGHT_ONE
+        value |= (hx & ((1 << 41) - 1)) << 164
+        value |= (hy & ((1 << 41) - 1)) << 205
+        value |= ((curve.w - WEIGHT_ONE) & ((1 << 17) - 1)) << 246
+    else:
+        ax = -xs[0] + 3 * xs[1] - 3 * xs[2] + xs[3]
+        ay = -ys[0] + 3 * ys[1] - 3 * ys[2] + ys[3]
+        bx = xs[0] - 2 * xs[1] + xs[2]
+        by = ys[0] - 2 * ys[1] + ys[2]
+        cx = xs[1] - xs[0]
+        cy = ys[1] - ys[0]
+        value |= (ax & ((1 << 27) - 1)) << 164
+        value |= (ay & ((1 << 27) - 1)) << 191
+        value |= (bx & ((1 << 26) - 1)) << 218
+        value |= (by & ((1 << 26) - 1)) << 244
+        value |= (cx & ((1 << 25) - 1)) << 270
+        value |= (cy & ((1 << 25) - 1)) << 295
+    return value
+
+
+class Entry:
+    """A decoded coefficient queue entry."""
+
+    def __init__(self, value):
+        self.p0 = (signed(field(value, 0, 24), 24), signed(field(value, 24, 24), 24))
+        self.pe = (signed(field(value, 48, 24), 24), signed(field(value, 72, 24), 24))
+        self.tag = field(value, 96, 16)
+        self.n = field(value, 112, 11)
+        self.conic = bool(field(value, 123, 1))
+        self.r = field(value, 124, 40)
+        if self.conic:
+            self.h = (signed(field(value, 164, 41), 41), signed(field(value, 205, 41), 41))
+            self.wm1 = signed(field(value, 246, 17), 17)
+        else:
+            self.a = (signed(field(value, 164, 27), 27), signed(field(value, 191, 27), 27))
+            self.b = (signed(field(value, 218, 26), 26), signed(field(value, 244, 26), 26))
+            self.c = (signed(field(value, 270, 25), 25), signed(field(value, 295, 25), 25))
+
+
+def round4(value, frac_bits):
+    return (value + (1 << (frac_bits - 5))) >> (frac_bits - 4)
+
+
+def round_shift(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def lane_t(r, k):
+    return (k * r) >> 8
+
+
+def lane_denominator(decoded, t):
+    if not decoded.conic:
+        return 1 << 30
+    u = (t * ((1 << 32) - t)) >> 32
+    return (1 << 30) + round_shift(2 * decoded.wm1 * u, 16)
+
+
+def lane_numerator(decoded, axis, t):
+    p0 = decoded.p0[axis]
+    if decoded.conic:
+        h = decoded.h[axis]
+        h1 = round4((decoded.pe[axis] - p0) * WEIGHT_ONE - 2 * h, 14)
+        c4 = round4(2 * h, 14)
+    else:
+        h1 = round4(decoded.a[axis] * t, 32) + 3 * decoded.b[axis] * 16
+        c4 = 3 * decoded.c[axis] * 16
+    h2 = round4(h1 * t, 36) + c4
+    return round4(h2 * t, 36) + p0 * 16
+
+
+def rounded_quotient(numerator, denominator):
+    magnitude = (abs(numerator) * (1 << 27) + denominator) // (2 * denominator)
+    point = -magnitude if numerator < 0 else magnitude
+    return max(COORD_MIN, min(COORD_MAX, point))
+
+
+def lane_coordinates(decoded, k):
+    if k == 0:
+        return decoded.p0
+    if k == decoded.n:
+        return decoded.pe
+    t = lane_t(decoded.r, k)
+    d = lane_denominator(decoded, t)
+    return tuple(rounded_quotient(lane_numerator(decoded, axis, t), d) for axis in (0, 1))
+
+
+def lane_point(entry_value, k):
+    """64-bit vertex {tag, y, x} of vertex k of an entry."""
+    decoded = Entry(entry_value)
+    if not (0 <= k <= decoded.n):
+        raise ValueError(f"vertex {k} outside 0..{decoded.n}")
+    x, y = lane_coordinates(decoded, k)
+    return decoded.tag << 48 | pack_point(x, y)
+
+
+def vertices(record, tol, clamp):
+    n = count(record, tol, clamp)
+    queued = entry(record, n)
+    return [lane_point(queued, k) for k in range(n + 1)]
+
+
+def exact_point(record, n, k):
+    """Exact curve point at t = k/n, in coordinate units, as Fractions."""
+    curve = Curve(record)
+    t = Fraction(k, n)
+    s = 1 - t
+    if curve.conic:
+        w = Fraction(curve.w, WEIGHT_ONE)
+        weights = (s * s, 2 * w * s * t, t * t)
+        total = sum(weights)
+        return tuple(sum(wt * p for wt, p in zip(weights, axis[:3])) / total
+                     for axis in (curve.xs, curve.ys))
+    weights = (s ** 3, 3 * s * s * t, 3 * s * t * t, t ** 3)
+    return tuple(sum(wt * p for wt, p in zip(weights, axis)) for axis in (curve.xs, curve.ys))
+
+
+def vertex_xy(vertex):
+    return signed(vertex, 24), signed(vertex >> 24, 24)
+
+
+def random_coordinate(rng, mode):
+    if mode == "full":
+        return rng.randint(COORD_MIN, COORD_MAX)
+    if mode == "extreme":
+        return rng.choice((COORD_MIN, COORD_MAX, COORD_MIN + 1, COORD_MAX - 1, 0, -1, 1))
+    if mode == "small":
+        return rng.randint(-64, 64)
+    return rng.randint(-(1 << 20), 1 << 20)
+
+
+def random_weight(rng):
+    pick = rng.random()
+    if pick < 0.3:
+        return rng.choice((0, 1, 2, WEIGHT_ONE - 1, WEIGHT_ONE, WEIGHT_ONE + 1,
+                           0x8000, 0xFFFE, 0xFFFF))
+    if pick < 0.5:
+        return rng.randint(0, 0xFFFF)
+    return rng.randint(WEIGHT_ONE // 4, 4 * WEIGHT_ONE)
+
+
+def random_record(rng):
+    """Cubics and conics over the whole record range, with the corner cases mixed in."""
+    conic = rng.random() < 0.5
+    shape = rng.random()
+    mode = rng.choice(("full", "extreme", "small", "medium"))
+    if shape < 0.08:
+        point = (random_coordinate(rng, mode), random_coordinate(rng, mode))
+        points = [point] * 4
+    elif shape < 0.16:
+        start = (random_coordinate(rng, "medium"), random_coordinate(rng, "medium"))
+        step = (rng.randint(-4096, 4096), rng.randint(-4096, 4096))
+        points = [(start[0] + i * step[0], start[1] + i * step[1]) for i in range(4)]
+    else:
+        points = [(random_coordinate(rng, mode), random_coordinate(rng, mode)) for _ in range(4)]
+    w = random_weight(rng)
+    reserved = rng.getrandbits(47) if rng.random() < 0.3 else 0
+    return pack_record(rng.getrandbits(16), points, w, conic, reserved)
+
+
+def random_tolerance(rng):
+    pick = rng.random()
+    if pick < 0.2:
+        return rng.choice((0, 1, 2, 0x40, 0xFFFF))
+    if pick < 0.6:
+        return rng.randint(1, 0xFFFF)
+    return 1 << rng.randint(0, 15) | rng.getrandbits(4)
+
+
+def random_clamp(rng):
+    if rng.random() < 0.3:
+        return rng.choice((0, 1, 2, 1023, 1024, 1025, 2047))
+    if rng.random() < 0.5:
+        return 1024
+    return rng.randint(0, 2047)
+
+
+def random_count(rng):
+    pick = rng.random()
+    if pick < 0.3:
+        return rng.choice((1, 2, 3, 4, 1023, 1024))
+    if pick < 0.6:
+        return rng.randint(1, 32)
+    return rng.randint(1, CLAMP_LIMIT)
+
+
+def print_itol_vectors():
+    for tol in range(1, 0x10000):
+        print(f"{tol:04x} {itol(tol).packed():06x}")
+
+
+def print_count_vectors(total, rng):
+    for _ in range(total):
+        record = random_record(rng)
+        tol = random_tolerance(rng)
+        clamp = random_clamp(rng)
+        n = count(record, tol, clamp)
+        print(f"{record:068x} {tol:04x} {clamp:03x} {itol(tol).packed():06x} {n:03x}")
+
+
+def print_entry_vectors(total, rng):
+    for _ in range(total):
+        record = random_record(rng)
+        if rng.random() < 0.5:
+            n = count(record, random_tolerance(rng), random_clamp(rng))
+        else:
+            n = random_count(rng)
+        print(f"{record:068x} {n:03x} {entry(record, n):080x}")
+
+
+def print_lane_vectors(total, rng):
+    for _ in range(total):
+        record = random_record(rng)
+        n = random_count(rng)
+        queued = entry(record, n)
+        pick = rng.random()
+        if pick < 0.1:
+            k = 0
+        elif pick < 0.2:
+            k = n
+        elif pick < 0.3:
+            k = rng.choice((1, n - 1, n // 2))
+        else:
+            k = rng.randint(0, n)
+        print(f"{queued:080x} {k:03x} {lane_point(queued, k):016x}")
+
+
+def main(arguments):
+    usage = ("usage: tess_model.py itol-vectors\n"
+             "       tess_model.py {count,entry,lane}-vectors N SEED")
+    if arguments == ["itol-vectors"]:
+        print_itol_vectors()
+        return 0
+    commands = {
+        "count-vectors": print_count_vectors,
+        "entry-vectors": print_entry_vectors,
+        "lane-vectors": print_lane_vectors,
+    }
+    if len(arguments) != 3 or arguments[0] not in commands:
+        print(usage, file=sys.stderr)
+        return 2
+    total = int(arguments[1], 0)
+    rng = random.Random(int(arguments[2], 0))
+    commands[arguments[0]](total, rng)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

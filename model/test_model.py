@@ -1,0 +1,771 @@
+#!/usr/bin/env python3
+import io
+import math
+import random
+import sys
+import unittest
+from contextlib import redirect_stdout
+from decimal import ROUND_CEILING, Decimal, localcontext
+from fractions import Fraction
+
+import tess_model as model
+
+SEED = 7340
+CUBIC_BOUND = Fraction(161, 256)
+CONIC_BOUND = Fraction(188, 256)
+
+measured = {}
+
+
+def previous_f(value):
+    if value.m == model.MANTISSA_MIN:
+        return model.F(model.MANTISSA_MAX, value.e - 1)
+    return model.F(value.m - 1, value.e)
+
+
+def is_round_up(result, exact):
+    """result is the smallest F at or above exact."""
+    if exact == 0:
+        return result.is_zero()
+    if result.is_zero() or result.fraction() < exact:
+        return False
+    below = previous_f(result).fraction()
+    return below < exact
+
+
+def random_f(rng):
+    if rng.random() < 0.05:
+        return model.ZERO
+    return model.F(rng.randint(model.MANTISSA_MIN, model.MANTISSA_MAX), rng.randint(-60, 40))
+
+
+# count cases
+
+LARGEST_SECOND_DIFFERENCE = 2 * (model.COORD_MAX - model.COORD_MIN)
+
+
+def boundary_points(length, vertical):
+    """Points whose second difference P0 - 2 P1 + P2 has the given even length."""
+    low = model.COORD_MIN
+    p0 = (low, 0) if not vertical else (0, low)
+    p1 = (low + length // 2, 0) if not vertical else (0, low + length // 2)
+    return [p0, p1, p0, p0]
+
+
+def boundary_cubic(tag, side, tol_unit, n, vertical=False):
+    """Cubic whose exact y is n, or just above n when side is 1."""
+    length = 4 * tol_unit * n * n + 2 * side
+    return model.pack_record(tag, boundary_points(length, vertical)), 3 * tol_unit
+
+
+def boundary_conic(tag, side, tol, n):
+    """Conic of weight 1 whose exact y is n, or just above n when side is 1."""
+    length = 4 * tol * n * n + 2 * side
+    return model.pack_record(tag, boundary_points(length, False)[:3], model.WEIGHT_ONE, True)
+
+
+def corner_record(rng, conic, w=0):
+    corners = (model.COORD_MIN, model.COORD_MAX)
+    points = [(rng.choice(corners), rng.choice(corners)) for _ in range(4)]
+    return model.pack_record(rng.getrandbits(16), points, w, conic)
+
+
+def adversarial_count_cases(rng):
+    cases = []
+    tolerances = (0, 1, 2, 3, 0x40, 0x3FF, 0x8000, 0xFFFF)
+    clamps = (0, 1, 2, 1000, 1023, 1024, 1025, 2047)
+    weights = (0, 1, 2, 0x3FFF, 0x4000, 0x4001, 0x2D41, 0x8000, 0xFFF0, 0xFFFE, 0xFFFF)
+    for tol in tolerances:
+        for clamp in clamps:
+            cases.append((corner_record(rng, False), tol, clamp))
+            for w in weights:
+                cases.append((corner_record(rng, True, w), tol, clamp))
+
+    # collinear and coincident points
+    for tol in (1, 0x40, 0xFFFF):
+        for step in ((0, 0), (1, 0), (4096, -4096), (1 << 21, 1 << 21)):
+            points = [(i * step[0], i * step[1]) for i in range(4)]
+            cases.append((model.pack_record(1, points), tol, 1024))
+            for w in (1, 0x4000, 0xFFFF):
+                cases.append((model.pack_record(2, points, w, True), tol, 1024))
+        uneven = [(0, 0), (3 << 20, 3 << 20), (1 << 20, 1 << 20), (7 << 20, 7 << 20)]
+        cases.append((model.pack_record(3, uneven), tol, 1024))
+        cases.append((model.pack_record(4, uneven, 0x8000, True), tol, 1024))
+
+    # exact count on an integer, from below and just above, n up to 1024
+    for n in (1, 2, 3, 7, 100, 511, 1000, 1022, 1023, 1024):
+        for unit in (1, 2, 5, 8):
+            if 4 * unit * n * n + 2 > LARGEST_SECOND_DIFFERENCE:
+                continue
+            for side in (0, 1):
+                for vertical in (False, True):
+                    record, tol = boundary_cubic(n, side, unit, n, vertical)
+                    cases.append((record, tol, 1024))
+                    cases.append((record, tol, 2047))
+        for tol in (1, 2, 3, 7):
+            if 4 * tol * n * n + 2 <= LARGEST_SECOND_DIFFERENCE:
+                for side in (0, 1):
+                    cases.append((boundary_conic(n, side, tol, n), tol, 1024))
+
+    # weights near the ends of their range with full-span points
+    for w in (1, 2, 3, 0xFFFD, 0xFFFE, 0xFFFF, 0x4000):
+        for tol in (1, 0x40, 0x1000, 0xFFFF):
+            cases.append((corner_record(rng, True, w), tol, 1024))
+    return cases
+
+
+def random_count_cases(rng, total):
+    return [(model.random_record(rng), model.random_tolerance(rng), model.random_clamp(rng))
+            for _ in range(total)]
+
+
+def near_boundary_cases(rng, total):
+    """Random curves scaled so that the exact count lands close to an integer."""
+    cases = []
+    while len(cases) < total:
+        record = model.random_record(rng)
+        tol = rng.randint(1, 0x400)
+        n = model.exact_count(record, tol, 1024)
+        if 2 <= n < 1024 and rng.random() < 0.5:
+            cases.append((record, tol, 1024))
+        else:
+            cases.append((record, tol, rng.choice((0, 1024, 2047))))
+    return cases
+
+
+def count_misses(cases, count_function, exact_function):
+    misses = []
+    for record, tol, clamp in cases:
+        n = count_function(record, tol, clamp)
+        exact = exact_function(record, tol, clamp)
+        limit = model.effective_clamp(clamp)
+        if not exact <= n <= min(limit, exact + 1):
+            misses.append((record, tol, clamp, n, exact))
+    return misses
+
+
+# lane cases
+
+def full_span_records(rng):
+    records = []
+    weights = (1, 0x2D41, 0x4000, 0xC000, 0xFFF0, 0xFFFF, 0)
+    for _ in range(6):
+        records.append(corner_record(rng, False))
+        for w in weights:
+            records.append(corner_record(rng, True, w))
+    for _ in range(20):
+        records.append(model.random_record(rng))
+    return records
+
+
+def lane_cases(rng):
+    """(record, n, k) triples: random curves, then full-span ones at large counts."""
+    cases = []
+    for _ in range(1500):
+        record = model.random_record(rng)
+        n = model.random_count(rng)
+        ks = range(n + 1) if n <= 8 else [rng.randint(0, n) for _ in range(8)] + [1, n - 1]
+        cases.extend((record, n, k) for k in ks)
+    for record in full_span_records(rng):
+        for n in (2, 3, 7, 1000, 1023, 1024):
+            ks = range(n + 1) if n <= 8 else rng.sample(range(1, n), 150) + [1, n // 2, n - 1]
+            cases.extend((record, n, k) for k in ks)
+    return cases
+
+
+def endpoint_misses(records, entry_function, lane_function):
+    misses = []
+    for record, n in records:
+        curve = model.Curve(record)
+        queued = entry_function(record, n)
+        first = curve.tag << 48 | model.pack_point(curve.xs[0], curve.ys[0])
+        last = curve.tag << 48 | model.pack_point(*curve.end())
+        if lane_function(queued, 0) != first or lane_function(queued, n) != last:
+            misses.append((record, n))
+    return misses
+
+
+def largest_errors(cases, entry_function, lane_function):
+    worst = {"cubic": (Fraction(0), None), "conic": (Fraction(0), None)}
+    entries = {}
+    for record, n, k in cases:
+        key = (record, n)
+        if key not in entries:
+            entries[key] = entry_function(record, n)
+        x, y = model.vertex_xy(lane_function(entries[key], k))
+        exact_x, exact_y = model.exact_point(record, n, k)
+        error = max(abs(x - exact_x), abs(y - exact_y))
+        kind = "conic" if model.Curve(record).conic else "cubic"
+        if error > worst[kind][0]:
+            worst[kind] = (error, (record, n, k))
+    return worst
+
+
+def nearest_away(numerator, denominator):
+    value = Fraction(numerator * (1 << 26), denominator)
+    magnitude = math.floor(abs(value) + Fraction(1, 2))
+    point = -magnitude if value < 0 else magnitude
+    return max(model.COORD_MIN, min(model.COORD_MAX, point))
+
+
+def divide_cases(rng):
+    pairs = []
+    for _ in range(20000):
+        pairs.append((rng.randint(-(1 << 29), 1 << 29), rng.randint(1 << 29, 5 << 28)))
+    for _ in range(5000):
+        d = rng.randint(4, 20)
+        m = rng.randint(-(1 << 23), (1 << 23) - 1)
+        pairs.append((d * (2 * m + 1), d << 27))
+    for m in (0, 1, -1, (1 << 23) - 1, -(1 << 23)):
+        pairs.append((8 * (2 * m + 1), 1 << 30))
+    return pairs
+
+
+def divide_misses(pairs, quotient_function):
+    return [(n, d) for n, d in pairs if quotient_function(n, d) != nearest_away(n, d)]
+
+
+def lane_divide_misses(cases, lane_function):
+    """Conic vertices against the exact rounding of the lane's own N / D."""
+    misses = []
+    for record, n, k in cases:
+        if not model.Curve(record).conic or k in (0, n):
+            continue
+        decoded = model.Entry(model.entry(record, n))
+        t = model.lane_t(decoded.r, k)
+        d = model.lane_denominator(decoded, t)
+        expected = tuple(nearest_away(model.lane_numerator(decoded, axis, t), d) for axis in (0, 1))
+        if model.vertex_xy(lane_function(model.entry(record, n), k)) != expected:
+            misses.append((record, n, k))
+    return misses
+
+
+# independent references in rationals and decimals
+
+def decode(record):
+    data = record & ((1 << 256) - 1)
+
+    def coordinate(index):
+        value = data >> (24 * index) & 0xFFFFFF
+        return value - (1 << 24) if value >> 23 else value
+
+    xs = [coordinate(2 * i) for i in range(4)]
+    ys = [coordinate(2 * i + 1) for i in range(4)]
+    return xs, ys, data >> 192 & 0xFFFF, data >> 208 & 1, record >> 256
+
+
+def decimal_y(record, tol):
+    xs, ys, w, conic, _ = decode(record)
+    if not conic:
+        l2 = max((xs[i] - 2 * xs[i + 1] + xs[i + 2]) ** 2 + (ys[i] - 2 * ys[i + 1] + ys[i + 2]) ** 2
+                 for i in (0, 1))
+        return (Decimal(9 * l2) / Decimal(16 * tol * tol)).sqrt().sqrt()
+    weight = Decimal(w) / 16384
+    dpx = xs[0] - 2 * weight * xs[1] + xs[2]
+    dpy = ys[0] - 2 * weight * ys[1] + ys[2]
+    dp = (dpx * dpx + dpy * dpy).sqrt()
+    cx = (min(xs[:3]) + max(xs[:3])) // 2
+    cy = (min(ys[:3]) + max(ys[:3])) // 2
+    radius = max(Decimal((x - cx) ** 2 + (y - cy) ** 2).sqrt() for x, y in zip(xs[:3], ys[:3]))
+    extra = max(Decimal(0), radius / tol - 1) * abs(2 - 2 * weight)
+    return ((dp / tol + extra) / (4 * min(weight, Decimal(1)))).sqrt()
+
+
+def decimal_count(record, tol, clamp):
+    """Exact count from 80-digit decimals, and whether y lies too close to an integer to decide."""
+    limit = clamp if 1 <= clamp <= 1024 else 1024
+    _, _, w, conic, _ = decode(record)
+    if tol == 0 or (conic and w == 0):
+        return limit, False
+    with localcontext() as context:
+        context.prec = 80
+        y = decimal_y(record, tol)
+        nearest = y.to_integral_value()
+        undecided = y != nearest and abs(y - nearest) < Decimal("1e-40")
+        n = int(y.to_integral_value(rounding=ROUND_CEILING))
+    return min(limit, max(1, n)), undecided
+
+
+def decimal_misses(cases, exact_function):
+    misses = []
+    undecided = 0
+    for record, tol, clamp in cases:
+        expected, close = decimal_count(record, tol, clamp)
+        if close:
+            undecided += 1
+        elif exact_function(record, tol, clamp) != expected:
+            misses.append((record, tol, clamp, expected))
+    return misses, undecided
+
+
+def to_sixteenths(value):
+    return Fraction(math.floor(value * 16 + Fraction(1, 2)), 16)
+
+
+def reference_vertex(record, n, k):
+    xs, ys, w, conic, tag = decode(record)
+    last = 2 if conic else 3
+    if k == 0:
+        point = (xs[0], ys[0])
+    elif k == n:
+        point = (xs[last], ys[last])
+    else:
+        r = ((1 << 41) + n) // (2 * n)
+        t = Fraction(math.floor(Fraction(k * r, 1 << 8)), 1 << 32)
+        weight = Fraction(w, 16384)
+        if conic:
+            u = Fraction(math.floor(t * (1 - t) * (1 << 32)), 1 << 32)
+            d = 1 + Fraction(math.floor(2 * (weight - 1) * u * (1 << 30) + Fraction(1, 2)), 1 << 30)
+        else:
+            d = 1
+        point = []
+        for p in (xs, ys):
+            if conic:
+                h = weight * p[1] - p[0]
+                h1 = to_sixteenths(p[2] - p[0] - 2 * h)
+                c4 = to_sixteenths(2 * h)
+            else:
+                h1 = to_sixteenths((-p[0] + 3 * p[1] - 3 * p[2] + p[3]) * t) + 3 * (p[0] - 2 * p[1] + p[2])
+                c4 = 3 * (p[1] - p[0])
+            h2 = to_sixteenths(h1 * t) + c4
+            numerator = to_sixteenths(h2 * t) + p[0]
+            quotient = numerator / d
+            magnitude = math.floor(abs(quotient) + Fraction(1, 2))
+            value = -magnitude if quotient < 0 else magnitude
+            point.append(max(-(1 << 23), min((1 << 23) - 1, value)))
+    return tag << 48 | (point[1] & 0xFFFFFF) << 24 | (point[0] & 0xFFFFFF)
+
+
+def transcription_misses(cases, lane_function):
+    misses = []
+    for record, n, k in cases:
+        if lane_function(model.entry(record, n), k) != reference_vertex(record, n, k):
+            misses.append((record, n, k))
+    return misses
+
+
+# perturbed model functions, each must be caught
+
+def count_double_tolerance(record, tol, clamp):
+    return model.count(record, min(0xFFFF, 2 * tol), clamp)
+
+
+def count_plus_one(record, tol, clamp):
+    return min(model.effective_clamp(clamp), model.count(record, tol, clamp) + 1)
+
+
+def lane_without_copy(entry_value, k):
+    decoded = model.Entry(entry_value)
+    t = model.lane_t(decoded.r, k)
+    d = model.lane_denominator(decoded, t)
+    x, y = (model.rounded_quotient(model.lane_numerator(decoded, axis, t), d) for axis in (0, 1))
+    return decoded.tag << 48 | model.pack_point(x, y)
+
+
+def entry_truncated_reciprocal(record, n):
+    value = model.entry(record, n)
+    low_bits = ((1 << 16) - 1) << 124
+    return value & ~low_bits
+
+
+def exact_count_plus_one(record, tol, clamp):
+    return min(model.effective_clamp(clamp), model.exact_count(record, tol, clamp) + 1)
+
+
+def lane_truncated_denominator(entry_value, k):
+    decoded = model.Entry(entry_value)
+    if k in (0, decoded.n) or not decoded.conic:
+        return model.lane_point(entry_value, k)
+    t = model.lane_t(decoded.r, k)
+    u = (t * ((1 << 32) - t)) >> 32
+    d = (1 << 30) + (2 * decoded.wm1 * u >> 16)
+    x, y = (model.rounded_quotient(model.lane_numerator(decoded, axis, t), d) for axis in (0, 1))
+    return decoded.tag << 48 | model.pack_point(x, y)
+
+
+def lane_truncated_divide(entry_value, k):
+    decoded = model.Entry(entry_value)
+    if k in (0, decoded.n):
+        return model.lane_point(entry_value, k)
+    t = model.lane_t(decoded.r, k)
+    d = model.lane_denominator(decoded, t)
+    x, y = (int(Fraction(model.lane_numerator(decoded, axis, t) << 26, d)) for axis in (0, 1))
+    return decoded.tag << 48 | model.pack_point(x, y)
+
+
+def quotient_half_up(numerator, denominator):
+    value = Fraction(numerator * (1 << 26), denominator)
+    return math.floor(value + Fraction(1, 2))
+
+
+class ShortFloat(unittest.TestCase):
+    def test_from_integer_and_fixed_point(self):
+        rng = random.Random(SEED)
+        for _ in range(5000):
+            value = rng.getrandbits(rng.randint(0, 90))
+            frac_bits = rng.randint(0, 30)
+            self.assertTrue(is_round_up(model.f_of(value, frac_bits), Fraction(value, 1 << frac_bits)))
+
+    def test_small_integers_are_exact(self):
+        for value in range(0, 1 << 16):
+            self.assertEqual(model.f_of(value).fraction(), value)
+
+    def test_operations_round_up(self):
+        rng = random.Random(SEED + 1)
+        for _ in range(5000):
+            a = random_f(rng)
+            b = random_f(rng)
+            exact_a = a.fraction()
+            exact_b = b.fraction()
+            self.assertTrue(is_round_up(model.mul(a, b), exact_a * exact_b))
+            self.assertTrue(is_round_up(model.add(a, b), exact_a + exact_b))
+            self.assertTrue(is_round_up(model.sub1(a), max(Fraction(0), exact_a - 1)))
+            if not b.is_zero():
+                self.assertTrue(is_round_up(model.div(a, b), exact_a / exact_b))
+            root = model.sqrt(a)
+            self.assertGreaterEqual(root.fraction() ** 2, exact_a)
+            if not root.is_zero():
+                self.assertLess(previous_f(root).fraction() ** 2, exact_a)
+            self.assertEqual(model.ceilint(a), math.ceil(exact_a))
+
+    def test_sub1_near_one(self):
+        one = model.F(0x8000, -15)
+        self.assertTrue(model.sub1(one).is_zero())
+        self.assertTrue(model.sub1(previous_f(one)).is_zero())
+        self.assertEqual(model.sub1(model.F(0x8001, -15)).fraction(), Fraction(1, 1 << 15))
+        self.assertEqual(model.sub1(model.F(0x8000, -14)).fraction(), 1)
+
+    def test_constant_nine_sixteenths(self):
+        self.assertEqual(model.NINE_SIXTEENTHS.fraction(), Fraction(9, 16))
+
+    def test_exponent_range_is_enforced(self):
+        with self.assertRaises(OverflowError):
+            model.F(0x8000, 128)
+        with self.assertRaises(OverflowError):
+            model.mul(model.F(0x8000, 100), model.F(0x8000, 100))
+
+    def test_itol_every_tolerance(self):
+        for tol in range(1, 1 << 16):
+            value = model.itol(tol)
+            self.assertTrue(is_round_up(value, Fraction(1, tol)), tol)
+            self.assertEqual(value.packed() & 0xFFFF, value.m)
+            self.assertEqual(model.signed(value.packed() >> 16, 8), value.e)
+        self.assertEqual(model.itol(1).packed(), 0xF18000)
+        self.assertEqual(model.itol(0).packed(), 0)
+
+    def test_round_up_check_fails_on_round_down(self):
+        exact = Fraction(1, 3)
+        truncated = model.F((1 << 17) // 3, -17)
+        self.assertFalse(is_round_up(truncated, exact))
+
+
+class SegmentCount(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        rng = random.Random(SEED + 2)
+        cls.adversarial = adversarial_count_cases(rng)
+        cls.random = random_count_cases(rng, 6000)
+        cls.near = near_boundary_cases(rng, 3000)
+
+    def test_adversarial_counts_within_one(self):
+        self.assertEqual(count_misses(self.adversarial, model.count, model.exact_count), [])
+
+    def test_random_counts_within_one(self):
+        self.assertEqual(count_misses(self.random, model.count, model.exact_count), [])
+        self.assertEqual(count_misses(self.near, model.count, model.exact_count), [])
+
+    def test_count_statistics(self):
+        above = 0
+        free = 0
+        for record, tol, clamp in self.random + self.near:
+            exact = model.exact_count(record, tol, clamp)
+            if tol == 0 or exact >= model.effective_clamp(clamp):
+                continue
+            free += 1
+            if model.count(record, tol, clamp) == exact + 1:
+                above += 1
+        boundary_above = sum(1 for record, tol, clamp in self.adversarial
+                             if model.count(record, tol, clamp) == model.exact_count(record, tol, clamp) + 1)
+        measured["count"] = (above, free, boundary_above, len(self.adversarial))
+        self.assertGreater(free, 1000)
+
+    def test_boundary_curves_are_exact_on_the_integer(self):
+        record, tol = boundary_cubic(0, 0, 5, 1000)
+        self.assertEqual(model.exact_count(record, tol, 1024), 1000)
+        record, tol = boundary_cubic(0, 1, 5, 1000)
+        self.assertEqual(model.exact_count(record, tol, 1024), 1001)
+        self.assertEqual(model.exact_count(boundary_conic(0, 0, 3, 100), 3, 1024), 100)
+        self.assertEqual(model.exact_count(boundary_conic(0, 1, 3, 100), 3, 1024), 101)
+
+    def test_exact_count_small_cases(self):
+        # a second difference of 4 with tolerance 3 gives 16 x 9 n^4 >= 9 x 16 at n = 1
+        record = model.pack_record(0, [(0, 0), (0, 0), (4, 0), (8, 0)])
+        self.assertEqual(model.exact_count(record, 3, 1024), 1)
+        record = model.pack_record(0, [(0, 0), (0, 0), (5, 0), (10, 0)])
+        self.assertEqual(model.exact_count(record, 3, 1024), 2)
+        self.assertEqual(model.exact_count(record, 0, 0), 1024)
+        self.assertEqual(model.exact_count(record, 0, 7), 7)
+
+    def test_zero_tolerance_and_weight_give_clamp(self):
+        rng = random.Random(SEED + 3)
+        for clamp, limit in ((0, 1024), (1, 1), (2, 2), (1024, 1024), (1025, 1024), (2047, 1024)):
+            self.assertEqual(model.count(model.random_record(rng), 0, clamp), limit)
+            self.assertEqual(model.count(corner_record(rng, True, 0), 0x40, clamp), limit)
+
+    def test_ignored_fields(self):
+        rng = random.Random(SEED + 4)
+        for _ in range(300):
+            record = model.random_record(rng)
+            curve = model.Curve(record)
+            tol = model.random_tolerance(rng)
+            junk = rng.getrandbits(47) << 209
+            if curve.conic:
+                junk |= rng.getrandbits(48) << 144
+            else:
+                junk |= rng.getrandbits(16) << 192
+            other = record ^ junk
+            self.assertEqual(model.count(record, tol, 1024), model.count(other, tol, 1024))
+            n = model.count(record, tol, 1024)
+            self.assertEqual(model.vertices(record, tol, 1024), model.vertices(other, tol, 1024))
+            self.assertEqual(model.entry(record, n), model.entry(other, n))
+
+    def test_count_check_fails_on_low_count(self):
+        self.assertNotEqual(count_misses(self.adversarial, count_double_tolerance, model.exact_count), [])
+
+    def test_count_check_fails_on_high_count(self):
+        self.assertNotEqual(count_misses(self.adversarial, count_plus_one, model.exact_count), [])
+
+    def test_exact_count_against_decimals(self):
+        misses, undecided = decimal_misses(self.adversarial + self.random + self.near, model.exact_count)
+        measured["undecided"] = undecided
+        self.assertEqual(misses, [])
+        self.assertLess(undecided, 100)
+
+    def test_decimal_check_fails_on_wrong_exact_count(self):
+        misses, _ = decimal_misses(self.adversarial, exact_count_plus_one)
+        self.assertNotEqual(misses, [])
+
+
+class QueueEntry(unittest.TestCase):
+    def test_reciprocal(self):
+        self.assertEqual(model.reciprocal(1), 0)
+        self.assertEqual(model.reciprocal(2), 1 << 39)
+        self.assertEqual(model.reciprocal(1024), 1 << 30)
+        for n in range(2, 1025):
+            r = model.reciprocal(n)
+            self.assertLessEqual(abs(Fraction(1 << 40, n) - r), Fraction(1, 2))
+            self.assertLess(r, 1 << 40)
+
+    def test_fields_decode_exactly(self):
+        rng = random.Random(SEED + 5)
+        records = [model.random_record(rng) for _ in range(2000)]
+        records += [corner_record(rng, conic, w) for conic in (False, True)
+                    for w in (0, 1, 0xFFFF) for _ in range(30)]
+        for record in records:
+            n = rng.randint(1, 1024)
+            value = model.entry(record, n)
+            curve = model.Curve(record)
+            decoded = model.Entry(value)
+            self.assertLess(value, 1 << 320)
+            self.assertEqual(decoded.p0, (curve.xs[0], curve.ys[0]))
+            self.assertEqual(decoded.pe, curve.end())
+            self.assertEqual((decoded.tag, decoded.n, decoded.conic), (curve.tag, n, curve.conic))
+            self.assertEqual(decoded.r, model.reciprocal(n))
+            xs, ys = curve.xs, curve.ys
+            if curve.conic:
+                self.assertLess(value, 1 << 263)
+                self.assertEqual(decoded.h, (curve.w * xs[1] - xs[0] * 16384, curve.w * ys[1] - ys[0] * 16384))
+                self.assertEqual(decoded.wm1, curve.w - 16384)
+            else:
+                for axis, values in enumerate((xs, ys)):
+                    a = -values[0] + 3 * values[1] - 3 * values[2] + values[3]
+                    self.assertEqual(decoded.a[axis], a)
+                    self.assertEqual(decoded.b[axis], values[0] - 2 * values[1] + values[2])
+                    self.assertEqual(decoded.c[axis], values[1] - values[0])
+                    total = decoded.a[axis] + 3 * decoded.b[axis] + 3 * decoded.c[axis] + values[0]
+                    self.assertEqual(total, values[3])
+
+    def test_layout_of_one_entry(self):
+        points = [(1, 2), (3, 5), (-7, 11), (13, -17)]
+        value = model.entry(model.pack_record(0xBEEF, points), 3)
+        self.assertEqual(value & 0xFFFFFF, 1)
+        self.assertEqual(value >> 24 & 0xFFFFFF, 2)
+        self.assertEqual(value >> 48 & 0xFFFFFF, 13)
+        self.assertEqual(value >> 72 & 0xFFFFFF, (-17) & 0xFFFFFF)
+        self.assertEqual(value >> 96 & 0xFFFF, 0xBEEF)
+        self.assertEqual(value >> 112 & 0x7FF, 3)
+        self.assertEqual(value >> 123 & 1, 0)
+        self.assertEqual(value >> 124 & ((1 << 40) - 1), ((1 << 41) + 3) // 6)
+        self.assertEqual(value >> 164 & ((1 << 27) - 1), -1 + 9 + 21 + 13)
+        self.assertEqual(value >> 270 & ((1 << 25) - 1), 2)
+        self.assertEqual(value >> 295 & ((1 << 25) - 1), 3)
+
+
+class LaneEvaluation(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        rng = random.Random(SEED + 6)
+        cls.cases = lane_cases(rng)
+        cls.endpoint_records = [(model.random_record(rng), model.random_count(rng)) for _ in range(3000)]
+        cls.endpoint_records += [(record, n) for record in full_span_records(rng) for n in (1, 2, 1023, 1024)]
+
+    def test_endpoints_are_copied(self):
+        self.assertEqual(endpoint_misses(self.endpoint_records, model.entry, model.lane_point), [])
+
+    def test_endpoint_check_fails_without_copy(self):
+        self.assertNotEqual(endpoint_misses(self.endpoint_records, model.entry, lane_without_copy), [])
+
+    def test_t_stays_inside_the_interval(self):
+        for n in range(2, 1025):
+            r = model.reciprocal(n)
+            self.assertGreater(model.lane_t(r, 1), 0)
+            self.assertLess(model.lane_t(r, n - 1), 1 << 32)
+
+    def test_denominator_at_least_one_half(self):
+        low = model.Entry(model.entry(model.pack_record(0, [(0, 0)] * 3, 0, True), 2))
+        high = model.Entry(model.entry(model.pack_record(0, [(0, 0)] * 3, 0xFFFF, True), 2))
+        half = 1 << 31
+        self.assertEqual(model.lane_denominator(low, half), 1 << 29)
+        self.assertLess(model.lane_denominator(high, half), 5 << 29)
+
+    def test_error_against_exact_curve(self):
+        worst = largest_errors(self.cases, model.entry, model.lane_point)
+        measured["error"] = worst
+        measured["points"] = len(self.cases)
+        self.assertLessEqual(worst["cubic"][0], CUBIC_BOUND)
+        self.assertLessEqual(worst["conic"][0], CONIC_BOUND)
+        self.assertGreater(worst["cubic"][0], Fraction(1, 2))
+        self.assertGreater(worst["conic"][0], Fraction(1, 2))
+
+    def test_error_check_fails_on_short_reciprocal(self):
+        worst = largest_errors(self.cases, entry_truncated_reciprocal, model.lane_point)
+        self.assertGreater(max(worst["cubic"][0], worst["conic"][0]), CONIC_BOUND)
+
+    def test_lane_against_plan_transcription(self):
+        self.assertEqual(transcription_misses(self.cases, model.lane_point), [])
+
+    def test_transcription_check_fails_on_truncated_denominator(self):
+        self.assertNotEqual(transcription_misses(self.cases, lane_truncated_denominator), [])
+
+    def test_vertices_of_a_curve(self):
+        rng = random.Random(SEED + 7)
+        for _ in range(200):
+            record = model.random_record(rng)
+            tol = model.random_tolerance(rng)
+            clamp = model.random_clamp(rng)
+            listed = model.vertices(record, tol, clamp)
+            n = model.count(record, tol, clamp)
+            self.assertEqual(len(listed), n + 1)
+            self.assertTrue(all(vertex >> 48 == record >> 256 for vertex in listed))
+            self.assertEqual(listed, [model.lane_point(model.entry(record, n), k) for k in range(n + 1)])
+
+
+class ConicDivide(unittest.TestCase):
+    def test_divide_rounds_to_nearest_away(self):
+        pairs = divide_cases(random.Random(SEED + 8))
+        self.assertEqual(divide_misses(pairs, model.rounded_quotient), [])
+
+    def test_lane_divide_is_correctly_rounded(self):
+        cases = lane_cases(random.Random(SEED + 9))
+        self.assertEqual(lane_divide_misses(cases, model.lane_point), [])
+
+    def test_divide_check_fails_on_ties_up(self):
+        pairs = divide_cases(random.Random(SEED + 8))
+        self.assertNotEqual(divide_misses(pairs, quotient_half_up), [])
+
+    def test_lane_divide_check_fails_on_truncation(self):
+        cases = lane_cases(random.Random(SEED + 9))[:3000]
+        self.assertNotEqual(lane_divide_misses(cases, lane_truncated_divide), [])
+
+
+class VectorInterface(unittest.TestCase):
+    def run_command(self, *arguments):
+        output = io.StringIO()
+        with redirect_stdout(output):
+            status = model.main(list(arguments))
+        self.assertEqual(status, 0)
+        return output.getvalue().splitlines()
+
+    def test_count_vectors(self):
+        lines = self.run_command("count-vectors", "300", "5")
+        self.assertEqual(len(lines), 300)
+        for line in lines:
+            fields = line.split(" ")
+            self.assertEqual([len(f) for f in fields], [68, 4, 3, 6, 3])
+            record, tol, clamp, inverse, n = (int(f, 16) for f in fields)
+            self.assertEqual(inverse, model.itol(tol).packed())
+            self.assertEqual(n, model.count(record, tol, clamp))
+
+    def test_entry_vectors(self):
+        lines = self.run_command("entry-vectors", "300", "6")
+        for line in lines:
+            fields = line.split(" ")
+            self.assertEqual([len(f) for f in fields], [68, 3, 80])
+            record, n, value = (int(f, 16) for f in fields)
+            self.assertEqual(value, model.entry(record, n))
+
+    def test_lane_vectors(self):
+        lines = self.run_command("lane-vectors", "300", "7")
+        for line in lines:
+            fields = line.split(" ")
+            self.assertEqual([len(f) for f in fields], [80, 3, 16])
+            value, k, vertex = (int(f, 16) for f in fields)
+            self.assertEqual(vertex, model.lane_point(value, k))
+
+    def test_vectors_repeat_for_a_seed(self):
+        self.assertEqual(self.run_command("lane-vectors", "50", "9"), self.run_command("lane-vectors", "50", "9"))
+
+    def test_itol_vectors(self):
+        lines = self.run_command("itol-vectors")
+        self.assertEqual(len(lines), 65535)
+        self.assertEqual(lines[0], "0001 f18000")
+        self.assertTrue(all(len(line) == 11 for line in lines))
+
+    def test_bad_command(self):
+        with redirect_stdout(io.StringIO()), io.StringIO() as errors:
+            saved = sys.stderr
+            sys.stderr = errors
+            try:
+                self.assertEqual(model.main(["count-vectors"]), 2)
+            finally:
+                sys.stderr = saved
+
+
+def units(value):
+    return f"{float(value):.4f}"
+
+
+def report():
+    print()
+    print("Error bound")
+    if "error" in measured:
+        for kind, bound in (("cubic", CUBIC_BOUND), ("conic", CONIC_BOUND)):
+            error, case = measured["error"][kind]
+            where = f"n = {case[1]}, k = {case[2]}" if case else "none"
+            print(f"  {kind}: largest error {units(error)} unit, bound {units(bound)} unit ({where})")
+        print(f"  points checked: {measured['points']}")
+    else:
+        print("  not measured")
+    print("Count statistics")
+    if "count" in measured:
+        above, free, boundary_above, boundary = measured["count"]
+        print(f"  random curves below the clamp: {above} of {free} at exact + 1")
+        print(f"  adversarial curves: {boundary_above} of {boundary} at exact + 1")
+    if "undecided" in measured:
+        print(f"  curves left to the exact check, y within 1e-40 of an integer: {measured['undecided']}")
+    else:
+        print("  not measured")
+
+
+def main():
+    suite = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])
+    result = unittest.TextTestRunner(stream=sys.stdout, verbosity=2).run(suite)
+    report()
+    failed = len(result.failures) + len(result.errors) + len(result.skipped) + len(result.unexpectedSuccesses)
+    passed = result.testsRun - failed
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
