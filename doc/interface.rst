@@ -121,7 +121,7 @@ The measured delay of an idle block is given in the plan's pipeline table.
 Register ring
 -------------
 
-The ring is a daisy chain of nodes on ``ring_clk`` without back-pressure. A node samples ``ring_in_valid`` and ``ring_in_data`` on every rising edge of ``ring_clk`` and drives ``ring_out_valid`` and ``ring_out_data`` from registers, one cycle later. A word with ``ring_in_valid`` low is ignored and is not forwarded: ``ring_out_valid`` is low in the next cycle.
+The ring is a daisy chain of nodes on ``ring_clk`` without back-pressure. A node registers ``ring_in_valid`` and ``ring_in_data`` on every rising edge of ``ring_clk``, executes or forwards the word on the next edge, and drives ``ring_out_valid`` and ``ring_out_data`` from a second register. A word sampled on edge 0 therefore leaves after edge 1 and is sampled by the next node on edge 2, a latency of two ``ring_clk`` cycles per node. A word with ``ring_in_valid`` low is ignored and is not forwarded, so ``ring_out_valid`` is low two cycles later.
 
 Ring word
 ~~~~~~~~~
@@ -130,7 +130,7 @@ Ring word
 bits         field
 ============ ==============================================================
 [31:0]       data
-[32]         snapshot valid, in a response to a read of a counter
+[32]         snapshot valid, in the response to a read
 [35:33]      reserved, zero in a response
 [39:36]      register address
 [43:40]      hop count
@@ -138,7 +138,7 @@ bits         field
 [47:45]      opcode: 0 write, 1 read, 2 snapshot, 3 to 7 no operation
 ============ ==============================================================
 
-A node that receives a command (bit 44 low) with a hop count of 0 executes it and forwards the response one cycle later: the same word with bit 44 set, and for a read the register's value in [31:0] and the snapshot valid bit in [32]. A node that receives a command with a hop count above 0 forwards it with the count decremented by one. A response is forwarded unchanged. Every command is executed or forwarded, so each command produces exactly one word at the output.
+A node that receives a command (bit 44 low) with a hop count of 0 executes it and sends a response in its place. The response is the command with bit 44 set and bits [35:33] cleared. In the response to a read, bits [31:0] carry the register's value and bit 32 the snapshot valid bit. A command with a hop count above 0 is forwarded with the count decremented by one, and a response is forwarded unchanged. Every word is executed or forwarded in the order it arrived, so each command produces exactly one word at the output.
 
 Registers
 ~~~~~~~~~
@@ -152,52 +152,76 @@ address name          access reset        function
 3       CURVES        r      0            curves accepted, from the last snapshot
 4       VERTICES      r      0            vertices sent, from the last snapshot
 5       STALLS        r      0            cycles with ``vout_valid`` high and ``vout_ready`` low, from the last snapshot
-6       STATUS        r      0            bit 0 snapshot valid, bit 1 configuration transfer busy, bit 2 core in reset
+6       STATUS        r      0            bit 0 snapshot valid, bit 1 configuration pending or in transfer, bit 2 core in reset
 7 to 15 reserved      r      0            read as 0; writes are ignored
 ======= ============= ====== ============ ===========================================================
 
-Bits of a register above its width read as 0 and are ignored on a write. Writes to the read-only registers are ignored. Every reset value is a legal configuration. With ENABLE bit 1 low every clock gate is held open.
+Bits of a register above its width read as 0 and are ignored on a write. Writes to the read-only and reserved registers are ignored, and they are answered like any other command. Every reset value is a legal configuration. With ENABLE bit 1 low every clock gate is held open.
 
-The counters are 32 bits in the ``core_clk`` domain and wrap. They are cleared by a core reset. A read of CURVES, VERTICES or STALLS returns the last completed snapshot, with the snapshot valid bit set only when a snapshot has completed since the last reset of either domain.
+The counters are 32 bits in the ``core_clk`` domain and wrap. They are cleared by a core reset. CURVES, VERTICES and STALLS read the last completed snapshot, and a ring reset clears them. The snapshot valid bit is set when a snapshot completes and is cleared by a reset of either domain. It reads 0 in every cycle in which STATUS bit 2 is high.
+
+STATUS bit 1 is high while the set is pending or a transfer is busy, and while STATUS bit 2 is high. A read that follows a write to TOLERANCE, CLAMP or ENABLE sees it high until the core has applied a set that includes the write, so a read that returns it low shows that the core holds the values of the ring registers.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The ring registers TOLERANCE, CLAMP and ENABLE are the one authoritative copy of the configuration. The whole set is sent to the core by a four-phase request and acknowledge handshake, with each direction synchronized by two flip-flops and the set held frozen in the ring domain while a transfer is busy.
+The ring registers TOLERANCE, CLAMP and ENABLE are the one authoritative copy of the configuration. The whole set is sent to the core by a four-phase request and acknowledge handshake. Each direction passes its own synchronizer of two flip-flops, and the set is held in a ring-side register that changes only when a transfer starts.
 
-A write to TOLERANCE, CLAMP or ENABLE marks the set pending. A transfer starts on the ring cycle after the set becomes pending when no transfer is busy, and otherwise on the ring cycle after the busy one ends. A write that arrives during a transfer updates the ring register and leaves the set pending, so the next transfer carries the whole set, the last write wins, and no value is ever seen torn. A ring reset makes the set pending at its reset values, and so does the end of a core reset.
+A write to TOLERANCE, CLAMP or ENABLE marks the set pending, whatever its value. A transfer starts on the edge after the set becomes pending when no transfer is busy, and otherwise on the edge after the busy one ends. A write that arrives during a transfer updates the ring register and leaves the set pending, so the next transfer carries the whole set, the last write wins, and no value is ever seen torn. A ring reset makes the set pending at its reset values, and so does a core reset.
 
-In the core, a captured set is first used to derive the tolerance's reciprocal, and then applied to all fields at once, on one ``core_clk`` edge. It applies to every curve that reaches the segment counter after that edge. Curves already inside the counter finish with the set they started with. STATUS bit 1 is high from the start of a transfer until the ring side has seen the acknowledge fall.
+The core captures the set when it sees the request rise and derives the tolerance's reciprocal. It then applies all fields on one ``core_clk`` edge and raises the acknowledge on the same edge. The set applies to every curve that reaches the segment counter after that edge. Curves already inside the counter finish with the set they started with. If the core sees the request fall before it has applied the set, it drops the set and sends no acknowledge. The ring side lowers the request when it sees the acknowledge, and the transfer ends when it sees the acknowledge fall.
 
-================================================ ===================================
-event                                            delay
-================================================ ===================================
-request raised after the set becomes pending     1 ring_clk cycle
-request seen in the core                         2 to 3 core_clk cycles
-set applied in the core after that               at most 24 core_clk cycles
-acknowledge seen on the ring side                2 to 3 ring_clk cycles after it rises
-transfer complete (busy low)                     at most 8 ring_clk cycles from its start
-================================================ ===================================
+The counts below are edges of the named clock after the event in the second column. The simulation column holds the counts of the RTL simulation at the plan's clock frequencies, which do not depend on the phase between the clocks. In silicon a synchronizer can take one more edge when its input changes close to a sampling edge, and the maximum column allows for that.
+
+========================================== ============================== ================== =======
+event                                      counted from                   simulation         maximum
+========================================== ============================== ================== =======
+request rises                              edge that executes the write   1 ``ring_clk``     1
+set captured in the core                   request rise                   3 ``core_clk``     4
+set applied, acknowledge rises             capture                        10 ``core_clk``    10
+request falls                              acknowledge rise               3 ``ring_clk``     4
+acknowledge falls                          request fall                   3 ``core_clk``     4
+transfer ends                              acknowledge fall               3 ``ring_clk``     4
+transfer ends                              request rise                   7 ``ring_clk``     9
+========================================== ============================== ================== =======
+
+For a write sampled on ring edge 0 with the ring idle, the request rises on edge 2 and the transfer ends on edge 9 (11 at most). A read of STATUS sampled on edge 9 or later then returns bit 1 low unless another write followed.
 
 Counter snapshot
 ~~~~~~~~~~~~~~~~
 
-A snapshot command (opcode 2) starts a snapshot transfer by the same kind of handshake in its own pair of synchronizers. The core copies all three counters on one ``core_clk`` edge when it sees the request, so the three values belong to one cycle. The ring side copies them into its read registers when it sees the acknowledge, and sets the snapshot valid bit. A snapshot command that arrives while a snapshot is busy is ignored. A snapshot completes at most 8 ``ring_clk`` cycles after its command.
+A snapshot command (opcode 2) starts a snapshot transfer by the same kind of handshake, through its own pair of synchronizers. The core copies all three counters on one ``core_clk`` edge when it sees the request rise, so the three values belong to one cycle, and it raises the acknowledge on the same edge. When the ring side sees the acknowledge, it copies the values into its read registers, sets the snapshot valid bit and lowers the request. A snapshot command is ignored while a snapshot is busy and while STATUS bit 2 is high.
+
+For a snapshot command sampled on ring edge 0:
+
+=============================================== ============================= =============================
+event                                           simulation                    maximum
+=============================================== ============================= =============================
+command executed, request rises                 ring edge 1                   ring edge 1
+counters copied in the core, acknowledge rises  3rd ``core_clk`` edge after   4th ``core_clk`` edge after
+                                                the request rise              the request rise
+read registers and snapshot valid updated       ring edge 4                   ring edge 5
+snapshot no longer busy                         ring edge 7                   ring edge 9
+=============================================== ============================= =============================
+
+A read sampled on ring edge 4 or later returns the new values. A read sampled before then returns the previous snapshot. A second snapshot command sampled on edge 7 or later starts a new snapshot, and one sampled earlier is ignored.
 
 Resets
 ------
 
 Each reset clears its own domain and leaves the other running. Both clocks must run during a reset. Traffic that is inside the block when the core is reset is lost.
 
-``core_rst_n`` is synchronized on both edges by two flip-flops on ``core_clk``. Its assertion therefore takes effect on the second rising edge of ``core_clk`` after it falls, and from that edge on ``cin_ready`` and ``vout_valid`` are low. The rest of the core is reset one edge later, through a distribution register, so no port accepts a transfer while the logic behind it is in reset, and both port handshakes change only on an edge of ``core_clk``. In modes that hold ``scan_mode`` high the synchronizer is bypassed and ``core_rst_n`` acts on the next edge.
+``core_rst_n`` is synchronized on both edges by two flip-flops on ``core_clk``. The synchronizer's output rises at the second rising edge of ``core_clk`` after ``core_rst_n`` falls. The registers that drive ``cin_ready`` and ``vout_valid`` take it directly, so both are low from the third rising edge on. The rest of the core takes the reset one edge later, through a distribution register, so no port accepts a transfer while the logic behind it is in reset, and both port handshakes change only on an edge of ``core_clk``. A record accepted at the third edge is lost with the rest of the traffic inside the block. Release follows the same path: the synchronizer's output falls at the second rising edge after ``core_rst_n`` rises, and the core leaves reset one edge later. In modes that hold ``scan_mode`` high the synchronizer is bypassed and ``core_rst_n`` acts on the next edge.
 
-``ring_rst_n`` is sampled on each rising edge of ``ring_clk`` by every ring register, so every node leaves reset on the same edge, and a command that arrives in the first cycle after the release is executed.
+The ring side sees the core reset through its own synchronizer on ``ring_clk``, as STATUS bit 2, which rises on the second ``ring_clk`` edge after the core reset takes effect (the third at most). While it is high both requests are low, both transfers are abandoned and the set is pending. The transfer of the set starts on the second ring edge after STATUS bit 2 falls.
+
+``ring_rst_n`` is sampled on each rising edge of ``ring_clk`` by every control register of the ring, so every node leaves reset on the same edge. Words inside a node when the reset is sampled are lost, and a command sampled on the first edge after the release is executed. After a ring reset sampled on edge 0, the request of the configuration transfer rises on edge 2. It rises later if an acknowledge from before the reset is still high, because the ring side waits for that acknowledge to fall before it starts a transfer.
 
 =================================== ================================================================
 event                               effect
 =================================== ================================================================
-core reset                          curve buffer, coefficient queue, lanes and vertex buffers empty; counters 0; ``cin_ready`` low until a whole configuration has arrived from the ring side; a transfer in progress on either crossing is abandoned; the ring side reads snapshot valid 0 and STATUS bit 2 high while the reset lasts, and sends the whole set when it ends
-ring reset                          ring registers at their reset values; snapshot valid 0; ring output idle; the set is sent to the core as a new set; the core keeps running with the set it holds until the new set is applied
+core reset                          curve buffer, coefficient queue, lanes and vertex buffers empty; counters 0; ``cin_ready`` low until a whole configuration has arrived from the ring side; a transfer in progress on either crossing is abandoned; the ring side reads snapshot valid 0 and STATUS bits 1 and 2 high while the reset lasts, and sends the whole set when it ends
+ring reset                          ring registers at their reset values; counter read registers 0 and snapshot valid 0; ring output idle; the set is sent to the core as a new set; the core keeps running with the set it holds until the new set is applied
 ring command during a core reset    executed on the ring side; a write marks the set pending, and it is sent once the core is out of reset; a snapshot command is ignored
 both resets together                both domains at their reset values; the reset set is sent once both are released
 =================================== ================================================================
@@ -210,6 +234,8 @@ reset           minimum low time
 ``core_rst_n``  4 ``ring_clk`` cycles (20 ns), which covers the synchronizer, the distribution register and one more ``core_clk`` cycle, and lets the ring side of both crossings see the reset through its own synchronizer
 ``ring_rst_n``  1 ``ring_clk`` cycle, sampled low on one rising edge; the core side of a crossing returns to idle once it sees the request fall
 =============== ====================================================================================
+
+A shorter core reset that the ring side does not see can leave a configuration transfer waiting until the next reset of either domain, because the core takes a request only when it sees it rise after its own reset.
 
 Requests that meet
 ------------------
