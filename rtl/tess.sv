@@ -1,5 +1,5 @@
 module tess #(
-  parameter int LANES = 3
+  parameter int LANES = 1
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

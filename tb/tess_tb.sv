@@ -2,7 +2,7 @@ module tess_tb;
 
   import tess_tb_pkg::*;
 
-  localparam int LANES = 3;
+  localparam int LANES = 1;
   localparam int LATENCY_BOUND = 64;
   localparam real RATE_GOAL = 0.999;
   localparam int HISTORY = 4096;
