@@ -1,0 +1,54 @@
+# usage: gatesyn tools/synth.tcl OUT_DIR CELLS_DIR [TOP]
+lassign $argv out cells top
+if {$top eq ""} {
+    set top tess
+}
+set root [file normalize [file join [file dirname [info script]] ..]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count 8
+
+# slow corner, every flavour, the register file last
+foreach flavour {RVT LVT SLVT} {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+        foreach path [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_SS_nldm_*.lib*] {
+            read_liberty $path
+        }
+    }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# approved list
+set channel [open $cells/dont_use.txt]
+set barred [split [string trim [read $channel]] "\n"]
+close $channel
+set_dont_use $barred
+# DFFHQx4 has no scan twin, and scan flops are put in by layout
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF*}
+
+# registers as written, so that layout and equivalence find them by name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_keep_hierarchy -all -across
+
+set sources [list $root/rtl/tess_pkg.sv]
+foreach path [lsort [glob $root/rtl/*.sv]] {
+    if {$path ni $sources} {
+        lappend sources $path
+    }
+}
+read_rtl -top $top {*}$sources
+link_design $top
+
+read_sdc -read_dir /opt/signoff $root/constraints/tess.sdc
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+synthesize
+
+file mkdir $out
+write_netlist -flat -paths $out/$top.v
+report_design_area
+report_cell_usage
+report_wns
+report_tns
+report_checks -path_count 10 -group_path_count 10
