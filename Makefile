@@ -1,0 +1,91 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+SYNTH_DIR := $(BUILD)/synth
+CELLS_DIR := $(SYNTH_DIR)/cells
+FLOW_DIR := $(BUILD)/flow
+RESULTS := $(FLOW_DIR)/results/asap7/tess/base
+LOGS := $(FLOW_DIR)/logs/asap7/tess/base
+REPORTS := $(FLOW_DIR)/reports/asap7/tess/base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACROS := fakeregfile_128x64
+
+include $(ROOT)/tools/tools.mk
+
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/config.mk)
+
+.PHONY: cells synth floorplan place place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
+
+# approved cell list
+cells: $(CELLS_DIR)/dont_use.txt
+
+$(CELLS_DIR)/dont_use.txt: $(ROOT)/scripts/approved_cells.tcl
+	tclsh $< $(PLATFORM_DIR) $(CELLS_DIR)
+
+# synthesis
+synth: cells
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) --units $(SYNTH_DIR)/units.rpt $(SYNTH_DIR)/tess.v
+	cat $(SYNTH_DIR)/units.rpt
+
+# layout, each target restarting from its inputs
+floorplan: cells
+	test -f $(SYNTH_DIR)/tess.v
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/tess.v $(RESULTS)/1_2_yosys.v
+	cp $(ROOT)/constraints/tess.sdc $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_RUN) do-1_synth do-floorplan
+
+place: cells
+	test -f $(RESULTS)/2_floorplan.odb
+	rm -f $(RESULTS)/3_* $(LOGS)/3_* $(REPORTS)/3_*
+	$(LAYOUT_RUN) do-place
+	$(MAKE) place-report picture times
+
+SLOW_LIB_FILES := $(foreach flavour,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+place-report:
+	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+		MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+		MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+		$(LAYOUT_REPORT) $(ROOT)/flow/place_report.tcl > $(REPORTS)/3_place_slow.rpt 2>&1
+	sed -n '/^slow corner/,/^Startpoint/p' $(REPORTS)/3_place_slow.rpt | head -60
+	grep -A12 "Final congestion report" $(REPORTS)/3_place_slow.rpt
+
+picture:
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(FLOW_DIR)/place.png \
+		$(OPENROAD_PICTURE) $(ROOT)/flow/picture.tcl
+
+times:
+	@grep -H "Elapsed time" $(LOGS)/*.log | sed 's|.*/||'
+
+# checks
+cells-check: cells
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(SYNTH_DIR)/tess.v
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(RESULTS)/3_place.v
+
+# hand-written cases: one that passes, and two that must fail (exit 1, where 2 means the check could not run)
+cells-check-cases: cells
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_approved.v
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_excluded.v; test $$? -eq 1
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_slvt.v; test $$? -eq 1
+
+floorplan-check:
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(RESULTS)/3_place.def \
+		MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+		MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+		MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+		$(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl
+
+# a hand-written floorplan that breaks each rule, which the check must refuse
+floorplan-check-cases:
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ROOT)/tests/cases/floorplan_bad.def \
+		MIN_ROUTING_LAYER=M1 MAX_ROUTING_LAYER=M9 MIN_CLK_ROUTING_LAYER=M2 \
+		$(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl; test $$? -eq 1

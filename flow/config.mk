@@ -1,0 +1,40 @@
+FLOW_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_CONFIG_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = tess
+export DESIGN_NICKNAME = tess
+
+# synthesized netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/tess.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/tess.sdc
+export NUM_CORES = 8
+
+# libraries: every flavour at the slow and fast corners, LVT first for taps, ties and hold buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_CONFIG_DIR)/footprint.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/scan_swap.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_CONFIG_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.65
+export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/placed_def.tcl

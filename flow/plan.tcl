@@ -1,0 +1,187 @@
+# sizes and queries shared by the floorplan hooks
+
+set ::plan_utilization 0.62
+set ::plan_density 0.65
+set ::plan_halo 1.0
+set ::plan_margin 1.08
+# every macro input needs about 50 ps of hold at each corner, which takes up to five BUFx2 in the channel
+set ::plan_hold_buffers 5
+set ::plan_channel_flop SDFHx1_ASAP7_75t_L
+set ::plan_channel_buffer BUFx2_ASAP7_75t_L
+set ::plan_scan_exclude {u_reset_sync.*}
+
+proc plan_um {value} {
+    return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc plan_dbu {value} {
+    return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc plan_master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "plan: no master $name"
+    }
+    return [expr {[plan_um [$master getWidth]] * [plan_um [$master getHeight]]}]
+}
+
+# scan twin of a plain flop, empty for any other master
+proc plan_scan_twin {master_name} {
+    if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavour]} {
+        return SDFHx${drive}_ASAP7_75t_$flavour
+    }
+    return ""
+}
+
+proc plan_scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[plan_scan_twin [[$inst getMaster] getName]] eq ""} {
+            continue
+        }
+        if {[string match $::plan_scan_exclude [$inst getName]]} {
+            continue
+        }
+        lappend flops $inst
+    }
+    return $flops
+}
+
+# standard-cell area in um2 of the instances under a path prefix
+proc plan_unit_area {prefix} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![string match $prefix* [$inst getName]]} {
+            continue
+        }
+        set area [expr {$area + [plan_um [$master getWidth]] * [plan_um [$master getHeight]]}]
+    }
+    return $area
+}
+
+# macros by group: cb0 cb1 (curve buffer banks), cq0 cq1 (coefficient queue banks),
+# vb0 vb1 .. (vertex buffers of each lane), each ordered by column or bank
+proc plan_macros {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp {^u_curve_buffer\.g_bank\[([0-9]+)\]\.g_column\[([0-9]+)\]} $name -> bank index]} {
+            dict lappend found cb$bank [list $index $inst]
+        } elseif {[regexp {^u_coefficient_queue\.g_bank\[([0-9]+)\]\.g_column\[([0-9]+)\]} $name -> bank index]} {
+            dict lappend found cq$bank [list $index $inst]
+        } elseif {[regexp {^g_lane\[([0-9]+)\]\.u_vertex_buffer\.g_bank\[([0-9]+)\]} $name -> lane index]} {
+            dict lappend found vb$lane [list $index $inst]
+        } else {
+            error "plan: macro $name belongs to no region"
+        }
+    }
+    set groups {}
+    foreach group [lsort [dict keys $found]] {
+        dict set groups $group [lmap entry [lsort -integer -index 0 [dict get $found $group]] {lindex $entry 1}]
+    }
+    return $groups
+}
+
+# macro inputs that registers drive, leaving out clocks and tied pins
+proc plan_register_pins {inst} {
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match CORE_TIE* [[[$driver getInst] getMaster] getType]]} {
+                set tied 1
+            }
+        }
+        if {[string match -nocase *clk* [[$iterm getMTerm] getName]] || $tied} {
+            continue
+        }
+        incr count
+    }
+    return $count
+}
+
+# width of the pin channel of a facing pair, which holds the write data, address and enable registers and their hold buffers
+proc plan_channel {left right} {
+    set pins [expr {[plan_register_pins $left] + [plan_register_pins $right]}]
+    set per_pin [expr {[plan_master_area $::plan_channel_flop] + $::plan_hold_buffers * [plan_master_area $::plan_channel_buffer]}]
+    set height [plan_um [[$left getMaster] getHeight]]
+    set width [expr {$pins * $per_pin / ($::plan_density * $height) + 2 * $::plan_halo}]
+    set site [plan_um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]]
+    return [expr {ceil($width / $site) * $site}]
+}
+
+# macro places as {inst {x y orient}} and region edges, from the core box
+proc plan_layout {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set x0 [plan_um [$core xMin]]
+    set y0 [plan_um [$core yMin]]
+    set x1 [plan_um [$core xMax]]
+    set y1 [plan_um [$core yMax]]
+    set groups [plan_macros]
+    set sample [lindex [dict get $groups cb0] 0]
+    set width [plan_um [[$sample getMaster] getWidth]]
+    set height [plan_um [[$sample getMaster] getHeight]]
+    set gap [expr {2 * $::plan_halo}]
+    set places {}
+
+    # front: curve buffer then coefficient queue, bank 0 north and bank 1 south, in facing pairs
+    set front_end $x0
+    foreach bank {0 1} {
+        set row [concat [dict get $groups cb$bank] [dict get $groups cq$bank]]
+        set y [expr {$bank == 0 ? $y1 - $height : $y0}]
+        set x $x0
+        foreach {left right} $row {
+            set channel [plan_channel $left $right]
+            dict set places $left [list $x $y MY]
+            dict set places $right [list [expr {$x + $width + $channel}] $y R0]
+            set x [expr {$x + 2 * $width + $channel + $gap}]
+        }
+        set front_end [expr {max($front_end, $x - $::plan_halo)}]
+    }
+
+    # back: the drain along the east edge, then each lane's band of two facing pairs
+    set lanes [llength [lsearch -all -inline [dict keys $groups] vb*]]
+    set drain_width [expr {[plan_unit_area u_drain] / ($::plan_density * ($y1 - $y0)) + $::plan_halo}]
+    set pair_width [expr {2 * $width + [plan_channel {*}[lrange [dict get $groups vb0] 0 1]]}]
+    set back_start [expr {$x1 - $drain_width - 2 * $pair_width - $gap}]
+    set site [plan_um [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set back_start [expr {$x0 + floor(($back_start - $x0) / $site) * $site}]
+    set band [expr {($y1 - $y0) / $lanes}]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set top [expr {$y1 - $lane * $band}]
+        if {$lane == 0} {
+            set y [expr {$y1 - $height}]
+        } elseif {$lane == $lanes - 1} {
+            set y $y0
+        } else {
+            set y [expr {$top - $band / 2 - $height / 2}]
+            set y [expr {$y0 + round(($y - $y0) / 0.27) * 0.27}]
+        }
+        set x $back_start
+        foreach {left right} [dict get $groups vb$lane] {
+            set channel [plan_channel $left $right]
+            dict set places $left [list $x $y MY]
+            dict set places $right [list [expr {$x + $width + $channel}] $y R0]
+            set x [expr {$x + 2 * $width + $channel + $gap}]
+        }
+    }
+    if {$back_start - $::plan_halo <= $front_end} {
+        error "plan: the macro rows need [format %.1f [expr {$front_end + $x1 - $back_start}]] um of the core width [format %.1f [expr {$x1 - $x0}]]"
+    }
+
+    return [dict create places $places front_end $front_end back_start [expr {$back_start - $::plan_halo}] \
+        core [list $x0 $y0 $x1 $y1] macro_height $height lanes $lanes]
+}

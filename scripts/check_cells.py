@@ -1,0 +1,243 @@
+#!/usr/bin/env python3
+# usage: check_cells.py --cells DIR [--macro NAME ...] [--top NAME] [--max-slvt PCT] [--units REPORT] FILE.v|FILE.gds
+
+import argparse
+import collections
+import pathlib
+import re
+import sys
+
+KEYWORDS = {
+    "module", "endmodule", "input", "output", "inout", "wire", "reg", "logic",
+    "assign", "supply0", "supply1", "tri", "wand", "wor", "parameter",
+    "localparam", "defparam", "specify", "endspecify", "timescale",
+}
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\S")
+FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
+
+# vias and pin shapes in a streamed layout are cells without instances
+GEOMETRY_CELL = re.compile(r"(?i)^(via|\$\$\$|.*_via)")
+
+
+def fail(message):
+    print(f"error: {message}")
+    sys.exit(2)
+
+
+def read_lists(folder):
+    approved = set()
+    for path in sorted(folder.glob("approved_*.txt")):
+        approved.update(line.strip() for line in path.read_text().splitlines() if line.strip())
+    if not approved:
+        fail(f"no approved_*.txt in {folder}")
+    physical_path = folder / "physical.txt"
+    if not physical_path.exists():
+        fail(f"{physical_path} is missing")
+    physical = {line.strip() for line in physical_path.read_text().splitlines() if line.strip()}
+    return approved, physical
+
+
+# unit of a flat instance name: its path up to the first instance of a unit (u_*), else the top
+def unit_of(name):
+    parts = name.lstrip("\\").split(".")
+    for index, part in enumerate(parts[:-1]):
+        if part.startswith("u_"):
+            return ".".join(parts[:index + 1])
+    return "(top)"
+
+
+def netlist_counts(path, top):
+    text = path.read_text()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    text = re.sub(r"^\s*`[^\n]*", " ", text, flags=re.M)
+
+    modules = {}
+    units = {}
+    current = None
+    statement = []
+    for token in TOKEN.findall(text):
+        if token == "endmodule":
+            if current is None:
+                fail("endmodule without module")
+            current = None
+            statement = []
+            continue
+        if token != ";":
+            statement.append(token)
+            continue
+        if statement and statement[0] == "module":
+            if len(statement) < 2:
+                fail("module without a name")
+            current = statement[1]
+            modules[current] = collections.Counter()
+            units[current] = []
+        elif current is not None and statement and statement[0] not in KEYWORDS:
+            kind = statement[0]
+            rest = statement[1:]
+            if rest and rest[0] == "#":
+                depth = 0
+                for index, token_ in enumerate(rest[1:], start=1):
+                    depth += token_ == "("
+                    depth -= token_ == ")"
+                    if depth == 0:
+                        rest = rest[index + 1:]
+                        break
+            if len(rest) >= 2 and TOKEN.fullmatch(rest[0]) and rest[1] in "([":
+                modules[current][kind] += 1
+                units[current].append((kind, rest[0]))
+            else:
+                fail(f"unparsed statement in {current}: {' '.join(statement[:8])}")
+        statement = []
+    if current is not None:
+        fail(f"module {current} has no endmodule")
+    if not modules:
+        fail(f"no module in {path}")
+
+    if top is None:
+        used = {kind for counts in modules.values() for kind in counts}
+        tops = [name for name in modules if name not in used]
+        if len(tops) != 1:
+            fail(f"cannot tell the top among {tops}; give --top")
+        top = tops[0]
+    if top not in modules:
+        fail(f"no module {top}")
+
+    flat = collections.Counter()
+
+    def walk(name, times, trail):
+        if name in trail:
+            fail(f"module {name} instantiates itself")
+        for kind, count in modules[name].items():
+            if kind in modules:
+                walk(kind, times * count, trail | {name})
+            else:
+                flat[kind] += times * count
+
+    walk(top, 1, frozenset())
+
+    # cells by unit: a module instance of the top is a unit, and flat names carry their unit's path
+    sizes = {}
+
+    def size(name):
+        if name not in sizes:
+            sizes[name] = sum(count * (size(kind) if kind in modules else 1)
+                              for kind, count in modules[name].items())
+        return sizes[name]
+
+    by_unit = collections.Counter()
+    for kind, name in units[top]:
+        if kind in modules:
+            by_unit[name.lstrip("\\")] += size(kind)
+        else:
+            by_unit[unit_of(name)] += 1
+    return flat, by_unit
+
+
+def gds_counts(path, top, known):
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        fail("the klayout module is not importable; run with the PDK tools' Python")
+    layout = kdb.Layout()
+    layout.read(str(path))
+    if top:
+        cell = layout.cell(top)
+        if cell is None:
+            fail(f"no cell {top} in {path}")
+    else:
+        tops = list(layout.each_top_cell())
+        if len(tops) != 1:
+            fail(f"{len(tops)} top cells; give --top")
+        cell = layout.cell(tops[0])
+
+    flat = collections.Counter()
+    geometry = collections.Counter()
+
+    def walk(parent, times):
+        for instance in parent.each_inst():
+            child = instance.cell
+            count = times * instance.size()
+            name = child.name
+            if name in known or "_ASAP7_75t_" in name:
+                flat[name] += count
+            elif child.child_cells() > 0:
+                walk(child, count)
+            elif GEOMETRY_CELL.match(name):
+                geometry[name] += count
+            else:
+                flat[name] += count
+
+    walk(cell, 1)
+    if geometry:
+        print(f"geometry cells (vias): {sum(geometry.values())} in {len(geometry)} kinds")
+    return flat, None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cells", required=True, type=pathlib.Path)
+    parser.add_argument("--macro", action="append", default=[])
+    parser.add_argument("--top")
+    parser.add_argument("--max-slvt", type=float, default=28.0)
+    parser.add_argument("--units", type=pathlib.Path)
+    parser.add_argument("design", type=pathlib.Path)
+    args = parser.parse_args()
+
+    approved, physical = read_lists(args.cells)
+    macros = set(args.macro)
+    if not args.design.exists():
+        fail(f"{args.design} does not exist")
+    if args.design.suffix in {".gds", ".gds2", ".gz"} and ".gds" in args.design.name:
+        flat, units = gds_counts(args.design, args.top, approved | macros)
+    else:
+        flat, units = netlist_counts(args.design, args.top)
+    if not flat:
+        fail(f"no instance in {args.design}")
+
+    outside = {kind: count for kind, count in flat.items() if kind not in approved and kind not in macros}
+    by_flavour = collections.Counter()
+    logic = 0
+    for kind, count in flat.items():
+        if kind in approved and kind not in physical:
+            flavour = kind.rsplit("_", 1)[-1]
+            by_flavour[FLAVOURS.get(flavour, flavour)] += count
+            logic += count
+    macro_count = sum(count for kind, count in flat.items() if kind in macros)
+    physical_count = sum(count for kind, count in flat.items() if kind in physical)
+    share = 100.0 * by_flavour["SLVT"] / logic if logic else 0.0
+
+    print(f"design: {args.design}")
+    print(f"standard cells: {logic} (fill, tap and decap: {physical_count}), macros: {macro_count}")
+    for flavour in ("LVT", "RVT", "SLVT"):
+        print(f"  {flavour}: {by_flavour[flavour]}")
+    print(f"SLVT share: {share:.2f}% (limit {args.max_slvt:g}%)")
+
+    if args.units:
+        if units is None:
+            fail("cells by unit come from a netlist only")
+        lines = [f"{'unit':40} {'cells':>8}"]
+        for unit, count in sorted(units.items()):
+            lines.append(f"{unit:40} {count:8}")
+        lines.append(f"{'total':40} {sum(units.values()):8}")
+        args.units.write_text("\n".join(lines) + "\n")
+
+    failed = False
+    if outside:
+        failed = True
+        print(f"FAIL: {sum(outside.values())} instances outside the approved list")
+        for kind, count in sorted(outside.items()):
+            print(f"  {kind}: {count}")
+    if logic == 0:
+        failed = True
+        print("FAIL: no standard-cell instance")
+    if share > args.max_slvt:
+        failed = True
+        print(f"FAIL: SLVT share {share:.2f}% above {args.max_slvt:g}%")
+    print("cells check: " + ("FAIL" if failed else "PASS"))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,360 @@
+# usage: openroad -exit scripts/check_floorplan.tcl, with LEF_FILES, DEF_FILE and the flow's
+# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and MIN_CLK_ROUTING_LAYER in the environment
+
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+proc note {message} {
+    puts "  $message"
+}
+
+foreach name {LEF_FILES DEF_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "error: $name is not set"
+        exit 2
+    }
+}
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    puts "error: no design in $::env(DEF_FILE)"
+    exit 2
+}
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+# rules of the floorplan
+set utilization_low 60.0
+set utilization_high 70.0
+set halo_limit 1.0
+set keep_out 1.0
+set signal_layers {M2 M7}
+set clock_layer M4
+set supply_layers {M1 M2 M5 M6 M8 M9}
+set macro_orients {R0 MY}
+set pin_sides {cin_* left vout_* right ring_* top core_clk top core_rst_n top scan_* bottom}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_SPACER}} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# outline and utilization
+puts "outline and utilization"
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+note [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height [um [$core dx]] [um [$core dy]]]
+note [format "cells and taps %.1f um2, macros %.1f um2 (%d), utilization %.2f%%" $cell_area $macro_area [llength $macros] $utilization]
+if {abs($die_width - 2 * $die_height) > 0.54} {
+    fail [format "die is %.3f x %.3f um, not 2:1" $die_width $die_height]
+}
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+    fail [format "utilization %.2f%% outside %.0f to %.0f%%" $utilization $utilization_low $utilization_high]
+}
+
+# macros
+puts "macros"
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni $macro_orients} {
+        fail "$name is in [$inst getOrient], not in R0 or MY"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        fail "$name is off the manufacturing grid"
+    }
+    if {![$inst isFixed]} {
+        fail "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name lies outside the core"
+    }
+    # flush where it touches an edge: never closer to an edge than a halo without meeting it
+    foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$box yMin] - [$core yMin]}] \
+            [expr {[$core xMax] - [$box xMax]}] [expr {[$core yMax] - [$box yMax]}]] {
+        if {$gap > 0 && [um $gap] < $keep_out} {
+            fail [format "%s stands %.3f um off a core edge" $name [um $gap]]
+        }
+    }
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+        foreach side [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] {
+            if {[um $side] > $halo_limit} {
+                fail [format "%s has a halo of %.3f um" $name [um $side]]
+            }
+        }
+    }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+    set first [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+        set second [[lindex $macros $j] getBBox]
+        if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+            fail "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+        }
+    }
+}
+note "[llength $macros] macros checked"
+
+# keep-outs
+puts "keep-outs"
+set margin [expr {round($keep_out * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMin] < [$keep xMax] + $margin && [$keep xMin] - $margin < [$box xMax] &&
+            [$box yMin] < [$keep yMax] + $margin && [$keep yMin] - $margin < [$box yMax]} {
+            if {$intruders < 10} {
+                fail "[$inst getName] lies within $keep_out um of [$macro getName]"
+            }
+            incr intruders
+        }
+    }
+}
+if {$intruders > 10} {
+    fail "[expr {$intruders - 10}] more cells in keep-outs"
+}
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+if {$unplaced} {
+    fail "$unplaced instances are not placed"
+}
+note "$intruders cells in keep-outs, $unplaced unplaced"
+
+# pins
+puts "pins"
+proc pin_side {box} {
+    global die
+    set sides {}
+    if {[$box xMin] <= [$die xMin]} { lappend sides left }
+    if {[$box xMax] >= [$die xMax]} { lappend sides right }
+    if {[$box yMin] <= [$die yMin]} { lappend sides bottom }
+    if {[$box yMax] >= [$die yMax]} { lappend sides top }
+    return $sides
+}
+set low_layer [lindex $signal_layers 0]
+set high_layer [lindex $signal_layers 1]
+set low [[$tech findLayer $low_layer] getRoutingLevel]
+set high [[$tech findLayer $high_layer] getRoutingLevel]
+set checked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set wanted ""
+    foreach {pattern side} $pin_sides {
+        if {[string match $pattern $name]} {
+            set wanted $side
+            break
+        }
+    }
+    if {$wanted eq ""} {
+        fail "pin $name has no side in the plan"
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        fail "pin $name has no shape"
+        continue
+    }
+    foreach bpin $pins {
+        foreach box [$bpin getBoxes] {
+            set sides [pin_side $box]
+            if {$wanted ni $sides} {
+                fail "pin $name lies on [expr {$sides eq {} ? {no edge} : $sides}], not on $wanted"
+            }
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level < $low || $level > $high} {
+                fail "pin $name is on [[$box getTechLayer] getName]"
+            }
+            # north and south pins stay clear of macros that touch their edge
+            if {$wanted in {top bottom} && $wanted in $sides} {
+                foreach macro $macros {
+                    set keep [$macro getBBox]
+                    set touches [expr {$wanted eq "top" ? [$keep yMax] >= [$core yMax] : [$keep yMin] <= [$core yMin]}]
+                    if {$touches && [$box xMax] > [$keep xMin] && [$box xMin] < [$keep xMax]} {
+                        fail "pin $name lies over [$macro getName]"
+                    }
+                }
+            }
+        }
+    }
+    incr checked
+}
+note "$checked signal pins checked"
+
+# routing layers
+puts "routing layers"
+foreach {name value} [list MIN_ROUTING_LAYER $::env(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER) \
+        MIN_CLK_ROUTING_LAYER $::env(MIN_CLK_ROUTING_LAYER)] {
+    note "$name = $value"
+}
+if {$::env(MIN_ROUTING_LAYER) ne $low_layer || $::env(MAX_ROUTING_LAYER) ne $high_layer} {
+    fail "signals route on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not $low_layer to $high_layer"
+}
+if {$::env(MIN_CLK_ROUTING_LAYER) ne $clock_layer} {
+    fail "the clock routes from $::env(MIN_CLK_ROUTING_LAYER), not $clock_layer"
+}
+set above 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {[$shape isVia]} {
+            continue
+        }
+        set layer [$shape getTechLayer]
+        if {[$layer getRoutingLevel] > $high || [$layer getRoutingLevel] < $low} {
+            incr above
+        }
+    }
+}
+if {$above} {
+    fail "$above signal wire shapes lie outside $low_layer to $high_layer"
+}
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    if {$net eq "NULL"} {
+        fail "no net $supply"
+        continue
+    }
+    set layers {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            # fill patches at via stacks meet the cut layers' minimum area and are no straps
+            if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} {
+                dict set layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+    foreach layer $supply_layers {
+        if {![dict exists $layers $layer]} {
+            fail "$supply has no straps or rails on $layer"
+        }
+    }
+    foreach layer [dict keys $layers] {
+        if {$layer ni $supply_layers} {
+            fail "$supply has shapes on $layer"
+        }
+    }
+    note "$supply on [lsort [dict keys $layers]]"
+}
+
+# scan flops
+puts "scan flops"
+# SE reaches the port scan_en through buffers and an even number of inverters:
+# the number of inversions on the way, or -1 where it reaches something else
+set reached {}
+proc scan_enable_inversions {net} {
+    global reached
+    set trail {}
+    set result -1
+    while {$net ne "NULL" && [llength $trail] <= 64} {
+        if {[dict exists $reached $net]} {
+            set result [dict get $reached $net]
+            break
+        }
+        if {"scan_en" in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+            set result 0
+            break
+        }
+        set source NULL
+        set inverting 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set cell [[[$iterm getInst] getMaster] getName]
+                if {[regexp {^(BUF|INV|CKINV)} $cell kind]} {
+                    set source [[[$iterm getInst] findITerm A] getNet]
+                    set inverting [expr {$kind ne "BUF"}]
+                }
+            }
+        }
+        lappend trail $net $inverting
+        set net $source
+    }
+    foreach {inverting passed} [lreverse $trail] {
+        if {$result >= 0} {
+            set result [expr {$result + $inverting}]
+        }
+        dict set reached $passed $result
+    }
+    return $result
+}
+set plain 0
+set off_enable 0
+set scan 0
+set synchronizer 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFFHQN* $master] || [string match DFFHQx* $master]} {
+        if {[string match u_reset_sync.* [$inst getName]]} {
+            incr synchronizer
+        } else {
+            incr plain
+            if {$plain <= 10} {
+                fail "[$inst getName] is a plain $master"
+            }
+        }
+    } elseif {[string match SDFH* $master]} {
+        incr scan
+        set inversions [scan_enable_inversions [[$inst findITerm SE] getNet]]
+        if {$inversions < 0 || $inversions % 2} {
+            incr off_enable
+            if {$off_enable <= 10} {
+                fail "[$inst getName] has SE off scan_en"
+            }
+        }
+    }
+}
+if {$plain > 10} {
+    fail "[expr {$plain - 10}] more plain flops"
+}
+if {$off_enable > 10} {
+    fail "[expr {$off_enable - 10}] more scan flops with SE off scan_en"
+}
+if {$scan == 0} {
+    fail "no scan flop"
+}
+note "$scan scan flops, $plain plain flops, $synchronizer synchronizer flops"
+
+puts "floorplan check: [expr {$failures ? {FAIL} : {PASS}}] ($failures failures)"
+exit [expr {$failures ? 1 : 0}]
