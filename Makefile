@@ -89,3 +89,31 @@ floorplan-check-cases:
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ROOT)/tests/cases/floorplan_bad.def \
 		MIN_ROUTING_LAYER=M1 MAX_ROUTING_LAYER=M9 MIN_CLK_ROUTING_LAYER=M2 \
 		$(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl; test $$? -eq 1
+
+# continuous integration: specification's checks on the sources, the model, then the layout as far as it goes
+SIGNOFF = signoff
+SIGNOFF_CONFIG = $(ROOT)/signoff/tess.toml
+PLACED_DEF = $(RESULTS)/3_place.def
+
+.PHONY: ci model-test bench signoff-source signoff-early
+
+model-test:
+	$(PYTHON) $(ROOT)/model/test_model.py
+
+bench:
+	bash $(ROOT)/tb/run.sh
+
+signoff-source:
+	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --only lock,design,bench,mutants
+
+signoff-early:
+	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --early $(PLACED_DEF)
+
+ci: model-test signoff-source synth floorplan place cells-check cells-check-cases floorplan-check floorplan-check-cases signoff-early
+
+# the small picture that the README shows
+README_WIDTH ?= 1200
+readme-picture:
+	mkdir -p $(ROOT)/doc/images
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(ROOT)/doc/images/tess_placed.png IMAGE_WIDTH=$(README_WIDTH) \
+		$(OPENROAD_PICTURE) $(ROOT)/flow/picture.tcl

@@ -25,3 +25,61 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in layout; the RTL ties the scan outputs low"
+
+# budgets that the locked limits leave to the implementation, from the interface document
+[[timing.port]]
+name = "cin_ready"
+modes = ["func"]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "vout_ready"
+modes = ["func"]
+input_ns = [0.0, 0.345]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+# in shift the functional budgets stand, on the 10 ns clocks
+[[timing.port]]
+name = "cin_ready"
+modes = ["shift"]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "cin_*"
+modes = ["shift"]
+input_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "vout_ready"
+modes = ["shift"]
+input_ns = [0.0, 0.345]
+
+[[timing.port]]
+name = "vout_*"
+modes = ["shift"]
+output_ns = [0.0, 0.345]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
