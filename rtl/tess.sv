@@ -110,6 +110,8 @@ module tess #(
   logic [1:0]             queue_pop;
   logic                   curve_valid;
   logic [RECORD_BITS-1:0] curve_record;
+  logic                   coefficient_valid;
+  logic [RECORD_BITS-1:0] coefficient_record;
 
   tess_intake u_intake (
     .clk            (core_clk),
@@ -128,14 +130,16 @@ module tess #(
   assign curve_accepted = record_valid;
 
   tess_curve_buffer u_curve_buffer (
-    .clk           (core_clk),
-    .rst           (rst),
-    .write_valid   (record_valid),
-    .write_data    (record_data),
-    .queue_release (queue_pop),
-    .release_entry (buffer_release),
-    .out_valid     (curve_valid),
-    .out_record    (curve_record)
+    .clk                (core_clk),
+    .rst                (rst),
+    .write_valid        (record_valid),
+    .write_data         (record_data),
+    .queue_release      (queue_pop),
+    .release_entry      (buffer_release),
+    .out_valid          (curve_valid),
+    .out_record         (curve_record),
+    .coefficient_valid  (coefficient_valid),
+    .coefficient_record (coefficient_record)
   );
 
   // count and coefficients
@@ -163,8 +167,8 @@ module tess #(
     .rst         (rst),
     .gate_force  (gate_force),
     .scan_en     (scan_en),
-    .in_valid    (curve_valid),
-    .in_record   (curve_record),
+    .in_valid    (coefficient_valid),
+    .in_record   (coefficient_record),
     .count_valid (count_valid),
     .count       (count),
     .out_valid   (entry_valid),

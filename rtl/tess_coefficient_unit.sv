@@ -13,20 +13,19 @@ module tess_coefficient_unit (
 
   import tess_pkg::*;
 
-  localparam int LATENCY = SEGMENT_LATENCY + 7;
+  localparam int LATENCY = 7;
 
-  // the record waits for its count; the coefficients are formed in the last two stages, beside
-  // the reciprocal, so that 225 record bits wait rather than 269 bits of entry fields
-  localparam int RECORD = 192 + 16 + 1 + 16;
-  localparam int WAIT = SEGMENT_LATENCY + 5;
+  // the curve buffer reads the record a second time to land here five cycles after its count,
+  // when the last two stages form the coefficients beside the reciprocal
+  localparam int RECORD_LEAD = 5;
 
   // clock gate and valid pipeline
-  logic             gated_clk;
+  logic               gated_clk;
   logic [LATENCY-1:0] valid;
 
   tess_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (in_valid | (|valid) | gate_force),
+    .enable      (count_valid | (|valid) | gate_force),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -35,25 +34,13 @@ module tess_coefficient_unit (
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[LATENCY-2:0], in_valid};
+      valid <= {valid[LATENCY-2:0], count_valid};
     end
   end
 
   assign out_valid = valid[LATENCY-1];
 
-  // the count belongs to the curve that entered SEGMENT_LATENCY cycles earlier
-  count_aligned : assert property (@(posedge clk) disable iff (rst) count_valid == valid[SEGMENT_LATENCY-1]);
-
-  // record, from stage 0 to the count and four stages beyond
-  logic [RECORD-1:0] records [WAIT];
-
-  always_ff @(posedge gated_clk) begin
-    records[0] <= {in_record[REC_TAG_LSB +: 16], in_record[REC_KIND], in_record[REC_W_LSB +: 16],
-                   in_record[191:0]};
-    for (int i = 1; i < WAIT; i++) begin
-      records[i] <= records[i-1];
-    end
-  end
+  record_aligned : assert property (@(posedge clk) disable iff (rst) in_valid == valid[RECORD_LEAD-1]);
 
   logic signed [23:0] x [4];
   logic signed [23:0] y [4];
@@ -65,14 +52,14 @@ module tess_coefficient_unit (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      x[i] = records[WAIT-1][48*i +: 24];
-      y[i] = records[WAIT-1][48*i+24 +: 24];
+      x[i] = in_record[48*i +: 24];
+      y[i] = in_record[48*i+24 +: 24];
     end
   end
 
-  assign w = records[WAIT-1][192 +: 16];
-  assign conic = records[WAIT-1][208];
-  assign tag = records[WAIT-1][209 +: 16];
+  assign w = in_record[REC_W_LSB +: 16];
+  assign conic = in_record[REC_KIND];
+  assign tag = in_record[REC_TAG_LSB +: 16];
   assign middle_x = {~x[1][23], x[1][22:0]};
   assign middle_y = {~y[1][23], y[1][22:0]};
 
@@ -132,7 +119,7 @@ module tess_coefficient_unit (
   logic [155:0] coefficients;
   logic         kind;
   logic [111:0] ends;
-  logic [10:0]  counts [SEGMENT_LATENCY:LATENCY-1];
+  logic [10:0]  counts [LATENCY];
   logic [39:0]  reciprocal;
 
   always_ff @(posedge gated_clk) begin
@@ -143,8 +130,8 @@ module tess_coefficient_unit (
 
   // from the count on: n beside the record, and the reciprocal
   always_ff @(posedge gated_clk) begin
-    counts[SEGMENT_LATENCY] <= count;
-    for (int i = SEGMENT_LATENCY + 1; i < LATENCY; i++) begin
+    counts[0] <= count;
+    for (int i = 1; i < LATENCY; i++) begin
       counts[i] <= counts[i-1];
     end
   end

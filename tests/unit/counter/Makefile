@@ -22,11 +22,12 @@ coefficient_unit_sources := $(gate_sources) $(RTL)/tess_coefficient_reciprocal.s
 
 reciprocal_sources := $(RTL)/tess_coefficient_reciprocal.sv
 root_sources := $(RTL)/tess_float_root_lookup.sv $(RTL)/tess_float_root_estimate.sv $(RTL)/tess_float_root_check.sv
+segment_reciprocal_sources := $(RTL)/tess_segment_reciprocal.sv
 tail_sources := $(RTL)/tess_float_round.sv $(RTL)/tess_segment_root_table.sv $(RTL)/tess_segment_root.sv \
   $(RTL)/tess_segment_limit.sv
 
-TESTS := segment_counter segment_stages coefficient_unit reciprocal root tail
-EXHAUSTIVE := reciprocal root tail
+TESTS := segment_counter segment_stages coefficient_unit reciprocal segment_reciprocal root tail
+EXHAUSTIVE := reciprocal segment_reciprocal root tail
 
 .PHONY: all $(TESTS)
 all: $(TESTS)
@@ -49,13 +50,14 @@ $(BUILD)/vectors/entry_$(CURVES)_$(SEED).txt:
 	mkdir -p $(dir $@)
 	$(MODEL) entry-vectors $(CURVES) $(SEED) > $@
 
-# FAULT=vector changes one digit of one expected entry, and FAULT=gate holds the gate open when idle;
-# either must make the test fail
+# FAULT=vector changes one digit of one expected entry, FAULT=gate holds the gate open when idle,
+# and FAULT=lead sends each record a cycle early; each must make the test fail
 coefficient_unit: $(BUILD)/vectors/entry_$(CURVES)_$(SEED).txt
 	verilator $(VERILATOR_FLAGS) $($@_sources) $(CURDIR)/$@_tb.sv --top-module $@_tb \
 	  --Mdir $(BUILD)/$@ -o $@_tb
 	$(if $(filter vector,$(FAULT)),awk 'NR == 7 { $$3 = substr($$3, 1, 50) (substr($$3, 51, 1) == "0" ? "1" : "0") substr($$3, 52) } { print }' $< > $(BUILD)/vectors/broken_entry.txt)
 	$(BUILD)/$@/$@_tb +verilator+seed+$(SEED) +gaps=$(GAPS) $(if $(filter gate,$(FAULT)),+hold_gate) \
+	  $(if $(filter lead,$(FAULT)),+early_record) \
 	  +vectors=$(if $(filter vector,$(FAULT)),$(BUILD)/vectors/broken_entry.txt,$<) | tee $(BUILD)/$@.log
 	grep -q '^PASS' $(BUILD)/$@.log
 

@@ -3,6 +3,7 @@ module coefficient_unit_tb;
   import tess_pkg::*;
 
   localparam int MAX_VECTORS = 100000;
+  localparam int RECORD_LEAD = 5;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
@@ -40,8 +41,9 @@ module coefficient_unit_tb;
   int  checked = 0;
   int  errors = 0;
 
-  // what the counter would deliver, by cycle
+  // what the counter and the second read of the curve buffer would deliver, by cycle
   int  count_of_cycle [int];
+  int  record_of_cycle [int];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -61,6 +63,13 @@ module coefficient_unit_tb;
     end else begin
       count_valid = 1'b0;
       count = $urandom;
+    end
+    if (record_of_cycle.exists(cycle)) begin
+      in_valid = 1'b1;
+      in_record = records[record_of_cycle[cycle]];
+    end else begin
+      in_valid = 1'b0;
+      in_record = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     end
   end
 
@@ -95,12 +104,14 @@ module coefficient_unit_tb;
     int    file;
     int    gap_percent;
     int    sent;
+    int    record_lead;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors= file");
     end
     if (!$value$plusargs("gaps=%d", gap_percent)) begin
       gap_percent = 30;
     end
+    record_lead = $test$plusargs("early_record") ? RECORD_LEAD - 1 : RECORD_LEAD;
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "cannot open %s", path);
@@ -114,7 +125,7 @@ module coefficient_unit_tb;
     if (total == 0) begin
       $fatal(1, "no vectors read from %s", path);
     end
-    if (dut.LATENCY > SEGMENT_LATENCY + 7) begin
+    if (dut.LATENCY > 7) begin
       $display("ERROR latency %0d is more than 7 cycles after the count", dut.LATENCY);
       errors++;
     end
@@ -127,21 +138,16 @@ module coefficient_unit_tb;
     sent = 0;
     while (sent < total) begin
       @(negedge clk);
-      if ($urandom_range(99) < gap_percent) begin
-        in_valid = 1'b0;
-        in_record = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-      end else begin
-        in_valid = 1'b1;
-        in_record = records[sent];
-        count_of_cycle[cycle + SEGMENT_LATENCY] = sent;
+      // a cycle ahead, so that the driver at this edge never races the plan
+      if ($urandom_range(99) >= gap_percent) begin
+        count_of_cycle[cycle + 1] = sent;
+        record_of_cycle[cycle + 1 + record_lead] = sent;
         expected_index.push_back(sent);
-        sent_cycle.push_back(cycle);
+        sent_cycle.push_back(cycle + 1);
         sent++;
       end
     end
-    @(negedge clk);
-    in_valid = 1'b0;
-    repeat (dut.LATENCY + 4) @(posedge clk);
+    repeat (RECORD_LEAD + dut.LATENCY + 4) @(posedge clk);
     if ($test$plusargs("hold_gate")) begin
       gate_force <= 1'b1;
     end

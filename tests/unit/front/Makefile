@@ -18,15 +18,18 @@ TESTS := intake curve_buffer coefficient_queue wrappers
 .PHONY: all $(TESTS)
 all: $(TESTS)
 
-# FAULT=NAME builds with the define FAULT_NAME, which must make the test fail
+# FAULT=NAME builds with the define FAULT_NAME, which must make the test fail; a fault run goes on
+# past the first failed assertion so that every check it trips is in the log
 $(TESTS):
 	verilator $(VERILATOR_FLAGS) $($@_sources) $(CURDIR)/$@_tb.sv --top-module $@_tb \
 	  $(if $(FAULT),+define+FAULT_$(FAULT)) --Mdir $(BUILD)/$@$(if $(FAULT),_$(FAULT)) -o $@_tb
-	$(BUILD)/$@$(if $(FAULT),_$(FAULT))/$@_tb +verilator+seed+$(SEED) +verilator+rand+reset+2
+	$(BUILD)/$@$(if $(FAULT),_$(FAULT))/$@_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 \
+	  $(if $(FAULT),+verilator+error+limit+20)
 
 # every fault must make its test fail
 FAULTS := intake:DATA intake:RELEASE intake:RESET intake:EMPTY \
-  curve_buffer:DATA curve_buffer:CREDIT curve_buffer:FULL \
+  curve_buffer:DATA curve_buffer:CREDIT curve_buffer:FULL curve_buffer:PARITY curve_buffer:RELEASE \
+  curve_buffer:SECOND curve_buffer:BANK curve_buffer:COLLIDE \
   coefficient_queue:DATA coefficient_queue:COUNT coefficient_queue:POP coefficient_queue:FULL \
   wrappers:COLLIDE
 

@@ -14,6 +14,8 @@ module curve_buffer_tb;
   logic                   release_entry;
   logic                   out_valid;
   logic [RECORD_BITS-1:0] out_record;
+  logic                   coefficient_valid;
+  logic [RECORD_BITS-1:0] coefficient_record;
 
   always #5 clk = ~clk;
 
@@ -24,14 +26,23 @@ module curve_buffer_tb;
     .write_data    (write_data),
     .queue_release (queue_release),
     .release_entry (release_entry),
-    .out_valid     (out_valid),
-    .out_record    (out_record)
+    .out_valid          (out_valid),
+    .out_record         (out_record),
+    .coefficient_valid  (coefficient_valid),
+    .coefficient_record (coefficient_record)
   );
+
+  // the second read lands five cycles after the count and releases the entry at its issue, an
+  // odd number of cycles after the first read
+  localparam int RELEASE_DELAY = SEGMENT_LATENCY + 5 - ((SEGMENT_LATENCY + 5) % 2 == 0 ? 1 : 0);
+  localparam int SECOND_LATENCY = SEGMENT_LATENCY + 5 + LATENCY;
 
   int errors = 0;
   int written = 0;
   int issued = 0;
   int received = 0;
+  int second_received = 0;
+  int parity_waits = 0;
   int credit_stalls = 0;
   int reset_events = 0;
 
@@ -40,8 +51,15 @@ module curve_buffer_tb;
   int                     credit = DEPTH;
   int                     queue_held = 0;
   int                     most_queue = 0;
+  int                     held = 0;
+  logic                   last_release = 1'b0;
+  int                     first_reads = 0;
+  logic                   phase = 1'b0;
   logic                   expect_valid [LATENCY];
   logic [RECORD_BITS-1:0] expect_record [LATENCY];
+  logic                   expect_release [RELEASE_DELAY];
+  logic                   expect_second [SECOND_LATENCY];
+  logic [RECORD_BITS-1:0] expect_fields [SECOND_LATENCY];
 
   int write_percent = 50;
   int return_percent = 50;
@@ -54,30 +72,75 @@ module curve_buffer_tb;
   endtask
 
   // after a rising edge, with the inputs it sampled still applied
-  task automatic check_edge(input logic before_release);
+  task automatic check_edge(input logic before_read);
+    int release_stage;
+    int second_stage;
+
     if (rst) begin
       stored_records.delete();
       credit = DEPTH;
       queue_held = 0;
+      held = 0;
+      last_release = 1'b0;
+      first_reads = 0;
+      phase = 1'b0;
       for (int stage = 0; stage < LATENCY; stage++) begin
         expect_valid[stage] = 1'b0;
       end
-      if (out_valid) begin
-        fail("out_valid high after an edge in reset");
+      for (int stage = 0; stage < RELEASE_DELAY; stage++) begin
+        expect_release[stage] = 1'b0;
+      end
+      for (int stage = 0; stage < SECOND_LATENCY; stage++) begin
+        expect_second[stage] = 1'b0;
+      end
+      if (out_valid || coefficient_valid || release_entry) begin
+        fail("out_valid, coefficient_valid or release_entry high after an edge in reset");
       end
       return;
     end
+    phase = ~phase;
 
     // record delivered a fixed time after its read
     for (int stage = LATENCY - 1; stage > 0; stage--) begin
       expect_valid[stage] = expect_valid[stage - 1];
       expect_record[stage] = expect_record[stage - 1];
     end
-    expect_valid[0] = before_release;
-    if (before_release) begin
+    for (int stage = RELEASE_DELAY - 1; stage > 0; stage--) begin
+      expect_release[stage] = expect_release[stage - 1];
+    end
+    for (int stage = SECOND_LATENCY - 1; stage > 0; stage--) begin
+      expect_second[stage] = expect_second[stage - 1];
+      expect_fields[stage] = expect_fields[stage - 1];
+    end
+    expect_valid[0] = before_read;
+    expect_release[0] = before_read;
+    expect_second[0] = before_read;
+    if (before_read) begin
       expect_record[0] = stored_records.pop_front();
+      expect_fields[0] = expect_record[0];
+      expect_fields[0][REC_TAG_LSB-1:REC_KIND+1] = '0;
       issued++;
+      first_reads++;
       credit--;
+    end
+    release_stage = RELEASE_DELAY - 1;
+    second_stage = SECOND_LATENCY - 1;
+`ifdef FAULT_RELEASE
+    release_stage--;
+`endif
+`ifdef FAULT_SECOND
+    second_stage--;
+`endif
+    if (release_entry != expect_release[release_stage]) begin
+      fail($sformatf("release_entry %0b, expected %0b", release_entry, expect_release[release_stage]));
+    end
+    if (coefficient_valid != expect_second[second_stage]) begin
+      fail($sformatf("coefficient_valid %0b, expected %0b", coefficient_valid, expect_second[second_stage]));
+    end else if (coefficient_valid && coefficient_record != expect_fields[second_stage]) begin
+      fail("second read out of order or corrupted");
+    end
+    if (coefficient_valid) begin
+      second_received++;
     end
     if (out_valid != expect_valid[LATENCY - 1]) begin
       fail($sformatf("out_valid %0b, expected %0b", out_valid, expect_valid[LATENCY - 1]));
@@ -92,6 +155,7 @@ module curve_buffer_tb;
     // the sampled write is readable from the next cycle on
     if (write_valid) begin
       stored_records.push_back(write_data);
+      held++;
       written++;
 `ifdef FAULT_DATA
       if (written == 500) begin
@@ -99,11 +163,14 @@ module curve_buffer_tb;
       end
 `endif
     end
+    // the intake reuses a released entry a cycle later at the earliest
+    held -= int'(last_release);
+    last_release = release_entry;
     credit += int'(queue_release);
     queue_held -= int'(queue_release);
 
-    if (stored_records.size() > DEPTH) begin
-      fail("model holds more than the buffer depth");
+    if (held > DEPTH || stored_records.size() > held) begin
+      fail($sformatf("model holds %0d entries, %0d of them not yet read", held, stored_records.size()));
     end
     if (credit < 0 || credit > DEPTH) begin
       fail($sformatf("credit %0d out of range", credit));
@@ -116,16 +183,23 @@ module curve_buffer_tb;
     end
   endtask
 
-  // the read rule: oldest stored record, while a credit is held
-  task automatic check_read();
-    logic should_read;
+  // the read rule: oldest stored record, while a credit is held, on a cycle of the index's parity
+  logic should_read;
 
+  task automatic check_read();
+    should_read = stored_records.size() > 0 && credit > 0 && (first_reads % 2 == int'(phase));
+`ifdef FAULT_PARITY
     should_read = stored_records.size() > 0 && credit > 0;
-    if (release_entry != should_read) begin
-      fail($sformatf("release_entry %0b with %0d stored and %0d credits", release_entry, stored_records.size(), credit));
+`endif
+    if (dut.issue != should_read) begin
+      fail($sformatf("first read %0b with %0d stored, %0d credits, phase %0b", dut.issue,
+                     stored_records.size(), credit, phase));
     end
     if (!rst && stored_records.size() > 0 && credit == 0) begin
       credit_stalls++;
+    end
+    if (!rst && stored_records.size() > 0 && credit > 0 && !should_read) begin
+      parity_waits++;
     end
   endtask
 
@@ -133,7 +207,7 @@ module curve_buffer_tb;
     int returned;
 
     // the intake never offers a write the buffer cannot hold
-    write_valid = !rst && ($urandom_range(99) < write_percent) && stored_records.size() < DEPTH;
+    write_valid = !rst && ($urandom_range(99) < write_percent) && held < DEPTH;
 `ifdef FAULT_FULL
     if (stored_records.size() == DEPTH && !rst) begin
       write_valid = 1'b1;
@@ -158,7 +232,9 @@ module curve_buffer_tb;
     queue_release = rst ? 2'd0 : 2'(returned);
   endtask
 
-  logic before_release = 1'b0;
+  logic before_read = 1'b0;
+  int   collide_cycle = -1;
+  logic [7:0] forced_index;
 
   // padding above the record must be stored as zero
   task automatic check_padding();
@@ -174,7 +250,7 @@ module curve_buffer_tb;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
       if (cycle >= 2) begin
-        check_edge(before_release);
+        check_edge(before_read);
       end
 
       // reset for a few cycles now and then
@@ -195,12 +271,32 @@ module curve_buffer_tb;
 
       drive(cycle);
       check_read();
-      before_release = release_entry;
+      before_read = should_read;
+`ifdef FAULT_BANK
+      // the second read is sent to the bank and address of the first
+      if (cycle == 17600) begin
+        forced_index = dut.read_index;
+        force dut.second_index = forced_index;
+      end else if (cycle == 17601) begin
+        release dut.second_index;
+      end
+`endif
+`ifdef FAULT_COLLIDE
+      // once, the second read is sent to the address being written, in the bank the first read leaves free
+      if (collide_cycle < 0 && cycle >= 17600 && write_valid && dut.second_issue
+          && !(dut.issue && dut.read_index[0] == dut.write_index[0])) begin
+        forced_index = dut.write_index;
+        force dut.second_index = forced_index;
+        collide_cycle = cycle;
+      end else if (collide_cycle == cycle - 1) begin
+        release dut.second_index;
+      end
+`endif
     end
 
     check_padding();
-    $display("written %0d, issued %0d, received %0d, cycles stalled on credit %0d, most queue entries %0d, resets %0d",
-             written, issued, received, credit_stalls, most_queue, reset_events);
+    $display("written %0d, issued %0d, received %0d and %0d, cycles stalled on credit %0d, on parity %0d, most queue entries %0d, resets %0d",
+             written, issued, received, second_received, credit_stalls, parity_waits, most_queue, reset_events);
     if (credit_stalls == 0 || most_queue < DEPTH || reset_events == 0) begin
       fail("credits were never exhausted or no reset in traffic");
     end
