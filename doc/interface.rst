@@ -243,7 +243,7 @@ Requests that meet
 ========================================================= ====================================================================
 case                                                      outcome
 ========================================================= ====================================================================
-SRAM read and write of one entry in one cycle             never happens: an entry is read only on a later cycle than its write
+SRAM read and write of one entry in one cycle             never happens: an entry is read only after its write and before its release
 ring write during a configuration transfer                the register takes the write, the set stays pending, and the next transfer carries it
 two writes to one register on adjacent ring cycles        the later one wins, and both reach the core only as whole sets
 read of a register on the cycle it is written             the response to a read carries the value before any later command; commands are executed in ring order

@@ -123,21 +123,29 @@ Units and pipeline
 
 Every unit is a fixed-latency pipeline without internal stalls. Flow control is by credits at three points: the intake against the curve buffer, the curve buffer against the coefficient queue, and the scheduler against each lane's vertex buffer.
 
-=========================== ================================================================ ===================
-unit                        function                                                         depth (cycles)
-=========================== ================================================================ ===================
-``tess_intake``             port registers, accepted-record register, ``cin_ready``          2
-``tess_curve_buffer``       256 records, 10 SRAMs in 2 banks by index parity                 3 (read to data)
-``tess_segment_counter``    second differences, F arithmetic, count and clamp                14 at most
-``tess_coefficient_unit``   coefficients beside the count, then the reciprocal of n          count + 7 at most
-``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity     3
-``tess_scheduler``          prefetch, runs of up to LANES slots, broadcast, lane credits     2
-``tess_lane``               restore, t, Horner, denominator, divide, endpoint copy           20 at most
-``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index              3
-``tess_drain``              global order, packing, east output register                      3
-=========================== ================================================================ ===================
+The depths are the RTL's. Cells are from the synthesis of run ``syn-3`` (LANES = 1, on the approved list), against the first estimate of the plan.
 
-The RTL's real depths and the measured idle latency are kept in this table as the units are built.
+=========================== ================================================================ ======== ========= ==========
+unit                        function                                                         depth    cells     estimate
+=========================== ================================================================ ======== ========= ==========
+``tess_intake``             port registers, accepted-record register, ``cin_ready``          2        868       2,000
+``tess_curve_buffer``       256 records in 10 SRAMs, 2 banks by index parity, two reads      3        2,115     1,000
+``tess_segment_counter``    second differences, F arithmetic, count and clamp                20       38,918    6,000
+``tess_coefficient_unit``   reciprocal of n, coefficients from the second read               count+7  9,907     6,500
+``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity     3        2,448     1,500
+``tess_scheduler``          prefetch of 2 LANES + 2 entries, runs, broadcast, lane credits   1 + 2    5,803     3,500
+``tess_lane``               restore, t, Horner, denominator, SRT divide, endpoint copy       17       35,383    18,500
+``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index              1        298       600
+``tess_drain``              global order, four-beat skid buffer, east output register        4        5,114     2,200
+``tess_config``             configuration capture, tolerance reciprocal, counters            n/a      1,352     (ring)
+``tess_ring_node``          ring registers, commands, handshakes                             n/a      642       2,000
+=========================== ================================================================ ======== ========= ==========
+
+The idle latency measured by the testbench, from a curve's acceptance to its first vertex on the east port, is 63 cycles against the bound of 64 (run ``bench-3``). The segment counter's 20 stages are the largest share: its conic count chains two roots, three products, a subtraction, a sum, a divide and a final root, each rounded exactly, and a 16-bit product alone takes most of a cycle at the slow corner.
+
+The cells total 113,530 at LANES = 1 and 185,374 at LANES = 3, against the plan's 82,000 at three lanes. LANES is set to 1, the accepted value nearest 82,000 and the only one that sign-off fits on one machine (about 110,000 cells). At one lane the block has 24 SRAM macros (10 curve buffer, 10 coefficient queue, 4 vertex buffer) and sends one vertex a cycle. Cutting the segment counter and the coefficient unit toward their estimates is open work, and LANES is chosen again from the result.
+
+Each record is read from the curve buffer twice. The first read, for the segment counter, is issued on a cycle whose parity equals the record's index parity, which costs at most one cycle and none while records are queued. The second read, for the coefficient unit, follows SEGMENT_LATENCY + 5 cycles later, an odd number, so the two reads of one cycle always fall in different banks, and its record arrives as the coefficient unit forms the entry. The entry is released to the intake at the second read; the coefficient queue's credit is taken at the first.
 
 Order of slots
 ~~~~~~~~~~~~~~
@@ -147,6 +155,42 @@ Vertices are numbered in output order by s, counted modulo LANES x 512. Vertex s
 Clock gating and resets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Clock gates are the kit's ICG behind ``tess_clock_gate``, with the test enable on ``scan_en``: one for each lane, one for each vertex buffer's write side, and one for the segment counter and coefficient unit together. Each gate's enable is forced on while the core is in reset and while ENABLE bit 1 is low.
+Clock gates are the kit's ICG behind ``tess_clock_gate``, with the test enable on ``scan_en``: one for each lane, one for each vertex buffer's write side, one for the segment counter and one for the coefficient unit. Each gate's enable is forced on while the core is in reset and while ENABLE bit 1 is low.
 
 The core reset passes through ``tess_reset_sync`` (two flip-flops, both edges synchronized, bypassed by ``scan_mode``). Its output clears the registers that drive ``cin_ready`` and ``vout_valid`` directly, and a distribution register one edge later clears the rest of the core, synchronously. Registers that hold only data have no reset.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side east-west, sized from the measured area of the synthesized netlist: cells, the growth of every flop into its scan twin, taps at the platform's 25 um in every row, and the macros, at 62% utilization of the core. The core sits 1.08 um inside the die. Run ``place-2`` (LANES = 1) measured 25,176 um2 and gave a die of 288.36 x 144.18 um; the outline is fixed from the measured area at RTL freeze.
+
+Data flows from west to east. The curve buffer's and coefficient queue's macros stand in facing pairs along the north edge (bank 0) and the south edge (bank 1) of the front region, pins turned to a shared channel, each channel as wide as the write-side registers of both macros and five hold buffers per input need at 65% density. The vertex buffers' four macros of each lane stand in the back region. Macros are in R0 or MY on the manufacturing grid, with 1 um halos, and the scripts find them and the pins by query. ``cin_*`` pins are on the west edge between the macro rows, ``vout_*`` on the east edge, the ring, clocks and resets on the north edge over the lane region, and scan on the south edge.
+
+Area per region after placement, run ``place-2``:
+
+=========== ============== ==================== ============== ========= ============
+region      x (um)         units                cells (um2)    macros    core (um2)
+=========== ============== ==================== ============== ========= ============
+front       1.08 to 130.40 intake, curve buffer, counter, coefficient unit, queue, scheduler, configuration   10,424    5,618     18,366
+lanes       130.40 to 225.26 lane 0             5,666          0         13,472
+back        225.26 to 287.28 vertex buffer, drain 1,077        1,124     8,808
+=========== ============== ==================== ============== ========= ============
+
+The region boundaries were set for three lanes. At one lane the front's logic is at about 82% of its free area while the lane region is at 42%, and the placer spreads the counter and coefficient unit into the lane region; the boundaries are derived again from the unit areas once LANES is final.
+
+Clocks
+------
+
+``core_clk`` enters on the north edge and drives one tree with a trunk along the east-west axis. The targets are an insertion delay of 300 ps or less and a skew of 30 ps or less among registers, with the registers on port paths within 30 ps of the mean arrival, which is the reference of every port budget. ``ring_clk`` drives a small tree in the ring node.
+
+The register files have a single typical view, so their 50 ps hold does not shrink at the fast corner and carries the 10% derate (55 ps). Their clock pins are taken off the tree before it is built and hung back at a point that clocks them ahead of the registers that write them. The advance A is set by the fast corner: a write register's clock-to-output there is about 32 ps and its wire about 2 ps, so A + 32 + 2 >= 55 + 8 (hold uncertainty) needs A of at least 29 ps, and 35 ps is taken. Tree delays are about twice as long at the slow corner, so the advance is about 70 ps there, which the write paths spare because their registers sit in the macros' channels. Hold left over is fixed with BUFx2 and wider, since the kit's hold buffers are fractional-drive cells and are not approved.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch) carry the supply across the core, and an M8 and M9 mesh (1.6 um, 21.6 um pitch) carries it from the block's M9 pins. The register files get M5 straps at a 2.16 um pitch over their M4 supply pins. The cut pitches between M6 and M9 and between M8 and M9 follow the kit's via spacing rules. Static IR drop is to stay within 2% per rail at the workload's power with 2.5 mW per macro; it is not measured yet.
+
+Scan
+----
+
+Every flop but the two of the reset synchronizer is swapped for the kit's SDFH scan flop after the floorplan (23,667 in run ``place-2``). Its output is QN only, so the chains invert. There are eight chains on ``core_clk`` and one on ``ring_clk``; each stays within one clock, so no lockup latch is needed. The chains are stitched by location after the first global placement, balanced, and none ends on a synchronizer's first stage; until they are stitched, each flop's scan input is tied to its own output. ``scan_en`` gets a buffer tree.
