@@ -1,0 +1,17 @@
+Runs
+====
+
+One line per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates; placement figures use ideal clocks and estimated wires. Cells are the synthesized netlist's, on the approved list.
+
+=========== ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
+run         commit  LANES  stage reached     WNS (ps)   TNS (ps)     hold   overflow   DRC   area                         record
+=========== ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
+``syn-2``   41e898b 3      synthesis         -311 (est) n/a          n/a    n/a        n/a   185,374 cells                ``first_synthesis.rst``
+``place-1`` 41e898b 3      detailed place    -74.7      -33,937      n/a    n/a        n/a   189,232 cells                ``first_placement.rst``
+``syn-3``   87d5e85 1      synthesis         -190 (est) n/a          n/a    n/a        n/a   113,530 cells                ``first_synthesis.rst``
+``place-2`` 87d5e85 1      detailed place    +2.7       0            n/a    1 (est.)   n/a   288.36 x 144.18 um, 63.7%    ``first_placement.rst``
+``bench-3`` 2a46d94 1      RTL testbench     n/a        n/a          n/a    n/a        n/a   12 of 12 runs pass           ``first_synthesis.rst``
+``mut-1``   87d5e85 1      mutants           n/a        n/a          n/a    n/a        n/a   24 of 30, 15 of 20 caught    ``mutants.rst``
+=========== ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
+
+Hold, routing and DRC are not reached by any run yet. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
