@@ -60,7 +60,7 @@ module tess_segment_counter (
   logic               s0_conic;
   logic               s0_tol_zero;
   logic [15:0]        s0_itol_mantissa;
-  logic signed [9:0]  s0_itol_exponent;
+  logic signed [7:0]  s0_itol_exponent;
   logic [10:0]        s0_clamp;
 
   always_ff @(posedge gated_clk) begin
@@ -72,94 +72,81 @@ module tess_segment_counter (
     s0_conic <= in_record[REC_KIND];
     s0_tol_zero <= cfg_tol_zero;
     s0_itol_mantissa <= cfg_itol[15:0];
-    s0_itol_exponent <= 10'(signed'(cfg_itol[23:16]));
+    s0_itol_exponent <= signed'(cfg_itol[23:16]);
     s0_clamp <= cfg_clamp;
   end
 
-  // stage 1: lane magnitudes, conic weight products, itol squared
+  // stage 1: lane values, conic weight products
   //
-  // a lane is |D| of a cubic second difference, or |p - C| for a conic point with
-  // C = (min + max) >>> 1; with u = (p - min) + (p - max), |p - C| is (u + 1) >> 1 for
-  // u >= 0 and (-u) >> 1 for u < 0. every candidate is summed from the points in parallel
-  // and the order of the points only selects, so no sum waits for a compare
-  logic signed [27:0] middle_a [6];
-  logic signed [27:0] middle_b [6];
-  logic signed [27:0] middle_c [6];
-  logic [25:0]        lane_magnitude [6];
+  // a lane is v = 2a - (b + c) before its magnitude is taken: for a cubic a is the middle of
+  // three points and b, c the outer ones, so |v| = |D|; for a conic a is the point itself and
+  // b + c = min + max, so |p - C| is (v + 1) >> 1 for v >= 0 and (-v) >> 1 for v < 0
+  logic signed [24:0] ends_sum [2];
+  logic signed [25:0] lane_value [6];
 
-  always_comb begin
-    for (int lane = 0; lane < 6; lane++) begin
-      if (s0_conic) begin
-        middle_a[lane] = (lane % 2 == 1) ? 28'(s0_y[lane / 2]) <<< 1 : 28'(s0_x[lane / 2]) <<< 1;
-        middle_b[lane] = (lane % 2 == 1) ? 28'(s0_y[(lane / 2 + 1) % 3]) : 28'(s0_x[(lane / 2 + 1) % 3]);
-        middle_c[lane] = (lane % 2 == 1) ? 28'(s0_y[(lane / 2 + 2) % 3]) : 28'(s0_x[(lane / 2 + 2) % 3]);
-      end else if (lane < 4) begin
-        middle_a[lane] = (lane % 2 == 1) ? 28'(s0_y[lane / 2]) <<< 1 : 28'(s0_x[lane / 2]) <<< 1;
-        middle_b[lane] = (lane % 2 == 1) ? 28'(s0_y[lane / 2 + 1]) <<< 2 : 28'(s0_x[lane / 2 + 1]) <<< 2;
-        middle_c[lane] = (lane % 2 == 1) ? -(28'(s0_y[lane / 2 + 2]) <<< 1) : -(28'(s0_x[lane / 2 + 2]) <<< 1);
-      end else begin
-        middle_a[lane] = '0;
-        middle_b[lane] = '0;
-        middle_c[lane] = '0;
-      end
+  for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+    logic signed [23:0] point [4];
+    logic               below_01;
+    logic               below_02;
+    logic               below_12;
+    logic signed [24:0] sum_01;
+    logic signed [24:0] sum_12;
+    logic signed [24:0] sum_13;
+    logic signed [24:0] extremes;
+
+    for (genvar i = 0; i < 4; i++) begin : g_point
+      assign point[i] = (axis == 1) ? s0_y[i] : s0_x[i];
     end
-  end
 
-  for (genvar lane = 0; lane < 6; lane++) begin : g_lane_magnitude
-    localparam int AXIS = lane % 2;
-    localparam int POINT = lane / 2;
-
-    logic signed [23:0] self;
-    logic signed [23:0] next;
-    logic signed [23:0] last;
-    logic signed [25:0] above_next;
-    logic signed [25:0] above_last;
-    logic signed [25:0] below_next;
-    logic signed [25:0] below_last;
-    logic signed [27:0] rising;
-    logic signed [27:0] falling;
-    logic               is_high;
-    logic               is_low;
-    logic               next_high;
-
-    // p - q + 1 and q - p for the two other points q, and u for a point between them
-    assign self = (AXIS == 1) ? s0_y[POINT] : s0_x[POINT];
-    assign next = (AXIS == 1) ? s0_y[(POINT + 1) % 3] : s0_x[(POINT + 1) % 3];
-    assign last = (AXIS == 1) ? s0_y[(POINT + 2) % 3] : s0_x[(POINT + 2) % 3];
-    assign above_next = 26'(self) - 26'(next) + 26'sd1;
-    assign above_last = 26'(self) - 26'(last) + 26'sd1;
-    assign below_next = 26'(next) - 26'(self);
-    assign below_last = 26'(last) - 26'(self);
-    assign rising = middle_a[lane] - middle_b[lane] - middle_c[lane] + 28'sd1;
-    assign falling = middle_b[lane] + middle_c[lane] - middle_a[lane];
-
-    assign is_high = (self >= next) & (self >= last);
-    assign is_low = (self < next) & (self < last);
-    assign next_high = next >= last;
+    // min + max of the three conic points is the pair sum without the median, so the sums
+    // are formed beside the compares and only selected by them
+    assign below_01 = point[0] < point[1];
+    assign below_02 = point[0] < point[2];
+    assign below_12 = point[1] < point[2];
+    assign sum_01 = 25'(point[0]) + 25'(point[1]);
+    assign sum_12 = 25'(point[1]) + 25'(point[2]);
+    assign sum_13 = 25'(point[1]) + 25'(point[3]);
+    assign ends_sum[axis] = 25'(point[0]) + 25'(point[2]);
 
     always_comb begin
-      if (s0_conic & is_high) begin
-        lane_magnitude[lane] = next_high ? 26'(above_last >>> 1) : 26'(above_next >>> 1);
-      end else if (s0_conic & is_low) begin
-        lane_magnitude[lane] = next_high ? 26'(below_next >>> 1) : 26'(below_last >>> 1);
+      if (below_01 ^ below_02) begin
+        extremes = sum_12;
+      end else if (below_01 ^ below_12) begin
+        extremes = sum_01;
       end else begin
-        lane_magnitude[lane] = falling[27] ? 26'(rising >>> 1) : 26'(falling >>> 1);
+        extremes = ends_sum[axis];
+      end
+    end
+
+    for (genvar index = 0; index < 3; index++) begin : g_lane_value
+      logic signed [23:0] centre;
+      logic signed [24:0] others;
+
+      if (index == 2) begin : g_conic_only
+        assign centre = point[2];
+        assign others = extremes;
+        assign lane_value[2*index+axis] = s0_conic ? (26'(centre) <<< 1) - 26'(others) : '0;
+      end else begin : g_shared
+        assign centre = s0_conic ? point[index] : point[index+1];
+        assign others = s0_conic ? extremes : ((index == 0) ? ends_sum[axis] : sum_13);
+        assign lane_value[2*index+axis] = (26'(centre) <<< 1) - 26'(others);
       end
     end
   end
 
   // fields that ride along unchanged, indexed by stage
-  logic              conic_q [1:LAST];
-  logic              force_q [1:LAST];
-  logic [10:0]       clamp_q [1:LAST];
-  logic [15:0]       itol_mantissa_q [1:LAST];
-  logic signed [9:0] itol_exponent_q [1:LAST];
-  logic signed [4:0] weight_shift_q [1:LAST];
-  logic              weight_term_zero_q [2:LAST];
-  logic [15:0]       weight_term_mantissa_q [2:LAST];
-  logic signed [9:0] weight_term_exponent_q [2:LAST];
+  logic              conic_q [1:16];
+  logic              force_q [1:17];
+  logic [10:0]       clamp_q [1:18];
+  logic [15:0]       itol_mantissa_q [1:12];
+  logic signed [7:0] itol_exponent_q [1:11];
+  logic signed [4:0] weight_shift_q [1:15];
+  logic [15:0]       weight_distance_q [2:10];
+  logic              weight_term_zero_q;
+  logic [15:0]       weight_term_mantissa_q;
+  logic signed [9:0] weight_term_exponent_q;
 
-  // stage 1 continued: conic weight products with P1 offset to unsigned, itol squared in halves
+  // stage 1 continued: conic weight products with P1 offset to unsigned
   logic [16:0] weight_distance;
   logic [14:0] weight_low;
   logic [3:0]  weight_lead;
@@ -180,28 +167,27 @@ module tess_segment_counter (
     end
   end
 
-  logic [25:0]        s1_lane_magnitude [6];
+  logic signed [25:0] s1_lane_value [6];
+  logic               s1_lane_conic [6];
   logic signed [24:0] s1_ends_x;
   logic signed [24:0] s1_ends_y;
-  logic [21:0]        s1_weight_part_x [4];
-  logic [21:0]        s1_weight_part_y [4];
+  logic [27:0]        s1_weight_part_x [2];
+  logic [27:0]        s1_weight_part_y [2];
   logic [15:0]        s1_w;
-  logic [23:0]        s1_itol_square_low;
-  logic [23:0]        s1_itol_square_high;
   logic [15:0]        s1_weight_distance;
   logic [13:0]        s1_weight_divisor;
 
   always_ff @(posedge gated_clk) begin
-    s1_lane_magnitude <= lane_magnitude;
-    s1_ends_x <= 25'(s0_x[0]) + 25'(s0_x[2]);
-    s1_ends_y <= 25'(s0_y[0]) + 25'(s0_y[2]);
-    for (int i = 0; i < 4; i++) begin
-      s1_weight_part_x[i] <= s0_w * middle_x[6*i +: 6];
-      s1_weight_part_y[i] <= s0_w * middle_y[6*i +: 6];
+    s1_lane_value <= lane_value;
+    // one copy of the curve kind per lane, to keep the fanout of the flag off the stage 2 path
+    s1_lane_conic <= '{6{s0_conic}};
+    s1_ends_x <= ends_sum[0];
+    s1_ends_y <= ends_sum[1];
+    for (int i = 0; i < 2; i++) begin
+      s1_weight_part_x[i] <= s0_w * middle_x[12*i +: 12];
+      s1_weight_part_y[i] <= s0_w * middle_y[12*i +: 12];
     end
     s1_w <= s0_w;
-    s1_itol_square_low <= s0_itol_mantissa * s0_itol_mantissa[7:0];
-    s1_itol_square_high <= s0_itol_mantissa * s0_itol_mantissa[15:8];
     s1_weight_distance <= weight_distance[16] ? 16'(-weight_distance) : weight_distance[15:0];
     s1_weight_divisor <= 14'((weight_low << (4'd14 - weight_lead)) >> 1);
   end
@@ -215,26 +201,36 @@ module tess_segment_counter (
     .quotient (s15_reciprocal)
   );
 
-  // stage 2: lanes to F, conic dp magnitudes, itol squared rounded, weight term to F
+  // stage 2: lanes to F, conic dp
   logic              lane_zero [6];
   logic [15:0]       lane_mantissa [6];
   logic              lane_round [6];
   logic signed [9:0] lane_exponent [6];
 
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane_convert
-    logic [4:0] lead;
+    logic        negative;
+    logic [25:0] folded;
+    logic [25:0] total;
+    logic [25:0] magnitude;
+    logic [4:0]  lead;
+
+    // |v| for a cubic, and (|v| + 1) >> 1 or |v| >> 1 for a conic, from one increment of v or ~v
+    assign negative = s1_lane_value[lane][25];
+    assign folded = s1_lane_value[lane] ^ {26{negative}};
+    assign total = folded + 26'(s1_lane_conic[lane] | negative);
+    assign magnitude = s1_lane_conic[lane] ? total >> 1 : total;
 
     tess_float_lead #(
       .WIDTH (26)
     ) u_lead (
-      .magnitude (s1_lane_magnitude[lane]),
+      .magnitude (magnitude),
       .lead      (lead)
     );
 
     tess_float_convert #(
       .WIDTH (26)
     ) u_convert (
-      .magnitude (s1_lane_magnitude[lane]),
+      .magnitude (magnitude),
       .lead      (lead),
       .zero      (lane_zero[lane]),
       .mantissa  (lane_mantissa[lane]),
@@ -243,8 +239,8 @@ module tess_segment_counter (
     );
   end
 
-  // dp = (P0 + P2) 2^14 - 2 w P1, and its negation beside it so the sign only selects;
-  // the byte products hold w (P1 + 2^23), so 2^24 w is added back
+  // dp = (P0 + P2) 2^14 - 2 w P1, signed here and made a magnitude in the next stage;
+  // the half products hold w (P1 + 2^23), so 2^24 w is added back
   logic [41:0] dp_ends_x;
   logic [41:0] dp_ends_y;
   logic [41:0] dp_weight_x;
@@ -252,35 +248,14 @@ module tess_segment_counter (
   logic [41:0] dp_offset;
   logic [41:0] dp_x;
   logic [41:0] dp_y;
-  logic [41:0] dp_negative_x;
-  logic [41:0] dp_negative_y;
 
   assign dp_ends_x = 42'(s1_ends_x) << 14;
   assign dp_ends_y = 42'(s1_ends_y) << 14;
-  assign dp_weight_x = (42'(s1_weight_part_x[3]) << 19) + (42'(s1_weight_part_x[2]) << 13)
-                     + (42'(s1_weight_part_x[1]) << 7) + (42'(s1_weight_part_x[0]) << 1);
-  assign dp_weight_y = (42'(s1_weight_part_y[3]) << 19) + (42'(s1_weight_part_y[2]) << 13)
-                     + (42'(s1_weight_part_y[1]) << 7) + (42'(s1_weight_part_y[0]) << 1);
+  assign dp_weight_x = (42'(s1_weight_part_x[1]) << 13) + (42'(s1_weight_part_x[0]) << 1);
+  assign dp_weight_y = (42'(s1_weight_part_y[1]) << 13) + (42'(s1_weight_part_y[0]) << 1);
   assign dp_offset = 42'(s1_w) << 24;
   assign dp_x = dp_ends_x + dp_offset - dp_weight_x;
   assign dp_y = dp_ends_y + dp_offset - dp_weight_y;
-  assign dp_negative_x = dp_weight_x - dp_ends_x - dp_offset;
-  assign dp_negative_y = dp_weight_y - dp_ends_y - dp_offset;
-
-  logic [15:0]       itol_square_mantissa;
-  logic signed [9:0] itol_square_exponent;
-
-  tess_float_round #(
-    .WIDTH (32)
-  ) u_itol_square (
-    .zero_in        (1'b0),
-    .value          (32'(s1_itol_square_low) + {s1_itol_square_high, 8'b0}),
-    .value_exponent (itol_exponent_q[1] + itol_exponent_q[1]),
-    .sticky_in      (1'b0),
-    .zero           (),
-    .mantissa       (itol_square_mantissa),
-    .exponent       (itol_square_exponent)
-  );
 
   logic [4:0]        weight_term_lead;
   logic              weight_term_zero;
@@ -290,15 +265,16 @@ module tess_segment_counter (
   tess_float_lead #(
     .WIDTH (17)
   ) u_weight_term_lead (
-    .magnitude ({1'b0, s1_weight_distance}),
+    .magnitude ({1'b0, weight_distance_q[10]}),
     .lead      (weight_term_lead)
   );
 
+  // the weight term goes to F only at stage 10, so that 16 bits ride along instead of 27;
   // |2^15 - 2w| is even, so its F value is exact
   tess_float_convert #(
     .WIDTH (17)
   ) u_weight_term (
-    .magnitude ({1'b0, s1_weight_distance}),
+    .magnitude ({1'b0, weight_distance_q[10]}),
     .lead      (weight_term_lead),
     .zero      (weight_term_zero),
     .mantissa  (weight_term_mantissa),
@@ -313,75 +289,94 @@ module tess_segment_counter (
     itol_mantissa_q[1] <= s0_itol_mantissa;
     itol_exponent_q[1] <= s0_itol_exponent;
     weight_shift_q[1] <= 5'sd13 - 5'(weight_lead);
-    weight_term_zero_q[2] <= weight_term_zero;
-    weight_term_mantissa_q[2] <= weight_term_mantissa;
-    weight_term_exponent_q[2] <= weight_term_exponent - 10'sd13;
-    for (int k = 2; k <= LAST; k++) begin
-      conic_q[k] <= conic_q[k-1];
-      force_q[k] <= force_q[k-1];
+    weight_distance_q[2] <= s1_weight_distance;
+    weight_term_zero_q <= weight_term_zero;
+    weight_term_mantissa_q <= weight_term_mantissa;
+    weight_term_exponent_q <= weight_term_exponent - 10'sd13;
+    for (int k = 2; k <= 18; k++) begin
       clamp_q[k] <= clamp_q[k-1];
-      itol_mantissa_q[k] <= itol_mantissa_q[k-1];
-      itol_exponent_q[k] <= itol_exponent_q[k-1];
+    end
+    for (int k = 2; k <= 17; k++) begin
+      force_q[k] <= force_q[k-1];
+    end
+    for (int k = 2; k <= 16; k++) begin
+      conic_q[k] <= conic_q[k-1];
+    end
+    for (int k = 2; k <= 15; k++) begin
       weight_shift_q[k] <= weight_shift_q[k-1];
     end
-    for (int k = 3; k <= LAST; k++) begin
-      weight_term_zero_q[k] <= weight_term_zero_q[k-1];
-      weight_term_mantissa_q[k] <= weight_term_mantissa_q[k-1];
-      weight_term_exponent_q[k] <= weight_term_exponent_q[k-1];
+    for (int k = 2; k <= 12; k++) begin
+      itol_mantissa_q[k] <= itol_mantissa_q[k-1];
+    end
+    for (int k = 2; k <= 11; k++) begin
+      itol_exponent_q[k] <= itol_exponent_q[k-1];
+    end
+    for (int k = 3; k <= 10; k++) begin
+      weight_distance_q[k] <= weight_distance_q[k-1];
     end
   end
 
+  // a lane exponent lies in [-15, 11] and a dp exponent in [-15, 26], so they and their doubles
+  // are carried in 6 and 7 bits
   logic              s2_lane_zero [6];
   logic [15:0]       s2_lane_mantissa [6];
   logic              s2_lane_round [6];
-  logic signed [9:0] s2_lane_exponent [6];
-  logic [40:0]       s2_dp [2];
-  logic [15:0]       s2_itol_square_mantissa;
-  logic signed [9:0] s2_itol_square_exponent;
+  logic signed [5:0] s2_lane_exponent [6];
+  logic [41:0]       s2_dp [2];
 
   always_ff @(posedge gated_clk) begin
     s2_lane_zero <= lane_zero;
     s2_lane_mantissa <= lane_mantissa;
     s2_lane_round <= lane_round;
-    s2_lane_exponent <= lane_exponent;
-    s2_dp[0] <= dp_x[41] ? dp_negative_x[40:0] : dp_x[40:0];
-    s2_dp[1] <= dp_y[41] ? dp_negative_y[40:0] : dp_y[40:0];
-    s2_itol_square_mantissa <= itol_square_mantissa;
-    s2_itol_square_exponent <= itol_square_exponent;
+    for (int i = 0; i < 6; i++) begin
+      s2_lane_exponent[i] <= 6'(lane_exponent[i]);
+    end
+    s2_dp[0] <= dp_x;
+    s2_dp[1] <= dp_y;
   end
 
-  // stage 3: lane squares, dp leading ones
-  logic [5:0] dp_lead [2];
+  // stage 3: lane squares, dp magnitudes and leading ones
+  logic [40:0] dp_magnitude [2];
+  logic [5:0]  dp_lead [2];
 
   for (genvar i = 0; i < 2; i++) begin : g_dp_lead
+    assign dp_magnitude[i] = 41'((s2_dp[i] ^ {42{s2_dp[i][41]}}) + 42'(s2_dp[i][41]));
+
     tess_float_lead #(
       .WIDTH (41)
     ) u_lead (
-      .magnitude (s2_dp[i]),
+      .magnitude (dp_magnitude[i]),
       .lead      (dp_lead[i])
     );
   end
 
+  // (m + c)^2 with the round-up bit c as one more partial product; only the bits that the
+  // alignment rounds with are kept
+  logic [31:0] lane_square [6];
+
+  for (genvar i = 0; i < 6; i++) begin : g_lane_square
+    assign lane_square[i] = 32'(s2_lane_mantissa[i]) * 32'(s2_lane_mantissa[i])
+                          + (s2_lane_round[i] ? {15'b0, s2_lane_mantissa[i], 1'b1} : 32'b0);
+  end
+
   logic              s3_lane_zero [6];
-  logic [31:0]       s3_lane_square [6];
-  logic signed [9:0] s3_lane_exponent [6];
+  logic [17:0]       s3_lane_square [6];
+  logic signed [6:0] s3_lane_exponent [6];
+  logic signed [6:0] s3_pair_difference [3];
   logic [40:0]       s3_dp [2];
   logic [5:0]        s3_dp_lead [2];
-  logic [15:0]       s3_itol_square_mantissa;
-  logic signed [9:0] s3_itol_square_exponent;
 
-  // (m + c)^2 with the round-up bit c as one more partial product
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 6; i++) begin
       s3_lane_zero[i] <= s2_lane_zero[i];
-      s3_lane_square[i] <= 32'(s2_lane_mantissa[i]) * 32'(s2_lane_mantissa[i])
-                         + (s2_lane_round[i] ? {15'b0, s2_lane_mantissa[i], 1'b1} : 32'b0);
+      s3_lane_square[i] <= {lane_square[i][31:15], |lane_square[i][14:0]};
       s3_lane_exponent[i] <= s2_lane_exponent[i] + s2_lane_exponent[i];
     end
-    s3_dp <= s2_dp;
+    for (int i = 0; i < 3; i++) begin
+      s3_pair_difference[i] <= (s2_lane_exponent[2*i] - s2_lane_exponent[2*i+1]) <<< 1;
+    end
+    s3_dp <= dp_magnitude;
     s3_dp_lead <= dp_lead;
-    s3_itol_square_mantissa <= s2_itol_square_mantissa;
-    s3_itol_square_exponent <= s2_itol_square_exponent;
   end
 
   // stage 4: lane pairs aligned, dp to F
@@ -393,17 +388,18 @@ module tess_segment_counter (
 
   for (genvar i = 0; i < 3; i++) begin : g_pair_align
     tess_float_align u_align (
-      .zero_a     (s3_lane_zero[2*i]),
-      .product_a  (s3_lane_square[2*i]),
-      .exponent_a (s3_lane_exponent[2*i]),
-      .zero_b     (s3_lane_zero[2*i+1]),
-      .product_b  (s3_lane_square[2*i+1]),
-      .exponent_b (s3_lane_exponent[2*i+1]),
-      .zero       (pair_zero[i]),
-      .leading    (pair_leading[i]),
-      .trailing   (pair_trailing[i]),
-      .sticky     (pair_sticky[i]),
-      .exponent   (pair_exponent[i])
+      .zero_a              (s3_lane_zero[2*i]),
+      .product_a           (s3_lane_square[2*i]),
+      .exponent_a          (10'(s3_lane_exponent[2*i])),
+      .zero_b              (s3_lane_zero[2*i+1]),
+      .product_b           (s3_lane_square[2*i+1]),
+      .exponent_b          (10'(s3_lane_exponent[2*i+1])),
+      .exponent_difference (10'(s3_pair_difference[i])),
+      .zero                (pair_zero[i]),
+      .leading             (pair_leading[i]),
+      .trailing            (pair_trailing[i]),
+      .sticky              (pair_sticky[i]),
+      .exponent            (pair_exponent[i])
     );
   end
 
@@ -433,9 +429,7 @@ module tess_segment_counter (
   logic              s4_dp_zero [2];
   logic [15:0]       s4_dp_mantissa [2];
   logic              s4_dp_round [2];
-  logic signed [9:0] s4_dp_exponent [2];
-  logic [15:0]       s4_itol_square_mantissa;
-  logic signed [9:0] s4_itol_square_exponent;
+  logic signed [5:0] s4_dp_exponent [2];
 
   always_ff @(posedge gated_clk) begin
     s4_pair_zero <= pair_zero;
@@ -446,12 +440,12 @@ module tess_segment_counter (
     s4_dp_zero <= dp_zero;
     s4_dp_mantissa <= dp_mantissa;
     s4_dp_round <= dp_round;
-    s4_dp_exponent <= dp_exponent;
-    s4_itol_square_mantissa <= s3_itol_square_mantissa;
-    s4_itol_square_exponent <= s3_itol_square_exponent;
+    for (int i = 0; i < 2; i++) begin
+      s4_dp_exponent[i] <= 6'(dp_exponent[i]);
+    end
   end
 
-  // stage 5: lane sums, dp squares
+  // stage 5: lane sums, dp squares or itol squared
   logic              sum_zero [3];
   logic [15:0]       sum_mantissa [3];
   logic signed [9:0] sum_exponent [3];
@@ -469,14 +463,27 @@ module tess_segment_counter (
     );
   end
 
+  // a cubic has no dp, so its first squarer forms itol squared instead
+  logic [15:0] square_input [2];
+  logic        square_round [2];
+  logic [31:0] dp_square [2];
+
+  assign square_input[0] = conic_q[4] ? s4_dp_mantissa[0] : itol_mantissa_q[4];
+  assign square_round[0] = conic_q[4] & s4_dp_round[0];
+  assign square_input[1] = s4_dp_mantissa[1];
+  assign square_round[1] = s4_dp_round[1];
+
+  for (genvar i = 0; i < 2; i++) begin : g_dp_square
+    assign dp_square[i] = 32'(square_input[i]) * 32'(square_input[i])
+                        + (square_round[i] ? {15'b0, square_input[i], 1'b1} : 32'b0);
+  end
+
   logic              s5_sum_zero [3];
   logic [15:0]       s5_sum_mantissa [3];
   logic signed [9:0] s5_sum_exponent [3];
   logic              s5_dp_zero [2];
-  logic [31:0]       s5_dp_square [2];
-  logic signed [9:0] s5_dp_exponent [2];
-  logic [15:0]       s5_itol_square_mantissa;
-  logic signed [9:0] s5_itol_square_exponent;
+  logic [17:0]       s5_dp_square [2];
+  logic signed [6:0] s5_dp_exponent [2];
 
   always_ff @(posedge gated_clk) begin
     s5_sum_zero <= sum_zero;
@@ -484,15 +491,12 @@ module tess_segment_counter (
     s5_sum_exponent <= sum_exponent;
     for (int i = 0; i < 2; i++) begin
       s5_dp_zero[i] <= s4_dp_zero[i];
-      s5_dp_square[i] <= 32'(s4_dp_mantissa[i]) * 32'(s4_dp_mantissa[i])
-                       + (s4_dp_round[i] ? {15'b0, s4_dp_mantissa[i], 1'b1} : 32'b0);
+      s5_dp_square[i] <= {dp_square[i][31:15], |dp_square[i][14:0]};
       s5_dp_exponent[i] <= s4_dp_exponent[i] + s4_dp_exponent[i];
     end
-    s5_itol_square_mantissa <= s4_itol_square_mantissa;
-    s5_itol_square_exponent <= s4_itol_square_exponent;
   end
 
-  // stage 6: the largest sum (radius squared, or L for a cubic), dp aligned
+  // stage 6: the largest sum (radius squared, or L for a cubic), dp aligned, itol squared rounded
   logic [2:0] sum_pick;
   logic       first_over_second;
   logic       first_over_third;
@@ -515,17 +519,34 @@ module tess_segment_counter (
   logic signed [9:0] dp_pair_exponent;
 
   tess_float_align u_dp_align (
-    .zero_a     (s5_dp_zero[0]),
-    .product_a  (s5_dp_square[0]),
-    .exponent_a (s5_dp_exponent[0]),
-    .zero_b     (s5_dp_zero[1]),
-    .product_b  (s5_dp_square[1]),
-    .exponent_b (s5_dp_exponent[1]),
-    .zero       (dp_pair_zero),
-    .leading    (dp_pair_leading),
-    .trailing   (dp_pair_trailing),
-    .sticky     (dp_pair_sticky),
-    .exponent   (dp_pair_exponent)
+    .zero_a              (s5_dp_zero[0]),
+    .product_a           (s5_dp_square[0]),
+    .exponent_a          (10'(s5_dp_exponent[0])),
+    .zero_b              (s5_dp_zero[1]),
+    .product_b           (s5_dp_square[1]),
+    .exponent_b          (10'(s5_dp_exponent[1])),
+    .exponent_difference (10'(s5_dp_exponent[0]) - 10'(s5_dp_exponent[1])),
+    .zero                (dp_pair_zero),
+    .leading             (dp_pair_leading),
+    .trailing            (dp_pair_trailing),
+    .sticky              (dp_pair_sticky),
+    .exponent            (dp_pair_exponent)
+  );
+
+  // itol squared for the cubic, from the top bits of its square as the alignment takes them
+  logic [15:0]       itol_square_mantissa;
+  logic signed [9:0] itol_square_exponent;
+
+  tess_float_round #(
+    .WIDTH (18)
+  ) u_itol_square (
+    .zero_in        (1'b0),
+    .value          (s5_dp_square[0]),
+    .value_exponent (10'(itol_exponent_q[5]) + 10'(itol_exponent_q[5]) + 10'sd14),
+    .sticky_in      (1'b0),
+    .zero           (),
+    .mantissa       (itol_square_mantissa),
+    .exponent       (itol_square_exponent)
   );
 
   logic              s6_largest_zero;
@@ -551,11 +572,11 @@ module tess_segment_counter (
     s6_dp_trailing <= dp_pair_trailing;
     s6_dp_sticky <= dp_pair_sticky;
     s6_dp_exponent <= dp_pair_exponent;
-    s6_itol_square_mantissa <= s5_itol_square_mantissa;
-    s6_itol_square_exponent <= s5_itol_square_exponent;
+    s6_itol_square_mantissa <= itol_square_mantissa;
+    s6_itol_square_exponent <= itol_square_exponent;
   end
 
-  // stage 7: radius root table, cubic L times itol squared in halves, dp sum
+  // stage 7: radius root table, cubic L times itol squared, dp sum
   logic [19:0]       radius_base;
   logic [11:0]       radius_slope;
   logic [8:0]        radius_offset;
@@ -585,6 +606,11 @@ module tess_segment_counter (
     .exponent    (dp_sum_exponent)
   );
 
+  // products keep only their bits 31 to 15 and the OR of the rest, which is all that rounding uses
+  logic [31:0] cubic_product;
+
+  assign cubic_product = s6_largest_mantissa * s6_itol_square_mantissa;
+
   logic              s7_radius_zero;
   logic [19:0]       s7_radius_base;
   logic [11:0]       s7_radius_slope;
@@ -593,8 +619,7 @@ module tess_segment_counter (
   logic              s7_radius_odd;
   logic signed [9:0] s7_radius_exponent;
   logic              s7_cubic_zero;
-  logic [23:0]       s7_cubic_low;
-  logic [23:0]       s7_cubic_high;
+  logic [17:0]       s7_cubic_product;
   logic signed [9:0] s7_cubic_exponent;
   logic              s7_dp_zero;
   logic [15:0]       s7_dp_mantissa;
@@ -609,8 +634,7 @@ module tess_segment_counter (
     s7_radius_odd <= s6_largest_exponent[0];
     s7_radius_exponent <= radius_exponent;
     s7_cubic_zero <= s6_largest_zero;
-    s7_cubic_low <= s6_largest_mantissa * s6_itol_square_mantissa[7:0];
-    s7_cubic_high <= s6_largest_mantissa * s6_itol_square_mantissa[15:8];
+    s7_cubic_product <= {cubic_product[31:15], |cubic_product[14:0]};
     s7_cubic_exponent <= s6_largest_exponent + s6_itol_square_exponent;
     s7_dp_zero <= dp_sum_zero;
     s7_dp_mantissa <= dp_sum_mantissa;
@@ -631,11 +655,11 @@ module tess_segment_counter (
   );
 
   tess_float_round #(
-    .WIDTH (32)
+    .WIDTH (18)
   ) u_cubic_round (
     .zero_in        (s7_cubic_zero),
-    .value          (32'(s7_cubic_low) + {s7_cubic_high, 8'b0}),
-    .value_exponent (s7_cubic_exponent),
+    .value          (s7_cubic_product),
+    .value_exponent (s7_cubic_exponent + 10'sd14),
     .sticky_in      (1'b0),
     .zero           (cubic_zero),
     .mantissa       (cubic_mantissa),
@@ -659,7 +683,7 @@ module tess_segment_counter (
     s8_radius_estimate <= radius_estimate;
     s8_radius_mantissa <= s7_radius_mantissa;
     s8_radius_odd <= s7_radius_odd;
-    s8_radius_exponent <= s7_radius_exponent + itol_exponent_q[7];
+    s8_radius_exponent <= s7_radius_exponent + 10'(itol_exponent_q[7]);
     s8_cubic_zero <= cubic_zero;
     s8_cubic_mantissa <= cubic_mantissa;
     s8_cubic_exponent <= cubic_exponent;
@@ -820,7 +844,7 @@ module tess_segment_counter (
     s11_root_exponent <= s10_root_exponent;
   end
 
-  // stage 12: shared root checked, a = mul(dpn, itol) and b = mul(v, weight term) in halves
+  // stage 12: shared root checked, a = mul(dpn, itol) in halves, b = mul(v, weight term)
   logic root_short;
 
   tess_float_root_check u_root_check (
@@ -830,6 +854,10 @@ module tess_segment_counter (
     .short    (root_short)
   );
 
+  logic [31:0] b_product;
+
+  assign b_product = s11_v_mantissa * weight_term_mantissa_q;
+
   logic              s12_root_zero;
   logic              s12_root_short;
   logic [16:0]       s12_root_estimate;
@@ -838,8 +866,7 @@ module tess_segment_counter (
   logic [23:0]       s12_a_high;
   logic signed [9:0] s12_a_exponent;
   logic              s12_b_zero;
-  logic [23:0]       s12_b_low;
-  logic [23:0]       s12_b_high;
+  logic [17:0]       s12_b_product;
   logic signed [9:0] s12_b_exponent;
 
   always_ff @(posedge gated_clk) begin
@@ -849,11 +876,10 @@ module tess_segment_counter (
     s12_root_exponent <= s11_root_exponent;
     s12_a_low <= s11_root_estimate[15:0] * itol_mantissa_q[11][7:0];
     s12_a_high <= s11_root_estimate[15:0] * itol_mantissa_q[11][15:8];
-    s12_a_exponent <= s11_root_exponent - 10'sd14 + itol_exponent_q[11];
-    s12_b_zero <= s11_v_zero | weight_term_zero_q[11];
-    s12_b_low <= s11_v_mantissa * weight_term_mantissa_q[11][7:0];
-    s12_b_high <= s11_v_mantissa * weight_term_mantissa_q[11][15:8];
-    s12_b_exponent <= s11_v_exponent + weight_term_exponent_q[11];
+    s12_a_exponent <= s11_root_exponent - 10'sd14 + 10'(itol_exponent_q[11]);
+    s12_b_zero <= s11_v_zero | weight_term_zero_q;
+    s12_b_product <= {b_product[31:15], |b_product[14:0]};
+    s12_b_exponent <= s11_v_exponent + weight_term_exponent_q;
   end
 
   // stage 13: a and b rounded, cubic sqrt(z) completed
@@ -883,11 +909,11 @@ module tess_segment_counter (
   );
 
   tess_float_round #(
-    .WIDTH (32)
+    .WIDTH (18)
   ) u_b_round (
     .zero_in        (s12_b_zero),
-    .value          (32'(s12_b_low) + {s12_b_high, 8'b0}),
-    .value_exponent (s12_b_exponent),
+    .value          (s12_b_product),
+    .value_exponent (s12_b_exponent + 10'sd14),
     .sticky_in      (1'b0),
     .zero           (b_zero),
     .mantissa       (b_mantissa),
@@ -926,17 +952,18 @@ module tess_segment_counter (
   logic signed [9:0] ab_exponent;
 
   tess_float_align u_ab_align (
-    .zero_a     (s13_a_zero),
-    .product_a  ({s13_a_mantissa, 16'b0}),
-    .exponent_a (s13_a_exponent - 10'sd16),
-    .zero_b     (s13_b_zero),
-    .product_b  ({s13_b_mantissa, 16'b0}),
-    .exponent_b (s13_b_exponent - 10'sd16),
-    .zero       (ab_zero),
-    .leading    (ab_leading),
-    .trailing   (ab_trailing),
-    .sticky     (ab_sticky),
-    .exponent   (ab_exponent)
+    .zero_a              (s13_a_zero),
+    .product_a           ({s13_a_mantissa, 2'b0}),
+    .exponent_a          (s13_a_exponent - 10'sd16),
+    .zero_b              (s13_b_zero),
+    .product_b           ({s13_b_mantissa, 2'b0}),
+    .exponent_b          (s13_b_exponent - 10'sd16),
+    .exponent_difference (s13_a_exponent - s13_b_exponent),
+    .zero                (ab_zero),
+    .leading             (ab_leading),
+    .trailing            (ab_trailing),
+    .sticky              (ab_sticky),
+    .exponent            (ab_exponent)
   );
 
   logic              s14_ab_zero;

@@ -8,23 +8,19 @@ module tess_segment_reciprocal (
   localparam int STAGES = 13;
   localparam int OCTAL = 4;
 
-  function automatic int first_bit(input int stage);
-    return (stage < OCTAL) ? 29 - 3 * stage : 29 - 3 * OCTAL - 2 * (stage - OCTAL);
+  function automatic int produced_bits(input int stage);
+    return (stage < OCTAL) ? 3 * (stage + 1) : 3 * OCTAL + 2 * (stage + 1 - OCTAL);
   endfunction
 
-  logic [13:0] divisor_q [STAGES+1];
-  logic [15:0] triple_q [STAGES+1];
-  logic        power_q [STAGES+1];
-  logic [13:0] remainder_q [STAGES+1];
-  logic [29:0] quotient_q [STAGES+1];
+  logic [13:0] divisor_q [STAGES];
+  logic [15:0] triple_q [STAGES];
+  logic [13:0] remainder_q [STAGES];
 
   // floor(2^44 / d) = 2^30 + floor((2^14 - d) 2^30 / d) for d in (2^13, 2^14), and 2^31 for d = 2^13
   always_ff @(posedge clk) begin
     divisor_q[0] <= divisor;
     triple_q[0] <= {2'b0, divisor} + {1'b0, divisor, 1'b0};
-    power_q[0] <= (divisor == 14'h2000);
     remainder_q[0] <= 14'h3fff - divisor + 14'd1;
-    quotient_q[0] <= '0;
   end
 
   for (genvar s = 0; s < STAGES; s++) begin : g_step
@@ -73,19 +69,28 @@ module tess_segment_reciprocal (
       assign digit = {1'b0, pair};
     end
 
-    if (s == STAGES - 1) begin : g_output
-      always_ff @(posedge clk) begin
-        quotient <= power_q[s] ? 32'h8000_0000
-                  : {2'b01, quotient_q[s] | (30'(digit) << (first_bit(s) + 1 - RADIX_BITS))};
-      end
+    // quotient bits so far, most significant first
+    logic [produced_bits(s)-1:0] produced;
+
+    if (s == 0) begin : g_first
+      assign produced = digit[RADIX_BITS-1:0];
+    end else begin : g_next
+      assign produced = {g_step[s-1].g_carry.produced_q, digit[RADIX_BITS-1:0]};
     end
 
-    always_ff @(posedge clk) begin
-      divisor_q[s+1] <= divisor_q[s];
-      triple_q[s+1] <= triple_q[s];
-      power_q[s+1] <= power_q[s];
-      remainder_q[s+1] <= remainder;
-      quotient_q[s+1] <= quotient_q[s] | (30'(digit) << (first_bit(s) + 1 - RADIX_BITS));
+    if (s == STAGES - 1) begin : g_output
+      always_ff @(posedge clk) begin
+        quotient <= (divisor_q[s] == 14'h2000) ? 32'h8000_0000 : {2'b01, produced};
+      end
+    end else begin : g_carry
+      logic [produced_bits(s)-1:0] produced_q;
+
+      always_ff @(posedge clk) begin
+        divisor_q[s+1] <= divisor_q[s];
+        triple_q[s+1] <= triple_q[s];
+        remainder_q[s+1] <= remainder;
+        produced_q <= produced;
+      end
     end
   end
 
