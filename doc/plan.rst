@@ -123,27 +123,27 @@ Units and pipeline
 
 Every unit is a fixed-latency pipeline without internal stalls. Flow control is by credits at three points: the intake against the curve buffer, the curve buffer against the coefficient queue, and the scheduler against each lane's vertex buffer.
 
-The depths are the RTL's. Cells are from the synthesis of run ``syn-3`` (LANES = 1, on the approved list), against the first estimate of the plan.
+The depths are the RTL's. Cells are from the synthesis of run ``syn-4`` (LANES = 1, on the approved list), against the first estimate of the plan.
 
 =========================== ================================================================ ======== ========= ==========
 unit                        function                                                         depth    cells     estimate
 =========================== ================================================================ ======== ========= ==========
-``tess_intake``             port registers, accepted-record register, ``cin_ready``          2        868       2,000
-``tess_curve_buffer``       256 records in 10 SRAMs, 2 banks by index parity, two reads      3        2,115     1,000
-``tess_segment_counter``    second differences, F arithmetic, count and clamp                20       38,918    6,000
-``tess_coefficient_unit``   reciprocal of n, coefficients from the second read               count+7  9,907     6,500
+``tess_intake``             port registers, accepted-record register, ``cin_ready``          2        866       2,000
+``tess_curve_buffer``       256 records in 10 SRAMs, 2 banks by index parity, two reads      3        2,125     1,000
+``tess_segment_counter``    second differences, F arithmetic, count and clamp                20       34,896    6,000
+``tess_coefficient_unit``   reciprocal of n, coefficients from the second read               count+7  9,623     6,500
 ``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity     3        2,448     1,500
-``tess_scheduler``          prefetch of 2 LANES + 2 entries, runs, broadcast, lane credits   1 + 2    5,803     3,500
-``tess_lane``               restore, t, Horner, denominator, SRT divide, endpoint copy       17       35,383    18,500
-``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index              1        298       600
-``tess_drain``              global order, four-beat skid buffer, east output register        4        5,114     2,200
-``tess_config``             configuration capture, tolerance reciprocal, counters            n/a      1,352     (ring)
-``tess_ring_node``          ring registers, commands, handshakes                             n/a      642       2,000
+``tess_scheduler``          prefetch of 2 LANES + 2 entries, runs, broadcast, lane credits   1 + 2    5,548     3,500
+``tess_lane``               restore, t, Horner, denominator, SRT divide, endpoint copy       17       35,227    18,500
+``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index              1        299       600
+``tess_drain``              global order, four-beat skid buffer, east output register        4        5,149     2,200
+``tess_config``             configuration capture, tolerance reciprocal, counters            n/a      1,376     (ring)
+``tess_ring_node``          ring registers, commands, handshakes                             n/a      639       2,000
 =========================== ================================================================ ======== ========= ==========
 
 The idle latency measured by the testbench, from a curve's acceptance to its first vertex on the east port, is 63 cycles against the bound of 64 (run ``bench-3``). The segment counter's 20 stages are the largest share: its conic count chains two roots, three products, a subtraction, a sum, a divide and a final root, each rounded exactly, and a 16-bit product alone takes most of a cycle at the slow corner.
 
-The cells total 113,530 at LANES = 1 and 185,374 at LANES = 3, against the plan's 82,000 at three lanes. LANES is set to 1, the accepted value nearest 82,000 and the only one that sign-off fits on one machine (about 110,000 cells). At one lane the block has 24 SRAM macros (10 curve buffer, 10 coefficient queue, 4 vertex buffer) and sends one vertex a cycle. Cutting the segment counter and the coefficient unit toward their estimates is open work, and LANES is chosen again from the result.
+The cells total 98,579 at LANES = 1 (run ``syn-4``), against the plan's 82,000 at three lanes; the first synthesis gave 185,374 at LANES = 3 and 113,530 at LANES = 1. LANES is set to 1, the accepted value nearest 82,000 (two lanes would give about 134,000) and the only one that sign-off fits on one machine (about 110,000 cells). At one lane the block has 24 SRAM macros (10 curve buffer, 10 coefficient queue, 4 vertex buffer) and sends one vertex a cycle. The coefficient unit has been cut from 20,532 cells by a second read of the curve buffer and the segment counter from 38,918 by narrower carried fields; cutting the counter and the lane further toward their estimates is open work, and LANES is chosen again from the result.
 
 Each record is read from the curve buffer twice. The first read, for the segment counter, is issued on a cycle whose parity equals the record's index parity, which costs at most one cycle and none while records are queued. The second read, for the coefficient unit, follows SEGMENT_LATENCY + 5 cycles later, an odd number, so the two reads of one cycle always fall in different banks, and its record arrives as the coefficient unit forms the entry. The entry is released to the intake at the second read; the coefficient queue's credit is taken at the first.
 
@@ -162,21 +162,21 @@ The core reset passes through ``tess_reset_sync`` (two flip-flops, both edges sy
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side east-west, sized from the measured area of the synthesized netlist: cells, the growth of every flop into its scan twin, taps at the platform's 25 um in every row, and the macros, at 62% utilization of the core. The core sits 1.08 um inside the die. Run ``place-2`` (LANES = 1) measured 25,176 um2 and gave a die of 288.36 x 144.18 um; the outline is fixed from the measured area at RTL freeze.
+The outline is a 2:1 rectangle, long side east-west, sized from the measured area of the synthesized netlist: cells, the growth of every flop into its scan twin, taps at the platform's 25 um in every row, and the macros, at 62% utilization of the core. The core sits 1.08 um inside the die. Run ``place-3`` (LANES = 1) measured 22,404.6 um2 (cells 14,200.6, scan growth 1,278.6, taps 183.9, macros 6,741.5) and gave a die of 272.16 x 136.08 um, a core of 270.00 x 133.92 um and 61.96% utilization; the outline is fixed from the measured area at RTL freeze.
 
 Data flows from west to east. The curve buffer's and coefficient queue's macros stand in facing pairs along the north edge (bank 0) and the south edge (bank 1) of the front region, pins turned to a shared channel, each channel as wide as the write-side registers of both macros and five hold buffers per input need at 65% density. The vertex buffers' four macros of each lane stand in the back region. Macros are in R0 or MY on the manufacturing grid, with 1 um halos, and the scripts find them and the pins by query. ``cin_*`` pins are on the west edge between the macro rows, ``vout_*`` on the east edge, the ring, clocks and resets on the north edge over the lane region, and scan on the south edge.
 
-Area per region after placement, run ``place-2``:
+Area per region after placement, run ``place-3``:
 
 =========== ============== ==================== ============== ========= ============
 region      x (um)         units                cells (um2)    macros    core (um2)
 =========== ============== ==================== ============== ========= ============
-front       1.08 to 130.40 intake, curve buffer, counter, coefficient unit, queue, scheduler, configuration   10,424    5,618     18,366
-lanes       130.40 to 225.26 lane 0             5,666          0         13,472
-back        225.26 to 287.28 vertex buffer, drain 1,077        1,124     8,808
+front       1.08 to 130.40 intake, curve buffer, counter, coefficient unit, queue, scheduler, configuration   8,673     5,618     17,318
+lanes       130.40 to 208.47 lane 0             5,691          0         10,455
+back        208.47 to 271.08 vertex buffer, drain 1,080        1,124     8,385
 =========== ============== ==================== ============== ========= ============
 
-The region boundaries were set for three lanes. At one lane the front's logic is at about 82% of its free area while the lane region is at 42%, and the placer spreads the counter and coefficient unit into the lane region; the boundaries are derived again from the unit areas once LANES is final.
+The front boundary is still the one set for three lanes. At one lane the front's logic fills about 74% of its free area, the lane region 54% and the back 15%, and the placer spreads the counter into the lane region; the boundaries are derived again from the unit areas at one density once LANES is final.
 
 Clocks
 ------
@@ -193,4 +193,4 @@ M1 and M2 rails follow the rows. M5 straps (0.12 um, 5.4 um pitch) and M6 straps
 Scan
 ----
 
-Every flop but the two of the reset synchronizer is swapped for the kit's SDFH scan flop after the floorplan (23,667 in run ``place-2``). Its output is QN only, so the chains invert. There are eight chains on ``core_clk`` and one on ``ring_clk``; each stays within one clock, so no lockup latch is needed. The chains are stitched by location after the first global placement, balanced, and none ends on a synchronizer's first stage; until they are stitched, each flop's scan input is tied to its own output. ``scan_en`` gets a buffer tree.
+Every flop but the two of the reset synchronizer is swapped for the kit's SDFH scan flop after the floorplan (17,539 in run ``place-3``). Its output is QN only, so the chains invert. There are eight chains on ``core_clk`` and one on ``ring_clk``; each stays within one clock, so no lockup latch is needed. The chains are stitched by location after the first global placement, balanced, and none ends on a synchronizer's first stage; until they are stitched, each flop's scan input is tied to its own output. ``scan_en`` gets a buffer tree.
