@@ -35,13 +35,13 @@ When a configuration set is applied the core derives ``itol = F(1 / TOLERANCE)``
 Cubic segment count
 ~~~~~~~~~~~~~~~~~~~
 
-Wang's formula (R. Goldman, *Pyramid Algorithms: A Dynamic Programming Approach to Curves and Surfaces for Geometric Modeling*, section 5.6.3, Wang's Formula) bounds the segments of a degree-d Bézier curve as sqrt(d (d - 1) / 8 x L / tol), where L is the largest length of a control-point second difference. For d = 3 the exact count is the smallest n >= 1 with
+Wang's formula (R. Goldman, *Pyramid Algorithms: A Dynamic Programming Approach to Curves and Surfaces for Geometric Modeling*, section 5.6.3, Wang's Formula) bounds the segments of a degree-d Bézier curve as sqrt(d (d - 1) / 8 x L / tol), where L is the largest length of a control-point second difference. For d = 3 the exact count is the smallest n >= 1 with::
 
    16 x tol^2 x n^4 >= 9 x L2,   L2 = max(|D1|^2, |D2|^2),
 
 with D1 = P0 - 2 P1 + P2 and D2 = P1 - 2 P2 + P3 taken exactly per axis.
 
-The counter computes, for each second difference D = (dx, dy):
+The counter computes, for each second difference D = (dx, dy)::
 
    s(D) = add(mul(F(|dx|), F(|dx|)), mul(F(|dy|), F(|dy|)))
 
@@ -50,21 +50,21 @@ then ``L = max(s(D1), s(D2))``, ``z = mul(mul(L, mul(itol, itol)), 9/16)`` (the 
 Conic segment count
 ~~~~~~~~~~~~~~~~~~~
 
-The bound for a rational quadratic is the analogue of Wang's formula given by J. Zheng and T. W. Sederberg, *Estimating Tessellation Parameter Intervals for Rational Curves and Surfaces*, ACM Transactions on Graphics 19(1), 2000, Theorem 3 and its Corollary 1, taken about the centre of the control points' bounding box. With the weight w = ``w`` / 2^14:
+The bound for a rational quadratic is the analogue of Wang's formula given by J. Zheng and T. W. Sederberg, *Estimating Tessellation Parameter Intervals for Rational Curves and Surfaces*, ACM Transactions on Graphics 19(1), 2000, Theorem 3 and its Corollary 1, taken about the centre of the control points' bounding box. With the weight w = ``w`` / 2^14::
 
    y^2 = (|dp| / tol + max(0, R / tol - 1) x |2 - 2w|) / (4 x min(w, 1))
 
-where dp = P0 - 2 w P1 + P2, the centre C has C.x = (min(x0, x1, x2) + max(x0, x1, x2)) >>> 1 and likewise for y, and R = max over i = 0, 1, 2 of |Pi - C|. The exact count is max(1, ceil(y)).
+where dp = P0 - 2 w P1 + P2, the centre C has C.x = (min(x0, x1, x2) + max(x0, x1, x2)) >>> 1 and likewise for y, and R = max over i = 0, 1, 2 of abs(Pi - C). The exact count is max(1, ceil(y)).
 
 The counter computes dp exactly, as DP = (P0 + P2) x 2^14 - 2 x ``w`` x P1 per axis (units of 2^-14), and then:
 
 ================ ====================================================================
 value            computation
 ================ ====================================================================
-``dpn``          sqrt(add(mul(F(|DPx|), F(|DPx|)), mul(F(|DPy|), F(|DPy|)))) x 2^-14
-``r``            sqrt(max over i of add(mul(F(|xi - C.x|), ...), mul(F(|yi - C.y|), ...)))
+``dpn``          sqrt(add(mul(F(abs(DPx)), F(abs(DPx))), mul(F(abs(DPy)), F(abs(DPy))))) x 2^-14
+``r``            sqrt(max over i of add(mul(F(abs(xi - C.x)), ...), mul(F(abs(yi - C.y)), ...)))
 ``a``            mul(dpn, itol)
-``b``            mul(sub1(mul(r, itol)), F(|2^15 - 2 w| x 2^-14))
+``b``            mul(sub1(mul(r, itol)), F(abs(2^15 - 2 w) x 2^-14))
 ``z``            div(add(a, b), F(min(w, 2^14) x 2^-12))
 ``y``            sqrt(z)
 ================ ====================================================================
@@ -111,7 +111,7 @@ h1           cubic: round4(a x t, 32) + 3 b' x 2^4; conic: round4(A, 14) with A 
 h2           round4(h1 x t, 36) + c4, with c4 = 3 c' x 2^4 (cubic) or round4(2 h, 14) (conic)
 N            round4(h2 x t, 36) + P0 x 2^4
 D            cubic: 2^30; conic: 2^30 + round(2 x wm1 x u, 16), u = floor(t x (2^32 - t) / 2^32)
-point        sign(N) x floor((|N| x 2^27 + D) / (2 D)), limited to -2^23 .. 2^23 - 1
+point        sign(N) x floor((abs(N) x 2^27 + D) / (2 D)), limited to -2^23 .. 2^23 - 1
 ============ ==========================================================================================
 
 round4(v, f) = floor((v + 2^(f - 5)) / 2^(f - 4)) takes v with f fraction bits to 4 fraction bits, rounding half up; round(v, s) = floor((v + 2^(s-1)) / 2^s). Values h1, h2 and N carry 4 fraction bits, and D carries 30. The point is N / D rounded to the nearest unit with ties away from zero, computed exactly: this is the correctly rounded divide for conics, and for a cubic (D = 1) the plain rounding of N. Vertex k = 0 is P0 and vertex k = n is Pe, copied. x and y are evaluated alike, each with its own coefficients.
@@ -168,13 +168,33 @@ Data flows from west to east. The curve buffer's and coefficient queue's macros 
 
 Area per region after placement, run ``place-3``:
 
-=========== ============== ==================== ============== ========= ============
-region      x (um)         units                cells (um2)    macros    core (um2)
-=========== ============== ==================== ============== ========= ============
-front       1.08 to 130.40 intake, curve buffer, counter, coefficient unit, queue, scheduler, configuration   8,673     5,618     17,318
-lanes       130.40 to 208.47 lane 0             5,691          0         10,455
-back        208.47 to 271.08 vertex buffer, drain 1,080        1,124     8,385
-=========== ============== ==================== ============== ========= ============
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - units
+     - cells (um2)
+     - macros (um2)
+     - core (um2)
+   * - front
+     - 1.08 to 130.40
+     - intake, curve buffer, segment counter, coefficient unit, coefficient queue, scheduler, configuration
+     - 8,673
+     - 5,618
+     - 17,318
+   * - lanes
+     - 130.40 to 208.47
+     - lane 0
+     - 5,691
+     - 0
+     - 10,455
+   * - back
+     - 208.47 to 271.08
+     - vertex buffer, drain
+     - 1,080
+     - 1,124
+     - 8,385
 
 The front boundary is still the one set for three lanes. At one lane the front's logic fills about 74% of its free area, the lane region 54% and the back 15%, and the placer spreads the counter into the lane region; the boundaries are derived again from the unit areas at one density once LANES is final.
 
