@@ -9,7 +9,7 @@ Parameters
 ========== ======= ==================================================
 name       value   meaning
 ========== ======= ==================================================
-``LANES``  3       evaluation lanes, 1 to 4 accepted
+``LANES``  1       evaluation lanes, 1 to 4 accepted
 ``W``      48      ring word width
 ``C``      9       scan chains: 0 to 7 on ``core_clk``, 8 on ``ring_clk``
 ========== ======= ==================================================

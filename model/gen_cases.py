@@ -58,6 +58,17 @@ class CaseFile:
         self.vertices += n + 1
         return n
 
+    def switched_curve(self, record, before):
+        """Curve sent while the set changes from before (tol, clamp) to the current one."""
+        old_n = model.count(record, *before)
+        old_vertices = model.vertices(record, *before)
+        n = self.curve(record)
+        self.lines.append(f"WAS {old_n}")
+        for vertex in old_vertices:
+            self.lines.append(f"V {vertex:016x}")
+        self.vertices += old_n + 1
+        return n
+
     def write(self, folder):
         self.lines.append("END")
         path = folder / self.name
@@ -91,20 +102,26 @@ class Shape:
         return scale
 
 
-def smallest_scale(cases, shape, tag, target, top, clamp):
-    """Smallest scale in [0, top] whose count reaches target, or None."""
+def scale_bracket(cases, shape, tag, target, top, clamp):
+    """Scales just below and at the smallest scale in [0, top] whose count reaches target."""
     if cases.count(shape.record(tag, top), clamp) < target:
         return None
     low, high = 0.0, top
     if cases.count(shape.record(tag, low), clamp) >= target:
-        return low
+        return low, low
     for _ in range(48):
         middle = (low + high) / 2
         if cases.count(shape.record(tag, middle), clamp) >= target:
             high = middle
         else:
             low = middle
-    return high
+    return low, high
+
+
+def smallest_scale(cases, shape, tag, target, top, clamp):
+    """Smallest scale in [0, top] whose count reaches target, or None."""
+    bracket = scale_bracket(cases, shape, tag, target, top, clamp)
+    return None if bracket is None else bracket[1]
 
 
 def curve_with_count(cases, target, shape_maker, clamp=None, attempts=200):
@@ -320,6 +337,257 @@ def boundary_section(cases):
                 cases.curve(integer_boundary_record(cases.tag(), exact_length + extra, conic))
 
 
+def next_f(value):
+    if value.m == model.MANTISSA_MAX:
+        return model.F(model.MANTISSA_MIN, value.e + 1)
+    return model.F(value.m + 1, value.e)
+
+
+def count_of_root(y, clamp):
+    limit = model.effective_clamp(clamp)
+    if y > model.F(0x8000, -5):
+        return limit
+    return min(limit, max(1, model.ceilint(y)))
+
+
+def conic_quotient(record, tol):
+    """Sum a + b and the weight divisor of a conic, and z, the F quotient of the two."""
+    curve = model.Curve(record)
+    inverse_tol = model.itol(tol)
+    dpn = model.sqrt(model.squared_length(*model.conic_dp(curve))).scaled(-14)
+    radius2 = model.ZERO
+    for dx, dy in model.conic_offsets(curve):
+        radius2 = model.f_max(radius2, model.squared_length(dx, dy))
+    a = model.mul(dpn, inverse_tol)
+    weight_term = model.f_of(abs(2 * model.WEIGHT_ONE - 2 * curve.w), 14)
+    b = model.mul(model.sub1(model.mul(model.sqrt(radius2), inverse_tol)), weight_term)
+    total = model.add(a, b)
+    divisor = model.f_of(min(curve.w, model.WEIGHT_ONE), 12)
+    z = model.div(total, divisor)
+    if model.sqrt(z) != model.conic_y(curve, inverse_tol):
+        raise AssertionError(f"conic quotient out of step with the model for {record:068x}")
+    return total, divisor, z
+
+
+def square_quotient_records(cases, clamp, per_weight):
+    """Point conics of weight below 1 whose quotient (a + b) / w is exactly n^2, for every odd
+    part of the weight that allows it, so that the smallest rise of the quotient adds a segment."""
+    found = []
+    for odd in range(3, 256, 2):
+        hits = 0
+        for shift in range(13, -1, -1):
+            w = odd << shift
+            if w >= model.WEIGHT_ONE:
+                continue
+            gap = model.WEIGHT_ONE - w
+            for n in range(2, 600):
+                if hits >= per_weight:
+                    break
+                for power in range(10):
+                    numerator = (2 << power) * w * n * n
+                    if numerator % gap or numerator // gap > model.COORD_MAX:
+                        continue
+                    x = numerator // gap
+                    if odd % 4 == 3:
+                        x = -x
+                    tol = 1 << power
+                    record = model.pack_record(cases.tag(), [(x, 0)] * 3, w, True)
+                    total, divisor, z = conic_quotient(record, tol)
+                    if total.fraction() != z.fraction() * divisor.fraction():
+                        continue
+                    if model.count(record, tol, clamp) != n:
+                        continue
+                    if count_of_root(model.sqrt(next_f(z)), clamp) != n + 1:
+                        continue
+                    found.append((tol, record))
+                    hits += 1
+                    break
+    return found
+
+
+def weighted_shape(rng, weights):
+    """Full-range conic near the origin, since dp grows with the distance of the points from it,
+    with a weight drawn from the given ranges."""
+    shape, top = full_range_shape(rng, True)
+    shape.w = rng.randint(*rng.choice(weights))
+    shape.origin = (rng.randint(-64, 64), rng.randint(-64, 64))
+    top = shape.largest_scale((model.COORD_MIN, model.COORD_MIN),
+                              (model.COORD_MAX, model.COORD_MAX))
+    return shape, top
+
+
+def radius_shape(farthest):
+    """Conic with a weight far from 1, so that R weighs in its count, whose control point
+    number farthest lies furthest from the centre of the control points."""
+    def maker(rng):
+        while True:
+            shape, top = weighted_shape(rng, ((0x0800, 0x2000), (0x9000, 0xF000)))
+            xs = [offset[0] for offset in shape.offsets]
+            ys = [offset[1] for offset in shape.offsets]
+            centre = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+            distances = [math.hypot(x - centre[0], y - centre[1]) for x, y in zip(xs, ys)]
+            if max(range(3), key=distances.__getitem__) == farthest:
+                return shape, top
+    return maker
+
+
+def boundary_pair(cases, target, conic, shape_maker=None):
+    """Two records of one shape a step apart, the first of count target - 1 and the second of
+    count target, so that the exact y of the second lies just above target - 1."""
+    rng = cases.rng
+    tag = cases.tag()
+    for _ in range(200):
+        if shape_maker is None:
+            shape, top = full_range_shape(rng, conic)
+        else:
+            shape, top = shape_maker(rng)
+        bracket = scale_bracket(cases, shape, tag, target, top, 0x400)
+        if bracket is None or bracket[0] == bracket[1]:
+            continue
+        below = shape.record(tag, bracket[0])
+        at = shape.record(tag, bracket[1])
+        if cases.count(below, 0x400) == target - 1 and cases.count(at, 0x400) == target:
+            return below, at
+    raise RuntimeError(f"no boundary pair for count {target}")
+
+
+def with_h_raised(entry_value, axis):
+    low = 164 + 41 * axis
+    h = model.field(entry_value, low, 41)
+    mask = (1 << 41) - 1
+    return (entry_value & ~(mask << low)) | (((h + 1) & mask) << low)
+
+
+def tie_conic(cases, target):
+    """Conic with w P1 = 256 mod 512 on both axes, so that A and 2 h at 14 fraction bits sit on
+    a tie of the rounding to 4, and one unit more of h moves a vertex."""
+    for _ in range(400):
+        record = curve_with_count(cases, target, lambda rng: full_range_shape(rng, True))
+        curve = model.Curve(record)
+        if curve.w == 0:
+            continue
+        zeros = (curve.w & -curve.w).bit_length() - 1
+        if zeros > 8:
+            continue
+        step = 1 << (9 - zeros)
+        offset = 1 << (8 - zeros)
+        points = []
+        for i in range(3):
+            x, y = curve.xs[i], curve.ys[i]
+            if i == 1:
+                x = x - x % step + offset
+                y = y - y % step + offset
+                if x > model.COORD_MAX:
+                    x -= step
+                if y > model.COORD_MAX:
+                    y -= step
+            points.append((x, y))
+        record = model.pack_record(curve.tag, points, curve.w, True)
+        if (curve.w * points[1][0]) % 512 != 256 or (curve.w * points[1][1]) % 512 != 256:
+            raise AssertionError("tie construction")
+        n = cases.count(record)
+        queued = model.entry(record, n)
+        vertices = [model.lane_point(queued, k) for k in range(n + 1)]
+        moved = all(any(model.lane_point(with_h_raised(queued, axis), k) != vertices[k]
+                        for k in range(1, n))
+                    for axis in (0, 1))
+        if moved:
+            return record
+    raise RuntimeError(f"no tie conic of count {target}")
+
+
+def make_rounding():
+    cases = CaseFile("rounding.txt", 707)
+    rng = cases.rng
+
+    cases.comment("section conic ties")
+    cases.config(0x0040, 0x400, 3)
+    for _ in range(40):
+        cases.curve(tie_conic(cases, rng.randint(30, 150)))
+
+    cases.comment("section weight quotient on a square")
+    for tol, record in square_quotient_records(cases, 0x400, 2):
+        if tol != cases.tol:
+            cases.config(tol, 0x400, 3)
+        cases.curve(record)
+
+    # counts just below a clamp with bit b set, which a clamp without that bit would cut,
+    # and counts just above a clamp
+    cases.comment("section counts near the clamp")
+    for tol, clamp, targets in ((0x0040, 0x07F, range(64, 127)),
+                                (0x0040, 0x064, range(37, 100, 2)),
+                                (0x0040, 0x0C8, range(137, 200, 4)),
+                                (0x0020, 0x155, (85, 150, 213, 277, 300, 330, 338, 340)),
+                                (0x0008, 0x3FF, (512, 768, 896, 960, 992, 1008, 1016, 1020,
+                                                 1022))):
+        cases.config(tol, clamp, 3)
+        for target in targets:
+            for record in boundary_pair(cases, target, target % 2 == 1):
+                cases.curve(record)
+        limit = model.effective_clamp(clamp)
+        for extra in (1, 2, 3, 5, 9, 17, 33, 65):
+            if limit + extra <= 1024:
+                cases.curve(curve_with_count(cases, limit + extra,
+                                             lambda rng: full_range_shape(rng, False),
+                                             clamp=0x400))
+
+    # a tolerance that is not a power of two, so that itol and its square are rounded
+    cases.comment("section counts on an integer under other tolerances")
+    for tol in (0x0003, 0x0123, 0x1F01):
+        cases.config(tol, 0x400, 3)
+        for index in range(16):
+            for record in boundary_pair(cases, rng.randint(2, 40), index % 2 == 1):
+                cases.curve(record)
+
+    cases.comment("section conic counts on an integer that rest on R")
+    for tol in (0x0040, 0x0123):
+        cases.config(tol, 0x400, 3)
+        for index in range(24):
+            maker = radius_shape(index % 3)
+            for record in boundary_pair(cases, rng.randint(6, 40), True, maker):
+                cases.curve(record)
+
+    # the count divides by the weight when it is below 1
+    cases.comment("section conic counts on an integer with a weight below 1")
+    cases.config(0x0040, 0x400, 3)
+    for _ in range(64):
+        maker = lambda rng: weighted_shape(rng, ((0x0400, 0x3FFF),))
+        for record in boundary_pair(cases, rng.randint(6, 60), True, maker):
+            cases.curve(record)
+    return cases
+
+
+def make_switch():
+    cases = CaseFile("switch.txt", 808)
+    pool = []
+    cases.config(0x0040, 0x005, 3)
+    while len(pool) < 64:
+        record = curve_with_count(cases, 3, full_range_shape)
+        if model.count(record, 0x0010, 0x400) > 3:
+            pool.append(record)
+
+    # one register changes at each switch, or tolerance and clamp together in one transfer, so
+    # that no mix of the two sets is legal
+    sets = [(0x0000, 0x005, 3), (0x0040, 0x005, 3), (0x0040, 0x005, 1), (0x0010, 0x005, 1),
+            (0x0010, 0x005, 3), (0x0010, 0x400, 3), (0x0010, 0x005, 3), (0x0040, 0x005, 3),
+            (0x0040, 0x002, 3), (0x0040, 0x005, 3), (0x0000, 0x002, 3), (0x0040, 0x005, 3),
+            (0x0000, 0x005, 3), (0x0040, 0x005, 3), (0x0000, 0x002, 3), (0x0040, 0x005, 3),
+            (0x0000, 0x002, 3), (0x0010, 0x400, 3), (0x0000, 0x002, 3), (0x0040, 0x005, 3)]
+    cases.comment("section switches")
+    before = (cases.tol, cases.clamp)
+    for tol, clamp, enable in sets:
+        cases.config(tol, clamp, enable)
+        for record in pool:
+            # the testbench tells the two lists apart at vertex 1
+            old = model.vertices(record, *before)
+            new = model.vertices(record, tol, clamp)
+            if old != new and old[1] == new[1]:
+                continue
+            cases.switched_curve(record, before)
+        before = (tol, clamp)
+    return cases
+
+
 def make_short():
     cases = CaseFile("short.txt", 606)
     cases.config(0x0040, 0x400, 3)
@@ -336,6 +604,8 @@ MAKERS = {
     "latency": make_latency,
     "extremes": make_extremes,
     "short": make_short,
+    "rounding": make_rounding,
+    "switch": make_switch,
 }
 
 

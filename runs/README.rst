@@ -12,6 +12,7 @@ run         commit  LANES  stage reached     WNS (ps)   TNS (ps)     hold   over
 ``place-2`` 87d5e85 1      detailed place    +2.7       0            n/a    1 (est.)   n/a   288.36 x 144.18 um, 63.7%    ``first_placement.rst``
 ``bench-3`` 2a46d94 1      RTL testbench     n/a        n/a          n/a    n/a        n/a   12 of 12 runs pass           ``first_synthesis.rst``
 ``mut-1``   87d5e85 1      mutants           n/a        n/a          n/a    n/a        n/a   24 of 30, 15 of 20 caught    ``mutants.rst``
+``mut-2``   28cdb1e 1      mutants           n/a        n/a          n/a    n/a        n/a   28 of 30, 18 of 20 caught    ``mutants.rst``
 ``syn-4``   28cdb1e 1      synthesis         -166 (est) n/a          n/a    n/a        n/a   98,579 cells                 ``first_synthesis.rst``
 ``place-3`` 28cdb1e 1      detailed place    +4.9       0            n/a    n/a        n/a   272.16 x 136.08 um, 63.5%    ``first_placement.rst``
 ``route-0`` 87d5e85 1      detailed route    -155 (grt) -37,260      +0.2   0          210   trial, macros snapped        ``route_trial.rst``

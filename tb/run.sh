@@ -1,9 +1,9 @@
 #!/bin/bash
-# Builds the testbench once and runs each line of tb/runs.txt.
+# Builds the testbench once and runs each line of tb/runs.txt, in build/bench or the folder given.
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${1:-build/bench}
 period_ns=0.689655
 mkdir -p "$build/logs"
 runs=$(grep -c . tb/runs.txt)

@@ -104,6 +104,15 @@ module tess_tb;
   longint unsigned vertices_checked = 0;
   int unsigned departure[$];
 
+  // list of the head curve across a switch: its own, the WAS list, or not yet known
+  localparam int SET_PRIMARY = 0;
+  localparam int SET_BEFORE = 1;
+  localparam int SET_UNKNOWN = 2;
+  int expect_set = SET_PRIMARY;
+  bit switch_applied = 0;
+  int switch_before = 0;
+  int switch_after = 0;
+
   // counters as the block must keep them since its last core reset
   int unsigned count_curves = 0;
   int unsigned count_vertices = 0;
@@ -290,11 +299,17 @@ module tess_tb;
       return;
     end
     curve = expect_curve[0];
-    expected = cases.vertex[cases.curve_first_vertex[curve] + expect_k];
     actual = vout_data[64 * slot +: 64];
+    if (expect_k == 0) begin
+      expect_set = cases.curve_was_count[curve] > 0 ? SET_UNKNOWN : SET_PRIMARY;
+    end
+    if (expect_set == SET_UNKNOWN && expect_k == 1) begin
+      decide_set(curve, actual);
+    end
+    expected = expected_vertex(curve, expect_k);
     if (actual != expected) begin
       fail($sformatf("curve %0d (tag %04h, count %0d) vertex %0d in slot %0d: got %016h, expected %016h",
-                     curve, cases.curve_tag[curve], cases.curve_count[curve], expect_k, slot,
+                     curve, cases.curve_tag[curve], expected_count(curve), expect_k, slot,
                      actual, expected));
     end
     vertices_checked++;
@@ -319,12 +334,51 @@ module tess_tb;
     end
 
     expect_k++;
-    if (expect_k > cases.curve_count[curve]) begin
+    if (expect_k > expected_count(curve)) begin
       void'(expect_curve.pop_front());
       void'(expect_accept.pop_front());
       expect_k = 0;
       previous_departed = 1;
       previous_last_departure = edge_index;
+    end
+  endfunction
+
+  function automatic int expected_count(int curve);
+    return expect_set == SET_BEFORE ? cases.curve_was_count[curve] : cases.curve_count[curve];
+  endfunction
+
+  function automatic logic [63:0] expected_vertex(int curve, int k);
+    if (expect_set == SET_BEFORE) begin
+      return cases.vertex[cases.curve_was_first_vertex[curve] + k];
+    end
+    return cases.vertex[cases.curve_first_vertex[curve] + k];
+  endfunction
+
+  // the case files make the two lists of a switched curve differ from vertex 1 on, or not at all;
+  // once one curve has used the new set, no later one may use the set before the switch
+  function automatic void decide_set(int curve, logic [63:0] actual);
+    logic [63:0] primary;
+    logic [63:0] earlier;
+    primary = cases.vertex[cases.curve_first_vertex[curve] + 1];
+    earlier = cases.vertex[cases.curve_was_first_vertex[curve] + 1];
+    if (primary == earlier) begin
+      expect_set = SET_PRIMARY;
+      return;
+    end
+    if (actual == primary) begin
+      expect_set = SET_PRIMARY;
+      switch_applied = 1;
+      switch_after++;
+    end else if (actual == earlier) begin
+      if (switch_applied) begin
+        fail($sformatf("curve %0d (tag %04h) used the set before the switch after an earlier curve used the new one",
+                       curve, cases.curve_tag[curve]));
+      end
+      expect_set = SET_BEFORE;
+      switch_before++;
+    end else begin
+      fail($sformatf("curve %0d (tag %04h) vertex 1: got %016h, expected %016h under the new set or %016h under the set before",
+                     curve, cases.curve_tag[curve], actual, primary, earlier));
     end
   endfunction
 
@@ -605,6 +659,83 @@ module tess_tb;
     end
   endtask
 
+  // reads on the ring cycles after a snapshot command, one register each, rotated by order:
+  // a read sampled before ring edge 4 returns the previous snapshot, and from edge 4 the new one
+  task automatic snapshot_timed(logic [31:0] earlier[3], bit valid_before, int order);
+    logic [31:0] after[3];
+    int snapshot_id;
+    int ids[$];
+    int address[$];
+    int offset;
+    logic [47:0] reply;
+    logic [31:0] expected;
+    bit valid;
+    after[0] = count_curves;
+    after[1] = count_vertices;
+    after[2] = count_stalls;
+    snapshot_id = ring.issue(ring_word(OPCODE_SNAPSHOT, 0, 0, 0, 0));
+    for (int i = 0; i < 8; i++) begin
+      address.push_back(REG_CURVES + (i + order) % 4);
+      ids.push_back(ring.issue(ring_word(OPCODE_READ, 0, 0, address[i], 0)));
+    end
+    wait_reply(snapshot_id, "snapshot command", reply);
+    foreach (ids[i]) begin
+      wait_reply(ids[i], "read after a snapshot command", reply);
+      offset = ring.sample_edge[ids[i]] - ring.sample_edge[snapshot_id];
+      if (offset != i + 1) begin
+        fail("reads after a snapshot command not on adjacent ring cycles");
+      end
+      valid = (address[i] == REG_STATUS) ? reply[0] : reply[32];
+      if (valid != (offset < 4 ? valid_before : 1'b1)) begin
+        fail($sformatf("register %0d read %0d ring edges after a snapshot command with snapshot valid %0d",
+                       address[i], offset, valid));
+      end
+      if (address[i] != REG_STATUS) begin
+        expected = offset < 4 ? earlier[address[i] - REG_CURVES] : after[address[i] - REG_CURVES];
+        if (reply[31:0] != expected) begin
+          fail($sformatf("register %0d read %0d ring edges after a snapshot command: %0d, expected %0d of the %s snapshot",
+                         address[i], offset, reply[31:0], expected,
+                         offset < 4 ? "previous" : "new"));
+        end
+      end
+    end
+  endtask
+
+  // in traffic, a second snapshot command sampled on ring edge 5 or 6 after the first is ignored,
+  // so VERTICES keeps the first snapshot's value through the reads that follow it
+  task automatic snapshot_late_second(int offset);
+    int snapshot_id;
+    int first_read;
+    int second_id;
+    int ids[$];
+    logic [47:0] reply;
+    logic [31:0] held;
+    snapshot_id = ring.issue(ring_word(OPCODE_SNAPSHOT, 0, 0, 0, 0));
+    ring.issue_gap(3);
+    first_read = ring.issue(ring_word(OPCODE_READ, 0, 0, REG_VERTICES, 0));
+    ring.issue_gap(offset - 5);
+    second_id = ring.issue(ring_word(OPCODE_SNAPSHOT, 0, 0, 0, 0));
+    for (int i = 0; i < 10; i++) begin
+      ids.push_back(ring.issue(ring_word(OPCODE_READ, 0, 0, REG_VERTICES, 0)));
+    end
+    wait_reply(second_id, "second snapshot command", reply);
+    if (ring.sample_edge[second_id] - ring.sample_edge[snapshot_id] != offset) begin
+      fail("second snapshot command not at its planned ring edge");
+    end
+    wait_reply(first_read, "VERTICES read", reply);
+    held = reply[31:0];
+    foreach (ids[i]) begin
+      wait_reply(ids[i], "VERTICES read", reply);
+      if (reply[31:0] != held) begin
+        fail($sformatf("VERTICES reads %0d, then %0d after a snapshot command sampled on ring edge %0d of another",
+                       held, reply[31:0], offset));
+      end
+    end
+    if (count_vertices == held) begin
+      fail("no vertex left during the late snapshot commands");
+    end
+  endtask
+
   function automatic real window_rate(int first_vertex, int last_vertex);
     int unsigned start_edge;
     int unsigned end_edge;
@@ -622,6 +753,90 @@ module tess_tb;
     end
     return real'(counted) / (LANES * real'(end_edge - start_edge));
   endfunction
+
+  // every switch is written while the curves after it stream in, so that the set is applied with
+  // curves on both sides of the segment counter. a switch of several registers is written while
+  // a transfer of the unchanged set is busy, so that the core receives it whole
+  task automatic play_switches(string name);
+    int file;
+    int first;
+    int last;
+    int config_index;
+    int changed;
+    int switches;
+    int straddled;
+    int hold_id;
+    logic [31:0] value[3];
+    bit differs[3];
+
+    file = load_cases(name);
+    first = cases.file_first_item[file];
+    last = cases.file_last_item[file];
+    if (cases.item_kind[first] != ITEM_CONFIG) begin
+      fail($sformatf("%s does not begin with a configuration", name));
+    end
+    apply_config(cases.item_index[first]);
+    switches = 0;
+    straddled = 0;
+    for (int i = first + 1; i <= last; i++) begin
+      if (cases.item_kind[i] == ITEM_CURVE) begin
+        continue;
+      end
+      wait_idle();
+      config_index = cases.item_index[i];
+      value[0] = cases.config_tolerance[config_index];
+      value[1] = cases.config_clamp[config_index];
+      value[2] = cases.config_enable[config_index];
+      changed = 0;
+      for (int a = REG_TOLERANCE; a <= REG_ENABLE; a++) begin
+        differs[a] = value[a] != ring.mirror[a];
+        changed += differs[a];
+      end
+      if (changed == 0) begin
+        fail($sformatf("%s: switch %0d changes no register", name, switches));
+      end
+
+      switch_applied = 0;
+      switch_before = 0;
+      switch_after = 0;
+      ring.issue_gap($urandom_range(3));
+      if (changed > 1) begin
+        hold_id = ring.issue(ring_word(OPCODE_WRITE, 0, 0, REG_ENABLE, ring.mirror[REG_ENABLE]));
+        ring.issue_gap(2);
+      end
+      for (int a = REG_TOLERANCE; a <= REG_ENABLE; a++) begin
+        if (differs[a]) begin
+          void'(ring.issue(ring_word(OPCODE_WRITE, 0, 0, a, value[a])));
+        end
+      end
+      // the curves start two ring edges before the holding transfer ends
+      if (changed > 1) begin
+        while (!ring.sample_edge.exists(hold_id) || ring.edge_count < ring.sample_edge[hold_id] + 7)
+        begin
+          @(posedge ring_clk);
+        end
+      end
+      for (int j = i + 1; j <= last && cases.item_kind[j] == ITEM_CURVE; j++) begin
+        if (cases.curve_was_count[cases.item_index[j]] == 0) begin
+          fail($sformatf("%s: curve %0d after switch %0d has no WAS list", name,
+                         cases.item_index[j], switches));
+        end
+        send_queue.push_back(cases.item_index[j]);
+      end
+      wait_transfer(1, "switch in traffic");
+      wait_idle();
+      $display("switch %0d: to %04h %03h %0h, curves under the set before %0d, under the new set %0d",
+               switches, value[0], value[1], value[2], switch_before, switch_after);
+      if (switch_before > 0 && switch_after > 0) begin
+        straddled++;
+      end
+      switches++;
+    end
+    $display("switches %0d, with curves under both sets %0d", switches, straddled);
+    if (straddled == 0) begin
+      fail("no switch was applied inside the stream of its curves");
+    end
+  endtask
 
   // tests
 
@@ -769,6 +984,7 @@ module tess_tb;
     east_mode = EAST_READY;
     west_mode = WEST_STEADY;
     play_file("extremes.txt");
+    play_file("rounding.txt");
   endtask
 
   // STATUS reads around a core reset: bit 2 seen while the reset lasts, and clear once the ring
@@ -1070,6 +1286,7 @@ module tess_tb;
     int first_busy;
     int last_busy;
     int config_index;
+    logic [31:0] previous[3];
 
     mixed = load_cases("mixed.txt");
     extremes = load_cases("extremes.txt");
@@ -1183,9 +1400,46 @@ module tess_tb;
     snapshot_consistent(0);
     void'(ring.issue(ring_word(OPCODE_SNAPSHOT, 0, 0, 0, 0)));
     snapshot_consistent(1);
+    push_items(first, last);
+    snapshot_late_second(5);
+    snapshot_late_second(6);
     wait_idle();
     snapshot_exact("after a snapshot command while another was busy");
-    east_mode = EAST_READY;
+
+    // each counter read on each ring edge around the update of the read registers, with the
+    // counters moved by stalled traffic between snapshots
+    for (int order = 0; order < 4; order++) begin
+      previous[0] = count_curves;
+      previous[1] = count_vertices;
+      previous[2] = count_stalls;
+      east_mode = EAST_STALL;
+      push_items(first, first + 9);
+      core_cycles(150);
+      east_mode = EAST_READY;
+      wait_idle();
+      if (count_curves == previous[0] || count_vertices == previous[1]
+          || count_stalls == previous[2]) begin
+        fail("traffic between timed snapshots left a counter unchanged");
+      end
+      snapshot_timed(previous, 1, order);
+    end
+
+    // a ring reset clears the read registers, which stay clear until the next snapshot although
+    // the core still holds its copy of nonzero counters
+    ring.request_reset();
+    ring.wait_reset_done();
+    for (int round = 0; round < 2; round++) begin
+      for (int address = REG_CURVES; address <= REG_STALLS; address++) begin
+        read_register(address, data, snapshot_valid);
+        if (data != 0 || snapshot_valid) begin
+          fail($sformatf("counter %0d reads %08h with snapshot valid %0d after a ring reset",
+                         address, data, snapshot_valid));
+        end
+      end
+      ring.wait_cycles(20);
+    end
+    wait_transfer(0, "after a ring reset");
+    snapshot_exact("after the ring reset");
 
     // snapshot valid cleared by a core reset, then by a ring reset
     core_reset_begin();
@@ -1196,18 +1450,12 @@ module tess_tb;
     ring.wait_reset_done();
     check_after_reset("after a ring reset", 0);
 
-    // a read sampled on ring edge 5 after a snapshot command returns the snapshot
-    void'(ring.issue(ring_word(OPCODE_SNAPSHOT, 0, 0, 0, 0)));
-    for (int i = 0; i < 10; i++) begin
-      ids.push_back(ring.issue(ring_word(OPCODE_READ, 0, 0, REG_STATUS, 0)));
-    end
-    foreach (ids[i]) begin
-      wait_reply(ids[i], "STATUS read", reply);
-      if (i >= 4 && !reply[0]) begin
-        fail("snapshot not complete in the read sampled 5 ring edges after its command");
-      end
-    end
-    ids.delete();
+    // the first snapshot after a ring reset: read registers 0 and snapshot valid low before
+    // ring edge 4
+    previous[0] = 0;
+    previous[1] = 0;
+    previous[2] = 0;
+    snapshot_timed(previous, 0, 0);
 
     // forwarding: commands with hops left, responses, and invalid words between them
     for (int i = 0; i < 64; i++) begin
@@ -1243,6 +1491,8 @@ module tess_tb;
     ring.write(REG_ENABLE, 3);
     wait_transfer(1, "intake enabled");
     wait_idle();
+
+    play_switches("switch.txt");
   endtask
 
   // run

@@ -48,6 +48,10 @@ package tess_tb_pkg;
     int curve_first_vertex[$];
     int curve_item[$];
 
+    // a curve sent across a configuration switch may come out under the set before it instead
+    int curve_was_count[$];
+    int curve_was_first_vertex[$];
+
     logic [63:0] vertex[$];
 
     string section_name[$];
@@ -134,6 +138,8 @@ package tess_tb_pkg;
       int pending_vertices;
       int curve;
       bit ended;
+      bit was_allowed;
+      bit in_was;
 
       handle = $fopen(path, "r");
       if (handle == 0) begin
@@ -147,6 +153,8 @@ package tess_tb_pkg;
       pending_vertices = 0;
       curve = -1;
       ended = 0;
+      was_allowed = 0;
+      in_was = 0;
       line_number = 0;
 
       while ($fgets(line, handle) > 0) begin
@@ -163,13 +171,15 @@ package tess_tb_pkg;
 
         if (pending_vertices > 0) begin
           int k;
+          int n;
           logic [63:0] value;
           if (words.size() != 2 || words[0] != "V" || !is_hex(words[1], 16)) begin
             $fclose(handle);
             return fail(path, line_number, "expected a V line");
           end
           value = 64'(hex_value(words[1]));
-          k = curve_count[curve] + 1 - pending_vertices;
+          n = in_was ? curve_was_count[curve] : curve_count[curve];
+          k = n + 1 - pending_vertices;
           if (value[63:48] != curve_tag[curve]) begin
             $fclose(handle);
             return fail(path, line_number, "vertex tag differs from the curve tag");
@@ -178,7 +188,7 @@ package tess_tb_pkg;
             $fclose(handle);
             return fail(path, line_number, "vertex 0 is not P0");
           end
-          if (k == curve_count[curve] && value[47:0] != end_point(curve_data[curve])) begin
+          if (k == n && value[47:0] != end_point(curve_data[curve])) begin
             $fclose(handle);
             return fail(path, line_number, "last vertex is not the last control point");
           end
@@ -186,6 +196,27 @@ package tess_tb_pkg;
           pending_vertices--;
           continue;
         end
+
+        if (words[0] == "WAS") begin
+          int count;
+          if (!was_allowed || words.size() != 2 || !is_decimal(words[1])) begin
+            $fclose(handle);
+            return fail(path, line_number, "WAS line not right after the vertices of a curve");
+          end
+          count = words[1].atoi();
+          if (count < 1 || count > 1024) begin
+            $fclose(handle);
+            return fail(path, line_number, "count outside 1 to 1024");
+          end
+          curve_was_count[curve] = count;
+          curve_was_first_vertex[curve] = vertex.size();
+          pending_vertices = count + 1;
+          was_allowed = 0;
+          in_was = 1;
+          continue;
+        end
+        was_allowed = 0;
+        in_was = 0;
 
         if (words[0][0] == "#") begin
           if (words.size() >= 3 && words[0] == "#" && words[1] == "section") begin
@@ -240,7 +271,10 @@ package tess_tb_pkg;
           curve_count.push_back(count);
           curve_first_vertex.push_back(vertex.size());
           curve_item.push_back(item_kind.size() - 1);
+          curve_was_count.push_back(0);
+          curve_was_first_vertex.push_back(-1);
           pending_vertices = count + 1;
+          was_allowed = 1;
           continue;
         end
 
