@@ -109,7 +109,7 @@ signoff-source:
 signoff-early:
 	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --early $(PLACED_DEF)
 
-ci: model-test signoff-source synth floorplan place cells-check cells-check-cases floorplan-check floorplan-check-cases signoff-early
+ci: model-test signoff-source synth floorplan place cells-check cells-check-cases floorplan-check floorplan-check-cases slack-check slack-check-cases signoff-early
 
 # the small picture that the README shows
 README_WIDTH ?= 1200
@@ -117,3 +117,10 @@ readme-picture:
 	mkdir -p $(ROOT)/doc/images
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(ROOT)/doc/images/tess_placed.png IMAGE_WIDTH=$(README_WIDTH) \
 		$(OPENROAD_PICTURE) $(ROOT)/flow/picture.tcl
+
+# negative setup slack after placement fails unless signoff/pending lists it
+slack-check:
+	$(PYTHON) $(ROOT)/scripts/check_slack.py $(REPORTS)/3_detailed_place.rpt $(ROOT)/signoff/pending
+
+slack-check-cases:
+	$(PYTHON) $(ROOT)/scripts/check_slack.py $(ROOT)/tests/cases/slack_negative.rpt $(ROOT)/signoff/pending; test $$? -eq 1
