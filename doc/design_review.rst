@@ -50,7 +50,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R8
      - With the first region split, the lane region was at 80% density while the front's middle band was at 38%.
      - high
-     - Region boundaries follow each unit's area at about 65% density, and the floorplan document keeps the area table per region.
+     - Region boundaries follow each unit's area at about 65% density, and the plan (Floorplan) keeps the area table per region.
      - density per region after global placement and the global-route overflow in the lane region
    * - R9
      - A 6 um channel between facing macros held 248 register sites against 256 read and write registers of a pair plus address and hold buffers.
