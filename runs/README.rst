@@ -15,6 +15,7 @@ run         commit  LANES  stage reached     WNS (ps)   TNS (ps)     hold   over
 ``mut-2``   28cdb1e 1      mutants           n/a        n/a          n/a    n/a        n/a   28 of 30, 18 of 20 caught    Mutants        
 ``syn-4``   28cdb1e 1      synthesis         -166 (est) n/a          n/a    n/a        n/a   98,579 cells                 First synthesis       
 ``place-3`` 28cdb1e 1      detailed place    +4.9       0            n/a    n/a        n/a   272.16 x 136.08 um, 63.5%    First placement        
+``ci-1``    31a92a1 1      early, placed     n/a        n/a          n/a    n/a        n/a   sources pass, early OPEN     Sign-off runs         
 ``route-0`` 87d5e85 1      detailed route    -155 (grt) -37,260      +0.2   0          210   trial, macros snapped        Routing trial      
 =========== ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
 
