@@ -1,5 +1,6 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-BUILD := $(ROOT)/build
+BUILD ?= $(ROOT)/build
+export TESS_BUILD := $(BUILD)
 SYNTH_DIR := $(BUILD)/synth
 CELLS_DIR := $(SYNTH_DIR)/cells
 FLOW_DIR := $(BUILD)/flow

@@ -6,7 +6,8 @@ export DESIGN_NAME = tess
 export DESIGN_NICKNAME = tess
 
 # synthesized netlist and constraints
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/tess.v
+TESS_BUILD ?= $(PROJECT_DIR)/build
+export SYNTH_NETLIST_FILES = $(TESS_BUILD)/synth/tess.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/tess.sdc
 export NUM_CORES = 8
 
