@@ -4,8 +4,9 @@ SYNTH_RUN = $(SYNTHESIS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)
 
 # layout on the flow scripts, with the router's own binary in place of OpenROAD
 LAYOUT_EXE = /usr/local/bin/laypnr
+LAYOUT_THREADS ?= 8
 LAYOUT_RUN = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
-	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=8 \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
 	DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt) DFFHQx4_ASAP7_75t_*"
 
 # open tools for pictures and checks
@@ -14,4 +15,4 @@ OPENROAD_RUN = $(OPENROAD) -no_init -exit
 OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit
 PYTHON = python3
 KLAYOUT_PYTHON = $(PYTHON_EXE)
-LAYOUT_REPORT = $(LAYOUT_EXE) -no_init -threads 8 -exit
+LAYOUT_REPORT = $(LAYOUT_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
