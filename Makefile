@@ -17,7 +17,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/config.mk)
 
-.PHONY: cells synth floorplan place place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
+.PHONY: cells synth floorplan place cts grt route finish place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
 
 # approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -46,6 +46,26 @@ place: cells
 	rm -f $(RESULTS)/3_* $(LOGS)/3_* $(REPORTS)/3_*
 	$(LAYOUT_RUN) do-place
 	$(MAKE) place-report picture times
+
+cts: cells
+	test -f $(RESULTS)/3_place.odb
+	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
+	$(LAYOUT_RUN) do-cts
+
+grt: cells
+	test -f $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_*
+	$(LAYOUT_RUN) do-5_1_grt
+
+route: cells
+	test -f $(RESULTS)/5_1_grt.odb
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_*
+	$(LAYOUT_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish: cells
+	test -f $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_*
+	$(LAYOUT_RUN) do-finish do-gds
 
 SLOW_LIB_FILES := $(foreach flavour,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*.lib*))) \

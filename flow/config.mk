@@ -39,3 +39,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.65
 export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/placed_def.tcl
+
+# clock tree: register files off the tree, then hung ahead of it, and timing repaired at both corners afterwards
+export TESS_SDC = $(PROJECT_DIR)/constraints/tess.sdc
+export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/clock_pre.tcl
+export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+export TESS_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L

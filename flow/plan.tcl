@@ -122,6 +122,51 @@ proc plan_channel {left right} {
     return [expr {ceil($width / $site) * $site}]
 }
 
+# the nearest height at or beyond y (um), stepping by rows in direction dir (1 up, -1 down), at which the
+# macro's M4 pins lie on M4 tracks. Off-track pins have no router access point
+proc plan_track_y {master y dir} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    set tracks [$grid getGridY]
+    set offset [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $offset}]
+    set pin_y ""
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4" && $pin_y eq ""} {
+                    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            }
+        }
+    }
+    if {$pin_y eq ""} {
+        error "plan: [$master getName] has no M4 pin"
+    }
+    set row [[lindex [$block getRows] 0] getSite]
+    set row_height [$row getHeight]
+    set base [[$block getCoreArea] yMin]
+    set start [expr {$base + $dir * int(ceil($dir * ([plan_dbu $y] - $base) / double($row_height))) * $row_height}]
+    for {set step 0} {$step < 64} {incr step} {
+        set candidate [expr {$start + $dir * $step * $row_height}]
+        if {($candidate + $pin_y - $offset) % $pitch == 0} {
+            return [plan_um $candidate]
+        }
+    }
+    error "plan: no row near $y um puts [$master getName] pins on M4 tracks"
+}
+
+# the nearest x (um) at or beyond x that keeps a macro's phase on the 144 nm grid of the M3 and M5 pitches.
+# In route-1 every R0 macro at a phase of 80 nm and every MY macro at 72 or 90 routed clean, while each
+# R0 macro at 98 nm left some 300 violations at its pins
+set ::plan_x_phase {R0 80 MY 72}
+proc plan_phase_x {x orient} {
+    set dbu [plan_dbu $x]
+    set phase [dict get $::plan_x_phase $orient]
+    set step [expr {(($phase - $dbu) % 144 + 144) % 144}]
+    return [plan_um [expr {$dbu + $step}]]
+}
+
 # macro places as {inst {x y orient}} and region edges, from the core box
 proc plan_layout {} {
     set block [ord::get_db_block]
@@ -141,13 +186,15 @@ proc plan_layout {} {
     set front_end $x0
     foreach bank {0 1} {
         set row [concat [dict get $groups cb$bank] [dict get $groups cq$bank]]
-        set y [expr {$bank == 0 ? $y1 - $height : $y0}]
+        set y [expr {$bank == 0 ? [plan_track_y [$sample getMaster] [expr {$y1 - $height}] -1] : [plan_track_y [$sample getMaster] $y0 1]}]
         set x $x0
         foreach {left right} $row {
             set channel [plan_channel $left $right]
+            set x [plan_phase_x $x MY]
+            set right_x [plan_phase_x [expr {$x + $width + $channel}] R0]
             dict set places $left [list $x $y MY]
-            dict set places $right [list [expr {$x + $width + $channel}] $y R0]
-            set x [expr {$x + 2 * $width + $channel + $gap}]
+            dict set places $right [list $right_x $y R0]
+            set x [expr {$right_x + $width + $gap}]
         }
         set front_end [expr {max($front_end, $x - $::plan_halo)}]
     }
@@ -163,19 +210,20 @@ proc plan_layout {} {
     for {set lane 0} {$lane < $lanes} {incr lane} {
         set top [expr {$y1 - $lane * $band}]
         if {$lane == 0} {
-            set y [expr {$y1 - $height}]
+            set y [plan_track_y [$sample getMaster] [expr {$y1 - $height}] -1]
         } elseif {$lane == $lanes - 1} {
-            set y $y0
+            set y [plan_track_y [$sample getMaster] $y0 1]
         } else {
-            set y [expr {$top - $band / 2 - $height / 2}]
-            set y [expr {$y0 + round(($y - $y0) / 0.27) * 0.27}]
+            set y [plan_track_y [$sample getMaster] [expr {$top - $band / 2 - $height / 2}] -1]
         }
         set x $back_start
         foreach {left right} [dict get $groups vb$lane] {
             set channel [plan_channel $left $right]
+            set x [plan_phase_x $x MY]
+            set right_x [plan_phase_x [expr {$x + $width + $channel}] R0]
             dict set places $left [list $x $y MY]
-            dict set places $right [list [expr {$x + $width + $channel}] $y R0]
-            set x [expr {$x + 2 * $width + $channel + $gap}]
+            dict set places $right [list $right_x $y R0]
+            set x [expr {$right_x + $width + $gap}]
         }
     }
     if {$back_start - $::plan_halo <= $front_end} {
