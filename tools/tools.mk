@@ -7,7 +7,12 @@ LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 8
 LAYOUT_RUN = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
-	DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt) DFFHQx4_ASAP7_75t_*"
+	DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt) DFFHQx4_ASAP7_75t_*" \
+	CTS_ARGS="$(CLOCK_TREE_ARGS)"
+
+# the tree builder trades skew for slack unless it is bounded (ps)
+CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
+	-buf_list {$(foreach size,x4f x6f x8 x12f x16f x24,BUF$(size)_ASAP7_75t_SL)}
 
 # open tools for pictures and checks
 OPENROAD = openroad
