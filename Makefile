@@ -17,7 +17,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/config.mk)
 
-.PHONY: cells synth floorplan place cts grt route finish place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
+.PHONY: cells synth floorplan place cts grt route finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
 
 # approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -67,9 +67,12 @@ finish: cells
 	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_*
 	$(LAYOUT_RUN) do-finish do-gds
 
-SLOW_LIB_FILES := $(foreach flavour,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*.lib*))) \
+# the flow reads the 211120 release of the simple cells, and the later file would define them twice
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach flavour,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_$(1)_nldm_*.lib*)))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SLOW_LIB_FILES := $(call corner_libs,SS)
+FAST_LIB_FILES := $(call corner_libs,FF)
 
 place-report:
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -79,6 +82,21 @@ place-report:
 		$(LAYOUT_REPORT) $(ROOT)/flow/place_report.tcl > $(REPORTS)/3_place_slow.rpt 2>&1
 	sed -n '/^slow corner/,/^Startpoint/p' $(REPORTS)/3_place_slow.rpt | head -60
 	grep -A12 "Final congestion report" $(REPORTS)/3_place_slow.rpt
+
+# routed timing at each corner in a session of its own, and the wiring counts
+ROUTED_DB ?= $(RESULTS)/5_route.odb
+ROUTED_SDC ?= $(ROOT)/constraints/tess.sdc
+route_report = SIGNOFF_MODE=$(1) CORNER_NAME=$(2) CORNER_LIB_FILES="$(3)" ROUTED_DB=$(ROUTED_DB) ROUTED_SDC=$(ROUTED_SDC) \
+	ROUTE_DRC_REPORT=$(REPORTS)/5_route_drc.rpt ROUTED_SPEF=$(REPORTS)/5_route_$(2).spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYOUT_REPORT) $(ROOT)/flow/route_report.tcl > $(REPORTS)/5_route_$(1)_$(2).rpt 2>&1
+ROUTE_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/5_route_$(mode)_$(corner).rpt))
+
+route-report:
+	$(call route_report,func,slow,$(SLOW_LIB_FILES))
+	$(call route_report,func,fast,$(FAST_LIB_FILES))
+	$(call route_report,shift,slow,$(SLOW_LIB_FILES))
+	$(call route_report,shift,fast,$(FAST_LIB_FILES))
+	grep -h "extracted parasitics\|^worst slack\|^tns\|^unrouted nets\|^unconnected supply\|^router violations" $(ROUTE_REPORTS)
 
 picture:
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(FLOW_DIR)/place.png \
@@ -141,7 +159,14 @@ readme-picture:
 
 # negative setup slack after placement fails unless signoff/pending lists it
 slack-check:
-	$(PYTHON) $(ROOT)/scripts/check_slack.py $(REPORTS)/3_detailed_place.rpt $(ROOT)/signoff/pending
+	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(REPORTS)/3_detailed_place.rpt $(ROOT)/signoff/pending
 
 slack-check-cases:
-	$(PYTHON) $(ROOT)/scripts/check_slack.py $(ROOT)/tests/cases/slack_negative.rpt $(ROOT)/signoff/pending; test $$? -eq 1
+	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(ROOT)/tests/cases/slack_negative.rpt $(ROOT)/signoff/pending; test $$? -eq 1
+
+# the routed design: setup, hold and constraints at both corners, then wiring, supply and router counts
+route-check:
+	$(PYTHON) $(ROOT)/scripts/check_slack.py route $(ROOT)/signoff/pending $(ROUTE_REPORTS)
+
+route-check-cases:
+	$(PYTHON) $(ROOT)/scripts/check_slack.py route $(ROOT)/signoff/pending $(ROOT)/tests/cases/route_bad.rpt; test $$? -eq 1

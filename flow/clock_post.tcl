@@ -18,142 +18,125 @@ proc clock_register_mean {} {
     return [expr {$sum / $count}]
 }
 
-# inner nets of the tree below a net, which drive buffers and gates alone, without crossing a gate or an
-# inverter. Leaf nets are left out, so that a register file never loads a net that clocks registers
-proc clock_buffered_nets {net} {
-    set found {}
-    set queue [list $net]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set inner 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![string match {BUF*} [[[$iterm getInst] getMaster] getName]] \
-                    && ![string match {ICG*} [[[$iterm getInst] getMaster] getName]]} {
-                set inner 0
-            }
-        }
-        if {$inner} {
-            lappend found $net
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set master [[$iterm getInst] getMaster]
-            if {![string match BUF* [$master getName]]} {
-                continue
-            }
-            foreach out [[$iterm getInst] getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend queue [$out getNet]
-                }
-            }
-        }
-    }
-    return $found
+proc clock_pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_min_rise]
 }
 
-proc clock_driver_arrival {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            return [list [get_property $pin arrival_min_rise] [$iterm getAvgXY]]
-        }
-    }
-    return [list 0.0 [list 1 0 0]]
+proc clock_buffer {master name x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
 
-# each register file gets a buffer of its own beside its clock pins, fed from the buffered net nearest to it
-# whose fast-corner arrival puts the pins ahead of the register mean by the advance of the clock plan, since
-# the macros' hold does not shrink at that corner. A second pass corrects each aim by the delay it met
+# register files by row: the front's north and south rows and the lanes' rows
+proc clock_macro_row {name} {
+    if {[regexp {^u_(curve_buffer|coefficient_queue)\.g_bank\\?\[([0-9]+)\\?\]} $name -> unit bank]} {
+        return front$bank
+    }
+    if {[regexp {^g_lane\\?\[([0-9]+)\\?\]} $name -> lane]} {
+        return lane$lane
+    }
+    error "clock plan: $name belongs to no row"
+}
+
+# each row of register files gets a branch of its own from the clock port's net, ahead of the tree's root buffer: a row buffer at the row's middle
+# that drives one buffer beside each macro's clock pins. Delay buffers ahead of the row buffer then set the
+# row's arrival at the fast corner ahead of the register mean by the advance of the clock plan, since the
+# macros' hold does not shrink at that corner
 set advance 35.0
-set window 20.0
 set mean [clock_register_mean]
 set target [expr {$mean - $advance}]
 set block [ord::get_db_block]
-set roots {}
-foreach entry $::clock_macro_pins {
-    dict set roots [lindex $entry 2] 1
-}
-set candidates {}
-foreach root [dict keys $roots] {
-    foreach net [clock_buffered_nets [$block findNet $root]] {
-        lassign [clock_driver_arrival $net] arrival xy
-        lappend candidates [list $net $arrival {*}[lrange $xy 1 2]]
-    }
-}
-puts [format "clock plan: register mean %.1f ps at the fast corner, register files aimed at %.1f ps, %d candidate nets" $mean $target [llength $candidates]]
+set trunk [$block findNet [lindex [lindex $::clock_macro_pins 0] 2]]
+puts [format "clock plan: register mean %.1f ps at the fast corner, register files aimed at %.1f ps, fed from %s" $mean $target [$trunk getName]]
 
-proc clock_pick {candidates aim x y window} {
-    set best ""
-    foreach candidate $candidates {
-        lassign $candidate net arrival cx cy
-        set late [expr {$arrival - $aim}]
-        if {$late > 0 || $late < -$window} {
-            set score [expr {1e9 + abs($late)}]
-        } else {
-            set score [expr {abs($cx - $x) + abs($cy - $y)}]
-        }
-        if {$best eq "" || $score < $best_score} {
-            set best $net
-            set best_score $score
-        }
-    }
-    return $best
-}
-
-set buffer_master [[ord::get_db] findMaster $::env(TESS_MACRO_CLOCK_BUFFER)]
-set macro_buffers {}
+set rows {}
 foreach entry $::clock_macro_pins {
-    lassign $entry inst_name pin_name root
-    if {[dict exists $macro_buffers $inst_name]} {
-        set buffer [dict get $macro_buffers $inst_name]
-    } else {
-        set index [dict size $macro_buffers]
-        set buffer [odb::dbInst_create $block $buffer_master clkbuf_regfile_$index]
-        set net [odb::dbNet_create $block clknet_regfile_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-        dict set macro_buffers $inst_name $buffer
-    }
+    lassign $entry inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [$iterm getAvgXY] found x y
-    $iterm connect [[$buffer findITerm Y] getNet]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    dict lappend rows [clock_macro_row $inst_name] $iterm
 }
+set index 0
+dict for {row iterms} $rows {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set row_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set row_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set row_buffer [clock_buffer $::env(TESS_ROW_CLOCK_BUFFER) clkbuf_regfile_$row $row_x $row_y $trunk]
+    set row_net [[$row_buffer findITerm Y] getNet]
+    set macro_buffers {}
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        if {![dict exists $macro_buffers [$inst getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            dict set macro_buffers [$inst getName] [clock_buffer $::env(TESS_MACRO_CLOCK_BUFFER) clkbuf_regfile_$index $x $y $row_net]
+            incr index
+        }
+        $iterm connect [[[dict get $macro_buffers [$inst getName]] findITerm Y] getNet]
+    }
+    dict set row_pins $row $iterms
+    dict set row_heads $row $row_buffer
+    dict set row_places $row [list $row_x $row_y]
+}
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
-proc clock_macro_arrival {buffer} {
-    set net [[$buffer findITerm Y] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_min_rise]
-        }
+proc clock_row_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [clock_pin_arrival $iterm]}]
     }
+    return [expr {$sum / [llength $iterms]}]
 }
 
-set offsets {}
-dict for {inst_name buffer} $macro_buffers {
-    lassign [[$buffer findITerm A] getAvgXY] found x y
-    set net [clock_pick $candidates $target $x $y $window]
-    [$buffer findITerm A] connect $net
+# delay buffers, one at a time, until the row's mean arrival reaches the aim, or would pass it by more
+# than half a buffer
+dict for {row iterms} $row_pins {
+    set head [dict get $row_heads $row]
+    lassign [dict get $row_places $row] row_x row_y
+    set added 0
+    set arrival [clock_row_arrival $iterms]
+    while {$added < 12} {
+        set feed [[$head findITerm A] getNet]
+        set delay [clock_buffer $::env(TESS_ROW_DELAY_BUFFER) clkbuf_regfile_${row}_delay$added $row_x $row_y $trunk]
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect [[$delay findITerm Y] getNet]
+        estimate_parasitics -placement
+        set later [clock_row_arrival $iterms]
+        if {$later - $target > $target - $arrival} {
+            [$head findITerm A] disconnect
+            [$head findITerm A] connect $feed
+            [$delay findITerm A] disconnect
+            set net [[$delay findITerm Y] getNet]
+            [$delay findITerm Y] disconnect
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $net
+            break
+        }
+        set head $delay
+        set arrival $later
+        incr added
+    }
+    dict set row_heads $row $head
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
-dict for {inst_name buffer} $macro_buffers {
-    set input [[$buffer findITerm A] getNet]
-    set given [lindex [clock_driver_arrival $input] 0]
-    set delay [expr {[clock_macro_arrival $buffer] - $given}]
-    lassign [[$buffer findITerm A] getAvgXY] found x y
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [clock_pick $candidates [expr {$target - $delay}] $x $y $window]
-}
-estimate_parasitics -placement
-dict for {inst_name buffer} $macro_buffers {
-    puts [format "clock plan: %s on %s, %.1f ps ahead of the register mean at the fast corner" $inst_name \
-        [[[$buffer findITerm A] getNet] getName] [expr {$mean - [clock_macro_arrival $buffer]}]]
+dict for {row iterms} $row_pins {
+    puts [format "clock plan: row %s, %d register file clock pins, %.1f ps ahead of the register mean at the fast corner" \
+        $row [llength $iterms] [expr {$mean - [clock_row_arrival $iterms]}]]
 }
 
 # timing repair at both corners against the built tree

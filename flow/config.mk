@@ -46,4 +46,9 @@ export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
-export TESS_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export TESS_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
+export TESS_ROW_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TESS_ROW_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
+
+# final report and GDS
+export PRE_FINAL_REPORT_TCL = $(FLOW_CONFIG_DIR)/final_pre.tcl
