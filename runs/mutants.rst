@@ -21,10 +21,21 @@ Diagnosis. The counter's survivors change an intermediate short-float value by a
 
 Fix. The testbench gets curves whose counts sit at the rounding boundaries, clamps of every bit pattern that matters, conics at rounding ties of A and B, and snapshots at several known counter values and around resets. The design is not changed for any mutant.
 
-Run ``mut-2`` (commit 28cdb1e's RTL, the new draw after the RTL changes) ran with the stronger testbench: 28 of 30 caught over all modules and 18 of 20 in control logic, in 408 seconds on 4 cores, so both bars are met and the open item is removed. The four survivors change no output that the specification defines:
-
-* 19, the quarter-scale branch of the short-float sum, is never taken: both aligned mantissas are at most 0xFFFF and the sticky bit is set only when the smaller one is shifted, so the sum stays below 2^17 - 1. The branch is dead logic, which is listed for the RTL.
-* 27, bit 3 of the square in the root check: the radicand has at least 15 low zero bits and a square with bit 3 set is 9 modulo 16, so the difference is 7 modulo 16 and never lies among the eight values below zero where the sign would change.
-* 91 and 93 change clock-gate enables, which only save power.
+Run ``mut-2`` (commit 28cdb1e's RTL, the new draw after the RTL changes) ran with the stronger testbench: 28 of 30 caught over all modules and 18 of 20 in control logic, in 408 seconds on 4 cores, so both bars are met and the open item is removed. Its four survivors are the ones of ``mut-3`` below.
 
 Each earlier survivor that changes behaviour was also built by hand into a scratch copy of the RTL and failed the testbench. What the testbench still does not check is listed in its README.
+
+Run ``mut-3`` ran the check again, with ``-j 2``, on the RTL of commit 6e8f612 (unchanged since 28cdb1e, so the draw is the same) and the testbench that adds ``carries.txt`` and the test-mode core reset. It took 748 seconds on 2 cores::
+
+    PASS  mutants      2 of 2 items passed, 748 s
+    all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The survivors are the same four as in ``mut-2``. The check's own proof settled none of them, so each is answered here. None can be caught by a test, because none changes any output in any cycle under legal inputs.
+
+* 19 (``tess_float_sum.sv`` line 26, ``quarter`` stuck at 0). The quarter-scale branch is never taken. The sum's inputs come from the aligner, which takes rounded squares (the lane sums and the dp sum) or rounded F values (a + b). A square of a 16-bit mantissa never lies strictly between 2^31 - 2^15 and 2^31, because 46,340^2 lies below that interval and 46,341^2 above it, so no aligned mantissa rounds up to 2^16 and both are at most 0xFFFF. The sticky bit is set only when the smaller mantissa is shifted, and a shifted mantissa is at most 0x7FFF, so the sum stays below 2^17 - 1 and ``quarter`` is always 0. The coverage check reports the branch unreached for the same reason (run record Coverage).
+* 27 (``tess_float_root_check.sv`` line 13, bit 3 of ``square`` stuck at 0). Clearing bit 3 of a square that has it set adds 8 to the difference, which changes ``short`` only when the difference lies from -7 to -1. The radicand has at least 15 low zero bits, and a square with bit 3 set is 9 modulo 16, so the difference is 7 modulo 16 and is never in that range. The difference is held to 20 bits, which keeps these residues, and the estimate lies within one of the root, so the difference never wraps.
+* 91 (``tess_segment_counter.sv`` line 29, the gate enable's ``in_valid | (|valid)`` stuck at 1). The counter's clock then runs in every cycle. Its valid pipeline shifts in zeros in the cycles that the gate would have skipped, which leaves it unchanged, and the data registers that load in those cycles are read downstream only under ``out_valid``: the coefficient unit keeps the count that arrives with ``count_valid`` and writes its entry under its own valid pipeline. No port value changes in any cycle.
+* 93 (``tess_config.sv`` line 180, ``cfg_gate_enable`` inverted). This swaps the two settings of ENABLE bit 1 for every clock gate: gates held open become gated, and gated ones are held open. Both settings give the same port values in every cycle for the reason given for 91, applied to each gate. Every gate's enable holds the valid signal that loads its data, the valid registers behind it hold zeros while it is off, and the register files are written through enables that are themselves valid-qualified (``bank_write`` in the vertex buffer). The gate stays forced open while the core is in reset in both. The testbench also runs curves under both settings (ENABLE 1 and 3 in ``mixed.txt`` and ``switch.txt``).
+
+The testbench was not changed for these four. It was changed for coverage (run record Coverage), and the new curves and the test-mode reset leave the caught set as it was: 28 and 18.

@@ -42,6 +42,7 @@ module tess_tb;
   logic ring_out_valid;
   logic [47:0] ring_out_data;
   logic [8:0] scan_out;
+  logic scan_mode = 0;
 
   tess dut (
     .core_clk       (core_clk),
@@ -61,7 +62,7 @@ module tess_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (scan_mode),
     .scan_in        (9'd0),
     .scan_out       (scan_out)
   );
@@ -122,9 +123,11 @@ module tess_tb;
   int unsigned history_stalls[HISTORY];
   realtime history_time[HISTORY];
 
-  // core reset: quiet from the third edge after the fall until traffic restarts
+  // core reset: quiet from the third edge after the fall (the first with scan_mode high) until
+  // traffic restarts
   bit reset_quiet = 1;
   bit reset_flushed = 0;
+  int unsigned fall_cycle = 0;
   int unsigned quiet_from = 3;
   realtime fall_time = 0;
   realtime release_time = 20ns;
@@ -239,10 +242,11 @@ module tess_tb;
       end
       if (vout_valid) begin
         fail($sformatf("vout_valid high %0d core_clk edges after core_rst_n fell, before traffic restarted",
-                       core_cycle - quiet_from + 3));
+                       core_cycle - fall_cycle));
       end
       if (cin_ready && !core_rst_n) begin
-        fail("cin_ready high from the third core_clk edge after core_rst_n fell");
+        fail($sformatf("cin_ready high %0d core_clk edges after core_rst_n fell",
+                       core_cycle - fall_cycle));
       end
       if (cin_ready && $realtime < release_time + 10ns) begin
         fail($sformatf("cin_ready high %0t after the core reset release, before a configuration can have arrived",
@@ -412,11 +416,17 @@ module tess_tb;
       #(drive_delay);
     end while (near_ring_edge($realtime) || near_ring_edge($realtime + 20ns));
     core_rst_n = 0;
+    mark_reset_fall();
+  endtask
+
+  // with scan_mode high the synchronizer is bypassed and the reset acts on the next edge
+  function automatic void mark_reset_fall();
     fall_time = $realtime;
-    quiet_from = core_cycle + 3;
+    fall_cycle = core_cycle;
+    quiet_from = core_cycle + (scan_mode ? 1 : 3);
     reset_flushed = 0;
     reset_quiet = 1;
-  endtask
+  endfunction
 
   task automatic core_reset_end();
     if ($realtime > fall_time + 20ns) begin
@@ -985,6 +995,7 @@ module tess_tb;
     west_mode = WEST_STEADY;
     play_file("extremes.txt");
     play_file("rounding.txt");
+    play_file("carries.txt");
   endtask
 
   // STATUS reads around a core reset: bit 2 seen while the reset lasts, and clear once the ring
@@ -1031,6 +1042,47 @@ module tess_tb;
     end
   endtask
 
+  // a reset in mid-traffic under a programmed set, with cin_valid held high
+  task automatic core_reset_in_traffic(string context_text);
+    int mixed;
+    int config_item;
+    int first;
+    int last;
+    int ids[$];
+
+    mixed = load_cases("mixed.txt");
+    find_group(mixed, 0, config_item, first, last);
+    apply_config(cases.item_index[config_item]);
+    snapshot_exact({"before ", context_text});
+    for (int r = 0; r < 8; r++) begin
+      push_items(first, last);
+    end
+    while (count_curves == 0) begin
+      @(posedge core_clk);
+    end
+    core_cycles($urandom_range(200, 20));
+    if (send_queue.size() == 0) begin
+      fail({"traffic ended before ", context_text});
+    end
+    core_reset_begin();
+    // the snapshot command is the third word, which the node executes while STATUS bit 2 is high
+    // for every phase of ring_clk
+    for (int i = 0; i < 12; i++) begin
+      if (i == 2) begin
+        void'(ring.issue(ring_word(OPCODE_SNAPSHOT, 0, 0, 0, 0)));
+      end else begin
+        ids.push_back(ring.issue(ring_word(OPCODE_READ, 0, 0, REG_STATUS, 0)));
+      end
+    end
+    core_reset_end();
+    $display("%s at cycle %0d, %0d curves still queued", context_text, fall_cycle,
+             send_queue.size());
+    check_reset_status(ids);
+    wait_idle();
+    check_after_reset({"after ", context_text}, 0);
+    snapshot_exact({"after ", context_text});
+  endtask
+
   task automatic test_core_reset();
     int mixed;
     int config_item;
@@ -1044,37 +1096,7 @@ module tess_tb;
     east_mode = EAST_READY;
     west_mode = WEST_STEADY;
 
-    // a reset in mid-traffic with cin_valid held high
-    find_group(mixed, 0, config_item, first, last);
-    apply_config(cases.item_index[config_item]);
-    snapshot_exact("before the core reset");
-    for (int r = 0; r < 8; r++) begin
-      push_items(first, last);
-    end
-    while (count_curves == 0) begin
-      @(posedge core_clk);
-    end
-    core_cycles($urandom_range(200, 20));
-    if (send_queue.size() == 0) begin
-      fail("traffic ended before the core reset");
-    end
-    core_reset_begin();
-    // the snapshot command is the third word, which the node executes while STATUS bit 2 is high
-    // for every phase of ring_clk
-    for (int i = 0; i < 12; i++) begin
-      if (i == 2) begin
-        void'(ring.issue(ring_word(OPCODE_SNAPSHOT, 0, 0, 0, 0)));
-      end else begin
-        ids.push_back(ring.issue(ring_word(OPCODE_READ, 0, 0, REG_STATUS, 0)));
-      end
-    end
-    core_reset_end();
-    $display("core reset at cycle %0d, %0d curves still queued", quiet_from - 3,
-             send_queue.size());
-    check_reset_status(ids);
-    wait_idle();
-    check_after_reset("after the core reset in traffic", 0);
-    snapshot_exact("after the core reset in traffic");
+    core_reset_in_traffic("the core reset in traffic");
 
     // a configuration written during the reset applies to the first curves after it
     find_group(mixed, 1, config_item, first, last);
@@ -1118,6 +1140,16 @@ module tess_tb;
       wait_transfer(0, "after a core reset in a configuration transfer");
     end
     check_after_reset("after the resets in configuration transfers", 0);
+
+    // test mode, with scan_en low; scan_mode changes only while the synchronizer is quiet
+    wait_idle();
+    core_cycles(4);
+    #(drive_delay);
+    scan_mode = 1;
+    core_reset_in_traffic("a core reset in test mode");
+    core_cycles(4);
+    #(drive_delay);
+    scan_mode = 0;
   endtask
 
   task automatic test_ring_reset();
@@ -1252,10 +1284,7 @@ module tess_tb;
     ring.request_reset();
     #1ns;
     core_rst_n = 0;
-    fall_time = $realtime;
-    quiet_from = core_cycle + 3;
-    reset_flushed = 0;
-    reset_quiet = 1;
+    mark_reset_fall();
     core_reset_end();
 
     // the reset set is in force after both, so the curves offered from here on are default ones
