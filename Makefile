@@ -157,6 +157,12 @@ readme-picture:
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(ROOT)/doc/images/tess_placed.png IMAGE_WIDTH=$(README_WIDTH) \
 		$(OPENROAD_PICTURE) $(ROOT)/flow/picture.tcl
 
+# the routed layout for the README
+routed-picture:
+	mkdir -p $(ROOT)/doc/images
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(ROOT)/doc/images/tess_routed.png IMAGE_WIDTH=$(README_WIDTH) \
+		$(OPENROAD_PICTURE) $(ROOT)/flow/picture.tcl
+
 # negative setup slack after placement fails unless signoff/pending lists it
 slack-check:
 	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(REPORTS)/3_detailed_place.rpt $(ROOT)/signoff/pending
@@ -170,3 +176,6 @@ route-check:
 
 route-check-cases:
 	$(PYTHON) $(ROOT)/scripts/check_slack.py route $(ROOT)/signoff/pending $(ROOT)/tests/cases/route_bad.rpt; test $$? -eq 1
+
+include $(ROOT)/scripts/checks.mk
+include $(ROOT)/flow/views.mk

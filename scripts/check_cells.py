@@ -15,8 +15,8 @@ KEYWORDS = {
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\S")
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 
-# vias and pin shapes in a streamed layout are cells without instances
-GEOMETRY_CELL = re.compile(r"(?i)^(via|\$\$\$|.*_via)")
+# the DEF reader streams vias and metal fill as cells of their own
+GEOMETRY_CELL = re.compile(r"^(VIA_|\$\$\$)|_DEF_FILL$")
 
 
 def fail(message):
@@ -135,43 +135,41 @@ def netlist_counts(path, top):
     return flat, by_unit
 
 
-def gds_counts(path, top, known):
+def gds_counts(path, top):
     try:
         import klayout.db as kdb
     except ImportError:
         fail("the klayout module is not importable; run with the PDK tools' Python")
     layout = kdb.Layout()
-    layout.read(str(path))
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        fail(f"cannot read {path}: {error}")
     if top:
         cell = layout.cell(top)
         if cell is None:
             fail(f"no cell {top} in {path}")
     else:
-        tops = list(layout.each_top_cell())
+        tops = [layout.cell(index) for index in layout.each_top_cell()]
+        tops = [cell for cell in tops if not GEOMETRY_CELL.match(cell.name)]
         if len(tops) != 1:
-            fail(f"{len(tops)} top cells; give --top")
-        cell = layout.cell(tops[0])
+            fail(f"{len(tops)} top cells in {path}; give --top")
+        cell = tops[0]
 
+    # every child of the top is a placed cell or a via. Anything else, a via with cells inside it too, counts as a
+    # cell and meets the list
     flat = collections.Counter()
     geometry = collections.Counter()
-
-    def walk(parent, times):
-        for instance in parent.each_inst():
-            child = instance.cell
-            count = times * instance.size()
-            name = child.name
-            if name in known or "_ASAP7_75t_" in name:
-                flat[name] += count
-            elif child.child_cells() > 0:
-                walk(child, count)
-            elif GEOMETRY_CELL.match(name):
-                geometry[name] += count
-            else:
-                flat[name] += count
-
-    walk(cell, 1)
+    for instance in cell.each_inst():
+        name = instance.cell.name
+        count = instance.size()
+        if GEOMETRY_CELL.match(name) and instance.cell.child_cells() == 0:
+            geometry[name] += count
+        else:
+            flat[name] += count
+    print(f"top cell: {cell.name}")
     if geometry:
-        print(f"geometry cells (vias): {sum(geometry.values())} in {len(geometry)} kinds")
+        print(f"geometry cells (vias, fill): {sum(geometry.values())} in {len(geometry)} kinds")
     return flat, None
 
 
@@ -190,7 +188,7 @@ def main():
     if not args.design.exists():
         fail(f"{args.design} does not exist")
     if args.design.suffix in {".gds", ".gds2", ".gz"} and ".gds" in args.design.name:
-        flat, units = gds_counts(args.design, args.top, approved | macros)
+        flat, units = gds_counts(args.design, args.top)
     else:
         flat, units = netlist_counts(args.design, args.top)
     if not flat:

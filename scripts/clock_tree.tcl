@@ -1,0 +1,362 @@
+# usage: openroad -exit scripts/clock_tree.tcl, with LEF_FILES, DEF_FILE, LIB_FILES, CORNER, SDC_FILE, INSERTION_MAX,
+# SKEW_MAX and PORT_OFFSET_MAX (ps) in the environment. SPEF_FILE, BOUNDED_CLOCKS (core_clk) and MACRO_ADVANCE_MIN (ps)
+# are optional, and without a SPEF_FILE parasitics are estimated from placement with PLATFORM_DIR's setRC.tcl
+
+proc refuse {message} {
+    puts "error: $message"
+    exit 2
+}
+
+foreach name {LEF_FILES DEF_FILE LIB_FILES CORNER SDC_FILE INSERTION_MAX SKEW_MAX PORT_OFFSET_MAX} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        refuse "$name is not set"
+    }
+}
+foreach name {INSERTION_MAX SKEW_MAX PORT_OFFSET_MAX MACRO_ADVANCE_MIN} {
+    if {[info exists ::env($name)] && $::env($name) ne "" && ![string is double -strict $::env($name)]} {
+        refuse "$name is $::env($name), not a number of ps"
+    }
+}
+set bounded core_clk
+if {[info exists ::env(BOUNDED_CLOCKS)]} {
+    set bounded $::env(BOUNDED_CLOCKS)
+}
+set advance_min ""
+if {[info exists ::env(MACRO_ADVANCE_MIN)]} {
+    set advance_min $::env(MACRO_ADVANCE_MIN)
+}
+
+# design
+set spef ""
+if {[info exists ::env(SPEF_FILE)]} {
+    set spef $::env(SPEF_FILE)
+}
+foreach file [concat $::env(LIB_FILES) $::env(LEF_FILES) [list $::env(DEF_FILE) $::env(SDC_FILE)] $spef] {
+    if {![file readable $file]} {
+        refuse "cannot read $file"
+    }
+}
+foreach lib $::env(LIB_FILES) {
+    if {[catch {read_liberty $lib} message]} {
+        refuse "reading $lib: $message"
+    }
+}
+foreach lef $::env(LEF_FILES) {
+    if {[catch {read_lef $lef} message]} {
+        refuse "reading $lef: $message"
+    }
+}
+if {[catch {read_def $::env(DEF_FILE)} message]} {
+    refuse "reading $::env(DEF_FILE): $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    refuse "no design in $::env(DEF_FILE)"
+}
+if {[catch {read_sdc $::env(SDC_FILE)} message]} {
+    refuse "reading $::env(SDC_FILE): $message"
+}
+if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-15} {
+    refuse "the session's time unit is not 1 ps"
+}
+foreach name $bounded {
+    if {![llength [get_clocks -quiet $name]]} {
+        refuse "no clock $name in $::env(SDC_FILE)"
+    }
+}
+
+# the tree is measured as built, so the SDC's early and late derates are taken off
+unset_timing_derate
+set_propagated_clock [all_clocks]
+if {$spef ne ""} {
+    if {[catch {read_spef $spef} message]} {
+        refuse "reading $spef: $message"
+    }
+    set parasitics "extracted ($spef)"
+
+    # a SPEF of another layout leaves nets bare, so every clock net must be annotated
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+        refuse "no parasitic annotation report"
+    }
+    if {$bare > 0.05 * [llength [$block getNets]]} {
+        refuse "$spef leaves $bare drivers without parasitics"
+    }
+    foreach line [split $annotation "\n"] {
+        set pin [get_pins -quiet [string trim $line]]
+        if {$pin ne "" && [sta::is_clock $pin]} {
+            refuse "clock pin [get_full_name $pin] drives a net without parasitics in $spef"
+        }
+    }
+} else {
+    if {![info exists ::env(PLATFORM_DIR)] || ![file readable $::env(PLATFORM_DIR)/setRC.tcl]} {
+        refuse "no SPEF_FILE, and no PLATFORM_DIR with setRC.tcl to estimate parasitics"
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+puts "design: $::env(DEF_FILE)"
+puts "corner $::env(CORNER), parasitics $parasitics, clocks propagated, no derates"
+
+# macros and the kind of each master
+set macros {}
+set macro_masters {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getName]
+        dict set macro_masters [[$inst getMaster] getName] 1
+    }
+}
+set kinds {}
+proc master_kind {master} {
+    global kinds
+    if {![dict exists $kinds $master]} {
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        if {$cell eq ""} {
+            refuse "no Liberty view of $master"
+        }
+        if {[get_property $cell is_buffer]} {
+            dict set kinds $master buffer
+        } elseif {[get_property $cell is_inverter]} {
+            dict set kinds $master inverter
+        } else {
+            dict set kinds $master other
+        }
+    }
+    return [dict get $kinds $master]
+}
+
+# arrival of the rising edge at a clock pin in ps, or empty where no clock arrives
+proc arrival {pin} {
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e9} {
+        return ""
+    }
+    return $time
+}
+
+proc summary {times} {
+    set count [llength $times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / double($count)}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    return [list $count $low $mean $high [expr {$high - $low}]]
+}
+
+# registers that take an input port or drive an output port. Reset and scan have no budget against the mean
+set unbudgeted {core_rst_n scan_*}
+set clock_ports {}
+foreach clock [get_clocks *] {
+    foreach source [get_property $clock sources] {
+        dict set clock_ports [get_full_name $source] 1
+    }
+}
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set skip [dict exists $clock_ports $name]
+    foreach pattern $unbudgeted {
+        if {[string match $pattern $name]} {
+            set skip 1
+        }
+    }
+    if {$skip} {
+        continue
+    }
+    switch [get_property $port direction] {
+        input {
+            lappend inputs $port
+        }
+        output {
+            lappend outputs $port
+        }
+    }
+}
+if {![llength $inputs] || ![llength $outputs]} {
+    refuse "no budgeted input or output port in the design"
+}
+set port_instances {}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {![get_property $pin is_port]} {
+        dict set port_instances [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+
+foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    puts "\nclock $name"
+    set limited [expr {$name in $bounded}]
+
+    # tree from the port, its cells and depth
+    set source [lindex [get_property $clock sources] 0]
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        refuse "clock $name has no port net in the design"
+    }
+    set counts [dict create buffer 0 inverter 0 other 0]
+    set visited {}
+    set level 0
+    set depth 0
+    set sinks 0
+    set data_loads 0
+    set port_net [$bterm getNet]
+    set port_fanout [llength [$port_net getITerms]]
+    set front [list $port_net]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {[[$inst getMaster] isBlock] || [get_property $pin is_register_clock]} {
+                    incr sinks
+                    continue
+                }
+                if {[dict exists $visited [$inst getName]]} {
+                    continue
+                }
+                dict set visited [$inst getName] 1
+                set kind [master_kind [[$inst getMaster] getName]]
+                set outs {}
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        set out_pin [sta::find_pin "[$inst getName]/[[$other getMTerm] getName]"]
+                        if {$kind ne "other" || [sta::is_clock $out_pin]} {
+                            lappend outs [$other getNet]
+                        }
+                    }
+                }
+                # a clock that reaches logic and leaves it as data ends there
+                if {![llength $outs]} {
+                    incr data_loads
+                    continue
+                }
+                dict incr counts $kind
+                set depth [expr {max($depth, $level + 1)}]
+                lappend next {*}$outs
+            }
+        }
+        set front $next
+        incr level
+    }
+    puts [format "  tree: %d buffers, %d inverters, %d gates, %d levels, %d clock pins, %d data loads, %d loads on the port's net" \
+        [dict get $counts buffer] [dict get $counts inverter] [dict get $counts other] $depth $sinks $data_loads $port_fanout]
+
+    # register and register-file clock pins
+    set registers {}
+    set ports {}
+    set unreached 0
+    foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[dict exists $macro_masters [get_property $cell ref_name]]} {
+            continue
+        }
+        set instance [get_full_name $cell]
+        set time [arrival $pin]
+        if {$time eq ""} {
+            incr unreached
+            continue
+        }
+        dict set registers [get_full_name $pin] $time
+        if {[dict exists $port_instances $instance]} {
+            dict set ports [get_full_name $pin] $time
+        }
+    }
+    set macro_pins {}
+    foreach instance $macros {
+        foreach pin [get_pins -quiet -of_objects [sta::find_instance $instance]] {
+            if {[get_property $pin direction] eq "input" && [sta::is_clock $pin] && $name in [lmap item [get_property $pin clocks] {get_name $item}]} {
+                set time [arrival $pin]
+                if {$time ne ""} {
+                    dict set macro_pins [get_full_name $pin] $time
+                }
+            }
+        }
+    }
+    if {![dict size $registers]} {
+        if {$unreached} {
+            fail "$name reaches none of its $unreached registers"
+        } else {
+            puts "  no register on $name"
+        }
+        continue
+    }
+    if {$unreached} {
+        fail "$name reaches $unreached of its registers with no arrival"
+    }
+    if {[dict get $counts buffer] + [dict get $counts inverter] == 0} {
+        fail "$name has no clock tree: the port's net drives $port_fanout loads with no buffer or inverter"
+    }
+
+    lassign [summary [dict values $registers]] count low mean high skew
+    puts [format "  %-22s %6s %9s %9s %9s %9s" "clock pins" count "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
+    puts [format "  %-22s %6d %9.1f %9.1f %9.1f %9.1f" registers $count $low $mean $high $skew]
+    if {[dict size $ports]} {
+        lassign [summary [dict values $ports]] port_count port_low port_mean port_high port_skew
+        puts [format "  %-22s %6d %9.1f %9.1f %9.1f %9.1f" "port registers" $port_count $port_low $port_mean $port_high $port_skew]
+        puts [format "  port registers lie %.1f to %+.1f ps from the register mean" [expr {$port_low - $mean}] [expr {$port_high - $mean}]]
+    } else {
+        puts "  no port register on $name"
+    }
+    if {[dict size $macro_pins]} {
+        lassign [summary [dict values $macro_pins]] macro_count macro_low macro_mean macro_high macro_skew
+        puts [format "  %-22s %6d %9.1f %9.1f %9.1f %9.1f" "register-file pins" $macro_count $macro_low $macro_mean $macro_high $macro_skew]
+        puts [format "  register-file advance on the register mean: %.1f to %.1f ps, mean %.1f ps" \
+            [expr {$mean - $macro_high}] [expr {$mean - $macro_low}] [expr {$mean - $macro_mean}]]
+    }
+
+    if {!$limited} {
+        puts "  $name: reported only, the clock plan sets no bound on it"
+        continue
+    }
+    if {$high > $::env(INSERTION_MAX)} {
+        fail [format "%s insertion delay reaches %.1f ps, above %g ps" $name $high $::env(INSERTION_MAX)]
+    }
+    if {$skew > $::env(SKEW_MAX)} {
+        set ranked [lsort -real -stride 2 -index 1 $registers]
+        fail [format "%s skew among registers is %.1f ps, above %g ps (earliest %s, latest %s)" $name $skew \
+            $::env(SKEW_MAX) [lindex $ranked 0] [lindex $ranked end-1]]
+    }
+    set far 0
+    dict for {pin time} $ports {
+        if {abs($time - $mean) > $::env(PORT_OFFSET_MAX)} {
+            incr far
+            if {$far <= 10} {
+                fail [format "port register %s at %.1f ps, %+.1f ps from the mean" $pin $time [expr {$time - $mean}]]
+            }
+        }
+    }
+    if {$far > 10} {
+        fail "[expr {$far - 10}] more port registers of $name beyond $::env(PORT_OFFSET_MAX) ps from the mean"
+    }
+    if {$advance_min ne ""} {
+        set late 0
+        dict for {pin time} $macro_pins {
+            if {$mean - $time < $advance_min} {
+                incr late
+                if {$late <= 10} {
+                    fail [format "register-file pin %s has an advance of %.1f ps on the register mean, under %g ps" $pin \
+                        [expr {$mean - $time}] $advance_min]
+                }
+            }
+        }
+        if {$late > 10} {
+            fail "[expr {$late - 10}] more register-file pins of $name with an advance under $advance_min ps"
+        }
+    }
+}
+
+puts "\nclock tree check ($::env(CORNER)): [expr {$failures ? {FAIL} : {PASS}}] ($failures failures)"
+exit [expr {$failures ? 1 : 0}]
