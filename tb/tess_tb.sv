@@ -224,8 +224,9 @@ module tess_tb;
 
   // port monitor: every input and output is stable at the falling edge, so the transfers of the
   // next rising edge are decided here without a race against the design's registers
+  // the port registers take the power-up reset at the third edge, and hold their start state until then
   always @(negedge core_clk) begin
-    if (core_cycle >= 2) begin
+    if (core_cycle >= 3) begin
       monitor_cycle();
     end
   end
