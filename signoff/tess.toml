@@ -83,3 +83,38 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# clock-domain crossings, as the interface document's configuration, snapshot and reset sections describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.config_ack", "u_config.snapshot_ack", "u_ring_node.config_request", "u_ring_node.snapshot_request"]
+reason = "four-phase request and acknowledge of the configuration and snapshot transfers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_data"]
+to = ["u_config.clamp", "u_config.enable", "u_config.tolerance"]
+reason = "the configuration set is held on the ring side while the request is high, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.snapshot_data"]
+to = ["u_ring_node.curves", "u_ring_node.stalls", "u_ring_node.vertices"]
+reason = "the counter copies are held on the core side while the acknowledge is high, and the ring side loads them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.sync_second"]
+reason = "the synchronized core reset reaches the ring side through its own two-flop synchronizer, which sets STATUS bit 2"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "asynchronous core reset, synchronized on both edges by two flip-flops on core_clk; the ring side sees only the synchronized reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n"]
+reason = "scan_mode bypasses the reset synchronizer, and the tester drives core_rst_n in step with the test clock"
