@@ -40,3 +40,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "scan swap: $swapped flops to SDFH, $kept synchronizer flops kept"
+
+# the reset bypass stays one cell, so that holding scan_mode low cuts core_rst_n from the core's registers
+set_dont_touch [get_cells *u_bypass]
