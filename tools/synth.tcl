@@ -42,6 +42,7 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $root/constraints/tess.sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical *u_bypass]
 
 synthesize
 
