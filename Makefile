@@ -116,8 +116,9 @@ cells-check-cases: cells
 	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_excluded.v; test $$? -eq 1
 	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_slvt.v; test $$? -eq 1
 
+FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
 floorplan-check:
-	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(RESULTS)/3_place.def \
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FLOORPLAN_DEF) \
 		MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
 		MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 		MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
@@ -179,3 +180,4 @@ route-check-cases:
 
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/flow/views.mk
+include $(ROOT)/tests/scan/scan.mk

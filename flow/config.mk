@@ -37,6 +37,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
 export PLACE_DENSITY = 0.65
+# scan chains stitched by location after the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/placed_def.tcl
 

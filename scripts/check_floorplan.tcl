@@ -40,7 +40,7 @@ set halo_limit 1.0
 set keep_out 1.0
 set signal_layers {M2 M7}
 set clock_layer M4
-set supply_layers {M1 M2 M5 M6 M8 M9}
+set supply_layers {M1 M2 M5 M6 M7 M8 M9}
 set macro_orients {R0 MY}
 set pin_sides {cin_* left vout_* right ring_* top core_clk top core_rst_n top scan_* bottom}
 
@@ -238,18 +238,25 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
+    # a segment is two points in a row on one layer; vias down to the cells' M1 pins are no wire
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous ""
+    while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$step in [list $::odb::dbWireDecoder_ITERM $::odb::dbWireDecoder_BTERM $::odb::dbWireDecoder_RULE]} {
             continue
         }
-        set layer [$shape getTechLayer]
-        if {[$layer getRoutingLevel] > $high || [$layer getRoutingLevel] < $low} {
-            incr above
+        if {$step == $::odb::dbWireDecoder_POINT && $previous == $::odb::dbWireDecoder_POINT} {
+            set layer [$decoder getLayer]
+            if {[$layer getRoutingLevel] > $high || [$layer getRoutingLevel] < $low} {
+                incr above
+            }
         }
+        set previous $step
     }
 }
 if {$above} {
-    fail "$above signal wire shapes lie outside $low_layer to $high_layer"
+    fail "$above signal wire segments lie outside $low_layer to $high_layer"
 }
 foreach supply {VDD VSS} {
     set net [$block findNet $supply]

@@ -35,7 +35,8 @@ SPECIALNETS 1 ;
 END SPECIALNETS
 NETS 5 ;
     - cin_valid ( PIN cin_valid ) ( cell_near_macro A ) ;
-    - vout_valid ( PIN vout_valid ) ( flop_plain QN ) ;
+    - vout_valid ( PIN vout_valid ) ( flop_plain QN )
+      + ROUTED M8 ( 10000 20000 ) ( 30000 * ) ;
     - scan_en ( PIN scan_en ) ;
     - scan_mode ( PIN scan_mode ) ( flop_scan SE ) ;
     - ring_in_valid ( PIN ring_in_valid ) ( flop_scan D ) ;
