@@ -24,30 +24,25 @@ foreach inst [plan_scan_flops] {
     set scan_growth [expr {$scan_growth + [plan_master_area [plan_scan_twin [$master getName]]] - [plan_master_area [$master getName]]}]
 }
 
+# the outline is frozen with the RTL: 62% of the core on the area measured at the freeze (run syn-5),
+# 2:1 with the long side east-west, rounded to rows. Later netlists are placed in it and only reported
+set die_width 273.780
+set die_height 136.890
+set margin $::plan_margin
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+
 # taps at the platform's 25 um in every row, with an end cap at each end
 set tap [plan_master_area $::env(TAP_CELL_NAME)]
-set row_height 0.27
-set site 0.054
-set margin $::plan_margin
-set core_height [expr {sqrt(($std_area + $scan_growth + $macro_area) / $::plan_utilization / 2)}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set rows [expr {ceil($core_height / $row_height)}]
-    set tap_area [expr {$rows * (2 + 2 * $core_height / 25.0) * $tap}]
-    set total [expr {$std_area + $scan_growth + $tap_area + $macro_area}]
-    set core_area [expr {$total / $::plan_utilization}]
-    # 2:1 die round a core of this area: (2h - 2m)(h - 2m) = area
-    set die_height [expr {(6 * $margin + sqrt(4 * $margin * $margin + 8 * $core_area)) / 4}]
-    set die_height [expr {round($die_height / $row_height) * $row_height}]
-    set core_height [expr {$die_height - 2 * $margin}]
-}
-set die_width [expr {2 * $die_height}]
-set core_width [expr {$die_width - 2 * $margin}]
+set rows [expr {floor($core_height / 0.27)}]
+set tap_area [expr {$rows * (2 + 2 * $core_height / 25.0) * $tap}]
+set total [expr {$std_area + $scan_growth + $tap_area + $macro_area}]
 set utilization [expr {100 * $total / ($core_width * $core_height)}]
 
 puts [format "outline: %.3f x %.3f um die, %.3f x %.3f um core" $die_width $die_height $core_width $core_height]
 puts [format "measured area: cells %.1f, scan growth %.1f, taps %.1f (estimate), macros %.1f, total %.1f um2" \
     $std_area $scan_growth $tap_area $macro_area $total]
-puts [format "utilization: %.2f%% of the core" $utilization]
+puts [format "utilization: %.2f%% of the core, planned %.0f%%" $utilization [expr {100 * $::plan_utilization}]]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

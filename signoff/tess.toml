@@ -78,6 +78,17 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# scan ports in shift, on the chain's clock, from the interface document
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
 # drivers and loads of every port
 [[timing.port]]
 name = "*"

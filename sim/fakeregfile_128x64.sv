@@ -18,11 +18,18 @@ module fakeregfile_128x64 (
     end
   end
 
-  // the collision check assumes rclk and wclk are one clock, as in every use
+  // the collision check assumes rclk and wclk are one clock, as in every use. It starts at the first edge
+  // with both ports idle, which the design's reset gives, because until then a gate-level run from a random
+  // start state drives the enables at random
+  logic armed = 1'b0;
+
   always_ff @(posedge rclk) begin
+    if (!ren_in && !wen_in) begin
+      armed <= 1'b1;
+    end
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
-      assert (!(wen_in && waddr_in == raddr_in))
+      assert (!armed || !(wen_in && waddr_in == raddr_in))
         else $error("fakeregfile_128x64: read and write of address %0d on one edge", raddr_in);
     end
   end
