@@ -157,14 +157,14 @@ Clock gating and resets
 
 Clock gates are the kit's ICG behind ``tess_clock_gate``, with the test enable on ``scan_en``: one for each lane, one for each vertex buffer's write side, one for the segment counter and one for the coefficient unit. Each gate's enable is forced on while the core is in reset and while ENABLE bit 1 is low.
 
-The core reset passes through ``tess_reset_sync`` (two flip-flops, both edges synchronized, bypassed by ``scan_mode``). Its output clears the registers that drive ``cin_ready`` and ``vout_valid`` directly, and a distribution register one edge later clears the rest of the core, synchronously. Registers that hold only data have no reset.
+The core reset passes through ``tess_reset_sync`` (two flip-flops, both edges synchronized, bypassed by ``scan_mode``). The bypass is one AO22 cell of the kit that synthesis and layout keep, so that with ``scan_mode`` held low no gate of the netlist leads ``core_rst_n`` to a register but the synchronizer's first stage. Its output clears the registers that drive ``cin_ready`` and ``vout_valid`` directly, and a distribution register one edge later clears the rest of the core, synchronously. Registers that hold only data have no reset.
 
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side east-west, sized from the measured area of the synthesized netlist: cells, the growth of every flop into its scan twin, taps at the platform's 25 um in every row, and the macros, at 62% utilization of the core. The core sits 1.08 um inside the die. Run ``place-3`` (LANES = 1) measured 22,404.6 um2 (cells 14,200.6, scan growth 1,278.6, taps 183.9, macros 6,741.5) and gave a die of 272.16 x 136.08 um, a core of 270.00 x 133.92 um and 61.96% utilization; the outline is fixed from the measured area at RTL freeze.
+The outline is a 2:1 rectangle, long side east-west, sized from the measured area of the synthesized netlist: cells, the growth of every flop into its scan twin, taps at the platform's 25 um in every row, and the macros, at 62% utilization of the core. The core sits 1.08 um inside the die. It was fixed at RTL freeze from run ``syn-5`` (101,505 cells), which measured 22,648.7 um2 (cells 14,442.3, scan growth 1,278.6, taps 186.3, macros 6,741.5): the die is 273.78 x 136.89 um (37,477 um2) and the core 271.62 x 134.73 um. Later netlists are placed in this outline, and the floorplan step reports their utilization in it.
 
-Data flows from west to east. The curve buffer's and coefficient queue's macros stand in facing pairs along the north edge (bank 0) and the south edge (bank 1) of the front region, pins turned to a shared channel, each channel as wide as the write-side registers of both macros and five hold buffers per input need at 65% density. The vertex buffers' four macros of each lane stand in the back region. Macros are in R0 or MY on the manufacturing grid, with 1 um halos, and the scripts find them and the pins by query. ``cin_*`` pins are on the west edge between the macro rows, ``vout_*`` on the east edge, the ring, clocks and resets on the north edge over the lane region, and scan on the south edge.
+Data flows from west to east. The curve buffer's and coefficient queue's macros stand in facing pairs along the north edge (bank 0) and the south edge (bank 1) of the front region, pins turned to a shared channel, each channel as wide as the write-side registers of both macros and five hold buffers per input need at 65% density. The vertex buffers' four macros of each lane stand in the back region. Macros are in R0 or MY on the manufacturing grid, with 1 um halos, and the scripts find them and the pins by query. The register files' M4 pins must lie on the M4 tracks, or the router finds no access point, so each macro row stands at the nearest row height inside the core that puts them there (1.08 um from the core edge). Across the rows, each macro keeps an x phase on the 144 nm grid of the M3 and M5 pitches (80 nm in R0, 72 nm in MY) at which every pin routed clean in run ``route-2``; at 98 nm an R0 macro left some 300 router violations at its pins. ``cin_*`` pins are on the west edge between the macro rows, ``vout_*`` on the east edge, the ring, clocks and resets on the north edge over the lane region, and scan on the south edge.
 
 Area per region after placement, run ``place-3``:
 
@@ -201,16 +201,17 @@ The front boundary is still the one set for three lanes. At one lane the front's
 Clocks
 ------
 
-``core_clk`` enters on the north edge and drives one tree with a trunk along the east-west axis. The targets are an insertion delay of 300 ps or less and a skew of 30 ps or less among registers, with the registers on port paths within 30 ps of the mean arrival, which is the reference of every port budget. ``ring_clk`` drives a small tree in the ring node.
+``core_clk`` enters on the north edge and drives one tree, built of SLVT buffers (BUFx4f to BUFx24) with its skew bounded at 20 ps. The targets are an insertion delay of 300 ps or less and a skew of 30 ps or less among registers, with the registers on port paths within 30 ps of the mean arrival, which is the reference of every port budget. ``ring_clk`` drives a small tree of its own. After the tree is built the constraints are read again, so that the port budgets count from the mean arrival of this tree, and timing is repaired at both corners.
 
-The register files have a single typical view, so their 50 ps hold does not shrink at the fast corner and carries the 10% derate (55 ps). Their clock pins are taken off the tree before it is built and hung back at a point that clocks them ahead of the registers that write them. The advance A is set by the fast corner: a write register's clock-to-output there is about 32 ps and its wire about 2 ps, so A + 32 + 2 >= 55 + 8 (hold uncertainty) needs A of at least 29 ps, and 35 ps is taken. Tree delays are about twice as long at the slow corner, so the advance is about 70 ps there, which the write paths spare because their registers sit in the macros' channels. Hold left over is fixed with BUFx2 and wider, since the kit's hold buffers are fractional-drive cells and are not approved.
+The register files have a single typical view, so their 50 ps hold does not shrink at the fast corner and carries the 10% derate (55 ps). Their clock pins are taken off the tree before it is built. The advance A is set by the fast corner: a write register's clock-to-output there is about 32 ps and its wire about 2 ps, so A + 32 + 2 >= 55 + 8 (hold uncertainty) needs A of at least 29 ps, and 35 ps is aimed at. Each row of register files (the front's north and south rows and the lane's row) then gets a branch of its own from the clock port's net, ahead of the tree's root buffer: a BUFx16f at the middle of the row drives a BUFx6f beside each macro's clock pins, and BUFx4f delay buffers ahead of the row buffer would hold the row back where it comes out earlier than the aim. Tree delays are about twice as long at the slow corner, so the advance is about twice as large there, which the write paths spare because their registers sit in the macros' channels. Hold left over is fixed with BUFx2 and wider, since the kit's hold buffers are fractional-drive cells and are not approved.
 
 Power grid
 ----------
 
-M1 and M2 rails follow the rows. M5 straps (0.12 um, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch) carry the supply across the core, and an M8 and M9 mesh (1.6 um, 21.6 um pitch) carries it from the block's M9 pins. The register files get M5 straps at a 2.16 um pitch over their M4 supply pins. The cut pitches between M6 and M9 and between M8 and M9 follow the kit's via spacing rules. Static IR drop is to stay within 2% per rail at the workload's power with 2.5 mW per macro; it is not measured yet.
+M1 and M2 rails follow the rows. M5 straps (0.12 um, 2.7 um pitch, so that each 7 um channel between register files holds a pair) and M6 straps (0.288 um, 5.4 um pitch) carry the supply across the core. M7 straps (0.544 um, 5.4 um pitch) join M6 to an M8 and M9 mesh (1.6 um, 10.8 um pitch) that carries it from the block's M9 pins. M7 straps stand in for stacked vias from M6 to M9, whose M7 pads broke the deck's 0.64 um width rule. The register files get M5 straps at a 2.16 um pitch over their M4 supply pins. The cut pitches between M6 and M7 and between M8 and M9 follow the kit's via spacing rules. Static IR drop is to stay within 2% per rail at the workload's power; the sign-off figures per run are in the run table.
 
 Scan
 ----
 
-Every flop but the two of the reset synchronizer is swapped for the kit's SDFH scan flop after the floorplan (17,539 in run ``place-3``). Its output is QN only, so the chains invert. There are eight chains on ``core_clk`` and one on ``ring_clk``; each stays within one clock, so no lockup latch is needed. The chains are stitched by location after the first global placement, balanced, and none ends on a synchronizer's first stage; until they are stitched, each flop's scan input is tied to its own output. ``scan_en`` gets a buffer tree.
+Every flop but the two of the reset synchronizer is swapped for the kit's SDFH scan flop after the floorplan (17,539). Its output is QN only, so the chains invert, and ``scan_out[i]`` gives the bit shifted in L cycles earlier, inverted where the chain's length L is odd. There are eight chains on ``core_clk`` of 2,159 or 2,160 flops and one on ``ring_clk`` of 264; each stays within one clock, found by tracing the clock nets from the ports, so no lockup latch is needed. The chains are stitched by location after the first global placement, which the stitching step runs itself since the flow skips it when the pins are placed already. No chain ends on a flop that takes data from the other clock: the ring chain's last flop is swapped with one that does not. Each run writes the chains' order and lengths to ``scan_chains.txt`` beside its results, which the scan check and the shift simulation read. ``scan_en`` gets a tree of 605 buffers (20 BUFx10 under the port, 585 BUFx4 leaves) with at most 30 loads each, kept from later repair.
+
