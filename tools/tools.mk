@@ -21,3 +21,7 @@ OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit
 PYTHON = python3
 KLAYOUT_PYTHON = $(PYTHON_EXE)
 LAYOUT_REPORT = $(LAYOUT_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
+
+# equivalence of the netlists with the RTL, and the four-state simulation of a netlist
+include $(ROOT)/tools/equiv.mk
+include $(ROOT)/tools/xsim.mk
