@@ -135,7 +135,7 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = $(ROOT)/signoff/tess.toml
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: ci model-test bench signoff-source signoff-early
+.PHONY: ci signoff model-test bench signoff-source signoff-early floorplan-check-final
 
 model-test:
 	$(PYTHON) $(ROOT)/model/test_model.py
@@ -144,12 +144,31 @@ bench:
 	bash $(ROOT)/tb/run.sh
 
 signoff-source:
-	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --only lock,design,bench,mutants
+	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/source
 
 signoff-early:
 	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --early $(PLACED_DEF)
 
-ci: model-test signoff-source synth floorplan place cells-check cells-check-cases floorplan-check floorplan-check-cases slack-check slack-check-cases signoff-early
+# the layout at full size to GDS, and the project's own checks on it, each beside its failing cases
+LAYOUT_STAGES = synth floorplan place cts grt route finish
+LAYOUT_CHECKS = cells-check cells-check-cases floorplan-check floorplan-check-final floorplan-check-cases \
+	slack-check slack-check-cases route-report route-check route-check-cases \
+	scan-check scan-check-cases scan-sim scan-sim-cases utilization-check utilization-check-cases \
+	clock-check clock-check-cases gds-cells-check gds-cells-check-cases \
+	equiv-synth equiv-final equiv-cases xsim xsim-cases
+
+floorplan-check-final:
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(RESULTS)/6_final.def
+
+ci: model-test signoff-source
+	$(MAKE) $(LAYOUT_STAGES)
+	$(MAKE) -k $(LAYOUT_CHECKS) signoff-early
+
+# everything from a clean checkout to GDS, the project's own checks, then the whole sign-off run
+signoff: model-test
+	$(MAKE) $(LAYOUT_STAGES)
+	$(MAKE) -k $(LAYOUT_CHECKS)
+	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml
 
 # the small picture that the README shows
 README_WIDTH ?= 1200

@@ -26,6 +26,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in layout; the RTL ties the scan outputs low"
 
+# the rtl check pairs registers by name; in these units synthesis names the bits of multi-dimensional registers
+# by each dimension (denominator_partial[0][35] for the RTL's denominator_partial[82]) and shares equal squares
+# and exponents of the segment counter. The equivalence step of the flow (make equiv-final) proves the final
+# netlist equal to the RTL, these units included
+[[retimed]]
+registers = ["g_lane*.u_lane.*", "u_segment_counter.*", "u_coefficient_unit.*"]
+reason = "registers renamed by dimension and shared by synthesis; the final netlist is proved equal to the RTL by the flow's equivalence step"
+
 # budgets that the locked limits leave to the implementation, from the interface document
 [[timing.port]]
 name = "cin_ready"

@@ -1,6 +1,6 @@
 SCAN_CHAINS = $(RESULTS)/scan_chains.txt
-SCAN_DEF = $(RESULTS)/3_place.def
-SCAN_NETLIST = $(RESULTS)/3_place.v
+SCAN_DEF = $(RESULTS)/6_final.def
+SCAN_NETLIST = $(RESULTS)/6_final.v
 SCAN_WORK = $(BUILD)/scan_test
 # SCAN_SIM_FLAGS=--full simulates every cell, not only those on the scan path (about four times as long)
 SCAN_SIM_FLAGS =
