@@ -3,20 +3,32 @@ Runs
 
 One line per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates; placement figures use ideal clocks and estimated wires. Cells are the synthesized netlist's, on the approved list.
 
-=========== ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
-run         commit  LANES  stage reached     WNS (ps)   TNS (ps)     hold   overflow   DRC   area                         record
-=========== ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
-``syn-2``   41e898b 3      synthesis         -311 (est) n/a          n/a    n/a        n/a   185,374 cells                First synthesis       
-``place-1`` 41e898b 3      detailed place    -74.7      -33,937      n/a    n/a        n/a   189,232 cells                First placement        
-``syn-3``   87d5e85 1      synthesis         -190 (est) n/a          n/a    n/a        n/a   113,530 cells                First synthesis       
-``place-2`` 87d5e85 1      detailed place    +2.7       0            n/a    1 (est.)   n/a   288.36 x 144.18 um, 63.7%    First placement        
-``bench-3`` 2a46d94 1      RTL testbench     n/a        n/a          n/a    n/a        n/a   12 of 12 runs pass           First synthesis       
-``mut-1``   87d5e85 1      mutants           n/a        n/a          n/a    n/a        n/a   24 of 30, 15 of 20 caught    Mutants        
-``mut-2``   28cdb1e 1      mutants           n/a        n/a          n/a    n/a        n/a   28 of 30, 18 of 20 caught    Mutants        
-``syn-4``   28cdb1e 1      synthesis         -166 (est) n/a          n/a    n/a        n/a   98,579 cells                 First synthesis       
-``place-3`` 28cdb1e 1      detailed place    +4.9       0            n/a    n/a        n/a   272.16 x 136.08 um, 63.5%    First placement        
-``ci-1``    31a92a1 1      early, placed     n/a        n/a          n/a    n/a        n/a   sources pass, early OPEN     Sign-off runs         
-``route-0`` 87d5e85 1      detailed route    -155 (grt) -37,260      +0.2   0          210   trial, macros snapped        Routing trial      
-=========== ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
+============= ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
+run           commit  LANES  stage reached     WNS (ps)   TNS (ps)     hold   overflow   DRC   area                         record
+============= ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
+``syn-2``     41e898b 3      synthesis         -311 (est) n/a          n/a    n/a        n/a   185,374 cells                First synthesis       
+``place-1``   41e898b 3      detailed place    -74.7      -33,937      n/a    n/a        n/a   189,232 cells                First placement        
+``syn-3``     87d5e85 1      synthesis         -190 (est) n/a          n/a    n/a        n/a   113,530 cells                First synthesis       
+``place-2``   87d5e85 1      detailed place    +2.7       0            n/a    1 (est.)   n/a   288.36 x 144.18 um, 63.7%    First placement        
+``bench-3``   2a46d94 1      RTL testbench     n/a        n/a          n/a    n/a        n/a   12 of 12 runs pass           First synthesis       
+``mut-1``     87d5e85 1      mutants           n/a        n/a          n/a    n/a        n/a   24 of 30, 15 of 20 caught    Mutants        
+``mut-2``     28cdb1e 1      mutants           n/a        n/a          n/a    n/a        n/a   28 of 30, 18 of 20 caught    Mutants        
+``syn-4``     28cdb1e 1      synthesis         -166 (est) n/a          n/a    n/a        n/a   98,579 cells                 First synthesis       
+``place-3``   28cdb1e 1      detailed place    +4.9       0            n/a    n/a        n/a   272.16 x 136.08 um, 63.5%    First placement        
+``ci-1``      31a92a1 1      early, placed     n/a        n/a          n/a    n/a        n/a   sources pass, early OPEN     Sign-off runs         
+``route-0``   87d5e85 1      detailed route    -155 (grt) -37,260      +0.2   0          210   trial, macros snapped        Routing trial      
+``route-1``   9ef7967 1      detailed route    n/a        n/a          n/a    0          619   macros on M4 tracks          First full pass
+``route-2``   4e2a97a 1      detailed route    -9.6 (grt) n/a          n/a    0          0     macro x phase                First full pass
+``route-3``   348eebc 1      GDS               +2.0       0            +6.1   0          0     64.45%                       First full pass
+``signoff-1`` 348eebc 1      whole sign-off    n/a        n/a          n/a    n/a        n/a   8 checks failed              Sign-off runs
+``route-4``   55dea33 1      GDS               +5.4       0            +5.9   0          0     64.70%                       First full pass
+``signoff-2`` 55dea33 1      whole sign-off    n/a        n/a          n/a    n/a        n/a   6 checks failed              Sign-off runs
+``syn-5``     b4c7aa8 1      synthesis         n/a        n/a          n/a    n/a        n/a   101,505 cells (RTL freeze)   First full pass
+``route-5``   e66f9a5 1      GDS               +6.5       0            +3.9   0          0     273.78 x 136.89 um, 64.21%   First full pass
+``cov-2``     9dd277c 1      coverage          n/a        n/a          n/a    n/a        n/a   99.3% lines, 97.7% branches  Coverage
+``mut-3``     9dd277c 1      mutants           n/a        n/a          n/a    n/a        n/a   28 of 30, 18 of 20 caught    Mutants
+``signoff-3`` e66f9a5 1      whole sign-off    n/a        n/a          n/a    n/a        n/a   rtl and record failed        Sign-off runs
+``eq-1``      28739fe 1      equivalence       n/a        n/a          n/a    n/a        n/a   final netlist equal to RTL   Tools
+============= ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
 
-Hold, routing and DRC are reached only by the trial ``route-0``, which used the flow's stock clock tree and macros moved off the floorplan's exact places. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
+``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).

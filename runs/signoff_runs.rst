@@ -23,3 +23,48 @@ Early run on the placed DEF of the same flow::
     figures: timed_endpoints=74049 exceptions=10 excepted_endpoints=542 max_delays_ns=15.69
 
 The open item is the two setup cuts on the scan ports in mode ``func``, which match paths only once the chains are stitched; it stands in the open items for the early run. The first early run had also failed sdc, because the locked limits give no budget for ``cin_ready``, ``vout_ready``, ``ring_rst_n``, the shift-mode ports, drivers and loads; the sign-off configuration now gives them from the interface document.
+
+Whole runs
+----------
+
+Each run below is ``signoff run signoff/tess.toml`` on the layout named, in both modes at both corners, about 28 minutes on this machine. The verdicts and the failing checks:
+
+============== =========== ======================================================== ===========================================
+run            layout      failed                                                   cause and fix
+============== =========== ======================================================== ===========================================
+``signoff-1``  ``route-3`` gatesim, rtl, structure, crossings, ir, drc, exceptions,  see below
+                           record
+``signoff-2``  ``route-4`` gatesim, rtl, crossings, ir, sdc, record                 see below
+``signoff-3``  ``route-5`` rtl, record                                              see below
+``signoff-4``  ``route-5`` see the excerpt at the end                               recorded into ``runs/signoff.csv``
+============== =========== ======================================================== ===========================================
+
+``signoff-1`` ran before the chains were stitched, so ``structure`` found the nine scan inputs unread and the nine scan outputs constant, and ``exceptions`` found the two setup cuts on the scan ports matching nothing; both passed once the chains were in. Its deck found 89 markers of rule M7.W.2, and IR drop was 4.3% on VDD and 5.7% on VSS::
+
+    FAIL  drc          3 of 4 items passed, 1088 s
+            fail rule/M7.W.2: 89 of 'Max. horizontal width of M7 : 640nm' at (48.38, 72.18) in tess, ...
+    FAIL  ir           0 of 2 items passed, 1169 s
+            fail drop/VDD: 4.325 % (at most 2), 30.3 mV at clkbuf_regfile_2 (245.43, 130.95)
+            fail drop/VSS: 5.6874 % (at most 2), 39.8 mV at clkbuf_regfile_2 (245.43, 131.22)
+
+The grid changes behind both are in the record of the first full pass. Gate-level simulation failed in every run, because the testbench's port monitor read ``vout_valid`` at the second edge, while from a random start the port registers take the power-up reset only at the third; the monitor now starts there. ``crossings`` asked for entries for the handshakes, the held words and the core reset, which the configuration now has.
+
+``signoff-2`` found that synthesis had merged the reset bypass into the logic of the distribution register, so that ``core_rst_n`` reached ``rst``, ``cin_ready`` and ``vout_valid`` through gates that the case analysis of ``scan_mode`` does not make constant::
+
+    FAIL  crossings    7 of 8 items passed, 218 s
+            fail reset/core_rst_n: core_rst_n to rst: stage 1 of 2 (rst) must feed one flip-flop of its own clock and nothing else, ...
+
+The bypass is now one AO22 cell of the kit, kept by synthesis and layout (commit b4c7aa8, the last RTL change before the freeze). Its gate-level runs then failed on the register file model's collision check, which the enables of a random start state set off before the reset reaches them; the check now starts at the first edge with both ports idle. ``sdc`` asked for the scan ports' budgets in mode ``shift``, which the configuration now gives from the interface document, and IR drop was down to 3.0% and 2.8%, at the register files' supply pins.
+
+``signoff-3`` passed everything but ``rtl`` and ``record``::
+
+    PASS  crossings    8 of 8 items passed, 199 s
+    PASS  gatesim      24 of 24 items passed, 627 s
+    PASS  drc          3 of 3 items passed, 888 s
+    PASS  ir           2 of 2 items passed, 982 s
+            note: static, with ideal supplies: VDD over its 25 pin shapes on M9; VSS over its 26 pin shapes on M9
+    FAIL  rtl          5 of 6 items passed, 1122 s
+            fail registers: 284 of 17438 registers' next states differ from the RTL: u_segment_counter.s2_lane_exponent[0][0], ...
+            note: 647 registers of the RTL have no partner: g_lane[0].u_lane.denominator_partial[82], ...
+
+The ``rtl`` check pairs registers by name. In the lane, the segment counter and the coefficient unit, synthesis names the bits of multi-dimensional registers by each dimension and shares equal squares and exponents, so 647 registers found no partner and the next states of those that feed on them could not be matched. The flow's equivalence step proves the final netlist equal to the RTL (run ``eq-1``), and the configuration lists these three units under ``[[retimed]]``. With that, ``signoff run --only rtl`` passed, with 843 of 48,586 compare points resting on 20,000 random cycles.
