@@ -68,3 +68,33 @@ The bypass is now one AO22 cell of the kit, kept by synthesis and layout (commit
             note: 647 registers of the RTL have no partner: g_lane[0].u_lane.denominator_partial[82], ...
 
 The ``rtl`` check pairs registers by name. In the lane, the segment counter and the coefficient unit, synthesis names the bits of multi-dimensional registers by each dimension and shares equal squares and exponents, so 647 registers found no partner and the next states of those that feed on them could not be matched. The flow's equivalence step proves the final netlist equal to the RTL (run ``eq-1``), and the configuration lists these three units under ``[[retimed]]``. With that, ``signoff run --only rtl`` passed, with 843 of 48,586 compare points resting on 20,000 random cycles.
+
+``signoff-4`` is the whole run on ``route-5`` with the ``[[retimed]]`` entry, made with ``--record`` so that ``runs/signoff.csv`` holds its figures::
+
+    PASS  crossings    8 of 8 items passed, 102 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  slack        36 of 36 items passed, 203 s
+    PASS  lvs          7 of 7 items passed, 329 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  gatesim      24 of 24 items passed, 507 s
+    PASS  mutants      2 of 2 items passed, 618 s
+    PASS  drc          3 of 3 items passed, 630 s
+            note: the deck ran on 79 of the die's 392 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 661 s
+    PASS  rtl          7 of 7 items passed, 1152 s
+            note: not a full proof: 843 of 48586 compare points rest on 20000 random cycles
+    SIGNOFF PASS tess: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack by mode and corner, and the other main figures of that run:
+
+========== =============== ============== ================ ===============
+corner     setup func (ps) hold func (ps) setup shift (ns) hold shift (ps)
+========== =============== ============== ================ ===============
+SS         +11.5           +17.5          +7.49            +17.5
+TT         +110.0          +8.7           +7.65            +8.9
+FF         +153.6          +4.8           +7.74            +4.8
+========== =============== ============== ================ ===============
+
+IR drop is 1.08% on VDD (7.6 mV, at a register file of the coefficient queue) and 1.01% on VSS. Power at the workload is 314 mW. Coverage is 99.29% of lines and 97.71% of branches; mutants 27 of 30 and 18 of 20 are caught. Utilization is 64.2% of the core (111,027 placed cells). The deck checks 79 windows of the die's 392 in each run.
+
+The mutant run of ``signoff-3`` and ``signoff-4`` had a new survivor, the read enable of a coefficient queue register file stuck at 1. The register file model's collision check had started at the first edge with both ports idle, which a read port that never idles does not give, so the fault went unseen; it had been caught before that change. The check now starts once the write port has been idle for eight edges in a row, which does not depend on the read port. Run ``mut-4`` (``signoff run --only gatesim,mutants``) then caught it again, 28 of 30 and 18 of 20, and gate-level simulation passed 24 of 24; the four survivors are those that ``runs/mutants.rst`` argues for.
