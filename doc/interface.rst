@@ -62,7 +62,7 @@ port                                           maximum (ps)   minimum (ps)
 ``ring_out_*`` output (ring_clk)               2000           0
 ============================================== ============== =============
 
-Inputs are driven by a BUFx4 of the kit and outputs carry 10 fF. In mode ``shift`` both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are held at 1, and the scan ports have 2 ns of input and output delay on the chain's clock.
+Inputs are driven by a BUFx4 of the kit and outputs carry 10 fF. In mode ``shift`` both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are held at 1, and the scan ports have 2 ns of input and output delay on the chain's clock. Chains 0 to 7 shift on ``core_clk`` and chain 8 on ``ring_clk``; ``scan_out[i]`` gives the bit shifted into ``scan_in[i]`` L edges earlier, inverted where the chain's length L is odd, and each layout's lengths and order are in its ``scan_chains.txt``. The control outputs are ``cin_ready``, ``vout_valid``, ``vout_mask`` and ``ring_out_valid``; they are known from the third ``core_clk`` edge after ``core_rst_n`` falls (``ring_out_valid`` from the first ``ring_clk`` edge with ``ring_rst_n`` low), while the data outputs and ``scan_out`` may stay unknown until their registers are loaded.
 
 Curve record
 ------------
