@@ -147,8 +147,14 @@ proc plan_track_y {master y dir} {
     set row_height [$row getHeight]
     set base [[$block getCoreArea] yMin]
     set start [expr {$base + $dir * int(ceil($dir * ([plan_dbu $y] - $base) / double($row_height))) * $row_height}]
+    # a macro off the edge leaves at least a halo there, so that no sliver of rows too thin to use remains
+    set wanted [plan_dbu $y]
     for {set step 0} {$step < 64} {incr step} {
         set candidate [expr {$start + $dir * $step * $row_height}]
+        set gap [expr {abs($candidate - $wanted)}]
+        if {$gap != 0 && $gap < [plan_dbu $::plan_halo]} {
+            continue
+        }
         if {($candidate + $pin_y - $offset) % $pitch == 0} {
             return [plan_um $candidate]
         }
