@@ -84,8 +84,9 @@ def write_models(netlist, platform, work):
         base = f"{match.group(1)}_ASAP7_75t_R" if match else None
         if base in library:
             models.append(re.sub(r"\b" + base + r"\b", cell, library[base], count=1))
-        elif match and match.group(1).startswith("ICG") and f"{match.group(1)}_ASAP7_75t_L" in own_modules:
-            source = f"{match.group(1)}_ASAP7_75t_L"
+        elif match and match.group(1).startswith("ICG") and "ICGx1_ASAP7_75t_L" in own_modules:
+            # every size of the clock gate has the function and pins of the smallest, which layout resizes
+            source = "ICGx1_ASAP7_75t_L"
             models.append(re.sub(r"\b" + source + r"\b", cell, own_modules[source], count=1))
         else:
             missing.append(cell)
