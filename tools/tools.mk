@@ -25,3 +25,12 @@ LAYOUT_REPORT = $(LAYOUT_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
 # equivalence of the netlists with the RTL, and the four-state simulation of a netlist
 include $(ROOT)/tools/equiv.mk
 include $(ROOT)/tools/xsim.mk
+
+# setup and hold repair on the routed database with extracted parasitics, before the final report
+ECO_FILL_CELLS = $(foreach flavour,L R SL,$(addsuffix $(flavour),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+	DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+ECO_RUN = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	FAST_LIB_FILES="$(FAST_LIB_FILES)" FILL_CELLS="$(ECO_FILL_CELLS)" \
+	DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt) DFFHQx4_ASAP7_75t_*" \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(LAYOUT_REPORT) $(ROOT)/tools/eco.tcl
