@@ -17,7 +17,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/config.mk)
 
-.PHONY: cells synth floorplan place cts grt route finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
+.PHONY: cells synth floorplan place cts grt route eco finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
 
 # approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -61,6 +61,16 @@ route: cells
 	test -f $(RESULTS)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_*
 	$(LAYOUT_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# the last misses are mended on the routed database, always from the router's result in 5_3_fillcell.odb
+ECO_SETUP_MARGIN ?= 8
+ECO_HOLD_MARGIN ?= 3
+eco: cells
+	test -f $(RESULTS)/5_3_fillcell.odb
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ECO_RUN) > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
+	grep "^worst slack" $(LOGS)/5_4_eco.log
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 finish: cells
 	test -f $(RESULTS)/5_route.odb
@@ -150,7 +160,7 @@ signoff-early:
 	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --early $(PLACED_DEF)
 
 # the layout at full size to GDS, and the project's own checks on it, each beside its failing cases
-LAYOUT_STAGES = synth floorplan place cts grt route finish
+LAYOUT_STAGES = synth floorplan place cts grt route eco finish
 LAYOUT_CHECKS = cells-check cells-check-cases floorplan-check floorplan-check-final floorplan-check-cases \
 	slack-check slack-check-cases route-report route-check route-check-cases \
 	scan-check scan-check-cases scan-sim scan-sim-cases utilization-check utilization-check-cases \
