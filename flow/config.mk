@@ -48,6 +48,9 @@ export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
+# repairs before routing aim at 10 ps of setup slack. With none, route-6's repairs stopped 5 ps short in the
+# segment counter after the tree and 9 ps short at global routing, and sign-off missed by 0.4 ps
+export SETUP_SLACK_MARGIN = 10
 export TESS_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
 export TESS_ROW_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TESS_ROW_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
