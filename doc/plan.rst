@@ -164,7 +164,7 @@ Floorplan
 
 The outline is a 2:1 rectangle, long side east-west, sized from the measured area of the synthesized netlist: cells, the growth of every flop into its scan twin, taps at the platform's 25 um in every row, and the macros, at 62% utilization of the core. The core sits 1.08 um inside the die. It was fixed at RTL freeze from run ``syn-5`` (101,505 cells), which measured 22,648.7 um2 (cells 14,442.3, scan growth 1,278.6, taps 186.3, macros 6,741.5): the die is 273.78 x 136.89 um (37,477 um2) and the core 271.62 x 134.73 um. Later netlists are placed in this outline, and the floorplan step reports their utilization in it.
 
-Data flows from west to east. The curve buffer's and coefficient queue's macros stand in facing pairs along the north edge (bank 0) and the south edge (bank 1) of the front region, pins turned to a shared channel, each channel as wide as the write-side registers of both macros and five hold buffers per input need at 65% density. The vertex buffers' four macros of each lane stand in the back region. Macros are in R0 or MY on the manufacturing grid, with 1 um halos, and the scripts find them and the pins by query. The register files' M4 pins must lie on the M4 tracks, or the router finds no access point, so each macro row stands at the nearest row height inside the core that puts them there (1.08 um from the core edge). Across the rows, each macro keeps an x phase on the 144 nm grid of the M3 and M5 pitches (80 nm in R0, 72 nm in MY) at which every pin routed clean in run ``route-2``; at 98 nm an R0 macro left some 300 router violations at its pins. ``cin_*`` pins are on the west edge between the macro rows, ``vout_*`` on the east edge, the ring, clocks and resets on the north edge over the lane region, and scan on the south edge.
+Data flows from west to east. The curve buffer's and coefficient queue's macros stand in facing pairs along the north edge (bank 0) and the south edge (bank 1) of the front region, pins turned to a shared channel, each channel as wide as the write-side registers of both macros and five hold buffers per input need at 65% density. The vertex buffers' four macros of each lane stand in the back region. Macros are in R0 or MY on the manufacturing grid, with 1 um halos, and the scripts find them and the pins by query. The register files' M4 pins must lie on the M4 tracks, or the router finds no access point, so each macro row stands at the nearest row height inside the core that puts them there and leaves either no gap to the core edge or at least a halo (1.08 um from the south edge and 2.85 um from the north edge in the frozen outline). Across the rows, each macro keeps an x phase on the 144 nm grid of the M3 and M5 pitches (80 nm in R0, 72 nm in MY) at which every pin routed clean in run ``route-2``; at 98 nm an R0 macro left some 300 router violations at its pins. ``cin_*`` pins are on the west edge between the macro rows, ``vout_*`` on the east edge, the ring, clocks and resets on the north edge over the lane region, and scan on the south edge.
 
 Area per region after placement, run ``place-3``:
 

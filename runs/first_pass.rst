@@ -52,8 +52,14 @@ run         commit  setup slow hold fast  router     hold       util.    change
 ``route-3`` 348eebc +2.0       +6.1       0          n/a        64.45%   clock branches per row, routed report
 ``route-4`` 55dea33 +5.4       +5.9       0          n/a        64.70%   scan chains, M7 straps, M5 at 2.7 um
 ``route-5`` e66f9a5 +6.5       +3.9       0          2,625      64.21%   reset bypass cell, frozen outline, upper grid
+``route-6`` 6d55c92 -4.4       +6.9       0          n/a        n/a      macro rows a halo off the edge, ECO stage
+``route-7`` df08c2e +0.9       +7.4       0          2,656      64.29%   repairs aim at 10 ps of setup slack
 =========== ======= ========== ========== ========== ========== ======== ================================================
 
 Setup and hold are the routed report's, in mode ``func`` with extracted parasitics, and utilization is the utilization check's share of the core in cells, taps and macros; n/a marks a figure whose log was not kept. mode ``shift`` has the same hold figures and over 7 ns of setup slack. ``route-1`` and ``route-2`` had no routed report yet; ``route-2``'s figure is the flow's own at global routing. Hold buffers are those the flow inserted after the tree and at global routing together. Global routing of ``route-5`` left one gcell edge on M6 one track over the adjusted capacity, with free tracks, and no overflow on the real capacity.
 
-What was not run: metal density fill, since the platform gives ASAP7 no fill rules; antenna checks, since the kit has no antenna rules; and the ECO stage, since no violation was left for it to mend.
+The floorplan check refused ``route-5``: with the frozen outline the north rows of register files stood 0.69 um below the core edge, less than a halo. From ``route-6`` on, the search for a row height on the M4 tracks skips heights that leave a gap under the halo, and the rows stand 2.85 um below the edge. ``route-6`` then missed setup in one path of the segment counter (``s0_y`` to ``s1_lane_value``, through some 30 cells of arithmetic): the repairs had stopped 5 ps short after the tree and 9 ps short at global routing, the routed design read -5.2 ps, and the new ECO stage, which repairs setup and hold on the routed database with extracted parasitics and lays the fillers again, brought it to -4.4 ps. Sign-off's own timing of that layout gave -0.37 ps on the same endpoint. ``route-7`` has the repairs before routing aim at 10 ps of setup slack: it routed at -0.46 ps, and the ECO stage ended at +0.88 ps with 89 more hold buffers.
+
+Routed figures of ``route-7`` from ``make clock-check``: ``core_clk`` insertion 283 to 296 ps at the slow corner (mean 290) and 163 to 182 ps at the fast one, skew 12.1 ps and 18.4 ps, port registers within -2.0 to +5.9 ps (slow) and -5.2 to +8.7 ps (fast) of the mean, register files 100 to 110 ps ahead at the slow corner and 66 to 75 ps at the fast one. Global routing left 4 gcell edges 4 tracks over the adjusted capacity, all with free tracks, and no overflow on the real capacity. The SLVT share of the final netlist and the GDS is 21.84%.
+
+What was not run: metal density fill, since the platform gives ASAP7 no fill rules, and antenna checks, since the kit has no antenna rules.
