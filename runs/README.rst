@@ -29,8 +29,11 @@ run           commit  LANES  stage reached     WNS (ps)   TNS (ps)     hold   ov
 ``mut-3``     9dd277c 1      mutants           n/a        n/a          n/a    n/a        n/a   28 of 30, 18 of 20 caught    Mutants
 ``signoff-3`` e66f9a5 1      whole sign-off    n/a        n/a          n/a    n/a        n/a   rtl and record failed        Sign-off runs
 ``eq-1``      28739fe 1      equivalence       n/a        n/a          n/a    n/a        n/a   final netlist equal to RTL   Tools
-``signoff-4`` 28739fe 1      whole sign-off    +11.5      0            +4.8   0          0     SIGNOFF PASS, 64.2%          Sign-off runs
+``signoff-4`` 28739fe 1      whole sign-off    +11.5      0            +4.8   0          0     PASS, floorplan check failed Sign-off runs
 ``mut-4``     ddd9658 1      gatesim, mutants  n/a        n/a          n/a    n/a        n/a   28 of 30, 18 of 20 caught    Sign-off runs
+``route-6``   6d55c92 1      GDS               -4.4       -9.9         +6.9   0          0     rows a halo off the edge      First full pass
+``route-7``   df08c2e 1      GDS               +0.9       0            +7.4   0          0     64.29%                       First full pass
+``signoff-5`` df08c2e 1      whole sign-off    +5.5       0            +7.3   0          0     SIGNOFF PASS, 64.29%         Sign-off runs
 ============= ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
