@@ -45,15 +45,25 @@ proc clock_macro_row {name} {
     error "clock plan: $name belongs to no row"
 }
 
-# each row of register files gets a branch of its own from the clock port's net, ahead of the tree's root buffer: a row buffer at the row's middle
-# that drives one buffer beside each macro's clock pins. Delay buffers ahead of the row buffer then set the
-# row's arrival at the fast corner ahead of the register mean by the advance of the clock plan, since the
-# macros' hold does not shrink at that corner
+# each row of register files gets a branch of its own from the output of the tree's root buffer: a row buffer
+# at the row's middle that drives one buffer beside each macro's clock pins. Delay buffers ahead of the row
+# buffer then set the row's arrival at the fast corner ahead of the register mean by the advance of the clock
+# plan, since the macros' hold does not shrink at that corner. Fed from the clock port, the branches' wires
+# loaded the port's net and put some 35 ps on every register's insertion delay
 set advance 35.0
 set mean [clock_register_mean]
 set target [expr {$mean - $advance}]
 set block [ord::get_db_block]
-set trunk [$block findNet [lindex [lindex $::clock_macro_pins 0] 2]]
+set port_net [$block findNet [lindex [lindex $::clock_macro_pins 0] 2]]
+set trunk ""
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set trunk [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+if {$trunk eq ""} {
+    error "clock plan: no root buffer on [$port_net getName]"
+}
 puts [format "clock plan: register mean %.1f ps at the fast corner, register files aimed at %.1f ps, fed from %s" $mean $target [$trunk getName]]
 
 set rows {}
