@@ -11,7 +11,7 @@ The block is a 2:1 rectangle, long side east-west, with the curve input on the w
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 1.45 GHz and ``ring_clk`` at 200 MHz, with no phase relation between them. Port budgets count from the mean arrival of ``core_clk`` at the block's registers, so the top level balances its own registers against that mean, not against the clock pin. In run ``route-7`` that mean lies 290 ps after the ``core_clk`` pin at the slow corner and 172 ps at the fast one, with the registers on port paths within 9 ps of it; ``ring_clk``'s lies 66 ps and 42 ps after its pin. The block's timing views carry these latencies.
+``core_clk`` runs at 1.45 GHz and ``ring_clk`` at 200 MHz, with no phase relation between them. Port budgets count from the mean arrival of ``core_clk`` at the block's registers, so the top level balances its own registers against that mean, not against the clock pin. In run ``route-8`` that mean lies 242 ps after the ``core_clk`` pin at the slow corner and 157 ps at the fast one, with the registers on port paths within 10 ps of it; ``ring_clk``'s lies 66 ps and 42 ps after its pin. The block's timing views carry these latencies.
 
 ``core_rst_n`` may be asserted at any time and is synchronized inside the block on both edges. It must stay low for at least 20 ns with both clocks running. ``ring_rst_n`` comes with the ring's commands and is sampled on ``ring_clk``.
 

@@ -34,6 +34,9 @@ run           commit  LANES  stage reached     WNS (ps)   TNS (ps)     hold   ov
 ``route-6``   6d55c92 1      GDS               -4.4       -9.9         +6.9   0          0     rows a halo off the edge      First full pass
 ``route-7``   df08c2e 1      GDS               +0.9       0            +7.4   0          0     64.29%                       First full pass
 ``signoff-5`` df08c2e 1      whole sign-off    +5.5       0            +7.3   0          0     SIGNOFF PASS, 64.29%         Sign-off runs
+``route-8``   a982f9e 1      GDS               +8.4       0            +6.9   0          0     64.32%                       First full pass
+``signoff-6`` a982f9e 1      whole sign-off    +12.9      0            +6.7   0          0     SIGNOFF PASS, 64.32%         Sign-off runs
+``ci-2``      a982f9e 1      make ci, to GDS   +17.1      0            n/a    0          0     CI passes in 27 minutes      Sign-off runs
 ============= ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).

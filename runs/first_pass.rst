@@ -54,6 +54,7 @@ run         commit  setup slow hold fast  router     hold       util.    change
 ``route-5`` e66f9a5 +6.5       +3.9       0          2,625      64.21%   reset bypass cell, frozen outline, upper grid
 ``route-6`` 6d55c92 -4.4       +6.9       0          n/a        n/a      macro rows a halo off the edge, ECO stage
 ``route-7`` df08c2e +0.9       +7.4       0          2,656      64.29%   repairs aim at 10 ps of setup slack
+``route-8`` a982f9e +8.4       +6.9       0          2,653      64.32%   register file branches from the root buffer
 =========== ======= ========== ========== ========== ========== ======== ================================================
 
 Setup and hold are the routed report's, in mode ``func`` with extracted parasitics, and utilization is the utilization check's share of the core in cells, taps and macros; n/a marks a figure whose log was not kept. mode ``shift`` has the same hold figures and over 7 ns of setup slack. ``route-1`` and ``route-2`` had no routed report yet; ``route-2``'s figure is the flow's own at global routing. Hold buffers are those the flow inserted after the tree and at global routing together. Global routing of ``route-5`` left one gcell edge on M6 one track over the adjusted capacity, with free tracks, and no overflow on the real capacity.
@@ -61,5 +62,7 @@ Setup and hold are the routed report's, in mode ``func`` with extracted parasiti
 The floorplan check refused ``route-5``: with the frozen outline the north rows of register files stood 0.69 um below the core edge, less than a halo. From ``route-6`` on, the search for a row height on the M4 tracks skips heights that leave a gap under the halo, and the rows stand 2.85 um below the edge. ``route-6`` then missed setup in one path of the segment counter (``s0_y`` to ``s1_lane_value``, through some 30 cells of arithmetic): the repairs had stopped 5 ps short after the tree and 9 ps short at global routing, the routed design read -5.2 ps, and the new ECO stage, which repairs setup and hold on the routed database with extracted parasitics and lays the fillers again, brought it to -4.4 ps. Sign-off's own timing of that layout gave -0.37 ps on the same endpoint. ``route-7`` has the repairs before routing aim at 10 ps of setup slack: it routed at -0.46 ps, and the ECO stage ended at +0.88 ps with 89 more hold buffers.
 
 Routed figures of ``route-7`` from ``make clock-check``: ``core_clk`` insertion 283 to 296 ps at the slow corner (mean 290) and 163 to 182 ps at the fast one, skew 12.1 ps and 18.4 ps, port registers within -2.0 to +5.9 ps (slow) and -5.2 to +8.7 ps (fast) of the mean, register files 100 to 110 ps ahead at the slow corner and 66 to 75 ps at the fast one. Global routing left 4 gcell edges 4 tracks over the adjusted capacity, all with free tracks, and no overflow on the real capacity. The SLVT share of the final netlist and the GDS is 21.84%.
+
+CI's layout of the same commit as ``route-7``, built in a clean clone, came out with other placements and a tree of 624 buffers in 8 levels, and its ``core_clk`` insertion reached 313.8 ps at the slow corner, which the clock check refused. The three branches of the register files hung on the clock port's net, and their wires put some 35 ps on the port before the tree's root buffer. ``route-8`` feeds them from the root buffer's output instead: insertion is 236 to 249 ps at the slow corner (skew 13.4 ps) and 148 to 166 ps at the fast one (skew 18.2 ps), port registers lie within -4.9 to +9.2 ps of the mean, and the register files are 60 to 79 ps ahead at the slow corner and 46 to 55 ps at the fast one. Global routing left no overflow, and the ECO stage took setup from +7.5 to +8.4 ps with 68 hold buffers. The SLVT share is 21.57%.
 
 What was not run: metal density fill, since the platform gives ASAP7 no fill rules, and antenna checks, since the kit has no antenna rules.

@@ -37,7 +37,8 @@ run            layout      failed                                               
 ``signoff-2``  ``route-4`` gatesim, rtl, crossings, ir, sdc, record                 see below
 ``signoff-3``  ``route-5`` rtl, record                                              see below
 ``signoff-4``  ``route-5`` none                                                     recorded; the floorplan check refused the layout
-``signoff-5``  ``route-7`` none                                                     recorded into ``runs/signoff.csv``
+``signoff-5``  ``route-7`` none                                                     recorded; CI's layout missed the clock plan
+``signoff-6``  ``route-8`` none                                                     recorded into ``runs/signoff.csv``
 ============== =========== ======================================================== ===========================================
 
 ``signoff-1`` ran before the chains were stitched, so ``structure`` found the nine scan inputs unread and the nine scan outputs constant, and ``exceptions`` found the two setup cuts on the scan ports matching nothing; both passed once the chains were in. Its deck found 89 markers of rule M7.W.2, and IR drop was 4.3% on VDD and 5.7% on VSS::
@@ -100,7 +101,7 @@ IR drop is 1.08% on VDD (7.6 mV, at a register file of the coefficient queue) an
 
 The mutant run of ``signoff-3`` and ``signoff-4`` had a new survivor, the read enable of a coefficient queue register file stuck at 1. The register file model's collision check had started at the first edge with both ports idle, which a read port that never idles does not give, so the fault went unseen; it had been caught before that change. The check now starts once the write port has been idle for eight edges in a row, which does not depend on the read port. Run ``mut-4`` (``signoff run --only gatesim,mutants``) then caught it again, 28 of 30 and 18 of 20, and gate-level simulation passed 24 of 24; the four survivors are those that ``runs/mutants.rst`` argues for.
 
-``route-5`` failed the project's floorplan check after ``signoff-4`` (the north rows of register files stood 0.69 um off the core edge), and the next layout missed setup (``route-6``, -0.37 ps in ``signoff run --only slack,clocks,electrical``). ``signoff-5`` is the whole run on ``route-7``, again with ``--record``, and it is the sign-off of record::
+``route-5`` failed the project's floorplan check after ``signoff-4`` (the north rows of register files stood 0.69 um off the core edge), and the next layout missed setup (``route-6``, -0.37 ps in ``signoff run --only slack,clocks,electrical``). ``signoff-5`` is the whole run on ``route-7``, again with ``--record``::
 
     PASS  slack        36 of 36 items passed, 285 s
     PASS  lvs          7 of 7 items passed, 514 s
@@ -119,3 +120,22 @@ FF           +144.1          +7.3           +7.74            +7.3
 ============ =============== ============== ================ ===============
 
 TNS is 0 in every mode and corner. IR drop is 1.08% on VDD and 1.14% on VSS. Power at the workload is 314.5 mW, of which the register files' Liberty gives 250.5 mW, ten times the 2.5 mW a macro that the plan counts. Coverage is 99.29% of lines and 97.71% of branches, and 28 of 30 and 18 of 20 mutants are caught.
+
+CI's clean-clone layout of ``route-7``'s commit then failed the project's clock check (313.8 ps of insertion, over the plan's 300), and ``route-8`` moved the register file branches off the clock port's net. ``signoff-6`` is the whole run on ``route-8`` with ``--record``, and it is the sign-off of record::
+
+    PASS  slack        36 of 36 items passed, 387 s
+    PASS  lvs          7 of 7 items passed, 548 s
+    PASS  drc          3 of 3 items passed, 1001 s
+    PASS  mutants      2 of 2 items passed, 1019 s
+    PASS  ir           2 of 2 items passed, 1098 s
+    SIGNOFF PASS tess: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============ =============== ============== ================ ===============
+corner       setup func (ps) hold func (ps) setup shift (ns) hold shift (ps)
+============ =============== ============== ================ ===============
+SS           +12.9           +19.8          +7.49            +19.8
+TT           +112.0          +11.7          +7.65            +11.7
+FF           +152.6          +6.7           +7.74            +6.7
+============ =============== ============== ================ ===============
+
+TNS is 0 in every mode and corner. IR drop is 1.08% on VDD and 1.13% on VSS, power at the workload 314.5 mW, coverage 99.29% of lines and 97.71% of branches, and 28 of 30 and 18 of 20 mutants are caught. Utilization is 64.32% of the core with 111,563 placed cells.
