@@ -64,3 +64,9 @@ min = 0.999
 [[goal]]
 figure = "bench_max_first_vertex_cycles"
 max = 64
+
+# outline frozen at RTL freeze: 273.78 x 136.89 um at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 37470
+max = 37480
