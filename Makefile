@@ -28,54 +28,84 @@ $(CELLS_DIR)/dont_use.txt: $(ROOT)/scripts/approved_cells.tcl
 # synthesis
 synth: cells
 	mkdir -p $(SYNTH_DIR)
+	rm -f $(SYNTH_DIR)/inputs.txt
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(call stage_inputs,write,$(SYNTH_DIR)/inputs.txt,synth)
 	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) --units $(SYNTH_DIR)/units.rpt $(SYNTH_DIR)/tess.v
 	cat $(SYNTH_DIR)/units.rpt
 
-# layout, each target restarting from its inputs
+# what each stage reads, by content: a stage starts only from a database that the present inputs built
+STAGE_READS_synth = $(ROOT)/rtl $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(CELLS_DIR)/dont_use.txt
+STAGE_READS_floorplan = $(SYNTH_DIR)/tess.v $(CELLS_DIR)/dont_use.txt $(ROOT)/constraints $(ROOT)/tools/tools.mk $(LAYOUT_EXE) \
+	$(addprefix $(ROOT)/flow/,config.mk plan.tcl outline.tcl footprint.tcl scan_swap.tcl pdn.tcl)
+STAGE_READS_place = $(STAGE_READS_floorplan) $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair.tcl placed_def.tcl)
+STAGE_READS_cts = $(STAGE_READS_place) $(addprefix $(ROOT)/flow/,clock_pre.tcl clock_post.tcl)
+STAGE_READS_grt = $(STAGE_READS_cts)
+STAGE_READS_route = $(STAGE_READS_grt)
+STAGE_READS_eco = $(STAGE_READS_route) $(ROOT)/tools/eco.tcl
+STAGE_READS_finish = $(STAGE_READS_eco) $(ROOT)/flow/final_pre.tcl
+STAGE_VALUES_floorplan = threads=$(LAYOUT_THREADS)
+STAGE_VALUES_place = $(STAGE_VALUES_floorplan)
+STAGE_VALUES_cts = $(STAGE_VALUES_place)
+STAGE_VALUES_grt = $(STAGE_VALUES_cts)
+STAGE_VALUES_route = $(STAGE_VALUES_grt)
+STAGE_VALUES_eco = $(STAGE_VALUES_route) eco_setup_margin=$(ECO_SETUP_MARGIN) eco_hold_margin=$(ECO_HOLD_MARGIN)
+STAGE_VALUES_finish = $(STAGE_VALUES_eco)
+stage_inputs = $(PYTHON) $(ROOT)/scripts/stage_inputs.py $(1) $(2) $(STAGE_READS_$(3)) --root $(ROOT) \
+	$(addprefix --value ,$(STAGE_VALUES_$(3)))
+
+# layout, each target restarting from the stage before it
 floorplan: cells
-	test -f $(SYNTH_DIR)/tess.v
+	$(call stage_inputs,check,$(SYNTH_DIR)/inputs.txt,synth)
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/tess.v $(RESULTS)/1_2_yosys.v
 	cp $(ROOT)/constraints/tess.sdc $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_RUN) do-1_synth do-floorplan
+	$(call stage_inputs,write,$(RESULTS)/inputs_floorplan.txt,floorplan)
 
 place: cells
-	test -f $(RESULTS)/2_floorplan.odb
-	rm -f $(RESULTS)/3_* $(LOGS)/3_* $(REPORTS)/3_*
+	$(call stage_inputs,check,$(RESULTS)/inputs_floorplan.txt,floorplan)
+	rm -f $(RESULTS)/3_* $(LOGS)/3_* $(REPORTS)/3_* $(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,place cts grt route eco finish))
 	$(LAYOUT_RUN) do-place
+	$(call stage_inputs,write,$(RESULTS)/inputs_place.txt,place)
 	$(MAKE) place-report picture times
 
 cts: cells
-	test -f $(RESULTS)/3_place.odb
-	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_*
+	$(call stage_inputs,check,$(RESULTS)/inputs_place.txt,place)
+	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_* $(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,cts grt route eco finish))
 	$(LAYOUT_RUN) do-cts
+	$(call stage_inputs,write,$(RESULTS)/inputs_cts.txt,cts)
 
 grt: cells
-	test -f $(RESULTS)/4_cts.odb
-	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_*
+	$(call stage_inputs,check,$(RESULTS)/inputs_cts.txt,cts)
+	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_* $(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,grt route eco finish))
 	$(LAYOUT_RUN) do-5_1_grt
+	$(call stage_inputs,write,$(RESULTS)/inputs_grt.txt,grt)
 
 route: cells
-	test -f $(RESULTS)/5_1_grt.odb
-	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_*
+	$(call stage_inputs,check,$(RESULTS)/inputs_grt.txt,grt)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(LOGS)/5_2_* $(LOGS)/5_3_* \
+		$(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,route eco finish))
 	$(LAYOUT_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_inputs,write,$(RESULTS)/inputs_route.txt,route)
 
 # the last misses are mended on the routed database, always from the router's result in 5_3_fillcell.odb
 ECO_SETUP_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 3
 eco: cells
-	test -f $(RESULTS)/5_3_fillcell.odb
-	rm -f $(RESULTS)/5_4_eco.odb
+	$(call stage_inputs,check,$(RESULTS)/inputs_route.txt,route)
+	rm -f $(RESULTS)/5_4_eco.odb $(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,eco finish))
 	$(ECO_RUN) > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
 	grep "^worst slack" $(LOGS)/5_4_eco.log
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(call stage_inputs,write,$(RESULTS)/inputs_eco.txt,eco)
 
 finish: cells
-	test -f $(RESULTS)/5_route.odb
-	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_*
+	$(call stage_inputs,check,$(RESULTS)/inputs_eco.txt,eco)
+	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_* $(RESULTS)/inputs_finish.txt
 	$(LAYOUT_RUN) do-finish do-gds
+	$(call stage_inputs,write,$(RESULTS)/inputs_finish.txt,finish)
 
 # the flow reads the 211120 release of the simple cells, and the later file would define them twice
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach flavour,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
