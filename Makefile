@@ -175,7 +175,7 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = $(ROOT)/signoff/tess.toml
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: ci signoff model-test bench signoff-source signoff-early floorplan-check-final
+.PHONY: ci signoff model-test bench signoff-source signoff-early floorplan-check-final digests
 
 model-test:
 	$(PYTHON) $(ROOT)/model/test_model.py
@@ -240,3 +240,9 @@ route-check-cases:
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/flow/views.mk
 include $(ROOT)/tests/scan/scan.mk
+
+# content digests of a build's results, to compare two builds of one commit
+DIGEST_FILES = $(SYNTH_DIR)/tess.v $(addprefix $(RESULTS)/,2_floorplan.odb 3_place.odb 3_place.def 4_cts.odb 5_1_grt.odb \
+	5_route.odb 6_final.odb 6_final.def 6_final.v 6_final.gds)
+digests:
+	cd $(BUILD) && $(PYTHON) $(ROOT)/scripts/layout_digest.py $(DIGEST_FILES:$(BUILD)/%=%) | tee $(BUILD)/digests.txt
