@@ -123,11 +123,10 @@ module tess #(
     .cin_tag        (cin_tag),
     .accept_enable  (cfg_valid & cfg_intake_enable),
     .buffer_release (buffer_release),
+    .transfer       (curve_accepted),
     .record_valid   (record_valid),
     .record_data    (record_data)
   );
-
-  assign curve_accepted = record_valid;
 
   tess_curve_buffer u_curve_buffer (
     .clk                (core_clk),

@@ -13,6 +13,7 @@ module tess_intake
   input  logic                   accept_enable,
   input  logic                   buffer_release,
 
+  output logic                   transfer,
   output logic                   record_valid,
   output logic [RECORD_BITS-1:0] record_data
 );
@@ -43,6 +44,7 @@ module tess_intake
   logic accepted;
 
   assign accepted = port_valid & port_ready;
+  assign transfer = accepted;
 
   always_ff @(posedge clk) begin
     if (rst) begin
