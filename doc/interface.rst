@@ -251,3 +251,87 @@ snapshot command while a snapshot is busy                 ignored; the read regi
 ring command while the core is in reset                   executed on the ring side, as in the reset table
 curve accepted while a configuration is being applied     the curve uses the set in force when it reaches the segment counter; the set changes only between curves
 ========================================================= ====================================================================
+
+Concurrent requests
+-------------------
+
+The table gives the outcome wherever two requests can meet on one register, memory address, bank or port, and the testbench run that checks it. Ring edges are counted from the ring edge that samples the first command of the case (edge 0), and the counts are those of the RTL simulation at the plan's clock frequencies. Where a synchronizer can add an edge in silicon, the maxima of `Configuration transfer`_ and `Counter snapshot`_ apply. A transfer of the set that starts on ring edge X carries the register values written by commands sampled on edge X − 2 or earlier. A write sampled on edge X − 1 takes effect on edge X, leaves the set pending and goes in the next transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - case
+     - outcome
+     - checked by
+   * - two writes to one ring register on adjacent ring cycles
+     - Both are executed in ring order and answered, and the register holds the second value from ring edge 2. The first value reaches the core alone only in a transfer that starts on edge 2, as one does when no transfer is busy at the first write. The core applies it, and the next transfer starts on edge 10 and carries the second value. Curves that reach the segment counter between the two applications use the first value. In every other case the next transfer carries the second value only.
+     - ``ring`` (adjacent writes at random points of a transfer, curves under the last value). No run checks that the first value alone reaches the core.
+   * - write to TOLERANCE, CLAMP or ENABLE during a configuration transfer
+     - The register takes the write on the edge after the one that samples it, and the set stays pending. The transfer in progress keeps the set captured at its start. The next transfer starts on the ring edge after the busy one ends and carries the whole set with every write executed before it. STATUS bit 1 stays high until the transfer that carries the last write has ended.
+     - ``ring`` (adjacent writes at random points of a transfer, and configuration switches of two registers written while a transfer is busy)
+   * - read of a register on the ring cycle after a write to it
+     - The read returns the written value, because the write takes effect on the edge that samples the read. A STATUS read sampled on the edge after a write to TOLERANCE, CLAMP or ENABLE returns bit 1 high.
+     - ``ring`` (the ring master checks every read of TOLERANCE, CLAMP and ENABLE against the writes executed before it, and STATUS bit 1 from the edge after a single write)
+   * - snapshot command while a snapshot is busy
+     - The second command is answered and ignored. For a first command sampled on ring edge 0, a second one sampled on edges 1 to 6 is ignored, one sampled on edges 7 and 8 starts a new snapshot in simulation and may be ignored in silicon, and one sampled on edge 9 or later starts a new snapshot.
+     - ``ring`` (second command on edges 1, 5 and 6). No run checks edge 7 or later.
+   * - read of CURVES, VERTICES, STALLS or STATUS during a snapshot
+     - A read sampled on ring edges 1 to 3 after the snapshot command returns the previous snapshot and its valid bit. A read sampled on edge 4 returns the new snapshot with valid 1 in simulation and may return the previous one in silicon. A read sampled on edge 5 or later returns the new snapshot. Because the three read registers change on one ring edge, reads of the three counters that straddle it return values of two snapshots. Reads of one snapshot must be sampled from edge 5 on and before the next snapshot command.
+     - ``ring`` (reads on each of the eight ring edges after a snapshot command, and after a ring reset)
+   * - counter events near the core edge that copies the counters
+     - The core copies the three counters on one ``core_clk`` edge S (`Counter snapshot`_). The copy counts the records accepted on west port edges up to S − 3, and the beats taken and the stall cycles that end on east port edges up to S − 2. An event on a later edge counts in the next snapshot.
+     - ``ring`` (the three values must equal the testbench's counts at one core cycle inside the snapshot's window). No run checks the edges.
+   * - snapshot command while the core is in reset
+     - While STATUS bit 2 is high the command is answered and ignored. A command executed after the core reset takes effect but before STATUS bit 2 rises starts a snapshot, which the ring side abandons on the edge after bit 2 rises. Snapshot valid reads 0 until a snapshot started after bit 2 falls has completed.
+     - ``core_reset`` (a snapshot command executed while bit 2 is high)
+   * - core reset during a snapshot transfer
+     - The ring side abandons the snapshot on the edge after STATUS bit 2 rises. The read registers keep the previous snapshot, or take the one in progress (counted before the reset) when the ring side saw the acknowledge before it saw the reset. In both cases snapshot valid reads 0. The first snapshot command executed after bit 2 falls starts a new snapshot of the counters counted from the reset.
+     - No run checks it.
+   * - core reset during a configuration transfer
+     - The core drops the set that it is deriving or has applied, and ``cin_ready`` is low. The ring side lowers the request on the edge after STATUS bit 2 rises, marks the set pending and waits for the acknowledge to fall. The whole set, with every write executed in the meantime, is sent again from the second ring edge after bit 2 falls, and ``cin_ready`` stays low until the core has applied it. A request or acknowledge left over from before the reset is never taken for a new one.
+     - ``core_reset`` (a reset at each of 72 ``core_clk`` offsets after a write, each followed by three curves under the written set)
+   * - ring command during a core reset and in the first ring cycles after it
+     - Every command is executed on the ring side. A write updates its register and marks the set pending. A STATUS read returns bits 2 and 1 high and bit 0 low, and a counter read returns snapshot valid 0. STATUS bit 2 falls on the second ring edge after the core reset synchronizer releases (the third at most), and the transfer of the set starts on the second ring edge after that.
+     - ``core_reset`` (STATUS read on every ring cycle of the reset and after it, and a set written during the reset applied after it)
+   * - command in a ring reset and in the first ring cycles after it
+     - A word sampled on a ring edge at which ``ring_rst_n`` is low is lost, and so is the word sampled on the edge before, which is being executed. A lost word has no effect and leaves nothing at ``ring_out``. For a reset sampled on one ring edge, counted here as edge 0, a word sampled on edge 1 is executed. Reads from edge 1 return the reset values, counters of 0 with snapshot valid 0, and STATUS bit 1 high until the transfer of the reset set has ended. That transfer starts on edge 2 unless an acknowledge from before the reset is still high (`Resets`_). A write sampled on edge 1 then goes in the next transfer, which starts on edge 10, and the core applies the reset set before the written one. A snapshot command sampled on edge 1 starts a snapshot.
+     - ``ring_reset`` (reads on the first five ring cycles after the release, and a write being executed at the reset edge). No run checks a command sampled on a reset edge, or a write or snapshot command in the first cycles after the release.
+   * - ring reset during a configuration transfer
+     - The ring side lowers the request, takes the reset values and waits for the acknowledge to fall before it sends the reset set. A set that the core has already applied stays in force until the reset set is applied, and a set that the core is still deriving is dropped.
+     - ``ring_reset`` (a reset on each of the ten ring edges after a write, then curves under the reset set)
+   * - ring reset during a snapshot transfer
+     - The snapshot is abandoned, the read registers read 0 with snapshot valid 0, and a snapshot command sampled on the first edge after the release starts a new snapshot. That snapshot does not wait for the acknowledge of the abandoned one to fall. It relies on the core lowering the acknowledge within four ``core_clk`` edges of the request's fall, which is less than one ``ring_clk`` cycle at the plan's clock frequencies.
+     - No run checks it.
+   * - both resets together
+     - Both domains are at their reset values, and the reset set is sent once both are released, as given in `Resets`_.
+     - ``both_reset``
+   * - new set applied with curves in flight
+     - The core applies every field on one ``core_clk`` edge A. A curve takes the tolerance and the clamp once, as it enters the segment counter. It therefore uses the set before the switch or the new set whole, and curves switch in acceptance order. The curve at which the new set starts is given in `Configuration transfer`_. When the set clears ENABLE bit 0, a record can still be accepted on edge A + 1 and none after it. ENABLE bit 1 changes the clock gating only.
+     - ``ring`` (configuration switches in traffic, each curve under one whole set and the earlier set first, and ``cin_ready`` low once STATUS shows a set with ENABLE bit 0 low applied). No run checks which curve first uses the new set, or the edge at which ``cin_ready`` falls.
+   * - transfers on the ports when the core is reset
+     - Records accepted on the first three rising edges of ``core_clk`` after ``core_rst_n`` falls are lost with every record and vertex inside the block, and a beat can still be taken on those edges. ``cin_ready`` and ``vout_valid`` fall on the third edge, so a beat offered with ``vout_ready`` low is withdrawn there without being taken. After the release ``cin_ready`` stays low until a whole set has been applied.
+     - every run (``cin_ready`` and ``vout_valid`` low after the third edge), ``core_reset`` (resets in traffic with ``cin_valid`` held high, with ``scan_mode`` low and high). No run resets the core while a beat is held by ``vout_ready`` low.
+   * - full curve buffer
+     - The buffer holds exactly 256 records. ``cin_ready`` is low whenever a transfer on the coming edge would make 257, and no record is dropped. A record leaves the buffer once it has been read for the coefficient unit, and ``cin_ready`` can rise on the next edge.
+     - ``counts`` (the east port stalled until ``cin_ready`` has been low for 64 cycles), ``backpressure``, and the RTL assertions against overflow in every run. No run counts the records held when ``cin_ready`` falls.
+   * - full coefficient queue
+     - The curve buffer reads a record for the segment counter only while it holds one of 256 credits for queue entries, which count the curves inside the segment counter and the coefficient unit. A credit returns when the scheduler takes the entry. Records then wait in the curve buffer, the counter and the coefficient unit never stall, and the queue never overflows.
+     - ``counts``, ``backpressure``, and the RTL assertion against a write into a full queue in every run
+   * - full vertex buffer
+     - The scheduler gives a lane a slot only while it holds one of the lane's 512 credits, which count the vertices in the lane's pipeline and buffer. A credit returns when the drain reads the vertex for a beat. Curves then wait in the coefficient queue, the lanes never stall, and no vertex is overwritten before it is read.
+     - ``counts``, ``backpressure``, ``ring`` (every vertex compared)
+   * - back-pressure on the east port
+     - A beat offered with ``vout_ready`` low is taken on the first rising edge at which ``vout_ready`` is high, and every cycle in between adds one to STALLS. Behind the output register the drain holds up to four more beats and then stops reading the vertex buffers. The back-pressure reaches ``cin_ready`` only through the full buffers above. No vertex is lost, repeated or reordered.
+     - ``backpressure`` (STALLS compared with the testbench's count), ``counts``, ``ring`` (stalled workload, STALLS compared)
+   * - curve buffer write and two reads on one bank
+     - Records are written in order into bank 0 or 1 by the parity of their index. Each record is read twice, for the segment counter and 25 cycles later for the coefficient unit, and a first read is issued only in cycles of the parity that belongs to its bank, so the two reads of one cycle always use different banks. A bank can take a read and a write in one cycle at different addresses. A record is read at the earliest on the edge after its write, and its entry is written again only after its second read.
+     - every run (RTL assertions against two reads of one bank and against a read and write of one address)
+   * - coefficient queue write and two reads
+     - Entries are written in order into bank 0 or 1 by the parity of their index, and the scheduler takes one or two consecutive entries a cycle, which lie in different banks. An entry is read at the earliest two edges after its write, and it is written again only after the scheduler has taken it.
+     - every run (RTL assertions against a pop beyond the written entries and a write into a full queue)
+   * - vertex buffer banks
+     - A lane writes at most one vertex a cycle, into bank j mod 4 of its vertex index j. The drain reads at most four consecutive vertices of one lane a cycle (four at one lane, two at two or three lanes, one at four), which lie in different banks. A bank can take a read and a write in one cycle at different addresses. A vertex is read at the earliest on the edge after its write.
+     - every run (every vertex compared)
+
+The design never reads and writes one memory address on one edge. In that case the simulation model of the memory returns the data held before the write and stops the run with an error.
