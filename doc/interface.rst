@@ -280,7 +280,7 @@ The table gives the outcome wherever two requests can meet on one register, memo
      - A read sampled on ring edges 1 to 3 after the snapshot command returns the previous snapshot and its valid bit. A read sampled on edge 4 returns the new snapshot with valid 1 in simulation and may return the previous one in silicon. A read sampled on edge 5 or later returns the new snapshot. Because the three read registers change on one ring edge, reads of the three counters that straddle it return values of two snapshots. Reads of one snapshot must be sampled from edge 5 on and before the next snapshot command.
      - ``ring`` (reads on each of the eight ring edges after a snapshot command, and after a ring reset)
    * - counter events near the core edge that copies the counters
-     - The core copies the three counters on one ``core_clk`` edge S (`Counter snapshot`_). The copy counts the records accepted on west port edges up to S − 3, and the beats taken and the stall cycles that end on east port edges up to S − 2. An event on a later edge counts in the next snapshot.
+     - The core copies the three counters on one ``core_clk`` edge S (`Counter snapshot`_). The copy counts the records accepted on west port edges up to S − 2, and the beats taken and the stall cycles that end on east port edges up to S − 2, so the three values belong to one cycle. An event on a later edge counts in the next snapshot.
      - ``ring`` (the three values must equal the testbench's counts at one core cycle inside the snapshot's window). No run checks the edges.
    * - snapshot command while the core is in reset
      - While STATUS bit 2 is high the command is answered and ignored. A command executed after the core reset takes effect but before STATUS bit 2 rises starts a snapshot, which the ring side abandons on the edge after bit 2 rises. Snapshot valid reads 0 until a snapshot started after bit 2 falls has completed.
