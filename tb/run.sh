@@ -1,9 +1,26 @@
 #!/bin/bash
 # Builds the testbench once and runs each line of tb/runs.txt, in build/bench or the folder given.
+# With --lanes N the design and the testbench are built with LANES = N, in build/bench_lanesN by default.
 set -u
 cd "$(dirname "$0")/.."
 
-build=${1:-build/bench}
+lanes=
+if [ "${1:-}" = "--lanes" ]; then
+  lanes=${2:-}
+  shift 2
+  case "$lanes" in
+    1|2|3|4) ;;
+    *) echo "--lanes takes 1 to 4, not '$lanes'"; exit 1 ;;
+  esac
+fi
+
+defines=()
+if [ -n "$lanes" ]; then
+  defines=(+define+TESS_TB_LANES=$lanes)
+  build=${1:-build/bench_lanes$lanes}
+else
+  build=${1:-build/bench}
+fi
 period_ns=0.689655
 mkdir -p "$build/logs"
 runs=$(grep -c . tb/runs.txt)
@@ -11,9 +28,9 @@ runs=$(grep -c . tb/runs.txt)
 design=(rtl/tess_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/tess_pkg.sv$') sim/*.sv)
 bench=(tb/tess_tb_pkg.sv tb/tess_tb_ring.sv tb/tess_tb.sv)
 
-echo "building the testbench"
+echo "building the testbench${lanes:+ with LANES = $lanes}"
 if ! verilator --binary --timing -Wno-fatal -j 2 --top-module tess_tb -Mdir "$build/obj" \
-    -o tess_tb "${design[@]}" "${bench[@]}" > "$build/logs/build.log" 2>&1; then
+    -o tess_tb "${defines[@]}" "${design[@]}" "${bench[@]}" > "$build/logs/build.log" 2>&1; then
   grep '%Error' "$build/logs/build.log" | head -n 20
   echo "build failed, log in $build/logs/build.log"
   echo "0 passed, $runs failed"

@@ -2,7 +2,13 @@ module tess_tb;
 
   import tess_tb_pkg::*;
 
+  // runs at other lane counts define TESS_TB_LANES, and without it the design keeps its default of
+  // one lane
+`ifdef TESS_TB_LANES
+  localparam int LANES = `TESS_TB_LANES;
+`else
   localparam int LANES = 1;
+`endif
   localparam int LATENCY_BOUND = 64;
   localparam real RATE_GOAL = 0.999;
   localparam int HISTORY = 4096;
@@ -44,7 +50,13 @@ module tess_tb;
   logic [8:0] scan_out;
   logic scan_mode = 0;
 
+`ifdef TESS_TB_LANES
+  tess #(
+    .LANES (LANES)
+  ) dut (
+`else
   tess dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -1545,8 +1557,8 @@ module tess_tb;
     drive_delay = core_period * 0.1;
     ring_phase = $urandom_range(4900, 100) * 1ps;
     cases = new();
-    $display("tess_tb: test %s, seed %0d, core_clk period %0.6f ns, ring_clk phase %0t",
-             test_name, seed, period_ns, ring_phase);
+    $display("tess_tb: test %s, seed %0d, LANES %0d, core_clk period %0.6f ns, ring_clk phase %0t",
+             test_name, seed, LANES, period_ns, ring_phase);
 
     fork
       forever begin
