@@ -903,6 +903,7 @@ module tess_tb;
     bit ones;
     int low_cycles;
     int first_vertex;
+    int last_vertex;
     int total;
     real rate;
     int unsigned release_cycle;
@@ -967,11 +968,17 @@ module tess_tb;
       east_mode = EAST_READY;
       wait_idle();
 
+      // the last beat is short when the section's vertices do not fill it, so the window ends on
+      // the beat before it
       total = departure.size() - first_vertex;
-      rate = window_rate(first_vertex + total * 2 / 3, first_vertex + total - 1);
+      last_vertex = first_vertex + total - 1;
+      while (departure[last_vertex] == departure[first_vertex + total - 1]) begin
+        last_vertex--;
+      end
+      rate = window_rate(first_vertex + total * 2 / 3, last_vertex);
       $display("section %s: %0d curves in %0d repeats, east released at cycle %0d, window cycles %0d to %0d (last third of its vertices), vertices_per_lane_cycle %0.4f",
                cases.section_name[s], curves * repeats, repeats, release_cycle,
-               departure[first_vertex + total * 2 / 3], departure[first_vertex + total - 1], rate);
+               departure[first_vertex + total * 2 / 3], departure[last_vertex], rate);
       if (rate < RATE_GOAL) begin
         fail($sformatf("section %s gives %0.4f vertices per lane-cycle, goal %0.3f",
                        cases.section_name[s], rate, RATE_GOAL));
