@@ -899,8 +899,11 @@ module tess_tb;
     int first;
     int last;
     int curves;
+    int vertices;
     int repeats;
     bit ones;
+    bit west_paced;
+    real goal;
     int low_cycles;
     int first_vertex;
     int last_vertex;
@@ -925,20 +928,27 @@ module tess_tb;
       first = cases.section_first_item[s];
       last = cases.section_last_item[s];
       curves = 0;
+      vertices = 0;
       ones = 1;
       for (int i = first; i <= last; i++) begin
         if (cases.item_kind[i] == ITEM_CONFIG) begin
           fail("configuration line inside a count section");
         end
         curves++;
+        vertices += cases.curve_count[cases.item_index[i]] + 1;
         if (cases.curve_count[cases.item_index[i]] != 1) begin
           ones = 0;
         end
       end
 
       // a mixed section is repeated until it outlasts the buffers, so that the last third of
-      // it is paced by the lanes and not by the vertex buffers that filled during the stall
-      repeats = ones ? 1 : (3600 + curves - 1) / curves;
+      // it is paced by the lanes and not by the vertex buffers that filled during the stall.
+      // The west port takes one curve a cycle, so a section of fewer than LANES vertices a curve
+      // (1-1-5 and 1-1-1-5 at four lanes) is paced by that port instead. Its goal is the port's
+      // rate, and it is repeated four times as long to let the backlog drain before its last third.
+      west_paced = !ones && vertices < curves * LANES;
+      goal = west_paced ? RATE_GOAL * vertices / (curves * LANES) : RATE_GOAL;
+      repeats = ones ? 1 : ((west_paced ? 14400 : 3600) + curves - 1) / curves;
       wait_idle();
       east_mode = EAST_STALL;
       first_vertex = departure.size();
@@ -979,9 +989,15 @@ module tess_tb;
       $display("section %s: %0d curves in %0d repeats, east released at cycle %0d, window cycles %0d to %0d (last third of its vertices), vertices_per_lane_cycle %0.4f",
                cases.section_name[s], curves * repeats, repeats, release_cycle,
                departure[first_vertex + total * 2 / 3], departure[last_vertex], rate);
-      if (rate < RATE_GOAL) begin
-        fail($sformatf("section %s gives %0.4f vertices per lane-cycle, goal %0.3f",
-                       cases.section_name[s], rate, RATE_GOAL));
+      if (rate < goal) begin
+        fail($sformatf("section %s gives %0.4f vertices per lane-cycle, goal %0.4f",
+                       cases.section_name[s], rate, goal));
+      end
+
+      // above the west port's rate the window still held vertices of the stall
+      if (west_paced && rate > goal / RATE_GOAL + 0.001) begin
+        fail($sformatf("section %s gives %0.4f vertices per lane-cycle, above the %0.4f of the west port, so its window is not steady",
+                       cases.section_name[s], rate, goal / RATE_GOAL));
       end
     end
   endtask
