@@ -2,7 +2,13 @@ module tess_tb;
 
   import tess_tb_pkg::*;
 
+  // runs at other lane counts define TESS_TB_LANES, and without it the design keeps its default of
+  // one lane
+`ifdef TESS_TB_LANES
+  localparam int LANES = `TESS_TB_LANES;
+`else
   localparam int LANES = 1;
+`endif
   localparam int LATENCY_BOUND = 64;
   localparam real RATE_GOAL = 0.999;
   localparam int HISTORY = 4096;
@@ -44,7 +50,13 @@ module tess_tb;
   logic [8:0] scan_out;
   logic scan_mode = 0;
 
+`ifdef TESS_TB_LANES
+  tess #(
+    .LANES (LANES)
+  ) dut (
+`else
   tess dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ring_clk       (ring_clk),
@@ -887,10 +899,14 @@ module tess_tb;
     int first;
     int last;
     int curves;
+    int vertices;
     int repeats;
     bit ones;
+    bit west_paced;
+    real goal;
     int low_cycles;
     int first_vertex;
+    int last_vertex;
     int total;
     real rate;
     int unsigned release_cycle;
@@ -912,20 +928,27 @@ module tess_tb;
       first = cases.section_first_item[s];
       last = cases.section_last_item[s];
       curves = 0;
+      vertices = 0;
       ones = 1;
       for (int i = first; i <= last; i++) begin
         if (cases.item_kind[i] == ITEM_CONFIG) begin
           fail("configuration line inside a count section");
         end
         curves++;
+        vertices += cases.curve_count[cases.item_index[i]] + 1;
         if (cases.curve_count[cases.item_index[i]] != 1) begin
           ones = 0;
         end
       end
 
       // a mixed section is repeated until it outlasts the buffers, so that the last third of
-      // it is paced by the lanes and not by the vertex buffers that filled during the stall
-      repeats = ones ? 1 : (3600 + curves - 1) / curves;
+      // it is paced by the lanes and not by the vertex buffers that filled during the stall.
+      // The west port takes one curve a cycle, so a section of fewer than LANES vertices a curve
+      // (1-1-5 and 1-1-1-5 at four lanes) is paced by that port instead. Its goal is the port's
+      // rate, and it is repeated four times as long to let the backlog drain before its last third.
+      west_paced = !ones && vertices < curves * LANES;
+      goal = west_paced ? RATE_GOAL * vertices / (curves * LANES) : RATE_GOAL;
+      repeats = ones ? 1 : ((west_paced ? 14400 : 3600) + curves - 1) / curves;
       wait_idle();
       east_mode = EAST_STALL;
       first_vertex = departure.size();
@@ -955,14 +978,26 @@ module tess_tb;
       east_mode = EAST_READY;
       wait_idle();
 
+      // the last beat is short when the section's vertices do not fill it, so the window ends on
+      // the beat before it
       total = departure.size() - first_vertex;
-      rate = window_rate(first_vertex + total * 2 / 3, first_vertex + total - 1);
+      last_vertex = first_vertex + total - 1;
+      while (departure[last_vertex] == departure[first_vertex + total - 1]) begin
+        last_vertex--;
+      end
+      rate = window_rate(first_vertex + total * 2 / 3, last_vertex);
       $display("section %s: %0d curves in %0d repeats, east released at cycle %0d, window cycles %0d to %0d (last third of its vertices), vertices_per_lane_cycle %0.4f",
                cases.section_name[s], curves * repeats, repeats, release_cycle,
-               departure[first_vertex + total * 2 / 3], departure[first_vertex + total - 1], rate);
-      if (rate < RATE_GOAL) begin
-        fail($sformatf("section %s gives %0.4f vertices per lane-cycle, goal %0.3f",
-                       cases.section_name[s], rate, RATE_GOAL));
+               departure[first_vertex + total * 2 / 3], departure[last_vertex], rate);
+      if (rate < goal) begin
+        fail($sformatf("section %s gives %0.4f vertices per lane-cycle, goal %0.4f",
+                       cases.section_name[s], rate, goal));
+      end
+
+      // above the west port's rate the window still held vertices of the stall
+      if (west_paced && rate > goal / RATE_GOAL + 0.001) begin
+        fail($sformatf("section %s gives %0.4f vertices per lane-cycle, above the %0.4f of the west port, so its window is not steady",
+                       cases.section_name[s], rate, goal / RATE_GOAL));
       end
     end
   endtask
@@ -1545,8 +1580,8 @@ module tess_tb;
     drive_delay = core_period * 0.1;
     ring_phase = $urandom_range(4900, 100) * 1ps;
     cases = new();
-    $display("tess_tb: test %s, seed %0d, core_clk period %0.6f ns, ring_clk phase %0t",
-             test_name, seed, period_ns, ring_phase);
+    $display("tess_tb: test %s, seed %0d, LANES %0d, core_clk period %0.6f ns, ring_clk phase %0t",
+             test_name, seed, LANES, period_ns, ring_phase);
 
     fork
       forever begin
