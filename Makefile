@@ -200,12 +200,12 @@ LAYOUT_CHECKS = cells-check cells-check-cases floorplan-check floorplan-check-fi
 floorplan-check-final:
 	$(MAKE) floorplan-check FLOORPLAN_DEF=$(RESULTS)/6_final.def
 
-ci: model-test signoff-source
+ci: model-test signoff-source bench-lanes
 	$(MAKE) $(LAYOUT_STAGES)
 	$(MAKE) -k $(LAYOUT_CHECKS) signoff-early
 
 # everything from a clean checkout to GDS, the project's own checks, then the whole sign-off run
-signoff: model-test
+signoff: model-test bench-lanes
 	$(MAKE) $(LAYOUT_STAGES)
 	$(MAKE) -k $(LAYOUT_CHECKS)
 	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml
@@ -238,6 +238,7 @@ route-check-cases:
 	$(PYTHON) $(ROOT)/scripts/check_slack.py route $(ROOT)/signoff/pending $(ROOT)/tests/cases/route_bad.rpt; test $$? -eq 1
 
 include $(ROOT)/scripts/checks.mk
+include $(ROOT)/tb/lanes.mk
 include $(ROOT)/flow/views.mk
 include $(ROOT)/tests/scan/scan.mk
 
