@@ -53,8 +53,16 @@ set high [expr {$y1 - $height - $::plan_halo}]
 set_io_pin_constraint -pin_names [port_names {cin_*}] -region left:$low-$high
 set_io_pin_constraint -pin_names [port_names {vout_*}] -region right:$low-$high
 
-# ring, clocks and resets north, scan south, on the stretch of edge that no macro row lines
-set_io_pin_constraint -pin_names [port_names {ring_* core_clk core_rst_n}] -region top:$rows_end-$back_start
+# ring, clocks and resets north over the front's strip east of its macro rows, so that the configuration and
+# the ring node stay beside the segment counter they feed. With these pins over the lanes, the counter's
+# clamp and tolerance registers and its reciprocal followed the configuration into the lane region
+set north_pins [port_names {ring_* core_clk core_rst_n}]
+set m5_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_pitch [plan_um [expr {[lindex [$m5_tracks getGridX] 1] - [lindex [$m5_tracks getGridX] 0]}]]
+set north_end [expr {min($back_start, max($front_end, $rows_end + 4 * $m5_pitch * [llength $north_pins]))}]
+set_io_pin_constraint -pin_names $north_pins -region top:$rows_end-$north_end
+
+# scan south, on the stretch of edge that no macro row lines
 set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$rows_end-$back_start
 
 place_pins -hor_layers M4 -ver_layers M5
