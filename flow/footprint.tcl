@@ -4,30 +4,30 @@ source [file join [file dirname [info script]] plan.tcl]
 set layout [plan_layout]
 lassign [dict get $layout core] x0 y0 x1 y1
 set height [dict get $layout macro_height]
-set rows_end [dict get $layout rows_end]
 set front_end [dict get $layout front_end]
 set back_start [dict get $layout back_start]
+puts [format "regions: front %.2f to %.2f um, lanes to %.2f um, back to %.2f um" $x0 $front_end $back_start $x1]
 
-# unit areas and region widths
-set areas [dict get $layout areas]
-dict for {region units} [dict get $layout units] {
+# region widths that the unit areas ask for, against those of the macro rows above
+set derived [plan_region_widths]
+dict for {region units} [dict get $derived units] {
     foreach unit $units {
-        puts [format "unit %-28s %-6s %9.1f um2" $unit $region [dict get $areas $unit]]
+        puts [format "unit %-28s %-6s %9.1f um2" $unit $region [dict get $derived areas $unit]]
     }
 }
-puts [format "unit %-28s %-6s %9.1f um2" other front [dict get $areas other]]
-puts [format "regions at %.1f%% density of the free core" [expr {100 * [dict get $layout density]}]]
-foreach region {front lanes back} {
-    puts [format "region %-6s cells %8.1f um2, macros with halos %7.1f um2, width %6.2f um" $region \
-        [dict get $layout region_cells $region] [dict get $layout region_blocked $region] [dict get $layout region_width $region]]
+puts [format "unit %-28s %-6s %9.1f um2" other front [dict get $derived areas other]]
+puts [format "regions from unit areas at %.1f%% density of the free core" [expr {100 * [dict get $derived density]}]]
+foreach region {front lanes back} edges [list [list $x0 $front_end] [list $front_end $back_start] [list $back_start $x1]] {
+    puts [format "region %-6s cells %8.1f um2, macros with halos %7.1f um2, width %6.2f um, placed %6.2f um" $region \
+        [dict get $derived cells $region] [dict get $derived blocked $region] [dict get $derived width $region] \
+        [expr {[lindex $edges 1] - [lindex $edges 0]}]]
 }
-puts [format "regions: front %.2f to %.2f um, lanes to %.2f um, back to %.2f um" $x0 $front_end $back_start $x1]
 
 # the edges go beside the results for the region report after placement
 set regions_file [open [file join $::env(RESULTS_DIR) regions.txt] w]
-puts $regions_file "front $x0 $front_end"
-puts $regions_file "lanes $front_end $back_start"
-puts $regions_file "back $back_start $x1"
+foreach region {front lanes back} edges [list [list $x0 $front_end] [list $front_end $back_start] [list $back_start $x1]] {
+    puts $regions_file [format "%s %.3f %.3f" $region {*}$edges]
+}
 close $regions_file
 
 # macros
@@ -47,22 +47,18 @@ proc port_names {patterns} {
     return $names
 }
 
-# curve input west, vertex output east, each between the macro rows
+# curve input, west, between the front macro rows
 set low [expr {$y0 + $height + $::plan_halo}]
 set high [expr {$y1 - $height - $::plan_halo}]
 set_io_pin_constraint -pin_names [port_names {cin_*}] -region left:$low-$high
-set_io_pin_constraint -pin_names [port_names {vout_*}] -region right:$low-$high
 
-# ring, clocks and resets north over the front's strip east of its macro rows, so that the configuration and
-# the ring node stay beside the segment counter they feed. With these pins over the lanes, the counter's
-# clamp and tolerance registers and its reciprocal followed the configuration into the lane region
-set north_pins [port_names {ring_* core_clk core_rst_n}]
-set m5_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set m5_pitch [plan_um [expr {[lindex [$m5_tracks getGridX] 1] - [lindex [$m5_tracks getGridX] 0]}]]
-set north_end [expr {min($back_start, max($front_end, $rows_end + 4 * $m5_pitch * [llength $north_pins]))}]
-set_io_pin_constraint -pin_names $north_pins -region top:$rows_end-$north_end
+# vertex output, east
+set_io_pin_constraint -pin_names [port_names {vout_*}] -region right:*
 
-# scan south, on the stretch of edge that no macro row lines
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$rows_end-$back_start
+# ring, clocks and resets, north over the lanes
+set_io_pin_constraint -pin_names [port_names {ring_* core_clk core_rst_n}] -region top:$front_end-$back_start
+
+# scan, south over the lanes
+set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$front_end-$back_start
 
 place_pins -hor_layers M4 -ver_layers M5

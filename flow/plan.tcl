@@ -59,9 +59,9 @@ proc plan_unit_of {name prefixes} {
     return other
 }
 
-# standard-cell area in um2 under each path prefix, plus "other" for cells under none. Flops count at their
-# scan twin's area, which they take after the floorplan, so the figures hold before and after the swap
-proc plan_unit_areas {prefixes} {
+# standard-cell area in um2 under each path prefix, plus "other" for cells under none. With scan set, flops
+# count at their scan twin's area, which they take after the floorplan
+proc plan_unit_areas {prefixes {scan 0}} {
     set areas [dict create other 0.0]
     foreach prefix $prefixes {
         dict set areas $prefix 0.0
@@ -74,7 +74,7 @@ proc plan_unit_areas {prefixes} {
         }
         set master_name [$master getName]
         set twin [plan_scan_twin $master_name]
-        if {$twin ne "" && ![string match $::plan_scan_exclude [$inst getName]]} {
+        if {$scan && $twin ne "" && ![string match $::plan_scan_exclude [$inst getName]]} {
             set master_name $twin
         }
         if {![dict exists $sizes $master_name]} {
@@ -191,18 +191,14 @@ proc plan_track_y {master y dir} {
     error "plan: no row near $y um puts [$master getName] pins on M4 tracks"
 }
 
-# the nearest x (um) at or beyond x, or at or below it for dir -1, that keeps a macro's phase on the 144 nm
-# grid of the M3 and M5 pitches. In route-1 every R0 macro at a phase of 80 nm and every MY macro at 72 or 90
-# routed clean, while each R0 macro at 98 nm left some 300 violations at its pins
+# the nearest x (um) at or beyond x that keeps a macro's phase on the 144 nm grid of the M3 and M5 pitches.
+# In route-1 every R0 macro at a phase of 80 nm and every MY macro at 72 or 90 routed clean, while each
+# R0 macro at 98 nm left some 300 violations at its pins
 set ::plan_x_phase {R0 80 MY 72}
-proc plan_phase_x {x orient {dir 1}} {
+proc plan_phase_x {x orient} {
     set dbu [plan_dbu $x]
     set phase [dict get $::plan_x_phase $orient]
-    if {$dir > 0} {
-        set step [expr {(($phase - $dbu) % 144 + 144) % 144}]
-    } else {
-        set step [expr {-((($dbu - $phase) % 144 + 144) % 144)}]
-    }
+    set step [expr {(($phase - $dbu) % 144 + 144) % 144}]
     return [plan_um [expr {$dbu + $step}]]
 }
 
@@ -216,71 +212,21 @@ proc plan_region_units {lanes} {
     return $units
 }
 
-# macro places as {inst {x y orient}} and region edges, from the core box. Every region spans the core's
-# height, and its width holds its macros with their halos and its units' cells at one density for all
-proc plan_layout {} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set x0 [plan_um [$core xMin]]
-    set y0 [plan_um [$core yMin]]
-    set x1 [plan_um [$core xMax]]
-    set y1 [plan_um [$core yMax]]
+# region widths from the unit areas: each region spans the core's height and holds its macros with their
+# halos and its cells, flops at their scan size, at the one density that fills the core. Cells under no
+# unit (top-level glue) count to the front
+proc plan_region_widths {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set core_width [plan_um [$core dx]]
+    set core_height [plan_um [$core dy]]
     set groups [plan_macros]
-    set sample [lindex [dict get $groups cb0] 0]
-    set width [plan_um [[$sample getMaster] getWidth]]
-    set height [plan_um [[$sample getMaster] getHeight]]
-    set gap [expr {2 * $::plan_halo}]
-    set north [plan_track_y [$sample getMaster] [expr {$y1 - $height}] -1]
-    set south [plan_track_y [$sample getMaster] $y0 1]
-    set places {}
-
-    # front: curve buffer then coefficient queue, bank 0 north and bank 1 south, in facing pairs
-    set rows_end $x0
-    foreach bank {0 1} {
-        set row [concat [dict get $groups cb$bank] [dict get $groups cq$bank]]
-        set y [expr {$bank == 0 ? $north : $south}]
-        set x $x0
-        foreach {left right} $row {
-            set channel [plan_channel $left $right]
-            set x [plan_phase_x $x MY]
-            set right_x [plan_phase_x [expr {$x + $width + $channel}] R0]
-            dict set places $left [list $x $y MY]
-            dict set places $right [list $right_x $y R0]
-            set x [expr {$right_x + $width + $gap}]
-        }
-        set rows_end [expr {max($rows_end, $x - $::plan_halo)}]
-    }
-
-    # back: a column per lane from the east edge, its vertex buffer's first pair on the north edge and the
-    # second on the south edge, so that the drain between them reads all four banks beside the east pins.
-    # The column stands flush with the edge where the phase allows, else at least a halo off it
-    set lanes [lsort -integer [lmap group [lsearch -all -inline [dict keys $groups] vb*] {string range $group 2 end}]]
-    set east $x1
-    foreach lane $lanes {
-        set banks [dict get $groups vb$lane]
-        if {[llength $banks] != 4} {
-            error "plan: lane $lane has [llength $banks] vertex buffer macros, not two pairs"
-        }
-        set right_x [plan_phase_x [expr {$east - $width}] R0 -1]
-        if {[plan_dbu [expr {$right_x + $width}]] < [plan_dbu $east]} {
-            set right_x [plan_phase_x [expr {$east - $width - $::plan_halo}] R0 -1]
-        }
-        set channel [plan_channel {*}[lrange $banks 0 1]]
-        set x [plan_phase_x [expr {$right_x - $channel - $width}] MY -1]
-        foreach {left right} $banks y [list $north $south] {
-            dict set places $left [list $x $y MY]
-            dict set places $right [list $right_x $y R0]
-        }
-        set column_start [expr {$x - $::plan_halo}]
-        set east [expr {$x - $gap}]
-    }
-
-    # region widths at the one density that fills the core; cells under no unit (top-level glue) count to the front
+    set lanes [lmap group [lsearch -all -inline [dict keys $groups] vb*] {string range $group 2 end}]
     set units [plan_region_units $lanes]
-    set areas [plan_unit_areas [concat {*}[dict values $units]]]
-    set blocked_macro [expr {($width + 2 * $::plan_halo) * ($height + $::plan_halo)}]
-    set front_macros [concat {*}[dict values [dict filter $groups key c*]]]
-    set macro_counts [dict create front [llength $front_macros] lanes 0 back [expr {4 * [llength $lanes]}]]
+    set areas [plan_unit_areas [concat {*}[dict values $units]] 1]
+    set sample [[lindex [dict get $groups cb0] 0] getMaster]
+    set blocked_macro [expr {([plan_um [$sample getWidth]] + 2 * $::plan_halo) * ([plan_um [$sample getHeight]] + $::plan_halo)}]
+    set macro_counts [dict create front [llength [concat {*}[dict values [dict filter $groups key c*]]]] lanes 0 \
+        back [llength [concat {*}[dict values [dict filter $groups key vb*]]]]]
     set total_cells 0.0
     set total_blocked 0.0
     foreach region {front lanes back} {
@@ -296,23 +242,76 @@ proc plan_layout {} {
         set total_cells [expr {$total_cells + $cells}]
         set total_blocked [expr {$total_blocked + [dict get $region_blocked $region]}]
     }
-    set core_height [expr {$y1 - $y0}]
-    set density [expr {$total_cells / (($x1 - $x0) * $core_height - $total_blocked)}]
+    set density [expr {$total_cells / ($core_width * $core_height - $total_blocked)}]
     foreach region {front lanes back} {
         dict set region_width $region [expr {([dict get $region_cells $region] / $density + [dict get $region_blocked $region]) / $core_height}]
     }
+    return [dict create units $units areas $areas density $density cells $region_cells blocked $region_blocked width $region_width]
+}
 
-    # the front holds at least its macro rows, and the back at least its columns
-    set site [plan_um [[[lindex [$block getRows] 0] getSite] getWidth]]
-    set front_end [expr {$x0 + round([dict get $region_width front] / $site) * $site}]
-    set front_end [expr {max($front_end, $rows_end)}]
-    set back_start [expr {$x0 + round(($x1 - $x0 - [dict get $region_width back]) / $site) * $site}]
-    set back_start [expr {min($back_start, $column_start)}]
-    if {$back_start <= $front_end} {
-        error "plan: the macro rows and columns need [format %.1f [expr {$front_end + $x1 - $back_start}]] um of the core width [format %.1f [expr {$x1 - $x0}]]"
+# macro places as {inst {x y orient}} and region edges, from the core box
+proc plan_layout {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set x0 [plan_um [$core xMin]]
+    set y0 [plan_um [$core yMin]]
+    set x1 [plan_um [$core xMax]]
+    set y1 [plan_um [$core yMax]]
+    set groups [plan_macros]
+    set sample [lindex [dict get $groups cb0] 0]
+    set width [plan_um [[$sample getMaster] getWidth]]
+    set height [plan_um [[$sample getMaster] getHeight]]
+    set gap [expr {2 * $::plan_halo}]
+    set places {}
+
+    # front: curve buffer then coefficient queue, bank 0 north and bank 1 south, in facing pairs
+    set front_end $x0
+    foreach bank {0 1} {
+        set row [concat [dict get $groups cb$bank] [dict get $groups cq$bank]]
+        set y [expr {$bank == 0 ? [plan_track_y [$sample getMaster] [expr {$y1 - $height}] -1] : [plan_track_y [$sample getMaster] $y0 1]}]
+        set x $x0
+        foreach {left right} $row {
+            set channel [plan_channel $left $right]
+            set x [plan_phase_x $x MY]
+            set right_x [plan_phase_x [expr {$x + $width + $channel}] R0]
+            dict set places $left [list $x $y MY]
+            dict set places $right [list $right_x $y R0]
+            set x [expr {$right_x + $width + $gap}]
+        }
+        set front_end [expr {max($front_end, $x - $::plan_halo)}]
     }
 
-    return [dict create places $places front_end $front_end back_start $back_start rows_end $rows_end \
-        core [list $x0 $y0 $x1 $y1] macro_height $height lanes $lanes density $density units $units areas $areas \
-        region_cells $region_cells region_blocked $region_blocked region_width $region_width]
+    # back: the drain along the east edge, then each lane's band of two facing pairs
+    set lanes [llength [lsearch -all -inline [dict keys $groups] vb*]]
+    set drain_width [expr {[plan_unit_area u_drain] / ($::plan_density * ($y1 - $y0)) + $::plan_halo}]
+    set pair_width [expr {2 * $width + [plan_channel {*}[lrange [dict get $groups vb0] 0 1]]}]
+    set back_start [expr {$x1 - $drain_width - 2 * $pair_width - $gap}]
+    set site [plan_um [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set back_start [expr {$x0 + floor(($back_start - $x0) / $site) * $site}]
+    set band [expr {($y1 - $y0) / $lanes}]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set top [expr {$y1 - $lane * $band}]
+        if {$lane == 0} {
+            set y [plan_track_y [$sample getMaster] [expr {$y1 - $height}] -1]
+        } elseif {$lane == $lanes - 1} {
+            set y [plan_track_y [$sample getMaster] $y0 1]
+        } else {
+            set y [plan_track_y [$sample getMaster] [expr {$top - $band / 2 - $height / 2}] -1]
+        }
+        set x $back_start
+        foreach {left right} [dict get $groups vb$lane] {
+            set channel [plan_channel $left $right]
+            set x [plan_phase_x $x MY]
+            set right_x [plan_phase_x [expr {$x + $width + $channel}] R0]
+            dict set places $left [list $x $y MY]
+            dict set places $right [list $right_x $y R0]
+            set x [expr {$right_x + $width + $gap}]
+        }
+    }
+    if {$back_start - $::plan_halo <= $front_end} {
+        error "plan: the macro rows need [format %.1f [expr {$front_end + $x1 - $back_start}]] um of the core width [format %.1f [expr {$x1 - $x0}]]"
+    }
+
+    return [dict create places $places front_end $front_end back_start [expr {$back_start - $::plan_halo}] \
+        core [list $x0 $y0 $x1 $y1] macro_height $height lanes $lanes]
 }
