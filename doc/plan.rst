@@ -164,39 +164,83 @@ Floorplan
 
 The outline is a 2:1 rectangle, long side east-west, sized from the measured area of the synthesized netlist: cells, the growth of every flop into its scan twin, taps at the platform's 25 um in every row, and the macros, at 62% utilization of the core. The core sits 1.08 um inside the die. It was fixed at RTL freeze from run ``syn-5`` (101,505 cells), which measured 22,648.7 um2 (cells 14,442.3, scan growth 1,278.6, taps 186.3, macros 6,741.5): the die is 273.78 x 136.89 um (37,477 um2) and the core 271.62 x 134.73 um. Later netlists are placed in this outline, and the floorplan step reports their utilization in it.
 
-Data flows from west to east. The curve buffer's and coefficient queue's macros stand in facing pairs along the north edge (bank 0) and the south edge (bank 1) of the front region, pins turned to a shared channel, each channel as wide as the write-side registers of both macros and five hold buffers per input need at 65% density. The vertex buffers' four macros of each lane stand in the back region. Macros are in R0 or MY on the manufacturing grid, with 1 um halos, and the scripts find them and the pins by query. The register files' M4 pins must lie on the M4 tracks, or the router finds no access point, so each macro row stands at the nearest row height inside the core that puts them there and leaves either no gap to the core edge or at least a halo (1.08 um from the south edge and 2.85 um from the north edge in the frozen outline). Across the rows, each macro keeps an x phase on the 144 nm grid of the M3 and M5 pitches (80 nm in R0, 72 nm in MY) at which every pin routed clean in run ``route-2``; at 98 nm an R0 macro left some 300 router violations at its pins. ``cin_*`` pins are on the west edge between the macro rows, ``vout_*`` on the east edge, the ring, clocks and resets on the north edge over the lane region, and scan on the south edge.
+Data flows from west to east. The curve buffer's and coefficient queue's macros stand in facing pairs along the north edge (bank 0) and the south edge (bank 1) of the front region, pins turned to a shared channel, each channel as wide as the write-side registers of both macros and five hold buffers per input need at 65% density. The register files have every pin on one long side, with the read data nearest the macro's lower end, so in the north rows the read registers and read wires sit at the channel's open end, facing the middle of the core, and in the south rows they reach it through the channel. Macros are in R0 or MY on the manufacturing grid, with 1 um halos, and the scripts find them and the pins by query. The register files' M4 pins must lie on the M4 tracks, or the router finds no access point, so each macro row stands at the nearest row height inside the core that puts them there and leaves either no gap to the core edge or at least a halo (1.08 um from the south edge and 2.85 um from the north edge in the frozen outline). Across the rows, each macro keeps an x phase on the 144 nm grid of the M3 and M5 pitches (80 nm in R0, 72 nm in MY) at which every pin routed clean in run ``route-2``; at 98 nm an R0 macro left some 300 router violations at its pins. ``cin_*`` pins are on the west edge between the macro rows, ``vout_*`` on the east edge, the ring, clocks and resets on the north edge over the lane region, and scan on the south edge.
 
-Area per region after placement, run ``place-3``:
+Regions
+~~~~~~~
+
+The core is split into three bands of full height: the front (intake, curve buffer, segment counter, coefficient unit, coefficient queue, scheduler, configuration and ring node), the lane region and the back (vertex buffer and drain). The floorplan step derives the width each band needs from the netlist, by instance path: the standard-cell area of its units, with every flop at the size of its scan twin, at the one density that fills the core, plus its macros with their halos (10.36 x 34.60 um each). Cells under no unit, the top-level glue, count to the front. For run ``syn-5`` the cells total 15,720.9 um2 and the macros with halos 8,602.9 um2, which sets the density at 56.2% of the free core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units (um2)
+     - cells (um2)
+     - macros with halos (um2)
+     - width needed (um)
+     - width placed (um)
+   * - front
+     - segment counter 4,806.6, coefficient unit 1,476.1, scheduler 1,085.1, coefficient queue 495.5, curve buffer 416.3, configuration 222.7, intake 218.8, ring node 141.0, reset synchronizer and top-level glue 18.7
+     - 8,880.8
+     - 7,169.1 (20 macros)
+     - 170.58
+     - 129.32
+   * - lanes
+     - lane 0 5,768.1
+     - 5,768.1
+     - 0
+     - 76.23
+     - 79.79
+   * - back
+     - drain 1,030.1, vertex buffer 41.9
+     - 1,072.0
+     - 1,433.8 (4 macros)
+     - 24.81
+     - 62.51
+
+The placed widths follow the macros. The front's rows of ten macros each end at 129.40 um, so the front band ends a halo later, at 130.40 um, and 41 um short of what its logic needs at the common density. The lane band starts there, beside the coefficient queue's last pairs, whose read registers face the middle of the core, so that the scheduler between them and the lane is short. The vertex buffer's four macros stand in one row of two facing pairs on the north edge from 211.32 to 261.45 um, with every bank's read and write pins at the open end of its channel, facing south, and the drain takes the strip east of and under that row beside ``vout_*``. The back band starts at 210.19 um, 1.1 um west of the row.
+
+The back at one lane needs 24.8 um, less than half of its row of macros (50.1 um). Its macros fit that width only as two pairs in a column at the east edge, one on the north edge and one on the south edge, with the drain between them. That layout, with the front and the lane bands at their derived widths, was built as run ``plan-1`` and compared with this one (run ``plan-0``) on the same netlist (run record *Floorplan at one lane*). It needed 610 fewer hold buffers after the clock tree, but the south pair's read pins lie at the closed end of their channel, the nets of the vertex buffer and those between it and the drain took 11,500 um more wire at placement (the drain's own nets 5,200 um less), and global routing ended with +4.8 ps of setup slack and 728 endpoints within 20 ps, against +15.4 ps and 105 here. The row on the north edge is kept.
+
+The design review (row R8) asks for band edges that follow the unit areas. The floorplan step reports the widths above beside the placed ones, and the placed edges stay at the macros for the reasons given. The bands are not placement regions, and no unit is fenced. Clock, repair and hold buffers join no placement group and would be legalized outside a fence, and the hold buffers of the macro inputs must stand in the channels. The placer therefore puts the front's surplus logic, the segment counter's later stages and its reciprocal, east of the front's rows along the north edge, and fills the back's spare width with the lane, while the densities of the bands stay within 9 points of each other. The configuration and the ring node sit in the lane band under their pins.
+
+Area per region after placement, run ``plan-0`` (cells include the taps and every buffer placed so far):
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - x (um)
-     - units
      - cells (um2)
      - macros (um2)
      - core (um2)
+     - density
    * - front
      - 1.08 to 130.40
-     - intake, curve buffer, segment counter, coefficient unit, coefficient queue, scheduler, configuration
-     - 8,673
-     - 5,618
-     - 17,318
+     - 5,946.5
+     - 5,617.9
+     - 17,423.3
+     - 50.4%
    * - lanes
-     - 130.40 to 208.47
-     - lane 0
-     - 5,691
+     - 130.40 to 210.19
+     - 6,361.0
      - 0
-     - 10,455
+     - 10,750.6
+     - 59.2%
    * - back
-     - 208.47 to 271.08
-     - vertex buffer, drain
-     - 1,080
-     - 1,124
-     - 8,385
+     - 210.19 to 272.70
+     - 4,056.1
+     - 1,123.6
+     - 8,421.4
+     - 55.6%
 
-The front boundary is still the one set for three lanes. At one lane the front's logic fills about 74% of its free area, the lane region 54% and the back 15%, and the placer spreads the counter into the lane region; the boundaries are derived again from the unit areas at one density once LANES is final.
+Of the segment counter 48.2% lies in the front, 45.2% in the lane band and 6.6% in the back. Of the lane 56.2% lies in its band and 43.0% in the back. The intake, the curve buffer, the coefficient unit and queue and the scheduler keep 81.7% or more of their area in the front, and the drain and the vertex buffer 99% or more in the back.
+
+.. figure:: images/tess_units_placed.png
+   :width: 100%
+
+   The placed design of run ``plan-0`` by unit, as ``flow/unit_picture.tcl`` draws it from the placed DEF: intake and curve buffer (green), segment counter (yellow), coefficient unit and queue (cyan), scheduler (magenta), lane (red), vertex buffer and drain (dark green), configuration and ring node (purple). Macros are outlined, and the vertical lines mark the band edges at 130.40 and 210.19 um.
 
 Clocks
 ------
