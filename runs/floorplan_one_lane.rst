@@ -11,7 +11,7 @@ run         commit  floorplan
 ``plan-2``  badeceb ``plan-1`` with the ring, clock and reset pins over the front's strip east of its rows (130.40 to 171.67 um) instead of 130.40 to 246.61 um
 =========== ======= =====================================================================================================
 
-The scripts of commit 1d0c508 rebuild ``plan-0``'s floorplan database byte for byte and then its placed DEF and every figure below, in a fourth folder, so ``plan-0`` is the floorplan kept.
+The scripts of commit 1d0c508 rebuild ``plan-0``'s floorplan database byte for byte and then its placed DEF and every figure below, in a fourth folder, so ``plan-0`` is the floorplan kept. Both builds have the floorplan database (sha256 e5f76e6c...) and placed DEF (99eff56d...) of ``repro-1``, so ``plan-0`` is the layout that route-8's commit builds from a clean checkout, not the working-tree layout of run ``route-8`` itself (run record *Reproducibility*).
 
 Derived regions
 ---------------
