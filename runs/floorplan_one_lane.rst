@@ -31,7 +31,7 @@ The worst path is the same short path in the counter's first stages in every run
 
 Estimated wire by net group after placement shows the split's cost. The vertex buffer's nets took 2,990 um more and the nets between it and the drain 8,520 um more, since the south pair's read pins lie at the closed end of their channel, while the drain's own nets took 5,230 um less. In total ``plan-1`` had 1.0% more estimated wire after placement and 0.4% more at global routing.
 
-The picture of ``plan-1`` shows the same spread of the segment counter as ``plan-0``: its first stages west of the curve buffer's pairs, its later stages and its reciprocal along the north edge in the lane band. The reciprocal's median x was 231 um against 203 um in ``plan-0``, and the configuration sat under the ring pins, whose median the pin placer put at 226 um against 189 um.
+The picture of ``plan-1`` shows the same spread of the segment counter as ``plan-0``: its first stages in the middle band beside the curve buffer's pairs, its later stages and its reciprocal along the north edge in the lane band. The reciprocal's median x was 231 um against 203 um in ``plan-0``, and the configuration sat under the ring pins, whose median the pin placer put at 226 um against 189 um.
 
 The second try
 --------------
