@@ -8,6 +8,28 @@ set front_end [dict get $layout front_end]
 set back_start [dict get $layout back_start]
 puts [format "regions: front %.2f to %.2f um, lanes to %.2f um, back to %.2f um" $x0 $front_end $back_start $x1]
 
+# region widths that the unit areas ask for, against those of the macro rows above
+set derived [plan_region_widths]
+dict for {region units} [dict get $derived units] {
+    foreach unit $units {
+        puts [format "unit %-28s %-6s %9.1f um2" $unit $region [dict get $derived areas $unit]]
+    }
+}
+puts [format "unit %-28s %-6s %9.1f um2" other front [dict get $derived areas other]]
+puts [format "regions from unit areas at %.1f%% density of the free core" [expr {100 * [dict get $derived density]}]]
+foreach region {front lanes back} edges [list [list $x0 $front_end] [list $front_end $back_start] [list $back_start $x1]] {
+    puts [format "region %-6s cells %8.1f um2, macros with halos %7.1f um2, width %6.2f um, placed %6.2f um" $region \
+        [dict get $derived cells $region] [dict get $derived blocked $region] [dict get $derived width $region] \
+        [expr {[lindex $edges 1] - [lindex $edges 0]}]]
+}
+
+# the edges go beside the results for the region report after placement
+set regions_file [open [file join $::env(RESULTS_DIR) regions.txt] w]
+foreach region {front lanes back} edges [list [list $x0 $front_end] [list $front_end $back_start] [list $back_start $x1]] {
+    puts $regions_file [format "%s %.3f %.3f" $region {*}$edges]
+}
+close $regions_file
+
 # macros
 dict for {inst place} [dict get $layout places] {
     lassign $place x y orient

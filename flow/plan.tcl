@@ -48,17 +48,46 @@ proc plan_scan_flops {} {
     return $flops
 }
 
-# standard-cell area in um2 of the instances under a path prefix
-proc plan_unit_area {prefix} {
-    set area 0.0
+# the path prefix an instance lies under, compared as plain text without the name's escapes, or "other"
+proc plan_unit_of {name prefixes} {
+    set name [string map {\\ ""} $name]
+    foreach prefix $prefixes {
+        if {$name eq $prefix || [string first $prefix. $name] == 0} {
+            return $prefix
+        }
+    }
+    return other
+}
+
+# standard-cell area in um2 under each path prefix, plus "other" for cells under none. With scan set, flops
+# count at their scan twin's area, which they take after the floorplan
+proc plan_unit_areas {prefixes {scan 0}} {
+    set areas [dict create other 0.0]
+    foreach prefix $prefixes {
+        dict set areas $prefix 0.0
+    }
+    set sizes {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || ![string match $prefix* [$inst getName]]} {
+        if {[$master isBlock]} {
             continue
         }
-        set area [expr {$area + [plan_um [$master getWidth]] * [plan_um [$master getHeight]]}]
+        set master_name [$master getName]
+        set twin [plan_scan_twin $master_name]
+        if {$scan && $twin ne "" && ![string match $::plan_scan_exclude [$inst getName]]} {
+            set master_name $twin
+        }
+        if {![dict exists $sizes $master_name]} {
+            dict set sizes $master_name [plan_master_area $master_name]
+        }
+        set unit [plan_unit_of [$inst getName] $prefixes]
+        dict set areas $unit [expr {[dict get $areas $unit] + [dict get $sizes $master_name]}]
     }
-    return $area
+    return $areas
+}
+
+proc plan_unit_area {prefix} {
+    return [dict get [plan_unit_areas [list $prefix]] $prefix]
 }
 
 # macros by group: cb0 cb1 (curve buffer banks), cq0 cq1 (coefficient queue banks),
@@ -171,6 +200,53 @@ proc plan_phase_x {x orient} {
     set phase [dict get $::plan_x_phase $orient]
     set step [expr {(($phase - $dbu) % 144 + 144) % 144}]
     return [plan_um [expr {$dbu + $step}]]
+}
+
+# units of each region by instance path: the front from the intake to the scheduler with the configuration
+# and the ring node, each lane's datapath, and the vertex buffers with the drain
+proc plan_region_units {lanes} {
+    set units [dict create front {u_intake u_curve_buffer u_segment_counter u_coefficient_unit \
+        u_coefficient_queue u_scheduler u_config u_ring_node u_reset_sync}]
+    dict set units lanes [lmap lane $lanes {string cat g_lane\[$lane\].u_lane}]
+    dict set units back [concat [lmap lane $lanes {string cat g_lane\[$lane\].u_vertex_buffer}] u_drain]
+    return $units
+}
+
+# region widths from the unit areas: each region spans the core's height and holds its macros with their
+# halos and its cells, flops at their scan size, at the one density that fills the core. Cells under no
+# unit (top-level glue) count to the front
+proc plan_region_widths {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set core_width [plan_um [$core dx]]
+    set core_height [plan_um [$core dy]]
+    set groups [plan_macros]
+    set lanes [lmap group [lsearch -all -inline [dict keys $groups] vb*] {string range $group 2 end}]
+    set units [plan_region_units $lanes]
+    set areas [plan_unit_areas [concat {*}[dict values $units]] 1]
+    set sample [[lindex [dict get $groups cb0] 0] getMaster]
+    set blocked_macro [expr {([plan_um [$sample getWidth]] + 2 * $::plan_halo) * ([plan_um [$sample getHeight]] + $::plan_halo)}]
+    set macro_counts [dict create front [llength [concat {*}[dict values [dict filter $groups key c*]]]] lanes 0 \
+        back [llength [concat {*}[dict values [dict filter $groups key vb*]]]]]
+    set total_cells 0.0
+    set total_blocked 0.0
+    foreach region {front lanes back} {
+        set cells [expr {$region eq "front" ? [dict get $areas other] : 0.0}]
+        foreach unit [dict get $units $region] {
+            if {[dict get $areas $unit] == 0} {
+                error "plan: no cells under $unit"
+            }
+            set cells [expr {$cells + [dict get $areas $unit]}]
+        }
+        dict set region_cells $region $cells
+        dict set region_blocked $region [expr {[dict get $macro_counts $region] * $blocked_macro}]
+        set total_cells [expr {$total_cells + $cells}]
+        set total_blocked [expr {$total_blocked + [dict get $region_blocked $region]}]
+    }
+    set density [expr {$total_cells / ($core_width * $core_height - $total_blocked)}]
+    foreach region {front lanes back} {
+        dict set region_width $region [expr {([dict get $region_cells $region] / $density + [dict get $region_blocked $region]) / $core_height}]
+    }
+    return [dict create units $units areas $areas density $density cells $region_cells blocked $region_blocked width $region_width]
 }
 
 # macro places as {inst {x y orient}} and region edges, from the core box
