@@ -247,3 +247,16 @@ DIGEST_FILES = $(SYNTH_DIR)/tess.v $(addprefix $(RESULTS)/,2_floorplan.odb 3_pla
 	5_route.odb 6_final.odb 6_final.def 6_final.v 6_final.gds)
 digests:
 	cd $(BUILD) && $(PYTHON) $(ROOT)/scripts/layout_digest.py $(DIGEST_FILES:$(BUILD)/%=%) | tee $(BUILD)/digests.txt
+
+# the placed design by unit, for the Plan
+units-picture:
+	mkdir -p $(ROOT)/doc/images
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) REGIONS_FILE=$(RESULTS)/regions.txt \
+		IMAGE_FILE=$(ROOT)/doc/images/tess_units_placed.png IMAGE_WIDTH=$(README_WIDTH) \
+		$(OPENROAD_PICTURE) $(ROOT)/flow/unit_picture.tcl
+
+# cell area and density per floorplan region after placement, and each unit's share in its own region
+region-report:
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) REGIONS_FILE=$(RESULTS)/regions.txt \
+		$(OPENROAD_RUN) $(ROOT)/flow/region_report.tcl > $(REPORTS)/3_place_regions.rpt
+	sed -n '/^region report/,$$p' $(REPORTS)/3_place_regions.rpt
