@@ -46,6 +46,10 @@ Every ``cin_*`` and ``ring_in_*`` input goes straight into a register, and every
 
 A transfer takes place on a rising edge of ``core_clk`` at which valid and ready are both high. Valid and ready change only after a rising edge of ``core_clk``. Ready may fall while valid is high, and valid may be offered without waiting for ready.
 
+The east port holds every beat that it offers. From the edge that raises ``vout_valid``, ``vout_valid``, ``vout_mask`` and all 256 bits of ``vout_data`` keep their values up to and including the edge at which the beat is taken, because raster setup samples them across a channel and may take the beat on any of these edges. The block never changes or withdraws an offered beat, except in a core reset: ``vout_valid`` falls on the third rising edge of ``core_clk`` after ``core_rst_n`` falls (the first with ``scan_mode`` high), and a beat not taken by then is lost (`Resets`_).
+
+The west port asks nothing of the kind from path transform. A record that has not been taken may be withdrawn, by lowering ``cin_valid``, or replaced by another record on any edge, and ``cin_data`` and ``cin_tag`` may change freely while ``cin_valid`` is low. The block takes the record and tag that are on the port at the edge of the transfer, and no other.
+
 Port timing in mode ``func``
 ----------------------------
 
@@ -322,8 +326,8 @@ The table gives the outcome wherever two requests can meet on one register, memo
      - The scheduler gives a lane a slot only while it holds one of the lane's 512 credits, which count the vertices in the lane's pipeline and buffer. A credit returns when the drain reads the vertex for a beat. Curves then wait in the coefficient queue, the lanes never stall, and no vertex is overwritten before it is read.
      - ``counts``, ``backpressure``, ``ring`` (every vertex compared)
    * - back-pressure on the east port
-     - A beat offered with ``vout_ready`` low is taken on the first rising edge at which ``vout_ready`` is high, and every cycle in between adds one to STALLS. Behind the output register the drain holds up to four more beats and then stops reading the vertex buffers. The back-pressure reaches ``cin_ready`` only through the full buffers above. No vertex is lost, repeated or reordered.
-     - ``backpressure`` (STALLS compared with the testbench's count), ``counts``, ``ring`` (stalled workload, STALLS compared)
+     - A beat offered with ``vout_ready`` low stays unchanged (`Ports`_) and is taken on the first rising edge at which ``vout_ready`` is high, and every cycle in between adds one to STALLS. Behind the output register the drain holds up to four more beats and then stops reading the vertex buffers. The back-pressure reaches ``cin_ready`` only through the full buffers above. No vertex is lost, repeated or reordered.
+     - ``backpressure`` (STALLS compared with the testbench's count), ``counts``, ``ring`` (stalled workload, STALLS compared), and every run (the beat compared on every stalled edge)
    * - curve buffer write and two reads on one bank
      - Records are written in order into bank 0 or 1 by the parity of their index. Each record is read twice, for the segment counter and 25 cycles later for the coefficient unit, and a first read is issued only in cycles of the parity that belongs to its bank, so the two reads of one cycle always use different banks. A bank can take a read and a write in one cycle at different addresses. A record is read at the earliest on the edge after its write, and its entry is written again only after its second read.
      - every run (RTL assertions against two reads of one bank and against a read and write of one address)

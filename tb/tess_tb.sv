@@ -114,6 +114,14 @@ module tess_tb;
   int switch_before = 0;
   int switch_after = 0;
 
+  // east beat offered and not taken at the last edge
+  bit east_held = 0;
+  logic [255:0] held_data;
+  logic [3:0] held_mask;
+  int unsigned held_edges = 0;
+  int unsigned west_withdrawn = 0;
+  int unsigned west_replaced = 0;
+
   // counters as the block must keep them since its last core reset
   int unsigned count_curves = 0;
   int unsigned count_vertices = 0;
@@ -160,6 +168,9 @@ module tess_tb;
   endfunction
 
   function automatic void drive_west();
+    bit taken;
+    int next;
+    taken = west_taken;
     if (west_taken) begin
       west_taken = 0;
       void'(send_queue.pop_front());
@@ -177,11 +188,20 @@ module tess_tb;
       return;
     end
 
-    // a record may be withdrawn before it is taken
+    // a record may be withdrawn before it is taken, or replaced by the next one while cin_valid
+    // stays high
     if (west_mode == WEST_RANDOM && cin_valid && $urandom_range(99) < 3) begin
+      west_withdrawn += !taken;
       west_gap = $urandom_range(2, 0);
       west_idle();
       return;
+    end
+    if (west_mode == WEST_RANDOM && cin_valid && !taken && send_queue.size() > 1
+        && $urandom_range(99) < 3) begin
+      next = send_queue[1];
+      send_queue[1] = send_queue[0];
+      send_queue[0] = next;
+      west_replaced++;
     end
     cin_valid = 1;
     cin_data = cases.curve_data[send_queue[0]];
@@ -235,6 +255,18 @@ module tess_tb;
     int unsigned edge_index;
     int slot;
     edge_index = core_cycle + 1;
+
+    // a beat offered and not taken holds until it is taken, and only a core reset withdraws it
+    if (east_held && !(reset_quiet && core_cycle >= quiet_from)) begin
+      if (!vout_valid || vout_mask != held_mask || vout_data != held_data) begin
+        fail($sformatf("beat changed while vout_ready was low: vout_valid %0d, vout_mask %04b, vout_data %064h, held %04b %064h",
+                       vout_valid, vout_mask, vout_data, held_mask, held_data));
+      end
+      held_edges++;
+    end
+    east_held = vout_valid && !vout_ready;
+    held_data = vout_data;
+    held_mask = vout_mask;
 
     if (reset_quiet && core_cycle >= quiet_from) begin
       if (!reset_flushed) begin
@@ -1512,15 +1544,19 @@ module tess_tb;
 
     // intake disabled by ENABLE bit 0
     find_group(short_file, 0, config_item, first, last);
+    // the records offered meanwhile are withdrawn and replaced at random, and the block must take
+    // the one on the port at the edge of the transfer
     write_config(32'h40, 32'h400, 32'h2);
     wait_transfer(1, "intake disabled");
     intake_disabled = 1;
+    west_mode = WEST_RANDOM;
     push_items(first, first + 20);
     core_cycles(300);
     intake_disabled = 0;
     ring.write(REG_ENABLE, 3);
     wait_transfer(1, "intake enabled");
     wait_idle();
+    west_mode = WEST_STEADY;
 
     play_switches("switch.txt");
   endtask
@@ -1594,6 +1630,10 @@ module tess_tb;
 
     wait_idle();
     $display("vertices checked %0d", vertices_checked);
+    $display("stalled edges with the beat held %0d", held_edges);
+    if (west_withdrawn + west_replaced > 0) begin
+      $display("records not taken, then withdrawn %0d, replaced %0d", west_withdrawn, west_replaced);
+    end
     $display("ring words checked %0d", ring.words_checked);
     if (!east_backpressure) begin
       $display("largest first-vertex delay from an idle block %0d cycles", max_idle_first_vertex);
