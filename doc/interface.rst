@@ -173,7 +173,7 @@ The ring registers TOLERANCE, CLAMP and ENABLE are the one authoritative copy of
 
 A write to TOLERANCE, CLAMP or ENABLE marks the set pending, whatever its value. A transfer starts on the edge after the set becomes pending when no transfer is busy, and otherwise on the edge after the busy one ends. A write that arrives during a transfer updates the ring register and leaves the set pending, so the next transfer carries the whole set, the last write wins, and no value is ever seen torn. A ring reset makes the set pending at its reset values, and so does a core reset.
 
-The core captures the set when it sees the request rise and derives the tolerance's reciprocal. It then applies all fields on one ``core_clk`` edge and raises the acknowledge on the same edge. The set applies to every curve that reaches the segment counter after that edge. Curves already inside the counter finish with the set they started with. If the core sees the request fall before it has applied the set, it drops the set and sends no acknowledge. The ring side lowers the request when it sees the acknowledge, and the transfer ends when it sees the acknowledge fall.
+The core captures the set when it sees the request rise and derives the tolerance's reciprocal. It then applies all fields on one ``core_clk`` edge and raises the acknowledge on the same edge. Which curves use the new set is given below. If the core sees the request fall before it has applied the set, it drops the set and sends no acknowledge. The ring side lowers the request when it sees the acknowledge, and the transfer ends when it sees the acknowledge fall.
 
 The counts below are edges of the named clock after the event in the second column. The simulation column holds the counts of the RTL simulation at the plan's clock frequencies, which do not depend on the phase between the clocks. In silicon a synchronizer can take one more edge when its input changes close to a sampling edge, and the maximum column allows for that.
 
@@ -190,6 +190,15 @@ transfer ends                              request rise                   7 ``ri
 ========================================== ============================== ================== =======
 
 For a write sampled on ring edge 0 with the ring idle, the request rises on edge 2 and the transfer ends on edge 9 (11 at most). A read of STATUS sampled on edge 9 or later then returns bit 1 low unless another write followed.
+
+A set applied on ``core_clk`` edge A, the 13th edge after the request rises in simulation, is used by every curve that the segment counter loads on edge A + 1 or later. The counter takes the tolerance and the clamp once for each curve, on the edge that loads its record, so a curve loaded on edge A or earlier, including every curve already inside the counter, finishes with the set before. The counter loads the record of a curve accepted on edge T on the first edge E that meets all of these conditions:
+
+* E is T + 6 or later.
+* E is later than the edge that loaded the curve accepted before it.
+* E − R is even for a curve of even index and odd for a curve of odd index. R is the edge on which the core last left reset, the third rising edge of ``core_clk`` after ``core_rst_n`` rises (the first with ``scan_mode`` high), and the index counts the curves accepted since then from 0. The curve buffer reads a record for the counter only in a cycle of its bank's parity.
+* The coefficient queue has room for the curve, counting the curves inside the segment counter and the coefficient unit (`Concurrent requests`_, full coefficient queue). It always has while fewer than 256 curves are inside the block.
+
+Every curve accepted on edge A − 5 or later therefore uses the new set. When an idle block takes curves on consecutive edges, E − T is the same for every curve of the stream, 6 or 7, and the first curve under the new set is the one accepted on edge A − 5 or A − 6 respectively.
 
 Counter snapshot
 ~~~~~~~~~~~~~~~~
@@ -253,7 +262,7 @@ two writes to one register on adjacent ring cycles        the later one wins, an
 read of a register on the cycle it is written             the response to a read carries the value before any later command; commands are executed in ring order
 snapshot command while a snapshot is busy                 ignored; the read registers keep the snapshot in progress when it completes
 ring command while the core is in reset                   executed on the ring side, as in the reset table
-curve accepted while a configuration is being applied     the curve uses the set in force when it reaches the segment counter; the set changes only between curves
+curve accepted while a configuration is being applied     the curve uses the new set when the segment counter loads it after the edge that applies the set, as `Configuration transfer`_ gives, and the set before otherwise
 ========================================================= ====================================================================
 
 Concurrent requests
@@ -312,7 +321,7 @@ The table gives the outcome wherever two requests can meet on one register, memo
      - ``both_reset``
    * - new set applied with curves in flight
      - The core applies every field on one ``core_clk`` edge A. A curve takes the tolerance and the clamp once, as it enters the segment counter. It therefore uses the set before the switch or the new set whole, and curves switch in acceptance order. The curve at which the new set starts is given in `Configuration transfer`_. When the set clears ENABLE bit 0, a record can still be accepted on edge A + 1 and none after it. ENABLE bit 1 changes the clock gating only.
-     - ``ring`` (configuration switches in traffic, each curve under one whole set and the earlier set first, and ``cin_ready`` low once STATUS shows a set with ENABLE bit 0 low applied). No run checks which curve first uses the new set, or the edge at which ``cin_ready`` falls.
+     - ``ring`` (configuration switches in traffic, every curve compared under the set that `Configuration transfer`_ gives it, and ``cin_ready`` low once STATUS shows a set with ENABLE bit 0 low applied). No run checks the edge at which ``cin_ready`` falls.
    * - transfers on the ports when the core is reset
      - Records accepted on the first three rising edges of ``core_clk`` after ``core_rst_n`` falls are lost with every record and vertex inside the block, and a beat can still be taken on those edges. ``cin_ready`` and ``vout_valid`` fall on the third edge, so a beat offered with ``vout_ready`` low is withdrawn there without being taken. After the release ``cin_ready`` stays low until a whole set has been applied.
      - every run (``cin_ready`` and ``vout_valid`` low after the third edge), ``core_reset`` (resets in traffic with ``cin_valid`` held high, with ``scan_mode`` low and high). No run resets the core while a beat is held by ``vout_ready`` low.

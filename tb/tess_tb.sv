@@ -105,14 +105,20 @@ module tess_tb;
   longint unsigned vertices_checked = 0;
   int unsigned departure[$];
 
-  // list of the head curve across a switch: its own, the WAS list, or not yet known
+  // list of the head curve across a switch: its own, or the WAS list of the set before
   localparam int SET_PRIMARY = 0;
   localparam int SET_BEFORE = 1;
-  localparam int SET_UNKNOWN = 2;
   int expect_set = SET_PRIMARY;
-  bit switch_applied = 0;
   int switch_before = 0;
   int switch_after = 0;
+
+  // configuration switch bound: the edge at which the core applies the switched set, and the edge
+  // at which the segment counter loads each accepted curve
+  bit switch_known = 0;
+  int unsigned switch_edge = 0;
+  int unsigned core_start_edge = 0;
+  int unsigned last_load_edge = 0;
+  int unsigned expect_load[$];
 
   // east beat offered and not taken at the last edge
   bit east_held = 0;
@@ -149,6 +155,16 @@ module tess_tb;
 
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
+  end
+
+  // the core leaves reset on the third edge after core_rst_n rises, the first with scan_mode high
+  initial begin
+    forever begin
+      @(posedge core_rst_n);
+      repeat (scan_mode ? 1 : 3) @(posedge core_clk);
+      #(drive_delay);
+      core_start_edge = core_cycle;
+    end
   end
 
   // west driver
@@ -295,8 +311,12 @@ module tess_tb;
     end
 
     if (cin_valid && cin_ready) begin
+      if (cases.curve_was_count[offered_curve] > 0 && expect_curve.size() >= 256) begin
+        fail("switched curve accepted with 256 curves inside the block, where the counter's load edge is not known");
+      end
       expect_curve.push_back(offered_curve);
       expect_accept.push_back(edge_index);
+      expect_load.push_back(load_edge(edge_index));
       west_taken = 1;
       count_curves++;
     end
@@ -338,16 +358,13 @@ module tess_tb;
     curve = expect_curve[0];
     actual = vout_data[64 * slot +: 64];
     if (expect_k == 0) begin
-      expect_set = cases.curve_was_count[curve] > 0 ? SET_UNKNOWN : SET_PRIMARY;
-    end
-    if (expect_set == SET_UNKNOWN && expect_k == 1) begin
-      decide_set(curve, actual);
+      choose_set(curve);
     end
     expected = expected_vertex(curve, expect_k);
     if (actual != expected) begin
-      fail($sformatf("curve %0d (tag %04h, count %0d) vertex %0d in slot %0d: got %016h, expected %016h",
+      fail($sformatf("curve %0d (tag %04h, count %0d) vertex %0d in slot %0d: got %016h, expected %016h%s",
                      curve, cases.curve_tag[curve], expected_count(curve), expect_k, slot,
-                     actual, expected));
+                     actual, expected, set_note(curve)));
     end
     vertices_checked++;
     count_vertices++;
@@ -374,6 +391,7 @@ module tess_tb;
     if (expect_k > expected_count(curve)) begin
       void'(expect_curve.pop_front());
       void'(expect_accept.pop_front());
+      void'(expect_load.pop_front());
       expect_k = 0;
       previous_departed = 1;
       previous_last_departure = edge_index;
@@ -391,38 +409,61 @@ module tess_tb;
     return cases.vertex[cases.curve_first_vertex[curve] + k];
   endfunction
 
-  // the case files make the two lists of a switched curve differ from vertex 1 on, or not at all;
-  // once one curve has used the new set, no later one may use the set before the switch
-  function automatic void decide_set(int curve, logic [63:0] actual);
-    logic [63:0] primary;
-    logic [63:0] earlier;
-    primary = cases.vertex[cases.curve_first_vertex[curve] + 1];
-    earlier = cases.vertex[cases.curve_was_first_vertex[curve] + 1];
-    if (primary == earlier) begin
-      expect_set = SET_PRIMARY;
+  // a switched curve uses the new set when the segment counter loads it after the edge that
+  // applies the set, and the set before when it loads it on that edge or earlier. The edge is
+  // known ten edges ahead, so a curve that leaves before then was loaded under the set before
+  function automatic void choose_set(int curve);
+    expect_set = SET_PRIMARY;
+    if (cases.curve_was_count[curve] == 0) begin
       return;
     end
-    if (actual == primary) begin
-      expect_set = SET_PRIMARY;
-      switch_applied = 1;
+    if (switch_known && expect_load[0] > switch_edge) begin
       switch_after++;
-    end else if (actual == earlier) begin
-      if (switch_applied) begin
-        fail($sformatf("curve %0d (tag %04h) used the set before the switch after an earlier curve used the new one",
-                       curve, cases.curve_tag[curve]));
-      end
+    end else begin
       expect_set = SET_BEFORE;
       switch_before++;
-    end else begin
-      fail($sformatf("curve %0d (tag %04h) vertex 1: got %016h, expected %016h under the new set or %016h under the set before",
-                     curve, cases.curve_tag[curve], actual, primary, earlier));
     end
+  endfunction
+
+  function automatic string set_note(int curve);
+    string which;
+    if (cases.curve_was_count[curve] == 0) begin
+      return "";
+    end
+    which = "new";
+    if (expect_set == SET_BEFORE) begin
+      which = "earlier";
+    end
+    if (!switch_known) begin
+      return $sformatf(" under the earlier set (loaded on edge %0d, set not yet applied)",
+                       expect_load[0]);
+    end
+    return $sformatf(" under the %s set (loaded on edge %0d, set applied on edge %0d)", which,
+                     expect_load[0], switch_edge);
+  endfunction
+
+  // the segment counter loads a curve accepted on edge T on the first edge from T + 6 that is
+  // later than the previous curve's and lies an even number of edges from the edge at which the
+  // core left reset for an even index (odd for odd), while the coefficient queue has room
+  function automatic int unsigned load_edge(int unsigned accept_edge);
+    int unsigned load;
+    load = accept_edge + 6;
+    if (load <= last_load_edge) begin
+      load = last_load_edge + 1;
+    end
+    if ((load - core_start_edge - count_curves) % 2 != 0) begin
+      load++;
+    end
+    last_load_edge = load;
+    return load;
   endfunction
 
   // curves accepted before a core reset took effect are lost
   function automatic void flush_expected();
     expect_curve.delete();
     expect_accept.delete();
+    expect_load.delete();
+    last_load_edge = 0;
     expect_k = 0;
     previous_departed = 0;
     count_curves = 0;
@@ -797,6 +838,28 @@ module tess_tb;
     return real'(counted) / (LANES * real'(end_edge - start_edge));
   endfunction
 
+  // the core applies a set on the 13th core_clk edge after the request rises: it captures the set on
+  // the third and applies it ten edges later
+  task automatic track_apply(int id, int request_offset);
+    fork
+      begin
+        realtime rise;
+        while (!ring.sample_time.exists(id)) begin
+          @(negedge ring_clk);
+        end
+        rise = ring.sample_time[id] + request_offset * 5ns;
+        if (rise + 1ps <= $realtime) begin
+          fail("switch: request rise already past when its write was seen");
+        end
+        #(rise + 1ps - $realtime);
+        repeat (3) @(posedge core_clk);
+        #(drive_delay);
+        switch_edge = core_cycle + 10;
+        switch_known = 1;
+      end
+    join_none
+  endtask
+
   // every switch is written while the curves after it stream in, so that the set is applied with
   // curves on both sides of the segment counter. a switch of several registers is written while
   // a transfer of the unchanged set is busy, so that the core receives it whole
@@ -809,6 +872,7 @@ module tess_tb;
     int switches;
     int straddled;
     int hold_id;
+    int write_id;
     logic [31:0] value[3];
     bit differs[3];
 
@@ -839,9 +903,9 @@ module tess_tb;
         fail($sformatf("%s: switch %0d changes no register", name, switches));
       end
 
-      switch_applied = 0;
       switch_before = 0;
       switch_after = 0;
+      switch_known = 0;
       ring.issue_gap($urandom_range(3));
       if (changed > 1) begin
         hold_id = ring.issue(ring_word(OPCODE_WRITE, 0, 0, REG_ENABLE, ring.mirror[REG_ENABLE]));
@@ -849,8 +913,16 @@ module tess_tb;
       end
       for (int a = REG_TOLERANCE; a <= REG_ENABLE; a++) begin
         if (differs[a]) begin
-          void'(ring.issue(ring_word(OPCODE_WRITE, 0, 0, a, value[a])));
+          write_id = ring.issue(ring_word(OPCODE_WRITE, 0, 0, a, value[a]));
         end
+      end
+
+      // the new set goes in the transfer whose request rises two ring edges after its write, or,
+      // behind the holding transfer, on the edge after that one ends, ten edges after the holding write
+      if (changed > 1) begin
+        track_apply(hold_id, 10);
+      end else begin
+        track_apply(write_id, 2);
       end
       // the curves start two ring edges before the holding transfer ends
       if (changed > 1) begin
@@ -868,8 +940,8 @@ module tess_tb;
       end
       wait_transfer(1, "switch in traffic");
       wait_idle();
-      $display("switch %0d: to %04h %03h %0h, curves under the set before %0d, under the new set %0d",
-               switches, value[0], value[1], value[2], switch_before, switch_after);
+      $display("switch %0d: to %04h %03h %0h, applied on edge %0d, curves under the set before %0d, under the new set %0d",
+               switches, value[0], value[1], value[2], switch_edge, switch_before, switch_after);
       if (switch_before > 0 && switch_after > 0) begin
         straddled++;
       end
