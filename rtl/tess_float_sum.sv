@@ -9,24 +9,17 @@ module tess_float_sum (
   output logic signed [9:0] exponent
 );
 
-  logic [17:0] total;
-  logic [17:0] half_up;
-  logic [17:0] quarter_up;
-  logic        quarter;
+  logic [16:0] total;
+  logic [16:0] half_up;
 
-  assign total = {1'b0, leading} + {1'b0, trailing} + 18'(sticky);
-  assign half_up = total + 18'd1;
-  assign quarter_up = total + 18'd3;
-
-  // 2^17 - 1 would round to 2^16 at half scale, so it takes the quarter scale
-  assign quarter = total[17] | (&total[16:0]);
+  // both mantissas are at most 0xFFFF and a shifted one at most 0x7FFF, so the sum stays
+  // below 2^17 - 1 and the rounding at half scale never carries out of 16 bits
+  assign total = leading + trailing + 17'(sticky);
+  assign half_up = total + 17'd1;
   assign zero = zero_in;
 
   always_comb begin
-    if (quarter) begin
-      mantissa = quarter_up[17:2];
-      exponent = exponent_in + 10'sd2;
-    end else if (total[16]) begin
+    if (total[16]) begin
       mantissa = half_up[16:1];
       exponent = exponent_in + 10'sd1;
     end else begin
