@@ -103,6 +103,10 @@ module tess #(
   // gates stay open in reset and while gating is disabled
   assign gate_force = rst | ~cfg_gate_enable;
 
+  // the gates follow ENABLE bit 1 of the set that the core acknowledges. The ring side holds
+  // config_data until it has seen the acknowledge fall, so it is stable while the core raises it
+  gate_setting : assert property (@(posedge core_clk) disable iff (rst) config_ack |-> gate_force == ~config_data[28]);
+
   // intake and curve buffer
   logic                   record_valid;
   logic [RECORD_BITS-1:0] record_data;

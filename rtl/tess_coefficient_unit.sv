@@ -42,6 +42,12 @@ module tess_coefficient_unit (
 
   record_aligned : assert property (@(posedge clk) disable iff (rst) in_valid == valid[RECORD_LEAD-1]);
 
+  // gate checks
+  // the gate is shut while the unit is idle with gating on, and open while forced. The gated clock
+  // is sampled on the falling edge of clk, where one that rose on the edge before is still high
+  gate_stopped : assert property (@(negedge clk) !scan_en && !gate_force && !count_valid && valid == '0 |=> !gated_clk);
+  gate_running : assert property (@(negedge clk) gate_force |=> gated_clk);
+
   logic signed [23:0] x [4];
   logic signed [23:0] y [4];
   logic [15:0]        w;

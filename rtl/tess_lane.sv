@@ -40,6 +40,12 @@ module tess_lane #(
 
   assign out_valid = valid[LATENCY-1];
 
+  // gate checks
+  // the gate is shut while the unit is idle with gating on, and open while forced. The gated clock
+  // is sampled on the falling edge of clk, where one that rose on the edge before is still high
+  gate_stopped : assert property (@(negedge clk) !scan_en && !gate_force && !in_valid && valid == '0 |=> !clk_gated);
+  gate_running : assert property (@(negedge clk) gate_force |=> clk_gated);
+
   // stage 0: selected record and the booth digits of k
   logic [ENTRY_BITS-1:0] selected;
   logic                  last;

@@ -41,6 +41,12 @@ module tess_segment_counter (
 
   assign out_valid = valid[LAST];
 
+  // gate checks
+  // the gate is shut while the unit is idle with gating on, and open while forced. The gated clock
+  // is sampled on the falling edge of clk, where one that rose on the edge before is still high
+  gate_stopped : assert property (@(negedge clk) !scan_en && !gate_force && !in_valid && valid == '0 |=> !gated_clk);
+  gate_running : assert property (@(negedge clk) gate_force |=> gated_clk);
+
   function automatic logic greater(
     input logic              zero_a,
     input logic [15:0]       mantissa_a,

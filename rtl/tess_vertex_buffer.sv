@@ -42,6 +42,12 @@ module tess_vertex_buffer
     end
   end
 
+  // gate checks
+  // the gate is shut while the unit is idle with gating on, and open while forced. The gated clock
+  // is sampled on the falling edge of clk, where one that rose on the edge before is still high
+  gate_stopped : assert property (@(negedge clk) !scan_en && !gate_force && !write_valid && bank_write == '0 |=> !write_clk);
+  gate_running : assert property (@(negedge clk) gate_force |=> write_clk);
+
   always_ff @(posedge write_clk) begin
     write_address <= written[8:2];
     write_data <= write_vertex;
