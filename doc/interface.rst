@@ -46,7 +46,7 @@ Every ``cin_*`` and ``ring_in_*`` input goes straight into a register, and every
 
 A transfer takes place on a rising edge of ``core_clk`` at which valid and ready are both high. Valid and ready change only after a rising edge of ``core_clk``. Ready may fall while valid is high, and valid may be offered without waiting for ready.
 
-The east port holds every beat that it offers. From the edge that raises ``vout_valid``, ``vout_valid``, ``vout_mask`` and all 256 bits of ``vout_data`` keep their values up to and including the edge at which the beat is taken, because raster setup samples them across a channel and may take the beat on any of these edges. The block never changes or withdraws an offered beat, except in a core reset: ``vout_valid`` falls on the third rising edge of ``core_clk`` after ``core_rst_n`` falls (the first with ``scan_mode`` high), and a beat not taken by then is lost (`Resets`_).
+The east port holds every beat that it offers. From the edge that raises ``vout_valid`` to the edge at which ``vout_ready`` is high, ``vout_valid``, ``vout_mask`` and all 256 bits of ``vout_data`` keep their values, because raster setup samples them across a channel and may take the beat on any of these edges. The block never changes or withdraws an offered beat, except in a core reset: ``vout_valid`` falls on the third rising edge of ``core_clk`` after ``core_rst_n`` falls (the first with ``scan_mode`` high), and a beat not taken by then is lost (`Resets`_).
 
 The west port asks nothing of the kind from path transform. A record that has not been taken may be withdrawn, by lowering ``cin_valid``, or replaced by another record on any edge, and ``cin_data`` and ``cin_tag`` may change freely while ``cin_valid`` is low. The block takes the record and tag that are on the port at the edge of the transfer, and no other.
 
