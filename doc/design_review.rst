@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case, its severity, the fix taken into the plan or the reason for none, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, and R13 from a second one.
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case, its severity, the fix taken into the plan or the reason for none, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, and R13 from a second one. The review of the first full pass follows in a section of its own.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - With one new curve allowed per run, counts 1, 1, 1, 5 at three lanes give 12 vertices in 5 cycles (0.80 per lane-cycle), and 1, 1, 5 gives 0.83, although the intake offers three vertices a cycle.
      - high
      - A run may start new curves anywhere. The scheduler broadcasts as many records as a run can span (two at two or three lanes, three at four) and prefetches two queue entries a cycle.
-     - bench run ``counts``: the 1, 1, 5 and 1, 1, 1, 5 sections from a full curve buffer and 600 curves of count 1 after a 2,000-cycle east stall, each with its vertices per lane-cycle
+     - bench run ``counts`` at one to four lanes (``tb/run.sh --lanes N``, and ``make bench-lanes`` at three in CI). At two and three lanes the 1, 1, 5 and 1, 1, 1, 5 sections from a full curve buffer reach 1.0000 vertices per lane-cycle, and the 600 curves of count 1 after a 2,000-cycle east stall leave at the drain's four vertices a cycle. At four lanes both mixes average fewer than four vertices a curve and are held to the west port's rate (F5). The third broadcast record of four lanes is reached in the workload, back-pressure, reset and ring runs (3 to 31 slots each, every vertex compared)
    * - R2
      - A curve accepted one cycle after a curve of count 26 leaves 65 cycles after its acceptance, and about 400 behind a curve of count 1,024. No in-order block that buffers 256 records can bound every curve's wait from acceptance.
      - high
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A 16-bit vertex number wraps from 65,535 to 0, and 65,536 mod 3 = 1, so one lane got two slots in one run and skipped a buffer entry.
      - medium
      - Vertex numbers count modulo LANES x 512, so the lane pointer and each lane's index wrap together.
-     - scheduler assertions (one slot per lane per cycle, index advancing by one); every bench run of over 1,536 vertices crosses the wrap
+     - the scheduler's assertions, in every testbench build, check at every slot that the lane is the vertex number modulo LANES and the lane index the number divided by LANES, modulo 512. At three lanes every bench run crosses the wrap at 1,536 vertices (1 to 67 times), with every vertex compared at the east port (``make bench-lanes``). A number that wrapped at 2,048 failed the assertion at its first wrap, and the vertex compare with assertions off
    * - R7
      - Exact conic coefficients with one endpoint left 13 bits of the 320-bit entry for the reciprocal, which needs about 38.
      - medium
@@ -77,3 +77,63 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - Both edges of ``core_rst_n`` are synchronized. The port registers are cleared by the synchronizer's output, one edge before the distribution register resets the logic behind them, so the handshakes change only on a ``core_clk`` edge and no port accepts a transfer while the logic behind it is in reset. The minimum reset length covers both edges.
      - bench run ``core_reset``: ``cin_ready`` and ``vout_valid`` low from the second rising edge after ``core_rst_n`` falls, and no transfer after it; timing of the synchronizer's output to the port registers in the sign-off timing run
+
+Review of the first full pass
+-----------------------------
+
+The first full pass, from RTL to a signed-off layout at LANES = 1, was reviewed against the requirements, the interface document and the run records. Rows F1 to F9 give what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F1
+     - The RTL accepts LANES 1 to 4 and rows R1 and R6 describe two to four lanes, but the testbench ran at LANES = 1 alone, so the runs listed for R1 and R6 could not show them. Every lane busy, in curve order, with short curves back to back, was untested where it matters.
+     - high
+     - The testbench takes its lane count from a define that only its run script sets (``tb/run.sh --lanes N``), so the sign-off builds the bench without a parameter override. All twelve runs pass at LANES = 1, 2, 3 and 4 with no RTL change, and CI runs them at three. Each check was broken once at three lanes and failed: the 64-cycle bound set to 60, a scheduler that ends a run at every curve boundary, a vertex number that wraps at 2,048.
+     - ``make bench-lanes`` (LANES = 3) in ``make ci`` and ``make signoff``; workload 1.0000 vertices per lane-cycle and at most 63 cycles to the first vertex at every lane count (testbench document)
+   * - F2
+     - Nothing checked that a clock gate stops its clock. A gate enable held on (mutant 91) or inverted against ENABLE bit 1 (mutant 93) changes only power, is invisible at the ports, and survived the mutant check.
+     - medium
+     - Assertions beside each clock gate (``gate_stopped``, ``gate_running``) and in the top level (``gate_setting``) check that each gated clock stops while its unit is idle with ENABLE bit 1 set and runs while bit 1 is clear. They add no logic. A bind from the testbench is refused by the sign-off's bench rules, and the mutant check reads the RTL without assertions, so 91 and 93 remain survivors there, with their argument in the mutant record.
+     - every bench run; mutants 91 and 93 built by hand fail all twelve runs; run ``mut-5``
+   * - F3
+     - The interface document did not require a stalled east beat to hold, and raster setup samples it across a channel.
+     - high
+     - The interface document gives the hold rule of both ports, and where a beat may be withdrawn (only in a core reset). The RTL already held it: the output register loads only when ``vout_valid`` is low or ``vout_ready`` high.
+     - the testbench's hold check in every run (about 21,000 stalled edges); run ``ring`` withdraws and replaces west records; a drain that flipped one data bit while stalled failed ``backpressure``
+   * - F4
+     - Nothing bounded which accepted curve first uses a newly applied configuration, and the switch run accepted either set for each curve.
+     - medium
+     - The interface document gives the exact rule: a set applied on core edge A is used by every curve that the segment counter loads on edge A + 1 or later, so every curve accepted on A − 5 or later uses it.
+     - run ``ring``: every curve of every switch checked against one set; rules one edge off fail. Where records wait for queue credits the rule is not checked
+   * - F5
+     - At four lanes the count mixes 1, 1, 5 and 1, 1, 1, 5 average 3.33 and 3 vertices a curve, and the west port takes one curve a cycle, so four lanes cannot stay busy: run ``counts`` at LANES = 4 read 0.9885 against 0.999.
+     - low
+     - No design change. The limit is the west port's one curve a cycle, and the scheduler kept all four lanes busy while the queue held curves. Such a section is held to 0.999 of its vertices per curve divided by LANES, over 14,400 curves, and fails a window that reads above that rate.
+     - run ``counts`` at LANES = 4: 0.8333 and 0.7499 against 0.8325 and 0.7493
+   * - F6
+     - The ``[[retimed]]`` entry of the sign-off configuration listed every register of the lane, the segment counter and the coefficient unit, while the cause was the naming of multi-dimensional registers.
+     - medium
+     - The entry names the lane's 25 multi-dimensional registers and the segment counter. The coefficient unit pairs in full. In the segment counter, listing only the squares stage's unpacked arrays left differences from the first random cycle in the registers that they feed, so the unit is listed whole.
+     - the rtl check, with the compare points that rest on random cycles before and after (run record Sign-off runs)
+   * - F7
+     - The integration notes said that power analysis counts 2.5 mW per macro, while the power check adds that figure to the register file's own Liberty power.
+     - low
+     - The Plan (Power grid) and the integration notes say what was analysed: about 7.9 mW a macro from the typical view at the workload's activity plus 2.5 mW, and IR drop at that power, both as estimates.
+     - the power and IR checks of the sign-off run of record
+   * - F8
+     - The interface document says that a snapshot's three counters belong to one cycle, but the curve counter counted a record one edge after the vertex and stall counters counted their port events.
+     - medium
+     - The curve counter counts the west port registers' transfer, so all three count events up to the edge two before the copy.
+     - no run checks the copy edge (interface document, Concurrent requests)
+   * - F9
+     - The layout of record was built in a working tree whose floorplan predated a flow setting, so a clean checkout of its commit built another layout.
+     - high
+     - Each layout stage records the content of what it reads and the next stage refuses a database built from other inputs. Two clean clones at different paths build byte-identical results.
+     - run records Reproducibility (``repro-1`` and the builds of the sign-off of record)
