@@ -26,13 +26,47 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in layout; the RTL ties the scan outputs low"
 
-# the rtl check pairs registers by name; in these units synthesis names the bits of multi-dimensional registers
-# by each dimension (denominator_partial[0][35] for the RTL's denominator_partial[82]) and shares equal squares
-# and exponents of the segment counter. The equivalence step of the flow (make equiv-final) proves the final
-# netlist equal to the RTL, these units included
+# the rtl check pairs registers by name. Synthesis names each bit of the lane's multi-dimensional registers by
+# every dimension (dividend_low[1][6][3] for the RTL's dividend_low[1][45]), so these pair with nothing; what
+# they feed rests on the check's random runs, and the flow's equivalence step proves the final netlist equal to
+# the RTL with them included
 [[retimed]]
-registers = ["g_lane*.u_lane.*", "u_segment_counter.*", "u_coefficient_unit.*"]
-reason = "registers renamed by dimension and shared by synthesis; the final netlist is proved equal to the RTL by the flow's equivalence step"
+registers = [
+  "g_lane*.u_lane.residual_sum",
+  "g_lane*.u_lane.residual_carry",
+  "g_lane*.u_lane.divisor",
+  "g_lane*.u_lane.plus",
+  "g_lane*.u_lane.minus",
+  "g_lane*.u_lane.numerator",
+  "g_lane*.u_lane.numerator_partial",
+  "g_lane*.u_lane.denominator",
+  "g_lane*.u_lane.denominator_partial",
+  "g_lane*.u_lane.dividend_low",
+  "g_lane*.u_lane.h1_partial",
+  "g_lane*.u_lane.h2_partial",
+  "g_lane*.u_lane.estimate",
+  "g_lane*.u_lane.high",
+  "g_lane*.u_lane.low",
+  "g_lane*.u_lane.offset_positive",
+  "g_lane*.u_lane.offset_negative",
+  "g_lane*.u_lane.out_vertex",
+  "g_lane*.u_lane.shift",
+  "g_lane*.u_lane.g_divider*.g_axis*.sum_in",
+  "g_lane*.u_lane.g_divider*.g_axis*.carry_in",
+  "g_lane*.u_lane.g_divider*.g_axis*.dividend_in",
+  "g_lane*.u_lane.g_divider*.g_axis*.estimate_in",
+  "g_lane*.u_lane.g_h2_product*.u_product.multiplicand",
+  "g_lane*.u_lane.g_numerator_product*.u_product.multiplicand",
+]
+reason = "multi-dimensional registers of the lane, which synthesis names by each dimension"
+
+# the segment counter's squares stage keeps its six lane squares, exponents and round bits in unpacked
+# arrays, whose registers the rtl check pairs with nothing or with another element's (351 next states
+# differed by name alone). With only those listed, the random runs still differ in the first cycle on the
+# registers that they feed (s5_sum_zero, s7_cubic_exponent and 76 more), so the whole unit is listed
+[[retimed]]
+registers = ["u_segment_counter.*"]
+reason = "unpacked-array registers of the segment counter's squares stage, which synthesis names by each dimension, and the pipeline that they feed"
 
 # budgets that the locked limits leave to the implementation, from the interface document
 [[timing.port]]
