@@ -250,21 +250,6 @@ reset           minimum low time
 
 A shorter core reset that the ring side does not see can leave a configuration transfer waiting until the next reset of either domain, because the core takes a request only when it sees it rise after its own reset.
 
-Requests that meet
-------------------
-
-========================================================= ====================================================================
-case                                                      outcome
-========================================================= ====================================================================
-SRAM read and write of one entry in one cycle             never happens: an entry is read only after its write and before its release
-ring write during a configuration transfer                the register takes the write, the set stays pending, and the next transfer carries it
-two writes to one register on adjacent ring cycles        the later one wins, and both reach the core only as whole sets
-read of a register on the cycle it is written             the response to a read carries the value before any later command; commands are executed in ring order
-snapshot command while a snapshot is busy                 ignored; the read registers keep the snapshot in progress when it completes
-ring command while the core is in reset                   executed on the ring side, as in the reset table
-curve accepted while a configuration is being applied     the curve uses the new set when the segment counter loads it after the edge that applies the set, as `Configuration transfer`_ gives, and the set before otherwise
-========================================================= ====================================================================
-
 Concurrent requests
 -------------------
 
