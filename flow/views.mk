@@ -1,6 +1,7 @@
 # views of the finished block for the top level, from the flow's final database
 
-.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-approved views-tables views-signoff views-update
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-approved views-tables views-signoff views-update \
+	views-check views-check-cases
 
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
@@ -132,3 +133,53 @@ FORCE:
 views-update: $(VIEWS)/tess.lef $(VIEWS_MODELS:%=$(VIEWS)/tess_%.lib) $(VIEWS)/pins.rst $(VIEWS)/scan.rst
 	mkdir -p $(ROOT)/views
 	cp $^ $(ROOT)/views/
+
+# checks of the views against the final layout, each step in a session of its own
+VIEWS_CHECK := $(BUILD)/views_check
+# a model's port slack may differ from the block's by this much (ps)
+VIEWS_MODEL_TOLERANCE ?= 5
+
+views_check_pins = $(PYTHON) $(ROOT)/scripts/check_views.py pins --lef $(1) --def $(FINAL_DEF) --netlist $(VIEWS)/tess.v
+
+# constraints $(2) and parasitics $(3) on the final netlist at corner $(1), logged in $(4)
+views_check_netlist = mkdir -p $(dir $(4)) && VIEWS_CHECK_STEP=netlist LIB_FILES="$(views_libs_$(1))" \
+	NETLIST_FILE=$(VIEWS)/tess.v SDC_FILE=$(2) SPEF_FILE=$(3) $(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4) 2>&1; \
+	$(PYTHON) $(ROOT)/scripts/check_views.py netlist $(4)
+
+# model $(2) in a wrapper against the routed block, in mode $(1) at corner $(3); work files start with $(4)
+views_check_model = mkdir -p $(dir $(4)) && { \
+	VIEWS_CHECK_STEP=block LIB_FILES="$(views_libs_$(3))" FINAL_ODB=$(FINAL_ODB) SPEF_FILE=$(VIEWS)/tess_$(3).spef \
+		SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=$(1) OUT=$(4)_block \
+		$(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4)_block.log 2>&1 && \
+	$(PYTHON) $(ROOT)/scripts/check_views.py wrapper --netlist $(VIEWS)/tess.v --sdc $(4)_block.sdc \
+		--clocks $(4)_block.txt --verilog $(4)_wrapper.v --wrapper-sdc $(4)_wrapper.sdc; } || exit 2; \
+	VIEWS_CHECK_STEP=model LIB_FILES="$(views_libs_$(3))" MODEL_FILE=$(2) WRAPPER_VERILOG=$(4)_wrapper.v \
+		WRAPPER_SDC=$(4)_wrapper.sdc OUT=$(4)_model $(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4)_model.log 2>&1; \
+	$(PYTHON) $(ROOT)/scripts/check_views.py slacks --block $(4)_block.slacks --model $(4)_model.slacks \
+		--sdc $(4)_block.sdc --netlist $(VIEWS)/tess.v --tolerance $(VIEWS_MODEL_TOLERANCE)
+
+views-check: views-check-pins $(VIEWS_MODELS:%=views-check-netlist-%) $(VIEWS_MODELS:%=views-check-model-%)
+
+views-check-pins:
+	$(call views_check_pins,$(VIEWS)/tess.lef)
+
+views-check-netlist-%:
+	$(call views_check_netlist,$(call model_corner,$*),$(VIEWS)/tess_$(call model_mode,$*).sdc,$(strip \
+		$(VIEWS)/tess_$(call model_corner,$*).spef),$(VIEWS_CHECK)/netlist_$*.log)
+
+views-check-model-%:
+	$(call views_check_model,$(call model_mode,$*),$(VIEWS)/tess_$*.lib,$(call model_corner,$*),$(VIEWS_CHECK)/$*)
+
+# bad copies of the views, each of which the check must refuse (exit 1), and a missing view (exit 2)
+VIEWS_CASES := $(CHECK_CASES)/views
+
+views-check-cases:
+	$(PYTHON) $(ROOT)/tests/cases/views_cases.py $(VIEWS) $(VIEWS_CASES)
+	$(call views_check_pins,$(VIEWS_CASES)/tess_moved_pin.lef); test $$? -eq 1
+	$(call views_check_pins,$(VIEWS_CASES)/tess_covered_pin.lef); test $$? -eq 1
+	$(call views_check_pins,$(VIEWS_CASES)/missing.lef); test $$? -eq 2
+	$(call views_check_netlist,SS,$(VIEWS_CASES)/tess_func_renamed.sdc,$(VIEWS)/tess_SS.spef,$(VIEWS_CASES)/netlist_sdc.log); \
+		test $$? -eq 1
+	$(call views_check_netlist,SS,$(VIEWS)/tess_func.sdc,$(VIEWS_CASES)/tess_SS_dropped.spef,$(VIEWS_CASES)/netlist_spef.log); \
+		test $$? -eq 1
+	$(call views_check_model,func,$(VIEWS_CASES)/tess_func_SS_late.lib,SS,$(VIEWS_CASES)/model); test $$? -eq 1

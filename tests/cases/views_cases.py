@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+# usage: views_cases.py VIEWS OUT
+# Writes bad copies of the built views into OUT, one fault in each, for make views-check-cases.
+
+import re
+import sys
+from pathlib import Path
+
+views, out = Path(sys.argv[1]), Path(sys.argv[2])
+out.mkdir(parents=True, exist_ok=True)
+(out / "missing.lef").unlink(missing_ok=True)
+
+
+def replace_once(text, pattern, replacement, what):
+    changed, count = re.subn(pattern, replacement, text, count=1, flags=re.M | re.S)
+    if count != 1:
+        sys.exit(f"views_cases: {what} not found")
+    return changed
+
+
+# abstract with cin_data[0] one M4 track off its place in the DEF
+lef = (views / "tess.lef").read_text()
+
+
+def moved(match):
+    x0, y0, x1, y1 = (float(value) for value in match.group(2).split())
+    return f"{match.group(1)}RECT {x0:g} {y0 + 0.048:.3f} {x1:g} {y1 + 0.048:.3f} ;"
+
+
+(out / "tess_moved_pin.lef").write_text(
+    replace_once(lef, r"(PIN cin_data\[0\]\n.*?LAYER M4 ;\n\s*)RECT ([-\d. ]+?) ;", moved, "pin cin_data[0]"))
+
+# abstract whose M4 obstruction covers the whole die, pins included
+width, height = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", lef, re.M).groups()
+covered = []
+layer = None
+in_obstruction = False
+for line in lef.splitlines(keepends=True):
+    words = line.split()
+    in_obstruction = in_obstruction or words == ["OBS"]
+    if in_obstruction and words[:1] == ["LAYER"]:
+        layer = words[1]
+        covered.append(line)
+        if layer == "M4":
+            covered.append(f"            RECT 0 0 {width} {height} ;\n")
+        continue
+    if in_obstruction and layer == "M4" and words[:1] == ["RECT"]:
+        continue
+    covered.append(line)
+if layer is None:
+    sys.exit("views_cases: no obstruction in the LEF")
+(out / "tess_covered_pin.lef").write_text("".join(covered))
+
+# constraints of mode func with one port name that the netlist lacks
+sdc = (views / "tess_func.sdc").read_text()
+(out / "tess_func_renamed.sdc").write_text(
+    replace_once(sdc, r"(set_input_delay [^\n]*\[get_ports \{)cin_valid(\}\])", r"\1cin_valid_in\2", "cin_valid's delay"))
+
+# parasitics without the first net, which has a driver and loads
+dropped = None
+with open(views / "tess_SS.spef") as source, open(out / "tess_SS_dropped.spef", "w") as target:
+    skipping = False
+    for line in source:
+        if dropped is None and line.startswith("*D_NET "):
+            dropped = line.split()[1]
+            skipping = True
+        if not skipping:
+            target.write(line)
+        elif line.startswith("*END"):
+            skipping = False
+if dropped is None:
+    sys.exit("views_cases: no net in the SPEF")
+
+# model of mode func at SS whose setup checks at cin_valid are 20 ps late
+lines = (views / "tess_func_SS.lib").read_text().splitlines(keepends=True)
+inside = later = False
+shifted = 0
+for index, line in enumerate(lines):
+    if re.match(r'\s*pin\("cin_valid"\)', line):
+        inside = True
+    elif inside and re.match(r'\s*pin\(', line):
+        break
+    if inside and "timing_type" in line:
+        later = "setup_rising" in line
+    table = re.match(r'(\s*(?:values\()?)"([-\d.,e+ ]+)"(.*)$', line, re.S)
+    if inside and later and table:
+        numbers = ",".join(f"{float(value) + 20:g}" for value in table.group(2).split(","))
+        lines[index] = f'{table.group(1)}"{numbers}"{table.group(3)}'
+        shifted += 1
+if not shifted:
+    sys.exit("views_cases: no setup check at cin_valid")
+(out / "tess_func_SS_late.lib").write_text("".join(lines))
+print(f"bad copies in {out}: pin moved, pin covered, port renamed, net {dropped} dropped, {shifted} rows of setup 20 ps late")
