@@ -137,3 +137,16 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n"]
 reason = "scan_mode bypasses the reset synchronizer, and the tester drives core_rst_n in step with the test clock"
+
+# the abstract, the timing models and the integration tables, as make views writes them and make views-update copies them
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.rst"
+built = "build/views/*.rst"
