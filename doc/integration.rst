@@ -1,27 +1,62 @@
 Integration notes
 =================
 
-``tess`` is one of the four tessellators of the geometry front end. It abuts path transform on its west edge, faces raster setup across a channel on its east edge, and sits on the register ring along its north edge. These notes collect what the top level must provide and may rely on; the ports, formats and registers are in the interface document.
+``tess`` is one of the four tessellators of the geometry front end. It abuts path transform on its west edge, faces raster setup across a channel on its east edge, and sits on the register ring along its north edge. These notes are the top level's reference for placing, timing, powering and testing the block from its hand-off views. The ports, formats, registers and resets are specified in the Interface document.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The block is a 2:1 rectangle, long side east-west, with the curve input on the west edge, the vertex output on the east edge, the ring, clocks and resets on the north edge over the lane region, and the scan ports on the south edge. Signals use M1 to M7, and M8 and M9 carry power only. The block is fed at its M9 power pins, straps of 1.6 um at a 10.8 um pitch that run the full height of the die. The outline is fixed at RTL freeze: 273.78 x 136.89 um.
+The block is a hard macro of 273.78 x 136.89 um, long side east-west, fixed at RTL freeze. Signals use M1 to M7, and M8 and M9 carry the supply only. Every signal pin is a rectangle 0.024 um wide and 0.084 um deep at the die edge: on M4 on the west and east edges, on M5 on the north and south edges. The table below is generated from the final DEF and the SDC views by ``make views`` and committed in ``views/pins.rst``. Positions are the pin centres along their edge, from the die's south-west corner. Budgets are the external delays of each mode in ps, minimum to maximum, counted from the mean arrival of the pin's clock at the block's registers (see Clocks). Inputs are driven by a BUFx4 of the kit and outputs carry 10 fF.
 
-Clocks and resets
------------------
+.. include:: ../views/pins.rst
 
-``core_clk`` runs at 1.45 GHz and ``ring_clk`` at 200 MHz, with no phase relation between them. Port budgets count from the mean arrival of ``core_clk`` at the block's registers, so the top level balances its own registers against that mean, not against the clock pin. In run ``route-8`` that mean lies 242 ps after the ``core_clk`` pin at the slow corner and 157 ps at the fast one, with the registers on port paths within 10 ps of it; ``ring_clk``'s lies 66 ps and 42 ps after its pin. The block's timing views carry these latencies.
+``core_rst_n`` has an external delay of 0 ps against the mean arrival and, inside the block, a bound of one ``core_clk`` period to its synchronizer that ignores clock latency and has no hold check. In mode ``func`` the scan ports keep their hold check and have no setup check. ``scan_en`` and ``scan_mode`` are held by each mode (0 in ``func``, 1 in ``shift``) and have no budget.
 
-``core_rst_n`` may be asserted at any time and is synchronized inside the block on both edges. It must stay low for at least 20 ns with both clocks running. ``ring_rst_n`` comes with the ring's commands and is sampled on ``ring_clk``.
+Supply
+------
 
-Latency bound
--------------
+The block is fed at its M9 pins only: 25 ``VDD`` and 26 ``VSS`` straps, 1.6 um wide at a 10.8 um pitch, alternating, running from y = 1.071 um to 135.819 um. The top level's grid lands on these straps. The block's own M8 straps lie under them, so the abstract closes M8 over the whole block.
+
+The static IR-drop limit of 2% per rail is the block's share of the chip's budget. The top level's drop up to the M9 pins adds to it and must fit in what the chip's budget leaves. Sign-off run ``signoff-6`` found 1.08% on ``VDD`` and 1.13% on ``VSS`` at the workload's power, analysed statically with ideal sources at every M9 pin shape. It is an estimate, because the register file has a typical view only (see Power).
+
+Clocks
+------
+
+``core_clk`` runs at 1.45 GHz (689.655 ps) and ``ring_clk`` at 200 MHz, with no phase relation between them. In mode ``shift`` both run at 100 MHz. Port budgets count from the mean arrival of each clock at the block's registers, so the top level balances its own registers against that mean, not against the clock pin. The timing models carry the latency in their arcs.
+
+The table gives the mean arrival after the clock pin at each corner, with the pin driven by a BUFx4. The column of the sign-off of record is renewed with each new sign-off of record. The clock check measures the tree as built, without derates, and does not run at TT.
+
+========== ====== ============================= ================================================
+clock      corner clock check, ``route-8`` (ps) sign-off of record, ``signoff-6`` on ``route-8`` (ps)
+========== ====== ============================= ================================================
+core_clk   SS     242                           236.4
+core_clk   TT     not run                       182.2
+core_clk   FF     157                           154.0
+ring_clk   SS     66                            63.5
+ring_clk   TT     not run                       48.2
+ring_clk   FF     42                            40.4
+========== ====== ============================= ================================================
+
+In ``signoff-6`` the registers on port paths lie within 6.4 ps (SS), 7.2 ps (TT) and 9.3 ps (FF) of the ``core_clk`` mean, and within 1.2 ps of the ``ring_clk`` mean. Every data port goes straight into or out of a register (the Interface document, Ports), so the register files, which are clocked ahead of the registers, are on no port path.
+
+Resets
+------
+
+Both clocks must run during a reset of either domain. The reset behaviour is in the Interface document (Resets).
+
+=============== ======================== ================== ====================================================
+reset           clock                    asserted           minimum low time
+=============== ======================== ================== ====================================================
+``core_rst_n``  none, synchronized       at any time        4 ``ring_clk`` cycles (20 ns)
+``ring_rst_n``  ``ring_clk``, sampled    with ring commands 1 ``ring_clk`` cycle, low at one rising edge
+=============== ======================== ================== ====================================================
+
+``core_rst_n`` is synchronized on both edges by two flip-flops on ``core_clk``. In mode ``shift`` ``scan_mode`` bypasses the synchronizer, and the tester drives ``core_rst_n`` in step with the test clock.
+
+Latency and throughput
+----------------------
 
 With the east port ready, the first vertex of a curve leaves at most 64 cycles after the later of the curve's acceptance and the departure of the previous curve's last vertex. A curve that arrives at an idle block meets 64 cycles from its acceptance. A curve that arrives behind others also waits for their vertices, at LANES vertices a cycle, and that wait has no bound inside the block: a curve behind one of count 1,024 waits about 340 cycles at three lanes. Raster setup's bin scheduler must take the bound in this form.
-
-Throughput
-----------
 
 With the east port ready and curves waiting, the block sends one vertex per lane per cycle, whatever the mix of counts. Curves of count 1 give two vertices each, so a stream of them is limited by the west port's one curve a cycle to two vertices a cycle.
 
@@ -30,14 +65,92 @@ Configuration
 
 The block executes ring commands whose hop count is 0 when they reach it, and decrements the count of every other command. After any reset the ring registers hold legal values, and ``cin_ready`` stays low after a core reset until the configuration has crossed into the core. The ring master should read STATUS until bit 1 is low before it relies on a new configuration.
 
+Timing models
+-------------
+
+Each Liberty view is one cell ``tess`` for one mode at one corner: ``func`` at SS, TT and FF, and ``shift`` at SS and FF. Each is written in a session of its own from the routed netlist with its extracted parasitics, because with several corners loaded a fast view takes the slow clock-to-output. The constraints it is written from have no driving cells, since a driver on the clock port would be counted into every arc. Setup and hold arcs at the inputs and clock-to-output arcs count from the clock pins, with the tree's latency in them.
+
+The top level times the models as follows:
+
+* Its own 5% derates apply to the models. The setup and hold arcs already hold the block's derates, and a cell-delay derate does not touch them. The clock-to-output arcs are at nominal delay and need the derate: without it the outputs read about 20 ps better than the routed block at SS.
+* Each input gets the top level's real driver and each output its real load. The models have no driver folded in.
+* The clock crossings and the cuts of the SDC views are applied at the top level as in the block (see Views).
+
+``make views-check`` times each model in a one-instance wrapper under its mode's port budgets, moved to the clock pin by the arrival of the block's reference register, and compares every port's setup and hold slack with the routed block's at that corner. The block is timed there without reconvergence credit, because the top level's registers share no part of the block's tree. The tolerance is 5 ps. A model takes each input's wire as a lumped pin capacitance, so the driver's delay and slew into the block differ from those into the routed RC network, and the table lookups interpolate. That gave up to 2.75 ps on ``route-8``, and 5 ps is about twice that, under 1% of the ``core_clk`` period.
+
+========== ===================== ===================== ============================
+model      least setup slack     least hold slack      largest difference
+           block / model (ps)    block / model (ps)    setup / hold (ps)
+========== ===================== ===================== ============================
+func SS    26.28 / 26.18         36.16 / 35.92         -2.75 / +2.37
+func TT    111.04 / 110.94       18.14 / 17.95         -2.42 / +2.32
+func FF    150.94 / 150.86       7.89 / 7.72           -2.35 / +2.28
+shift SS   7485.28 / 7485.44     36.16 / 35.92         -2.75 / +2.37
+shift FF   7732.84 / 7732.95     7.89 / 7.72           -2.35 / +2.28
+========== ===================== ===================== ============================
+
+These are the port slacks of ``route-8`` with the models of ``make views``. A positive difference is a model that reads better than the block: the largest, +2.37 ps, is the hold check of ``cin_tag[1]``, where the block has 53 ps. The least slacks are at ``vout_ready``, ``ring_in_data[39]`` and ``ring_rst_n``.
+
+What the models leave out, and why it is safe:
+
+* Exceptions with ``-to`` or ``-through``, which the model writer does not keep: the setup cut to ``scan_out`` in mode ``func``, and the bounds and hold cuts between the two clocks. A model without them holds the arc that the exception would have removed or relaxed, which times tighter, never looser. Every port path stays within its own clock, and the SDC views carry all of these exceptions for the top level's constraints.
+* The bound on ``core_rst_n``, which ignores clock latency. The model's setup check at ``core_rst_n`` counts from the clock pin with the tree's latency in it, so it reads 215 ps (SS), 169 ps (TT) and 145 ps (FF) more slack than the block's own bound on ``route-8``. The block meets that bound by itself with 366 ps at SS, and the top level needs only to hold ``core_rst_n`` low for its minimum time.
+* Reconvergence credit inside the block. The block's own port slacks, timed against a reference register that shares the tree's trunk with the port registers, include up to 13 ps at outputs for setup and 25 ps for hold at SS. The models include none, as the top level's own timing of the block gets none.
+* Power. The models hold no power tables, and the block's power is the sign-off figure below.
+
 Power
 -----
 
-At three lanes the block holds 32 SRAM macros of 128 x 64 bits; at LANES = 1, the configuration laid out now, it holds 24. Power analysis counts 2.5 mW per macro at full rate. The static IR-drop limit of 2% per rail is the block's share; the top level's own drop adds to it.
+Sign-off run ``signoff-6`` gives 314.5 mW for the workload test of the testbench, in mode ``func`` at TT with activity from a run without cell delays, so glitch power is left out. The register files take 250.5 mW of it: each counts its own Liberty power, about 7.9 mW at the workload, and the power check adds ``power.macro_mw`` of the locked limits, 2.5 mW a macro, so each counts about 10.4 mW. The 24 register files have a typical view only, with the fakeregfile's power tables, so the power and the IR drop are estimates. The clock tree takes 14.6 mW, the registers 31.9 mW and the logic 17.5 mW.
 
-Views and scan
---------------
+Scan
+----
 
-``make views`` writes the views that the top level reads: the GDS, an abstract LEF, Liberty timing models at the slow and the fast corner, each written in a session of its own from constraints without driving cells, the netlist, a SPEF per corner and the SDC. The kit's macro has no layout, so the GDS holds an empty cell in its place.
+Mode ``shift`` holds ``scan_en`` and ``scan_mode`` high. Every flop but the two of the core reset synchronizer is a scan flop whose output is QN only, so each chain inverts at every flop, and ``scan_out[i]`` gives the bit shifted into ``scan_in[i]`` L edges earlier, inverted where the chain's length L is odd. Chains 0 to 7 shift on ``core_clk`` and chain 8 on ``ring_clk``. No chain mixes clocks, so none needs a lockup latch.
 
-Mode ``shift`` holds ``scan_en`` and ``scan_mode`` high. Each of the nine chains inverts at every flop, so ``scan_out[i]`` gives the bit shifted in L cycles earlier, inverted where L is odd. Chains 0 to 7 shift on ``core_clk`` and chain 8 on ``ring_clk``. The lengths and order of each layout are in its ``scan_chains.txt``, which the tester's patterns need.
+The chains are stitched by location after the first global placement by ``flow/scan_stitch.tcl``, which writes their order, lengths and inversions to ``scan_chains.txt`` beside the layout's results. ``make views`` copies that file into the views, and the tester's patterns are built from it. The lengths of the present layout, generated into ``views/scan.rst``:
+
+.. include:: ../views/scan.rst
+
+Approved cell list
+------------------
+
+The block uses only the approved cells of the kit: no cell of fractional drive, no AND, OR, NAND or NOR of four inputs or more, no AO, OA, AOI or OAI of more than four, and an SLVT share of at most 28%. The list is derived from the installed kit by ``scripts/approved_cells.tcl``, which the views carry with its output and the command that runs it::
+
+    tclsh approved_cells.tcl $FLOW_HOME/platforms/asap7 cells
+
+It writes ``dont_use.txt`` (the removed cells), ``removed.txt`` (each with its reason), ``approved_LVT.txt``, ``approved_RVT.txt``, ``approved_SLVT.txt`` and ``physical.txt`` (taps, fillers and decaps, which stay allowed). The top level gives ``dont_use.txt`` to its synthesis as cells not to use and to its layout flow as ``DONT_USE_CELLS``, and checks its netlists and GDS against the approved lists and the SLVT share. ``make views`` runs the script again on the installed kit and stops if it gives another list than the one the block was built with. The block also bars DFFHQx4 for a reason of its own (it has no scan twin), which is not part of the list.
+
+Views
+-----
+
+``make views VIEWS_RUN=route-N`` writes every view into ``build/views/`` from the layout of the sign-off of record, with a manifest that gives each file's size and SHA-256, the layout's run and commit from the run table, and the commit that wrote the views. The abstract, the timing models and the two tables above are also committed in ``views/``, and sign-off compares them with a fresh build. The GDS, netlists and SPEF are built only.
+
+======================== =================================================== ===================================================
+file                     contents                                            left out
+======================== =================================================== ===================================================
+``tess.gds``             the final layout                                    the register files, which are the kit's empty cell
+                                                                             (the fakeregfile has no layout)
+``tess.lef``             size, every pin with its layer and shape as in the  the block's own shapes, which the closed layers
+                         final DEF, M9 supply pins, M1 to M7 closed with a   stand for, the cut layers and antenna figures
+                         window at each pin, M8 closed
+``tess_MODE_CORNER.lib`` timing models, above                                see Timing models
+``tess.v``               final netlist, proved equal to the RTL              taps, fillers, decaps and supply pins
+``tess_physical.v``      final netlist with every instance and supply pin    nothing
+``tess_SS.spef`` and     parasitics of the routed block at each corner       nothing: the kit's extraction rules hold one model,
+TT, FF                                                                       so the three give every net the same capacitance
+``tess_func.sdc``,       each mode's constraints as the timer wrote them     nothing (each port budget names a register of the
+``tess_shift.sdc``       after reading ``constraints/tess.sdc``, with no     block as its reference pin)
+                         other file and no mode variable
+``scan_chains.txt``      chain order, lengths and inversions                 nothing
+``approved/``            the set-up script, its lists and its command        nothing
+``signoff.txt``          the verdict and each check's line and figures of    the sign-off's own logs (the report must be of this
+                         the whole sign-off run on this layout               DEF and GDS, or the target stops)
+======================== =================================================== ===================================================
+
+The SDC views name the input drivers without a library, so that each corner takes its own. ``make views-check`` holds the views to the layout: the LEF's pins equal the final DEF's and the netlist's ports and no obstruction covers a pin, each model agrees with the routed block as above, each SDC reads on the final netlist with no unmatched object at every corner of its mode, and each SPEF annotates every net with a load. ``make views-check-cases`` shows the check refusing a moved pin, a covered pin, a renamed port, a dropped net and a setup check made 20 ps late.
+
+What was not run
+----------------
+
+Metal fill was not run, because the platform gives ASAP7 no fill rules. Antenna checks were not run, because the kit has no antenna rules, and the abstract has no antenna figures for the top level to check against. The register file has no layout, so DRC and LVS saw it only as its LEF pins, and the kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. The DRC deck ran on 79 of the die's 392 windows in ``signoff-6``. The block is one flat level, so flat timing across a hierarchy does not apply inside it. Flat timing of a top level with this block's netlist and SPEF has not been run.
