@@ -29,8 +29,9 @@ model_corner = $(word 2,$(subst _, ,$(1)))
 # one session for each view, its log kept beside the others
 views_session = $(LAYOUT_REPORT) $(ROOT)/flow/$(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -20 $(VIEWS_WORK)/$(2).log; exit 1; }
 
-VIEWS_FILES := tess.gds tess.v tess_physical.v tess.lef $(VIEWS_MODELS:%=tess_%.lib) $(VIEWS_CORNERS:%=tess_%.spef) \
-	$(VIEWS_MODES:%=tess_%.sdc) scan_chains.txt pins.rst scan.rst signoff.txt approved/dont_use.txt
+# the sign-off results first, so that views of a layout without a whole sign-off run stop at once
+VIEWS_FILES := signoff.txt tess.gds tess.v tess_physical.v tess.lef $(VIEWS_MODELS:%=tess_%.lib) $(VIEWS_CORNERS:%=tess_%.spef) \
+	$(VIEWS_MODES:%=tess_%.sdc) scan_chains.txt pins.rst scan.rst approved/dont_use.txt
 
 views: $(addprefix $(VIEWS)/,$(VIEWS_FILES))
 	$(PYTHON) $(ROOT)/flow/views_record.py manifest $(VIEWS) --root $(ROOT) --run "$(VIEWS_RUN)" --odb $(FINAL_ODB)
