@@ -75,6 +75,7 @@ The top level times the models as follows:
 * Its own 5% derates apply to the models. The setup and hold arcs already hold the block's derates, and a cell-delay derate does not touch them. The clock-to-output arcs are at nominal delay and need the derate: without it the outputs read about 20 ps better than the routed block at SS.
 * Each input gets the top level's real driver and each output its real load. The models have no driver folded in.
 * The clock crossings and the cuts of the SDC views are applied at the top level as in the block (see Views).
+* One mode's models are read together, one for each corner. The ``func`` models have no setup arcs at ``scan_in``, which mode ``func`` cuts, while the ``shift`` models have them, so a session that mixes the modes finds arcs missing between its corners.
 
 ``make views-check`` times each model in a one-instance wrapper under its mode's port budgets, moved to the clock pin by the arrival of the block's reference register, and compares every port's setup and hold slack with the routed block's at that corner. The block is timed there without reconvergence credit, because the top level's registers share no part of the block's tree. The tolerance is 5 ps. A model takes each input's wire as a lumped pin capacitance, so the driver's delay and slew into the block differ from those into the routed RC network, and the table lookups interpolate. That gave up to 2.75 ps on ``route-8``, and 5 ps is about twice that, under 1% of the ``core_clk`` period.
 
