@@ -42,7 +42,7 @@ In ``signoff-6`` the registers on port paths lie within 6.4 ps (SS), 7.2 ps (TT)
 Resets
 ------
 
-Both clocks must run during a reset of either domain. The reset behaviour is in the Interface document (Resets).
+Both clocks must run during a reset of either domain. The minimum lengths below are those of the Interface document (Resets), which gives what each reset does.
 
 =============== ======================== ================== ====================================================
 reset           clock                    asserted           minimum low time
@@ -53,17 +53,10 @@ reset           clock                    asserted           minimum low time
 
 ``core_rst_n`` is synchronized on both edges by two flip-flops on ``core_clk``. In mode ``shift`` ``scan_mode`` bypasses the synchronizer, and the tester drives ``core_rst_n`` in step with the test clock.
 
-Latency and throughput
+Behaviour at the ports
 ----------------------
 
-With the east port ready, the first vertex of a curve leaves at most 64 cycles after the later of the curve's acceptance and the departure of the previous curve's last vertex. A curve that arrives at an idle block meets 64 cycles from its acceptance. A curve that arrives behind others also waits for their vertices, at LANES vertices a cycle, and that wait has no bound inside the block: a curve behind one of count 1,024 waits about 340 cycles at three lanes. Raster setup's bin scheduler must take the bound in this form.
-
-With the east port ready and curves waiting, the block sends one vertex per lane per cycle, whatever the mix of counts. Curves of count 1 give two vertices each, so a stream of them is limited by the west port's one curve a cycle to two vertices a cycle.
-
-Configuration
--------------
-
-The block executes ring commands whose hop count is 0 when they reach it, and decrements the count of every other command. After any reset the ring registers hold legal values, and ``cin_ready`` stays low after a core reset until the configuration has crossed into the core. The ring master should read STATUS until bit 1 is low before it relies on a new configuration.
+The behaviour that the top level must allow for at the ports is specified in the Interface document: the handshakes and the throughput (Flow control and throughput), the bound on a curve's first vertex that raster setup's bin scheduler must take in its stated form (Latency), the ring protocol and its hop count (Register ring), and when a new configuration applies (Configuration transfer).
 
 Timing models
 -------------
