@@ -1,30 +1,53 @@
 # views of the finished block for the top level, from the flow's final database
 
-.PHONY: views views-gds views-lef views-lib-slow views-lib-fast views-netlist views-spef views-sdc
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-approved views-tables views-signoff views-update \
+	views-check views-check-cases
 
 VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
 FINAL_ODB ?= $(RESULTS)/6_final.odb
-FINAL_SDC ?= $(RESULTS)/6_final.sdc
+FINAL_DEF ?= $(RESULTS)/6_final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
-
-# rcx on the routed database, or estimate from the placement where there is no routing yet
-VIEWS_EXTRACTION ?= rcx
+SIGNOFF_REPORT ?= $(BUILD)/signoff/tess/report.json
 VIEWS_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
-views_libs_slow = $(SLOW_LIB_FILES)
-views_libs_fast = $(FAST_LIB_FILES)
+# the layout's run as the run table names it, which the manifest records
+VIEWS_RUN ?=
 
-views: views-gds views-lef views-lib-slow views-lib-fast views-netlist views-spef views-sdc
+# sign-off's corners, and the models of each mode
+TYPICAL_LIB_FILES := $(call corner_libs,TT)
+views_libs_SS = $(SLOW_LIB_FILES)
+views_libs_TT = $(TYPICAL_LIB_FILES)
+views_libs_FF = $(FAST_LIB_FILES)
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_MODELS := func_SS func_TT func_FF shift_SS shift_FF
+model_mode = $(word 1,$(subst _, ,$(1)))
+model_corner = $(word 2,$(subst _, ,$(1)))
+
+# one session for each view, its log kept beside the others
+views_session = $(LAYOUT_REPORT) $(ROOT)/flow/$(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -20 $(VIEWS_WORK)/$(2).log; exit 1; }
+
+# the sign-off results first, so that views of a layout without a whole sign-off run stop at once
+VIEWS_FILES := signoff.txt tess.gds tess.v tess_physical.v tess.lef $(VIEWS_MODELS:%=tess_%.lib) $(VIEWS_CORNERS:%=tess_%.spef) \
+	$(VIEWS_MODES:%=tess_%.sdc) scan_chains.txt pins.rst scan.rst approved/dont_use.txt
+
+views: $(addprefix $(VIEWS)/,$(VIEWS_FILES))
+	$(PYTHON) $(ROOT)/flow/views_record.py manifest $(VIEWS) --root $(ROOT) --run "$(VIEWS_RUN)" --odb $(FINAL_ODB)
+	cat $(VIEWS)/manifest.txt
 
 views-gds: $(VIEWS)/tess.gds
 views-lef: $(VIEWS)/tess.lef
-views-lib-slow: $(VIEWS)/tess_slow.lib
-views-lib-fast: $(VIEWS)/tess_fast.lib
-views-netlist: $(VIEWS)/tess.v
-views-spef: $(VIEWS)/tess_slow.spef $(VIEWS)/tess_fast.spef
-views-sdc: $(VIEWS)/tess.sdc
+views-lib: $(VIEWS_MODELS:%=$(VIEWS)/tess_%.lib)
+views-netlist: $(VIEWS)/tess.v $(VIEWS)/tess_physical.v
+views-spef: $(VIEWS_CORNERS:%=$(VIEWS)/tess_%.spef)
+views-sdc: $(VIEWS_MODES:%=$(VIEWS)/tess_%.sdc)
+views-approved: $(VIEWS)/approved/dont_use.txt
+views-tables: $(VIEWS)/pins.rst $(VIEWS)/scan.rst
+views-signoff: $(VIEWS)/signoff.txt
 
+# layout and netlists
 $(VIEWS)/tess.gds: $(FINAL_GDS)
 	mkdir -p $(VIEWS)
 	cp $< $@
@@ -33,39 +56,131 @@ $(VIEWS)/tess.v: $(FINAL_NETLIST)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/tess.sdc: $(FINAL_SDC)
+$(VIEWS)/tess_physical.v: $(FINAL_ODB)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	FINAL_ODB=$< VIEWS_NETLIST=$@ $(call views_session,views_netlist.tcl,netlist)
+	grep -q '^module tess' $@
+
+$(VIEWS)/tess.lef: $(FINAL_ODB) $(ROOT)/flow/views_lef.tcl
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	FINAL_ODB=$< VIEWS_LEF=$@ MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+		$(call views_session,views_lef.tcl,lef)
+	tail -1 $(VIEWS_WORK)/lef.log
+
+# parasitics of each corner
+$(VIEWS)/tess_%.spef: $(FINAL_ODB)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	LIB_FILES="$(views_libs_$*)" FINAL_ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(VIEWS_RCX_RULES) CORNER_NAME=$* \
+		VIEWS_SPEF=$@ $(call views_session,views_spef.tcl,spef_$*)
+	grep -q '^\*D_NET' $@
+
+# constraints of each mode as the timer reads them, for every corner
+$(VIEWS)/tess_%.sdc: $(ROOT)/constraints/tess.sdc $(VIEWS_CORNERS:%=$(VIEWS)/tess_%.spef)
+	CORNER_NAMES="$(VIEWS_CORNERS)" $(foreach corner,$(VIEWS_CORNERS),LIB_FILES_$(corner)="$(views_libs_$(corner))" \
+		SPEF_FILE_$(corner)=$(VIEWS)/tess_$(corner).spef) FINAL_ODB=$(FINAL_ODB) SDC_FILE=$< SIGNOFF_MODE=$* \
+		VIEWS_SDC=$@ $(call views_session,views_sdc.tcl,sdc_$*)
+	grep -q '^create_clock' $@
+	! grep -q 'set_driving_cell -library' $@
+
+# scan chains as stitched, which the tester's patterns need
+$(VIEWS)/scan_chains.txt: $(RESULTS)/scan_chains.txt
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/tess.lef: $(FINAL_ODB)
-	mkdir -p $(VIEWS)
-	printf '%s\n' 'read_db $(FINAL_ODB)' 'write_abstract_lef -bloat_occupied_layers $@' > $(VIEWS)/lef.tcl
-	$(LAYOUT_REPORT) $(VIEWS)/lef.tcl > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
-	grep -q '^MACRO tess$$' $@
+# pin and scan tables of the integration notes
+$(VIEWS)/pins.rst: $(FINAL_DEF) $(VIEWS_MODES:%=$(VIEWS)/tess_%.sdc) $(ROOT)/flow/views_tables.py
+	$(PYTHON) $(ROOT)/flow/views_tables.py pins $(FINAL_DEF) $(VIEWS_MODES:%=$(VIEWS)/tess_%.sdc) $@
 
-# the kit's extraction rules hold one model, so both corners take model 0 and their files carry the same parasitics
-$(VIEWS)/tess_%.spef: $(FINAL_ODB)
+$(VIEWS)/scan.rst: $(RESULTS)/scan_chains.txt $(ROOT)/flow/views_tables.py
 	mkdir -p $(VIEWS)
-	printf '%s\n' $(foreach lib,$(views_libs_$*),'read_liberty $(lib)') 'read_db $(FINAL_ODB)' \
-		$(if $(filter rcx,$(VIEWS_EXTRACTION)),\
-			'define_process_corner -ext_model_index 0 $*' \
-			'extract_parasitics -ext_model_file $(VIEWS_RCX_RULES)' \
-			'write_spef $@',\
-			'source $(PLATFORM_DIR)/setRC.tcl' \
-			'estimate_parasitics -placement -spef_file $@') > $(VIEWS)/spef_$*.tcl
-	$(LAYOUT_REPORT) $(VIEWS)/spef_$*.tcl > $(VIEWS)/spef_$*.log 2>&1 || { tail -20 $(VIEWS)/spef_$*.log; exit 1; }
-	grep -q '^\*D_NET' $@
+	$(PYTHON) $(ROOT)/flow/views_tables.py scan $< $@
 
-# a driving cell on the inputs would be folded into the model's input arcs, and the top level gives its own
-$(VIEWS)/tess_model.sdc: $(FINAL_SDC)
-	mkdir -p $(VIEWS)
+# a driving cell on the inputs would be folded into the model's arcs, the clock port's into every one of them
+$(VIEWS_WORK)/tess_model.sdc: $(ROOT)/constraints/tess.sdc
+	mkdir -p $(VIEWS_WORK)
 	sed '/^set_driving_cell /d' $< > $@
+	test $$(diff $< $@ | grep -c '^<') -eq 1
 	! grep -q 'set_driving_cell' $@
 
-$(VIEWS)/tess_%.lib: $(VIEWS)/tess_%.spef $(VIEWS)/tess_model.sdc $(FINAL_ODB)
-	printf '%s\n' $(foreach lib,$(views_libs_$*),'read_liberty $(lib)') 'read_db $(FINAL_ODB)' \
-		'read_sdc $(VIEWS)/tess_model.sdc' 'read_spef $(VIEWS)/tess_$*.spef' \
-		'write_timing_model -library_name tess_$* -cell_name tess $@' > $(VIEWS)/lib_$*.tcl
-	$(LAYOUT_REPORT) $(VIEWS)/lib_$*.tcl > $(VIEWS)/lib_$*.log 2>&1 || { tail -20 $(VIEWS)/lib_$*.log; exit 1; }
+# a timing model for each mode and corner, each in a session of its own
+$(foreach model,$(VIEWS_MODELS),$(eval $(VIEWS)/tess_$(model).lib: $(VIEWS)/tess_$(call model_corner,$(model)).spef))
+$(VIEWS)/tess_%.lib: $(FINAL_ODB) $(VIEWS_WORK)/tess_model.sdc
+	LIB_FILES="$(views_libs_$(call model_corner,$*))" FINAL_ODB=$< SPEF_FILE=$(VIEWS)/tess_$(call model_corner,$*).spef \
+		MODEL_SDC=$(VIEWS_WORK)/tess_model.sdc SIGNOFF_MODE=$(call model_mode,$*) CORNER_NAME=$(call model_corner,$*) \
+		VIEWS_LIB=$@ $(call views_session,views_model.tcl,lib_$*)
 	grep -q 'cell *( *"\?tess"\? *)' $@
 	grep -q 'related_pin : "core_clk"' $@
+
+# the approved list as the top level derives it from the installed kit, which must give the block's own list
+$(VIEWS)/approved/dont_use.txt: $(ROOT)/scripts/approved_cells.tcl $(CELLS_DIR)/dont_use.txt
+	rm -rf $(VIEWS)/approved
+	mkdir -p $(VIEWS)/approved $(VIEWS_WORK)
+	cp $< $(VIEWS)/approved/
+	cd $(VIEWS)/approved && tclsh approved_cells.tcl $(PLATFORM_DIR) . > $(VIEWS_WORK)/approved.log
+	for file in $$(cd $(CELLS_DIR) && ls); do \
+		cmp -s $(CELLS_DIR)/$$file $(VIEWS)/approved/$$file || { echo "$$file: the installed kit gives another list than the block's"; exit 1; }; \
+	done
+	printf '%s\n' 'tclsh approved_cells.tcl $$FLOW_HOME/platforms/asap7 .' > $(VIEWS)/approved/command.txt
+
+# verdict and figures of the whole sign-off run on this layout
+$(VIEWS)/signoff.txt: $(FINAL_DEF) $(FINAL_GDS) FORCE
+	mkdir -p $(VIEWS)
+	$(PYTHON) $(ROOT)/flow/views_record.py signoff $(SIGNOFF_REPORT) $@ --root $(ROOT) --def $(FINAL_DEF) --gds $(FINAL_GDS)
+
+.PHONY: FORCE
+FORCE:
+
+# the abstract, the timing models and the tables are committed, and sign-off compares them with a fresh build
+views-update: $(VIEWS)/tess.lef $(VIEWS_MODELS:%=$(VIEWS)/tess_%.lib) $(VIEWS)/pins.rst $(VIEWS)/scan.rst
+	mkdir -p $(ROOT)/views
+	cp $^ $(ROOT)/views/
+
+# checks of the views against the final layout, each step in a session of its own
+VIEWS_CHECK := $(BUILD)/views_check
+# a model's port slack may differ from the block's by this much (ps)
+VIEWS_MODEL_TOLERANCE ?= 5
+
+views_check_pins = $(PYTHON) $(ROOT)/scripts/check_views.py pins --lef $(1) --def $(FINAL_DEF) --netlist $(VIEWS)/tess.v
+
+# constraints $(2) and parasitics $(3) on the final netlist at corner $(1), logged in $(4)
+views_check_netlist = mkdir -p $(dir $(4)) && VIEWS_CHECK_STEP=netlist LIB_FILES="$(views_libs_$(1))" \
+	NETLIST_FILE=$(VIEWS)/tess.v SDC_FILE=$(2) SPEF_FILE=$(3) $(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4) 2>&1; \
+	$(PYTHON) $(ROOT)/scripts/check_views.py netlist $(4)
+
+# model $(2) in a wrapper against the routed block, in mode $(1) at corner $(3); work files start with $(4)
+views_check_model = mkdir -p $(dir $(4)) && { \
+	VIEWS_CHECK_STEP=block LIB_FILES="$(views_libs_$(3))" FINAL_ODB=$(FINAL_ODB) SPEF_FILE=$(VIEWS)/tess_$(3).spef \
+		SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=$(1) OUT=$(4)_block \
+		$(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4)_block.log 2>&1 && \
+	$(PYTHON) $(ROOT)/scripts/check_views.py wrapper --netlist $(VIEWS)/tess.v --sdc $(4)_block.sdc \
+		--clocks $(4)_block.txt --verilog $(4)_wrapper.v --wrapper-sdc $(4)_wrapper.sdc; } || exit 2; \
+	VIEWS_CHECK_STEP=model LIB_FILES="$(views_libs_$(3))" MODEL_FILE=$(2) WRAPPER_VERILOG=$(4)_wrapper.v \
+		WRAPPER_SDC=$(4)_wrapper.sdc OUT=$(4)_model $(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4)_model.log 2>&1; \
+	$(PYTHON) $(ROOT)/scripts/check_views.py slacks --block $(4)_block.slacks --model $(4)_model.slacks \
+		--sdc $(4)_block.sdc --netlist $(VIEWS)/tess.v --tolerance $(VIEWS_MODEL_TOLERANCE)
+
+views-check: views-check-pins $(VIEWS_MODELS:%=views-check-netlist-%) $(VIEWS_MODELS:%=views-check-model-%)
+
+views-check-pins:
+	$(call views_check_pins,$(VIEWS)/tess.lef)
+
+views-check-netlist-%:
+	$(call views_check_netlist,$(call model_corner,$*),$(VIEWS)/tess_$(call model_mode,$*).sdc,$(strip \
+		$(VIEWS)/tess_$(call model_corner,$*).spef),$(VIEWS_CHECK)/netlist_$*.log)
+
+views-check-model-%:
+	$(call views_check_model,$(call model_mode,$*),$(VIEWS)/tess_$*.lib,$(call model_corner,$*),$(VIEWS_CHECK)/$*)
+
+# bad copies of the views, each of which the check must refuse (exit 1), and a missing view (exit 2)
+VIEWS_CASES := $(CHECK_CASES)/views
+
+views-check-cases:
+	$(PYTHON) $(ROOT)/tests/cases/views_cases.py $(VIEWS) $(VIEWS_CASES)
+	$(call views_check_pins,$(VIEWS_CASES)/tess_moved_pin.lef); test $$? -eq 1
+	$(call views_check_pins,$(VIEWS_CASES)/tess_covered_pin.lef); test $$? -eq 1
+	$(call views_check_pins,$(VIEWS_CASES)/missing.lef); test $$? -eq 2
+	$(call views_check_netlist,SS,$(VIEWS_CASES)/tess_func_renamed.sdc,$(VIEWS)/tess_SS.spef,$(VIEWS_CASES)/netlist_sdc.log); \
+		test $$? -eq 1
+	$(call views_check_netlist,SS,$(VIEWS)/tess_func.sdc,$(VIEWS_CASES)/tess_SS_dropped.spef,$(VIEWS_CASES)/netlist_spef.log); \
+		test $$? -eq 1
+	$(call views_check_model,func,$(VIEWS_CASES)/tess_func_SS_late.lib,SS,$(VIEWS_CASES)/model); test $$? -eq 1
