@@ -175,7 +175,7 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = $(ROOT)/signoff/tess.toml
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: ci signoff model-test bench signoff-source signoff-early floorplan-check-final digests
+.PHONY: ci signoff release model-test bench signoff-source signoff-early signoff-rebuilt floorplan-check-final digests
 
 model-test:
 	$(PYTHON) $(ROOT)/model/test_model.py
@@ -200,15 +200,31 @@ LAYOUT_CHECKS = cells-check cells-check-cases floorplan-check floorplan-check-fi
 floorplan-check-final:
 	$(MAKE) floorplan-check FLOORPLAN_DEF=$(RESULTS)/6_final.def
 
+# the views that sign-off compares with the committed ones, and those that the views check reads
+VIEWS_BUILT = views-lef views-lib views-tables views-netlist views-sdc views-spef
+
 ci: model-test signoff-source bench-lanes
 	$(MAKE) $(LAYOUT_STAGES)
-	$(MAKE) -k $(LAYOUT_CHECKS) signoff-early
+	$(MAKE) $(VIEWS_BUILT)
+	$(MAKE) -k $(LAYOUT_CHECKS) views-check views-check-cases signoff-early signoff-rebuilt
 
-# everything from a clean checkout to GDS, the project's own checks, then the whole sign-off run
+signoff-rebuilt:
+	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --only rebuilt --out $(BUILD)/signoff/rebuilt
+
+# everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, then the views.
+# SIGNOFF_ARGS takes --record or --release; the views name the layout run of record
+SIGNOFF_ARGS ?=
+VIEWS_RUN ?= route-9
 signoff: model-test bench-lanes
 	$(MAKE) $(LAYOUT_STAGES)
-	$(MAKE) -k $(LAYOUT_CHECKS)
-	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml
+	$(MAKE) $(VIEWS_BUILT)
+	$(MAKE) -k $(LAYOUT_CHECKS) views-check views-check-cases
+	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml $(SIGNOFF_ARGS)
+	$(MAKE) views VIEWS_RUN=$(VIEWS_RUN)
+
+# the release run: nothing may be open
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release
 
 # the small picture that the README shows
 README_WIDTH ?= 1200
