@@ -37,6 +37,11 @@ run           commit  LANES  stage reached     WNS (ps)   TNS (ps)     hold   ov
 ``route-8``   a982f9e 1      GDS               +8.4       0            +6.9   0          0     64.32%                       First full pass
 ``signoff-6`` a982f9e 1      whole sign-off    +12.9      0            +6.7   0          0     SIGNOFF PASS, 64.32%         Sign-off runs
 ``ci-2``      a982f9e 1      make ci, to GDS   +17.1      0            n/a    0          0     CI passes in 27 minutes      Sign-off runs
+``repro-1``   ad676ce 1      GDS, two clones   n/a        n/a          n/a    n/a        n/a   byte-identical results       Reproducibility
+``plan-1``    ad676ce 1      global route      +4.8 (grt) 0            n/a    0          n/a   regions from unit areas      Floorplan for one lane
+``plan-2``    ad676ce 1      global route      -5.1 (grt) -32.2        n/a    0          n/a   pins over the front          Floorplan for one lane
+``mut-5``     a649714 1      mutants           n/a        n/a          n/a    n/a        n/a   29 of 30, 18 of 20 caught    Mutants
+``route-9``   644f927 1      GDS               +4.2       0            +5.1   0          0     64.17%                       Sign-off runs
 ============= ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
