@@ -139,3 +139,26 @@ FF           +152.6          +6.7           +7.74            +6.7
 ============ =============== ============== ================ ===============
 
 TNS is 0 in every mode and corner. IR drop is 1.08% on VDD and 1.13% on VSS, power at the workload 314.5 mW, coverage 99.29% of lines and 97.71% of branches, and 28 of 30 and 18 of 20 mutants are caught. Utilization is 64.32% of the core with 111,563 placed cells.
+
+``route-8`` was not the layout that its commit builds (run record Reproducibility). The RTL then changed for the review of the first full pass (the dead quarter branch of the sum, the curve counter's edge, clock-gate assertions), so ``route-9`` is a new layout, built in a clean clone of commit 644f927. ``signoff-7`` is the whole run on it, without ``--record``::
+
+    PASS  slack        36 of 36 items passed, 274 s
+    PASS  gatesim      24 of 24 items passed, 662 s
+    PASS  drc          3 of 3 items passed, 793 s
+    PASS  mutants      2 of 2 items passed, 873 s
+    PASS  rtl          7 of 7 items passed, 1558 s
+    FAIL  record       16 of 17 items passed, 0 s
+    SIGNOFF FAIL tess (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check failed because the figures of ``runs/signoff.csv`` were still ``signoff-6``'s, on another netlist; the clone had no locked limits beside it, and the commit had no committed views yet, so lock and rebuilt had nothing to compare.
+
+============ =============== ============== ================ ===============
+corner       setup func (ps) hold func (ps) setup shift (ns) hold shift (ps)
+============ =============== ============== ================ ===============
+SS           +7.4            +20.6          +7.52            +20.6
+TT           +100.5          +11.5          +7.67            +11.5
+FF           +143.1          +5.2           +7.75            +5.2
+============ =============== ============== ================ ===============
+
+TNS is 0 in every mode and corner. The worst setup path is the segment counter's stage 0 to 1 (``s0_y`` to ``s1_lane_value``), as in ``route-8``; its capture register's clock arrives 31 ps before the launch register's inside the counter's gated tree. IR drop is 1.17% (8.2 mV), power at the workload 314.4 mW, coverage 99.53% of lines and 97.99% of branches, and 29 of 30 and 18 of 20 mutants are caught. Utilization is 64.17% of the core with 110,696 placed cells, from 97,568 synthesized.
+
