@@ -34,6 +34,7 @@ CLOCK_SKEW_MAX ?= 30
 CLOCK_PORT_OFFSET_MAX ?= 30
 # the register files' advance at the fast corner, which their hold needs
 CLOCK_MACRO_ADVANCE_MIN ?= 29
+CLOCK_MACRO_ADVANCE_OPEN := $(if $(shell grep -s '^clock_register_file_advance ' $(ROOT)/signoff/pending),1,0)
 
 clock_tree = LEF_FILES="$(LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB_FILES="$(4)" CORNER=$(1) \
 	SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -44,14 +45,16 @@ clock_tree = LEF_FILES="$(LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB_FILES="$(
 clock-check:
 	status=0; \
 	$(call clock_tree,slow,$(CHECK_DEF),$(CHECK_SPEF_SLOW),$(SLOW_LIB_FILES)) || status=$$?; \
-	$(call clock_tree,fast,$(CHECK_DEF),$(CHECK_SPEF_FAST),$(FAST_LIB_FILES),MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN)) \
-		|| { code=$$?; test $$code -gt $$status && status=$$code; }; \
+	$(call clock_tree,fast,$(CHECK_DEF),$(CHECK_SPEF_FAST),$(FAST_LIB_FILES),MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) \
+		MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN)) || { code=$$?; test $$code -gt $$status && status=$$code; }; \
 	exit $$status
 
 # the placed design has ideal clocks and no tree, and a SPEF that does not exist cannot give a result
 clock-check-cases:
 	$(call clock_tree,slow,$(RESULTS)/3_place.def,,$(SLOW_LIB_FILES)); test $$? -eq 1
 	$(call clock_tree,fast,$(RESULTS)/3_place.def,$(CHECK_CASES)/missing.spef,$(FAST_LIB_FILES)); test $$? -eq 2
+	$(call clock_tree,fast,$(CHECK_DEF),$(CHECK_SPEF_FAST),$(FAST_LIB_FILES),MACRO_ADVANCE_MIN=0 MACRO_ADVANCE_OPEN=1); \
+		test $$? -eq 1
 
 # cells of the final netlist and of the GDS
 cells_of = $(1) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(2)
