@@ -247,7 +247,7 @@ Clocks
 
 ``core_clk`` enters on the north edge and drives one tree, built of SLVT buffers (BUFx4f to BUFx24) with its skew bounded at 20 ps. The targets are an insertion delay of 300 ps or less and a skew of 30 ps or less among registers, with the registers on port paths within 30 ps of the mean arrival, which is the reference of every port budget. ``ring_clk`` drives a small tree of its own. After the tree is built the constraints are read again, so that the port budgets count from the mean arrival of this tree, and timing is repaired at both corners.
 
-The register files have a single typical view, so their 50 ps hold does not shrink at the fast corner and carries the 10% derate (55 ps). Their clock pins are taken off the tree before it is built. The advance A is set by the fast corner: a write register's clock-to-output there is about 32 ps and its wire about 2 ps, so A + 32 + 2 >= 55 + 8 (hold uncertainty) needs A of at least 29 ps, and 35 ps is aimed at. Each row of register files (the front's north and south rows and the lane's row) then gets a branch of its own from the output of the tree's root buffer: a BUFx16f at the middle of the row drives a BUFx6f beside each macro's clock pins, and BUFx4f delay buffers ahead of the row buffer would hold the row back where it comes out earlier than the aim. Tree delays are about twice as long at the slow corner, so the advance is about twice as large there, which the write paths spare because their registers sit in the macros' channels. Hold left over is fixed with BUFx2 and wider, since the kit's hold buffers are fractional-drive cells and are not approved. In ``route-9`` the register files come out 27.0 to 62.7 ps ahead at the fast corner, and 10 clock pins of the south row, whose branch runs 190 um from the root buffer, lie under 29 ps; hold buffers on their inputs make up the difference, and the miss stands open in ``signoff/pending``. A repeater half way along that branch, a BUFx24 ahead of the registers' tree and a branch without the per-macro buffers were each tried on that layout, and each left the advance smaller (run record Sign-off runs).
+The register files have a single typical view, so their 50 ps hold does not shrink at the fast corner and carries the 10% derate (55 ps). Their clock pins are taken off the tree before it is built. The advance A is set by the fast corner: a write register's clock-to-output there is about 32 ps and its wire about 2 ps, so A + 32 + 2 >= 55 + 8 (hold uncertainty) needs A of at least 29 ps, and 35 ps is aimed at. Each row of register files (the front's north and south rows and the lane's row) then gets a branch of its own from the output of the tree's root buffer: a BUFx16f at the middle of the row drives a BUFx6f beside each macro's clock pins, and BUFx4f delay buffers ahead of the row buffer would hold the row back where it comes out earlier than the aim. Tree delays are about twice as long at the slow corner, so the advance is about twice as large there, which the write paths spare because their registers sit in the macros' channels. Hold left over is fixed with BUFx2 and wider, since the kit's hold buffers are fractional-drive cells and are not approved. In ``route-9`` the register files come out 27.0 to 45.1 ps ahead at the fast corner, and 10 clock pins of the south row, whose branch runs 190 um from the root buffer, lie under 29 ps; hold buffers on their inputs make up the difference, and the miss stands open in ``signoff/pending``. A repeater half way along that branch, a BUFx24 ahead of the registers' tree and a branch without the per-macro buffers were each tried on that layout, and each left the advance smaller (run record Sign-off runs).
 
 Power grid
 ----------

@@ -162,3 +162,17 @@ FF           +143.1          +5.2           +7.75            +5.2
 
 TNS is 0 in every mode and corner. The worst setup path is the segment counter's stage 0 to 1 (``s0_y`` to ``s1_lane_value``), as in ``route-8``; its capture register's clock arrives 31 ps before the launch register's inside the counter's gated tree. IR drop is 1.17% (8.2 mV), power at the workload 314.4 mW, coverage 99.53% of lines and 97.99% of branches, and 29 of 30 and 18 of 20 mutants are caught. Utilization is 64.17% of the core with 110,696 placed cells, from 97,568 synthesized.
 
+The project's clock check then failed on ``route-9`` at the fast corner: 10 clock pins of the south row's register files lie 27.0 to 29.0 ps ahead of the register mean, under the Plan's 29 ps (the other checks passed). Three changes to the clock plan were each tried from the clock tree stage on the same placement, and each made it worse, so the flow keeps ``route-9``'s clock plan and the miss stands in ``signoff/pending``; sign-off's hold check, which counts the hold buffers on the register files' inputs, passes with +5.2 ps at FF.
+
+============================================== ======================= ======================== ===================
+trial                                          advance at FF (ps)      setup at SS, router (ps)  clock skew FF (ps)
+============================================== ======================= ======================== ===================
+``route-9``                                    27.0 to 45.1             +4.2                     26.4
+front rows split by unit, a branch each        24.1 to 49.5             +1.5                     34.8
+a BUFx24 ahead of the registers' tree          22.6 to 38.9             +5.8                     17.9
+the same, aim 45 ps                            21.7 to 50.1             -1.9                     17.2
+a repeater half way on branches over 120 um    14.2 to 37.8             +4.6                     24.2
+============================================== ======================= ======================== ===================
+
+The placement estimate that the clock plan steers by put the rows 8 to 18 ps later than extraction on ``route-9``, and earlier than extraction with the BUFx24, so the plan cannot aim the rows to a few ps. A branch that drives the register files' clock pins straight from a BUFx24 row buffer, without a buffer beside each macro, was also tried: its estimate put the front rows 115 ps behind the registers, and it was not taken further.
+
