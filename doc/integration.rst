@@ -17,7 +17,7 @@ Supply
 
 The block is fed at its M9 pins only: 25 ``VDD`` and 26 ``VSS`` straps, 1.6 um wide at a 10.8 um pitch, alternating, running from y = 1.071 um to 135.819 um. The top level's grid lands on these straps. The block's own M8 straps lie under them, so the abstract closes M8 over the whole block.
 
-The static IR-drop limit of 2% per rail is the block's share of the chip's budget. The top level's drop up to the M9 pins adds to it and must fit in what the chip's budget leaves. Sign-off run ``signoff-6`` found 1.08% on ``VDD`` and 1.13% on ``VSS`` at the workload's power, analysed statically with ideal sources at every M9 pin shape. It is an estimate, because the register file has a typical view only (see Power).
+The static IR-drop limit of 2% per rail is the block's share of the chip's budget. The top level's drop up to the M9 pins adds to it and must fit in what the chip's budget leaves. Sign-off run ``signoff-8`` found 1.08% on ``VDD`` and 1.17% on ``VSS`` at the workload's power, analysed statically with ideal sources at every M9 pin shape. It is an estimate, because the register file has a typical view only (see Power).
 
 Clocks
 ------
@@ -27,17 +27,17 @@ Clocks
 The table gives the mean arrival after the clock pin at each corner, with the pin driven by a BUFx4. The column of the sign-off of record is renewed with each new sign-off of record. The clock check measures the tree as built, without derates, and does not run at TT.
 
 ========== ====== ============================= ================================================
-clock      corner clock check, ``route-8`` (ps) sign-off of record, ``signoff-6`` on ``route-8`` (ps)
+clock      corner clock check, ``route-9`` (ps) sign-off of record, ``signoff-8`` on ``route-9`` (ps)
 ========== ====== ============================= ================================================
-core_clk   SS     242                           236.4
-core_clk   TT     not run                       182.2
-core_clk   FF     157                           154.0
-ring_clk   SS     66                            63.5
-ring_clk   TT     not run                       48.2
-ring_clk   FF     42                            40.4
+core_clk   SS     226.6                         220.6
+core_clk   TT     not run                       171.4
+core_clk   FF     149.1                         146.1
+ring_clk   SS     65.0                          62.5
+ring_clk   TT     not run                       48.0
+ring_clk   FF     41.6                          40.5
 ========== ====== ============================= ================================================
 
-In ``signoff-6`` the registers on port paths lie within 6.4 ps (SS), 7.2 ps (TT) and 9.3 ps (FF) of the ``core_clk`` mean, and within 1.2 ps of the ``ring_clk`` mean. Every data port goes straight into or out of a register (the Interface document, Ports), so the register files, which are clocked ahead of the registers, are on no port path.
+In ``signoff-8`` the registers on port paths lie within 11.8 ps (SS), 13.1 ps (TT) and 14.4 ps (FF) of the ``core_clk`` mean, and within 0.8 ps of the ``ring_clk`` mean. Every data port goes straight into or out of a register (the Interface document, Ports), so the register files, which are clocked ahead of the registers, are on no port path. The register files are clocked 27.0 to 45.1 ps ahead of the register mean at FF in ``route-9``; 10 of their clock pins lie under the 29 ps that the Plan (Clocks) derives, which the hold buffers on their inputs cover, and the project lists that miss as open.
 
 Resets
 ------
@@ -95,7 +95,7 @@ What the models leave out, and why it is safe:
 Power
 -----
 
-Sign-off run ``signoff-6`` gives 314.5 mW for the workload test of the testbench, in mode ``func`` at TT with activity from a run without cell delays, so glitch power is left out. The register files take 250.5 mW of it: each counts its own Liberty power, about 7.9 mW at the workload, and the power check adds ``power.macro_mw`` of the locked limits, 2.5 mW a macro, so each counts about 10.4 mW. The 24 register files have a typical view only, with the fakeregfile's power tables, so the power and the IR drop are estimates. The clock tree takes 14.6 mW, the registers 31.9 mW and the logic 17.5 mW.
+Sign-off run ``signoff-8`` gives 314.4 mW for the workload test of the testbench, in mode ``func`` at TT with activity from a run without cell delays, so glitch power is left out. The register files take 250.5 mW of it: each counts its own Liberty power, about 7.9 mW at the workload, and the power check adds ``power.macro_mw`` of the locked limits, 2.5 mW a macro, so each counts about 10.4 mW. The 24 register files have a typical view only, with the fakeregfile's power tables, so the power and the IR drop are estimates. The clock tree takes 14.5 mW, the registers 31.9 mW and the logic 17.6 mW.
 
 Scan
 ----
@@ -147,4 +147,4 @@ The SDC views name the input drivers without a library, so that each corner take
 What was not run
 ----------------
 
-Metal fill was not run, because the platform gives ASAP7 no fill rules. Antenna checks were not run, because the kit has no antenna rules, and the abstract has no antenna figures for the top level to check against. The register file has no layout, so DRC and LVS saw it only as its LEF pins, and the kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. The DRC deck ran on 79 of the die's 392 windows in ``signoff-6``. The block is one flat level, so flat timing across a hierarchy does not apply inside it. Flat timing of a top level with this block's netlist and SPEF has not been run.
+Metal fill was not run, because the platform gives ASAP7 no fill rules. Antenna checks were not run, because the kit has no antenna rules, and the abstract has no antenna figures for the top level to check against. The register file has no layout, so DRC and LVS saw it only as its LEF pins, and the kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. The DRC deck ran on 79 of the die's 392 windows in ``signoff-8``. The block is one flat level, so flat timing across a hierarchy does not apply inside it. Flat timing of a top level with this block's netlist and SPEF has not been run.
