@@ -73,3 +73,8 @@ Checks of the checks. Each was run in a scratch copy with the testbench runner:
 The whole testbench (``tb/run.sh``) passes 12 of 12 runs after the change. It took 75 s, of which the runs take 4.2 s and the build the rest; ``extremes`` grew from 1.2 s to 1.5 s and 103,794 vertices.
 
 Not run: gate-level simulation of the new ``scan_mode`` reset. In the synthesized netlist ``scan_mode`` drives only the reset synchronizer's bypass, but the scan-inserted final netlist was not simulated.
+
+After the review of the first full pass
+---------------------------------------
+
+Run ``mut-5`` (commit a649714, with the quarter-scale branch of the sum removed and the new output-hold, configuration-switch and clock-gate checks) reached 99.53% of lines (1,262 of 1,268) and 97.99% of branches (342 of 349). The lines and branches left unreached are those that the testbench document lists, at moved line numbers in ``tess_lane.sv``; the quarter branch is no longer among them. Runs ``signoff-7`` and ``signoff-8`` gave the same figures.
