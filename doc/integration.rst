@@ -70,25 +70,25 @@ The top level times the models as follows:
 * The clock crossings and the cuts of the SDC views are applied at the top level as in the block (see Views).
 * One mode's models are read together, one for each corner. The ``func`` models have no setup arcs at ``scan_in``, which mode ``func`` cuts, while the ``shift`` models have them, so a session that mixes the modes finds arcs missing between its corners.
 
-``make views-check`` times each model in a one-instance wrapper under its mode's port budgets, moved to the clock pin by the arrival of the block's reference register, and compares every port's setup and hold slack with the routed block's at that corner. The block is timed there without reconvergence credit, because the top level's registers share no part of the block's tree. The tolerance is 5 ps. A model takes each input's wire as a lumped pin capacitance, so the driver's delay and slew into the block differ from those into the routed RC network, and the table lookups interpolate. That gave up to 2.75 ps on ``route-8``, and 5 ps is about twice that, under 1% of the ``core_clk`` period.
+``make views-check`` times each model in a one-instance wrapper under its mode's port budgets, moved to the clock pin by the arrival of the block's reference register, and compares every port's setup and hold slack with the routed block's at that corner. The block is timed there without reconvergence credit, because the top level's registers share no part of the block's tree. The tolerance is 5 ps. A model takes each input's wire as a lumped pin capacitance, so the driver's delay and slew into the block differ from those into the routed RC network, and the table lookups interpolate. That gave up to 2.75 ps on ``route-8`` and 2.69 ps on ``route-9``, and 5 ps is about twice that, under 1% of the ``core_clk`` period.
 
 ========== ===================== ===================== ============================
 model      least setup slack     least hold slack      largest difference
            block / model (ps)    block / model (ps)    setup / hold (ps)
 ========== ===================== ===================== ============================
-func SS    26.28 / 26.18         36.16 / 35.92         -2.75 / +2.37
-func TT    111.04 / 110.94       18.14 / 17.95         -2.42 / +2.32
-func FF    150.94 / 150.86       7.89 / 7.72           -2.35 / +2.28
-shift SS   7485.28 / 7485.44     36.16 / 35.92         -2.75 / +2.37
-shift FF   7732.84 / 7732.95     7.89 / 7.72           -2.35 / +2.28
+func SS    15.39 / 16.14         26.74 / 26.51         -1.56 / +1.90
+func TT    99.27 / 100.05        11.55 / 11.38         -1.61 / +1.83
+func FF    142.18 / 143.14       5.12 / 4.96           -1.75 / +1.71
+shift SS   7512.60 / 7512.76     26.74 / 26.51         -2.69 / +1.90
+shift FF   7747.13 / 7747.22     5.12 / 4.96           -2.00 / +1.71
 ========== ===================== ===================== ============================
 
-These are the port slacks of ``route-8`` with the models of ``make views``. A positive difference is a model that reads better than the block: the largest, +2.37 ps, is the hold check of ``cin_tag[1]``, where the block has 53 ps. The least slacks are at ``vout_ready``, ``ring_in_data[39]`` and ``ring_rst_n``.
+These are the port slacks of ``route-9`` with the models of ``make views``, from the views check of the sign-off of record's clean build. A positive difference is a model that reads better than the block: the largest, +1.90 ps, is the hold check of ``scan_in[8]``. The least slacks are at ``vout_ready`` (setup), ``ring_in_data[7]`` (hold) and ``ring_rst_n`` (setup in ``shift``).
 
 What the models leave out, and why it is safe:
 
 * Exceptions with ``-to`` or ``-through``, which the model writer does not keep: the setup cut to ``scan_out`` in mode ``func``, and the bounds and hold cuts between the two clocks. A model without them holds the arc that the exception would have removed or relaxed, which times tighter, never looser. Every port path stays within its own clock, and the SDC views carry all of these exceptions for the top level's constraints.
-* The bound on ``core_rst_n``, which ignores clock latency. The model's setup check at ``core_rst_n`` counts from the clock pin with the tree's latency in it, so it reads 215 ps (SS), 169 ps (TT) and 145 ps (FF) more slack than the block's own bound on ``route-8``. The block meets that bound by itself with 366 ps at SS, and the top level needs only to hold ``core_rst_n`` low for its minimum time.
+* The bound on ``core_rst_n``, which ignores clock latency. The model's setup check at ``core_rst_n`` counts from the clock pin with the tree's latency in it, so it reads 184 ps (SS), 143 ps (TT) and 122 ps (FF) more slack than the block's own bound on ``route-9``. The block meets that bound by itself with 384 ps at SS, and the top level needs only to hold ``core_rst_n`` low for its minimum time.
 * Reconvergence credit inside the block. The block's own port slacks, timed against a reference register that shares the tree's trunk with the port registers, include up to 13 ps at outputs for setup and 25 ps for hold at SS. The models include none, as the top level's own timing of the block gets none.
 * Power. The models hold no power tables, and the block's power is the sign-off figure below.
 
