@@ -176,3 +176,17 @@ a repeater half way on branches over 120 um    14.2 to 37.8             +4.6    
 
 The placement estimate that the clock plan steers by put the rows 8 to 18 ps later than extraction on ``route-9``, and earlier than extraction with the BUFx24, so the plan cannot aim the rows to a few ps. A branch that drives the register files' clock pins straight from a BUFx24 row buffer, without a buffer beside each macro, was also tried: its estimate put the front rows 115 ps behind the registers, and it was not taken further.
 
+``signoff-8`` is the sign-off of record: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit bb194e8 with an empty home folder, which built the layout from RTL to GDS, ran the project's own checks and the views' check (the register-file advance open as listed), the whole sign-off run and then the views. The layout is ``route-9``: the synthesized netlist, floorplan and placement have the digests of ``signoff-7``'s build, and the 94 figures of the two runs are equal but for the RTL simulation's time::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 4 s
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      24 of 24 items passed, 627 s
+    PASS  drc          3 of 3 items passed, 762 s
+    PASS  mutants      2 of 2 items passed, 836 s
+    PASS  rtl          7 of 7 items passed, 1262 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tess: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its slack is that of ``signoff-7`` above: +7.4 ps of setup at SS and +5.2 ps of hold at FF in mode ``func``, +7.52 ns and +5.2 ps in ``shift``, TNS 0 everywhere. The rtl check proved 15,074 of 15,981 registers' next states, and 907 of 50,758 compare points rest on its random cycles, against 852 of 49,456 in ``signoff-6`` with the lane, the segment counter and the coefficient unit listed whole under ``[[retimed]]`` (Design review F6).
+
