@@ -43,3 +43,24 @@ Each layout stage now records the content digest of every file and setting that 
       built from bcabec0c...  rtl/tess_sync.sv
 
 That case was made by appending a comment line to an RTL file of a built clone and running ``make floorplan``.
+
+The builds of the sign-off of record
+------------------------------------
+
+Run ``repro-2`` compares the two clean builds of the sign-off runs: ``signoff-8``'s, a clone of commit bb194e8 in ``/tmp/recA``, and ``signoff-9``'s, a clone of commit 2337d4f in ``/tmp/recB_other_path/tess``, each made by ``make signoff`` from an empty build folder with an empty home folder. The commits differ only in ``runs/``, which no stage reads. ``make digests`` gave the same digest for every result in both:
+
+================================ ================================================================
+result                           sha256 (both builds of ``repro-2``, layout ``route-9``)
+================================ ================================================================
+synthesized netlist              ead4934a91ef7829c95a66d96ab7ae39acd75eedacae2ddd130bcf986e0c8d21
+floorplan database               3b42939da53a66dc8103ece38d48d7c1537e1f3fdf7342ded54942af3c76ae55
+placed database                  0067333272669f3e7fd0e1d7e459b7c079470f8f6f5df399ea613b2246146a35
+placed DEF                       13e6eb1c56261e07ae84ef4e3d09b63b6a2f621b92450d086e240ad54ef575cb
+clock tree database              6edf05701a96c9852088516769c40ca18239791e2dd85662fae82b3d9c617944
+global route database            d177d64b15dfe640365e8461e84ecf02b95335006d04511ad62f48376db74efc
+routed database after the ECO    15beccf2f11cd8115dfac3d31f1b9d02a34f3ccd3eba3dee90327bc9fdfcbf8e
+final database                   b8e8766113a621ab40cc944d512223c7936da00b213912f2a961d5ee92c7d424
+final DEF                        886044a935ab0992f24be707398c8526e611f672d18f1beb4b269afd6f8cd037
+final netlist                    192ab4ec56465f60612919ae070c2483c9d72e277a992669f74f83ed850f69f1
+GDS, dates zeroed                7cc37082f900e1709f400350331ef7bcdd903ad285cccdafe00a616d18701b02
+================================ ================================================================
