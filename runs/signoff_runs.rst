@@ -190,3 +190,46 @@ The placement estimate that the clock plan steers by put the rows 8 to 18 ps lat
 
 Its slack is that of ``signoff-7`` above: +7.4 ps of setup at SS and +5.2 ps of hold at FF in mode ``func``, +7.52 ns and +5.2 ps in ``shift``, TNS 0 everywhere. The rtl check proved 15,074 of 15,981 registers' next states, and 907 of 50,758 compare points rest on its random cycles, against 852 of 49,456 in ``signoff-6`` with the lane, the segment counter and the coefficient unit listed whole under ``[[retimed]]`` (Design review F6).
 
+Release 1.0
+-----------
+
+``signoff-9`` is ``make release`` on a clean clone of commit 2337d4f at another path (``/tmp/recB_other_path/tess``), with an empty build folder and an empty home folder: the model's tests, the testbench at three lanes, the layout from RTL to GDS, the project's own checks and the views' check, then ``signoff run signoff/tess.toml --release`` and the views. Its layout has the digests of ``signoff-8``'s (run record Reproducibility, ``repro-2``), and the record check compared its 17 figures with ``runs/signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      8 of 8 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  placement    4 of 4 items passed, 43 s
+    PASS  structure    6 of 6 items passed, 57 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  macros       7 of 7 items passed, 121 s
+    PASS  bench        16 of 16 items passed, 129 s
+    PASS  equiv        6 of 6 items passed, 136 s
+    PASS  crossings    8 of 8 items passed, 138 s
+    PASS  coverage     3 of 3 items passed, 177 s
+    PASS  parasitics   3 of 3 items passed, 211 s
+    PASS  electrical   13 of 13 items passed, 213 s
+    PASS  slack        36 of 36 items passed, 219 s
+    PASS  corners      11 of 11 items passed, 224 s
+    PASS  lvs          7 of 7 items passed, 369 s
+    PASS  power        4 of 4 items passed, 577 s
+    PASS  gatesim      24 of 24 items passed, 583 s
+    PASS  drc          3 of 3 items passed, 733 s
+    PASS  ir           2 of 2 items passed, 760 s
+    PASS  routing      6 of 6 items passed, 772 s
+    PASS  mutants      2 of 2 items passed, 780 s
+    PASS  exceptions   3 of 3 items passed, 927 s
+    PASS  constrained  19 of 19 items passed, 927 s
+    PASS  clocks       16 of 16 items passed, 927 s
+    PASS  sdc          21 of 21 items passed, 927 s
+    PASS  rtl          7 of 7 items passed, 1280 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tess: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure equals ``signoff-8``'s but the RTL simulation's time. Release 1.0 is commit 2337d4f.
+
