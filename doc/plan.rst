@@ -254,7 +254,7 @@ Power grid
 
 M1 and M2 rails follow the rows. M5 straps (0.12 um, 2.7 um pitch, so that each 7 um channel between register files holds a pair) and M6 straps (0.288 um, 5.4 um pitch) carry the supply across the core. M7 straps (0.544 um, 5.4 um pitch) join M6 to an M8 and M9 mesh (1.6 um, 10.8 um pitch) that carries it from the block's M9 pins. M7 straps stand in for stacked vias from M6 to M9, whose M7 pads broke the deck's 0.64 um width rule. The register files get M5 straps at a 2.16 um pitch over their M4 supply pins. The cut pitches between M6 and M7 and between M8 and M9 follow the kit's via spacing rules. Static IR drop is to stay within 2% per rail at the workload's power; the sign-off figures per run are in the run table.
 
-Power and IR drop are analysed at the typical corner in mode ``func``, with the switching activity of the testbench's workload run. The register file has a typical Liberty view only, and its power is what that view gives at the workload's activity (about 7.9 mW a macro in run ``signoff-6``) plus the 2.5 mW a macro that the specification's limits add for the array, about 10.4 mW a macro in all. In run ``signoff-6`` the 24 register files took 250.5 of the block's 314.5 mW, and the static drop was computed with that power, so both the power and the IR-drop figures are estimates that rest on the register file's typical view.
+Power and IR drop are analysed at the typical corner in mode ``func``, with the switching activity of the testbench's workload run. The register file has a typical Liberty view only, and its power is what that view gives at the workload's activity (about 7.9 mW a macro in runs ``signoff-6`` and ``signoff-8``) plus the 2.5 mW a macro that the specification's limits add for the array, about 10.4 mW a macro in all. In run ``signoff-8`` the 24 register files took 250.5 of the block's 314.4 mW, and the static drop was computed with that power, so both the power and the IR-drop figures are estimates that rest on the register file's typical view.
 
 Scan
 ----
