@@ -65,8 +65,5 @@ min = 0.999
 figure = "bench_max_first_vertex_cycles"
 max = 64
 
-# outline frozen at RTL freeze: 273.78 x 136.89 um at 62% utilization
-[[goal]]
-figure = "die_area_um2"
-min = 37470
-max = 37480
+# the outline joins at the RTL freeze of release 2, at 62% utilization of its netlist.
+# Release 1.0 (one lane) was frozen at 273.78 x 136.89 um
