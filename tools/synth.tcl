@@ -37,7 +37,14 @@ foreach path [lsort [glob $root/rtl/*.sv]] {
         lappend sources $path
     }
 }
-read_rtl -top $top {*}$sources
+# top-level parameters for trial runs, such as LANES=3, from the make variable SYNTH_PARAMETERS
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $setting
+    }
+}
+read_rtl -top $top {*}$parameters {*}$sources
 link_design $top
 
 read_sdc -read_dir /opt/signoff $root/constraints/tess.sdc

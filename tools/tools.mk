@@ -1,6 +1,6 @@
 # synthesis
 SYNTHESIS = gatesyn
-SYNTH_RUN = $(SYNTHESIS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)
+SYNTH_RUN = SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" $(SYNTHESIS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)
 
 # layout on the flow scripts, with the router's own binary in place of OpenROAD
 LAYOUT_EXE = /usr/local/bin/laypnr
