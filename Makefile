@@ -44,6 +44,10 @@ STAGE_READS_grt = $(STAGE_READS_cts)
 STAGE_READS_route = $(STAGE_READS_grt)
 STAGE_READS_eco = $(STAGE_READS_route) $(ROOT)/tools/eco.tcl
 STAGE_READS_finish = $(STAGE_READS_eco) $(ROOT)/flow/final_pre.tcl
+empty :=
+space := $(empty) $(empty)
+SYNTH_PARAMETERS ?=
+STAGE_VALUES_synth = parameters=$(subst $(space),_,$(strip $(SYNTH_PARAMETERS)))
 STAGE_VALUES_floorplan = threads=$(LAYOUT_THREADS)
 STAGE_VALUES_place = $(STAGE_VALUES_floorplan)
 STAGE_VALUES_cts = $(STAGE_VALUES_place)
