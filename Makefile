@@ -17,7 +17,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/config.mk)
 
-.PHONY: cells synth floorplan place cts grt route eco finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
+.PHONY: cells synth synth-lanes floorplan place cts grt route eco finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
 
 # approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -33,6 +33,13 @@ synth: cells
 	$(call stage_inputs,write,$(SYNTH_DIR)/inputs.txt,synth)
 	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) --units $(SYNTH_DIR)/units.rpt $(SYNTH_DIR)/tess.v
 	cat $(SYNTH_DIR)/units.rpt
+
+# trial synthesis at other lane counts, each in a folder of its own, for the sizing rule
+SYNTH_LANES ?= 2 3 4
+synth-lanes: cells
+	for lanes in $(SYNTH_LANES); do \
+		$(MAKE) synth BUILD=$(BUILD)/lanes$$lanes CELLS_DIR=$(CELLS_DIR) SYNTH_PARAMETERS="LANES=$$lanes" || exit 1; \
+	done
 
 # what each stage reads, by content: a stage starts only from a database that the present inputs built
 STAGE_READS_synth = $(ROOT)/rtl $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(CELLS_DIR)/dont_use.txt
