@@ -47,6 +47,7 @@ run           commit  LANES  stage reached     WNS (ps)   TNS (ps)     hold   ov
 ``repro-2``   2337d4f 1      GDS, two clones   n/a        n/a          n/a    n/a        n/a   byte-identical results       Reproducibility
 ``signoff-9`` 2337d4f 1      release sign-off  +7.4       0            +5.2   0          0     SIGNOFF PASS, release 1.0    Sign-off runs
 ``ci-3``      5538323 1      make ci, to GDS   n/a        n/a          n/a    0          0     CI passes, views compared    Sign-off runs
+``syn-6``     81f0d9f 3      synthesis         n/a        n/a          n/a    n/a        n/a   181,001 cells                Area recovery
 ============= ======= ====== ================= ========== ============ ====== ========== ===== ============================ =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
