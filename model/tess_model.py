@@ -10,6 +10,16 @@ MANTISSA_MAX = (1 << MANTISSA_BITS) - 1
 EXPONENT_MIN = -128
 EXPONENT_MAX = 127
 
+CHAIN_BITS = 14
+ROOT_BITS = 16
+WIDE_BITS = 16
+ROOT_FRACTION = 8
+ROOT_SLOPE_FRACTION = 12
+RECIPROCAL_FRACTION = 29
+RECIPROCAL_SLOPE_FRACTION = 8
+SPAN_BITS = 14
+DP_BITS = 12
+
 COORD_BITS = 24
 COORD_MIN = -(1 << (COORD_BITS - 1))
 COORD_MAX = (1 << (COORD_BITS - 1)) - 1
@@ -66,7 +76,6 @@ class F:
 
 
 ZERO = F(0, 0)
-NINE_SIXTEENTHS = F(0x9000, -16)
 
 
 def ceil_div(num, den):
@@ -104,31 +113,6 @@ def round_up(num, den=1, exp=0):
             return F(m, e)
 
 
-def round_up_sqrt(num, exp=0):
-    """Smallest F at or above sqrt(num x 2^exp), for an integer num >= 0."""
-    if num < 0:
-        raise ValueError("round_up_sqrt takes a non-negative value")
-    if num == 0:
-        return ZERO
-    if exp % 2:
-        num <<= 1
-        exp -= 1
-    e = (num.bit_length() + exp) // 2 - MANTISSA_BITS
-    while True:
-        shift = exp - 2 * e
-        if shift >= 0:
-            m = ceil_isqrt(num << shift)
-        else:
-            # m squared is an integer, so rounding the quotient up first is exact
-            m = ceil_isqrt(ceil_div(num, 1 << -shift))
-        if m > MANTISSA_MAX:
-            e += 1
-        elif m < MANTISSA_MIN:
-            e -= 1
-        else:
-            return F(m, e)
-
-
 def f_of(value, frac_bits=0):
     """F of a non-negative integer or fixed-point value with frac_bits fraction bits."""
     return round_up(value, 1, -frac_bits)
@@ -145,53 +129,150 @@ def aligned(a, b):
     return a.m << (a.e - base), b.m << (b.e - base), base
 
 
+class Value:
+    """Non-negative m x 2^e with an integer m of any width, or zero (m = 0, e = 0)."""
+
+    __slots__ = ("m", "e")
+
+    def __init__(self, m, e=0):
+        if m < 0:
+            raise ValueError("a chain value is never negative")
+        self.m = m
+        self.e = e if m else 0
+
+    def __eq__(self, other):
+        return isinstance(other, Value) and (self.m, self.e) == (other.m, other.e)
+
+    def __repr__(self):
+        return f"Value({self.m:#x}, {self.e})"
+
+    def fraction(self):
+        return Fraction(self.m) * Fraction(2) ** self.e
+
+    def is_zero(self):
+        return self.m == 0
+
+
+NOUGHT = Value(0)
+
+
+def ceil_to(m, e, bits=CHAIN_BITS):
+    """Smallest value with a bits-wide mantissa at or above m x 2^e."""
+    if m == 0:
+        return NOUGHT
+    spare = m.bit_length() - bits
+    if spare <= 0:
+        return Value(m << -spare, e + spare)
+    m = ceil_div(m, 1 << spare)
+    e += spare
+    if m >> bits:
+        m >>= 1
+        e += 1
+    return Value(m, e)
+
+
+def round_value(exact, bits=CHAIN_BITS):
+    """Smallest value with a bits-wide mantissa at or above a non-negative Fraction."""
+    if exact == 0:
+        return NOUGHT
+    e = exact.numerator.bit_length() - exact.denominator.bit_length() - bits - 2
+    return ceil_to(math.ceil(exact / Fraction(2) ** e), e, bits)
+
+
 def mul(a, b):
-    if a.is_zero() or b.is_zero():
-        return ZERO
-    return round_up(a.m * b.m, 1, a.e + b.e)
+    return ceil_to(a.m * b.m, a.e + b.e)
 
 
 def add(a, b):
-    if a.is_zero():
-        return b
-    if b.is_zero():
-        return a
-    ma, mb, base = aligned(a, b)
-    return round_up(ma + mb, 1, base)
+    return round_value(a.fraction() + b.fraction())
 
 
 def sub1(a):
-    one = F(MANTISSA_MIN, -(MANTISSA_BITS - 1))
-    if a.is_zero() or a <= one:
-        return ZERO
-    ma, mb, base = aligned(a, one)
-    return round_up(ma - mb, 1, base)
-
-
-def div(a, b):
-    if b.is_zero():
-        raise ZeroDivisionError("div by a zero F")
-    if a.is_zero():
-        return ZERO
-    return round_up(a.m, b.m, a.e - b.e)
-
-
-def sqrt(a):
-    if a.is_zero():
-        return ZERO
-    return round_up_sqrt(a.m, a.e)
+    return round_value(max(Fraction(0), a.fraction() - 1))
 
 
 def ceilint(a):
+    return math.ceil(a.fraction())
+
+
+def block_square(vectors, bits):
+    """Largest squared length of the vectors, from components rounded up on one shared scale."""
+    # a negative component counts as |c| - 1 (its complement), as the counter takes the scale
+    largest = max(max(x ^ (x >> 63), y ^ (y >> 63)) for x, y in vectors)
+    shift = max(0, largest.bit_length() - bits)
+    best = 0
+    for x, y in vectors:
+        cx = ceil_div(abs(x), 1 << shift)
+        cy = ceil_div(abs(y), 1 << shift)
+        best = max(best, cx * cx + cy * cy)
+    return Value(best, 2 * shift)
+
+
+def make_root_table():
+    """(base, slope) per segment of the root input M: 32 segments of 2^10 in [2^15, 2^16) and
+    32 of 2^11 in [2^16, 2^17). The slope is the tangent's at the middle of the segment, rounded
+    up, and the base is the least that keeps the line at or above the root over the segment."""
+    table = []
+    square = 1 << 2 * (ROOT_FRACTION + ROOT_SLOPE_FRACTION - 1)
+    for index in range(64):
+        width = 1 << (10 + (index >> 5))
+        start = (32 + (index & 31)) * width
+        slope = ceil_isqrt(ceil_div(square, start + width // 2))
+        base = max(ceil_isqrt((start + d) << 2 * ROOT_FRACTION)
+                   - ceil_div(slope * d, 1 << ROOT_SLOPE_FRACTION) for d in range(width))
+        table.append((base, slope))
+    return table
+
+
+def make_reciprocal_table():
+    """(base, slope) per segment of the normalized weight X in [2^13, 2^14), 32 segments of 2^8.
+    The slope is the chord's, rounded down, and the base the least that keeps the line at or
+    above 2^29 / X over the segment."""
+    table = []
+    for index in range(32):
+        start = (32 + index) << 8
+        slope = (1 << (RECIPROCAL_FRACTION + RECIPROCAL_SLOPE_FRACTION)) // (start * (start + 256))
+        base = max(ceil_div(1 << RECIPROCAL_FRACTION, start + d) + (slope * d >> RECIPROCAL_SLOPE_FRACTION)
+                   for d in range(256))
+        table.append((base, slope))
+    return table
+
+
+ROOT_TABLE = make_root_table()
+RECIPROCAL_TABLE = make_reciprocal_table()
+
+
+def root_input(a):
+    """M in [2^15, 2^17) and an even k with M x 2^k the root input rounded up to 16 bits."""
+    r = ceil_to(a.m, a.e, ROOT_BITS)
+    if r.e % 2:
+        return r.m << 1, r.e - 1
+    return r.m, r.e
+
+
+def root(a):
+    """Upper bound of the square root of a, from the segment's line: T x 2^(k/2 - 8)."""
     if a.is_zero():
-        return 0
-    if a.e >= 0:
-        return a.m << a.e
-    return ceil_div(a.m, 1 << -a.e)
+        return NOUGHT
+    m, k = root_input(a)
+    high = m >> 16
+    step = 10 + high
+    index = high << 5 | (m >> step) & 31
+    base, slope = ROOT_TABLE[index]
+    offset = m & ((1 << step) - 1)
+    t = base + ceil_div(slope * offset, 1 << ROOT_SLOPE_FRACTION)
+    return Value(t, k // 2 - ROOT_FRACTION)
 
 
-def f_max(a, b):
-    return a if a >= b else b
+def weight_reciprocal(w):
+    """Upper bound of 1 / (4 min(w, 1)) for a weight field w > 0, as V x 2^e with V <= 2^16."""
+    if w >= WEIGHT_ONE:
+        return Value(1 << 16, -18)
+    lead = w.bit_length() - 1
+    x = w << (13 - lead)
+    base, slope = RECIPROCAL_TABLE[(x >> 8) & 31]
+    v = base - (slope * (x & 255) >> RECIPROCAL_SLOPE_FRACTION)
+    return Value(v, 25 - lead - RECIPROCAL_FRACTION)
 
 
 def itol(tol):
@@ -245,12 +326,6 @@ def pack_record(tag, points, w=0, conic=False, reserved=0):
     return (tag & 0xFFFF) << 256 | data
 
 
-def squared_length(dx, dy):
-    fx = f_of(abs(dx))
-    fy = f_of(abs(dy))
-    return add(mul(fx, fx), mul(fy, fy))
-
-
 def second_differences(curve):
     xs, ys = curve.xs, curve.ys
     d1 = (xs[0] - 2 * xs[1] + xs[2], ys[0] - 2 * ys[1] + ys[2])
@@ -272,25 +347,31 @@ def conic_offsets(curve):
     return [(x - cx, y - cy) for x, y in zip(xs, ys)]
 
 
-def cubic_y(curve, inverse_tol):
-    d1, d2 = second_differences(curve)
-    length = f_max(squared_length(*d1), squared_length(*d2))
-    z = mul(mul(length, mul(inverse_tol, inverse_tol)), NINE_SIXTEENTHS)
-    return sqrt(sqrt(z))
-
-
-def conic_y(curve, inverse_tol):
-    dpn = sqrt(squared_length(*conic_dp(curve))).scaled(-14)
-    radius2 = ZERO
-    for dx, dy in conic_offsets(curve):
-        radius2 = f_max(radius2, squared_length(dx, dy))
-    r = sqrt(radius2)
-    a = mul(dpn, inverse_tol)
-    weight_term = f_of(abs(2 * WEIGHT_ONE - 2 * curve.w), 14)
-    b = mul(sub1(mul(r, inverse_tol)), weight_term)
-    denominator = f_of(min(curve.w, WEIGHT_ONE), 12)
-    z = div(add(a, b), denominator)
-    return sqrt(z)
+def count_chain(curve, inverse_tol, span_bits=SPAN_BITS):
+    """The values of the count chain of a curve, by name, ending with y."""
+    scale = Value(inverse_tol.m, inverse_tol.e)
+    if curve.conic:
+        spans = conic_offsets(curve)
+        dp_square = block_square([conic_dp(curve)], DP_BITS)
+        reciprocal = weight_reciprocal(curve.w)
+        weight = Value(abs(WEIGHT_ONE - curve.w), -13)
+        factor = ceil_to(weight.m * reciprocal.m, weight.e + reciprocal.e, WIDE_BITS)
+    else:
+        spans = [(-x, -y) for x, y in second_differences(curve)]
+        dp_square = NOUGHT
+        reciprocal = Value(1 << 16, -16)
+        factor = Value(3, -2)
+    chain = {"span_square": block_square(spans, span_bits)}
+    chain["span"] = root(chain["span_square"])
+    product = Value(chain["span"].m * scale.m, chain["span"].e + scale.e)
+    chain["c"] = sub1(product) if curve.conic else ceil_to(product.m, product.e)
+    chain["factor"] = factor
+    chain["dp"] = root(Value(dp_square.m, dp_square.e - 28))
+    chain["scale"] = ceil_to(scale.m * reciprocal.m, scale.e + reciprocal.e, WIDE_BITS)
+    chain["a"] = ceil_to(chain["dp"].m * chain["scale"].m, chain["dp"].e + chain["scale"].e, WIDE_BITS)
+    chain["z"] = round_value(chain["a"].fraction() + chain["c"].fraction() * factor.fraction(), WIDE_BITS)
+    chain["y"] = root(chain["z"])
+    return chain
 
 
 def count(record, tol, clamp):
@@ -299,9 +380,8 @@ def count(record, tol, clamp):
     curve = Curve(record)
     if tol == 0 or (curve.conic and curve.w == 0):
         return limit
-    inverse_tol = itol(tol)
-    y = conic_y(curve, inverse_tol) if curve.conic else cubic_y(curve, inverse_tol)
-    if y > F(0x8000, -5):
+    y = count_chain(curve, itol(tol))["y"]
+    if y.fraction() > CLAMP_LIMIT:
         return limit
     return min(limit, max(1, ceilint(y)))
 
@@ -574,11 +654,62 @@ def print_itol_vectors():
         print(f"{tol:04x} {itol(tol).packed():06x}")
 
 
+def boundary_record(tag, length, conic, vertical=False):
+    """Record whose largest second difference, or conic dp, is the given even length."""
+    low = COORD_MIN
+    p0 = (0, low) if vertical else (low, 0)
+    p1 = (0, low + length // 2) if vertical else (low + length // 2, 0)
+    if conic:
+        return pack_record(tag, [p0, p1, p0], WEIGHT_ONE, True)
+    return pack_record(tag, [p0, p1, p0, p0])
+
+
+def hard_count_cases(rng):
+    """Curves where the count chain has the least room: exact y on or just above an integer
+    (up to 1,024), tolerances 0, 1 and 0xFFFF, weights 0, 1 and near 4, full-span, collinear and
+    coincident points, and small weights with the radius just above the tolerance."""
+    cases = []
+    corners = (COORD_MIN, COORD_MAX)
+    for tol in (0, 1, 2, 3, 0x40, 0xFFFF):
+        for clamp in (0, 1, 2, 1023, 1024, 2047):
+            for w in (None, 0, 1, 2, 0x3FFF, 0x4000, 0x4001, 0xFFFE, 0xFFFF):
+                points = [(rng.choice(corners), rng.choice(corners)) for _ in range(4)]
+                cases.append((pack_record(rng.getrandbits(16), points, w or 0, w is not None), tol, clamp))
+    for tol in (1, 0x40, 0xFFFF):
+        for step in ((0, 0), (1, 0), (4096, -4096), (1 << 21, 1 << 21)):
+            points = [(i * step[0], i * step[1]) for i in range(4)]
+            cases.append((pack_record(1, points), tol, 1024))
+            for w in (1, 0x4000, 0xFFFF):
+                cases.append((pack_record(2, points, w, True), tol, 1024))
+    for n in (1, 2, 3, 7, 100, 511, 1000, 1022, 1023, 1024):
+        for unit in (1, 2, 5, 8):
+            length = 4 * unit * n * n
+            if length + 2 <= 4 * COORD_MAX:
+                for side in (0, 2):
+                    for vertical in (False, True):
+                        cases.append((boundary_record(n, length + side, False, vertical), 3 * unit, 1024))
+        for tol in (1, 2, 3, 7):
+            length = 4 * tol * n * n
+            if length + 2 <= 4 * COORD_MAX:
+                for side in (0, 2):
+                    cases.append((boundary_record(n, length + side, True), tol, 1024))
+    for tol in (1, 2, 3, 7, 0x40, 0x123, 0xFFFF):
+        for _ in range(40):
+            w = rng.choice((1, 1, 2, 3))
+            gain = (WEIGHT_ONE - w) / (2 * w)
+            radius = tol * (1 + rng.randint(0, 40) ** 2 / gain)
+            angle = rng.random() * math.pi / 2
+            x = round(radius * math.cos(angle)) + rng.randint(-1, 1)
+            y = round(radius * math.sin(angle))
+            cases.append((pack_record(3, [(x, y), (0, 0), (-x, -y)], w, True), tol, 1024))
+    return cases
+
+
 def print_count_vectors(total, rng):
-    for _ in range(total):
-        record = random_record(rng)
-        tol = random_tolerance(rng)
-        clamp = random_clamp(rng)
+    cases = hard_count_cases(rng)[:total]
+    while len(cases) < total:
+        cases.append((random_record(rng), random_tolerance(rng), random_clamp(rng)))
+    for record, tol, clamp in cases:
         n = count(record, tol, clamp)
         print(f"{record:068x} {tol:04x} {clamp:03x} {itol(tol).packed():06x} {n:03x}")
 

@@ -13,6 +13,8 @@ import tess_model as model
 SEED = 7340
 CUBIC_BOUND = Fraction(161, 256)
 CONIC_BOUND = Fraction(188, 256)
+ROOT_EXCESS = 2 ** -13.5
+RECIPROCAL_EXCESS = 2 ** -11.5
 
 measured = {}
 
@@ -111,6 +113,30 @@ def adversarial_count_cases(rng):
     for w in (1, 2, 3, 0xFFFD, 0xFFFE, 0xFFFF, 0x4000):
         for tol in (1, 0x40, 0x1000, 0xFFFF):
             cases.append((corner_record(rng, True, w), tol, 1024))
+
+    # small weights with the radius just above the tolerance, and the vector command's set
+    cases += small_weight_cases(rng, 4000)
+    cases += model.hard_count_cases(rng)
+    return cases
+
+
+def small_weight_cases(rng, total):
+    """Conics of weight 1 to 4 units about the origin with R close to tol (1 + n^2 / G), where
+    G is nearly 2^13 and the count rests on R / tol - 1."""
+    cases = []
+    while len(cases) < total:
+        if rng.random() < 0.5:
+            tol = rng.choice((1, 2, 3, 5, 7, 100, 1000, 30000, 0xFFFF))
+        else:
+            tol = rng.randint(1, 0xFFFF)
+        w = rng.choice((1, 1, 2, 3, 4))
+        gain = (model.WEIGHT_ONE - w) / (2 * w)
+        radius = tol * (1 + rng.randint(0, 60) ** 2 / gain)
+        angle = rng.random() * math.pi / 2
+        x = round(radius * math.cos(angle)) + rng.randint(-1, 1)
+        y = round(radius * math.sin(angle))
+        if max(abs(x), abs(y)) <= model.COORD_MAX:
+            cases.append((model.pack_record(0, [(x, y), (0, 0), (-x, -y)], w, True), tol, 1024))
     return cases
 
 
@@ -350,6 +376,17 @@ def count_double_tolerance(record, tol, clamp):
     return model.count(record, min(0xFFFF, 2 * tol), clamp)
 
 
+def count_narrow_block(record, tol, clamp):
+    curve = model.Curve(record)
+    if tol == 0 or (curve.conic and curve.w == 0):
+        return model.count(record, tol, clamp)
+    y = model.count_chain(curve, model.itol(tol), span_bits=10)["y"]
+    limit = model.effective_clamp(clamp)
+    if y.fraction() > model.CLAMP_LIMIT:
+        return limit
+    return min(limit, max(1, model.ceilint(y)))
+
+
 def count_plus_one(record, tol, clamp):
     return min(model.effective_clamp(clamp), model.count(record, tol, clamp) + 1)
 
@@ -410,39 +447,89 @@ class ShortFloat(unittest.TestCase):
         for value in range(0, 1 << 16):
             self.assertEqual(model.f_of(value).fraction(), value)
 
-    def test_operations_round_up(self):
+    def test_chain_rounding_is_up_and_tight(self):
         rng = random.Random(SEED + 1)
         for _ in range(5000):
-            a = random_f(rng)
-            b = random_f(rng)
-            exact_a = a.fraction()
-            exact_b = b.fraction()
-            self.assertTrue(is_round_up(model.mul(a, b), exact_a * exact_b))
-            self.assertTrue(is_round_up(model.add(a, b), exact_a + exact_b))
-            self.assertTrue(is_round_up(model.sub1(a), max(Fraction(0), exact_a - 1)))
-            if not b.is_zero():
-                self.assertTrue(is_round_up(model.div(a, b), exact_a / exact_b))
-            root = model.sqrt(a)
-            self.assertGreaterEqual(root.fraction() ** 2, exact_a)
-            if not root.is_zero():
-                self.assertLess(previous_f(root).fraction() ** 2, exact_a)
-            self.assertEqual(model.ceilint(a), math.ceil(exact_a))
+            m = rng.getrandbits(rng.randint(1, 60))
+            e = rng.randint(-60, 40)
+            bits = rng.choice((model.CHAIN_BITS, model.WIDE_BITS, model.ROOT_BITS))
+            exact = Fraction(m) * Fraction(2) ** e
+            value = model.ceil_to(m, e, bits)
+            if m == 0:
+                self.assertTrue(value.is_zero())
+                continue
+            self.assertEqual(value.m.bit_length(), bits)
+            self.assertGreaterEqual(value.fraction(), exact)
+            self.assertLess(Fraction(value.m - 1) * Fraction(2) ** value.e, exact)
+            self.assertEqual(model.round_value(exact, bits), value)
 
-    def test_sub1_near_one(self):
-        one = model.F(0x8000, -15)
-        self.assertTrue(model.sub1(one).is_zero())
-        self.assertTrue(model.sub1(previous_f(one)).is_zero())
-        self.assertEqual(model.sub1(model.F(0x8001, -15)).fraction(), Fraction(1, 1 << 15))
-        self.assertEqual(model.sub1(model.F(0x8000, -14)).fraction(), 1)
+    def test_sub1(self):
+        self.assertTrue(model.sub1(model.Value(1)).is_zero())
+        self.assertTrue(model.sub1(model.Value(3, -2)).is_zero())
+        self.assertEqual(model.sub1(model.Value(0x8001, -15)).fraction(), Fraction(1, 1 << 15))
+        self.assertEqual(model.sub1(model.Value(5, 0)).fraction(), 4)
+        rng = random.Random(SEED + 9)
+        for _ in range(2000):
+            a = model.Value(rng.getrandbits(33), rng.randint(-40, -4))
+            exact = max(Fraction(0), a.fraction() - 1)
+            self.assertEqual(model.sub1(a), model.round_value(exact))
 
-    def test_constant_nine_sixteenths(self):
-        self.assertEqual(model.NINE_SIXTEENTHS.fraction(), Fraction(9, 16))
+    def test_root_is_an_upper_bound_for_every_input(self):
+        worst = 0.0
+        for m in range(1 << 15, 1 << 17):
+            if m >> 16:
+                if m & 1:
+                    continue
+                t = model.root(model.Value(m >> 1, 1)).m
+            else:
+                t = model.root(model.Value(m)).m
+            self.assertGreaterEqual(t * t, m << 16, m)
+            worst = max(worst, t / math.sqrt(m << 16) - 1)
+        measured["root"] = worst
+        self.assertLess(worst, ROOT_EXCESS)
+
+    def test_root_of_scaled_inputs(self):
+        rng = random.Random(SEED + 10)
+        for _ in range(3000):
+            a = model.Value(rng.getrandbits(rng.randint(1, 40)), rng.randint(-60, 30))
+            r = model.root(a)
+            self.assertGreaterEqual(r.fraction() ** 2, a.fraction())
+            if not a.is_zero():
+                ratio = math.sqrt(float(r.fraction() ** 2 / a.fraction()))
+                self.assertLess(ratio, 1 + ROOT_EXCESS + 2 ** -15)
+
+    def test_weight_reciprocal_for_every_weight(self):
+        worst = 0.0
+        for w in range(1, 1 << 16):
+            value = model.weight_reciprocal(w).fraction()
+            exact = Fraction(1, 4) / min(Fraction(w, model.WEIGHT_ONE), Fraction(1))
+            self.assertGreaterEqual(value, exact, w)
+            worst = max(worst, float(value / exact) - 1)
+        measured["reciprocal"] = worst
+        self.assertLess(worst, RECIPROCAL_EXCESS)
+
+    def test_block_square_bound(self):
+        rng = random.Random(SEED + 11)
+        worst = 0.0
+        for _ in range(5000):
+            bits = rng.randint(1, 26)
+            vectors = [(rng.randint(-(1 << bits), 1 << bits), rng.randint(-(1 << bits), 1 << bits))
+                       for _ in range(rng.randint(1, 3))]
+            exact = max(x * x + y * y for x, y in vectors)
+            value = model.block_square(vectors, model.SPAN_BITS).fraction()
+            self.assertGreaterEqual(value, exact)
+            if exact:
+                worst = max(worst, math.sqrt(value / exact) - 1)
+        self.assertLess(worst, 2 ** 0.5 * 2.0 ** (1 - model.SPAN_BITS))
+
+    def test_root_check_fails_on_a_low_root(self):
+        one_low = [m for m in range(1 << 15, 1 << 16)
+                   if (model.root(model.Value(m)).m - 1) ** 2 < m << 16]
+        self.assertNotEqual(one_low, [])
 
     def test_exponent_range_is_enforced(self):
         with self.assertRaises(OverflowError):
             model.F(0x8000, 128)
-        with self.assertRaises(OverflowError):
-            model.mul(model.F(0x8000, 100), model.F(0x8000, 100))
 
     def test_itol_every_tolerance(self):
         for tol in range(1, 1 << 16):
@@ -487,6 +574,17 @@ class SegmentCount(unittest.TestCase):
         boundary_above = sum(1 for record, tol, clamp in self.adversarial
                              if model.count(record, tol, clamp) == model.exact_count(record, tol, clamp) + 1)
         measured["count"] = (above, free, boundary_above, len(self.adversarial))
+        worst = 0.0
+        for record, tol, clamp in self.random + self.near + self.adversarial:
+            curve = model.Curve(record)
+            if tol == 0 or (curve.conic and curve.w == 0):
+                continue
+            y = float(model.count_chain(curve, model.itol(tol))["y"].fraction())
+            exact = float(decimal_y(record, tol))
+            if 1 <= exact <= 1024:
+                worst = max(worst, y - exact)
+        measured["excess"] = worst
+        self.assertLess(worst, 1)
         self.assertGreater(free, 1000)
 
     def test_boundary_curves_are_exact_on_the_integer(self):
@@ -531,6 +629,10 @@ class SegmentCount(unittest.TestCase):
 
     def test_count_check_fails_on_low_count(self):
         self.assertNotEqual(count_misses(self.adversarial, count_double_tolerance, model.exact_count), [])
+
+    def test_count_check_fails_on_a_narrow_block(self):
+        narrow = [case for case in self.adversarial if case[1] and model.Curve(case[0]).conic]
+        self.assertNotEqual(count_misses(narrow, count_narrow_block, model.exact_count), [])
 
     def test_count_check_fails_on_high_count(self):
         self.assertNotEqual(count_misses(self.adversarial, count_plus_one, model.exact_count), [])
@@ -751,6 +853,11 @@ def report():
         above, free, boundary_above, boundary = measured["count"]
         print(f"  random curves below the clamp: {above} of {free} at exact + 1")
         print(f"  adversarial curves: {boundary_above} of {boundary} at exact + 1")
+    if "excess" in measured:
+        print(f"  largest y above the exact y, for exact y in 1 to 1,024: {measured['excess']:.4f}")
+    for name in ("root", "reciprocal"):
+        if name in measured:
+            print(f"  largest relative excess of the {name} table: {measured[name]:.3e}")
     if "undecided" in measured:
         print(f"  curves left to the exact check, y within 1e-40 of an integer: {measured['undecided']}")
     else:

@@ -31,6 +31,6 @@ package tess_pkg;
   localparam int ENT_WM1_LSB = 246;
 
   // fixed pipeline depths
-  localparam int SEGMENT_LATENCY = 20;
+  localparam int SEGMENT_LATENCY = 16;
 
 endpackage

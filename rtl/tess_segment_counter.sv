@@ -14,7 +14,9 @@ module tess_segment_counter (
 
   import tess_pkg::*;
 
-  localparam int LAST = 19;
+  localparam int LAST = 15;
+  localparam int SPAN_BLOCK_BITS = 14;
+  localparam int DP_BLOCK_BITS = 12;
 
   if (SEGMENT_LATENCY != LAST + 1) begin : g_latency_check
     $error("SEGMENT_LATENCY must equal the %0d register stages of the counter", LAST + 1);
@@ -43,76 +45,80 @@ module tess_segment_counter (
 
   // gate checks
   // the gate is shut while the unit is idle with gating on, and open while forced. The gated clock
-  // is sampled on the falling edge of clk, where one that rose on the edge before is still high
-  gate_stopped : assert property (@(negedge clk) !scan_en && !gate_force && !in_valid && valid == '0 |=> !gated_clk);
+  // is sampled on the falling edge of clk, where one that rose on the edge before is still high.
+  // The enable is latched in the low phase after a falling edge, where an input that changes on the
+  // falling edge already holds the value that the next one samples, so the inputs are idle at both
+  gate_stopped : assert property (@(negedge clk) $past(!scan_en && !gate_force && !in_valid && valid == '0)
+                                  && !scan_en && !gate_force && !in_valid |-> !gated_clk);
   gate_running : assert property (@(negedge clk) gate_force |=> gated_clk);
 
-  function automatic logic greater(
-    input logic              zero_a,
-    input logic [15:0]       mantissa_a,
-    input logic signed [9:0] exponent_a,
-    input logic              zero_b,
-    input logic [15:0]       mantissa_b,
-    input logic signed [9:0] exponent_b
-  );
-    return ~zero_a & (zero_b | (exponent_a > exponent_b)
-                      | ((exponent_a == exponent_b) & (mantissa_a > mantissa_b)));
-  endfunction
-
   // stage 0: record and configuration
-  logic signed [23:0] s0_x [4];
-  logic signed [23:0] s0_y [4];
-  logic [15:0]        s0_w;
-  logic               s0_conic;
-  logic               s0_tol_zero;
-  logic [15:0]        s0_itol_mantissa;
-  logic signed [7:0]  s0_itol_exponent;
-  logic [10:0]        s0_clamp;
+  logic [191:0] s0_points;
+  logic [15:0]  s0_w;
+  logic         s0_conic;
+  logic         s0_tol_zero;
+  logic [23:0]  s0_itol;
+  logic [10:0]  s0_clamp;
 
   always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      s0_x[i] <= in_record[48*i +: 24];
-      s0_y[i] <= in_record[48*i+24 +: 24];
-    end
+    s0_points <= in_record[191:0];
     s0_w <= in_record[REC_W_LSB +: 16];
     s0_conic <= in_record[REC_KIND];
     s0_tol_zero <= cfg_tol_zero;
-    s0_itol_mantissa <= cfg_itol[15:0];
-    s0_itol_exponent <= signed'(cfg_itol[23:16]);
+    s0_itol <= cfg_itol;
     s0_clamp <= cfg_clamp;
   end
 
-  // stage 1: lane values, conic weight products
+  // configuration and kind, carried along
+  logic [14*11-1:0] clamp_line;
+  logic [13:0]      force_line;
+  logic [7:0]       conic_line;
+  logic [7*24-1:0]  itol_line;
+
+  always_ff @(posedge gated_clk) begin
+    clamp_line <= {clamp_line[13*11-1:0], s0_clamp};
+    force_line <= {force_line[12:0], s0_tol_zero | (s0_conic & (s0_w == '0))};
+    conic_line <= {conic_line[6:0], s0_conic};
+    itol_line <= {itol_line[6*24-1:0], s0_itol};
+  end
+
+  // stage 1: lane values and the weight terms
   //
-  // a lane is v = 2a - (b + c) before its magnitude is taken: for a cubic a is the middle of
-  // three points and b, c the outer ones, so |v| = |D|; for a conic a is the point itself and
-  // b + c = min + max, so |p - C| is (v + 1) >> 1 for v >= 0 and (-v) >> 1 for v < 0
-  logic signed [24:0] ends_sum [2];
-  logic signed [25:0] lane_value [6];
+  // a lane is {centre, carry} - others. For a cubic the centre is the middle of three points, the
+  // others are the outer two and the carry is 0, which gives the second difference negated. For a
+  // conic the centre is the point and the others are min + max, whose low bit is the carry, which
+  // gives twice the point's offset from the box centre exactly
+  logic [155:0] lane_value;
+  logic [49:0]  ends_sum;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-    logic signed [23:0] point [4];
+    logic signed [23:0] point0;
+    logic signed [23:0] point1;
+    logic signed [23:0] point2;
+    logic signed [23:0] point3;
     logic               below_01;
     logic               below_02;
     logic               below_12;
     logic signed [24:0] sum_01;
+    logic signed [24:0] sum_02;
     logic signed [24:0] sum_12;
     logic signed [24:0] sum_13;
     logic signed [24:0] extremes;
 
-    for (genvar i = 0; i < 4; i++) begin : g_point
-      assign point[i] = (axis == 1) ? s0_y[i] : s0_x[i];
-    end
+    assign point0 = s0_points[24*axis +: 24];
+    assign point1 = s0_points[48+24*axis +: 24];
+    assign point2 = s0_points[96+24*axis +: 24];
+    assign point3 = s0_points[144+24*axis +: 24];
 
-    // min + max of the three conic points is the pair sum without the median, so the sums
-    // are formed beside the compares and only selected by them
-    assign below_01 = point[0] < point[1];
-    assign below_02 = point[0] < point[2];
-    assign below_12 = point[1] < point[2];
-    assign sum_01 = 25'(point[0]) + 25'(point[1]);
-    assign sum_12 = 25'(point[1]) + 25'(point[2]);
-    assign sum_13 = 25'(point[1]) + 25'(point[3]);
-    assign ends_sum[axis] = 25'(point[0]) + 25'(point[2]);
+    // min + max of the three conic points is the pair sum without the median
+    assign below_01 = point0 < point1;
+    assign below_02 = point0 < point2;
+    assign below_12 = point1 < point2;
+    assign sum_01 = 25'(point0) + 25'(point1);
+    assign sum_02 = 25'(point0) + 25'(point2);
+    assign sum_12 = 25'(point1) + 25'(point2);
+    assign sum_13 = 25'(point1) + 25'(point3);
+    assign ends_sum[25*axis +: 25] = sum_02;
 
     always_comb begin
       if (below_01 ^ below_02) begin
@@ -120,1041 +126,632 @@ module tess_segment_counter (
       end else if (below_01 ^ below_12) begin
         extremes = sum_01;
       end else begin
-        extremes = ends_sum[axis];
+        extremes = sum_02;
       end
     end
 
-    for (genvar index = 0; index < 3; index++) begin : g_lane_value
-      logic signed [23:0] centre;
-      logic signed [24:0] others;
+    logic signed [25:0] conic_lane0;
+    logic signed [25:0] conic_lane1;
+    logic signed [25:0] conic_lane2;
+    logic signed [25:0] cubic_lane0;
+    logic signed [25:0] cubic_lane1;
 
-      if (index == 2) begin : g_conic_only
-        assign centre = point[2];
-        assign others = extremes;
-        assign lane_value[2*index+axis] = s0_conic ? (26'(centre) <<< 1) - 26'(others) : '0;
-      end else begin : g_shared
-        assign centre = s0_conic ? point[index] : point[index+1];
-        assign others = s0_conic ? extremes : ((index == 0) ? ends_sum[axis] : sum_13);
-        assign lane_value[2*index+axis] = (26'(centre) <<< 1) - 26'(others);
-      end
-    end
+    assign conic_lane0 = 26'(signed'({point0, extremes[0]})) - 26'(extremes);
+    assign conic_lane1 = 26'(signed'({point1, extremes[0]})) - 26'(extremes);
+    assign conic_lane2 = 26'(signed'({point2, extremes[0]})) - 26'(extremes);
+    assign cubic_lane0 = 26'(signed'({point1, 1'b0})) - 26'(sum_02);
+    assign cubic_lane1 = 26'(signed'({point2, 1'b0})) - 26'(sum_13);
+
+    assign lane_value[26*axis +: 26] = s0_conic ? conic_lane0 : cubic_lane0;
+    assign lane_value[52+26*axis +: 26] = s0_conic ? conic_lane1 : cubic_lane1;
+    assign lane_value[104+26*axis +: 26] = s0_conic ? conic_lane2 : '0;
   end
 
-  // fields that ride along unchanged, indexed by stage
-  logic              conic_q [1:16];
-  logic              force_q [1:17];
-  logic [10:0]       clamp_q [1:18];
-  logic [15:0]       itol_mantissa_q [1:12];
-  logic signed [7:0] itol_exponent_q [1:11];
-  logic signed [4:0] weight_shift_q [1:15];
-  logic [15:0]       weight_distance_q [2:10];
-  logic              weight_term_zero_q;
-  logic [15:0]       weight_term_mantissa_q;
-  logic signed [9:0] weight_term_exponent_q;
-
-  // stage 1 continued: conic weight products with P1 offset to unsigned
-  logic [16:0] weight_distance;
-  logic [14:0] weight_low;
-  logic [3:0]  weight_lead;
+  // w P1 in halves, with P1 offset to unsigned; 2^24 w is added back with the sum
   logic [23:0] middle_x;
   logic [23:0] middle_y;
 
-  assign weight_distance = 17'd16384 - {1'b0, s0_w};
-  assign weight_low = (s0_w > 16'd16384) ? 15'd16384 : s0_w[14:0];
-  assign middle_x = {~s0_x[1][23], s0_x[1][22:0]};
-  assign middle_y = {~s0_y[1][23], s0_y[1][22:0]};
+  assign middle_x = {~s0_points[71], s0_points[70:48]};
+  assign middle_y = {~s0_points[95], s0_points[94:72]};
+
+  // weight distance |w - 2^14|, and w below 2^14 with its leading one at bit 13
+  logic [15:0] weight_distance;
+  logic        weight_low;
+  logic [3:0]  weight_lead;
+
+  assign weight_low = s0_w[15:14] == 2'b00;
+  assign weight_distance = weight_low ? 16'd16384 - s0_w : s0_w - 16'd16384;
 
   always_comb begin
     weight_lead = '0;
-    for (int i = 0; i < 15; i++) begin
-      if (weight_low[i]) begin
-        weight_lead = i[3:0];
+    for (int i = 0; i < 14; i++) begin
+      if (s0_w[i]) begin
+        weight_lead = 4'(i);
       end
     end
   end
 
-  logic signed [25:0] s1_lane_value [6];
-  logic               s1_lane_conic [6];
-  logic signed [24:0] s1_ends_x;
-  logic signed [24:0] s1_ends_y;
-  logic [27:0]        s1_weight_part_x [2];
-  logic [27:0]        s1_weight_part_y [2];
-  logic [15:0]        s1_w;
-  logic [15:0]        s1_weight_distance;
-  logic [13:0]        s1_weight_divisor;
+  logic [155:0] s1_lane_value;
+  logic [49:0]  s1_ends_sum;
+  logic [111:0] s1_weight_part;
+  logic [15:0]  s1_w;
+  logic [15:0]  s1_weight_distance;
+  logic         s1_weight_low;
+  logic [13:0]  s1_weight_normal;
+  logic [3:0]   s1_weight_lead;
 
   always_ff @(posedge gated_clk) begin
     s1_lane_value <= lane_value;
-    // one copy of the curve kind per lane, to keep the fanout of the flag off the stage 2 path
-    s1_lane_conic <= '{6{s0_conic}};
-    s1_ends_x <= ends_sum[0];
-    s1_ends_y <= ends_sum[1];
-    for (int i = 0; i < 2; i++) begin
-      s1_weight_part_x[i] <= s0_w * middle_x[12*i +: 12];
-      s1_weight_part_y[i] <= s0_w * middle_y[12*i +: 12];
-    end
+    s1_ends_sum <= ends_sum;
+    s1_weight_part <= {28'(s0_w) * 28'(middle_y[23:12]), 28'(s0_w) * 28'(middle_y[11:0]),
+                       28'(s0_w) * 28'(middle_x[23:12]), 28'(s0_w) * 28'(middle_x[11:0])};
     s1_w <= s0_w;
-    s1_weight_distance <= weight_distance[16] ? 16'(-weight_distance) : weight_distance[15:0];
-    s1_weight_divisor <= 14'((weight_low << (4'd14 - weight_lead)) >> 1);
+    s1_weight_distance <= weight_distance;
+    s1_weight_low <= weight_low;
+    s1_weight_normal <= s0_w[13:0] << (4'd13 - weight_lead);
+    s1_weight_lead <= weight_lead;
   end
 
-  // floor(2^44 / divisor) for the weight divisor, ready at stage 15
-  logic [31:0] s15_reciprocal;
-
-  tess_segment_reciprocal u_reciprocal (
-    .clk      (gated_clk),
-    .divisor  (s1_weight_divisor),
-    .quotient (s15_reciprocal)
-  );
-
-  // stage 2: lanes to F, conic dp
-  logic              lane_zero [6];
-  logic [15:0]       lane_mantissa [6];
-  logic              lane_round [6];
-  logic signed [9:0] lane_exponent [6];
-
-  for (genvar lane = 0; lane < 6; lane++) begin : g_lane_convert
-    logic        negative;
-    logic [25:0] folded;
-    logic [25:0] total;
-    logic [25:0] magnitude;
-    logic [4:0]  lead;
-
-    // |v| for a cubic, and (|v| + 1) >> 1 or |v| >> 1 for a conic, from one increment of v or ~v
-    assign negative = s1_lane_value[lane][25];
-    assign folded = s1_lane_value[lane] ^ {26{negative}};
-    assign total = folded + 26'(s1_lane_conic[lane] | negative);
-    assign magnitude = s1_lane_conic[lane] ? total >> 1 : total;
-
-    tess_float_lead #(
-      .WIDTH (26)
-    ) u_lead (
-      .magnitude (magnitude),
-      .lead      (lead)
-    );
-
-    tess_float_convert #(
-      .WIDTH (26)
-    ) u_convert (
-      .magnitude (magnitude),
-      .lead      (lead),
-      .zero      (lane_zero[lane]),
-      .mantissa  (lane_mantissa[lane]),
-      .round_up  (lane_round[lane]),
-      .exponent  (lane_exponent[lane])
-    );
-  end
-
-  // dp = (P0 + P2) 2^14 - 2 w P1, signed here and made a magnitude in the next stage;
-  // the half products hold w (P1 + 2^23), so 2^24 w is added back
-  logic [41:0] dp_ends_x;
-  logic [41:0] dp_ends_y;
-  logic [41:0] dp_weight_x;
-  logic [41:0] dp_weight_y;
-  logic [41:0] dp_offset;
-  logic [41:0] dp_x;
-  logic [41:0] dp_y;
-
-  assign dp_ends_x = 42'(s1_ends_x) << 14;
-  assign dp_ends_y = 42'(s1_ends_y) << 14;
-  assign dp_weight_x = (42'(s1_weight_part_x[1]) << 13) + (42'(s1_weight_part_x[0]) << 1);
-  assign dp_weight_y = (42'(s1_weight_part_y[1]) << 13) + (42'(s1_weight_part_y[0]) << 1);
-  assign dp_offset = 42'(s1_w) << 24;
-  assign dp_x = dp_ends_x + dp_offset - dp_weight_x;
-  assign dp_y = dp_ends_y + dp_offset - dp_weight_y;
-
-  logic [4:0]        weight_term_lead;
-  logic              weight_term_zero;
-  logic [15:0]       weight_term_mantissa;
-  logic signed [9:0] weight_term_exponent;
-
-  tess_float_lead #(
-    .WIDTH (17)
-  ) u_weight_term_lead (
-    .magnitude ({1'b0, weight_distance_q[10]}),
-    .lead      (weight_term_lead)
-  );
-
-  // the weight term goes to F only at stage 10, so that 16 bits ride along instead of 27;
-  // |2^15 - 2w| is even, so its F value is exact
-  tess_float_convert #(
-    .WIDTH (17)
-  ) u_weight_term (
-    .magnitude ({1'b0, weight_distance_q[10]}),
-    .lead      (weight_term_lead),
-    .zero      (weight_term_zero),
-    .mantissa  (weight_term_mantissa),
-    .round_up  (),
-    .exponent  (weight_term_exponent)
-  );
-
-  always_ff @(posedge gated_clk) begin
-    conic_q[1] <= s0_conic;
-    force_q[1] <= s0_tol_zero | (s0_conic & (s0_w == '0));
-    clamp_q[1] <= s0_clamp;
-    itol_mantissa_q[1] <= s0_itol_mantissa;
-    itol_exponent_q[1] <= s0_itol_exponent;
-    weight_shift_q[1] <= 5'sd13 - 5'(weight_lead);
-    weight_distance_q[2] <= s1_weight_distance;
-    weight_term_zero_q <= weight_term_zero;
-    weight_term_mantissa_q <= weight_term_mantissa;
-    weight_term_exponent_q <= weight_term_exponent - 10'sd13;
-    for (int k = 2; k <= 18; k++) begin
-      clamp_q[k] <= clamp_q[k-1];
-    end
-    for (int k = 2; k <= 17; k++) begin
-      force_q[k] <= force_q[k-1];
-    end
-    for (int k = 2; k <= 16; k++) begin
-      conic_q[k] <= conic_q[k-1];
-    end
-    for (int k = 2; k <= 15; k++) begin
-      weight_shift_q[k] <= weight_shift_q[k-1];
-    end
-    for (int k = 2; k <= 12; k++) begin
-      itol_mantissa_q[k] <= itol_mantissa_q[k-1];
-    end
-    for (int k = 2; k <= 11; k++) begin
-      itol_exponent_q[k] <= itol_exponent_q[k-1];
-    end
-    for (int k = 3; k <= 10; k++) begin
-      weight_distance_q[k] <= weight_distance_q[k-1];
-    end
-  end
-
-  // a lane exponent lies in [-15, 11] and a dp exponent in [-15, 26], so they and their doubles
-  // are carried in 6 and 7 bits
-  logic              s2_lane_zero [6];
-  logic [15:0]       s2_lane_mantissa [6];
-  logic              s2_lane_round [6];
-  logic signed [5:0] s2_lane_exponent [6];
-  logic [41:0]       s2_dp [2];
-
-  always_ff @(posedge gated_clk) begin
-    s2_lane_zero <= lane_zero;
-    s2_lane_mantissa <= lane_mantissa;
-    s2_lane_round <= lane_round;
-    for (int i = 0; i < 6; i++) begin
-      s2_lane_exponent[i] <= 6'(lane_exponent[i]);
-    end
-    s2_dp[0] <= dp_x;
-    s2_dp[1] <= dp_y;
-  end
-
-  // stage 3: lane squares, dp magnitudes and leading ones
-  logic [40:0] dp_magnitude [2];
-  logic [5:0]  dp_lead [2];
-
-  for (genvar i = 0; i < 2; i++) begin : g_dp_lead
-    assign dp_magnitude[i] = 41'((s2_dp[i] ^ {42{s2_dp[i][41]}}) + 42'(s2_dp[i][41]));
-
-    tess_float_lead #(
-      .WIDTH (41)
-    ) u_lead (
-      .magnitude (dp_magnitude[i]),
-      .lead      (dp_lead[i])
-    );
-  end
-
-  // (m + c)^2 with the round-up bit c as one more partial product; only the bits that the
-  // alignment rounds with are kept
-  logic [31:0] lane_square [6];
-
-  for (genvar i = 0; i < 6; i++) begin : g_lane_square
-    assign lane_square[i] = 32'(s2_lane_mantissa[i]) * 32'(s2_lane_mantissa[i])
-                          + (s2_lane_round[i] ? {15'b0, s2_lane_mantissa[i], 1'b1} : 32'b0);
-  end
-
-  logic              s3_lane_zero [6];
-  logic [17:0]       s3_lane_square [6];
-  logic signed [6:0] s3_lane_exponent [6];
-  logic signed [6:0] s3_pair_difference [3];
-  logic [40:0]       s3_dp [2];
-  logic [5:0]        s3_dp_lead [2];
-
-  always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < 6; i++) begin
-      s3_lane_zero[i] <= s2_lane_zero[i];
-      s3_lane_square[i] <= {lane_square[i][31:15], |lane_square[i][14:0]};
-      s3_lane_exponent[i] <= s2_lane_exponent[i] + s2_lane_exponent[i];
-    end
-    for (int i = 0; i < 3; i++) begin
-      s3_pair_difference[i] <= (s2_lane_exponent[2*i] - s2_lane_exponent[2*i+1]) <<< 1;
-    end
-    s3_dp <= dp_magnitude;
-    s3_dp_lead <= dp_lead;
-  end
-
-  // stage 4: lane pairs aligned, dp to F
-  logic              pair_zero [3];
-  logic [16:0]       pair_leading [3];
-  logic [16:0]       pair_trailing [3];
-  logic              pair_sticky [3];
-  logic signed [9:0] pair_exponent [3];
-
-  for (genvar i = 0; i < 3; i++) begin : g_pair_align
-    tess_float_align u_align (
-      .zero_a              (s3_lane_zero[2*i]),
-      .product_a           (s3_lane_square[2*i]),
-      .exponent_a          (10'(s3_lane_exponent[2*i])),
-      .zero_b              (s3_lane_zero[2*i+1]),
-      .product_b           (s3_lane_square[2*i+1]),
-      .exponent_b          (10'(s3_lane_exponent[2*i+1])),
-      .exponent_difference (10'(s3_pair_difference[i])),
-      .zero                (pair_zero[i]),
-      .leading             (pair_leading[i]),
-      .trailing            (pair_trailing[i]),
-      .sticky              (pair_sticky[i]),
-      .exponent            (pair_exponent[i])
-    );
-  end
-
-  logic              dp_zero [2];
-  logic [15:0]       dp_mantissa [2];
-  logic              dp_round [2];
-  logic signed [9:0] dp_exponent [2];
-
-  for (genvar i = 0; i < 2; i++) begin : g_dp_convert
-    tess_float_convert #(
-      .WIDTH (41)
-    ) u_convert (
-      .magnitude (s3_dp[i]),
-      .lead      (s3_dp_lead[i]),
-      .zero      (dp_zero[i]),
-      .mantissa  (dp_mantissa[i]),
-      .round_up  (dp_round[i]),
-      .exponent  (dp_exponent[i])
-    );
-  end
-
-  logic              s4_pair_zero [3];
-  logic [16:0]       s4_pair_leading [3];
-  logic [16:0]       s4_pair_trailing [3];
-  logic              s4_pair_sticky [3];
-  logic signed [9:0] s4_pair_exponent [3];
-  logic              s4_dp_zero [2];
-  logic [15:0]       s4_dp_mantissa [2];
-  logic              s4_dp_round [2];
-  logic signed [5:0] s4_dp_exponent [2];
-
-  always_ff @(posedge gated_clk) begin
-    s4_pair_zero <= pair_zero;
-    s4_pair_leading <= pair_leading;
-    s4_pair_trailing <= pair_trailing;
-    s4_pair_sticky <= pair_sticky;
-    s4_pair_exponent <= pair_exponent;
-    s4_dp_zero <= dp_zero;
-    s4_dp_mantissa <= dp_mantissa;
-    s4_dp_round <= dp_round;
-    for (int i = 0; i < 2; i++) begin
-      s4_dp_exponent[i] <= 6'(dp_exponent[i]);
-    end
-  end
-
-  // stage 5: lane sums, dp squares or itol squared
-  logic              sum_zero [3];
-  logic [15:0]       sum_mantissa [3];
-  logic signed [9:0] sum_exponent [3];
-
-  for (genvar i = 0; i < 3; i++) begin : g_pair_sum
-    tess_float_sum u_sum (
-      .zero_in     (s4_pair_zero[i]),
-      .leading     (s4_pair_leading[i]),
-      .trailing    (s4_pair_trailing[i]),
-      .sticky      (s4_pair_sticky[i]),
-      .exponent_in (s4_pair_exponent[i]),
-      .zero        (sum_zero[i]),
-      .mantissa    (sum_mantissa[i]),
-      .exponent    (sum_exponent[i])
-    );
-  end
-
-  // a cubic has no dp, so its first squarer forms itol squared instead
-  logic [15:0] square_input [2];
-  logic        square_round [2];
-  logic [31:0] dp_square [2];
-
-  assign square_input[0] = conic_q[4] ? s4_dp_mantissa[0] : itol_mantissa_q[4];
-  assign square_round[0] = conic_q[4] & s4_dp_round[0];
-  assign square_input[1] = s4_dp_mantissa[1];
-  assign square_round[1] = s4_dp_round[1];
-
-  for (genvar i = 0; i < 2; i++) begin : g_dp_square
-    assign dp_square[i] = 32'(square_input[i]) * 32'(square_input[i])
-                        + (square_round[i] ? {15'b0, square_input[i], 1'b1} : 32'b0);
-  end
-
-  logic              s5_sum_zero [3];
-  logic [15:0]       s5_sum_mantissa [3];
-  logic signed [9:0] s5_sum_exponent [3];
-  logic              s5_dp_zero [2];
-  logic [17:0]       s5_dp_square [2];
-  logic signed [6:0] s5_dp_exponent [2];
-
-  always_ff @(posedge gated_clk) begin
-    s5_sum_zero <= sum_zero;
-    s5_sum_mantissa <= sum_mantissa;
-    s5_sum_exponent <= sum_exponent;
-    for (int i = 0; i < 2; i++) begin
-      s5_dp_zero[i] <= s4_dp_zero[i];
-      s5_dp_square[i] <= {dp_square[i][31:15], |dp_square[i][14:0]};
-      s5_dp_exponent[i] <= s4_dp_exponent[i] + s4_dp_exponent[i];
-    end
-  end
-
-  // stage 6: the largest sum (radius squared, or L for a cubic), dp aligned, itol squared rounded
-  logic [2:0] sum_pick;
-  logic       first_over_second;
-  logic       first_over_third;
-  logic       second_over_third;
-
-  assign first_over_second = ~greater(s5_sum_zero[1], s5_sum_mantissa[1], s5_sum_exponent[1],
-                                      s5_sum_zero[0], s5_sum_mantissa[0], s5_sum_exponent[0]);
-  assign first_over_third = ~greater(s5_sum_zero[2], s5_sum_mantissa[2], s5_sum_exponent[2],
-                                     s5_sum_zero[0], s5_sum_mantissa[0], s5_sum_exponent[0]);
-  assign second_over_third = ~greater(s5_sum_zero[2], s5_sum_mantissa[2], s5_sum_exponent[2],
-                                      s5_sum_zero[1], s5_sum_mantissa[1], s5_sum_exponent[1]);
-  assign sum_pick[0] = first_over_second & first_over_third;
-  assign sum_pick[1] = ~first_over_second & second_over_third;
-  assign sum_pick[2] = ~sum_pick[0] & ~sum_pick[1];
-
-  logic              dp_pair_zero;
-  logic [16:0]       dp_pair_leading;
-  logic [16:0]       dp_pair_trailing;
-  logic              dp_pair_sticky;
-  logic signed [9:0] dp_pair_exponent;
-
-  tess_float_align u_dp_align (
-    .zero_a              (s5_dp_zero[0]),
-    .product_a           (s5_dp_square[0]),
-    .exponent_a          (10'(s5_dp_exponent[0])),
-    .zero_b              (s5_dp_zero[1]),
-    .product_b           (s5_dp_square[1]),
-    .exponent_b          (10'(s5_dp_exponent[1])),
-    .exponent_difference (10'(s5_dp_exponent[0]) - 10'(s5_dp_exponent[1])),
-    .zero                (dp_pair_zero),
-    .leading             (dp_pair_leading),
-    .trailing            (dp_pair_trailing),
-    .sticky              (dp_pair_sticky),
-    .exponent            (dp_pair_exponent)
-  );
-
-  // itol squared for the cubic, from the top bits of its square as the alignment takes them
-  logic [15:0]       itol_square_mantissa;
-  logic signed [9:0] itol_square_exponent;
-
-  tess_float_round #(
-    .WIDTH (18)
-  ) u_itol_square (
-    .zero_in        (1'b0),
-    .value          (s5_dp_square[0]),
-    .value_exponent (10'(itol_exponent_q[5]) + 10'(itol_exponent_q[5]) + 10'sd14),
-    .sticky_in      (1'b0),
-    .zero           (),
-    .mantissa       (itol_square_mantissa),
-    .exponent       (itol_square_exponent)
-  );
-
-  logic              s6_largest_zero;
-  logic [15:0]       s6_largest_mantissa;
-  logic signed [9:0] s6_largest_exponent;
-  logic              s6_dp_zero;
-  logic [16:0]       s6_dp_leading;
-  logic [16:0]       s6_dp_trailing;
-  logic              s6_dp_sticky;
-  logic signed [9:0] s6_dp_exponent;
-  logic [15:0]       s6_itol_square_mantissa;
-  logic signed [9:0] s6_itol_square_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s6_largest_zero <= (sum_pick[0] & s5_sum_zero[0]) | (sum_pick[1] & s5_sum_zero[1])
-                     | (sum_pick[2] & s5_sum_zero[2]);
-    s6_largest_mantissa <= ({16{sum_pick[0]}} & s5_sum_mantissa[0]) | ({16{sum_pick[1]}} & s5_sum_mantissa[1])
-                         | ({16{sum_pick[2]}} & s5_sum_mantissa[2]);
-    s6_largest_exponent <= ({10{sum_pick[0]}} & s5_sum_exponent[0]) | ({10{sum_pick[1]}} & s5_sum_exponent[1])
-                         | ({10{sum_pick[2]}} & s5_sum_exponent[2]);
-    s6_dp_zero <= dp_pair_zero;
-    s6_dp_leading <= dp_pair_leading;
-    s6_dp_trailing <= dp_pair_trailing;
-    s6_dp_sticky <= dp_pair_sticky;
-    s6_dp_exponent <= dp_pair_exponent;
-    s6_itol_square_mantissa <= itol_square_mantissa;
-    s6_itol_square_exponent <= itol_square_exponent;
-  end
-
-  // stage 7: radius root table, cubic L times itol squared, dp sum
-  logic [19:0]       radius_base;
-  logic [11:0]       radius_slope;
-  logic [8:0]        radius_offset;
-  logic signed [9:0] radius_exponent;
-
-  tess_float_root_lookup u_radius_lookup (
-    .mantissa    (s6_largest_mantissa),
-    .exponent_in (s6_largest_exponent),
-    .base        (radius_base),
-    .slope       (radius_slope),
-    .offset      (radius_offset),
-    .exponent    (radius_exponent)
-  );
-
-  logic              dp_sum_zero;
-  logic [15:0]       dp_sum_mantissa;
-  logic signed [9:0] dp_sum_exponent;
-
-  tess_float_sum u_dp_sum (
-    .zero_in     (s6_dp_zero),
-    .leading     (s6_dp_leading),
-    .trailing    (s6_dp_trailing),
-    .sticky      (s6_dp_sticky),
-    .exponent_in (s6_dp_exponent),
-    .zero        (dp_sum_zero),
-    .mantissa    (dp_sum_mantissa),
-    .exponent    (dp_sum_exponent)
-  );
-
-  // products keep only their bits 31 to 15 and the OR of the rest, which is all that rounding uses
-  logic [31:0] cubic_product;
-
-  assign cubic_product = s6_largest_mantissa * s6_itol_square_mantissa;
-
-  logic              s7_radius_zero;
-  logic [19:0]       s7_radius_base;
-  logic [11:0]       s7_radius_slope;
-  logic [8:0]        s7_radius_offset;
-  logic [15:0]       s7_radius_mantissa;
-  logic              s7_radius_odd;
-  logic signed [9:0] s7_radius_exponent;
-  logic              s7_cubic_zero;
-  logic [17:0]       s7_cubic_product;
-  logic signed [9:0] s7_cubic_exponent;
-  logic              s7_dp_zero;
-  logic [15:0]       s7_dp_mantissa;
-  logic signed [9:0] s7_dp_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s7_radius_zero <= s6_largest_zero;
-    s7_radius_base <= radius_base;
-    s7_radius_slope <= radius_slope;
-    s7_radius_offset <= radius_offset;
-    s7_radius_mantissa <= s6_largest_mantissa;
-    s7_radius_odd <= s6_largest_exponent[0];
-    s7_radius_exponent <= radius_exponent;
-    s7_cubic_zero <= s6_largest_zero;
-    s7_cubic_product <= {cubic_product[31:15], |cubic_product[14:0]};
-    s7_cubic_exponent <= s6_largest_exponent + s6_itol_square_exponent;
-    s7_dp_zero <= dp_sum_zero;
-    s7_dp_mantissa <= dp_sum_mantissa;
-    s7_dp_exponent <= dp_sum_exponent;
-  end
-
-  // stage 8: radius root estimate, cubic product rounded
-  logic [16:0]       radius_estimate;
-  logic              cubic_zero;
-  logic [15:0]       cubic_mantissa;
-  logic signed [9:0] cubic_exponent;
-
-  tess_float_root_estimate u_radius_estimate (
-    .base     (s7_radius_base),
-    .slope    (s7_radius_slope),
-    .offset   (s7_radius_offset),
-    .estimate (radius_estimate)
-  );
-
-  tess_float_round #(
-    .WIDTH (18)
-  ) u_cubic_round (
-    .zero_in        (s7_cubic_zero),
-    .value          (s7_cubic_product),
-    .value_exponent (s7_cubic_exponent + 10'sd14),
-    .sticky_in      (1'b0),
-    .zero           (cubic_zero),
-    .mantissa       (cubic_mantissa),
-    .exponent       (cubic_exponent)
-  );
-
-  logic              s8_radius_zero;
-  logic [16:0]       s8_radius_estimate;
-  logic [15:0]       s8_radius_mantissa;
-  logic              s8_radius_odd;
-  logic signed [9:0] s8_radius_exponent;
-  logic              s8_cubic_zero;
-  logic [15:0]       s8_cubic_mantissa;
-  logic signed [9:0] s8_cubic_exponent;
-  logic              s8_dp_zero;
-  logic [15:0]       s8_dp_mantissa;
-  logic signed [9:0] s8_dp_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s8_radius_zero <= s7_radius_zero;
-    s8_radius_estimate <= radius_estimate;
-    s8_radius_mantissa <= s7_radius_mantissa;
-    s8_radius_odd <= s7_radius_odd;
-    s8_radius_exponent <= s7_radius_exponent + 10'(itol_exponent_q[7]);
-    s8_cubic_zero <= cubic_zero;
-    s8_cubic_mantissa <= cubic_mantissa;
-    s8_cubic_exponent <= cubic_exponent;
-    s8_dp_zero <= s7_dp_zero;
-    s8_dp_mantissa <= s7_dp_mantissa;
-    s8_dp_exponent <= s7_dp_exponent;
-  end
-
-  // stage 9: radius root checked beside r times itol in halves, cubic z = mul(., 9/16)
-  logic              radius_short;
-  logic [19:0]       cubic_nine;
-  logic              cubic_z_zero;
-  logic [15:0]       cubic_z_mantissa;
-  logic signed [9:0] cubic_z_exponent;
-
-  tess_float_root_check u_radius_check (
-    .estimate (s8_radius_estimate),
-    .mantissa (s8_radius_mantissa),
-    .odd      (s8_radius_odd),
-    .short    (radius_short)
-  );
-
-  assign cubic_nine = {1'b0, s8_cubic_mantissa, 3'b0} + {4'b0, s8_cubic_mantissa};
-
-  tess_float_round #(
-    .WIDTH (20)
-  ) u_cubic_z (
-    .zero_in        (s8_cubic_zero),
-    .value          (cubic_nine),
-    .value_exponent (s8_cubic_exponent - 10'sd4),
-    .sticky_in      (1'b0),
-    .zero           (cubic_z_zero),
-    .mantissa       (cubic_z_mantissa),
-    .exponent       (cubic_z_exponent)
-  );
-
-  logic              s9_radius_zero;
-  logic              s9_radius_short;
-  logic              s9_radius_top;
-  logic [23:0]       s9_radius_low;
-  logic [23:0]       s9_radius_high;
-  logic signed [9:0] s9_radius_exponent;
-  logic              s9_root_zero;
-  logic [15:0]       s9_root_mantissa;
-  logic signed [9:0] s9_root_exponent;
-
-  // from here one root unit serves the conic dp sum and the cubic z
-  always_ff @(posedge gated_clk) begin
-    s9_radius_zero <= s8_radius_zero;
-    s9_radius_short <= radius_short;
-    s9_radius_top <= s8_radius_estimate[16];
-    s9_radius_low <= s8_radius_estimate[15:0] * itol_mantissa_q[8][7:0];
-    s9_radius_high <= s8_radius_estimate[15:0] * itol_mantissa_q[8][15:8];
-    s9_radius_exponent <= s8_radius_exponent;
-    s9_root_zero <= conic_q[8] ? s8_dp_zero : cubic_z_zero;
-    s9_root_mantissa <= conic_q[8] ? s8_dp_mantissa : cubic_z_mantissa;
-    s9_root_exponent <= conic_q[8] ? s8_dp_exponent : cubic_z_exponent;
-  end
-
-  // stage 10: u = mul(r, itol) with r = g + j, shared root table
-  logic [31:0]       radius_product;
-  logic              u_zero;
-  logic [15:0]       u_mantissa;
-  logic signed [9:0] u_exponent;
-  logic [19:0]       root_base;
-  logic [11:0]       root_slope;
-  logic [8:0]        root_offset;
-  logic signed [9:0] root_exponent;
-
-  assign radius_product = 32'(s9_radius_low) + {s9_radius_high, 8'b0}
-                        + (s9_radius_top ? {itol_mantissa_q[9], 16'b0} : 32'b0)
-                        + (s9_radius_short ? {16'b0, itol_mantissa_q[9]} : 32'b0);
-
-  tess_float_round #(
-    .WIDTH (32)
-  ) u_u_round (
-    .zero_in        (s9_radius_zero),
-    .value          (radius_product),
-    .value_exponent (s9_radius_exponent),
-    .sticky_in      (1'b0),
-    .zero           (u_zero),
-    .mantissa       (u_mantissa),
-    .exponent       (u_exponent)
-  );
-
-  tess_float_root_lookup u_root_lookup (
-    .mantissa    (s9_root_mantissa),
-    .exponent_in (s9_root_exponent),
-    .base        (root_base),
-    .slope       (root_slope),
-    .offset      (root_offset),
-    .exponent    (root_exponent)
-  );
-
-  logic              s10_u_zero;
-  logic [15:0]       s10_u_mantissa;
-  logic signed [9:0] s10_u_exponent;
-  logic              s10_root_zero;
-  logic [19:0]       s10_root_base;
-  logic [11:0]       s10_root_slope;
-  logic [8:0]        s10_root_offset;
-  logic [15:0]       s10_root_mantissa;
-  logic              s10_root_odd;
-  logic signed [9:0] s10_root_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s10_u_zero <= u_zero;
-    s10_u_mantissa <= u_mantissa;
-    s10_u_exponent <= u_exponent;
-    s10_root_zero <= s9_root_zero;
-    s10_root_base <= root_base;
-    s10_root_slope <= root_slope;
-    s10_root_offset <= root_offset;
-    s10_root_mantissa <= s9_root_mantissa;
-    s10_root_odd <= s9_root_exponent[0];
-    s10_root_exponent <= root_exponent;
-  end
-
-  // stage 11: v = sub1(u), shared root estimate
-  logic              v_zero;
-  logic [15:0]       v_mantissa;
-  logic signed [9:0] v_exponent;
-  logic [16:0]       root_estimate;
-
-  tess_float_decrement u_decrement (
-    .zero_in     (s10_u_zero),
-    .mantissa_in (s10_u_mantissa),
-    .exponent_in (s10_u_exponent),
-    .zero        (v_zero),
-    .mantissa    (v_mantissa),
-    .exponent    (v_exponent)
-  );
-
-  tess_float_root_estimate u_root_estimate (
-    .base     (s10_root_base),
-    .slope    (s10_root_slope),
-    .offset   (s10_root_offset),
-    .estimate (root_estimate)
-  );
-
-  logic              s11_v_zero;
-  logic [15:0]       s11_v_mantissa;
-  logic signed [9:0] s11_v_exponent;
-  logic              s11_root_zero;
-  logic [16:0]       s11_root_estimate;
-  logic [15:0]       s11_root_mantissa;
-  logic              s11_root_odd;
-  logic signed [9:0] s11_root_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s11_v_zero <= v_zero;
-    s11_v_mantissa <= v_mantissa;
-    s11_v_exponent <= v_exponent;
-    s11_root_zero <= s10_root_zero;
-    s11_root_estimate <= root_estimate;
-    s11_root_mantissa <= s10_root_mantissa;
-    s11_root_odd <= s10_root_odd;
-    s11_root_exponent <= s10_root_exponent;
-  end
-
-  // stage 12: shared root checked, a = mul(dpn, itol) in halves, b = mul(v, weight term)
-  logic root_short;
-
-  tess_float_root_check u_root_check (
-    .estimate (s11_root_estimate),
-    .mantissa (s11_root_mantissa),
-    .odd      (s11_root_odd),
-    .short    (root_short)
-  );
-
-  logic [31:0] b_product;
-
-  assign b_product = s11_v_mantissa * weight_term_mantissa_q;
-
-  logic              s12_root_zero;
-  logic              s12_root_short;
-  logic [16:0]       s12_root_estimate;
-  logic signed [9:0] s12_root_exponent;
-  logic [23:0]       s12_a_low;
-  logic [23:0]       s12_a_high;
-  logic signed [9:0] s12_a_exponent;
-  logic              s12_b_zero;
-  logic [17:0]       s12_b_product;
-  logic signed [9:0] s12_b_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s12_root_zero <= s11_root_zero;
-    s12_root_short <= root_short;
-    s12_root_estimate <= s11_root_estimate;
-    s12_root_exponent <= s11_root_exponent;
-    s12_a_low <= s11_root_estimate[15:0] * itol_mantissa_q[11][7:0];
-    s12_a_high <= s11_root_estimate[15:0] * itol_mantissa_q[11][15:8];
-    s12_a_exponent <= s11_root_exponent - 10'sd14 + 10'(itol_exponent_q[11]);
-    s12_b_zero <= s11_v_zero | weight_term_zero_q;
-    s12_b_product <= {b_product[31:15], |b_product[14:0]};
-    s12_b_exponent <= s11_v_exponent + weight_term_exponent_q;
-  end
-
-  // stage 13: a and b rounded, cubic sqrt(z) completed
-  logic [31:0]       a_product;
-  logic              a_zero;
-  logic [15:0]       a_mantissa;
-  logic signed [9:0] a_exponent;
-  logic              b_zero;
-  logic [15:0]       b_mantissa;
-  logic signed [9:0] b_exponent;
-  logic [16:0]       cubic_root;
-
-  assign a_product = 32'(s12_a_low) + {s12_a_high, 8'b0}
-                   + (s12_root_estimate[16] ? {itol_mantissa_q[12], 16'b0} : 32'b0)
-                   + (s12_root_short ? {16'b0, itol_mantissa_q[12]} : 32'b0);
-
-  tess_float_round #(
-    .WIDTH (32)
-  ) u_a_round (
-    .zero_in        (s12_root_zero),
-    .value          (a_product),
-    .value_exponent (s12_a_exponent),
-    .sticky_in      (1'b0),
-    .zero           (a_zero),
-    .mantissa       (a_mantissa),
-    .exponent       (a_exponent)
-  );
-
-  tess_float_round #(
-    .WIDTH (18)
-  ) u_b_round (
-    .zero_in        (s12_b_zero),
-    .value          (s12_b_product),
-    .value_exponent (s12_b_exponent + 10'sd14),
-    .sticky_in      (1'b0),
-    .zero           (b_zero),
-    .mantissa       (b_mantissa),
-    .exponent       (b_exponent)
-  );
-
-  assign cubic_root = s12_root_estimate + 17'(s12_root_short);
-
-  logic              s13_a_zero;
-  logic [15:0]       s13_a_mantissa;
-  logic signed [9:0] s13_a_exponent;
-  logic              s13_b_zero;
-  logic [15:0]       s13_b_mantissa;
-  logic signed [9:0] s13_b_exponent;
-  logic              s13_cubic_zero;
-  logic [15:0]       s13_cubic_mantissa;
-  logic signed [9:0] s13_cubic_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s13_a_zero <= a_zero;
-    s13_a_mantissa <= a_mantissa;
-    s13_a_exponent <= a_exponent;
-    s13_b_zero <= b_zero;
-    s13_b_mantissa <= b_mantissa;
-    s13_b_exponent <= b_exponent;
-    s13_cubic_zero <= s12_root_zero;
-    s13_cubic_mantissa <= cubic_root[16] ? 16'h8000 : cubic_root[15:0];
-    s13_cubic_exponent <= s12_root_exponent + 10'(cubic_root[16]);
-  end
-
-  // stage 14: a and b aligned
-  logic              ab_zero;
-  logic [16:0]       ab_leading;
-  logic [16:0]       ab_trailing;
-  logic              ab_sticky;
-  logic signed [9:0] ab_exponent;
-
-  tess_float_align u_ab_align (
-    .zero_a              (s13_a_zero),
-    .product_a           ({s13_a_mantissa, 2'b0}),
-    .exponent_a          (s13_a_exponent - 10'sd16),
-    .zero_b              (s13_b_zero),
-    .product_b           ({s13_b_mantissa, 2'b0}),
-    .exponent_b          (s13_b_exponent - 10'sd16),
-    .exponent_difference (s13_a_exponent - s13_b_exponent),
-    .zero                (ab_zero),
-    .leading             (ab_leading),
-    .trailing            (ab_trailing),
-    .sticky              (ab_sticky),
-    .exponent            (ab_exponent)
-  );
-
-  logic              s14_ab_zero;
-  logic [16:0]       s14_ab_leading;
-  logic [16:0]       s14_ab_trailing;
-  logic              s14_ab_sticky;
-  logic signed [9:0] s14_ab_exponent;
-  logic              s14_cubic_zero;
-  logic [15:0]       s14_cubic_mantissa;
-  logic signed [9:0] s14_cubic_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s14_ab_zero <= ab_zero;
-    s14_ab_leading <= ab_leading;
-    s14_ab_trailing <= ab_trailing;
-    s14_ab_sticky <= ab_sticky;
-    s14_ab_exponent <= ab_exponent;
-    s14_cubic_zero <= s13_cubic_zero;
-    s14_cubic_mantissa <= s13_cubic_mantissa;
-    s14_cubic_exponent <= s13_cubic_exponent;
-  end
-
-  // stage 15: a + b
-  logic              ab_sum_zero;
-  logic [15:0]       ab_sum_mantissa;
-  logic signed [9:0] ab_sum_exponent;
-
-  tess_float_sum u_ab_sum (
-    .zero_in     (s14_ab_zero),
-    .leading     (s14_ab_leading),
-    .trailing    (s14_ab_trailing),
-    .sticky      (s14_ab_sticky),
-    .exponent_in (s14_ab_exponent),
-    .zero        (ab_sum_zero),
-    .mantissa    (ab_sum_mantissa),
-    .exponent    (ab_sum_exponent)
-  );
-
-  logic              s15_sum_zero;
-  logic [15:0]       s15_sum_mantissa;
-  logic signed [9:0] s15_sum_exponent;
-  logic              s15_cubic_zero;
-  logic [15:0]       s15_cubic_mantissa;
-  logic signed [9:0] s15_cubic_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s15_sum_zero <= ab_sum_zero;
-    s15_sum_mantissa <= ab_sum_mantissa;
-    s15_sum_exponent <= ab_sum_exponent;
-    s15_cubic_zero <= s14_cubic_zero;
-    s15_cubic_mantissa <= s14_cubic_mantissa;
-    s15_cubic_exponent <= s14_cubic_exponent;
-  end
-
-  // stages 16 and 17: (a + b) / weight as a product with the reciprocal plus one, in byte products
-  logic              s16_sum_zero;
-  logic [15:0]       s16_sum_mantissa;
-  logic [23:0]       s16_quotient_part [4];
-  logic signed [9:0] s16_quotient_exponent;
-  logic              s16_cubic_zero;
-  logic [15:0]       s16_cubic_mantissa;
-  logic signed [9:0] s16_cubic_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s16_sum_zero <= s15_sum_zero;
-    s16_sum_mantissa <= s15_sum_mantissa;
-    for (int i = 0; i < 4; i++) begin
-      s16_quotient_part[i] <= s15_sum_mantissa * s15_reciprocal[8*i +: 8];
-    end
-    s16_quotient_exponent <= s15_sum_exponent + 10'(weight_shift_q[15]) - 10'sd2;
-    s16_cubic_zero <= s15_cubic_zero;
-    s16_cubic_mantissa <= s15_cubic_mantissa;
-    s16_cubic_exponent <= s15_cubic_exponent;
-  end
-
-  // the upper two byte products alone place the quotient within 2^-14, enough for the table
-  logic [47:0]       quotient;
-  logic [31:0]       quotient_rough;
-  logic [15:0]       rough_mantissa;
-  logic signed [9:0] rough_exponent;
-  logic [22:0]       tail_low;
-  logic [19:0]       tail_rise;
-  logic [5:0]        tail_offset;
-
-  assign quotient = 48'(s16_quotient_part[0]) + (48'(s16_quotient_part[1]) << 8)
-                  + (48'(s16_quotient_part[2]) << 16) + (48'(s16_quotient_part[3]) << 24)
-                  + 48'(s16_sum_mantissa);
-  assign quotient_rough = 32'(s16_quotient_part[2]) + {s16_quotient_part[3], 8'b0};
+  // stage 2: lanes on one scale, dp, weight reciprocal lookup
+  //
+  // the scale comes from the OR of the lanes with negative ones complemented, and a negative lane
+  // is rounded up as its complement shifted plus one. A conic's lanes are doubled, so it shifts at
+  // least once
+  logic [155:0] lane_ones;
+  logic [25:0]  lanes_or;
+  logic [4:0]   lanes_length;
+  logic [3:0]   span_shift;
+  logic [89:0]  span_part;
 
   always_comb begin
-    if (!conic_q[16]) begin
-      rough_mantissa = s16_cubic_mantissa;
-      rough_exponent = s16_cubic_exponent;
-    end else if (quotient_rough[30]) begin
-      rough_mantissa = quotient_rough[30:15];
-      rough_exponent = s16_quotient_exponent + 10'sd1;
+    lanes_or = '0;
+    for (int i = 0; i < 6; i++) begin
+      lane_ones[26*i +: 26] = s1_lane_value[26*i +: 26] ^ {26{s1_lane_value[26*i+25]}};
+      lanes_or = lanes_or | lane_ones[26*i +: 26];
+    end
+    lanes_length = '0;
+    for (int i = 0; i < 26; i++) begin
+      if (lanes_or[i]) begin
+        lanes_length = 5'(i + 1);
+      end
+    end
+    if (lanes_length > 5'(SPAN_BLOCK_BITS)) begin
+      span_shift = 4'(lanes_length - 5'(SPAN_BLOCK_BITS));
     end else begin
-      rough_mantissa = quotient_rough[29:14];
-      rough_exponent = s16_quotient_exponent;
+      span_shift = 4'(conic_line[0]);
+    end
+    for (int i = 0; i < 6; i++) begin
+      logic [25:0] dropped;
+      dropped = s1_lane_value[26*i +: 26] & ~(26'h3ffffff << span_shift);
+      span_part[15*i +: 15] = 15'(lane_ones[26*i +: 26] >> span_shift)
+                            + 15'(s1_lane_value[26*i+25] | (|dropped));
     end
   end
 
-  tess_segment_root_table u_root_table (
-    .mantissa (rough_mantissa),
-    .exponent (rough_exponent),
-    .low      (tail_low),
-    .rise     (tail_rise),
-    .offset   (tail_offset)
-  );
+  // dp = (P0 + P2) 2^14 - 2 w P1 per axis, in units of 2^-14
+  logic [83:0] dp;
 
-  logic              s17_zero;
-  logic [16:0]       s17_value;
-  logic              s17_sticky;
-  logic signed [9:0] s17_exponent;
-  logic [22:0]       s17_low;
-  logic [19:0]       s17_rise;
-  logic [5:0]        s17_offset;
+  for (genvar axis = 0; axis < 2; axis++) begin : g_dp
+    logic [41:0] ends;
+    logic [41:0] weighted;
 
-  // bits 29 to 16 are zero exactly when the weight divides the numerator
-  always_ff @(posedge gated_clk) begin
-    s17_zero <= conic_q[16] ? s16_sum_zero : s16_cubic_zero;
-    s17_value <= conic_q[16] ? quotient[46:30] : {1'b0, s16_cubic_mantissa};
-    s17_sticky <= conic_q[16] & (|quotient[29:16]);
-    s17_exponent <= conic_q[16] ? s16_quotient_exponent : s16_cubic_exponent;
-    s17_low <= tail_low;
-    s17_rise <= tail_rise;
-    s17_offset <= tail_offset;
+    assign ends = 42'(signed'(s1_ends_sum[25*axis +: 25])) << 14;
+    assign weighted = (42'(s1_weight_part[56*axis+28 +: 28]) << 13) + (42'(s1_weight_part[56*axis +: 28]) << 1);
+    assign dp[42*axis +: 42] = ends + (42'(s1_w) << 24) - weighted;
   end
 
-  // stages 18 and 19: n = ceil(sqrt(y)) clamped, which is ceilint of the last F root
-  logic [11:0] tail_estimate;
-  logic        tail_zero;
-  logic        tail_over;
-  logic [20:0] tail_ceiling;
+  logic [16:0] reciprocal_base;
+  logic [10:0] reciprocal_slope;
+  logic [18:0] reciprocal_fall;
 
-  tess_segment_root u_root (
-    .low            (s17_low),
-    .rise           (s17_rise),
-    .offset         (s17_offset),
-    .zero_in        (s17_zero),
-    .value          (s17_value),
-    .sticky         (s17_sticky),
-    .value_exponent (s17_exponent),
-    .estimate       (tail_estimate),
-    .zero           (tail_zero),
-    .over           (tail_over),
-    .ceiling        (tail_ceiling)
+  tess_segment_reciprocal_table u_reciprocal_table (
+    .index (s1_weight_normal[12:8]),
+    .base  (reciprocal_base),
+    .slope (reciprocal_slope)
   );
 
-  logic        s18_zero;
-  logic        s18_clamped;
-  logic [11:0] s18_estimate;
-  logic [20:0] s18_ceiling;
+  assign reciprocal_fall = 19'(reciprocal_slope) * 19'(s1_weight_normal[7:0]);
+
+  logic [89:0] s2_span_part;
+  logic [3:0]  s2_span_shift;
+  logic [83:0] s2_dp;
+  logic [16:0] s2_reciprocal_base;
+  logic [10:0] s2_reciprocal_fall;
+  logic [3:0]  s2_weight_lead;
+  logic        s2_weight_low;
+  logic [15:0] s2_weight_distance;
 
   always_ff @(posedge gated_clk) begin
-    s18_zero <= tail_zero;
-    s18_clamped <= force_q[17] | tail_over;
-    s18_estimate <= tail_estimate;
-    s18_ceiling <= tail_ceiling;
+    s2_span_part <= span_part;
+    s2_span_shift <= span_shift;
+    s2_dp <= dp;
+    s2_reciprocal_base <= reciprocal_base;
+    s2_reciprocal_fall <= reciprocal_fall[18:8];
+    s2_weight_lead <= s1_weight_lead;
+    s2_weight_low <= s1_weight_low;
+    s2_weight_distance <= s1_weight_distance;
   end
 
-  logic        limit_short;
-  logic        limit_short_next;
-  logic [10:0] limit_lowest;
-  logic [10:0] limit_middle;
-  logic [10:0] limit_highest;
+  // stage 3: lane squares summed by vector, dp on one scale, weight reciprocal
+  logic [89:0] span_sum;
 
-  tess_segment_limit u_limit (
-    .estimate   (s18_estimate),
-    .ceiling    (s18_ceiling),
-    .clamp      (clamp_q[18]),
-    .short      (limit_short),
-    .short_next (limit_short_next),
-    .lowest     (limit_lowest),
-    .middle     (limit_middle),
-    .highest    (limit_highest)
-  );
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      logic [14:0] part_x;
+      logic [14:0] part_y;
+      part_x = s2_span_part[30*i +: 15];
+      part_y = s2_span_part[30*i+15 +: 15];
+      span_sum[30*i +: 30] = 30'(part_x) * 30'(part_x) + 30'(part_y) * 30'(part_y);
+    end
+  end
+
+  logic [41:0] dp_ones_x;
+  logic [41:0] dp_ones_y;
+  logic [41:0] dp_or;
+  logic [5:0]  dp_length;
+  logic [4:0]  dp_shift;
+  logic [25:0] dp_part;
+
+  assign dp_ones_x = s2_dp[41:0] ^ {42{s2_dp[41]}};
+  assign dp_ones_y = s2_dp[83:42] ^ {42{s2_dp[83]}};
+  assign dp_or = dp_ones_x | dp_ones_y;
+
+  always_comb begin
+    dp_length = '0;
+    for (int i = 0; i < 42; i++) begin
+      if (dp_or[i]) begin
+        dp_length = 6'(i + 1);
+      end
+    end
+    dp_shift = (dp_length > 6'(DP_BLOCK_BITS)) ? 5'(dp_length - 6'(DP_BLOCK_BITS)) : 5'd0;
+    for (int axis = 0; axis < 2; axis++) begin
+      logic [41:0] value;
+      logic [41:0] ones;
+      logic [41:0] dropped;
+      value = s2_dp[42*axis +: 42];
+      ones = value ^ {42{value[41]}};
+      dropped = value & ~(42'h3ffffffffff << dp_shift);
+      dp_part[13*axis +: 13] = 13'(ones >> dp_shift) + 13'(value[41] | (|dropped));
+    end
+  end
+
+  // 2^29 / X from the chord below it, or 2^16 for a weight of 1 or more
+  logic [16:0]       reciprocal;
+  logic signed [5:0] reciprocal_exponent;
+
+  assign reciprocal = s2_weight_low ? s2_reciprocal_base - 17'(s2_reciprocal_fall) : 17'h10000;
+  assign reciprocal_exponent = s2_weight_low ? -6'sd4 - 6'(s2_weight_lead) : -6'sd18;
+
+  logic [89:0]       s3_span_sum;
+  logic signed [5:0] s3_span_exponent;
+  logic [25:0]       s3_dp_part;
+  logic [4:0]        s3_dp_shift;
+  logic [16:0]       s3_reciprocal;
+  logic signed [5:0] s3_reciprocal_exponent;
+  logic [15:0]       s3_weight_distance;
 
   always_ff @(posedge gated_clk) begin
-    if (s18_clamped) begin
-      out_count <= clamp_q[18];
-    end else if (s18_zero) begin
+    s3_span_sum <= span_sum;
+    s3_span_exponent <= signed'({1'b0, s2_span_shift, 1'b0}) - signed'({4'b0, conic_line[1], 1'b0});
+    s3_dp_part <= dp_part;
+    s3_dp_shift <= dp_shift;
+    s3_reciprocal <= reciprocal;
+    s3_reciprocal_exponent <= reciprocal_exponent;
+    s3_weight_distance <= s2_weight_distance;
+  end
+
+  // stage 4: largest vector, dp squared, weight products
+  logic [29:0] span_first;
+  logic [29:0] span_largest;
+
+  assign span_first = (s3_span_sum[59:30] > s3_span_sum[29:0]) ? s3_span_sum[59:30] : s3_span_sum[29:0];
+  assign span_largest = (s3_span_sum[89:60] > span_first) ? s3_span_sum[89:60] : span_first;
+
+  logic [25:0] dp_square;
+
+  assign dp_square = 26'(s3_dp_part[12:0]) * 26'(s3_dp_part[12:0]) + 26'(s3_dp_part[25:13]) * 26'(s3_dp_part[25:13]);
+
+  logic [29:0]       s4_span_square;
+  logic signed [5:0] s4_span_exponent;
+  logic [25:0]       s4_dp_square;
+  logic signed [6:0] s4_dp_exponent;
+  logic [32:0]       s4_factor_product;
+  logic [32:0]       s4_scale_product;
+  logic signed [5:0] s4_reciprocal_exponent;
+
+  always_ff @(posedge gated_clk) begin
+    s4_span_square <= span_largest;
+    s4_span_exponent <= s3_span_exponent;
+    s4_dp_square <= dp_square;
+    s4_dp_exponent <= signed'({1'b0, s3_dp_shift, 1'b0}) - 7'sd28;
+    s4_factor_product <= s3_weight_distance * s3_reciprocal;
+    s4_scale_product <= itol_line[2*24 +: 16] * s3_reciprocal;
+    s4_reciprocal_exponent <= s3_reciprocal_exponent;
+  end
+
+  // stage 5: root inputs to 16 bits, factor and scale to 16 bits
+  logic              span_in_zero;
+  logic [15:0]       span_in_mantissa;
+  logic signed [7:0] span_in_shift;
+  logic              dp_in_zero;
+  logic [15:0]       dp_in_mantissa;
+  logic signed [7:0] dp_in_shift;
+
+  tess_float_ceil #(
+    .IN  (30),
+    .OUT (16)
+  ) u_span_in (
+    .value    (s4_span_square),
+    .zero     (span_in_zero),
+    .mantissa (span_in_mantissa),
+    .shift    (span_in_shift)
+  );
+
+  tess_float_ceil #(
+    .IN  (26),
+    .OUT (16)
+  ) u_dp_in (
+    .value    (s4_dp_square),
+    .zero     (dp_in_zero),
+    .mantissa (dp_in_mantissa),
+    .shift    (dp_in_shift)
+  );
+
+  logic              factor_zero;
+  logic [15:0]       factor_mantissa;
+  logic signed [7:0] factor_shift;
+  logic              scale_zero;
+  logic [15:0]       scale_mantissa;
+  logic signed [7:0] scale_shift;
+
+  tess_float_ceil #(
+    .IN  (33),
+    .OUT (16)
+  ) u_factor (
+    .value    (s4_factor_product),
+    .zero     (factor_zero),
+    .mantissa (factor_mantissa),
+    .shift    (factor_shift)
+  );
+
+  tess_float_ceil #(
+    .IN  (33),
+    .OUT (16)
+  ) u_scale (
+    .value    (s4_scale_product),
+    .zero     (scale_zero),
+    .mantissa (scale_mantissa),
+    .shift    (scale_shift)
+  );
+
+  logic signed [9:0] span_in_exponent;
+  logic signed [9:0] dp_in_exponent;
+
+  assign span_in_exponent = 10'(s4_span_exponent) + 10'(span_in_shift);
+  assign dp_in_exponent = 10'(s4_dp_exponent) + 10'(dp_in_shift);
+
+  // a root input is M 2^k with k even and M in [2^15, 2^17)
+  logic              s5_span_zero;
+  logic [16:0]       s5_span_root_in;
+  logic signed [8:0] s5_span_half;
+  logic              s5_dp_zero;
+  logic [16:0]       s5_dp_root_in;
+  logic signed [8:0] s5_dp_half;
+  logic              s5_factor_zero;
+  logic [15:0]       s5_factor_mantissa;
+  logic signed [9:0] s5_factor_exponent;
+  logic [15:0]       s5_scale_mantissa;
+  logic signed [9:0] s5_scale_exponent;
+
+  always_ff @(posedge gated_clk) begin
+    s5_span_zero <= span_in_zero;
+    s5_span_root_in <= span_in_exponent[0] ? {span_in_mantissa, 1'b0} : {1'b0, span_in_mantissa};
+    s5_span_half <= 9'(span_in_exponent >>> 1);
+    s5_dp_zero <= dp_in_zero | ~conic_line[3];
+    s5_dp_root_in <= dp_in_exponent[0] ? {dp_in_mantissa, 1'b0} : {1'b0, dp_in_mantissa};
+    s5_dp_half <= 9'(dp_in_exponent >>> 1);
+    // a cubic's factor is 3/4
+    s5_factor_zero <= conic_line[3] & factor_zero;
+    s5_factor_mantissa <= conic_line[3] ? factor_mantissa : 16'hc000;
+    s5_factor_exponent <= conic_line[3] ? 10'(s4_reciprocal_exponent) - 10'sd13 + 10'(factor_shift) : -10'sd16;
+    s5_scale_mantissa <= scale_mantissa;
+    s5_scale_exponent <= 10'(signed'(itol_line[3*24+16 +: 8])) + 10'(s4_reciprocal_exponent) + 10'(scale_shift);
+  end
+
+  // stages 6 and 7: roots of the span and of dp
+  logic [16:0]       span_root;
+  logic signed [8:0] span_root_half;
+  logic              span_root_zero;
+  logic [16:0]       dp_root;
+  logic signed [8:0] dp_root_half;
+  logic              dp_root_zero;
+
+  tess_segment_root u_span_root (
+    .clk       (gated_clk),
+    .root_in   (s5_span_root_in),
+    .half_in   (s5_span_half),
+    .zero_in   (s5_span_zero),
+    .root      (span_root),
+    .half      (span_root_half),
+    .zero      (span_root_zero)
+  );
+
+  tess_segment_root u_dp_root (
+    .clk       (gated_clk),
+    .root_in   (s5_dp_root_in),
+    .half_in   (s5_dp_half),
+    .zero_in   (s5_dp_zero),
+    .root      (dp_root),
+    .half      (dp_root_half),
+    .zero      (dp_root_zero)
+  );
+
+  // factor and scale wait for the roots
+  logic [31:0]       s7_factor_mantissa;
+  logic [19:0]       s7_factor_exponent;
+  logic [1:0]        s7_factor_zero;
+  logic [31:0]       s7_scale_mantissa;
+  logic [19:0]       s7_scale_exponent;
+
+  always_ff @(posedge gated_clk) begin
+    s7_factor_mantissa <= {s7_factor_mantissa[15:0], s5_factor_mantissa};
+    s7_factor_exponent <= {s7_factor_exponent[9:0], s5_factor_exponent};
+    s7_factor_zero <= {s7_factor_zero[0], s5_factor_zero};
+    s7_scale_mantissa <= {s7_scale_mantissa[15:0], s5_scale_mantissa};
+    s7_scale_exponent <= {s7_scale_exponent[9:0], s5_scale_exponent};
+  end
+
+  // stage 8: span times itol, dp root times scale
+  logic [32:0]       s8_span_product;
+  logic signed [9:0] s8_span_exponent;
+  logic              s8_span_zero;
+  logic [32:0]       s8_dp_product;
+  logic signed [9:0] s8_dp_exponent;
+  logic              s8_dp_zero;
+
+  always_ff @(posedge gated_clk) begin
+    s8_span_product <= span_root * itol_line[6*24 +: 16];
+    s8_span_exponent <= 10'(span_root_half) - 10'sd8 + 10'(signed'(itol_line[6*24+16 +: 8]));
+    s8_span_zero <= span_root_zero;
+    s8_dp_product <= dp_root * s7_scale_mantissa[31:16];
+    s8_dp_exponent <= 10'(dp_root_half) - 10'sd8 + signed'(s7_scale_exponent[19:10]);
+    s8_dp_zero <= dp_root_zero;
+  end
+
+  // stage 9: one taken off a conic's span product, dp term to 16 bits
+  //
+  // the span product is below 2^26 and at least 2^30 units, so its exponent is negative and the
+  // one lies at bit -exponent; from bit 33 up it is above the product
+  logic [9:0]  one_position;
+  logic [33:0] one_taken;
+  logic        one_past;
+
+  assign one_position = 10'(-s8_span_exponent);
+  assign one_past = one_position > 10'd33;
+  assign one_taken = {1'b0, s8_span_product} - (34'd1 << one_position[5:0]);
+
+  logic              a_zero;
+  logic [15:0]       a_mantissa;
+  logic signed [7:0] a_shift;
+
+  tess_float_ceil #(
+    .IN  (33),
+    .OUT (16)
+  ) u_dp_term (
+    .value    (s8_dp_product),
+    .zero     (a_zero),
+    .mantissa (a_mantissa),
+    .shift    (a_shift)
+  );
+
+  span_exponent_negative : assert property (@(posedge gated_clk) valid[8] && conic_line[7] && !force_line[7] && !s8_span_zero
+                                   |-> s8_span_exponent < 0);
+
+  logic [32:0]       s9_difference;
+  logic signed [9:0] s9_difference_exponent;
+  logic [15:0]       s9_a_mantissa;
+  logic signed [9:0] s9_a_exponent;
+  logic              s9_a_zero;
+
+  always_ff @(posedge gated_clk) begin
+    if (s8_span_zero | (conic_line[7] & (one_past | one_taken[33] | (one_taken[32:0] == '0)))) begin
+      s9_difference <= '0;
+    end else if (conic_line[7]) begin
+      s9_difference <= one_taken[32:0];
+    end else begin
+      s9_difference <= s8_span_product;
+    end
+    s9_difference_exponent <= s8_span_exponent;
+    s9_a_mantissa <= a_mantissa;
+    s9_a_exponent <= s8_dp_exponent + 10'(a_shift);
+    s9_a_zero <= s8_dp_zero | a_zero;
+  end
+
+  // stage 10: c to 14 bits
+  logic              c_zero;
+  logic [13:0]       c_mantissa;
+  logic signed [7:0] c_shift;
+
+  tess_float_ceil #(
+    .IN  (33),
+    .OUT (14)
+  ) u_c (
+    .value    (s9_difference),
+    .zero     (c_zero),
+    .mantissa (c_mantissa),
+    .shift    (c_shift)
+  );
+
+  logic [13:0]       s10_c_mantissa;
+  logic signed [9:0] s10_c_exponent;
+  logic              s10_c_zero;
+  logic [15:0]       s10_a_mantissa;
+  logic signed [9:0] s10_a_exponent;
+  logic              s10_a_zero;
+
+  always_ff @(posedge gated_clk) begin
+    s10_c_mantissa <= c_mantissa;
+    s10_c_exponent <= s9_difference_exponent + 10'(c_shift);
+    s10_c_zero <= c_zero;
+    s10_a_mantissa <= s9_a_mantissa;
+    s10_a_exponent <= s9_a_exponent;
+    s10_a_zero <= s9_a_zero;
+  end
+
+  // the factor waits from stage 7 to stage 10 in a line of its own
+  logic [3*16-1:0] factor_mantissa_line;
+  logic [3*10-1:0] factor_exponent_line;
+  logic [2:0]      factor_zero_line;
+
+  always_ff @(posedge gated_clk) begin
+    factor_mantissa_line <= {factor_mantissa_line[2*16-1:0], s7_factor_mantissa[31:16]};
+    factor_exponent_line <= {factor_exponent_line[2*10-1:0], s7_factor_exponent[19:10]};
+    factor_zero_line <= {factor_zero_line[1:0], s7_factor_zero[1]};
+  end
+
+  // stage 11: c times the factor
+  logic [29:0]       s11_b_product;
+  logic signed [9:0] s11_b_exponent;
+  logic              s11_b_zero;
+  logic [15:0]       s11_a_mantissa;
+  logic signed [9:0] s11_a_exponent;
+  logic              s11_a_zero;
+
+  always_ff @(posedge gated_clk) begin
+    s11_b_product <= s10_c_mantissa * factor_mantissa_line[2*16 +: 16];
+    s11_b_exponent <= s10_c_exponent + signed'(factor_exponent_line[2*10 +: 10]);
+    s11_b_zero <= s10_c_zero | factor_zero_line[2];
+    s11_a_mantissa <= s10_a_mantissa;
+    s11_a_exponent <= s10_a_exponent;
+    s11_a_zero <= s10_a_zero;
+  end
+
+  // stage 12: a + b, the smaller term shifted down and rounded up by the OR of what it loses
+  logic [29:0]       a_wide;
+  logic signed [9:0] a_wide_exponent;
+  logic              a_leads;
+  logic [29:0]       sum_large;
+  logic [29:0]       sum_small;
+  logic signed [9:0] sum_exponent;
+  logic [9:0]        sum_distance;
+  logic [29:0]       small_shifted;
+  logic              small_sticky;
+
+  assign a_wide = {s11_a_mantissa, 14'b0};
+  assign a_wide_exponent = s11_a_exponent - 10'sd14;
+  assign a_leads = s11_b_zero | (~s11_a_zero & (a_wide_exponent >= s11_b_exponent));
+  assign sum_large = a_leads ? a_wide : s11_b_product;
+  assign sum_small = s11_a_zero ? '0 : (s11_b_zero ? '0 : (a_leads ? s11_b_product : a_wide));
+  assign sum_exponent = a_leads ? a_wide_exponent : s11_b_exponent;
+  assign sum_distance = a_leads ? 10'(a_wide_exponent - s11_b_exponent) : 10'(s11_b_exponent - a_wide_exponent);
+
+  always_comb begin
+    if (sum_distance >= 10'd30) begin
+      small_shifted = '0;
+      small_sticky = |sum_small;
+    end else begin
+      small_shifted = sum_small >> sum_distance[4:0];
+      small_sticky = |(sum_small & ~(30'h3fffffff << sum_distance[4:0]));
+    end
+  end
+
+  logic [30:0]       s12_sum;
+  logic signed [9:0] s12_sum_exponent;
+
+  always_ff @(posedge gated_clk) begin
+    s12_sum <= ((s11_a_zero & s11_b_zero) ? 31'd0 : 31'(sum_large)) + 31'(small_shifted) + 31'(small_sticky);
+    s12_sum_exponent <= sum_exponent;
+  end
+
+  // stage 13: z to 16 bits and the segment of its root
+  logic              z_zero;
+  logic [15:0]       z_mantissa;
+  logic signed [7:0] z_shift;
+  logic signed [9:0] z_exponent;
+  logic [16:0]       z_root_in;
+
+  tess_float_ceil #(
+    .IN  (31),
+    .OUT (16)
+  ) u_z (
+    .value    (s12_sum),
+    .zero     (z_zero),
+    .mantissa (z_mantissa),
+    .shift    (z_shift)
+  );
+
+  assign z_exponent = s12_sum_exponent + 10'(z_shift);
+  assign z_root_in = z_exponent[0] ? {z_mantissa, 1'b0} : {1'b0, z_mantissa};
+
+  logic [16:0] y_base;
+  logic [11:0] y_slope;
+
+  tess_segment_root_table u_y_table (
+    .index ({z_root_in[16], z_root_in[16] ? z_root_in[15:11] : z_root_in[14:10]}),
+    .base  (y_base),
+    .slope (y_slope)
+  );
+
+  logic [16:0]       s13_y_base;
+  logic [11:0]       s13_y_slope;
+  logic [10:0]       s13_y_offset;
+  logic signed [8:0] s13_y_half;
+  logic              s13_y_zero;
+
+  always_ff @(posedge gated_clk) begin
+    s13_y_base <= y_base;
+    s13_y_slope <= y_slope;
+    s13_y_offset <= z_root_in[16] ? z_root_in[10:0] : {1'b0, z_root_in[9:0]};
+    s13_y_half <= 9'(z_exponent >>> 1);
+    s13_y_zero <= z_zero;
+  end
+
+  // stage 14: slope times offset
+  logic [16:0]       s14_y_base;
+  logic [22:0]       s14_y_rise;
+  logic signed [8:0] s14_y_half;
+  logic              s14_y_zero;
+
+  always_ff @(posedge gated_clk) begin
+    s14_y_base <= s13_y_base;
+    s14_y_rise <= s13_y_slope * s13_y_offset;
+    s14_y_half <= s13_y_half;
+    s14_y_zero <= s13_y_zero;
+  end
+
+  // stage 15: y = T 2^(half - 8) rounded up to the count, then the clamp
+  logic [16:0] y_root;
+  logic [8:0]  y_drop;
+  logic [16:0] y_whole;
+  logic        y_sticky;
+  logic [16:0] y_ceiling;
+  logic        y_large;
+  logic [10:0] clamp_now;
+
+  assign y_root = s14_y_base + 17'(s14_y_rise[22:12]) + 17'(|s14_y_rise[11:0]);
+  assign y_drop = 9'(9'sd8 - s14_y_half);
+  assign clamp_now = clamp_line[13*11 +: 11];
+
+  always_comb begin
+    // y_drop is at least 1 wherever the count is below the clamp, and from 18 up y is below 1
+    y_large = s14_y_half >= 9'sd8;
+    if (y_drop >= 9'd18) begin
+      y_whole = '0;
+      y_sticky = 1'b1;
+    end else begin
+      y_whole = y_root >> y_drop[4:0];
+      y_sticky = |(y_root & ~(17'h1ffff << y_drop[4:0]));
+    end
+    y_ceiling = y_whole + 17'(y_sticky);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (force_line[13] | y_large | (y_ceiling > 17'(clamp_now))) begin
+      out_count <= clamp_now;
+    end else if (s14_y_zero | (y_ceiling == '0)) begin
       out_count <= 11'd1;
     end else begin
-      out_count <= limit_short_next ? limit_highest : (limit_short ? limit_middle : limit_lowest);
+      out_count <= 11'(y_ceiling);
     end
   end
 

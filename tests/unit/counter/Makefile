@@ -10,24 +10,16 @@ GAPS ?= 30
 VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --build-jobs 2 -I$(RTL) $(RTL)/tess_pkg.sv
 
-float_sources := $(RTL)/tess_float_lead.sv $(RTL)/tess_float_convert.sv $(RTL)/tess_float_round.sv $(RTL)/tess_float_align.sv \
-  $(RTL)/tess_float_sum.sv $(RTL)/tess_float_root_lookup.sv $(RTL)/tess_float_root_estimate.sv \
-  $(RTL)/tess_float_root_check.sv $(RTL)/tess_float_decrement.sv
 gate_sources := $(RTL)/tess_clock_gate.sv $(SIM)/ICGx1_ASAP7_75t_L.sv
-segment_counter_sources := $(float_sources) $(gate_sources) $(RTL)/tess_segment_reciprocal.sv \
-  $(RTL)/tess_segment_root_table.sv $(RTL)/tess_segment_root.sv $(RTL)/tess_segment_limit.sv $(RTL)/tess_segment_counter.sv
+segment_counter_sources := $(gate_sources) $(RTL)/tess_float_ceil.sv $(RTL)/tess_segment_root_table.sv \
+  $(RTL)/tess_segment_reciprocal_table.sv $(RTL)/tess_segment_root.sv $(RTL)/tess_segment_counter.sv
 
-segment_stages_sources := $(segment_counter_sources)
 coefficient_unit_sources := $(gate_sources) $(RTL)/tess_coefficient_reciprocal.sv $(RTL)/tess_coefficient_unit.sv
 
 reciprocal_sources := $(RTL)/tess_coefficient_reciprocal.sv
-root_sources := $(RTL)/tess_float_root_lookup.sv $(RTL)/tess_float_root_estimate.sv $(RTL)/tess_float_root_check.sv
-segment_reciprocal_sources := $(RTL)/tess_segment_reciprocal.sv
-tail_sources := $(RTL)/tess_float_round.sv $(RTL)/tess_segment_root_table.sv $(RTL)/tess_segment_root.sv \
-  $(RTL)/tess_segment_limit.sv
 
-TESTS := segment_counter segment_stages coefficient_unit reciprocal segment_reciprocal root tail
-EXHAUSTIVE := reciprocal segment_reciprocal root tail
+TESTS := segment_counter coefficient_unit reciprocal
+EXHAUSTIVE := reciprocal
 
 .PHONY: all $(TESTS)
 all: $(TESTS)
@@ -66,17 +58,4 @@ $(EXHAUSTIVE):
 	verilator $(VERILATOR_FLAGS) $($@_sources) $(CURDIR)/$@_tb.sv --top-module $@_tb \
 	  $(if $(FAULT),+define+FAULT_$(FAULT)) --Mdir $(BUILD)/$@$(if $(FAULT),_$(FAULT)) -o $@_tb
 	$(BUILD)/$@$(if $(FAULT),_$(FAULT))/$@_tb | tee $(BUILD)/$@.log
-	grep -q '^PASS' $(BUILD)/$@.log
-
-$(BUILD)/vectors/stage_$(CURVES)_$(SEED).txt:
-	mkdir -p $(dir $@)
-	python3 $(CURDIR)/stage_vectors.py $(CURVES) $(SEED) > $@
-
-# intermediate F values of the count, stage by stage; FAULT=vector changes one value of one curve
-segment_stages: $(BUILD)/vectors/stage_$(CURVES)_$(SEED).txt
-	verilator $(VERILATOR_FLAGS) $($@_sources) $(CURDIR)/$@_tb.sv --top-module $@_tb \
-	  --Mdir $(BUILD)/$@ -o $@_tb
-	$(if $(FAULT),awk 'NR == 7 { $$6 = ($$6 == "000001") ? "000002" : "000001" } { print }' $< > $(BUILD)/vectors/broken_stage.txt)
-	$(BUILD)/$@/$@_tb +verilator+seed+$(SEED) \
-	  +vectors=$(if $(FAULT),$(BUILD)/vectors/broken_stage.txt,$<) | tee $(BUILD)/$@.log
 	grep -q '^PASS' $(BUILD)/$@.log

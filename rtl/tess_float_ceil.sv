@@ -1,0 +1,45 @@
+module tess_float_ceil #(
+  parameter int IN = 30,
+  parameter int OUT = 16
+) (
+  input  logic [IN-1:0]     value,
+  output logic              zero,
+  output logic [OUT-1:0]    mantissa,
+  output logic signed [7:0] shift
+);
+
+  localparam int WIDE = (IN > OUT) ? IN : OUT;
+  localparam int LENGTH_BITS = $clog2(IN + 1);
+
+  logic [LENGTH_BITS-1:0] length;
+
+  always_comb begin
+    length = '0;
+    for (int i = 0; i < IN; i++) begin
+      if (value[i]) begin
+        length = LENGTH_BITS'(i + 1);
+      end
+    end
+  end
+
+  // leading one to the top, then the kept bits rounded up by the OR of the rest
+  logic [WIDE-1:0] aligned;
+  logic [OUT-1:0]  kept;
+  logic            sticky;
+  logic [OUT:0]    rounded;
+
+  assign aligned = WIDE'(value) << (WIDE - int'(length));
+  assign kept = aligned[WIDE-1 -: OUT];
+
+  if (WIDE > OUT) begin : g_sticky
+    assign sticky = |aligned[WIDE-OUT-1:0];
+  end else begin : g_exact
+    assign sticky = 1'b0;
+  end
+
+  assign rounded = {1'b0, kept} + (OUT + 1)'(sticky);
+  assign zero = (length == '0);
+  assign mantissa = rounded[OUT] ? {1'b1, {(OUT - 1){1'b0}}} : rounded[OUT-1:0];
+  assign shift = 8'(signed'({1'b0, length})) - 8'(OUT) + 8'(rounded[OUT]);
+
+endmodule
