@@ -179,8 +179,8 @@ def round_value(exact, bits=CHAIN_BITS):
     return ceil_to(math.ceil(exact / Fraction(2) ** e), e, bits)
 
 
-def mul(a, b):
-    return ceil_to(a.m * b.m, a.e + b.e)
+def mul(a, b, bits=CHAIN_BITS):
+    return ceil_to(a.m * b.m, a.e + b.e, bits)
 
 
 def add(a, b):
@@ -353,23 +353,22 @@ def count_chain(curve, inverse_tol, span_bits=SPAN_BITS):
     if curve.conic:
         spans = conic_offsets(curve)
         dp_square = block_square([conic_dp(curve)], DP_BITS)
-        reciprocal = weight_reciprocal(curve.w)
         weight = Value(abs(WEIGHT_ONE - curve.w), -13)
-        factor = ceil_to(weight.m * reciprocal.m, weight.e + reciprocal.e, WIDE_BITS)
+        reciprocal = weight_reciprocal(curve.w)
     else:
         spans = [(-x, -y) for x, y in second_differences(curve)]
         dp_square = NOUGHT
-        reciprocal = Value(1 << 16, -16)
-        factor = Value(3, -2)
+        weight = Value(3, -2)
+        reciprocal = Value(1)
     chain = {"span_square": block_square(spans, span_bits)}
     chain["span"] = root(chain["span_square"])
     product = Value(chain["span"].m * scale.m, chain["span"].e + scale.e)
     chain["c"] = sub1(product) if curve.conic else ceil_to(product.m, product.e)
-    chain["factor"] = factor
     chain["dp"] = root(Value(dp_square.m, dp_square.e - 28))
-    chain["scale"] = ceil_to(scale.m * reciprocal.m, scale.e + reciprocal.e, WIDE_BITS)
-    chain["a"] = ceil_to(chain["dp"].m * chain["scale"].m, chain["dp"].e + chain["scale"].e, WIDE_BITS)
-    chain["z"] = round_value(chain["a"].fraction() + chain["c"].fraction() * factor.fraction(), WIDE_BITS)
+    dp_term = chain["dp"].fraction() * scale.fraction()
+    chain["sum"] = round_value(dp_term + chain["c"].fraction() * weight.fraction(), WIDE_BITS)
+    chain["reciprocal"] = reciprocal
+    chain["z"] = mul(chain["sum"], reciprocal, WIDE_BITS)
     chain["y"] = root(chain["z"])
     return chain
 

@@ -1,6 +1,7 @@
 module tess_float_ceil #(
   parameter int IN = 30,
-  parameter int OUT = 16
+  parameter int OUT = 16,
+  parameter int SHORTEST = 1
 ) (
   input  logic [IN-1:0]     value,
   output logic              zero,
@@ -13,9 +14,10 @@ module tess_float_ceil #(
 
   logic [LENGTH_BITS-1:0] length;
 
+  // a non-zero value is at least SHORTEST bits long, so its leading one is looked for from there
   always_comb begin
     length = '0;
-    for (int i = 0; i < IN; i++) begin
+    for (int i = SHORTEST - 1; i < IN; i++) begin
       if (value[i]) begin
         length = LENGTH_BITS'(i + 1);
       end
@@ -28,7 +30,13 @@ module tess_float_ceil #(
   logic            sticky;
   logic [OUT:0]    rounded;
 
-  assign aligned = WIDE'(value) << (WIDE - int'(length));
+  localparam int SPREAD = IN - SHORTEST;
+  localparam int OFFSET_BITS = (SPREAD > 0) ? $clog2(SPREAD + 1) : 1;
+
+  logic [OFFSET_BITS-1:0] offset;
+
+  assign offset = OFFSET_BITS'(IN - int'(length));
+  assign aligned = (WIDE'(value) << (WIDE - IN)) << offset;
   assign kept = aligned[WIDE-1 -: OUT];
 
   if (WIDE > OUT) begin : g_sticky

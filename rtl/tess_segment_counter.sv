@@ -69,20 +69,22 @@ module tess_segment_counter (
     s0_clamp <= cfg_clamp;
   end
 
-  // configuration and kind, carried along
+  // configuration, kind and weight, carried along; bit group k is aligned with stage k + 1
   logic [14*11-1:0] clamp_line;
   logic [13:0]      force_line;
-  logic [7:0]       conic_line;
-  logic [7*24-1:0]  itol_line;
+  logic [10:0]      conic_line;
+  logic [8*24-1:0]  itol_line;
+  logic [8*16-1:0]  weight_line;
 
   always_ff @(posedge gated_clk) begin
     clamp_line <= {clamp_line[13*11-1:0], s0_clamp};
     force_line <= {force_line[12:0], s0_tol_zero | (s0_conic & (s0_w == '0))};
-    conic_line <= {conic_line[6:0], s0_conic};
-    itol_line <= {itol_line[6*24-1:0], s0_itol};
+    conic_line <= {conic_line[9:0], s0_conic};
+    itol_line <= {itol_line[7*24-1:0], s0_itol};
+    weight_line <= {weight_line[7*16-1:0], s0_w};
   end
 
-  // stage 1: lane values and the weight terms
+  // stage 1: lane values and the weight products
   //
   // a lane is {centre, carry} - others. For a cubic the centre is the middle of three points, the
   // others are the outer two and the carry is 0, which gives the second difference negated. For a
@@ -154,31 +156,10 @@ module tess_segment_counter (
   assign middle_x = {~s0_points[71], s0_points[70:48]};
   assign middle_y = {~s0_points[95], s0_points[94:72]};
 
-  // weight distance |w - 2^14|, and w below 2^14 with its leading one at bit 13
-  logic [15:0] weight_distance;
-  logic        weight_low;
-  logic [3:0]  weight_lead;
-
-  assign weight_low = s0_w[15:14] == 2'b00;
-  assign weight_distance = weight_low ? 16'd16384 - s0_w : s0_w - 16'd16384;
-
-  always_comb begin
-    weight_lead = '0;
-    for (int i = 0; i < 14; i++) begin
-      if (s0_w[i]) begin
-        weight_lead = 4'(i);
-      end
-    end
-  end
-
   logic [155:0] s1_lane_value;
   logic [49:0]  s1_ends_sum;
   logic [111:0] s1_weight_part;
   logic [15:0]  s1_w;
-  logic [15:0]  s1_weight_distance;
-  logic         s1_weight_low;
-  logic [13:0]  s1_weight_normal;
-  logic [3:0]   s1_weight_lead;
 
   always_ff @(posedge gated_clk) begin
     s1_lane_value <= lane_value;
@@ -186,22 +167,18 @@ module tess_segment_counter (
     s1_weight_part <= {28'(s0_w) * 28'(middle_y[23:12]), 28'(s0_w) * 28'(middle_y[11:0]),
                        28'(s0_w) * 28'(middle_x[23:12]), 28'(s0_w) * 28'(middle_x[11:0])};
     s1_w <= s0_w;
-    s1_weight_distance <= weight_distance;
-    s1_weight_low <= weight_low;
-    s1_weight_normal <= s0_w[13:0] << (4'd13 - weight_lead);
-    s1_weight_lead <= weight_lead;
   end
 
-  // stage 2: lanes on one scale, dp, weight reciprocal lookup
+  // stage 2: lanes on one scale, dp
   //
-  // the scale comes from the OR of the lanes with negative ones complemented, and a negative lane
-  // is rounded up as its complement shifted plus one. A conic's lanes are doubled, so it shifts at
-  // least once
-  logic [155:0] lane_ones;
-  logic [25:0]  lanes_or;
-  logic [4:0]   lanes_length;
-  logic [3:0]   span_shift;
-  logic [89:0]  span_part;
+  // the scale puts the longest lane at 14 bits. It comes from the OR of the lanes with negative
+  // ones complemented, and a negative lane shifted down is rounded up as its complement shifted
+  // plus one. A conic's lanes are doubled, which its exponent takes back
+  logic [155:0]      lane_ones;
+  logic [25:0]       lanes_or;
+  logic [4:0]        lanes_length;
+  logic signed [5:0] span_shift;
+  logic [89:0]       span_part;
 
   always_comb begin
     lanes_or = '0;
@@ -215,16 +192,19 @@ module tess_segment_counter (
         lanes_length = 5'(i + 1);
       end
     end
-    if (lanes_length > 5'(SPAN_BLOCK_BITS)) begin
-      span_shift = 4'(lanes_length - 5'(SPAN_BLOCK_BITS));
-    end else begin
-      span_shift = 4'(conic_line[0]);
-    end
+    span_shift = signed'({1'b0, lanes_length}) - 6'sd14;
     for (int i = 0; i < 6; i++) begin
+      logic [25:0] ones;
+      logic        negative;
       logic [25:0] dropped;
-      dropped = s1_lane_value[26*i +: 26] & ~(26'h3ffffff << span_shift);
-      span_part[15*i +: 15] = 15'(lane_ones[26*i +: 26] >> span_shift)
-                            + 15'(s1_lane_value[26*i+25] | (|dropped));
+      ones = lane_ones[26*i +: 26];
+      negative = s1_lane_value[26*i+25];
+      if (span_shift >= 0) begin
+        dropped = s1_lane_value[26*i +: 26] & ~(26'h3ffffff << span_shift[3:0]);
+        span_part[15*i +: 15] = 15'(ones >> span_shift[3:0]) + 15'(negative | (|dropped));
+      end else begin
+        span_part[15*i +: 15] = (15'(ones[13:0]) + 15'(negative)) << 4'(-span_shift);
+      end
     end
   end
 
@@ -240,39 +220,17 @@ module tess_segment_counter (
     assign dp[42*axis +: 42] = ends + (42'(s1_w) << 24) - weighted;
   end
 
-  logic [16:0] reciprocal_base;
-  logic [10:0] reciprocal_slope;
-  logic [18:0] reciprocal_fall;
-
-  tess_segment_reciprocal_table u_reciprocal_table (
-    .index (s1_weight_normal[12:8]),
-    .base  (reciprocal_base),
-    .slope (reciprocal_slope)
-  );
-
-  assign reciprocal_fall = 19'(reciprocal_slope) * 19'(s1_weight_normal[7:0]);
-
-  logic [89:0] s2_span_part;
-  logic [3:0]  s2_span_shift;
-  logic [83:0] s2_dp;
-  logic [16:0] s2_reciprocal_base;
-  logic [10:0] s2_reciprocal_fall;
-  logic [3:0]  s2_weight_lead;
-  logic        s2_weight_low;
-  logic [15:0] s2_weight_distance;
+  logic [89:0]       s2_span_part;
+  logic signed [5:0] s2_span_shift;
+  logic [83:0]       s2_dp;
 
   always_ff @(posedge gated_clk) begin
     s2_span_part <= span_part;
     s2_span_shift <= span_shift;
     s2_dp <= dp;
-    s2_reciprocal_base <= reciprocal_base;
-    s2_reciprocal_fall <= reciprocal_fall[18:8];
-    s2_weight_lead <= s1_weight_lead;
-    s2_weight_low <= s1_weight_low;
-    s2_weight_distance <= s1_weight_distance;
   end
 
-  // stage 3: lane squares summed by vector, dp on one scale, weight reciprocal
+  // stage 3: lane squares summed by vector, scale of dp
   logic [89:0] span_sum;
 
   always_comb begin
@@ -285,16 +243,10 @@ module tess_segment_counter (
     end
   end
 
-  logic [41:0] dp_ones_x;
-  logic [41:0] dp_ones_y;
   logic [41:0] dp_or;
   logic [5:0]  dp_length;
-  logic [4:0]  dp_shift;
-  logic [25:0] dp_part;
 
-  assign dp_ones_x = s2_dp[41:0] ^ {42{s2_dp[41]}};
-  assign dp_ones_y = s2_dp[83:42] ^ {42{s2_dp[83]}};
-  assign dp_or = dp_ones_x | dp_ones_y;
+  assign dp_or = (s2_dp[41:0] ^ {42{s2_dp[41]}}) | (s2_dp[83:42] ^ {42{s2_dp[83]}});
 
   always_comb begin
     dp_length = '0;
@@ -303,162 +255,119 @@ module tess_segment_counter (
         dp_length = 6'(i + 1);
       end
     end
-    dp_shift = (dp_length > 6'(DP_BLOCK_BITS)) ? 5'(dp_length - 6'(DP_BLOCK_BITS)) : 5'd0;
-    for (int axis = 0; axis < 2; axis++) begin
-      logic [41:0] value;
-      logic [41:0] ones;
-      logic [41:0] dropped;
-      value = s2_dp[42*axis +: 42];
-      ones = value ^ {42{value[41]}};
-      dropped = value & ~(42'h3ffffffffff << dp_shift);
-      dp_part[13*axis +: 13] = 13'(ones >> dp_shift) + 13'(value[41] | (|dropped));
-    end
   end
 
-  // 2^29 / X from the chord below it, or 2^16 for a weight of 1 or more
-  logic [16:0]       reciprocal;
-  logic signed [5:0] reciprocal_exponent;
-
-  assign reciprocal = s2_weight_low ? s2_reciprocal_base - 17'(s2_reciprocal_fall) : 17'h10000;
-  assign reciprocal_exponent = s2_weight_low ? -6'sd4 - 6'(s2_weight_lead) : -6'sd18;
-
   logic [89:0]       s3_span_sum;
-  logic signed [5:0] s3_span_exponent;
-  logic [25:0]       s3_dp_part;
-  logic [4:0]        s3_dp_shift;
-  logic [16:0]       s3_reciprocal;
-  logic signed [5:0] s3_reciprocal_exponent;
-  logic [15:0]       s3_weight_distance;
+  logic signed [6:0] s3_span_exponent;
+  logic [83:0]       s3_dp;
+  logic signed [6:0] s3_dp_shift;
 
   always_ff @(posedge gated_clk) begin
     s3_span_sum <= span_sum;
-    s3_span_exponent <= signed'({1'b0, s2_span_shift, 1'b0}) - signed'({4'b0, conic_line[1], 1'b0});
-    s3_dp_part <= dp_part;
-    s3_dp_shift <= dp_shift;
-    s3_reciprocal <= reciprocal;
-    s3_reciprocal_exponent <= reciprocal_exponent;
-    s3_weight_distance <= s2_weight_distance;
+    s3_span_exponent <= 7'(s2_span_shift <<< 1) - signed'({5'b0, conic_line[1], 1'b0});
+    s3_dp <= s2_dp;
+    s3_dp_shift <= signed'({1'b0, dp_length}) - 7'sd12;
   end
 
-  // stage 4: largest vector, dp squared, weight products
+  // stage 4: largest vector and its root input, dp on its scale
+  //
+  // a root input is M 2^k with k even and M in [2^15, 2^17). The longest lane has 14 bits, so a
+  // non-zero square lies in [2^26, 2^29]
   logic [29:0] span_first;
   logic [29:0] span_largest;
 
   assign span_first = (s3_span_sum[59:30] > s3_span_sum[29:0]) ? s3_span_sum[59:30] : s3_span_sum[29:0];
   assign span_largest = (s3_span_sum[89:60] > span_first) ? s3_span_sum[89:60] : span_first;
 
-  logic [25:0] dp_square;
-
-  assign dp_square = 26'(s3_dp_part[12:0]) * 26'(s3_dp_part[12:0]) + 26'(s3_dp_part[25:13]) * 26'(s3_dp_part[25:13]);
-
-  logic [29:0]       s4_span_square;
-  logic signed [5:0] s4_span_exponent;
-  logic [25:0]       s4_dp_square;
-  logic signed [6:0] s4_dp_exponent;
-  logic [32:0]       s4_factor_product;
-  logic [32:0]       s4_scale_product;
-  logic signed [5:0] s4_reciprocal_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s4_span_square <= span_largest;
-    s4_span_exponent <= s3_span_exponent;
-    s4_dp_square <= dp_square;
-    s4_dp_exponent <= signed'({1'b0, s3_dp_shift, 1'b0}) - 7'sd28;
-    s4_factor_product <= s3_weight_distance * s3_reciprocal;
-    s4_scale_product <= itol_line[2*24 +: 16] * s3_reciprocal;
-    s4_reciprocal_exponent <= s3_reciprocal_exponent;
-  end
-
-  // stage 5: root inputs to 16 bits, factor and scale to 16 bits
   logic              span_in_zero;
   logic [15:0]       span_in_mantissa;
   logic signed [7:0] span_in_shift;
-  logic              dp_in_zero;
-  logic [15:0]       dp_in_mantissa;
-  logic signed [7:0] dp_in_shift;
+  logic signed [9:0] span_in_exponent;
 
   tess_float_ceil #(
-    .IN  (30),
-    .OUT (16)
+    .IN       (30),
+    .OUT      (16),
+    .SHORTEST (27)
   ) u_span_in (
-    .value    (s4_span_square),
+    .value    (span_largest),
     .zero     (span_in_zero),
     .mantissa (span_in_mantissa),
     .shift    (span_in_shift)
   );
 
+  assign span_in_exponent = 10'(s3_span_exponent) + 10'(span_in_shift);
+
+  logic [25:0] dp_part;
+
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      logic [41:0] value;
+      logic [41:0] ones;
+      logic [41:0] dropped;
+      value = s3_dp[42*axis +: 42];
+      ones = value ^ {42{value[41]}};
+      if (s3_dp_shift >= 0) begin
+        dropped = value & ~(42'h3ffffffffff << s3_dp_shift[4:0]);
+        dp_part[13*axis +: 13] = 13'(ones >> s3_dp_shift[4:0]) + 13'(value[41] | (|dropped));
+      end else begin
+        dp_part[13*axis +: 13] = (13'(ones[11:0]) + 13'(value[41])) << 4'(-s3_dp_shift);
+      end
+    end
+  end
+
+  logic              s4_span_zero;
+  logic [16:0]       s4_span_root_in;
+  logic signed [8:0] s4_span_half;
+  logic [25:0]       s4_dp_part;
+  logic signed [6:0] s4_dp_shift;
+
+  always_ff @(posedge gated_clk) begin
+    s4_span_zero <= span_in_zero;
+    s4_span_root_in <= span_in_exponent[0] ? {span_in_mantissa, 1'b0} : {1'b0, span_in_mantissa};
+    s4_span_half <= 9'(span_in_exponent >>> 1);
+    s4_dp_part <= dp_part;
+    s4_dp_shift <= s3_dp_shift;
+  end
+
+  // stage 5: dp squared
+  logic [25:0]       s5_dp_square;
+  logic signed [7:0] s5_dp_exponent;
+
+  always_ff @(posedge gated_clk) begin
+    s5_dp_square <= 26'(s4_dp_part[12:0]) * 26'(s4_dp_part[12:0]) + 26'(s4_dp_part[25:13]) * 26'(s4_dp_part[25:13]);
+    s5_dp_exponent <= 8'(s4_dp_shift <<< 1) - 8'sd28;
+  end
+
+  // stage 6: dp root input, a non-zero square of 12-bit parts lying in [2^22, 2^25]
+  logic              dp_in_zero;
+  logic [15:0]       dp_in_mantissa;
+  logic signed [7:0] dp_in_shift;
+  logic signed [9:0] dp_in_exponent;
+
   tess_float_ceil #(
-    .IN  (26),
-    .OUT (16)
+    .IN       (26),
+    .OUT      (16),
+    .SHORTEST (23)
   ) u_dp_in (
-    .value    (s4_dp_square),
+    .value    (s5_dp_square),
     .zero     (dp_in_zero),
     .mantissa (dp_in_mantissa),
     .shift    (dp_in_shift)
   );
 
-  logic              factor_zero;
-  logic [15:0]       factor_mantissa;
-  logic signed [7:0] factor_shift;
-  logic              scale_zero;
-  logic [15:0]       scale_mantissa;
-  logic signed [7:0] scale_shift;
+  assign dp_in_exponent = 10'(s5_dp_exponent) + 10'(dp_in_shift);
 
-  tess_float_ceil #(
-    .IN  (33),
-    .OUT (16)
-  ) u_factor (
-    .value    (s4_factor_product),
-    .zero     (factor_zero),
-    .mantissa (factor_mantissa),
-    .shift    (factor_shift)
-  );
-
-  tess_float_ceil #(
-    .IN  (33),
-    .OUT (16)
-  ) u_scale (
-    .value    (s4_scale_product),
-    .zero     (scale_zero),
-    .mantissa (scale_mantissa),
-    .shift    (scale_shift)
-  );
-
-  logic signed [9:0] span_in_exponent;
-  logic signed [9:0] dp_in_exponent;
-
-  assign span_in_exponent = 10'(s4_span_exponent) + 10'(span_in_shift);
-  assign dp_in_exponent = 10'(s4_dp_exponent) + 10'(dp_in_shift);
-
-  // a root input is M 2^k with k even and M in [2^15, 2^17)
-  logic              s5_span_zero;
-  logic [16:0]       s5_span_root_in;
-  logic signed [8:0] s5_span_half;
-  logic              s5_dp_zero;
-  logic [16:0]       s5_dp_root_in;
-  logic signed [8:0] s5_dp_half;
-  logic              s5_factor_zero;
-  logic [15:0]       s5_factor_mantissa;
-  logic signed [9:0] s5_factor_exponent;
-  logic [15:0]       s5_scale_mantissa;
-  logic signed [9:0] s5_scale_exponent;
+  logic              s6_dp_zero;
+  logic [16:0]       s6_dp_root_in;
+  logic signed [8:0] s6_dp_half;
 
   always_ff @(posedge gated_clk) begin
-    s5_span_zero <= span_in_zero;
-    s5_span_root_in <= span_in_exponent[0] ? {span_in_mantissa, 1'b0} : {1'b0, span_in_mantissa};
-    s5_span_half <= 9'(span_in_exponent >>> 1);
-    s5_dp_zero <= dp_in_zero | ~conic_line[3];
-    s5_dp_root_in <= dp_in_exponent[0] ? {dp_in_mantissa, 1'b0} : {1'b0, dp_in_mantissa};
-    s5_dp_half <= 9'(dp_in_exponent >>> 1);
-    // a cubic's factor is 3/4
-    s5_factor_zero <= conic_line[3] & factor_zero;
-    s5_factor_mantissa <= conic_line[3] ? factor_mantissa : 16'hc000;
-    s5_factor_exponent <= conic_line[3] ? 10'(s4_reciprocal_exponent) - 10'sd13 + 10'(factor_shift) : -10'sd16;
-    s5_scale_mantissa <= scale_mantissa;
-    s5_scale_exponent <= 10'(signed'(itol_line[3*24+16 +: 8])) + 10'(s4_reciprocal_exponent) + 10'(scale_shift);
+    s6_dp_zero <= dp_in_zero | ~conic_line[4];
+    s6_dp_root_in <= dp_in_exponent[0] ? {dp_in_mantissa, 1'b0} : {1'b0, dp_in_mantissa};
+    s6_dp_half <= 9'(dp_in_exponent >>> 1);
   end
 
-  // stages 6 and 7: roots of the span and of dp
+  // roots: of the span in stages 5 and 6, of dp in stages 7 and 8
   logic [16:0]       span_root;
   logic signed [8:0] span_root_half;
   logic              span_root_zero;
@@ -468,9 +377,9 @@ module tess_segment_counter (
 
   tess_segment_root u_span_root (
     .clk       (gated_clk),
-    .root_in   (s5_span_root_in),
-    .half_in   (s5_span_half),
-    .zero_in   (s5_span_zero),
+    .root_in   (s4_span_root_in),
+    .half_in   (s4_span_half),
+    .zero_in   (s4_span_zero),
     .root      (span_root),
     .half      (span_root_half),
     .zero      (span_root_zero)
@@ -478,189 +387,211 @@ module tess_segment_counter (
 
   tess_segment_root u_dp_root (
     .clk       (gated_clk),
-    .root_in   (s5_dp_root_in),
-    .half_in   (s5_dp_half),
-    .zero_in   (s5_dp_zero),
+    .root_in   (s6_dp_root_in),
+    .half_in   (s6_dp_half),
+    .zero_in   (s6_dp_zero),
     .root      (dp_root),
     .half      (dp_root_half),
     .zero      (dp_root_zero)
   );
 
-  // factor and scale wait for the roots
-  logic [31:0]       s7_factor_mantissa;
-  logic [19:0]       s7_factor_exponent;
-  logic [1:0]        s7_factor_zero;
-  logic [31:0]       s7_scale_mantissa;
-  logic [19:0]       s7_scale_exponent;
-
-  always_ff @(posedge gated_clk) begin
-    s7_factor_mantissa <= {s7_factor_mantissa[15:0], s5_factor_mantissa};
-    s7_factor_exponent <= {s7_factor_exponent[9:0], s5_factor_exponent};
-    s7_factor_zero <= {s7_factor_zero[0], s5_factor_zero};
-    s7_scale_mantissa <= {s7_scale_mantissa[15:0], s5_scale_mantissa};
-    s7_scale_exponent <= {s7_scale_exponent[9:0], s5_scale_exponent};
-  end
-
-  // stage 8: span times itol, dp root times scale
-  logic [32:0]       s8_span_product;
-  logic signed [9:0] s8_span_exponent;
-  logic              s8_span_zero;
-  logic [32:0]       s8_dp_product;
-  logic signed [9:0] s8_dp_exponent;
-  logic              s8_dp_zero;
-
-  always_ff @(posedge gated_clk) begin
-    s8_span_product <= span_root * itol_line[6*24 +: 16];
-    s8_span_exponent <= 10'(span_root_half) - 10'sd8 + 10'(signed'(itol_line[6*24+16 +: 8]));
-    s8_span_zero <= span_root_zero;
-    s8_dp_product <= dp_root * s7_scale_mantissa[31:16];
-    s8_dp_exponent <= 10'(dp_root_half) - 10'sd8 + signed'(s7_scale_exponent[19:10]);
-    s8_dp_zero <= dp_root_zero;
-  end
-
-  // stage 9: one taken off a conic's span product, dp term to 16 bits
+  // stage 7: span times itol, less one for a conic
   //
-  // the span product is below 2^26 and at least 2^30 units, so its exponent is negative and the
-  // one lies at bit -exponent; from bit 33 up it is above the product
-  logic [9:0]  one_position;
-  logic [33:0] one_taken;
-  logic        one_past;
+  // the product is below 2^26 and at least 2^30 units, so its exponent is negative and the one
+  // lies at bit -exponent; from bit 34 up the one is above the product
+  logic signed [9:0] span_exponent;
+  logic [9:0]        one_position;
+  logic              one_past;
+  logic [34:0]       one_bit;
 
-  assign one_position = 10'(-s8_span_exponent);
+  assign span_exponent = 10'(span_root_half) - 10'sd8 + 10'(signed'(itol_line[5*24+16 +: 8]));
+  assign one_position = 10'(-span_exponent);
   assign one_past = one_position > 10'd33;
-  assign one_taken = {1'b0, s8_span_product} - (34'd1 << one_position[5:0]);
+  assign one_bit = (conic_line[5] & ~one_past) ? 35'd1 << one_position[5:0] : 35'd0;
 
-  logic              a_zero;
-  logic [15:0]       a_mantissa;
-  logic signed [7:0] a_shift;
+  span_exponent_negative : assert property (@(posedge gated_clk) valid[6] && conic_line[5] && !force_line[5] && !span_root_zero
+                                            |-> span_exponent < 0);
 
-  tess_float_ceil #(
-    .IN  (33),
-    .OUT (16)
-  ) u_dp_term (
-    .value    (s8_dp_product),
-    .zero     (a_zero),
-    .mantissa (a_mantissa),
-    .shift    (a_shift)
-  );
-
-  span_exponent_negative : assert property (@(posedge gated_clk) valid[8] && conic_line[7] && !force_line[7] && !s8_span_zero
-                                   |-> s8_span_exponent < 0);
-
-  logic [32:0]       s9_difference;
-  logic signed [9:0] s9_difference_exponent;
-  logic [15:0]       s9_a_mantissa;
-  logic signed [9:0] s9_a_exponent;
-  logic              s9_a_zero;
+  logic [34:0]       s7_difference;
+  logic signed [9:0] s7_difference_exponent;
+  logic              s7_difference_zero;
 
   always_ff @(posedge gated_clk) begin
-    if (s8_span_zero | (conic_line[7] & (one_past | one_taken[33] | (one_taken[32:0] == '0)))) begin
-      s9_difference <= '0;
-    end else if (conic_line[7]) begin
-      s9_difference <= one_taken[32:0];
-    end else begin
-      s9_difference <= s8_span_product;
-    end
-    s9_difference_exponent <= s8_span_exponent;
-    s9_a_mantissa <= a_mantissa;
-    s9_a_exponent <= s8_dp_exponent + 10'(a_shift);
-    s9_a_zero <= s8_dp_zero | a_zero;
+    s7_difference <= 35'(span_root) * 35'(itol_line[5*24 +: 16]) - one_bit;
+    s7_difference_exponent <= span_exponent;
+    s7_difference_zero <= span_root_zero | (conic_line[5] & one_past);
   end
 
-  // stage 10: c to 14 bits
+  // stage 8: c to 14 bits, the weight distance |w - 2^14|
   logic              c_zero;
   logic [13:0]       c_mantissa;
   logic signed [7:0] c_shift;
 
   tess_float_ceil #(
-    .IN  (33),
+    .IN  (34),
     .OUT (14)
   ) u_c (
-    .value    (s9_difference),
+    .value    (s7_difference[33:0]),
     .zero     (c_zero),
     .mantissa (c_mantissa),
     .shift    (c_shift)
   );
 
-  logic [13:0]       s10_c_mantissa;
-  logic signed [9:0] s10_c_exponent;
-  logic              s10_c_zero;
-  logic [15:0]       s10_a_mantissa;
-  logic signed [9:0] s10_a_exponent;
-  logic              s10_a_zero;
+  logic [15:0] weight_now;
+
+  assign weight_now = weight_line[6*16 +: 16];
+
+  logic [13:0]       s8_c_mantissa;
+  logic signed [9:0] s8_c_exponent;
+  logic              s8_c_zero;
+  logic [15:0]       s8_weight_term;
+  logic signed [9:0] s8_weight_exponent;
 
   always_ff @(posedge gated_clk) begin
-    s10_c_mantissa <= c_mantissa;
-    s10_c_exponent <= s9_difference_exponent + 10'(c_shift);
-    s10_c_zero <= c_zero;
-    s10_a_mantissa <= s9_a_mantissa;
-    s10_a_exponent <= s9_a_exponent;
-    s10_a_zero <= s9_a_zero;
-  end
-
-  // the factor waits from stage 7 to stage 10 in a line of its own
-  logic [3*16-1:0] factor_mantissa_line;
-  logic [3*10-1:0] factor_exponent_line;
-  logic [2:0]      factor_zero_line;
-
-  always_ff @(posedge gated_clk) begin
-    factor_mantissa_line <= {factor_mantissa_line[2*16-1:0], s7_factor_mantissa[31:16]};
-    factor_exponent_line <= {factor_exponent_line[2*10-1:0], s7_factor_exponent[19:10]};
-    factor_zero_line <= {factor_zero_line[1:0], s7_factor_zero[1]};
-  end
-
-  // stage 11: c times the factor
-  logic [29:0]       s11_b_product;
-  logic signed [9:0] s11_b_exponent;
-  logic              s11_b_zero;
-  logic [15:0]       s11_a_mantissa;
-  logic signed [9:0] s11_a_exponent;
-  logic              s11_a_zero;
-
-  always_ff @(posedge gated_clk) begin
-    s11_b_product <= s10_c_mantissa * factor_mantissa_line[2*16 +: 16];
-    s11_b_exponent <= s10_c_exponent + signed'(factor_exponent_line[2*10 +: 10]);
-    s11_b_zero <= s10_c_zero | factor_zero_line[2];
-    s11_a_mantissa <= s10_a_mantissa;
-    s11_a_exponent <= s10_a_exponent;
-    s11_a_zero <= s10_a_zero;
-  end
-
-  // stage 12: a + b, the smaller term shifted down and rounded up by the OR of what it loses
-  logic [29:0]       a_wide;
-  logic signed [9:0] a_wide_exponent;
-  logic              a_leads;
-  logic [29:0]       sum_large;
-  logic [29:0]       sum_small;
-  logic signed [9:0] sum_exponent;
-  logic [9:0]        sum_distance;
-  logic [29:0]       small_shifted;
-  logic              small_sticky;
-
-  assign a_wide = {s11_a_mantissa, 14'b0};
-  assign a_wide_exponent = s11_a_exponent - 10'sd14;
-  assign a_leads = s11_b_zero | (~s11_a_zero & (a_wide_exponent >= s11_b_exponent));
-  assign sum_large = a_leads ? a_wide : s11_b_product;
-  assign sum_small = s11_a_zero ? '0 : (s11_b_zero ? '0 : (a_leads ? s11_b_product : a_wide));
-  assign sum_exponent = a_leads ? a_wide_exponent : s11_b_exponent;
-  assign sum_distance = a_leads ? 10'(a_wide_exponent - s11_b_exponent) : 10'(s11_b_exponent - a_wide_exponent);
-
-  always_comb begin
-    if (sum_distance >= 10'd30) begin
-      small_shifted = '0;
-      small_sticky = |sum_small;
+    s8_c_mantissa <= c_mantissa;
+    s8_c_exponent <= s7_difference_exponent + 10'(c_shift);
+    s8_c_zero <= s7_difference_zero | c_zero | s7_difference[34];
+    // the weight term is |2^15 - 2w| 2^-14 for a conic, and 3/4 for a cubic
+    if (conic_line[6]) begin
+      s8_weight_term <= (weight_now[15:14] != 2'b00) ? weight_now - 16'd16384 : 16'd16384 - weight_now;
+      s8_weight_exponent <= -10'sd13;
     end else begin
-      small_shifted = sum_small >> sum_distance[4:0];
-      small_sticky = |(sum_small & ~(30'h3fffffff << sum_distance[4:0]));
+      s8_weight_term <= 16'hc000;
+      s8_weight_exponent <= -10'sd16;
     end
   end
 
-  logic [30:0]       s12_sum;
-  logic signed [9:0] s12_sum_exponent;
+  // stage 9: b = c times the weight term, dp root times itol, weight normalized
+  logic [3:0] weight_lead;
+
+  always_comb begin
+    weight_lead = '0;
+    for (int i = 0; i < 14; i++) begin
+      if (weight_line[7*16+i]) begin
+        weight_lead = 4'(i);
+      end
+    end
+  end
+
+  logic [29:0]       s9_b_product;
+  logic signed [9:0] s9_b_exponent;
+  logic              s9_b_zero;
+  logic [32:0]       s9_a_product;
+  logic signed [9:0] s9_a_exponent;
+  logic              s9_a_zero;
+  logic [13:0]       s9_weight_normal;
+  logic [3:0]        s9_weight_lead;
+  logic              s9_weight_low;
 
   always_ff @(posedge gated_clk) begin
-    s12_sum <= ((s11_a_zero & s11_b_zero) ? 31'd0 : 31'(sum_large)) + 31'(small_shifted) + 31'(small_sticky);
-    s12_sum_exponent <= sum_exponent;
+    s9_b_product <= 30'(s8_c_mantissa) * 30'(s8_weight_term);
+    s9_b_exponent <= s8_c_exponent + s8_weight_exponent;
+    s9_b_zero <= s8_c_zero | (s8_weight_term == '0);
+    s9_a_product <= 33'(dp_root) * 33'(itol_line[7*24 +: 16]);
+    s9_a_exponent <= 10'(dp_root_half) - 10'sd8 + 10'(signed'(itol_line[7*24+16 +: 8]));
+    s9_a_zero <= dp_root_zero;
+    s9_weight_normal <= weight_line[7*16 +: 14] << (4'd13 - weight_lead);
+    s9_weight_lead <= weight_lead;
+    s9_weight_low <= conic_line[7] & (weight_line[7*16+14 +: 2] == 2'b00);
+  end
+
+  // stage 10: a + b, the smaller term shifted down and rounded up by the OR of what it loses;
+  // weight reciprocal lookup
+  //
+  // a is a product of a 17-bit root and a 16-bit mantissa, at least 2^30, and b at least 2^28,
+  // so the sum keeps more than 16 bits of the larger term and the rounded sum is exact
+  logic              a_leads;
+  logic [32:0]       sum_large;
+  logic [32:0]       sum_small;
+  logic signed [9:0] sum_exponent;
+  logic [9:0]        sum_distance;
+  logic [32:0]       small_shifted;
+  logic              small_sticky;
+
+  assign a_leads = s9_b_zero | (~s9_a_zero & (s9_a_exponent >= s9_b_exponent));
+  assign sum_large = a_leads ? (s9_a_zero ? '0 : s9_a_product) : 33'(s9_b_product);
+  assign sum_small = (s9_a_zero | s9_b_zero) ? '0 : (a_leads ? 33'(s9_b_product) : s9_a_product);
+  assign sum_exponent = a_leads ? s9_a_exponent : s9_b_exponent;
+  assign sum_distance = a_leads ? 10'(s9_a_exponent - s9_b_exponent) : 10'(s9_b_exponent - s9_a_exponent);
+
+  always_comb begin
+    if (sum_distance >= 10'd33) begin
+      small_shifted = '0;
+      small_sticky = |sum_small;
+    end else begin
+      small_shifted = sum_small >> sum_distance[5:0];
+      small_sticky = |(sum_small & ~(33'h1ffffffff << sum_distance[5:0]));
+    end
+  end
+
+  logic [16:0] reciprocal_base;
+  logic [10:0] reciprocal_slope;
+
+  tess_segment_reciprocal_table u_reciprocal_table (
+    .index (s9_weight_normal[12:8]),
+    .base  (reciprocal_base),
+    .slope (reciprocal_slope)
+  );
+
+  logic [33:0]       s10_sum;
+  logic signed [9:0] s10_sum_exponent;
+  logic [16:0]       s10_reciprocal_base;
+  logic [10:0]       s10_reciprocal_fall;
+  logic [3:0]        s10_weight_lead;
+  logic              s10_weight_low;
+
+  always_ff @(posedge gated_clk) begin
+    s10_sum <= 34'(sum_large) + 34'(small_shifted) + 34'(small_sticky);
+    s10_sum_exponent <= sum_exponent;
+    s10_reciprocal_base <= reciprocal_base;
+    s10_reciprocal_fall <= 11'((19'(reciprocal_slope) * 19'(s9_weight_normal[7:0])) >> 8);
+    s10_weight_lead <= s9_weight_lead;
+    s10_weight_low <= s9_weight_low;
+  end
+
+  // stage 11: sum to 16 bits; the reciprocal 2^29 / X from the chord above it, or 1/4 for a
+  // weight of 1 or more, or 1 for a cubic
+  logic              sum_zero;
+  logic [15:0]       sum_mantissa;
+  logic signed [7:0] sum_shift;
+
+  tess_float_ceil #(
+    .IN  (34),
+    .OUT (16)
+  ) u_sum (
+    .value    (s10_sum),
+    .zero     (sum_zero),
+    .mantissa (sum_mantissa),
+    .shift    (sum_shift)
+  );
+
+  logic [15:0]       s11_sum_mantissa;
+  logic signed [9:0] s11_sum_exponent;
+  logic              s11_sum_zero;
+  logic [16:0]       s11_reciprocal;
+  logic signed [5:0] s11_reciprocal_exponent;
+
+  always_ff @(posedge gated_clk) begin
+    s11_sum_mantissa <= sum_mantissa;
+    s11_sum_exponent <= s10_sum_exponent + 10'(sum_shift);
+    s11_sum_zero <= sum_zero;
+    s11_reciprocal <= s10_weight_low ? s10_reciprocal_base - 17'(s10_reciprocal_fall) : 17'h10000;
+    if (s10_weight_low) begin
+      s11_reciprocal_exponent <= -6'sd4 - 6'(s10_weight_lead);
+    end else begin
+      s11_reciprocal_exponent <= conic_line[9] ? -6'sd18 : -6'sd16;
+    end
+  end
+
+  // stage 12: z = sum times the reciprocal
+  logic [32:0]       s12_z_product;
+  logic signed [9:0] s12_z_exponent;
+  logic              s12_z_zero;
+
+  always_ff @(posedge gated_clk) begin
+    s12_z_product <= 33'(s11_sum_mantissa) * 33'(s11_reciprocal);
+    s12_z_exponent <= s11_sum_exponent + 10'(s11_reciprocal_exponent);
+    s12_z_zero <= s11_sum_zero;
   end
 
   // stage 13: z to 16 bits and the segment of its root
@@ -671,16 +602,16 @@ module tess_segment_counter (
   logic [16:0]       z_root_in;
 
   tess_float_ceil #(
-    .IN  (31),
+    .IN  (33),
     .OUT (16)
   ) u_z (
-    .value    (s12_sum),
+    .value    (s12_z_product),
     .zero     (z_zero),
     .mantissa (z_mantissa),
     .shift    (z_shift)
   );
 
-  assign z_exponent = s12_sum_exponent + 10'(z_shift);
+  assign z_exponent = s12_z_exponent + 10'(z_shift);
   assign z_root_in = z_exponent[0] ? {z_mantissa, 1'b0} : {1'b0, z_mantissa};
 
   logic [16:0] y_base;
@@ -703,7 +634,7 @@ module tess_segment_counter (
     s13_y_slope <= y_slope;
     s13_y_offset <= z_root_in[16] ? z_root_in[10:0] : {1'b0, z_root_in[9:0]};
     s13_y_half <= 9'(z_exponent >>> 1);
-    s13_y_zero <= z_zero;
+    s13_y_zero <= s12_z_zero | z_zero;
   end
 
   // stage 14: slope times offset
@@ -714,7 +645,7 @@ module tess_segment_counter (
 
   always_ff @(posedge gated_clk) begin
     s14_y_base <= s13_y_base;
-    s14_y_rise <= s13_y_slope * s13_y_offset;
+    s14_y_rise <= 23'(s13_y_slope) * 23'(s13_y_offset);
     s14_y_half <= s13_y_half;
     s14_y_zero <= s13_y_zero;
   end
@@ -730,11 +661,11 @@ module tess_segment_counter (
 
   assign y_root = s14_y_base + 17'(s14_y_rise[22:12]) + 17'(|s14_y_rise[11:0]);
   assign y_drop = 9'(9'sd8 - s14_y_half);
+  assign y_large = s14_y_half >= 9'sd8;
   assign clamp_now = clamp_line[13*11 +: 11];
 
+  // from a drop of 18 up y is below 1
   always_comb begin
-    // y_drop is at least 1 wherever the count is below the clamp, and from 18 up y is below 1
-    y_large = s14_y_half >= 9'sd8;
     if (y_drop >= 9'd18) begin
       y_whole = '0;
       y_sticky = 1'b1;
@@ -746,10 +677,12 @@ module tess_segment_counter (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (force_line[13] | y_large | (y_ceiling > 17'(clamp_now))) begin
+    if (force_line[13]) begin
       out_count <= clamp_now;
-    end else if (s14_y_zero | (y_ceiling == '0)) begin
+    end else if (s14_y_zero) begin
       out_count <= 11'd1;
+    end else if (y_large | (y_ceiling > 17'(clamp_now))) begin
+      out_count <= clamp_now;
     end else begin
       out_count <= 11'(y_ceiling);
     end
