@@ -59,8 +59,25 @@ module tess_segment_counter (
   logic         s0_tol_zero;
   logic [23:0]  s0_itol;
   logic [10:0]  s0_clamp;
+  logic [5:0]   s0_below;
+
+  // the order of the three conic points per axis is found ahead of the register, so that the
+  // next stage only selects and subtracts
+  logic [5:0] record_below;
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_order
+    logic signed [23:0] point0;
+    logic signed [23:0] point1;
+    logic signed [23:0] point2;
+
+    assign point0 = in_record[24*axis +: 24];
+    assign point1 = in_record[48+24*axis +: 24];
+    assign point2 = in_record[96+24*axis +: 24];
+    assign record_below[3*axis +: 3] = {point1 < point2, point0 < point2, point0 < point1};
+  end
 
   always_ff @(posedge gated_clk) begin
+    s0_below <= record_below;
     s0_points <= in_record[191:0];
     s0_w <= in_record[REC_W_LSB +: 16];
     s0_conic <= in_record[REC_KIND];
@@ -113,9 +130,9 @@ module tess_segment_counter (
     assign point3 = s0_points[144+24*axis +: 24];
 
     // min + max of the three conic points is the pair sum without the median
-    assign below_01 = point0 < point1;
-    assign below_02 = point0 < point2;
-    assign below_12 = point1 < point2;
+    assign below_01 = s0_below[3*axis];
+    assign below_02 = s0_below[3*axis+1];
+    assign below_12 = s0_below[3*axis+2];
     assign sum_01 = 25'(point0) + 25'(point1);
     assign sum_02 = 25'(point0) + 25'(point2);
     assign sum_12 = 25'(point1) + 25'(point2);
@@ -149,7 +166,7 @@ module tess_segment_counter (
     assign lane_value[104+26*axis +: 26] = s0_conic ? conic_lane2 : '0;
   end
 
-  // w P1 in halves, with P1 offset to unsigned; 2^24 w is added back with the sum
+  // w P1 in thirds, with P1 offset to unsigned; 2^24 w is added back with the sum
   logic [23:0] middle_x;
   logic [23:0] middle_y;
 
@@ -158,14 +175,16 @@ module tess_segment_counter (
 
   logic [155:0] s1_lane_value;
   logic [49:0]  s1_ends_sum;
-  logic [111:0] s1_weight_part;
+  logic [143:0] s1_weight_part;
   logic [15:0]  s1_w;
 
   always_ff @(posedge gated_clk) begin
     s1_lane_value <= lane_value;
     s1_ends_sum <= ends_sum;
-    s1_weight_part <= {28'(s0_w) * 28'(middle_y[23:12]), 28'(s0_w) * 28'(middle_y[11:0]),
-                       28'(s0_w) * 28'(middle_x[23:12]), 28'(s0_w) * 28'(middle_x[11:0])};
+    for (int i = 0; i < 3; i++) begin
+      s1_weight_part[24*i +: 24] <= 24'(s0_w) * 24'(middle_x[8*i +: 8]);
+      s1_weight_part[72+24*i +: 24] <= 24'(s0_w) * 24'(middle_y[8*i +: 8]);
+    end
     s1_w <= s0_w;
   end
 
@@ -216,7 +235,8 @@ module tess_segment_counter (
     logic [41:0] weighted;
 
     assign ends = 42'(signed'(s1_ends_sum[25*axis +: 25])) << 14;
-    assign weighted = (42'(s1_weight_part[56*axis+28 +: 28]) << 13) + (42'(s1_weight_part[56*axis +: 28]) << 1);
+    assign weighted = (42'(s1_weight_part[72*axis+48 +: 24]) << 17) + (42'(s1_weight_part[72*axis+24 +: 24]) << 9)
+                    + (42'(s1_weight_part[72*axis +: 24]) << 1);
     assign dp[42*axis +: 42] = ends + (42'(s1_w) << 24) - weighted;
   end
 
@@ -273,11 +293,25 @@ module tess_segment_counter (
   //
   // a root input is M 2^k with k even and M in [2^15, 2^17). The longest lane has 14 bits, so a
   // non-zero square lies in [2^26, 2^29]
-  logic [29:0] span_first;
+  logic        over_10;
+  logic        over_20;
+  logic        over_21;
   logic [29:0] span_largest;
 
-  assign span_first = (s3_span_sum[59:30] > s3_span_sum[29:0]) ? s3_span_sum[59:30] : s3_span_sum[29:0];
-  assign span_largest = (s3_span_sum[89:60] > span_first) ? s3_span_sum[89:60] : span_first;
+  // the three compares side by side, then one select
+  assign over_10 = s3_span_sum[59:30] > s3_span_sum[29:0];
+  assign over_20 = s3_span_sum[89:60] > s3_span_sum[29:0];
+  assign over_21 = s3_span_sum[89:60] > s3_span_sum[59:30];
+
+  always_comb begin
+    if (over_20 & over_21) begin
+      span_largest = s3_span_sum[89:60];
+    end else if (over_10) begin
+      span_largest = s3_span_sum[59:30];
+    end else begin
+      span_largest = s3_span_sum[29:0];
+    end
+  end
 
   logic              span_in_zero;
   logic [15:0]       span_in_mantissa;
@@ -422,14 +456,14 @@ module tess_segment_counter (
     s7_difference_zero <= span_root_zero | (conic_line[5] & one_past);
   end
 
-  // stage 8: c to 14 bits, the weight distance |w - 2^14|
+  // stage 8: c to 12 bits, the weight distance |w - 2^14|
   logic              c_zero;
-  logic [13:0]       c_mantissa;
+  logic [11:0]       c_mantissa;
   logic signed [7:0] c_shift;
 
   tess_float_ceil #(
     .IN  (34),
-    .OUT (14)
+    .OUT (12)
   ) u_c (
     .value    (s7_difference[33:0]),
     .zero     (c_zero),
@@ -441,7 +475,7 @@ module tess_segment_counter (
 
   assign weight_now = weight_line[6*16 +: 16];
 
-  logic [13:0]       s8_c_mantissa;
+  logic [11:0]       s8_c_mantissa;
   logic signed [9:0] s8_c_exponent;
   logic              s8_c_zero;
   logic [15:0]       s8_weight_term;
@@ -473,7 +507,7 @@ module tess_segment_counter (
     end
   end
 
-  logic [29:0]       s9_b_product;
+  logic [27:0]       s9_b_product;
   logic signed [9:0] s9_b_exponent;
   logic              s9_b_zero;
   logic [32:0]       s9_a_product;
@@ -484,7 +518,7 @@ module tess_segment_counter (
   logic              s9_weight_low;
 
   always_ff @(posedge gated_clk) begin
-    s9_b_product <= 30'(s8_c_mantissa) * 30'(s8_weight_term);
+    s9_b_product <= 28'(s8_c_mantissa) * 28'(s8_weight_term);
     s9_b_exponent <= s8_c_exponent + s8_weight_exponent;
     s9_b_zero <= s8_c_zero | (s8_weight_term == '0);
     s9_a_product <= 33'(dp_root) * 33'(itol_line[7*24 +: 16]);
@@ -498,8 +532,8 @@ module tess_segment_counter (
   // stage 10: a + b, the smaller term shifted down and rounded up by the OR of what it loses;
   // weight reciprocal lookup
   //
-  // a is a product of a 17-bit root and a 16-bit mantissa, at least 2^30, and b at least 2^28,
-  // so the sum keeps more than 16 bits of the larger term and the rounded sum is exact
+  // a is a product of a 17-bit root and a 16-bit mantissa, at least 2^30, and b at least 2^26,
+  // so the sum keeps more than 14 bits of the larger term and the rounded sum is exact
   logic              a_leads;
   logic [32:0]       sum_large;
   logic [32:0]       sum_small;
@@ -549,15 +583,15 @@ module tess_segment_counter (
     s10_weight_low <= s9_weight_low;
   end
 
-  // stage 11: sum to 16 bits; the reciprocal 2^29 / X from the chord above it, or 1/4 for a
+  // stage 11: sum to 14 bits; the reciprocal 2^29 / X from the chord above it, or 1/4 for a
   // weight of 1 or more, or 1 for a cubic
   logic              sum_zero;
-  logic [15:0]       sum_mantissa;
+  logic [13:0]       sum_mantissa;
   logic signed [7:0] sum_shift;
 
   tess_float_ceil #(
     .IN  (34),
-    .OUT (16)
+    .OUT (14)
   ) u_sum (
     .value    (s10_sum),
     .zero     (sum_zero),
@@ -565,7 +599,7 @@ module tess_segment_counter (
     .shift    (sum_shift)
   );
 
-  logic [15:0]       s11_sum_mantissa;
+  logic [13:0]       s11_sum_mantissa;
   logic signed [9:0] s11_sum_exponent;
   logic              s11_sum_zero;
   logic [16:0]       s11_reciprocal;
@@ -584,26 +618,26 @@ module tess_segment_counter (
   end
 
   // stage 12: z = sum times the reciprocal
-  logic [32:0]       s12_z_product;
+  logic [30:0]       s12_z_product;
   logic signed [9:0] s12_z_exponent;
   logic              s12_z_zero;
 
   always_ff @(posedge gated_clk) begin
-    s12_z_product <= 33'(s11_sum_mantissa) * 33'(s11_reciprocal);
+    s12_z_product <= 31'(s11_sum_mantissa) * 31'(s11_reciprocal);
     s12_z_exponent <= s11_sum_exponent + 10'(s11_reciprocal_exponent);
     s12_z_zero <= s11_sum_zero;
   end
 
-  // stage 13: z to 16 bits and the segment of its root
+  // stage 13: z to 14 bits and the segment of its root, z taken as a 16-bit mantissa 2^(e - 2)
   logic              z_zero;
-  logic [15:0]       z_mantissa;
+  logic [13:0]       z_mantissa;
   logic signed [7:0] z_shift;
   logic signed [9:0] z_exponent;
   logic [16:0]       z_root_in;
 
   tess_float_ceil #(
-    .IN  (33),
-    .OUT (16)
+    .IN  (31),
+    .OUT (14)
   ) u_z (
     .value    (s12_z_product),
     .zero     (z_zero),
@@ -611,8 +645,8 @@ module tess_segment_counter (
     .shift    (z_shift)
   );
 
-  assign z_exponent = s12_z_exponent + 10'(z_shift);
-  assign z_root_in = z_exponent[0] ? {z_mantissa, 1'b0} : {1'b0, z_mantissa};
+  assign z_exponent = s12_z_exponent + 10'(z_shift) - 10'sd2;
+  assign z_root_in = z_exponent[0] ? {z_mantissa, 3'b0} : {1'b0, z_mantissa, 2'b0};
 
   logic [16:0] y_base;
   logic [11:0] y_slope;
