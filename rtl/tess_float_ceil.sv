@@ -6,7 +6,8 @@ module tess_float_ceil #(
   input  logic [IN-1:0]     value,
   output logic              zero,
   output logic [OUT-1:0]    mantissa,
-  output logic signed [7:0] shift
+  output logic signed [7:0] shift,
+  output logic              carry
 );
 
   localparam int WIDE = (IN > OUT) ? IN : OUT;
@@ -48,6 +49,8 @@ module tess_float_ceil #(
   assign rounded = {1'b0, kept} + (OUT + 1)'(sticky);
   assign zero = (length == '0);
   assign mantissa = rounded[OUT] ? {1'b1, {(OUT - 1){1'b0}}} : rounded[OUT-1:0];
-  assign shift = 8'(signed'({1'b0, length})) - 8'(OUT) + 8'(rounded[OUT]);
+  // the rounding carry comes late, so it is kept apart from the shift
+  assign shift = 8'(signed'({1'b0, length})) - 8'(OUT);
+  assign carry = rounded[OUT];
 
 endmodule

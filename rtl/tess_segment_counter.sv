@@ -52,7 +52,19 @@ module tess_segment_counter (
                                   && !scan_en && !gate_force && !in_valid |-> !gated_clk);
   gate_running : assert property (@(negedge clk) gate_force |=> gated_clk);
 
-  // stage 0: record and configuration
+  // a root input M 2^k, k even and M in [2^15, 2^17), from a 16-bit mantissa m 2^e rounded up
+  // without its carry; a carry makes the value 2^16 2^e, which is selected last
+  function automatic logic [16:0] root_input(input logic [15:0] mantissa, input logic odd, input logic carry);
+    if (carry) begin
+      return odd ? 17'h08000 : 17'h10000;
+    end
+    return odd ? {mantissa, 1'b0} : {1'b0, mantissa};
+  endfunction
+
+  // stage 0: record, order of the conic points and configuration
+  //
+  // the order of the three conic points per axis is found ahead of the register, so that stage 1
+  // only selects the two outer points and subtracts
   logic [191:0] s0_points;
   logic [15:0]  s0_w;
   logic         s0_conic;
@@ -61,8 +73,6 @@ module tess_segment_counter (
   logic [10:0]  s0_clamp;
   logic [5:0]   s0_below;
 
-  // the order of the three conic points per axis is found ahead of the register, so that the
-  // next stage only selects and subtracts
   logic [5:0] record_below;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_order
@@ -118,52 +128,53 @@ module tess_segment_counter (
     logic               below_01;
     logic               below_02;
     logic               below_12;
-    logic signed [24:0] sum_01;
-    logic signed [24:0] sum_02;
-    logic signed [24:0] sum_12;
-    logic signed [24:0] sum_13;
-    logic signed [24:0] extremes;
+    logic signed [23:0] outer_a;
+    logic signed [23:0] outer_b;
+    logic               carry;
 
     assign point0 = s0_points[24*axis +: 24];
     assign point1 = s0_points[48+24*axis +: 24];
     assign point2 = s0_points[96+24*axis +: 24];
     assign point3 = s0_points[144+24*axis +: 24];
-
-    // min + max of the three conic points is the pair sum without the median
     assign below_01 = s0_below[3*axis];
     assign below_02 = s0_below[3*axis+1];
     assign below_12 = s0_below[3*axis+2];
-    assign sum_01 = 25'(point0) + 25'(point1);
-    assign sum_02 = 25'(point0) + 25'(point2);
-    assign sum_12 = 25'(point1) + 25'(point2);
-    assign sum_13 = 25'(point1) + 25'(point3);
-    assign ends_sum[25*axis +: 25] = sum_02;
+    assign ends_sum[25*axis +: 25] = 25'(point0) + 25'(point2);
 
+    // the two points other than the median
     always_comb begin
       if (below_01 ^ below_02) begin
-        extremes = sum_12;
+        outer_a = point1;
+        outer_b = point2;
       end else if (below_01 ^ below_12) begin
-        extremes = sum_01;
+        outer_a = point0;
+        outer_b = point1;
       end else begin
-        extremes = sum_02;
+        outer_a = point0;
+        outer_b = point2;
       end
     end
 
-    logic signed [25:0] conic_lane0;
-    logic signed [25:0] conic_lane1;
-    logic signed [25:0] conic_lane2;
-    logic signed [25:0] cubic_lane0;
-    logic signed [25:0] cubic_lane1;
+    assign carry = outer_a[0] ^ outer_b[0];
 
-    assign conic_lane0 = 26'(signed'({point0, extremes[0]})) - 26'(extremes);
-    assign conic_lane1 = 26'(signed'({point1, extremes[0]})) - 26'(extremes);
-    assign conic_lane2 = 26'(signed'({point2, extremes[0]})) - 26'(extremes);
-    assign cubic_lane0 = 26'(signed'({point1, 1'b0})) - 26'(sum_02);
-    assign cubic_lane1 = 26'(signed'({point2, 1'b0})) - 26'(sum_13);
+    // each lane is one three-input sum, of operands selected by the kind
+    logic signed [24:0] centre0;
+    logic signed [24:0] centre1;
+    logic signed [23:0] first0;
+    logic signed [23:0] first1;
+    logic signed [23:0] second0;
+    logic signed [23:0] second1;
 
-    assign lane_value[26*axis +: 26] = s0_conic ? conic_lane0 : cubic_lane0;
-    assign lane_value[52+26*axis +: 26] = s0_conic ? conic_lane1 : cubic_lane1;
-    assign lane_value[104+26*axis +: 26] = s0_conic ? conic_lane2 : '0;
+    assign centre0 = s0_conic ? signed'({point0, carry}) : signed'({point1, 1'b0});
+    assign centre1 = s0_conic ? signed'({point1, carry}) : signed'({point2, 1'b0});
+    assign first0 = s0_conic ? outer_a : point0;
+    assign first1 = s0_conic ? outer_a : point1;
+    assign second0 = s0_conic ? outer_b : point2;
+    assign second1 = s0_conic ? outer_b : point3;
+
+    assign lane_value[26*axis +: 26] = 26'(centre0) - 26'(first0) - 26'(second0);
+    assign lane_value[52+26*axis +: 26] = 26'(centre1) - 26'(first1) - 26'(second1);
+    assign lane_value[104+26*axis +: 26] = s0_conic ? 26'(signed'({point2, carry})) - 26'(outer_a) - 26'(outer_b) : '0;
   end
 
   // w P1 in thirds, with P1 offset to unsigned; 2^24 w is added back with the sum
@@ -198,6 +209,7 @@ module tess_segment_counter (
   logic [4:0]        lanes_length;
   logic signed [5:0] span_shift;
   logic [89:0]       span_part;
+  logic [5:0]        span_round;
 
   always_comb begin
     lanes_or = '0;
@@ -218,11 +230,13 @@ module tess_segment_counter (
       logic [25:0] dropped;
       ones = lane_ones[26*i +: 26];
       negative = s1_lane_value[26*i+25];
+      dropped = s1_lane_value[26*i +: 26] & ~(26'h3ffffff << span_shift[3:0]);
       if (span_shift >= 0) begin
-        dropped = s1_lane_value[26*i +: 26] & ~(26'h3ffffff << span_shift[3:0]);
-        span_part[15*i +: 15] = 15'(ones >> span_shift[3:0]) + 15'(negative | (|dropped));
+        span_part[15*i +: 15] = 15'(ones >> span_shift[3:0]);
+        span_round[i] = negative | (|dropped);
       end else begin
         span_part[15*i +: 15] = (15'(ones[13:0]) + 15'(negative)) << 4'(-span_shift);
+        span_round[i] = 1'b0;
       end
     end
   end
@@ -241,16 +255,20 @@ module tess_segment_counter (
   end
 
   logic [89:0]       s2_span_part;
+  logic [5:0]        s2_span_round;
   logic signed [5:0] s2_span_shift;
   logic [83:0]       s2_dp;
 
   always_ff @(posedge gated_clk) begin
     s2_span_part <= span_part;
+    s2_span_round <= span_round;
     s2_span_shift <= span_shift;
     s2_dp <= dp;
   end
 
   // stage 3: lane squares summed by vector, scale of dp
+  //
+  // a lane that rounds up adds its round bit here, as (p + 1)^2 = p^2 + 2p + 1 in the same sum
   logic [89:0] span_sum;
 
   always_comb begin
@@ -259,7 +277,9 @@ module tess_segment_counter (
       logic [14:0] part_y;
       part_x = s2_span_part[30*i +: 15];
       part_y = s2_span_part[30*i+15 +: 15];
-      span_sum[30*i +: 30] = 30'(part_x) * 30'(part_x) + 30'(part_y) * 30'(part_y);
+      span_sum[30*i +: 30] = 30'(part_x) * 30'(part_x) + 30'(part_y) * 30'(part_y)
+                           + (s2_span_round[2*i] ? {14'b0, part_x, 1'b1} : 30'b0)
+                           + (s2_span_round[2*i+1] ? {14'b0, part_y, 1'b1} : 30'b0);
     end
   end
 
@@ -316,6 +336,7 @@ module tess_segment_counter (
   logic              span_in_zero;
   logic [15:0]       span_in_mantissa;
   logic signed [7:0] span_in_shift;
+  logic              span_in_carry;
   logic signed [9:0] span_in_exponent;
 
   tess_float_ceil #(
@@ -326,7 +347,8 @@ module tess_segment_counter (
     .value    (span_largest),
     .zero     (span_in_zero),
     .mantissa (span_in_mantissa),
-    .shift    (span_in_shift)
+    .shift    (span_in_shift),
+    .carry    (span_in_carry)
   );
 
   assign span_in_exponent = 10'(s3_span_exponent) + 10'(span_in_shift);
@@ -357,8 +379,8 @@ module tess_segment_counter (
 
   always_ff @(posedge gated_clk) begin
     s4_span_zero <= span_in_zero;
-    s4_span_root_in <= span_in_exponent[0] ? {span_in_mantissa, 1'b0} : {1'b0, span_in_mantissa};
-    s4_span_half <= 9'(span_in_exponent >>> 1);
+    s4_span_root_in <= root_input(span_in_mantissa, span_in_exponent[0], span_in_carry);
+    s4_span_half <= 9'(span_in_exponent >>> 1) + 9'(span_in_exponent[0] & span_in_carry);
     s4_dp_part <= dp_part;
     s4_dp_shift <= s3_dp_shift;
   end
@@ -376,6 +398,7 @@ module tess_segment_counter (
   logic              dp_in_zero;
   logic [15:0]       dp_in_mantissa;
   logic signed [7:0] dp_in_shift;
+  logic              dp_in_carry;
   logic signed [9:0] dp_in_exponent;
 
   tess_float_ceil #(
@@ -386,28 +409,67 @@ module tess_segment_counter (
     .value    (s5_dp_square),
     .zero     (dp_in_zero),
     .mantissa (dp_in_mantissa),
-    .shift    (dp_in_shift)
+    .shift    (dp_in_shift),
+    .carry    (dp_in_carry)
   );
 
   assign dp_in_exponent = 10'(s5_dp_exponent) + 10'(dp_in_shift);
 
+  // the dp root looks up its segment here, a stage ahead of its product
+  logic [16:0] dp_root_in;
+  logic [16:0] dp_base;
+  logic [11:0] dp_slope;
+
+  assign dp_root_in = root_input(dp_in_mantissa, dp_in_exponent[0], dp_in_carry);
+
+  tess_segment_root_table u_dp_table (
+    .index ({dp_root_in[16], dp_root_in[16] ? dp_root_in[15:11] : dp_root_in[14:10]}),
+    .base  (dp_base),
+    .slope (dp_slope)
+  );
+
   logic              s6_dp_zero;
-  logic [16:0]       s6_dp_root_in;
+  logic [16:0]       s6_dp_base;
+  logic [11:0]       s6_dp_slope;
+  logic [10:0]       s6_dp_offset;
   logic signed [8:0] s6_dp_half;
 
   always_ff @(posedge gated_clk) begin
     s6_dp_zero <= dp_in_zero | ~conic_line[4];
-    s6_dp_root_in <= dp_in_exponent[0] ? {dp_in_mantissa, 1'b0} : {1'b0, dp_in_mantissa};
-    s6_dp_half <= 9'(dp_in_exponent >>> 1);
+    s6_dp_base <= dp_base;
+    s6_dp_slope <= dp_slope;
+    s6_dp_offset <= dp_root_in[16] ? dp_root_in[10:0] : {1'b0, dp_root_in[9:0]};
+    s6_dp_half <= 9'(dp_in_exponent >>> 1) + 9'(dp_in_exponent[0] & dp_in_carry);
   end
 
-  // roots: of the span in stages 5 and 6, of dp in stages 7 and 8
-  logic [16:0]       span_root;
-  logic signed [8:0] span_root_half;
-  logic              span_root_zero;
+  // stage 7: dp slope times offset
+  logic [16:0]       s7_dp_base;
+  logic [22:0]       s7_dp_rise;
+  logic signed [8:0] s7_dp_half;
+  logic              s7_dp_zero;
+
+  always_ff @(posedge gated_clk) begin
+    s7_dp_base <= s6_dp_base;
+    s7_dp_rise <= 23'(s6_dp_slope) * 23'(s6_dp_offset);
+    s7_dp_half <= s6_dp_half;
+    s7_dp_zero <= s6_dp_zero;
+  end
+
+  // stage 8: dp root, the rise rounded up
   logic [16:0]       dp_root;
   logic signed [8:0] dp_root_half;
   logic              dp_root_zero;
+
+  always_ff @(posedge gated_clk) begin
+    dp_root <= s7_dp_base + 17'(s7_dp_rise[22:12]) + 17'(|s7_dp_rise[11:0]);
+    dp_root_half <= s7_dp_half;
+    dp_root_zero <= s7_dp_zero;
+  end
+
+  // root of the span in stages 5 and 6
+  logic [16:0]       span_root;
+  logic signed [8:0] span_root_half;
+  logic              span_root_zero;
 
   tess_segment_root u_span_root (
     .clk       (gated_clk),
@@ -417,16 +479,6 @@ module tess_segment_counter (
     .root      (span_root),
     .half      (span_root_half),
     .zero      (span_root_zero)
-  );
-
-  tess_segment_root u_dp_root (
-    .clk       (gated_clk),
-    .root_in   (s6_dp_root_in),
-    .half_in   (s6_dp_half),
-    .zero_in   (s6_dp_zero),
-    .root      (dp_root),
-    .half      (dp_root_half),
-    .zero      (dp_root_zero)
   );
 
   // stage 7: span times itol, less one for a conic
@@ -460,6 +512,7 @@ module tess_segment_counter (
   logic              c_zero;
   logic [11:0]       c_mantissa;
   logic signed [7:0] c_shift;
+  logic              c_carry;
 
   tess_float_ceil #(
     .IN  (34),
@@ -468,12 +521,27 @@ module tess_segment_counter (
     .value    (s7_difference[33:0]),
     .zero     (c_zero),
     .mantissa (c_mantissa),
-    .shift    (c_shift)
+    .shift    (c_shift),
+    .carry    (c_carry)
   );
 
+  // the weight term is |2^15 - 2w| 2^-14 for a conic, with its leading one put at bit 15, and 3/4
+  // for a cubic
   logic [15:0] weight_now;
+  logic [15:0] weight_distance;
+  logic [3:0]  distance_lead;
 
   assign weight_now = weight_line[6*16 +: 16];
+  assign weight_distance = (weight_now[15:14] != 2'b00) ? weight_now - 16'd16384 : 16'd16384 - weight_now;
+
+  always_comb begin
+    distance_lead = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (weight_distance[i]) begin
+        distance_lead = 4'(i);
+      end
+    end
+  end
 
   logic [11:0]       s8_c_mantissa;
   logic signed [9:0] s8_c_exponent;
@@ -483,12 +551,11 @@ module tess_segment_counter (
 
   always_ff @(posedge gated_clk) begin
     s8_c_mantissa <= c_mantissa;
-    s8_c_exponent <= s7_difference_exponent + 10'(c_shift);
+    s8_c_exponent <= s7_difference_exponent + 10'(c_shift) + 10'(c_carry);
     s8_c_zero <= s7_difference_zero | c_zero | s7_difference[34];
-    // the weight term is |2^15 - 2w| 2^-14 for a conic, and 3/4 for a cubic
     if (conic_line[6]) begin
-      s8_weight_term <= (weight_now[15:14] != 2'b00) ? weight_now - 16'd16384 : 16'd16384 - weight_now;
-      s8_weight_exponent <= -10'sd13;
+      s8_weight_term <= weight_distance << (4'd15 - distance_lead);
+      s8_weight_exponent <= -10'sd28 + 10'(distance_lead);
     end else begin
       s8_weight_term <= 16'hc000;
       s8_weight_exponent <= -10'sd16;
@@ -516,14 +583,29 @@ module tess_segment_counter (
   logic [13:0]       s9_weight_normal;
   logic [3:0]        s9_weight_lead;
   logic              s9_weight_low;
+  logic              s9_a_leads;
+  logic [9:0]        s9_distance_ab;
+  logic [9:0]        s9_distance_ba;
+
+  // exponents of the two terms and which one leads, ahead of the add
+  logic signed [9:0] a_exponent;
+  logic signed [9:0] b_exponent;
+  logic              b_zero;
+
+  assign a_exponent = 10'(dp_root_half) - 10'sd8 + 10'(signed'(itol_line[7*24+16 +: 8]));
+  assign b_exponent = s8_c_exponent + s8_weight_exponent;
+  assign b_zero = s8_c_zero | (s8_weight_term == '0);
 
   always_ff @(posedge gated_clk) begin
     s9_b_product <= 28'(s8_c_mantissa) * 28'(s8_weight_term);
-    s9_b_exponent <= s8_c_exponent + s8_weight_exponent;
-    s9_b_zero <= s8_c_zero | (s8_weight_term == '0);
+    s9_b_exponent <= b_exponent;
+    s9_b_zero <= b_zero;
     s9_a_product <= 33'(dp_root) * 33'(itol_line[7*24 +: 16]);
-    s9_a_exponent <= 10'(dp_root_half) - 10'sd8 + 10'(signed'(itol_line[7*24+16 +: 8]));
+    s9_a_exponent <= a_exponent;
     s9_a_zero <= dp_root_zero;
+    s9_a_leads <= b_zero | (~dp_root_zero & (a_exponent >= b_exponent - 10'sd5));
+    s9_distance_ab <= 10'(a_exponent - (b_exponent - 10'sd5));
+    s9_distance_ba <= 10'((b_exponent - 10'sd5) - a_exponent);
     s9_weight_normal <= weight_line[7*16 +: 14] << (4'd13 - weight_lead);
     s9_weight_lead <= weight_lead;
     s9_weight_low <= conic_line[7] & (weight_line[7*16+14 +: 2] == 2'b00);
@@ -532,8 +614,12 @@ module tess_segment_counter (
   // stage 10: a + b, the smaller term shifted down and rounded up by the OR of what it loses;
   // weight reciprocal lookup
   //
-  // a is a product of a 17-bit root and a 16-bit mantissa, at least 2^30, and b at least 2^26,
-  // so the sum keeps more than 14 bits of the larger term and the rounded sum is exact
+  // a is a product of a 17-bit root and a 16-bit mantissa, and b of a 12-bit c and the 16-bit
+  // weight term, taken 5 bits up. Both have their leading one at bit 30 to 32, so the sum keeps
+  // more than 14 bits of the larger term, the rounded sum is exact, and its leading one is at bit
+  // 30 to 33
+  logic [32:0]       b_wide;
+  logic signed [9:0] b_wide_exponent;
   logic              a_leads;
   logic [32:0]       sum_large;
   logic [32:0]       sum_small;
@@ -542,11 +628,13 @@ module tess_segment_counter (
   logic [32:0]       small_shifted;
   logic              small_sticky;
 
-  assign a_leads = s9_b_zero | (~s9_a_zero & (s9_a_exponent >= s9_b_exponent));
-  assign sum_large = a_leads ? (s9_a_zero ? '0 : s9_a_product) : 33'(s9_b_product);
-  assign sum_small = (s9_a_zero | s9_b_zero) ? '0 : (a_leads ? 33'(s9_b_product) : s9_a_product);
-  assign sum_exponent = a_leads ? s9_a_exponent : s9_b_exponent;
-  assign sum_distance = a_leads ? 10'(s9_a_exponent - s9_b_exponent) : 10'(s9_b_exponent - s9_a_exponent);
+  assign b_wide = {s9_b_product, 5'b0};
+  assign b_wide_exponent = s9_b_exponent - 10'sd5;
+  assign a_leads = s9_a_leads;
+  assign sum_large = a_leads ? (s9_a_zero ? '0 : s9_a_product) : b_wide;
+  assign sum_small = (s9_a_zero | s9_b_zero) ? '0 : (a_leads ? b_wide : s9_a_product);
+  assign sum_exponent = a_leads ? s9_a_exponent : b_wide_exponent;
+  assign sum_distance = a_leads ? s9_distance_ab : s9_distance_ba;
 
   always_comb begin
     if (sum_distance >= 10'd33) begin
@@ -570,7 +658,8 @@ module tess_segment_counter (
   logic [33:0]       s10_sum;
   logic signed [9:0] s10_sum_exponent;
   logic [16:0]       s10_reciprocal_base;
-  logic [10:0]       s10_reciprocal_fall;
+  logic [10:0]       s10_reciprocal_slope;
+  logic [7:0]        s10_reciprocal_offset;
   logic [3:0]        s10_weight_lead;
   logic              s10_weight_low;
 
@@ -578,7 +667,8 @@ module tess_segment_counter (
     s10_sum <= 34'(sum_large) + 34'(small_shifted) + 34'(small_sticky);
     s10_sum_exponent <= sum_exponent;
     s10_reciprocal_base <= reciprocal_base;
-    s10_reciprocal_fall <= 11'((19'(reciprocal_slope) * 19'(s9_weight_normal[7:0])) >> 8);
+    s10_reciprocal_slope <= reciprocal_slope;
+    s10_reciprocal_offset <= s9_weight_normal[7:0];
     s10_weight_lead <= s9_weight_lead;
     s10_weight_low <= s9_weight_low;
   end
@@ -588,65 +678,89 @@ module tess_segment_counter (
   logic              sum_zero;
   logic [13:0]       sum_mantissa;
   logic signed [7:0] sum_shift;
+  logic              sum_carry;
 
   tess_float_ceil #(
-    .IN  (34),
-    .OUT (14)
+    .IN       (34),
+    .OUT      (14),
+    .SHORTEST (31)
   ) u_sum (
     .value    (s10_sum),
     .zero     (sum_zero),
     .mantissa (sum_mantissa),
-    .shift    (sum_shift)
+    .shift    (sum_shift),
+    .carry    (sum_carry)
   );
 
   logic [13:0]       s11_sum_mantissa;
   logic signed [9:0] s11_sum_exponent;
   logic              s11_sum_zero;
-  logic [16:0]       s11_reciprocal;
+  logic [15:0]       s11_reciprocal;
   logic signed [5:0] s11_reciprocal_exponent;
+
+  // V = 2^16 is kept as 2^15 one exponent up, so that V has 16 bits
+  logic [18:0]       reciprocal_fall;
+  logic [16:0]       reciprocal_line;
+  logic signed [5:0] reciprocal_exponent;
+
+  assign reciprocal_fall = 19'(s10_reciprocal_slope) * 19'(s10_reciprocal_offset);
+  assign reciprocal_line = s10_reciprocal_base - 17'(reciprocal_fall[18:8]);
+
+  always_comb begin
+    if (s10_weight_low) begin
+      reciprocal_exponent = -6'sd4 - 6'(s10_weight_lead);
+    end else begin
+      reciprocal_exponent = conic_line[9] ? -6'sd18 : -6'sd16;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     s11_sum_mantissa <= sum_mantissa;
-    s11_sum_exponent <= s10_sum_exponent + 10'(sum_shift);
+    s11_sum_exponent <= s10_sum_exponent + 10'(sum_shift) + 10'(sum_carry);
     s11_sum_zero <= sum_zero;
-    s11_reciprocal <= s10_weight_low ? s10_reciprocal_base - 17'(s10_reciprocal_fall) : 17'h10000;
-    if (s10_weight_low) begin
-      s11_reciprocal_exponent <= -6'sd4 - 6'(s10_weight_lead);
+    if (s10_weight_low & ~reciprocal_line[16]) begin
+      s11_reciprocal <= reciprocal_line[15:0];
+      s11_reciprocal_exponent <= reciprocal_exponent;
     end else begin
-      s11_reciprocal_exponent <= conic_line[9] ? -6'sd18 : -6'sd16;
+      s11_reciprocal <= 16'h8000;
+      s11_reciprocal_exponent <= reciprocal_exponent + 6'sd1;
     end
   end
 
   // stage 12: z = sum times the reciprocal
-  logic [30:0]       s12_z_product;
+  logic [29:0]       s12_z_product;
   logic signed [9:0] s12_z_exponent;
   logic              s12_z_zero;
 
   always_ff @(posedge gated_clk) begin
-    s12_z_product <= 31'(s11_sum_mantissa) * 31'(s11_reciprocal);
+    s12_z_product <= 30'(s11_sum_mantissa) * 30'(s11_reciprocal);
     s12_z_exponent <= s11_sum_exponent + 10'(s11_reciprocal_exponent);
     s12_z_zero <= s11_sum_zero;
   end
 
-  // stage 13: z to 14 bits and the segment of its root, z taken as a 16-bit mantissa 2^(e - 2)
+  // stage 13: z to 14 bits and the segment of its root, z taken as a 16-bit mantissa 2^(e - 2).
+  // The sum has 14 bits and the reciprocal 16, so a non-zero product has 28 to 30 bits
   logic              z_zero;
   logic [13:0]       z_mantissa;
   logic signed [7:0] z_shift;
+  logic              z_carry;
   logic signed [9:0] z_exponent;
   logic [16:0]       z_root_in;
 
   tess_float_ceil #(
-    .IN  (31),
-    .OUT (14)
+    .IN       (30),
+    .OUT      (14),
+    .SHORTEST (28)
   ) u_z (
     .value    (s12_z_product),
     .zero     (z_zero),
     .mantissa (z_mantissa),
-    .shift    (z_shift)
+    .shift    (z_shift),
+    .carry    (z_carry)
   );
 
   assign z_exponent = s12_z_exponent + 10'(z_shift) - 10'sd2;
-  assign z_root_in = z_exponent[0] ? {z_mantissa, 3'b0} : {1'b0, z_mantissa, 2'b0};
+  assign z_root_in = root_input({z_mantissa, 2'b0}, z_exponent[0], z_carry);
 
   logic [16:0] y_base;
   logic [11:0] y_slope;
@@ -667,7 +781,7 @@ module tess_segment_counter (
     s13_y_base <= y_base;
     s13_y_slope <= y_slope;
     s13_y_offset <= z_root_in[16] ? z_root_in[10:0] : {1'b0, z_root_in[9:0]};
-    s13_y_half <= 9'(z_exponent >>> 1);
+    s13_y_half <= 9'(z_exponent >>> 1) + 9'(z_exponent[0] & z_carry);
     s13_y_zero <= s12_z_zero | z_zero;
   end
 
