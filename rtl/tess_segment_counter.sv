@@ -113,10 +113,11 @@ module tess_segment_counter (
 
   // stage 1: lane values and the weight products
   //
-  // a lane is {centre, carry} - others. For a cubic the centre is the middle of three points, the
-  // others are the outer two and the carry is 0, which gives the second difference negated. For a
-  // conic the centre is the point and the others are min + max, whose low bit is the carry, which
-  // gives twice the point's offset from the box centre exactly
+  // a lane is {centre, carry} less two others. For a cubic the centre is the middle of three
+  // points, the others are the outer two and the carry is 0, which gives the second difference
+  // negated. For a conic the centre is the point and the others are the two points other than the
+  // median (min and max), whose sum has the carry as its low bit, which gives twice the point's
+  // offset from the box centre exactly
   logic [155:0] lane_value;
   logic [49:0]  ends_sum;
 
