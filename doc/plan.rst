@@ -13,19 +13,31 @@ Notation: ``floor`` and ``ceil`` act on exact rationals, ``>>>`` is an arithmeti
 Short float format
 ~~~~~~~~~~~~~~~~~~
 
-The segment counter works in a short unsigned float F: a value m x 2^e with a 16-bit mantissa m, 2^15 <= m < 2^16, and a signed exponent e of 8 bits, or zero (m = 0). Every operation rounds up: its result is the smallest F value at or above the exact result. Since every operation is monotone and rounds up, the counter's result is never below the exact count.
+The segment counter works on non-negative values m x 2^e with an integer mantissa m and a signed exponent e. A value rounded up to b bits, written ``up_b(x)``, is the smallest m x 2^e at or above x with 2^(b-1) <= m < 2^b, or 0 for x = 0. The configuration holds ``itol`` in the short float F, a 16-bit mantissa (2^15 <= m < 2^16) and an 8-bit signed exponent, or zero. Every step of the count is monotone and rounds up, so the count is never below the exact count.
 
 ================ ==================================================================================
 operation        definition
 ================ ==================================================================================
-``F(x)``         x >= 0 an integer or a fixed-point value; the smallest F at or above x
-``mul(a, b)``    smallest F at or above a x b
-``add(a, b)``    smallest F at or above a + b
-``sub1(a)``      0 if a <= 1, else the smallest F at or above a - 1
-``div(a, b)``    b > 0; smallest F at or above a / b
-``sqrt(a)``      smallest F at or above the square root of a
+``F(x)``         ``up_16(x)`` with an exponent of 8 bits
+``sub1(a)``      0 if a <= 1, else ``up_12(a - 1)``, with a taken exactly
+``root(a)``      the table root below, at or above the square root of a
+``recip(w)``     the table reciprocal below, at or above 1 / (4 min(w / 2^14, 1)), for w > 0
 ``ceilint(a)``   the smallest integer at or above a
 ================ ==================================================================================
+
+``root(a)`` takes ``up_16(a)`` = m x 2^e and writes it as M x 2^k with k even, so that 2^15 <= M < 2^17 (M = m for even e, M = 2m and k = e - 1 for odd e). M lies in one of 64 segments, 32 of width 2^10 from 2^15 and 32 of width 2^11 from 2^16, numbered j = 32 h + i, where h is bit 16 of M and i the five bits below its leading one. For the segment's start M0 and middle Mm, ``slope(j)`` = ceil(2^19 / sqrt(Mm)), the tangent's slope at the middle rounded up, and ``base(j)`` is the least integer for which T >= 2^8 sqrt(M) over the whole segment, with::
+
+   T = base(j) + ceil(slope(j) x (M - M0) / 2^12),   root(a) = T x 2^(k/2 - 8)
+
+T has 17 bits. Over every M it lies at most 6.43e-5 above 2^8 sqrt(M).
+
+``recip(w)`` is 1/4 for w >= 2^14. Below that, with the leading one of w at bit l, X = w x 2^(13 - l) lies in [2^13, 2^14) and in one of 32 segments of width 2^8 (bits 12 to 8 of X). For the segment's start X0, ``slope(i)`` = floor(2^37 / (X0 (X0 + 2^8))), the chord's slope rounded down, and ``base(i)`` is the least integer for which V >= 2^29 / X over the segment, with::
+
+   V = base(i) - floor(slope(i) x (X - X0) / 2^8),   recip(w) = V x 2^(-4 - l)
+
+V is at most 2^16, and over every w it lies at most 2.59e-4 above the exact value. The model writes both tables, and the RTL's table modules are generated from it.
+
+Vectors are squared on a shared scale. For a set of integer vectors and a width B, let u be the largest of c over the components c >= 0 and of abs(c) - 1 over the components c < 0, E = max(0, L - B) for the bit length L of u, and C = ceil(abs(c) / 2^E) for each component. The block square of the set is the largest Cx^2 + Cy^2 of its vectors, valued at that times 2^(2E). Its root lies at or above the longest vector and at most sqrt(2) x 2^(1 - B) of it above.
 
 Configuration values
 ~~~~~~~~~~~~~~~~~~~~
@@ -39,13 +51,16 @@ Wang's formula (R. Goldman, *Pyramid Algorithms: A Dynamic Programming Approach 
 
    16 x tol^2 x n^4 >= 9 x L2,   L2 = max(|D1|^2, |D2|^2),
 
-with D1 = P0 - 2 P1 + P2 and D2 = P1 - 2 P2 + P3 taken exactly per axis.
+with D1 = P0 - 2 P1 + P2 and D2 = P1 - 2 P2 + P3 taken exactly per axis. The counter takes the vectors -D1 and -D2 (the sign matters to the scale only) and computes:
 
-The counter computes, for each second difference D = (dx, dy)::
-
-   s(D) = add(mul(F(|dx|), F(|dx|)), mul(F(|dy|), F(|dy|)))
-
-then ``L = max(s(D1), s(D2))``, ``z = mul(mul(L, mul(itol, itol)), 9/16)`` (the constant 9/16 is exact in F) and ``y = sqrt(sqrt(z))``.
+================ ====================================================================
+value            computation
+================ ====================================================================
+``s``            root of the block square of -D1 and -D2, B = 14
+``c``            ``up_12(s x itol)``, the product taken exactly
+``z``            3/4 c, exact in 14 bits
+``y``            ``root(z)``
+================ ====================================================================
 
 Conic segment count
 ~~~~~~~~~~~~~~~~~~~
@@ -61,20 +76,26 @@ The counter computes dp exactly, as DP = (P0 + P2) x 2^14 - 2 x ``w`` x P1 per a
 ================ ====================================================================
 value            computation
 ================ ====================================================================
-``dpn``          sqrt(add(mul(F(abs(DPx)), F(abs(DPx))), mul(F(abs(DPy)), F(abs(DPy))))) x 2^-14
-``r``            sqrt(max over i of add(mul(F(abs(xi - C.x)), ...), mul(F(abs(yi - C.y)), ...)))
-``a``            mul(dpn, itol)
-``b``            mul(sub1(mul(r, itol)), F(abs(2^15 - 2 w) x 2^-14))
-``z``            div(add(a, b), F(min(w, 2^14) x 2^-12))
-``y``            sqrt(z)
+``r``            root of the block square of P0 - C, P1 - C and P2 - C, B = 14
+``c``            ``sub1(r x itol)``, the product taken exactly
+``d``            root of the block square of DP, B = 12, times 2^-14
+``s``            ``up_14(d x itol + c x |2^14 - w| x 2^-13)``, the sum taken exactly
+``z``            ``up_14(s x recip(w))``
+``y``            ``root(z)``
 ================ ====================================================================
 
-Scaling by a power of two changes only the exponent and is exact. For legal records and tolerances the exponents stay within about -49 to 66, by reasoning over the operand ranges and by the model's random and extreme tests (not proved), which leaves margin in the 8-bit exponent.
+Scaling by a power of two changes only the exponent and is exact. For legal records and tolerances the exponents stay within about -50 to 30, by the model's random and extreme tests (not proved); the counter carries them in 10 bits.
 
 Count
 ~~~~~
 
 n = ``clamp`` when the tolerance is 0, when a conic's ``w`` is 0, or when y > 1,024; otherwise n = min(``clamp``, max(1, ceilint(y))). The model checks that n lies between the exact count (clamped) and one above it.
+
+The widths follow from that rule. Since every step rounds up, y is at or above the exact y*, and n is one above the exact count at most when y <= y* + 1. Where y* is at most 1,024 this holds for a relative excess of y up to 2^-10; above 1,024 both counts are the clamp. The excesses of the steps multiply and are halved by a root. They are at most sqrt(2) x 2^-13 for a block square of B = 14 and sqrt(2) x 2^-11 for B = 12 (on the length), 2^-16 for the root input, 6.43e-5 for the root table, 2^-15 for ``itol``, 2^-11 and 2^-13 for a rounding to 12 and 14 bits, and 2.59e-4 for ``recip``. Over the chain y can exceed y* by 4.5e-4 for a cubic and 7.2e-4 for a conic, relatively.
+
+The term max(0, R / tol - 1) is a difference, and its excess counts against y^2 in absolute terms. An excess e of r x ``itol`` raises y^2 by up to e x (R / tol) x abs(2 - 2w) / (4 min(w, 1)), where the factor reaches 8,191.5 at ``w`` = 1. With r taken from a block square of B = 14 and not rounded before the product, e is at most 2.83e-4, so y^2 rises by at most 2.32. At y* near 0 this keeps y at or below 2, and at y* = 1 it keeps y^2 below 4. A block of 13 bits would allow 3.5 there, more than the rule leaves, and the model's tests catch a count two above the exact count with a block of 10 bits. The same term is the reason that c is rounded only after the one is taken off.
+
+The relative bound is tightest at y* = 1,024, where y may reach 1,025. A y above 1,024 gives the clamp, and then y* is above 1,023, so the exact count is the clamp as well. For y* near 0 the count is 1 while y <= 1 and at most 2 while y <= 2, so only the absolute term above matters there. The model's tests (run ``model-counter-1``, seed 7340) measured y at most 0.367 above y* for y* in 1 to 1,024, over 6,000 random curves, 3,000 near a count boundary and 6,130 adversarial ones.
 
 Coefficient queue entry
 ~~~~~~~~~~~~~~~~~~~~~~~
