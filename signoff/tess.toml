@@ -60,14 +60,6 @@ registers = [
 ]
 reason = "multi-dimensional registers of the lane, which synthesis names by each dimension"
 
-# the segment counter's squares stage keeps its six lane squares, exponents and round bits in unpacked
-# arrays, whose registers the rtl check pairs with nothing or with another element's (351 next states
-# differed by name alone). With only those listed, the random runs still differ in the first cycle on the
-# registers that they feed (s5_sum_zero, s7_cubic_exponent and 76 more), so the whole unit is listed
-[[retimed]]
-registers = ["u_segment_counter.*"]
-reason = "unpacked-array registers of the segment counter's squares stage, which synthesis names by each dimension, and the pipeline that they feed"
-
 # budgets that the locked limits leave to the implementation, from the interface document
 [[timing.port]]
 name = "cin_ready"
