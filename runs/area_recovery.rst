@@ -28,11 +28,11 @@ run                commit  change                                               
 
 The budget is missed: 18,061 cells against 8,000. What holds it is the exactness that the count rule asks of the conic. dp = P0 - 2 w P1 + P2 cancels and must be exact, so the two 16 by 24 products of w P1 stay (about 2,300 cells with their registers). R / tol - 1 cancels too, and at the smallest weight an error of R / tol is scaled by 8,191.5 in y^2, so R needs 14 bits through its squares and root (six 15-bit squarers, about 1,900 cells, and the block scale, about 1,000). Three table roots (about 2,200), four products in the chain, the pipeline's 2,304 registers (of them 499 in the configuration, kind and weight carried along with each curve) and the normalizations make up the rest. Narrower widths do not fit the error budget (a 13-bit span block would let the count reach two above the exact count at the smallest weights), and each curve needs both of its roots in the same cycle, so no root can be shared.
 
-In the whole design at LANES = 1 (the same script at 4 threads, block as top) the counter came to 21,011 of 85,473 cells, against 34,896 of 98,579 in ``syn-4``. The block's estimate missed by 130 ps, on a path of the lane, against 166 ps in ``syn-4``.
+In the whole design at LANES = 1 (run ``syn-counter-1``, the same script at 4 threads with the block as top) the counter came to 21,011 of 85,473 cells, against 34,896 of 98,579 in ``syn-4``. The block's estimate missed by 130 ps, on a path of the lane, against 166 ps in ``syn-4``.
 
 Function. ``python3 model/test_model.py`` passes its 46 tests (run ``model-counter-1``, seed 7340): 102 of 7,548 random counts below the clamp and 1,443 of 6,130 adversarial counts are one above the exact count, none further, and y lies at most 0.367 above the exact y for exact y in 1 to 1,024. The unit testbench (``make -C tests/unit/counter segment_counter``, 20,000 curves, the first 888 the model's hard cases) passes, and so does a run of 60,000 curves with seed 2. It fails on a counter whose one for sub1 is taken a bit too high (434 errors), with FAULT=gate and with FAULT=vector. The counter's assertion that the gate is shut when idle fails on a counter whose gate is always enabled, and its assertion that a conic's span product has a negative exponent fails when that exponent is raised by 40. The gate assertion of release 1.0 also failed on the unchanged counter in this testbench (a curve that arrives on the falling edge opens the gate in the same low phase), so it now requires the inputs to be idle at two falling edges. The coefficient unit's own test still fails on its copy of that assertion, as it did before this work. The curve buffer's unit test passes with its bank assertion at SEGMENT_LATENCY = 16.
 
-The locked bench passes 12 of 12 runs at LANES = 1 (run ``bench-counter-1``) and 11 of 12 at LANES = 3 (run ``bench-counter-3``), with first_vertex_cycles 59 in the latency run at both, against 63 for release 1.0 at both. At LANES = 3 the run ``+test=ring +seed=1`` fails with "no vertex left during the late snapshot commands": the traffic of that section drains before the second late snapshot. It passes with seeds 2 to 5, and it passes with seed 1 on a copy of the counter with four register stages added at its output (20 cycles), so the miss lies in the section's timing margin and not in a value. It stays open for the integration, whose scheduler and drain change the latency again.
+The locked bench passes 12 of 12 runs at LANES = 1 (run ``bench-counter-1``) and 11 of 12 at LANES = 3 (run ``bench-counter-3``), with first_vertex_cycles 59 in the latency run at both, against 63 for release 1.0 at LANES = 1 (``bench-3``) and at LANES = 3 (run ``bench-counter-0``, release 1.0's RTL, 12 of 12 runs pass). At LANES = 3 the run ``+test=ring +seed=1`` fails with "no vertex left during the late snapshot commands": the traffic of that section drains before the second late snapshot. It passes with seeds 2 to 5, and it passes with seed 1 on a copy of the counter with four register stages added at its output (20 cycles), so the miss lies in the section's timing margin and not in a value. It stays open for the integration, whose scheduler and drain change the latency again.
 
 Not run: the rtl check of signoff, which compares the final netlist of a layout, and this worktree has none. Every register of the counter is now a scalar or a one-dimensional vector, which synthesis names bit by bit like the RTL, so the ``[[retimed]]`` entry for ``u_segment_counter.*`` is removed; the compare points on random cycles are not measured.
 
