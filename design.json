@@ -5,7 +5,6 @@
   "rtl/tess.sv",
   "rtl/tess_clock_gate.sv",
   "rtl/tess_coefficient_queue.sv",
-  "rtl/tess_coefficient_reciprocal.sv",
   "rtl/tess_coefficient_unit.sv",
   "rtl/tess_config.sv",
   "rtl/tess_curve_buffer.sv",
@@ -21,11 +20,7 @@
   "rtl/tess_float_sum.sv",
   "rtl/tess_intake.sv",
   "rtl/tess_lane.sv",
-  "rtl/tess_lane_carry_save.sv",
   "rtl/tess_lane_divider_stage.sv",
-  "rtl/tess_lane_product.sv",
-  "rtl/tess_lane_recoder.sv",
-  "rtl/tess_lane_square.sv",
   "rtl/tess_reset_sync.sv",
   "rtl/tess_ring_node.sv",
   "rtl/tess_scheduler.sv",

@@ -451,47 +451,33 @@ def boundary_pair(cases, target, conic, shape_maker=None):
     raise RuntimeError(f"no boundary pair for count {target}")
 
 
-def with_h_raised(entry_value, axis):
-    low = 164 + 41 * axis
-    h = model.field(entry_value, low, 41)
-    mask = (1 << 41) - 1
-    return (entry_value & ~(mask << low)) | (((h + 1) & mask) << low)
+def is_tie(queued, k):
+    """Whether vertex k of an entry is a tie of the rounding on both axes, N / D half an integer."""
+    decoded = model.Entry(queued)
+    divisor = 2 * model.polynomial(decoded.d, k)
+    return all(model.polynomial(decoded.x[axis], k) % divisor == 0 for axis in (0, 1))
 
 
 def tie_conic(cases, target):
-    """Conic with w P1 = 256 mod 512 on both axes, so that A and 2 h at 14 fraction bits sit on
-    a tie of the rounding to 4, and one unit more of h moves a vertex."""
+    """Conic of weight 1 and even count n whose vertex n / 2 is a tie on both axes: there
+    x = (P0 + 2 P1 + P2) / 4, so P0 + P2 even and P0 + 2 P1 + P2 = 2 mod 4 give a half."""
+    def unit_weight(rng):
+        shape, top = full_range_shape(rng, True)
+        shape.w = model.WEIGHT_ONE
+        return shape, top
+
     for _ in range(400):
-        record = curve_with_count(cases, target, lambda rng: full_range_shape(rng, True))
+        record = curve_with_count(cases, target, unit_weight)
         curve = model.Curve(record)
-        if curve.w == 0:
-            continue
-        zeros = (curve.w & -curve.w).bit_length() - 1
-        if zeros > 8:
-            continue
-        step = 1 << (9 - zeros)
-        offset = 1 << (8 - zeros)
-        points = []
-        for i in range(3):
-            x, y = curve.xs[i], curve.ys[i]
-            if i == 1:
-                x = x - x % step + offset
-                y = y - y % step + offset
-                if x > model.COORD_MAX:
-                    x -= step
-                if y > model.COORD_MAX:
-                    y -= step
-            points.append((x, y))
-        record = model.pack_record(curve.tag, points, curve.w, True)
-        if (curve.w * points[1][0]) % 512 != 256 or (curve.w * points[1][1]) % 512 != 256:
-            raise AssertionError("tie construction")
+        points = [[curve.xs[i], curve.ys[i]] for i in range(3)]
+        for axis in (0, 1):
+            if (points[0][axis] + points[2][axis]) % 2:
+                points[2][axis] += -1 if points[2][axis] > 0 else 1
+            if (points[0][axis] + 2 * points[1][axis] + points[2][axis]) % 4 != 2:
+                points[1][axis] += -1 if points[1][axis] > 0 else 1
+        record = model.pack_record(curve.tag, [tuple(p) for p in points], curve.w, True)
         n = cases.count(record)
-        queued = model.entry(record, n)
-        vertices = [model.lane_point(queued, k) for k in range(n + 1)]
-        moved = all(any(model.lane_point(with_h_raised(queued, axis), k) != vertices[k]
-                        for k in range(1, n))
-                    for axis in (0, 1))
-        if moved:
+        if n % 2 == 0 and is_tie(model.entry(record, n), n // 2):
             return record
     raise RuntimeError(f"no tie conic of count {target}")
 
@@ -503,7 +489,7 @@ def make_rounding():
     cases.comment("section conic ties")
     cases.config(0x0040, 0x400, 3)
     for _ in range(40):
-        cases.curve(tie_conic(cases, rng.randint(30, 150)))
+        cases.curve(tie_conic(cases, 2 * rng.randint(15, 75)))
 
     cases.comment("section weight quotient on a square")
     for tol, record in square_quotient_records(cases, 0x400, 2):

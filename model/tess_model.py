@@ -359,14 +359,25 @@ def exact_count(record, tol, clamp):
     return low
 
 
-def reciprocal(n):
-    if n == 1:
-        return 0
-    return ((1 << 41) + n) // (2 * n)
-
-
 def pack_point(x, y):
     return (x & 0xFFFFFF) | (y & 0xFFFFFF) << 24
+
+
+# coefficient queue entry fields, (low bit, width)
+ENTRY_FIELDS = {
+    "cubic": {"a_x": (64, 27), "c_x": (124, 45), "c_y": (169, 45), "b_x": (214, 36), "b_y": (250, 36),
+              "a_y": (286, 27)},
+    "conic": {"e1": (64, 27), "e2": (91, 17), "u1_x": (124, 53), "u1_y": (177, 53), "u2_x": (230, 44),
+              "u2_y": (274, 44)},
+}
+DIVIDEND_BITS = 62
+DENOMINATOR_BITS = 35
+
+
+def put(value, low, bits):
+    if not -(1 << (bits - 1)) <= value < 1 << (bits - 1):
+        raise ValueError(f"{value} does not fit {bits} bits")
+    return (value & ((1 << bits) - 1)) << low
 
 
 def entry(record, n):
@@ -376,98 +387,80 @@ def entry(record, n):
     curve = Curve(record)
     xs, ys = curve.xs, curve.ys
     value = pack_point(xs[0], ys[0])
-    value |= pack_point(*curve.end()) << 48
-    value |= curve.tag << 96
+    value |= curve.tag << 48
     value |= n << 112
     value |= int(curve.conic) << 123
-    value |= reciprocal(n) << 124
     if curve.conic:
-        hx = curve.w * xs[1] - xs[0] * WEIGHT_ONE
-        hy = curve.w * ys[1] - ys[0] * WEIGHT_ONE
-        value |= (hx & ((1 << 41) - 1)) << 164
-        value |= (hy & ((1 << 41) - 1)) << 205
-        value |= ((curve.w - WEIGHT_ONE) & ((1 << 17) - 1)) << 246
+        fields = ENTRY_FIELDS["conic"]
+        wm1 = curve.w - WEIGHT_ONE
+        value |= put(wm1 * n, *fields["e1"])
+        value |= put(-wm1, *fields["e2"])
+        for name, p in (("x", xs), ("y", ys)):
+            e = curve.w * (p[1] - p[0])
+            value |= put(2 * e * n + wm1 * n, *fields["u1_" + name])
+            value |= put((p[2] - p[0]) * WEIGHT_ONE - 2 * e - wm1, *fields["u2_" + name])
     else:
-        ax = -xs[0] + 3 * xs[1] - 3 * xs[2] + xs[3]
-        ay = -ys[0] + 3 * ys[1] - 3 * ys[2] + ys[3]
-        bx = xs[0] - 2 * xs[1] + xs[2]
-        by = ys[0] - 2 * ys[1] + ys[2]
-        cx = xs[1] - xs[0]
-        cy = ys[1] - ys[0]
-        value |= (ax & ((1 << 27) - 1)) << 164
-        value |= (ay & ((1 << 27) - 1)) << 191
-        value |= (bx & ((1 << 26) - 1)) << 218
-        value |= (by & ((1 << 26) - 1)) << 244
-        value |= (cx & ((1 << 25) - 1)) << 270
-        value |= (cy & ((1 << 25) - 1)) << 295
+        fields = ENTRY_FIELDS["cubic"]
+        for name, p in (("x", xs), ("y", ys)):
+            value |= put(-p[0] + 3 * p[1] - 3 * p[2] + p[3], *fields["a_" + name])
+            value |= put((p[0] - 2 * p[1] + p[2]) * n, *fields["b_" + name])
+            value |= put((p[1] - p[0]) * n * n, *fields["c_" + name])
     return value
 
 
 class Entry:
-    """A decoded coefficient queue entry."""
+    """A decoded entry, as the polynomials X(k) = 2 N(k) + D(k) of each axis and D(k)."""
 
     def __init__(self, value):
         self.p0 = (signed(field(value, 0, 24), 24), signed(field(value, 24, 24), 24))
-        self.pe = (signed(field(value, 48, 24), 24), signed(field(value, 72, 24), 24))
-        self.tag = field(value, 96, 16)
+        self.tag = field(value, 48, 16)
         self.n = field(value, 112, 11)
         self.conic = bool(field(value, 123, 1))
-        self.r = field(value, 124, 40)
+        n = self.n
+        kind = "conic" if self.conic else "cubic"
+        f = {name: signed(field(value, low, bits), bits) for name, (low, bits) in ENTRY_FIELDS[kind].items()}
         if self.conic:
-            self.h = (signed(field(value, 164, 41), 41), signed(field(value, 205, 41), 41))
-            self.wm1 = signed(field(value, 246, 17), 17)
+            self.c0 = n * n << 13
+            self.x = tuple((self.c0, f["u1_" + a], f["u2_" + a], 0) for a in "xy")
+            self.d = (self.c0, f["e1"], f["e2"])
         else:
-            self.a = (signed(field(value, 164, 27), 27), signed(field(value, 191, 27), 27))
-            self.b = (signed(field(value, 218, 26), 26), signed(field(value, 244, 26), 26))
-            self.c = (signed(field(value, 270, 25), 25), signed(field(value, 295, 25), 25))
+            self.c0 = n * n * n
+            self.x = tuple((self.c0, 6 * f["c_" + a], 6 * f["b_" + a], 2 * f["a_" + a]) for a in "xy")
+            self.d = (self.c0, 0, 0)
 
 
-def round4(value, frac_bits):
-    return (value + (1 << (frac_bits - 5))) >> (frac_bits - 4)
+def polynomial(coefficients, k):
+    return sum(c * k ** i for i, c in enumerate(coefficients))
 
 
-def round_shift(value, shift):
-    return (value + (1 << (shift - 1))) >> shift
+def start_state(coefficients, k0, stride):
+    """Value and forward differences of stride `stride` at k0, as the lane loads them."""
+    values = [polynomial(coefficients, k0 + i * stride) for i in range(len(coefficients))]
+    state = []
+    for _ in range(len(coefficients)):
+        state.append(values[0])
+        values = [b - a for a, b in zip(values, values[1:])]
+    return state
 
 
-def lane_t(r, k):
-    return (k * r) >> 8
+def step_state(state, bits):
+    """One stride on, every register kept modulo 2^bits."""
+    mask = (1 << bits) - 1
+    return [(value + following) & mask for value, following in zip(state, state[1:])] + [state[-1] & mask]
 
 
-def lane_denominator(decoded, t):
-    if not decoded.conic:
-        return 1 << 30
-    u = (t * ((1 << 32) - t)) >> 32
-    return (1 << 30) + round_shift(2 * decoded.wm1 * u, 16)
-
-
-def lane_numerator(decoded, axis, t):
-    p0 = decoded.p0[axis]
-    if decoded.conic:
-        h = decoded.h[axis]
-        h1 = round4((decoded.pe[axis] - p0) * WEIGHT_ONE - 2 * h, 14)
-        c4 = round4(2 * h, 14)
-    else:
-        h1 = round4(decoded.a[axis] * t, 32) + 3 * decoded.b[axis] * 16
-        c4 = 3 * decoded.c[axis] * 16
-    h2 = round4(h1 * t, 36) + c4
-    return round4(h2 * t, 36) + p0 * 16
-
-
-def rounded_quotient(numerator, denominator):
-    magnitude = (abs(numerator) * (1 << 27) + denominator) // (2 * denominator)
-    point = -magnitude if numerator < 0 else magnitude
-    return max(COORD_MIN, min(COORD_MAX, point))
+def rounded_point(p0, dividend, divisor):
+    """p0 + N / D to the nearest integer, ties away from zero, from X = 2 N + D and Y = 2 D."""
+    quotient, remainder = divmod(dividend, divisor)
+    point = p0 + quotient
+    if remainder == 0 and point <= 0:
+        point -= 1
+    return point
 
 
 def lane_coordinates(decoded, k):
-    if k == 0:
-        return decoded.p0
-    if k == decoded.n:
-        return decoded.pe
-    t = lane_t(decoded.r, k)
-    d = lane_denominator(decoded, t)
-    return tuple(rounded_quotient(lane_numerator(decoded, axis, t), d) for axis in (0, 1))
+    divisor = 2 * polynomial(decoded.d, k)
+    return tuple(rounded_point(decoded.p0[axis], polynomial(decoded.x[axis], k), divisor) for axis in (0, 1))
 
 
 def lane_point(entry_value, k):
@@ -477,6 +470,22 @@ def lane_point(entry_value, k):
         raise ValueError(f"vertex {k} outside 0..{decoded.n}")
     x, y = lane_coordinates(decoded, k)
     return decoded.tag << 48 | pack_point(x, y)
+
+
+def lane_sequence(entry_value, k0, stride):
+    """Vertices k0, k0 + stride, ... of an entry, stepped by differences in registers of the lane's widths."""
+    decoded = Entry(entry_value)
+    states = [start_state(decoded.x[axis], k0, stride) for axis in (0, 1)]
+    denominator = start_state(decoded.d, k0, stride)
+    out = []
+    for _ in range(k0, decoded.n + 1, stride):
+        divisor = 2 * (denominator[0] & ((1 << DENOMINATOR_BITS) - 1))
+        point = [rounded_point(decoded.p0[axis], signed(states[axis][0] & ((1 << DIVIDEND_BITS) - 1),
+                                                        DIVIDEND_BITS), divisor) for axis in (0, 1)]
+        out.append(decoded.tag << 48 | pack_point(*point))
+        states = [step_state(state, DIVIDEND_BITS) for state in states]
+        denominator = step_state(denominator, DENOMINATOR_BITS)
+    return out
 
 
 def vertices(record, tol, clamp):
@@ -593,26 +602,38 @@ def print_entry_vectors(total, rng):
         print(f"{record:068x} {n:03x} {entry(record, n):080x}")
 
 
-def print_lane_vectors(total, rng):
-    for _ in range(total):
+def lane_count(rng):
+    """Counts for lane sequences: mostly short curves, with the longest mixed in."""
+    pick = rng.random()
+    if pick < 0.15:
+        return rng.choice((1, 2, 3, 4, 5))
+    if pick < 0.9:
+        return rng.randint(1, 40)
+    return rng.choice((1023, 1024, rng.randint(100, 1024)))
+
+
+def print_lane_sequence(value, k0, stride):
+    for k, vertex in zip(range(k0, Entry(value).n + 1, stride), lane_sequence(value, k0, stride)):
+        if vertex != lane_point(value, k):
+            raise AssertionError(f"differences and direct evaluation disagree at k = {k}")
+        print(f"{value:080x} {k:03x} {vertex:016x}")
+
+
+def print_lane_vectors(total, rng, lanes=1):
+    """The slots of one lane, curve after curve: k0 < lanes, then steps of lanes up to n."""
+    lines = 0
+    while lines < total:
         record = random_record(rng)
-        n = random_count(rng)
-        queued = entry(record, n)
-        pick = rng.random()
-        if pick < 0.1:
-            k = 0
-        elif pick < 0.2:
-            k = n
-        elif pick < 0.3:
-            k = rng.choice((1, n - 1, n // 2))
-        else:
-            k = rng.randint(0, n)
-        print(f"{queued:080x} {k:03x} {lane_point(queued, k):016x}")
+        n = lane_count(rng)
+        k0 = rng.randrange(min(lanes, n + 1))
+        print_lane_sequence(entry(record, n), k0, lanes)
+        lines += len(range(k0, n + 1, lanes))
 
 
 def main(arguments):
     usage = ("usage: tess_model.py itol-vectors\n"
-             "       tess_model.py {count,entry,lane}-vectors N SEED")
+             "       tess_model.py {count,entry}-vectors N SEED\n"
+             "       tess_model.py lane-vectors N SEED [LANES]")
     if arguments == ["itol-vectors"]:
         print_itol_vectors()
         return 0
@@ -621,12 +642,16 @@ def main(arguments):
         "entry-vectors": print_entry_vectors,
         "lane-vectors": print_lane_vectors,
     }
-    if len(arguments) != 3 or arguments[0] not in commands:
+    lane_form = len(arguments) == 4 and arguments[0] == "lane-vectors"
+    if not (len(arguments) == 3 or lane_form) or arguments[0] not in commands:
         print(usage, file=sys.stderr)
         return 2
     total = int(arguments[1], 0)
     rng = random.Random(int(arguments[2], 0))
-    commands[arguments[0]](total, rng)
+    if lane_form:
+        commands[arguments[0]](total, rng, int(arguments[3], 0))
+    else:
+        commands[arguments[0]](total, rng)
     return 0
 
 

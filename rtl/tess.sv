@@ -230,6 +230,7 @@ module tess #(
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     tess_lane #(
+      .LANES   (LANES),
       .RECORDS (RECORDS)
     ) u_lane (
       .clk        (core_clk),

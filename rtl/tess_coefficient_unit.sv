@@ -16,7 +16,7 @@ module tess_coefficient_unit (
   localparam int LATENCY = 7;
 
   // the curve buffer reads the record a second time to land here five cycles after its count,
-  // when the last two stages form the coefficients beside the reciprocal
+  // which leaves two stages for the products by n
   localparam int RECORD_LEAD = 5;
 
   // clock gate and valid pipeline
@@ -48,13 +48,24 @@ module tess_coefficient_unit (
   gate_stopped : assert property (@(negedge clk) !scan_en && !gate_force && !count_valid && valid == '0 |=> !gated_clk);
   gate_running : assert property (@(negedge clk) gate_force |=> gated_clk);
 
+  // n^2 ready beside the count when the record lands
+  logic [10:0] counts [RECORD_LEAD+1];
+  logic [20:0] square;
+
+  always_ff @(posedge gated_clk) begin
+    counts[0] <= count;
+    for (int i = 1; i <= RECORD_LEAD; i++) begin
+      counts[i] <= counts[i-1];
+    end
+    square <= counts[RECORD_LEAD-2] * counts[RECORD_LEAD-2];
+  end
+
+  // record fields
   logic signed [23:0] x [4];
   logic signed [23:0] y [4];
   logic [15:0]        w;
   logic               conic;
-  logic [15:0]        tag;
-  logic [23:0]        middle_x;
-  logic [23:0]        middle_y;
+  logic [10:0]        n;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -65,11 +76,8 @@ module tess_coefficient_unit (
 
   assign w = in_record[REC_W_LSB +: 16];
   assign conic = in_record[REC_KIND];
-  assign tag = in_record[REC_TAG_LSB +: 16];
-  assign middle_x = {~x[1][23], x[1][22:0]};
-  assign middle_y = {~y[1][23], y[1][22:0]};
+  assign n = counts[RECORD_LEAD-1];
 
-  // next to last stage: cubic coefficients, and w P1 in byte products with P1 offset to unsigned
   function automatic logic signed [26:0] cubic_a(
     input logic signed [23:0] p0,
     input logic signed [23:0] p1,
@@ -87,67 +95,83 @@ module tess_coefficient_unit (
     return 26'(p0) - 26'(p1) - 26'(p1) + 26'(p2);
   endfunction
 
-  logic [47:0]  late_start;
-  logic [47:0]  late_end;
-  logic [15:0]  late_tag;
-  logic         late_conic;
-  logic [155:0] late_cubic;
-  logic [23:0]  late_part_x [3];
-  logic [23:0]  late_part_y [3];
-  logic [15:0]  late_w;
+  // first stage: c' n^2 (cubic) or w (P1 - P0) (conic) in one product per axis, and w n - 2^14 n
+  logic signed [24:0] slope_x;
+  logic signed [24:0] slope_y;
+  logic [20:0]        first_factor;
+
+  assign slope_x = 25'(x[1]) - 25'(x[0]);
+  assign slope_y = 25'(y[1]) - 25'(y[0]);
+  assign first_factor = conic ? 21'(w) : square;
+
+  logic signed [44:0] early_product_x;
+  logic signed [44:0] early_product_y;
+  logic signed [25:0] early_second_x;
+  logic signed [25:0] early_second_y;
+  logic signed [26:0] early_cubic_x;
+  logic signed [26:0] early_cubic_y;
+  logic signed [26:0] early_weight_count;
+  logic signed [16:0] early_weight;
+  logic [47:0]        early_start;
+  logic [15:0]        early_tag;
+  logic               early_conic;
 
   always_ff @(posedge gated_clk) begin
-    late_start <= {y[0], x[0]};
-    late_end <= conic ? {y[2], x[2]} : {y[3], x[3]};
-    late_tag <= tag;
-    late_conic <= conic;
-    late_cubic <= {25'(y[1]) - 25'(y[0]), 25'(x[1]) - 25'(x[0]),
-                   cubic_b(y[0], y[1], y[2]), cubic_b(x[0], x[1], x[2]),
-                   cubic_a(y[0], y[1], y[2], y[3]), cubic_a(x[0], x[1], x[2], x[3])};
-    for (int i = 0; i < 3; i++) begin
-      late_part_x[i] <= w * middle_x[8*i +: 8];
-      late_part_y[i] <= w * middle_y[8*i +: 8];
+    early_product_x <= 45'(signed'(slope_x)) * 45'(signed'({1'b0, first_factor}));
+    early_product_y <= 45'(signed'(slope_y)) * 45'(signed'({1'b0, first_factor}));
+    early_second_x <= conic ? 26'(x[2]) - 26'(x[0]) : cubic_b(x[0], x[1], x[2]);
+    early_second_y <= conic ? 26'(y[2]) - 26'(y[0]) : cubic_b(y[0], y[1], y[2]);
+    early_cubic_x <= cubic_a(x[0], x[1], x[2], x[3]);
+    early_cubic_y <= cubic_a(y[0], y[1], y[2], y[3]);
+    early_weight_count <= 27'(signed'({1'b0, w} - 17'd16384)) * 27'(signed'({1'b0, n}));
+    early_weight <= {1'b0, w} - 17'd16384;
+    early_start <= {y[0], x[0]};
+    early_tag <= in_record[REC_TAG_LSB +: 16];
+    early_conic <= conic;
+  end
+
+  // second stage: b' n (cubic) or 2 E n + (w - 2^14) n (conic) in one product per axis,
+  // with E = w (P1 - P0), and the conic square term 2^14 (P2 - P0) - 2 E - (w - 2^14)
+  logic [10:0]        late_count;
+  logic [11:0]        second_factor;
+  logic signed [40:0] multiplicand_x;
+  logic signed [40:0] multiplicand_y;
+  logic signed [26:0] addend;
+
+  assign late_count = counts[RECORD_LEAD];
+  assign second_factor = early_conic ? {late_count, 1'b0} : {1'b0, late_count};
+  assign multiplicand_x = early_conic ? early_product_x[40:0] : 41'(early_second_x);
+  assign multiplicand_y = early_conic ? early_product_y[40:0] : 41'(early_second_y);
+  assign addend = early_conic ? early_weight_count : '0;
+
+  logic signed [52:0] linear_x;
+  logic signed [52:0] linear_y;
+  logic signed [43:0] square_x;
+  logic signed [43:0] square_y;
+
+  assign linear_x = 53'(multiplicand_x) * 53'(signed'({1'b0, second_factor})) + 53'(addend);
+  assign linear_y = 53'(multiplicand_y) * 53'(signed'({1'b0, second_factor})) + 53'(addend);
+  assign square_x = (44'(early_second_x) <<< 14) - (44'(signed'(early_product_x[40:0])) <<< 1) - 44'(early_weight);
+  assign square_y = (44'(early_second_y) <<< 14) - (44'(signed'(early_product_y[40:0])) <<< 1) - 44'(early_weight);
+
+  // entry, in the layout of the kind
+  logic [107:0] low_fields;
+  logic [205:0] high_fields;
+
+  always_ff @(posedge gated_clk) begin
+    low_fields[63:0] <= {early_tag, early_start};
+    low_fields[107:91] <= early_conic ? 17'(-early_weight) : 17'(0);
+    high_fields[11:0] <= {early_conic, late_count};
+    if (early_conic) begin
+      low_fields[90:64] <= early_weight_count;
+      high_fields[205:12] <= {square_y, square_x, linear_y, linear_x};
+    end else begin
+      low_fields[90:64] <= early_cubic_x;
+      high_fields[205:12] <= {5'b0, early_cubic_y, linear_y[35:0], linear_x[35:0], early_product_y,
+                              early_product_x};
     end
-    late_w <= w;
   end
 
-  // last stage: conic h = w P1 - P0 2^14, with 2^23 w taken back out of the byte products
-  logic [40:0] conic_h_x;
-  logic [40:0] conic_h_y;
-  logic [16:0] weight_offset;
-
-  assign conic_h_x = (41'(late_part_x[2]) << 16) + (41'(late_part_x[1]) << 8) + 41'(late_part_x[0])
-                   - (41'(late_w) << 23) - (41'(signed'(late_start[23:0])) << 14);
-  assign conic_h_y = (41'(late_part_y[2]) << 16) + (41'(late_part_y[1]) << 8) + 41'(late_part_y[0])
-                   - (41'(late_w) << 23) - (41'(signed'(late_start[47:24])) << 14);
-  assign weight_offset = {1'b0, late_w} - 17'd16384;
-
-  logic [155:0] coefficients;
-  logic         kind;
-  logic [111:0] ends;
-  logic [10:0]  counts [LATENCY];
-  logic [39:0]  reciprocal;
-
-  always_ff @(posedge gated_clk) begin
-    coefficients <= late_conic ? {57'b0, weight_offset, conic_h_y, conic_h_x} : late_cubic;
-    kind <= late_conic;
-    ends <= {late_tag, late_end, late_start};
-  end
-
-  // from the count on: n beside the record, and the reciprocal
-  always_ff @(posedge gated_clk) begin
-    counts[0] <= count;
-    for (int i = 1; i < LATENCY; i++) begin
-      counts[i] <= counts[i-1];
-    end
-  end
-
-  tess_coefficient_reciprocal u_reciprocal (
-    .clk        (gated_clk),
-    .count      (count),
-    .reciprocal (reciprocal)
-  );
-
-  assign out_entry = {coefficients, reciprocal, kind, counts[LATENCY-1], ends};
+  assign out_entry = {2'b0, high_fields, 4'b0, low_fields};
 
 endmodule

@@ -1,4 +1,5 @@
 module tess_lane #(
+  parameter int LANES = 1,
   parameter int RECORDS = 2
 ) (
   input  logic                      clk,
@@ -15,9 +16,18 @@ module tess_lane #(
 
   import tess_pkg::*;
 
-  localparam int LATENCY = 17;
-  localparam int DIVIDER_STAGES = 8;
-  localparam int DIVIDER_FIRST = 8;
+  localparam int LATENCY = 15;
+  localparam int WIDTH = 62;
+  localparam int DENOMINATOR_BITS = 35;
+  localparam int DIVISOR_BITS = DENOMINATOR_BITS + 1;
+  localparam int RESIDUAL_BITS = DIVISOR_BITS + 3;
+  localparam int DIGITS = 25;
+  localparam int DIVIDER_STAGES = 9;
+  localparam int OFFSET_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
+  // widths of the constant third differences
+  localparam int CUBE_BITS = 28 + $clog2(6 * LANES * LANES * LANES + 1) + 1;
+  localparam int SQUARE_BITS = 17 + $clog2(2 * LANES * LANES + 1) + 1;
 
   // clock gate
   logic                clk_gated;
@@ -46,366 +56,270 @@ module tess_lane #(
   gate_stopped : assert property (@(negedge clk) !scan_en && !gate_force && !in_valid && valid == '0 |=> !clk_gated);
   gate_running : assert property (@(negedge clk) gate_force |=> clk_gated);
 
-  // stage 0: selected record and the booth digits of k
+  // stage 0: selected record, coefficients of X(k) = 2 N(k) + D(k) by kind, and n^2
   logic [ENTRY_BITS-1:0] selected;
-  logic                  last;
-  logic [5:0][2:0]       k_digits_next;
-  logic [ENTRY_BITS-1:0] record;
-  logic [5:0][2:0]       k_digits;
-  logic                  endpoint;
+  logic                  selected_conic;
+  logic [10:0]           selected_count;
 
   assign selected = in_records[in_select];
-  assign last = in_k == selected[ENT_COUNT_LSB +: COUNT_BITS];
+  assign selected_conic = selected[ENT_KIND];
+  assign selected_count = selected[ENT_COUNT_LSB +: COUNT_BITS];
 
-  // k = n runs as k = 0 with the end point as base, which gives the end point exactly
-  tess_lane_recoder #(
-    .BITS (12)
-  ) u_k_recoder (
-    .multiplier ({1'b0, last ? 11'd0 : in_k}),
-    .digits     (k_digits_next)
-  );
+  function automatic logic signed [52:0] times_six(input logic signed [52:0] value);
+    return (value <<< 2) + (value <<< 1);
+  endfunction
+
+  logic signed [52:0]    linear_x;
+  logic signed [52:0]    linear_y;
+  logic signed [43:0]    square_x;
+  logic signed [43:0]    square_y;
+  logic signed [27:0]    cube_x;
+  logic signed [27:0]    cube_y;
+  logic signed [26:0]    weight_linear;
+  logic signed [16:0]    weight_square;
+  logic [10:0]           count;
+  logic [20:0]           count_square;
+  logic                  conic;
+  logic                  start;
+  logic [OFFSET_BITS-1:0] offset;
+  logic [47:0]           base;
+  logic [15:0]           tag;
 
   always_ff @(posedge clk_gated) begin
-    record <= selected;
-    endpoint <= last;
-    k_digits <= k_digits_next;
+    if (selected_conic) begin
+      linear_x <= signed'(selected[ENT_U1_X_LSB +: 53]);
+      linear_y <= signed'(selected[ENT_U1_Y_LSB +: 53]);
+      square_x <= signed'(selected[ENT_U2_X_LSB +: 44]);
+      square_y <= signed'(selected[ENT_U2_Y_LSB +: 44]);
+      cube_x <= '0;
+      cube_y <= '0;
+      weight_linear <= signed'(selected[ENT_E1_LSB +: 27]);
+      weight_square <= signed'(selected[ENT_E2_LSB +: 17]);
+    end else begin
+      linear_x <= times_six(53'(signed'(selected[ENT_C_X_LSB +: 45])));
+      linear_y <= times_six(53'(signed'(selected[ENT_C_Y_LSB +: 45])));
+      square_x <= 44'(times_six(53'(signed'(selected[ENT_B_X_LSB +: 36]))));
+      square_y <= 44'(times_six(53'(signed'(selected[ENT_B_Y_LSB +: 36]))));
+      cube_x <= {selected[ENT_A_X_LSB +: 27], 1'b0};
+      cube_y <= {selected[ENT_A_Y_LSB +: 27], 1'b0};
+      weight_linear <= '0;
+      weight_square <= '0;
+    end
+    count <= selected_count;
+    count_square <= selected_count * selected_count;
+    conic <= selected_conic;
+    start <= in_k < COUNT_BITS'(LANES);
+    offset <= in_k[OFFSET_BITS-1:0];
+    base <= selected[ENT_P0_LSB +: 48];
+    tag <= selected[ENT_TAG_LSB +: 16];
   end
 
-  // stage 1: t and the coefficients of the first product
-  logic                 conic;
-  logic [39:0]          scaled_partial [2];
-  logic [31:0]          fraction;
-  logic [8:0][2:0]      weight_digits_next;
-  logic [1:0][26:0]     first_multiplicand;
-  logic [1:0][32:0]     first_addend;
-  logic [1:0][32:0]     constant_term;
-  logic [1:0][23:0]     base_point;
-  logic [16:0]          weight;
+  // P0 to the rounding stage, the tag to the output
+  localparam int BASE_DELAY = LATENCY - 3;
+  localparam int TAG_DELAY = LATENCY - 2;
 
-  logic [31:0]          t [1:2];
-  logic [16:0][2:0]     t_digits [2:5];
-  logic [1:0][23:0]     base [1:5];
-  logic [1:0][26:0]     multiplicand1;
-  logic [1:0][32:0]     addend1;
-  logic [1:0][32:0]     c4 [1:3];
-  logic [8:0][2:0]      weight_digits [1:3];
-  logic [15:0]          tag [1:LATENCY-2];
+  logic [48*BASE_DELAY-1:0] base_delay;
+  logic [16*TAG_DELAY-1:0]  tag_delay;
 
-  assign conic = record[ENT_KIND];
+  always_ff @(posedge clk_gated) begin
+    base_delay <= {base_delay[48*(BASE_DELAY-1)-1:0], base};
+    tag_delay <= {tag_delay[16*(TAG_DELAY-1)-1:0], tag};
+  end
 
-  // k r fits 40 bits for every k below n
-  tess_lane_product #(
-    .MULTIPLICAND_BITS (41),
-    .DIGITS            (6),
-    .WIDTH             (40),
-    .LEFT              (2)
-  ) u_t_product (
-    .multiplicand ({1'b0, record[ENT_RECIP_LSB +: ENT_RECIP_BITS]}),
-    .digits       (k_digits),
-    .addend       ('0),
-    .partial      (scaled_partial)
-  );
+  // stage 1: value and stride-LANES differences at k0 = offset, each a small multiple of the
+  // coefficients, and the constant term n^3 (cubic) or 2^13 n^2 (conic)
+  function automatic logic [WIDTH-1:0] scaled(input logic signed [52:0] value, input int unsigned factor);
+    return WIDTH'(value) * WIDTH'(factor);
+  endfunction
 
-  assign fraction = 32'((scaled_partial[0] + scaled_partial[1]) >> 8);
+  function automatic logic [DENOMINATOR_BITS-1:0] scaled_denominator(input logic signed [26:0] value,
+                                                                     input int unsigned factor);
+    return DENOMINATOR_BITS'(value) * DENOMINATOR_BITS'(factor);
+  endfunction
+
+  int unsigned offset_value;
+  int unsigned offset_square;
+  int unsigned offset_cube;
+  int unsigned first_square;
+  int unsigned first_cube;
+  int unsigned second_cube;
 
   always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      logic signed [23:0] start;
-      logic signed [23:0] finish;
-      logic signed [40:0] h;
-      logic signed [42:0] quadratic;
-      logic signed [42:0] linear;
-      logic signed [26:0] cubic;
-      logic signed [25:0] square;
-      logic signed [24:0] slope;
+    offset_value = (LANES > 1) ? int'(offset) : 0;
+    offset_square = offset_value * offset_value;
+    offset_cube = offset_square * offset_value;
+    first_square = 2 * offset_value * LANES + LANES * LANES;
+    first_cube = 3 * offset_square * LANES + 3 * offset_value * LANES * LANES + LANES * LANES * LANES;
+    second_cube = 6 * offset_value * LANES * LANES + 6 * LANES * LANES * LANES;
+  end
 
-      start = record[ENT_P0_LSB + 24 * axis +: 24];
-      finish = record[ENT_PE_LSB + 24 * axis +: 24];
-      h = record[ENT_H_X_LSB + 41 * axis +: 41];
-      cubic = record[ENT_A_X_LSB + 27 * axis +: 27];
-      square = record[ENT_B_X_LSB + 26 * axis +: 26];
-      slope = record[ENT_C_X_LSB + 25 * axis +: 25];
+  logic [WIDTH-1:0]            start_x;
+  logic [WIDTH-1:0]            start_y;
+  logic [WIDTH-1:0]            first_x;
+  logic [WIDTH-1:0]            first_y;
+  logic [WIDTH-1:0]            second_x;
+  logic [WIDTH-1:0]            second_y;
+  logic [CUBE_BITS-1:0]        third_x;
+  logic [CUBE_BITS-1:0]        third_y;
+  logic [DENOMINATOR_BITS-1:0] start_denominator;
+  logic [DENOMINATOR_BITS-1:0] first_denominator;
+  logic [SQUARE_BITS-1:0]      second_denominator;
+  logic [33:0]                 constant;
+  logic                        loaded;
 
-      quadratic = ((43'(finish) - 43'(start)) <<< 14) - (43'(h) <<< 1) + 43'sd512;
-      linear = (43'(h) <<< 1) + 43'sd512;
+  always_ff @(posedge clk_gated) begin
+    start_x <= scaled(linear_x, offset_value) + scaled(53'(square_x), offset_square)
+               + scaled(53'(cube_x), offset_cube);
+    start_y <= scaled(linear_y, offset_value) + scaled(53'(square_y), offset_square)
+               + scaled(53'(cube_y), offset_cube);
+    first_x <= scaled(linear_x, LANES) + scaled(53'(square_x), first_square) + scaled(53'(cube_x), first_cube);
+    first_y <= scaled(linear_y, LANES) + scaled(53'(square_y), first_square) + scaled(53'(cube_y), first_cube);
+    second_x <= scaled(53'(square_x), 2 * LANES * LANES) + scaled(53'(cube_x), second_cube);
+    second_y <= scaled(53'(square_y), 2 * LANES * LANES) + scaled(53'(cube_y), second_cube);
+    third_x <= CUBE_BITS'(cube_x) * CUBE_BITS'(6 * LANES * LANES * LANES);
+    third_y <= CUBE_BITS'(cube_y) * CUBE_BITS'(6 * LANES * LANES * LANES);
+    start_denominator <= scaled_denominator(weight_linear, offset_value)
+                         + scaled_denominator(27'(weight_square), offset_square);
+    first_denominator <= scaled_denominator(weight_linear, LANES)
+                         + scaled_denominator(27'(weight_square), first_square);
+    second_denominator <= SQUARE_BITS'(weight_square) * SQUARE_BITS'(2 * LANES * LANES);
+    constant <= conic ? {count_square, 13'b0} : 34'(count_square) * 34'(count);
+    loaded <= start;
+  end
 
-      // a conic enters the first product with a zero multiplicand, so h1 is its constant A
-      if (conic) begin
-        first_multiplicand[axis] = '0;
-        first_addend[axis] = 33'(quadratic >>> 10);
-        constant_term[axis] = 33'(linear >>> 10);
-      end else begin
-        first_multiplicand[axis] = cubic;
-        first_addend[axis] = (33'(square) + (33'(square) <<< 1)) <<< 4;
-        constant_term[axis] = (33'(slope) + (33'(slope) <<< 1)) <<< 4;
+  // stage 2: load on a curve's first slot in this lane, else one stride on
+  logic [WIDTH-1:0]            value_x;
+  logic [WIDTH-1:0]            value_y;
+  logic [WIDTH-1:0]            difference_x;
+  logic [WIDTH-1:0]            difference_y;
+  logic [WIDTH-1:0]            curvature_x;
+  logic [WIDTH-1:0]            curvature_y;
+  logic [CUBE_BITS-1:0]        jerk_x;
+  logic [CUBE_BITS-1:0]        jerk_y;
+  logic [DENOMINATOR_BITS-1:0] denominator;
+  logic [DENOMINATOR_BITS-1:0] denominator_difference;
+  logic [SQUARE_BITS-1:0]      denominator_curvature;
+
+  // registers step only with a slot, since the gated clock also runs for slots further down
+  always_ff @(posedge clk_gated) begin
+    if (valid[1] && loaded) begin
+      value_x <= start_x + WIDTH'(constant);
+      value_y <= start_y + WIDTH'(constant);
+      difference_x <= first_x;
+      difference_y <= first_y;
+      curvature_x <= second_x;
+      curvature_y <= second_y;
+      jerk_x <= third_x;
+      jerk_y <= third_y;
+      denominator <= start_denominator + DENOMINATOR_BITS'(constant);
+      denominator_difference <= first_denominator;
+      denominator_curvature <= second_denominator;
+    end else if (valid[1]) begin
+      value_x <= value_x + difference_x;
+      value_y <= value_y + difference_y;
+      difference_x <= difference_x + curvature_x;
+      difference_y <= difference_y + curvature_y;
+      curvature_x <= curvature_x + WIDTH'(signed'(jerk_x));
+      curvature_y <= curvature_y + WIDTH'(signed'(jerk_y));
+      denominator <= denominator + denominator_difference;
+      denominator_difference <= denominator_difference + DENOMINATOR_BITS'(signed'(denominator_curvature));
+    end
+  end
+
+  // stage 3: divisor 2 D normalized to [2^35, 2^36), the dividends shifted alike
+  logic [DIVISOR_BITS-1:0] divisor_raw;
+  logic [5:0]              shift;
+  logic [WIDTH-1:0]        shifted_x;
+  logic [WIDTH-1:0]        shifted_y;
+
+  assign divisor_raw = {denominator, 1'b0};
+
+  always_comb begin
+    shift = 6'(DIVISOR_BITS - 1);
+    for (int bit_index = 0; bit_index < DIVISOR_BITS; bit_index++) begin
+      if (divisor_raw[bit_index]) begin
+        shift = 6'(DIVISOR_BITS - 1 - bit_index);
       end
-
-      base_point[axis] = endpoint ? finish : start;
     end
-
-    // a zero weight term gives D = 2^30, the cubic denominator
-    weight = conic ? record[ENT_WM1_LSB +: 17] : '0;
   end
 
-  tess_lane_recoder #(
-    .BITS (17)
-  ) u_weight_recoder (
-    .multiplier (weight),
-    .digits     (weight_digits_next)
-  );
+  assign shifted_x = value_x << shift;
+  assign shifted_y = value_y << shift;
+
+  // the quotient lies within 2^24 of zero, so the shifted dividends keep their sign
+  logic [DIVISOR_BITS-1:0]  divisor;
+  logic [WIDTH-DIGITS-1:0]  top_x;
+  logic [WIDTH-DIGITS-1:0]  top_y;
+  logic [DIGITS-1:0]        low_x;
+  logic [DIGITS-1:0]        low_y;
 
   always_ff @(posedge clk_gated) begin
-    t[1] <= fraction;
-    base[1] <= base_point;
-    multiplicand1 <= first_multiplicand;
-    addend1 <= first_addend;
-    c4[1] <= constant_term;
-    weight_digits[1] <= weight_digits_next;
-    tag[1] <= record[ENT_TAG_LSB +: 16];
+    divisor <= divisor_raw << shift;
+    top_x <= shifted_x[WIDTH-1:DIGITS];
+    top_y <= shifted_y[WIDTH-1:DIGITS];
+    low_x <= shifted_x[DIGITS-1:0];
+    low_y <= shifted_y[DIGITS-1:0];
   end
 
-  // values carried down the pipeline
-  always_ff @(posedge clk_gated) begin
-    t[2] <= t[1];
-    for (int stage = 3; stage <= 5; stage++) begin
-      t_digits[stage] <= t_digits[stage-1];
-    end
-    for (int stage = 2; stage <= 5; stage++) begin
-      base[stage] <= base[stage-1];
-    end
-    for (int stage = 2; stage <= 3; stage++) begin
-      c4[stage] <= c4[stage-1];
-      weight_digits[stage] <= weight_digits[stage-1];
-    end
-    for (int stage = 2; stage <= LATENCY - 2; stage++) begin
-      tag[stage] <= tag[stage-1];
-    end
-  end
-
-  // stage 2: a t + 3 b' 2^4 + 2^27 and t^2, left in carry-save rows
-  logic [16:0][2:0] t_digits_next;
-  logic [60:0] h1_partial_next [2][3];
-  logic [63:0] u_partial_next [2];
-  logic [60:0] h1_partial [2][3];
-  logic [63:0] u_partial [2];
-
-  tess_lane_recoder #(
-    .BITS (33)
-  ) u_t_recoder (
-    .multiplier ({1'b0, t[1]}),
-    .digits     (t_digits_next)
-  );
-
-  for (genvar axis = 0; axis < 2; axis++) begin : g_h1_product
-    tess_lane_product #(
-      .MULTIPLICAND_BITS (27),
-      .DIGITS            (17),
-      .WIDTH             (61)
-    ) u_product (
-      .multiplicand (multiplicand1[axis]),
-      .digits       (t_digits_next),
-      .addend       ({addend1[axis], 28'h8000000}),
-      .partial      (h1_partial_next[axis])
-    );
-  end
-
-  tess_lane_square u_square (
-    .value   (t[1]),
-    .partial (u_partial_next)
-  );
-
-  always_ff @(posedge clk_gated) begin
-    h1_partial <= h1_partial_next;
-    t_digits[2] <= t_digits_next;
-    u_partial <= u_partial_next;
-  end
-
-  // stage 3: h1 and u = floor((t 2^32 - t^2) / 2^32)
-  logic [1:0][32:0] h1;
-  logic [31:0]      u;
-
-  always_ff @(posedge clk_gated) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      h1[axis] <= 33'((h1_partial[axis][0] + h1_partial[axis][1] + h1_partial[axis][2]) >> 28);
-    end
-    u <= 32'(({t[2], 32'h0} + ~u_partial[0] + ~u_partial[1] + 64'd2) >> 32);
-  end
-
-  // stage 4: h1 t + c4 2^32 + 2^31, and wm1 u + 2^45 + 2^14 for D = 2^30 + round(2 wm1 u, 16)
-  logic [65:0] h2_partial_next [2][3];
-  logic [46:0] denominator_partial_next [2];
-  logic [65:0] h2_partial [2][3];
-  logic [46:0] denominator_partial [2];
-
-  for (genvar axis = 0; axis < 2; axis++) begin : g_h2_product
-    tess_lane_product #(
-      .MULTIPLICAND_BITS (33),
-      .DIGITS            (17),
-      .WIDTH             (66)
-    ) u_product (
-      .multiplicand (h1[axis]),
-      .digits       (t_digits[3]),
-      .addend       ({34'(signed'(c4[3][axis])), 32'h80000000}),
-      .partial      (h2_partial_next[axis])
-    );
-  end
-
-  tess_lane_product #(
-    .MULTIPLICAND_BITS (33),
-    .DIGITS            (9),
-    .WIDTH             (47),
-    .LEFT              (2)
-  ) u_denominator_product (
-    .multiplicand ({1'b0, u}),
-    .digits       (weight_digits[3]),
-    .addend       (47'h200000004000),
-    .partial      (denominator_partial_next)
-  );
-
-  always_ff @(posedge clk_gated) begin
-    h2_partial <= h2_partial_next;
-    denominator_partial <= denominator_partial_next;
-  end
-
-  // stage 5: h2 and the denominator
-  logic [1:0][33:0] h2;
-  logic [31:0]      denominator;
-
-  always_ff @(posedge clk_gated) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      h2[axis] <= 34'((h2_partial[axis][0] + h2_partial[axis][1] + h2_partial[axis][2]) >> 32);
-    end
-    denominator <= 32'((denominator_partial[0] + denominator_partial[1]) >> 15);
-  end
-
-  // stage 6: h2 t + P 2^36 + 2^31, and the divisor 2 D normalized to [2^32, 2^33)
-  logic [65:0] numerator_partial_next [2][3];
-  logic [65:0] numerator_partial [2][3];
-  logic [1:0]  shift_next;
-  logic [1:0]  shift;
-  logic [32:0] divisor [6:DIVIDER_FIRST+DIVIDER_STAGES-2];
-  logic [33:0] offset_positive;
-  logic [33:0] offset_negative;
-
-  for (genvar axis = 0; axis < 2; axis++) begin : g_numerator_product
-    tess_lane_product #(
-      .MULTIPLICAND_BITS (34),
-      .DIGITS            (17),
-      .WIDTH             (66)
-    ) u_product (
-      .multiplicand (h2[axis]),
-      .digits       (t_digits[5]),
-      .addend       ({30'(signed'(base[5][axis])), 4'h0, 32'h80000000}),
-      .partial      (numerator_partial_next[axis])
-    );
-  end
-
-  always_comb begin
-    shift_next = 2'd0;
-    if (!denominator[31]) begin
-      shift_next = denominator[30] ? 2'd1 : 2'd2;
-    end
-  end
-
-  always_ff @(posedge clk_gated) begin
-    numerator_partial <= numerator_partial_next;
-    shift <= shift_next;
-    divisor[6] <= {denominator, 1'b0} << shift_next;
-    offset_positive <= 34'(denominator) << shift_next;
-    offset_negative <= 34'(denominator - 32'd1) << shift_next;
-  end
-
-  // stage 7: numerator N, scaled by 2^(4 + shift) for the divider. For N < 0 the dividend is N 2^27 + D - 1, whose floor quotient by 2 D is
-  // the negated magnitude, so the divider needs no absolute value and no final negation.
-  logic [1:0][65:0] numerator_total;
-  logic [1:0][40:0] numerator;
-  logic [1:0][33:0] offset;
-
-  always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      numerator_total[axis] = numerator_partial[axis][0] + numerator_partial[axis][1] + numerator_partial[axis][2];
-    end
-  end
-
-  always_ff @(posedge clk_gated) begin
-    for (int axis = 0; axis < 2; axis++) begin
-      numerator[axis] <= 41'(signed'(numerator_total[axis][65:32])) <<< (3'd4 + 3'(shift));
-      offset[axis] <= numerator_total[axis][65] ? offset_negative : offset_positive;
-    end
-    divisor[7] <= divisor[6];
-  end
-
-  // stages 8 to 15: quotient digits 22 to 0
-  logic [35:0]      residual_sum [2][DIVIDER_STAGES];
-  logic [35:0]      residual_carry [2][DIVIDER_STAGES];
-  logic [22:0]      plus [2][DIVIDER_STAGES];
-  logic [22:0]      minus [2][DIVIDER_STAGES];
-  logic [22:0]      dividend_low [2][DIVIDER_STAGES];
-  logic [1:0]       saturate_high;
-  logic [1:0]       saturate_low;
-  logic [1:0]       high [DIVIDER_STAGES];
-  logic [1:0]       low [DIVIDER_STAGES];
-  logic [3:0]       estimate [2][DIVIDER_STAGES];
-  logic [35:0]      initial_sum [2];
-  logic [35:0]      initial_carry [2];
-
-  // residual before digit 22 is floor(dividend 2^shift / 2^23); outside (-divisor, divisor) it saturates
-  always_comb begin
-    for (int axis = 0; axis < 2; axis++) begin
-      logic signed [40:0] scaled_numerator;
-      logic signed [40:0] top;
-      logic signed [40:0] limit;
-      scaled_numerator = numerator[axis];
-      top = scaled_numerator + 41'(offset[axis][33:23]);
-      limit = 41'(divisor[7]);
-      initial_sum[axis] = 36'(scaled_numerator);
-      initial_carry[axis] = 36'(offset[axis][33:23]);
-      saturate_high[axis] = top >= limit;
-      saturate_low[axis] = top < -limit;
-    end
-  end
-
+  // stages 4 to 12: quotient digits 24 to 0, three a stage and one in the last
   for (genvar stage = 0; stage < DIVIDER_STAGES; stage++) begin : g_divider
-    localparam int STEPS = (stage == DIVIDER_STAGES - 1) ? 2 : 3;
-    localparam int TOP = 22 - 3 * stage;
+    localparam int STEPS = (stage == DIVIDER_STAGES - 1) ? 1 : 3;
+    localparam int DONE_BEFORE = 3 * stage;
+    localparam int DONE = DONE_BEFORE + STEPS;
+    localparam int LEFT_BEFORE = DIGITS - DONE_BEFORE;
+    localparam int LEFT = DIGITS - DONE;
+
+    logic [DIVISOR_BITS-1:0] divisor_in;
+    logic [DIVISOR_BITS-1:0] divisor_q;
+
+    if (stage == 0) begin : g_first
+      assign divisor_in = divisor;
+    end else begin : g_next
+      assign divisor_in = g_divider[stage-1].divisor_q;
+    end
+
+    always_ff @(posedge clk_gated) begin
+      divisor_q <= divisor_in;
+    end
 
     for (genvar axis = 0; axis < 2; axis++) begin : g_axis
-      logic [35:0]      sum_in;
-      logic [35:0]      carry_in;
-      logic [22:0]      plus_in;
-      logic [22:0]      minus_in;
-      logic [22:0]      dividend_in;
-      logic [35:0]      sum_next;
-      logic [35:0]      carry_next;
-      logic [3:0]       estimate_in;
-      logic [3:0]       estimate_next;
-      logic [STEPS-1:0] plus_next;
-      logic [STEPS-1:0] minus_next;
+      logic [RESIDUAL_BITS-1:0] sum_in;
+      logic [RESIDUAL_BITS-1:0] carry_in;
+      logic [3:0]               estimate_in;
+      logic [LEFT_BEFORE-1:0]   low_in;
+      logic [RESIDUAL_BITS-1:0] sum_next;
+      logic [RESIDUAL_BITS-1:0] carry_next;
+      logic [3:0]               estimate_next;
+      logic [STEPS-1:0]         plus_next;
+      logic [STEPS-1:0]         minus_next;
+
+      logic [RESIDUAL_BITS-1:0] sum_q;
+      logic [RESIDUAL_BITS-1:0] carry_q;
+      logic [DONE-1:0]          plus_q;
+      logic [DONE-1:0]          minus_q;
 
       if (stage == 0) begin : g_first
-        assign sum_in = initial_sum[axis];
-        assign carry_in = initial_carry[axis];
-        // the initial carry row is below 2^11, so the first estimate is the top of the sum row
-        assign estimate_in = initial_sum[axis][34:31];
-        assign plus_in = '0;
-        assign minus_in = '0;
-        assign dividend_in = offset[axis][22:0];
+        logic [WIDTH-DIGITS-1:0] top;
+        assign top = (axis == 0) ? top_x : top_y;
+        assign sum_in = RESIDUAL_BITS'(signed'(top));
+        assign carry_in = '0;
+        assign estimate_in = sum_in[DIVISOR_BITS+1:DIVISOR_BITS-2];
+        assign low_in = (axis == 0) ? low_x : low_y;
       end else begin : g_next
-        assign sum_in = residual_sum[axis][stage-1];
-        assign carry_in = residual_carry[axis][stage-1];
-        assign estimate_in = estimate[axis][stage-1];
-        assign plus_in = plus[axis][stage-1];
-        assign minus_in = minus[axis][stage-1];
-        assign dividend_in = dividend_low[axis][stage-1];
+        assign sum_in = g_divider[stage-1].g_axis[axis].sum_q;
+        assign carry_in = g_divider[stage-1].g_axis[axis].carry_q;
+        assign estimate_in = g_divider[stage-1].g_axis[axis].g_estimate.estimate_q;
+        assign low_in = g_divider[stage-1].g_axis[axis].g_low.low_q;
       end
 
       tess_lane_divider_stage #(
-        .STEPS (STEPS)
+        .STEPS        (STEPS),
+        .DIVISOR_BITS (DIVISOR_BITS)
       ) u_stage (
         .in_sum        (sum_in),
         .in_carry      (carry_in),
-        .divisor       (divisor[DIVIDER_FIRST+stage-1]),
-        .dividend_bits (dividend_in[TOP -: STEPS]),
+        .divisor       (divisor_in),
+        .dividend_bits (low_in[LEFT_BEFORE-1 -: STEPS]),
         .in_estimate   (estimate_in),
         .out_sum       (sum_next),
         .out_carry     (carry_next),
@@ -415,55 +329,85 @@ module tess_lane #(
       );
 
       always_ff @(posedge clk_gated) begin
-        residual_sum[axis][stage] <= sum_next;
-        residual_carry[axis][stage] <= carry_next;
-        estimate[axis][stage] <= estimate_next;
-        plus[axis][stage] <= plus_in;
-        plus[axis][stage][TOP -: STEPS] <= plus_next;
-        minus[axis][stage] <= minus_in;
-        minus[axis][stage][TOP -: STEPS] <= minus_next;
-        dividend_low[axis][stage] <= dividend_in;
+        sum_q <= sum_next;
+        carry_q <= carry_next;
       end
-    end
 
-    always_ff @(posedge clk_gated) begin
-      if (stage == 0) begin
-        high[stage] <= saturate_high;
-        low[stage] <= saturate_low;
-      end else begin
-        high[stage] <= high[stage-1];
-        low[stage] <= low[stage-1];
+      if (stage < DIVIDER_STAGES - 1) begin : g_estimate
+        logic [3:0] estimate_q;
+        always_ff @(posedge clk_gated) begin
+          estimate_q <= estimate_next;
+        end
       end
-    end
 
-    if (stage < DIVIDER_STAGES - 1) begin : g_divisor
-      always_ff @(posedge clk_gated) begin
-        divisor[DIVIDER_FIRST+stage] <= divisor[DIVIDER_FIRST+stage-1];
+      if (stage == 0) begin : g_digits
+        always_ff @(posedge clk_gated) begin
+          plus_q <= plus_next;
+          minus_q <= minus_next;
+        end
+      end else begin : g_digits
+        always_ff @(posedge clk_gated) begin
+          plus_q <= {g_divider[stage-1].g_axis[axis].plus_q, plus_next};
+          minus_q <= {g_divider[stage-1].g_axis[axis].minus_q, minus_next};
+        end
+      end
+
+      if (LEFT > 0) begin : g_low
+        logic [LEFT-1:0] low_q;
+        always_ff @(posedge clk_gated) begin
+          low_q <= low_in[LEFT-1:0];
+        end
       end
     end
   end
 
-  // stage 16: remainder sign correction, saturation and the vertex
+  // stage 13: floor quotient, and whether the remainder is zero (a tie of the rounding)
   localparam int LAST = DIVIDER_STAGES - 1;
 
-  logic [1:0][35:0] remainder;
-  logic [1:0][23:0] point;
+  logic [1:0][RESIDUAL_BITS-1:0] remainder;
+  logic [1:0][RESIDUAL_BITS-1:0] restored;
+  logic [1:0][DIGITS-1:0]        plus_digits;
+  logic [1:0][DIGITS-1:0]        minus_digits;
 
-  always_comb begin
+  assign remainder[0] = g_divider[LAST].g_axis[0].sum_q + g_divider[LAST].g_axis[0].carry_q;
+  assign remainder[1] = g_divider[LAST].g_axis[1].sum_q + g_divider[LAST].g_axis[1].carry_q;
+  assign restored[0] = remainder[0] + RESIDUAL_BITS'(g_divider[LAST].divisor_q);
+  assign restored[1] = remainder[1] + RESIDUAL_BITS'(g_divider[LAST].divisor_q);
+  assign plus_digits[0] = g_divider[LAST].g_axis[0].plus_q;
+  assign plus_digits[1] = g_divider[LAST].g_axis[1].plus_q;
+  assign minus_digits[0] = g_divider[LAST].g_axis[0].minus_q;
+  assign minus_digits[1] = g_divider[LAST].g_axis[1].minus_q;
+
+  logic [24:0] rounded_x;
+  logic [24:0] rounded_y;
+  logic [1:0]  negative;
+  logic [1:0]  tie;
+
+  always_ff @(posedge clk_gated) begin
+    rounded_x <= 25'(signed'(base_delay[48*(BASE_DELAY-1) +: 24])) + 25'(plus_digits[0]) - 25'(minus_digits[0]);
+    rounded_y <= 25'(signed'(base_delay[48*(BASE_DELAY-1)+24 +: 24])) + 25'(plus_digits[1]) - 25'(minus_digits[1]);
     for (int axis = 0; axis < 2; axis++) begin
-      remainder[axis] = residual_sum[axis][LAST] + residual_carry[axis][LAST];
-      point[axis] = 24'(plus[axis][LAST]) - 24'(minus[axis][LAST]) - 24'(remainder[axis][35]);
-      if (high[LAST][axis]) begin
-        point[axis] = 24'h7fffff;
-      end
-      if (low[LAST][axis]) begin
-        point[axis] = 24'h800000;
-      end
+      negative[axis] <= remainder[axis][RESIDUAL_BITS-1];
+      tie[axis] <= remainder[axis][RESIDUAL_BITS-1] ? restored[axis] == '0 : remainder[axis] == '0;
     end
+  end
+
+  // stage 14: nearest with ties away from zero, P0 + q - 1 on a tie at or below zero
+  logic [23:0] point_x;
+  logic [23:0] point_y;
+
+  // the rounded point lies in the coordinate range, so 25 bits hold P0 + q exactly
+  always_comb begin
+    logic [24:0] below_x;
+    logic [24:0] below_y;
+    below_x = rounded_x - 25'(negative[0]) - 25'd1;
+    below_y = rounded_y - 25'(negative[1]) - 25'd1;
+    point_x = (tie[0] && below_x[24]) ? below_x[23:0] : rounded_x[23:0] - 24'(negative[0]);
+    point_y = (tie[1] && below_y[24]) ? below_y[23:0] : rounded_y[23:0] - 24'(negative[1]);
   end
 
   always_ff @(posedge clk_gated) begin
-    out_vertex <= {tag[LATENCY-2], point};
+    out_vertex <= {tag_delay[16*(TAG_DELAY-1) +: 16], point_y, point_x};
   end
 
 endmodule

@@ -12,23 +12,27 @@ package tess_pkg;
   localparam int REC_KIND = 208;
   localparam int REC_TAG_LSB = 256;
 
-  // coefficient queue entry fields
+  // coefficient queue entry fields, shared by both kinds
   localparam int ENT_P0_LSB = 0;
-  localparam int ENT_PE_LSB = 48;
-  localparam int ENT_TAG_LSB = 96;
+  localparam int ENT_TAG_LSB = 48;
   localparam int ENT_COUNT_LSB = 112;
   localparam int ENT_KIND = 123;
-  localparam int ENT_RECIP_LSB = 124;
-  localparam int ENT_RECIP_BITS = 40;
-  localparam int ENT_A_X_LSB = 164;
-  localparam int ENT_A_Y_LSB = 191;
-  localparam int ENT_B_X_LSB = 218;
-  localparam int ENT_B_Y_LSB = 244;
-  localparam int ENT_C_X_LSB = 270;
-  localparam int ENT_C_Y_LSB = 295;
-  localparam int ENT_H_X_LSB = 164;
-  localparam int ENT_H_Y_LSB = 205;
-  localparam int ENT_WM1_LSB = 246;
+
+  // cubic: a, b' n and c' n^2 of each axis
+  localparam int ENT_A_X_LSB = 64;
+  localparam int ENT_C_X_LSB = 124;
+  localparam int ENT_C_Y_LSB = 169;
+  localparam int ENT_B_X_LSB = 214;
+  localparam int ENT_B_Y_LSB = 250;
+  localparam int ENT_A_Y_LSB = 286;
+
+  // conic: the linear and square terms of each axis, and of the denominator
+  localparam int ENT_E1_LSB = 64;
+  localparam int ENT_E2_LSB = 91;
+  localparam int ENT_U1_X_LSB = 124;
+  localparam int ENT_U1_Y_LSB = 177;
+  localparam int ENT_U2_X_LSB = 230;
+  localparam int ENT_U2_Y_LSB = 274;
 
   // fixed pipeline depths
   localparam int SEGMENT_LATENCY = 20;

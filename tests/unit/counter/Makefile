@@ -18,16 +18,15 @@ segment_counter_sources := $(float_sources) $(gate_sources) $(RTL)/tess_segment_
   $(RTL)/tess_segment_root_table.sv $(RTL)/tess_segment_root.sv $(RTL)/tess_segment_limit.sv $(RTL)/tess_segment_counter.sv
 
 segment_stages_sources := $(segment_counter_sources)
-coefficient_unit_sources := $(gate_sources) $(RTL)/tess_coefficient_reciprocal.sv $(RTL)/tess_coefficient_unit.sv
+coefficient_unit_sources := $(gate_sources) $(RTL)/tess_coefficient_unit.sv
 
-reciprocal_sources := $(RTL)/tess_coefficient_reciprocal.sv
 root_sources := $(RTL)/tess_float_root_lookup.sv $(RTL)/tess_float_root_estimate.sv $(RTL)/tess_float_root_check.sv
 segment_reciprocal_sources := $(RTL)/tess_segment_reciprocal.sv
 tail_sources := $(RTL)/tess_float_round.sv $(RTL)/tess_segment_root_table.sv $(RTL)/tess_segment_root.sv \
   $(RTL)/tess_segment_limit.sv
 
-TESTS := segment_counter segment_stages coefficient_unit reciprocal segment_reciprocal root tail
-EXHAUSTIVE := reciprocal segment_reciprocal root tail
+TESTS := segment_counter segment_stages coefficient_unit segment_reciprocal root tail
+EXHAUSTIVE := segment_reciprocal root tail
 
 .PHONY: all $(TESTS)
 all: $(TESTS)

@@ -56,7 +56,10 @@ module coefficient_unit_tb;
     gated_edges <= gated_edges + 1;
   end
 
-  always @(negedge clk) begin
+  // inputs change just after the rising edge, as from registers, so that the gate checks on the
+  // falling edge see the values that the clock gate latches
+  always @(posedge clk) begin
+    #1;
     if (count_of_cycle.exists(cycle)) begin
       count_valid = 1'b1;
       count = counts[count_of_cycle[cycle]];

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Lane vectors from coefficient queue entries whose fields take any value in their widths.
+"""Lane vectors from curves at the limits of the record, in the slot order of one lane.
 
-Entries built from curves keep the coefficients far inside their fields and never reach the
-saturation of the divide. These entries drive every field to its limits, with the count, the
-reciprocal and the weight kept legal, and the reference model gives the expected vertex.
-Output lines match `tess_model.py lane-vectors`: entry, k and vertex in hex.
+Random curves keep most coefficients far inside their entry fields. These curves put the control
+points at the corners of the coordinate range, with weights 0, 1, one unit and near 4, the counts
+1, 2, 3, 1,023 and 1,024, and points whose rounding is a tie, so that every product and register of
+the lane reaches its largest magnitude. Output lines match `tess_model.py lane-vectors`.
 """
 import os
 import random
@@ -13,54 +13,47 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
 import tess_model  # noqa: E402
 
-WEIGHT_ONE = 1 << 14
+LOW = tess_model.COORD_MIN
+HIGH = tess_model.COORD_MAX
+WEIGHTS = (0, 1, tess_model.WEIGHT_ONE, 0xFFFE, 0xFFFF)
+COUNTS = (1, 2, 3, 1023, 1024)
 
 
-def field_value(rng, bits):
-    """A signed value of the given width, often at or near a limit."""
-    low = -(1 << (bits - 1))
-    high = (1 << (bits - 1)) - 1
-    pick = rng.random()
-    if pick < 0.25:
-        return rng.choice((low, low + 1, high, high - 1, 0, -1, 1))
-    if pick < 0.5:
-        return rng.choice((low, high)) >> rng.randint(0, 3)
-    return rng.randint(low, high)
+def corner(rng):
+    return rng.choice((LOW, HIGH, LOW + 1, HIGH - 1, 0, -1))
 
 
-def put(value, low, bits):
-    return (value & ((1 << bits) - 1)) << low
-
-
-def random_entry(rng):
-    n = rng.choice((1, 2, 3, 1023, 1024, rng.randint(1, 1024)))
+def extreme_record(rng):
     conic = rng.random() < 0.5
-    value = put(field_value(rng, 24), 0, 24) | put(field_value(rng, 24), 24, 24)
-    value |= put(field_value(rng, 24), 48, 24) | put(field_value(rng, 24), 72, 24)
-    value |= rng.getrandbits(16) << 96
-    value |= n << 112
-    value |= int(conic) << 123
-    value |= tess_model.reciprocal(n) << 124
-    if conic:
-        value |= put(field_value(rng, 41), 164, 41) | put(field_value(rng, 41), 205, 41)
-        weight = rng.choice((0, 1, WEIGHT_ONE, 0xFFFF, rng.randint(0, 0xFFFF)))
-        value |= put(weight - WEIGHT_ONE, 246, 17)
+    pick = rng.random()
+    if pick < 0.6:
+        points = [(corner(rng), corner(rng)) for _ in range(4)]
+    elif pick < 0.8:
+        # P0 and P3 on opposite corners, the middle points crossed over, so a and b' are largest
+        points = [(LOW, HIGH), (HIGH, LOW), (LOW, HIGH), (HIGH, LOW)]
+        if rng.random() < 0.5:
+            points = [(y, x) for x, y in points]
     else:
-        value |= put(field_value(rng, 27), 164, 27) | put(field_value(rng, 27), 191, 27)
-        value |= put(field_value(rng, 26), 218, 26) | put(field_value(rng, 26), 244, 26)
-        value |= put(field_value(rng, 25), 270, 25) | put(field_value(rng, 25), 295, 25)
-    return value, n
+        # small odd spans give ties of the rounding at k / n = 1/2 and 1/4, on both signs
+        base = rng.choice((LOW, -5, 0, 5, HIGH - 8))
+        step = rng.choice((1, 3, -1))
+        points = [(base + i * step, -base - i * step) for i in range(4)]
+    return tess_model.pack_record(rng.getrandbits(16), points, rng.choice(WEIGHTS), conic)
 
 
 def main(arguments):
-    if len(arguments) != 2:
-        print("usage: field_vectors.py N SEED", file=sys.stderr)
+    if len(arguments) != 3:
+        print("usage: field_vectors.py N SEED LANES", file=sys.stderr)
         return 2
+    total = int(arguments[0], 0)
     rng = random.Random(int(arguments[1], 0))
-    for _ in range(int(arguments[0], 0)):
-        entry, n = random_entry(rng)
-        k = rng.choice((0, n, 1, n - 1, rng.randint(0, n)))
-        print(f"{entry:080x} {k:03x} {tess_model.lane_point(entry, k):016x}")
+    lanes = int(arguments[2], 0)
+    lines = 0
+    while lines < total:
+        n = rng.choice(COUNTS) if rng.random() < 0.7 else rng.choice((2, 4, 8))
+        k0 = rng.randrange(min(lanes, n + 1))
+        tess_model.print_lane_sequence(tess_model.entry(extreme_record(rng), n), k0, lanes)
+        lines += len(range(k0, n + 1, lanes))
     return 0
 
 

@@ -1,5 +1,6 @@
 module tess_lane_tb;
 
+  parameter int LANES = 1;
   parameter int RECORDS = 2;
 
   int latency;
@@ -15,6 +16,7 @@ module tess_lane_tb;
   logic [63:0]               out_vertex;
 
   tess_lane #(
+    .LANES   (LANES),
     .RECORDS (RECORDS)
   ) u_lane (
     .clk        (clk),
@@ -34,7 +36,7 @@ module tess_lane_tb;
     forever #5 clk = ~clk;
   end
 
-  // vectors from the reference model
+  // vectors from the reference model, the slots of one lane in order: a curve starts at k < LANES
   logic [319:0] entries [$];
   logic [10:0]  ks [$];
   logic [63:0]  vertices [$];
@@ -117,7 +119,8 @@ module tess_lane_tb;
     cycle++;
   end
 
-  // inputs change just after the falling edge, so the checker sees one cycle at a time
+  // inputs change just after the rising edge, as from registers, so that the gate checks on the
+  // falling edge see what the clock gate latches
   task automatic idle();
     in_valid = 1'b0;
     in_k = 11'($urandom);
@@ -126,7 +129,7 @@ module tess_lane_tb;
       in_records[slot] = {10{$urandom}};
     end
     driven = 1'b0;
-    @(negedge clk);
+    @(posedge clk);
     #1;
   endtask
 
@@ -141,7 +144,7 @@ module tess_lane_tb;
     in_select = 2'(select);
     driven = 1'b1;
     expected.push_back('{due: cycle + longint'(latency), index: index, vertex: vertices[index]});
-    @(negedge clk);
+    @(posedge clk);
     #1;
   endtask
 
@@ -177,22 +180,29 @@ module tess_lane_tb;
     gate_force = 1'b1;
     in_valid = 1'b0;
     driven = 1'b0;
-    repeat (3) @(negedge clk);
+    repeat (3) @(posedge clk);
     #1;
     rst = 1'b0;
     gate_force = force_gate != 0;
     idle();
 
     for (int index = 0; index < entries.size(); index++) begin
-      // reset with vectors in flight: they are lost, and nothing leaves afterwards
+      // reset with vectors in flight: they are lost, nothing leaves afterwards, and the slots
+      // start again with the next curve
       if (index == reset_at) begin
         rst = 1'b1;
         gate_force = 1'b1;
-        expected.delete();
         idle();
+        expected.delete();
         idle();
         rst = 1'b0;
         gate_force = force_gate != 0;
+        while (index < entries.size() && ks[index] >= 11'(LANES)) begin
+          index++;
+        end
+        if (index == entries.size()) begin
+          break;
+        end
       end
       drive(index);
 
