@@ -367,8 +367,8 @@ def pack_point(x, y):
 ENTRY_FIELDS = {
     "cubic": {"a_x": (64, 27), "c_x": (124, 45), "c_y": (169, 45), "b_x": (214, 36), "b_y": (250, 36),
               "a_y": (286, 27)},
-    "conic": {"e1": (64, 27), "e2": (91, 17), "u1_x": (124, 53), "u1_y": (177, 53), "u2_x": (230, 44),
-              "u2_y": (274, 44)},
+    "conic": {"e1": (64, 27), "e2": (91, 17), "u1_x": (124, 52), "u1_y": (176, 52), "u2_x": (228, 43),
+              "u2_y": (271, 43)},
 }
 DIVIDEND_BITS = 62
 DENOMINATOR_BITS = 35
@@ -397,8 +397,8 @@ def entry(record, n):
         value |= put(-wm1, *fields["e2"])
         for name, p in (("x", xs), ("y", ys)):
             e = curve.w * (p[1] - p[0])
-            value |= put(2 * e * n + wm1 * n, *fields["u1_" + name])
-            value |= put((p[2] - p[0]) * WEIGHT_ONE - 2 * e - wm1, *fields["u2_" + name])
+            value |= put(2 * e * n, *fields["u1_" + name])
+            value |= put((p[2] - p[0]) * WEIGHT_ONE - 2 * e, *fields["u2_" + name])
     else:
         fields = ENTRY_FIELDS["cubic"]
         for name, p in (("x", xs), ("y", ys)):
@@ -409,7 +409,7 @@ def entry(record, n):
 
 
 class Entry:
-    """A decoded entry, as the polynomials X(k) = 2 N(k) + D(k) of each axis and D(k)."""
+    """A decoded entry, as the polynomials 2 N(k) of each axis and D(k), with N(k) / D(k) = x(k / n) - P0."""
 
     def __init__(self, value):
         self.p0 = (signed(field(value, 0, 24), 24), signed(field(value, 24, 24), 24))
@@ -420,13 +420,11 @@ class Entry:
         kind = "conic" if self.conic else "cubic"
         f = {name: signed(field(value, low, bits), bits) for name, (low, bits) in ENTRY_FIELDS[kind].items()}
         if self.conic:
-            self.c0 = n * n << 13
-            self.x = tuple((self.c0, f["u1_" + a], f["u2_" + a], 0) for a in "xy")
-            self.d = (self.c0, f["e1"], f["e2"])
+            self.twice = tuple((0, f["u1_" + a], f["u2_" + a], 0) for a in "xy")
+            self.d = (n * n << 13, f["e1"], f["e2"])
         else:
-            self.c0 = n * n * n
-            self.x = tuple((self.c0, 6 * f["c_" + a], 6 * f["b_" + a], 2 * f["a_" + a]) for a in "xy")
-            self.d = (self.c0, 0, 0)
+            self.twice = tuple((0, 6 * f["c_" + a], 6 * f["b_" + a], 2 * f["a_" + a]) for a in "xy")
+            self.d = (n * n * n, 0, 0)
 
 
 def polynomial(coefficients, k):
@@ -459,8 +457,8 @@ def rounded_point(p0, dividend, divisor):
 
 
 def lane_coordinates(decoded, k):
-    divisor = 2 * polynomial(decoded.d, k)
-    return tuple(rounded_point(decoded.p0[axis], polynomial(decoded.x[axis], k), divisor) for axis in (0, 1))
+    d = polynomial(decoded.d, k)
+    return tuple(rounded_point(decoded.p0[axis], polynomial(decoded.twice[axis], k) + d, 2 * d) for axis in (0, 1))
 
 
 def lane_point(entry_value, k):
@@ -472,19 +470,19 @@ def lane_point(entry_value, k):
     return decoded.tag << 48 | pack_point(x, y)
 
 
-def lane_sequence(entry_value, k0, stride):
+def lane_sequence(entry_value, k0, stride, dividend_bits=DIVIDEND_BITS, denominator_bits=DENOMINATOR_BITS):
     """Vertices k0, k0 + stride, ... of an entry, stepped by differences in registers of the lane's widths."""
     decoded = Entry(entry_value)
-    states = [start_state(decoded.x[axis], k0, stride) for axis in (0, 1)]
+    states = [start_state(decoded.twice[axis], k0, stride) for axis in (0, 1)]
     denominator = start_state(decoded.d, k0, stride)
     out = []
     for _ in range(k0, decoded.n + 1, stride):
-        divisor = 2 * (denominator[0] & ((1 << DENOMINATOR_BITS) - 1))
-        point = [rounded_point(decoded.p0[axis], signed(states[axis][0] & ((1 << DIVIDEND_BITS) - 1),
-                                                        DIVIDEND_BITS), divisor) for axis in (0, 1)]
+        d = denominator[0] & ((1 << denominator_bits) - 1)
+        point = [rounded_point(decoded.p0[axis], signed(states[axis][0] + d, dividend_bits), 2 * d)
+                 for axis in (0, 1)]
         out.append(decoded.tag << 48 | pack_point(*point))
-        states = [step_state(state, DIVIDEND_BITS) for state in states]
-        denominator = step_state(denominator, DENOMINATOR_BITS)
+        states = [step_state(state, dividend_bits) for state in states]
+        denominator = step_state(denominator, denominator_bits)
     return out
 
 

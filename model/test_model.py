@@ -13,6 +13,7 @@ import tess_model as model
 SEED = 7340
 CUBIC_BOUND = Fraction(161, 256)
 CONIC_BOUND = Fraction(188, 256)
+HALF = Fraction(1, 2)
 
 measured = {}
 
@@ -158,8 +159,25 @@ def full_span_records(rng):
     return records
 
 
+def tie_records(rng):
+    """Curves whose vertex n / 2 at n = 2 is half way between two integers on both axes, with
+    both signs: (P0 + 3 P1 + 3 P2 + P3) / 8 for a cubic, (P0 + 2 P1 + P2) / 4 for a conic of weight 1."""
+    records = []
+    for _ in range(200):
+        conic = rng.random() < 0.5
+        points = [[rng.randint(-(1 << 22), 1 << 22) for _ in range(2)] for _ in range(4)]
+        for axis in (0, 1):
+            if conic:
+                points[2][axis] -= (points[0][axis] + 2 * points[1][axis] + points[2][axis] - 2) % 4
+            else:
+                points[3][axis] -= (points[0][axis] + 3 * points[1][axis] + 3 * points[2][axis]
+                                    + points[3][axis] - 4) % 8
+        records.append(model.pack_record(rng.getrandbits(16), [tuple(p) for p in points], 0x4000, conic))
+    return records
+
+
 def lane_cases(rng):
-    """(record, n, k) triples: random curves, then full-span ones at large counts."""
+    """(record, n, k) triples: random curves, full-span ones at large counts, and ties."""
     cases = []
     for _ in range(1500):
         record = model.random_record(rng)
@@ -170,6 +188,7 @@ def lane_cases(rng):
         for n in (2, 3, 7, 1000, 1023, 1024):
             ks = range(n + 1) if n <= 8 else rng.sample(range(1, n), 150) + [1, n // 2, n - 1]
             cases.extend((record, n, k) for k in ks)
+    cases.extend((record, 2, 1) for record in tie_records(rng))
     return cases
 
 
@@ -201,43 +220,54 @@ def largest_errors(cases, entry_function, lane_function):
     return worst
 
 
-def nearest_away(numerator, denominator):
-    value = Fraction(numerator * (1 << 26), denominator)
+def nearest_away(value):
     magnitude = math.floor(abs(value) + Fraction(1, 2))
-    point = -magnitude if value < 0 else magnitude
-    return max(model.COORD_MIN, min(model.COORD_MAX, point))
+    return -magnitude if value < 0 else magnitude
 
 
 def divide_cases(rng):
-    pairs = []
+    """(P0, N, D) with D up to 2^35 as in the lane: random quotients, and ties of both signs."""
+    cases = []
     for _ in range(20000):
-        pairs.append((rng.randint(-(1 << 29), 1 << 29), rng.randint(1 << 29, 5 << 28)))
+        d = rng.randint(1, (1 << 35) - 1)
+        cases.append((rng.randint(model.COORD_MIN, model.COORD_MAX), rng.randint(-(1 << 24), 1 << 24) * d
+                      + rng.randint(-d, d), d))
     for _ in range(5000):
-        d = rng.randint(4, 20)
-        m = rng.randint(-(1 << 23), (1 << 23) - 1)
-        pairs.append((d * (2 * m + 1), d << 27))
-    for m in (0, 1, -1, (1 << 23) - 1, -(1 << 23)):
-        pairs.append((8 * (2 * m + 1), 1 << 30))
-    return pairs
+        d = 2 * rng.randint(1, (1 << 34) - 1)
+        p0 = rng.randint(model.COORD_MIN, model.COORD_MAX)
+        q = rng.randint(model.COORD_MIN, model.COORD_MAX) - p0
+        cases.append((p0, q * d + d // 2, d))
+    for total in (0, 1, -1, 2, -2, model.COORD_MAX - 1, model.COORD_MIN):
+        for p0 in (0, 5, -5, model.COORD_MIN, model.COORD_MAX):
+            cases.append((p0, (total - p0) * 8 + 4, 8))
+    return cases
 
 
-def divide_misses(pairs, quotient_function):
-    return [(n, d) for n, d in pairs if quotient_function(n, d) != nearest_away(n, d)]
+def divide_misses(cases, point_function):
+    """The lane's rounding of P0 + N / D, from X = 2 N + D and Y = 2 D, against rationals."""
+    return [(p0, n, d) for p0, n, d in cases
+            if point_function(p0, 2 * n + d, 2 * d) != nearest_away(p0 + Fraction(n, d))]
 
 
-def lane_divide_misses(cases, lane_function):
-    """Conic vertices against the exact rounding of the lane's own N / D."""
+def sequence_misses(cases, sequence_function):
+    """Vertices stepped by stride-LANES differences from every k0 against the entry evaluated directly."""
     misses = []
-    for record, n, k in cases:
-        if not model.Curve(record).conic or k in (0, n):
-            continue
-        decoded = model.Entry(model.entry(record, n))
-        t = model.lane_t(decoded.r, k)
-        d = model.lane_denominator(decoded, t)
-        expected = tuple(nearest_away(model.lane_numerator(decoded, axis, t), d) for axis in (0, 1))
-        if model.vertex_xy(lane_function(model.entry(record, n), k)) != expected:
-            misses.append((record, n, k))
+    for record, n, lanes in cases:
+        queued = model.entry(record, n)
+        for k0 in range(min(lanes, n + 1)):
+            direct = [model.lane_point(queued, k) for k in range(k0, n + 1, lanes)]
+            if sequence_function(queued, k0, lanes) != direct:
+                misses.append((record, n, lanes, k0))
     return misses
+
+
+def sequence_cases(rng):
+    cases = []
+    for record in full_span_records(rng) + [model.random_record(rng) for _ in range(200)]:
+        for lanes in (1, 2, 3, 4):
+            n = rng.choice((1, 2, 3, 4, 5, rng.randint(6, 64), 1023, 1024))
+            cases.append((record, n, lanes))
+    return cases
 
 
 # independent references in rationals and decimals
@@ -298,48 +328,30 @@ def decimal_misses(cases, exact_function):
     return misses, undecided
 
 
-def to_sixteenths(value):
-    return Fraction(math.floor(value * 16 + Fraction(1, 2)), 16)
-
-
 def reference_vertex(record, n, k):
+    """The exact curve point at t = k / n from the record's own fields, rounded to the nearest unit
+    with ties away from zero."""
     xs, ys, w, conic, tag = decode(record)
-    last = 2 if conic else 3
-    if k == 0:
-        point = (xs[0], ys[0])
-    elif k == n:
-        point = (xs[last], ys[last])
-    else:
-        r = ((1 << 41) + n) // (2 * n)
-        t = Fraction(math.floor(Fraction(k * r, 1 << 8)), 1 << 32)
+    t = Fraction(k, n)
+    s = 1 - t
+    if conic:
         weight = Fraction(w, 16384)
-        if conic:
-            u = Fraction(math.floor(t * (1 - t) * (1 << 32)), 1 << 32)
-            d = 1 + Fraction(math.floor(2 * (weight - 1) * u * (1 << 30) + Fraction(1, 2)), 1 << 30)
-        else:
-            d = 1
-        point = []
-        for p in (xs, ys):
-            if conic:
-                h = weight * p[1] - p[0]
-                h1 = to_sixteenths(p[2] - p[0] - 2 * h)
-                c4 = to_sixteenths(2 * h)
-            else:
-                h1 = to_sixteenths((-p[0] + 3 * p[1] - 3 * p[2] + p[3]) * t) + 3 * (p[0] - 2 * p[1] + p[2])
-                c4 = 3 * (p[1] - p[0])
-            h2 = to_sixteenths(h1 * t) + c4
-            numerator = to_sixteenths(h2 * t) + p[0]
-            quotient = numerator / d
-            magnitude = math.floor(abs(quotient) + Fraction(1, 2))
-            value = -magnitude if quotient < 0 else magnitude
-            point.append(max(-(1 << 23), min((1 << 23) - 1, value)))
-    return tag << 48 | (point[1] & 0xFFFFFF) << 24 | (point[0] & 0xFFFFFF)
+        weights = (s * s, 2 * weight * s * t, t * t)
+        point = [sum(a * b for a, b in zip(weights, p[:3])) / sum(weights) for p in (xs, ys)]
+    else:
+        weights = (s ** 3, 3 * s * s * t, 3 * s * t * t, t ** 3)
+        point = [sum(a * b for a, b in zip(weights, p)) for p in (xs, ys)]
+    x, y = (nearest_away(value) for value in point)
+    return tag << 48 | (y & 0xFFFFFF) << 24 | (x & 0xFFFFFF)
 
 
-def transcription_misses(cases, lane_function):
+def rounding_misses(cases, lane_function):
     misses = []
+    entries = {}
     for record, n, k in cases:
-        if lane_function(model.entry(record, n), k) != reference_vertex(record, n, k):
+        if (record, n) not in entries:
+            entries[record, n] = model.entry(record, n)
+        if lane_function(entries[record, n], k) != reference_vertex(record, n, k):
             misses.append((record, n, k))
     return misses
 
@@ -354,48 +366,36 @@ def count_plus_one(record, tol, clamp):
     return min(model.effective_clamp(clamp), model.count(record, tol, clamp) + 1)
 
 
-def lane_without_copy(entry_value, k):
-    decoded = model.Entry(entry_value)
-    t = model.lane_t(decoded.r, k)
-    d = model.lane_denominator(decoded, t)
-    x, y = (model.rounded_quotient(model.lane_numerator(decoded, axis, t), d) for axis in (0, 1))
-    return decoded.tag << 48 | model.pack_point(x, y)
-
-
-def entry_truncated_reciprocal(record, n):
-    value = model.entry(record, n)
-    low_bits = ((1 << 16) - 1) << 124
-    return value & ~low_bits
-
-
 def exact_count_plus_one(record, tol, clamp):
     return min(model.effective_clamp(clamp), model.exact_count(record, tol, clamp) + 1)
 
 
-def lane_truncated_denominator(entry_value, k):
+def point_half_up(p0, dividend, divisor):
+    return p0 + dividend // divisor
+
+
+def lane_half_up(entry_value, k):
     decoded = model.Entry(entry_value)
-    if k in (0, decoded.n) or not decoded.conic:
-        return model.lane_point(entry_value, k)
-    t = model.lane_t(decoded.r, k)
-    u = (t * ((1 << 32) - t)) >> 32
-    d = (1 << 30) + (2 * decoded.wm1 * u >> 16)
-    x, y = (model.rounded_quotient(model.lane_numerator(decoded, axis, t), d) for axis in (0, 1))
+    d = model.polynomial(decoded.d, k)
+    x, y = (point_half_up(decoded.p0[axis], model.polynomial(decoded.twice[axis], k) + d, 2 * d)
+            for axis in (0, 1))
     return decoded.tag << 48 | model.pack_point(x, y)
 
 
-def lane_truncated_divide(entry_value, k):
+def lane_without_cube(entry_value, k):
     decoded = model.Entry(entry_value)
-    if k in (0, decoded.n):
-        return model.lane_point(entry_value, k)
-    t = model.lane_t(decoded.r, k)
-    d = model.lane_denominator(decoded, t)
-    x, y = (int(Fraction(model.lane_numerator(decoded, axis, t) << 26, d)) for axis in (0, 1))
+    decoded.twice = tuple(coefficients[:3] + (0,) for coefficients in decoded.twice)
+    x, y = model.lane_coordinates(decoded, k)
     return decoded.tag << 48 | model.pack_point(x, y)
 
 
-def quotient_half_up(numerator, denominator):
-    value = Fraction(numerator * (1 << 26), denominator)
-    return math.floor(value + Fraction(1, 2))
+def entry_short_linear(record, n):
+    return model.entry(record, n) & ~(1 << 124)
+
+
+def sequence_narrow(entry_value, k0, stride):
+    return model.lane_sequence(entry_value, k0, stride, dividend_bits=50)
+
 
 
 class ShortFloat(unittest.TestCase):
@@ -547,58 +547,52 @@ class SegmentCount(unittest.TestCase):
 
 
 class QueueEntry(unittest.TestCase):
-    def test_reciprocal(self):
-        self.assertEqual(model.reciprocal(1), 0)
-        self.assertEqual(model.reciprocal(2), 1 << 39)
-        self.assertEqual(model.reciprocal(1024), 1 << 30)
-        for n in range(2, 1025):
-            r = model.reciprocal(n)
-            self.assertLessEqual(abs(Fraction(1 << 40, n) - r), Fraction(1, 2))
-            self.assertLess(r, 1 << 40)
-
     def test_fields_decode_exactly(self):
         rng = random.Random(SEED + 5)
         records = [model.random_record(rng) for _ in range(2000)]
         records += [corner_record(rng, conic, w) for conic in (False, True)
                     for w in (0, 1, 0xFFFF) for _ in range(30)]
         for record in records:
-            n = rng.randint(1, 1024)
+            n = rng.choice((1, 2, 1023, 1024, rng.randint(1, 1024)))
             value = model.entry(record, n)
-            curve = model.Curve(record)
+            xs, ys, w, conic, tag = decode(record)
+            self.assertEqual(value & 0xFFFFFF, xs[0] & 0xFFFFFF)
+            self.assertEqual(value >> 24 & 0xFFFFFF, ys[0] & 0xFFFFFF)
+            self.assertEqual((value >> 48 & 0xFFFF, value >> 112 & 0x7FF, value >> 123 & 1), (tag, n, conic))
             decoded = model.Entry(value)
-            self.assertLess(value, 1 << 320)
-            self.assertEqual(decoded.p0, (curve.xs[0], curve.ys[0]))
-            self.assertEqual(decoded.pe, curve.end())
-            self.assertEqual((decoded.tag, decoded.n, decoded.conic), (curve.tag, n, curve.conic))
-            self.assertEqual(decoded.r, model.reciprocal(n))
-            xs, ys = curve.xs, curve.ys
-            if curve.conic:
-                self.assertLess(value, 1 << 263)
-                self.assertEqual(decoded.h, (curve.w * xs[1] - xs[0] * 16384, curve.w * ys[1] - ys[0] * 16384))
-                self.assertEqual(decoded.wm1, curve.w - 16384)
-            else:
-                for axis, values in enumerate((xs, ys)):
-                    a = -values[0] + 3 * values[1] - 3 * values[2] + values[3]
-                    self.assertEqual(decoded.a[axis], a)
-                    self.assertEqual(decoded.b[axis], values[0] - 2 * values[1] + values[2])
-                    self.assertEqual(decoded.c[axis], values[1] - values[0])
-                    total = decoded.a[axis] + 3 * decoded.b[axis] + 3 * decoded.c[axis] + values[0]
-                    self.assertEqual(total, values[3])
+            self.assertEqual(decoded.d[0], n * n * 8192 if conic else n ** 3)
+            for axis, p in enumerate((xs, ys)):
+                if conic:
+                    slope = 2 * w * (p[1] - p[0])
+                    self.assertLess(value, 1 << 314)
+                    self.assertEqual(decoded.twice[axis], (0, slope * n, 16384 * (p[2] - p[0]) - slope, 0))
+                    self.assertEqual(decoded.d[1:], ((w - 16384) * n, 16384 - w))
+                else:
+                    self.assertLess(value, 1 << 313)
+                    a = -p[0] + 3 * p[1] - 3 * p[2] + p[3]
+                    b = p[0] - 2 * p[1] + p[2]
+                    self.assertEqual(decoded.twice[axis], (0, 6 * (p[1] - p[0]) * n * n, 6 * b * n, 2 * a))
+                    self.assertEqual(decoded.d[1:], (0, 0))
 
     def test_layout_of_one_entry(self):
         points = [(1, 2), (3, 5), (-7, 11), (13, -17)]
         value = model.entry(model.pack_record(0xBEEF, points), 3)
         self.assertEqual(value & 0xFFFFFF, 1)
         self.assertEqual(value >> 24 & 0xFFFFFF, 2)
-        self.assertEqual(value >> 48 & 0xFFFFFF, 13)
-        self.assertEqual(value >> 72 & 0xFFFFFF, (-17) & 0xFFFFFF)
-        self.assertEqual(value >> 96 & 0xFFFF, 0xBEEF)
+        self.assertEqual(value >> 48 & 0xFFFF, 0xBEEF)
         self.assertEqual(value >> 112 & 0x7FF, 3)
         self.assertEqual(value >> 123 & 1, 0)
-        self.assertEqual(value >> 124 & ((1 << 40) - 1), ((1 << 41) + 3) // 6)
-        self.assertEqual(value >> 164 & ((1 << 27) - 1), -1 + 9 + 21 + 13)
-        self.assertEqual(value >> 270 & ((1 << 25) - 1), 2)
-        self.assertEqual(value >> 295 & ((1 << 25) - 1), 3)
+        self.assertEqual(value >> 64 & ((1 << 27) - 1), -1 + 9 + 21 + 13)
+        self.assertEqual(value >> 124 & ((1 << 45) - 1), 2 * 9)
+        self.assertEqual(value >> 169 & ((1 << 45) - 1), 3 * 9)
+        self.assertEqual(value >> 214 & ((1 << 36) - 1), (1 - 6 - 7) * 3 & ((1 << 36) - 1))
+        self.assertEqual(value >> 286 & ((1 << 27) - 1), -2 + 15 - 33 - 17 & ((1 << 27) - 1))
+        conic = model.entry(model.pack_record(0xBEEF, points[:3], 0x8000, True), 3)
+        self.assertEqual(conic >> 123 & 1, 1)
+        self.assertEqual(conic >> 64 & ((1 << 27) - 1), 0x4000 * 3)
+        self.assertEqual(conic >> 91 & ((1 << 17) - 1), -0x4000 & ((1 << 17) - 1))
+        self.assertEqual(conic >> 124 & ((1 << 52) - 1), 2 * 0x8000 * 2 * 3)
+        self.assertEqual(conic >> 228 & ((1 << 43) - 1), (0x4000 * -8 - 2 * 0x8000 * 2) & ((1 << 43) - 1))
 
 
 class LaneEvaluation(unittest.TestCase):
@@ -608,44 +602,44 @@ class LaneEvaluation(unittest.TestCase):
         cls.cases = lane_cases(rng)
         cls.endpoint_records = [(model.random_record(rng), model.random_count(rng)) for _ in range(3000)]
         cls.endpoint_records += [(record, n) for record in full_span_records(rng) for n in (1, 2, 1023, 1024)]
+        cls.sequences = sequence_cases(rng)
 
-    def test_endpoints_are_copied(self):
+    def test_endpoints_are_exact(self):
         self.assertEqual(endpoint_misses(self.endpoint_records, model.entry, model.lane_point), [])
 
-    def test_endpoint_check_fails_without_copy(self):
-        self.assertNotEqual(endpoint_misses(self.endpoint_records, model.entry, lane_without_copy), [])
-
-    def test_t_stays_inside_the_interval(self):
-        for n in range(2, 1025):
-            r = model.reciprocal(n)
-            self.assertGreater(model.lane_t(r, 1), 0)
-            self.assertLess(model.lane_t(r, n - 1), 1 << 32)
-
-    def test_denominator_at_least_one_half(self):
-        low = model.Entry(model.entry(model.pack_record(0, [(0, 0)] * 3, 0, True), 2))
-        high = model.Entry(model.entry(model.pack_record(0, [(0, 0)] * 3, 0xFFFF, True), 2))
-        half = 1 << 31
-        self.assertEqual(model.lane_denominator(low, half), 1 << 29)
-        self.assertLess(model.lane_denominator(high, half), 5 << 29)
+    def test_endpoint_check_fails_without_cubic_term(self):
+        self.assertNotEqual(endpoint_misses(self.endpoint_records, model.entry, lane_without_cube), [])
 
     def test_error_against_exact_curve(self):
         worst = largest_errors(self.cases, model.entry, model.lane_point)
         measured["error"] = worst
         measured["points"] = len(self.cases)
-        self.assertLessEqual(worst["cubic"][0], CUBIC_BOUND)
-        self.assertLessEqual(worst["conic"][0], CONIC_BOUND)
-        self.assertGreater(worst["cubic"][0], Fraction(1, 2))
-        self.assertGreater(worst["conic"][0], Fraction(1, 2))
+        self.assertLessEqual(HALF, CUBIC_BOUND)
+        self.assertLessEqual(HALF, CONIC_BOUND)
+        self.assertLessEqual(worst["cubic"][0], HALF)
+        self.assertLessEqual(worst["conic"][0], HALF)
+        self.assertGreater(len(self.cases), 44687)
 
-    def test_error_check_fails_on_short_reciprocal(self):
-        worst = largest_errors(self.cases, entry_truncated_reciprocal, model.lane_point)
-        self.assertGreater(max(worst["cubic"][0], worst["conic"][0]), CONIC_BOUND)
+    def test_error_check_fails_on_short_linear_term(self):
+        worst = largest_errors(self.cases, entry_short_linear, model.lane_point)
+        self.assertGreater(max(worst["cubic"][0], worst["conic"][0]), HALF)
 
-    def test_lane_against_plan_transcription(self):
-        self.assertEqual(transcription_misses(self.cases, model.lane_point), [])
+    def test_points_are_correctly_rounded(self):
+        self.assertEqual(rounding_misses(self.cases, model.lane_point), [])
 
-    def test_transcription_check_fails_on_truncated_denominator(self):
-        self.assertNotEqual(transcription_misses(self.cases, lane_truncated_denominator), [])
+    def test_rounding_check_fails_on_ties_up(self):
+        self.assertNotEqual(rounding_misses(self.cases, lane_half_up), [])
+
+    def test_ties_are_in_the_cases(self):
+        halves = [c for record, n, k in self.cases for c in model.exact_point(record, n, k) if c.denominator == 2]
+        self.assertGreater(len(halves), 100)
+        self.assertEqual({c < 0 for c in halves}, {False, True})
+
+    def test_stride_differences_match_direct_evaluation(self):
+        self.assertEqual(sequence_misses(self.sequences, model.lane_sequence), [])
+
+    def test_stride_check_fails_on_narrow_registers(self):
+        self.assertNotEqual(sequence_misses(self.sequences, sequence_narrow), [])
 
     def test_vertices_of_a_curve(self):
         rng = random.Random(SEED + 7)
@@ -662,20 +656,12 @@ class LaneEvaluation(unittest.TestCase):
 
 class ConicDivide(unittest.TestCase):
     def test_divide_rounds_to_nearest_away(self):
-        pairs = divide_cases(random.Random(SEED + 8))
-        self.assertEqual(divide_misses(pairs, model.rounded_quotient), [])
-
-    def test_lane_divide_is_correctly_rounded(self):
-        cases = lane_cases(random.Random(SEED + 9))
-        self.assertEqual(lane_divide_misses(cases, model.lane_point), [])
+        cases = divide_cases(random.Random(SEED + 8))
+        self.assertEqual(divide_misses(cases, model.rounded_point), [])
 
     def test_divide_check_fails_on_ties_up(self):
-        pairs = divide_cases(random.Random(SEED + 8))
-        self.assertNotEqual(divide_misses(pairs, quotient_half_up), [])
-
-    def test_lane_divide_check_fails_on_truncation(self):
-        cases = lane_cases(random.Random(SEED + 9))[:3000]
-        self.assertNotEqual(lane_divide_misses(cases, lane_truncated_divide), [])
+        cases = divide_cases(random.Random(SEED + 8))
+        self.assertNotEqual(divide_misses(cases, point_half_up), [])
 
 
 class VectorInterface(unittest.TestCase):
@@ -705,12 +691,18 @@ class VectorInterface(unittest.TestCase):
             self.assertEqual(value, model.entry(record, n))
 
     def test_lane_vectors(self):
-        lines = self.run_command("lane-vectors", "300", "7")
-        for line in lines:
-            fields = line.split(" ")
-            self.assertEqual([len(f) for f in fields], [80, 3, 16])
-            value, k, vertex = (int(f, 16) for f in fields)
-            self.assertEqual(vertex, model.lane_point(value, k))
+        for lanes in ("1", "3"):
+            lines = self.run_command("lane-vectors", "300", "7", lanes)
+            self.assertGreaterEqual(len(lines), 300)
+            previous = None
+            for line in lines:
+                fields = line.split(" ")
+                self.assertEqual([len(f) for f in fields], [80, 3, 16])
+                value, k, vertex = (int(f, 16) for f in fields)
+                self.assertEqual(vertex, model.lane_point(value, k))
+                if k >= int(lanes):
+                    self.assertEqual(previous, (value, k - int(lanes)))
+                previous = (value, k)
 
     def test_vectors_repeat_for_a_seed(self):
         self.assertEqual(self.run_command("lane-vectors", "50", "9"), self.run_command("lane-vectors", "50", "9"))

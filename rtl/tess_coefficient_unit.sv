@@ -95,7 +95,7 @@ module tess_coefficient_unit (
     return 26'(p0) - 26'(p1) - 26'(p1) + 26'(p2);
   endfunction
 
-  // first stage: c' n^2 (cubic) or w (P1 - P0) (conic) in one product per axis, and w n - 2^14 n
+  // first stage: c' n^2 (cubic) or E = w (P1 - P0) (conic) in one product per axis
   logic signed [24:0] slope_x;
   logic signed [24:0] slope_y;
   logic [20:0]        first_factor;
@@ -103,6 +103,12 @@ module tess_coefficient_unit (
   assign slope_x = 25'(x[1]) - 25'(x[0]);
   assign slope_y = 25'(y[1]) - 25'(y[0]);
   assign first_factor = conic ? 21'(w) : square;
+
+  logic signed [44:0] product_x;
+  logic signed [44:0] product_y;
+
+  assign product_x = 45'(signed'(slope_x)) * 45'(signed'({1'b0, first_factor}));
+  assign product_y = 45'(signed'(slope_y)) * 45'(signed'({1'b0, first_factor}));
 
   logic signed [44:0] early_product_x;
   logic signed [44:0] early_product_y;
@@ -115,63 +121,63 @@ module tess_coefficient_unit (
   logic [47:0]        early_start;
   logic [15:0]        early_tag;
   logic               early_conic;
+  logic signed [40:0] early_multiplicand_x;
+  logic signed [40:0] early_multiplicand_y;
+  logic [11:0]        early_factor;
 
   always_ff @(posedge gated_clk) begin
-    early_product_x <= 45'(signed'(slope_x)) * 45'(signed'({1'b0, first_factor}));
-    early_product_y <= 45'(signed'(slope_y)) * 45'(signed'({1'b0, first_factor}));
+    early_product_x <= product_x;
+    early_product_y <= product_y;
     early_second_x <= conic ? 26'(x[2]) - 26'(x[0]) : cubic_b(x[0], x[1], x[2]);
     early_second_y <= conic ? 26'(y[2]) - 26'(y[0]) : cubic_b(y[0], y[1], y[2]);
     early_cubic_x <= cubic_a(x[0], x[1], x[2], x[3]);
     early_cubic_y <= cubic_a(y[0], y[1], y[2], y[3]);
-    early_weight_count <= 27'(signed'({1'b0, w} - 17'd16384)) * 27'(signed'({1'b0, n}));
-    early_weight <= {1'b0, w} - 17'd16384;
+    early_weight_count <= 27'(w * n) - 27'({n, 14'b0});
+    early_weight <= 17'd16384 - {1'b0, w};
     early_start <= {y[0], x[0]};
     early_tag <= in_record[REC_TAG_LSB +: 16];
     early_conic <= conic;
+    early_multiplicand_x <= conic ? product_x[40:0] : 41'(cubic_b(x[0], x[1], x[2]));
+    early_multiplicand_y <= conic ? product_y[40:0] : 41'(cubic_b(y[0], y[1], y[2]));
+    early_factor <= conic ? {n, 1'b0} : {1'b0, n};
   end
 
-  // second stage: b' n (cubic) or 2 E n + (w - 2^14) n (conic) in one product per axis,
-  // with E = w (P1 - P0), and the conic square term 2^14 (P2 - P0) - 2 E - (w - 2^14)
-  logic [10:0]        late_count;
-  logic [11:0]        second_factor;
-  logic signed [40:0] multiplicand_x;
-  logic signed [40:0] multiplicand_y;
-  logic signed [26:0] addend;
+  // second stage: b' n (cubic) or 2 E n (conic) in one product per axis, and the conic square
+  // term 2^14 (P2 - P0) - 2 E
+  // the multiplicand and factor of this stage are chosen by kind in the stage before, so that
+  // no select lies ahead of the product
+  logic [10:0] late_count;
 
   assign late_count = counts[RECORD_LEAD];
-  assign second_factor = early_conic ? {late_count, 1'b0} : {1'b0, late_count};
-  assign multiplicand_x = early_conic ? early_product_x[40:0] : 41'(early_second_x);
-  assign multiplicand_y = early_conic ? early_product_y[40:0] : 41'(early_second_y);
-  assign addend = early_conic ? early_weight_count : '0;
 
-  logic signed [52:0] linear_x;
-  logic signed [52:0] linear_y;
-  logic signed [43:0] square_x;
-  logic signed [43:0] square_y;
+  logic [51:0] linear_x;
+  logic [51:0] linear_y;
+  logic [42:0] square_x;
+  logic [42:0] square_y;
 
-  assign linear_x = 53'(multiplicand_x) * 53'(signed'({1'b0, second_factor})) + 53'(addend);
-  assign linear_y = 53'(multiplicand_y) * 53'(signed'({1'b0, second_factor})) + 53'(addend);
-  assign square_x = (44'(early_second_x) <<< 14) - (44'(signed'(early_product_x[40:0])) <<< 1) - 44'(early_weight);
-  assign square_y = (44'(early_second_y) <<< 14) - (44'(signed'(early_product_y[40:0])) <<< 1) - 44'(early_weight);
+  assign linear_x = 52'(early_multiplicand_x) * 52'(signed'({1'b0, early_factor}));
+  assign linear_y = 52'(early_multiplicand_y) * 52'(signed'({1'b0, early_factor}));
+  assign square_x = (43'(early_second_x) <<< 14) - (43'(signed'(early_product_x[40:0])) <<< 1);
+  assign square_y = (43'(early_second_y) <<< 14) - (43'(signed'(early_product_y[40:0])) <<< 1);
 
   // entry, in the layout of the kind
   logic [107:0] low_fields;
-  logic [205:0] high_fields;
+  logic [201:0] high_fields;
 
   always_ff @(posedge gated_clk) begin
     low_fields[63:0] <= {early_tag, early_start};
-    low_fields[107:91] <= early_conic ? 17'(-early_weight) : 17'(0);
+    low_fields[107:91] <= early_conic ? early_weight : 17'(0);
     high_fields[11:0] <= {early_conic, late_count};
     if (early_conic) begin
       low_fields[90:64] <= early_weight_count;
-      high_fields[205:12] <= {square_y, square_x, linear_y, linear_x};
+      high_fields[201:12] <= {square_y, square_x, linear_y, linear_x};
     end else begin
       low_fields[90:64] <= early_cubic_x;
-      high_fields[205:12] <= {5'b0, early_cubic_y, linear_y[35:0], linear_x[35:0], early_product_y,
+      high_fields[201:12] <= {1'b0, early_cubic_y, linear_y[35:0], linear_x[35:0], early_product_y,
                               early_product_x};
     end
   end
 
-  assign out_entry = {2'b0, high_fields, 4'b0, low_fields};
+  assign out_entry = {6'b0, high_fields, 4'b0, low_fields};
 
 endmodule

@@ -22,7 +22,7 @@ module tess_lane #(
   localparam int DIVISOR_BITS = DENOMINATOR_BITS + 1;
   localparam int RESIDUAL_BITS = DIVISOR_BITS + 3;
   localparam int DIGITS = 25;
-  localparam int DIVIDER_STAGES = 9;
+  localparam int DIVIDER_STAGES = 8;
   localparam int OFFSET_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
   // widths of the constant third differences
@@ -56,7 +56,7 @@ module tess_lane #(
   gate_stopped : assert property (@(negedge clk) !scan_en && !gate_force && !in_valid && valid == '0 |=> !clk_gated);
   gate_running : assert property (@(negedge clk) gate_force |=> clk_gated);
 
-  // stage 0: selected record, coefficients of X(k) = 2 N(k) + D(k) by kind, and n^2
+  // stage 0: selected record, coefficients of 2 N(k) and D(k) by kind, and n^2
   logic [ENTRY_BITS-1:0] selected;
   logic                  selected_conic;
   logic [10:0]           selected_count;
@@ -87,10 +87,10 @@ module tess_lane #(
 
   always_ff @(posedge clk_gated) begin
     if (selected_conic) begin
-      linear_x <= signed'(selected[ENT_U1_X_LSB +: 53]);
-      linear_y <= signed'(selected[ENT_U1_Y_LSB +: 53]);
-      square_x <= signed'(selected[ENT_U2_X_LSB +: 44]);
-      square_y <= signed'(selected[ENT_U2_Y_LSB +: 44]);
+      linear_x <= 53'(signed'(selected[ENT_U1_X_LSB +: 52]));
+      linear_y <= 53'(signed'(selected[ENT_U1_Y_LSB +: 52]));
+      square_x <= 44'(signed'(selected[ENT_U2_X_LSB +: 43]));
+      square_y <= 44'(signed'(selected[ENT_U2_Y_LSB +: 43]));
       cube_x <= '0;
       cube_y <= '0;
       weight_linear <= signed'(selected[ENT_E1_LSB +: 27]);
@@ -115,7 +115,7 @@ module tess_lane #(
   end
 
   // P0 to the rounding stage, the tag to the output
-  localparam int BASE_DELAY = LATENCY - 3;
+  localparam int BASE_DELAY = LATENCY - 4;
   localparam int TAG_DELAY = LATENCY - 2;
 
   logic [48*BASE_DELAY-1:0] base_delay;
@@ -203,8 +203,8 @@ module tess_lane #(
   // registers step only with a slot, since the gated clock also runs for slots further down
   always_ff @(posedge clk_gated) begin
     if (valid[1] && loaded) begin
-      value_x <= start_x + WIDTH'(constant);
-      value_y <= start_y + WIDTH'(constant);
+      value_x <= start_x;
+      value_y <= start_y;
       difference_x <= first_x;
       difference_y <= first_y;
       curvature_x <= second_x;
@@ -226,7 +226,8 @@ module tess_lane #(
     end
   end
 
-  // stage 3: divisor 2 D normalized to [2^35, 2^36), the dividends shifted alike
+  // stage 3: dividends X = 2 N + D, and the divisor 2 D normalized to [2^35, 2^36) with the dividends
+  // shifted alike
   logic [DIVISOR_BITS-1:0] divisor_raw;
   logic [5:0]              shift;
   logic [WIDTH-1:0]        shifted_x;
@@ -243,8 +244,8 @@ module tess_lane #(
     end
   end
 
-  assign shifted_x = value_x << shift;
-  assign shifted_y = value_y << shift;
+  assign shifted_x = (value_x + WIDTH'(denominator)) << shift;
+  assign shifted_y = (value_y + WIDTH'(denominator)) << shift;
 
   // the quotient lies within 2^24 of zero, so the shifted dividends keep their sign
   logic [DIVISOR_BITS-1:0]  divisor;
@@ -261,9 +262,9 @@ module tess_lane #(
     low_y <= shifted_y[DIGITS-1:0];
   end
 
-  // stages 4 to 12: quotient digits 24 to 0, three a stage and one in the last
+  // stages 4 to 11: quotient digits 24 to 1, three a stage
   for (genvar stage = 0; stage < DIVIDER_STAGES; stage++) begin : g_divider
-    localparam int STEPS = (stage == DIVIDER_STAGES - 1) ? 1 : 3;
+    localparam int STEPS = 3;
     localparam int DONE_BEFORE = 3 * stage;
     localparam int DONE = DONE_BEFORE + STEPS;
     localparam int LEFT_BEFORE = DIGITS - DONE_BEFORE;
@@ -308,7 +309,7 @@ module tess_lane #(
       end else begin : g_next
         assign sum_in = g_divider[stage-1].g_axis[axis].sum_q;
         assign carry_in = g_divider[stage-1].g_axis[axis].carry_q;
-        assign estimate_in = g_divider[stage-1].g_axis[axis].g_estimate.estimate_q;
+        assign estimate_in = g_divider[stage-1].g_axis[axis].estimate_q;
         assign low_in = g_divider[stage-1].g_axis[axis].g_low.low_q;
       end
 
@@ -333,11 +334,10 @@ module tess_lane #(
         carry_q <= carry_next;
       end
 
-      if (stage < DIVIDER_STAGES - 1) begin : g_estimate
-        logic [3:0] estimate_q;
-        always_ff @(posedge clk_gated) begin
-          estimate_q <= estimate_next;
-        end
+      logic [3:0] estimate_q;
+
+      always_ff @(posedge clk_gated) begin
+        estimate_q <= estimate_next;
       end
 
       if (stage == 0) begin : g_digits
@@ -361,7 +361,8 @@ module tess_lane #(
     end
   end
 
-  // stage 13: floor quotient, and whether the remainder is zero (a tie of the rounding)
+  // stage 12: quotient digit 0, the floor quotient, and whether the remainder is zero (a tie of
+  // the rounding)
   localparam int LAST = DIVIDER_STAGES - 1;
 
   logic [1:0][RESIDUAL_BITS-1:0] remainder;
@@ -369,14 +370,34 @@ module tess_lane #(
   logic [1:0][DIGITS-1:0]        plus_digits;
   logic [1:0][DIGITS-1:0]        minus_digits;
 
-  assign remainder[0] = g_divider[LAST].g_axis[0].sum_q + g_divider[LAST].g_axis[0].carry_q;
-  assign remainder[1] = g_divider[LAST].g_axis[1].sum_q + g_divider[LAST].g_axis[1].carry_q;
-  assign restored[0] = remainder[0] + RESIDUAL_BITS'(g_divider[LAST].divisor_q);
-  assign restored[1] = remainder[1] + RESIDUAL_BITS'(g_divider[LAST].divisor_q);
-  assign plus_digits[0] = g_divider[LAST].g_axis[0].plus_q;
-  assign plus_digits[1] = g_divider[LAST].g_axis[1].plus_q;
-  assign minus_digits[0] = g_divider[LAST].g_axis[0].minus_q;
-  assign minus_digits[1] = g_divider[LAST].g_axis[1].minus_q;
+  for (genvar axis = 0; axis < 2; axis++) begin : g_final
+    logic [RESIDUAL_BITS-1:0] sum;
+    logic [RESIDUAL_BITS-1:0] carry;
+    logic [3:0]               estimate;
+    logic                     plus;
+    logic                     minus;
+
+    tess_lane_divider_stage #(
+      .STEPS        (1),
+      .DIVISOR_BITS (DIVISOR_BITS)
+    ) u_stage (
+      .in_sum        (g_divider[LAST].g_axis[axis].sum_q),
+      .in_carry      (g_divider[LAST].g_axis[axis].carry_q),
+      .divisor       (g_divider[LAST].divisor_q),
+      .dividend_bits (g_divider[LAST].g_axis[axis].g_low.low_q),
+      .in_estimate   (g_divider[LAST].g_axis[axis].estimate_q),
+      .out_sum       (sum),
+      .out_carry     (carry),
+      .out_estimate  (estimate),
+      .plus          (plus),
+      .minus         (minus)
+    );
+
+    assign remainder[axis] = sum + carry;
+    assign restored[axis] = sum + carry + RESIDUAL_BITS'(g_divider[LAST].divisor_q);
+    assign plus_digits[axis] = {g_divider[LAST].g_axis[axis].plus_q, plus};
+    assign minus_digits[axis] = {g_divider[LAST].g_axis[axis].minus_q, minus};
+  end
 
   logic [24:0] rounded_x;
   logic [24:0] rounded_y;
@@ -392,7 +413,7 @@ module tess_lane #(
     end
   end
 
-  // stage 14: nearest with ties away from zero, P0 + q - 1 on a tie at or below zero
+  // stage 13: nearest with ties away from zero, P0 + q - 1 on a tie at or below zero
   logic [23:0] point_x;
   logic [23:0] point_y;
 
@@ -406,8 +427,13 @@ module tess_lane #(
     point_y = (tie[1] && below_y[24]) ? below_y[23:0] : rounded_y[23:0] - 24'(negative[1]);
   end
 
+  // the point waits one more stage before it leaves. At 14 stages the east traffic of the
+  // testbench's ring run at three lanes ends before its late snapshot commands, which then fail
+  logic [47:0] point;
+
   always_ff @(posedge clk_gated) begin
-    out_vertex <= {tag_delay[16*(TAG_DELAY-1) +: 16], point_y, point_x};
+    point <= {point_y, point_x};
+    out_vertex <= {tag_delay[16*(TAG_DELAY-1) +: 16], point};
   end
 
 endmodule

@@ -30,9 +30,9 @@ package tess_pkg;
   localparam int ENT_E1_LSB = 64;
   localparam int ENT_E2_LSB = 91;
   localparam int ENT_U1_X_LSB = 124;
-  localparam int ENT_U1_Y_LSB = 177;
-  localparam int ENT_U2_X_LSB = 230;
-  localparam int ENT_U2_Y_LSB = 274;
+  localparam int ENT_U1_Y_LSB = 176;
+  localparam int ENT_U2_X_LSB = 228;
+  localparam int ENT_U2_Y_LSB = 271;
 
   // fixed pipeline depths
   localparam int SEGMENT_LATENCY = 20;

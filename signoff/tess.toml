@@ -26,39 +26,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in layout; the RTL ties the scan outputs low"
 
-# the rtl check pairs registers by name. Synthesis names each bit of the lane's multi-dimensional registers by
-# every dimension (dividend_low[1][6][3] for the RTL's dividend_low[1][45]), so these pair with nothing; what
-# they feed rests on the check's random runs, and the flow's equivalence step proves the final netlist equal to
-# the RTL with them included
+# the rtl check pairs registers by name. The lane has no multi-dimensional registers; its divider stages and
+# k0 multiples are one-dimensional registers inside generate blocks, which release 1.0's netlists named after
+# the nets they drive in the next block (g_divider*.g_axis*.sum_in). What they feed rests on the check's random
+# runs, and the flow's equivalence step proves the final netlist equal to the RTL with them included
 [[retimed]]
 registers = [
-  "g_lane*.u_lane.residual_sum",
-  "g_lane*.u_lane.residual_carry",
-  "g_lane*.u_lane.divisor",
-  "g_lane*.u_lane.plus",
-  "g_lane*.u_lane.minus",
-  "g_lane*.u_lane.numerator",
-  "g_lane*.u_lane.numerator_partial",
-  "g_lane*.u_lane.denominator",
-  "g_lane*.u_lane.denominator_partial",
-  "g_lane*.u_lane.dividend_low",
-  "g_lane*.u_lane.h1_partial",
-  "g_lane*.u_lane.h2_partial",
-  "g_lane*.u_lane.estimate",
-  "g_lane*.u_lane.high",
-  "g_lane*.u_lane.low",
-  "g_lane*.u_lane.offset_positive",
-  "g_lane*.u_lane.offset_negative",
-  "g_lane*.u_lane.out_vertex",
-  "g_lane*.u_lane.shift",
-  "g_lane*.u_lane.g_divider*.g_axis*.sum_in",
-  "g_lane*.u_lane.g_divider*.g_axis*.carry_in",
-  "g_lane*.u_lane.g_divider*.g_axis*.dividend_in",
-  "g_lane*.u_lane.g_divider*.g_axis*.estimate_in",
-  "g_lane*.u_lane.g_h2_product*.u_product.multiplicand",
-  "g_lane*.u_lane.g_numerator_product*.u_product.multiplicand",
+  "g_lane*.u_lane.g_factors.*",
+  "g_lane*.u_lane.g_divider*.*",
 ]
-reason = "multi-dimensional registers of the lane, which synthesis names by each dimension"
+reason = "lane registers declared in generate blocks (k0 multiples and divider stages), which synthesis may name by the block index or by the net that each drives"
 
 # the segment counter's squares stage keeps its six lane squares, exponents and round bits in unpacked
 # arrays, whose registers the rtl check pairs with nothing or with another element's (351 next states
