@@ -79,44 +79,64 @@ n = ``clamp`` when the tolerance is 0, when a conic's ``w`` is 0, or when y > 1,
 Coefficient queue entry
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The entry holds both endpoints, the tag, the count, the kind, the reciprocal and the coefficients with their common factors taken out. The lane restores the factors by shift and add.
+The entry holds P0, the tag, the count, the kind and the coefficients of two polynomials in k with the products by n and n^2 already formed (section Lane evaluation). The coefficient unit forms these products once for each curve, since it has the count five cycles before the record, where each lane would need its own multipliers. The products by n^3 and the end points do not fit beside them in 320 bits (a cubic's coefficients alone take 292 bits with P0, tag and count), so the lane forms the constant term of D from n itself, and the end point is not held: vertex n comes out of the exact arithmetic. The divide per axis in the lane takes the place of the count's reciprocal, which the entry no longer holds.
 
-============ ======= ===================================================================
+============ ======= =========================================================================
 bits         width   field
-============ ======= ===================================================================
+============ ======= =========================================================================
 [47:0]       48      P0 (x at [23:0], y at [47:24])
-[95:48]      48      end point Pe: P3 for a cubic, P2 for a conic
-[111:96]     16      tag
+[63:48]      16      tag
 [122:112]    11      count n
 [123]        1       kind
-[163:124]    40      r = floor((2^41 + n) / (2 n)), the reciprocal 2^40 / n rounded half up; 0 for n = 1
-============ ======= ===================================================================
+============ ======= =========================================================================
 
-A cubic uses the upper 156 bits for a = -P0 + 3 P1 - 3 P2 + P3 (27 bits an axis, x at [190:164], y at [217:191]), b' = P0 - 2 P1 + P2 (26 bits, [243:218] and [269:244]) and c' = P1 - P0 (25 bits, [294:270] and [319:295]). The power-basis coefficients are a, 3 b', 3 c' and P0.
+A cubic, with a = -P0 + 3 P1 - 3 P2 + P3, b' = P0 - 2 P1 + P2 and c' = P1 - P0 per axis:
 
-A conic uses h = w P1 - P0 per axis, exactly, in units of 2^-14 (41 bits: x at [204:164], y at [245:205]), and wm1 = ``w`` - 2^14 (17 bits signed at [262:246]); bits [319:263] are zero. The numerator's coefficients are A = (Pe - P0) - 2 h, B = 2 h and P0, and the denominator is 1 + 2 (w - 1) t (1 - t).
+============ ======= =========================================================================
+bits         width   field
+============ ======= =========================================================================
+[90:64]      27      a, x
+[168:124]    45      c' n^2, x
+[213:169]    45      c' n^2, y
+[249:214]    36      b' n, x
+[285:250]    36      b' n, y
+[312:286]    27      a, y
+============ ======= =========================================================================
 
-The entry totals 320 bits for a cubic and 263 for a conic.
+A conic, with the weight w in units of 2^-14:
+
+============ ======= =========================================================================
+bits         width   field
+============ ======= =========================================================================
+[90:64]      27      (w - 2^14) n
+[107:91]     17      2^14 - w
+[175:124]    52      2 w n (P1 - P0), x
+[227:176]    52      2 w n (P1 - P0), y
+[270:228]    43      2^14 (P2 - P0) - 2 w (P1 - P0), x
+[313:271]    43      2^14 (P2 - P0) - 2 w (P1 - P0), y
+============ ======= =========================================================================
+
+Every other bit is zero. All coefficients are exact two's complement integers.
 
 Lane evaluation
 ~~~~~~~~~~~~~~~
 
-For 0 < k < n:
+Each axis of vertex k is P0 + N(k) / D(k), where N and D are integer polynomials in k with N(k) / D(k) equal to x(k/n) - P0 exactly:
 
-============ ==========================================================================================
-value        computation
-============ ==========================================================================================
-t            floor(k x r / 2^8), 32 fraction bits, 0 < t < 1
-h1           cubic: round4(a x t, 32) + 3 b' x 2^4; conic: round4(A, 14) with A = (Pe - P0) x 2^14 - 2 h
-h2           round4(h1 x t, 36) + c4, with c4 = 3 c' x 2^4 (cubic) or round4(2 h, 14) (conic)
-N            round4(h2 x t, 36) + P0 x 2^4
-D            cubic: 2^30; conic: 2^30 + round(2 x wm1 x u, 16), u = floor(t x (2^32 - t) / 2^32)
-point        sign(N) x floor((abs(N) x 2^27 + D) / (2 D)), limited to -2^23 .. 2^23 - 1
-============ ==========================================================================================
+============ =================================================================== ====================================================
+value        cubic                                                               conic
+============ =================================================================== ====================================================
+2 N(k)       6 c' n^2 k + 6 b' n k^2 + 2 a k^3                                    2 w n (P1 - P0) k + (2^14 (P2 - P0) - 2 w (P1 - P0)) k^2
+D(k)         n^3                                                                 2^13 n^2 + (w - 2^14) n k - (w - 2^14) k^2
+============ =================================================================== ====================================================
 
-round4(v, f) = floor((v + 2^(f - 5)) / 2^(f - 4)) takes v with f fraction bits to 4 fraction bits, rounding half up; round(v, s) = floor((v + 2^(s-1)) / 2^s). Values h1, h2 and N carry 4 fraction bits, and D carries 30. The point is N / D rounded to the nearest unit with ties away from zero, computed exactly: this is the correctly rounded divide for conics, and for a cubic (D = 1) the plain rounding of N. Vertex k = 0 is P0 and vertex k = n is Pe, copied. x and y are evaluated alike, each with its own coefficients.
+The conic's N and D are the rational form's numerator less P0 times its denominator, and its denominator, both scaled by 2^13 n^2. With X = 2 N + D and Y = 2 D, q = floor(X / Y) and r = X - q Y, the point is P0 + q, and P0 + q - 1 where r = 0 and P0 + q <= 0. This is P0 + N / D rounded to the nearest unit with ties away from zero, exactly: every point is the correctly rounded curve point at t = k/n, for cubics and conics alike. x and y are evaluated alike, each with its own coefficients, and share D.
 
-The largest error of a point against the exact curve point at t = k/n is at most 161/256 unit for a cubic and 188/256 unit for a conic, by the error analysis in the model's README (section Error bound). The model's tests hold every evaluated point to these bounds; on 44,687 test points (seed 7340) the largest errors measured were 0.566 and 0.571 unit.
+A lane receives the vertices k0, k0 + LANES, k0 + 2 LANES and so on of a curve, with k0 < LANES (section Order of slots). On a slot with k < LANES it loads 2 N of each axis, D, and their forward differences of stride LANES at k0, each a sum of small multiples of the entry's coefficients, and on every later slot of the curve it adds the differences once. The registers of 2 N and its differences are 62 bits wide and those of D 35 bits, and they wrap modulo those widths, which is exact because every value the lane divides fits them (2 N lies within 2^60 of zero, and 0 < D < 2^35). The divide is a radix-2 SRT on a carry-save residual, one divider for each axis with 25 quotient digits, on the divisor Y normalized to [2^35, 2^36) and the dividend shifted alike.
+
+Vertex 0 is P0 and vertex n is the end point (P3 for a cubic, P2 for a conic), bit for bit, without a copy: 2 N(0) = 0 gives q = 0 with r = D, and 2 N(n) = 2 (Pe - P0) D(n) gives q = Pe - P0 with r = D(n), so neither is a tie. The model's tests and the lane's unit testbench check both vertices of every curve they run.
+
+The largest error of a point against the exact curve point at t = k/n is therefore 1/2 unit per axis, within the bounds of 161/256 unit for a cubic and 188/256 unit for a conic that the model's README derives for the Horner evaluation of release 1.0 (section Error bound). The model's tests hold every one of 44,887 test points (seed 7340) to the correctly rounded value, and the largest error measured is 0.5000 unit for each kind, at ties.
 
 Units and pipeline
 ------------------
