@@ -13,10 +13,52 @@ Evaluation
 
 Release 1.0: 35,227 cells a lane (``syn-4``), 17 stages. Budget: 55,500 cells for three lanes and any per-curve setup they share.
 
+The lane now steps exact integer polynomials in k by forward differences of stride LANES and divides once per axis (Plan, section Lane evaluation), and it has no setup unit beside it. Each run below synthesizes ``tess_lane`` alone at LANES = 3 (two broadcast records) with the synthesis script of release 1.0 on four threads, under a unit constraint file of the build folder: the core clock of 689.655 ps on ``clk``, 21 ps of setup uncertainty, inputs 60 ps after the edge. The clock figure is synthesis's estimate of the layout, not a timing run.
+
+=============== ==================================================================================== ====== ========= ====== ==================
+run             change                                                                               cells  registers stages clock (estimate)
+=============== ==================================================================================== ====== ========= ====== ==================
+``unit-lane-1`` forward differences, nine divider stages                                             31,683 5,032     15     missed by 53 ps
+``unit-lane-2`` last quotient digit in the rounding stage, X = 2 N + D formed after the accumulators 31,651 4,675     14     met, 0 ps to spare
+``unit-lane-3`` start values summed into the accumulators, no start registers                        29,389 4,353     14     missed by 140 ps
+``unit-lane-4`` as ``unit-lane-3``, k0 multiples registered in stage 0                               30,754 4,387     14     missed by 111 ps
+``unit-lane-5`` as ``unit-lane-2``, k0 multiples registered in stage 0                               32,020 4,709     14     missed by 143 ps
+``unit-lane-6`` as ``unit-lane-2``, one more stage before the output                                 32,136 4,740     15     met, 0 ps to spare
+``unit-lane-7`` ``unit-lane-6`` at LANES = 1                                                         24,167 4,712     15     met, 1 ps to spare
+=============== ==================================================================================== ====== ========= ====== ==================
+
+``unit-lane-6`` is the delivered lane: three lanes come to 96,408 cells, which misses the budget by 40,908. The fifteenth stage exists because at 14 stages the testbench's ring run at LANES = 3 fails (its traffic ends before the late snapshot commands); it costs 65 registers.
+
+Folding the last quotient digit into the rounding stage removed 357 registers (``unit-lane-2``) but the added adders took the gain back. Summing the start values straight into the accumulators (``unit-lane-3``) saved 2,262 cells and 322 registers, and missed the clock by 140 ps on the path from k0 through the small products, the select and the 62-bit adder. Registering the k0 multiples (``unit-lane-4``, ``unit-lane-5``) made synthesis treat them as general 10-bit factors, which grew the products and lengthened the path.
+
+What holds the lane up:
+
+* registers: each of the 4,740 is a DFFHQNx1 and, at the same polarity as the RTL, an inverter, so they make about 9,500 cells. The divider holds 2,200 of them (two 39-bit carry-save residuals a stage, eight stages, and the quotient digits), the P0 and tag delay lines 780.
+* the start values at k0: ``unit-lane-7``, where k0 is always 0 and the multiples are constants, is 7,969 cells smaller with the same registers, so the small products of the coefficients by k0 terms cost about 8,000 cells a lane at LANES = 3.
+* the divide: 50 radix-2 steps of a 39-bit carry-save residual, three a stage, about 5,000 cells of logic.
+
+Forming the k0-independent terms (the Newton differences of each polynomial) once for each broadcast record ahead of the lanes would leave each lane a select of 0, 1 or 2 times a term and one three-input sum, and is the next step. It needs a stage between the scheduler's broadcast and the lanes, and wider broadcast wiring, and was not tried.
+
+A first synthesis of the whole block at LANES = 3 (``unit-block-1``, commit a6ae906) gave 30,055 cells a lane and 9,747 for the coefficient unit, with the whole clock relaxed by the coefficient unit's 425 ps miss, so its figures are not comparable with the unit runs.
+
 Coefficient unit
 ----------------
 
 Release 1.0: 9,623 cells (``syn-4``). Budget: 6,500 cells.
+
+The unit no longer forms the reciprocal of n. It forms the products by n and n^2 of the entry (Plan, section Coefficient queue entry) in the two stages between the record's arrival, five cycles after the count, and the entry, seven cycles after it: a 25 x 21 product an axis in the first (c' n^2, or w (P1 - P0) for a conic) and a 41 x 12 product an axis in the second (b' n, or 2 w n (P1 - P0)). The runs synthesize ``tess_coefficient_unit`` alone as for the lane.
+
+=============== ================================================================================================== ====== ========= ================
+run             change                                                                                             cells  registers clock (estimate)
+=============== ================================================================================================== ====== ========= ================
+``unit-coef-1`` products by n and n^2, entry of X = 2 N + D (commit a6ae906)                                       10,118 713       missed by 37 ps
+``unit-coef-2`` radix-4 booth products of release 1.0's lane modules, entry of 2 N                                 10,823 791       missed by 83 ps
+``unit-coef-3`` synthesis's own products, entry of 2 N                                                             9,011  709       missed by 51 ps
+``unit-coef-4`` as ``unit-coef-3``, the kind registered once a product                                             9,081  711       missed by 57 ps
+``unit-coef-5`` as ``unit-coef-3``, the second product's multiplicand and factor chosen by kind in the first stage 9,523  803       missed by 10 ps
+=============== ================================================================================================== ====== ========= ================
+
+``unit-coef-5`` is the delivered unit, 7 stages after the count as before. It misses the budget by 3,023 cells, and its clock estimate misses by 10 ps (1.4% of the period, within the 3% by which synthesis says layouts part from its estimate), on the first stage's path from the record through P1 - P0, the product and the select. Neither stage has margin. The four products take about 5,000 cells. The hand-built booth trees (``unit-coef-2``) were larger and slower than synthesis's own. The unit keeps 7 stages because the record's second read from the curve buffer sets its arrival, and an earlier read, which would give the products a third stage, is not the coefficient unit's to change.
 
 Scheduler
 ---------
