@@ -47,6 +47,7 @@ run              commit                              lane (each) coefficient uni
 ``unit-block-1`` a6ae906                             30,055      9,747            162,705 missed by 425 ps, coefficient unit's first stage
 ``unit-block-2`` 143a0ad                             29,512      8,914            159,330 missed by 321 ps, coefficient unit's first stage
 ``unit-block-3`` 143a0ad with ``unit-coef-6``'s unit 29,512      9,122            159,942 missed by 320 ps, coefficient unit's second stage
+``unit-block-4`` 143a0ad with ``unit-coef-7``'s unit 29,512      9,360            159,763 missed by 327 ps, coefficient unit's first stage
 ================ =================================== =========== ================ ======= =================================================
 
 Synthesis relaxes the whole clock after such a miss, so the lanes come out smaller inside the block than alone. Release 1.0's ``syn-2`` at LANES = 3 was estimated at -311 ps and its layouts closed, so the block estimate runs pessimistic, but the coefficient unit now holds the block's latest path, from the curve buffer's record register through the kind select and the first product.
@@ -67,9 +68,10 @@ run             change                                                          
 ``unit-coef-4`` as ``unit-coef-3``, the kind registered once a product                                             9,081  711       missed by 57 ps
 ``unit-coef-5`` as ``unit-coef-3``, the second product's multiplicand and factor chosen by kind in the first stage 9,523  803       missed by 10 ps
 ``unit-coef-6`` both products of an axis in the second stage, from registers (d1 x 2 w n and b' n or -2 w d1)      8,983  765       missed by 128 ps
+``unit-coef-7`` c' n, w (P1 - P0) and b' n in the first stage, c' n^2 and 2 w n (P1 - P0) in the second            9,893  762       missed by 11 ps
 =============== ================================================================================================== ====== ========= ================
 
-``unit-coef-5`` is the delivered unit, 7 stages after the count as before. It misses the budget by 3,023 cells, and its clock estimate misses by 10 ps (1.4% of the period, within the 3% by which synthesis says layouts part from its estimate), on the first stage's path from the record through P1 - P0, the product and the select. Neither stage has margin. The four products take about 5,000 cells. The hand-built booth trees (``unit-coef-2``) were larger and slower than synthesis's own. Moving both products into the second stage (``unit-coef-6``) leaves the first stage short but puts a 28 x 25 product, about 700 ps in synthesis's own form, in the second. The record's second read from the curve buffer sets its arrival. Reading it two cycles earlier (a lead of 3 cycles after the count instead of 5, still an odd distance from the first read) would give the products a third stage without growing the unit's depth after the count, but the read lies outside the coefficient unit and was not changed.
+``unit-coef-5`` is the delivered unit, 7 stages after the count as before. It misses the budget by 3,023 cells, and its clock estimate misses by 10 ps (1.4% of the period, within the 3% by which synthesis says layouts part from its estimate), on the first stage's path from the record through P1 - P0, the product and the select. Neither stage has margin. The four products take about 5,000 cells. The hand-built booth trees (``unit-coef-2``) were larger and slower than synthesis's own. Moving both products into the second stage (``unit-coef-6``) leaves the first stage short but puts a 28 x 25 product, about 700 ps in synthesis's own form, in the second. Splitting c' n^2 into c' n and a second product by n (``unit-coef-7``) balances the stages at the unit level, but inside the block (``unit-block-4``) the first stage's b' n from the record misses by as much as before, so ``unit-coef-5`` stands. The record's second read from the curve buffer sets its arrival. Reading it two cycles earlier (a lead of 3 cycles after the count instead of 5, still an odd distance from the first read) would give the products a third stage without growing the unit's depth after the count, but the read lies outside the coefficient unit and was not changed.
 
 Scheduler
 ---------
