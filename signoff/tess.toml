@@ -26,17 +26,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in layout; the RTL ties the scan outputs low"
 
-# the rtl check pairs registers by name. The lane has no multi-dimensional registers; its divider stages and
-# k0 multiples are one-dimensional registers inside generate blocks, which release 1.0's netlists named after
-# the nets they drive in the next block (g_divider*.g_axis*.sum_in). What they feed rests on the check's random
-# runs, and the flow's equivalence step proves the final netlist equal to the RTL with them included
-[[retimed]]
-registers = [
-  "g_lane*.u_lane.g_factors.*",
-  "g_lane*.u_lane.g_divider*.*",
-]
-reason = "lane registers declared in generate blocks (k0 multiples and divider stages), which synthesis may name by the block index or by the net that each drives"
-
 # the segment counter's squares stage keeps its six lane squares, exponents and round bits in unpacked
 # arrays, whose registers the rtl check pairs with nothing or with another element's (351 next states
 # differed by name alone). With only those listed, the random runs still differ in the first cycle on the
