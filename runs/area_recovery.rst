@@ -15,17 +15,21 @@ Release 1.0: 35,227 cells a lane (``syn-4``), 17 stages. Budget: 55,500 cells fo
 
 The lane now steps exact integer polynomials in k by forward differences of stride LANES and divides once per axis (Plan, section Lane evaluation), and it has no setup unit beside it. Each run below synthesizes ``tess_lane`` alone at LANES = 3 (two broadcast records) with the synthesis script of release 1.0 on four threads, under a unit constraint file of the build folder: the core clock of 689.655 ps on ``clk``, 21 ps of setup uncertainty, inputs 60 ps after the edge. The clock figure is synthesis's estimate of the layout, not a timing run.
 
-=============== ==================================================================================== ====== ========= ====== ==================
-run             change                                                                               cells  registers stages clock (estimate)
-=============== ==================================================================================== ====== ========= ====== ==================
-``unit-lane-1`` forward differences, nine divider stages                                             31,683 5,032     15     missed by 53 ps
-``unit-lane-2`` last quotient digit in the rounding stage, X = 2 N + D formed after the accumulators 31,651 4,675     14     met, 0 ps to spare
-``unit-lane-3`` start values summed into the accumulators, no start registers                        29,389 4,353     14     missed by 140 ps
-``unit-lane-4`` as ``unit-lane-3``, k0 multiples registered in stage 0                               30,754 4,387     14     missed by 111 ps
-``unit-lane-5`` as ``unit-lane-2``, k0 multiples registered in stage 0                               32,020 4,709     14     missed by 143 ps
-``unit-lane-6`` as ``unit-lane-2``, one more stage before the output                                 32,136 4,740     15     met, 0 ps to spare
-``unit-lane-7`` ``unit-lane-6`` at LANES = 1                                                         24,167 4,712     15     met, 1 ps to spare
-=============== ==================================================================================== ====== ========= ====== ==================
+================ =============================================================================================================== ====== ========= ====== ==================
+run              change                                                                                                          cells  registers stages clock (estimate)
+================ =============================================================================================================== ====== ========= ====== ==================
+``unit-lane-1``  forward differences, nine divider stages                                                                        31,683 5,032     15     missed by 53 ps
+``unit-lane-2``  last quotient digit in the rounding stage, X = 2 N + D formed after the accumulators                            31,651 4,675     14     met, 0 ps to spare
+``unit-lane-3``  start values summed into the accumulators, no start registers                                                   29,389 4,353     14     missed by 140 ps
+``unit-lane-4``  as ``unit-lane-3``, k0 multiples registered in stage 0                                                          30,754 4,387     14     missed by 111 ps
+``unit-lane-5``  as ``unit-lane-2``, k0 multiples registered in stage 0                                                          32,020 4,709     14     missed by 143 ps
+``unit-lane-6``  as ``unit-lane-2``, one more stage before the output                                                            32,136 4,740     15     met, 0 ps to spare
+``unit-lane-7``  ``unit-lane-6`` at LANES = 1                                                                                    24,167 4,712     15     met, 1 ps to spare
+``unit-lane-8``  2 N kept as differences of stride 1, loaded at k0 by Newton's formula from those at 0 and stepped LANES at once 30,251 4,598     15     missed by 163 ps
+``unit-lane-9``  ``unit-lane-8`` at LANES = 1                                                                                    24,320 4,588     15     met, 2 ps to spare
+``unit-lane-10`` as ``unit-lane-8``, the factor 6 of a cubic taken into the differences at 0                                     32,633 4,592     15     missed by 12 ps
+``unit-lane-11`` ``unit-lane-10`` at LANES = 1                                                                                   24,753 4,582     15     met, 3 ps to spare
+================ =============================================================================================================== ====== ========= ====== ==================
 
 ``unit-lane-6`` is the delivered lane: three lanes come to 96,408 cells, which misses the budget by 40,908. The fifteenth stage exists because at 14 stages the testbench's ring run at LANES = 3 fails (its traffic ends before the late snapshot commands); it costs 65 registers.
 
@@ -37,7 +41,7 @@ What holds the lane up:
 * the start values at k0: ``unit-lane-7``, where k0 is always 0 and the multiples are constants, is 7,969 cells smaller with the same registers, so the small products of the coefficients by k0 terms cost about 8,000 cells a lane at LANES = 3.
 * the divide: 50 radix-2 steps of a 39-bit carry-save residual, three a stage, about 5,000 cells of logic.
 
-Forming the k0-independent terms (the Newton differences of each polynomial) once for each broadcast record ahead of the lanes would leave each lane a select of 0, 1 or 2 times a term and one three-input sum, and is the next step. It needs a stage between the scheduler's broadcast and the lanes, and wider broadcast wiring, and was not tried.
+Keeping 2 N as differences of stride 1 (``unit-lane-8`` to ``unit-lane-11``) makes the start at k0 a select of 0, 1, 2 or 3 times the differences at 0 (Newton's forward formula), but each slot then takes LANES steps of stride 1 at once, a sum of up to six rows for each difference. The start logic shrank, the step logic grew, and synthesis spent the difference on timing: ``unit-lane-8`` saved 1,885 cells and missed the clock by 163 ps in a divider stage that it did not change, and ``unit-lane-10`` came out larger than ``unit-lane-6``. Both stand as misses. The differences at 0 do not depend on k0, so forming them once for each broadcast record ahead of the lanes would leave each lane the select alone, but it needs a stage between the scheduler's broadcast and the lanes and about 900 more broadcast bits for each record, and was not tried.
 
 Whole-block syntheses at LANES = 3, with release 1.0's script on four threads and the block's own constraints, give each unit inside the block:
 
