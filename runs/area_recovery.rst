@@ -41,7 +41,7 @@ What holds the lane up:
 * the start values at k0: ``unit-lane-7``, where k0 is always 0 and the multiples are constants, is 7,969 cells smaller with the same registers, so the small products of the coefficients by k0 terms cost about 8,000 cells a lane at LANES = 3.
 * the divide: 50 radix-2 steps of a 39-bit carry-save residual, three a stage, about 5,000 cells of logic.
 
-Keeping 2 N as differences of stride 1 (``unit-lane-8`` to ``unit-lane-11``) makes the start at k0 a select of 0, 1, 2 or 3 times the differences at 0 (Newton's forward formula), but each slot then takes LANES steps of stride 1 at once, a sum of up to six rows for each difference. The start logic shrank, the step logic grew, and synthesis spent the difference on timing: ``unit-lane-8`` saved 1,885 cells and missed the clock by 163 ps in a divider stage that it did not change, and ``unit-lane-10`` came out larger than ``unit-lane-6``. Both stand as misses. The differences at 0 do not depend on k0, so forming them once for each broadcast record ahead of the lanes would leave each lane the select alone, but it needs a stage between the scheduler's broadcast and the lanes and about 900 more broadcast bits for each record, and was not tried.
+Keeping 2 N as differences of stride 1 (``unit-lane-8`` to ``unit-lane-11``) makes the start at k0 a select of 0, 1, 2 or 3 times the differences at 0 (Newton's forward formula), but each slot then takes LANES steps of stride 1 at once, a sum of up to six rows for each difference. The start logic shrank, the step logic grew, and synthesis spent the difference on timing: ``unit-lane-8`` saved 1,885 cells and missed the clock by 163 ps in a divider stage that it did not change, and ``unit-lane-10`` came out larger than ``unit-lane-6``. Both stand as misses. The differences at 0 do not depend on k0, so forming them once for each broadcast record ahead of the lanes would leave each lane the select alone, but it needs a stage between the scheduler's broadcast and the lanes and about 70 more broadcast bits for each record (two 62-bit differences and a 32-bit one an axis in place of the three coefficients), and it saves only the three sums that form the differences, not the step logic. It was not tried.
 
 Whole-block syntheses at LANES = 3, with release 1.0's script on four threads and the block's own constraints, give each unit inside the block:
 
