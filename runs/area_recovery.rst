@@ -43,10 +43,69 @@ Evaluation
 
 Release 1.0: 35,227 cells a lane (``syn-4``), 17 stages. Budget: 55,500 cells for three lanes and any per-curve setup they share.
 
+The lane now steps exact integer polynomials in k by forward differences of stride LANES and divides once per axis (Plan, section Lane evaluation), and it has no setup unit beside it. Each run below synthesizes ``tess_lane`` alone at LANES = 3 (two broadcast records) with the synthesis script of release 1.0 on four threads, under a unit constraint file of the build folder: the core clock of 689.655 ps on ``clk``, 21 ps of setup uncertainty, inputs 60 ps after the edge. The clock figure is synthesis's estimate of the layout, not a timing run.
+
+================ =============================================================================================================== ====== ========= ====== ==================
+run              change                                                                                                          cells  registers stages clock (estimate)
+================ =============================================================================================================== ====== ========= ====== ==================
+``unit-lane-1``  forward differences, nine divider stages                                                                        31,683 5,032     15     missed by 53 ps
+``unit-lane-2``  last quotient digit in the rounding stage, X = 2 N + D formed after the accumulators                            31,651 4,675     14     met, 0 ps to spare
+``unit-lane-3``  start values summed into the accumulators, no start registers                                                   29,389 4,353     14     missed by 140 ps
+``unit-lane-4``  as ``unit-lane-3``, k0 multiples registered in stage 0                                                          30,754 4,387     14     missed by 111 ps
+``unit-lane-5``  as ``unit-lane-2``, k0 multiples registered in stage 0                                                          32,020 4,709     14     missed by 143 ps
+``unit-lane-6``  as ``unit-lane-2``, one more stage before the output                                                            32,136 4,740     15     met, 0 ps to spare
+``unit-lane-7``  ``unit-lane-6`` at LANES = 1                                                                                    24,167 4,712     15     met, 1 ps to spare
+``unit-lane-8``  2 N kept as differences of stride 1, loaded at k0 by Newton's formula from those at 0 and stepped LANES at once 30,251 4,598     15     missed by 163 ps
+``unit-lane-9``  ``unit-lane-8`` at LANES = 1                                                                                    24,320 4,588     15     met, 2 ps to spare
+``unit-lane-10`` as ``unit-lane-8``, the factor 6 of a cubic taken into the differences at 0                                     32,633 4,592     15     missed by 12 ps
+``unit-lane-11`` ``unit-lane-10`` at LANES = 1                                                                                   24,753 4,582     15     met, 3 ps to spare
+================ =============================================================================================================== ====== ========= ====== ==================
+
+``unit-lane-6`` is the delivered lane: three lanes come to 96,408 cells, which misses the budget by 40,908. The fifteenth stage exists because at 14 stages the testbench's ring run at LANES = 3 fails (its traffic ends before the late snapshot commands); it costs 65 registers.
+
+Folding the last quotient digit into the rounding stage removed 357 registers (``unit-lane-2``) but the added adders took the gain back. Summing the start values straight into the accumulators (``unit-lane-3``) saved 2,262 cells and 322 registers, and missed the clock by 140 ps on the path from k0 through the small products, the select and the 62-bit adder. Registering the k0 multiples (``unit-lane-4``, ``unit-lane-5``) made synthesis treat them as general 10-bit factors, which grew the products and lengthened the path.
+
+What holds the lane up:
+
+* registers: each of the 4,740 is a DFFHQNx1 and, at the same polarity as the RTL, an inverter, so they make about 9,500 cells. The divider holds 2,200 of them (two 39-bit carry-save residuals a stage, eight stages, and the quotient digits), the P0 and tag delay lines 780.
+* the start values at k0: ``unit-lane-7``, where k0 is always 0 and the multiples are constants, is 7,969 cells smaller with the same registers, so the small products of the coefficients by k0 terms cost about 8,000 cells a lane at LANES = 3.
+* the divide: 50 radix-2 steps of a 39-bit carry-save residual, three a stage, about 5,000 cells of logic.
+
+Keeping 2 N as differences of stride 1 (``unit-lane-8`` to ``unit-lane-11``) makes the start at k0 a select of 0, 1, 2 or 3 times the differences at 0 (Newton's forward formula), but each slot then takes LANES steps of stride 1 at once, a sum of up to six rows for each difference. The start logic shrank, the step logic grew, and synthesis spent the difference on timing: ``unit-lane-8`` saved 1,885 cells and missed the clock by 163 ps in a divider stage that it did not change, and ``unit-lane-10`` came out larger than ``unit-lane-6``. Both stand as misses. The differences at 0 do not depend on k0, so forming them once for each broadcast record ahead of the lanes would leave each lane the select alone, but it needs a stage between the scheduler's broadcast and the lanes and about 70 more broadcast bits for each record (two 62-bit differences and a 32-bit one an axis in place of the three coefficients), and it saves only the three sums that form the differences, not the step logic. It was not tried.
+
+Whole-block syntheses at LANES = 3, with release 1.0's script on four threads and the block's own constraints, give each unit inside the block:
+
+================ =================================== =========== ================ ======= =================================================
+run              commit                              lane (each) coefficient unit total   clock (estimate)
+================ =================================== =========== ================ ======= =================================================
+``unit-block-1`` a6ae906                             30,055      9,747            162,705 missed by 425 ps, coefficient unit's first stage
+``unit-block-2`` 143a0ad                             29,512      8,914            159,330 missed by 321 ps, coefficient unit's first stage
+``unit-block-3`` 143a0ad with ``unit-coef-6``'s unit 29,512      9,122            159,942 missed by 320 ps, coefficient unit's second stage
+``unit-block-4`` 143a0ad with ``unit-coef-7``'s unit 29,512      9,360            159,763 missed by 327 ps, coefficient unit's first stage
+================ =================================== =========== ================ ======= =================================================
+
+Synthesis relaxes the whole clock after such a miss, so the lanes come out smaller inside the block than alone. Release 1.0's ``syn-2`` at LANES = 3 was estimated at -311 ps and its layouts closed, so the block estimate runs pessimistic, but the coefficient unit now holds the block's latest path, from the curve buffer's record register through the kind select and the first product.
+
 Coefficient unit
 ----------------
 
 Release 1.0: 9,623 cells (``syn-4``). Budget: 6,500 cells.
+
+The unit no longer forms the reciprocal of n. It forms the products by n and n^2 of the entry (Plan, section Coefficient queue entry) in the two stages between the record's arrival, five cycles after the count, and the entry, seven cycles after it: a 25 x 21 product an axis in the first (c' n^2, or w (P1 - P0) for a conic) and a 41 x 12 product an axis in the second (b' n, or 2 w n (P1 - P0)). The runs synthesize ``tess_coefficient_unit`` alone as for the lane.
+
+=============== ================================================================================================== ====== ========= ================
+run             change                                                                                             cells  registers clock (estimate)
+=============== ================================================================================================== ====== ========= ================
+``unit-coef-1`` products by n and n^2, entry of X = 2 N + D (commit a6ae906)                                       10,118 713       missed by 37 ps
+``unit-coef-2`` radix-4 booth products of release 1.0's lane modules, entry of 2 N                                 10,823 791       missed by 83 ps
+``unit-coef-3`` synthesis's own products, entry of 2 N                                                             9,011  709       missed by 51 ps
+``unit-coef-4`` as ``unit-coef-3``, the kind registered once a product                                             9,081  711       missed by 57 ps
+``unit-coef-5`` as ``unit-coef-3``, the second product's multiplicand and factor chosen by kind in the first stage 9,523  803       missed by 10 ps
+``unit-coef-6`` both products of an axis in the second stage, from registers (d1 x 2 w n and b' n or -2 w d1)      8,983  765       missed by 128 ps
+``unit-coef-7`` c' n, w (P1 - P0) and b' n in the first stage, c' n^2 and 2 w n (P1 - P0) in the second            9,893  762       missed by 11 ps
+=============== ================================================================================================== ====== ========= ================
+
+``unit-coef-5`` is the delivered unit, 7 stages after the count as before. It misses the budget by 3,023 cells, and its clock estimate misses by 10 ps (1.4% of the period, within the 3% by which synthesis says layouts part from its estimate), on the first stage's path from the record through P1 - P0, the product and the select. Neither stage has margin. The four products take about 5,000 cells. The hand-built booth trees (``unit-coef-2``) were larger and slower than synthesis's own. Moving both products into the second stage (``unit-coef-6``) leaves the first stage short but puts a 28 x 25 product, about 700 ps in synthesis's own form, in the second. Splitting c' n^2 into c' n and a second product by n (``unit-coef-7``) balances the stages at the unit level, but inside the block (``unit-block-4``) the first stage's b' n from the record misses by as much as before, so ``unit-coef-5`` stands. The record's second read from the curve buffer sets its arrival. Reading it two cycles earlier (a lead of 3 cycles after the count instead of 5, still an odd distance from the first read) would give the products a third stage without growing the unit's depth after the count, but the read lies outside the coefficient unit and was not changed.
 
 Scheduler
 ---------

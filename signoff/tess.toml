@@ -26,40 +26,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in layout; the RTL ties the scan outputs low"
 
-# the rtl check pairs registers by name. Synthesis names each bit of the lane's multi-dimensional registers by
-# every dimension (dividend_low[1][6][3] for the RTL's dividend_low[1][45]), so these pair with nothing; what
-# they feed rests on the check's random runs, and the flow's equivalence step proves the final netlist equal to
-# the RTL with them included
-[[retimed]]
-registers = [
-  "g_lane*.u_lane.residual_sum",
-  "g_lane*.u_lane.residual_carry",
-  "g_lane*.u_lane.divisor",
-  "g_lane*.u_lane.plus",
-  "g_lane*.u_lane.minus",
-  "g_lane*.u_lane.numerator",
-  "g_lane*.u_lane.numerator_partial",
-  "g_lane*.u_lane.denominator",
-  "g_lane*.u_lane.denominator_partial",
-  "g_lane*.u_lane.dividend_low",
-  "g_lane*.u_lane.h1_partial",
-  "g_lane*.u_lane.h2_partial",
-  "g_lane*.u_lane.estimate",
-  "g_lane*.u_lane.high",
-  "g_lane*.u_lane.low",
-  "g_lane*.u_lane.offset_positive",
-  "g_lane*.u_lane.offset_negative",
-  "g_lane*.u_lane.out_vertex",
-  "g_lane*.u_lane.shift",
-  "g_lane*.u_lane.g_divider*.g_axis*.sum_in",
-  "g_lane*.u_lane.g_divider*.g_axis*.carry_in",
-  "g_lane*.u_lane.g_divider*.g_axis*.dividend_in",
-  "g_lane*.u_lane.g_divider*.g_axis*.estimate_in",
-  "g_lane*.u_lane.g_h2_product*.u_product.multiplicand",
-  "g_lane*.u_lane.g_numerator_product*.u_product.multiplicand",
-]
-reason = "multi-dimensional registers of the lane, which synthesis names by each dimension"
-
 # budgets that the locked limits leave to the implementation, from the interface document
 [[timing.port]]
 name = "cin_ready"
