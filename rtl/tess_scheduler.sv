@@ -21,22 +21,21 @@ module tess_scheduler
   output logic [RECORDS-1:0][ENTRY_BITS-1:0]  broadcast
 );
 
-  // The buffer counts entries held and entries in flight. 2 LANES + 2 is the smallest even depth at which
-  // counts of 1 keep every lane busy with a queue read latency of 3, and the depth must stay even
-  // because incoming entries are steered by slot parity.
-  localparam int DEPTH = 2 * LANES + 2;
+  // The prefetch counts entries held and entries in flight. Six is the smallest depth at which the
+  // 1, 1, 1, 5 mix keeps three lanes busy with a queue read latency of 3.
+  localparam int DEPTH = (LANES == 1) ? 4 : 6;
   localparam int POINTER_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int HELD_BITS = $clog2(DEPTH + 1);
   localparam int CURVES = 3;
   localparam int LENGTH_BITS = $clog2(LANES + 1);
   localparam int CREDITS = 512;
+  localparam int RESIDUE_BITS = (RECORDS > 1) ? $clog2(RECORDS) : 1;
+  localparam int STAGES = (DEPTH + RECORDS - 1) / RECORDS;
+  localparam int FILL_BITS = $clog2(STAGES + 1);
 
-  // prefetch buffer, a ring of DEPTH entries with one-hot head and tail
-  logic [DEPTH-1:0][ENTRY_BITS-1:0] slot_entry;
-  logic [DEPTH-1:0][3:1]            slot_short;
-  logic [DEPTH-1:0]                 head;
-  logic [DEPTH-1:0]                 tail;
-  logic                             tail_odd;
+  // counts of the curves held, in order, so that the first CURVES of them come straight from registers
+  logic [DEPTH-1:0][COUNT_BITS-1:0] held_count;
+  logic [DEPTH-1:0][3:1]            held_short;
   logic [HELD_BITS-1:0]             held;
   logic [RECORDS:1]                 held_at_least;
   logic [HELD_BITS-1:0]             reserved;
@@ -50,64 +49,30 @@ module tess_scheduler
   logic [LANES-1:0][9:0]            credit;
   logic [LANES-1:0]                 credit_ok;
 
-  // incoming entries, steered by slot parity
-  logic [1:0][ENTRY_BITS-1:0] incoming;
+  // incoming counts
+  logic [1:0][COUNT_BITS-1:0] incoming;
   logic [1:0][3:1]            incoming_short;
-  logic [DEPTH-1:0]           slot_write;
   logic [1:0]                 arrivals;
 
   always_comb begin
-    incoming[0] = tail_odd ? queue_read_entry1 : queue_read_entry0;
-    incoming[1] = tail_odd ? queue_read_entry0 : queue_read_entry1;
+    incoming[0] = queue_read_entry0[ENT_COUNT_LSB +: COUNT_BITS];
+    incoming[1] = queue_read_entry1[ENT_COUNT_LSB +: COUNT_BITS];
     for (int h = 0; h < 2; h++) begin
       for (int j = 1; j <= 3; j++) begin
-        incoming_short[h][j] = incoming[h][ENT_COUNT_LSB +: COUNT_BITS] <= COUNT_BITS'(j);
+        incoming_short[h][j] = incoming[h] <= COUNT_BITS'(j);
       end
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      slot_write[i] = (tail[i] & queue_read_valid[0]) | (tail[(i + DEPTH - 1) % DEPTH] & queue_read_valid[1]);
     end
     arrivals = 2'(queue_read_valid[0]) + 2'(queue_read_valid[1]);
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (slot_write[i]) begin
-        slot_entry[i] <= incoming[i % 2];
-        slot_short[i] <= incoming_short[i % 2];
-      end
-    end
-  end
-
   // curves at the head of the buffer
-  logic [CURVES-1:0][DEPTH-1:0]      window;
   logic [CURVES-1:0][COUNT_BITS-1:0] curve_count;
   logic [CURVES-1:0][3:1]            curve_short;
-  logic [RECORDS-1:0][ENTRY_BITS-1:0] window_entry;
 
   always_comb begin
     for (int c = 0; c < CURVES; c++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        window[c][i] = head[(i + DEPTH - c) % DEPTH];
-      end
-    end
-    curve_count = '0;
-    curve_short = '0;
-    window_entry = '0;
-    for (int c = 0; c < CURVES; c++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (window[c][i]) begin
-          curve_count[c] |= slot_entry[i][ENT_COUNT_LSB +: COUNT_BITS];
-          curve_short[c] |= slot_short[i];
-        end
-      end
-    end
-    for (int r = 0; r < RECORDS; r++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (window[r][i]) begin
-          window_entry[r] |= slot_entry[i];
-        end
-      end
+      curve_count[c] = held_count[c];
+      curve_short[c] = held_short[c];
     end
   end
 
@@ -192,13 +157,16 @@ module tess_scheduler
   logic [1:0]                  retire;
   logic [COUNT_BITS-1:0]       next_k;
   logic [COUNT_BITS-1:0]       next_remaining;
+  logic [LANES:1]              next_remaining_is;
   logic [POINTER_BITS-1:0]     next_pointer;
   logic [LENGTH_BITS-1:0]      run_length;
 
+  // the vertices left are compared at every position, ahead of the end of the run
   always_comb begin
     retire = '0;
     next_k = '0;
     next_remaining = '0;
+    next_remaining_is = '0;
     next_pointer = '0;
     run_length = '0;
     for (int x = 0; x <= LANES; x++) begin
@@ -208,6 +176,9 @@ module tess_scheduler
         next_remaining |= position_remaining[x];
         next_pointer |= POINTER_BITS'((int'(lane_pointer) + x) % LANES);
         run_length |= LENGTH_BITS'(x);
+        for (int r = 1; r <= LANES; r++) begin
+          next_remaining_is[r] |= position_remaining[x] == COUNT_BITS'(r);
+        end
       end
     end
   end
@@ -224,12 +195,21 @@ module tess_scheduler
     end
   end
 
+  // Curve c is broadcast as record c mod RECORDS, since a run spans at most RECORDS consecutive curves.
+  logic [RESIDUE_BITS-1:0]               head_residue;
+  logic [LANES:0][RESIDUE_BITS-1:0]      position_residue;
+
+  always_comb begin
+    for (int x = 0; x <= LANES; x++) begin
+      position_residue[x] = RESIDUE_BITS'((int'(head_residue) + int'(position_curve[x])) % RECORDS);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int x = 0; x < LANES; x++) begin
       lane_k[slot_lane[x]] <= position_k[x];
-      lane_select[slot_lane[x]] <= position_curve[x];
+      lane_select[slot_lane[x]] <= 2'(position_residue[x]);
     end
-    broadcast <= window_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -252,7 +232,7 @@ module tess_scheduler
       head_k <= next_k;
       head_fresh <= next_k == '0;
       for (int r = 1; r <= LANES; r++) begin
-        remaining_is[r] <= next_remaining == COUNT_BITS'(r);
+        remaining_is[r] <= next_remaining_is[r];
       end
     end
   end
@@ -285,20 +265,61 @@ module tess_scheduler
   end
 
   // prefetch: pop while the buffer has room for every entry held or in flight
-  logic [HELD_BITS-1:0] space;
-  logic [1:0]           pop_next;
-  logic [HELD_BITS-1:0] held_next;
+  // The pop is found for each number of retired curves and chosen when the run is known, because the
+  // run ends late in the cycle.
+  logic [2:0][HELD_BITS-1:0] space;
+  logic [2:0][1:0]           pop_after;
+  logic [2:0][HELD_BITS-1:0] reserved_after;
+  logic [1:0]                pop_next;
+  logic [HELD_BITS-1:0]      held_next;
 
   always_comb begin
-    space = HELD_BITS'(DEPTH) - reserved + HELD_BITS'(retire);
-    if (space >= HELD_BITS'(2) && queue_available >= 9'(queue_pop) + 9'd2) begin
-      pop_next = 2'd2;
-    end else if (space != '0 && queue_available > 9'(queue_pop)) begin
-      pop_next = 2'd1;
-    end else begin
-      pop_next = 2'd0;
+    for (int n = 0; n < 3; n++) begin
+      space[n] = HELD_BITS'(DEPTH) - reserved + HELD_BITS'(n);
+      if (RECORDS > 1 && space[n] >= HELD_BITS'(2) && queue_available >= 9'(queue_pop) + 9'd2) begin
+        pop_after[n] = 2'd2;
+      end else if (space[n] != '0 && queue_available > 9'(queue_pop)) begin
+        pop_after[n] = 2'd1;
+      end else begin
+        pop_after[n] = 2'd0;
+      end
+      reserved_after[n] = reserved - HELD_BITS'(n) + HELD_BITS'(pop_after[n]);
     end
+    pop_next = pop_after[retire];
     held_next = held + HELD_BITS'(arrivals) - HELD_BITS'(retire);
+  end
+
+  // The counts move up by the curves retired, and arrivals join behind the ones held. The places of the
+  // arrivals are found for each number of retired curves, and chosen when the run is known.
+  logic [DEPTH+1:0][COUNT_BITS-1:0] count_above;
+  logic [DEPTH+1:0][3:1]            short_above;
+  logic [2:0][DEPTH-1:0]            first_place;
+  logic [2:0][DEPTH-1:0]            second_place;
+  logic [DEPTH-1:0]                 first_here;
+  logic [DEPTH-1:0]                 second_here;
+  logic [DEPTH-1:0]                 moved_here;
+
+  always_comb begin
+    count_above = {(2 * COUNT_BITS)'(0), held_count};
+    short_above = {6'(0), held_short};
+    for (int n = 0; n < 3; n++) begin
+      for (int p = 0; p < DEPTH; p++) begin
+        first_place[n][p] = queue_read_valid[0] & (int'(held) - n == p);
+        second_place[n][p] = queue_read_valid[1] & (int'(held) - n + 1 == p);
+      end
+    end
+    first_here = first_place[retire];
+    second_here = second_place[retire];
+    moved_here = ~(first_here | second_here);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < DEPTH; p++) begin
+      held_count[p] <= ({COUNT_BITS{first_here[p]}} & incoming[0]) | ({COUNT_BITS{second_here[p]}} & incoming[1])
+                     | ({COUNT_BITS{moved_here[p]}} & count_above[p + int'(retire)]);
+      held_short[p] <= ({3{first_here[p]}} & incoming_short[0]) | ({3{second_here[p]}} & incoming_short[1])
+                     | ({3{moved_here[p]}} & short_above[p + int'(retire)]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -307,27 +328,78 @@ module tess_scheduler
       reserved <= '0;
       held <= '0;
       held_at_least <= '0;
-      head <= DEPTH'(1);
-      tail <= DEPTH'(1);
-      tail_odd <= 1'b0;
     end else begin
       queue_pop <= pop_next;
-      reserved <= reserved - HELD_BITS'(retire) + HELD_BITS'(pop_next);
+      reserved <= reserved_after[retire];
       held <= held_next;
       for (int c = 1; c <= RECORDS; c++) begin
         held_at_least[c] <= held_next >= HELD_BITS'(c);
       end
-      case (retire)
-        2'd1: head <= {head[DEPTH-2:0], head[DEPTH-1]};
-        2'd2: head <= {head[DEPTH-3:0], head[DEPTH-1:DEPTH-2]};
-        default: head <= head;
-      endcase
-      case (arrivals)
-        2'd1: tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
-        2'd2: tail <= {tail[DEPTH-3:0], tail[DEPTH-1:DEPTH-2]};
-        default: tail <= tail;
-      endcase
-      tail_odd <= tail_odd ^ arrivals[0];
+    end
+  end
+
+  // entries by record
+  // Each record is a queue of the entries of its curves, and its first stage drives the broadcast. A curve
+  // leaves its stage one cycle after the run that retires it, because the lanes read the record in that cycle.
+  // Entries held and in flight never exceed DEPTH, counting the curves retired in the cycle before, so a
+  // record never holds more than STAGES. The stages hold the complement, so that the flip-flops' inverted
+  // outputs drive the broadcast and the next stage without an inverter on every bit.
+  logic [RECORDS-1:0][STAGES-1:0][ENTRY_BITS-1:0] stage_complement;
+  logic [RECORDS-1:0][FILL_BITS-1:0]              stage_fill;
+  logic [RECORDS-1:0]                             stage_pop;
+  logic [RECORDS-1:0]                             stage_push;
+  logic [RECORDS-1:0][ENTRY_BITS-1:0]             stage_incoming;
+  logic [RESIDUE_BITS-1:0]                        tail_residue;
+
+  if (RECORDS == 1) begin : g_single
+    always_comb begin
+      stage_push[0] = queue_read_valid[0];
+      stage_incoming[0] = queue_read_entry0;
+    end
+  end else begin : g_records
+    always_comb begin
+      for (int r = 0; r < RECORDS; r++) begin
+        stage_push[r] = (int'(tail_residue) == r) ? queue_read_valid[0]
+                      : (((int'(tail_residue) + 1) % RECORDS == r) & queue_read_valid[1]);
+        stage_incoming[r] = (int'(tail_residue) == r) ? queue_read_entry0 : queue_read_entry1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RECORDS; r++) begin
+      for (int i = 0; i < STAGES - 1; i++) begin
+        if (stage_pop[r]) begin
+          stage_complement[r][i] <= stage_complement[r][i + 1];
+        end
+      end
+      for (int i = 0; i < STAGES; i++) begin
+        if (stage_push[r] && int'(stage_fill[r]) - int'(stage_pop[r]) == i) begin
+          stage_complement[r][i] <= ~stage_incoming[r];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < RECORDS; r++) begin
+      broadcast[r] = ~stage_complement[r][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_residue <= '0;
+      tail_residue <= '0;
+      stage_fill <= '0;
+      stage_pop <= '0;
+    end else begin
+      head_residue <= RESIDUE_BITS'((int'(head_residue) + int'(retire)) % RECORDS);
+      tail_residue <= RESIDUE_BITS'((int'(tail_residue) + int'(arrivals)) % RECORDS);
+      for (int r = 0; r < RECORDS; r++) begin
+        stage_fill[r] <= stage_fill[r] + FILL_BITS'(stage_push[r]) - FILL_BITS'(stage_pop[r]);
+        stage_pop[r] <= (r - int'(head_residue) + RECORDS) % RECORDS < int'(retire);
+      end
     end
   end
 
@@ -354,6 +426,10 @@ module tess_scheduler
       assert (9'(queue_pop) <= queue_available);
       assert (queue_read_valid != 2'b10);
       assert (int'(held) + int'(arrivals) <= DEPTH);
+      for (int r = 0; r < RECORDS; r++) begin
+        assert (int'(stage_fill[r]) + int'(stage_push[r]) - int'(stage_pop[r]) <= STAGES);
+        assert (!stage_pop[r] || stage_fill[r] != '0);
+      end
       assert (int'(lane_pointer) == int'(position) % LANES);
       for (int x = 0; x < LANES; x++) begin
         if (slot_valid[x]) begin
