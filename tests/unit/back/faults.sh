@@ -70,23 +70,38 @@ fault k_of_next_curve scheduler 3 "FAIL.* k [0-9]+, expected" "+mix=short" \
   tess_scheduler.sv "position_k[x] = COUNT_BITS'(offset);" "position_k[x] = COUNT_BITS'(offset + 1);"
 fault select_of_next_curve scheduler 3 "does not hold curve" "+mix=short" \
   tess_scheduler.sv "position_curve[x] = 2'd1;" "position_curve[x] = 2'd0;"
-fault slot_parity scheduler 3 "does not hold curve" "+mix=ones" \
-  tess_scheduler.sv "incoming[0] = tail_odd ? queue_read_entry1 : queue_read_entry0;" "incoming[0] = queue_read_entry0;"
-fault shallow_prefetch scheduler 3 "run of [0-9] slots with" "+mix=ones" \
-  tess_scheduler.sv "localparam int DEPTH = 2 * LANES + 2;" "localparam int DEPTH = 2 * LANES;"
+fault count_place scheduler 3 "does not hold curve|FAIL.* k [0-9]+, expected" "+mix=short" \
+  tess_scheduler.sv "second_place[n][p] = queue_read_valid[1] & (int'(held) - n + 1 == p);" \
+  "second_place[n][p] = queue_read_valid[1] & (int'(held) - n == p);"
+fault shallow_prefetch scheduler 3 "run of [0-9] slots with" "+mix=p1115" \
+  tess_scheduler.sv "localparam int DEPTH = (LANES == 1) ? 4 : 6;" "localparam int DEPTH = 4;"
+fault record_of_arrival scheduler 3 "does not hold curve" "+mix=short" \
+  tess_scheduler.sv "stage_incoming[r] = (int'(tail_residue) == r) ? queue_read_entry0 : queue_read_entry1;" \
+  "stage_incoming[r] = queue_read_entry0;"
+fault select_by_offset scheduler 3 "does not hold curve" "+mix=short" \
+  tess_scheduler.sv "lane_select[slot_lane[x]] <= 2'(position_residue[x]);" "lane_select[slot_lane[x]] <= position_curve[x];"
+fault extra_record_pop_seen_by_bench scheduler 3 "does not hold curve" "+mix=short" \
+  tess_scheduler.sv "stage_pop[r] <= (r - int'(head_residue) + RECORDS) % RECORDS < int'(retire);" \
+  "stage_pop[r] <= (r - int'(head_residue) + RECORDS) % RECORDS <= int'(retire);" \
+  tess_scheduler.sv "assert (!stage_pop[r] || stage_fill[r] != '0);" ";"
 fault run_with_gap_seen_by_bench scheduler 3 "is not a run from lane" "+mix=random +drain=skewed +curves=1024" \
   tess_scheduler.sv "slot_valid[x] = slot_valid[x] & slot_valid[x - 1];" "slot_valid[x] = slot_valid[x];" \
   tess_scheduler.sv "assert (int'(lane_index[slot_lane[x]]) == ((int'(position) + x) / LANES) % 512);" ";"
 
 # scheduler, checked by its own assertions
 fault pop_past_available scheduler 3 "$scheduler_assertion" "+mix=ones +supply=trickle" \
-  tess_scheduler.sv "space != '0 && queue_available > 9'(queue_pop)" "space != '0 && queue_available >= 9'(queue_pop)"
+  tess_scheduler.sv "space[n] != '0 && queue_available > 9'(queue_pop)" "space[n] != '0 && queue_available >= 9'(queue_pop)"
 fault run_with_gap scheduler 3 "$scheduler_assertion" "+mix=random +drain=skewed +curves=1024" \
   tess_scheduler.sv "slot_valid[x] = slot_valid[x] & slot_valid[x - 1];" "slot_valid[x] = slot_valid[x];"
 fault lane_pointer_skips scheduler 3 "$scheduler_assertion" "+mix=short" \
   tess_scheduler.sv "next_pointer |= POINTER_BITS'((int'(lane_pointer) + x) % LANES);" "next_pointer |= POINTER_BITS'((int'(lane_pointer) + x + 1) % LANES);"
 fault prefetch_overflow scheduler 3 "$scheduler_assertion" "+mix=ones +drain=slow" \
-  tess_scheduler.sv "reserved <= reserved - HELD_BITS'(retire) + HELD_BITS'(pop_next);" "reserved <= reserved - HELD_BITS'(retire);"
+  tess_scheduler.sv "reserved_after[n] = reserved - HELD_BITS'(n) + HELD_BITS'(pop_after[n]);" "reserved_after[n] = reserved - HELD_BITS'(n);"
+fault extra_record_pop scheduler 3 "$scheduler_assertion" "+mix=short" \
+  tess_scheduler.sv "stage_pop[r] <= (r - int'(head_residue) + RECORDS) % RECORDS < int'(retire);" \
+  "stage_pop[r] <= (r - int'(head_residue) + RECORDS) % RECORDS <= int'(retire);"
+fault record_overflow scheduler 3 "$scheduler_assertion" "+mix=ones +drain=slow" \
+  tess_scheduler.sv "localparam int STAGES = (DEPTH + RECORDS - 1) / RECORDS;" "localparam int STAGES = DEPTH / RECORDS - 1;"
 fault queue_second_entry_alone scheduler 3 "$scheduler_assertion" "+mix=ones" \
   tb_scheduler.sv "return_valid[0] <= {queue_pop == 2'd2, queue_pop != 2'd0};" "return_valid[0] <= {queue_pop != 2'd0, queue_pop == 2'd2};"
 
@@ -94,36 +109,38 @@ fault queue_second_entry_alone scheduler 3 "$scheduler_assertion" "+mix=ones" \
 fault bank_of_write drain 3 "holds [0-9a-f]+, expected vertex|read and write of address" "+ready=high" \
   tess_vertex_buffer.sv "bank_write[b] <= write_valid & (written[1:0] == 2'(b));" "bank_write[b] <= write_valid & (written[1:0] == 2'(3 - b));"
 fault read_past_written drain 3 "holds [0-9a-f]+, expected vertex|read and write of address" "+ready=high +write=random" \
-  tess_drain.sv "unread[l][u] = lane_written[l] != read_count[l][u];" "unread[l][u] = lane_written[l] + 10'd1 != read_count[l][u];"
+  tess_drain.sv "unread[l] = lane_written[l] != read_count[l];" "unread[l] = lane_written[l] + 10'd1 != read_count[l];"
 fault bank_of_read drain 3 "holds [0-9a-f]+, expected vertex" "+ready=random" \
-  tess_drain.sv "issue_bank[l][u] <= read_count[l][u][1:0];" "issue_bank[l][u] <= read_count[l][0][1:0];"
-fault signed_bank_offset drain 1 "holds [0-9a-f]+, expected vertex" "+ready=random" \
-  tess_drain.sv "bank_take[l][b] = {1'b0, bank_offset[l][b]} < lane_take[l];" "bank_take[l][b] = 3'(2'(b - int'(read_count[l][0][1:0]))) < lane_take[l];"
+  tess_drain.sv "issue_bank[l] <= read_count[l][1:0];" "issue_bank[l] <= read_count[l][1:0] + 2'd1;"
+fault bank_enabled drain 1 "holds [0-9a-f]+, expected vertex|read and write of address" "+ready=random" \
+  tess_drain.sv "read_enable[l][b] <= lane_take[l] & (read_count[l][1:0] == 2'(b));" "read_enable[l][b] <= lane_take[l] & (read_count[l][1:0] == 2'(3 - b));"
+fault slot_of_lane drain 3 "holds [0-9a-f]+, expected vertex" "+ready=high" \
+  tess_drain.sv "beat[q] = lane_data[(int'(fetch_pointer) + q) % LANES];" "beat[q] = lane_data[(int'(issue_pointer) + q) % LANES];"
 fault no_credit_return drain 3 "vertices received|ends with" "+ready=high" \
-  tess_drain.sv "credit_return <= lane_take;" "credit_return <= '0;"
+  tess_drain.sv "credit_return[l] <= 3'(lane_take[l]);" "credit_return[l] <= '0;"
 fault extra_credit drain 3 "credit [0-9]+ above" "+ready=high" \
-  tess_drain.sv "credit_return <= lane_take;" "credit_return <= lane_take + 3'(|lane_take);"
+  tess_drain.sv "credit_return[l] <= 3'(lane_take[l]);" "credit_return[l] <= 3'(lane_take[l]) + 3'(lane_take[l]);"
 fault beat_replaced_while_stalled drain 3 "changed while stalled" "+ready=random" \
   tess_drain.sv "load = ~vout_valid | vout_ready;" "load = 1'b1;"
 fault mask_not_lowest drain 3 "FAIL.*: mask " "+ready=random +write=random" \
-  tess_drain.sv "issue_mask <= take;" "issue_mask <= {take[0], take[3:1]};" \
+  tess_drain.sv "issue_mask <= take;" "issue_mask <= {take[0], take[SLOTS-1:1]};" \
   tess_drain.sv "assert (!vout_valid || vout_mask inside {4'b0001, 4'b0011, 4'b0111, 4'b1111});" ";"
 fault valid_kept_in_port_reset drain 3 "vout_valid high after an edge in reset" "+ready=bursty" \
   tess_drain.sv "if (rst_port | rst) begin" "if (rst) begin"
 fault stall_event drain 3 "east_stall [01], expected" "+ready=random" \
   tess_drain.sv "east_stall <= vout_valid & ~vout_ready;" "east_stall <= 1'b0;"
-fault vertices_sent drain 3 "vertices_sent [0-9], expected" "+ready=random" \
+fault vertices_sent drain 3 "vertices_sent [0-9], expected" "+ready=random +write=random" \
   tess_drain.sv "3'(vout_mask[0]) + 3'(vout_mask[1])" "3'(vout_mask[0]) + 3'(vout_mask[0])"
-fault skid_too_small drain 3 "latency [0-9]+ cycles from lane output to port, limit" "+ready=high" \
-  tess_drain.sv "localparam int SKID = 4;" "localparam int SKID = 3;"
+fault skid_too_small drain 3 "latency [0-9]+ cycles from lane output to port, limit|a lane held [0-9]+ vertices" "+ready=high" \
+  tess_drain.sv "localparam int SKID = 3;" "localparam int SKID = 2;"
 
 # drain, checked by its own assertions
 fault no_room_check drain 3 "$drain_assertion" "+ready=bursty" \
-  tess_drain.sv "take[q] = take[q] & (committed < 3'(SKID));" "take[q] = take[q];"
+  tess_drain.sv "take[0] = slot_unread[0] & (committed < 2'(SKID));" "take[0] = slot_unread[0];"
 fault skid_count_kept drain 3 "$drain_assertion" "+ready=bursty" \
-  tess_drain.sv "skid_count <= skid_count + 3'(push) - 3'(pop);" "skid_count <= skid_count + 3'(push);"
+  tess_drain.sv "skid_count <= skid_count + 2'(push) - 2'(pop);" "skid_count <= skid_count + 2'(push);"
 fault mask_assertion drain 3 "$drain_assertion" "+ready=random +write=random" \
-  tess_drain.sv "issue_mask <= take;" "issue_mask <= {take[0], take[3:1]};"
+  tess_drain.sv "issue_mask <= take;" "issue_mask <= {take[0], take[SLOTS-1:1]};"
 
 echo "faults: $caught caught, $missed missed"
 test $missed -eq 0

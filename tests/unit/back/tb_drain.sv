@@ -5,8 +5,8 @@ module tb_drain;
 
   localparam int LANE_DELAY = 6;
   localparam int CREDITS = 512;
-  // lane output to the port: bank write, read, bank output, lane register, output register
-  localparam int LATENCY_LIMIT = 5;
+  // lane output to the port: bank write, read, bank output, output register
+  localparam int LATENCY_LIMIT = 4;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
