@@ -38,6 +38,7 @@ module tess_drain
   // selection of up to SLOTS written vertices, vertex q from lane (pointer + q) mod LANES
   logic [LANES-1:0]       unread;
   logic [SLOTS-1:0]       slot_unread;
+  logic                   taking;
   logic [SLOTS-1:0]       take;
   logic [LANES-1:0]       lane_take;
   logic [POINTER_BITS-1:0] next_pointer;
@@ -49,18 +50,18 @@ module tess_drain
     for (int q = 0; q < SLOTS; q++) begin
       slot_unread[q] = unread[(int'(lane_pointer) + q) % LANES];
     end
-    take[0] = slot_unread[0] & (committed < 2'(SKID));
-    for (int q = 1; q < SLOTS; q++) begin
-      take[q] = slot_unread[q] & take[q - 1];
+    taking = committed < 2'(SKID);
+    for (int q = 0; q < SLOTS; q++) begin
+      taking = taking & slot_unread[q];
+      take[q] = taking;
     end
     for (int l = 0; l < LANES; l++) begin
       lane_take[l] = take[(l + LANES - int'(lane_pointer)) % LANES];
     end
-    // a beat of SLOTS = LANES vertices leaves the pointer where it was
     next_pointer = lane_pointer;
-    for (int q = 1; q < SLOTS; q++) begin
-      if (take[q - 1] && !take[q]) begin
-        next_pointer = POINTER_BITS'((int'(lane_pointer) + q) % LANES);
+    for (int q = 0; q < SLOTS; q++) begin
+      if (take[q]) begin
+        next_pointer = POINTER_BITS'((int'(lane_pointer) + q + 1) % LANES);
       end
     end
   end

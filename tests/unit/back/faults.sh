@@ -136,7 +136,10 @@ fault skid_too_small drain 3 "latency [0-9]+ cycles from lane output to port, li
 
 # drain, checked by its own assertions
 fault no_room_check drain 3 "$drain_assertion" "+ready=bursty" \
-  tess_drain.sv "take[0] = slot_unread[0] & (committed < 2'(SKID));" "take[0] = slot_unread[0];"
+  tess_drain.sv "taking = committed < 2'(SKID);" "taking = 1'b1;"
+fault skid_overflow drain 3 "$drain_assertion" "+ready=bursty" \
+  tess_drain.sv "taking = committed < 2'(SKID);" "taking = committed <= 2'(SKID);" \
+  tess_drain.sv "assert (int'(committed) == int'(issue_valid) + int'(fetch_valid) + int'(skid_count));" ";"
 fault skid_count_kept drain 3 "$drain_assertion" "+ready=bursty" \
   tess_drain.sv "skid_count <= skid_count + 2'(push) - 2'(pop);" "skid_count <= skid_count + 2'(push);"
 fault mask_assertion drain 3 "$drain_assertion" "+ready=random +write=random" \
