@@ -320,7 +320,7 @@ The table gives the outcome wherever two requests can meet on one register, memo
      - The scheduler gives a lane a slot only while it holds one of the lane's 512 credits, which count the vertices in the lane's pipeline and buffer. A credit returns when the drain reads the vertex for a beat. Curves then wait in the coefficient queue, the lanes never stall, and no vertex is overwritten before it is read.
      - ``counts``, ``backpressure``, ``ring`` (every vertex compared)
    * - back-pressure on the east port
-     - A beat offered with ``vout_ready`` low stays unchanged (`Ports`_) and is taken on the first rising edge at which ``vout_ready`` is high, and every cycle in between adds one to STALLS. Behind the output register the drain holds up to four more beats and then stops reading the vertex buffers. The back-pressure reaches ``cin_ready`` only through the full buffers above. No vertex is lost, repeated or reordered.
+     - A beat offered with ``vout_ready`` low stays unchanged (`Ports`_) and is taken on the first rising edge at which ``vout_ready`` is high, and every cycle in between adds one to STALLS. Behind the output register the drain holds up to three more beats and then stops reading the vertex buffers. The back-pressure reaches ``cin_ready`` only through the full buffers above. No vertex is lost, repeated or reordered.
      - ``backpressure`` (STALLS compared with the testbench's count), ``counts``, ``ring`` (stalled workload, STALLS compared), and every run (the beat compared on every stalled edge)
    * - curve buffer write and two reads on one bank
      - Records are written in order into bank 0 or 1 by the parity of their index. Each record is read twice, for the segment counter and 25 cycles later for the coefficient unit, and a first read is issued only in cycles of the parity that belongs to its bank, so the two reads of one cycle always use different banks. A bank can take a read and a write in one cycle at different addresses. A record is read at the earliest on the edge after its write, and its entry is written again only after its second read.
@@ -329,7 +329,7 @@ The table gives the outcome wherever two requests can meet on one register, memo
      - Entries are written in order into bank 0 or 1 by the parity of their index, and the scheduler takes one or two consecutive entries a cycle, which lie in different banks. An entry is read at the earliest two edges after its write, and it is written again only after the scheduler has taken it.
      - every run (RTL assertions against a pop beyond the written entries and a write into a full queue)
    * - vertex buffer banks
-     - A lane writes at most one vertex a cycle, into bank j mod 4 of its vertex index j. The drain reads at most four consecutive vertices of one lane a cycle (four at one lane, two at two or three lanes, one at four), which lie in different banks. A bank can take a read and a write in one cycle at different addresses. A vertex is read at the earliest on the edge after its write.
+     - A lane writes at most one vertex a cycle, into bank j mod 4 of its vertex index j. The drain reads at most one vertex of each lane a cycle. A bank can take a read and a write in one cycle at different addresses. A vertex is read at the earliest on the edge after its write.
      - every run (every vertex compared)
 
 The design never reads and writes one memory address on one edge. In that case the simulation model of the memory returns the data held before the write and stops the run with an error.

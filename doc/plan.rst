@@ -133,10 +133,10 @@ unit                        function                                            
 ``tess_segment_counter``    second differences, F arithmetic, count and clamp                20       34,896    6,000
 ``tess_coefficient_unit``   reciprocal of n, coefficients from the second read               count+7  9,623     6,500
 ``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity     3        2,448     1,500
-``tess_scheduler``          prefetch of 2 LANES + 2 entries, runs, broadcast, lane credits   1 + 2    5,548     3,500
+``tess_scheduler``          prefetch of 6 entries (4 at one lane) by record, runs, credits   1 + 2    5,548     3,500
 ``tess_lane``               restore, t, Horner, denominator, SRT divide, endpoint copy       17       35,227    18,500
 ``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index              1        299       600
-``tess_drain``              global order, four-beat skid buffer, east output register        4        5,149     2,200
+``tess_drain``              a vertex of each lane a beat, 3-beat skid buffer, east register  3        5,149     2,200
 ``tess_config``             configuration capture, tolerance reciprocal, counters            n/a      1,376     (ring)
 ``tess_ring_node``          ring registers, commands, handshakes                             n/a      639       2,000
 =========================== ================================================================ ======== ========= ==========
@@ -150,7 +150,7 @@ Each record is read from the curve buffer twice. The first read, for the segment
 Order of slots
 ~~~~~~~~~~~~~~
 
-Vertices are numbered in output order by s, counted modulo LANES x 512. Vertex s is evaluated by lane s mod LANES and stored at that lane's index j = (s div LANES) mod 512, in bank j mod 4 at address (j div 4) mod 128. Each cycle the scheduler issues a contiguous run of up to LANES slots starting at the next s, so every lane receives at most one slot per cycle. A run may start new curves anywhere in it; since every curve has at least two vertices a run spans at most two records at LANES = 2 or 3 and three at LANES = 4, and the scheduler broadcasts that many registered records with each lane's k and record select. The drain reads the vertices s to s + 3, which never need two reads of one bank.
+Vertices are numbered in output order by s, counted modulo LANES x 512. Vertex s is evaluated by lane s mod LANES and stored at that lane's index j = (s div LANES) mod 512, in bank j mod 4 at address (j div 4) mod 128. Each cycle the scheduler issues a contiguous run of up to LANES slots starting at the next s, so every lane receives at most one slot per cycle. A run may start new curves anywhere in it. Since every curve has at least two vertices, a run spans at most two curves at LANES = 2 or 3 and three at LANES = 4, and the scheduler broadcasts that many records (RECORDS) with each lane's k and record select. Curve c travels as record c mod RECORDS. Its entry is broadcast from a register from the cycle of the first slot that uses it through the cycle of its last, so consecutive curves never share a record within a run. The drain reads the vertices s to s + LANES - 1 at most, one from each lane, and sends them as one beat.
 
 Clock gating and resets
 ~~~~~~~~~~~~~~~~~~~~~~~
