@@ -44,7 +44,6 @@ module tess_scheduler
   logic [POINTER_BITS-1:0]          lane_pointer;
   logic [COUNT_BITS-1:0]            head_k;
   logic                             head_fresh;
-  logic [COUNT_BITS-1:0]            head_remaining;
   logic [LANES:1]                   remaining_is;
   logic [LANES-1:0][9:0]            credit;
   logic [LANES-1:0]                 credit_ok;
@@ -78,7 +77,7 @@ module tess_scheduler
 
   // vertices left in the head curve, exact up to LANES
   logic [LANES:1]        head_is;
-  logic [COUNT_BITS-1:0] head_total;
+  logic [COUNT_BITS-1:0] head_left;
 
   always_comb begin
     for (int r = 1; r <= LANES; r++) begin
@@ -90,20 +89,22 @@ module tess_scheduler
         head_is[r] = head_fresh ? (curve_short[0][r - 1] & ~curve_short[0][r - 2]) : remaining_is[r];
       end
     end
-    head_total = head_fresh ? curve_count[0] + COUNT_BITS'(1) : head_remaining;
+    head_left = curve_count[0] + COUNT_BITS'(1) - head_k;
   end
 
-  // curve, k and vertices left at each position of the run
+  // curve and k at each position of the run, and whether r vertices of the curve are left there
   logic [LANES:0][1:0]            position_curve;
   logic [LANES:0][COUNT_BITS-1:0] position_k;
-  logic [LANES:0][COUNT_BITS-1:0] position_remaining;
+  logic [LANES:0][LANES:1]        position_left_is;
 
   // a curve of count n has n + 1 vertices, so the second curve ends before offset d when n <= d - 1
   always_comb begin
     for (int x = 0; x <= LANES; x++) begin
       position_curve[x] = 2'd0;
       position_k[x] = head_k + COUNT_BITS'(x);
-      position_remaining[x] = head_total - COUNT_BITS'(x);
+      for (int left = 1; left <= LANES; left++) begin
+        position_left_is[x][left] = head_left == COUNT_BITS'(left + x);
+      end
       for (int r = 1; r <= x; r++) begin
         int offset;
         offset = x - r;
@@ -111,15 +112,21 @@ module tess_scheduler
           if (offset < 2 || !curve_short[1][(offset > 1) ? offset - 1 : 1]) begin
             position_curve[x] = 2'd1;
             position_k[x] = COUNT_BITS'(offset);
-            position_remaining[x] = curve_count[1] + COUNT_BITS'(1) - COUNT_BITS'(offset);
+            for (int left = 1; left <= LANES; left++) begin
+              position_left_is[x][left] = curve_count[1] == COUNT_BITS'(left + offset - 1);
+            end
           end else if (curve_short[1][1]) begin
             position_curve[x] = 2'd2;
             position_k[x] = COUNT_BITS'(offset - 2);
-            position_remaining[x] = curve_count[2] + COUNT_BITS'(1) - COUNT_BITS'(offset - 2);
+            for (int left = 1; left <= LANES; left++) begin
+              position_left_is[x][left] = curve_count[2] == COUNT_BITS'(left + offset - 3);
+            end
           end else begin
             position_curve[x] = 2'd2;
             position_k[x] = COUNT_BITS'(offset - 3);
-            position_remaining[x] = curve_count[2] + COUNT_BITS'(1) - COUNT_BITS'(offset - 3);
+            for (int left = 1; left <= LANES; left++) begin
+              position_left_is[x][left] = curve_count[2] == COUNT_BITS'(left + offset - 4);
+            end
           end
         end
       end
@@ -156,16 +163,13 @@ module tess_scheduler
   // state after the run
   logic [1:0]                  retire;
   logic [COUNT_BITS-1:0]       next_k;
-  logic [COUNT_BITS-1:0]       next_remaining;
   logic [LANES:1]              next_remaining_is;
   logic [POINTER_BITS-1:0]     next_pointer;
   logic [LENGTH_BITS-1:0]      run_length;
 
-  // the vertices left are compared at every position, ahead of the end of the run
   always_comb begin
     retire = '0;
     next_k = '0;
-    next_remaining = '0;
     next_remaining_is = '0;
     next_pointer = '0;
     run_length = '0;
@@ -173,12 +177,9 @@ module tess_scheduler
       if (run_end[x]) begin
         retire |= position_curve[x];
         next_k |= position_k[x];
-        next_remaining |= position_remaining[x];
         next_pointer |= POINTER_BITS'((int'(lane_pointer) + x) % LANES);
         run_length |= LENGTH_BITS'(x);
-        for (int r = 1; r <= LANES; r++) begin
-          next_remaining_is[r] |= position_remaining[x] == COUNT_BITS'(r);
-        end
+        next_remaining_is |= position_left_is[x];
       end
     end
   end
@@ -235,10 +236,6 @@ module tess_scheduler
         remaining_is[r] <= next_remaining_is[r];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    head_remaining <= next_remaining;
   end
 
   // lane credits
