@@ -35,6 +35,7 @@ run               cells    registers  change
 ``unit-sched-3``  7,302    2,132      stages hold the complement
 ``unit-sched-4``  7,412    2,119      counts in an ordered queue, pop and compares prepared for each run outcome
 ``unit-sched-5``  5,293    1,453      depth 4 (trial, rejected)
+``unit-sched-6``  7,155    2,108      vertices left from the count and k, compared with constants
 ================= ======== ========== ==========================================================================
 
 ``unit-sched-2``. A run spans at most RECORDS consecutive curves, so curve c can travel as record c mod RECORDS. Each record is a short queue of its curves' entries whose first stage is the broadcast itself, and a curve leaves it one cycle after the run that retires it, when the lanes have read it. The broadcast register and the window select are gone. The entries held and in flight never exceed the depth, counting the curves retired in the cycle before, so a record needs depth / RECORDS stages (three at three lanes). The depth went from 2 LANES + 2 to 6. An entry popped when a curve retires can first be used five cycles later (the registered pop, the queue's three cycles and the write), and the 1, 1, 1, 5 mix at three lanes retires 1, 2, 0 and 1 curves in the four cycles of its pattern while it first uses 2, 1, 1 and 0, which six entries just cover.
@@ -45,20 +46,22 @@ run               cells    registers  change
 
 ``unit-sched-5`` (depth 4, two stages a record) meets the budget but not the rate. In the testbench at three lanes the workload gave 0.9965 vertices per lane-cycle and the 1-1-5 section 0.8658, both under the goal of 0.999, so depth 6 stays.
 
-What limits it. Six entries of 320 bits are 1,920 flip-flops, and each stored bit needs its flip-flop and a select among hold, the next stage and the arriving entry (two cells in the first two stages of a record, one in the last), plus a select between the two queue outputs at each record's input. That is about 5,760 cells, and counts, runs, credits and lane outputs take about 1,650. The budget would need a depth of 4 or fewer bits stored an entry. ``unit-sched-4`` is the final form and misses the budget by 912 cells (14%), after three attempts at the area (``unit-sched-2``, ``-3`` and ``-5``).
+``unit-sched-6``. The register of the vertices left in the head curve and its subtractions at every position are gone. The head's vertices left are its count plus one less its k, formed from registers, and whether r vertices are left at a position is a compare of a count with a constant, off the path of the run.
 
-Final form (commit 19b2553), by lane count. The start is today's RTL at the same settings.
+What limits it. Six entries of 320 bits are 1,920 flip-flops, and each stored bit needs its flip-flop and a select among hold, the next stage and the arriving entry (two cells in the first two stages of a record, one in the last), plus a select between the two queue outputs at each record's input. That is about 5,800 cells, and counts, runs, credits and lane outputs take about 1,350. The split comes from a synthesis of ``unit-sched-4`` with entries cut to 124 bits in a copy of the package (3,846 cells, so about 3.0 cells a stored bit and 1,590 for the rest), less the 257 cells that ``unit-sched-6`` removed. The budget would need a depth of 4 or fewer bits stored an entry. ``unit-sched-6`` is the final form and misses the budget by 655 cells (10%), after the attempts at the area above (``unit-sched-2``, ``-3``, ``-5`` and ``-6``).
+
+Final form, by lane count. The start is today's RTL at the same settings.
 
 ========= ========= ========= ===============
 LANES     start     final     run
 ========= ========= ========= ===============
-1         6,581     4,157     ``unit-sched-4``
-2         10,997    6,917     ``unit-sched-4``
-3         14,687    7,412     ``unit-sched-4``
-4         20,540    7,915     ``unit-sched-4``
+1         6,581     4,105     ``unit-sched-6``
+2         10,997    6,778     ``unit-sched-6``
+3         14,687    7,155     ``unit-sched-6``
+4         20,540    7,586     ``unit-sched-6``
 ========= ========= ========= ===============
 
-Depth stays 1 + 2: an entry written on one edge can be in a run in the next cycle and reaches the lanes on the edge after. At three lanes with the unit clock the final netlist has 7,464 cells, and synthesis's estimate with wires and buffers meets the clock with 3 ps left; the worst path runs from the count queue through the run to ``remaining_is``. With a clock of 620 ps it is still met (7,473 cells), so each stage has about 70 ps of margin by that estimate. The netlist's own report, without the buffers that layout adds, gives -51.8 ps on the select of the 320 stage bits from the queue's read valid; release 1.0's RTL gave -25.1 ps there on the run logic. No broadcast register was added: the broadcast comes from flip-flops as before, and its wire to the lane bands is not in these figures.
+Depth stays 1 + 2: an entry written on one edge can be in a run in the next cycle and reaches the lanes on the edge after. At three lanes with the unit clock the final netlist has 7,169 cells, and synthesis's estimate with wires and buffers meets the clock with 3 ps left. With a clock of 620 ps it is still met (7,174 cells, worst path from the lane pointer through the run to a credit), so each stage has about 70 ps of margin by that estimate. The netlist's own report, without the buffers that layout adds, gives -35.3 ps on the run's nets of 39 and 68 loads; release 1.0's RTL gave -25.1 ps on the run logic in the same kind of report. No broadcast register was added: the broadcast comes from flip-flops as before, and its wire to the lane bands is not in these figures.
 
 The prefetch is sized for the count sections, not for every run of short curves from a full queue. In the unit test at three lanes and a queue latency of 3, count-1 curves from a full queue give 0.779 vertices per lane-cycle (2.3 vertices a cycle, above the 2 that the west port supplies), and the mix of counts 1 to 6 gives 0.998, with full runs in 347 of its 348 cycles with 16 or more curves waiting. At four lanes the 1, 1, 5 and 1, 1, 1, 5 mixes from a full queue give 0.835 and 0.821 (3.3 vertices a cycle each). The unit test therefore requires full runs only where the depth is sized for them: every mix at one and two lanes, the 1, 1, 5, 1, 1, 1, 5 and long mixes at three and the long mix at four. It prints the others.
 
@@ -94,7 +97,7 @@ LANES     start     final     run
 
 Depth went from 4 to 3 stages (bank read, bank output, output register), and a vertex leaves the east port 4 cycles after the lane writes it (5 before), as the unit test's limit now checks. The beat is now formed from the register files' outputs in the cycle they arrive. With the unit clock the final netlist has 3,727 cells and the estimate meets the clock with 2 ps left, at 620 ps with 6 ps left (3,864 cells), and with 280 ps of input delay on the bank outputs (the register file's 218 ps access time and wire) with 10 ps left. The worst path in all three runs goes from ``vout_ready`` to the skid buffer's pointers and write select, as in release 1.0. The netlist's own reports, without the buffers that layout adds to that fanout of about 390 bits, range from -34 to -81 ps over these runs.
 
-Scheduler and drain together come to 11,154 cells at three lanes, against 11,000 in the two budgets. Neither unit needed the extra broadcast or drain register that the plan allows at three lanes: the broadcast still leaves from flip-flops, and the drain's figures above include the register files' access time.
+Scheduler and drain together come to 10,897 cells at three lanes, against 11,000 in the two budgets. Neither unit needed the extra broadcast or drain register that the plan allows at three lanes: the broadcast still leaves from flip-flops, and the drain's figures above include the register files' access time.
 
 Testbench
 ~~~~~~~~~
