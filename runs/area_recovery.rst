@@ -38,7 +38,7 @@ run               cells    registers  change
 ``unit-sched-6``  7,155    2,108      vertices left from the count and k, compared with constants
 ================= ======== ========== ==========================================================================
 
-``unit-sched-2``. A run spans at most RECORDS consecutive curves, so curve c can travel as record c mod RECORDS. Each record is a short queue of its curves' entries whose first stage is the broadcast itself, and a curve leaves it one cycle after the run that retires it, when the lanes have read it. The broadcast register and the window select are gone. The entries held and in flight never exceed the depth, counting the curves retired in the cycle before, so a record needs depth / RECORDS stages (three at three lanes). The depth went from 2 LANES + 2 to 6. An entry popped when a curve retires can first be used five cycles later (the registered pop, the queue's three cycles and the write), and the 1, 1, 1, 5 mix at three lanes retires 1, 2, 0 and 1 curves in the four cycles of its pattern while it first uses 2, 1, 1 and 0, which six entries just cover.
+``unit-sched-2``. A run spans at most RECORDS consecutive curves, so curve c can travel as record c mod RECORDS. Each record is a short queue of its curves' entries whose first stage is the broadcast itself, and a curve leaves it one cycle after the run that retires it, when the lanes have read it. The broadcast register and the window select are gone. The entries held and in flight never exceed the depth, counting the curves retired in the cycle before, so a record needs depth / RECORDS stages (three at three lanes). The depth went from 2 LANES + 2 to 6 at two to four lanes, and stays 4 at one lane. An entry popped when a curve retires can first be used five cycles later (the registered pop, the queue's three cycles and the write), and the 1, 1, 1, 5 mix at three lanes retires 1, 2, 0 and 1 curves in the four cycles of its pattern while it first uses 2, 1, 1 and 0, which six entries just cover.
 
 ``unit-sched-3``. The stages store the complement of the entry. The flip-flops' inverted outputs then drive the broadcast and the next stage directly, which removed about 1,900 inverters.
 
@@ -102,7 +102,7 @@ Scheduler and drain together come to 10,897 cells at three lanes, against 11,000
 Testbench
 ~~~~~~~~~
 
-The locked testbench was run with ``tb/run.sh --lanes N`` on the final RTL.
+The locked testbench was run with ``tb/run.sh --lanes N`` on the RTL of commit df12d84.
 
 ============== ===== ============ ========== ========== ======== ========================= =======
 run            LANES runs passed  workload   1-1-5      1-1-1-5  count 1                   latency
@@ -115,7 +115,7 @@ run            LANES runs passed  workload   1-1-5      1-1-1-5  count 1        
 
 The latency column is the largest ``first_vertex_cycles`` of the runs, 63 before at every count, one cycle less for the drain's shorter pipeline. The count-1 section now reads 1.0000 at two and three lanes (2.0000 and 1.3333 before), because the drain sends LANES vertices a cycle while the vertex buffers empty.
 
-At three lanes ``ring`` with seed 1 fails: no vertex leaves during the late snapshot commands. The east port's ready follows random phases in that step, and a copy of the testbench with prints added (outside the repository) showed a phase of 0% ready from cycle 7,309 for 266 cycles, which covers the whole window up to the failure at cycle 7,482, with every curve already accepted. No design can send a vertex there. The same run on today's RTL passes with seed 1 and fails with seeds 2 and 4 of seeds 1 to 13 and 17 to 20; the new RTL fails with seeds 1, 4, 18 and 20. The miss stands open. The new lane pipeline will move this timing again.
+At three lanes ``ring`` with seed 1 fails: no vertex leaves during the late snapshot commands. The east port's ready follows random phases in that step, and a copy of the testbench with prints added (outside the repository) showed a phase of 0% ready from cycle 7,309 for 266 cycles, which covers the whole window up to the failure at cycle 7,482, with every curve already accepted. No design can send a vertex there. The same run on today's RTL passes with seed 1 and fails with seeds 2 and 4 of seeds 1 to 13 and 17 to 20; the new RTL fails with seeds 1, 4, 18 and 20. The miss stands open. Any change of the lanes' depth moves this timing again.
 
 The unit tests (``make -C tests/unit/back all``) pass at LANES 1 to 4 and queue latencies 2 and 3: 96 scheduler runs and 28 drain runs. ``make -C tests/unit/back faults`` catches all 33 faults, among them one for each assertion added here (a record stage overfilled, a record popped while empty, the drain's count of committed beats, a push into a full skid buffer). The scheduler reads only the count field of an entry: its two entry inputs meet the count slices and the copy into the record stages and nothing else, and the unit test's entries carry random bits outside the count.
 
