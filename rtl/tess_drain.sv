@@ -185,7 +185,7 @@ module tess_drain
 
   assign east_data = ~east_complement;
 
-  // slots past LANES are never valid, so they repeat the register of slot 0
+  // slots past LANES are never valid and repeat the registers of the lower slots
   for (genvar q = 0; q < 4; q++) begin : g_east_slot
     assign vout_data[64*q +: 64] = east_data[64*(q % SLOTS) +: 64];
   end

@@ -77,12 +77,12 @@ run               cells    registers  change
 ================= ======== ========== ==========================================================================
 ``unit-drain-1``  6,672    1,911      none (start, commit c679505)
 ``unit-drain-2``  4,569    956        one vertex of each lane a beat, no lane data register, three-beat skid buffer
-``unit-drain-3``  4,498    892        slots past LANES repeat slot 0's register
+``unit-drain-3``  4,498    892        slots past LANES repeat the lower slots' registers
 ``unit-drain-4``  3,722    892        skid buffer and output register hold the complement
 ``unit-drain-5``  3,742    892        read counts and lane pointer without an adder in the path
 ================= ======== ========== ==========================================================================
 
-``unit-drain-2``. A beat now takes at most one vertex from each lane, the lanes' own rate, so each lane reads one bank a cycle from one address register, and a beat has LANES slots. The lane data register is gone and the beat is rotated into place from the bank outputs, which leaves two beats in flight and a skid buffer of three beats of LANES vertices (four of four before). The global order is a run of lanes from the pointer, as in the scheduler. ``unit-drain-3`` drives the unused slots of the port from slot 0's register, which the interface allows since their values are undefined, and ``unit-drain-4`` stores the complement in the skid buffer and the output register, which removed the inverter behind each of their flip-flops. ``unit-drain-5`` moved the increment of the read count and the pointer's adder out of the path after the selection, for timing.
+``unit-drain-2``. A beat now takes at most one vertex from each lane, the lanes' own rate, so each lane reads one bank a cycle from one address register, and a beat has LANES slots. The lane data register is gone and the beat is rotated into place from the bank outputs, which leaves two beats in flight and a skid buffer of three beats of LANES vertices (four of four before). The global order is a run of lanes from the pointer, as in the scheduler. ``unit-drain-3`` drives the unused slots of the port from the registers of the lower slots, which the interface allows since their values are undefined, and ``unit-drain-4`` stores the complement in the skid buffer and the output register, which removed the inverter behind each of their flip-flops. ``unit-drain-5`` moved the increment of the read count and the pointer's adder out of the path after the selection, for timing.
 
 What limits it. The skid buffer and output register hold 780 bits at three lanes, each with its write or output select. The budget is met with 758 cells to spare.
 
