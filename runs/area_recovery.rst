@@ -97,7 +97,7 @@ LANES     start     final     run
 
 Depth went from 4 to 3 stages (bank read, bank output, output register), and a vertex leaves the east port 4 cycles after the lane writes it (5 before), as the unit test's limit now checks. The beat is now formed from the register files' outputs in the cycle they arrive. With the unit clock the final netlist has 3,727 cells and the estimate meets the clock with 2 ps left, at 620 ps with 6 ps left (3,864 cells), and with 280 ps of input delay on the bank outputs (the register file's 218 ps access time and wire) with 10 ps left. The worst path in all three runs goes from ``vout_ready`` to the skid buffer's pointers and write select, as in release 1.0. The netlist's own reports, without the buffers that layout adds to that fanout of about 390 bits, range from -34 to -81 ps over these runs.
 
-Scheduler and drain together come to 10,897 cells at three lanes, against 11,000 in the two budgets. Neither unit needed the extra broadcast or drain register that the plan allows at three lanes: the broadcast still leaves from flip-flops, and the drain's figures above include the register files' access time.
+Scheduler and drain together come to 10,897 cells at three lanes, against 11,000 in the two budgets. In a synthesis of the whole block at LANES = 3 with the block's constraints (run ``syn-sd-2``, commit a5f53e3's RTL, 171,479 cells) the units' own counts are 7,242 for the scheduler and 3,630 for the drain, against 12,443 and 6,828 on commit c679505 (run ``syn-sd-1``, 181,001 cells). Neither unit needed the extra broadcast or drain register that the plan allows at three lanes: the broadcast still leaves from flip-flops, and the drain's figures above include the register files' access time.
 
 Testbench
 ~~~~~~~~~
