@@ -97,6 +97,9 @@ module tess_segment_counter (
   end
 
   // configuration, kind and weight, carried along; bit group k is aligned with stage k + 1
+  //
+  // each hop stores the complement of the group before it, so that it is fed by the flip-flop's
+  // inverted output with no inverter between. Even groups hold the complement and odd groups the value
   logic [14*11-1:0] clamp_line;
   logic [13:0]      force_line;
   logic [10:0]      conic_line;
@@ -104,11 +107,11 @@ module tess_segment_counter (
   logic [8*16-1:0]  weight_line;
 
   always_ff @(posedge gated_clk) begin
-    clamp_line <= {clamp_line[13*11-1:0], s0_clamp};
-    force_line <= {force_line[12:0], s0_tol_zero | (s0_conic & (s0_w == '0))};
-    conic_line <= {conic_line[9:0], s0_conic};
-    itol_line <= {itol_line[7*24-1:0], s0_itol};
-    weight_line <= {weight_line[7*16-1:0], s0_w};
+    clamp_line <= ~{clamp_line[13*11-1:0], s0_clamp};
+    force_line <= ~{force_line[12:0], s0_tol_zero | (s0_conic & (s0_w == '0))};
+    conic_line <= ~{conic_line[9:0], s0_conic};
+    itol_line <= ~{itol_line[7*24-1:0], s0_itol};
+    weight_line <= ~{weight_line[7*16-1:0], s0_w};
   end
 
   // stage 1: lane values and the weight products
@@ -436,7 +439,7 @@ module tess_segment_counter (
   logic signed [8:0] s6_dp_half;
 
   always_ff @(posedge gated_clk) begin
-    s6_dp_zero <= dp_in_zero | ~conic_line[4];
+    s6_dp_zero <= dp_in_zero | conic_line[4];
     s6_dp_base <= dp_base;
     s6_dp_slope <= dp_slope;
     s6_dp_offset <= dp_root_in[16] ? dp_root_in[10:0] : {1'b0, dp_root_in[9:0]};
@@ -532,7 +535,7 @@ module tess_segment_counter (
   logic [15:0] weight_distance;
   logic [3:0]  distance_lead;
 
-  assign weight_now = weight_line[6*16 +: 16];
+  assign weight_now = ~weight_line[6*16 +: 16];
   assign weight_distance = (weight_now[15:14] != 2'b00) ? weight_now - 16'd16384 : 16'd16384 - weight_now;
 
   always_comb begin
@@ -554,7 +557,7 @@ module tess_segment_counter (
     s8_c_mantissa <= c_mantissa;
     s8_c_exponent <= s7_difference_exponent + 10'(c_shift) + 10'(c_carry);
     s8_c_zero <= s7_difference_zero | c_zero | s7_difference[34];
-    if (conic_line[6]) begin
+    if (~conic_line[6]) begin
       s8_weight_term <= weight_distance << (4'd15 - distance_lead);
       s8_weight_exponent <= -10'sd28 + 10'(distance_lead);
     end else begin
