@@ -303,13 +303,13 @@ module tess_segment_counter (
 
   logic [89:0]       s3_span_sum;
   logic signed [6:0] s3_span_exponent;
-  logic [83:0]       s3_dp;
+  logic [83:0]       s3_dp_n;
   logic signed [6:0] s3_dp_shift;
 
   always_ff @(posedge gated_clk) begin
     s3_span_sum <= span_sum;
     s3_span_exponent <= 7'(s2_span_shift <<< 1) - signed'({5'b0, conic_line[1], 1'b0});
-    s3_dp <= s2_dp;
+    s3_dp_n <= ~s2_dp;
     s3_dp_shift <= signed'({1'b0, dp_length}) - 7'sd12;
   end
 
@@ -364,7 +364,7 @@ module tess_segment_counter (
       logic [41:0] value;
       logic [41:0] ones;
       logic [41:0] dropped;
-      value = s3_dp[42*axis +: 42];
+      value = ~s3_dp_n[42*axis +: 42];
       ones = value ^ {42{value[41]}};
       if (s3_dp_shift >= 0) begin
         dropped = value & ~(42'h3ffffffffff << s3_dp_shift[4:0]);
@@ -379,23 +379,27 @@ module tess_segment_counter (
   logic [16:0]       s4_span_root_in;
   logic signed [8:0] s4_span_half;
   logic [25:0]       s4_dp_part;
-  logic signed [6:0] s4_dp_shift;
+  logic signed [6:0] s4_dp_shift_n;
 
   always_ff @(posedge gated_clk) begin
     s4_span_zero <= span_in_zero;
     s4_span_root_in <= root_input(span_in_mantissa, span_in_exponent[0], span_in_carry);
     s4_span_half <= 9'(span_in_exponent >>> 1) + 9'(span_in_exponent[0] & span_in_carry);
     s4_dp_part <= dp_part;
-    s4_dp_shift <= s3_dp_shift;
+    s4_dp_shift_n <= ~s3_dp_shift;
   end
 
   // stage 5: dp squared
+  logic signed [6:0] dp_shift;
+
+  assign dp_shift = ~s4_dp_shift_n;
+
   logic [25:0]       s5_dp_square;
   logic signed [7:0] s5_dp_exponent;
 
   always_ff @(posedge gated_clk) begin
     s5_dp_square <= 26'(s4_dp_part[12:0]) * 26'(s4_dp_part[12:0]) + 26'(s4_dp_part[25:13]) * 26'(s4_dp_part[25:13]);
-    s5_dp_exponent <= 8'(s4_dp_shift <<< 1) - 8'sd28;
+    s5_dp_exponent <= 8'(dp_shift <<< 1) - 8'sd28;
   end
 
   // stage 6: dp root input, a non-zero square of 12-bit parts lying in [2^22, 2^25]
@@ -447,16 +451,16 @@ module tess_segment_counter (
   end
 
   // stage 7: dp slope times offset
-  logic [16:0]       s7_dp_base;
+  logic [16:0]       s7_dp_base_n;
   logic [22:0]       s7_dp_rise;
-  logic signed [8:0] s7_dp_half;
-  logic              s7_dp_zero;
+  logic signed [8:0] s7_dp_half_n;
+  logic              s7_dp_zero_n;
 
   always_ff @(posedge gated_clk) begin
-    s7_dp_base <= s6_dp_base;
+    s7_dp_base_n <= ~s6_dp_base;
     s7_dp_rise <= 23'(s6_dp_slope) * 23'(s6_dp_offset);
-    s7_dp_half <= s6_dp_half;
-    s7_dp_zero <= s6_dp_zero;
+    s7_dp_half_n <= ~s6_dp_half;
+    s7_dp_zero_n <= ~s6_dp_zero;
   end
 
   // stage 8: dp root, the rise rounded up
@@ -465,9 +469,9 @@ module tess_segment_counter (
   logic              dp_root_zero;
 
   always_ff @(posedge gated_clk) begin
-    dp_root <= s7_dp_base + 17'(s7_dp_rise[22:12]) + 17'(|s7_dp_rise[11:0]);
-    dp_root_half <= s7_dp_half;
-    dp_root_zero <= s7_dp_zero;
+    dp_root <= ~s7_dp_base_n + 17'(s7_dp_rise[22:12]) + 17'(|s7_dp_rise[11:0]);
+    dp_root_half <= ~s7_dp_half_n;
+    dp_root_zero <= ~s7_dp_zero_n;
   end
 
   // root of the span in stages 5 and 6
@@ -790,20 +794,21 @@ module tess_segment_counter (
   end
 
   // stage 14: slope times offset
-  logic [16:0]       s14_y_base;
+  logic [16:0]       s14_y_base_n;
   logic [22:0]       s14_y_rise;
-  logic signed [8:0] s14_y_half;
-  logic              s14_y_zero;
+  logic signed [8:0] s14_y_half_n;
+  logic              s14_y_zero_n;
 
   always_ff @(posedge gated_clk) begin
-    s14_y_base <= s13_y_base;
+    s14_y_base_n <= ~s13_y_base;
     s14_y_rise <= 23'(s13_y_slope) * 23'(s13_y_offset);
-    s14_y_half <= s13_y_half;
-    s14_y_zero <= s13_y_zero;
+    s14_y_half_n <= ~s13_y_half;
+    s14_y_zero_n <= ~s13_y_zero;
   end
 
   // stage 15: y = T 2^(half - 8) rounded up to the count, then the clamp
   logic [16:0] y_root;
+  logic signed [8:0] y_half;
   logic [8:0]  y_drop;
   logic [16:0] y_whole;
   logic        y_sticky;
@@ -811,9 +816,10 @@ module tess_segment_counter (
   logic        y_large;
   logic [10:0] clamp_now;
 
-  assign y_root = s14_y_base + 17'(s14_y_rise[22:12]) + 17'(|s14_y_rise[11:0]);
-  assign y_drop = 9'(9'sd8 - s14_y_half);
-  assign y_large = s14_y_half >= 9'sd8;
+  assign y_root = ~s14_y_base_n + 17'(s14_y_rise[22:12]) + 17'(|s14_y_rise[11:0]);
+  assign y_half = ~s14_y_half_n;
+  assign y_drop = 9'(9'sd8 - y_half);
+  assign y_large = y_half >= 9'sd8;
   assign clamp_now = clamp_line[13*11 +: 11];
 
   // from a drop of 18 up y is below 1
@@ -831,7 +837,7 @@ module tess_segment_counter (
   always_ff @(posedge gated_clk) begin
     if (force_line[13]) begin
       out_count <= clamp_now;
-    end else if (s14_y_zero) begin
+    end else if (~s14_y_zero_n) begin
       out_count <= 11'd1;
     end else if (y_large | (y_ceiling > 17'(clamp_now))) begin
       out_count <= clamp_now;
