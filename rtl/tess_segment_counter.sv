@@ -190,15 +190,15 @@ module tess_segment_counter (
 
   logic [155:0] s1_lane_value;
   logic [49:0]  s1_ends_sum;
-  logic [143:0] s1_weight_part;
+  logic [143:0] s1_weight_part_n;
   logic [15:0]  s1_w;
 
   always_ff @(posedge gated_clk) begin
     s1_lane_value <= lane_value;
     s1_ends_sum <= ends_sum;
     for (int i = 0; i < 3; i++) begin
-      s1_weight_part[24*i +: 24] <= 24'(s0_w) * 24'(middle_x[8*i +: 8]);
-      s1_weight_part[72+24*i +: 24] <= 24'(s0_w) * 24'(middle_y[8*i +: 8]);
+      s1_weight_part_n[24*i +: 24] <= ~(24'(s0_w) * 24'(middle_x[8*i +: 8]));
+      s1_weight_part_n[72+24*i +: 24] <= ~(24'(s0_w) * 24'(middle_y[8*i +: 8]));
     end
     s1_w <= s0_w;
   end
@@ -249,12 +249,17 @@ module tess_segment_counter (
   logic [83:0] dp;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_dp
+    logic [23:0] part_high;
+    logic [23:0] part_middle;
+    logic [23:0] part_low;
     logic [41:0] ends;
     logic [41:0] weighted;
 
+    assign part_high = ~s1_weight_part_n[72*axis+48 +: 24];
+    assign part_middle = ~s1_weight_part_n[72*axis+24 +: 24];
+    assign part_low = ~s1_weight_part_n[72*axis +: 24];
     assign ends = 42'(signed'(s1_ends_sum[25*axis +: 25])) << 14;
-    assign weighted = (42'(s1_weight_part[72*axis+48 +: 24]) << 17) + (42'(s1_weight_part[72*axis+24 +: 24]) << 9)
-                    + (42'(s1_weight_part[72*axis +: 24]) << 1);
+    assign weighted = (42'(part_high) << 17) + (42'(part_middle) << 9) + (42'(part_low) << 1);
     assign dp[42*axis +: 42] = ends + (42'(s1_w) << 24) - weighted;
   end
 
@@ -834,16 +839,20 @@ module tess_segment_counter (
     y_ceiling = y_whole + 17'(y_sticky);
   end
 
+  logic [10:0] out_count_n;
+
   always_ff @(posedge gated_clk) begin
     if (force_line[13]) begin
-      out_count <= clamp_now;
+      out_count_n <= ~clamp_now;
     end else if (~s14_y_zero_n) begin
-      out_count <= 11'd1;
+      out_count_n <= ~11'd1;
     end else if (y_large | (y_ceiling > 17'(clamp_now))) begin
-      out_count <= clamp_now;
+      out_count_n <= ~clamp_now;
     end else begin
-      out_count <= 11'(y_ceiling);
+      out_count_n <= ~11'(y_ceiling);
     end
   end
+
+  assign out_count = ~out_count_n;
 
 endmodule
