@@ -20,21 +20,21 @@ module tess_segment_root (
 
   logic [16:0]       line_base;
   logic [22:0]       line_rise;
-  logic signed [8:0] line_half;
-  logic              line_zero;
+  logic signed [8:0] line_half_n;
+  logic              line_zero_n;
 
   always_ff @(posedge clk) begin
     line_base <= base;
     line_rise <= slope * (root_in[16] ? root_in[10:0] : {1'b0, root_in[9:0]});
-    line_half <= half_in;
-    line_zero <= zero_in;
+    line_half_n <= ~half_in;
+    line_zero_n <= ~zero_in;
   end
 
   // the rise is rounded up
   always_ff @(posedge clk) begin
     root <= line_base + 17'(line_rise[22:12]) + 17'(|line_rise[11:0]);
-    half <= line_half;
-    zero <= line_zero;
+    half <= ~line_half_n;
+    zero <= ~line_zero_n;
   end
 
 endmodule
