@@ -67,7 +67,7 @@ module tess_segment_counter (
   // only selects the two outer points and subtracts
   logic [191:0] s0_points;
   logic [15:0]  s0_w;
-  logic         s0_conic;
+  logic         s0_cubic;
   logic         s0_tol_zero;
   logic [23:0]  s0_itol;
   logic [10:0]  s0_clamp;
@@ -90,7 +90,7 @@ module tess_segment_counter (
     s0_below <= record_below;
     s0_points <= in_record[191:0];
     s0_w <= in_record[REC_W_LSB +: 16];
-    s0_conic <= in_record[REC_KIND];
+    s0_cubic <= ~in_record[REC_KIND];
     s0_tol_zero <= cfg_tol_zero;
     s0_itol <= cfg_itol;
     s0_clamp <= cfg_clamp;
@@ -108,8 +108,8 @@ module tess_segment_counter (
 
   always_ff @(posedge gated_clk) begin
     clamp_line <= ~{clamp_line[13*11-1:0], s0_clamp};
-    force_line <= ~{force_line[12:0], s0_tol_zero | (s0_conic & (s0_w == '0))};
-    conic_line <= ~{conic_line[9:0], s0_conic};
+    force_line <= ~{force_line[12:0], s0_tol_zero | (~s0_cubic & (s0_w == '0))};
+    conic_line <= ~{conic_line[9:0], ~s0_cubic};
     itol_line <= ~{itol_line[7*24-1:0], s0_itol};
     weight_line <= ~{weight_line[7*16-1:0], s0_w};
   end
@@ -169,16 +169,16 @@ module tess_segment_counter (
     logic signed [23:0] second0;
     logic signed [23:0] second1;
 
-    assign centre0 = s0_conic ? signed'({point0, carry}) : signed'({point1, 1'b0});
-    assign centre1 = s0_conic ? signed'({point1, carry}) : signed'({point2, 1'b0});
-    assign first0 = s0_conic ? outer_a : point0;
-    assign first1 = s0_conic ? outer_a : point1;
-    assign second0 = s0_conic ? outer_b : point2;
-    assign second1 = s0_conic ? outer_b : point3;
+    assign centre0 = s0_cubic ? signed'({point1, 1'b0}) : signed'({point0, carry});
+    assign centre1 = s0_cubic ? signed'({point2, 1'b0}) : signed'({point1, carry});
+    assign first0 = s0_cubic ? point0 : outer_a;
+    assign first1 = s0_cubic ? point1 : outer_a;
+    assign second0 = s0_cubic ? point2 : outer_b;
+    assign second1 = s0_cubic ? point3 : outer_b;
 
     assign lane_value[26*axis +: 26] = 26'(centre0) - 26'(first0) - 26'(second0);
     assign lane_value[52+26*axis +: 26] = 26'(centre1) - 26'(first1) - 26'(second1);
-    assign lane_value[104+26*axis +: 26] = s0_conic ? 26'(signed'({point2, carry})) - 26'(outer_a) - 26'(outer_b) : '0;
+    assign lane_value[104+26*axis +: 26] = s0_cubic ? '0 : 26'(signed'({point2, carry})) - 26'(outer_a) - 26'(outer_b);
   end
 
   // w P1 in thirds, with P1 offset to unsigned; 2^24 w is added back with the sum
@@ -188,13 +188,13 @@ module tess_segment_counter (
   assign middle_x = {~s0_points[71], s0_points[70:48]};
   assign middle_y = {~s0_points[95], s0_points[94:72]};
 
-  logic [155:0] s1_lane_value;
+  logic [155:0] s1_lane_value_n;
   logic [49:0]  s1_ends_sum;
   logic [143:0] s1_weight_part_n;
   logic [15:0]  s1_w;
 
   always_ff @(posedge gated_clk) begin
-    s1_lane_value <= lane_value;
+    s1_lane_value_n <= ~lane_value;
     s1_ends_sum <= ends_sum;
     for (int i = 0; i < 3; i++) begin
       s1_weight_part_n[24*i +: 24] <= ~(24'(s0_w) * 24'(middle_x[8*i +: 8]));
@@ -208,6 +208,7 @@ module tess_segment_counter (
   // the scale puts the longest lane at 14 bits. It comes from the OR of the lanes with negative
   // ones complemented, and a negative lane shifted down is rounded up as its complement shifted
   // plus one. A conic's lanes are doubled, which its exponent takes back
+  logic [155:0]      lanes;
   logic [155:0]      lane_ones;
   logic [25:0]       lanes_or;
   logic [4:0]        lanes_length;
@@ -216,9 +217,10 @@ module tess_segment_counter (
   logic [5:0]        span_round;
 
   always_comb begin
+    lanes = ~s1_lane_value_n;
     lanes_or = '0;
     for (int i = 0; i < 6; i++) begin
-      lane_ones[26*i +: 26] = s1_lane_value[26*i +: 26] ^ {26{s1_lane_value[26*i+25]}};
+      lane_ones[26*i +: 26] = lanes[26*i +: 26] ^ {26{lanes[26*i+25]}};
       lanes_or = lanes_or | lane_ones[26*i +: 26];
     end
     lanes_length = '0;
@@ -233,8 +235,8 @@ module tess_segment_counter (
       logic        negative;
       logic [25:0] dropped;
       ones = lane_ones[26*i +: 26];
-      negative = s1_lane_value[26*i+25];
-      dropped = s1_lane_value[26*i +: 26] & ~(26'h3ffffff << span_shift[3:0]);
+      negative = lanes[26*i+25];
+      dropped = lanes[26*i +: 26] & ~(26'h3ffffff << span_shift[3:0]);
       if (span_shift >= 0) begin
         span_part[15*i +: 15] = 15'(ones >> span_shift[3:0]);
         span_round[i] = negative | (|dropped);

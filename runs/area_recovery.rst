@@ -22,6 +22,11 @@ run                commit  change                                               
 ``unit-counter-2`` b4eb401 reciprocal applied once after the sum, dp term fused into the add  17,871 21,315               114 ps short -225
 ``unit-counter-3`` 5985828 c to 12 bits, sum and z to 14 bits, compares ahead of stage 0      17,932 21,182               121 ps short -306
 ``unit-counter-4`` bba083c stages balanced for the clock                                      18,061 22,173               met, 0 ps    -57
+``unit-counter-5`` cf7c9c9 unit-counter-4's RTL, clock run with the kept unit constraints     18,061 21,973               35 ps short  -135
+``unit-counter-6`` 93da69e configuration, kind and weight lines complemented at every hop     17,600 21,800               met, 0 ps    -86
+``unit-counter-7`` d74fc68 copied stages of dp, its root and y held as complements            17,456 21,554               4 ps short   -96
+``unit-counter-8`` 95f2e6a stage 1 weight products and the count held as complements          17,330 21,373               27 ps short  -80
+``unit-counter-9`` 7a4bd6d exponent and zero flag inside the span root complemented           17,315 21,478               24 ps short  -83
 ================== ======= ================================================================== ====== ==================== ============ ============
 
 ``unit-counter-1`` took the most: one datapath in place of the duplicated cubic and conic paths, exact squares on a shared scale in place of rounded F products, two tables in place of the exactly rounded roots and the 14-stage weight divider, and four stages fewer (4,139 registers down to 2,385). ``unit-counter-2`` removed one multiplier and two roundings by applying the reciprocal once after the sum. ``unit-counter-3`` cut the chain to the widths that the error budget allows, which gained little (a 12 by 16 product in place of 14 by 16), and moved the compares of stage 1 ahead of the input register. ``unit-counter-4`` balanced the stages for the clock with the constraint's derates: each normalization keeps its rounding carry apart, the sum's terms are compared a stage early, the weight term and the reciprocal are normalized, and a lane's round bit joins its square. That cost 129 cells and took the estimate from 121 ps short to met. The synthesis log of ``unit-counter-4`` reads::
@@ -29,6 +34,18 @@ run                commit  change                                               
    Note: [FLOW-040] 22173 cells, 2304 of them registers, area 2769.8; the clock of 690 ps is met with 0 ps to spare, by an estimate of the layout
 
 The budget is missed: 18,061 cells against 8,000. What holds it is the exactness that the count rule asks of the conic. dp = P0 - 2 w P1 + P2 cancels and must be exact, so the two 16 by 24 products of w P1 stay (about 2,300 cells with their registers). R / tol - 1 cancels too, and at the smallest weight an error of R / tol is scaled by 8,191.5 in y^2, so R needs 14 bits through its squares and root (six 15-bit squarers, about 1,900 cells, and the block scale, about 1,000). Three table roots (about 2,200), four products in the chain, the pipeline's 2,304 registers (of them 499 in the configuration, kind and weight carried along with each curve) and the normalizations make up the rest. Narrower widths do not fit the error budget (a 13-bit span block would let the count reach two above the exact count at the smallest weights), and each curve needs both of its roots in the same cycle, so no root can be shared.
+
+Register polarity. At release 1.0's settings every register is kept by name and polarity, and with DFFHQx4 barred every one maps to DFFHQNx1, whose only output is inverted. A register that holds its RTL value and feeds another register unchanged therefore costs an inverter on the way. In ``unit-counter-4`` 1,503 of the 2,304 registers drove an inverter, 765 drove nothing else, and the netlist held 3,603 inverters. The carried lines were the worst: every bit of ``itol_line``, ``clamp_line`` and ``weight_line`` had an inverter between one stage and the next.
+
+The lines now store the complement of the group before them at every hop, so that each hop is fed straight from the inverted output (``unit-counter-6``, 461 cells). Even groups hold the complement and odd groups the value, and the few readers of an even group invert it. The same was done to the copies between stages of dp, its root and y (``unit-counter-7``, in ``s3_dp_n``, ``s4_dp_shift_n``, ``s7_dp_*_n`` and ``s14_y_*_n``), to the stage 1 weight products and the count (``s1_weight_part_n``, ``out_count_n``), and to the exponent and zero flag inside the span root. Every register keeps one scalar or one-dimensional vector, and a complemented one carries the suffix ``_n`` except the lines, whose groups alternate. ``unit-counter-9`` has 2,834 inverters, and 778 registers still drive one, mostly operands of adders and products that are needed in both polarities (``s0_points`` alone has 172). The count went from 18,061 to 17,315 cells (746 cells, 4.1%). The synthesis log of ``unit-counter-9`` reads::
+
+   Note: [FLOW-040] 21478 cells, 2304 of them registers, area 2754.9; the clock of 690 ps is missed by 24 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
+
+Complements that gained nothing were left out: the stage 2 span parts (94 cells more), the sum of the outer points of stage 1 (about 50 more), the stage 1 copy of w and the reciprocal offset of stage 10 (within 10 cells either way, which is the spread between runs of nearly equal RTL).
+
+The clock runs of ``unit-counter-0`` to ``-4`` used a constraint file that is not in the repository, and ``unit-counter-5`` repeats ``unit-counter-4``'s RTL with the one now in ``constraints/segment_counter_unit.sdc`` (the clock on ``clk`` at 689.655 ps, the uncertainty and derates of the block's constraints, 60 ps of input and 100 ps of output delay, the block's input driver and output load). It misses by 35 ps where ``unit-counter-4`` met, so the two sets of clock figures do not compare. Against ``unit-counter-5`` the polarity changes gain 495 cells in the clock run, and the estimate is 24 ps short in place of 35. The latest path of ``unit-counter-9`` is the span squares of stage 3, from ``s2_span_part`` to ``s3_span_sum``, and that of ``unit-counter-5`` the product b of stage 9, from ``s8_weight_term`` to ``s9_b_product``. Neither is mended here. The estimate moves by some 30 ps between runs of nearly equal RTL (``unit-counter-6`` met, ``-8`` missed by 27 ps).
+
+The carried configuration stays. Of the 499 registers in the lines, 381 hold the tolerance's reciprocal and the clamp, whose set changes only on a configuration write. The Interface (Configuration) requires that a curve loaded on the edge that applies a set, or earlier, finishes with the set before, so these values cannot be read from the configuration's outputs late in the pipeline. Doing so would need a second copy of the set, held until the curves loaded before the apply have left, and one bit per stage that selects the copy (about 72 and 16 registers in place of 381). That needs a signal from the configuration on the apply edge and a proof or assertion that two applies are at least 16 core edges apart, and it is not done here.
 
 In the whole design at LANES = 1 (run ``syn-counter-1``, the same script at 4 threads with the block as top) the counter came to 21,011 of 85,473 cells, against 34,896 of 98,579 in ``syn-4``. The block's estimate missed by 130 ps, on a path of the lane, against 166 ps in ``syn-4``.
 
