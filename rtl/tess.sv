@@ -1,5 +1,5 @@
 module tess #(
-  parameter int LANES = 1
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
