@@ -1,7 +1,8 @@
-# testbench runs at another lane count, three by default as in the plan
-LANES ?= 3
+# testbench runs at the lane counts other than the design's default of two
+BENCH_LANES ?= 1 3 4
 
 .PHONY: bench-lanes
 
 bench-lanes:
-	bash $(ROOT)/tb/run.sh --lanes $(LANES) $(BUILD)/bench_lanes$(LANES)
+	mkdir -p $(BUILD)
+	bash $(ROOT)/tb/lanes.sh $(BUILD) $(BENCH_LANES)
