@@ -85,46 +85,85 @@ module tess_lane #(
   logic [47:0]           base;
   logic [15:0]           tag;
 
+  // registers that feed logic hold the complement of their value: every flip-flop of the approved
+  // list drives only its inverted output, so this saves an inverter a bit
+  logic [52:0]            linear_x_complement;
+  logic [52:0]            linear_y_complement;
+  logic [43:0]            square_x_complement;
+  logic [43:0]            square_y_complement;
+  logic [27:0]            cube_x_complement;
+  logic [27:0]            cube_y_complement;
+  logic [26:0]            weight_linear_complement;
+  logic [16:0]            weight_square_complement;
+  logic [10:0]            count_complement;
+  logic [20:0]            count_square_complement;
+  logic                   conic_complement;
+  logic                   start_complement;
+  logic [OFFSET_BITS-1:0] offset_complement;
+  logic [15:0]            tag_complement;
+
   always_ff @(posedge clk_gated) begin
     if (selected_conic) begin
-      linear_x <= 53'(signed'(selected[ENT_U1_X_LSB +: 52]));
-      linear_y <= 53'(signed'(selected[ENT_U1_Y_LSB +: 52]));
-      square_x <= 44'(signed'(selected[ENT_U2_X_LSB +: 43]));
-      square_y <= 44'(signed'(selected[ENT_U2_Y_LSB +: 43]));
-      cube_x <= '0;
-      cube_y <= '0;
-      weight_linear <= signed'(selected[ENT_E1_LSB +: 27]);
-      weight_square <= signed'(selected[ENT_E2_LSB +: 17]);
+      linear_x_complement <= ~53'(signed'(selected[ENT_U1_X_LSB +: 52]));
+      linear_y_complement <= ~53'(signed'(selected[ENT_U1_Y_LSB +: 52]));
+      square_x_complement <= ~44'(signed'(selected[ENT_U2_X_LSB +: 43]));
+      square_y_complement <= ~44'(signed'(selected[ENT_U2_Y_LSB +: 43]));
+      cube_x_complement <= '1;
+      cube_y_complement <= '1;
+      weight_linear_complement <= ~selected[ENT_E1_LSB +: 27];
+      weight_square_complement <= ~selected[ENT_E2_LSB +: 17];
     end else begin
-      linear_x <= times_six(53'(signed'(selected[ENT_C_X_LSB +: 45])));
-      linear_y <= times_six(53'(signed'(selected[ENT_C_Y_LSB +: 45])));
-      square_x <= 44'(times_six(53'(signed'(selected[ENT_B_X_LSB +: 36]))));
-      square_y <= 44'(times_six(53'(signed'(selected[ENT_B_Y_LSB +: 36]))));
-      cube_x <= {selected[ENT_A_X_LSB +: 27], 1'b0};
-      cube_y <= {selected[ENT_A_Y_LSB +: 27], 1'b0};
-      weight_linear <= '0;
-      weight_square <= '0;
+      linear_x_complement <= ~times_six(53'(signed'(selected[ENT_C_X_LSB +: 45])));
+      linear_y_complement <= ~times_six(53'(signed'(selected[ENT_C_Y_LSB +: 45])));
+      square_x_complement <= ~44'(times_six(53'(signed'(selected[ENT_B_X_LSB +: 36]))));
+      square_y_complement <= ~44'(times_six(53'(signed'(selected[ENT_B_Y_LSB +: 36]))));
+      cube_x_complement <= ~{selected[ENT_A_X_LSB +: 27], 1'b0};
+      cube_y_complement <= ~{selected[ENT_A_Y_LSB +: 27], 1'b0};
+      weight_linear_complement <= '1;
+      weight_square_complement <= '1;
     end
-    count <= selected_count;
-    count_square <= selected_count * selected_count;
-    conic <= selected_conic;
-    start <= in_k < COUNT_BITS'(LANES);
-    offset <= in_k[OFFSET_BITS-1:0];
+    count_complement <= ~selected_count;
+    count_square_complement <= ~(selected_count * selected_count);
+    conic_complement <= ~selected_conic;
+    start_complement <= ~(in_k < COUNT_BITS'(LANES));
+    offset_complement <= ~in_k[OFFSET_BITS-1:0];
     base <= selected[ENT_P0_LSB +: 48];
-    tag <= selected[ENT_TAG_LSB +: 16];
+    tag_complement <= ~selected[ENT_TAG_LSB +: 16];
   end
 
+  assign linear_x = ~linear_x_complement;
+  assign linear_y = ~linear_y_complement;
+  assign square_x = ~square_x_complement;
+  assign square_y = ~square_y_complement;
+  assign cube_x = ~cube_x_complement;
+  assign cube_y = ~cube_y_complement;
+  assign weight_linear = ~weight_linear_complement;
+  assign weight_square = ~weight_square_complement;
+  assign count = ~count_complement;
+  assign count_square = ~count_square_complement;
+  assign conic = ~conic_complement;
+  assign start = ~start_complement;
+  assign offset = ~offset_complement;
+  assign tag = ~tag_complement;
+
   // P0 to the rounding stage, the tag to the output
+  // each delay line stores the complement of the register before it, so that every flip-flop's
+  // inverted output feeds the next one without an inverter
   localparam int BASE_DELAY = LATENCY - 4;
   localparam int TAG_DELAY = LATENCY - 2;
 
   logic [48*BASE_DELAY-1:0] base_delay;
   logic [16*TAG_DELAY-1:0]  tag_delay;
+  logic [47:0]              base_late;
+  logic [15:0]              tag_late;
 
   always_ff @(posedge clk_gated) begin
-    base_delay <= {base_delay[48*(BASE_DELAY-1)-1:0], base};
-    tag_delay <= {tag_delay[16*(TAG_DELAY-1)-1:0], tag};
+    base_delay <= ~{base_delay[48*(BASE_DELAY-1)-1:0], base};
+    tag_delay <= ~{tag_delay[16*(TAG_DELAY-1)-1:0], tag_complement};
   end
+
+  assign base_late = (BASE_DELAY % 2 == 1) ? ~base_delay[48*(BASE_DELAY-1) +: 48] : base_delay[48*(BASE_DELAY-1) +: 48];
+  assign tag_late = (TAG_DELAY % 2 == 0) ? ~tag_delay[16*(TAG_DELAY-1) +: 16] : tag_delay[16*(TAG_DELAY-1) +: 16];
 
   // stage 1: value and stride-LANES differences at k0 = offset, each a small multiple of the
   // coefficients, and the constant term n^3 (cubic) or 2^13 n^2 (conic)
@@ -167,6 +206,10 @@ module tess_lane #(
   logic [33:0]                 constant;
   logic                        loaded;
 
+  logic [DENOMINATOR_BITS-1:0] start_denominator_complement;
+  logic [33:0] constant_complement;
+  logic loaded_complement;
+
   always_ff @(posedge clk_gated) begin
     start_x <= scaled(linear_x, offset_value) + scaled(53'(square_x), offset_square)
                + scaled(53'(cube_x), offset_cube);
@@ -178,14 +221,18 @@ module tess_lane #(
     second_y <= scaled(53'(square_y), 2 * LANES * LANES) + scaled(53'(cube_y), second_cube);
     third_x <= CUBE_BITS'(cube_x) * CUBE_BITS'(6 * LANES * LANES * LANES);
     third_y <= CUBE_BITS'(cube_y) * CUBE_BITS'(6 * LANES * LANES * LANES);
-    start_denominator <= scaled_denominator(weight_linear, offset_value)
-                         + scaled_denominator(27'(weight_square), offset_square);
+    start_denominator_complement <= ~(scaled_denominator(weight_linear, offset_value)
+                         + scaled_denominator(27'(weight_square), offset_square));
     first_denominator <= scaled_denominator(weight_linear, LANES)
                          + scaled_denominator(27'(weight_square), first_square);
     second_denominator <= SQUARE_BITS'(weight_square) * SQUARE_BITS'(2 * LANES * LANES);
-    constant <= conic ? {count_square, 13'b0} : 34'(count_square) * 34'(count);
-    loaded <= start;
+    constant_complement <= ~(conic ? {count_square, 13'b0} : 34'(count_square) * 34'(count));
+    loaded_complement <= ~(start);
   end
+
+  assign start_denominator = ~start_denominator_complement;
+  assign constant = ~constant_complement;
+  assign loaded = ~loaded_complement;
 
   // stage 2: load on a curve's first slot in this lane, else one stride on
   logic [WIDTH-1:0]            value_x;
@@ -200,31 +247,55 @@ module tess_lane #(
   logic [DENOMINATOR_BITS-1:0] denominator_difference;
   logic [SQUARE_BITS-1:0]      denominator_curvature;
 
+  logic [WIDTH-1:0] value_x_complement;
+  logic [WIDTH-1:0] value_y_complement;
+  logic [WIDTH-1:0] difference_x_complement;
+  logic [WIDTH-1:0] difference_y_complement;
+  logic [WIDTH-1:0] curvature_x_complement;
+  logic [WIDTH-1:0] curvature_y_complement;
+  logic [CUBE_BITS-1:0] jerk_x_complement;
+  logic [CUBE_BITS-1:0] jerk_y_complement;
+  logic [DENOMINATOR_BITS-1:0] denominator_complement;
+  logic [DENOMINATOR_BITS-1:0] denominator_difference_complement;
+  logic [SQUARE_BITS-1:0] denominator_curvature_complement;
+
   // registers step only with a slot, since the gated clock also runs for slots further down
   always_ff @(posedge clk_gated) begin
     if (valid[1] && loaded) begin
-      value_x <= start_x;
-      value_y <= start_y;
-      difference_x <= first_x;
-      difference_y <= first_y;
-      curvature_x <= second_x;
-      curvature_y <= second_y;
-      jerk_x <= third_x;
-      jerk_y <= third_y;
-      denominator <= start_denominator + DENOMINATOR_BITS'(constant);
-      denominator_difference <= first_denominator;
-      denominator_curvature <= second_denominator;
+      value_x_complement <= ~(start_x);
+      value_y_complement <= ~(start_y);
+      difference_x_complement <= ~(first_x);
+      difference_y_complement <= ~(first_y);
+      curvature_x_complement <= ~(second_x);
+      curvature_y_complement <= ~(second_y);
+      jerk_x_complement <= ~(third_x);
+      jerk_y_complement <= ~(third_y);
+      denominator_complement <= ~(start_denominator + DENOMINATOR_BITS'(constant));
+      denominator_difference_complement <= ~(first_denominator);
+      denominator_curvature_complement <= ~(second_denominator);
     end else if (valid[1]) begin
-      value_x <= value_x + difference_x;
-      value_y <= value_y + difference_y;
-      difference_x <= difference_x + curvature_x;
-      difference_y <= difference_y + curvature_y;
-      curvature_x <= curvature_x + WIDTH'(signed'(jerk_x));
-      curvature_y <= curvature_y + WIDTH'(signed'(jerk_y));
-      denominator <= denominator + denominator_difference;
-      denominator_difference <= denominator_difference + DENOMINATOR_BITS'(signed'(denominator_curvature));
+      value_x_complement <= ~(value_x + difference_x);
+      value_y_complement <= ~(value_y + difference_y);
+      difference_x_complement <= ~(difference_x + curvature_x);
+      difference_y_complement <= ~(difference_y + curvature_y);
+      curvature_x_complement <= ~(curvature_x + WIDTH'(signed'(jerk_x)));
+      curvature_y_complement <= ~(curvature_y + WIDTH'(signed'(jerk_y)));
+      denominator_complement <= ~(denominator + denominator_difference);
+      denominator_difference_complement <= ~(denominator_difference + DENOMINATOR_BITS'(signed'(denominator_curvature)));
     end
   end
+
+  assign value_x = ~value_x_complement;
+  assign value_y = ~value_y_complement;
+  assign difference_x = ~difference_x_complement;
+  assign difference_y = ~difference_y_complement;
+  assign curvature_x = ~curvature_x_complement;
+  assign curvature_y = ~curvature_y_complement;
+  assign jerk_x = ~jerk_x_complement;
+  assign jerk_y = ~jerk_y_complement;
+  assign denominator = ~denominator_complement;
+  assign denominator_difference = ~denominator_difference_complement;
+  assign denominator_curvature = ~denominator_curvature_complement;
 
   // stage 3: dividends X = 2 N + D, and the divisor 2 D normalized to [2^35, 2^36) with the dividends
   // shifted alike
@@ -254,13 +325,25 @@ module tess_lane #(
   logic [DIGITS-1:0]        low_x;
   logic [DIGITS-1:0]        low_y;
 
+  logic [DIVISOR_BITS-1:0] divisor_complement;
+  logic [WIDTH-DIGITS-1:0] top_x_complement;
+  logic [WIDTH-DIGITS-1:0] top_y_complement;
+  logic [DIGITS-1:0] low_x_complement;
+  logic [DIGITS-1:0] low_y_complement;
+
   always_ff @(posedge clk_gated) begin
-    divisor <= divisor_raw << shift;
-    top_x <= shifted_x[WIDTH-1:DIGITS];
-    top_y <= shifted_y[WIDTH-1:DIGITS];
-    low_x <= shifted_x[DIGITS-1:0];
-    low_y <= shifted_y[DIGITS-1:0];
+    divisor_complement <= ~(divisor_raw << shift);
+    top_x_complement <= ~(shifted_x[WIDTH-1:DIGITS]);
+    top_y_complement <= ~(shifted_y[WIDTH-1:DIGITS]);
+    low_x_complement <= ~(shifted_x[DIGITS-1:0]);
+    low_y_complement <= ~(shifted_y[DIGITS-1:0]);
   end
+
+  assign divisor = ~divisor_complement;
+  assign top_x = ~top_x_complement;
+  assign top_y = ~top_y_complement;
+  assign low_x = ~low_x_complement;
+  assign low_y = ~low_y_complement;
 
   // stages 4 to 11: quotient digits 24 to 1, three a stage
   for (genvar stage = 0; stage < DIVIDER_STAGES; stage++) begin : g_divider
@@ -270,8 +353,13 @@ module tess_lane #(
     localparam int LEFT_BEFORE = DIGITS - DONE_BEFORE;
     localparam int LEFT = DIGITS - DONE;
 
+    // the divisor, the dividend's low bits and the quotient digits pass from stage to stage
+    // unchanged, so odd stages hold their complement and each flip-flop feeds the next directly
+    localparam bit FLIP = stage % 2 == 1;
+
     logic [DIVISOR_BITS-1:0] divisor_in;
     logic [DIVISOR_BITS-1:0] divisor_q;
+    logic [DIVISOR_BITS-1:0] divisor_stored;
 
     if (stage == 0) begin : g_first
       assign divisor_in = divisor;
@@ -280,8 +368,10 @@ module tess_lane #(
     end
 
     always_ff @(posedge clk_gated) begin
-      divisor_q <= divisor_in;
+      divisor_stored <= divisor_in ^ {DIVISOR_BITS{FLIP}};
     end
+
+    assign divisor_q = divisor_stored ^ {DIVISOR_BITS{FLIP}};
 
     for (genvar axis = 0; axis < 2; axis++) begin : g_axis
       logic [RESIDUAL_BITS-1:0] sum_in;
@@ -298,6 +388,10 @@ module tess_lane #(
       logic [RESIDUAL_BITS-1:0] carry_q;
       logic [DONE-1:0]          plus_q;
       logic [DONE-1:0]          minus_q;
+      logic [RESIDUAL_BITS-1:0] sum_complement;
+      logic [RESIDUAL_BITS-1:0] carry_complement;
+      logic [DONE-1:0]          plus_stored;
+      logic [DONE-1:0]          minus_stored;
 
       if (stage == 0) begin : g_first
         logic [WIDTH-DIGITS-1:0] top;
@@ -330,33 +424,46 @@ module tess_lane #(
       );
 
       always_ff @(posedge clk_gated) begin
-        sum_q <= sum_next;
-        carry_q <= carry_next;
+        sum_complement <= ~sum_next;
+        carry_complement <= ~carry_next;
       end
+
+      assign sum_q = ~sum_complement;
+      assign carry_q = ~carry_complement;
 
       logic [3:0] estimate_q;
+      logic [3:0] estimate_complement;
 
       always_ff @(posedge clk_gated) begin
-        estimate_q <= estimate_next;
+        estimate_complement <= ~estimate_next;
       end
+
+      assign estimate_q = ~estimate_complement;
 
       if (stage == 0) begin : g_digits
         always_ff @(posedge clk_gated) begin
-          plus_q <= plus_next;
-          minus_q <= minus_next;
+          plus_stored <= plus_next ^ {DONE{FLIP}};
+          minus_stored <= minus_next ^ {DONE{FLIP}};
         end
       end else begin : g_digits
         always_ff @(posedge clk_gated) begin
-          plus_q <= {g_divider[stage-1].g_axis[axis].plus_q, plus_next};
-          minus_q <= {g_divider[stage-1].g_axis[axis].minus_q, minus_next};
+          plus_stored <= {g_divider[stage-1].g_axis[axis].plus_q, plus_next} ^ {DONE{FLIP}};
+          minus_stored <= {g_divider[stage-1].g_axis[axis].minus_q, minus_next} ^ {DONE{FLIP}};
         end
       end
 
+      assign plus_q = plus_stored ^ {DONE{FLIP}};
+      assign minus_q = minus_stored ^ {DONE{FLIP}};
+
       if (LEFT > 0) begin : g_low
         logic [LEFT-1:0] low_q;
+        logic [LEFT-1:0] low_stored;
+
         always_ff @(posedge clk_gated) begin
-          low_q <= low_in[LEFT-1:0];
+          low_stored <= low_in[LEFT-1:0] ^ {LEFT{FLIP}};
         end
+
+        assign low_q = low_stored ^ {LEFT{FLIP}};
       end
     end
   end
@@ -403,15 +510,24 @@ module tess_lane #(
   logic [24:0] rounded_y;
   logic [1:0]  negative;
   logic [1:0]  tie;
+  logic [24:0] rounded_x_complement;
+  logic [24:0] rounded_y_complement;
+  logic [1:0]  negative_complement;
+  logic [1:0]  tie_complement;
 
   always_ff @(posedge clk_gated) begin
-    rounded_x <= 25'(signed'(base_delay[48*(BASE_DELAY-1) +: 24])) + 25'(plus_digits[0]) - 25'(minus_digits[0]);
-    rounded_y <= 25'(signed'(base_delay[48*(BASE_DELAY-1)+24 +: 24])) + 25'(plus_digits[1]) - 25'(minus_digits[1]);
+    rounded_x_complement <= ~(25'(signed'(base_late[23:0])) + 25'(plus_digits[0]) - 25'(minus_digits[0]));
+    rounded_y_complement <= ~(25'(signed'(base_late[47:24])) + 25'(plus_digits[1]) - 25'(minus_digits[1]));
     for (int axis = 0; axis < 2; axis++) begin
-      negative[axis] <= remainder[axis][RESIDUAL_BITS-1];
-      tie[axis] <= remainder[axis][RESIDUAL_BITS-1] ? restored[axis] == '0 : remainder[axis] == '0;
+      negative_complement[axis] <= ~remainder[axis][RESIDUAL_BITS-1];
+      tie_complement[axis] <= remainder[axis][RESIDUAL_BITS-1] ? restored[axis] != '0 : remainder[axis] != '0;
     end
   end
+
+  assign rounded_x = ~rounded_x_complement;
+  assign rounded_y = ~rounded_y_complement;
+  assign negative = ~negative_complement;
+  assign tie = ~tie_complement;
 
   // stage 13: nearest with ties away from zero, P0 + q - 1 on a tie at or below zero
   logic [23:0] point_x;
@@ -430,10 +546,13 @@ module tess_lane #(
   // the point waits one more stage before it leaves. At 14 stages the east traffic of the
   // testbench's ring run at three lanes ends before its late snapshot commands, which then fail
   logic [47:0] point;
+  logic [63:0] vertex_complement;
 
   always_ff @(posedge clk_gated) begin
     point <= {point_y, point_x};
-    out_vertex <= {tag_delay[16*(TAG_DELAY-1) +: 16], point};
+    vertex_complement <= ~{tag_late, point};
   end
+
+  assign out_vertex = ~vertex_complement;
 
 endmodule
