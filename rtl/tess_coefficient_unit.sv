@@ -49,16 +49,24 @@ module tess_coefficient_unit (
   gate_running : assert property (@(negedge clk) gate_force |=> gated_clk);
 
   // n^2 ready beside the count when the record lands
-  logic [10:0] counts [RECORD_LEAD+1];
-  logic [20:0] square;
+  // the count's delay line stores the complement of the register before it, so that every
+  // flip-flop's inverted output feeds the next one without an inverter
+  logic [11*(RECORD_LEAD+1)-1:0] count_delay;
+  logic [10:0]                   square_count;
+  logic [20:0]                   square_complement;
+  logic [20:0]                   square;
 
   always_ff @(posedge gated_clk) begin
-    counts[0] <= count;
-    for (int i = 1; i <= RECORD_LEAD; i++) begin
-      counts[i] <= counts[i-1];
-    end
-    square <= counts[RECORD_LEAD-2] * counts[RECORD_LEAD-2];
+    count_delay <= ~{count_delay[11*RECORD_LEAD-1:0], count};
+    square_complement <= ~(square_count * square_count);
   end
+
+  function automatic logic [10:0] delayed_count(input int index);
+    return (index % 2 == 0) ? ~count_delay[11*index +: 11] : count_delay[11*index +: 11];
+  endfunction
+
+  assign square_count = delayed_count(RECORD_LEAD - 2);
+  assign square = ~square_complement;
 
   // record fields
   logic signed [23:0] x [4];
@@ -76,7 +84,7 @@ module tess_coefficient_unit (
 
   assign w = in_record[REC_W_LSB +: 16];
   assign conic = in_record[REC_KIND];
-  assign n = counts[RECORD_LEAD-1];
+  assign n = delayed_count(RECORD_LEAD - 1);
 
   function automatic logic signed [26:0] cubic_a(
     input logic signed [23:0] p0,
@@ -125,11 +133,21 @@ module tess_coefficient_unit (
   logic signed [40:0] early_multiplicand_y;
   logic [11:0]        early_factor;
 
+  // registers that feed logic hold their complement, those copied to the entry their value, so
+  // that no flip-flop output needs an inverter
+  logic [44:0] early_product_x_complement;
+  logic [44:0] early_product_y_complement;
+  logic [25:0] early_second_x_complement;
+  logic [25:0] early_second_y_complement;
+  logic [40:0] early_multiplicand_x_complement;
+  logic [40:0] early_multiplicand_y_complement;
+  logic [11:0] early_factor_complement;
+
   always_ff @(posedge gated_clk) begin
-    early_product_x <= product_x;
-    early_product_y <= product_y;
-    early_second_x <= conic ? 26'(x[2]) - 26'(x[0]) : cubic_b(x[0], x[1], x[2]);
-    early_second_y <= conic ? 26'(y[2]) - 26'(y[0]) : cubic_b(y[0], y[1], y[2]);
+    early_product_x_complement <= ~product_x;
+    early_product_y_complement <= ~product_y;
+    early_second_x_complement <= ~(conic ? 26'(x[2]) - 26'(x[0]) : cubic_b(x[0], x[1], x[2]));
+    early_second_y_complement <= ~(conic ? 26'(y[2]) - 26'(y[0]) : cubic_b(y[0], y[1], y[2]));
     early_cubic_x <= cubic_a(x[0], x[1], x[2], x[3]);
     early_cubic_y <= cubic_a(y[0], y[1], y[2], y[3]);
     early_weight_count <= 27'(w * n) - 27'({n, 14'b0});
@@ -137,10 +155,18 @@ module tess_coefficient_unit (
     early_start <= {y[0], x[0]};
     early_tag <= in_record[REC_TAG_LSB +: 16];
     early_conic <= conic;
-    early_multiplicand_x <= conic ? product_x[40:0] : 41'(cubic_b(x[0], x[1], x[2]));
-    early_multiplicand_y <= conic ? product_y[40:0] : 41'(cubic_b(y[0], y[1], y[2]));
-    early_factor <= conic ? {n, 1'b0} : {1'b0, n};
+    early_multiplicand_x_complement <= ~(conic ? product_x[40:0] : 41'(cubic_b(x[0], x[1], x[2])));
+    early_multiplicand_y_complement <= ~(conic ? product_y[40:0] : 41'(cubic_b(y[0], y[1], y[2])));
+    early_factor_complement <= ~(conic ? {n, 1'b0} : {1'b0, n});
   end
+
+  assign early_product_x = ~early_product_x_complement;
+  assign early_product_y = ~early_product_y_complement;
+  assign early_second_x = ~early_second_x_complement;
+  assign early_second_y = ~early_second_y_complement;
+  assign early_multiplicand_x = ~early_multiplicand_x_complement;
+  assign early_multiplicand_y = ~early_multiplicand_y_complement;
+  assign early_factor = ~early_factor_complement;
 
   // second stage: b' n (cubic) or 2 E n (conic) in one product per axis, and the conic square
   // term 2^14 (P2 - P0) - 2 E
@@ -148,7 +174,7 @@ module tess_coefficient_unit (
   // no select lies ahead of the product
   logic [10:0] late_count;
 
-  assign late_count = counts[RECORD_LEAD];
+  assign late_count = delayed_count(RECORD_LEAD);
 
   logic [51:0] linear_x;
   logic [51:0] linear_y;
@@ -160,24 +186,24 @@ module tess_coefficient_unit (
   assign square_x = (43'(early_second_x) <<< 14) - (43'(signed'(early_product_x[40:0])) <<< 1);
   assign square_y = (43'(early_second_y) <<< 14) - (43'(signed'(early_product_y[40:0])) <<< 1);
 
-  // entry, in the layout of the kind
-  logic [107:0] low_fields;
-  logic [201:0] high_fields;
+  // entry, in the layout of the kind, held as its complement
+  logic [107:0] low_fields_complement;
+  logic [201:0] high_fields_complement;
 
   always_ff @(posedge gated_clk) begin
-    low_fields[63:0] <= {early_tag, early_start};
-    low_fields[107:91] <= early_conic ? early_weight : 17'(0);
-    high_fields[11:0] <= {early_conic, late_count};
+    low_fields_complement[63:0] <= ~{early_tag, early_start};
+    low_fields_complement[107:91] <= ~(early_conic ? early_weight : 17'(0));
+    high_fields_complement[11:0] <= ~{early_conic, late_count};
     if (early_conic) begin
-      low_fields[90:64] <= early_weight_count;
-      high_fields[201:12] <= {square_y, square_x, linear_y, linear_x};
+      low_fields_complement[90:64] <= ~early_weight_count;
+      high_fields_complement[201:12] <= ~{square_y, square_x, linear_y, linear_x};
     end else begin
-      low_fields[90:64] <= early_cubic_x;
-      high_fields[201:12] <= {1'b0, early_cubic_y, linear_y[35:0], linear_x[35:0], early_product_y,
-                              early_product_x};
+      low_fields_complement[90:64] <= ~early_cubic_x;
+      high_fields_complement[201:12] <= ~{1'b0, early_cubic_y, linear_y[35:0], linear_x[35:0], early_product_y,
+                                          early_product_x};
     end
   end
 
-  assign out_entry = {6'b0, high_fields, 4'b0, low_fields};
+  assign out_entry = {6'b0, ~high_fields_complement, 4'b0, ~low_fields_complement};
 
 endmodule
