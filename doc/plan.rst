@@ -164,23 +164,23 @@ Units and pipeline
 
 Every unit is a fixed-latency pipeline without internal stalls. Flow control is by credits at three points: the intake against the curve buffer, the curve buffer against the coefficient queue, and the scheduler against each lane's vertex buffer.
 
-The depths are the RTL's. Cells are from the synthesis of run ``syn-4`` (LANES = 1, on the approved list), against the first estimate of the plan.
+The depths are the RTL's. Cells are from the synthesis of run ``syn-4`` (LANES = 1, on the approved list), against the first estimate of the plan, except for the lane and the coefficient unit, whose cells come from a synthesis of the unit alone at LANES = 3 in the run named beside them (run record *Area recovery for release 2*, sections Evaluation and Coefficient unit).
 
-=========================== ================================================================ ======== ========= ==========
-unit                        function                                                         depth    cells     estimate
-=========================== ================================================================ ======== ========= ==========
-``tess_intake``             port registers, accepted-record register, ``cin_ready``          2        866       2,000
-``tess_curve_buffer``       256 records in 10 SRAMs, 2 banks by index parity, two reads      3        2,125     1,000
-``tess_segment_counter``    second differences, F arithmetic, count and clamp                20       34,896    6,000
-``tess_coefficient_unit``   reciprocal of n, coefficients from the second read               count+7  9,623     6,500
-``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity     3        2,448     1,500
-``tess_scheduler``          prefetch of 2 LANES + 2 entries, runs, broadcast, lane credits   1 + 2    5,548     3,500
-``tess_lane``               restore, t, Horner, denominator, SRT divide, endpoint copy       17       35,227    18,500
-``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index              1        299       600
-``tess_drain``              global order, four-beat skid buffer, east output register        4        5,149     2,200
-``tess_config``             configuration capture, tolerance reciprocal, counters            n/a      1,376     (ring)
-``tess_ring_node``          ring registers, commands, handshakes                             n/a      639       2,000
-=========================== ================================================================ ======== ========= ==========
+=========================== ============================================================================ ======== ========================= ==========
+unit                        function                                                                     depth    cells                     estimate
+=========================== ============================================================================ ======== ========================= ==========
+``tess_intake``             port registers, accepted-record register, ``cin_ready``                      2        866                       2,000
+``tess_curve_buffer``       256 records in 10 SRAMs, 2 banks by index parity, two reads                  3        2,125                     1,000
+``tess_segment_counter``    second differences, F arithmetic, count and clamp                            20       34,896                    6,000
+``tess_coefficient_unit``   products by n and n^2 from the second read                                   count+7  9,062 (``unit-coef-8``)   6,500
+``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity                 3        2,448                     1,500
+``tess_scheduler``          prefetch of 2 LANES + 2 entries, runs, broadcast, lane credits               1 + 2    5,548                     3,500
+``tess_lane``               stride-LANES forward differences of 2 N and D, SRT divide per axis, rounding 15       30,642 (``unit-lane-12``) 18,500
+``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index                          1        299                       600
+``tess_drain``              global order, four-beat skid buffer, east output register                    4        5,149                     2,200
+``tess_config``             configuration capture, tolerance reciprocal, counters                        n/a      1,376                     (ring)
+``tess_ring_node``          ring registers, commands, handshakes                                         n/a      639                       2,000
+=========================== ============================================================================ ======== ========================= ==========
 
 The idle latency measured by the testbench, from a curve's acceptance to its first vertex on the east port, is 63 cycles against the bound of 64 (run ``bench-3``). The segment counter's 20 stages are the largest share: its conic count chains two roots, three products, a subtraction, a sum, a divide and a final root, each rounded exactly, and a 16-bit product alone takes most of a cycle at the slow corner.
 

@@ -59,9 +59,11 @@ run              change                                                         
 ``unit-lane-9``  ``unit-lane-8`` at LANES = 1                                                                                    24,320 4,588     15     met, 2 ps to spare
 ``unit-lane-10`` as ``unit-lane-8``, the factor 6 of a cubic taken into the differences at 0                                     32,633 4,592     15     missed by 12 ps
 ``unit-lane-11`` ``unit-lane-10`` at LANES = 1                                                                                   24,753 4,582     15     met, 3 ps to spare
+``unit-lane-12`` ``unit-lane-6`` with registers at the polarity that their loads want (commit 0e35807)                          30,642 4,740     15     met, 1 ps to spare
+``unit-lane-13`` ``unit-lane-12`` at LANES = 1                                                                                   22,182 4,712     15     missed by 6 ps
 ================ =============================================================================================================== ====== ========= ====== ==================
 
-``unit-lane-6`` is the delivered lane: three lanes come to 96,408 cells, which misses the budget by 40,908. The fifteenth stage exists because at 14 stages the testbench's ring run at LANES = 3 fails (its traffic ends before the late snapshot commands); it costs 65 registers.
+``unit-lane-6`` was the delivered lane: three lanes come to 96,408 cells, which misses the budget by 40,908. The fifteenth stage exists because at 14 stages the testbench's ring run at LANES = 3 fails (its traffic ends before the late snapshot commands); it costs 65 registers.
 
 Folding the last quotient digit into the rounding stage removed 357 registers (``unit-lane-2``) but the added adders took the gain back. Summing the start values straight into the accumulators (``unit-lane-3``) saved 2,262 cells and 322 registers, and missed the clock by 140 ps on the path from k0 through the small products, the select and the 62-bit adder. Registering the k0 multiples (``unit-lane-4``, ``unit-lane-5``) made synthesis treat them as general 10-bit factors, which grew the products and lengthened the path.
 
@@ -70,6 +72,8 @@ What holds the lane up:
 * registers: each of the 4,740 is a DFFHQNx1 and, at the same polarity as the RTL, an inverter, so they make about 9,500 cells. The divider holds 2,200 of them (two 39-bit carry-save residuals a stage, eight stages, and the quotient digits), the P0 and tag delay lines 780.
 * the start values at k0: ``unit-lane-7``, where k0 is always 0 and the multiples are constants, is 7,969 cells smaller with the same registers, so the small products of the coefficients by k0 terms cost about 8,000 cells a lane at LANES = 3.
 * the divide: 50 radix-2 steps of a 39-bit carry-save residual, three a stage, about 5,000 cells of logic.
+
+Register polarity (``unit-lane-12``). Every flip-flop of the approved list drives only its inverted output, and synthesis keeps the RTL's polarity, so each register that holds its value needs an inverter before its loads. In ``unit-lane-12`` the registers that feed logic (stage 0's coefficients, the accumulators, the dividends, the divisor, the residuals and estimates, the rounding stage and the output) hold their complement, the stage-1 registers that are only loaded into the accumulators keep their value, and the delay lines of the divisor, the dividend's low bits, the quotient digits, P0 and the tag invert at every register, so each flip-flop's inverted output feeds the next one directly. The function is unchanged, and the register count too. It saved 1,494 cells (4.6%) at LANES = 3 and 1,985 at LANES = 1 (``unit-lane-13`` against ``unit-lane-7``), where the estimate now misses by 6 ps (0.9%) on the last divider step into the tie flag, well short of the 4,740 that one inverter a register would give: 4,958 inverters remain, against 6,858 in ``unit-lane-6``, most of them behind the full adders (whose outputs are inverted as well) and the hold selects of the accumulators, whose feedback needs an inverter at either polarity. The next levers of the record, the shared start at k0 and a narrower divider, were not tried in this pass.
 
 Keeping 2 N as differences of stride 1 (``unit-lane-8`` to ``unit-lane-11``) makes the start at k0 a select of 0, 1, 2 or 3 times the differences at 0 (Newton's forward formula), but each slot then takes LANES steps of stride 1 at once, a sum of up to six rows for each difference. The start logic shrank, the step logic grew, and synthesis spent the difference on timing: ``unit-lane-8`` saved 1,885 cells and missed the clock by 163 ps in a divider stage that it did not change, and ``unit-lane-10`` came out larger than ``unit-lane-6``. Both stand as misses. The differences at 0 do not depend on k0, so forming them once for each broadcast record ahead of the lanes would leave each lane the select alone, but it needs a stage between the scheduler's broadcast and the lanes and about 70 more broadcast bits for each record (two 62-bit differences and a 32-bit one an axis in place of the three coefficients), and it saves only the three sums that form the differences, not the step logic. It was not tried.
 
@@ -82,9 +86,13 @@ run              commit                              lane (each) coefficient uni
 ``unit-block-2`` 143a0ad                             29,512      8,914            159,330 missed by 321 ps, coefficient unit's first stage
 ``unit-block-3`` 143a0ad with ``unit-coef-6``'s unit 29,512      9,122            159,942 missed by 320 ps, coefficient unit's second stage
 ``unit-block-4`` 143a0ad with ``unit-coef-7``'s unit 29,512      9,360            159,763 missed by 327 ps, coefficient unit's first stage
+``unit-block-5`` 74aba41 (the merged evaluation)     29,512      8,997            146,566 missed by 329 ps, coefficient unit's first stage
+``unit-block-6`` 15c99ec (register polarity)         29,419      8,957            146,328 missed by 391 ps, coefficient unit's first stage
 ================ =================================== =========== ================ ======= =================================================
 
 Synthesis relaxes the whole clock after such a miss, so the lanes come out smaller inside the block than alone. Release 1.0's ``syn-2`` at LANES = 3 was estimated at -311 ps and its layouts closed, so the block estimate runs pessimistic, but the coefficient unit now holds the block's latest path, from the curve buffer's record register through the kind select and the first product.
+
+``unit-block-5`` and ``unit-block-6`` ran with the segment counter of release 2 (about 20,100 cells in the block), which accounts for most of the drop from ``unit-block-2``. Register polarity, which saved 1,494 cells in the lane alone (``unit-lane-12``) and 467 in the coefficient unit alone (``unit-coef-8``), saved only 93 cells a lane and 40 in the coefficient unit inside the block, and the block's estimate moved from 329 to 391 ps short. Inside the block synthesis relaxes the clock on the coefficient unit's miss and then builds the lanes for area, where inverters were already few, so the gain that the lane shows alone does not appear until that path is mended. The register count is the same in both runs (25,736).
 
 Coefficient unit
 ----------------
@@ -103,9 +111,12 @@ run             change                                                          
 ``unit-coef-5`` as ``unit-coef-3``, the second product's multiplicand and factor chosen by kind in the first stage 9,523  803       missed by 10 ps
 ``unit-coef-6`` both products of an axis in the second stage, from registers (d1 x 2 w n and b' n or -2 w d1)      8,983  765       missed by 128 ps
 ``unit-coef-7`` c' n, w (P1 - P0) and b' n in the first stage, c' n^2 and 2 w n (P1 - P0) in the second            9,893  762       missed by 11 ps
+``unit-coef-8`` ``unit-coef-5`` with registers at the polarity that their loads want (commit 15c99ec)              9,062  803       missed by 20 ps
 =============== ================================================================================================== ====== ========= ================
 
-``unit-coef-5`` is the delivered unit, 7 stages after the count as before. It misses the budget by 3,023 cells, and its clock estimate misses by 10 ps (1.4% of the period, within the 3% by which synthesis says layouts part from its estimate), on the first stage's path from the record through P1 - P0, the product and the select. Neither stage has margin. The four products take about 5,000 cells. The hand-built booth trees (``unit-coef-2``) were larger and slower than synthesis's own. Moving both products into the second stage (``unit-coef-6``) leaves the first stage short but puts a 28 x 25 product, about 700 ps in synthesis's own form, in the second. Splitting c' n^2 into c' n and a second product by n (``unit-coef-7``) balances the stages at the unit level, but inside the block (``unit-block-4``) the first stage's b' n from the record misses by as much as before, so ``unit-coef-5`` stands. The record's second read from the curve buffer sets its arrival. Reading it two cycles earlier (a lead of 3 cycles after the count instead of 5, still an odd distance from the first read) would give the products a third stage without growing the unit's depth after the count, but the read lies outside the coefficient unit and was not changed.
+``unit-coef-5`` was the delivered unit, 7 stages after the count as before. It misses the budget by 3,023 cells, and its clock estimate misses by 10 ps (1.4% of the period, within the 3% by which synthesis says layouts part from its estimate), on the first stage's path from the record through P1 - P0, the product and the select. Neither stage has margin. The four products take about 5,000 cells. The hand-built booth trees (``unit-coef-2``) were larger and slower than synthesis's own. Moving both products into the second stage (``unit-coef-6``) leaves the first stage short but puts a 28 x 25 product, about 700 ps in synthesis's own form, in the second. Splitting c' n^2 into c' n and a second product by n (``unit-coef-7``) balances the stages at the unit level, but inside the block (``unit-block-4``) the first stage's b' n from the record misses by as much as before, so ``unit-coef-5`` stands. The record's second read from the curve buffer sets its arrival. Reading it two cycles earlier (a lead of 3 cycles after the count instead of 5, still an odd distance from the first read) would give the products a third stage without growing the unit's depth after the count, but the read lies outside the coefficient unit and was not changed.
+
+``unit-coef-8`` keeps ``unit-coef-5``'s arithmetic and stages and changes only register polarity: the registers of the second stage's operands hold their complement, the entry register holds the entry's complement and drives the port through the flip-flops' inverted outputs, the fields copied straight into the entry keep their value, and the count's delay line, now one vector (it was an unpacked array), alternates polarity at each register. It is 467 cells smaller than ``unit-coef-5`` (9,529 in a repeat of that run with this pass's constraint file, against the 9,523 recorded). Its estimate misses by 20 ps instead of 9 to 10, now on the second stage (the factor register through b' n into the entry), and inside the block the first stage's path still misses by most (``unit-block-6``). It is the delivered unit and misses the budget by 2,562 cells. The earlier second read was not tried in this pass either, so the block's latest path is unchanged.
 
 Scheduler
 ---------
