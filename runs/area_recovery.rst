@@ -75,6 +75,8 @@ What holds the lane up:
 
 Register polarity (``unit-lane-12``). Every flip-flop of the approved list drives only its inverted output, and synthesis keeps the RTL's polarity, so each register that holds its value needs an inverter before its loads. In ``unit-lane-12`` the registers that feed logic (stage 0's coefficients, the accumulators, the dividends, the divisor, the residuals and estimates, the rounding stage and the output) hold their complement, the stage-1 registers that are only loaded into the accumulators keep their value, and the delay lines of the divisor, the dividend's low bits, the quotient digits, P0 and the tag invert at every register, so each flip-flop's inverted output feeds the next one directly. The function is unchanged, and the register count too. It saved 1,494 cells (4.6%) at LANES = 3 and 1,985 at LANES = 1 (``unit-lane-13`` against ``unit-lane-7``), where the estimate now misses by 6 ps (0.9%) on the last divider step into the tie flag, well short of the 4,740 that one inverter a register would give: 4,958 inverters remain, against 6,858 in ``unit-lane-6``, most of them behind the full adders (whose outputs are inverted as well) and the hold selects of the accumulators, whose feedback needs an inverter at either polarity. The next levers of the record, the shared start at k0 and a narrower divider, were not tried in this pass.
 
+Function of ``unit-lane-12`` and ``unit-coef-8`` (commit 15c99ec). The lane's unit testbench (``tests/unit/lane/run.sh``, 20,000 vectors, seed 1) passes 48 of 48 results at LANES = 1 to 4, with its planted broken vector rejected at each. The coefficient unit's testbench passes 20,000 curves, and fails as it must with FAULT=vector and FAULT=lead. The locked bench passes 12 of 12 runs at LANES = 1, 2 and 3 (runs ``bench-polarity-1``, ``-2`` and ``-3``), with vertices_per_lane_cycle 1.0000 in the workload run and first_vertex_cycles at most 57. The signoff rtl check was not run, as no layout was made, and the renamed registers (the complements, and the coefficient unit's count line) were not checked against a netlist by equivalence.
+
 Keeping 2 N as differences of stride 1 (``unit-lane-8`` to ``unit-lane-11``) makes the start at k0 a select of 0, 1, 2 or 3 times the differences at 0 (Newton's forward formula), but each slot then takes LANES steps of stride 1 at once, a sum of up to six rows for each difference. The start logic shrank, the step logic grew, and synthesis spent the difference on timing: ``unit-lane-8`` saved 1,885 cells and missed the clock by 163 ps in a divider stage that it did not change, and ``unit-lane-10`` came out larger than ``unit-lane-6``. Both stand as misses. The differences at 0 do not depend on k0, so forming them once for each broadcast record ahead of the lanes would leave each lane the select alone, but it needs a stage between the scheduler's broadcast and the lanes and about 70 more broadcast bits for each record (two 62-bit differences and a 32-bit one an axis in place of the three coefficients), and it saves only the three sums that form the differences, not the step logic. It was not tried.
 
 Whole-block syntheses at LANES = 3, with release 1.0's script on four threads and the block's own constraints, give each unit inside the block:
