@@ -48,7 +48,7 @@ empty :=
 space := $(empty) $(empty)
 SYNTH_PARAMETERS ?=
 STAGE_VALUES_synth = parameters=$(subst $(space),_,$(strip $(SYNTH_PARAMETERS)))
-STAGE_VALUES_floorplan = threads=$(LAYOUT_THREADS)
+STAGE_VALUES_floorplan = threads=$(LAYOUT_THREADS) die=$(subst $(space),x,$(strip $(TESS_DIE_SIZE))) back=$(TESS_BACK)
 STAGE_VALUES_place = $(STAGE_VALUES_floorplan)
 STAGE_VALUES_cts = $(STAGE_VALUES_place)
 STAGE_VALUES_grt = $(STAGE_VALUES_cts)
@@ -269,10 +269,11 @@ digests:
 	cd $(BUILD) && $(PYTHON) $(ROOT)/scripts/layout_digest.py $(DIGEST_FILES:$(BUILD)/%=%) | tee $(BUILD)/digests.txt
 
 # the placed design by unit, for the Plan
+UNITS_IMAGE ?= $(ROOT)/doc/images/tess_units_placed.png
 units-picture:
-	mkdir -p $(ROOT)/doc/images
+	mkdir -p $(dir $(UNITS_IMAGE))
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) REGIONS_FILE=$(RESULTS)/regions.txt \
-		IMAGE_FILE=$(ROOT)/doc/images/tess_units_placed.png IMAGE_WIDTH=$(README_WIDTH) \
+		IMAGE_FILE=$(UNITS_IMAGE) IMAGE_WIDTH=$(README_WIDTH) \
 		$(OPENROAD_PICTURE) $(ROOT)/flow/unit_picture.tcl
 
 # cell area and density per floorplan region after placement, and each unit's share in its own region

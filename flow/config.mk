@@ -21,7 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan
+# floorplan. The die (width and height in um) is fixed at the RTL freeze; while it is empty the floorplan derives
+# it from the netlist. TESS_BACK sets what stands along the east edge: the drain, or the vertex buffer rows
+export TESS_DIE_SIZE ?=
+export TESS_BACK ?= drain
 export PRE_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_CONFIG_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/scan_swap.tcl

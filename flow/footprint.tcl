@@ -6,7 +6,8 @@ lassign [dict get $layout core] x0 y0 x1 y1
 set height [dict get $layout macro_height]
 set front_end [dict get $layout front_end]
 set back_start [dict get $layout back_start]
-puts [format "regions: front %.2f to %.2f um, lanes to %.2f um, back to %.2f um" $x0 $front_end $back_start $x1]
+puts [format "regions: front %.2f to %.2f um, lanes to %.2f um, back to %.2f um, %s along the east edge" $x0 $front_end \
+    $back_start $x1 [expr {[dict get $layout back] eq "drain" ? "the drain" : "the vertex buffers"}]]
 
 # region widths that the unit areas ask for, against those of the macro rows above
 set derived [plan_region_widths]
@@ -23,10 +24,11 @@ foreach region {front lanes back} edges [list [list $x0 $front_end] [list $front
         [expr {[lindex $edges 1] - [lindex $edges 0]}]]
 }
 
-# the edges go beside the results for the region report after placement
+# region boxes go beside the results for the region report after placement
 set regions_file [open [file join $::env(RESULTS_DIR) regions.txt] w]
-foreach region {front lanes back} edges [list [list $x0 $front_end] [list $front_end $back_start] [list $back_start $x1]] {
-    puts $regions_file [format "%s %.3f %.3f" $region {*}$edges]
+foreach {region box} [dict get $layout regions] {
+    puts $regions_file [format "%s %.3f %.3f %.3f %.3f" $region {*}$box]
+    puts [format "region %-6s %7.2f %7.2f %7.2f %7.2f um" $region {*}$box]
 }
 close $regions_file
 
@@ -52,8 +54,14 @@ set low [expr {$y0 + $height + $::plan_halo}]
 set high [expr {$y1 - $height - $::plan_halo}]
 set_io_pin_constraint -pin_names [port_names {cin_*}] -region left:$low-$high
 
-# vertex output, east
-set_io_pin_constraint -pin_names [port_names {vout_*}] -region right:*
+# vertex output, east, split in bit order over the strips under the vertex buffer rows where those stand at the edge
+set names [lsort -dictionary [port_names {vout_*}]]
+set spans [dict get $layout east_pins]
+set share [expr {int(ceil([llength $names] / double([llength $spans])))}]
+foreach span $spans {
+    set_io_pin_constraint -pin_names [lrange $names 0 [expr {$share - 1}]] -region right:[join $span -]
+    set names [lrange $names $share end]
+}
 
 # ring, clocks and resets, north over the lanes
 set_io_pin_constraint -pin_names [port_names {ring_* core_clk core_rst_n}] -region top:$front_end-$back_start

@@ -24,22 +24,51 @@ foreach inst [plan_scan_flops] {
     set scan_growth [expr {$scan_growth + [plan_master_area [plan_scan_twin [$master getName]]] - [plan_master_area [$master getName]]}]
 }
 
-# the outline is frozen with the RTL: 62% of the core on the area measured at the freeze (run syn-5),
-# 2:1 with the long side east-west, rounded to rows. Later netlists are placed in it and only reported
-set die_width 273.780
-set die_height 136.890
-set margin $::plan_margin
-set core_width [expr {$die_width - 2 * $margin}]
-set core_height [expr {$die_height - 2 * $margin}]
-
 # taps at the platform's 25 um in every row, with an end cap at each end
 set tap [plan_master_area $::env(TAP_CELL_NAME)]
-set rows [expr {floor($core_height / 0.27)}]
-set tap_area [expr {$rows * (2 + 2 * $core_height / 25.0) * $tap}]
+set row_height ""
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} {
+        set row_height [plan_um [$site getHeight]]
+    }
+}
+if {$row_height eq ""} {
+    error "outline: no site $::env(PLACE_SITE)"
+}
+proc tap_area {core_height row_height tap} {
+    set rows [expr {floor($core_height / $row_height)}]
+    return [expr {$rows * (2 + 2 * $core_height / 25.0) * $tap}]
+}
+
+# 2:1 with the long side east-west: the fewest rows whose core holds the measured area at the planned
+# utilization. The die frozen with the RTL (TESS_DIE_SIZE) is used as given, and later netlists are only reported
+set margin $::plan_margin
+if {[info exists ::env(TESS_DIE_SIZE)] && [llength $::env(TESS_DIE_SIZE)] == 2} {
+    lassign $::env(TESS_DIE_SIZE) die_width die_height
+    set source "frozen"
+} else {
+    set rows [expr {int(sqrt(($std_area + $scan_growth + $macro_area) / $::plan_utilization / 2) / $row_height)}]
+    while 1 {
+        set core_height [expr {$rows * $row_height}]
+        set core_width [expr {2 * ($core_height + 2 * $margin) - 2 * $margin}]
+        set need [expr {$std_area + $scan_growth + [tap_area $core_height $row_height $tap] + $macro_area}]
+        if {$need <= $::plan_utilization * $core_width * $core_height} {
+            break
+        }
+        incr rows
+    }
+    set die_height [expr {$core_height + 2 * $margin}]
+    set die_width [expr {2 * $die_height}]
+    set source "derived from this netlist, $rows rows"
+}
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set tap_area [tap_area $core_height $row_height $tap]
 set total [expr {$std_area + $scan_growth + $tap_area + $macro_area}]
 set utilization [expr {100 * $total / ($core_width * $core_height)}]
 
-puts [format "outline: %.3f x %.3f um die, %.3f x %.3f um core" $die_width $die_height $core_width $core_height]
+puts [format "outline (%s): %.3f x %.3f um die, %.3f x %.3f um core" $source $die_width $die_height $core_width $core_height]
 puts [format "measured area: cells %.1f, scan growth %.1f, taps %.1f (estimate), macros %.1f, total %.1f um2" \
     $std_area $scan_growth $tap_area $macro_area $total]
 puts [format "utilization: %.2f%% of the core, planned %.0f%%" $utilization [expr {100 * $::plan_utilization}]]

@@ -249,7 +249,53 @@ proc plan_region_widths {} {
     return [dict create units $units areas $areas density $density cells $region_cells blocked $region_blocked width $region_width]
 }
 
-# macro places as {inst {x y orient}} and region edges, from the core box
+# facing pairs from x (um) at height y, MY west of each channel and R0 east of it, each at its x phase.
+# Returns the places and the east edge of the last macro
+proc plan_pairs {macros x y} {
+    set width [plan_um [[[lindex $macros 0] getMaster] getWidth]]
+    set places {}
+    set east $x
+    foreach {left right} $macros {
+        set channel [plan_channel $left $right]
+        set x [plan_phase_x $x MY]
+        set right_x [plan_phase_x [expr {$x + $width + $channel}] R0]
+        dict set places $left [list $x $y MY]
+        dict set places $right [list $right_x $y R0]
+        set east [expr {$right_x + $width}]
+        set x [expr {$east + 2 * $::plan_halo}]
+    }
+    return [list $places $east]
+}
+
+# facing pairs whose east edge lies at or west of limit, as near to it as the x phases allow
+proc plan_pairs_east {macros limit y} {
+    set step [plan_um 144]
+    lassign [plan_pairs $macros 0.0 $y] places east
+    set x [expr {floor(($limit - $east) / $step) * $step}]
+    while 1 {
+        lassign [plan_pairs $macros $x $y] places east
+        if {$east <= $limit} {
+            return [list $places $x $east]
+        }
+        set x [expr {$x - $step}]
+    }
+}
+
+# the back's arrangement: "drain" puts the drain in a column along the east edge with the vertex buffer rows
+# west of it, "buffers" puts the rows against the east edge with the drain and the vout_* pins in the strips
+# under them
+proc plan_back {} {
+    set back drain
+    if {[info exists ::env(TESS_BACK)] && $::env(TESS_BACK) ne ""} {
+        set back $::env(TESS_BACK)
+    }
+    if {$back ni {drain buffers}} {
+        error "plan: TESS_BACK is $back, not drain or buffers"
+    }
+    return $back
+}
+
+# macro places as {inst {x y orient}}, region boxes and east pin spans, from the core box
 proc plan_layout {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -258,9 +304,8 @@ proc plan_layout {} {
     set x1 [plan_um [$core xMax]]
     set y1 [plan_um [$core yMax]]
     set groups [plan_macros]
-    set sample [lindex [dict get $groups cb0] 0]
-    set width [plan_um [[$sample getMaster] getWidth]]
-    set height [plan_um [[$sample getMaster] getHeight]]
+    set sample [[lindex [dict get $groups cb0] 0] getMaster]
+    set height [plan_um [$sample getHeight]]
     set gap [expr {2 * $::plan_halo}]
     set places {}
 
@@ -268,50 +313,90 @@ proc plan_layout {} {
     set front_end $x0
     foreach bank {0 1} {
         set row [concat [dict get $groups cb$bank] [dict get $groups cq$bank]]
-        set y [expr {$bank == 0 ? [plan_track_y [$sample getMaster] [expr {$y1 - $height}] -1] : [plan_track_y [$sample getMaster] $y0 1]}]
-        set x $x0
-        foreach {left right} $row {
-            set channel [plan_channel $left $right]
-            set x [plan_phase_x $x MY]
-            set right_x [plan_phase_x [expr {$x + $width + $channel}] R0]
-            dict set places $left [list $x $y MY]
-            dict set places $right [list $right_x $y R0]
-            set x [expr {$right_x + $width + $gap}]
-        }
-        set front_end [expr {max($front_end, $x - $::plan_halo)}]
+        set y [expr {$bank == 0 ? [plan_track_y $sample [expr {$y1 - $height}] -1] : [plan_track_y $sample $y0 1]}]
+        lassign [plan_pairs $row $x0 $y] row_places east
+        set places [dict merge $places $row_places]
+        set front_end [expr {max($front_end, $east + $::plan_halo)}]
     }
 
-    # back: the drain along the east edge, then each lane's band of two facing pairs
+    # back: each lane's vertex buffer as one row of facing pairs, the rows north to south in lane order, each at
+    # the top of its lane's band. The read pins lie at the macros' lower ends and open onto the strip under the
+    # row, so no row stands on the south edge. Lanes that do not fit in one column take further columns westward
+    set back [plan_back]
     set lanes [llength [lsearch -all -inline [dict keys $groups] vb*]]
-    set drain_width [expr {[plan_unit_area u_drain] / ($::plan_density * ($y1 - $y0)) + $::plan_halo}]
-    set pair_width [expr {2 * $width + [plan_channel {*}[lrange [dict get $groups vb0] 0 1]]}]
-    set back_start [expr {$x1 - $drain_width - 2 * $pair_width - $gap}]
-    set site [plan_um [[[lindex [$block getRows] 0] getSite] getWidth]]
-    set back_start [expr {$x0 + floor(($back_start - $x0) / $site) * $site}]
+    set strip_min [expr {4 * $::plan_halo}]
+    set fit [expr {max(1, int(($y1 - $y0) / ($height + $strip_min)))}]
+    set columns [expr {int(ceil($lanes / double($fit)))}]
+    set rows [expr {int(ceil($lanes / double($columns)))}]
+    set pitch [expr {($y1 - $y0) / $rows}]
+    if {$back eq "drain"} {
+        set limit [expr {$x1 - [plan_unit_area u_drain] / ($::plan_density * ($y1 - $y0)) - $::plan_halo}]
+    } else {
+        set limit [expr {$x1 - $::plan_halo}]
+    }
+    set back_start $x1
+    set strips {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set column_start $limit
+        for {set row 0} {$row < $rows} {incr row} {
+            set lane [expr {$row * $columns + $column}]
+            if {$lane >= $lanes} {
+                continue
+            }
+            set y [plan_track_y $sample [expr {$y1 - $row * $pitch - $height}] -1]
+            lassign [plan_pairs_east [dict get $groups vb$lane] $limit $y] row_places west east
+            set places [dict merge $places $row_places]
+            set column_start [expr {min($column_start, $west)}]
+            if {$column == 0} {
+                set below [expr {$row == $rows - 1 ? $y0 : $y1 - ($row + 1) * $pitch + $::plan_halo}]
+                lappend strips [list $below [expr {$y - $::plan_halo}]]
+            }
+        }
+        set back_start [expr {min($back_start, $column_start - $::plan_halo)}]
+        set limit [expr {$column_start - $gap}]
+    }
+    if {$back_start <= $front_end} {
+        error "plan: the macro rows need [format %.1f [expr {$front_end - $x0 + $x1 - $back_start}]] um of the core width [format %.1f [expr {$x1 - $x0}]]"
+    }
+
+    # regions: the front and the back over the full height, and one band a lane between them, lane 0 north
+    set regions [list front [list $x0 $y0 $front_end $y1]]
     set band [expr {($y1 - $y0) / $lanes}]
     for {set lane 0} {$lane < $lanes} {incr lane} {
-        set top [expr {$y1 - $lane * $band}]
-        if {$lane == 0} {
-            set y [plan_track_y [$sample getMaster] [expr {$y1 - $height}] -1]
-        } elseif {$lane == $lanes - 1} {
-            set y [plan_track_y [$sample getMaster] $y0 1]
-        } else {
-            set y [plan_track_y [$sample getMaster] [expr {$top - $band / 2 - $height / 2}] -1]
-        }
-        set x $back_start
-        foreach {left right} [dict get $groups vb$lane] {
-            set channel [plan_channel $left $right]
-            set x [plan_phase_x $x MY]
-            set right_x [plan_phase_x [expr {$x + $width + $channel}] R0]
-            dict set places $left [list $x $y MY]
-            dict set places $right [list $right_x $y R0]
-            set x [expr {$right_x + $width + $gap}]
-        }
+        lappend regions lane$lane [list $front_end [expr {$y1 - ($lane + 1) * $band}] $back_start [expr {$y1 - $lane * $band}]]
     }
-    if {$back_start - $::plan_halo <= $front_end} {
-        error "plan: the macro rows need [format %.1f [expr {$front_end + $x1 - $back_start}]] um of the core width [format %.1f [expr {$x1 - $x0}]]"
-    }
+    lappend regions back [list $back_start $y0 $x1 $y1]
 
-    return [dict create places $places front_end $front_end back_start [expr {$back_start - $::plan_halo}] \
-        core [list $x0 $y0 $x1 $y1] macro_height $height lanes $lanes]
+    return [dict create places $places front_end $front_end back_start $back_start regions $regions \
+        east_pins [expr {$back eq "drain" ? [list [list $y0 $y1]] : $strips}] core [list $x0 $y0 $x1 $y1] \
+        macro_height $height lanes $lanes back $back]
+}
+
+# home units of each region of plan_layout
+proc plan_region_homes {lanes} {
+    set units [plan_region_units $lanes]
+    set homes [dict create front [dict get $units front]]
+    foreach lane $lanes {
+        dict set homes lane$lane [list g_lane\[$lane\].u_lane]
+    }
+    dict set homes back [dict get $units back]
+    return $homes
+}
+
+# regions as the floorplan wrote them, name {x0 y0 x1 y1} in um
+proc plan_read_regions {path} {
+    set regions {}
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[llength $line] != 5} {
+            close $file
+            error "plan: unparsed line in $path: $line"
+        }
+        dict set regions [lindex $line 0] [lrange $line 1 4]
+    }
+    close $file
+    if {![dict size $regions]} {
+        error "plan: no region in $path"
+    }
+    return $regions
 }

@@ -12,39 +12,35 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 
-# region edges as the floorplan wrote them
-set regions {}
-set file [open $::env(REGIONS_FILE)]
-while {[gets $file line] >= 0} {
-    if {[llength $line] == 3} {
-        dict set regions [lindex $line 0] [lrange $line 1 2]
-    }
+# region boxes as the floorplan wrote them, each with its home units
+if {[catch {plan_read_regions $::env(REGIONS_FILE)} regions]} {
+    puts "error: $regions"
+    exit 2
 }
-close $file
-foreach region {front lanes back} {
+set lanes [lsort -integer [lmap group [lsearch -all -inline [dict keys [plan_macros]] vb*] {string range $group 2 end}]]
+set homes [plan_region_homes $lanes]
+foreach region [dict keys $homes] {
     if {![dict exists $regions $region]} {
         puts "error: no $region region in $::env(REGIONS_FILE)"
         exit 2
     }
 }
-set core [$block getCoreArea]
-set y0 [plan_um [$core yMin]]
-set y1 [plan_um [$core yMax]]
+set prefixes [concat {*}[dict values $homes]]
 
-proc region_of {x} {
-    dict for {region edges} $::regions {
-        lassign $edges low high
-        if {$x >= $low && $x < $high} {
-            return $region
+# a point on no box, which only the core's edge rows can give, goes to the nearest box
+proc region_of {x y} {
+    set best ""
+    set distance ""
+    dict for {region box} $::regions {
+        lassign $box low_x low_y high_x high_y
+        set away [expr {max(0, $low_x - $x, $x - $high_x) + max(0, $low_y - $y, $y - $high_y)}]
+        if {$distance eq "" || $away < $distance} {
+            set best $region
+            set distance $away
         }
     }
-    return [expr {$x < [lindex [dict get $::regions front] 0] ? "front" : "back"}]
+    return $best
 }
-
-# units by region, and cells under none (repair, hold and clock buffers, top-level glue) as "other"
-set lanes [lsort -integer [lmap group [lsearch -all -inline [dict keys [plan_macros]] vb*] {string range $group 2 end}]]
-set units [plan_region_units $lanes]
-set prefixes [concat {*}[dict values $units]]
 
 # cell area by unit and region, each cell counted where its centre lies; macros clipped to each region
 set cells {}
@@ -55,26 +51,26 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$master isBlock]} {
         dict for {region edges} $regions {
-            lassign $edges low high
-            set overlap [expr {min($high, [plan_um [$box xMax]]) - max($low, [plan_um [$box xMin]])}]
-            if {$overlap > 0} {
-                set before [expr {[dict exists $macros $region] ? [dict get $macros $region] : 0.0}]
-                dict set macros $region [expr {$before + $overlap * [plan_um [$box getDY]]}]
+            lassign $edges low_x low_y high_x high_y
+            set dx [expr {min($high_x, [plan_um [$box xMax]]) - max($low_x, [plan_um [$box xMin]])}]
+            set dy [expr {min($high_y, [plan_um [$box yMax]]) - max($low_y, [plan_um [$box yMin]])}]
+            if {$dx > 0 && $dy > 0} {
+                dict set macros $region [expr {([dict exists $macros $region] ? [dict get $macros $region] : 0.0) + $dx * $dy}]
             }
         }
         continue
     }
     incr count
     set unit [plan_unit_of [$inst getName] $prefixes]
-    set region [region_of [plan_um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+    set region [region_of [plan_um [expr {([$box xMin] + [$box xMax]) / 2}]] [plan_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set area [expr {[plan_um [$master getWidth]] * [plan_um [$master getHeight]]}]
     dict set cells $unit $region [expr {([dict exists $cells $unit $region] ? [dict get $cells $unit $region] : 0.0) + $area}]
 }
 
 puts "region report, [file tail $::env(DEF_FILE)], $count standard cells"
-puts [format "%-7s %-16s %10s %10s %10s %8s" region "x (um)" "cells" "macros" "core" density]
-foreach region {front lanes back} {
-    lassign [dict get $regions $region] low high
+puts [format "%-7s %-16s %-16s %10s %10s %10s %8s" region "x (um)" "y (um)" "cells" "macros" "core" density]
+dict for {region box} $regions {
+    lassign $box low_x low_y high_x high_y
     set sum 0.0
     foreach unit [dict keys $cells] {
         if {[dict exists $cells $unit $region]} {
@@ -82,26 +78,28 @@ foreach region {front lanes back} {
         }
     }
     set macro [expr {[dict exists $macros $region] ? [dict get $macros $region] : 0.0}]
-    set area [expr {($high - $low) * ($y1 - $y0)}]
-    puts [format "%-7s %7.2f-%-8.2f %10.1f %10.1f %10.1f %7.1f%%" $region $low $high $sum $macro $area [expr {100 * $sum / ($area - $macro)}]]
+    set area [expr {($high_x - $low_x) * ($high_y - $low_y)}]
+    puts [format "%-7s %7.2f-%-8.2f %7.2f-%-8.2f %10.1f %10.1f %10.1f %7.1f%%" $region $low_x $high_x $low_y $high_y \
+        $sum $macro $area [expr {100 * $sum / ($area - $macro)}]]
 }
 
-puts [format "%-30s %-6s %10s %10s %10s %9s" unit home front lanes back "at home"]
+set names [dict keys $regions]
+puts [format "%-30s %-6s [join [lrepeat [llength $names] %8s] { }] %9s" unit home {*}$names "at home"]
 foreach unit [concat $prefixes other] {
     if {![dict exists $cells $unit]} {
         continue
     }
-    set home [expr {$unit eq "other" ? "" : [lindex [dict keys [dict filter $units script {region members} {expr {$unit in $members}}]] 0]}]
+    set home [expr {$unit eq "other" ? "" : [lindex [dict keys [dict filter $homes script {region members} {expr {$unit in $members}}]] 0]}]
     set total 0.0
     set row {}
-    foreach region {front lanes back} {
+    foreach region $names {
         set value [expr {[dict exists $cells $unit $region] ? [dict get $cells $unit $region] : 0.0}]
         lappend row $value
         set total [expr {$total + $value}]
     }
     set share ""
     if {$home ne ""} {
-        set share [format "%.1f%%" [expr {100 * [lindex $row [lsearch {front lanes back} $home]] / $total}]]
+        set share [format "%.1f%%" [expr {100 * [lindex $row [lsearch $names $home]] / $total}]]
     }
-    puts [format "%-30s %-6s %10.1f %10.1f %10.1f %9s" $unit $home {*}$row $share]
+    puts [format "%-30s %-6s [join [lrepeat [llength $names] %8.1f] { }] %9s" $unit $home {*}$row $share]
 }

@@ -5,16 +5,25 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# unit groups in highlight order, each with the instance paths it covers
+# unit groups in highlight order, each with the instance paths it covers; lanes take three colours in turn
 set lanes [lsort -integer [lmap group [lsearch -all -inline [dict keys [plan_macros]] vb*] {string range $group 2 end}]]
+set lane_groups {}
+foreach lane $lanes {
+    dict lappend lane_groups [expr {$lane % 3}] g_lane\[$lane\].u_lane
+}
+set lane_label [expr {[llength $lanes] > 3 ? {lanes %d and %d} : {lane %d}}]
 set groups [list \
-    "intake and curve buffer" {u_intake u_curve_buffer} \
+    "intake and coefficients" {u_intake u_curve_buffer u_coefficient_unit u_coefficient_queue} \
     "segment counter" {u_segment_counter} \
-    "coefficient unit and queue" {u_coefficient_unit u_coefficient_queue} \
+    "configuration and ring" {u_config u_ring_node} \
     "scheduler" {u_scheduler} \
-    "lane" [lmap lane $lanes {string cat g_lane\[$lane\].u_lane}] \
-    "vertex buffer and drain" [concat [lmap lane $lanes {string cat g_lane\[$lane\].u_vertex_buffer}] u_drain] \
-    "configuration and ring" {u_config u_ring_node}]
+    [format $lane_label 0 3] [dict get $lane_groups 0] \
+    "vertex buffer and drain" [concat [lmap lane $lanes {string cat g_lane\[$lane\].u_vertex_buffer}] u_drain]]
+foreach colour {1 2} {
+    if {[dict exists $lane_groups $colour]} {
+        lappend groups "lane $colour" [dict get $lane_groups $colour]
+    }
+}
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
@@ -40,30 +49,33 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# legend in a strip under the die. The GUI draws highlight groups 0 to 6 in these colours, which it does not
+# legend in a strip under the die. The GUI draws highlight groups 0 to 7 in these colours, which it does not
 # report, so the list must follow it
-set colours {green yellow cyan magenta red dark_green dark_magenta}
+set colours {green yellow cyan magenta red dark_green dark_magenta blue}
 set die [[ord::get_db_block] getDieArea]
 lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] left bottom right top
 set strip 12.0
 set index 0
-foreach {label prefixes} $groups colour $colours {
+foreach {label prefixes} $groups colour [lrange $colours 0 [expr {[llength $groups] / 2 - 1}]] {
     set x [expr {$left + 2 + ($index % 4) * ($right - $left) / 4.0}]
     set y [expr {$bottom - 3.5 - 5 * ($index / 4)}]
     add_label -position [list $x $y] -anchor "left center" -color $colour -size 14 $label
     incr index
 }
 
-# region edges as the floorplan wrote them, where given
+# region edges inside the core as the floorplan wrote them, where given
 if {[info exists ::env(REGIONS_FILE)] && [file exists $::env(REGIONS_FILE)]} {
-    set file [open $::env(REGIONS_FILE)]
-    while {[gets $file line] >= 0} {
-        lassign $line region low high
-        if {$region ne "front"} {
-            gui::add_ruler $low $bottom $low $top $region "" 0
+    set regions [plan_read_regions $::env(REGIONS_FILE)]
+    lassign [dict get $regions front] core_x core_y
+    dict for {region box} $regions {
+        lassign $box low_x low_y high_x high_y
+        if {$low_x > $core_x} {
+            gui::add_ruler $low_x $low_y $low_x $high_y $region "" 0
+        }
+        if {$low_y > $core_y} {
+            gui::add_ruler $low_x $low_y $high_x $low_y " " "" 0
         }
     }
-    close $file
 }
 
 set width 1600
