@@ -17,7 +17,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/config.mk)
 
-.PHONY: cells synth floorplan place cts grt route eco finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
+.PHONY: cells synth floorplan place cts clock-check-cts grt route eco finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
 
 # approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -80,6 +80,10 @@ cts: cells
 	rm -f $(RESULTS)/4_* $(LOGS)/4_* $(REPORTS)/4_* $(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,cts grt route eco finish))
 	$(LAYOUT_RUN) do-cts
 	$(call stage_inputs,write,$(RESULTS)/inputs_cts.txt,cts)
+
+# the clock check on the tree as built, with parasitics estimated from placement
+clock-check-cts:
+	$(MAKE) clock-check CHECK_DEF=$(RESULTS)/4_cts.def CHECK_SPEF=
 
 grt: cells
 	$(call stage_inputs,check,$(RESULTS)/inputs_cts.txt,cts)

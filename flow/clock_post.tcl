@@ -1,21 +1,24 @@
+source [file join [file dirname [info script]] plan.tcl]
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(TESS_SDC)
 estimate_parasitics -placement
 
 # mean arrival of the registers on core_clk at the fast corner, macros and gates left out
+set ::clock_register_pins {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {![get_property $inst is_macro] && ![string match ICG* [get_property $inst ref_name]]} {
+        lappend ::clock_register_pins $pin
+    }
+}
 proc clock_register_mean {} {
     set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-        set inst [$pin instance]
-        if {[get_property $inst is_macro] || [string match ICG* [get_property $inst ref_name]]} {
-            continue
-        }
+    foreach pin $::clock_register_pins {
         set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
-        incr count
     }
-    return [expr {$sum / $count}]
+    return [expr {$sum / [llength $::clock_register_pins]}]
 }
 
 proc clock_pin_arrival {iterm} {
@@ -46,25 +49,25 @@ proc clock_macro_row {name} {
 }
 
 # each row of register files gets a branch of its own from the output of the tree's root buffer: a row buffer
-# at the row's middle that drives one buffer beside each macro's clock pins. Delay buffers ahead of the row
-# buffer then set the row's arrival at the fast corner ahead of the register mean by the advance of the clock
-# plan, since the macros' hold does not shrink at that corner. Fed from the clock port, the branches' wires
-# loaded the port's net and put some 35 ps on every register's insertion delay
+# at the row's middle that drives one buffer beside each macro's clock pins, since the macros' hold does not
+# shrink at the fast corner and their clock must lead the registers' there. Fed from the clock port, the
+# branches' wires loaded the port's net and put some 35 ps on every register's insertion delay
 set advance 35.0
-set mean [clock_register_mean]
-set target [expr {$mean - $advance}]
 set block [ord::get_db_block]
 set port_net [$block findNet [lindex [lindex $::clock_macro_pins 0] 2]]
 set trunk ""
 foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set trunk [[[$iterm getInst] findITerm Y] getNet]
+        set root [$iterm getInst]
+        set trunk [[$root findITerm Y] getNet]
     }
 }
 if {$trunk eq ""} {
     error "clock plan: no root buffer on [$port_net getName]"
 }
-puts [format "clock plan: register mean %.1f ps at the fast corner, register files aimed at %.1f ps, fed from %s" $mean $target [$trunk getName]]
+lassign [$root getLocation] root_x root_y
+puts [format "clock plan: register files aimed %.0f ps ahead of the register mean, fed from %s at %.1f %.1f um" \
+    $advance [$trunk getName] [plan_um $root_x] [plan_um $root_y]]
 
 set rows {}
 foreach entry $::clock_macro_pins {
@@ -103,50 +106,100 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-proc clock_row_arrival {iterms} {
-    set sum 0.0
+# the row's worst clock pin, as its advance on the register mean
+proc clock_row_advance {iterms mean} {
+    set latest ""
     foreach iterm $iterms {
-        set sum [expr {$sum + [clock_pin_arrival $iterm]}]
+        set arrival [clock_pin_arrival $iterm]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
     }
-    return [expr {$sum / [llength $iterms]}]
+    return [expr {$mean - $latest}]
 }
 
-# delay buffers, one at a time, until the row's mean arrival reaches the aim, or would pass it by more
-# than half a buffer
-dict for {row iterms} $row_pins {
-    set head [dict get $row_heads $row]
-    lassign [dict get $row_places $row] row_x row_y
-    set added 0
-    set arrival [clock_row_arrival $iterms]
-    while {$added < 12} {
-        set feed [[$head findITerm A] getNet]
-        set delay [clock_buffer $::env(TESS_ROW_DELAY_BUFFER) clkbuf_regfile_${row}_delay$added $row_x $row_y $trunk]
-        [$head findITerm A] disconnect
-        [$head findITerm A] connect [[$delay findITerm Y] getNet]
-        estimate_parasitics -placement
-        set later [clock_row_arrival $iterms]
-        if {$later - $target > $target - $arrival} {
-            [$head findITerm A] disconnect
-            [$head findITerm A] connect $feed
-            [$delay findITerm A] disconnect
-            set net [[$delay findITerm Y] getNet]
-            [$delay findITerm Y] disconnect
-            odb::dbInst_destroy $delay
-            odb::dbNet_destroy $net
-            break
-        }
-        set head $delay
-        set arrival $later
-        incr added
+proc clock_rewire {inst input} {
+    set pin [$inst findITerm A]
+    $pin disconnect
+    $pin connect $input
+}
+
+proc clock_remove {inst} {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$inst getITerms] {
+        $iterm disconnect
     }
-    dict set row_heads $row $head
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && ![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# repeaters on the feeds longer than a span, one a span up to three. The first stands at the root buffer, so
+# that the feed's wire leaves the root's net, and the others share the way to the row buffer. An unrepeated
+# feed's delay grows with the square of its length and depends most on the wire model: on a 278 um feed the
+# clock check's estimate put the row 12 ps later than the router's estimate that this plan steers by
+proc clock_feed {row count trunk from to} {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set input $trunk
+    for {set step 0} {$step < $count} {incr step} {
+        set share [expr {double($step) / $count}]
+        set x [expr {$from_x + $share * ($to_x - $from_x)}]
+        set y [expr {$from_y + $share * ($to_y - $from_y)}]
+        set repeater [clock_buffer $::env(TESS_ROW_CLOCK_BUFFER) clkbuf_regfile_${row}_feed$step $x $y $input]
+        set input [[$repeater findITerm Y] getNet]
+    }
+    return $input
+}
+
+set feed_span 60.0
+set feed_most 3
+dict for {row iterms} $row_pins {
+    set place [dict get $row_places $row]
+    set length [plan_um [expr {abs([lindex $place 0] - $root_x) + abs([lindex $place 1] - $root_y)}]]
+    set count [expr {$length > $feed_span ? min($feed_most, int(ceil($length / $feed_span))) : 0}]
+    if {$count} {
+        clock_rewire [dict get $row_heads $row] [clock_feed $row $count $trunk [list $root_x $root_y] $place]
+    }
+    dict set row_feeds $row $count
+    puts [format "clock plan: row %s, feed %.0f um, %d repeaters" $row $length $count]
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# delay buffers, one at a time, ahead of the row buffer while the row's worst pin stays at the aim or further
+# ahead. A row that the feed leaves short of the aim keeps none
+set mean [clock_register_mean]
+puts [format "clock plan: register mean %.1f ps at the fast corner" $mean]
 dict for {row iterms} $row_pins {
-    puts [format "clock plan: row %s, %d register file clock pins, %.1f ps ahead of the register mean at the fast corner" \
-        $row [llength $iterms] [expr {$mean - [clock_row_arrival $iterms]}]]
+    set head [dict get $row_heads $row]
+    lassign [dict get $row_places $row] row_x row_y
+    set added 0
+    while {$added < 12} {
+        set feed [[$head findITerm A] getNet]
+        set delay [clock_buffer $::env(TESS_ROW_DELAY_BUFFER) clkbuf_regfile_${row}_delay$added $row_x $row_y $feed]
+        clock_rewire $head [[$delay findITerm Y] getNet]
+        estimate_parasitics -placement
+        if {[clock_row_advance $iterms $mean] < $advance} {
+            clock_rewire $head $feed
+            clock_remove $delay
+            break
+        }
+        set head $delay
+        incr added
+    }
+    dict set row_delays $row $added
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set mean [clock_register_mean]
+dict for {row iterms} $row_pins {
+    set times [lmap iterm $iterms {expr {$mean - [clock_pin_arrival $iterm]}}]
+    puts [format "clock plan: row %s, %d register file clock pins, %.1f to %.1f ps ahead of the register mean at the fast corner, %d feed repeaters, %d delay buffers" \
+        $row [llength $iterms] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict get $row_feeds $row] [dict get $row_delays $row]]
 }
 
 # timing repair at both corners against the built tree
@@ -159,3 +212,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# the tree as built, for the clock check
+write_def $::env(RESULTS_DIR)/4_cts.def
