@@ -280,6 +280,14 @@ units-picture:
 		IMAGE_FILE=$(UNITS_IMAGE) IMAGE_WIDTH=$(README_WIDTH) \
 		$(OPENROAD_PICTURE) $(ROOT)/flow/unit_picture.tcl
 
+# routing demand estimated on the placed design, by region, with its picture
+CONGESTION_IMAGE ?= $(FLOW_DIR)/congestion.png
+congestion-picture:
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) REGIONS_FILE=$(RESULTS)/regions.txt HEATMAP_FILE=$(REPORTS)/3_place_rudy.csv \
+		IMAGE_FILE=$(CONGESTION_IMAGE) IMAGE_WIDTH=$(README_WIDTH) \
+		$(OPENROAD_PICTURE) $(ROOT)/flow/congestion_picture.tcl > $(REPORTS)/3_place_congestion_map.rpt 2>&1
+	sed -n '/^window/,/^broadcast/p' $(REPORTS)/3_place_congestion_map.rpt
+
 # cell area and density per floorplan region after placement, and each unit's share in its own region
 region-report:
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) REGIONS_FILE=$(RESULTS)/regions.txt \
