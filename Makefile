@@ -57,7 +57,7 @@ SYNTH_PARAMETERS ?=
 STAGE_VALUES_synth = parameters=$(subst $(space),_,$(strip $(SYNTH_PARAMETERS)))
 STAGE_VALUES_floorplan = threads=$(LAYOUT_THREADS) die=$(subst $(space),x,$(strip $(TESS_DIE_SIZE))) back=$(TESS_BACK)
 STAGE_VALUES_place = $(STAGE_VALUES_floorplan)
-STAGE_VALUES_cts = $(STAGE_VALUES_place)
+STAGE_VALUES_cts = $(STAGE_VALUES_place) hold_margin=$(HOLD_SLACK_MARGIN)
 STAGE_VALUES_grt = $(STAGE_VALUES_cts)
 STAGE_VALUES_route = $(STAGE_VALUES_grt)
 STAGE_VALUES_eco = $(STAGE_VALUES_route) eco_setup_margin=$(ECO_SETUP_MARGIN) eco_hold_margin=$(ECO_HOLD_MARGIN)
@@ -107,7 +107,7 @@ route: cells
 
 # the last misses are mended on the routed database, always from the router's result in 5_3_fillcell.odb
 ECO_SETUP_MARGIN ?= 8
-ECO_HOLD_MARGIN ?= 3
+ECO_HOLD_MARGIN ?= 8
 eco: cells
 	$(call stage_inputs,check,$(RESULTS)/inputs_route.txt,route)
 	rm -f $(RESULTS)/5_4_eco.odb $(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,eco finish))

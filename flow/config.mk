@@ -50,7 +50,9 @@ export TESS_SDC = $(PROJECT_DIR)/constraints/tess.sdc
 export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 5
+# hold at a top can read 4 to 6 ps worse than in the block alone, so the repairs before routing aim at 10 ps
+# of hold slack and the ECO stage at 8 ps
+export HOLD_SLACK_MARGIN ?= 10
 # repairs before routing aim at 10 ps of setup slack. With none, route-6's repairs stopped 5 ps short in the
 # segment counter after the tree and 9 ps short at global routing, and sign-off missed by 0.4 ps
 export SETUP_SLACK_MARGIN = 10
