@@ -198,8 +198,9 @@ estimate_parasitics -placement
 set mean [clock_register_mean]
 dict for {row iterms} $row_pins {
     set times [lmap iterm $iterms {expr {$mean - [clock_pin_arrival $iterm]}}]
-    puts [format "clock plan: row %s, %d register file clock pins, %.1f to %.1f ps ahead of the register mean at the fast corner, %d feed repeaters, %d delay buffers" \
-        $row [llength $iterms] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict get $row_feeds $row] [dict get $row_delays $row]]
+    puts [format "clock plan: row %s, %d register file clock pins, %.1f to %.1f ps ahead of the register mean at the fast corner, %d feed repeaters, %d delay buffers%s" \
+        $row [llength $iterms] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict get $row_feeds $row] [dict get $row_delays $row] \
+        [expr {[tcl::mathfunc::min {*}$times] < $advance ? ", short of the aim" : ""}]]
 }
 
 # timing repair at both corners against the built tree
