@@ -135,35 +135,54 @@ proc clock_remove {inst} {
     }
 }
 
-# repeaters on the feeds longer than a span, one a span up to three. The first stands at the root buffer, so
-# that the feed's wire leaves the root's net, and the others share the way to the row buffer. An unrepeated
-# feed's delay grows with the square of its length and depends most on the wire model: on a 278 um feed the
-# clock check's estimate put the row 12 ps later than the router's estimate that this plan steers by
+# repeaters on a row's feed, one a span of 60 um up to three, the first beside the root buffer so that the
+# feed's wire leaves the root's net and the others sharing the way to the row buffer. Each repeater costs a
+# buffer's delay, so the count that leaves the row's latest pin furthest ahead by the estimate is kept. An
+# unrepeated feed's delay grows with the square of its length and depends most on the wire model: on a 278 um
+# feed the clock check's estimate put the row 12 ps later than the router's estimate that this plan steers
+# by, so a feed over 150 um always keeps one repeater at least
 proc clock_feed {row count trunk from to} {
     lassign $from from_x from_y
     lassign $to to_x to_y
     set input $trunk
+    set repeaters {}
     for {set step 0} {$step < $count} {incr step} {
         set share [expr {double($step) / $count}]
         set x [expr {$from_x + $share * ($to_x - $from_x)}]
         set y [expr {$from_y + $share * ($to_y - $from_y)}]
         set repeater [clock_buffer $::env(TESS_ROW_CLOCK_BUFFER) clkbuf_regfile_${row}_feed$step $x $y $input]
+        lappend repeaters $repeater
         set input [[$repeater findITerm Y] getNet]
     }
-    return $input
+    return [list $repeaters $input]
 }
 
 set feed_span 60.0
 set feed_most 3
+set feed_bare 150.0
 dict for {row iterms} $row_pins {
+    set head [dict get $row_heads $row]
     set place [dict get $row_places $row]
     set length [plan_um [expr {abs([lindex $place 0] - $root_x) + abs([lindex $place 1] - $root_y)}]]
-    set count [expr {$length > $feed_span ? min($feed_most, int(ceil($length / $feed_span))) : 0}]
-    if {$count} {
-        clock_rewire [dict get $row_heads $row] [clock_feed $row $count $trunk [list $root_x $root_y] $place]
+    set best ""
+    set kept 0
+    for {set count [expr {$length > $feed_bare ? 1 : 0}]} {$count <= min($feed_most, int(ceil($length / $feed_span)))} {incr count} {
+        lassign [clock_feed $row $count $trunk [list $root_x $root_y] $place] repeaters input
+        clock_rewire $head $input
+        estimate_parasitics -placement
+        set ahead [clock_row_advance $iterms [clock_register_mean]]
+        puts [format "clock plan: row %s, feed %.0f um, %.1f ps ahead with %d repeaters" $row $length $ahead $count]
+        clock_rewire $head $trunk
+        foreach repeater [lreverse $repeaters] {
+            clock_remove $repeater
+        }
+        if {$best eq "" || $ahead > $best + 1.0} {
+            set best $ahead
+            set kept $count
+        }
     }
-    dict set row_feeds $row $count
-    puts [format "clock plan: row %s, feed %.0f um, %d repeaters" $row $length $count]
+    clock_rewire $head [lindex [clock_feed $row $kept $trunk [list $root_x $root_y] $place] 1]
+    dict set row_feeds $row $kept
 }
 global_connect
 detailed_placement
