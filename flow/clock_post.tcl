@@ -188,6 +188,36 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# where a row falls short of the aim however it is fed, every load of the root buffer's net but the
+# register-file feeds goes behind one more buffer beside the root buffer. That leaves the root buffer driving
+# the feeds alone and holds the registers back by a buffer's delay: at one lane it took the rows' latest pins
+# from 27 to 36 ps ahead by the estimate, and from 29.2 to 40.5 ps after routing
+set mean [clock_register_mean]
+set short {}
+dict for {row iterms} $row_pins {
+    if {[clock_row_advance $iterms $mean] < $advance} {
+        lappend short $row
+    }
+}
+if {[llength $short]} {
+    set loads {}
+    foreach iterm [$trunk getITerms] {
+        if {[$iterm isInputSignal] && ![string match clkbuf_regfile_* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    set later [clock_buffer $::env(TESS_ROW_CLOCK_BUFFER) clkbuf_registers_later $root_x $root_y $trunk]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect [[$later findITerm Y] getNet]
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "clock plan: rows %s short of the aim, the registers' tree %.1f ps later behind one buffer" [join $short {, }] \
+        [expr {[clock_register_mean] - $mean}]]
+}
+
 # delay buffers, one at a time, ahead of the row buffer while the row's worst pin stays at the aim or further
 # ahead. A row that the feed leaves short of the aim keeps none
 set mean [clock_register_mean]
