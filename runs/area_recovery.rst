@@ -43,20 +43,170 @@ Evaluation
 
 Release 1.0: 35,227 cells a lane (``syn-4``), 17 stages. Budget: 55,500 cells for three lanes and any per-curve setup they share.
 
+The lane now steps exact integer polynomials in k by forward differences of stride LANES and divides once per axis (Plan, section Lane evaluation), and it has no setup unit beside it. Each run below synthesizes ``tess_lane`` alone at LANES = 3 (two broadcast records) with the synthesis script of release 1.0 on four threads, under a unit constraint file of the build folder: the core clock of 689.655 ps on ``clk``, 21 ps of setup uncertainty, inputs 60 ps after the edge. The clock figure is synthesis's estimate of the layout, not a timing run.
+
+================ =============================================================================================================== ====== ========= ====== ==================
+run              change                                                                                                          cells  registers stages clock (estimate)
+================ =============================================================================================================== ====== ========= ====== ==================
+``unit-lane-1``  forward differences, nine divider stages                                                                        31,683 5,032     15     missed by 53 ps
+``unit-lane-2``  last quotient digit in the rounding stage, X = 2 N + D formed after the accumulators                            31,651 4,675     14     met, 0 ps to spare
+``unit-lane-3``  start values summed into the accumulators, no start registers                                                   29,389 4,353     14     missed by 140 ps
+``unit-lane-4``  as ``unit-lane-3``, k0 multiples registered in stage 0                                                          30,754 4,387     14     missed by 111 ps
+``unit-lane-5``  as ``unit-lane-2``, k0 multiples registered in stage 0                                                          32,020 4,709     14     missed by 143 ps
+``unit-lane-6``  as ``unit-lane-2``, one more stage before the output                                                            32,136 4,740     15     met, 0 ps to spare
+``unit-lane-7``  ``unit-lane-6`` at LANES = 1                                                                                    24,167 4,712     15     met, 1 ps to spare
+``unit-lane-8``  2 N kept as differences of stride 1, loaded at k0 by Newton's formula from those at 0 and stepped LANES at once 30,251 4,598     15     missed by 163 ps
+``unit-lane-9``  ``unit-lane-8`` at LANES = 1                                                                                    24,320 4,588     15     met, 2 ps to spare
+``unit-lane-10`` as ``unit-lane-8``, the factor 6 of a cubic taken into the differences at 0                                     32,633 4,592     15     missed by 12 ps
+``unit-lane-11`` ``unit-lane-10`` at LANES = 1                                                                                   24,753 4,582     15     met, 3 ps to spare
+================ =============================================================================================================== ====== ========= ====== ==================
+
+``unit-lane-6`` is the delivered lane: three lanes come to 96,408 cells, which misses the budget by 40,908. The fifteenth stage exists because at 14 stages the testbench's ring run at LANES = 3 fails (its traffic ends before the late snapshot commands); it costs 65 registers.
+
+Folding the last quotient digit into the rounding stage removed 357 registers (``unit-lane-2``) but the added adders took the gain back. Summing the start values straight into the accumulators (``unit-lane-3``) saved 2,262 cells and 322 registers, and missed the clock by 140 ps on the path from k0 through the small products, the select and the 62-bit adder. Registering the k0 multiples (``unit-lane-4``, ``unit-lane-5``) made synthesis treat them as general 10-bit factors, which grew the products and lengthened the path.
+
+What holds the lane up:
+
+* registers: each of the 4,740 is a DFFHQNx1 and, at the same polarity as the RTL, an inverter, so they make about 9,500 cells. The divider holds 2,200 of them (two 39-bit carry-save residuals a stage, eight stages, and the quotient digits), the P0 and tag delay lines 780.
+* the start values at k0: ``unit-lane-7``, where k0 is always 0 and the multiples are constants, is 7,969 cells smaller with the same registers, so the small products of the coefficients by k0 terms cost about 8,000 cells a lane at LANES = 3.
+* the divide: 50 radix-2 steps of a 39-bit carry-save residual, three a stage, about 5,000 cells of logic.
+
+Keeping 2 N as differences of stride 1 (``unit-lane-8`` to ``unit-lane-11``) makes the start at k0 a select of 0, 1, 2 or 3 times the differences at 0 (Newton's forward formula), but each slot then takes LANES steps of stride 1 at once, a sum of up to six rows for each difference. The start logic shrank, the step logic grew, and synthesis spent the difference on timing: ``unit-lane-8`` saved 1,885 cells and missed the clock by 163 ps in a divider stage that it did not change, and ``unit-lane-10`` came out larger than ``unit-lane-6``. Both stand as misses. The differences at 0 do not depend on k0, so forming them once for each broadcast record ahead of the lanes would leave each lane the select alone, but it needs a stage between the scheduler's broadcast and the lanes and about 70 more broadcast bits for each record (two 62-bit differences and a 32-bit one an axis in place of the three coefficients), and it saves only the three sums that form the differences, not the step logic. It was not tried.
+
+Whole-block syntheses at LANES = 3, with release 1.0's script on four threads and the block's own constraints, give each unit inside the block:
+
+================ =================================== =========== ================ ======= =================================================
+run              commit                              lane (each) coefficient unit total   clock (estimate)
+================ =================================== =========== ================ ======= =================================================
+``unit-block-1`` a6ae906                             30,055      9,747            162,705 missed by 425 ps, coefficient unit's first stage
+``unit-block-2`` 143a0ad                             29,512      8,914            159,330 missed by 321 ps, coefficient unit's first stage
+``unit-block-3`` 143a0ad with ``unit-coef-6``'s unit 29,512      9,122            159,942 missed by 320 ps, coefficient unit's second stage
+``unit-block-4`` 143a0ad with ``unit-coef-7``'s unit 29,512      9,360            159,763 missed by 327 ps, coefficient unit's first stage
+================ =================================== =========== ================ ======= =================================================
+
+Synthesis relaxes the whole clock after such a miss, so the lanes come out smaller inside the block than alone. Release 1.0's ``syn-2`` at LANES = 3 was estimated at -311 ps and its layouts closed, so the block estimate runs pessimistic, but the coefficient unit now holds the block's latest path, from the curve buffer's record register through the kind select and the first product.
+
 Coefficient unit
 ----------------
 
 Release 1.0: 9,623 cells (``syn-4``). Budget: 6,500 cells.
+
+The unit no longer forms the reciprocal of n. It forms the products by n and n^2 of the entry (Plan, section Coefficient queue entry) in the two stages between the record's arrival, five cycles after the count, and the entry, seven cycles after it: a 25 x 21 product an axis in the first (c' n^2, or w (P1 - P0) for a conic) and a 41 x 12 product an axis in the second (b' n, or 2 w n (P1 - P0)). The runs synthesize ``tess_coefficient_unit`` alone as for the lane.
+
+=============== ================================================================================================== ====== ========= ================
+run             change                                                                                             cells  registers clock (estimate)
+=============== ================================================================================================== ====== ========= ================
+``unit-coef-1`` products by n and n^2, entry of X = 2 N + D (commit a6ae906)                                       10,118 713       missed by 37 ps
+``unit-coef-2`` radix-4 booth products of release 1.0's lane modules, entry of 2 N                                 10,823 791       missed by 83 ps
+``unit-coef-3`` synthesis's own products, entry of 2 N                                                             9,011  709       missed by 51 ps
+``unit-coef-4`` as ``unit-coef-3``, the kind registered once a product                                             9,081  711       missed by 57 ps
+``unit-coef-5`` as ``unit-coef-3``, the second product's multiplicand and factor chosen by kind in the first stage 9,523  803       missed by 10 ps
+``unit-coef-6`` both products of an axis in the second stage, from registers (d1 x 2 w n and b' n or -2 w d1)      8,983  765       missed by 128 ps
+``unit-coef-7`` c' n, w (P1 - P0) and b' n in the first stage, c' n^2 and 2 w n (P1 - P0) in the second            9,893  762       missed by 11 ps
+=============== ================================================================================================== ====== ========= ================
+
+``unit-coef-5`` is the delivered unit, 7 stages after the count as before. It misses the budget by 3,023 cells, and its clock estimate misses by 10 ps (1.4% of the period, within the 3% by which synthesis says layouts part from its estimate), on the first stage's path from the record through P1 - P0, the product and the select. Neither stage has margin. The four products take about 5,000 cells. The hand-built booth trees (``unit-coef-2``) were larger and slower than synthesis's own. Moving both products into the second stage (``unit-coef-6``) leaves the first stage short but puts a 28 x 25 product, about 700 ps in synthesis's own form, in the second. Splitting c' n^2 into c' n and a second product by n (``unit-coef-7``) balances the stages at the unit level, but inside the block (``unit-block-4``) the first stage's b' n from the record misses by as much as before, so ``unit-coef-5`` stands. The record's second read from the curve buffer sets its arrival. Reading it two cycles earlier (a lead of 3 cycles after the count instead of 5, still an odd distance from the first read) would give the products a third stage without growing the unit's depth after the count, but the read lies outside the coefficient unit and was not changed.
 
 Scheduler
 ---------
 
 Release 1.0: 12,604 cells at three lanes (``syn-2``). Budget: 6,500 cells.
 
+The runs below synthesize the unit alone as the top, with the settings of the synthesis script (``tools/synth.tcl``) at four threads or fewer and ``SYNTH_PARAMETERS`` set to ``LANES=3 RECORDS=2``. The block's constraints name no port of the unit, so these counts are built for area. The same netlists with a unit clock of 689.655 ps (21 ps setup uncertainty, 50 ps input delay on the queue and credit inputs) give the timing figures, which are synthesis estimates before placement.
+
+The start, ``unit-sched-1`` on commit c679505, has 14,687 cells and 3,348 registers. Of these registers 2,560 hold the eight prefetched entries and 640 the two broadcast records, and most of the logic selects whole 320-bit entries: the ring's write select, the window select of each record, and an inverter behind every flip-flop, whose inverted output had to be turned back for the logic after it.
+
+================= ======== ========== ==========================================================================
+run               cells    registers  change
+================= ======== ========== ==========================================================================
+``unit-sched-1``  14,687   3,348      none (start)
+``unit-sched-2``  9,209    2,132      entries held by record, first stage drives the broadcast, depth 6
+``unit-sched-3``  7,302    2,132      stages hold the complement
+``unit-sched-4``  7,412    2,119      counts in an ordered queue, pop and compares prepared for each run outcome
+``unit-sched-5``  5,293    1,453      depth 4 (trial, rejected)
+``unit-sched-6``  7,155    2,108      vertices left from the count and k, compared with constants
+================= ======== ========== ==========================================================================
+
+``unit-sched-2``. A run spans at most RECORDS consecutive curves, so curve c can travel as record c mod RECORDS. Each record is a short queue of its curves' entries whose first stage is the broadcast itself, and a curve leaves it one cycle after the run that retires it, when the lanes have read it. The broadcast register and the window select are gone. The entries held and in flight never exceed the depth, counting the curves retired in the cycle before, so a record needs depth / RECORDS stages (three at three lanes). The depth went from 2 LANES + 2 to 6 at two to four lanes, and stays 4 at one lane. An entry popped when a curve retires can first be used five cycles later (the registered pop, the queue's three cycles and the write), and the 1, 1, 1, 5 mix at three lanes retires 1, 2, 0 and 1 curves in the four cycles of its pattern while it first uses 2, 1, 1 and 0, which six entries just cover.
+
+``unit-sched-3``. The stages store the complement of the entry. The flip-flops' inverted outputs then drive the broadcast and the next stage directly, which removed about 1,900 inverters.
+
+``unit-sched-4``. The counts of the held curves now move up in a queue of their own, so the run logic starts from registers instead of a one-hot window select, and the pop and the vertices-left compares are formed for every outcome of the run and chosen at its end. This was for timing, and it cost 110 cells.
+
+``unit-sched-5`` (depth 4, two stages a record) meets the budget but not the rate. In the testbench at three lanes the workload gave 0.9965 vertices per lane-cycle and the 1-1-5 section 0.8658, both under the goal of 0.999, so depth 6 stays.
+
+``unit-sched-6``. The register of the vertices left in the head curve and its subtractions at every position are gone. The head's vertices left are its count plus one less its k, formed from registers, and whether r vertices are left at a position is a compare of a count with a constant, off the path of the run.
+
+What limits it. Six entries of 320 bits are 1,920 flip-flops, and each stored bit needs its flip-flop and a select among hold, the next stage and the arriving entry (two cells in the first two stages of a record, one in the last), plus a select between the two queue outputs at each record's input. That is about 5,800 cells, and counts, runs, credits and lane outputs take about 1,350. The split comes from a synthesis of ``unit-sched-4`` with entries cut to 124 bits in a copy of the package (3,846 cells, so about 3.0 cells a stored bit and 1,590 for the rest), less the 257 cells that ``unit-sched-6`` removed. The budget would need a depth of 4 or fewer bits stored an entry. ``unit-sched-6`` is the final form and misses the budget by 655 cells (10%), after the attempts at the area above (``unit-sched-2``, ``-3``, ``-5`` and ``-6``).
+
+Final form, by lane count. The start is today's RTL at the same settings.
+
+========= ========= ========= ===============
+LANES     start     final     run
+========= ========= ========= ===============
+1         6,581     4,105     ``unit-sched-6``
+2         10,997    6,778     ``unit-sched-6``
+3         14,687    7,155     ``unit-sched-6``
+4         20,540    7,586     ``unit-sched-6``
+========= ========= ========= ===============
+
+Depth stays 1 + 2: an entry written on one edge can be in a run in the next cycle and reaches the lanes on the edge after. At three lanes with the unit clock the final netlist has 7,169 cells, and synthesis's estimate with wires and buffers meets the clock with 3 ps left. With a clock of 620 ps it is still met (7,174 cells, worst path from the lane pointer through the run to a credit), so each stage has about 70 ps of margin by that estimate. The netlist's own report, without the buffers that layout adds, gives -35.3 ps on the run's nets of 39 and 68 loads; release 1.0's RTL gave -25.1 ps on the run logic in the same kind of report. No broadcast register was added: the broadcast comes from flip-flops as before, and its wire to the lane bands is not in these figures.
+
+The prefetch is sized for the count sections, not for every run of short curves from a full queue. In the unit test at three lanes and a queue latency of 3, count-1 curves from a full queue give 0.779 vertices per lane-cycle (2.3 vertices a cycle, above the 2 that the west port supplies), and the mix of counts 1 to 6 gives 0.998, with full runs in 347 of its 348 cycles with 16 or more curves waiting. At four lanes the 1, 1, 5 and 1, 1, 1, 5 mixes from a full queue give 0.835 and 0.821 (3.3 vertices a cycle each). The unit test therefore requires full runs only where the depth is sized for them: every mix at one and two lanes, the 1, 1, 5, 1, 1, 1, 5 and long mixes at three and the long mix at four. It prints the others.
+
 Drain
 -----
 
 Release 1.0: 6,646 cells at three lanes (``syn-2``). Budget: 4,500 cells.
+
+The runs are made like the scheduler's, with ``LANES=3``; the unit clock adds the east port's 345 ps input and output delays.
+
+================= ======== ========== ==========================================================================
+run               cells    registers  change
+================= ======== ========== ==========================================================================
+``unit-drain-1``  6,672    1,911      none (start, commit c679505)
+``unit-drain-2``  4,569    956        one vertex of each lane a beat, no lane data register, three-beat skid buffer
+``unit-drain-3``  4,498    892        slots past LANES repeat the lower slots' registers
+``unit-drain-4``  3,722    892        skid buffer and output register hold the complement
+``unit-drain-5``  3,742    892        read counts and lane pointer without an adder in the path
+================= ======== ========== ==========================================================================
+
+``unit-drain-2``. A beat now takes at most one vertex from each lane, the lanes' own rate, so each lane reads one bank a cycle from one address register, and a beat has LANES slots. The lane data register is gone and the beat is rotated into place from the bank outputs, which leaves two beats in flight and a skid buffer of three beats of LANES vertices (four of four before). The global order is a run of lanes from the pointer, as in the scheduler. ``unit-drain-3`` drives the unused slots of the port from the registers of the lower slots, which the interface allows since their values are undefined, and ``unit-drain-4`` stores the complement in the skid buffer and the output register, which removed the inverter behind each of their flip-flops. ``unit-drain-5`` moved the increment of the read count and the pointer's adder out of the path after the selection, for timing.
+
+What limits it. The skid buffer and output register hold 780 bits at three lanes, each with its write or output select. The budget is met with 758 cells to spare.
+
+========= ========= ========= ===============
+LANES     start     final     run
+========= ========= ========= ===============
+1         5,187     1,318     ``unit-drain-5``
+2         5,848     2,456     ``unit-drain-5``
+3         6,672     3,742     ``unit-drain-5``
+4         6,631     4,855     ``unit-drain-5``
+========= ========= ========= ===============
+
+Depth went from 4 to 3 stages (bank read, bank output, output register), and a vertex leaves the east port 4 cycles after the lane writes it (5 before), as the unit test's limit now checks. The beat is now formed from the register files' outputs in the cycle they arrive. With the unit clock the final netlist has 3,727 cells and the estimate meets the clock with 2 ps left, at 620 ps with 6 ps left (3,864 cells), and with 280 ps of input delay on the bank outputs (the register file's 218 ps access time and wire) with 10 ps left. The worst path in all three runs goes from ``vout_ready`` to the skid buffer's pointers and write select, as in release 1.0. The netlist's own reports, without the buffers that layout adds to that fanout of about 390 bits, range from -34 to -81 ps over these runs.
+
+Scheduler and drain together come to 10,897 cells at three lanes, against 11,000 in the two budgets. In a synthesis of the whole block at LANES = 3 with the block's constraints (run ``syn-sd-2``, commit a5f53e3's RTL, 171,479 cells) the units' own counts are 7,242 for the scheduler and 3,630 for the drain, against 12,443 and 6,828 on commit c679505 (run ``syn-sd-1``, 181,001 cells). Neither unit needed the extra broadcast or drain register that the plan allows at three lanes: the broadcast still leaves from flip-flops, and the drain's figures above include the register files' access time.
+
+Testbench
+~~~~~~~~~
+
+The locked testbench was run with ``tb/run.sh --lanes N`` on the RTL of commit df12d84.
+
+============== ===== ============ ========== ========== ======== ========================= =======
+run            LANES runs passed  workload   1-1-5      1-1-1-5  count 1                   latency
+============== ===== ============ ========== ========== ======== ========================= =======
+``bench-sd-1`` 1     12 of 12     1.0000     1.0000     1.0000   1.0000                    62
+``bench-sd-2`` 2     12 of 12     1.0000     1.0000     1.0000   1.0000                    62
+``bench-sd-3`` 3     11 of 12     1.0000     1.0000     1.0000   1.0000                    62
+``bench-sd-4`` 4     12 of 12     1.0000     0.8333     0.7499   1.0000                    62
+============== ===== ============ ========== ========== ======== ========================= =======
+
+The latency column is the largest ``first_vertex_cycles`` of the runs, 63 before at every count, one cycle less for the drain's shorter pipeline. The count-1 section now reads 1.0000 at two and three lanes (2.0000 and 1.3333 before), because the drain sends LANES vertices a cycle while the vertex buffers empty.
+
+At three lanes ``ring`` with seed 1 fails: no vertex leaves during the late snapshot commands. The east port's ready follows random phases in that step, and a copy of the testbench with prints added (outside the repository) showed a phase of 0% ready from cycle 7,309 for 266 cycles, which covers the whole window up to the failure at cycle 7,482, with every curve already accepted. No design can send a vertex there. The same run on today's RTL passes with seed 1 and fails with seeds 2 and 4 of seeds 1 to 13 and 17 to 20; the new RTL fails with seeds 1, 4, 18 and 20. The miss stands open. Any change of the lanes' depth moves this timing again.
+
+The unit tests (``make -C tests/unit/back all``) pass at LANES 1 to 4 and queue latencies 2 and 3: 96 scheduler runs and 28 drain runs. ``make -C tests/unit/back faults`` catches all 33 faults, among them one for each assertion added here (a record stage overfilled, a record popped while empty, the drain's count of committed beats, a push into a full skid buffer). The scheduler reads only the count field of an entry: its two entry inputs meet the count slices and the copy into the record stages and nothing else, and the unit test's entries carry random bits outside the count.
 
 The rest
 --------

@@ -14,12 +14,9 @@ gate_sources := $(RTL)/tess_clock_gate.sv $(SIM)/ICGx1_ASAP7_75t_L.sv
 segment_counter_sources := $(gate_sources) $(RTL)/tess_float_ceil.sv $(RTL)/tess_segment_root_table.sv \
   $(RTL)/tess_segment_reciprocal_table.sv $(RTL)/tess_segment_root.sv $(RTL)/tess_segment_counter.sv
 
-coefficient_unit_sources := $(gate_sources) $(RTL)/tess_coefficient_reciprocal.sv $(RTL)/tess_coefficient_unit.sv
+coefficient_unit_sources := $(gate_sources) $(RTL)/tess_coefficient_unit.sv
 
-reciprocal_sources := $(RTL)/tess_coefficient_reciprocal.sv
-
-TESTS := segment_counter coefficient_unit reciprocal
-EXHAUSTIVE := reciprocal
+TESTS := segment_counter coefficient_unit
 
 .PHONY: all $(TESTS)
 all: $(TESTS)
@@ -51,11 +48,4 @@ coefficient_unit: $(BUILD)/vectors/entry_$(CURVES)_$(SEED).txt
 	$(BUILD)/$@/$@_tb +verilator+seed+$(SEED) +gaps=$(GAPS) $(if $(filter gate,$(FAULT)),+hold_gate) \
 	  $(if $(filter lead,$(FAULT)),+early_record) \
 	  +vectors=$(if $(filter vector,$(FAULT)),$(BUILD)/vectors/broken_entry.txt,$<) | tee $(BUILD)/$@.log
-	grep -q '^PASS' $(BUILD)/$@.log
-
-# exhaustive checks against integer arithmetic; FAULT=reference makes one expected value wrong
-$(EXHAUSTIVE):
-	verilator $(VERILATOR_FLAGS) $($@_sources) $(CURDIR)/$@_tb.sv --top-module $@_tb \
-	  $(if $(FAULT),+define+FAULT_$(FAULT)) --Mdir $(BUILD)/$@$(if $(FAULT),_$(FAULT)) -o $@_tb
-	$(BUILD)/$@$(if $(FAULT),_$(FAULT))/$@_tb | tee $(BUILD)/$@.log
 	grep -q '^PASS' $(BUILD)/$@.log
