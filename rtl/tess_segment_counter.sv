@@ -67,7 +67,7 @@ module tess_segment_counter (
   // only selects the two outer points and subtracts
   logic [191:0] s0_points;
   logic [15:0]  s0_w;
-  logic         s0_conic;
+  logic         s0_cubic;
   logic         s0_tol_zero;
   logic [23:0]  s0_itol;
   logic [10:0]  s0_clamp;
@@ -90,13 +90,16 @@ module tess_segment_counter (
     s0_below <= record_below;
     s0_points <= in_record[191:0];
     s0_w <= in_record[REC_W_LSB +: 16];
-    s0_conic <= in_record[REC_KIND];
+    s0_cubic <= ~in_record[REC_KIND];
     s0_tol_zero <= cfg_tol_zero;
     s0_itol <= cfg_itol;
     s0_clamp <= cfg_clamp;
   end
 
   // configuration, kind and weight, carried along; bit group k is aligned with stage k + 1
+  //
+  // each hop stores the complement of the group before it, so that it is fed by the flip-flop's
+  // inverted output with no inverter between. Even groups hold the complement and odd groups the value
   logic [14*11-1:0] clamp_line;
   logic [13:0]      force_line;
   logic [10:0]      conic_line;
@@ -104,11 +107,11 @@ module tess_segment_counter (
   logic [8*16-1:0]  weight_line;
 
   always_ff @(posedge gated_clk) begin
-    clamp_line <= {clamp_line[13*11-1:0], s0_clamp};
-    force_line <= {force_line[12:0], s0_tol_zero | (s0_conic & (s0_w == '0))};
-    conic_line <= {conic_line[9:0], s0_conic};
-    itol_line <= {itol_line[7*24-1:0], s0_itol};
-    weight_line <= {weight_line[7*16-1:0], s0_w};
+    clamp_line <= ~{clamp_line[13*11-1:0], s0_clamp};
+    force_line <= ~{force_line[12:0], s0_tol_zero | (~s0_cubic & (s0_w == '0))};
+    conic_line <= ~{conic_line[9:0], ~s0_cubic};
+    itol_line <= ~{itol_line[7*24-1:0], s0_itol};
+    weight_line <= ~{weight_line[7*16-1:0], s0_w};
   end
 
   // stage 1: lane values and the weight products
@@ -166,16 +169,16 @@ module tess_segment_counter (
     logic signed [23:0] second0;
     logic signed [23:0] second1;
 
-    assign centre0 = s0_conic ? signed'({point0, carry}) : signed'({point1, 1'b0});
-    assign centre1 = s0_conic ? signed'({point1, carry}) : signed'({point2, 1'b0});
-    assign first0 = s0_conic ? outer_a : point0;
-    assign first1 = s0_conic ? outer_a : point1;
-    assign second0 = s0_conic ? outer_b : point2;
-    assign second1 = s0_conic ? outer_b : point3;
+    assign centre0 = s0_cubic ? signed'({point1, 1'b0}) : signed'({point0, carry});
+    assign centre1 = s0_cubic ? signed'({point2, 1'b0}) : signed'({point1, carry});
+    assign first0 = s0_cubic ? point0 : outer_a;
+    assign first1 = s0_cubic ? point1 : outer_a;
+    assign second0 = s0_cubic ? point2 : outer_b;
+    assign second1 = s0_cubic ? point3 : outer_b;
 
     assign lane_value[26*axis +: 26] = 26'(centre0) - 26'(first0) - 26'(second0);
     assign lane_value[52+26*axis +: 26] = 26'(centre1) - 26'(first1) - 26'(second1);
-    assign lane_value[104+26*axis +: 26] = s0_conic ? 26'(signed'({point2, carry})) - 26'(outer_a) - 26'(outer_b) : '0;
+    assign lane_value[104+26*axis +: 26] = s0_cubic ? '0 : 26'(signed'({point2, carry})) - 26'(outer_a) - 26'(outer_b);
   end
 
   // w P1 in thirds, with P1 offset to unsigned; 2^24 w is added back with the sum
@@ -185,17 +188,17 @@ module tess_segment_counter (
   assign middle_x = {~s0_points[71], s0_points[70:48]};
   assign middle_y = {~s0_points[95], s0_points[94:72]};
 
-  logic [155:0] s1_lane_value;
+  logic [155:0] s1_lane_value_n;
   logic [49:0]  s1_ends_sum;
-  logic [143:0] s1_weight_part;
+  logic [143:0] s1_weight_part_n;
   logic [15:0]  s1_w;
 
   always_ff @(posedge gated_clk) begin
-    s1_lane_value <= lane_value;
+    s1_lane_value_n <= ~lane_value;
     s1_ends_sum <= ends_sum;
     for (int i = 0; i < 3; i++) begin
-      s1_weight_part[24*i +: 24] <= 24'(s0_w) * 24'(middle_x[8*i +: 8]);
-      s1_weight_part[72+24*i +: 24] <= 24'(s0_w) * 24'(middle_y[8*i +: 8]);
+      s1_weight_part_n[24*i +: 24] <= ~(24'(s0_w) * 24'(middle_x[8*i +: 8]));
+      s1_weight_part_n[72+24*i +: 24] <= ~(24'(s0_w) * 24'(middle_y[8*i +: 8]));
     end
     s1_w <= s0_w;
   end
@@ -205,6 +208,7 @@ module tess_segment_counter (
   // the scale puts the longest lane at 14 bits. It comes from the OR of the lanes with negative
   // ones complemented, and a negative lane shifted down is rounded up as its complement shifted
   // plus one. A conic's lanes are doubled, which its exponent takes back
+  logic [155:0]      lanes;
   logic [155:0]      lane_ones;
   logic [25:0]       lanes_or;
   logic [4:0]        lanes_length;
@@ -213,9 +217,10 @@ module tess_segment_counter (
   logic [5:0]        span_round;
 
   always_comb begin
+    lanes = ~s1_lane_value_n;
     lanes_or = '0;
     for (int i = 0; i < 6; i++) begin
-      lane_ones[26*i +: 26] = s1_lane_value[26*i +: 26] ^ {26{s1_lane_value[26*i+25]}};
+      lane_ones[26*i +: 26] = lanes[26*i +: 26] ^ {26{lanes[26*i+25]}};
       lanes_or = lanes_or | lane_ones[26*i +: 26];
     end
     lanes_length = '0;
@@ -230,8 +235,8 @@ module tess_segment_counter (
       logic        negative;
       logic [25:0] dropped;
       ones = lane_ones[26*i +: 26];
-      negative = s1_lane_value[26*i+25];
-      dropped = s1_lane_value[26*i +: 26] & ~(26'h3ffffff << span_shift[3:0]);
+      negative = lanes[26*i+25];
+      dropped = lanes[26*i +: 26] & ~(26'h3ffffff << span_shift[3:0]);
       if (span_shift >= 0) begin
         span_part[15*i +: 15] = 15'(ones >> span_shift[3:0]);
         span_round[i] = negative | (|dropped);
@@ -246,12 +251,17 @@ module tess_segment_counter (
   logic [83:0] dp;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_dp
+    logic [23:0] part_high;
+    logic [23:0] part_middle;
+    logic [23:0] part_low;
     logic [41:0] ends;
     logic [41:0] weighted;
 
+    assign part_high = ~s1_weight_part_n[72*axis+48 +: 24];
+    assign part_middle = ~s1_weight_part_n[72*axis+24 +: 24];
+    assign part_low = ~s1_weight_part_n[72*axis +: 24];
     assign ends = 42'(signed'(s1_ends_sum[25*axis +: 25])) << 14;
-    assign weighted = (42'(s1_weight_part[72*axis+48 +: 24]) << 17) + (42'(s1_weight_part[72*axis+24 +: 24]) << 9)
-                    + (42'(s1_weight_part[72*axis +: 24]) << 1);
+    assign weighted = (42'(part_high) << 17) + (42'(part_middle) << 9) + (42'(part_low) << 1);
     assign dp[42*axis +: 42] = ends + (42'(s1_w) << 24) - weighted;
   end
 
@@ -300,13 +310,13 @@ module tess_segment_counter (
 
   logic [89:0]       s3_span_sum;
   logic signed [6:0] s3_span_exponent;
-  logic [83:0]       s3_dp;
+  logic [83:0]       s3_dp_n;
   logic signed [6:0] s3_dp_shift;
 
   always_ff @(posedge gated_clk) begin
     s3_span_sum <= span_sum;
     s3_span_exponent <= 7'(s2_span_shift <<< 1) - signed'({5'b0, conic_line[1], 1'b0});
-    s3_dp <= s2_dp;
+    s3_dp_n <= ~s2_dp;
     s3_dp_shift <= signed'({1'b0, dp_length}) - 7'sd12;
   end
 
@@ -361,7 +371,7 @@ module tess_segment_counter (
       logic [41:0] value;
       logic [41:0] ones;
       logic [41:0] dropped;
-      value = s3_dp[42*axis +: 42];
+      value = ~s3_dp_n[42*axis +: 42];
       ones = value ^ {42{value[41]}};
       if (s3_dp_shift >= 0) begin
         dropped = value & ~(42'h3ffffffffff << s3_dp_shift[4:0]);
@@ -376,23 +386,27 @@ module tess_segment_counter (
   logic [16:0]       s4_span_root_in;
   logic signed [8:0] s4_span_half;
   logic [25:0]       s4_dp_part;
-  logic signed [6:0] s4_dp_shift;
+  logic signed [6:0] s4_dp_shift_n;
 
   always_ff @(posedge gated_clk) begin
     s4_span_zero <= span_in_zero;
     s4_span_root_in <= root_input(span_in_mantissa, span_in_exponent[0], span_in_carry);
     s4_span_half <= 9'(span_in_exponent >>> 1) + 9'(span_in_exponent[0] & span_in_carry);
     s4_dp_part <= dp_part;
-    s4_dp_shift <= s3_dp_shift;
+    s4_dp_shift_n <= ~s3_dp_shift;
   end
 
   // stage 5: dp squared
+  logic signed [6:0] dp_shift;
+
+  assign dp_shift = ~s4_dp_shift_n;
+
   logic [25:0]       s5_dp_square;
   logic signed [7:0] s5_dp_exponent;
 
   always_ff @(posedge gated_clk) begin
     s5_dp_square <= 26'(s4_dp_part[12:0]) * 26'(s4_dp_part[12:0]) + 26'(s4_dp_part[25:13]) * 26'(s4_dp_part[25:13]);
-    s5_dp_exponent <= 8'(s4_dp_shift <<< 1) - 8'sd28;
+    s5_dp_exponent <= 8'(dp_shift <<< 1) - 8'sd28;
   end
 
   // stage 6: dp root input, a non-zero square of 12-bit parts lying in [2^22, 2^25]
@@ -436,7 +450,7 @@ module tess_segment_counter (
   logic signed [8:0] s6_dp_half;
 
   always_ff @(posedge gated_clk) begin
-    s6_dp_zero <= dp_in_zero | ~conic_line[4];
+    s6_dp_zero <= dp_in_zero | conic_line[4];
     s6_dp_base <= dp_base;
     s6_dp_slope <= dp_slope;
     s6_dp_offset <= dp_root_in[16] ? dp_root_in[10:0] : {1'b0, dp_root_in[9:0]};
@@ -444,16 +458,16 @@ module tess_segment_counter (
   end
 
   // stage 7: dp slope times offset
-  logic [16:0]       s7_dp_base;
+  logic [16:0]       s7_dp_base_n;
   logic [22:0]       s7_dp_rise;
-  logic signed [8:0] s7_dp_half;
-  logic              s7_dp_zero;
+  logic signed [8:0] s7_dp_half_n;
+  logic              s7_dp_zero_n;
 
   always_ff @(posedge gated_clk) begin
-    s7_dp_base <= s6_dp_base;
+    s7_dp_base_n <= ~s6_dp_base;
     s7_dp_rise <= 23'(s6_dp_slope) * 23'(s6_dp_offset);
-    s7_dp_half <= s6_dp_half;
-    s7_dp_zero <= s6_dp_zero;
+    s7_dp_half_n <= ~s6_dp_half;
+    s7_dp_zero_n <= ~s6_dp_zero;
   end
 
   // stage 8: dp root, the rise rounded up
@@ -462,9 +476,9 @@ module tess_segment_counter (
   logic              dp_root_zero;
 
   always_ff @(posedge gated_clk) begin
-    dp_root <= s7_dp_base + 17'(s7_dp_rise[22:12]) + 17'(|s7_dp_rise[11:0]);
-    dp_root_half <= s7_dp_half;
-    dp_root_zero <= s7_dp_zero;
+    dp_root <= ~s7_dp_base_n + 17'(s7_dp_rise[22:12]) + 17'(|s7_dp_rise[11:0]);
+    dp_root_half <= ~s7_dp_half_n;
+    dp_root_zero <= ~s7_dp_zero_n;
   end
 
   // root of the span in stages 5 and 6
@@ -532,7 +546,7 @@ module tess_segment_counter (
   logic [15:0] weight_distance;
   logic [3:0]  distance_lead;
 
-  assign weight_now = weight_line[6*16 +: 16];
+  assign weight_now = ~weight_line[6*16 +: 16];
   assign weight_distance = (weight_now[15:14] != 2'b00) ? weight_now - 16'd16384 : 16'd16384 - weight_now;
 
   always_comb begin
@@ -554,7 +568,7 @@ module tess_segment_counter (
     s8_c_mantissa <= c_mantissa;
     s8_c_exponent <= s7_difference_exponent + 10'(c_shift) + 10'(c_carry);
     s8_c_zero <= s7_difference_zero | c_zero | s7_difference[34];
-    if (conic_line[6]) begin
+    if (~conic_line[6]) begin
       s8_weight_term <= weight_distance << (4'd15 - distance_lead);
       s8_weight_exponent <= -10'sd28 + 10'(distance_lead);
     end else begin
@@ -787,20 +801,21 @@ module tess_segment_counter (
   end
 
   // stage 14: slope times offset
-  logic [16:0]       s14_y_base;
+  logic [16:0]       s14_y_base_n;
   logic [22:0]       s14_y_rise;
-  logic signed [8:0] s14_y_half;
-  logic              s14_y_zero;
+  logic signed [8:0] s14_y_half_n;
+  logic              s14_y_zero_n;
 
   always_ff @(posedge gated_clk) begin
-    s14_y_base <= s13_y_base;
+    s14_y_base_n <= ~s13_y_base;
     s14_y_rise <= 23'(s13_y_slope) * 23'(s13_y_offset);
-    s14_y_half <= s13_y_half;
-    s14_y_zero <= s13_y_zero;
+    s14_y_half_n <= ~s13_y_half;
+    s14_y_zero_n <= ~s13_y_zero;
   end
 
   // stage 15: y = T 2^(half - 8) rounded up to the count, then the clamp
   logic [16:0] y_root;
+  logic signed [8:0] y_half;
   logic [8:0]  y_drop;
   logic [16:0] y_whole;
   logic        y_sticky;
@@ -808,9 +823,10 @@ module tess_segment_counter (
   logic        y_large;
   logic [10:0] clamp_now;
 
-  assign y_root = s14_y_base + 17'(s14_y_rise[22:12]) + 17'(|s14_y_rise[11:0]);
-  assign y_drop = 9'(9'sd8 - s14_y_half);
-  assign y_large = s14_y_half >= 9'sd8;
+  assign y_root = ~s14_y_base_n + 17'(s14_y_rise[22:12]) + 17'(|s14_y_rise[11:0]);
+  assign y_half = ~s14_y_half_n;
+  assign y_drop = 9'(9'sd8 - y_half);
+  assign y_large = y_half >= 9'sd8;
   assign clamp_now = clamp_line[13*11 +: 11];
 
   // from a drop of 18 up y is below 1
@@ -825,16 +841,20 @@ module tess_segment_counter (
     y_ceiling = y_whole + 17'(y_sticky);
   end
 
+  logic [10:0] out_count_n;
+
   always_ff @(posedge gated_clk) begin
     if (force_line[13]) begin
-      out_count <= clamp_now;
-    end else if (s14_y_zero) begin
-      out_count <= 11'd1;
+      out_count_n <= ~clamp_now;
+    end else if (~s14_y_zero_n) begin
+      out_count_n <= ~11'd1;
     end else if (y_large | (y_ceiling > 17'(clamp_now))) begin
-      out_count <= clamp_now;
+      out_count_n <= ~clamp_now;
     end else begin
-      out_count <= 11'(y_ceiling);
+      out_count_n <= ~11'(y_ceiling);
     end
   end
+
+  assign out_count = ~out_count_n;
 
 endmodule
