@@ -203,14 +203,18 @@ The core reset passes through ``tess_reset_sync`` (two flip-flops, both edges sy
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side east-west, sized from the measured area of the synthesized netlist: cells, the growth of every flop into its scan twin, taps at the platform's 25 um in every row, and the macros, at 62% utilization of the core. The core sits 1.08 um inside the die. It was fixed at RTL freeze from run ``syn-5`` (101,505 cells), which measured 22,648.7 um2 (cells 14,442.3, scan growth 1,278.6, taps 186.3, macros 6,741.5): the die is 273.78 x 136.89 um (37,477 um2) and the core 271.62 x 134.73 um. Later netlists are placed in this outline, and the floorplan step reports their utilization in it.
+The outline is a 2:1 rectangle, long side east-west, sized from the measured area of the synthesized netlist: cells, the growth of every flop into its scan twin, taps at the platform's 25 um in every row, and the macros, at 62% utilization of the core. The core sits 1.08 um inside the die and is a whole number of rows high, the fewest that hold the measured area at 62%. Until the die is fixed at the RTL freeze (``TESS_DIE_SIZE`` in the flow's configuration) the floorplan step derives it from the netlist it is given; from then on later netlists are placed in the frozen outline, and the step reports their utilization in it. For the two-lane netlist of run ``plan-3`` (96,522 cells) the step measured 23,475.2 um2 (cells 14,081.1, scan growth 1,337.3, taps 191.8, macros 7,865.1) and derived a die of 278.64 x 139.32 um, 508 rows, with a core of 276.48 x 137.16 um.
 
-Data flows from west to east. The curve buffer's and coefficient queue's macros stand in facing pairs along the north edge (bank 0) and the south edge (bank 1) of the front region, pins turned to a shared channel, each channel as wide as the write-side registers of both macros and five hold buffers per input need at 65% density. The register files have every pin on one long side, with the read data nearest the macro's lower end, so in the north rows the read registers and read wires sit at the channel's open end, facing the middle of the core, and in the south rows they reach it through the channel. Macros are in R0 or MY on the manufacturing grid, with 1 um halos, and the scripts find them and the pins by query. The register files' M4 pins must lie on the M4 tracks, or the router finds no access point, so each macro row stands at the nearest row height inside the core that puts them there and leaves either no gap to the core edge or at least a halo (1.08 um from the south edge and 2.85 um from the north edge in the frozen outline). Across the rows, each macro keeps an x phase on the 144 nm grid of the M3 and M5 pitches (80 nm in R0, 72 nm in MY) at which every pin routed clean in run ``route-2``; at 98 nm an R0 macro left some 300 router violations at its pins. ``cin_*`` pins are on the west edge between the macro rows, ``vout_*`` on the east edge, the ring, clocks and resets on the north edge over the lane region, and scan on the south edge.
+Data flows from west to east. The curve buffer's and coefficient queue's 20 register files stand in facing pairs along the north edge (bank 0) and the south edge (bank 1) of the front, pins turned to a shared channel, each channel as wide as the write-side registers of both macros and five hold buffers per input need at 65% density. The lanes lie in bands stacked north to south between the front and the back, lane 0 north, each an equal share of the core's height, so that the scheduler's broadcast crosses the short axis and enters each band at its west end. Each lane's four vertex-buffer register files stand at the east end of its own band as one row of two facing pairs at the top of the band, and the drain takes a column along the east edge beside ``vout_*``, as wide as its cells need at 65% density.
+
+The register files have every pin on one long side, with the read data nearest the macro's lower end. In the front's north row and in every vertex-buffer row the read pins therefore open onto logic under the row: each vertex-buffer row leaves a strip between itself and the next band, or the south edge, so no row stands on the south edge and every lane, a middle one included, has a row of its own. In the front's south row the read wires reach the middle of the core through the channel. Macros are in R0 or MY on the manufacturing grid, with 1 um halos, and the scripts find them, the lanes and the pins by query, for any LANES from 1 to 4; rows that do not fit in one column of the core's height take a further column to the west. The register files' M4 pins must lie on the M4 tracks, or the router finds no access point, so each macro row stands at the nearest row height that puts them there and leaves either no gap to the core edge or at least a halo. Across the rows, each macro keeps an x phase on the 144 nm grid of the M3 and M5 pitches (80 nm in R0, 72 nm in MY) at which every pin routed clean in run ``route-2``; at 98 nm an R0 macro left some 300 router violations at its pins. ``cin_*`` pins are on the west edge between the front's rows, ``vout_*`` on the east edge, the ring, clocks and resets on the north edge over the lane bands, and scan on the south edge.
+
+This layout was compared with one whose vertex-buffer rows stand against the east edge, with the drain and ``vout_*`` in the strips under them (run ``plan-4``), at two and three lanes (run record *Floorplan with lane bands*). Neither netlist met setup, and the misses lay in the logic of every band alike; the back was not congested in either. The drain's column is kept for 0.5% less wire, 2.3 ps more register-file advance at the fast corner and ``vout_*`` spread over the whole edge.
 
 Regions
 ~~~~~~~
 
-The core is split into three bands of full height: the front (intake, curve buffer, segment counter, coefficient unit, coefficient queue, scheduler, configuration and ring node), the lane region and the back (vertex buffer and drain). The floorplan step derives the width each band needs from the netlist, by instance path: the standard-cell area of its units, with every flop at the size of its scan twin, at the one density that fills the core, plus its macros with their halos (10.36 x 34.60 um each). Cells under no unit, the top-level glue, count to the front. For run ``syn-5`` the cells total 15,720.9 um2 and the macros with halos 8,602.9 um2, which sets the density at 56.2% of the free core.
+The core is split into regions: the front over the full height (intake, curve buffer, segment counter, coefficient unit, coefficient queue, scheduler, configuration and ring node), one band a lane between the front and the back, and the back over the full height (vertex buffers and drain). The front ends a halo east of its macro rows, and the back starts a halo west of the vertex-buffer rows. The floorplan step also derives the width that the front, the lanes together and the back would need from the netlist, by instance path: the standard-cell area of their units, with every flop at the size of its scan twin, at the one density that fills the core, plus their macros with their halos (10.36 x 34.60 um each). Cells under no unit, the top-level glue, count to the front. For run ``plan-3`` the cells total 15,418.3 um2 and the macros with halos 10,036.7 um2, which sets the density at 55.3% of the free core.
 
 .. list-table::
    :header-rows: 1
@@ -222,73 +226,95 @@ The core is split into three bands of full height: the front (intake, curve buff
      - width needed (um)
      - width placed (um)
    * - front
-     - segment counter 4,806.6, coefficient unit 1,476.1, scheduler 1,085.1, coefficient queue 495.5, curve buffer 416.3, configuration 222.7, intake 218.8, ring node 141.0, reset synchronizer and top-level glue 18.7
-     - 8,880.8
+     - segment counter 2,741.1, scheduler 1,344.2, coefficient unit 1,213.8, coefficient queue 484.9, curve buffer 414.5, configuration 221.0, intake 218.7, ring node 140.8, reset synchronizer and top-level glue 18.4
+     - 6,797.4
      - 7,169.1 (20 macros)
-     - 170.58
+     - 141.90
      - 129.32
    * - lanes
-     - lane 0 5,768.1
-     - 5,768.1
+     - lane 0 4,065.4, lane 1 4,065.4
+     - 8,130.8
      - 0
-     - 76.23
-     - 79.79
+     - 107.21
+     - 90.79
    * - back
-     - drain 1,030.1, vertex buffer 41.9
-     - 1,072.0
-     - 1,433.8 (4 macros)
-     - 24.81
-     - 62.51
+     - drain 413.9, vertex buffers 76.3
+     - 490.1
+     - 2,867.6 (8 macros)
+     - 27.37
+     - 56.37
 
-The placed widths follow the macros. The front's rows of ten macros each end at 129.40 um, so the front band ends a halo later, at 130.40 um, and 41 um short of what its logic needs at the common density. The lane band starts there, beside the coefficient queue's last pairs, whose read registers face the middle of the core, so that the scheduler between them and the lane is short. The vertex buffer's four macros stand in one row of two facing pairs on the north edge from 211.32 to 261.45 um, with every bank's read and write pins at the open end of its channel, facing south, and the drain takes the strip east of and under that row beside ``vout_*``. The back band starts at 210.19 um, 1.1 um west of the row.
+The placed widths follow the macros. The front's rows end at 129.40 um, so the front ends at 130.40 um, 12.6 um short of what its logic needs at the common density. The two vertex-buffer rows stand from 222.26 to 272.39 um, lane 0's row at the north edge and lane 1's at the top of its band, from 34.56 um, so that each row's read pins face a strip of logic about 32 um high, and the drain's column takes the 5.2 um east of the rows. The bands are not placement regions, and no unit is fenced. Clock, repair and hold buffers join no placement group and would be legalized outside a fence, and the hold buffers of the macro inputs must stand in the channels. Each lane is held to its band by its vertex-buffer row, and fills the back's spare width beside it. The scheduler spreads from the front into the lane bands toward the broadcast's loads, and the configuration and the ring node sit under their pins.
 
-The back at one lane needs 24.8 um, less than half of its row of macros (50.1 um). Its macros fit that width only as two pairs in a column at the east edge, one on the north edge and one on the south edge, with the drain between them. That layout, with the front and the lane bands at their derived widths, was built as run ``plan-1`` and compared with this one (run ``plan-0``) on the same netlist (run record *Floorplan at one lane*). It needed 610 fewer hold buffers after the clock tree, but the south pair's read pins lie at the closed end of their channel, the nets of the vertex buffer and those between it and the drain took 11,500 um more wire at placement (the drain's own nets 5,200 um less), and global routing ended with +4.8 ps of setup slack and 728 endpoints within 20 ps, against +15.4 ps and 105 here. The row on the north edge is kept.
-
-The design review (row R8) asks for band edges that follow the unit areas. The floorplan step reports the widths above beside the placed ones, and the placed edges stay at the macros for the reasons given. The bands are not placement regions, and no unit is fenced. Clock, repair and hold buffers join no placement group and would be legalized outside a fence, and the hold buffers of the macro inputs must stand in the channels. The placer therefore puts the front's surplus logic, the segment counter's later stages and its reciprocal, east of the front's rows along the north edge, and fills the back's spare width with the lane, while the densities of the bands stay within 9 points of each other. The configuration and the ring node sit in the lane band under their pins.
-
-Area per region after placement, run ``plan-0`` (cells include the taps and every buffer placed so far):
+Area per region after placement, run ``plan-3`` (cells include the taps and every buffer placed so far):
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - x (um)
+     - y (um)
      - cells (um2)
      - macros (um2)
      - core (um2)
      - density
    * - front
      - 1.08 to 130.40
-     - 5,946.5
+     - 1.08 to 138.24
+     - 6,167.0
      - 5,617.9
-     - 17,423.3
-     - 50.4%
-   * - lanes
-     - 130.40 to 210.19
-     - 6,361.0
+     - 17,737.5
+     - 50.9%
+   * - lane 0
+     - 130.40 to 221.19
+     - 69.66 to 138.24
+     - 3,768.4
      - 0
-     - 10,750.6
-     - 59.2%
+     - 6,226.5
+     - 60.5%
+   * - lane 1
+     - 130.40 to 221.19
+     - 1.08 to 69.66
+     - 3,698.3
+     - 0
+     - 6,226.5
+     - 59.4%
    * - back
-     - 210.19 to 272.70
-     - 4,056.1
-     - 1,123.6
-     - 8,421.4
-     - 55.6%
+     - 221.19 to 277.56
+     - 1.08 to 138.24
+     - 2,731.1
+     - 2,247.2
+     - 7,731.4
+     - 49.8%
 
-Of the segment counter 48.2% lies in the front, 45.2% in the lane band and 6.6% in the back. Of the lane 56.2% lies in its band and 43.0% in the back. The intake, the curve buffer, the coefficient unit and queue and the scheduler keep 81.7% or more of their area in the front, and the drain and the vertex buffer 99% or more in the back.
+Of lane 0 73.9% lies in its band and 21.4% in the back; of lane 1 69.3% lies in its band and 29.9% in the back. The scheduler keeps 45.4% of its area in the front and puts 40.1% in lane 1's band. The intake, the curve buffer, the segment counter, the coefficient unit and queue keep 95.2% or more of their area in the front, and the drain and the vertex buffers 94.8% or more in the back.
 
 .. figure:: images/tess_units_placed.png
    :width: 100%
 
-   The placed design of run ``plan-0`` by unit, as ``flow/unit_picture.tcl`` draws it from the placed DEF: intake and curve buffer (green), segment counter (yellow), coefficient unit and queue (cyan), scheduler (magenta), lane (red), vertex buffer and drain (dark green), configuration and ring node (purple). Macros are outlined, and the vertical lines mark the band edges at 130.40 and 210.19 um.
+   The placed design of run ``plan-3`` by unit, as ``flow/unit_picture.tcl`` draws it from the placed DEF: intake, curve buffer, coefficient unit and queue (green), segment counter (yellow), configuration and ring node (cyan), scheduler (magenta), lane 0 (red), lane 1 (purple), vertex buffers and drain (dark green). Macros are outlined, and the lines mark the region edges.
 
 Clocks
 ------
 
 ``core_clk`` enters on the north edge and drives one tree, built of SLVT buffers (BUFx4f to BUFx24) with its skew bounded at 20 ps. The targets are an insertion delay of 300 ps or less and a skew of 30 ps or less among registers, with the registers on port paths within 30 ps of the mean arrival, which is the reference of every port budget. ``ring_clk`` drives a small tree of its own. After the tree is built the constraints are read again, so that the port budgets count from the mean arrival of this tree, and timing is repaired at both corners.
 
-The register files have a single typical view, so their 50 ps hold does not shrink at the fast corner and carries the 10% derate (55 ps). Their clock pins are taken off the tree before it is built. The advance A is set by the fast corner: a write register's clock-to-output there is about 32 ps and its wire about 2 ps, so A + 32 + 2 >= 55 + 8 (hold uncertainty) needs A of at least 29 ps, and 35 ps is aimed at. Each row of register files (the front's north and south rows and the lane's row) then gets a branch of its own from the output of the tree's root buffer: a BUFx16f at the middle of the row drives a BUFx6f beside each macro's clock pins, and BUFx4f delay buffers ahead of the row buffer would hold the row back where it comes out earlier than the aim. Tree delays are about twice as long at the slow corner, so the advance is about twice as large there, which the write paths spare because their registers sit in the macros' channels. Hold left over is fixed with BUFx2 and wider, since the kit's hold buffers are fractional-drive cells and are not approved. In ``route-9`` the register files come out 27.0 to 45.1 ps ahead at the fast corner, and 10 clock pins of the south row, whose branch runs 190 um from the root buffer, lie under 29 ps; hold buffers on their inputs make up the difference, and the miss stands open in ``signoff/pending``. A repeater half way along that branch, a BUFx24 ahead of the registers' tree and a branch without the per-macro buffers were each tried on that layout, and each left the advance smaller (run record Sign-off runs).
+The register files have a single typical view, so their 50 ps hold does not shrink at the fast corner and carries the 10% derate (55 ps). Their clock pins are taken off the tree before it is built. The advance A is set by the fast corner: a write register's clock-to-output there is about 32 ps and its wire about 2 ps, so A + 32 + 2 >= 55 + 8 (hold uncertainty) needs A of at least 29 ps at every register-file clock pin, and 35 ps is aimed at for the latest pin of each row. The register files form rows: the front's north and south rows and one row a lane. Each row gets a branch of its own from the output of the tree's root buffer, in which a BUFx16f at the middle of the row drives a BUFx6f beside each macro's clock pins. The feed from the root buffer to the row buffer can take one BUFx16f repeater for each 60 um, up to three, the first beside the root buffer. Each repeater costs a buffer's delay, so a feed is repeated only where that leaves the row further ahead by the placement estimate, and a feed over 150 um keeps one repeater at least, since a bare feed's delay grows with the square of its length and depends most on the wire model. Where a row still falls short of the aim, every other load of the root buffer's net goes behind one more BUFx16f beside the root buffer, so that the root buffer drives the feeds alone and the registers' tree starts one buffer later. BUFx4f delay buffers are then added ahead of each row buffer, one at a time, while the row's latest pin stays 35 ps or more ahead of the register mean by the estimate. Tree delays are about twice as long at the slow corner, so the advance is about twice as large there, which the write paths spare because their registers sit in the macros' channels. Hold left over is fixed with BUFx2 and wider, since the kit's hold buffers are fractional-drive cells and are not approved.
+
+Routed advance of each row on the register mean at the fast corner, run ``plan-3`` (``make clock-check``, extracted parasitics):
+
+=============== ========== ================ ===============
+row             macros     feed repeaters   advance (ps)
+=============== ========== ================ ===============
+front, north    10         1                46.9 to 52.3
+front, south    10         1                40.9 to 47.5
+lane 0          4          1                47.5 to 48.6
+lane 1          4          2                44.8 to 46.0
+=============== ========== ================ ===============
+
+Register insertion is 253.5 to 268.1 ps at the slow corner with 14.6 ps of skew, and 165.4 to 177.7 ps at the fast corner. The plan's estimate put the rows' latest pins 4 to 9 ps behind these figures. The clock check on the placement estimate right after the tree does not predict the routed tree on these layouts (it gave insertion of up to 367 ps and advances from 5 to 126 ps), so the advance is judged on the routed design. At three lanes (run ``plan-5``) the five rows came out 36.0 to 52.9 ps ahead after routing. Release 1.0 fed its three rows without repeaters and from a root buffer that also drove the registers' tree, and 10 clock pins of its south row came out 27.0 to 29.0 ps ahead (run ``route-9``).
+
+Hold repairs aim at 10 ps of slack before routing (``HOLD_SLACK_MARGIN``) and 8 ps in the ECO stage on the routed design, because the block's hold at a top can read 4 to 6 ps worse than in the block alone; setup repairs aim at 10 ps before routing and 8 ps in the ECO stage. Against release 1.0's 5 and 3 ps, the higher hold margins cost 636 buffers and 52 um2 in run ``plan-3`` (run ``plan-7``), and its worst hold at the fast corner, +3.9 ps on a scan path inside a lane, was the same at both margins.
 
 Power grid
 ----------
