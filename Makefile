@@ -88,7 +88,8 @@ cts: cells
 	$(LAYOUT_RUN) do-cts
 	$(call stage_inputs,write,$(RESULTS)/inputs_cts.txt,cts)
 
-# the clock check on the tree as built, with parasitics estimated from placement
+# the clock check on the tree as built, with parasitics estimated from placement. On plan-3 and plan-4 that estimate
+# was tens of ps off the routed tree in insertion and register-file advance, so the routed clock-check decides
 clock-check-cts:
 	$(MAKE) clock-check CHECK_DEF=$(RESULTS)/4_cts.def CHECK_SPEF=
 
