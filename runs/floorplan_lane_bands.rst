@@ -104,7 +104,10 @@ standard-cell area at the end (um2)             24,680         24,628
 routed hold at FF / setup at SS (ps)            +3.94 / -94.0  +3.82 / -92.4
 =============================================== ============== ==============
 
-The higher margins cost 636 buffers and 52 um2 (0.2%), and did not move the worst hold at the fast corner, which in ``plan-3`` lies on a scan path inside a lane (``g_lane[0].u_lane.jerk_x[12]`` QN to the SI pin of ``first_x[9]``) that the repairs left at +3.9 ps; ``plan-7``'s worst path was not looked at. The 4 to 6 ps that hold can lose at a top is therefore not yet covered on this netlist.
+The higher margins cost 636 buffers and 52 um2 (0.2%), and did not move the worst hold at the fast corner, which in both lies on a scan path inside a lane (``g_lane[0].u_lane.jerk_x[12]`` QN to the SI pin of ``first_x[9]``) that the repairs left at +3.9 and +3.8 ps. Routed hold before the ECO stage was -1.9 ps in ``plan-3`` and -1.1 ps in ``plan-7``, and the ECO's hold repair stopped at that scan endpoint in both, in ``plan-3`` with the warning that it could not repair all hold checks within the margin::
+
+    final |     138 |     548 |            0 |    +0.2% |   3.889 |   0.000 | g_lane\[0\].u_lane.first_x\[9\]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin. The 4 to 6 ps that hold can lose at a top is therefore not yet covered on this netlist.
 
 Development on today's RTL
 --------------------------
