@@ -17,7 +17,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/config.mk)
 
-.PHONY: cells synth synth-lanes floorplan place cts grt route eco finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
+.PHONY: cells synth synth-lanes floorplan place cts clock-check-cts grt route eco finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
 
 # approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -55,9 +55,9 @@ empty :=
 space := $(empty) $(empty)
 SYNTH_PARAMETERS ?=
 STAGE_VALUES_synth = parameters=$(subst $(space),_,$(strip $(SYNTH_PARAMETERS)))
-STAGE_VALUES_floorplan = threads=$(LAYOUT_THREADS)
+STAGE_VALUES_floorplan = threads=$(LAYOUT_THREADS) die=$(subst $(space),x,$(strip $(TESS_DIE_SIZE))) back=$(TESS_BACK)
 STAGE_VALUES_place = $(STAGE_VALUES_floorplan)
-STAGE_VALUES_cts = $(STAGE_VALUES_place)
+STAGE_VALUES_cts = $(STAGE_VALUES_place) hold_margin=$(HOLD_SLACK_MARGIN)
 STAGE_VALUES_grt = $(STAGE_VALUES_cts)
 STAGE_VALUES_route = $(STAGE_VALUES_grt)
 STAGE_VALUES_eco = $(STAGE_VALUES_route) eco_setup_margin=$(ECO_SETUP_MARGIN) eco_hold_margin=$(ECO_HOLD_MARGIN)
@@ -88,6 +88,11 @@ cts: cells
 	$(LAYOUT_RUN) do-cts
 	$(call stage_inputs,write,$(RESULTS)/inputs_cts.txt,cts)
 
+# the clock check on the tree as built, with parasitics estimated from placement. On plan-3 and plan-4 that estimate
+# was tens of ps off the routed tree in insertion and register-file advance, so the routed clock-check decides
+clock-check-cts:
+	$(MAKE) clock-check CHECK_DEF=$(RESULTS)/4_cts.def CHECK_SPEF=
+
 grt: cells
 	$(call stage_inputs,check,$(RESULTS)/inputs_cts.txt,cts)
 	rm -f $(RESULTS)/5_* $(LOGS)/5_* $(REPORTS)/5_* $(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,grt route eco finish))
@@ -103,7 +108,7 @@ route: cells
 
 # the last misses are mended on the routed database, always from the router's result in 5_3_fillcell.odb
 ECO_SETUP_MARGIN ?= 8
-ECO_HOLD_MARGIN ?= 3
+ECO_HOLD_MARGIN ?= 8
 eco: cells
 	$(call stage_inputs,check,$(RESULTS)/inputs_route.txt,route)
 	rm -f $(RESULTS)/5_4_eco.odb $(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,eco finish))
@@ -276,11 +281,20 @@ digests:
 	cd $(BUILD) && $(PYTHON) $(ROOT)/scripts/layout_digest.py $(DIGEST_FILES:$(BUILD)/%=%) | tee $(BUILD)/digests.txt
 
 # the placed design by unit, for the Plan
+UNITS_IMAGE ?= $(ROOT)/doc/images/tess_units_placed.png
 units-picture:
-	mkdir -p $(ROOT)/doc/images
+	mkdir -p $(dir $(UNITS_IMAGE))
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) REGIONS_FILE=$(RESULTS)/regions.txt \
-		IMAGE_FILE=$(ROOT)/doc/images/tess_units_placed.png IMAGE_WIDTH=$(README_WIDTH) \
+		IMAGE_FILE=$(UNITS_IMAGE) IMAGE_WIDTH=$(README_WIDTH) \
 		$(OPENROAD_PICTURE) $(ROOT)/flow/unit_picture.tcl
+
+# routing demand estimated on the placed design, by region, with its picture
+CONGESTION_IMAGE ?= $(FLOW_DIR)/congestion.png
+congestion-picture:
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) REGIONS_FILE=$(RESULTS)/regions.txt HEATMAP_FILE=$(REPORTS)/3_place_rudy.csv \
+		IMAGE_FILE=$(CONGESTION_IMAGE) IMAGE_WIDTH=$(README_WIDTH) \
+		$(OPENROAD_PICTURE) $(ROOT)/flow/congestion_picture.tcl > $(REPORTS)/3_place_congestion_map.rpt 2>&1
+	sed -n '/^window/,/^broadcast/p' $(REPORTS)/3_place_congestion_map.rpt
 
 # cell area and density per floorplan region after placement, and each unit's share in its own region
 region-report:
