@@ -333,18 +333,19 @@ def second_differences(curve):
     return d1, d2
 
 
-def conic_dp(curve):
-    xs, ys = curve.xs, curve.ys
-    dpx = (xs[0] + xs[2]) * WEIGHT_ONE - 2 * curve.w * xs[1]
-    dpy = (ys[0] + ys[2]) * WEIGHT_ONE - 2 * curve.w * ys[1]
-    return dpx, dpy
-
-
 def conic_offsets(curve):
     xs, ys = curve.xs[:3], curve.ys[:3]
     cx = (min(xs) + max(xs)) >> 1
     cy = (min(ys) + max(ys)) >> 1
     return [(x - cx, y - cy) for x, y in zip(xs, ys)]
+
+
+def conic_dp(curve):
+    """dp about the box centre C in units of 2^-14, which does not move with the curve."""
+    (x0, y0), (x1, y1), (x2, y2) = conic_offsets(curve)
+    dpx = (x0 + x2) * WEIGHT_ONE - 2 * curve.w * x1
+    dpy = (y0 + y2) * WEIGHT_ONE - 2 * curve.w * y1
+    return dpx, dpy
 
 
 def count_chain(curve, inverse_tol, span_bits=SPAN_BITS):
@@ -670,6 +671,15 @@ def boundary_record(tag, length, conic, vertical=False):
     return pack_record(tag, [p0, p1, p0, p0])
 
 
+# conics whose count was too low near the origin and too high far from it while dp was taken
+# about the origin, and the shifts they are tested at
+CENTRE_CONICS = (
+    ([(181, 148), (168, 184), (82, 143)], 12945),
+    ([(-1194, 240), (-1874, -148), (-1004, -262)], 12000),
+)
+CENTRE_SHIFTS = ((0, 0), (-130, -160), (1000, 1000), (100000, 0), (-4000000, 3000000), (8000000, 8000000))
+
+
 def hard_count_cases(rng):
     """Curves where the count chain has the least room: exact y on or just above an integer
     (up to 1,024), tolerances 0, 1 and 0xFFFF, weights 0, 1 and near 4, full-span, collinear and
@@ -708,6 +718,10 @@ def hard_count_cases(rng):
             x = round(radius * math.cos(angle)) + rng.randint(-1, 1)
             y = round(radius * math.sin(angle))
             cases.append((pack_record(3, [(x, y), (0, 0), (-x, -y)], w, True), tol, 1024))
+    for points, w in CENTRE_CONICS:
+        for dx, dy in CENTRE_SHIFTS:
+            moved = [(x + dx, y + dy) for x, y in points]
+            cases.append((pack_record(4, moved, w, True), 1, 1024))
     return cases
 
 

@@ -7,6 +7,7 @@ import unittest
 from contextlib import redirect_stdout
 from decimal import ROUND_CEILING, Decimal, localcontext
 from fractions import Fraction
+from unittest import mock
 
 import tess_model as model
 
@@ -16,6 +17,8 @@ CONIC_BOUND = Fraction(188, 256)
 ROOT_EXCESS = 2 ** -13.5
 RECIPROCAL_EXCESS = 2 ** -11.5
 HALF = Fraction(1, 2)
+CHORD_SAMPLES = 32
+CHORD_COUNT_LIMIT = 150
 
 measured = {}
 
@@ -317,11 +320,11 @@ def decimal_y(record, tol):
                  for i in (0, 1))
         return (Decimal(9 * l2) / Decimal(16 * tol * tol)).sqrt().sqrt()
     weight = Decimal(w) / 16384
-    dpx = xs[0] - 2 * weight * xs[1] + xs[2]
-    dpy = ys[0] - 2 * weight * ys[1] + ys[2]
-    dp = (dpx * dpx + dpy * dpy).sqrt()
     cx = (min(xs[:3]) + max(xs[:3])) // 2
     cy = (min(ys[:3]) + max(ys[:3])) // 2
+    dpx = (xs[0] - cx) - 2 * weight * (xs[1] - cx) + (xs[2] - cx)
+    dpy = (ys[0] - cy) - 2 * weight * (ys[1] - cy) + (ys[2] - cy)
+    dp = (dpx * dpx + dpy * dpy).sqrt()
     radius = max(Decimal((x - cx) ** 2 + (y - cy) ** 2).sqrt() for x, y in zip(xs[:3], ys[:3]))
     extra = max(Decimal(0), radius / tol - 1) * abs(2 - 2 * weight)
     return ((dp / tol + extra) / (4 * min(weight, Decimal(1)))).sqrt()
@@ -380,6 +383,98 @@ def rounding_misses(cases, lane_function):
         if lane_function(entries[record, n], k) != reference_vertex(record, n, k):
             misses.append((record, n, k))
     return misses
+
+
+# conic geometry
+
+
+def conic_point(curve, t):
+    weight = curve.w / model.WEIGHT_ONE
+    b0, b1, b2 = (1 - t) ** 2, 2 * t * (1 - t) * weight, t * t
+    total = b0 + b1 + b2
+    return tuple((b0 * p[0] + b1 * p[1] + b2 * p[2]) / total for p in (curve.xs, curve.ys))
+
+
+def segment_distance(point, start, end):
+    dx, dy = end[0] - start[0], end[1] - start[1]
+    length2 = dx * dx + dy * dy
+    t = 0.0 if length2 == 0 else min(1.0, max(0.0, ((point[0] - start[0]) * dx + (point[1] - start[1]) * dy) / length2))
+    return math.hypot(point[0] - start[0] - t * dx, point[1] - start[1] - t * dy)
+
+
+def chord_deviation(record, n, samples=CHORD_SAMPLES):
+    """Largest distance, at sampled parameters, of the conic from the chord of its segment."""
+    curve = model.Curve(record)
+    worst = 0.0
+    for k in range(n):
+        start, end = conic_point(curve, k / n), conic_point(curve, (k + 1) / n)
+        for j in range(1, samples):
+            point = conic_point(curve, (k + j / samples) / n)
+            worst = max(worst, segment_distance(point, start, end))
+    return worst
+
+
+def shifted(record, dx, dy):
+    curve = model.Curve(record)
+    points = [(x + dx, y + dy) for x, y in zip(curve.xs[:3], curve.ys[:3])]
+    return model.pack_record(curve.tag, points, curve.w, True)
+
+
+def centre_cases():
+    return [(model.pack_record(0, [(x + dx, y + dy) for x, y in points], w, True), 1, 1024)
+            for points, w in model.CENTRE_CONICS for dx, dy in model.CENTRE_SHIFTS]
+
+
+def small_conic_cases(rng, total):
+    """Conics of a few hundred units or less at a random place, each with a copy at another."""
+    cases = []
+    while len(cases) < total:
+        size = rng.choice((30, 300, 3000))
+        w = rng.choice((1, 50, 1000, 8000, 12000, 12945, 16383, 16385, 25000, 65535, rng.randint(1, 65535)))
+        first = (rng.randint(-size, size), rng.randint(-size, size))
+        if rng.random() < 0.5:
+            third = (first[0] + rng.randint(-size // 10, size // 10), first[1] + rng.randint(-size // 10, size // 10))
+        else:
+            third = (rng.randint(-size, size), rng.randint(-size, size))
+        points = [first, (rng.randint(-size, size), rng.randint(-size, size)), third]
+        tol = rng.choice((1, 2, 4))
+        record = model.pack_record(0, points, w, True)
+        far = model.COORD_MAX - 4 * size
+        copy = shifted(record, rng.randint(-far, far), rng.randint(-far, far))
+        if model.count(record, tol, 1024) <= CHORD_COUNT_LIMIT:
+            cases.append((record, copy, tol))
+    return cases
+
+
+def tolerance_misses(cases, count_function):
+    misses = []
+    worst = 0.0
+    for record, tol, clamp in cases:
+        n = count_function(record, tol, clamp)
+        deviation = chord_deviation(record, n)
+        worst = max(worst, deviation / tol)
+        if deviation > tol * (1 + 1e-9):
+            misses.append((record, tol, n, deviation))
+    return misses, worst
+
+
+def translation_misses(pairs, count_function):
+    misses = []
+    for record, copy, tol in pairs:
+        if count_function(record, tol, 1024) != count_function(copy, tol, 1024):
+            misses.append((record, copy, tol))
+    return misses
+
+
+def count_origin_dp(record, tol, clamp):
+    with mock.patch.object(model, "conic_dp", origin_dp):
+        return model.count(record, tol, clamp)
+
+
+def origin_dp(curve):
+    xs, ys = curve.xs, curve.ys
+    return ((xs[0] + xs[2]) * model.WEIGHT_ONE - 2 * curve.w * xs[1],
+            (ys[0] + ys[2]) * model.WEIGHT_ONE - 2 * curve.w * ys[1])
 
 
 # perturbed model functions, each must be caught
@@ -648,6 +743,34 @@ class SegmentCount(unittest.TestCase):
         self.assertNotEqual(misses, [])
 
 
+class ConicTolerance(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        rng = random.Random(SEED + 9)
+        cls.pairs = small_conic_cases(rng, 400)
+        cls.cases = centre_cases()
+        for record, copy, tol in cls.pairs:
+            cls.cases += [(record, tol, 1024), (copy, tol, 1024)]
+
+    def test_polyline_meets_the_tolerance(self):
+        misses, worst = tolerance_misses(self.cases, model.count)
+        measured["chord"] = (worst, len(self.cases))
+        self.assertEqual(misses, [])
+
+    def test_count_does_not_move_with_the_curve(self):
+        self.assertEqual(translation_misses(self.pairs, model.count), [])
+        self.assertEqual(translation_misses(self.pairs, model.exact_count), [])
+        counts = {model.count(record, tol, clamp) for record, tol, clamp in centre_cases()[:6]}
+        self.assertEqual(counts, {6})
+
+    def test_tolerance_check_fails_with_dp_about_the_origin(self):
+        misses, _ = tolerance_misses(centre_cases(), count_origin_dp)
+        self.assertNotEqual(misses, [])
+
+    def test_translation_check_fails_with_dp_about_the_origin(self):
+        self.assertNotEqual(translation_misses(self.pairs, count_origin_dp), [])
+
+
 class QueueEntry(unittest.TestCase):
     def test_fields_decode_exactly(self):
         rng = random.Random(SEED + 5)
@@ -850,6 +973,9 @@ def report():
     for name in ("root", "reciprocal"):
         if name in measured:
             print(f"  largest relative excess of the {name} table: {measured[name]:.3e}")
+    if "chord" in measured:
+        worst, total = measured["chord"]
+        print(f"  conics against their polyline: {total}, largest distance {worst:.4f} of the tolerance")
     if "undecided" in measured:
         print(f"  curves left to the exact check, y within 1e-40 of an integer: {measured['undecided']}")
     else:
