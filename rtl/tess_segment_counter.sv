@@ -72,22 +72,54 @@ module tess_segment_counter (
   logic [23:0]  s0_itol;
   logic [10:0]  s0_clamp;
   logic [5:0]   s0_below;
+  logic [47:0]  s0_middle;
 
-  logic [5:0] record_below;
+  logic [5:0]  record_below;
+  logic [47:0] record_middle;
 
+  // C - P1 for a conic's dp, where 2 C + carry is the sum of the outer points. Each choice of the
+  // outer pair has its own difference, formed beside the compares and then selected
   for (genvar axis = 0; axis < 2; axis++) begin : g_order
     logic signed [23:0] point0;
     logic signed [23:0] point1;
     logic signed [23:0] point2;
+    logic               below_01;
+    logic               below_02;
+    logic               below_12;
+    logic signed [25:0] outer_01;
+    logic signed [25:0] outer_02;
+    logic signed [25:0] outer_12;
+    logic signed [25:0] outer_less_middle;
 
     assign point0 = in_record[24*axis +: 24];
     assign point1 = in_record[48+24*axis +: 24];
     assign point2 = in_record[96+24*axis +: 24];
-    assign record_below[3*axis +: 3] = {point1 < point2, point0 < point2, point0 < point1};
+    assign below_01 = point0 < point1;
+    assign below_02 = point0 < point2;
+    assign below_12 = point1 < point2;
+    assign record_below[3*axis +: 3] = {below_12, below_02, below_01};
+
+    assign outer_12 = 26'(point2) - 26'(point1);
+    assign outer_01 = 26'(point0) - 26'(point1);
+    assign outer_02 = 26'(point0) + 26'(point2) - 26'({point1, 1'b0});
+
+    always_comb begin
+      if (below_01 ^ below_02) begin
+        outer_less_middle = outer_12;
+      end else if (below_01 ^ below_12) begin
+        outer_less_middle = outer_01;
+      end else begin
+        outer_less_middle = outer_02;
+      end
+    end
+
+    // C - P1 lies in [-2^23, 2^23), offset to unsigned
+    assign record_middle[24*axis +: 24] = {~outer_less_middle[24], outer_less_middle[23:1]};
   end
 
   always_ff @(posedge gated_clk) begin
     s0_below <= record_below;
+    s0_middle <= record_middle;
     s0_points <= in_record[191:0];
     s0_w <= in_record[REC_W_LSB +: 16];
     s0_cubic <= ~in_record[REC_KIND];
@@ -122,7 +154,7 @@ module tess_segment_counter (
   // median (min and max), whose sum has the carry as its low bit, which gives twice the point's
   // offset from the box centre exactly
   logic [155:0] lane_value;
-  logic [49:0]  ends_sum;
+  logic [51:0]  ends_sum;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_axis
     logic signed [23:0] point0;
@@ -143,7 +175,6 @@ module tess_segment_counter (
     assign below_01 = s0_below[3*axis];
     assign below_02 = s0_below[3*axis+1];
     assign below_12 = s0_below[3*axis+2];
-    assign ends_sum[25*axis +: 25] = 25'(point0) + 25'(point2);
 
     // the two points other than the median
     always_comb begin
@@ -160,6 +191,9 @@ module tess_segment_counter (
     end
 
     assign carry = outer_a[0] ^ outer_b[0];
+
+    // P0 + P2 - 2 C
+    assign ends_sum[26*axis +: 26] = 26'(point0) + 26'(point2) + 26'(carry) - 26'(outer_a) - 26'(outer_b);
 
     // each lane is one three-input sum, of operands selected by the kind
     logic signed [24:0] centre0;
@@ -181,15 +215,15 @@ module tess_segment_counter (
     assign lane_value[104+26*axis +: 26] = s0_cubic ? '0 : 26'(signed'({point2, carry})) - 26'(outer_a) - 26'(outer_b);
   end
 
-  // w P1 in thirds, with P1 offset to unsigned; 2^24 w is added back with the sum
+  // w (C - P1) in thirds, with C - P1 offset to unsigned; 2^24 w is taken off with the sum
   logic [23:0] middle_x;
   logic [23:0] middle_y;
 
-  assign middle_x = {~s0_points[71], s0_points[70:48]};
-  assign middle_y = {~s0_points[95], s0_points[94:72]};
+  assign middle_x = s0_middle[23:0];
+  assign middle_y = s0_middle[47:24];
 
   logic [155:0] s1_lane_value_n;
-  logic [49:0]  s1_ends_sum;
+  logic [51:0]  s1_ends_sum;
   logic [143:0] s1_weight_part_n;
   logic [15:0]  s1_w;
 
@@ -247,7 +281,7 @@ module tess_segment_counter (
     end
   end
 
-  // dp = (P0 + P2) 2^14 - 2 w P1 per axis, in units of 2^-14
+  // dp = (P0 + P2 - 2 C) 2^14 + 2 w (C - P1) per axis, in units of 2^-14
   logic [83:0] dp;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_dp
@@ -260,9 +294,9 @@ module tess_segment_counter (
     assign part_high = ~s1_weight_part_n[72*axis+48 +: 24];
     assign part_middle = ~s1_weight_part_n[72*axis+24 +: 24];
     assign part_low = ~s1_weight_part_n[72*axis +: 24];
-    assign ends = 42'(signed'(s1_ends_sum[25*axis +: 25])) << 14;
+    assign ends = 42'(signed'(s1_ends_sum[26*axis +: 26])) << 14;
     assign weighted = (42'(part_high) << 17) + (42'(part_middle) << 9) + (42'(part_low) << 1);
-    assign dp[42*axis +: 42] = ends + (42'(s1_w) << 24) - weighted;
+    assign dp[42*axis +: 42] = ends + weighted - (42'(s1_w) << 24);
   end
 
   logic [89:0]       s2_span_part;
