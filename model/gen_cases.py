@@ -311,6 +311,12 @@ def make_extremes():
             cases.curve(curve_with_count(cases, target, lambda rng: full_range_shape(rng, False),
                                          clamp=0x400))
     boundary_section(cases)
+
+    cases.comment("section conics moved across the screen, each of one count")
+    cases.config(0x0001, 0x400, 3)
+    for points, w in model.CENTRE_CONICS:
+        for dx, dy in model.CENTRE_SHIFTS:
+            cases.curve(model.pack_record(cases.tag(), [(x + dx, y + dy) for x, y in points], w, True))
     return cases
 
 
@@ -355,8 +361,7 @@ def small_weight_records(cases, tol, total):
 
 
 def weighted_shape(rng, weights):
-    """Full-range conic near the origin, since dp grows with the distance of the points from it,
-    with a weight drawn from the given ranges."""
+    """Full-range conic near the origin with a weight drawn from the given ranges."""
     shape, top = full_range_shape(rng, True)
     shape.w = rng.randint(*rng.choice(weights))
     shape.origin = (rng.randint(-64, 64), rng.randint(-64, 64))
