@@ -20,7 +20,7 @@ operation        definition
 ================ ==================================================================================
 ``F(x)``         ``up_16(x)`` with an exponent of 8 bits
 ``sub1(a)``      0 if a <= 1, else ``up_12(a - 1)``, with a taken exactly
-``root(a)``      the table root below, at or above the square root of a
+``root(a)``      the table root below, at or above the square root of a, and 0 for a = 0
 ``recip(w)``     the table reciprocal below, at or above 1 / (4 min(w / 2^14, 1)), for w > 0
 ``ceilint(a)``   the smallest integer at or above a
 ================ ==================================================================================
@@ -69,9 +69,11 @@ The bound for a rational quadratic is the analogue of Wang's formula given by J.
 
    y^2 = (|dp| / tol + max(0, R / tol - 1) x |2 - 2w|) / (4 x min(w, 1))
 
-where dp = P0 - 2 w P1 + P2, the centre C has C.x = (min(x0, x1, x2) + max(x0, x1, x2)) >>> 1 and likewise for y, and R = max over i = 0, 1, 2 of abs(Pi - C). The exact count is max(1, ceil(y)).
+where dp = (P0 - C) - 2 w (P1 - C) + (P2 - C), the centre C has C.x = (min(x0, x1, x2) + max(x0, x1, x2)) >>> 1 and likewise for y, and R = max over i = 0, 1, 2 of abs(Pi - C). The exact count is max(1, ceil(y)).
 
-The counter computes dp exactly, as DP = (P0 + P2) x 2^14 - 2 x ``w`` x P1 per axis (units of 2^-14), and then:
+Both dp and R are taken about C, so the count does not change when the curve is moved by whole units. For w other than 1 the weights of P0 - 2 w P1 + P2 do not sum to zero, and that form would grow by (2 - 2w) t for a move by t: the conic P0 = (181, 148), P1 = (168, 184), P2 = (82, 143), ``w`` = 12,945 and a tolerance of 1 would get 3 segments, with its polyline 2.86 units from the curve, and 116 once moved by (100,000, 0). About C it gets 6 at every place.
+
+The counter computes dp exactly, as DP = (P0 + P2 - 2 C) x 2^14 + 2 x ``w`` x (C - P1) per axis (units of 2^-14), and then:
 
 ================ ====================================================================
 value            computation
@@ -84,18 +86,20 @@ value            computation
 ``y``            ``root(z)``
 ================ ====================================================================
 
-Scaling by a power of two changes only the exponent and is exact. For legal records and tolerances the exponents stay within about -50 to 30, by the model's random and extreme tests (not proved); the counter carries them in 10 bits.
+C - P1 lies in [-2^23, 2^23), so the product by ``w`` keeps a 24-bit operand, and abs(DP) stays below 2^41 as before. Scaling by a power of two changes only the exponent and is exact. For legal records and tolerances the exponents stay within about -50 to 30, by the model's random and extreme tests (not proved); the counter carries them in 10 bits.
 
 Count
 ~~~~~
 
 n = ``clamp`` when the tolerance is 0, when a conic's ``w`` is 0, or when y > 1,024; otherwise n = min(``clamp``, max(1, ceilint(y))). The model checks that n lies between the exact count (clamped) and one above it.
 
-The widths follow from that rule. Since every step rounds up, y is at or above the exact y*, and n is one above the exact count at most when y <= y* + 1. Where y* is at most 1,024 this holds for a relative excess of y up to 2^-10; above 1,024 both counts are the clamp. The excesses of the steps multiply and are halved by a root. They are at most sqrt(2) x 2^-13 for a block square of B = 14 and sqrt(2) x 2^-11 for B = 12 (on the length), 2^-16 for the root input, 6.43e-5 for the root table, 2^-15 for ``itol``, 2^-11 and 2^-13 for a rounding to 12 and 14 bits, and 2.59e-4 for ``recip``. Over the chain y can exceed y* by 4.5e-4 for a cubic and 7.2e-4 for a conic, relatively.
+The widths follow from that rule. Since every step rounds up, y is at or above the exact y*, and n is one above the exact count at most when y <= y* + 1. Where y* is at most 1,024 this holds for a relative excess of y up to 2^-10; above 1,024 both counts are the clamp. The excesses of the steps multiply and are halved by a root. They are at most sqrt(2) x 2^-13 for a block square of B = 14 and sqrt(2) x 2^-11 for B = 12 (on the length), 2^-16 for the root input, 6.43e-5 for the root table, 2^-15 for ``itol``, 2^-11 and 2^-13 for a rounding to 12 and 14 bits, and 2.59e-4 for ``recip``. Added over the chain, they let y exceed y* by 4.65e-4 for a cubic and 7.32e-4 for a conic, relatively, both below 2^-10 = 9.77e-4.
 
 The term max(0, R / tol - 1) is a difference, and its excess counts against y^2 in absolute terms. An excess e of r x ``itol`` raises y^2 by up to e x (R / tol) x abs(2 - 2w) / (4 min(w, 1)), where the factor reaches 8,191.5 at ``w`` = 1. With r taken from a block square of B = 14 and not rounded before the product, e is at most 2.83e-4, so y^2 rises by at most 2.32. At y* near 0 this keeps y at or below 2, and at y* = 1 it keeps y^2 below 4. A block of 13 bits would allow 3.5 there, more than the rule leaves, and the model's tests catch a count two above the exact count with a block of 10 bits. The same term is the reason that c is rounded only after the one is taken off.
 
-The relative bound is tightest at y* = 1,024, where y may reach 1,025. A y above 1,024 gives the clamp, and then y* is above 1,023, so the exact count is the clamp as well. For y* near 0 the count is 1 while y <= 1 and at most 2 while y <= 2, so only the absolute term above matters there. The model's tests (run ``model-counter-1``, seed 7340) measured y at most 0.367 above y* for y* in 1 to 1,024, over 6,000 random curves, 3,000 near a count boundary and 6,130 adversarial ones.
+The relative bound is tightest at y* = 1,024, where y may reach 1,025. A y above 1,024 gives the clamp, and then y* is above 1,023, so the exact count is the clamp as well. For y* near 0 the count is 1 while y <= 1 and at most 2 while y <= 2, so only the absolute term above matters there. The model's tests (run ``model-counter-2``, seed 7340) measured y at most 0.367 above y* for y* in 1 to 1,024, over 6,000 random curves, 3,000 near a count boundary and 6,142 adversarial ones.
+
+The same tests sample every segment of 812 conics at 32 points and hold the curve within the tolerance of the segment's chord at the count n. They include the conic above and a second one at six places each, and 400 small conics with a copy of each moved across the screen, whose counts must be equal. The largest distance measured was 0.986 of the tolerance. Sampling can miss a larger distance between two samples, so this is a test of the bound and not a proof of it.
 
 Coefficient queue entry
 ~~~~~~~~~~~~~~~~~~~~~~~
