@@ -28,6 +28,7 @@ run                 commit  change                                              
 ``unit-counter-8``  95f2e6a stage 1 weight products and the count held as complements          17,330 21,373               27 ps short  -80
 ``unit-counter-9``  7a4bd6d exponent and zero flag inside the span root complemented           17,315 21,478               24 ps short  -83
 ``unit-counter-10`` aeffe28 stage 1 lanes held as complements, the kind held as cubic          17,131 21,135               10 ps short  -75
+``unit-counter-11`` ef3f265 conic dp about the box centre, C - P1 selected in stage 0           17,663 22,402               met, 3 ps    -222
 =================== ======= ================================================================== ====== ==================== ============ ============
 
 ``unit-counter-1`` took the most: one datapath in place of the duplicated cubic and conic paths, exact squares on a shared scale in place of rounded F products, two tables in place of the exactly rounded roots and the 14-stage weight divider, and four stages fewer (4,139 registers down to 2,385). ``unit-counter-2`` removed one multiplier and two roundings by applying the reciprocal once after the sum. ``unit-counter-3`` cut the chain to the widths that the error budget allows, which gained little (a 12 by 16 product in place of 14 by 16), and moved the compares of stage 1 ahead of the input register. ``unit-counter-4`` balanced the stages for the clock with the constraint's derates: each normalization keeps its rounding carry apart, the sum's terms are compared a stage early, the weight term and the reciprocal are normalized, and a lane's round bit joins its square. That cost 129 cells and took the estimate from 121 ps short to met. The synthesis log of ``unit-counter-4`` reads::
@@ -57,6 +58,12 @@ Function. ``python3 model/test_model.py`` passes its 46 tests (run ``model-count
 The locked bench passes 12 of 12 runs at LANES = 1 (run ``bench-counter-1``) and 11 of 12 at LANES = 3 (run ``bench-counter-3``), with first_vertex_cycles 59 in the latency run at both, against 63 for release 1.0 at LANES = 1 (``bench-3``) and at LANES = 3 (run ``bench-counter-0``, release 1.0's RTL, 12 of 12 runs pass). At LANES = 3 the run ``+test=ring +seed=1`` fails with "no vertex left during the late snapshot commands": the traffic of that section drains before the second late snapshot. It passes with seeds 2 to 5, and it passes with seed 1 on a copy of the counter with four register stages added at its output (20 cycles), so the miss lies in the section's timing margin and not in a value. It stays open for the integration, whose scheduler and drain change the latency again.
 
 Not run: the rtl check of signoff, which compares the final netlist of a layout, and this worktree has none. Every register of the counter is now a scalar or a one-dimensional vector, which synthesis names bit by bit like the RTL, so the ``[[retimed]]`` entry for ``u_segment_counter.*`` is removed; the compare points on random cycles are not measured.
+
+Conic dp about the centre. The conic's dp was taken about the origin as P0 - 2 w P1 + P2, while R was taken about the box centre C. For w other than 1 the weights of dp do not sum to zero, so the count followed the curve's place on the screen. The conic P0 = (181, 148), P1 = (168, 184), P2 = (82, 143), ``w`` = 12,945 at a tolerance of 1 got 3 segments with its polyline 2.86 units from the curve, and 116 when moved by (100,000, 0). The model, the exact count and the counter now take dp about C, as (P0 + P2 - 2 C) 2^14 + 2 ``w`` (C - P1), and that conic gets 6 segments at all six places tested. Stage 0 forms C - P1 for each of the three choices of the outer pair beside the compares and selects one, so stage 1 multiplies a 24-bit operand as before and the counter keeps its 16 stages.
+
+``unit-counter-11`` has 532 cells more than ``unit-counter-10`` (17,663 against 17,131), of them 48 registers for C - P1 and two for the wider sum of the outer points. The estimate meets the clock with 3 ps to spare, with the latest path in the span root, but the raw timing of the netlist now ends at the new stage 0 registers: -222 ps from ``in_record`` through the compares, the differences and the select into ``s0_middle``, where ``unit-counter-10`` had -75 ps elsewhere. In the block ``in_record`` comes from the curve buffer's record register, not from a port 60 ps late, and the block run was not made. A trial copy that registered all three differences and selected in stage 1 (``unit-counter-12``, not committed) missed the estimate by 97 ps, with raw -311 ps, and was dropped.
+
+Function of ``unit-counter-11``. ``python3 model/test_model.py`` passes its 48 tests (run ``model-counter-2``, seed 7340): 109 of 7,610 random counts below the clamp and 1,441 of 6,142 adversarial counts are one above the exact count, none further, and y lies at most 0.367 above the exact y. The new tests sample 812 conics at 32 points a segment and find the largest distance from a chord 0.986 of the tolerance; 400 of them have a copy moved across the screen with the same count and exact count. Both tests fail when dp is put back about the origin. The unit testbench passes with 20,000 curves (seed 1) and 60,000 (seed 2), fails with FAULT=vector and FAULT=gate, and fails with 3,951 errors on the counter of ``unit-counter-10``. The case files were written again, with a section of the two conics above at six places each in ``extremes.txt``. The locked bench passes 12 of 12 runs at LANES = 1 (run ``bench-counter-5``) and at LANES = 2 (run ``bench-counter-6``), with first_vertex_cycles 56 in the latency run at both. No equivalence run was made, and the sampled distance test is not a proof of the bound.
 
 Evaluation
 ----------
