@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import io
+import itertools
 import math
 import random
 import sys
@@ -762,6 +763,19 @@ class ConicTolerance(unittest.TestCase):
         self.assertEqual(translation_misses(self.pairs, model.exact_count), [])
         counts = {model.count(record, tol, clamp) for record, tol, clamp in centre_cases()[:6]}
         self.assertEqual(counts, {6})
+
+    def test_dp_widths_at_the_corners(self):
+        # every axis of P0, P1 and P2 at either end of its range, at the largest weight
+        values = (model.COORD_MIN, model.COORD_MIN + 1, model.COORD_MAX - 1, model.COORD_MAX)
+        largest = 0
+        for xs in itertools.product(values, repeat=3):
+            points = [(x, 0) for x in xs]
+            curve = model.Curve(model.pack_record(0, points, 0xFFFF, True))
+            middle = -model.conic_offsets(curve)[1][0]
+            self.assertTrue(-(1 << 23) <= middle < 1 << 23)
+            largest = max(largest, abs(model.conic_dp(curve)[0]))
+        self.assertLess(largest, 1 << 41)
+        self.assertGreater(largest, 1 << 40)
 
     def test_tolerance_check_fails_with_dp_about_the_origin(self):
         misses, _ = tolerance_misses(centre_cases(), count_origin_dp)
