@@ -91,7 +91,7 @@ C - P1 lies in [-2^23, 2^23), so the product by ``w`` keeps a 24-bit operand, an
 Count
 ~~~~~
 
-n = ``clamp`` when the tolerance is 0, when a conic's ``w`` is 0, or when y > 1,024; otherwise n = min(``clamp``, max(1, ceilint(y))). The model checks that n lies between the exact count (clamped) and one above it.
+n = ``clamp`` when the tolerance is 0, when a conic's ``w`` is 0, or when y > 1,024; otherwise n = min(``clamp``, max(1, ceilint(y))). A cubic whose points are collinear and evenly spaced, or a conic with three equal points, takes every root of its chain at 0 and gets y = 0 and n = 1. The model checks that n lies between the exact count (clamped) and one above it.
 
 The widths follow from that rule. Since every step rounds up, y is at or above the exact y*, and n is one above the exact count at most when y <= y* + 1. Where y* is at most 1,024 this holds for a relative excess of y up to 2^-10; above 1,024 both counts are the clamp. The excesses of the steps multiply and are halved by a root. They are at most sqrt(2) x 2^-13 for a block square of B = 14 and sqrt(2) x 2^-11 for B = 12 (on the length), 2^-16 for the root input, 6.43e-5 for the root table, 2^-15 for ``itol``, 2^-11 and 2^-13 for a rounding to 12 and 14 bits, and 2.59e-4 for ``recip``. Added over the chain, they let y exceed y* by 4.65e-4 for a cubic and 7.32e-4 for a conic, relatively, both below 2^-10 = 9.77e-4.
 
