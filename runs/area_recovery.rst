@@ -61,7 +61,7 @@ Not run: the rtl check of signoff, which compares the final netlist of a layout,
 
 Conic dp about the centre. The conic's dp was taken about the origin as P0 - 2 w P1 + P2, while R was taken about the box centre C. For w other than 1 the weights of dp do not sum to zero, so the count followed the curve's place on the screen. The conic P0 = (181, 148), P1 = (168, 184), P2 = (82, 143), ``w`` = 12,945 at a tolerance of 1 got 3 segments with its polyline 2.86 units from the curve, and 116 when moved by (100,000, 0). The model, the exact count and the counter now take dp about C, as (P0 + P2 - 2 C) 2^14 + 2 ``w`` (C - P1), and that conic gets 6 segments at all six places tested. Stage 0 forms C - P1 for each of the three choices of the outer pair beside the compares and selects one, so stage 1 multiplies a 24-bit operand as before and the counter keeps its 16 stages.
 
-``unit-counter-11`` has 532 cells more than ``unit-counter-10`` (17,663 against 17,131), of them 48 registers for C - P1 and two for the wider sum of the outer points. The estimate meets the clock with 3 ps to spare, with the latest path in the span root, but the raw timing of the netlist now ends at the new stage 0 registers: -222 ps from ``in_record`` through the compares, the differences and the select into ``s0_middle``, where ``unit-counter-10`` had -75 ps elsewhere. In the block ``in_record`` comes from the curve buffer's record register, not from a port 60 ps late, and the block run was not made. A trial copy that registered all three differences and selected in stage 1 (``unit-counter-12``, not committed) missed the estimate by 97 ps, with raw -311 ps, and was dropped.
+``unit-counter-11`` has 532 cells more than ``unit-counter-10`` (17,663 against 17,131), of them 48 registers for C - P1 and two for the wider sum of the outer points. The estimate meets the clock with 3 ps to spare, with the latest path in the span root, but the raw timing of the netlist now ends at the new stage 0 registers: -222 ps from ``in_record`` through the compares, the differences and the select into ``s0_middle``, where ``unit-counter-10`` had -75 ps elsewhere. In the block ``in_record`` comes from the curve buffer's record register, not from a port 60 ps late, and the block run was not made. Two whole-block syntheses at LANES = 1 (the same script at 4 threads with the block as top) put the change in place. Run ``syn-counter-2`` (commit f24be42, before it) gave 64,541 cells, 18,704 of them in the counter, and an estimate 239 ps short on a path of the coefficient unit, with the raw worst path in the lane at -461 ps. Run ``syn-counter-3`` (commit ef3f265) gave 64,699 cells, 19,517 in the counter, and an estimate 284 ps short on the same path of the coefficient unit, which did not change. Its raw worst path, -438 ps, ends at the counter's stage 13 registers, also unchanged. The report lists only ten paths, so the raw slack of the new stage 0 path inside the block was not read. A trial copy that registered all three differences and selected in stage 1 (``unit-counter-12``, not committed) missed the estimate by 97 ps, with raw -311 ps, and was dropped.
 
 Function of ``unit-counter-11``. ``python3 model/test_model.py`` passes its 49 tests (run ``model-counter-2``, seed 7340): 109 of 7,610 random counts below the clamp and 1,441 of 6,142 adversarial counts are one above the exact count, none further, and y lies at most 0.367 above the exact y. The new tests sample 812 conics at 32 points a segment and find the largest distance from a chord 0.986 of the tolerance; 400 of them have a copy moved across the screen with the same count and exact count. Both tests fail when dp is put back about the origin. A further test takes every axis of the three points at either end of its range at ``w`` = 65,535 and holds C - P1 in [-2^23, 2^23) and abs(dp) below 2^41, the widths of the counter; it fails when the offsets are taken from the origin. The unit testbench passes with 20,000 curves (seed 1) and 60,000 (seed 2), fails with FAULT=vector and FAULT=gate, and fails with 3,951 errors on the counter of ``unit-counter-10``. The case files were written again, with a section of the two conics above at six places each in ``extremes.txt``. The locked bench passes 12 of 12 runs at LANES = 1 (run ``bench-counter-5``) and at LANES = 2 (run ``bench-counter-6``), with first_vertex_cycles 56 in the latency run at both. No equivalence run was made, and the sampled distance test is not a proof of the bound.
 
