@@ -1,5 +1,6 @@
-# testbench runs at the lane counts other than the design's default of two
-BENCH_LANES ?= 1 3 4
+# testbench runs at each lane count. Without its define the locked testbench takes the design for one lane, so
+# its per-lane figures at the default of two come from the run at two here
+BENCH_LANES ?= 1 2 3 4
 
 .PHONY: bench-lanes
 
