@@ -15,9 +15,9 @@ module tess_coefficient_unit (
 
   localparam int LATENCY = 7;
 
-  // the curve buffer reads the record a second time to land here five cycles after its count,
-  // which leaves two stages for the products by n
-  localparam int RECORD_LEAD = 5;
+  // the curve buffer reads the record a second time to land here three cycles after its count,
+  // which leaves four stages: operands, first product, second product and entry
+  localparam int RECORD_LEAD = 3;
 
   // clock gate and valid pipeline
   logic               gated_clk;
@@ -51,13 +51,13 @@ module tess_coefficient_unit (
   // n^2 ready beside the count when the record lands
   // the count's delay line stores the complement of the register before it, so that every
   // flip-flop's inverted output feeds the next one without an inverter
-  logic [11*(RECORD_LEAD+1)-1:0] count_delay;
-  logic [10:0]                   square_count;
-  logic [20:0]                   square_complement;
-  logic [20:0]                   square;
+  logic [11*(LATENCY-1)-1:0] count_delay;
+  logic [10:0]               square_count;
+  logic [20:0]               square_complement;
+  logic [20:0]               square;
 
   always_ff @(posedge gated_clk) begin
-    count_delay <= ~{count_delay[11*RECORD_LEAD-1:0], count};
+    count_delay <= ~{count_delay[11*(LATENCY-2)-1:0], count};
     square_complement <= ~(square_count * square_count);
   end
 
@@ -103,104 +103,126 @@ module tess_coefficient_unit (
     return 26'(p0) - 26'(p1) - 26'(p1) + 26'(p2);
   endfunction
 
-  // first stage: c' n^2 (cubic) or E = w (P1 - P0) (conic) in one product per axis
+  // operand stage: differences, the first factor and the fields that go straight to the entry
+  // registers that feed logic hold their complement and the others their value, so that no
+  // flip-flop output needs an inverter on its way to the entry
+  logic [24:0]  operand_slope_x_complement;
+  logic [24:0]  operand_slope_y_complement;
+  logic [20:0]  operand_factor_complement;
+  logic [25:0]  operand_second_x_complement;
+  logic [25:0]  operand_second_y_complement;
+  logic [107:0] operand_low_fields;
+  logic [26:0]  operand_cubic_y;
+  logic         operand_conic;
+
+  always_ff @(posedge gated_clk) begin
+    operand_slope_x_complement <= ~(25'(x[1]) - 25'(x[0]));
+    operand_slope_y_complement <= ~(25'(y[1]) - 25'(y[0]));
+    operand_factor_complement <= ~(conic ? 21'(w) : square);
+    operand_second_x_complement <= ~(conic ? 26'(x[2]) - 26'(x[0]) : cubic_b(x[0], x[1], x[2]));
+    operand_second_y_complement <= ~(conic ? 26'(y[2]) - 26'(y[0]) : cubic_b(y[0], y[1], y[2]));
+    operand_low_fields[63:0] <= {in_record[REC_TAG_LSB +: 16], y[0], x[0]};
+    operand_low_fields[90:64] <= conic ? 27'(w * n) - 27'({n, 14'b0}) : cubic_a(x[0], x[1], x[2], x[3]);
+    operand_low_fields[107:91] <= conic ? 17'd16384 - {1'b0, w} : 17'(0);
+    operand_cubic_y <= cubic_a(y[0], y[1], y[2], y[3]);
+    operand_conic <= conic;
+  end
+
+  // first product stage: c' n^2 (cubic) or E = w (P1 - P0) (conic), one product an axis
+  // the multiplicand and factor of the second product are chosen by kind here, so that no
+  // select lies ahead of it
   logic signed [24:0] slope_x;
   logic signed [24:0] slope_y;
   logic [20:0]        first_factor;
-
-  assign slope_x = 25'(x[1]) - 25'(x[0]);
-  assign slope_y = 25'(y[1]) - 25'(y[0]);
-  assign first_factor = conic ? 21'(w) : square;
-
+  logic signed [25:0] second_x;
+  logic signed [25:0] second_y;
   logic signed [44:0] product_x;
   logic signed [44:0] product_y;
+  logic [10:0]        product_count;
+
+  assign slope_x = ~operand_slope_x_complement;
+  assign slope_y = ~operand_slope_y_complement;
+  assign first_factor = ~operand_factor_complement;
+  assign second_x = ~operand_second_x_complement;
+  assign second_y = ~operand_second_y_complement;
+  assign product_count = delayed_count(RECORD_LEAD);
 
   assign product_x = 45'(signed'(slope_x)) * 45'(signed'({1'b0, first_factor}));
   assign product_y = 45'(signed'(slope_y)) * 45'(signed'({1'b0, first_factor}));
 
-  logic signed [44:0] early_product_x;
-  logic signed [44:0] early_product_y;
-  logic signed [25:0] early_second_x;
-  logic signed [25:0] early_second_y;
-  logic signed [26:0] early_cubic_x;
-  logic signed [26:0] early_cubic_y;
-  logic signed [26:0] early_weight_count;
-  logic signed [16:0] early_weight;
-  logic [47:0]        early_start;
-  logic [15:0]        early_tag;
-  logic               early_conic;
-  logic signed [40:0] early_multiplicand_x;
-  logic signed [40:0] early_multiplicand_y;
-  logic [11:0]        early_factor;
-
-  // registers that feed logic hold their complement, those copied to the entry their value, so
-  // that no flip-flop output needs an inverter
-  logic [44:0] early_product_x_complement;
-  logic [44:0] early_product_y_complement;
-  logic [25:0] early_second_x_complement;
-  logic [25:0] early_second_y_complement;
-  logic [40:0] early_multiplicand_x_complement;
-  logic [40:0] early_multiplicand_y_complement;
-  logic [11:0] early_factor_complement;
+  // the carried term is c' n^2 for a cubic and P2 - P0 for a conic
+  logic [40:0]  product_multiplicand_x_complement;
+  logic [40:0]  product_multiplicand_y_complement;
+  logic [44:0]  product_carried_x_complement;
+  logic [44:0]  product_carried_y_complement;
+  logic [11:0]  product_factor_complement;
+  logic [107:0] product_low_fields_complement;
+  logic [26:0]  product_cubic_y_complement;
+  logic         product_conic;
 
   always_ff @(posedge gated_clk) begin
-    early_product_x_complement <= ~product_x;
-    early_product_y_complement <= ~product_y;
-    early_second_x_complement <= ~(conic ? 26'(x[2]) - 26'(x[0]) : cubic_b(x[0], x[1], x[2]));
-    early_second_y_complement <= ~(conic ? 26'(y[2]) - 26'(y[0]) : cubic_b(y[0], y[1], y[2]));
-    early_cubic_x <= cubic_a(x[0], x[1], x[2], x[3]);
-    early_cubic_y <= cubic_a(y[0], y[1], y[2], y[3]);
-    early_weight_count <= 27'(w * n) - 27'({n, 14'b0});
-    early_weight <= 17'd16384 - {1'b0, w};
-    early_start <= {y[0], x[0]};
-    early_tag <= in_record[REC_TAG_LSB +: 16];
-    early_conic <= conic;
-    early_multiplicand_x_complement <= ~(conic ? product_x[40:0] : 41'(cubic_b(x[0], x[1], x[2])));
-    early_multiplicand_y_complement <= ~(conic ? product_y[40:0] : 41'(cubic_b(y[0], y[1], y[2])));
-    early_factor_complement <= ~(conic ? {n, 1'b0} : {1'b0, n});
+    product_multiplicand_x_complement <= ~(operand_conic ? product_x[40:0] : 41'(second_x));
+    product_multiplicand_y_complement <= ~(operand_conic ? product_y[40:0] : 41'(second_y));
+    product_carried_x_complement <= ~(operand_conic ? 45'(second_x) : product_x);
+    product_carried_y_complement <= ~(operand_conic ? 45'(second_y) : product_y);
+    product_factor_complement <= ~(operand_conic ? {product_count, 1'b0} : {1'b0, product_count});
+    product_low_fields_complement <= ~operand_low_fields;
+    product_cubic_y_complement <= ~operand_cubic_y;
+    product_conic <= operand_conic;
   end
 
-  assign early_product_x = ~early_product_x_complement;
-  assign early_product_y = ~early_product_y_complement;
-  assign early_second_x = ~early_second_x_complement;
-  assign early_second_y = ~early_second_y_complement;
-  assign early_multiplicand_x = ~early_multiplicand_x_complement;
-  assign early_multiplicand_y = ~early_multiplicand_y_complement;
-  assign early_factor = ~early_factor_complement;
+  // second product stage: b' n (cubic) or 2 E n (conic), one product an axis, and the conic
+  // square term 2^14 (P2 - P0) - 2 E
+  logic signed [40:0] multiplicand_x;
+  logic signed [40:0] multiplicand_y;
+  logic signed [44:0] carried_x;
+  logic signed [44:0] carried_y;
+  logic [11:0]        second_factor;
+  logic [42:0]        square_x;
+  logic [42:0]        square_y;
 
-  // second stage: b' n (cubic) or 2 E n (conic) in one product per axis, and the conic square
-  // term 2^14 (P2 - P0) - 2 E
-  // the multiplicand and factor of this stage are chosen by kind in the stage before, so that
-  // no select lies ahead of the product
-  logic [10:0] late_count;
+  assign multiplicand_x = ~product_multiplicand_x_complement;
+  assign multiplicand_y = ~product_multiplicand_y_complement;
+  assign carried_x = ~product_carried_x_complement;
+  assign carried_y = ~product_carried_y_complement;
+  assign second_factor = ~product_factor_complement;
 
-  assign late_count = delayed_count(RECORD_LEAD);
+  assign square_x = (43'(signed'(carried_x[25:0])) <<< 14) - (43'(multiplicand_x) <<< 1);
+  assign square_y = (43'(signed'(carried_y[25:0])) <<< 14) - (43'(multiplicand_y) <<< 1);
 
-  logic [51:0] linear_x;
-  logic [51:0] linear_y;
-  logic [42:0] square_x;
-  logic [42:0] square_y;
+  logic [51:0]  linear_x;
+  logic [51:0]  linear_y;
+  logic [44:0]  linear_term_x;
+  logic [44:0]  linear_term_y;
+  logic [107:0] linear_low_fields;
+  logic [26:0]  linear_cubic_y;
+  logic         linear_conic;
 
-  assign linear_x = 52'(early_multiplicand_x) * 52'(signed'({1'b0, early_factor}));
-  assign linear_y = 52'(early_multiplicand_y) * 52'(signed'({1'b0, early_factor}));
-  assign square_x = (43'(early_second_x) <<< 14) - (43'(signed'(early_product_x[40:0])) <<< 1);
-  assign square_y = (43'(early_second_y) <<< 14) - (43'(signed'(early_product_y[40:0])) <<< 1);
+  always_ff @(posedge gated_clk) begin
+    linear_x <= 52'(multiplicand_x) * 52'(signed'({1'b0, second_factor}));
+    linear_y <= 52'(multiplicand_y) * 52'(signed'({1'b0, second_factor}));
+    linear_term_x <= product_conic ? 45'(square_x) : carried_x;
+    linear_term_y <= product_conic ? 45'(square_y) : carried_y;
+    linear_low_fields <= ~product_low_fields_complement;
+    linear_cubic_y <= ~product_cubic_y_complement;
+    linear_conic <= product_conic;
+  end
 
   // entry, in the layout of the kind, held as its complement
+  logic [10:0]  late_count;
   logic [107:0] low_fields_complement;
   logic [201:0] high_fields_complement;
 
+  assign late_count = delayed_count(LATENCY - 2);
+
   always_ff @(posedge gated_clk) begin
-    low_fields_complement[63:0] <= ~{early_tag, early_start};
-    low_fields_complement[107:91] <= ~(early_conic ? early_weight : 17'(0));
-    high_fields_complement[11:0] <= ~{early_conic, late_count};
-    if (early_conic) begin
-      low_fields_complement[90:64] <= ~early_weight_count;
-      high_fields_complement[201:12] <= ~{square_y, square_x, linear_y, linear_x};
+    low_fields_complement <= ~linear_low_fields;
+    high_fields_complement[11:0] <= ~{linear_conic, late_count};
+    if (linear_conic) begin
+      high_fields_complement[201:12] <= ~{linear_term_y[42:0], linear_term_x[42:0], linear_y, linear_x};
     end else begin
-      low_fields_complement[90:64] <= ~early_cubic_x;
-      high_fields_complement[201:12] <= ~{1'b0, early_cubic_y, linear_y[35:0], linear_x[35:0], early_product_y,
-                                          early_product_x};
+      high_fields_complement[201:12] <= ~{1'b0, linear_cubic_y, linear_y[35:0], linear_x[35:0], linear_term_y,
+                                          linear_term_x};
     end
   end
 

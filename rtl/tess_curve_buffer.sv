@@ -21,10 +21,10 @@ module tess_curve_buffer
   localparam int MACROS = 5;
   localparam int WORD_BITS = 64 * MACROS;
 
-  // the coefficient unit takes the record five cycles after the count; the second read follows
+  // the coefficient unit takes the record three cycles after the count; the second read follows
   // the first by an odd number of cycles, so that the two reads of a cycle use different banks,
   // and an even distance is made odd by one register stage after the second read
-  localparam int COEFFICIENT_LEAD = 5;
+  localparam int COEFFICIENT_LEAD = 3;
   localparam int SECOND_EXTRA = ((SEGMENT_LATENCY + COEFFICIENT_LEAD) % 2 == 0) ? 1 : 0;
   localparam int SECOND_DELAY = SEGMENT_LATENCY + COEFFICIENT_LEAD - SECOND_EXTRA;
 

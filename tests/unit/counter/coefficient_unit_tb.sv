@@ -3,7 +3,7 @@ module coefficient_unit_tb;
   import tess_pkg::*;
 
   localparam int MAX_VECTORS = 100000;
-  localparam int RECORD_LEAD = 5;
+  localparam int RECORD_LEAD = 3;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;

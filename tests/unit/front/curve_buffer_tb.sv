@@ -32,10 +32,12 @@ module curve_buffer_tb;
     .coefficient_record (coefficient_record)
   );
 
-  // the second read lands five cycles after the count and releases the entry at its issue, an
+  // the second read lands three cycles after the count and releases the entry at its issue, an
   // odd number of cycles after the first read
-  localparam int RELEASE_DELAY = SEGMENT_LATENCY + 5 - ((SEGMENT_LATENCY + 5) % 2 == 0 ? 1 : 0);
-  localparam int SECOND_LATENCY = SEGMENT_LATENCY + 5 + LATENCY;
+  localparam int COEFFICIENT_LEAD = 3;
+  localparam int RELEASE_DELAY = SEGMENT_LATENCY + COEFFICIENT_LEAD
+                                 - ((SEGMENT_LATENCY + COEFFICIENT_LEAD) % 2 == 0 ? 1 : 0);
+  localparam int SECOND_LATENCY = SEGMENT_LATENCY + COEFFICIENT_LEAD + LATENCY;
 
   int errors = 0;
   int written = 0;
