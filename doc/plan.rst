@@ -168,29 +168,52 @@ Units and pipeline
 
 Every unit is a fixed-latency pipeline without internal stalls. Flow control is by credits at three points: the intake against the curve buffer, the curve buffer against the coefficient queue, and the scheduler against each lane's vertex buffer.
 
-The depths are the RTL's. Cells are from the synthesis of run ``syn-4`` (LANES = 1, on the approved list), against the first estimate of the plan, except for the lane and the coefficient unit, whose cells come from a synthesis of the unit alone at LANES = 3 in the run named beside them (run record *Area recovery for release 2*, sections Evaluation and Coefficient unit).
+The depths are the RTL's. Cells are from the synthesis of run ``syn-10`` (LANES = 2, on the approved list), and the budget is release 2's at three lanes (run record *Area recovery for release 2*).
 
-=========================== ============================================================================ ======== ========================= ==========
-unit                        function                                                                     depth    cells                     estimate
-=========================== ============================================================================ ======== ========================= ==========
-``tess_intake``             port registers, accepted-record register, ``cin_ready``                      2        866                       2,000
-``tess_curve_buffer``       256 records in 10 SRAMs, 2 banks by index parity, two reads                  3        2,125                     1,000
-``tess_segment_counter``    spans, table roots, count chain, count and clamp                             16       34,896                    6,000
-``tess_coefficient_unit``   products by n and n^2 from the second read                                   count+7  9,062 (``unit-coef-8``)   6,500
-``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity                 3        2,448                     1,500
-``tess_scheduler``          prefetch of 6 entries (4 at one lane) by record, runs, credits               1 + 2    5,548                     3,500
-``tess_lane``               stride-LANES forward differences of 2 N and D, SRT divide per axis, rounding 15       30,642 (``unit-lane-12``) 18,500
-``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index                          1        299                       600
-``tess_drain``              a vertex of each lane a beat, 3-beat skid buffer, east register              3        5,149                     2,200
-``tess_config``             configuration capture, tolerance reciprocal, counters                        n/a      1,376                     (ring)
-``tess_ring_node``          ring registers, commands, handshakes                                         n/a      639                       2,000
-=========================== ============================================================================ ======== ========================= ==========
+=========================== ============================================================================= ======== ============== ===========
+unit                        function                                                                      depth    cells          budget
+=========================== ============================================================================= ======== ============== ===========
+``tess_intake``             port registers, accepted-record register, ``cin_ready``                       2        864            n/a
+``tess_curve_buffer``       256 records in 10 SRAMs, 2 banks by index parity, two reads                   3        2,107          n/a
+``tess_segment_counter``    spans, table roots, count chain, count and clamp                              16       21,365         8,000
+``tess_coefficient_unit``   products by n and n^2 from the second read                                    count+7  9,653          6,500
+``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity                  3        2,081          n/a
+``tess_scheduler``          prefetch of 6 entries (4 at one lane) by record, runs, credits                1 + 2    6,544          6,500
+``tess_lane``               stride-LANES forward differences of 2 N and D, SRT divide per axis, rounding  15       25,212 each    18,500 each
+``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index                           1        212 and 213    n/a
+``tess_drain``              a vertex of each lane a beat, 3-beat skid buffer, east register               3        2,247          4,500
+``tess_config``             configuration capture, tolerance reciprocal, counters                         n/a      1,370          n/a
+``tess_ring_node``          ring registers, commands, handshakes                                          n/a      633            n/a
+top level                   reset synchronizer, reset distribution, glue                                  n/a      300            n/a
+=========================== ============================================================================= ======== ============== ===========
 
-The idle latency measured by the testbench, from a curve's acceptance to its first vertex on the east port, is 63 cycles against the bound of 64 (run ``bench-3``). The segment counter's 20 stages are the largest share: its conic count chains two roots, three products, a subtraction, a sum, a divide and a final root, each rounded exactly, and a 16-bit product alone takes most of a cycle at the slow corner.
+The idle latency, from the core edge on which the west port accepts a curve to the edge on which its first vertex leaves the east port, is 56 cycles at LANES = 2 against the bound of 64 (run ``bench-10``). The table counts every register on that path at LANES = 2; a trace of one idle cubic and one idle conic through the unchanged RTL (run ``trace-1``) gave the same edges, 55 cycles when the first read issues at once and 56 with the parity wait. The testbench measures 55 to 56 at one to four lanes.
 
-The cells total 98,579 at LANES = 1 (run ``syn-4``), against the plan's 82,000 at three lanes; the first synthesis gave 185,374 at LANES = 3 and 113,530 at LANES = 1. LANES is set to 1, the accepted value nearest 82,000 (two lanes would give about 134,000) and the only one that sign-off fits on one machine (about 110,000 cells). At one lane the block has 24 SRAM macros (10 curve buffer, 10 coefficient queue, 4 vertex buffer) and sends one vertex a cycle. The coefficient unit has been cut from 20,532 cells by a second read of the curve buffer and the segment counter from 38,918 by narrower carried fields; cutting the counter and the lane further toward their estimates is open work, and LANES is chosen again from the result.
+================================================================ ================= ====== =====
+stage                                                            unit              cycles total
+================================================================ ================= ====== =====
+west transfer and accepted record                                intake            1      1
+curve buffer write                                               curve buffer      1      2
+parity wait of the first read (0 or 1)                           curve buffer      1      3
+first read command, register file read, read data                curve buffer      3      6
+count stages 0 to 15                                             segment counter   16     22
+count line to the second read's record                           coefficient unit  3      25
+operands, first product, second product, entry                   coefficient unit  4      29
+queue write                                                      coefficient queue 1      30
+prefetch pop                                                     scheduler         1      31
+read command, register file read, read data                      coefficient queue 3      34
+prefetch stage (the broadcast), run                              scheduler         2      36
+lane stages 0 to 14 (start values, stepping, divider, rounding)  lane              15     51
+vertex buffer write                                              vertex buffer     1      52
+read command, register file read                                 drain             2      54
+east register, east transfer                                     drain             2      56
+================================================================ ================= ====== =====
 
-Each record is read from the curve buffer twice. The first read, for the segment counter, is issued on a cycle whose parity equals the record's index parity, which costs at most one cycle and none while records are queued. The second read, for the coefficient unit, follows SEGMENT_LATENCY + 3 cycles later, an odd number, so the two reads of one cycle always fall in different banks. Its record reaches the coefficient unit three cycles after the count, which leaves four stages before the entry at count + 7: the operands, the first product, the second product and the entry. Each product is formed as two products by the halves of its factor and summed in the stage after. The entry is released to the intake at the second read; the coefficient queue's credit is taken at the first.
+Under the Interface document's form of the bound, a curve that arrives behind another counts from the previous curve's last departure. Count-1 curves back to back at LANES = 2 leave one a cycle, each first vertex one edge after the previous curve's last, and with a gap of g idle cycles the delay is g to g + 2, the parity wait adding the cycle; from a gap of 54 cycles on, the idle figure applies. No case exceeds 56 (run ``trace-1``).
+
+LANES is set by the sizing rule: the value from 1 to 4 whose synthesized total comes nearest 82,000 cells and that sign-off fits on one machine (about 110,000). At the RTL of ``syn-10`` the block has 63,303 cells at one lane (``syn-11``), 98,013 at two (``syn-10``), 136,645 at three (``syn-12``) and 163,222 at four (``syn-13``), so LANES = 2, 16,013 cells from 82,000 against 18,697 at one lane. At two lanes the block has 28 SRAM macros (10 curve buffer, 10 coefficient queue, 4 a lane in the vertex buffers) and sends two vertices a cycle. Three lanes are held back by the lane (25,212 cells each against 18,500) and the segment counter (21,365 against 8,000). The run record gives each unit's attempts and what limits it.
+
+Each record is read from the curve buffer twice. The first read, for the segment counter, is issued on a cycle whose parity equals the record's index parity, which costs at most one cycle and none while records are queued. The second read, for the coefficient unit, follows SEGMENT_LATENCY + 3 cycles later, an odd number, so the two reads of one cycle always fall in different banks. Its record reaches the coefficient unit three cycles after the count, which leaves four stages before the entry at count + 7: the operands, the first product, the second product and the entry, one product a stage. The entry is released to the intake at the second read; the coefficient queue's credit is taken at the first.
 
 Order of slots
 ~~~~~~~~~~~~~~

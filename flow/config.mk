@@ -21,9 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan. The die (width and height in um) is fixed at the RTL freeze; while it is empty the floorplan derives
-# it from the netlist. TESS_BACK sets what stands along the east edge: the drain, or the vertex buffer rows
-export TESS_DIE_SIZE ?=
+# floorplan. The die (width and height in um) is fixed at the RTL freeze of release 2, from the netlist of run
+# syn-10 at 62% utilization; left empty, the floorplan derives it from the netlist. TESS_BACK sets what stands
+# along the east edge: the drain, or the vertex buffer rows
+export TESS_DIE_SIZE ?= 280.8 140.4
 export TESS_BACK ?= drain
 export PRE_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_CONFIG_DIR)/footprint.tcl
