@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case, its severity, the fix taken into the plan or the reason for none, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, and R13 from a second one. The review of the first full pass follows in a section of its own.
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case, its severity, the fix taken into the plan or the reason for none, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, and R13 from a second one. The review of the first full pass and the reviews of release 2 follow in sections of their own.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,113 @@ The first full pass, from RTL to a signed-off layout at LANES = 1, was reviewed 
      - high
      - Each layout stage records the content of what it reads and the next stage refuses a database built from other inputs. Two clean clones at different paths build byte-identical results.
      - run records Reproducibility (``repro-1`` and the builds of the sign-off of record)
+
+Review of the release 2 plan and work
+-------------------------------------
+
+Release 2's plan (area recovery and the lane count set again) was reviewed before the work, rows D1 to D5. A second review, of the Plan's new arithmetic and pipeline against the requirements alone, worked cases through its definitions with scripts of its own, rows E1 to E6. Rows G1 to G6 were found during the work, and V1 and V2 come from the review of release 1.0's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - D1
+     - The Horner form cannot reach the lane budget under the kept error bounds: the cubic bound of 161/256 is exactly what its widths give and all nine products multiply two variables, about 29,400 cells a lane.
+     - high
+     - The lane steps exact integer polynomials of 2 N and D in k by forward differences of stride LANES and divides once per axis; the products by n and n^2 are formed once a curve in the coefficient unit. Points are the correctly rounded curve points, within 1/2 unit. The lane still misses its budget (25,212 cells in the block at two lanes against 18,500), held by its registers, the start values at k0 and the divider (run record Area recovery).
+     - model tests on 44,887 points against the exact curve (largest error 0.5000 at ties); lane unit bench at LANES 1 to 4 with four planted faults; ``unit-lane-1`` to ``-13``
+   * - D2
+     - Count-1 curves one a cycle give two vertices a cycle, 0.667 a lane-cycle at three lanes.
+     - rejected
+     - The west port's one curve a cycle sets the rate, as the interface document already states.
+     - run ``counts`` at LANES = 2, 3 and 4 (``make bench-lanes``)
+   * - D3
+     - Vertex-buffer rows on the north and south edges repeat a rejected layout and leave a middle lane without a row.
+     - medium
+     - Each lane's four register files stand as one row of two facing pairs at the east end of its own band, with the drain in a column at the ``vout_`` pins, compared at placement and global route with the rows at the east edge.
+     - runs ``plan-3`` to ``plan-6`` (run record Floorplan with lane bands); the clock check at FF on the routed layout
+   * - D4
+     - A counter cut to an odd depth puts both curve-buffer reads of a busy cycle in one bank, and one cycle of latency slack is left.
+     - medium
+     - The counter has 16 stages (SEGMENT_LATENCY = 16, even); the second read follows the first by 19 cycles. The latency table of the Plan counts every register: 56 cycles at LANES = 2.
+     - the curve buffer's bank assertion in every run; first_vertex_cycles 55 to 56 at LANES 1 to 4; run ``trace-1``
+   * - D5
+     - The scheduler budget of 5,000 lies below its own flip-flops and select logic.
+     - low
+     - Budget 6,500. The scheduler holds its six entries by record in complement form and comes to 7,155 cells alone at three lanes (6,544 in the block at two), 655 over; depth 4 meets the budget but not the rate.
+     - ``unit-sched-1`` to ``-6``; the counts sections at 1.0000 at LANES 2 and 3
+   * - E1
+     - Conic P0 = (181, 148), P1 = (168, 184), P2 = (82, 143), w = 12,945, tolerance 1: the count was 3 with the polyline 2.86 units from the curve (6 needed), and 116 once the curve moved by (100,000, 0). dp was taken about the origin while R was taken about the centre.
+     - high
+     - dp, the exact count and the counter are taken about the box centre, DP = (P0 + P2 - 2 C) 2^14 + 2 w (C - P1), so the count no longer depends on where a conic lies.
+     - the model's polyline and translation tests, both seen to fail with the origin's dp; the review's cases in the hard count set and ``extremes.txt``; runs ``model-counter-2``, ``unit-counter-11``
+   * - E2
+     - Three count-1 curves accepted on edges 0, 1 and 2 at one lane: the third curve's first vertex leaves 65 cycles after its acceptance.
+     - medium
+     - The bound is the block's own delay, counted from the later of a curve's acceptance and the previous curve's last departure (Interface document, Latency), which is what raster setup's scheduler relies on; the idle latency is now 56 cycles. The Plan gives the latency table and the worst case under that form.
+     - ``first_vertex_cycles`` in every run without back-pressure; run ``trace-1`` (count-1 curves with gaps of 1 to 71 cycles, at most 56)
+   * - E3
+     - A cubic with collinear, evenly spaced points or a conic with three equal points reaches root(0), which the Plan did not define.
+     - low
+     - The Plan defines root(0) = 0, so y = 0 and n = 1, as the model and the RTL did.
+     - the collinear and coincident cases of the hard count set, in the model tests and the counter's bench
+   * - E4
+     - The Plan's own step bounds add to 4.651e-4 for a cubic and 7.316e-4 for a conic, not 4.5e-4 and 7.2e-4.
+     - low
+     - The figures are corrected; both stay under 2^-10, so no count changes.
+     - the model's measured excess of y (at most 0.367)
+   * - E5
+     - The unit table still named the reciprocal of n and the Horner lane, and the requirements name the count's reciprocal and endpoints copied from the control points.
+     - low
+     - The table is redone. The divide per axis replaces the reciprocal, and vertices 0 and n equal the control points bit for bit because the arithmetic is exact at both ends, with no copy; the Plan (Lane evaluation) says so as a departure from the requirements' wording that keeps their function.
+     - the model's endpoint test; the lane unit bench runs every curve to vertex n
+   * - E6
+     - IR drop is analysed at the register file's own typical power plus 2.5 mW a macro, where the requirements give 2.5 mW a macro at full rate.
+     - low
+     - Kept, as it gives more power than the requirements' figure; the Plan (Power grid) and the run table say that the power and IR figures are estimates on the typical view.
+     - the sign-off's power and IR checks
+   * - G1
+     - The segment counter's budget of 8,000 cannot be met under the count rule: dp and R / tol - 1 cancel, so w P1 must be exact and R needs 14 bits through six squarers at the smallest weights.
+     - high
+     - Shared cubic and conic datapath, table roots, a 14-bit chain and complement storage: 34,896 to 17,131 cells alone (21,365 in the block), ten runs. The miss stands, and the sizing rule takes the measured totals.
+     - ``unit-counter-0`` to ``-11``; the counter's unit bench
+   * - G2
+     - At the measured totals three lanes come to 136,645 cells, beyond what sign-off fits, and one lane to 63,303.
+     - high
+     - LANES = 2 (98,013 cells, 16,013 from 82,000 against 18,697 at one lane): 28 register files, two vertices a cycle. The lane and the counter hold three lanes back; forming the start values at k0 once a record ahead of the lanes (about 8,000 cells a lane at three lanes) was not tried.
+     - ``syn-10`` to ``syn-13``
+   * - G3
+     - The coefficient unit held the block's worst path (layout ``plan-3``: -94 ps from the curve buffer's record register into the first product).
+     - medium
+     - The second read delivers the record three cycles after the count, and the unit has one product a stage over four stages, the entry still at count + 7. A variant with split products closed with more margin (+20.8 ps) but cost 1,600 more cells, which would have made one lane the nearer total.
+     - layouts ``route-10`` (+10.7 ps setup at SS, +8.8 ps hold at FF) and ``trial-2`` (+20.8 ps, +10.1 ps)
+   * - G4
+     - Run ``ring`` with seed 1 depends on the block's latency: its traffic can have no vertex leaving during the late snapshot commands. It failed at three lanes on two intermediate RTLs and fails at four lanes on this one.
+     - medium
+     - The testbench is locked. The failing run stays in, listed in ``tb/lanes_misses.txt``, which ``make bench-lanes`` holds the results to.
+     - ``make bench-lanes`` at LANES 1 to 4
+   * - G5
+     - Without its define the locked testbench takes the design for one lane, so at the default of two its rate figures are vertices a cycle (2.0000), and the counts sections are judged against one lane.
+     - medium
+     - No change to the testbench. ``make bench-lanes`` runs two lanes with the define and gives the per-lane figures (1.0000); the sign-off's bench figure of 2.0000 is read as vertices a cycle.
+     - ``make bench-lanes`` at LANES = 2 in CI
+   * - G6
+     - The scheduler's prefetch of six entries keeps three and four lanes busy for the count mixes but not for long runs of count-1 curves from a full queue (0.779 a lane-cycle at three lanes in the unit test).
+     - low
+     - At the chosen two lanes every mix runs at full rate. The Interface document's statement of the rate is given by lane count.
+     - the scheduler's unit test at LANES 1 to 4
+   * - V1
+     - Hold at FF of +5.2 ps in release 1.0, against the 4 to 6 ps that a top can read worse.
+     - medium
+     - Hold repairs aim at 10 ps before routing and 8 ps in the ECO stage.
+     - ``route-10``: +8.8 ps at FF; sign-off run ``signoff-10``
+   * - V2
+     - Ten register-file clock pins at 27 to 29 ps ahead at FF, under the derived 29 ps.
+     - medium
+     - Every row of register files has its own branch from the root buffer, with feed repeaters where the estimate gains and the registers' tree one buffer later where a row falls short.
+     - the clock check on the routed layout (``route-10``)
