@@ -9,15 +9,7 @@
   "rtl/tess_config.sv",
   "rtl/tess_curve_buffer.sv",
   "rtl/tess_drain.sv",
-  "rtl/tess_float_align.sv",
-  "rtl/tess_float_convert.sv",
-  "rtl/tess_float_decrement.sv",
-  "rtl/tess_float_lead.sv",
-  "rtl/tess_float_root_check.sv",
-  "rtl/tess_float_root_estimate.sv",
-  "rtl/tess_float_root_lookup.sv",
-  "rtl/tess_float_round.sv",
-  "rtl/tess_float_sum.sv",
+  "rtl/tess_float_ceil.sv",
   "rtl/tess_intake.sv",
   "rtl/tess_lane.sv",
   "rtl/tess_lane_divider_stage.sv",
@@ -25,8 +17,7 @@
   "rtl/tess_ring_node.sv",
   "rtl/tess_scheduler.sv",
   "rtl/tess_segment_counter.sv",
-  "rtl/tess_segment_limit.sv",
-  "rtl/tess_segment_reciprocal.sv",
+  "rtl/tess_segment_reciprocal_table.sv",
   "rtl/tess_segment_root.sv",
   "rtl/tess_segment_root_table.sv",
   "rtl/tess_sram_128x64.sv",
