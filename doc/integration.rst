@@ -3,6 +3,8 @@ Integration notes
 
 ``tess`` is one of the four tessellators of the geometry front end. It abuts path transform on its west edge, faces raster setup across a channel on its east edge, and sits on the register ring along its north edge. These notes are the top level's reference for placing, timing, powering and testing the block from its hand-off views. The ports, formats, registers and resets are specified in the Interface document.
 
+While release 2 is open, the figures of these notes are release 1.0's (commit 2337d4f, layout ``route-9``, one lane, 273.78 x 136.89 um). The views committed in ``views/`` are release 2's layout ``route-10`` at two lanes (280.80 x 140.40 um, 28 register files), which is not signed off; a top that integrates release 1.0 takes its views from that commit. The notes are redone for release 2's hand-off.
+
 Outline and pins
 ----------------
 

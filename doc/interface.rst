@@ -9,7 +9,7 @@ Parameters
 ========== ======= ==================================================
 name       value   meaning
 ========== ======= ==================================================
-``LANES``  1       evaluation lanes, 1 to 4 accepted
+``LANES``  2       evaluation lanes, 1 to 4 accepted
 ``W``      48      ring word width
 ``C``      9       scan chains: 0 to 7 on ``core_clk``, 8 on ``ring_clk``
 ========== ======= ==================================================
@@ -113,7 +113,7 @@ Flow control and throughput
 
 ``cin_ready`` is high while the block is out of reset, has received a configuration since its last core reset, has the intake enabled (ENABLE bit 0) and has room in the 256-record curve buffer. It may fall for reasons internal to the block for a few cycles at a time, and the west port must not depend on it staying high.
 
-With the east port ready and curves waiting, every lane produces one vertex per cycle, so the block sends LANES vertices per cycle on average. Because the west port accepts one curve per cycle, a stream of curves whose counts average c gives at most c + 1 vertices per cycle, so the block sends the smaller of LANES and c + 1 vertices per cycle. Curves of count 1 therefore limit it to two vertices per cycle, and the mixes 1, 1, 5 and 1, 1, 1, 5 (3.33 and 3 vertices a curve) to that many at four lanes.
+With the east port ready and curves waiting, every lane produces one vertex per cycle at LANES = 1 and 2, so the block sends LANES vertices per cycle on average. At three and four lanes the scheduler's six prefetched entries keep every lane busy for the mixes above but not for a long run of count-1 curves already queued, which gives about 2.3 vertices per cycle at three lanes (the scheduler's unit test). Because the west port accepts one curve per cycle, a stream of curves whose counts average c gives at most c + 1 vertices per cycle, so the block sends the smaller of LANES and c + 1 vertices per cycle. Curves of count 1 therefore limit it to two vertices per cycle, and the mixes 1, 1, 5 and 1, 1, 1, 5 (3.33 and 3 vertices a curve) to that many at four lanes.
 
 Latency
 -------
