@@ -223,9 +223,9 @@ Release 2's plan (area recovery and the lane count set again) was reviewed befor
      - The second read delivers the record three cycles after the count, and the unit has one product a stage over four stages, the entry still at count + 7. A variant with split products closed with more margin (+20.8 ps) but cost 1,600 more cells, which would have made one lane the nearer total.
      - layouts ``route-10`` (+10.7 ps setup at SS, +8.8 ps hold at FF) and ``trial-2`` (+20.8 ps, +10.1 ps)
    * - G4
-     - Run ``ring`` with seed 1 depends on the block's latency: its traffic can have no vertex leaving during the late snapshot commands. It failed at three lanes on two intermediate RTLs and fails at four lanes on this one.
+     - Run ``ring`` with seed 1 depends on the block's latency: its traffic can have no vertex leaving during the late snapshot commands. It failed at three lanes and at four lanes on intermediate RTLs, and passes at every lane count on the RTL of the freeze.
      - medium
-     - The testbench is locked. The failing run stays in, listed in ``tb/lanes_misses.txt``, which ``make bench-lanes`` holds the results to.
+     - The testbench is locked. ``make bench-lanes`` holds the runs at one to four lanes to a list of known misses, ``tb/lanes_misses.txt``, which is empty on this RTL; a listed run that passes fails the check as well, which was seen once when this run passed again.
      - ``make bench-lanes`` at LANES 1 to 4
    * - G5
      - Without its define the locked testbench takes the design for one lane, so at the default of two its rate figures are vertices a cycle (2.0000), and the counts sections are judged against one lane.
