@@ -78,6 +78,8 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``trial-2``         73c2185 2      routed report    +20.8      0        +10.1 0        0   split products, 99,616 cells               Area recovery
 ``route-10``        4bdd573 2      GDS              +10.7      0        +8.8  0        0   280.80 x 140.40 um, 62.0% planned          Area recovery
 ``bench-11``        8ae051a 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 at each count, 56 cycles          Area recovery
+``signoff-10``      4bdd573 2      whole sign-off   n/a        n/a      n/a   n/a      n/a design.json stale, 12 checks failed        Sign-off runs
+``signoff-11``      21e4cc9 2      whole sign-off   +15.4      0        +8.7  0        0   29 passed, record failed                   Sign-off runs
 =================== ======= ====== ================ ========== ======== ===== ======== === ========================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).

@@ -233,3 +233,39 @@ Release 1.0
 
 Every figure equals ``signoff-8``'s but the RTL simulation's time. Release 1.0 is commit 2337d4f.
 
+
+First full pass of release 2
+----------------------------
+
+Run ``signoff-10`` was the whole ``signoff run signoff/tess.toml`` on layout ``route-10`` (LANES = 2, commit 4bdd573's flow, the RTL frozen at f33ed77). It failed in twelve checks, every one but ``rebuilt`` and ``record`` because ``design.json`` still named the release 1.0 RTL files that the new counter had removed, so the design, bench, coverage, mutant, gate, rtl, macro, power, IR and goal checks could not read the design. ``rebuilt`` failed because the committed views were release 1.0's. The file list and the views were brought up to date (commit 21e4cc9), with the layout unchanged.
+
+Run ``signoff-11`` repeated it on the same layout and build (commit 21e4cc9)::
+
+    PASS  bench        16 of 16 items passed
+    PASS  mutants      2 of 2 items passed (90% of all mutants, 85% of the control mutants)
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 1477 of 61113 compare points rest on 20000 random cycles
+    PASS  ir           2 of 2 items passed
+    FAIL  record       9 of 17 items passed
+    SIGNOFF FAIL tess (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+=========================================== =================================
+figure                                      ``signoff-11``
+=========================================== =================================
+setup slack, func, SS / TT / FF             +15.4 / +108.8 / +148.7 ps
+hold slack, func, SS / TT / FF              +25.6 / +15.2 / +8.7 ps
+setup slack, shift, SS                      +7.35 ns
+synthesized / placed cells                  97,985 / 110,116
+utilization of the core, routed             65.1%
+wire length                                 625,659 um
+power at the workload (register files)      368.5 mW (292.4 mW)
+static IR drop                              1.39% (9.75 mV)
+DRC violations                              0
+first vertex, testbench at the default      55 to 56 cycles
+=========================================== =================================
+
+The only failure is ``record``: ``runs/signoff.csv`` holds release 1.0's figures of record, and eight of them moved with two lanes and the new outline (die area 39,424 against 37,478 um2, power 368.5 against 314.4 mW, the first vertex 55 against 62 cycles). It stands in ``signoff/pending`` until release 2's sign-off of record writes its own figures. The bench's rate reads 2 because the locked testbench, without its define, takes the design for one lane (testbench document); ``make bench-lanes`` gives 1.0000 vertices per lane-cycle at two lanes.
+
+The rtl check's compare points on random cycles rose from 907 of 50,758 (``signoff-8``) to 1,477 of 61,113. The ``[[retimed]]`` list is empty now: the lane's and the counter's registers are one-dimensional and keep their names, and the points on random cycles are registers that hold their complement in the RTL (``constant_complement`` and others) or that synthesis shares. The flow's equivalence step proves the final netlist equal to the RTL (``equiv`` passed, 6 of 6).
+
+Six mutants survived: two in the segment counter (a bit of ``s4_dp_shift_n`` stuck at 1, and bit 0 of a lane length stuck at 0), the inverted gate force of a lane, and three clock-gate enables (the counter's, the configuration's gate enable, a vertex buffer's write gate). The clock-gate survivors change only power and are caught by the RTL's gate assertions, which the mutant check does not read, as in release 1.0. The two counter survivors have not been analysed or given a test yet.
