@@ -61,11 +61,11 @@ module tess_coefficient_unit (
     square_complement <= ~(square_count * square_count);
   end
 
-  function automatic logic [10:0] delayed_count(input int index);
-    return (index % 2 == 0) ? ~count_delay[11*index +: 11] : count_delay[11*index +: 11];
+  function automatic logic [10:0] delayed_count(input logic [11*(LATENCY-1)-1:0] line, input int index);
+    return (index % 2 == 0) ? ~line[11*index +: 11] : line[11*index +: 11];
   endfunction
 
-  assign square_count = delayed_count(RECORD_LEAD - 2);
+  assign square_count = delayed_count(count_delay, RECORD_LEAD - 2);
   assign square = ~square_complement;
 
   // record fields
@@ -84,7 +84,7 @@ module tess_coefficient_unit (
 
   assign w = in_record[REC_W_LSB +: 16];
   assign conic = in_record[REC_KIND];
-  assign n = delayed_count(RECORD_LEAD - 1);
+  assign n = delayed_count(count_delay, RECORD_LEAD - 1);
 
   function automatic logic signed [26:0] cubic_a(
     input logic signed [23:0] p0,
@@ -145,7 +145,7 @@ module tess_coefficient_unit (
   assign first_factor = ~operand_factor_complement;
   assign second_x = ~operand_second_x_complement;
   assign second_y = ~operand_second_y_complement;
-  assign product_count = delayed_count(RECORD_LEAD);
+  assign product_count = delayed_count(count_delay, RECORD_LEAD);
 
   assign product_x = 45'(signed'(slope_x)) * 45'(signed'({1'b0, first_factor}));
   assign product_y = 45'(signed'(slope_y)) * 45'(signed'({1'b0, first_factor}));
@@ -213,7 +213,7 @@ module tess_coefficient_unit (
   logic [107:0] low_fields_complement;
   logic [201:0] high_fields_complement;
 
-  assign late_count = delayed_count(LATENCY - 2);
+  assign late_count = delayed_count(count_delay, LATENCY - 2);
 
   always_ff @(posedge gated_clk) begin
     low_fields_complement <= ~linear_low_fields;
