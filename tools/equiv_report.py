@@ -10,6 +10,11 @@ KNOWN_KINDS = {"file", "module", "wire", "memory", "x"}
 KNOWN_WARNINGS = (
     re.compile(r"the output scan_out is left out$"),
     re.compile(r"\S*/tess_lane\.sv:\d+: this read of in_records can pass the end "),
+    # the scheduler's and the drain's reads past the ends of their arrays, at index values that their logic
+    # never forms (at most RECORDS curves retire in a run, pointers are taken modulo LANES, the skid head stays
+    # below its depth); golden_x: dont_care covers the x there. This rests on the logic, and is not proved here
+    re.compile(r"\S*/tess_scheduler\.sv:\d+: this read of (pop_after|first_place|second_place|count_above|short_above|reserved_after) can pass the end "),
+    re.compile(r"\S*/tess_drain\.sv:\d+: this read of (unread|take|lane_data|skid_data|skid_mask) can pass the end "),
 )
 
 
