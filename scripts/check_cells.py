@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: check_cells.py --cells DIR [--macro NAME ...] [--top NAME] [--max-slvt PCT] [--units REPORT] FILE.v|FILE.gds
+# usage: check_cells.py --cells DIR [--macro NAME ...] [--top NAME] [--max-slvt PCT] [--slvt-open] [--units REPORT] FILE.v|FILE.gds
 
 import argparse
 import collections
@@ -179,6 +179,8 @@ def main():
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--top")
     parser.add_argument("--max-slvt", type=float, default=28.0)
+    # the share over its limit is listed in signoff/pending: a share over it is reported, one within it fails
+    parser.add_argument("--slvt-open", action="store_true")
     parser.add_argument("--units", type=pathlib.Path)
     parser.add_argument("design", type=pathlib.Path)
     args = parser.parse_args()
@@ -230,9 +232,14 @@ def main():
     if logic == 0:
         failed = True
         print("FAIL: no standard-cell instance")
-    if share > args.max_slvt:
+    if share > args.max_slvt and args.slvt_open:
+        print(f"listed miss: SLVT share {share:.2f}% above {args.max_slvt:g}%, open in signoff/pending")
+    elif share > args.max_slvt:
         failed = True
         print(f"FAIL: SLVT share {share:.2f}% above {args.max_slvt:g}%")
+    elif args.slvt_open:
+        failed = True
+        print(f"FAIL: SLVT share {share:.2f}% is within {args.max_slvt:g}%, but signoff/pending lists it as open")
     print("cells check: " + ("FAIL" if failed else "PASS"))
     sys.exit(1 if failed else 0)
 

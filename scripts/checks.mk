@@ -59,10 +59,12 @@ clock-check-cases:
 # cells of the final netlist and of the GDS
 cells_of = $(1) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(2)
 
+CELLS_SLVT_OPEN := $(if $(shell grep -s '^cells_slvt_share ' $(ROOT)/signoff/pending),--slvt-open)
+
 gds-cells-check: cells
 	status=0; \
-	$(call cells_of,$(PYTHON),$(CHECK_NETLIST)) || status=$$?; \
-	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_GDS)) || { code=$$?; test $$code -gt $$status && status=$$code; }; \
+	$(call cells_of,$(PYTHON),$(CELLS_SLVT_OPEN) $(CHECK_NETLIST)) || status=$$?; \
+	$(call cells_of,$(KLAYOUT_PYTHON),$(CELLS_SLVT_OPEN) $(CHECK_GDS)) || { code=$$?; test $$code -gt $$status && status=$$code; }; \
 	exit $$status
 
 # layouts written here, one of approved cells, one with an unapproved cell in the top, one with it inside a via
@@ -73,5 +75,7 @@ gds-cells-check-cases: cells
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/cells_approved.gds)
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/cells_excluded.gds); test $$? -eq 1
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/cells_hidden.gds); test $$? -eq 1
+	$(call cells_of,$(KLAYOUT_PYTHON),--slvt-open $(CHECK_CASES)/cells_approved.gds); test $$? -eq 1
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/cells_slvt.gds); test $$? -eq 1
+	$(call cells_of,$(KLAYOUT_PYTHON),--slvt-open $(CHECK_CASES)/cells_slvt.gds)
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/missing.gds); test $$? -eq 2
