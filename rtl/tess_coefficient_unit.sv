@@ -108,7 +108,8 @@ module tess_coefficient_unit (
   // flip-flop output needs an inverter on its way to the entry
   logic [24:0]  operand_slope_x_complement;
   logic [24:0]  operand_slope_y_complement;
-  logic [20:0]  operand_factor_complement;
+  logic [20:0]  operand_factor_x_complement;
+  logic [20:0]  operand_factor_y_complement;
   logic [25:0]  operand_second_x_complement;
   logic [25:0]  operand_second_y_complement;
   logic [107:0] operand_low_fields;
@@ -118,7 +119,8 @@ module tess_coefficient_unit (
   always_ff @(posedge gated_clk) begin
     operand_slope_x_complement <= ~(25'(x[1]) - 25'(x[0]));
     operand_slope_y_complement <= ~(25'(y[1]) - 25'(y[0]));
-    operand_factor_complement <= ~(conic ? 21'(w) : square);
+    operand_factor_x_complement <= ~(conic ? 21'(w) : square);
+    operand_factor_y_complement <= ~(conic ? 21'(w) : square);
     operand_second_x_complement <= ~(conic ? 26'(x[2]) - 26'(x[0]) : cubic_b(x[0], x[1], x[2]));
     operand_second_y_complement <= ~(conic ? 26'(y[2]) - 26'(y[0]) : cubic_b(y[0], y[1], y[2]));
     operand_low_fields[63:0] <= {in_record[REC_TAG_LSB +: 16], y[0], x[0]};
@@ -128,70 +130,90 @@ module tess_coefficient_unit (
     operand_conic <= conic;
   end
 
-  // first product stage: c' n^2 (cubic) or E = w (P1 - P0) (conic), one product an axis
-  // the multiplicand and factor of the second product are chosen by kind here, so that no
-  // select lies ahead of it
+  // first product stage: c' n^2 (cubic) or E = w (P1 - P0) (conic), an axis at a time, formed
+  // as two products by the halves of the factor and summed in the next stage
+  // each axis has its own copy of a factor to halve its load
   logic signed [24:0] slope_x;
   logic signed [24:0] slope_y;
-  logic [20:0]        first_factor;
-  logic signed [25:0] second_x;
-  logic signed [25:0] second_y;
-  logic signed [44:0] product_x;
-  logic signed [44:0] product_y;
+  logic [20:0]        first_factor_x;
+  logic [20:0]        first_factor_y;
   logic [10:0]        product_count;
 
   assign slope_x = ~operand_slope_x_complement;
   assign slope_y = ~operand_slope_y_complement;
-  assign first_factor = ~operand_factor_complement;
-  assign second_x = ~operand_second_x_complement;
-  assign second_y = ~operand_second_y_complement;
+  assign first_factor_x = ~operand_factor_x_complement;
+  assign first_factor_y = ~operand_factor_y_complement;
   assign product_count = delayed_count(RECORD_LEAD);
 
-  assign product_x = 45'(signed'(slope_x)) * 45'(signed'({1'b0, first_factor}));
-  assign product_y = 45'(signed'(slope_y)) * 45'(signed'({1'b0, first_factor}));
-
-  // the carried term is c' n^2 for a cubic and P2 - P0 for a conic
-  logic [40:0]  product_multiplicand_x_complement;
-  logic [40:0]  product_multiplicand_y_complement;
-  logic [44:0]  product_carried_x_complement;
-  logic [44:0]  product_carried_y_complement;
-  logic [11:0]  product_factor_complement;
+  logic [36:0]  product_low_x_complement;
+  logic [36:0]  product_low_y_complement;
+  logic [35:0]  product_high_x_complement;
+  logic [35:0]  product_high_y_complement;
+  logic [25:0]  product_second_x_complement;
+  logic [25:0]  product_second_y_complement;
+  logic [11:0]  product_factor_x_complement;
+  logic [11:0]  product_factor_y_complement;
   logic [107:0] product_low_fields_complement;
   logic [26:0]  product_cubic_y_complement;
   logic         product_conic;
+  logic [1:0]   product_select;
 
   always_ff @(posedge gated_clk) begin
-    product_multiplicand_x_complement <= ~(operand_conic ? product_x[40:0] : 41'(second_x));
-    product_multiplicand_y_complement <= ~(operand_conic ? product_y[40:0] : 41'(second_y));
-    product_carried_x_complement <= ~(operand_conic ? 45'(second_x) : product_x);
-    product_carried_y_complement <= ~(operand_conic ? 45'(second_y) : product_y);
-    product_factor_complement <= ~(operand_conic ? {product_count, 1'b0} : {1'b0, product_count});
+    product_low_x_complement <= ~(37'(slope_x) * 37'(signed'({1'b0, first_factor_x[10:0]})));
+    product_low_y_complement <= ~(37'(slope_y) * 37'(signed'({1'b0, first_factor_y[10:0]})));
+    product_high_x_complement <= ~(36'(slope_x) * 36'(signed'({1'b0, first_factor_x[20:11]})));
+    product_high_y_complement <= ~(36'(slope_y) * 36'(signed'({1'b0, first_factor_y[20:11]})));
+    product_second_x_complement <= operand_second_x_complement;
+    product_second_y_complement <= operand_second_y_complement;
+    product_factor_x_complement <= ~(operand_conic ? {product_count, 1'b0} : {1'b0, product_count});
+    product_factor_y_complement <= ~(operand_conic ? {product_count, 1'b0} : {1'b0, product_count});
     product_low_fields_complement <= ~operand_low_fields;
     product_cubic_y_complement <= ~operand_cubic_y;
     product_conic <= operand_conic;
+    product_select <= {2{operand_conic}};
   end
 
-  // second product stage: b' n (cubic) or 2 E n (conic), one product an axis, and the conic
-  // square term 2^14 (P2 - P0) - 2 E
+  // second product stage: b' n (cubic) or 2 E n (conic), also by the halves of its factor, and
+  // the conic square term 2^14 (P2 - P0) - 2 E
+  // each axis selects its multiplicand with its own copy of the kind, which keeps that select
+  // off a net of a hundred loads
+  logic signed [36:0] product_low_x;
+  logic signed [36:0] product_low_y;
+  logic signed [35:0] product_high_x;
+  logic signed [35:0] product_high_y;
+  logic signed [25:0] second_x;
+  logic signed [25:0] second_y;
+  logic [11:0]        second_factor_x;
+  logic [11:0]        second_factor_y;
+  logic signed [44:0] product_x;
+  logic signed [44:0] product_y;
+
+  assign product_low_x = ~product_low_x_complement;
+  assign product_low_y = ~product_low_y_complement;
+  assign product_high_x = ~product_high_x_complement;
+  assign product_high_y = ~product_high_y_complement;
+  assign second_x = ~product_second_x_complement;
+  assign second_y = ~product_second_y_complement;
+  assign second_factor_x = ~product_factor_x_complement;
+  assign second_factor_y = ~product_factor_y_complement;
+
+  assign product_x = 45'(product_low_x) + (45'(product_high_x) <<< 11);
+  assign product_y = 45'(product_low_y) + (45'(product_high_y) <<< 11);
+
   logic signed [40:0] multiplicand_x;
   logic signed [40:0] multiplicand_y;
-  logic signed [44:0] carried_x;
-  logic signed [44:0] carried_y;
-  logic [11:0]        second_factor;
   logic [42:0]        square_x;
   logic [42:0]        square_y;
 
-  assign multiplicand_x = ~product_multiplicand_x_complement;
-  assign multiplicand_y = ~product_multiplicand_y_complement;
-  assign carried_x = ~product_carried_x_complement;
-  assign carried_y = ~product_carried_y_complement;
-  assign second_factor = ~product_factor_complement;
+  assign multiplicand_x = product_select[0] ? product_x[40:0] : 41'(second_x);
+  assign multiplicand_y = product_select[1] ? product_y[40:0] : 41'(second_y);
+  assign square_x = (43'(second_x) <<< 14) - (43'(signed'(product_x[40:0])) <<< 1);
+  assign square_y = (43'(second_y) <<< 14) - (43'(signed'(product_y[40:0])) <<< 1);
 
-  assign square_x = (43'(signed'(carried_x[25:0])) <<< 14) - (43'(multiplicand_x) <<< 1);
-  assign square_y = (43'(signed'(carried_y[25:0])) <<< 14) - (43'(multiplicand_y) <<< 1);
-
-  logic [51:0]  linear_x;
-  logic [51:0]  linear_y;
+  logic [47:0]  linear_low_x_complement;
+  logic [47:0]  linear_low_y_complement;
+  logic [47:0]  linear_high_x_complement;
+  logic [47:0]  linear_high_y_complement;
   logic [44:0]  linear_term_x;
   logic [44:0]  linear_term_y;
   logic [107:0] linear_low_fields;
@@ -199,21 +221,36 @@ module tess_coefficient_unit (
   logic         linear_conic;
 
   always_ff @(posedge gated_clk) begin
-    linear_x <= 52'(multiplicand_x) * 52'(signed'({1'b0, second_factor}));
-    linear_y <= 52'(multiplicand_y) * 52'(signed'({1'b0, second_factor}));
-    linear_term_x <= product_conic ? 45'(square_x) : carried_x;
-    linear_term_y <= product_conic ? 45'(square_y) : carried_y;
+    linear_low_x_complement <= ~(48'(multiplicand_x) * 48'(signed'({1'b0, second_factor_x[5:0]})));
+    linear_low_y_complement <= ~(48'(multiplicand_y) * 48'(signed'({1'b0, second_factor_y[5:0]})));
+    linear_high_x_complement <= ~(48'(multiplicand_x) * 48'(signed'({1'b0, second_factor_x[11:6]})));
+    linear_high_y_complement <= ~(48'(multiplicand_y) * 48'(signed'({1'b0, second_factor_y[11:6]})));
+    linear_term_x <= product_conic ? 45'(square_x) : product_x;
+    linear_term_y <= product_conic ? 45'(square_y) : product_y;
     linear_low_fields <= ~product_low_fields_complement;
     linear_cubic_y <= ~product_cubic_y_complement;
     linear_conic <= product_conic;
   end
 
   // entry, in the layout of the kind, held as its complement
-  logic [10:0]  late_count;
+  logic signed [47:0] linear_low_x;
+  logic signed [47:0] linear_low_y;
+  logic signed [47:0] linear_high_x;
+  logic signed [47:0] linear_high_y;
+  logic [51:0]        linear_x;
+  logic [51:0]        linear_y;
+  logic [10:0]        late_count;
+
+  assign linear_low_x = ~linear_low_x_complement;
+  assign linear_low_y = ~linear_low_y_complement;
+  assign linear_high_x = ~linear_high_x_complement;
+  assign linear_high_y = ~linear_high_y_complement;
+  assign linear_x = 52'(linear_low_x) + (52'(linear_high_x) <<< 6);
+  assign linear_y = 52'(linear_low_y) + (52'(linear_high_y) <<< 6);
+  assign late_count = delayed_count(LATENCY - 2);
+
   logic [107:0] low_fields_complement;
   logic [201:0] high_fields_complement;
-
-  assign late_count = delayed_count(LATENCY - 2);
 
   always_ff @(posedge gated_clk) begin
     low_fields_complement <= ~linear_low_fields;
