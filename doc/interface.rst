@@ -323,7 +323,7 @@ The table gives the outcome wherever two requests can meet on one register, memo
      - A beat offered with ``vout_ready`` low stays unchanged (`Ports`_) and is taken on the first rising edge at which ``vout_ready`` is high, and every cycle in between adds one to STALLS. Behind the output register the drain holds up to three more beats and then stops reading the vertex buffers. The back-pressure reaches ``cin_ready`` only through the full buffers above. No vertex is lost, repeated or reordered.
      - ``backpressure`` (STALLS compared with the testbench's count), ``counts``, ``ring`` (stalled workload, STALLS compared), and every run (the beat compared on every stalled edge)
    * - curve buffer write and two reads on one bank
-     - Records are written in order into bank 0 or 1 by the parity of their index. Each record is read twice, for the segment counter and 25 cycles later for the coefficient unit, and a first read is issued only in cycles of the parity that belongs to its bank, so the two reads of one cycle always use different banks. A bank can take a read and a write in one cycle at different addresses. A record is read at the earliest on the edge after its write, and its entry is written again only after its second read.
+     - Records are written in order into bank 0 or 1 by the parity of their index. Each record is read twice, for the segment counter and 19 cycles later for the coefficient unit, and a first read is issued only in cycles of the parity that belongs to its bank, so the two reads of one cycle always use different banks. A bank can take a read and a write in one cycle at different addresses. A record is read at the earliest on the edge after its write, and its entry is written again only after its second read.
      - every run (RTL assertions against two reads of one bank and against a read and write of one address)
    * - coefficient queue write and two reads
      - Entries are written in order into bank 0 or 1 by the parity of their index, and the scheduler takes one or two consecutive entries a cycle, which lie in different banks. An entry is read at the earliest two edges after its write, and it is written again only after the scheduler has taken it.

@@ -100,7 +100,7 @@ The relative bound is tightest at y* = 1,024, where y may reach 1,025. A y above
 Coefficient queue entry
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The entry holds P0, the tag, the count, the kind and the coefficients of two polynomials in k with the products by n and n^2 already formed (section Lane evaluation). The coefficient unit forms these products once for each curve, since it has the count five cycles before the record, where each lane would need its own multipliers. The products by n^3 and the end points do not fit beside them in 320 bits (a cubic's coefficients alone take 292 bits with P0, tag and count), so the lane forms the constant term of D from n itself, and the end point is not held: vertex n comes out of the exact arithmetic. The divide per axis in the lane takes the place of the count's reciprocal, which the entry no longer holds.
+The entry holds P0, the tag, the count, the kind and the coefficients of two polynomials in k with the products by n and n^2 already formed (section Lane evaluation). The coefficient unit forms these products once for each curve, since it has the count three cycles before the record, where each lane would need its own multipliers. The products by n^3 and the end points do not fit beside them in 320 bits (a cubic's coefficients alone take 292 bits with P0, tag and count), so the lane forms the constant term of D from n itself, and the end point is not held: vertex n comes out of the exact arithmetic. The divide per axis in the lane takes the place of the count's reciprocal, which the entry no longer holds.
 
 ============ ======= =========================================================================
 bits         width   field
@@ -186,7 +186,7 @@ The idle latency measured by the testbench, from a curve's acceptance to its fir
 
 The cells total 98,579 at LANES = 1 (run ``syn-4``), against the plan's 82,000 at three lanes; the first synthesis gave 185,374 at LANES = 3 and 113,530 at LANES = 1. LANES is set to 1, the accepted value nearest 82,000 (two lanes would give about 134,000) and the only one that sign-off fits on one machine (about 110,000 cells). At one lane the block has 24 SRAM macros (10 curve buffer, 10 coefficient queue, 4 vertex buffer) and sends one vertex a cycle. The coefficient unit has been cut from 20,532 cells by a second read of the curve buffer and the segment counter from 38,918 by narrower carried fields; cutting the counter and the lane further toward their estimates is open work, and LANES is chosen again from the result.
 
-Each record is read from the curve buffer twice. The first read, for the segment counter, is issued on a cycle whose parity equals the record's index parity, which costs at most one cycle and none while records are queued. The second read, for the coefficient unit, follows SEGMENT_LATENCY + 5 cycles later, an odd number, so the two reads of one cycle always fall in different banks, and its record arrives as the coefficient unit forms the entry. The entry is released to the intake at the second read; the coefficient queue's credit is taken at the first.
+Each record is read from the curve buffer twice. The first read, for the segment counter, is issued on a cycle whose parity equals the record's index parity, which costs at most one cycle and none while records are queued. The second read, for the coefficient unit, follows SEGMENT_LATENCY + 3 cycles later, an odd number, so the two reads of one cycle always fall in different banks. Its record reaches the coefficient unit three cycles after the count, which leaves four stages before the entry at count + 7: the operands, the first product, the second product and the entry. Each product is formed as two products by the halves of its factor and summed in the stage after. The entry is released to the intake at the second read; the coefficient queue's credit is taken at the first.
 
 Order of slots
 ~~~~~~~~~~~~~~
