@@ -130,7 +130,7 @@ module tess_coefficient_unit (
     operand_conic <= conic;
   end
 
-  // first product stage: c' n^2 (cubic) or E = w (P1 - P0) (conic), an axis at a time, formed
+  // first product stage: c' n^2 (cubic) or E = w (P1 - P0) (conic) for each axis, formed
   // as two products by the halves of the factor and summed in the next stage
   // each axis has its own copy of a factor to halve its load
   logic signed [24:0] slope_x;
