@@ -3,83 +3,86 @@ Runs
 
 One line per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates; placement figures use ideal clocks and estimated wires. Cells are the synthesized netlist's, on the approved list.
 
-=================== ======= ====== ================ ========== ======== ===== ======== === ========================================== =========================
-run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  overflow DRC area                                       record
-=================== ======= ====== ================ ========== ======== ===== ======== === ========================================== =========================
-``syn-2``           41e898b 3      synthesis        -311 (est) n/a      n/a   n/a      n/a 185,374 cells                              First synthesis
-``place-1``         41e898b 3      detailed place   -74.7      -33,937  n/a   n/a      n/a 189,232 cells                              First placement
-``syn-3``           87d5e85 1      synthesis        -190 (est) n/a      n/a   n/a      n/a 113,530 cells                              First synthesis
-``place-2``         87d5e85 1      detailed place   +2.7       0        n/a   1 (est.) n/a 288.36 x 144.18 um, 63.7%                  First placement
-``bench-3``         2a46d94 1      RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 runs pass                         First synthesis
-``mut-1``           87d5e85 1      mutants          n/a        n/a      n/a   n/a      n/a 24 of 30, 15 of 20 caught                  Mutants
-``mut-2``           28cdb1e 1      mutants          n/a        n/a      n/a   n/a      n/a 28 of 30, 18 of 20 caught                  Mutants
-``syn-4``           28cdb1e 1      synthesis        -166 (est) n/a      n/a   n/a      n/a 98,579 cells                               First synthesis
-``place-3``         28cdb1e 1      detailed place   +4.9       0        n/a   n/a      n/a 272.16 x 136.08 um, 63.5%                  First placement
-``ci-1``            31a92a1 1      early, placed    n/a        n/a      n/a   n/a      n/a sources pass, early OPEN                   Sign-off runs
-``route-0``         87d5e85 1      detailed route   -155 (grt) -37,260  +0.2  0        210 trial, macros snapped                      Routing trial
-``route-1``         9ef7967 1      detailed route   n/a        n/a      n/a   0        619 macros on M4 tracks                        First full pass
-``route-2``         4e2a97a 1      detailed route   -9.6 (grt) n/a      n/a   0        0   macro x phase                              First full pass
-``route-3``         348eebc 1      GDS              +2.0       0        +6.1  0        0   64.45%                                     First full pass
-``signoff-1``       348eebc 1      whole sign-off   n/a        n/a      n/a   n/a      n/a 8 checks failed                            Sign-off runs
-``route-4``         55dea33 1      GDS              +5.4       0        +5.9  0        0   64.70%                                     First full pass
-``signoff-2``       55dea33 1      whole sign-off   n/a        n/a      n/a   n/a      n/a 6 checks failed                            Sign-off runs
-``syn-5``           b4c7aa8 1      synthesis        n/a        n/a      n/a   n/a      n/a 101,505 cells (RTL freeze)                 First full pass
-``route-5``         e66f9a5 1      GDS              +6.5       0        +3.9  0        0   273.78 x 136.89 um, 64.21%                 First full pass
-``cov-2``           9dd277c 1      coverage         n/a        n/a      n/a   n/a      n/a 99.3% lines, 97.7% branches                Coverage
-``mut-3``           9dd277c 1      mutants          n/a        n/a      n/a   n/a      n/a 28 of 30, 18 of 20 caught                  Mutants
-``signoff-3``       e66f9a5 1      whole sign-off   n/a        n/a      n/a   n/a      n/a rtl and record failed                      Sign-off runs
-``eq-1``            28739fe 1      equivalence      n/a        n/a      n/a   n/a      n/a final netlist equal to RTL                 Tools
-``signoff-4``       28739fe 1      whole sign-off   +11.5      0        +4.8  0        0   PASS, floorplan check failed               Sign-off runs
-``mut-4``           ddd9658 1      gatesim, mutants n/a        n/a      n/a   n/a      n/a 28 of 30, 18 of 20 caught                  Sign-off runs
-``route-6``         6d55c92 1      GDS              -4.4       -9.9     +6.9  0        0   rows a halo off the edge                   First full pass
-``route-7``         df08c2e 1      GDS              +0.9       0        +7.4  0        0   64.29%                                     First full pass
-``signoff-5``       df08c2e 1      whole sign-off   +5.5       0        +7.3  0        0   SIGNOFF PASS, 64.29%                       Sign-off runs
-``route-8``         a982f9e 1      GDS              +8.4       0        +6.9  0        0   64.32%                                     First full pass
-``signoff-6``       a982f9e 1      whole sign-off   +12.9      0        +6.7  0        0   SIGNOFF PASS, 64.32%                       Sign-off runs
-``ci-2``            a982f9e 1      make ci, to GDS  +17.1      0        n/a   0        0   CI passes in 27 minutes                    Sign-off runs
-``repro-1``         ad676ce 1      GDS, two clones  n/a        n/a      n/a   n/a      n/a byte-identical results                     Reproducibility
-``plan-1``          ad676ce 1      global route     +4.8 (grt) 0        n/a   0        n/a regions from unit areas                    Floorplan for one lane
-``plan-2``          ad676ce 1      global route     -5.1 (grt) -32.2    n/a   0        n/a pins over the front                        Floorplan for one lane
-``mut-5``           a649714 1      mutants          n/a        n/a      n/a   n/a      n/a 29 of 30, 18 of 20 caught                  Mutants
-``route-9``         644f927 1      GDS              +4.2       0        +5.1  0        0   64.17%                                     Sign-off runs
-``signoff-7``       644f927 1      whole sign-off   +7.4       0        +5.2  0        0   record failed (old figures)                Sign-off runs
-``signoff-8``       bb194e8 1      whole sign-off   +7.4       0        +5.2  0        0   SIGNOFF PASS, of record                    Sign-off runs
-``repro-2``         2337d4f 1      GDS, two clones  n/a        n/a      n/a   n/a      n/a byte-identical results                     Reproducibility
-``signoff-9``       2337d4f 1      release sign-off +7.4       0        +5.2  0        0   SIGNOFF PASS, release 1.0                  Sign-off runs
-``ci-3``            5538323 1      make ci, to GDS  n/a        n/a      n/a   0        0   CI passes, views compared                  Sign-off runs
-``syn-6``           81f0d9f 3      synthesis        n/a        n/a      n/a   n/a      n/a 181,001 cells                              Area recovery
-``unit-counter-4``  bba083c any    unit synthesis   0 (est)    n/a      n/a   n/a      n/a 18,061 cells, 16 stages                    Area recovery
-``syn-counter-1``   bba083c 1      synthesis        -130 (est) n/a      n/a   n/a      n/a 85,473 cells                               Area recovery
-``unit-lane-6``     9b8ecc0 3      unit synthesis   0 (est)    n/a      n/a   n/a      n/a 32,136 cells a lane, 15 stages             Area recovery
-``unit-coef-5``     9b8ecc0 any    unit synthesis   -10 (est)  n/a      n/a   n/a      n/a 9,523 cells                                Area recovery
-``unit-block-2``    143a0ad 3      synthesis        -321 (est) n/a      n/a   n/a      n/a 159,330 cells                              Area recovery
-``unit-sched-6``    df12d84 3      unit synthesis   +3 (est)   n/a      n/a   n/a      n/a 7,155 cells                                Area recovery
-``unit-drain-5``    296f8f6 3      unit synthesis   +2 (est)   n/a      n/a   n/a      n/a 3,742 cells                                Area recovery
-``syn-sd-2``        a5f53e3 3      synthesis        -235 (est) n/a      n/a   n/a      n/a 171,479 cells                              Area recovery
-``bench-sd-4``      df12d84 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12, 12, 11, 12 of 12 runs pass             Area recovery
-``syn-7``           e4ca5c9 1      synthesis        n/a        n/a      n/a   n/a      n/a 65,982 cells                               Area recovery
-``syn-8``           e4ca5c9 2      synthesis        n/a        n/a      n/a   n/a      n/a 97,046 cells                               Area recovery
-``syn-9``           e4ca5c9 3      synthesis        n/a        n/a      n/a   n/a      n/a 136,541 cells                              Area recovery
-``unit-counter-10`` aeffe28 any    unit synthesis   -10 (est)  n/a      n/a   n/a      n/a 17,131 cells                               Area recovery
-``unit-lane-12``    0e35807 3      unit synthesis   +1 (est)   n/a      n/a   n/a      n/a 30,642 cells a lane                        Area recovery
-``unit-coef-8``     15c99ec any    unit synthesis   -20 (est)  n/a      n/a   n/a      n/a 9,062 cells                                Area recovery
-``plan-3``          e84adfe 2      GDS              -94.0      -59,663  +3.9  0        0   drain column, chosen                       Floorplan with lane bands
-``plan-4``          e84adfe 2      GDS              -86.1      n/a      +3.0  0        0   vertex buffers at the east edge            Floorplan with lane bands
-``plan-5``          a23216b 3      GDS              -93.4      n/a      +3.6  0        0   as plan-3, 136,541 cells                   Floorplan with lane bands
-``plan-6``          a23216b 3      GDS              -82.3      n/a      +3.9  0        0   as plan-4, 136,541 cells                   Floorplan with lane bands
-``plan-7``          e84adfe 2      GDS              -92.4      n/a      +3.8  0        0   release 1.0's hold margins                 Floorplan with lane bands
-``clock-3``         d224deb 1      GDS              +16.1      0        +9.3  0        0   register files 40.5 to 53.3 ps ahead at FF Floorplan with lane bands
-``syn-10``          f33ed77 2      synthesis        -239 (est) n/a      n/a   n/a      n/a 98,013 cells (RTL freeze)                  Area recovery
-``syn-11``          f33ed77 1      synthesis        n/a        n/a      n/a   n/a      n/a 63,303 cells                               Area recovery
-``syn-12``          f33ed77 3      synthesis        n/a        n/a      n/a   n/a      n/a 136,645 cells                              Area recovery
-``syn-13``          f33ed77 4      synthesis        n/a        n/a      n/a   n/a      n/a 163,222 cells                              Area recovery
-``bench-10``        edeeb98 2      RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12, first vertex 56 cycles           Area recovery
-``trace-1``         d32188f 2      RTL trace        n/a        n/a      n/a   n/a      n/a idle latency 55 or 56 cycles               Plan (Units and pipeline)
-``trial-2``         73c2185 2      routed report    +20.8      0        +10.1 0        0   split products, 99,616 cells               Area recovery
-``route-10``        4bdd573 2      GDS              +10.7      0        +8.8  0        0   280.80 x 140.40 um, 62.0% planned          Area recovery
-``bench-11``        8ae051a 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 at each count, 56 cycles          Area recovery
-``signoff-10``      4bdd573 2      whole sign-off   n/a        n/a      n/a   n/a      n/a design.json stale, 12 checks failed        Sign-off runs
-``signoff-11``      21e4cc9 2      whole sign-off   +15.4      0        +8.7  0        0   29 passed, record failed                   Sign-off runs
-=================== ======= ====== ================ ========== ======== ===== ======== === ========================================== =========================
+=================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
+run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  overflow DRC area                                                                 record
+=================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
+``syn-2``           41e898b 3      synthesis        -311 (est) n/a      n/a   n/a      n/a 185,374 cells                                                        First synthesis
+``place-1``         41e898b 3      detailed place   -74.7      -33,937  n/a   n/a      n/a 189,232 cells                                                        First placement
+``syn-3``           87d5e85 1      synthesis        -190 (est) n/a      n/a   n/a      n/a 113,530 cells                                                        First synthesis
+``place-2``         87d5e85 1      detailed place   +2.7       0        n/a   1 (est.) n/a 288.36 x 144.18 um, 63.7%                                            First placement
+``bench-3``         2a46d94 1      RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 runs pass                                                   First synthesis
+``mut-1``           87d5e85 1      mutants          n/a        n/a      n/a   n/a      n/a 24 of 30, 15 of 20 caught                                            Mutants
+``mut-2``           28cdb1e 1      mutants          n/a        n/a      n/a   n/a      n/a 28 of 30, 18 of 20 caught                                            Mutants
+``syn-4``           28cdb1e 1      synthesis        -166 (est) n/a      n/a   n/a      n/a 98,579 cells                                                         First synthesis
+``place-3``         28cdb1e 1      detailed place   +4.9       0        n/a   n/a      n/a 272.16 x 136.08 um, 63.5%                                            First placement
+``ci-1``            31a92a1 1      early, placed    n/a        n/a      n/a   n/a      n/a sources pass, early OPEN                                             Sign-off runs
+``route-0``         87d5e85 1      detailed route   -155 (grt) -37,260  +0.2  0        210 trial, macros snapped                                                Routing trial
+``route-1``         9ef7967 1      detailed route   n/a        n/a      n/a   0        619 macros on M4 tracks                                                  First full pass
+``route-2``         4e2a97a 1      detailed route   -9.6 (grt) n/a      n/a   0        0   macro x phase                                                        First full pass
+``route-3``         348eebc 1      GDS              +2.0       0        +6.1  0        0   64.45%                                                               First full pass
+``signoff-1``       348eebc 1      whole sign-off   n/a        n/a      n/a   n/a      n/a 8 checks failed                                                      Sign-off runs
+``route-4``         55dea33 1      GDS              +5.4       0        +5.9  0        0   64.70%                                                               First full pass
+``signoff-2``       55dea33 1      whole sign-off   n/a        n/a      n/a   n/a      n/a 6 checks failed                                                      Sign-off runs
+``syn-5``           b4c7aa8 1      synthesis        n/a        n/a      n/a   n/a      n/a 101,505 cells (RTL freeze)                                           First full pass
+``route-5``         e66f9a5 1      GDS              +6.5       0        +3.9  0        0   273.78 x 136.89 um, 64.21%                                           First full pass
+``cov-2``           9dd277c 1      coverage         n/a        n/a      n/a   n/a      n/a 99.3% lines, 97.7% branches                                          Coverage
+``mut-3``           9dd277c 1      mutants          n/a        n/a      n/a   n/a      n/a 28 of 30, 18 of 20 caught                                            Mutants
+``signoff-3``       e66f9a5 1      whole sign-off   n/a        n/a      n/a   n/a      n/a rtl and record failed                                                Sign-off runs
+``eq-1``            28739fe 1      equivalence      n/a        n/a      n/a   n/a      n/a final netlist equal to RTL                                           Tools
+``signoff-4``       28739fe 1      whole sign-off   +11.5      0        +4.8  0        0   PASS, floorplan check failed                                         Sign-off runs
+``mut-4``           ddd9658 1      gatesim, mutants n/a        n/a      n/a   n/a      n/a 28 of 30, 18 of 20 caught                                            Sign-off runs
+``route-6``         6d55c92 1      GDS              -4.4       -9.9     +6.9  0        0   rows a halo off the edge                                             First full pass
+``route-7``         df08c2e 1      GDS              +0.9       0        +7.4  0        0   64.29%                                                               First full pass
+``signoff-5``       df08c2e 1      whole sign-off   +5.5       0        +7.3  0        0   SIGNOFF PASS, 64.29%                                                 Sign-off runs
+``route-8``         a982f9e 1      GDS              +8.4       0        +6.9  0        0   64.32%                                                               First full pass
+``signoff-6``       a982f9e 1      whole sign-off   +12.9      0        +6.7  0        0   SIGNOFF PASS, 64.32%                                                 Sign-off runs
+``ci-2``            a982f9e 1      make ci, to GDS  +17.1      0        n/a   0        0   CI passes in 27 minutes                                              Sign-off runs
+``repro-1``         ad676ce 1      GDS, two clones  n/a        n/a      n/a   n/a      n/a byte-identical results                                               Reproducibility
+``plan-1``          ad676ce 1      global route     +4.8 (grt) 0        n/a   0        n/a regions from unit areas                                              Floorplan for one lane
+``plan-2``          ad676ce 1      global route     -5.1 (grt) -32.2    n/a   0        n/a pins over the front                                                  Floorplan for one lane
+``mut-5``           a649714 1      mutants          n/a        n/a      n/a   n/a      n/a 29 of 30, 18 of 20 caught                                            Mutants
+``route-9``         644f927 1      GDS              +4.2       0        +5.1  0        0   64.17%                                                               Sign-off runs
+``signoff-7``       644f927 1      whole sign-off   +7.4       0        +5.2  0        0   record failed (old figures)                                          Sign-off runs
+``signoff-8``       bb194e8 1      whole sign-off   +7.4       0        +5.2  0        0   SIGNOFF PASS, of record                                              Sign-off runs
+``repro-2``         2337d4f 1      GDS, two clones  n/a        n/a      n/a   n/a      n/a byte-identical results                                               Reproducibility
+``signoff-9``       2337d4f 1      release sign-off +7.4       0        +5.2  0        0   SIGNOFF PASS, release 1.0                                            Sign-off runs
+``ci-3``            5538323 1      make ci, to GDS  n/a        n/a      n/a   0        0   CI passes, views compared                                            Sign-off runs
+``syn-6``           81f0d9f 3      synthesis        n/a        n/a      n/a   n/a      n/a 181,001 cells                                                        Area recovery
+``unit-counter-4``  bba083c any    unit synthesis   0 (est)    n/a      n/a   n/a      n/a 18,061 cells, 16 stages                                              Area recovery
+``syn-counter-1``   bba083c 1      synthesis        -130 (est) n/a      n/a   n/a      n/a 85,473 cells                                                         Area recovery
+``unit-lane-6``     9b8ecc0 3      unit synthesis   0 (est)    n/a      n/a   n/a      n/a 32,136 cells a lane, 15 stages                                       Area recovery
+``unit-coef-5``     9b8ecc0 any    unit synthesis   -10 (est)  n/a      n/a   n/a      n/a 9,523 cells                                                          Area recovery
+``unit-block-2``    143a0ad 3      synthesis        -321 (est) n/a      n/a   n/a      n/a 159,330 cells                                                        Area recovery
+``unit-sched-6``    df12d84 3      unit synthesis   +3 (est)   n/a      n/a   n/a      n/a 7,155 cells                                                          Area recovery
+``unit-drain-5``    296f8f6 3      unit synthesis   +2 (est)   n/a      n/a   n/a      n/a 3,742 cells                                                          Area recovery
+``syn-sd-2``        a5f53e3 3      synthesis        -235 (est) n/a      n/a   n/a      n/a 171,479 cells                                                        Area recovery
+``bench-sd-4``      df12d84 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12, 12, 11, 12 of 12 runs pass                                       Area recovery
+``syn-7``           e4ca5c9 1      synthesis        n/a        n/a      n/a   n/a      n/a 65,982 cells                                                         Area recovery
+``syn-8``           e4ca5c9 2      synthesis        n/a        n/a      n/a   n/a      n/a 97,046 cells                                                         Area recovery
+``syn-9``           e4ca5c9 3      synthesis        n/a        n/a      n/a   n/a      n/a 136,541 cells                                                        Area recovery
+``unit-counter-10`` aeffe28 any    unit synthesis   -10 (est)  n/a      n/a   n/a      n/a 17,131 cells                                                         Area recovery
+``unit-lane-12``    0e35807 3      unit synthesis   +1 (est)   n/a      n/a   n/a      n/a 30,642 cells a lane                                                  Area recovery
+``unit-coef-8``     15c99ec any    unit synthesis   -20 (est)  n/a      n/a   n/a      n/a 9,062 cells                                                          Area recovery
+``plan-3``          e84adfe 2      GDS              -94.0      -59,663  +3.9  0        0   drain column, chosen                                                 Floorplan with lane bands
+``plan-4``          e84adfe 2      GDS              -86.1      n/a      +3.0  0        0   vertex buffers at the east edge                                      Floorplan with lane bands
+``plan-5``          a23216b 3      GDS              -93.4      n/a      +3.6  0        0   as plan-3, 136,541 cells                                             Floorplan with lane bands
+``plan-6``          a23216b 3      GDS              -82.3      n/a      +3.9  0        0   as plan-4, 136,541 cells                                             Floorplan with lane bands
+``plan-7``          e84adfe 2      GDS              -92.4      n/a      +3.8  0        0   release 1.0's hold margins                                           Floorplan with lane bands
+``clock-3``         d224deb 1      GDS              +16.1      0        +9.3  0        0   register files 40.5 to 53.3 ps ahead at FF                           Floorplan with lane bands
+``syn-10``          f33ed77 2      synthesis        -239 (est) n/a      n/a   n/a      n/a 98,013 cells (RTL freeze)                                            Area recovery
+``syn-11``          f33ed77 1      synthesis        n/a        n/a      n/a   n/a      n/a 63,303 cells                                                         Area recovery
+``syn-12``          f33ed77 3      synthesis        n/a        n/a      n/a   n/a      n/a 136,645 cells                                                        Area recovery
+``syn-13``          f33ed77 4      synthesis        n/a        n/a      n/a   n/a      n/a 163,222 cells                                                        Area recovery
+``bench-10``        edeeb98 2      RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12, first vertex 56 cycles                                     Area recovery
+``trace-1``         d32188f 2      RTL trace        n/a        n/a      n/a   n/a      n/a idle latency 55 or 56 cycles                                         Plan (Units and pipeline)
+``trial-2``         73c2185 2      routed report    +20.8      0        +10.1 0        0   split products, 99,616 cells                                         Area recovery
+``route-10``        4bdd573 2      GDS              +10.7      0        +8.8  0        0   280.80 x 140.40 um, 62.0% planned                                    Area recovery
+``bench-11``        8ae051a 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 at each count, 56 cycles                                    Area recovery
+``signoff-10``      4bdd573 2      whole sign-off   n/a        n/a      n/a   n/a      n/a design.json stale, 12 checks failed                                  Sign-off runs
+``signoff-11``      21e4cc9 2      whole sign-off   +15.4      0        +8.7  0        0   29 passed, record failed                                             Sign-off runs
+``eq-2``            bb4d074 2      equivalence      n/a        n/a      n/a   n/a      n/a synthesized and final netlists equal to the RTL                      Sign-off runs
+``ci-4``            8ae051a 2      make ci, to GDS  n/a        n/a      n/a   0        0   failed: SLVT share, equivalence reference, a listed miss that passed Sign-off runs
+``ci-5``            534b2ac 2      make ci, to GDS  n/a        n/a      n/a   0        0   CI passes in 41.7 minutes                                            Sign-off runs
+=================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
