@@ -65,5 +65,8 @@ min = 0.999
 figure = "bench_max_first_vertex_cycles"
 max = 64
 
-# the outline joins at the RTL freeze of release 2, at 62% utilization of its netlist.
-# Release 1.0 (one lane) was frozen at 273.78 x 136.89 um
+# frozen outline of release 2: 280.80 x 140.40 um, 2:1 at 62% utilization of its RTL freeze netlist
+[[goal]]
+figure = "die_area_um2"
+min = 39419
+max = 39429
