@@ -49,7 +49,7 @@ STAGE_READS_place = $(STAGE_READS_floorplan) $(addprefix $(ROOT)/flow/,scan_stit
 STAGE_READS_cts = $(STAGE_READS_place) $(addprefix $(ROOT)/flow/,clock_pre.tcl clock_post.tcl)
 STAGE_READS_grt = $(STAGE_READS_cts)
 STAGE_READS_route = $(STAGE_READS_grt)
-STAGE_READS_eco = $(STAGE_READS_route) $(ROOT)/tools/eco.tcl
+STAGE_READS_eco = $(STAGE_READS_route) $(ROOT)/tools/eco.tcl $(ROOT)/flow/flavour_recovery.tcl
 STAGE_READS_finish = $(STAGE_READS_eco) $(ROOT)/flow/final_pre.tcl
 empty :=
 space := $(empty) $(empty)
@@ -60,7 +60,8 @@ STAGE_VALUES_place = $(STAGE_VALUES_floorplan)
 STAGE_VALUES_cts = $(STAGE_VALUES_place) hold_margin=$(HOLD_SLACK_MARGIN)
 STAGE_VALUES_grt = $(STAGE_VALUES_cts)
 STAGE_VALUES_route = $(STAGE_VALUES_grt)
-STAGE_VALUES_eco = $(STAGE_VALUES_route) eco_setup_margin=$(ECO_SETUP_MARGIN) eco_hold_margin=$(ECO_HOLD_MARGIN)
+STAGE_VALUES_eco = $(STAGE_VALUES_route) eco_setup_margin=$(ECO_SETUP_MARGIN) eco_hold_margin=$(ECO_HOLD_MARGIN) \
+	recovery_floor=$(RECOVERY_FLOOR)
 STAGE_VALUES_finish = $(STAGE_VALUES_eco)
 stage_inputs = $(PYTHON) $(ROOT)/scripts/stage_inputs.py $(1) $(2) $(STAGE_READS_$(3)) --root $(ROOT) \
 	$(addprefix --value ,$(STAGE_VALUES_$(3)))
@@ -106,15 +107,25 @@ route: cells
 	$(LAYOUT_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_inputs,write,$(RESULTS)/inputs_route.txt,route)
 
-# the last misses are mended on the routed database, always from the router's result in 5_3_fillcell.odb
+# the last misses are mended on the routed database, always from the router's result in 5_3_fillcell.odb.
+# The flavour recovery then keeps a floor of setup slack at the slow corner through every cell it swaps, well
+# above the ECO's aim, so that a later ECO has both slack and SLVT share to spend
 ECO_SETUP_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 8
+RECOVERY_FLOOR ?= 30
+flavour_step = RECOVERY_STEP=$(1) CORNER_LIB_FILES="$(2)" RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	ROUTED_SDC=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func RECOVERY_FLOOR=$(RECOVERY_FLOOR) \
+	RECOVERY_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(LAYOUT_REPORT) $(ROOT)/flow/flavour_recovery.tcl > $(LOGS)/5_5_recovery_$(1).log 2>&1 \
+	|| { tail -20 $(LOGS)/5_5_recovery_$(1).log; exit 1; }
 eco: cells
 	$(call stage_inputs,check,$(RESULTS)/inputs_route.txt,route)
-	rm -f $(RESULTS)/5_4_eco.odb $(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,eco finish))
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_5_* $(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,eco finish))
 	$(ECO_RUN) > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
 	grep "^worst slack" $(LOGS)/5_4_eco.log
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(call flavour_step,setup,$(SLOW_LIB_FILES))
+	$(call flavour_step,hold,$(FAST_LIB_FILES))
+	grep -h "^flavours\|^recovery\|^worst slack" $(LOGS)/5_5_recovery_setup.log $(LOGS)/5_5_recovery_hold.log
+	cp $(RESULTS)/5_5_recovery.odb $(RESULTS)/5_route.odb
 	$(call stage_inputs,write,$(RESULTS)/inputs_eco.txt,eco)
 
 finish: cells
@@ -153,6 +164,18 @@ route-report:
 	$(call route_report,shift,slow,$(SLOW_LIB_FILES))
 	$(call route_report,shift,fast,$(FAST_LIB_FILES))
 	grep -h "extracted parasitics\|^worst slack\|^tns\|^unrouted nets\|^unconnected supply\|^router violations" $(ROUTE_REPORTS)
+
+# threshold-voltage flavours after each stage, with what each stage added, resized and swapped
+FLAVOUR_STAGES = 1_synth 2_floorplan 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_2_route 5_4_eco 5_5_recovery_slow \
+	5_5_recovery 6_final
+flavour-report:
+	mkdir -p $(REPORTS)/flavours
+	for stage in $(FLAVOUR_STAGES); do \
+		STAGE_DB=$(RESULTS)/$$stage.odb STAGE_LIST=$(REPORTS)/flavours/$$stage.txt \
+			$(LAYOUT_REPORT) $(ROOT)/scripts/flavour_stages.tcl > $(REPORTS)/flavours/$$stage.log 2>&1 || exit 1; \
+	done
+	$(PYTHON) $(ROOT)/scripts/flavour_stages.py $(foreach stage,$(FLAVOUR_STAGES),$(stage)=$(REPORTS)/flavours/$(stage).txt) \
+		| tee $(REPORTS)/flavours.txt
 
 picture:
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(FLOW_DIR)/place.png \
