@@ -343,6 +343,27 @@ Register insertion is 253.5 to 268.1 ps at the slow corner with 14.6 ps of skew,
 
 Hold repairs aim at 10 ps of slack before routing (``HOLD_SLACK_MARGIN``) and 8 ps in the ECO stage on the routed design, because the block's hold at a top can read 4 to 6 ps worse than in the block alone; setup repairs aim at 10 ps before routing and 8 ps in the ECO stage. Against release 1.0's 5 and 3 ps, the higher hold margins cost 636 buffers and 52 um2 in run ``plan-3`` (run ``plan-7``), and its worst hold at the fast corner, +3.9 ps on a scan path inside a lane, was the same at both margins.
 
+Threshold-voltage flavours
+--------------------------
+
+SLVT cells may make up at most 28% of the standard cells. Each stage chooses its flavours as follows.
+
+======================== ====================================================== ==========================================
+stage                    flavours                                               reason
+======================== ====================================================== ==========================================
+synthesis                LVT, RVT and SLVT by delay, flops and ties LVT         maps for the clock
+placement repairs        all three by delay                                     the timing-driven placement needs them
+clock tree               SLVT buffers (BUFx4f to BUFx24) and the register-file  insertion delay and register-file advance
+                         branches (BUFx16f, BUFx6f, BUFx4f)
+hold repair              RVT buffers (BUFx2 and wider)                          a hold buffer is there for its delay
+setup repair on the tree all three by delay                                     SLVT that no path needs is given back
+flavour recovery         SLVT back to LVT where 30 ps of setup slack stays      SLVT share and leakage
+======================== ====================================================== ==========================================
+
+The repairs do not bound the flavour themselves, and they swap cells to SLVT before they size or buffer. Setup repair with LVT and RVT alone before the tree left the placement 61 ps short, and the repair after the tree then swapped 25,010 cells to SLVT (run ``route-11``). So the repairs keep all three flavours, and every SLVT cell that a path does not need is given back at the end. The flavour recovery runs on the routed database after the ECO stage. It visits the combinational SLVT cells that drive no clock net, in order of their setup slack at the slow corner, swaps each to its LVT twin and keeps the swap only where the slack through the cell and through the nets that drive it stays at the floor of 30 ps or more. A swap keeps the footprint, so the routing stays. Paths that fall under the floor through the load or slew of a swapped neighbour take back the swaps along them. Hold is then timed at the fast corner in a session of its own, and a hold path under the ECO's 8 ps would take back every swap along it.
+
+The floor is set well above the 10 ps aim of setup, so that a later ECO finds both setup slack and room in the SLVT share. In run ``route-12`` the recovery swapped 9,964 cells and took the share from 30.92% to 21.87%, which leaves 6.1 points (about 6,700 cells) below the limit. The share after every stage is written by ``make flavour-report``.
+
 Power grid
 ----------
 

@@ -83,6 +83,10 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``eq-2``            bb4d074 2      equivalence      n/a        n/a      n/a   n/a      n/a synthesized and final netlists equal to the RTL                      Sign-off runs
 ``ci-4``            8ae051a 2      make ci, to GDS  n/a        n/a      n/a   0        0   failed: SLVT share, equivalence reference, a listed miss that passed Sign-off runs
 ``ci-5``            534b2ac 2      make ci, to GDS  n/a        n/a      n/a   0        0   CI passes in 41.7 minutes                                            Sign-off runs
+``route-11``        d1e0d6f 2      GDS              +1.45      0        +9.96 0        0   trial: no SLVT before the tree, SLVT share 30.39% before recovery    Flavour recovery
+``vt-1``            d1e0d6f 2      flavour recovery +10.61     0        n/a   n/a      n/a four floors on route-10's ECO database, 21.73% at 30 ps              Flavour recovery
+``route-12``        684652d 2      GDS              +10.61     0        +8.71 0        0   flavour recovery at a 30 ps floor, SLVT share 21.87%                 Flavour recovery
+``signoff-12``      684652d 2      whole sign-off   +15.4      0        +8.6  0        0   28 passed, rebuilt failed (views not built), record open             Flavour recovery
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
