@@ -1,5 +1,5 @@
 module tess #(
-  parameter int LANES = 2
+  parameter int LANES = tess_pkg::DEFAULT_LANES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

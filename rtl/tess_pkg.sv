@@ -1,5 +1,9 @@
 package tess_pkg;
 
+  // lane count of the design's default build, which the layout is built at; the top's LANES takes it
+  // as its default and the testbench reads it, so both stand at one value
+  localparam int DEFAULT_LANES = 2;
+
   // record as stored in the curve buffer: {tag, data}
   localparam int RECORD_BITS = 272;
   localparam int ENTRY_BITS = 320;

@@ -2,12 +2,12 @@ module tess_tb;
 
   import tess_tb_pkg::*;
 
-  // runs at other lane counts define TESS_TB_LANES, and without it the design keeps its default of
-  // one lane
+  // runs at other lane counts define TESS_TB_LANES, which is passed to the design; without it the
+  // design keeps its default, and the testbench reads the same constant from the design's package
 `ifdef TESS_TB_LANES
   localparam int LANES = `TESS_TB_LANES;
 `else
-  localparam int LANES = 1;
+  localparam int LANES = tess_pkg::DEFAULT_LANES;
 `endif
   localparam int LATENCY_BOUND = 64;
   localparam real RATE_GOAL = 0.999;
