@@ -230,8 +230,8 @@ Release 2's plan (area recovery and the lane count set again) was reviewed befor
    * - G5
      - Without its define the locked testbench takes the design for one lane, so at the default of two its rate figures are vertices a cycle (2.0000), and the counts sections are judged against one lane.
      - medium
-     - No change to the testbench. ``make bench-lanes`` runs two lanes with the define and gives the per-lane figures (1.0000); the sign-off's bench figure of 2.0000 is read as vertices a cycle.
-     - ``make bench-lanes`` at LANES = 2 in CI
+     - First left as it was, with ``make bench-lanes`` giving the per-lane figures at two lanes with the define. Defining it in the sign-off's bench is refused by its design check as a parameter override. Fixed in commit 488f116: the design's package holds ``DEFAULT_LANES``, the top's default of ``LANES`` and the testbench's ``LANES`` without the define, so the sign-off's bench reads 1.0000 vertices per lane-cycle at two lanes with no override. A scratch copy whose scheduler issues one slot a cycle, so that two lanes do one lane's work, passed all 12 runs of the testbench before the fix and fails ``workload`` and ``counts`` at 0.5000 after it.
+     - runs ``bench-12`` (sign-off's design and bench checks, 12 of 12), ``bench-13`` (``make bench-lanes``), ``probe-lanes-1`` and ``probe-lanes-2``
    * - G6
      - The scheduler's prefetch of six entries keeps three and four lanes busy for the count mixes but not for long runs of count-1 curves from a full queue (0.779 a lane-cycle at three lanes in the unit test).
      - low

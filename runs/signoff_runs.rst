@@ -264,7 +264,7 @@ DRC violations                              0
 first vertex, testbench at the default      55 to 56 cycles
 =========================================== =================================
 
-The only failure is ``record``: ``runs/signoff.csv`` holds release 1.0's figures of record, and eight of them moved with two lanes and the new outline (die area 39,424 against 37,478 um2, power 368.5 against 314.4 mW, the first vertex 55 against 62 cycles). It stands in ``signoff/pending`` until release 2's sign-off of record writes its own figures. The bench's rate reads 2 because the locked testbench, without its define, takes the design for one lane (testbench document); ``make bench-lanes`` gives 1.0000 vertices per lane-cycle at two lanes.
+The only failure is ``record``: ``runs/signoff.csv`` holds release 1.0's figures of record, and eight of them moved with two lanes and the new outline (die area 39,424 against 37,478 um2, power 368.5 against 314.4 mW, the first vertex 55 against 62 cycles). It stands in ``signoff/pending`` until release 2's sign-off of record writes its own figures. The bench's rate reads 2 because the locked testbench, without its define, takes the design for one lane (testbench document); ``make bench-lanes`` gives 1.0000 vertices per lane-cycle at two lanes. Since commit 488f116 the testbench takes the design's default lane count from the design's package, and the sign-off's bench reads 1 (run record Testbench lane count, run ``bench-12``).
 
 The rtl check's compare points on random cycles rose from 907 of 50,758 (``signoff-8``) to 1,477 of 61,113. The ``[[retimed]]`` list is empty now: the lane's and the counter's registers are one-dimensional and keep their names, and the points on random cycles are registers that hold their complement in the RTL (``constant_complement`` and others) or that synthesis shares. The flow's equivalence step proves the final netlist equal to the RTL (``equiv`` passed, 6 of 6).
 

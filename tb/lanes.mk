@@ -1,5 +1,5 @@
-# testbench runs at each lane count. Without its define the locked testbench takes the design for one lane, so
-# its per-lane figures at the default of two come from the run at two here
+# testbench runs at each lane count, each with TESS_TB_LANES. Without the define the testbench and the design
+# take the lane count of the design's default build, so the run at two here repeats the default build's figures
 BENCH_LANES ?= 1 2 3 4
 
 .PHONY: bench-lanes
