@@ -232,6 +232,19 @@ module tess_drain
       assert (int'(committed) == int'(issue_valid) + int'(fetch_valid) + int'(skid_count));
       assert (!push || int'(skid_count) < SKID);
       assert (!vout_valid || vout_mask inside {4'b0001, 4'b0011, 4'b0111, 4'b1111});
+      // Indexes of the reads that the equivalence reference lists as able to pass their arrays' ends. The
+      // reads of unread, take and lane_data take their index modulo LANES, which stays in range while its
+      // dividend is not negative; the index of take subtracts the pointer, so the pointers must name a lane.
+      // Their registers can hold a value past the last lane only at three lanes. The skid buffer's head and
+      // tail, which index skid_data and skid_mask, wrap at SKID.
+      assert (int'(lane_pointer) < LANES)
+        else $error("tess_drain: lane pointer %0d with %0d lanes", lane_pointer, LANES);
+      assert (!fetch_valid || int'(fetch_pointer) < LANES)
+        else $error("tess_drain: fetched beat's lane pointer %0d with %0d lanes", fetch_pointer, LANES);
+      assert (int'(skid_head) < SKID)
+        else $error("tess_drain: skid head %0d past its %0d entries", skid_head, SKID);
+      assert (int'(skid_tail) < SKID)
+        else $error("tess_drain: skid tail %0d past its %0d entries", skid_tail, SKID);
     end
   end
 

@@ -62,6 +62,10 @@ module tess_lane #(
   logic [10:0]           selected_count;
 
   assign selected = in_records[in_select];
+
+  // the select of a valid input names one of the broadcast records, which the equivalence reference
+  // lists as a read that can pass the end of in_records
+  select_range : assert property (@(posedge clk) disable iff (rst) in_valid |-> int'(in_select) < RECORDS);
   assign selected_conic = selected[ENT_KIND];
   assign selected_count = selected[ENT_COUNT_LSB +: COUNT_BITS];
 

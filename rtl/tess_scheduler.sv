@@ -428,6 +428,14 @@ module tess_scheduler
         assert (!stage_pop[r] || stage_fill[r] != '0);
       end
       assert (int'(lane_pointer) == int'(position) % LANES);
+      // Indexes of the reads that the equivalence reference lists as able to pass their arrays' ends. A run
+      // has exactly one end and retires at most two curves, so retire selects one of the three entries of
+      // the pop and place tables, and the held counts move up by at most two places.
+      assert (int'(retire) < $size(pop_after) && int'(retire) < $size(reserved_after)
+              && int'(retire) < $size(first_place) && int'(retire) < $size(second_place))
+        else $error("tess_scheduler: %0d curves retired in one run, past the pop and place tables", retire);
+      assert (DEPTH - 1 + int'(retire) < $size(count_above) && DEPTH - 1 + int'(retire) < $size(short_above))
+        else $error("tess_scheduler: held counts moved up by %0d places, past the counts above", retire);
       for (int x = 0; x < LANES; x++) begin
         if (slot_valid[x]) begin
           assert (int'(lane_index[slot_lane[x]]) == ((int'(position) + x) / LANES) % 512);
