@@ -83,14 +83,20 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``eq-2``            bb4d074 2      equivalence      n/a        n/a      n/a   n/a      n/a synthesized and final netlists equal to the RTL                      Sign-off runs
 ``ci-4``            8ae051a 2      make ci, to GDS  n/a        n/a      n/a   0        0   failed: SLVT share, equivalence reference, a listed miss that passed Sign-off runs
 ``ci-5``            534b2ac 2      make ci, to GDS  n/a        n/a      n/a   0        0   CI passes in 41.7 minutes                                            Sign-off runs
-``probe-define-1``  d1e0d6f 2      design check     n/a        n/a      n/a   n/a      n/a a bench define refused as a parameter override                       Testbench lane count
-``syn-14``          488f116 2      synthesis        n/a        n/a      n/a   n/a      n/a 98,013 cells, netlist byte for byte as d1e0d6f's                     Testbench lane count
-``bench-12``        488f116 2      sign-off bench   n/a        n/a      n/a   n/a      n/a 12 of 12, 1.0000 vertices per lane-cycle at the default              Testbench lane count
-``cov-3``           488f116 2      coverage         n/a        n/a      n/a   n/a      n/a 100% lines, 99.77% branches                                          Testbench lane count
-``mut-6``           488f116 2      mutants          n/a        n/a      n/a   n/a      n/a 27 of 30, 17 of 20 caught                                            Testbench lane count
-``bench-13``        488f116 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 at each count, 56 cycles                                    Testbench lane count
-``probe-lanes-1``   488f116 2      RTL testbench    n/a        n/a      n/a   n/a      n/a scratch, lane 1 idle: 0 of 12, block did not drain                   Testbench lane count
-``probe-lanes-2``   488f116 2      RTL testbench    n/a        n/a      n/a   n/a      n/a scratch, one slot a cycle: 10 of 12 (0.5000); 12 of 12 before        Testbench lane count
+``probe-define-1``  d1e0d6f 2      design check     n/a        n/a      n/a   n/a      n/a a bench define refused as a parameter override                       Testbench lane count and index assertions
+``syn-14``          488f116 2      synthesis        n/a        n/a      n/a   n/a      n/a 98,013 cells, netlist byte for byte as d1e0d6f's                     Testbench lane count and index assertions
+``bench-12``        488f116 2      sign-off bench   n/a        n/a      n/a   n/a      n/a 12 of 12, 1.0000 vertices per lane-cycle at the default              Testbench lane count and index assertions
+``cov-3``           488f116 2      coverage         n/a        n/a      n/a   n/a      n/a 100% lines, 99.77% branches                                          Testbench lane count and index assertions
+``mut-6``           488f116 2      mutants          n/a        n/a      n/a   n/a      n/a 27 of 30, 17 of 20 caught                                            Testbench lane count and index assertions
+``bench-13``        488f116 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 at each count, 56 cycles                                    Testbench lane count and index assertions
+``probe-lanes-1``   488f116 2      RTL testbench    n/a        n/a      n/a   n/a      n/a scratch, lane 1 idle: 0 of 12, block did not drain                   Testbench lane count and index assertions
+``probe-lanes-2``   488f116 2      RTL testbench    n/a        n/a      n/a   n/a      n/a scratch, one slot a cycle: 10 of 12 (0.5000); 12 of 12 before        Testbench lane count and index assertions
+``syn-15``          8aa7b05 2      synthesis        n/a        n/a      n/a   n/a      n/a 98,013 cells, netlist byte for byte as d1e0d6f's                     Testbench lane count and index assertions
+``bench-14``        8aa7b05 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 at each count and at the default                            Testbench lane count and index assertions
+``bench-15``        8aa7b05 2      sign-off bench   n/a        n/a      n/a   n/a      n/a design, bench 12 of 12, coverage 100% lines, 99.76% branches         Testbench lane count and index assertions
+``eq-3``            8aa7b05 2      equivalence      n/a        n/a      n/a   n/a      n/a synthesized netlist equal to the RTL                                 Testbench lane count and index assertions
+``probe-index-1``   8aa7b05 2 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a scratch, indexes forced out of range: each assertion fails           Testbench lane count and index assertions
+``probe-index-2``   8aa7b05 2      sign-off bench   n/a        n/a      n/a   n/a      n/a scratch, skid head wraps late: 4 runs fail on its assertion          Testbench lane count and index assertions
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
