@@ -87,6 +87,20 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``vt-1``            d1e0d6f 2      flavour recovery +10.61     0        n/a   n/a      n/a four floors on route-10's ECO database, 21.73% at 30 ps              Flavour recovery
 ``route-12``        684652d 2      GDS              +10.61     0        +8.71 0        0   flavour recovery at a 30 ps floor, SLVT share 21.87%                 Flavour recovery
 ``signoff-12``      684652d 2      whole sign-off   +15.4      0        +8.6  0        0   28 passed, rebuilt failed (views not built), record open             Flavour recovery
+``probe-define-1``  d1e0d6f 2      design check     n/a        n/a      n/a   n/a      n/a a bench define refused as a parameter override                       Testbench lane count and index assertions
+``syn-14``          488f116 2      synthesis        n/a        n/a      n/a   n/a      n/a 98,013 cells, netlist byte for byte as d1e0d6f's                     Testbench lane count and index assertions
+``bench-12``        488f116 2      sign-off bench   n/a        n/a      n/a   n/a      n/a 12 of 12, 1.0000 vertices per lane-cycle at the default              Testbench lane count and index assertions
+``cov-3``           488f116 2      coverage         n/a        n/a      n/a   n/a      n/a 100% lines, 99.77% branches                                          Testbench lane count and index assertions
+``mut-6``           488f116 2      mutants          n/a        n/a      n/a   n/a      n/a 27 of 30, 17 of 20 caught                                            Testbench lane count and index assertions
+``bench-13``        488f116 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 at each count, 56 cycles                                    Testbench lane count and index assertions
+``probe-lanes-1``   488f116 2      RTL testbench    n/a        n/a      n/a   n/a      n/a scratch, lane 1 idle: 0 of 12, block did not drain                   Testbench lane count and index assertions
+``probe-lanes-2``   488f116 2      RTL testbench    n/a        n/a      n/a   n/a      n/a scratch, one slot a cycle: 10 of 12 (0.5000); 12 of 12 before        Testbench lane count and index assertions
+``syn-15``          8aa7b05 2      synthesis        n/a        n/a      n/a   n/a      n/a 98,013 cells, netlist byte for byte as d1e0d6f's                     Testbench lane count and index assertions
+``bench-14``        8aa7b05 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 at each count and at the default                            Testbench lane count and index assertions
+``bench-15``        8aa7b05 2      sign-off bench   n/a        n/a      n/a   n/a      n/a design, bench 12 of 12, coverage 100% lines, 99.76% branches         Testbench lane count and index assertions
+``eq-3``            8aa7b05 2      equivalence      n/a        n/a      n/a   n/a      n/a synthesized netlist equal to the RTL                                 Testbench lane count and index assertions
+``probe-index-1``   8aa7b05 2 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a scratch, indexes forced out of range: each assertion fails           Testbench lane count and index assertions
+``probe-index-2``   8aa7b05 2      sign-off bench   n/a        n/a      n/a   n/a      n/a scratch, skid head wraps late: 4 runs fail on its assertion          Testbench lane count and index assertions
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
