@@ -253,7 +253,7 @@ signoff-rebuilt:
 # everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, then the views.
 # SIGNOFF_ARGS takes --record or --release; the views name the layout run of record
 SIGNOFF_ARGS ?=
-VIEWS_RUN ?= route-9
+VIEWS_RUN ?= route-12
 signoff: model-test bench-lanes
 	$(MAKE) $(LAYOUT_STAGES)
 	$(MAKE) $(VIEWS_BUILT)
