@@ -3,43 +3,75 @@ Integration notes
 
 ``tess`` is one of the four tessellators of the geometry front end. It abuts path transform on its west edge, faces raster setup across a channel on its east edge, and sits on the register ring along its north edge. These notes are the top level's reference for placing, timing, powering and testing the block from its hand-off views. The ports, formats, registers and resets are specified in the Interface document.
 
-While release 2 is open, the figures of these notes are release 1.0's (commit 2337d4f, layout ``route-9``, one lane, 273.78 x 136.89 um). The views committed in ``views/`` are release 2's layout ``route-10`` at two lanes (280.80 x 140.40 um, 28 register files), which is not signed off; a top that integrates release 1.0 takes its views from that commit. The notes are redone for release 2's hand-off.
+The figures of these notes are release 2's, and each names its run: layout ``route-12`` (LANES = 2, 280.80 x 140.40 um, 28 register files, commit 684652d), whose views are committed in ``views/``, and the whole sign-off on it, run ``signoff-12``. Later commits change only documents, tests and RTL assertions, and synthesis gives the same netlist byte for byte (run ``syn-15``). Release 2 is not signed off yet: ``signoff-12`` passed 28 checks, failed ``rebuilt`` because the views had not been built in its folder, and left ``record`` open, since the figures of record are still release 1.0's. Release 1.0, one lane, is commit 2337d4f (tag ``release-1.0``), which the README's Status table names, and a top that integrates it takes its views and notes from that commit.
 
 Outline and pins
 ----------------
 
-The block is a hard macro of 273.78 x 136.89 um, long side east-west, fixed at RTL freeze. Signals use M1 to M7, and M8 and M9 carry the supply only. Every signal pin is a rectangle 0.024 um wide and 0.084 um deep at the die edge: on M4 on the west and east edges, on M5 on the north and south edges. The table below is generated from the final DEF and the SDC views by ``make views`` and committed in ``views/pins.rst``. Positions are the pin centres along their edge, from the die's south-west corner. Budgets are the external delays of each mode in ps, minimum to maximum, counted from the mean arrival of the pin's clock at the block's registers (see Clocks). Inputs are driven by a BUFx4 of the kit and outputs carry 10 fF.
+The block is a hard macro of 280.80 x 140.40 um (39,424.32 um2), long side east-west, fixed at release 2's RTL freeze; the core lies 1.08 um inside the die (278.64 x 138.24 um, run ``signoff-12``). Signals are routed on M2 to M7, with no signal wire above M7 (``signoff-12``), and M8 and M9 carry the supply only. The abstract of ``route-12`` has 660 pins: 658 signal pins, one for each port of the netlist, and the two supplies. Every signal pin is a rectangle 0.024 um wide and 0.084 um deep at the die edge: on M4 on the west and east edges (536 pins), on M5 on the north and south edges (122 pins). ``make views-check`` on ``route-12`` found the abstract's pins equal to the final DEF's and the netlist's ports, with no obstruction over a pin. Every port meets a buffer of its own inside the block, and no port meets logic directly (``signoff-12``). The table below is generated from the final DEF and the SDC views by ``make views`` and committed in ``views/pins.rst``. Positions are the pin centres along their edge, from the die's south-west corner. Budgets are the external delays of each mode in ps, minimum to maximum, counted from the mean arrival of the pin's clock at the block's registers (see Clocks). Inputs are driven by a BUFx4 of the kit and outputs carry 10 fF.
 
 .. include:: ../views/pins.rst
 
 ``core_rst_n`` has an external delay of 0 ps against the mean arrival and, inside the block, a bound of one ``core_clk`` period to its synchronizer that ignores clock latency and has no hold check. In mode ``func`` the scan ports keep their hold check and have no setup check. ``scan_en`` and ``scan_mode`` are held by each mode (0 in ``func``, 1 in ``shift``) and have no budget.
 
+Register files
+--------------
+
+The block holds 28 register files, each the kit's ``fakeregfile_128x64`` (8.36 x 33.60 um): 10 in the curve buffer, 10 in the coefficient queue and 4 in each lane's vertex buffer, which holds 512 vertices a lane. The netlist of the views of ``route-12`` has these 28 instances, and their places below are those of ``route-12``'s final DEF, lower-left corners from the die's south-west corner. Each instance is ``NAME.u_sram.u_macro``.
+
+================================================ ===== ======= ======================================== ==================
+instances                                        count y (um)  x (um), in index order                   orientation
+================================================ ===== ======= ======================================== ==================
+``u_curve_buffer.g_bank[0].g_column[0..4]``      5     103.680 1.080, 16.784, 27.144, 42.848, 53.208    MY, R0, MY, R0, MY
+``u_curve_buffer.g_bank[1].g_column[0..4]``      5     2.160   1.080, 16.784, 27.144, 42.848, 53.208    MY, R0, MY, R0, MY
+``u_coefficient_queue.g_bank[0].g_column[0..4]`` 5     103.680 68.912, 79.272, 94.976, 105.336, 121.040 R0, MY, R0, MY, R0
+``u_coefficient_queue.g_bank[1].g_column[0..4]`` 5     2.160   68.912, 79.272, 94.976, 105.336, 121.040 R0, MY, R0, MY, R0
+``g_lane[0].u_vertex_buffer.g_bank[0..3]``       4     103.680 224.424, 240.128, 250.488, 266.192       MY, R0, MY, R0
+``g_lane[1].u_vertex_buffer.g_bank[0..3]``       4     34.560  224.424, 240.128, 250.488, 266.192       MY, R0, MY, R0
+================================================ ===== ======= ======================================== ==================
+
+The register files have a typical timing and power view only, so every path that touches one, the power and the IR drop are estimates (see Power). The GDS holds the kit's empty cell at each of these places (see Views).
+
 Supply
 ------
 
-The block is fed at its M9 pins only: 25 ``VDD`` and 26 ``VSS`` straps, 1.6 um wide at a 10.8 um pitch, alternating, running from y = 1.071 um to 135.819 um. The top level's grid lands on these straps. The block's own M8 straps lie under them, so the abstract closes M8 over the whole block.
+The block is fed at its M9 pins only: 26 ``VDD`` and 26 ``VSS`` straps, 1.6 um wide, each net's straps at a 10.8 um pitch (``VSS`` from x = 1.78 um, ``VDD`` from x = 4.38 um, left edges), running from y = 1.071 um to 139.329 um, as the abstract of ``route-12`` gives them. The top level's grid lands on these straps. The block's own M8 straps run east-west under them, so the abstract closes M8 over the whole block.
 
-The static IR-drop limit of 2% per rail is the block's share of the chip's budget. The top level's drop up to the M9 pins adds to it and must fit in what the chip's budget leaves. Sign-off run ``signoff-8`` found 1.08% on ``VDD`` and 1.17% on ``VSS`` at the workload's power, analysed statically with ideal sources at every M9 pin shape. It is an estimate, because the register file has a typical view only (see Power).
+The static IR-drop limit of 2% per rail is the block's share of the chip's budget. The top level's drop up to the M9 pins adds to it and must fit in what the chip's budget leaves. Sign-off run ``signoff-12`` found 1.39% (9.75 mV) on ``VDD`` and 1.23% (8.58 mV) on ``VSS`` at the workload's power, both at register-file clock buffers on the north edge, analysed statically with ideal sources at each of the 26 M9 pin shapes of each rail, so the block stays 0.61 points (``VDD``) and 0.77 points (``VSS``) under its share. It is an estimate, because the register file has a typical view only (see Power).
 
 Clocks
 ------
 
 ``core_clk`` runs at 1.45 GHz (689.655 ps) and ``ring_clk`` at 200 MHz, with no phase relation between them. In mode ``shift`` both run at 100 MHz. Port budgets count from the mean arrival of each clock at the block's registers, so the top level balances its own registers against that mean, not against the clock pin. The timing models carry the latency in their arcs.
 
-The table gives the mean arrival after the clock pin at each corner, with the pin driven by a BUFx4. The column of the sign-off of record is renewed with each new sign-off of record. The clock check measures the tree as built, without derates, and does not run at TT.
+The table gives the mean arrival at the block's registers after the clock pin at each corner, with the pin driven by a BUFx4. The clock check (``make clock-check`` on ``route-12``) measures the tree as built, with extracted parasitics and without derates, and does not run at TT. The sign-off column is that of ``signoff-12``, the whole sign-off on ``route-12``; it is renewed with release 2's sign-off of record.
 
-========== ====== ============================= ================================================
-clock      corner clock check, ``route-9`` (ps) sign-off of record, ``signoff-8`` on ``route-9`` (ps)
-========== ====== ============================= ================================================
-core_clk   SS     226.6                         220.6
-core_clk   TT     not run                       171.4
-core_clk   FF     149.1                         146.1
-ring_clk   SS     65.0                          62.5
-ring_clk   TT     not run                       48.0
-ring_clk   FF     41.6                          40.5
-========== ====== ============================= ================================================
+========== ====== ============================== =================================
+clock      corner clock check, ``route-12`` (ps) sign-off, ``signoff-12`` (ps)
+========== ====== ============================== =================================
+core_clk   SS     251.0                          248.3
+core_clk   TT     not run                        193.0
+core_clk   FF     164.9                          164.0
+ring_clk   SS     72.3                           69.7
+ring_clk   TT     not run                        53.0
+ring_clk   FF     45.8                           44.6
+========== ====== ============================== =================================
 
-In ``signoff-8`` the registers on port paths lie within 11.8 ps (SS), 13.1 ps (TT) and 14.4 ps (FF) of the ``core_clk`` mean, and within 0.8 ps of the ``ring_clk`` mean. Every data port goes straight into or out of a register (the Interface document, Ports), so the register files, which are clocked ahead of the registers, are on no port path. The register files are clocked 27.0 to 45.1 ps ahead of the register mean at FF in ``route-9``; 10 of their clock pins lie under the 29 ps that the Plan (Clocks) derives, which the hold buffers on their inputs cover, and the project lists that miss as open.
+The clock check on ``route-12`` passed at both corners against the Plan's targets (Clocks): an insertion of at most 300 ps, a skew of at most 30 ps among registers, port registers within 30 ps of the mean, and register files at least 29 ps ahead of the register mean at FF. ``core_clk`` drives a tree of 837 buffers and 6 clock gates in 8 levels to 18,696 clock pins, and ``ring_clk`` one of 23 buffers in 3 levels to 264.
+
+================================================= ============================ ============================
+clock check, ``route-12``                         SS (ps)                      FF (ps)
+================================================= ============================ ============================
+``core_clk`` registers (18,640), arrival          241.0 to 262.0               155.4 to 176.8
+``core_clk`` skew among registers                 21.0                         21.5
+``core_clk`` port registers (809), from the mean  -9.2 to +11.0                -8.6 to +10.9
+register-file clock pins (56), arrival            188.2 to 198.8               118.1 to 126.1
+register-file advance on the register mean        52.2 to 62.8 (mean 57.2)     38.8 to 46.8 (mean 42.5)
+``ring_clk`` registers (264), arrival             71.4 to 73.2                 45.1 to 46.5
+``ring_clk`` port registers (229), from the mean  -0.8 to +1.0                 -0.7 to +0.8
+================================================= ============================ ============================
+
+In ``signoff-12`` the registers on port paths lie within 10.2 ps (SS), 10.4 ps (TT) and 10.9 ps (FF) of the ``core_clk`` mean, and within 0.8 ps of the ``ring_clk`` mean; its reported clock skew is 20.7 ps and its clock slew at most 27.5 ps at TT. Every data port goes straight into or out of a register (the Interface document, Ports), so the register files, which are clocked ahead of the registers, are on no port path. Every register-file clock pin of ``route-12`` is 38.8 ps or more ahead of the register mean at FF, above the 29 ps that the Plan (Clocks) derives for their hold, so no register-file pin is under that bound and the project lists nothing open on the clock check.
 
 Resets
 ------
@@ -58,7 +90,7 @@ reset           clock                    asserted           minimum low time
 Behaviour at the ports
 ----------------------
 
-The behaviour that the top level must allow for at the ports is specified in the Interface document: the handshakes and the throughput (Flow control and throughput), the bound on a curve's first vertex that raster setup's bin scheduler must take in its stated form (Latency), the ring protocol and its hop count (Register ring), and when a new configuration applies (Configuration transfer).
+Each lane's vertex buffer holds 512 vertices. The drain restores curve order and sends up to four 64-bit vertices per 256-bit valid/ready beat on the east port, with a valid mask (``vout_mask``). The behaviour that the top level must allow for at the ports is specified in the Interface document: the handshakes and the throughput (Flow control and throughput), the bound on a curve's first vertex that raster setup's bin scheduler must take in its stated form (Latency), the ring protocol and its hop count (Register ring), and when a new configuration applies (Configuration transfer).
 
 Timing models
 -------------
