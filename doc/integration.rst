@@ -99,51 +99,63 @@ Each Liberty view is one cell ``tess`` for one mode at one corner: ``func`` at S
 
 The top level times the models as follows:
 
-* Its own 5% derates apply to the models. The setup and hold arcs already hold the block's derates, and a cell-delay derate does not touch them. The clock-to-output arcs are at nominal delay and need the derate: without it the outputs read about 20 ps better than the routed block at SS.
+* Its own 5% derates apply to the models. The setup and hold arcs already hold the block's derates, and a cell-delay derate does not touch them. The clock-to-output arcs are at nominal delay and need the derate: without it the outputs read better than the routed block by the derate's share of each arc, which holds the tree's latency. That share was not measured on ``route-12``.
 * Each input gets the top level's real driver and each output its real load. The models have no driver folded in.
 * The clock crossings and the cuts of the SDC views are applied at the top level as in the block (see Views).
 * One mode's models are read together, one for each corner. The ``func`` models have no setup arcs at ``scan_in``, which mode ``func`` cuts, while the ``shift`` models have them, so a session that mixes the modes finds arcs missing between its corners.
 
-``make views-check`` times each model in a one-instance wrapper under its mode's port budgets, moved to the clock pin by the arrival of the block's reference register, and compares every port's setup and hold slack with the routed block's at that corner. The block is timed there without reconvergence credit, because the top level's registers share no part of the block's tree. The tolerance is 5 ps. A model takes each input's wire as a lumped pin capacitance, so the driver's delay and slew into the block differ from those into the routed RC network, and the table lookups interpolate. That gave up to 2.75 ps on ``route-8`` and 2.69 ps on ``route-9``, and 5 ps is about twice that, under 1% of the ``core_clk`` period.
+``make views-check`` times each model in a one-instance wrapper under its mode's port budgets, moved to the clock pin by the arrival of the block's reference register, and compares every port's setup and hold slack with the routed block's at that corner. The block is timed there without reconvergence credit, because the top level's registers share no part of the block's tree. The tolerance is 5 ps. A model takes each input's wire as a lumped pin capacitance, so the driver's delay and slew into the block differ from those into the routed RC network, and the table lookups interpolate. On ``route-12`` that gave up to 3.16 ps, and 5 ps stays 1.84 ps above it, under 1% of the ``core_clk`` period. The setup check of ``core_rst_n`` is not compared (see below).
 
 ========== ===================== ===================== ============================
 model      least setup slack     least hold slack      largest difference
            block / model (ps)    block / model (ps)    setup / hold (ps)
 ========== ===================== ===================== ============================
-func SS    15.39 / 16.14         26.74 / 26.51         -1.56 / +1.90
-func TT    99.27 / 100.05        11.55 / 11.38         -1.61 / +1.83
-func FF    142.18 / 143.14       5.12 / 4.96           -1.75 / +1.71
-shift SS   7512.60 / 7512.76     26.74 / 26.51         -2.69 / +1.90
-shift FF   7747.13 / 7747.22     5.12 / 4.96           -2.00 / +1.71
+func SS    31.76 / 33.26         37.88 / 37.73         -3.12 / +2.20
+func TT    108.25 / 109.80       18.98 / 18.86         -3.16 / +2.44
+func FF    148.91 / 150.76       10.41 / 10.30         -2.56 / -2.30
+shift SS   7348.47 / 7348.58     37.88 / 37.73         -3.12 / +2.20
+shift FF   7667.94 / 7668.01     10.41 / 10.30         -2.58 / -2.30
 ========== ===================== ===================== ============================
 
-These are the port slacks of ``route-9`` with the models of ``make views``, from the views check of the sign-off of record's clean build. A positive difference is a model that reads better than the block: the largest, +1.90 ps, is the hold check of ``scan_in[8]``. The least slacks are at ``vout_ready`` (setup), ``ring_in_data[7]`` (hold) and ``ring_rst_n`` (setup in ``shift``).
+These are the port slacks of ``route-12`` with its models of ``make views``, from ``make views-check`` on ``route-12``, which passed every model with no port beyond 5 ps. A positive difference is a model that reads better than the block: the largest, +2.44 ps, is the hold check of ``cin_tag[11]`` at TT, and the largest in size, -3.16 ps, its setup check at TT. At FF the largest differences are the setup checks of ``vout_data[192]`` (``func``) and ``scan_out[3]`` (``shift``) and the hold check of ``scan_in[6]``. The least slacks are at ``vout_ready`` (setup in ``func``), ``ring_in_data[19]`` (hold at SS and TT), ``ring_in_data[17]`` (hold at FF) and ``ring_rst_n`` (setup in ``shift``).
+
+The block's hold can read 4 to 6 ps worse at a top than in the block alone, which is why the Plan (Clocks) sets the hold repair's aim at 8 ps on the routed design. In ``signoff-12`` the block's least hold slack at FF is +8.6 ps in both modes, on a scan path inside the segment counter, so 2.6 to 4.6 ps of it remain after that loss; its least port hold slack in the views check is +10.41 ps at FF in the block and +10.30 ps in the model (``ring_in_data[17]``, ``route-12``).
 
 What the models leave out, and why it is safe:
 
 * Exceptions with ``-to`` or ``-through``, which the model writer does not keep: the setup cut to ``scan_out`` in mode ``func``, and the bounds and hold cuts between the two clocks. A model without them holds the arc that the exception would have removed or relaxed, which times tighter, never looser. Every port path stays within its own clock, and the SDC views carry all of these exceptions for the top level's constraints.
-* The bound on ``core_rst_n``, which ignores clock latency. The model's setup check at ``core_rst_n`` counts from the clock pin with the tree's latency in it, so it reads 184 ps (SS), 143 ps (TT) and 122 ps (FF) more slack than the block's own bound on ``route-9``. The block meets that bound by itself with 384 ps at SS, and the top level needs only to hold ``core_rst_n`` low for its minimum time.
-* Reconvergence credit inside the block. The block's own port slacks, timed against a reference register that shares the tree's trunk with the port registers, include up to 13 ps at outputs for setup and 25 ps for hold at SS. The models include none, as the top level's own timing of the block gets none.
+* The bound on ``core_rst_n``, which ignores clock latency. The model's setup check at ``core_rst_n`` counts from the clock pin with the tree's latency in it, so it reads more slack than the block's own bound, by about the latency of the synchronizer's clock; ``make views-check`` leaves this check out and did not measure the difference on ``route-12``. The block meets that bound by itself with 352.9 ps at SS, 437.1 ps at TT and 482.9 ps at FF (``signoff-12``), and the top level needs only to hold ``core_rst_n`` low for its minimum time.
+* Reconvergence credit inside the block. The block's own port slacks, timed against a reference register that shares the tree's trunk with the port registers, include such credit; its size was not measured on ``route-12``. The models include none, as the top level's own timing of the block gets none.
 * Power. The models hold no power tables, and the block's power is the sign-off figure below.
 
 Power
 -----
 
-Sign-off run ``signoff-8`` gives 314.4 mW for the workload test of the testbench, in mode ``func`` at TT with activity from a run without cell delays, so glitch power is left out. The register files take 250.5 mW of it: each counts its own Liberty power, about 7.9 mW at the workload, and the power check adds ``power.macro_mw`` of the locked limits, 2.5 mW a macro, so each counts about 10.4 mW. The 24 register files have a typical view only, with the fakeregfile's power tables, so the power and the IR drop are estimates. The clock tree takes 14.5 mW, the registers 31.9 mW and the logic 17.6 mW.
+Sign-off run ``signoff-12`` gives 368.2 mW for the workload test of the testbench (10,869.9 ns, 4,002 nJ), in mode ``func`` at TT with activity from a run without cell delays, so glitch power is left out. The register files take 292.4 mW of it: each counts its own Liberty power, 7.93 to 7.95 mW at the workload (222.4 mW for the 28 in the sign-off's power report by instance), and the power check adds ``power.macro_mw`` of the locked limits, 2.5 mW a macro, so each counts about 10.4 mW. The 28 register files have a typical view only, with the fakeregfile's power tables, so the power and the IR drop are estimates that rest on that view. The clock tree takes 16.7 mW, the registers 39.3 mW and the logic 19.8 mW. Leakage is 4.0 mW, of which the register files' Liberty gives 3.6 mW.
+
+========================= ==================================
+group, ``signoff-12``     power at the workload (mW)
+========================= ==================================
+register files (28)       292.4 (222.4 Liberty, 70.0 added)
+registers                 39.3
+logic                     19.8
+clock tree                16.7
+whole block               368.2
+========================= ==================================
 
 Scan
 ----
 
 Mode ``shift`` holds ``scan_en`` and ``scan_mode`` high. Every flop but the two of the core reset synchronizer is a scan flop whose output is QN only, so each chain inverts at every flop, and ``scan_out[i]`` gives the bit shifted into ``scan_in[i]`` L edges earlier, inverted where the chain's length L is odd. Chains 0 to 7 shift on ``core_clk`` and chain 8 on ``ring_clk``. No chain mixes clocks, so none needs a lockup latch.
 
-The chains are stitched by location after the first global placement by ``flow/scan_stitch.tcl``, which writes their order, lengths and inversions to ``scan_chains.txt`` beside the layout's results. ``make views`` copies that file into the views, and the tester's patterns are built from it. The lengths of the present layout, generated into ``views/scan.rst``:
+The chains are stitched by location after the first global placement by ``flow/scan_stitch.tcl``, which writes their order, lengths and inversions to ``scan_chains.txt`` beside the layout's results. ``make views`` copies that file into the views, and the tester's patterns are built from it. The lengths of ``route-12``, generated into ``views/scan.rst``:
 
 .. include:: ../views/scan.rst
 
 Approved cell list
 ------------------
 
-The block uses only the approved cells of the kit: no cell of fractional drive, no AND, OR, NAND or NOR of four inputs or more, no AO, OA, AOI or OAI of more than four, and an SLVT share of at most 28%. The list is derived from the installed kit by ``scripts/approved_cells.tcl``, which the views carry with its output and the command that runs it::
+The block uses only the approved cells of the kit: no cell of fractional drive, no AND, OR, NAND or NOR of four inputs or more, no AO, OA, AOI or OAI of more than four, and an SLVT share of at most 28%. The delivered netlist of ``route-12`` has an SLVT share of 21.87% of its standard cells (24,086 of 110,116, without fill, taps, decaps and the register files), after the flavour recovery that swaps SLVT cells off the clock network back to LVT (Plan, Threshold-voltage flavours; ``make flavour-report`` on ``route-12``). The list is derived from the installed kit by ``scripts/approved_cells.tcl``, which the views carry with its output and the command that runs it::
 
     tclsh approved_cells.tcl $FLOW_HOME/platforms/asap7 cells
 
