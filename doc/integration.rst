@@ -164,7 +164,7 @@ It writes ``dont_use.txt`` (the removed cells), ``removed.txt`` (each with its r
 Views
 -----
 
-``make views VIEWS_RUN=route-N`` writes every view into ``build/views/`` from the layout of the sign-off of record, with a manifest that gives each file's size and SHA-256, the layout's run and commit from the run table, and the commit that wrote the views. The abstract, the timing models and the two tables above are also committed in ``views/``, and sign-off compares them with a fresh build. The GDS, netlists and SPEF are built only.
+``make views VIEWS_RUN=route-N`` writes every view into ``build/views/`` from the layout of record, ``route-12`` for release 2, with a manifest that gives each file's size and SHA-256, the layout's run and commit from the run table, and the commit that wrote the views. The abstract, the timing models and the two tables above are also committed in ``views/``, equal byte for byte to those of ``route-12``'s build, and sign-off compares them with a fresh build; ``signoff-12`` could not, because the views had not been built in its folder. The GDS, netlists and SPEF are built only.
 
 ======================== =================================================== ===================================================
 file                     contents                                            left out
@@ -175,10 +175,14 @@ file                     contents                                            lef
                          final DEF, M9 supply pins, M1 to M7 closed with a   stand for, the cut layers and antenna figures
                          window at each pin, M8 closed
 ``tess_MODE_CORNER.lib`` timing models, above                                see Timing models
-``tess.v``               final netlist, proved equal to the RTL              taps, fillers, decaps and supply pins
+``tess.v``               final netlist, proved equal to the synthesized      taps, fillers, decaps and supply pins
+                         netlist with ``scan_en`` and ``scan_mode`` at 0
+                         (``signoff-12``), which run ``eq-3`` proved equal
+                         to the RTL
 ``tess_physical.v``      final netlist with every instance and supply pin    nothing
 ``tess_SS.spef`` and     parasitics of the routed block at each corner       nothing: the kit's extraction rules hold one model,
 TT, FF                                                                       so the three give every net the same capacitance
+                                                                             (98.15 pF of wire in all, ``signoff-12``)
 ``tess_func.sdc``,       each mode's constraints as the timer wrote them     nothing (each port budget names a register of the
 ``tess_shift.sdc``       after reading ``constraints/tess.sdc``, with no     block as its reference pin)
                          other file and no mode variable
@@ -188,9 +192,9 @@ TT, FF                                                                       so 
                          the whole sign-off run on this layout               DEF and GDS, or the target stops)
 ======================== =================================================== ===================================================
 
-The SDC views name the input drivers without a library, so that each corner takes its own. ``make views-check`` holds the views to the layout: the LEF's pins equal the final DEF's and the netlist's ports and no obstruction covers a pin, each model agrees with the routed block as above, each SDC reads on the final netlist with no unmatched object at every corner of its mode, and each SPEF annotates every net with a load. ``make views-check-cases`` shows the check refusing a moved pin, a covered pin, a renamed port, a dropped net and a setup check made 20 ps late.
+The SDC views name the input drivers without a library, so that each corner takes its own. ``make views-check`` holds the views to the layout: the LEF's pins equal the final DEF's and the netlist's ports and no obstruction covers a pin, each model agrees with the routed block as above, each SDC reads on the final netlist with no unmatched object at every corner of its mode, and each SPEF annotates every net with a load. ``make views-check-cases`` on ``route-12`` showed the check refusing a moved pin, a covered pin, a renamed port, a dropped net and a setup check made 20 ps late, and stopping with an error on a missing abstract.
 
 What was not run
 ----------------
 
-Metal fill was not run, because the platform gives ASAP7 no fill rules. Antenna checks were not run, because the kit has no antenna rules, and the abstract has no antenna figures for the top level to check against. The register file has no layout, so DRC and LVS saw it only as its LEF pins, and the kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. The DRC deck ran on 79 of the die's 392 windows in ``signoff-8``. The block is one flat level, so flat timing across a hierarchy does not apply inside it. Flat timing of a top level with this block's netlist and SPEF has not been run.
+Metal fill was not run, because the platform gives ASAP7 no fill rules. Antenna checks were not run, because the kit has no antenna rules, and the abstract has no antenna figures for the top level to check against. The register file has no layout, so DRC and LVS saw it only as its LEF pins, and the kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins, found no short and none of 122,019 nets open, and extracted no device (``signoff-12``). The DRC deck ran its 258 rules on 87 of the die's 435 windows in ``signoff-12`` and found no violation; 106,086 markers in 14 rules that stock blocks break too are not judged, and the other windows were not checked. The block is one flat level, so flat timing across a hierarchy does not apply inside it. Flat timing of a top level with this block's netlist and SPEF has not been run.
