@@ -90,7 +90,7 @@ reset           clock                    asserted           minimum low time
 Behaviour at the ports
 ----------------------
 
-Each lane's vertex buffer holds 512 vertices. The drain restores curve order and sends up to four 64-bit vertices per 256-bit valid/ready beat on the east port, with a valid mask (``vout_mask``). The behaviour that the top level must allow for at the ports is specified in the Interface document: the handshakes and the throughput (Flow control and throughput), the bound on a curve's first vertex that raster setup's bin scheduler must take in its stated form (Latency), the ring protocol and its hop count (Register ring), and when a new configuration applies (Configuration transfer).
+Each lane's vertex buffer holds 512 vertices. The drain restores curve order and sends up to four 64-bit vertices per 256-bit valid/ready beat on the east port, with a valid mask (``vout_mask``); since a beat takes at most one vertex from each lane, it holds at most two at LANES = 2 (Plan, Order of slots). The behaviour that the top level must allow for at the ports is specified in the Interface document: the handshakes and the throughput (Flow control and throughput), the bound on a curve's first vertex that raster setup's bin scheduler must take in its stated form (Latency), the ring protocol and its hop count (Register ring), and when a new configuration applies (Configuration transfer).
 
 Timing models
 -------------
