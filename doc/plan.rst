@@ -369,10 +369,10 @@ Power grid
 
 M1 and M2 rails follow the rows. M5 straps (0.12 um, 2.7 um pitch, so that each 7 um channel between register files holds a pair) and M6 straps (0.288 um, 5.4 um pitch) carry the supply across the core. M7 straps (0.544 um, 5.4 um pitch) join M6 to an M8 and M9 mesh (1.6 um, 10.8 um pitch) that carries it from the block's M9 pins. M7 straps stand in for stacked vias from M6 to M9, whose M7 pads broke the deck's 0.64 um width rule. The register files get M5 straps at a 2.16 um pitch over their M4 supply pins. The cut pitches between M6 and M7 and between M8 and M9 follow the kit's via spacing rules. Static IR drop is to stay within 2% per rail at the workload's power; the sign-off figures per run are in the run table.
 
-Power and IR drop are analysed at the typical corner in mode ``func``, with the switching activity of the testbench's workload run. The register file has a typical Liberty view only, and its power is what that view gives at the workload's activity (about 7.9 mW a macro in runs ``signoff-6`` and ``signoff-8``) plus the 2.5 mW a macro that the specification's limits add for the array, about 10.4 mW a macro in all. In run ``signoff-8`` the 24 register files took 250.5 of the block's 314.4 mW, and the static drop was computed with that power, so both the power and the IR-drop figures are estimates that rest on the register file's typical view.
+Power and IR drop are analysed at the typical corner in mode ``func``, with the switching activity of the testbench's workload run. The register file has a typical Liberty view only, and its power is what that view gives at the workload's activity (about 7.9 mW a macro in run ``signoff-12``) plus the 2.5 mW a macro that the specification's limits add for the array, about 10.4 mW a macro in all. In run ``signoff-12`` the 28 register files took 292.4 of the block's 368.2 mW, and the static drop was computed with that power, so both the power and the IR-drop figures are estimates that rest on the register file's typical view.
 
 Scan
 ----
 
-Every flop but the two of the reset synchronizer is swapped for the kit's SDFH scan flop after the floorplan (17,539). Its output is QN only, so the chains invert, and ``scan_out[i]`` gives the bit shifted in L cycles earlier, inverted where the chain's length L is odd. There are eight chains on ``core_clk`` of 2,159 or 2,160 flops and one on ``ring_clk`` of 264; each stays within one clock, found by tracing the clock nets from the ports, so no lockup latch is needed. The chains are stitched by location after the first global placement, which the stitching step runs itself since the flow skips it when the pins are placed already. No chain ends on a flop that takes data from the other clock: the ring chain's last flop is swapped with one that does not. Each run writes the chains' order and lengths to ``scan_chains.txt`` beside its results, which the scan check and the shift simulation read. ``scan_en`` gets a tree of 605 buffers (20 BUFx10 under the port, 585 BUFx4 leaves) with at most 30 loads each, kept from later repair.
+Every flop but the two of the reset synchronizer is swapped for the kit's SDFH scan flop after the floorplan (18,902 in run ``route-12``). Its output is QN only, so the chains invert, and ``scan_out[i]`` gives the bit shifted in L cycles earlier, inverted where the chain's length L is odd. There are eight chains on ``core_clk`` of 2,329 or 2,330 flops and one on ``ring_clk`` of 264; each stays within one clock, found by tracing the clock nets from the ports, so no lockup latch is needed. The chains are stitched by location after the first global placement, which the stitching step runs itself since the flow skips it when the pins are placed already. No chain ends on a flop that takes data from the other clock: the ring chain's last flop is swapped with one that does not. Each run writes the chains' order and lengths to ``scan_chains.txt`` beside its results, which the scan check and the shift simulation read. ``scan_en`` gets a tree of buffers with at most 30 loads each, kept from later repair (22 BUFx10 under the port and 631 BUFx4 leaves in run ``route-12``).
 
