@@ -339,7 +339,7 @@ lane 0          4          1                47.5 to 48.6
 lane 1          4          2                44.8 to 46.0
 =============== ========== ================ ===============
 
-Register insertion is 253.5 to 268.1 ps at the slow corner with 14.6 ps of skew, and 165.4 to 177.7 ps at the fast corner. The plan's estimate put the rows' latest pins 4 to 9 ps behind these figures. The clock check on the placement estimate right after the tree does not predict the routed tree on these layouts (it gave insertion of up to 367 ps and advances from 5 to 126 ps), so the advance is judged on the routed design. At three lanes (run ``plan-5``) the five rows came out 36.0 to 52.9 ps ahead after routing. Release 1.0 fed its three rows without repeaters and from a root buffer that also drove the registers' tree, and 10 clock pins of its south row came out 27.0 to 29.0 ps ahead (run ``route-9``).
+Register insertion is 253.5 to 268.1 ps at the slow corner with 14.6 ps of skew, and 165.4 to 177.7 ps at the fast corner. On release 2's layout of record (run ``route-12``, ``make clock-check``) it is 241.0 to 262.0 ps at the slow corner with 21.0 ps of skew and 155.4 to 176.8 ps at the fast corner, and the 56 register-file clock pins lie 38.8 to 46.8 ps ahead of the register mean at the fast corner. The plan's estimate put the rows' latest pins 4 to 9 ps behind these figures. The clock check on the placement estimate right after the tree does not predict the routed tree on these layouts (it gave insertion of up to 367 ps and advances from 5 to 126 ps), so the advance is judged on the routed design. At three lanes (run ``plan-5``) the five rows came out 36.0 to 52.9 ps ahead after routing. Release 1.0 fed its three rows without repeaters and from a root buffer that also drove the registers' tree, and 10 clock pins of its south row came out 27.0 to 29.0 ps ahead (run ``route-9``).
 
 Hold repairs aim at 10 ps of slack before routing (``HOLD_SLACK_MARGIN``) and 8 ps in the ECO stage on the routed design, because the block's hold at a top can read 4 to 6 ps worse than in the block alone; setup repairs aim at 10 ps before routing and 8 ps in the ECO stage. Against release 1.0's 5 and 3 ps, the higher hold margins cost 636 buffers and 52 um2 in run ``plan-3`` (run ``plan-7``), and its worst hold at the fast corner, +3.9 ps on a scan path inside a lane, was the same at both margins.
 
