@@ -1,6 +1,8 @@
 # synthesis
 SYNTHESIS = gatesyn
 SYNTH_RUN = SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" $(SYNTHESIS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)
+# the thread count that the synthesis script sets, which make ci counts for the synthesis job
+SYNTH_THREADS := $(shell sed -n 's/^set_thread_count \([0-9]*\)$$/\1/p' $(ROOT)/tools/synth.tcl)
 
 # layout on the flow scripts, with the router's own binary in place of OpenROAD
 LAYOUT_EXE = /usr/local/bin/laypnr
@@ -14,23 +16,29 @@ LAYOUT_RUN = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.
 CLOCK_TREE_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
 	-buf_list {$(foreach size,x4f x6f x8 x12f x16f x24,BUF$(size)_ASAP7_75t_SL)}
 
+# sessions that only read a finished layout (placement and routed timing reports, the views and their check) take
+# a thread count of their own, the layout's unless given: make ci pins it lower so that several run side by side
+REPORT_THREADS ?= $(LAYOUT_THREADS)
+
 # open tools for pictures and checks
 OPENROAD = openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -exit
 OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit
 PYTHON = python3
 KLAYOUT_PYTHON = $(PYTHON_EXE)
-LAYOUT_REPORT = $(LAYOUT_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
+LAYOUT_REPORT = $(LAYOUT_EXE) -no_init -threads $(REPORT_THREADS) -exit
+LAYOUT_SESSION = $(LAYOUT_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
 
 # equivalence of the netlists with the RTL, and the four-state simulation of a netlist
 include $(ROOT)/tools/equiv.mk
 include $(ROOT)/tools/xsim.mk
 
-# setup and hold repair on the routed database with extracted parasitics, before the final report
+# setup and hold repair on the routed database with extracted parasitics, before the final report: a layout stage,
+# on the layout's thread count
 ECO_FILL_CELLS = $(foreach flavour,L R SL,$(addsuffix $(flavour),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
 	DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 ECO_RUN = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
 	FAST_LIB_FILES="$(FAST_LIB_FILES)" FILL_CELLS="$(ECO_FILL_CELLS)" \
 	DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt) DFFHQx4_ASAP7_75t_*" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	$(LAYOUT_REPORT) $(ROOT)/tools/eco.tcl
+	$(LAYOUT_SESSION) $(ROOT)/tools/eco.tcl
