@@ -199,11 +199,19 @@ model-test:
 bench:
 	bash $(ROOT)/tb/run.sh
 
+# the sign-off's own parallel runs, pinned so that its results repeat and its share of the machine is known
+SIGNOFF_SOURCE_JOBS ?= 6
+SIGNOFF_EARLY_JOBS ?= 3
+SIGNOFF_REBUILT_JOBS ?= 1
+
+# the source checks also read the synthesized netlist and the final DEF where they exist, so make ci runs them
+# after the layout, never while it writes them
 signoff-source:
-	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/source
+	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_SOURCE_JOBS) \
+		--out $(BUILD)/signoff/source
 
 signoff-early:
-	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --early $(PLACED_DEF)
+	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --early $(PLACED_DEF) -j $(SIGNOFF_EARLY_JOBS)
 
 # the layout at full size to GDS, and the project's own checks on it, each beside its failing cases
 LAYOUT_STAGES = synth floorplan place cts grt route eco finish
@@ -219,22 +227,106 @@ floorplan-check-final:
 # the views that sign-off compares with the committed ones, and those that the views check reads
 VIEWS_BUILT = views-lef views-lib views-tables views-netlist views-sdc views-spef
 
-ci: model-test signoff-source bench-lanes
-	$(MAKE) $(LAYOUT_STAGES)
-	$(MAKE) $(VIEWS_BUILT)
-	$(MAKE) -k $(LAYOUT_CHECKS) views-check views-check-cases signoff-early signoff-rebuilt
-
 signoff-rebuilt:
-	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --only rebuilt --out $(BUILD)/signoff/rebuilt
+	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --only rebuilt -j $(SIGNOFF_REBUILT_JOBS) --out $(BUILD)/signoff/rebuilt
+
+# make ci and make signoff run their jobs side by side (scripts/ci_jobs.py), each job a make call given as
+# NAME|THREADS|AFTER|KIND|ARGUMENTS. THREADS is what the job's pinned counts let it use at once, and the jobs running
+# together use at most CI_THREADS. A job starts once the jobs in AFTER have passed. A build job that fails starts no
+# further job, as make stops; a check job runs under make -k, and its failure stops only the jobs that wait for it.
+# Jobs start in the order given: the layout first, then the long jobs that wait for it. Each job's log is
+# build/ci/NAME.log, and build/ci/summary.txt gives each job's result and time. CI_MAKE_FLAGS (--trace, say) is
+# added to each job's make call
+CI_THREADS ?= 15
+CI_REPORT_THREADS ?= 2
+CI_VIEWS_SESSIONS ?= 2
+CI_LOGS = $(BUILD)/ci
+CI_MAKE_FLAGS ?=
+ci_layout = LAYOUT_THREADS=$(LAYOUT_THREADS)
+ci_report = REPORT_THREADS=$(CI_REPORT_THREADS)
+ci_views = -j $(CI_VIEWS_SESSIONS) $(ci_report)
+ci_views_threads = $(shell echo $$(($(CI_VIEWS_SESSIONS) * $(CI_REPORT_THREADS))))
+# the reference, the stages and the cell models are made once, before the jobs that read them
+ci_equiv = -o equiv-ref -o equiv-stages
+ci_equiv_after = equiv-ref,equiv-stages
+# each lane count's bench and the scan simulation build with two compile jobs, then run on one
+CI_BENCH_THREADS = 2
+CI_SCAN_SIM_THREADS = 2
+
+CI_LAYOUT_JOBS = 'synth|$(SYNTH_THREADS)|-|build|synth' \
+	'place|$(LAYOUT_THREADS)|synth|build|floorplan place $(ci_layout)' \
+	'layout|$(LAYOUT_THREADS)|place|build|cts grt route eco finish $(ci_layout)'
+CI_SOURCE_JOBS = 'model-test|1|-|build|model-test' \
+	$(foreach lanes,$(BENCH_LANES),'bench-lanes-$(lanes)|$(CI_BENCH_THREADS)|-|build|bench-lanes-$(lanes)')
+# checks that need the sources, the synthesized netlist or the placed design only
+CI_EARLY_CHECKS = 'equiv-ref|1|-|check|equiv-ref' \
+	'equiv-stages|$(EQUIV_THREADS)|synth|check|equiv-stages' \
+	'equiv-synth|$(EQUIV_THREADS)|$(ci_equiv_after)|check|$(ci_equiv) equiv-synth' \
+	'cells-check|1|place|check|cells-check' \
+	'floorplan-check|1|place|check|floorplan-check' \
+	'slack-check|1|place|check|slack-check' \
+	'cells-check-cases|1|synth|check|cells-check-cases' \
+	'gds-cells-check-cases|1|synth|check|gds-cells-check-cases' \
+	'floorplan-check-cases|1|-|check|floorplan-check-cases' \
+	'slack-check-cases|1|-|check|slack-check-cases' \
+	'route-check-cases|1|-|check|route-check-cases' \
+	'utilization-check-cases|1|-|check|utilization-check-cases'
+# checks of the finished layout, the longest first. The scan check's cases write the swapped chain file that the scan
+# simulation's cases read, so the simulation's wait for them
+CI_LAYOUT_CHECKS = 'equiv-cases|$(EQUIV_THREADS)|$(ci_equiv_after),layout|check|$(ci_equiv) equiv-cases' \
+	'scan-check-cases|1|layout|check|scan-check-cases' \
+	'scan-sim-cases|$(CI_SCAN_SIM_THREADS)|scan-check-cases|check|scan-sim-cases' \
+	'clock-check|1|layout|check|clock-check' \
+	'clock-check-cases|1|layout|check|clock-check-cases' \
+	'views|$(ci_views_threads)|layout|build|$(ci_views) $(VIEWS_BUILT)' \
+	'views-check|$(ci_views_threads)|views|check|$(ci_views) views-check' \
+	'views-check-cases|$(CI_REPORT_THREADS)|views|check|$(ci_report) views-check-cases' \
+	'scan-sim|$(CI_SCAN_SIM_THREADS)|layout|check|scan-sim' \
+	'equiv-final|$(EQUIV_THREADS)|$(ci_equiv_after),layout|check|$(ci_equiv) equiv-final' \
+	'floorplan-check-final|1|layout|check|floorplan-check-final' \
+	'route-report|$(CI_REPORT_THREADS)|layout|check|$(ci_report) route-report' \
+	'route-check|1|route-report|check|route-check' \
+	'scan-check|1|layout|check|scan-check' \
+	'utilization-check|1|layout|check|utilization-check' \
+	'gds-cells-check|1|layout|check|gds-cells-check' \
+	'xsim-models|1|-|check|xsim-models' \
+	'xsim|$(XSIM_THREADS)|xsim-models,layout|check|-o xsim-models xsim' \
+	'xsim-cases|$(XSIM_THREADS)|xsim-models,layout|check|-o xsim-models xsim-cases'
+
+CI_JOBS = $(CI_LAYOUT_JOBS) 'signoff-source|$(SIGNOFF_SOURCE_JOBS)|layout|build|signoff-source' \
+	$(CI_SOURCE_JOBS) 'ci-jobs-test|1|-|build|ci-jobs-test' \
+	$(CI_EARLY_CHECKS) 'signoff-early|$(SIGNOFF_EARLY_JOBS)|place|check|signoff-early' \
+	$(CI_LAYOUT_CHECKS) 'signoff-rebuilt|$(SIGNOFF_REBUILT_JOBS)|views|check|signoff-rebuilt'
+SIGNOFF_JOBS = $(CI_LAYOUT_JOBS) $(CI_SOURCE_JOBS) $(CI_EARLY_CHECKS) $(CI_LAYOUT_CHECKS)
+
+# what each run must make, each target in one job: the runner refuses a job list that drops or adds one. The
+# equivalence reference and stages and the simulation's cell models are made once, by jobs of their own
+SIGNOFF_TARGETS = model-test $(BENCH_LANES:%=bench-lanes-%) $(LAYOUT_STAGES) $(VIEWS_BUILT) $(LAYOUT_CHECKS) \
+	views-check views-check-cases equiv-ref equiv-stages xsim-models
+CI_TARGETS = $(SIGNOFF_TARGETS) signoff-source signoff-early signoff-rebuilt ci-jobs-test
+
+ci_run = $(PYTHON) $(ROOT)/scripts/ci_jobs.py --threads $(CI_THREADS) --root $(ROOT) --log-dir $(CI_LOGS) \
+	--make $(MAKE) $(addprefix --make-flag=,$(CI_MAKE_FLAGS))
+
+.PHONY: ci-list ci-jobs-test
+
+ci:
+	@$(ci_run) --name ci --expect "$(CI_TARGETS)" $(CI_JOBS)
+
+# the jobs and their make calls, without running them
+ci-list:
+	@$(ci_run) --list --expect "$(CI_TARGETS)" $(CI_JOBS)
+
+# the job runner on small jobs that pass, fail and overlap
+ci-jobs-test:
+	$(PYTHON) $(ROOT)/tests/ci/test_ci_jobs.py
 
 # everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, then the views.
 # SIGNOFF_ARGS takes --record or --release; the views name the layout run of record
 SIGNOFF_ARGS ?=
 VIEWS_RUN ?= route-9
-signoff: model-test bench-lanes
-	$(MAKE) $(LAYOUT_STAGES)
-	$(MAKE) $(VIEWS_BUILT)
-	$(MAKE) -k $(LAYOUT_CHECKS) views-check views-check-cases
+signoff:
+	@$(ci_run) --name signoff --expect "$(SIGNOFF_TARGETS)" $(SIGNOFF_JOBS)
 	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml $(SIGNOFF_ARGS)
 	$(MAKE) views VIEWS_RUN=$(VIEWS_RUN)
 

@@ -152,7 +152,7 @@ def main():
 
     if args.list:
         for job in jobs:
-            print(f'{job.name:24} {job.threads:2} threads  after {",".join(job.after) or "-":32} {job.kind:5}  '
+            print(f'{job.name:24} {job.threads:2} thread{"s" if job.threads > 1 else " "}  after {",".join(job.after) or "-":32} {job.kind:5}  '
                   + ' '.join(command(job)[1:]))
         return 0
 
@@ -209,7 +209,7 @@ def main():
                 job.state = 'running'
                 job.start = now()
                 busy += job.threads
-                say(f'start {job.name} ({job.threads} threads, {busy} in use)')
+                say(f'start {job.name} ({job.threads} thread{"s" if job.threads > 1 else ""}, {busy} in use)')
         running = [job for job in jobs if job.state == 'running']
         if not running:
             break
