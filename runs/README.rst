@@ -83,6 +83,8 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``eq-2``            bb4d074 2      equivalence      n/a        n/a      n/a   n/a      n/a synthesized and final netlists equal to the RTL                      Sign-off runs
 ``ci-4``            8ae051a 2      make ci, to GDS  n/a        n/a      n/a   0        0   failed: SLVT share, equivalence reference, a listed miss that passed Sign-off runs
 ``ci-5``            534b2ac 2      make ci, to GDS  n/a        n/a      n/a   0        0   CI passes in 41.7 minutes                                            Sign-off runs
+``ci-time-1``       d1e0d6f 2      make ci, by job  n/a        n/a      n/a   n/a      n/a each job alone on 4 cores, 37.3 minutes added up                     Sign-off runs
+``ci-par-1``        ce042a1 2      make ci, to GDS  +10.7      0        +8.8  n/a      0   43 jobs side by side pass, 23.3 minutes on 4 cores                   Sign-off runs
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).

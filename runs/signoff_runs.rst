@@ -273,3 +273,63 @@ Six mutants survived: two in the segment counter (a bit of ``s4_dp_shift_n`` stu
 Run ``ci-4`` (``make ci`` through ``.ci/run`` on a clean clone of 8ae051a with an empty home folder) failed in three places: the bench at four lanes no longer failed the run that ``tb/lanes_misses.txt`` listed (``ring`` with seed 1), the cell check found 30.92% SLVT in the final netlist and the GDS against 28%, and the equivalence reference reported findings that the job did not cover (the coefficient unit's delay line read inside a function, and reads past the ends of the scheduler's and the drain's arrays). The list of misses was emptied, the SLVT share listed in ``signoff/pending`` as the project's own row, which the cell check reads, the function given its delay line as an argument (the same netlist byte for byte), and the array reads covered as the lane's were. Run ``eq-2`` then proved the synthesized netlist (92 s) and the final one (81 s) equal to the RTL.
 
 Run ``ci-5``, the same on a clean clone of 534b2ac, passed in 41.7 minutes, against the 30 that CI aims at: the model tests, the sign-off's source checks, the bench at one to four lanes, the layout to GDS, the views and their check with its bad copies, every own check with its cases, the equivalence of both netlists and its bad case, the four-state simulation, ``signoff --early`` and the comparison of the committed views (rebuilt 8 of 8). The layout took about six of those minutes; the bench at four lane counts, the equivalence steps and the views' sessions take most of the rest.
+
+Integration run side by side
+----------------------------
+
+Run ``ci-time-1`` timed each job of the serial ``make ci`` of commit d1e0d6f alone with ``/usr/bin/time``, one after another in a working tree, every process held to four cores (``taskset``) while the machine ran other work. The layout was built once with ``LAYOUT_THREADS=4`` (3.7 minutes, synthesis at its own 8 threads on the four cores); the checks then ran on it with the report and view sessions at 4 threads and each other job at its own count; the sign-off's runs took their default, four at once on four cores. The last column gives the count that ``make ci`` now pins for the job:
+
+========================= ==================================================== ============== ========== ==============
+job                       needs                                                threads        minutes    make ci
+========================= ==================================================== ============== ========== ==============
+``synth``                 sources                                              8              0.6        8
+``floorplan place``       synthesized netlist                                  4              1.1        8
+``cts`` to ``finish``     placed design                                        4              2.3        8
+``model-test``            sources                                              1              0.7        1
+``signoff-source``        sources; reads the synthesized netlist and the final 4              8.0        6
+                          DEF where they exist
+``bench-lanes`` 1 to 4    sources                                              2 each         0.9 to 1.0 2 each
+``equiv-ref``             sources                                              1              < 0.1      1
+``equiv-stages``          synthesized netlist                                  2              0.3        2
+``equiv-synth``           reference, stages                                    2              1.2        2
+``equiv-final``           reference, stages, finished layout                   2              0.9        2
+``equiv-cases``           reference, stages, finished layout                   2              4.1        2
+``signoff-early``         placed DEF                                           4              2.6        3
+``cells-check``           synthesized netlist, placed design                   1              < 0.1      1
+``floorplan-check``       placed design                                        1              0.2        1
+``slack-check``           placed design                                        1              < 0.1      1
+``views`` (six targets)   finished layout                                      4, one at once 0.9        2, two at once
+``views-check``           views                                                4, one at once 0.8        2, two at once
+``views-check-cases``     views                                                4              0.2        2
+``signoff-rebuilt``       views                                                1              0.1        1
+``route-report``          finished layout                                      4              0.4        2
+``route-check``           ``route-report``                                     1              < 0.1      1
+``scan-sim``              finished layout                                      2              1.5        2
+``scan-sim-cases``        ``scan-check-cases``, whose swapped chain file it    2              3.0        2
+                          reads
+``clock-check``           finished layout                                      1              1.8        1
+``clock-check-cases``     placed design, finished layout                       1              1.7        1
+``floorplan-check-final`` finished layout                                      1              0.6        1
+``scan-check``            finished layout                                      1              0.2        1
+``scan-check-cases``      finished layout                                      1              0.2        1
+``utilization-check``     finished layout                                      1              0.2        1
+``gds-cells-check``       finished layout                                      1              0.1        1
+``xsim``, ``xsim-cases``  cell models, finished layout                         2              < 0.1      2
+the other cases           sources or the approved list                         1              < 0.1      1
+========================= ==================================================== ============== ========== ==============
+
+The jobs add up to 37.3 minutes. ``make ci`` and ``make signoff`` now hand them to ``scripts/ci_jobs.py``, which starts each job once what it needs has passed and its threads fit beside those running, at most 15 together, in the order of the Makefile's list, a job that does not fit holding back those after it: the layout's three jobs first, then the sign-off's source checks, which wait for the whole layout because they read its files, then the rest. The benches, the model's tests, the equivalence of the synthesized netlist, the early sign-off run and the checks of the placed design run beside the layout; the checks of the finished layout, the views and their checks beside the source checks. A failed job of the build stops new jobs, as make without ``-k`` did; a failed check stops only the jobs that wait for it, as under ``make -k``; any failure fails ``make ci``. Each job's log is ``build/ci/NAME.log``, and the closing summary gives each job's result and time and the tail of each failing log.
+
+Run ``ci-par-1`` is ``make ci CI_THREADS=8 CI_MAKE_FLAGS=--trace`` in the working tree of commit ce042a1 from an empty build folder, with an empty home folder and every process on four cores. All 43 jobs passed in 23.3 minutes. The sign-off's source checks passed with the same six survivors as in ``ci-time-1`` (the six that ``signoff-11`` lists); the early run and the comparison of the committed views (8 of 8, from views built at 2 threads a session) passed; the routed report gave setup +10.74 ps at SS and hold +8.82 ps at FF. The make targets that ran, read from ``--trace``, are those of ``ci-time-1``'s jobs with the same counts, but for ``bench-lanes``, now four targets of one lane count each, and the runner's own test ``ci-jobs-test``. The routed reports at 2 and at 4 threads on the layout of ``ci-par-1`` differ only in the thread count and the run times they print. On four cores the router used 4 threads where 8 were asked, so neither run built the layout at 8 threads.
+
+============= ============================================================ ===== ======== =======
+run           what ran                                                     cores threads  minutes
+============= ============================================================ ===== ======== =======
+``ci-5``      ``.ci/run`` on a clean clone of 534b2ac, serial ``make ci``  15    up to 15 41.7
+``ci-time-1`` each job of the serial ``make ci`` alone, added up           4     one job  37.3
+``ci-par-1``  ``make ci`` side by side, ``CI_THREADS=8``                   4     up to 8  23.3
+estimate      ``make ci`` side by side on 15 cores, from ``ci-time-1``'s   15    up to 15 9 to 16
+              job times
+============= ============================================================ ===== ======== =======
+
+The estimate replays the runner's order on ``ci-time-1``'s times, with the layout at 3.7 to 6 minutes and the source checks at 5.3 to 10 minutes at ``-j 6``; it is not a run. The source checks after the layout are its longest chain. A timed ``.ci/run`` on a clean clone with the machine free, which would be ``ci-6``, has not been made. The mutant check counts a mutant still undecided after about a minute as a survivor, so on a machine short of cores its count could fall; the thread budget keeps a core for each thread that ``make ci`` starts.
