@@ -103,6 +103,8 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``probe-index-2``   8aa7b05 2      sign-off bench   n/a        n/a      n/a   n/a      n/a scratch, skid head wraps late: 4 runs fail on its assertion          Testbench lane count and index assertions
 ``ci-time-1``       d1e0d6f 2      make ci, by job  n/a        n/a      n/a   n/a      n/a each job alone on 4 cores, 37.3 minutes added up                     Sign-off runs
 ``ci-par-1``        ce042a1 2      make ci, to GDS  +10.7      0        +8.8  n/a      0   43 jobs side by side pass, 23.3 minutes on 4 cores                   Sign-off runs
+``signoff-13``      a23cf05 2      whole sign-off   +15.4      0        +8.6  0        0   --record: runs/signoff.csv written; 29 passed, record's row to go    Sign-off runs
+``ci-6``            b28a68c 2      make ci, to GDS  +10.6      0        +8.7  0        0   .ci/run on a clean clone, 43 jobs side by side, 10.3 minutes         Sign-off runs
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).

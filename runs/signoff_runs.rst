@@ -330,6 +330,42 @@ run           what ran                                                     cores
 ``ci-par-1``  ``make ci`` side by side, ``CI_THREADS=8``                   4     up to 8  23.3
 estimate      ``make ci`` side by side on 15 cores, from ``ci-time-1``'s   15    up to 15 9 to 16
               job times
+``ci-6``      ``.ci/run`` on a clean clone of b28a68c, side by side        15    up to 15 10.3
 ============= ============================================================ ===== ======== =======
 
-The estimate replays the runner's order on ``ci-time-1``'s times, with the layout at 3.7 to 6 minutes and the source checks at 5.3 to 10 minutes at ``-j 6``; it is not a run. The source checks after the layout are its longest chain. A timed ``.ci/run`` on a clean clone with the machine free, which would be ``ci-6``, has not been made. The mutant check counts a mutant still undecided after about a minute as a survivor, so on a machine short of cores its count could fall; the thread budget keeps a core for each thread that ``make ci`` starts.
+The estimate replays the runner's order on ``ci-time-1``'s times, with the layout at 3.7 to 6 minutes and the source checks at 5.3 to 10 minutes at ``-j 6``; it is not a run. The source checks after the layout are its longest chain. Run ``ci-6`` is ``.ci/run`` on a clean clone of b28a68c with an empty home folder, with one other job of four threads on the machine. All 43 jobs passed, the jobs in 10.3 minutes and ``.ci/run`` in 615 s. Its longest chain was the layout (4.2 minutes to the end of the ECO and the GDS) and then the sign-off's source checks (6.0 minutes), which passed with 27 of 30 and 17 of 20 mutants caught, the same survivors as ``signoff-13``. From the runner's summary::
+
+   synth                          8    0.0     0.4  pass
+   place                          8    0.4     1.1  pass
+   layout                         8    1.4     2.8  pass
+   signoff-source                 6    4.2     6.0  pass
+   signoff-early                  3    1.7     4.3  pass
+   equiv-cases                    2    4.2     4.6  pass
+   wall time 10.3 min
+   ci: 43 passed, 0 failed
+
+The mutant check counts a mutant still undecided after about a minute as a survivor, so on a machine short of cores its count could fall; the thread budget keeps a core for each thread that ``make ci`` starts.
+
+Release 2's sign-off of record
+------------------------------
+
+Run ``signoff-12`` (commit 684652d) was the whole sign-off on layout ``route-12``, after the flavour recovery. It failed only ``rebuilt``, because the views had not been built in its folder, and left ``record`` open on release 1.0's figures. Its figures are in the run record Flavour recovery. The views were then built from route-12 and the Liberty models committed (the LEF and the pin and scan tables did not change), and ``make views-check`` passed with the models within 3.16 ps of the block.
+
+Run ``signoff-13`` (commit a23cf05, the same layout, with the testbench at the design's own two lanes) was the whole sign-off with ``--record``. It passed 29 checks and wrote ``runs/signoff.csv``; ``record`` failed only because ``signoff/pending`` still listed it, and the row was then removed::
+
+   fail pending/*: nothing fails under the pending row tess:record: remove the row
+   figures: bench_vertices_per_lane_cycle=1 bench_first_vertex_cycles=55 synth_cells=97985 die_area_um2=39424 core_area_um2=38519 cell_area_um2=17007 wire_length_um=6.2566e+05 power_mw=368.19 period_ns=0.68966 setup_slack_ns=0.015367 hold_slack_ns=0.008561 timed_endpoints=80477 exceptions=10 excepted_endpoints=552 max_delays_ns=15.69
+
+========================== ============= ============= =============
+figure                     signoff-11    signoff-12    signoff-13
+========================== ============= ============= =============
+layout                     route-10      route-12      route-12
+setup, func, SS (ps)       +15.4         +15.4         +15.4
+hold, FF (ps)              +8.7          +8.6          +8.6
+vertices per lane-cycle    2             2             1
+first vertex (cycles)      55            55            55
+power (mW)                 368.5         368.2         368.2
+SLVT share                 30.92%        21.87%        21.87%
+failed                     record        rebuilt       record (row)
+========================== ============= ============= =============
+
