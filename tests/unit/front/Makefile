@@ -7,10 +7,11 @@ SEED ?= 1
 VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --build-jobs 2 --x-assign unique --x-initial unique -I$(RTL) $(RTL)/tess_pkg.sv
 
-intake_sources := $(RTL)/tess_reset_sync.sv $(RTL)/tess_intake.sv
+# the reset synchronizer's bypass is a kit cell, whose model is in sim/
+intake_sources := $(RTL)/tess_reset_sync.sv $(SIM)/AO22x1_ASAP7_75t_L.sv $(RTL)/tess_intake.sv
 curve_buffer_sources := $(RTL)/tess_curve_buffer.sv $(RTL)/tess_sram_128x64.sv $(SIM)/fakeregfile_128x64.sv
 coefficient_queue_sources := $(RTL)/tess_coefficient_queue.sv $(RTL)/tess_sram_128x64.sv $(SIM)/fakeregfile_128x64.sv
-wrappers_sources := $(RTL)/tess_reset_sync.sv $(RTL)/tess_sync.sv $(RTL)/tess_clock_gate.sv \
+wrappers_sources := $(RTL)/tess_reset_sync.sv $(SIM)/AO22x1_ASAP7_75t_L.sv $(RTL)/tess_sync.sv $(RTL)/tess_clock_gate.sv \
   $(RTL)/tess_sram_128x64.sv $(SIM)/ICGx1_ASAP7_75t_L.sv $(SIM)/fakeregfile_128x64.sv
 
 TESTS := intake curve_buffer coefficient_queue wrappers
@@ -35,10 +36,14 @@ FAULTS := intake:DATA intake:RELEASE intake:RESET intake:EMPTY \
 
 .PHONY: faults
 faults:
+	@mkdir -p $(BUILD)
 	@for pair in $(FAULTS); do \
 	  test=$${pair%%:*}; fault=$${pair##*:}; log=$(BUILD)/fault_$${test}_$${fault}.log; \
+	  rm -f $(BUILD)/$${test}_$$fault/$${test}_tb; \
 	  if $(MAKE) --no-print-directory $$test FAULT=$$fault > $$log 2>&1; then \
 	    echo "MISSED $$test $$fault: the test passed"; exit 1; \
+	  elif [ ! -x $(BUILD)/$${test}_$$fault/$${test}_tb ]; then \
+	    echo "MISSED $$test $$fault: the testbench did not build, log in $$log"; exit 1; \
 	  elif ! grep -q -E 'ERROR|Assertion failed' $$log; then \
 	    echo "MISSED $$test $$fault: failed without a check message"; exit 1; \
 	  else \
