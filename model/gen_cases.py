@@ -557,6 +557,88 @@ def make_carries():
     return cases
 
 
+def lane_length(record):
+    """Length in bits of the segment counter's longest lane, negative lanes taken as their
+    complement: the cubic's second differences negated, or twice the conic's offsets."""
+    curve = model.Curve(record)
+    if curve.conic:
+        lanes = [2 * c for offset in model.conic_offsets(curve) for c in offset]
+    else:
+        lanes = [-c for difference in model.second_differences(curve) for c in difference]
+    return max(c ^ (c >> 63) for c in lanes).bit_length()
+
+
+def dp_length(record):
+    """Length in bits of a conic's dp on its larger axis, in units of 2^-14, taken as the lanes."""
+    return max(c ^ (c >> 63) for c in model.conic_dp(model.Curve(record))).bit_length()
+
+
+def short_lane_cubic(cases, lane, late):
+    """Cubic whose first (or, when late, second) lane pair is the given vector and the other
+    zero, at a random place in the range."""
+    rng = cases.rng
+    dx, dy = -lane[0], -lane[1]
+    x0 = rng.randint(model.COORD_MIN // 2, model.COORD_MAX // 2)
+    y0 = rng.randint(model.COORD_MIN // 2, model.COORD_MAX // 2)
+    if late:
+        points = [(x0, y0), (x0, y0), (x0, y0), (x0 + dx, y0 + dy)]
+    else:
+        points = [(x0, y0), (x0, y0), (x0 + dx, y0 + dy), (x0 + 2 * dx, y0 + 2 * dy)]
+    return model.pack_record(cases.tag(), points)
+
+
+def make_scales():
+    """Curves at the ends of the segment counter's two scales. The lanes are scaled so that the
+    longest has 14 bits, up from shorter lengths, and dp to 12 bits, up from below 2^-3."""
+    cases = CaseFile("scales.txt", 1010)
+    rng = cases.rng
+
+    # every length of the longest lane from 1 to 16 bits, with vectors at the top of the
+    # length: a component of -2^L, whose scaled part fills the 15th bit, and both components
+    # at the largest magnitude, whose squares fill the sum
+    cases.comment("section short lanes")
+    cases.config(0x0001, 0x400, 3)
+    for length in range(1, 17):
+        top = 1 << length
+        vectors = ((-top, -top), (-top, 0), (0, -top), (top - 1, top - 1), (-top, top - 1))
+        for index, lane in enumerate(vectors):
+            record = short_lane_cubic(cases, lane, index % 2 == 1)
+            if lane_length(record) != length:
+                raise AssertionError(f"record {record:068x}: longest lane not {length} bits")
+            if cases.curve(record) < 2:
+                raise AssertionError(f"record {record:068x}: count 1, which the span does not decide")
+
+    # conics whose dp lies below 2^-3 units on both axes, where the counter scales dp up, and
+    # whose count the dp term decides: without it the count would be lower. P0 and P2 lie at
+    # the ends of the box and P1 inside it, so dp is 2 w times P1's offset, and a weight below
+    # 2^10 over that offset keeps it below 2^11 units of 2^-14
+    cases.comment("section small dp")
+    placed = 0
+    tolerances = {}
+    while placed < 24:
+        half = rng.randint(3, 1000)
+        middle = rng.choice((-1, 1)) * rng.randint(half // 2, half - 1)
+        w = rng.randint(1, 1023 // abs(middle))
+        points = [(-half, 0), (middle, 0), (half, 0)]
+        if rng.randint(0, 1):
+            points = [(y, x) for x, y in points]
+        shift = (rng.randint(-(1 << 22), 1 << 22), rng.randint(-(1 << 22), 1 << 22))
+        points = [(x + shift[0], y + shift[1]) for x, y in points]
+        record = model.pack_record(cases.tag(), points, w, True)
+        tol = rng.randint(half // 2, half)
+        if not 1 <= dp_length(record) < 12:
+            raise AssertionError(f"record {record:068x}: dp of {dp_length(record)} bits")
+        n = model.count(record, tol, 0x400)
+        if n < 1024 and n > model.count(record, tol, 0x400, dp_term=False):
+            tolerances.setdefault(tol, []).append(record)
+            placed += 1
+    for tol in sorted(tolerances):
+        cases.config(tol, 0x400, 3)
+        for record in tolerances[tol]:
+            cases.curve(record)
+    return cases
+
+
 MAKERS = {
     "workload": make_workload,
     "mixed": make_mixed,
@@ -567,6 +649,7 @@ MAKERS = {
     "rounding": make_rounding,
     "switch": make_switch,
     "carries": make_carries,
+    "scales": make_scales,
 }
 
 

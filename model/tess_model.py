@@ -348,8 +348,9 @@ def conic_dp(curve):
     return dpx, dpy
 
 
-def count_chain(curve, inverse_tol, span_bits=SPAN_BITS):
-    """The values of the count chain of a curve, by name, ending with y."""
+def count_chain(curve, inverse_tol, span_bits=SPAN_BITS, dp_term=True):
+    """The values of the count chain of a curve, by name, ending with y. With dp_term False a
+    conic's sum leaves out the dp term, which shows whether that term decides the count."""
     scale = Value(inverse_tol.m, inverse_tol.e)
     if curve.conic:
         spans = conic_offsets(curve)
@@ -366,21 +367,21 @@ def count_chain(curve, inverse_tol, span_bits=SPAN_BITS):
     product = Value(chain["span"].m * scale.m, chain["span"].e + scale.e)
     chain["c"] = sub1(product) if curve.conic else ceil_to(product.m, product.e)
     chain["dp"] = root(Value(dp_square.m, dp_square.e - 28))
-    dp_term = chain["dp"].fraction() * scale.fraction()
-    chain["sum"] = round_value(dp_term + chain["c"].fraction() * weight.fraction(), WIDE_BITS)
+    dp_part = chain["dp"].fraction() * scale.fraction() if dp_term else 0
+    chain["sum"] = round_value(dp_part + chain["c"].fraction() * weight.fraction(), WIDE_BITS)
     chain["reciprocal"] = reciprocal
     chain["z"] = mul(chain["sum"], reciprocal, WIDE_BITS)
     chain["y"] = root(chain["z"])
     return chain
 
 
-def count(record, tol, clamp):
+def count(record, tol, clamp, dp_term=True):
     """Segment count n for a TOLERANCE and a CLAMP register value."""
     limit = effective_clamp(clamp)
     curve = Curve(record)
     if tol == 0 or (curve.conic and curve.w == 0):
         return limit
-    y = count_chain(curve, itol(tol))["y"]
+    y = count_chain(curve, itol(tol), dp_term=dp_term)["y"]
     if y.fraction() > CLAMP_LIMIT:
         return limit
     return min(limit, max(1, ceilint(y)))

@@ -1136,6 +1136,7 @@ module tess_tb;
     play_file("extremes.txt");
     play_file("rounding.txt");
     play_file("carries.txt");
+    play_file("scales.txt");
   endtask
 
   // STATUS reads around a core reset: bit 2 seen while the reset lasts, and clear once the ring
