@@ -1,6 +1,14 @@
 #!/usr/bin/env python3
+"""Writes tests/cases/carries.txt (or the file in the folder given): curves in which one rounding
+of the segment counter's count chain carries into the exponent, the mantissa all ones rounding up
+to the next power of two. The places are the root inputs of the span square and of the dp square
+(16 bits, with the root input's exponent even and odd after the carry), c (12 bits), the sum and
+z (14 bits, z again with both exponents). Every curve's chain is recomputed from the reference
+model's steps and checked against the model's own chain, and the generator fails if a curve does
+not carry where it was placed or its count reaches the clamp."""
 import math
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -11,324 +19,199 @@ from gen_cases import CaseFile
 
 SEED = 909
 NAME = "carries.txt"
-
-# a product of two mantissas in this open interval rounds up to 2^16, one exponent up
-CARRY_LOW = (1 << 31) - (1 << 15)
-CARRY_HIGH = 1 << 31
-
-TWO_TO_16 = model.F(0x8000, 1)
+PER_PLACE = 4
 
 
-def carries(a, b):
-    return not a.is_zero() and not b.is_zero() and CARRY_LOW < a.m * b.m < CARRY_HIGH
+def carries(rounded, exact, bits):
+    """Whether rounding exact up to a bits-wide mantissa gave a power of two above it."""
+    return not rounded.is_zero() and rounded.m == 1 << (bits - 1) and rounded.fraction() > exact
 
 
-# the count's steps as the segment counter forms them, with the products whose rounding carries
-def cubic_steps(curve, inverse_tol):
-    d1, d2 = model.second_differences(curve)
-    length = model.f_max(model.squared_length(*d1), model.squared_length(*d2))
-    square = model.mul(inverse_tol, inverse_tol)
-    product = model.mul(length, square)
-    z = model.mul(product, model.NINE_SIXTEENTHS)
-    sites = set()
-    if carries(length, square):
-        sites.add("cubic product")
-    if carries(product, model.NINE_SIXTEENTHS):
-        sites.add("nine sixteenths")
-    return model.sqrt(model.sqrt(z)), sites
+def root_parity(value):
+    """'even' when the root input after the carry is 2^15 at an even exponent, else 'odd'."""
+    mantissa, _ = model.root_input(value)
+    return "even" if mantissa == 1 << 15 else "odd"
 
 
-def conic_steps(curve, inverse_tol):
-    dpn = model.sqrt(model.squared_length(*model.conic_dp(curve))).scaled(-14)
-    radius2 = model.ZERO
-    for dx, dy in model.conic_offsets(curve):
-        radius2 = model.f_max(radius2, model.squared_length(dx, dy))
-    r = model.sqrt(radius2)
-    a = model.mul(dpn, inverse_tol)
-    weight_term = model.f_of(abs(2 * model.WEIGHT_ONE - 2 * curve.w), 14)
-    u = model.mul(r, inverse_tol)
-    v = model.sub1(u)
-    b = model.mul(v, weight_term)
-    denominator = model.f_of(min(curve.w, model.WEIGHT_ONE), 12)
-    z = model.div(model.add(a, b), denominator)
-    sites = set()
-    if carries(dpn, inverse_tol):
-        sites.add("a")
-    if carries(r, inverse_tol):
-        sites.add("u")
-    if carries(v, weight_term):
-        sites.add("b")
-    if u == TWO_TO_16:
-        sites.add("u at 2^16")
-    return model.sqrt(z), sites
-
-
-def sites_of(record, tol):
+def places(record, tol):
+    """The places of record's count chain under tol whose rounding carries, by name."""
     curve = model.Curve(record)
     inverse_tol = model.itol(tol)
+    chain = model.count_chain(curve, inverse_tol)
+    found = set()
+
+    span_square = chain["span_square"]
+    span_input = model.ceil_to(span_square.m, span_square.e, model.ROOT_BITS)
+    if carries(span_input, span_square.fraction(), model.ROOT_BITS):
+        found.add("span root " + root_parity(span_square))
+
+    exact_c = Fraction(chain["span"].m * inverse_tol.m) * Fraction(2) ** (chain["span"].e + inverse_tol.e)
     if curve.conic:
-        y, sites = conic_steps(curve, inverse_tol)
-        if y != model.conic_y(curve, inverse_tol):
-            raise AssertionError("conic steps differ from the model")
+        exact_c = max(Fraction(0), exact_c - 1)
+    c = model.round_value(exact_c)
+    if c != chain["c"]:
+        raise AssertionError(f"record {record:068x}: c differs from the model's chain")
+    if carries(c, exact_c, model.CHAIN_BITS):
+        found.add("c")
+
+    if curve.conic:
+        dp_square = model.block_square([model.conic_dp(curve)], model.DP_BITS)
+        dp_square = model.Value(dp_square.m, dp_square.e - 28)
+        dp_input = model.ceil_to(dp_square.m, dp_square.e, model.ROOT_BITS)
+        if carries(dp_input, dp_square.fraction(), model.ROOT_BITS):
+            found.add("dp root " + root_parity(dp_square))
+        weight = Fraction(abs(model.WEIGHT_ONE - curve.w), 1 << 13)
     else:
-        y, sites = cubic_steps(curve, inverse_tol)
-        if y != model.cubic_y(curve, inverse_tol):
-            raise AssertionError("cubic steps differ from the model")
-    return sites
+        weight = Fraction(3, 4)
+
+    exact_sum = chain["dp"].fraction() * inverse_tol.fraction() + c.fraction() * weight
+    total = model.round_value(exact_sum, model.WIDE_BITS)
+    if total != chain["sum"]:
+        raise AssertionError(f"record {record:068x}: the sum differs from the model's chain")
+    if carries(total, exact_sum, model.WIDE_BITS):
+        found.add("sum")
+
+    reciprocal = chain["reciprocal"]
+    exact_z = total.fraction() * reciprocal.fraction()
+    z = model.mul(total, reciprocal, model.WIDE_BITS)
+    if z != chain["z"]:
+        raise AssertionError(f"record {record:068x}: z differs from the model's chain")
+    if carries(z, exact_z, model.WIDE_BITS):
+        found.add("z " + root_parity(z))
+    return found
 
 
 def legal(points):
     return all(model.COORD_MIN <= c <= model.COORD_MAX for point in points for c in point)
 
 
-def mantissa_partner(m):
-    """Integers k with m k in the carry interval."""
-    low = CARRY_LOW // m + 1
-    high = (CARRY_HIGH - 1) // m
-    return list(range(low, high + 1))
+def placed(rng, points, room=1 << 21):
+    """The points moved as a whole to a random place, or None if they leave the range."""
+    shift = (rng.randint(-room, room), rng.randint(-room, room))
+    moved = [(x + shift[0], y + shift[1]) for x, y in points]
+    return moved if legal(moved) else None
 
 
-def lengths_with_mantissa(target, largest=(1 << 23) - 1):
-    """Second differences (dx, dy) whose s(D) has the mantissa target. Squares of 16-bit
-    mantissas are too sparse to give every target, so a short dy fills the gap."""
-    found = []
-    for m in range(0x8000, 0x10000):
-        square = model.mul(model.F(m, 0), model.F(m, 0))
-        if not 0 <= target - square.m <= 24:
-            continue
-        for shift in range(0, 8):
-            dx = m << shift
-            if dx > largest:
-                continue
-            base = model.squared_length(dx, 0)
-            center = math.isqrt((target - base.m) << base.e)
-            for dy in range(max(0, center - 3), center + 4):
-                if model.squared_length(dx, dy).m == target:
-                    found.append((dx, dy))
-    return found
-
-
-def radius_with_mantissa(target, largest=1 << 22):
-    """Half spans d whose conic radius sqrt(F(d)^2) has the mantissa target."""
-    found = []
-    for shift in range(0, 8):
-        center = target << shift
-        for d in range(center - (1 << shift) - 2, center + 3):
-            if 0 < d <= largest and model.sqrt(model.squared_length(d, 0)).m == target:
-                found.append(d)
-    return found
-
-
-def add_curve(cases, record, wanted):
-    sites = sites_of(record, cases.tol)
-    if wanted not in sites:
-        raise AssertionError(f"record {record:068x} misses {wanted}")
+def add_curve(cases, record, place):
+    found = places(record, cases.tol)
+    if place not in found:
+        raise AssertionError(f"record {record:068x} does not carry at {place}")
     n = cases.curve(record)
     if n >= model.effective_clamp(cases.clamp):
         raise AssertionError(f"record {record:068x} reaches the clamp")
     return n
 
 
-def placed_all(tol, placed, wanted):
-    if placed < wanted:
-        raise RuntimeError(f"tolerance {tol:#x}: {placed} of {wanted} curves placed")
+def sums_of_squares(low, high, smallest_large):
+    """Pairs (a, b) with a >= b >= 0, a >= smallest_large and low < a^2 + b^2 < high."""
+    found = []
+    a = smallest_large
+    while a * a < high:
+        rest_low = max(0, low - a * a)
+        b = math.isqrt(rest_low)
+        while b <= a and a * a + b * b < high:
+            if a * a + b * b > low:
+                found.append((a, b))
+            b += 1
+        a += 1
+    return found
 
 
-def weight_for_count(rng, spread, tol, target):
-    """A weight above 1 whose b term alone gives about target^2."""
-    q = round(target * target * 4 * tol * model.WEIGHT_ONE / (2 * spread))
-    q = max(1, min(q + rng.randint(-3, 3), 0xBFFF))
-    return model.WEIGHT_ONE + q
-
-
-def below_clamp(lengths, tol):
-    """Lengths whose cubic count stays near or below 1,000."""
-    return [(dx, dy) for dx, dy in lengths if 3 * max(dx, dy) < 4 * tol * 1000 * 1000]
-
-
-# cubics whose squared length times itol^2 carries, under tolerances that are not powers of two
-def cubic_product_section(cases, tolerances, per_tolerance):
+def root_carry_section(cases, tol, place, lengths, bits, points_of, record_of):
+    """PER_PLACE curves for each (length, parity) of lengths, each built by points_of from a
+    vector whose larger component has bits bits and whose squared length lies in the last
+    2^(length - 16) below 2^length, so that a 16-bit root input of it carries."""
     rng = cases.rng
-    for tol in tolerances:
-        square = model.mul(model.itol(tol), model.itol(tol))
-        lengths = []
-        for target in mantissa_partner(square.m):
-            lengths += below_clamp(lengths_with_mantissa(target), tol)
-        if not lengths:
-            raise RuntimeError(f"tolerance {tol:#x}: no cubic product carries")
-        cases.config(tol, 0x400, 3)
-        for _ in range(per_tolerance):
-            add_curve(cases, cubic_along(cases, rng, rng.choice(lengths)), "cubic product")
-
-
-def cubic_along(cases, rng, step):
-    """A cubic with D1 = step and D2 = -step (P1 = P0, P3 = P2), placed at random in the range,
-    with the axes and signs of the step chosen at random."""
-    dx, dy = step
-    if rng.randint(0, 1):
-        dx, dy = dy, dx
-    dx *= rng.choice((-1, 1))
-    dy *= rng.choice((-1, 1))
-    x0 = rng.randint(max(model.COORD_MIN, model.COORD_MIN - dx),
-                     min(model.COORD_MAX, model.COORD_MAX - dx))
-    y0 = rng.randint(max(model.COORD_MIN, model.COORD_MIN - dy),
-                     min(model.COORD_MAX, model.COORD_MAX - dy))
-    points = [(x0, y0), (x0, y0), (x0 + dx, y0 + dy), (x0 + dx, y0 + dy)]
-    return model.pack_record(cases.tag(), points)
-
-
-# the cubic z = mul(product, 9/16) carries when the product's mantissa is 58254
-def nine_sixteenths_section(cases, tolerances, per_tolerance):
-    rng = cases.rng
-    for tol in tolerances:
-        square = model.mul(model.itol(tol), model.itol(tol))
-        lengths = []
-        for product in mantissa_partner(model.NINE_SIXTEENTHS.m):
-            for target in mantissa_partner_exact(product, square.m):
-                lengths += below_clamp(lengths_with_mantissa(target), tol)
-        if not lengths:
-            raise RuntimeError(f"tolerance {tol:#x}: no nine sixteenths carries")
-        cases.config(tol, 0x400, 3)
-        for _ in range(per_tolerance):
-            add_curve(cases, cubic_along(cases, rng, rng.choice(lengths)), "nine sixteenths")
-
-
-def mantissa_partner_exact(product, m):
-    """Mantissas k for which mul(k, m) has the mantissa product."""
-    return [k for k in range(0x8000, 0x10000)
-            if model.mul(model.F(k, 0), model.F(m, 0)).m == product]
-
-
-def conic_span(cases, d, middle, w, axis):
-    """A conic from -d to d about the origin along one axis, with P1 at middle."""
-    points = [(-d, 0), middle, (d, 0)]
-    if axis == 1:
-        points = [(y, x) for x, y in points]
-    return model.pack_record(cases.tag(), points, w, True)
-
-
-def radius_and_v(record, tol):
-    curve = model.Curve(record)
-    radius2 = model.ZERO
-    for dx, dy in model.conic_offsets(curve):
-        radius2 = model.f_max(radius2, model.squared_length(dx, dy))
-    return model.sub1(model.mul(model.sqrt(radius2), model.itol(tol)))
-
-
-# conics whose radius times itol carries; P1 sits near the centre, so R rests on the ends
-def radius_section(cases, tolerances, per_tolerance):
-    rng = cases.rng
-    for tol in tolerances:
-        itol = model.itol(tol)
-        spans = []
-        for target in mantissa_partner(itol.m):
-            spans += radius_with_mantissa(target)
-        if not spans:
-            raise RuntimeError(f"tolerance {tol:#x}: no radius carries")
-        cases.config(tol, 0x400, 3)
-        placed = 0
-        for _ in range(400 * per_tolerance):
-            if placed == per_tolerance:
-                break
-            d = rng.choice(spans)
-            w = weight_for_count(rng, d, tol, rng.randint(4, 300))
-            middle = (rng.randint(-64, 64), rng.randint(-64, 64))
-            record = conic_span(cases, d, middle, w, rng.randint(0, 1))
-            if "u" in sites_of(record, tol):
-                add_curve(cases, record, "u")
-                placed += 1
-        placed_all(tol, placed, per_tolerance)
-
-
-# conics of weight 1 whose |dp| times itol carries; dp is P0 + P2 - 2 P1 along one axis
-def dp_section(cases, tolerances, per_tolerance):
-    rng = cases.rng
-    for tol in tolerances:
-        itol = model.itol(tol)
-        offsets = []
-        for target in mantissa_partner(itol.m):
-            offsets += radius_with_mantissa(target, 1 << 23)
-        offsets = [g for g in offsets if g < 4 * tol * 1000 * 1000]
-        if not offsets:
-            raise RuntimeError(f"tolerance {tol:#x}: no dp carries")
-        cases.config(tol, 0x400, 3)
-        placed = 0
-        for _ in range(400 * per_tolerance):
-            if placed == per_tolerance:
-                break
-            g = rng.choice(offsets)
-            end = rng.randrange(g % 2, g + 1, 2)
-            points = [(0, 0), ((end - g) // 2, rng.randint(-8, 8)), (end, 0)]
-            shift = (rng.randint(-(1 << 21), 1 << 21), rng.randint(-(1 << 21), 1 << 21))
-            points = [(x + shift[0], y + shift[1]) for x, y in points]
+    cases.config(tol, 0x400, 3)
+    for length, parity in lengths:
+        spare = length - model.ROOT_BITS
+        pairs = sums_of_squares((1 << length) - (1 << spare), 1 << length, 1 << (bits - 1))
+        pairs = [(a, b) for a, b in pairs if a < 1 << bits]
+        if not pairs:
+            raise RuntimeError(f"no squared length just below 2^{length}")
+        for index in range(PER_PLACE):
+            a, b = rng.choice(pairs)
             if rng.randint(0, 1):
-                points = [(y, x) for x, y in points]
-            record = model.pack_record(cases.tag(), points, model.WEIGHT_ONE, True)
-            if legal(points) and "a" in sites_of(record, tol):
-                add_curve(cases, record, "a")
-                placed += 1
-        placed_all(tol, placed, per_tolerance)
+                a, b = b, a
+            vector = (a * rng.choice((-1, 1)), b * rng.choice((-1, 1)))
+            moved = None
+            while moved is None:
+                moved = placed(rng, points_of(vector, index))
+            add_curve(cases, record_of(cases.tag(), moved), f"{place} {parity}")
 
 
-# conics whose v = sub1(u) times the weight term carries; a weight from 1.5 on gives the weight
-# term any mantissa from 0x8000 to 0xBFFF
-def weight_section(cases, tolerances, per_tolerance):
+def span_section(cases, tol):
+    """Cubics whose longest second difference has 14 bits, so that its parts are the lanes
+    themselves, and whose squared length lies just below 2^27 or 2^28: its 16-bit root input
+    carries, to an even or an odd exponent. The difference is D1 or D2 in turn."""
+    def points_of(d, index):
+        if index % 2:
+            return [(0, 0), (0, 0), (0, 0), d]
+        return [(0, 0), (0, 0), d, (2 * d[0], 2 * d[1])]
+
+    root_carry_section(cases, tol, "span root", ((27, "even"), (28, "odd")), 14, points_of,
+                       model.pack_record)
+
+
+def dp_section(cases, tol):
+    """Conics of weight 1 whose dp is 2^14 times the second difference g, with g of 12 bits
+    on its larger axis, so that dp's parts are g itself, and g's squared length just below
+    2^23 or 2^24: the 16-bit root input of dp carries, to an even or an odd exponent."""
+    root_carry_section(cases, tol, "dp root", ((23, "even"), (24, "odd")), 12,
+                       lambda g, index: [(0, 0), (0, 0), g],
+                       lambda tag, points: model.pack_record(tag, points, model.WEIGHT_ONE, True))
+
+
+def random_conic(rng, tol):
+    """A conic of some tens of tolerances across, with a weight from 1/16 to 3."""
+    size = rng.randint(4 * tol, 200 * tol)
+    points = [(rng.randint(-size, size), rng.randint(-size, size)) for _ in range(3)]
+    return points, rng.randint(0x0400, 0xC000)
+
+
+def random_cubic(rng, tol):
+    size = rng.randint(4 * tol, 4000 * tol)
+    return [(rng.randint(-size, size), rng.randint(-size, size)) for _ in range(4)]
+
+
+def search_section(cases, tol, place, conic, attempts=400000):
+    """Random curves of the kind until PER_PLACE of them carry at place."""
     rng = cases.rng
-    for tol in tolerances:
-        cases.config(tol, 0x400, 3)
-        placed = 0
-        for _ in range(400 * per_tolerance):
-            if placed == per_tolerance:
-                break
-            d = rng.randint(tol * 8, min(tol * 4000, 1 << 22))
-            middle = (rng.randint(-4, 4), rng.randint(-4, 4))
-            axis = rng.randint(0, 1)
-            v = radius_and_v(conic_span(cases, d, middle, model.WEIGHT_ONE, axis), tol)
-            if v.is_zero():
-                continue
-            partners = [q for q in mantissa_partner(v.m) if 0x8000 <= q <= 0xBFFF]
-            if not partners:
-                continue
-            record = conic_span(cases, d, middle, model.WEIGHT_ONE + partners[0], axis)
-            if "b" in sites_of(record, tol) and model.count(record, tol, 0x400) < 0x400:
-                add_curve(cases, record, "b")
-                placed += 1
-        placed_all(tol, placed, per_tolerance)
-
-
-# u = r itol exactly 2^16, the one exact case of sub1 above 2: R = 2^16 tol for a power-of-two
-# tolerance, or a radius just below it that rounds up to it
-def exact_decrement_section(cases, per_tolerance):
-    rng = cases.rng
-    for shift in range(0, 7):
-        tol = 1 << shift
-        cases.config(tol, 0x400, 3)
-        radius = 1 << (16 + shift)
-        spans = [radius, radius - 1, radius - 2] if 16 + shift >= 18 else [radius]
-        for index in range(per_tolerance):
-            if index % 2:
-                w = rng.randint(0x3000, 0x3FFF)
-            else:
-                w = model.WEIGHT_ONE + rng.randint(1, 0x3FFF)
-            record = conic_span(cases, spans[index % len(spans)], (0, 0), w, rng.randint(0, 1))
-            add_curve(cases, record, "u at 2^16")
+    cases.config(tol, 0x400, 3)
+    found = 0
+    for _ in range(attempts):
+        if conic:
+            points, w = random_conic(rng, tol)
+        else:
+            points, w = random_cubic(rng, tol), 0
+        moved = placed(rng, points)
+        if moved is None:
+            continue
+        record = model.pack_record(cases.tag(), moved, w, conic)
+        if place in places(record, tol) and model.count(record, tol, 0x400) < 0x400:
+            add_curve(cases, record, place)
+            found += 1
+            if found == PER_PLACE:
+                return
+    raise RuntimeError(f"tolerance {tol:#x}: {found} of {PER_PLACE} curves carry at {place}")
 
 
 def make_carries():
     cases = CaseFile(NAME, SEED)
     cases.lines[0] = f"# generated by tb/gen_carries.py, seed {SEED}"
-    cases.comment("section cubic product carries")
-    cubic_product_section(cases, (0x0007, 0x000B, 0x0025, 0x03E8, 0x1F01), 4)
-    cases.comment("section nine sixteenths carries")
-    nine_sixteenths_section(cases, (0x0040, 0x0100), 4)
-    cases.comment("section radius product carries")
-    radius_section(cases, (0x0003, 0x0007, 0x002A, 0x0030, 0x03E8), 4)
-    cases.comment("section dp product carries")
-    dp_section(cases, (0x0003, 0x0007, 0x002A, 0x0030, 0x03E8), 4)
-    cases.comment("section weight product carries")
-    weight_section(cases, (0x0001, 0x0003, 0x0040), 4)
-    cases.comment("section decrement of exactly 2^16")
-    exact_decrement_section(cases, 4)
+    cases.comment("section span root input carries")
+    span_section(cases, 0x0001)
+    cases.comment("section dp root input carries")
+    dp_section(cases, 0x0003)
+    cases.comment("section c carries, cubics")
+    search_section(cases, 0x0007, "c", False)
+    cases.comment("section c carries, conics")
+    search_section(cases, 0x0025, "c", True)
+    cases.comment("section sum carries")
+    search_section(cases, 0x0040, "sum", True)
+    cases.comment("section z carries")
+    search_section(cases, 0x0003, "z even", True)
+    search_section(cases, 0x0003, "z odd", True)
     return cases
 
 
