@@ -83,6 +83,12 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``eq-2``            bb4d074 2      equivalence      n/a        n/a      n/a   n/a      n/a synthesized and final netlists equal to the RTL                      Sign-off runs
 ``ci-4``            8ae051a 2      make ci, to GDS  n/a        n/a      n/a   0        0   failed: SLVT share, equivalence reference, a listed miss that passed Sign-off runs
 ``ci-5``            534b2ac 2      make ci, to GDS  n/a        n/a      n/a   0        0   CI passes in 41.7 minutes                                            Sign-off runs
+``mut-6``           d1e0d6f 2      mutants          n/a        n/a      n/a   n/a      n/a 27 of 30, 17 of 20 caught                                            Mutants
+``cov-3``           d1e0d6f 2      coverage         n/a        n/a      n/a   n/a      n/a 100% lines, 99.8% branches (424 of 425)                              Coverage
+``mut-7``           d296472 2      mutants          n/a        n/a      n/a   n/a      n/a 29 of 30, 17 of 20 caught                                            Mutants
+``cov-4``           07646fa 2      coverage         n/a        n/a      n/a   n/a      n/a 100% lines, 100% branches                                            Coverage
+``mut-8``           07646fa 2      mutants          n/a        n/a      n/a   n/a      n/a 29 of 30, 17 of 20 caught                                            Mutants
+``formal-1``        6b682c5 2      lane proof       n/a        n/a      n/a   n/a      n/a 19 of 19 parts proved                                                Mutants
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).

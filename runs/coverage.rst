@@ -78,3 +78,28 @@ After the review of the first full pass
 ---------------------------------------
 
 Run ``mut-5`` (commit a649714, with the quarter-scale branch of the sum removed and the new output-hold, configuration-switch and clock-gate checks) reached 99.53% of lines (1,262 of 1,268) and 97.99% of branches (342 of 349). The lines and branches left unreached are those that the testbench document lists, at moved line numbers in ``tess_lane.sv``; the quarter branch is no longer among them. Runs ``signoff-7`` and ``signoff-8`` gave the same figures.
+
+Release 2 at two lanes
+----------------------
+
+Run ``cov-3`` ran ``signoff run signoff/tess.toml --only coverage -j 4`` on commit d1e0d6f (the frozen RTL of release 2 at its default of two lanes, with the case files of that commit), in 54 seconds on 4 cores::
+
+    lines     100 % (at least 90), 1213 of 1213 covered
+    branches  99.765 % (at least 90), 424 of 425 covered; not rtl/tess_segment_counter.sv:59 (cond_then)
+    note: 14 points in constant functions, or in code that constants switch off, are not counted
+
+The branch left is the first arm of ``odd ? 17'h08000 : 17'h10000`` in the counter's ``root_input``: a root input whose 16-bit rounding carries, at an odd exponent. It is reachable, for the span square and the dp square (testbench document, section Unreachable code), but no case file held such a curve: the carry needs a squared length within 2^11 of 2^27 (or within 2^7 of 2^23 for dp), which curves of random shape almost never give, and release 1.0's ``carries.txt`` aimed at the products of the count chain before release 2 replaced it.
+
+Fix. ``tb/gen_carries.py`` was rewritten for the present chain: ``carries.txt`` now holds 36 curves, four at each rounding that can carry (the root inputs of the span and dp squares at even and odd exponents, c, the sum, and z at even and odd exponents). Run ``cov-4`` ran the same command on the case files of commit 07646fa (the RTL unchanged), with ``-j 3`` in 70 seconds::
+
+    lines     100 % (at least 90), 1213 of 1213 covered
+    branches  100 % (at least 90), 425 of 425 covered
+
+=========== ======= ================== ===================
+run         commit  lines              branches
+=========== ======= ================== ===================
+``cov-3``   d1e0d6f 1,213 of 1,213     424 of 425
+``cov-4``   07646fa 1,213 of 1,213     425 of 425
+=========== ======= ================== ===================
+
+Nothing is excluded. The lines that no run reached and that the check does not count, each switched off by a constant at two lanes, are listed with their reasons in the testbench document (section Unreachable code); they were read from ``cov-4``'s own coverage data with the simulator's coverage tool. Coverage was run at the default of two lanes only; the bench-lanes runs at one, three and four lanes are not measured for coverage.

@@ -84,3 +84,71 @@ Each new check was seen to fail on a bad input, each in a scratch copy and undon
 * Clock gates: besides 91 and 93 above, a lane gate enable without the force fails every run at 1.38 ns with ``Assertion failed in tess_tb.dut.g_lane[0].u_lane.gate_running``, because the gates are forced while the core is in reset.
 
 Not checked: no run resets the core while a beat is held by ``vout_ready`` low, and the switch rule is not checked where records wait in the curve buffer for queue credits. Gate-level simulation runs the netlists, which hold no assertions, so the clock gate checks run on the RTL alone.
+
+Release 2 at two lanes
+----------------------
+
+Run ``mut-6`` ran ``signoff run signoff/tess.toml --only mutants -j 4`` on commit d1e0d6f (the frozen RTL of release 2, LANES = 2, the same RTL function as ``signoff-11`` at 21e4cc9, and the case files of that commit). It took 352 seconds on 4 cores (353 s wall)::
+
+    PASS  mutants      2 of 2 items passed, 352 s
+    all      90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    survivor 0 (all): rtl/tess_segment_counter.sv:425: u_segment_counter.s4_dp_shift_n[5] stuck at 1 (Yosys's $dff, pin Q, bit 5 of 7)
+    survivor 18 (all): rtl/tess.sv:104: '~cfg_gate_enable' inverted, in the logic of g_lane[0].u_lane.gate_force
+    survivor 25 (all): rtl/tess_segment_counter.sv:263: bit 0 of the value after 'lanes_length = 5'(i + 1);' stuck at 0 in 'lanes_length = 5'(i + 1);', in the logic of u_segment_counter.lanes_length (Yosys's $mux, pin A, bit 0 of 3)
+    survivor 90 (control): rtl/tess_segment_counter.sv:31: 'in_valid | (|valid)' stuck at 1, in the logic of u_segment_counter.u_clock_gate.enable
+    survivor 94 (control): rtl/tess_config.sv:180: u_config.cfg_gate_enable inverted
+    survivor 107 (control): rtl/tess_vertex_buffer.sv:26: 'write_valid | (|bank_write)' stuck at 1 in 'write_valid | (|bank_write) | gate_force', in the logic of g_lane[1].u_vertex_buffer.u_write_gate.enable
+
+The check's bench is the locked testbench, which at this commit takes the design for one lane in its count figures but compares every vertex at two lanes.
+
+The segment counter's two survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* 25, the longest lane's length. The length is the position of the highest one of the OR of the six lanes (negative lanes complemented), found by a chain of selects, one a bit; the mutant clears bit 0 of the value that the select of bit 3 passes on when bit 3 is clear. It changes the length only when the longest lane has 1 or 3 bits, and then takes it one short, so the lanes are scaled up one bit further. The scaled value is exact as long as it fits: a part of 2^L (a lane of -2^L) becomes 2^15 and wraps to 0 in the 15-bit part, and two parts near 2^L give squares whose sum passes 2^30 and wraps in the 30-bit sum. A cubic whose second difference is (8, 0) under tolerance 1, count 3, then gets a span of 0 and count 1. No case file held a curve of lanes that short: curves of chosen count are found by scaling a shape up, and tolerance 1 was only given to full-range curves.
+* 0, bit 5 of the complement of dp's scale. The scale is dp's length less 12, from -12 to 30; bit 5 of its 7 bits is set for -12 to -1 only, so the mutant takes every negative scale 32 lower. The parts of dp are formed in stage 4 from the unmutated scale, so only dp's exponent is wrong, 64 too low in the square and 32 too low in a = dp itol. A negative scale means dp below 2^-3 units on both axes, which for a conic needs its P1 inside the box and a weight below 2^10 over P1's offset. The term a then vanishes beside b, which changes the count only where a decides it. No case file held such a conic.
+
+The testbench gets ``scales.txt`` (commit d296472; testbench document, section Scale cases), played by ``extremes``: cubics under tolerance 1 whose longest lane has each length from 1 to 16 bits with vectors at the top of the length, and 24 conics whose dp lies below 2^-3 and decides the count. Before the run, each survivor was turned on in the mutant check's own build of the bench with the new file in a scratch case folder: the first curve of each section failed (``curve 0 (tag 0001, count 3) vertex 1 in slot 1: got 00010007d00003f8, expected 00010007d00003ea`` for 25, ``curve 0 (tag 0001, count 8) vertex 3 in slot 1: got 0001c3ba3cf0f11f, expected 0001c3ba3cf0f11e`` for 0), and both passed without a mutant.
+
+Run ``mut-7`` ran the same command on commit d296472, in 352 seconds on 4 cores::
+
+    all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Mutants 0 and 25 are caught by ``extremes``. The draw is the same: the case files are not part of it.
+
+Run ``mut-8`` ran it again on commit 07646fa, whose ``carries.txt`` was written anew for release 2's count chain (run record Coverage), in 348 seconds on 4 cores, with the same result: 29 of 30 and 17 of 20 caught, 0 and 25 by ``extremes``, and the four survivors below.
+
+========= ======= ========== ========== =====================
+run       commit  all        control    survivors
+========= ======= ========== ========== =====================
+``mut-6`` d1e0d6f 27 of 30   17 of 20   0, 18, 25, 90, 94, 107
+``mut-7`` d296472 29 of 30   17 of 20   18, 90, 94, 107
+``mut-8`` 07646fa 29 of 30   17 of 20   18, 90, 94, 107
+========= ======= ========== ========== =====================
+
+The lane's gate force
+~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 18 takes the inversion out of ``gate_force = rst | ~cfg_gate_enable`` for lane 0 alone, so lane 0's gate is forced open while gating is enabled and gated while it is disabled, and still forced in reset. It changes only when lane 0's clock runs, and a lane's outputs do not depend on that:
+
+* The gate's enable is ``in_valid | (|valid) | gate_force``, latched while ``core_clk`` is low, so whatever the force, the lane's clock runs on every edge at which a slot enters or any stage holds one. The force adds edges only while the lane is idle.
+* On such an edge the valid pipeline shifts in a zero, which leaves it at zero, and in reset it is cleared either way, so the two valid pipelines are equal in every cycle.
+* Every other register but the forward-difference registers loads on every edge from the stage before it, so the value that a stage holds while its valid bit is high was loaded on the edge that moved the slot there, from the stage before, which held the same slot. The forward-difference registers step only with a slot in stage 1 (``valid[1]``), so the edges that the force adds leave them alone.
+* Hence ``out_valid`` (the last valid bit) is the same in every cycle, and ``out_vertex`` is the same whenever ``out_valid`` is high. ``out_vertex`` differs only while ``out_valid`` is low.
+* The lane's vertex buffer loads ``write_data`` from ``out_vertex`` on every edge of its own gated clock, and writes it into a bank only on the next edge, under ``bank_write``, which it registers from ``write_valid`` (the lane's ``out_valid``) on the same edge as ``write_data``. A ``write_data`` loaded while ``out_valid`` was low is never written, so the banks, their reads and every port are unchanged.
+
+The lane part of this argument was checked formally (``tests/formal``, README there): two lanes on the same inputs, each with its own gate force free in every cycle, from zero, with the clock gate's latch modelled. Run ``formal-1`` (``make -C tests/formal``, ``JOBS=2``, at commit 6b682c5, whose lane is the frozen RTL's) proved 19 of 19 parts in 2.3 minutes: the valid pipelines and the forward-difference registers equal in every cycle, every stage equal wherever its valid bit is high, and ``out_valid`` equal with ``out_vertex`` equal whenever ``out_valid`` is high. The constant term of stage 1 follows from a proved part and a step read from the RTL, because the solver did not decide it directly in 8 minutes (README there). Both of the proof's faults were caught with counterexamples (``make faults``): a gate enable without the valid pipeline fails the valid part, and forward-difference registers that step on every gated edge fail theirs. The vertex buffer's part of the argument, the last point above, was read from the RTL and not proved.
+
+So 18 changes no port value in any cycle, the check's own proof did not settle it within its time, and no test that the check runs can catch it. It stands as a survivor with this proof; both bars are met without it.
+
+The three clock-gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Their reasons were read again against the release 2 RTL and stand, at the new numbers and lines:
+
+* 90 (``tess_segment_counter.sv`` line 31, the enable's ``in_valid | (|valid)`` stuck at 1, formerly 91 at line 29): the reason given above for 91. The counter's valid pipeline (lines 36 to 42) shifts in zeros on the added edges, every data register of the counter, its delay lines and its root unit is a stage register loaded from the stage before, with no register that keeps a value from slot to slot, and the coefficient unit takes the count into its delay line only on its own gated edges and uses it only for the slot that ``count_valid`` started (``tess_coefficient_unit.sv`` lines 28, 37 and 60).
+* 94 (``tess_config.sv`` line 180, ``cfg_gate_enable`` inverted, formerly 93): the reason given above for 93, applied to each gate. At release 2 the gates are the segment counter's, the coefficient unit's, each lane's (as for 18 above) and each vertex buffer's write side (as for 107 below), all with enables of the form valid input, or any stage valid, or force. ``gate_force`` is ``rst | ~cfg_gate_enable`` (``tess.sv`` line 104), so the gates stay forced in reset with or without the mutant.
+* 107 (``tess_vertex_buffer.sv`` line 26, ``write_valid | (|bank_write)`` stuck at 1, new at release 2): the write side's clock runs on every edge. On an added edge ``write_valid`` and ``bank_write`` are low, so ``written`` adds 0, ``bank_write`` loads 0 again, and ``write_address`` loads ``written[8:2]``, which it already holds: after the last write's two edges it was loaded with the count after that write, and the count has not moved. Only ``write_data`` loads another value, and a bank writes it only under ``bank_write``, which is low until the edge that loads ``write_data`` with the next vertex. The banks, and so every read and port, are unchanged.
+
+Each of the four was built by hand into a scratch copy of the RTL at commit 6b682c5 and run with the testbench, whose build runs the RTL's assertions (testbench document, section Clock gates). 90, 94 and 107 (built into both vertex buffers) failed all twelve runs, at the first idle cycle after the first set applies ENABLE bit 1 high: ``tess_segment_counter.sv:51: Assertion failed in tess_tb.dut.u_segment_counter.gate_stopped`` (46.9 ns), ``tess.sv:108: Assertion failed in tess_tb.dut.gate_setting`` (46.6 ns) and ``tess_vertex_buffer.sv:48: Assertion failed in tess_tb.dut.g_lane[0].u_vertex_buffer.gate_stopped`` (46.9 ns). 18, lane 0's force taken from ENABLE bit 1 without its inversion, passed all twelve: the lane's own assertions read the force it receives, which is forced whenever gating is on, and ``gate_setting`` reads the block's force, which the mutant leaves alone. No check of the testbench or the RTL ties the force that each unit receives to ENABLE bit 1; the testbench document lists this. The mutant check reads the RTL without its assertions in any case, so the four stand as survivors with the reasons above.
