@@ -88,6 +88,7 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``mut-7``           d296472 2      mutants          n/a        n/a      n/a   n/a      n/a 29 of 30, 17 of 20 caught                                            Mutants
 ``cov-4``           07646fa 2      coverage         n/a        n/a      n/a   n/a      n/a 100% lines, 100% branches                                            Coverage
 ``mut-8``           07646fa 2      mutants          n/a        n/a      n/a   n/a      n/a 29 of 30, 17 of 20 caught                                            Mutants
+``bench-12``        9063b50 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 at each count, scales.txt, new carries.txt                  Mutants
 ``formal-1``        6b682c5 2      lane proof       n/a        n/a      n/a   n/a      n/a 19 of 19 parts proved                                                Mutants
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 

@@ -127,6 +127,8 @@ run       commit  all        control    survivors
 ``mut-8`` 07646fa 29 of 30   17 of 20   18, 90, 94, 107
 ========= ======= ========== ========== =====================
 
+Run ``bench-12`` (``make bench-lanes`` at commit 9063b50) passed all twelve runs at one, two, three and four lanes with the two new case files, and ``signoff run signoff/tess.toml --only design,bench`` passed both checks at the same commit.
+
 The lane's gate force
 ~~~~~~~~~~~~~~~~~~~~~
 
