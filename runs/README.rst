@@ -105,6 +105,13 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``ci-par-1``        ce042a1 2      make ci, to GDS  +10.7      0        +8.8  n/a      0   43 jobs side by side pass, 23.3 minutes on 4 cores                   Sign-off runs
 ``signoff-13``      a23cf05 2      whole sign-off   +15.4      0        +8.6  0        0   --record: runs/signoff.csv written; 29 passed, record's row to go    Sign-off runs
 ``ci-6``            b28a68c 2      make ci, to GDS  +10.6      0        +8.7  0        0   .ci/run on a clean clone, 43 jobs side by side, 10.3 minutes         Sign-off runs
+``mut-6``           d1e0d6f 2      mutants          n/a        n/a      n/a   n/a      n/a 27 of 30, 17 of 20 caught                                            Mutants
+``cov-3``           d1e0d6f 2      coverage         n/a        n/a      n/a   n/a      n/a 100% lines, 99.8% branches (424 of 425)                              Coverage
+``mut-7``           d296472 2      mutants          n/a        n/a      n/a   n/a      n/a 29 of 30, 17 of 20 caught                                            Mutants
+``cov-4``           07646fa 2      coverage         n/a        n/a      n/a   n/a      n/a 100% lines, 100% branches                                            Coverage
+``mut-8``           07646fa 2      mutants          n/a        n/a      n/a   n/a      n/a 29 of 30, 17 of 20 caught                                            Mutants
+``bench-12``        9063b50 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12 at each count, scales.txt, new carries.txt                  Mutants
+``formal-1``        6b682c5 2      lane proof       n/a        n/a      n/a   n/a      n/a 19 of 19 parts proved                                                Mutants
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
