@@ -369,3 +369,14 @@ SLVT share                 30.92%        21.87%        21.87%
 failed                     record        rebuilt       record (row)
 ========================== ============= ============= =============
 
+Release 2.0
+-----------
+
+Run ``signoff-14`` was ``make release`` on a clean checkout of 051dd5c with an empty home folder, as a trial of the release path with the side-by-side jobs. It gave SIGNOFF PASS with ``--release`` in 26.0 minutes. The mutant tests, the redone ``carries.txt`` and the formal check of the lane's gate force came after it.
+
+Run ``signoff-15`` was ``make release`` on a clean checkout of 89667ed (tag ``release-2.0``) with an empty home folder, in 1,427 s::
+
+   SIGNOFF PASS tess: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every recorded figure equalled ``signoff-13``'s, the eight committed views equalled the rebuilt ones, and ``signoff/pending`` was empty. Coverage reached 1,204 of 1,204 lines and 423 of 423 branches, and the mutant check caught 29 of 30 and 17 of 20 (survivors 18, 90, 94 and 107, run record Mutants). Setup at SS is +15.4 ps in mode ``func`` and +7.35 ns in mode ``shift``, hold at FF +8.6 ps in both, IR drop 1.39% on VDD, power 368.2 mW at TT. ``make digests`` gave the same content digest for every stage from synthesis to GDS in its build as in the working build of route-12 at 684652d.
+
