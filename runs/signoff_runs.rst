@@ -331,6 +331,7 @@ run           what ran                                                     cores
 estimate      ``make ci`` side by side on 15 cores, from ``ci-time-1``'s   15    up to 15 9 to 16
               job times
 ``ci-6``      ``.ci/run`` on a clean clone of b28a68c, side by side        15    up to 15 10.3
+``ci-7``      ``.ci/run`` on a clean clone of a9fc049, side by side        15    up to 15 8.5
 ============= ============================================================ ===== ======== =======
 
 The estimate replays the runner's order on ``ci-time-1``'s times, with the layout at 3.7 to 6 minutes and the source checks at 5.3 to 10 minutes at ``-j 6``; it is not a run. The source checks after the layout are its longest chain. Run ``ci-6`` is ``.ci/run`` on a clean clone of b28a68c with an empty home folder, with one other job of four threads on the machine. All 43 jobs passed, the jobs in 10.3 minutes and ``.ci/run`` in 615 s. Its longest chain was the layout (4.2 minutes to the end of the ECO and the GDS) and then the sign-off's source checks (6.0 minutes), which passed with 27 of 30 and 17 of 20 mutants caught, the same survivors as ``signoff-13``. From the runner's summary::
@@ -380,3 +381,4 @@ Run ``signoff-15`` was ``make release`` on a clean checkout of 89667ed (tag ``re
 
 Every recorded figure equalled ``signoff-13``'s, the eight committed views equalled the rebuilt ones, and ``signoff/pending`` was empty. Coverage reached 1,204 of 1,204 lines and 423 of 423 branches, and the mutant check caught 29 of 30 and 17 of 20 (survivors 18, 90, 94 and 107, run record Mutants). Setup at SS is +15.4 ps in mode ``func`` and +7.35 ns in mode ``shift``, hold at FF +8.6 ps in both, IR drop 1.39% on VDD, power 368.2 mW at TT. ``make digests`` gave the same content digest for every stage from synthesis to GDS in its build as in the working build of route-12 at 684652d.
 
+Run ``ci-7`` was ``.ci/run`` on a clean clone of a9fc049 (release 2.0 and its records) with an empty home folder and no other work on the machine: 43 of 43 jobs passed, in 8.5 minutes of jobs and 512 s for ``.ci/run``.
