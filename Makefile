@@ -9,6 +9,8 @@ LOGS := $(FLOW_DIR)/logs/asap7/tess/base
 REPORTS := $(FLOW_DIR)/reports/asap7/tess/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS := fakeregfile_128x64
+# the open items: the locked list of the testbench, which sign-off reads as the only one
+PENDING := $(ROOT)/tb/pending
 
 include $(ROOT)/tools/tools.mk
 
@@ -370,19 +372,19 @@ routed-picture:
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(ROOT)/doc/images/tess_routed.png IMAGE_WIDTH=$(README_WIDTH) \
 		$(OPENROAD_PICTURE) $(ROOT)/flow/picture.tcl
 
-# negative setup slack after placement fails unless signoff/pending lists it
+# negative setup slack after placement fails unless tb/pending lists it
 slack-check:
-	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(REPORTS)/3_detailed_place.rpt $(ROOT)/signoff/pending
+	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(REPORTS)/3_detailed_place.rpt $(PENDING)
 
 slack-check-cases:
-	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(ROOT)/tests/cases/slack_negative.rpt $(ROOT)/signoff/pending; test $$? -eq 1
+	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(ROOT)/tests/cases/slack_negative.rpt $(PENDING); test $$? -eq 1
 
 # the routed design: setup, hold and constraints at both corners, then wiring, supply and router counts
 route-check:
-	$(PYTHON) $(ROOT)/scripts/check_slack.py route $(ROOT)/signoff/pending $(ROUTE_REPORTS)
+	$(PYTHON) $(ROOT)/scripts/check_slack.py route $(PENDING) $(ROUTE_REPORTS)
 
 route-check-cases:
-	$(PYTHON) $(ROOT)/scripts/check_slack.py route $(ROOT)/signoff/pending $(ROOT)/tests/cases/route_bad.rpt; test $$? -eq 1
+	$(PYTHON) $(ROOT)/scripts/check_slack.py route $(PENDING) $(ROOT)/tests/cases/route_bad.rpt; test $$? -eq 1
 
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/tb/lanes.mk

@@ -179,7 +179,7 @@ def main():
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--top")
     parser.add_argument("--max-slvt", type=float, default=28.0)
-    # the share over its limit is listed in signoff/pending: a share over it is reported, one within it fails
+    # the share over its limit is listed in tb/pending: a share over it is reported, one within it fails
     parser.add_argument("--slvt-open", action="store_true")
     parser.add_argument("--units", type=pathlib.Path)
     parser.add_argument("design", type=pathlib.Path)
@@ -233,13 +233,13 @@ def main():
         failed = True
         print("FAIL: no standard-cell instance")
     if share > args.max_slvt and args.slvt_open:
-        print(f"listed miss: SLVT share {share:.2f}% above {args.max_slvt:g}%, open in signoff/pending")
+        print(f"listed miss: SLVT share {share:.2f}% above {args.max_slvt:g}%, open in tb/pending")
     elif share > args.max_slvt:
         failed = True
         print(f"FAIL: SLVT share {share:.2f}% above {args.max_slvt:g}%")
     elif args.slvt_open:
         failed = True
-        print(f"FAIL: SLVT share {share:.2f}% is within {args.max_slvt:g}%, but signoff/pending lists it as open")
+        print(f"FAIL: SLVT share {share:.2f}% is within {args.max_slvt:g}%, but tb/pending lists it as open")
     print("cells check: " + ("FAIL" if failed else "PASS"))
     sys.exit(1 if failed else 0)
 

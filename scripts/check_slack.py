@@ -3,7 +3,7 @@ import sys
 
 # usage: check_slack.py place REPORT PENDING
 #        check_slack.py route PENDING REPORT...  (one report for each mode and corner)
-# A figure that misses its bound fails unless signoff/pending has a row for it, and a row whose figure
+# A figure that misses its bound fails unless tb/pending has a row for it, and a row whose figure
 # is met fails too. Exit 2 where a report or one of its figures cannot be read.
 
 
@@ -40,12 +40,12 @@ def judge(figures, keys):
     for key, label, value, met in figures:
         listed = key in keys
         if met and listed:
-            verdict = "FAIL (met, but listed in signoff/pending)"
+            verdict = "FAIL (met, but listed in tb/pending)"
             status = 1
         elif met:
             verdict = "pass"
         elif listed:
-            verdict = "open (listed in signoff/pending)"
+            verdict = "open (listed in tb/pending)"
         else:
             verdict = "FAIL"
             status = 1

@@ -34,7 +34,7 @@ CLOCK_SKEW_MAX ?= 30
 CLOCK_PORT_OFFSET_MAX ?= 30
 # the register files' advance at the fast corner, which their hold needs
 CLOCK_MACRO_ADVANCE_MIN ?= 29
-CLOCK_MACRO_ADVANCE_OPEN := $(if $(shell grep -s '^clock_register_file_advance ' $(ROOT)/signoff/pending),1,0)
+CLOCK_MACRO_ADVANCE_OPEN := $(if $(shell grep -s '^clock_register_file_advance ' $(PENDING)),1,0)
 
 clock_tree = LEF_FILES="$(LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB_FILES="$(4)" CORNER=$(1) \
 	SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -59,7 +59,7 @@ clock-check-cases:
 # cells of the final netlist and of the GDS
 cells_of = $(1) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(2)
 
-CELLS_SLVT_OPEN := $(if $(shell grep -s '^cells_slvt_share ' $(ROOT)/signoff/pending),--slvt-open)
+CELLS_SLVT_OPEN := $(if $(shell grep -s '^cells_slvt_share ' $(PENDING)),--slvt-open)
 
 gds-cells-check: cells
 	status=0; \

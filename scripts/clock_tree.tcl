@@ -1,6 +1,6 @@
 # usage: openroad -exit scripts/clock_tree.tcl, with LEF_FILES, DEF_FILE, LIB_FILES, CORNER, SDC_FILE, INSERTION_MAX,
 # SKEW_MAX and PORT_OFFSET_MAX (ps) in the environment. SPEF_FILE, BOUNDED_CLOCKS (core_clk), MACRO_ADVANCE_MIN (ps) and
-# MACRO_ADVANCE_OPEN (1 where signoff/pending lists the advance) are optional, and without a SPEF_FILE parasitics are estimated from placement with PLATFORM_DIR's setRC.tcl
+# MACRO_ADVANCE_OPEN (1 where tb/pending lists the advance) are optional, and without a SPEF_FILE parasitics are estimated from placement with PLATFORM_DIR's setRC.tcl
 
 proc refuse {message} {
     puts "error: $message"
@@ -342,7 +342,7 @@ foreach clock [get_clocks *] {
     if {$far > 10} {
         fail "[expr {$far - 10}] more port registers of $name beyond $::env(PORT_OFFSET_MAX) ps from the mean"
     }
-    # a miss that signoff/pending lists is reported as open, and a listed miss that is met fails
+    # a miss that tb/pending lists is reported as open, and a listed miss that is met fails
     if {$advance_min ne ""} {
         set late 0
         dict for {pin time} $macro_pins {
@@ -351,7 +351,7 @@ foreach clock [get_clocks *] {
                 set message [format "register-file pin %s has an advance of %.1f ps on the register mean, under %g ps" $pin \
                     [expr {$mean - $time}] $advance_min]
                 if {$advance_open} {
-                    puts "open (listed in signoff/pending): $message"
+                    puts "open (listed in tb/pending): $message"
                 } elseif {$late <= 10} {
                     fail $message
                 }
@@ -361,7 +361,7 @@ foreach clock [get_clocks *] {
             fail "[expr {$late - 10}] more register-file pins of $name with an advance under $advance_min ps"
         }
         if {$late == 0 && $advance_open} {
-            fail "every register-file pin of $name is $advance_min ps ahead or more, but signoff/pending lists the advance as open"
+            fail "every register-file pin of $name is $advance_min ps ahead or more, but tb/pending lists the advance as open"
         }
     }
 }

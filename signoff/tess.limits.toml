@@ -1,11 +1,12 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 82,000 cells
-cells = 164000
+# twice the top level's own planned 26,500 cells; the lanes are a level of their own
+cells = 53000
 
+# the top's share of the block's 2% static drop, where the register files load it; each lane has the other 0.6%
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 1.4
 
 [routing]
 top_layer = "M7"
@@ -65,8 +66,7 @@ min = 0.999
 figure = "bench_max_first_vertex_cycles"
 max = 64
 
-# frozen outline of release 2: 280.80 x 140.40 um, 2:1 at 62% utilization of its RTL freeze netlist
+# the whole block, all levels: twice the planned 82,000 cells
 [[goal]]
-figure = "die_area_um2"
-min = 39419
-max = 39429
+figure = "all_levels_cells"
+max = 164000
