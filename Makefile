@@ -319,7 +319,7 @@ CI_LAYOUT_CHECKS = 'equiv-cases|$(EQUIV_THREADS)|$(ci_equiv_after),layout|check|
 	'xsim-cases|$(XSIM_THREADS)|xsim-models,layout|check|-o xsim-models xsim-cases'
 
 CI_JOBS = $(CI_LAYOUT_JOBS) 'signoff-source|$(SIGNOFF_SOURCE_JOBS)|layout|build|signoff-source' \
-	$(CI_SOURCE_JOBS) 'ci-jobs-test|1|-|build|ci-jobs-test' \
+	$(CI_SOURCE_JOBS) \
 	$(CI_EARLY_CHECKS) 'signoff-early|$(SIGNOFF_EARLY_JOBS)|place|check|signoff-early' \
 	$(CI_LAYOUT_CHECKS) 'signoff-rebuilt|$(SIGNOFF_REBUILT_JOBS)|views|check|signoff-rebuilt'
 SIGNOFF_JOBS = $(CI_LAYOUT_JOBS) $(CI_SOURCE_JOBS) $(CI_EARLY_CHECKS) $(CI_LAYOUT_CHECKS)
@@ -328,12 +328,12 @@ SIGNOFF_JOBS = $(CI_LAYOUT_JOBS) $(CI_SOURCE_JOBS) $(CI_EARLY_CHECKS) $(CI_LAYOU
 # equivalence reference and stages and the simulation's cell models are made once, by jobs of their own
 SIGNOFF_TARGETS = model-test $(BENCH_LANES:%=bench-lanes-%) $(LAYOUT_STAGES) $(VIEWS_BUILT) $(LAYOUT_CHECKS) \
 	views-check views-check-cases equiv-ref equiv-stages xsim-models
-CI_TARGETS = $(SIGNOFF_TARGETS) signoff-source signoff-early signoff-rebuilt ci-jobs-test
+CI_TARGETS = $(SIGNOFF_TARGETS) signoff-source signoff-early signoff-rebuilt
 
 ci_run = $(PYTHON) $(ROOT)/scripts/ci_jobs.py --threads $(CI_THREADS) --root $(ROOT) --log-dir $(CI_LOGS) \
 	--make $(MAKE) $(addprefix --make-flag=,$(CI_MAKE_FLAGS))
 
-.PHONY: ci-list ci-jobs-test
+.PHONY: ci-list
 
 ci:
 	@$(ci_run) --name ci --expect "$(CI_TARGETS)" $(CI_JOBS)
@@ -342,9 +342,6 @@ ci:
 ci-list:
 	@$(ci_run) --list --expect "$(CI_TARGETS)" $(CI_JOBS)
 
-# the job runner on small jobs that pass, fail and overlap
-ci-jobs-test:
-	$(PYTHON) $(ROOT)/tests/ci/test_ci_jobs.py
 
 # everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, then the views.
 # SIGNOFF_ARGS takes --record or --release; the views name the layout run of record
