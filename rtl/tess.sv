@@ -29,7 +29,7 @@ module tess #(
 
   import tess_pkg::*;
 
-  localparam int RECORDS = (LANES == 1) ? 1 : ((LANES == 4) ? 3 : 2);
+  localparam int RECORDS = records_for(LANES);
 
   // core reset
   logic rst_port;
@@ -229,21 +229,38 @@ module tess #(
   logic [LANES-1:0][3:0][63:0]       read_data;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    tess_lane #(
-      .LANES   (LANES),
-      .RECORDS (RECORDS)
-    ) u_lane (
-      .clk        (core_clk),
-      .rst        (rst),
-      .gate_force (gate_force),
-      .scan_en    (scan_en),
-      .in_valid   (lane_valid[l]),
-      .in_k       (lane_k[l]),
-      .in_select  (lane_select[l]),
-      .in_records (broadcast),
-      .out_valid  (vertex_valid[l]),
-      .out_vertex (vertex[l])
-    );
+    // at the default lane count the lane is the hardened block, which carries no parameter override;
+    // the testbench's runs at other lane counts build the lane at theirs
+    if (LANES == DEFAULT_LANES) begin : g_default
+      tess_lane u_lane (
+        .clk        (core_clk),
+        .rst        (rst),
+        .gate_force (gate_force),
+        .scan_en    (scan_en),
+        .in_valid   (lane_valid[l]),
+        .in_k       (lane_k[l]),
+        .in_select  (lane_select[l]),
+        .in_records (broadcast),
+        .out_valid  (vertex_valid[l]),
+        .out_vertex (vertex[l])
+      );
+    end else begin : g_other
+      tess_lane #(
+        .LANES   (LANES),
+        .RECORDS (RECORDS)
+      ) u_lane (
+        .clk        (core_clk),
+        .rst        (rst),
+        .gate_force (gate_force),
+        .scan_en    (scan_en),
+        .in_valid   (lane_valid[l]),
+        .in_k       (lane_k[l]),
+        .in_select  (lane_select[l]),
+        .in_records (broadcast),
+        .out_valid  (vertex_valid[l]),
+        .out_vertex (vertex[l])
+      );
+    end
 
     tess_vertex_buffer u_vertex_buffer (
       .clk          (core_clk),

@@ -1,6 +1,6 @@
 module tess_lane #(
-  parameter int LANES = 1,
-  parameter int RECORDS = 2
+  parameter int LANES = tess_pkg::DEFAULT_LANES,
+  parameter int RECORDS = tess_pkg::records_for(tess_pkg::DEFAULT_LANES)
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -16,7 +16,9 @@ module tess_lane #(
 
   import tess_pkg::*;
 
+  // stages after the port registers, and the lane's depth from its input ports to its outputs
   localparam int LATENCY = 15;
+  localparam int DEPTH = LATENCY + 1;
   localparam int WIDTH = 62;
   localparam int DENOMINATOR_BITS = 35;
   localparam int DIVISOR_BITS = DENOMINATOR_BITS + 1;
@@ -29,22 +31,57 @@ module tess_lane #(
   localparam int CUBE_BITS = 28 + $clog2(6 * LANES * LANES * LANES + 1) + 1;
   localparam int SQUARE_BITS = 17 + $clog2(2 * LANES * LANES + 1) + 1;
 
+  // port registers. Every data and control input goes straight into a register and every output
+  // comes straight from one, so that each path across the lane's edge has one register at each end
+  // (Plan, Lane block). The reset, the gate force and the slot's valid, index and select are taken on
+  // the free clock; the broadcast records on a gate of their own that the slot's valid opens. scan_en
+  // and the clock are not registered
+  logic                      rst_q;
+  logic                      gate_force_q;
+  logic                      in_valid_q;
+  logic [10:0]               in_k_q;
+  logic [1:0]                in_select_q;
+  logic [RECORDS-1:0][319:0] in_records_q;
+  logic                      clk_records;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+    gate_force_q <= gate_force;
+    in_valid_q <= in_valid;
+    in_k_q <= in_k;
+    in_select_q <= in_select;
+  end
+
+  tess_clock_gate u_records_gate (
+    .clk         (clk),
+    .enable      (in_valid | gate_force_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_records)
+  );
+
+  always_ff @(posedge clk_records) begin
+    in_records_q <= in_records;
+  end
+
+  // the records register loads with every slot, so a slot's records are the ones that came with it
+  records_loaded : assert property (@(negedge clk) in_valid |=> clk_records);
+
   // clock gate
   logic                clk_gated;
   logic [LATENCY-1:0]  valid;
 
   tess_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (in_valid | (|valid) | gate_force),
+    .enable      (in_valid_q | (|valid) | gate_force_q),
     .test_enable (scan_en),
     .gated_clk   (clk_gated)
   );
 
   always_ff @(posedge clk_gated) begin
-    if (rst) begin
+    if (rst_q) begin
       valid <= '0;
     end else begin
-      valid <= {valid[LATENCY-2:0], in_valid};
+      valid <= {valid[LATENCY-2:0], in_valid_q};
     end
   end
 
@@ -53,19 +90,19 @@ module tess_lane #(
   // gate checks
   // the gate is shut while the unit is idle with gating on, and open while forced. The gated clock
   // is sampled on the falling edge of clk, where one that rose on the edge before is still high
-  gate_stopped : assert property (@(negedge clk) !scan_en && !gate_force && !in_valid && valid == '0 |=> !clk_gated);
-  gate_running : assert property (@(negedge clk) gate_force |=> clk_gated);
+  gate_stopped : assert property (@(negedge clk) !scan_en && !gate_force_q && !in_valid_q && valid == '0 |=> !clk_gated);
+  gate_running : assert property (@(negedge clk) gate_force_q |=> clk_gated);
 
   // stage 0: selected record, coefficients of 2 N(k) and D(k) by kind, and n^2
   logic [ENTRY_BITS-1:0] selected;
   logic                  selected_conic;
   logic [10:0]           selected_count;
 
-  assign selected = in_records[in_select];
+  assign selected = in_records_q[in_select_q];
 
-  // the select of a valid input names one of the broadcast records, which the equivalence reference
+  // the select of a valid slot names one of the broadcast records, which the equivalence reference
   // lists as a read that can pass the end of in_records
-  select_range : assert property (@(posedge clk) disable iff (rst) in_valid |-> int'(in_select) < RECORDS);
+  select_range : assert property (@(posedge clk) disable iff (rst_q) in_valid_q |-> int'(in_select_q) < RECORDS);
   assign selected_conic = selected[ENT_KIND];
   assign selected_count = selected[ENT_COUNT_LSB +: COUNT_BITS];
 
@@ -129,8 +166,8 @@ module tess_lane #(
     count_complement <= ~selected_count;
     count_square_complement <= ~(selected_count * selected_count);
     conic_complement <= ~selected_conic;
-    start_complement <= ~(in_k < COUNT_BITS'(LANES));
-    offset_complement <= ~in_k[OFFSET_BITS-1:0];
+    start_complement <= ~(in_k_q < COUNT_BITS'(LANES));
+    offset_complement <= ~in_k_q[OFFSET_BITS-1:0];
     base <= selected[ENT_P0_LSB +: 48];
     tag_complement <= ~selected[ENT_TAG_LSB +: 16];
   end

@@ -1,8 +1,13 @@
 package tess_pkg;
 
-  // lane count of the design's default build, which the layout is built at; the top's LANES takes it
-  // as its default and the testbench reads it, so both stand at one value
-  localparam int DEFAULT_LANES = 2;
+  // lane count of the design's default build, which the layout is built at; the top's LANES and the
+  // lane's take it as their default and the testbench reads it, so all stand at one value
+  localparam int DEFAULT_LANES = 3;
+
+  // records that the scheduler broadcasts to the lanes at a lane count
+  function automatic int records_for(input int lanes);
+    return (lanes == 1) ? 1 : ((lanes == 4) ? 3 : 2);
+  endfunction
 
   // record as stored in the curve buffer: {tag, data}
   localparam int RECORD_BITS = 272;

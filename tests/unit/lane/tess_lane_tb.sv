@@ -171,7 +171,7 @@ module tess_lane_tb;
       $fatal(1, "no vectors in %s", path);
     end
 
-    latency = u_lane.LATENCY;
+    latency = u_lane.DEPTH;
     cycle = 0;
     checked = 0;
     errors = 0;
@@ -188,13 +188,14 @@ module tess_lane_tb;
 
     for (int index = 0; index < entries.size(); index++) begin
       // reset with vectors in flight: they are lost, nothing leaves afterwards, and the slots
-      // start again with the next curve
+      // start again with the next curve. The lane registers its reset, so a vertex due on the
+      // edge after the port's reset rises still leaves
       if (index == reset_at) begin
         rst = 1'b1;
         gate_force = 1'b1;
         idle();
-        expected.delete();
         idle();
+        expected.delete();
         rst = 1'b0;
         gate_force = force_gate != 0;
         while (index < entries.size() && ks[index] >= 11'(LANES)) begin
