@@ -242,7 +242,9 @@ module tess #(
         .in_select  (lane_select[l]),
         .in_records (broadcast),
         .out_valid  (vertex_valid[l]),
-        .out_vertex (vertex[l])
+        .out_vertex (vertex[l]),
+        .scan_in    (2'b00),
+        .scan_out   ()
       );
     end else begin : g_other
       tess_lane #(
@@ -258,7 +260,9 @@ module tess #(
         .in_select  (lane_select[l]),
         .in_records (broadcast),
         .out_valid  (vertex_valid[l]),
-        .out_vertex (vertex[l])
+        .out_vertex (vertex[l]),
+        .scan_in    (2'b00),
+        .scan_out   ()
       );
     end
 

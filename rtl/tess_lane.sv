@@ -11,7 +11,9 @@ module tess_lane #(
   input  logic [1:0]                in_select,
   input  logic [RECORDS-1:0][319:0] in_records,
   output logic                      out_valid,
-  output logic [63:0]               out_vertex
+  output logic [63:0]               out_vertex,
+  input  logic [1:0]                scan_in,
+  output logic [1:0]                scan_out
 );
 
   import tess_pkg::*;
@@ -595,5 +597,9 @@ module tess_lane #(
   end
 
   assign out_vertex = ~vertex_complement;
+
+  // the lane's two scan chains are stitched in its layout, between these ports; the top joins them
+  // into its own chains
+  assign scan_out = '0;
 
 endmodule

@@ -15,6 +15,8 @@ module tess_lane_tb;
   logic                      out_valid;
   logic [63:0]               out_vertex;
 
+  logic [1:0] scan_out;
+
   tess_lane #(
     .LANES   (LANES),
     .RECORDS (RECORDS)
@@ -28,8 +30,13 @@ module tess_lane_tb;
     .in_select  (in_select),
     .in_records (in_records),
     .out_valid  (out_valid),
-    .out_vertex (out_vertex)
+    .out_vertex (out_vertex),
+    .scan_in    (2'b00),
+    .scan_out   (scan_out)
   );
+
+  // the scan outputs are tied low in the RTL; the chains are stitched in layout
+  scan_tied : assert property (@(posedge clk) scan_out == 2'b00);
 
   initial begin
     clk = 1'b0;
