@@ -47,7 +47,8 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 read_rtl -top $top {*}$parameters {*}$sources
 link_design $top
 
-read_sdc -read_dir /opt/signoff $root/constraints/tess.sdc
+# each level's constraints are named after its top module
+read_sdc -read_dir /opt/signoff $root/constraints/$top.sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_cells -hierarchical *u_bypass]
 
