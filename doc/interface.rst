@@ -9,7 +9,7 @@ Parameters
 ========== ======= ==================================================
 name       value   meaning
 ========== ======= ==================================================
-``LANES``  2       evaluation lanes, 1 to 4 accepted
+``LANES``  3       evaluation lanes, 1 to 4 accepted
 ``W``      48      ring word width
 ``C``      9       scan chains: 0 to 7 on ``core_clk``, 8 on ``ring_clk``
 ========== ======= ==================================================
@@ -224,7 +224,7 @@ Resets
 
 Each reset clears its own domain and leaves the other running. Both clocks must run during a reset. Traffic that is inside the block when the core is reset is lost.
 
-``core_rst_n`` is synchronized on both edges by two flip-flops on ``core_clk``. The synchronizer's output rises at the second rising edge of ``core_clk`` after ``core_rst_n`` falls. The registers that drive ``cin_ready`` and ``vout_valid`` take it directly, so both are low from the third rising edge on. The rest of the core takes the reset one edge later, through a distribution register, so no port accepts a transfer while the logic behind it is in reset, and both port handshakes change only on an edge of ``core_clk``. A record accepted at the third edge is lost with the rest of the traffic inside the block. Release follows the same path: the synchronizer's output falls at the second rising edge after ``core_rst_n`` rises, and the core leaves reset one edge later. In modes that hold ``scan_mode`` high the synchronizer is bypassed and ``core_rst_n`` acts on the next edge.
+``core_rst_n`` is synchronized on both edges by two flip-flops on ``core_clk``. The synchronizer's output rises at the second rising edge of ``core_clk`` after ``core_rst_n`` falls. The registers that drive ``cin_ready`` and ``vout_valid`` take it directly, so both are low from the third rising edge on. The rest of the core takes the reset one edge later, through a distribution register, and each lane one edge after that, through the register at its reset input, so no port accepts a transfer while the logic behind it is in reset, and both port handshakes change only on an edge of ``core_clk``. A lane that takes the reset one edge late may still write a vertex into its vertex buffer on that edge, which the buffer, already in reset, drops. A record accepted at the third edge is lost with the rest of the traffic inside the block. Release follows the same path: the synchronizer's output falls at the second rising edge after ``core_rst_n`` rises, and the core leaves reset one edge later. In modes that hold ``scan_mode`` high the synchronizer is bypassed and ``core_rst_n`` acts on the next edge.
 
 The ring side sees the core reset through its own synchronizer on ``ring_clk``, as STATUS bit 2, which rises on the second ``ring_clk`` edge after the core reset takes effect (the third at most). While it is high both requests are low, both transfers are abandoned and the set is pending. The transfer of the set starts on the second ring edge after STATUS bit 2 falls.
 
@@ -244,7 +244,7 @@ Minimum reset lengths:
 =============== ====================================================================================
 reset           minimum low time
 =============== ====================================================================================
-``core_rst_n``  4 ``ring_clk`` cycles (20 ns), which covers the synchronizer, the distribution register and one more ``core_clk`` cycle, and lets the ring side of both crossings see the reset through its own synchronizer
+``core_rst_n``  4 ``ring_clk`` cycles (20 ns), which covers the synchronizer, the distribution register, the lanes' reset register and one more ``core_clk`` cycle (5 cycles, 3.4 ns), and lets the ring side of both crossings see the reset through its own synchronizer
 ``ring_rst_n``  1 ``ring_clk`` cycle, sampled low on one rising edge; the core side of a crossing returns to idle once it sees the request fall
 =============== ====================================================================================
 
