@@ -40,7 +40,9 @@ module tess_coefficient_unit (
 
   assign out_valid = valid[LATENCY-1];
 
-  record_aligned : assert property (@(posedge clk) disable iff (rst) in_valid == valid[RECORD_LEAD-1]);
+  // an unknown reset disables the check as well, because the core's reset synchronizer holds x for the
+  // first two core edges and a four-state run would otherwise compare the start state
+  record_aligned : assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid == valid[RECORD_LEAD-1]);
 
   // gate checks
   // the gate is shut while the unit is idle with gating on, and open while forced. The gated clock
