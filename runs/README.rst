@@ -115,7 +115,13 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``signoff-14``      051dd5c 2      make release     +15.4      0        +8.6  0        0   trial on a clean checkout: SIGNOFF PASS with --release, 26.0 minutes Sign-off runs
 ``signoff-15``      89667ed 2      make release     +15.4      0        +8.6  0        0   release 2.0: SIGNOFF PASS with --release, 23.8 minutes               Sign-off runs
 ``ci-7``            a9fc049 2      make ci, to GDS  +10.6      0        +8.7  0        0   .ci/run on a clean clone, machine otherwise idle, 8.5 minutes        Sign-off runs
-``sim-tb-1``        0a92be5 2      RTL testbench    n/a        n/a      n/a   n/a      n/a the simulator stops at time 0 on the testbench; Verilator stands in  Tools (Steps)
+``sim-tb-1``        0a92be5 2      RTL testbench    n/a        n/a      n/a   n/a      n/a the simulator stops at time 0 on the testbench; Verilator stands in  Tools (RTL testbench)
+``sim-tb-2``        d77eb1d 2      RTL testbench    n/a        n/a      n/a   n/a      n/a stops at time 0 at the simulator's default precision, runs at 1 ps   Tools (RTL testbench)
+``sim-tb-3``        d77eb1d 2      RTL testbench    n/a        n/a      n/a   n/a      n/a Verilator, 12 of 12 runs pass                                        Tools (RTL testbench)
+``sim-tb-4``        90f3f14 2      RTL testbench    n/a        n/a      n/a   n/a      n/a Verilator 12 of 12, four states at 1 ps 11 of 12 (latency fails)     Tools (RTL testbench)
+``sim-tb-5``        90f3f14 2      RTL testbench    n/a        n/a      n/a   n/a      n/a four states at 1 ps with Verilator's escapes, 12 of 12 pass          Tools (RTL testbench)
+``sim-tb-6``        90f3f14 2      RTL testbench    n/a        n/a      n/a   n/a      n/a workload 0.4 to 0.6 s built and run, Verilator 67 s and 0.2 s        Tools (RTL testbench)
+``sim-tb-7``        e1bd891 n/a    simulator cases  n/a        n/a      n/a   n/a      n/a clock precision and string escape cases on three simulators          Tools (RTL testbench)
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
