@@ -42,3 +42,17 @@ ECO_RUN = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(
 	DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt) DFFHQx4_ASAP7_75t_*" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	$(LAYOUT_SESSION) $(ROOT)/tools/eco.tcl
+
+# trial synthesis of one unit as the top under constraints of its own, for example
+# make synth-unit UNIT=tess_scheduler UNIT_SDC=constraints/scheduler_unit.sdc SYNTH_PARAMETERS="LANES=3 RECORDS=2"
+UNIT_THREADS ?= 4
+UNIT_DIR = $(BUILD)/unit_synth/$(UNIT)
+
+.PHONY: synth-unit
+
+synth-unit: $(CELLS_DIR)/dont_use.txt
+	test -n "$(UNIT)" && test -f "$(ROOT)/$(UNIT_SDC)"
+	mkdir -p $(UNIT_DIR)
+	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" $(SYNTHESIS) $(ROOT)/tools/unit_synth.tcl $(UNIT_DIR) $(CELLS_DIR) $(UNIT) \
+		$(ROOT)/$(UNIT_SDC) $(UNIT_THREADS) > $(UNIT_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(UNIT_DIR)/synth.log
