@@ -21,9 +21,10 @@ module tess_scheduler
   output logic [RECORDS-1:0][ENTRY_BITS-1:0]  broadcast
 );
 
-  // The prefetch counts entries held and entries in flight. Six is the smallest depth at which the
-  // 1, 1, 1, 5 mix keeps three lanes busy with a queue read latency of 3.
-  localparam int DEPTH = (LANES == 1) ? 4 : 6;
+  // The prefetch counts entries held and entries in flight. An entry popped in a run's cycle can be in a
+  // run three cycles later, so count-1 curves take five at three lanes and six at four. Three lanes keep
+  // six and four lanes nine, the most that their record stages hold, which the mixed counts need at four.
+  localparam int DEPTH = (LANES <= 2) ? 4 : ((LANES == 3) ? 6 : 9);
   localparam int POINTER_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int HELD_BITS = $clog2(DEPTH + 1);
   localparam int CURVES = 3;
@@ -37,7 +38,8 @@ module tess_scheduler
   logic [DEPTH-1:0][COUNT_BITS-1:0] held_count;
   logic [DEPTH-1:0][3:1]            held_short;
   logic [HELD_BITS-1:0]             held;
-  logic [RECORDS:1]                 held_at_least;
+  logic [CURVES-1:0]                held_over;
+  logic [CURVES-1:0]                held_is;
   logic [HELD_BITS-1:0]             reserved;
 
   // run state
@@ -64,14 +66,29 @@ module tess_scheduler
     arrivals = 2'(queue_read_valid[0]) + 2'(queue_read_valid[1]);
   end
 
-  // curves at the head of the buffer
+  // curves at the head: the held ones, then the arrivals of this cycle
+  // An arrival can be in the run of its own cycle. Its stage takes it at the end of the cycle, when the
+  // lanes have yet to read the broadcast.
   logic [CURVES-1:0][COUNT_BITS-1:0] curve_count;
   logic [CURVES-1:0][3:1]            curve_short;
+  logic [CURVES-1:0]                 curve_present;
 
   always_comb begin
     for (int c = 0; c < CURVES; c++) begin
-      curve_count[c] = held_count[c];
-      curve_short[c] = held_short[c];
+      if (held_over[c]) begin
+        curve_count[c] = held_count[c];
+        curve_short[c] = held_short[c];
+      end else if (held_is[c]) begin
+        curve_count[c] = incoming[0];
+        curve_short[c] = incoming_short[0];
+      end else begin
+        curve_count[c] = incoming[1];
+        curve_short[c] = incoming_short[1];
+      end
+      curve_present[c] = held_over[c] | (held_is[c] & queue_read_valid[0]);
+      if (c > 0) begin
+        curve_present[c] = curve_present[c] | (held_is[c - 1] & queue_read_valid[1]);
+      end
     end
   end
 
@@ -148,7 +165,7 @@ module tess_scheduler
           slot_credit[x] = credit_ok[l];
         end
       end
-      slot_valid[x] = held_at_least[int'(position_curve[x]) + 1] & slot_credit[x];
+      slot_valid[x] = curve_present[position_curve[x]] & slot_credit[x];
       if (x > 0) begin
         slot_valid[x] = slot_valid[x] & slot_valid[x - 1];
       end
@@ -262,27 +279,26 @@ module tess_scheduler
   end
 
   // prefetch: pop while the buffer has room for every entry held or in flight
-  // The pop is found for each number of retired curves and chosen when the run is known, because the
-  // run ends late in the cycle.
+  // The pop leaves without a register, so that the entry can reach a run three cycles later. It is found for
+  // each number of retired curves and chosen when the run is known, because the run ends late in the cycle.
   logic [2:0][HELD_BITS-1:0] space;
   logic [2:0][1:0]           pop_after;
   logic [2:0][HELD_BITS-1:0] reserved_after;
-  logic [1:0]                pop_next;
   logic [HELD_BITS-1:0]      held_next;
 
   always_comb begin
     for (int n = 0; n < 3; n++) begin
       space[n] = HELD_BITS'(DEPTH) - reserved + HELD_BITS'(n);
-      if (RECORDS > 1 && space[n] >= HELD_BITS'(2) && queue_available >= 9'(queue_pop) + 9'd2) begin
+      if (RECORDS > 1 && space[n] >= HELD_BITS'(2) && queue_available >= 9'd2) begin
         pop_after[n] = 2'd2;
-      end else if (space[n] != '0 && queue_available > 9'(queue_pop)) begin
+      end else if (space[n] != '0 && queue_available != '0) begin
         pop_after[n] = 2'd1;
       end else begin
         pop_after[n] = 2'd0;
       end
       reserved_after[n] = reserved - HELD_BITS'(n) + HELD_BITS'(pop_after[n]);
     end
-    pop_next = pop_after[retire];
+    queue_pop = pop_after[retire];
     held_next = held + HELD_BITS'(arrivals) - HELD_BITS'(retire);
   end
 
@@ -321,16 +337,16 @@ module tess_scheduler
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_pop <= '0;
       reserved <= '0;
       held <= '0;
-      held_at_least <= '0;
+      held_over <= '0;
+      held_is <= CURVES'(1);
     end else begin
-      queue_pop <= pop_next;
       reserved <= reserved_after[retire];
       held <= held_next;
-      for (int c = 1; c <= RECORDS; c++) begin
-        held_at_least[c] <= held_next >= HELD_BITS'(c);
+      for (int c = 0; c < CURVES; c++) begin
+        held_over[c] <= held_next > HELD_BITS'(c);
+        held_is[c] <= held_next == HELD_BITS'(c);
       end
     end
   end
