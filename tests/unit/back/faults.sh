@@ -73,8 +73,15 @@ fault select_of_next_curve scheduler 3 "does not hold curve" "+mix=short" \
 fault count_place scheduler 3 "does not hold curve|FAIL.* k [0-9]+, expected" "+mix=short" \
   tess_scheduler.sv "second_place[n][p] = queue_read_valid[1] & (int'(held) - n + 1 == p);" \
   "second_place[n][p] = queue_read_valid[1] & (int'(held) - n == p);"
-fault shallow_prefetch scheduler 3 "run of [0-9] slots with" "+mix=p1115" \
-  tess_scheduler.sv "localparam int DEPTH = (LANES == 1) ? 4 : 6;" "localparam int DEPTH = 4;"
+fault shallow_prefetch scheduler 3 "run of [0-9] slots with" "+mix=ones" \
+  tess_scheduler.sv "localparam int DEPTH = (LANES <= 2) ? 4 : ((LANES == 3) ? 6 : 9);" "localparam int DEPTH = 4;"
+fault arrival_waits scheduler 3 "run of [0-9] slots with" "+mix=ones" \
+  tess_scheduler.sv "curve_present[c] = held_over[c] | (held_is[c] & queue_read_valid[0]);" "curve_present[c] = held_over[c];" \
+  tess_scheduler.sv "curve_present[c] = curve_present[c] | (held_is[c - 1] & queue_read_valid[1]);" ";"
+fault arrival_order scheduler 3 "does not hold curve|FAIL.* k [0-9]+, expected" "+mix=short" \
+  tess_scheduler.sv "curve_count[c] = incoming[0];" "curve_count[c] = incoming[1];"
+fault four_lanes_shallow scheduler 4 "run of [0-9] slots with" "+mix=random +curves=1024" \
+  tess_scheduler.sv "localparam int DEPTH = (LANES <= 2) ? 4 : ((LANES == 3) ? 6 : 9);" "localparam int DEPTH = (LANES <= 2) ? 4 : 6;"
 fault record_of_arrival scheduler 3 "does not hold curve" "+mix=short" \
   tess_scheduler.sv "stage_incoming[r] = (int'(tail_residue) == r) ? queue_read_entry0 : queue_read_entry1;" \
   "stage_incoming[r] = queue_read_entry0;"
@@ -90,7 +97,7 @@ fault run_with_gap_seen_by_bench scheduler 3 "is not a run from lane" "+mix=rand
 
 # scheduler, checked by its own assertions
 fault pop_past_available scheduler 3 "$scheduler_assertion" "+mix=ones +supply=trickle" \
-  tess_scheduler.sv "space[n] != '0 && queue_available > 9'(queue_pop)" "space[n] != '0 && queue_available >= 9'(queue_pop)"
+  tess_scheduler.sv "space[n] != '0 && queue_available != '0" "space[n] != '0"
 fault run_with_gap scheduler 3 "$scheduler_assertion" "+mix=random +drain=skewed +curves=1024" \
   tess_scheduler.sv "slot_valid[x] = slot_valid[x] & slot_valid[x - 1];" "slot_valid[x] = slot_valid[x];"
 fault lane_pointer_skips scheduler 3 "$scheduler_assertion" "+mix=short" \
@@ -100,7 +107,7 @@ fault prefetch_overflow scheduler 3 "$scheduler_assertion" "+mix=ones +drain=slo
 fault extra_record_pop scheduler 3 "$scheduler_assertion" "+mix=short" \
   tess_scheduler.sv "stage_pop[r] <= (r - int'(head_residue) + RECORDS) % RECORDS < int'(retire);" \
   "stage_pop[r] <= (r - int'(head_residue) + RECORDS) % RECORDS <= int'(retire);"
-fault record_overflow scheduler 3 "$scheduler_assertion" "+mix=ones +drain=slow" \
+fault record_overflow scheduler 3 "$scheduler_assertion" "+mix=ones +drain=slow +curves=2048" \
   tess_scheduler.sv "localparam int STAGES = (DEPTH + RECORDS - 1) / RECORDS;" "localparam int STAGES = DEPTH / RECORDS - 1;"
 fault queue_second_entry_alone scheduler 3 "$scheduler_assertion" "+mix=ones" \
   tb_scheduler.sv "return_valid[0] <= {queue_pop == 2'd2, queue_pop != 2'd0};" "return_valid[0] <= {queue_pop != 2'd0, queue_pop == 2'd2};"

@@ -54,6 +54,7 @@ module tb_scheduler;
   int    errors;
   int    cycle;
   bit    full_expected;
+  int    available_at[];
 
   int unsigned random_state;
 
@@ -94,10 +95,9 @@ module tb_scheduler;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("curves=%d", curves)) curves = 256;
     random_state = 32'(seed) * 32'h9e3779b9 + 32'd1;
-    // The prefetch is sized for one curve a cycle and for the 1, 1, 5 and 1, 1, 1, 5 mixes at three lanes.
-    // Longer runs of short curves from a full queue can leave a lane idle at three and four lanes.
-    full_expected = mix == "long" || LANES <= 2 || (LANES == 3 && (mix == "p115" || mix == "p1115"));
+    full_expected = 1'b1;
     count_of = new[curves];
+    available_at = new[curves];
     total = 0;
     for (int i = 0; i < curves; i++) begin
       case (mix)
@@ -133,6 +133,9 @@ module tb_scheduler;
     if (rst) begin
       queued = (curves < QUEUE_DEPTH) ? curves : QUEUE_DEPTH;
       popped = 0;
+      for (int i = 0; i < queued; i++) begin
+        available_at[i] = cycle + 1;
+      end
       queue_available <= 9'(queued);
       for (int i = 0; i < READ_LATENCY; i++) begin
         return_valid[i] <= '0;
@@ -146,6 +149,9 @@ module tb_scheduler;
         if (supply == "full" || next_random() % 3 == 0) begin
           arriving = 1;
         end
+      end
+      if (arriving != 0) begin
+        available_at[queued] = cycle + 1;
       end
       queued += arriving;
       queue_available <= queue_available + 9'(arriving) - 9'(queue_pop);
@@ -175,6 +181,12 @@ module tb_scheduler;
   int      window_cycles;
   int      full_cycles;
   int      slots;
+  int      ready_curves;
+  int      ready_vertices;
+  int      returns_seen [LANES];
+  int      returns_before [LANES];
+  int      rule_cycles;
+  int      rule_slots;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -185,18 +197,49 @@ module tb_scheduler;
       window_cycles = 0;
       full_cycles = 0;
       slots = 0;
+      ready_curves = 0;
+      ready_vertices = 0;
+      rule_cycles = 0;
+      rule_slots = 0;
       for (int l = 0; l < LANES; l++) begin
         issued[l] = 0;
         peak[l] = 0;
+        returns_seen[l] = 0;
+        returns_before[l] = 0;
       end
     end else begin
-      int length;
+      int  length;
+      bit  credited;
       length = 0;
       while (length < LANES && lane_valid[(expected_lane + length) % LANES]) begin
         length++;
       end
       if ($countones(lane_valid) != length) begin
         fail($sformatf("lane_valid %b is not a run from lane %0d", lane_valid, expected_lane));
+      end
+
+      // every lane busy in the run's cycle (the one before this edge) while LANES vertices wait and every
+      // lane holds a credit. A vertex waits from READ_LATENCY + 2 cycles after the queue counts its entry,
+      // which leaves a registered pop and a stage ahead of the run, so that the check is on the rate and not
+      // on the depth of the prefetch pipeline. A lane holds the credits that the scheduler has seen by then.
+      while (ready_curves < queued && available_at[ready_curves] + READ_LATENCY + 2 <= cycle - 1) begin
+        ready_vertices += count_of[ready_curves] + 1;
+        ready_curves++;
+      end
+      credited = 1'b1;
+      for (int l = 0; l < LANES; l++) begin
+        if (CREDITS - issued[l] + returns_before[l] < 1) begin
+          credited = 1'b0;
+        end
+        returns_before[l] = returns_seen[l];
+        returns_seen[l] += int'(credit_return[l]);
+      end
+      if (credited && ready_vertices - slots >= LANES) begin
+        rule_cycles++;
+        rule_slots += length;
+        if (length != LANES) begin
+          fail($sformatf("run of %0d slots with %0d vertices waiting and a credit in every lane", length, ready_vertices - slots));
+        end
       end
       for (int i = 0; i < length; i++) begin
         int lane;
@@ -356,11 +399,13 @@ module tb_scheduler;
         if (peak[l] != CREDITS) fail($sformatf("lane %0d peaked at %0d of %0d credits", l, peak[l], CREDITS));
       end
     end
-    $display("scheduler LANES=%0d READ_LATENCY=%0d mix=%s supply=%s drain=%s seed=%0d: %0d curves, %0d vertices, %0.3f vertices per lane-cycle from first to last slot, %s",
+    if (rule_cycles == 0) fail("no cycle with LANES vertices waiting and a credit in every lane");
+    $display("scheduler LANES=%0d READ_LATENCY=%0d mix=%s supply=%s drain=%s seed=%0d: %0d curves, %0d vertices, %0.3f vertices per lane-cycle from first to last slot, %0.4f in the %0d cycles with LANES vertices waiting and credits, %s",
              LANES, READ_LATENCY, mix, supply, drain, seed, curves, total,
              real'(total) / real'(LANES * (last_issue - first_issue + 1)),
-             (supply == "full" && drain == "fast") ? $sformatf("full runs in %0d of %0d cycles with curves waiting%s", full_cycles, window_cycles,
-                                                               full_expected ? "" : ", not required") : "full use not checked");
+             real'(rule_slots) / real'(LANES * rule_cycles), rule_cycles,
+             (supply == "full" && drain == "fast") ? $sformatf("full runs in %0d of %0d cycles with 16 curves queued", full_cycles, window_cycles)
+                                                   : "full use with 16 curves queued not checked");
     if (errors != 0) begin
       $fatal(1, "FAIL %0d errors", errors);
     end
