@@ -116,6 +116,19 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``signoff-15``      89667ed 2      make release     +15.4      0        +8.6  0        0   release 2.0: SIGNOFF PASS with --release, 23.8 minutes               Sign-off runs
 ``ci-7``            a9fc049 2      make ci, to GDS  +10.6      0        +8.7  0        0   .ci/run on a clean clone, machine otherwise idle, 8.5 minutes        Sign-off runs
 ``sim-tb-1``        0a92be5 2      RTL testbench    n/a        n/a      n/a   n/a      n/a the simulator stops at time 0 on the testbench; Verilator stands in  Tools (Steps)
+``scheduler-1``     89667ed 1 to 4 unit test        n/a        n/a      n/a   n/a      n/a release 2.0's scheduler: 60 of 96, 0.7798 at three lanes             Scheduler at three lanes
+``scheduler-2``     e82a4d2 1 to 4 unit test        n/a        n/a      n/a   n/a      n/a 96 of 96, 1.0000 at three and four lanes                             Scheduler at three lanes
+``scheduler-3``     e82a4d2 1 to 4 unit faults      n/a        n/a      n/a   n/a      n/a 36 of 36 faults caught, drain 28 of 28                               Scheduler at three lanes
+``scheduler-4``     89667ed 1 to 4 unit synthesis   +2 (est)   n/a      n/a   n/a      n/a 7,154 cells at three lanes                                           Scheduler at three lanes
+``scheduler-5``     ffdf2f0 3      unit synthesis   +7 (est)   n/a      n/a   n/a      n/a 7,292 cells                                                          Scheduler at three lanes
+``scheduler-6``     ffdf2f0 1 to 4 unit synthesis   +1 (est)   n/a      n/a   n/a      n/a 4,179, 4,767 and 11,048 cells at one, two and four lanes             Scheduler at three lanes
+``scheduler-7``     ffdf2f0 3      synthesis        n/a        n/a      n/a   n/a      n/a scratch constraints: scheduler paths against release 2.0's           Scheduler at three lanes
+``scheduler-8``     c86ac26 1 to 4 RTL testbench    n/a        n/a      n/a   n/a      n/a 12, 12, 11 (listed miss), 12 of 12, 54 cycles                        Scheduler at three lanes
+``scheduler-9``     c86ac26 3      RTL testbench    n/a        n/a      n/a   n/a      n/a scratch prints: core_reset seed 1 ends its traffic early             Scheduler at three lanes
+``backlog-1``       8308b5d 3      backlog test     n/a        n/a      n/a   n/a      n/a release 2.0's scheduler: 0.7781, fails                               Scheduler at three lanes
+``backlog-2``       8308b5d 3      backlog test     n/a        n/a      n/a   n/a      n/a 1.0000 in 456 cycles, passes                                         Scheduler at three lanes
+``backlog-3``       8308b5d 1 to 4 backlog test     n/a        n/a      n/a   n/a      n/a 1.0000 at one, two and four lanes; 0.6016 before at four             Scheduler at three lanes
+``backlog-4``       8308b5d 3      backlog test     n/a        n/a      n/a   n/a      n/a scratch drain fault: vertex check fails                              Scheduler at three lanes
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
