@@ -235,8 +235,8 @@ Release 2's plan (area recovery and the lane count set again) was reviewed befor
    * - G6
      - The scheduler's prefetch of six entries keeps three and four lanes busy for the count mixes but not for long runs of count-1 curves from a full queue (0.779 a lane-cycle at three lanes in the unit test).
      - low
-     - At the chosen two lanes every mix runs at full rate. The Interface document's statement of the rate is given by lane count.
-     - the scheduler's unit test at LANES 1 to 4
+     - At the chosen two lanes every mix runs at full rate. The Interface document's statement of the rate is given by lane count. After release 2.0 the pop leaves the scheduler without a register and an arriving entry can be in the run of its own cycle, so an entry reaches a run three cycles after its pop, and six entries keep three lanes busy through count-1 curves (Plan, section Scheduler).
+     - the scheduler's unit test at LANES 1 to 4 (runs ``scheduler-1`` and ``scheduler-2``, 0.7798 before and 1.0000 after at three lanes); the block's backlog test (runs ``backlog-1`` and ``backlog-2``, 0.7781 and 1.0000)
    * - V1
      - Hold at FF of +5.2 ps in release 1.0, against the 4 to 6 ps that a top can read worse.
      - medium

@@ -113,7 +113,7 @@ Flow control and throughput
 
 ``cin_ready`` is high while the block is out of reset, has received a configuration since its last core reset, has the intake enabled (ENABLE bit 0) and has room in the 256-record curve buffer. It may fall for reasons internal to the block for a few cycles at a time, and the west port must not depend on it staying high.
 
-With the east port ready and curves waiting, every lane produces one vertex per cycle at LANES = 1 and 2, so the block sends LANES vertices per cycle on average. At three and four lanes the scheduler's six prefetched entries keep every lane busy for the mixes above but not for a long run of count-1 curves already queued, which gives about 2.3 vertices per cycle at three lanes (the scheduler's unit test). Because the west port accepts one curve per cycle, a stream of curves whose counts average c gives at most c + 1 vertices per cycle, so the block sends the smaller of LANES and c + 1 vertices per cycle. Curves of count 1 therefore limit it to two vertices per cycle, and the mixes 1, 1, 5 and 1, 1, 1, 5 (3.33 and 3 vertices a curve) to that many at four lanes.
+With the east port ready and curves waiting, every lane produces one vertex per cycle at LANES = 1 to 4, so the block sends LANES vertices per cycle on average, also through a long run of count-1 curves already queued (the plan, section Scheduler). Because the west port accepts one curve per cycle, a stream of curves whose counts average c gives at most c + 1 vertices per cycle, so the block sends the smaller of LANES and c + 1 vertices per cycle. Curves of count 1 therefore limit it to two vertices per cycle, and the mixes 1, 1, 5 and 1, 1, 1, 5 (3.33 and 3 vertices a curve) to that many at four lanes.
 
 Latency
 -------
@@ -326,7 +326,7 @@ The table gives the outcome wherever two requests can meet on one register, memo
      - Records are written in order into bank 0 or 1 by the parity of their index. Each record is read twice, for the segment counter and 19 cycles later for the coefficient unit, and a first read is issued only in cycles of the parity that belongs to its bank, so the two reads of one cycle always use different banks. A bank can take a read and a write in one cycle at different addresses. A record is read at the earliest on the edge after its write, and its entry is written again only after its second read.
      - every run (RTL assertions against two reads of one bank and against a read and write of one address)
    * - coefficient queue write and two reads
-     - Entries are written in order into bank 0 or 1 by the parity of their index, and the scheduler takes one or two consecutive entries a cycle, which lie in different banks. An entry is read at the earliest two edges after its write, and it is written again only after the scheduler has taken it.
+     - Entries are written in order into bank 0 or 1 by the parity of their index, and the scheduler takes one or two consecutive entries a cycle, which lie in different banks. An entry is read at the earliest one edge after its write, and it is written again only after the scheduler has taken it.
      - every run (RTL assertions against a pop beyond the written entries and a write into a full queue)
    * - vertex buffer banks
      - A lane writes at most one vertex a cycle, into bank j mod 4 of its vertex index j. The drain reads at most one vertex of each lane a cycle. A bank can take a read and a write in one cycle at different addresses. A vertex is read at the earliest on the edge after its write.

@@ -168,7 +168,7 @@ Units and pipeline
 
 Every unit is a fixed-latency pipeline without internal stalls. Flow control is by credits at three points: the intake against the curve buffer, the curve buffer against the coefficient queue, and the scheduler against each lane's vertex buffer.
 
-The depths are the RTL's. Cells are from the synthesis of run ``syn-10`` (LANES = 2, on the approved list), and the budget is release 2's at three lanes (run record *Area recovery for release 2*).
+The depths are the RTL's. Cells are from the synthesis of run ``syn-10`` (LANES = 2, on the approved list), and the budget is release 2's at three lanes (run record *Area recovery for release 2*). The scheduler's cells are those of release 2.0's scheduler, and section Scheduler gives the present ones.
 
 =========================== ============================================================================= ======== ============== ===========
 unit                        function                                                                      depth    cells          budget
@@ -178,7 +178,7 @@ unit                        function                                            
 ``tess_segment_counter``    spans, table roots, count chain, count and clamp                              16       21,365         8,000
 ``tess_coefficient_unit``   products by n and n^2 from the second read                                    count+7  9,653          6,500
 ``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity                  3        2,081          n/a
-``tess_scheduler``          prefetch of 6 entries (4 at one lane) by record, runs, credits                1 + 2    6,544          6,500
+``tess_scheduler``          prefetch of 4 to 9 entries by record, pop without a register, runs, credits   0 + 1    6,544          6,500
 ``tess_lane``               stride-LANES forward differences of 2 N and D, SRT divide per axis, rounding  15       25,212 each    18,500 each
 ``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index                           1        212 and 213    n/a
 ``tess_drain``              a vertex of each lane a beat, 3-beat skid buffer, east register               3        2,247          4,500
@@ -187,7 +187,7 @@ unit                        function                                            
 top level                   reset synchronizer, reset distribution, glue                                  n/a      300            n/a
 =========================== ============================================================================= ======== ============== ===========
 
-The idle latency, from the core edge on which the west port accepts a curve to the edge on which its first vertex leaves the east port, is 56 cycles at LANES = 2 against the bound of 64 (run ``bench-10``). The table counts every register on that path at LANES = 2; a trace of one idle cubic and one idle conic through the unchanged RTL (run ``trace-1``) gave the same edges, 55 cycles when the first read issues at once and 56 with the parity wait. The testbench measures 55 to 56 at one to four lanes.
+The idle latency, from the core edge on which the west port accepts a curve to the edge on which its first vertex leaves the east port, is 54 cycles at LANES = 2 against the bound of 64, and the testbench measures 53 to 54 at one to four lanes (run ``scheduler-8``). The table counts every register on that path at LANES = 2. A trace of one idle cubic and one idle conic through release 2.0's RTL (run ``trace-1``) gave its edges, two cycles later in the scheduler than now: 55 cycles when the first read issues at once and 56 with the parity wait.
 
 ================================================================ ================= ====== =====
 stage                                                            unit              cycles total
@@ -200,20 +200,49 @@ count stages 0 to 15                                             segment counter
 count line to the second read's record                           coefficient unit  3      25
 operands, first product, second product, entry                   coefficient unit  4      29
 queue write                                                      coefficient queue 1      30
-prefetch pop                                                     scheduler         1      31
-read command, register file read, read data                      coefficient queue 3      34
-prefetch stage (the broadcast), run                              scheduler         2      36
-lane stages 0 to 14 (start values, stepping, divider, rounding)  lane              15     51
-vertex buffer write                                              vertex buffer     1      52
-read command, register file read                                 drain             2      54
-east register, east transfer                                     drain             2      56
+prefetch pop, in the cycle after the write                       scheduler         0      30
+read command, register file read, read data                      coefficient queue 3      33
+run of the arrival, lane inputs                                  scheduler         1      34
+lane stages 0 to 14 (start values, stepping, divider, rounding)  lane              15     49
+vertex buffer write                                              vertex buffer     1      50
+read command, register file read                                 drain             2      52
+east register, east transfer                                     drain             2      54
 ================================================================ ================= ====== =====
 
-Under the Interface document's form of the bound, a curve that arrives behind another counts from the previous curve's last departure. Count-1 curves back to back at LANES = 2 leave one a cycle, each first vertex one edge after the previous curve's last, and with a gap of g idle cycles the delay is g to g + 2, the parity wait adding the cycle; from a gap of 54 cycles on, the idle figure applies. No case exceeds 56 (run ``trace-1``).
+Under the Interface document's form of the bound, a curve that arrives behind another counts from the previous curve's last departure. Count-1 curves back to back at LANES = 2 leave one a cycle, each first vertex one edge after the previous curve's last, and with a gap of g idle cycles the delay is g to g + 2, the parity wait adding the cycle; from a gap of 54 cycles on, the idle figure applies. No case exceeded 56 (run ``trace-1``, on release 2.0's scheduler). The trace was not repeated on the present scheduler, whose path from the queue write to the run is two cycles shorter.
 
 LANES is set by the sizing rule: the value from 1 to 4 whose synthesized total comes nearest 82,000 cells and that sign-off fits on one machine (about 110,000). At the RTL of ``syn-10`` the block has 63,303 cells at one lane (``syn-11``), 98,013 at two (``syn-10``), 136,645 at three (``syn-12``) and 163,222 at four (``syn-13``), so LANES = 2, 16,013 cells from 82,000 against 18,697 at one lane. At two lanes the block has 28 SRAM macros (10 curve buffer, 10 coefficient queue, 4 a lane in the vertex buffers) and sends two vertices a cycle. Three lanes are held back by the lane (25,212 cells each against 18,500) and the segment counter (21,365 against 8,000). The run record gives each unit's attempts and what limits it.
 
 Each record is read from the curve buffer twice. The first read, for the segment counter, is issued on a cycle whose parity equals the record's index parity, which costs at most one cycle and none while records are queued. The second read, for the coefficient unit, follows SEGMENT_LATENCY + 3 cycles later, an odd number, so the two reads of one cycle always fall in different banks. Its record reaches the coefficient unit three cycles after the count, which leaves four stages before the entry at count + 7: the operands, the first product, the second product and the entry, one product a stage. The entry is released to the intake at the second read; the coefficient queue's credit is taken at the first.
+
+Scheduler
+~~~~~~~~~
+
+With the east port ready, every lane is busy in every cycle in which at least LANES vertices wait to be issued and every lane holds a credit. A vertex waits from six cycles after the coefficient queue writes its entry, the time that a registered pop, the queue's read and a held stage would take to bring the entry to a run. A backlog whose vertex count is not a multiple of LANES ends in a cycle of fewer slots, so the rule counts cycles, and the rate is measured over the cycles that it covers.
+
+The scheduler holds the counts of its curves in order, and each curve's entry in the stages of its record. Each cycle it forms a run from the counts, the lane pointer and the credits. The pop to the coefficient queue is formed for each number of curves that the run can retire, chosen when the run ends, and sent without a register. The entries that arrive in a cycle join the held curves behind them, so an arrival can be in the run of its own cycle, and its record stage takes it at the end of that cycle, before the lanes read the broadcast. An entry therefore reaches a run three cycles after its pop. Count-1 curves at three lanes retire one and a half curves a cycle, and every second one spans two runs, so five entries held or in flight keep the lanes busy. Release 2.0's scheduler took five cycles from the pop to the run, and its six entries gave 0.78 vertices per lane-cycle.
+
+===== ===== ============== =======================================
+LANES depth record stages  cells (runs ``scheduler-5`` and ``-6``)
+===== ===== ============== =======================================
+1     4     1 record of 4  4,179
+2     4     2 records of 2 4,767
+3     6     2 records of 3 7,292
+4     9     3 records of 3 11,048
+===== ===== ============== =======================================
+
+Each depth is the most that its record stages hold. At four lanes a depth of 6 left one short run in about 3,000 cycles of mixed counts. At three lanes the scheduler misses its budget by 792 cells, since its six entries of 320 bits take about 5,800 cells, a flip-flop and two cells of selection for each bit.
+
+================================================= ===== =========== ====== ================================
+measure                                           LANES release 2.0 now    runs
+================================================= ===== =========== ====== ================================
+unit test, count-1 curves from a full queue       3     0.7798      1.0000 ``scheduler-1``, ``scheduler-2``
+unit test, count-1 curves from a full queue       4     0.6038      1.0000 ``scheduler-1``, ``scheduler-2``
+block, count-1 curves queued behind the east port 3     0.7781      1.0000 ``backlog-1``, ``backlog-2``
+block, count-1 curves queued behind the east port 4     0.6016      1.0000 ``backlog-3``
+================================================= ===== =========== ====== ================================
+
+The figures are vertices per lane-cycle over the cycles under the rule. The scheduler's unit test requires a full run in every such cycle for every mix at one to four lanes, and the block's backlog test (``make backlog``) requires 0.999 at three lanes and compares every vertex.
 
 Order of slots
 ~~~~~~~~~~~~~~
