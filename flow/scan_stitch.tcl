@@ -1,5 +1,7 @@
 set ::scan_block [ord::get_db_block]
-set ::scan_core_chains 8
+# the first clock port's flops share the core chains, and every further clock port gets one chain of its own
+set ::scan_clock_ports [expr {[info exists ::env(SCAN_CLOCK_PORTS)] ? $::env(SCAN_CLOCK_PORTS) : {core_clk ring_clk}}]
+set ::scan_core_chains [expr {[info exists ::env(SCAN_CORE_CHAINS)] ? $::env(SCAN_CORE_CHAINS) : 8}]
 set ::scan_fanout 30
 set ::scan_leaf_buffer BUFx4_ASAP7_75t_R
 set ::scan_trunk_buffer BUFx10_ASAP7_75t_R
@@ -52,7 +54,7 @@ if {$unplaced} {
 
 # clock domains, traced from the clock ports through buffers, inverters and clock gates
 set ::scan_domain {}
-foreach port {core_clk ring_clk} {
+foreach port $::scan_clock_ports {
     set bterm [$::scan_block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "scan stitch: no clock port $port"
@@ -144,8 +146,8 @@ foreach inst $flops {
         dict set first_stages $inst 1
     }
 }
-puts "scan stitch: [llength [dict get $groups core_clk]] flops on core_clk, [llength [dict get $groups ring_clk]] on ring_clk,\
-    [dict size $first_stages] take data from the other clock"
+puts "scan stitch: [join [lmap port $::scan_clock_ports {string cat [llength [dict get $groups $port]] " flops on " $port}] {, }],\
+    [dict size $first_stages] take data from another clock"
 
 # order along columns about sqrt(3) flop pitches wide, up one and down the next, so that a chain starts and ends at the south edge
 proc scan_snake {insts} {
@@ -170,13 +172,13 @@ proc scan_snake {insts} {
     return $order
 }
 
-# chains 0 to 7 share the core_clk flops in stripes from west to east, matched to their scan_in pins in the same order
+# the core chains share the first clock's flops in stripes from west to east, matched to their scan_in pins in the same order
 proc scan_port_x {name} {
     set bterm [$::scan_block findBTerm $name]
     set box [$bterm getBBox]
     return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-set core [lsort -integer -index 0 [lmap inst [dict get $groups core_clk] {list [lindex [scan_center $inst] 0] $inst}]]
+set core [lsort -integer -index 0 [lmap inst [dict get $groups [lindex $::scan_clock_ports 0]] {list [lindex [scan_center $inst] 0] $inst}]]
 set core [lmap entry $core {lindex $entry 1}]
 set indices {}
 for {set chain 0} {$chain < $::scan_core_chains} {incr chain} {
@@ -189,7 +191,11 @@ for {set stripe 0} {$stripe < $::scan_core_chains} {incr stripe} {
     set last [expr {($stripe + 1) * [llength $core] / $::scan_core_chains - 1}]
     dict set chains [lindex $indices $stripe] [scan_snake [lrange $core $first $last]]
 }
-dict set chains $::scan_core_chains [scan_snake [dict get $groups ring_clk]]
+set chain $::scan_core_chains
+foreach port [lrange $::scan_clock_ports 1 end] {
+    dict set chains $chain [scan_snake [dict get $groups $port]]
+    incr chain
+}
 
 # a chain that would end on a first stage ends on the last flop before it that isn't one
 foreach chain [dict keys $chains] {
