@@ -7,7 +7,9 @@ SYNTH_THREADS := $(shell sed -n 's/^set_thread_count \([0-9]*\)$$/\1/p' $(ROOT)/
 # layout on the flow scripts, with the router's own binary in place of OpenROAD
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_THREADS ?= 8
-LAYOUT_RUN = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+# the flow's configuration: the top's, unless a level of its own names another
+LAYOUT_CONFIG = $(ROOT)/flow/config.mk
+LAYOUT_RUN = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(FLOW_DIR) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
 	DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt) DFFHQx4_ASAP7_75t_*" \
 	CTS_ARGS="$(CLOCK_TREE_ARGS)"
