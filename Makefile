@@ -387,6 +387,7 @@ include $(ROOT)/scripts/checks.mk
 include $(ROOT)/tb/lanes.mk
 include $(ROOT)/flow/views.mk
 include $(ROOT)/tests/scan/scan.mk
+include $(ROOT)/flow/lane/lane.mk
 
 # content digests of a build's results, to compare two builds of one commit
 DIGEST_FILES = $(SYNTH_DIR)/tess.v $(addprefix $(RESULTS)/,2_floorplan.odb 3_place.odb 3_place.def 4_cts.odb 5_1_grt.odb \
