@@ -20,11 +20,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan. The height is six steps of 8.64 um, where the M4 and M6 tracks meet the rows again, so that the
-# pins stay on the top's tracks wherever the top places the block on that grid. The width is derived from the
-# netlist at LANE_UTILIZATION and rounded up to 1.728 um; LANE_DIE_SIZE fixes it once the top has been built on it
+# pins stay on the top's tracks wherever the top places the block on that grid. Left empty, the die's width is
+# derived from the netlist at LANE_UTILIZATION and rounded up to 1.728 um. It is fixed at the width derived in
+# run lane-floor-1, which the top is built on
 export LANE_HEIGHT ?= 51.84
 export LANE_UTILIZATION ?= 0.67
-export LANE_DIE_SIZE ?=
+export LANE_DIE_SIZE ?= 146.88 51.84
 export PRE_FLOORPLAN_TCL = $(LANE_CONFIG_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LANE_CONFIG_DIR)/pins.tcl
 # the flow places the pins again after the first global placement, on these layers and under the same constraints
