@@ -40,7 +40,7 @@ STAGE_VALUES_lane_cts = $(STAGE_VALUES_lane_place) hold_margin=$(call lane_setti
 STAGE_VALUES_lane_grt = $(STAGE_VALUES_lane_cts)
 STAGE_VALUES_lane_route = $(STAGE_VALUES_lane_grt)
 STAGE_VALUES_lane_eco = $(STAGE_VALUES_lane_route) eco_setup_margin=$(ECO_SETUP_MARGIN) \
-	eco_hold_margin=$(ECO_HOLD_MARGIN) recovery_floor=$(RECOVERY_FLOOR)
+	eco_hold_margin=$(ECO_HOLD_MARGIN) recovery_floor=$(LANE_RECOVERY_FLOOR)
 STAGE_VALUES_lane_finish = $(STAGE_VALUES_lane_eco)
 LANE_DIE_SIZE ?= $(call lane_setting,LANE_DIE_SIZE)
 LANE_UTILIZATION ?= $(call lane_setting,LANE_UTILIZATION)
@@ -98,9 +98,12 @@ lane-route: cells
 	$(LAYOUT_RUN) $(lane_flow_values) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call stage_inputs,write,$(LANE_RESULTS)/inputs_route.txt,lane_route)
 
-# setup and hold mended on the routed database, then SLVT given back where the floor of setup slack stays
+# setup and hold mended on the routed database, then SLVT given back where the floor of setup slack stays. Most of
+# the lane's SLVT cells lie within 30 ps of the clock, and the top's floor left 31.6% of them (run lane-eco-1), so
+# the lane's floor is 15 ps, still above the ECO's aim
+LANE_RECOVERY_FLOOR ?= 15
 lane_flavour_step = RECOVERY_STEP=$(1) CORNER_LIB_FILES="$(2)" RESULTS_DIR=$(LANE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	ROUTED_SDC=$(LANE_SDC) SIGNOFF_MODE=func RECOVERY_FLOOR=$(RECOVERY_FLOOR) RECOVERY_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ROUTED_SDC=$(LANE_SDC) SIGNOFF_MODE=func RECOVERY_FLOOR=$(LANE_RECOVERY_FLOOR) RECOVERY_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	$(LAYOUT_SESSION) $(ROOT)/flow/flavour_recovery.tcl > $(LANE_LOGS)/5_5_recovery_$(1).log 2>&1 \
 	|| { tail -20 $(LANE_LOGS)/5_5_recovery_$(1).log; exit 1; }
 lane-eco: cells
