@@ -47,3 +47,5 @@ foreach {side ports budget} [list input $inputs 400 output $outputs 400] {
         $corner $side $setup_slack [expr {$period - 21 - $budget - $setup_slack}] $period [get_property $hold slack] \
         [get_full_name [get_property $setup startpoint]] [get_full_name [get_property $setup endpoint]]]
 }
+report_checks -from $inputs -path_delay max -format full_clock_expanded
+report_checks -to $outputs -path_delay max -format full_clock_expanded
