@@ -21,6 +21,16 @@ vars = { SIGNOFF_MODE = "shift" }
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# bits of the broadcast records that no field of the coefficient queue entry uses (the format keeps them zero), and
+# the upper select bit, since at LANES = 3 a slot's select names one of two records
+[[allow]]
+what = "unread_input"
+names = ["in_records[108]", "in_records[109]", "in_records[110]", "in_records[111]", "in_records[314]",
+         "in_records[315]", "in_records[316]", "in_records[317]", "in_records[318]", "in_records[319]",
+         "in_records[428]", "in_records[429]", "in_records[430]", "in_records[431]", "in_records[634]",
+         "in_records[635]", "in_records[636]", "in_records[637]", "in_records[638]", "in_records[639]", "in_select[1]"]
+reason = "entry bits 108 to 111 and 314 to 319 of each record are zero by the entry format, and the select of a valid slot is 0 or 1 at LANES = 3"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
