@@ -376,3 +376,109 @@ Scan
 
 Every flop but the two of the reset synchronizer is swapped for the kit's SDFH scan flop after the floorplan (18,902 in run ``route-12``). Its output is QN only, so the chains invert, and ``scan_out[i]`` gives the bit shifted in L cycles earlier, inverted where the chain's length L is odd. There are eight chains on ``core_clk`` of 2,329 or 2,330 flops and one on ``ring_clk`` of 264; each stays within one clock, found by tracing the clock nets from the ports, so no lockup latch is needed. The chains are stitched by location after the first global placement, which the stitching step runs itself since the flow skips it when the pins are placed already. No chain ends on a flop that takes data from the other clock: the ring chain's last flop is swapped with one that does not. Each run writes the chains' order and lengths to ``scan_chains.txt`` beside its results, which the scan check and the shift simulation read. ``scan_en`` gets a tree of buffers with at most 30 loads each, kept from later repair (22 BUFx10 under the port and 631 BUFx4 leaves in run ``route-12``).
 
+
+Lane block
+----------
+
+The lane (``tess_lane``, with its divider stage, clock gates and the package) is laid out once as a block of its own and placed three times at the top, each copy in R0. All three copies share one netlist, one abstract and one GDS. The block is synthesized at its default parameters (LANES = 3, two records of 320 bits) from the same RTL that the top instantiates without a parameter override. Its constraints are ``constraints/tess_lane.sdc``, with the clock ``core_clk`` on ``clk`` and the modes ``func`` and ``shift`` selected by case analysis on ``scan_en`` as at the top, and its layout flow is ``flow/lane/`` (``make lane-synth`` to ``make lane-finish``, then ``make lane-views``).
+
+Ports
+~~~~~
+
+Every data and control input goes straight into a register, and every output comes from one, so that each path across the lane's edge has one register at each end. ``in_valid`` also opens the records gate (its enable is ``in_valid`` or the registered gate force), so its path ends at that clock gate as well as at its register.
+
+============== ===== ========= ============================================================ ============
+port           bits  direction register at the edge                                         edge
+============== ===== ========= ============================================================ ============
+``clk``        1     in        none (the block's clock)                                     west
+``rst``        1     in        ``rst_q``                                                    west
+``gate_force`` 1     in        ``gate_force_q``                                             west
+``scan_en``    1     in        none (test enable of the clock gates and scan flops)         west
+``in_valid``   1     in        ``in_valid_q``, and the records gate's enable                west
+``in_k``       11    in        ``in_k_q``                                                   west
+``in_select``  2     in        ``in_select_q`` (bit 1 is unread at LANES = 3)               west
+``in_records`` 640   in        ``in_records_q``, on the records gate                        west
+``scan_in``    2     in        first flop of each chain                                     west
+``out_valid``  1     out       the last stage of the valid line                             east
+``out_vertex`` 64    out       ``vertex_complement`` through an inverter                    east
+``scan_out``   2     out       last flop of each chain                                      east
+============== ===== ========= ============================================================ ============
+
+Bits 108 to 111 and 314 to 319 of each record are zero by the entry format, and no logic reads them.
+
+Port budgets
+~~~~~~~~~~~~
+
+The constraints give each input and output an external delay of 400 ps against the mean clock arrival of the lane's registers, and a minimum of 0. The top's timing model of the lane carries the rest of each path. The lane's share is what its own paths take of the period, that is the period less the clock uncertainty, the external delay and the slack. On the routed block of run ``lane-gds-1`` (extracted parasitics) it is:
+
+============ ================== =============== =============== =============================================
+corner       side               lane's share    setup slack     worst path
+============ ================== =============== =============== =============================================
+SS           inputs             213.0 ps        55.7 ps         ``in_records[282]`` to ``in_records_q[282]``
+SS           outputs            230.7 ps        37.9 ps         ``vertex_complement[54]`` to ``out_vertex[54]``
+FF           inputs             120.2 ps        148.4 ps        ``in_records`` to the records register
+FF           outputs            125.5 ps        143.2 ps        ``vertex_complement[54]`` to ``out_vertex[54]``
+============ ================== =============== =============== =============================================
+
+The worst input path is mostly hold repair. With a minimum input delay of 0 at the reference register's clock, a record input reaches its register after little more than the input buffer, while the hold check asks for the register's hold time, the 8 ps of uncertainty, the 5% derates on both clock paths and the records gate's branch, which reaches the records register later than the reference register at FF. The repair therefore put up to four buffers on most record inputs. 1,583 of the block's 1,864 hold buffers stand on 636 of the record inputs, and without the four on ``in_records[282]`` its hold slack at FF would be -18.4 ps instead of +36.0 ps. A minimum input delay that the top guarantees (its launching register's clock-to-output and wire) would free most of them, so the split is to be set from these figures and the top's floorplan.
+
+Outline and density
+~~~~~~~~~~~~~~~~~~~
+
+The height is 51.84 um, six times 8.64 um, and the width is derived from the measured area of the synthesized netlist at 67% of the core and rounded up to 1.728 um. The core lies 1.08 um inside the die. The die was then fixed (``LANE_DIE_SIZE``) so that the top is built on one outline.
+
+================================== ===================================================================
+figure                             value
+================================== ===================================================================
+synthesized netlist                29,137 cells, 5,375 registers, 4,350.5 um2 (run ``lane-syn-1``)
+die                                146.88 x 51.84 um
+core                               144.72 x 49.68 um, 184 rows
+measured area at the floorplan     cells 4,350.5, scan growth 391.8, taps 41.8, total 4,784.2 um2
+utilization, floorplan             66.5%
+utilization, placement             71%
+utilization, global routing        74%
+routed block                       34,441 cells, 5,288.5 um2, 73.9% (run ``lane-gds-1``)
+================================== ===================================================================
+
+The placement and the global routing judged the density before the top was built on it. Placement ended at +9.8 ps of setup with an estimated overflow of 4 tracks, and global routing at 1 track on 1 gcell edge (run ``lane-grt-1``), so the outline was kept.
+
+Layers and grid
+~~~~~~~~~~~~~~~
+
+Signals use M2 to M7 and the clock M4 to M7. The 660 inputs are on the west edge and the 67 outputs on the east edge, on M4 and M6 (in run ``lane-gds-1``, 386 and 274 inputs, 41 and 26 outputs). The pins lie on the block's M4 and M6 tracks, and on the top's as well wherever the top places the block with its origin on a multiple of 8.64 um in y, since 8.64 um holds 180 M4 pitches, 135 M6 pitches and 32 rows. The width holds a whole number of sites and of the M1, M3, M5 and M7 pitches, so an x origin on a multiple of 1.728 um keeps them on the top's as well. A copy in MX would put a pin at H - y, which stays on track only if the height H is 24 nm past a multiple of the M4 pitch and 32 nm past one of the M6 pitch. No multiple of 8.64 um is, so every copy is placed in R0.
+
+============ ============================== ============ ==========================================
+layer        use                            width (um)   pitch (um)
+============ ============================== ============ ==========================================
+M1, M2       rails along the rows           0.018        0.54
+M5           straps, north-south, in pairs  0.12         2.7
+M6           straps, east-west              0.288        5.4
+M7           straps, north-south            0.544        5.4
+M8           straps, east-west, supply pins 1.6          8.64 (VSS at 3.24 um, VDD at 5.84 um, then every 8.64 um)
+============ ============================== ============ ==========================================
+
+M6 and M8 both run east-west in this kit, so M7 straps join them. The M8 straps run the block's whole width (1.08 to 145.80 um) and are the block's supply pins. The top's M9 straps run north-south, so every one that crosses a lane lands on all six pairs. At a pitch of 8.64 um the straps stand at the same place relative to the top's grid of block origins in every copy. The lane's static drop limit is 0.6%.
+
+Clock
+~~~~~
+
+The lane has its own tree from ``clk``, built as at the top of SLVT buffers with its skew bounded at 20 ps, and its own two clock gates: one for the records register, opened by ``in_valid`` or the gate force, and one for the datapath. Insertion delay to the registers on the routed block (run ``lane-gds-1``, extracted parasitics):
+
+======== ============================ ============ ========== ===================================
+corner   latest arrival, registers    mean         skew       mean arrival, by sign-off
+======== ============================ ============ ========== ===================================
+SS       178.0 to 191.1 ps            186.4 ps     13.1 ps    172.7 ps
+FF       108.9 to 120.5 ps            116.8 ps     11.6 ps    108.8 ps
+======== ============================ ============ ========== ===================================
+
+Sign-off takes each register's arrival midway between its early and late arrival, and the top's tree reaches each lane's ``clk`` pin earlier than its own registers by that figure. The early views, from the tree before routing with estimated parasitics (run ``lane-abstract-1``), put the mean latest arrival at 195.9 ps at SS and 122.2 ps at FF, 9.5 and 5.4 ps over the routed block's. The views the top uses are therefore the routed block's.
+
+Scan
+~~~~
+
+All 5,375 flops of the lane are swapped for SDFH after the floorplan and stitched by location after the first global placement, by the top's scripts, into two chains on ``clk`` of 2,687 and 2,688 flops. The chains invert as at the top. ``scan_en`` gets a tree of 186 buffers on two levels with at most 30 loads each and 6 on the port. The chain file (``scan_chains.txt``, in the format of the top's) goes to the top with the views, so that the top can join the lane's chains into its own.
+
+Threshold-voltage flavours
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the lane's SLVT cells lie within 30 ps of the clock, and at the top's recovery floor of 30 ps the share stayed at 31.57% (run ``lane-eco-1``). The lane's floor is 15 ps, still above the ECO's aim of 8 ps, and gives 25.13% (run ``lane-eco-2``).

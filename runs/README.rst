@@ -116,6 +116,21 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``signoff-15``      89667ed 2      make release     +15.4      0        +8.6  0        0   release 2.0: SIGNOFF PASS with --release, 23.8 minutes               Sign-off runs
 ``ci-7``            a9fc049 2      make ci, to GDS  +10.6      0        +8.7  0        0   .ci/run on a clean clone, machine otherwise idle, 8.5 minutes        Sign-off runs
 ``sim-tb-1``        0a92be5 2      RTL testbench    n/a        n/a      n/a   n/a      n/a the simulator stops at time 0 on the testbench; Verilator stands in  Tools (Steps)
+``lane-syn-1``      23fde5f 3      lane synthesis   -73 (est)  n/a      n/a   n/a      n/a 29,137 cells, 4,350.5 um2, SLVT 34.92%                               Lane level
+``lane-floor-1``    23fde5f 3      lane floorplan   n/a        n/a      n/a   n/a      n/a 146.88 x 51.84 um derived at 67%, 66.54%                             Lane level
+``lane-place-1``    c586e51 3      lane placement   +9.8       0        n/a   4 (est.) n/a 71%                                                                  Lane level
+``lane-cts-1``      c586e51 3      lane clock tree  -7.2 (est) -7.6     +7.0  n/a      n/a 1,376 hold buffers                                                   Lane level
+``lane-abstract-1`` c586e51 3      lane early views n/a        n/a      n/a   n/a      n/a abstract and models from the tree, to the drop folder                Lane level
+``lane-grt-1``      c586e51 3      lane global rt.  n/a        n/a      n/a   1        n/a 74%                                                                  Lane level
+``lane-route-1``    c586e51 3      lane routing     -5.1       -5.1     +5.9  0        0   before the ECO                                                       Lane level
+``lane-eco-1``      c586e51 3      lane ECO         +7.8       0        +9.3  0        0   SLVT 31.57% at a floor of 30 ps                                      Lane level
+``lane-eco-2``      12237c7 3      lane ECO         +7.7       0        +9.3  0        0   SLVT 25.13% at a floor of 15 ps                                      Lane level
+``lane-gds-1``      12237c7 3      lane GDS         +7.7       0        +9.3  0        0   34,441 cells, 73.9%                                                  Lane level
+``lane-views-1``    c5908f3 3      lane views       n/a        n/a      n/a   n/a      n/a routed views to the drop folder                                      Lane level
+``lane-design-1``   10eb2d7 3      lane design      n/a        n/a      n/a   n/a      n/a bench/parameters failed                                              Lane level
+``lane-signoff-1``  c5908f3 3      lane sign-off    +11.4      0        +8.4  0        0   SIGNOFF FAIL, 7 checks failed                                        Lane level
+``lane-repro-1``    c69cda2 3      lane, to GDS     n/a        n/a      n/a   n/a      n/a byte-identical to lane-gds-1, GDS dates aside                        Lane level
+``lane-signoff-2``  c69cda2 3      lane, 5 checks   n/a        n/a      n/a   n/a      n/a scratch top RTL: IR 0.412%, gatesim failed                           Lane level
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).

@@ -1,0 +1,130 @@
+Lane level
+==========
+
+These runs take the lane (``tess_lane``) from synthesis to GDS as a block of its own, write the views that the top reads, and run the sign-off on the block. Each layout stage is one make target (``make lane-synth``, ``lane-floorplan`` to ``lane-finish``) at 8 threads, in ``build/tess_lane``. The whole flow from the netlist to GDS takes about two minutes.
+
+=================== ======= ========================================================================================
+run                 commit  what was run
+=================== ======= ========================================================================================
+``lane-syn-1``      23fde5f ``make lane-synth``: the lane alone at its default parameters
+``lane-floor-1``    23fde5f ``make lane-floorplan`` with the width derived from the netlist
+``lane-place-1``    c586e51 ``make lane-floorplan lane-place`` with the derived die fixed in the configuration
+``lane-cts-1``      c586e51 ``make lane-cts``
+``lane-abstract-1`` c586e51 ``make lane-abstract lane-clock-report lane-drop``: early views from the tree
+``lane-grt-1``      c586e51 ``make lane-grt``
+``lane-route-1``    c586e51 ``make lane-route lane-route-report``
+``lane-eco-1``      c586e51 ``make lane-eco`` with the top's recovery floor of 30 ps
+``lane-eco-2``      12237c7 ``make lane-eco`` with the lane's floor of 15 ps
+``lane-gds-1``      12237c7 ``make lane-finish lane-route-report lane-cells-check lane-clock-report``
+``lane-views-1``    c5908f3 ``make lane-views lane-drop``: the routed block's views
+``lane-design-1``   10eb2d7 ``signoff run signoff/tess_lane.toml --only lock,design -j 4``
+``lane-signoff-1``  c5908f3 ``signoff run signoff/tess_lane.toml -j 4`` on ``lane-gds-1``
+``lane-repro-1``    c69cda2 ``make lane-synth lane-floorplan`` through ``lane-finish`` in a second build folder
+``lane-signoff-2``  c69cda2 ``lane-signoff-1`` with ``--only design,structure,power,ir,gatesim``, in a scratch clone
+                            whose ``rtl/tess.sv`` lacks the top's branch for other lane counts (not committed)
+=================== ======= ========================================================================================
+
+``lane-syn-1``, ``lane-floor-1`` and ``lane-design-1`` ran on working trees whose files were then committed unchanged at the commits named.
+
+Synthesis and floorplan
+-----------------------
+
+The lane synthesizes to 29,137 cells, 5,375 of them registers, in 4,350.5 um2, against the locked limit of 37,000 cells. Synthesis estimates the clock missed by 73 ps, and its own path report by 224.5 ps, in the stage-1 arithmetic from ``offset_complement[0]`` to ``first_denominator``. The netlist's SLVT share is 34.92%, over the limit of 28%, which is left to the flavour recovery.
+
+The floorplan holds the height at 51.84 um and derived the width at 67%::
+
+    outline (derived from this netlist): 146.880 x 51.840 um die, 144.720 x 49.680 um core, 184 rows
+    measured area: cells 4350.5, scan growth 391.8, taps 41.8 (estimate), total 4784.2 um2
+    utilization: 66.54% of the core, planned 67%
+
+That die was then fixed in the configuration, and ``lane-place-1`` rebuilt the floorplan in it with the same figures.
+
+Density at placement and global routing
+---------------------------------------
+
+Before the top was built on the outline, the placement and the global routing judged it. Placement ended at +9.83 ps of setup at the slow corner with no failing endpoint, and the congestion estimate overflowed by 4 tracks in all (M2 2, M4 1, M6 1). After the tree and its repairs the estimate stood at -7.18 ps (TNS -7.6 ps) and +6.95 ps of hold, with 1,376 hold buffers added. Global routing overflowed by 1 track on 1 gcell edge, and its repair left -4.1 ps on ``tie_complement[1]`` by the repair's own count. Utilization rose from 66.5% at the floorplan to 71% after placement and 74% after global routing. The outline was kept.
+
+Routing, ECO and flavours
+-------------------------
+
+Detailed routing ended with no violation. On the routed database before the ECO, setup at SS missed by 5.14 ps on one endpoint, the divider's tie flag ``tie_complement[1]``, from ``g_divider[7].g_axis[1].estimate_complement[1]``. The ECO mended it and kept hold above 8 ps at FF.
+
+The flavour recovery at the top's floor of 30 ps took SLVT only from 36.28% to 31.57% (1,626 of 11,698 candidates swapped), because most of the lane's SLVT cells lie within 30 ps of the clock. At 15 ps it swapped 3,845 and left 25.13%, with the slow corner at +7.66 ps. The lane's floor is 15 ps (commit 12237c7), which is still above the ECO's aim of 8 ps.
+
+============================================ ============= ============= =============
+figure                                       lane-route-1  lane-eco-1    lane-eco-2
+============================================ ============= ============= =============
+setup WNS, func SS (ps)                      -5.14         +7.83         +7.66
+setup TNS, func SS (ps)                      -5.14         0             0
+hold, func FF (ps)                           +5.92         +9.31         +9.31
+SLVT share                                   n/a           31.57%        25.13%
+============================================ ============= ============= =============
+
+Routed block
+------------
+
+``make lane-route-report`` on ``lane-gds-1`` (extracted parasitics, a session a mode and corner)::
+
+    func_slow.rpt:worst slack max 7.66
+    func_slow.rpt:worst slack min 25.30
+    func_fast.rpt:worst slack min 9.31
+    shift_slow.rpt:worst slack max 7745.70
+    shift_fast.rpt:worst slack min 9.31
+    func_fast.rpt:router violations 0
+
+============================================ ==================================================
+figure                                       lane-gds-1
+============================================ ==================================================
+cells                                        34,441 (1,864 hold buffers, 186 scan_en buffers)
+cell area, utilization                       5,288.5 um2, 73.9%
+setup WNS / TNS, func SS                     +7.66 / 0 ps (sign-off: +11.4 ps)
+hold, func FF and shift FF                   +9.31 ps (sign-off: +8.4 ps)
+router violations                            0 (sign-off's checker: 0)
+SLVT share (``make lane-cells-check``)       25.13%, check passes
+clock insertion, mean latest arrival         186.4 ps at SS, 116.8 ps at FF, skew 13.1 and 11.6 ps
+scan chains                                  2,687 and 2,688 flops on ``clk``
+============================================ ==================================================
+
+The lane's share of the port paths, and the hold buffers that the records inputs took, are in the Plan (Lane block, Port budgets).
+
+``lane-repro-1`` ran every stage from synthesis to GDS in one make call in a fresh build folder. The netlist, the placed DEF, the tree and routed databases, the final DEF, netlist and chain file came out byte for byte as ``lane-gds-1``'s, and the GDS as well once its dates are zeroed (``scripts/layout_digest.py``, sha256 2052d4d7...).
+
+Views for the top
+-----------------
+
+``lane-abstract-1`` wrote the abstract and the four timing models from the tree before routing, with parasitics estimated from the placement, and copied them with the chain file to the shared drop folder. Its mean latest clock arrival was 195.9 ps at SS and 122.2 ps at FF, 9.5 and 5.4 ps over the routed block's. ``lane-views-1`` replaced them with the routed block's views, the GDS, the final netlist and the SPEF of each corner. Each model is written in a session with one corner loaded, from the constraints without ``set_driving_cell``. The drop folder's README gives the stage, commit, size, pin layers, M8 straps and clock figures.
+
+Sign-off
+--------
+
+``lane-design-1`` failed on the design check's ``bench/parameters``: the top's RTL instantiates the lane with a parameter override in its branch for other lane counts (``rtl/tess.sv``, ``g_other``), which is not elaborated at the default of three lanes.
+
+``lane-signoff-1`` ran every check on ``lane-gds-1`` and ended ``SIGNOFF FAIL``, with 20 checks passing (slack, clocks, electrical, routing, drc, lvs, grid, equiv, rtl, bench, coverage, crossings, sdc and more). Its failures:
+
+=============== =========================================================================================================
+check           cause
+=============== =========================================================================================================
+design          ``bench/parameters``, the override in ``g_other`` above
+power, ir       the bench does not build with the lane's netlist in place of its RTL: ``%Error-PINNOTFOUND:
+                rtl/tess.sv:251:10: Parameter not found: 'LANES'``, since Verilator resolves the override in ``g_other``
+gatesim         the same build error
+mutants         the same build error
+structure       21 unread inputs, listed since in ``[[allow]]`` (commit c69cda2)
+record          ``runs/signoff.csv`` has no row for ``tess_lane``; none is recorded until the checks above pass
+=============== =========================================================================================================
+
+``lane-signoff-2`` tested in a scratch clone whether the branch is the only cause. With ``g_other`` removed from the top's RTL, and the lane's netlist, DEF and GDS of ``lane-gds-1``, design and structure passed, power and ir passed, and gatesim failed on another cause::
+
+    PASS  ir           2 of 2 items passed, 301 s
+            note: static, with ideal supplies: VDD over its 6 pin shapes on M8; VSS over its 6 pin shapes on M8
+    figures: power_mw=27.824
+    fail synth/test=workload: fails from seed2: %Error: tess.sv:108: Assertion failed in tess_tb.dut.gate_setting
+
+The static drop was 0.412% (2.88 mV) against the lane's limit of 0.6%, at 27.8 mW for the lane under the top's workload. These figures rest on a top RTL that is not committed, although the branch it lacks is not elaborated at three lanes. The assertion ``gate_setting`` of the top's RTL fails at time 0 from a random start state, before reset has acted, since ``disable iff (rst)`` does not hold while ``rst`` itself starts at a random value. The top's own gate simulation runs its netlist, which has no assertions, and does not see this. Mutants were not run there.
+
+Both causes lie in the top's RTL and are left to its owner: the lane needs the top to reach other lane counts without overriding the lane's parameters, and the assertion needs to wait for reset.
+
+Not run or open
+---------------
+
+The scan chains were not shifted in simulation, and the lane's netlist was not checked by the project's own equivalence flow (sign-off's equiv and rtl passed). The flow's own drop analysis in the final report read 8.46% at SS with its default activity, which is not the sign-off's figure and was not used. The port split is open until the top's floorplan gives its wire lengths.
