@@ -76,7 +76,8 @@ def main():
         widths = sorted({round(y1 - y0, 3) for _, y0, _, y1 in rects})
         spans = sorted({(x0, x1) for x0, _, x1, _ in rects})
         pitches = sorted({round(b - a, 3) for a, b in zip(ys, ys[1:])})
-        lines.append(f'{name} straps on {layer}: {len(rects)}, {"/".join(f"{w:g}" for w in widths)} um wide, '
+        course = 'east-west' if all(x1 - x0 > y1 - y0 for x0, y0, x1, y1 in rects) else 'not all east-west'
+        lines.append(f'{name} straps on {layer}, {course}: {len(rects)}, {"/".join(f"{w:g}" for w in widths)} um wide, '
                      f'centres at y = {", ".join(f"{y:g}" for y in ys)} um (pitch {"/".join(f"{p:g}" for p in pitches)}), '
                      f'x from {spans[0][0]:g} to {spans[-1][1]:g} um')
     for path in args.clock:
