@@ -416,7 +416,7 @@ corner       side               lane's share    setup slack     worst path
 ============ ================== =============== =============== =============================================
 SS           inputs             213.0 ps        55.7 ps         ``in_records[282]`` to ``in_records_q[282]``
 SS           outputs            230.7 ps        37.9 ps         ``vertex_complement[54]`` to ``out_vertex[54]``
-FF           inputs             120.2 ps        148.4 ps        ``in_records`` to the records register
+FF           inputs             120.2 ps        148.4 ps        ``in_valid`` to the records gate's enable
 FF           outputs            125.5 ps        143.2 ps        ``vertex_complement[54]`` to ``out_vertex[54]``
 ============ ================== =============== =============== =============================================
 

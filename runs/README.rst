@@ -130,6 +130,7 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``lane-design-1``   10eb2d7 3      lane design      n/a        n/a      n/a   n/a      n/a bench/parameters failed                                              Lane level
 ``lane-signoff-1``  c5908f3 3      lane sign-off    +11.4      0        +8.4  0        0   SIGNOFF FAIL, 7 checks failed                                        Lane level
 ``lane-repro-1``    c69cda2 3      lane, to GDS     n/a        n/a      n/a   n/a      n/a byte-identical to lane-gds-1, GDS dates aside                        Lane level
+``stitch-check-1``  ebb1360 2      scan stitching   n/a        n/a      n/a   n/a      n/a top's chains unchanged by the shared script's parameters             Lane level
 ``lane-signoff-2``  c69cda2 3      lane, 5 checks   n/a        n/a      n/a   n/a      n/a scratch top RTL: IR 0.412%, gatesim failed                           Lane level
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 

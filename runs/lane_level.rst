@@ -20,6 +20,8 @@ run                 commit  what was run
 ``lane-design-1``   10eb2d7 ``signoff run signoff/tess_lane.toml --only lock,design -j 4``
 ``lane-signoff-1``  c5908f3 ``signoff run signoff/tess_lane.toml -j 4`` on ``lane-gds-1``
 ``lane-repro-1``    c69cda2 ``make lane-synth lane-floorplan`` through ``lane-finish`` in a second build folder
+``stitch-check-1``  ebb1360 the scan stitching of 3b6144b and of this commit, each on the top's floorplan database of the
+                            main build, in a laypnr session of its own
 ``lane-signoff-2``  c69cda2 ``lane-signoff-1`` with ``--only design,structure,power,ir,gatesim``, in a scratch clone
                             whose ``rtl/tess.sv`` lacks the top's branch for other lane counts (not committed)
 =================== ======= ========================================================================================
@@ -88,6 +90,8 @@ scan chains                                  2,687 and 2,688 flops on ``clk``
 The lane's share of the port paths, and the hold buffers that the records inputs took, are in the Plan (Lane block, Port budgets).
 
 ``lane-repro-1`` ran every stage from synthesis to GDS in one make call in a fresh build folder. The netlist, the placed DEF, the tree and routed databases, the final DEF, netlist and chain file came out byte for byte as ``lane-gds-1``'s, and the GDS as well once its dates are zeroed (``scripts/layout_digest.py``, sha256 2052d4d7...).
+
+The lane shares the top's scan swap and stitching. The stitching now takes its clock ports and number of core chains from the environment, with the top's as defaults. In ``stitch-check-1`` both versions stitched the top's floorplan into the same nine chains (2,329 to 2,330 flops on ``core_clk``, 264 on ``ring_clk``, 653 ``scan_en`` buffers), with chain files equal byte for byte to each other and to the main build's.
 
 Views for the top
 -----------------
