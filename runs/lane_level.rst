@@ -21,7 +21,7 @@ run                 commit  what was run
 ``lane-signoff-1``  c5908f3 ``signoff run signoff/tess_lane.toml -j 4`` on ``lane-gds-1``
 ``lane-repro-1``    c69cda2 ``make lane-synth lane-floorplan`` through ``lane-finish`` in a second build folder
 ``stitch-check-1``  ebb1360 the scan stitching of 3b6144b and of this commit, each on the top's floorplan database of the
-                            main build, in a laypnr session of its own
+                            main build, in a layout session of its own
 ``lane-signoff-2``  c69cda2 ``lane-signoff-1`` with ``--only design,structure,power,ir,gatesim``, in a scratch clone
                             whose ``rtl/tess.sv`` lacks the top's branch for other lane counts (not committed)
 =================== ======= ========================================================================================
