@@ -121,7 +121,7 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``lane-place-1``    c586e51 3      lane placement   +9.8       0        n/a   4 (est.) n/a 71%                                                                  Lane level
 ``lane-cts-1``      c586e51 3      lane clock tree  -7.2 (est) -7.6     +7.0  n/a      n/a 1,376 hold buffers                                                   Lane level
 ``lane-abstract-1`` c586e51 3      lane early views n/a        n/a      n/a   n/a      n/a abstract and models from the tree, to the drop folder                Lane level
-``lane-grt-1``      c586e51 3      lane global rt.  n/a        n/a      n/a   1        n/a 74%                                                                  Lane level
+``lane-grt-1``      c586e51 3      lane global rt.  -4.1 (grt) -4.1     n/a   1        n/a 74%                                                                  Lane level
 ``lane-route-1``    c586e51 3      lane routing     -5.1       -5.1     +5.9  0        0   before the ECO                                                       Lane level
 ``lane-eco-1``      c586e51 3      lane ECO         +7.8       0        +9.3  0        0   SLVT 31.57% at a floor of 30 ps                                      Lane level
 ``lane-eco-2``      12237c7 3      lane ECO         +7.7       0        +9.3  0        0   SLVT 25.13% at a floor of 15 ps                                      Lane level

@@ -44,7 +44,7 @@ That die was then fixed in the configuration, and ``lane-place-1`` rebuilt the f
 Density at placement and global routing
 ---------------------------------------
 
-Before the top was built on the outline, the placement and the global routing judged it. Placement ended at +9.83 ps of setup at the slow corner with no failing endpoint, and the congestion estimate overflowed by 4 tracks in all (M2 2, M4 1, M6 1). After the tree and its repairs the estimate stood at -7.18 ps (TNS -7.6 ps) and +6.95 ps of hold, with 1,376 hold buffers added. Global routing overflowed by 1 track on 1 gcell edge, and its repair left -4.1 ps on ``tie_complement[1]`` by the repair's own count. Utilization rose from 66.5% at the floorplan to 71% after placement and 74% after global routing. The outline was kept.
+Before the top was built on the outline, the placement and the global routing judged it. Placement ended at +9.83 ps of setup at the slow corner with no failing endpoint, and the congestion estimate overflowed by 4 tracks in all (M2 2, M4 1, M6 1). After the tree and its repairs the estimate stood at -7.18 ps (TNS -7.6 ps) and +6.95 ps of hold, with 1,376 hold buffers added. Global routing overflowed by 1 track on 1 gcell edge, and its repair left -4.10 ps of WNS and TNS on ``tie_complement[1]`` with global-routing parasitics. Utilization rose from 66.5% at the floorplan to 71% after placement and 74% after global routing. The outline was kept.
 
 Routing, ECO and flavours
 -------------------------
