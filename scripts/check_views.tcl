@@ -11,6 +11,8 @@ proc write_port_slacks {path} {
     close $channel
 }
 
+set module [expr {[info exists ::env(VIEWS_CHECK_MODULE)] ? $::env(VIEWS_CHECK_MODULE) : "tess"}]
+
 switch $::env(VIEWS_CHECK_STEP) {
     block {
         # the routed block at one corner, with the mode's own constraints
@@ -49,13 +51,13 @@ switch $::env(VIEWS_CHECK_STEP) {
         # the timing model alone in a wrapper, under the block's port budgets moved to its clock pins
         read_liberty $::env(MODEL_FILE)
         read_verilog $::env(WRAPPER_VERILOG)
-        link_design tess_wrapper
+        link_design ${module}_wrapper
         read_sdc $::env(WRAPPER_SDC)
         write_port_slacks $::env(OUT).slacks
     }
     netlist {
         read_verilog $::env(NETLIST_FILE)
-        link_design tess
+        link_design $module
         read_spef $::env(SPEF_FILE)
 
         # a driver without parasitics fails unless its net has no load at all
