@@ -34,7 +34,9 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
         [get_property [get_pins [get_full_name $gate]/CLK] arrival_max_rise]]
 }
 
-# time that the lane takes of the period on its port paths: the period less uncertainty, the top's budget and slack
+# time that the lane takes of the period on its port paths: the period less uncertainty, the top's budget and slack.
+# The top's registers share no part of the lane's tree, so these paths get no reconvergence credit
+set ::sta_crpr_enabled 0
 set period [get_property [get_clocks core_clk] period]
 set inputs [get_ports {rst gate_force in_valid in_k[*] in_select[*] in_records[*]}]
 set outputs [get_ports {out_valid out_vertex[*]}]

@@ -73,3 +73,23 @@ lane-drop:
 	$(PYTHON) $(ROOT)/flow/lane/drop_note.py --views $(LANE_VIEWS) --root $(ROOT) --clock $(LANE_REPORTS)/clock_slow.rpt \
 		--clock $(LANE_REPORTS)/clock_fast.rpt --note "$(LANE_DROP_NOTE)" > $(LANE_DROP)/README.txt
 	cat $(LANE_DROP)/README.txt
+
+# each model in a wrapper against the routed block, in its mode at its corner, within VIEWS_MODEL_TOLERANCE (ps)
+LANE_VIEWS_CHECK := $(LANE_DIR)/views_check
+lane_views_check_model = mkdir -p $(LANE_VIEWS_CHECK) && { \
+	VIEWS_CHECK_STEP=block LIB_FILES="$(views_libs_$(3))" FINAL_ODB=$(LANE_RESULTS)/6_final.odb \
+		SPEF_FILE=$(LANE_VIEWS)/$(LANE)_$(3).spef SDC_FILE=$(LANE_SDC) SIGNOFF_MODE=$(1) OUT=$(4)_block \
+		$(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4)_block.log 2>&1 && \
+	$(PYTHON) $(ROOT)/scripts/check_views.py wrapper --module $(LANE) --netlist $(LANE_VIEWS)/$(LANE).v \
+		--sdc $(4)_block.sdc --clocks $(4)_block.txt --verilog $(4)_wrapper.v --wrapper-sdc $(4)_wrapper.sdc; } || exit 2; \
+	VIEWS_CHECK_STEP=model VIEWS_CHECK_MODULE=$(LANE) LIB_FILES="$(views_libs_$(3))" MODEL_FILE=$(2) \
+		WRAPPER_VERILOG=$(4)_wrapper.v WRAPPER_SDC=$(4)_wrapper.sdc OUT=$(4)_model \
+		$(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4)_model.log 2>&1; \
+	$(PYTHON) $(ROOT)/scripts/check_views.py slacks --module $(LANE) --block $(4)_block.slacks --model $(4)_model.slacks \
+		--sdc $(4)_block.sdc --netlist $(LANE_VIEWS)/$(LANE).v --tolerance $(VIEWS_MODEL_TOLERANCE)
+
+.PHONY: lane-views-check
+lane-views-check: $(LANE_VIEWS_MODELS:%=lane-views-check-%)
+
+lane-views-check-%:
+	$(call lane_views_check_model,$(call model_mode,$*),$(LANE_VIEWS)/$(LANE)_$*.lib,$(call model_corner,$*),$(LANE_VIEWS_CHECK)/$*)
