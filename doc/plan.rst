@@ -409,15 +409,15 @@ Bits 108 to 111 and 314 to 319 of each record are zero by the entry format, and 
 Port budgets
 ~~~~~~~~~~~~
 
-The constraints give each input and output an external delay of 400 ps against the mean clock arrival of the lane's registers, and a minimum of 0. The top's timing model of the lane carries the rest of each path. The lane's share is what its own paths take of the period, that is the period less the clock uncertainty, the external delay and the slack. On the routed block of run ``lane-gds-1`` (extracted parasitics) it is:
+The constraints give each input and output an external delay of 400 ps against the mean clock arrival of the lane's registers, and a minimum of 0. The top's timing model of the lane carries the rest of each path. The lane's share is what its own paths take of the period, that is the period less the clock uncertainty, the external delay and the slack. It is taken without reconvergence credit, since the top's registers share no part of the lane's tree. On the routed block of run ``lane-gds-1`` (extracted parasitics) it is:
 
 ============ ================== =============== =============== =============================================
 corner       side               lane's share    setup slack     worst path
 ============ ================== =============== =============== =============================================
 SS           inputs             213.0 ps        55.7 ps         ``in_records[282]`` to ``in_records_q[282]``
-SS           outputs            230.7 ps        37.9 ps         ``vertex_complement[54]`` to ``out_vertex[54]``
+SS           outputs            251.0 ps        17.6 ps         ``vertex_complement[54]`` to ``out_vertex[54]``
 FF           inputs             120.2 ps        148.4 ps        ``in_valid`` to the records gate's enable
-FF           outputs            125.5 ps        143.2 ps        ``vertex_complement[54]`` to ``out_vertex[54]``
+FF           outputs            132.6 ps        136.0 ps        ``vertex_complement[54]`` to ``out_vertex[54]``
 ============ ================== =============== =============== =============================================
 
 The worst input path is mostly hold repair. With a minimum input delay of 0 at the reference register's clock, a record input reaches its register after little more than the input buffer, while the hold check asks for the register's hold time, the 8 ps of uncertainty, the 5% derates on both clock paths and the records gate's branch, which reaches the records register later than the reference register at FF. The repair therefore put up to four buffers on most record inputs. 1,583 of the block's 1,864 hold buffers stand on 636 of the record inputs, and without the four on ``in_records[282]`` its hold slack at FF would be -18.4 ps instead of +36.0 ps. A minimum input delay that the top guarantees (its launching register's clock-to-output and wire) would free most of them, so the split is to be set from these figures and the top's floorplan.

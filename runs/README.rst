@@ -131,6 +131,7 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``lane-signoff-1``  c5908f3 3      lane sign-off    +11.4      0        +8.4  0        0   SIGNOFF FAIL, 7 checks failed                                        Lane level
 ``lane-repro-1``    c69cda2 3      lane, to GDS     n/a        n/a      n/a   n/a      n/a byte-identical to lane-gds-1, GDS dates aside                        Lane level
 ``stitch-check-1``  ebb1360 2      scan stitching   n/a        n/a      n/a   n/a      n/a top's chains unchanged by the shared script's parameters             Lane level
+``lane-check-1``    a124be3 3      lane views check n/a        n/a      n/a   n/a      n/a 4 models within 1.3 ps of the routed block's port slacks             Lane level
 ``lane-signoff-2``  c69cda2 3      lane, 5 checks   n/a        n/a      n/a   n/a      n/a scratch top RTL: IR 0.412%, gatesim failed                           Lane level
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 

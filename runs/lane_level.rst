@@ -22,6 +22,7 @@ run                 commit  what was run
 ``lane-repro-1``    c69cda2 ``make lane-synth lane-floorplan`` through ``lane-finish`` in a second build folder
 ``stitch-check-1``  ebb1360 the scan stitching of 3b6144b and of this commit, each on the top's floorplan database of the
                             main build, in a layout session of its own
+``lane-check-1``    a124be3 ``make lane-views-check lane-clock-report`` on ``lane-gds-1``'s views
 ``lane-signoff-2``  c69cda2 ``lane-signoff-1`` with ``--only design,structure,power,ir,gatesim``, in a scratch clone
                             whose ``rtl/tess.sv`` lacks the top's branch for other lane counts (not committed)
 =================== ======= ========================================================================================
@@ -96,7 +97,13 @@ The lane shares the top's scan swap and stitching. The stitching now takes its c
 Views for the top
 -----------------
 
-``lane-abstract-1`` wrote the abstract and the four timing models from the tree before routing, with parasitics estimated from the placement, and copied them with the chain file to the shared drop folder. Its mean latest clock arrival was 195.9 ps at SS and 122.2 ps at FF, 9.5 and 5.4 ps over the routed block's. ``lane-views-1`` replaced them with the routed block's views, the GDS, the final netlist and the SPEF of each corner. Each model is written in a session with one corner loaded, from the constraints without ``set_driving_cell``. The drop folder's README gives the stage, commit, size, pin layers, M8 straps and clock figures.
+``lane-abstract-1`` wrote the abstract and the four timing models from the tree before routing, with parasitics estimated from the placement, and copied them with the chain file to the shared drop folder. Its mean latest clock arrival was 195.9 ps at SS and 122.2 ps at FF, 9.5 and 5.4 ps over the routed block's. ``lane-views-1`` replaced them with the routed block's views, the GDS, the final netlist and the SPEF of each corner. Each model is written in a session with one corner loaded, from the constraints without ``set_driving_cell``. In ``lane-check-1`` each routed model, in a wrapper under the block's port budgets moved to its clock pin, gave every port's slack within 1.3 ps of the routed block's, in both modes at both corners::
+
+    setup: least port slack 17.63 ps in the block at out_vertex[54], 16.45 ps in the model at out_vertex[54]; largest difference -1.29 ps at out_vertex[24]
+    hold: least port slack 12.65 ps in the block at in_records[254], 11.79 ps in the model at in_records[254]; largest difference -0.86 ps at in_records[18]
+    model check: PASS, 0 ports beyond 5.0 ps
+
+The first line is func at SS and the second func at FF. Both the check and the clock report take the port paths without reconvergence credit, since the top's registers share no part of the lane's tree. With the credit, the worst output had read 37.9 ps of setup slack at SS (``lane-gds-1``'s first clock report) against 17.6 ps without it. The drop folder's README gives the stage, commit, size, pin layers, M8 straps and clock figures.
 
 Sign-off
 --------
