@@ -44,7 +44,7 @@
    "tb/tess_tb_ring.sv",
    "tb/tess_tb.sv"
   ],
-  "instance": "dut.g_lane[0].g_default.u_lane",
+  "instance": "dut.g_lane[0].u_lane",
   "inc": [],
   "data": [
    "tests/cases"

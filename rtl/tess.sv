@@ -104,8 +104,9 @@ module tess #(
   assign gate_force = rst | ~cfg_gate_enable;
 
   // the gates follow ENABLE bit 1 of the set that the core acknowledges. The ring side holds
-  // config_data until it has seen the acknowledge fall, so it is stable while the core raises it
-  gate_setting : assert property (@(posedge core_clk) disable iff (rst) config_ack |-> gate_force == ~config_data[28]);
+  // config_data until it has seen the acknowledge fall, so it is stable while the core raises it.
+  // The check waits for the core's first reset: from a random start state it holds nothing before
+  gate_setting : assert property (@(posedge core_clk) disable iff (!core_rst_n || rst) config_ack |-> gate_force == ~config_data[28]);
 
   // intake and curve buffer
   logic                   record_valid;
@@ -229,42 +230,22 @@ module tess #(
   logic [LANES-1:0][3:0][63:0]       read_data;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    // at the default lane count the lane is the hardened block, which carries no parameter override;
-    // the testbench's runs at other lane counts build the lane at theirs
-    if (LANES == DEFAULT_LANES) begin : g_default
-      tess_lane u_lane (
-        .clk        (core_clk),
-        .rst        (rst),
-        .gate_force (gate_force),
-        .scan_en    (scan_en),
-        .in_valid   (lane_valid[l]),
-        .in_k       (lane_k[l]),
-        .in_select  (lane_select[l]),
-        .in_records (broadcast),
-        .out_valid  (vertex_valid[l]),
-        .out_vertex (vertex[l]),
-        .scan_in    (2'b00),
-        .scan_out   ()
-      );
-    end else begin : g_other
-      tess_lane #(
-        .LANES   (LANES),
-        .RECORDS (RECORDS)
-      ) u_lane (
-        .clk        (core_clk),
-        .rst        (rst),
-        .gate_force (gate_force),
-        .scan_en    (scan_en),
-        .in_valid   (lane_valid[l]),
-        .in_k       (lane_k[l]),
-        .in_select  (lane_select[l]),
-        .in_records (broadcast),
-        .out_valid  (vertex_valid[l]),
-        .out_vertex (vertex[l]),
-        .scan_in    (2'b00),
-        .scan_out   ()
-      );
-    end
+    // the lane is the hardened block, which carries no parameter override: its lane count is the
+    // package's, as the top's is
+    tess_lane u_lane (
+      .clk        (core_clk),
+      .rst        (rst),
+      .gate_force (gate_force),
+      .scan_en    (scan_en),
+      .in_valid   (lane_valid[l]),
+      .in_k       (lane_k[l]),
+      .in_select  (lane_select[l]),
+      .in_records (broadcast),
+      .out_valid  (vertex_valid[l]),
+      .out_vertex (vertex[l]),
+      .scan_in    (2'b00),
+      .scan_out   ()
+    );
 
     tess_vertex_buffer u_vertex_buffer (
       .clk          (core_clk),

@@ -1,8 +1,14 @@
 package tess_pkg;
 
-  // lane count of the design's default build, which the layout is built at; the top's LANES and the
-  // lane's take it as their default and the testbench reads it, so all stand at one value
+  // lane count of the design's build, which the layout is built at; the top's LANES and the lane's
+  // take it as their default and the testbench reads it, so all stand at one value and no instance
+  // overrides it. The testbench's runs at other lane counts build the whole design at theirs through
+  // the define TESS_TB_LANES, which their compile gives every file
+`ifdef TESS_TB_LANES
+  localparam int DEFAULT_LANES = `TESS_TB_LANES;
+`else
   localparam int DEFAULT_LANES = 3;
+`endif
 
   // records that the scheduler broadcasts to the lanes at a lane count
   function automatic int records_for(input int lanes);
