@@ -115,8 +115,18 @@ module tess_coefficient_queue
     read_entry1 <= bank_read_word[~fetch_swap];
   end
 
+  // the checks below hold from the first reset on: from a random start state they hold nothing before
+  // it. The flag only feeds checks, so synthesis drops it
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (pop != 2'd3)
         else $error("tess_coefficient_queue: pop of 3");
       assert (9'(pop) <= available)

@@ -40,9 +40,19 @@ module tess_coefficient_unit (
 
   assign out_valid = valid[LATENCY-1];
 
+  // the checks below hold from the first reset on: from a random start state they hold nothing before
+  // it. The flag only feeds checks, so synthesis drops it
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // an unknown reset disables the check as well, because the core's reset synchronizer holds x for the
   // first two core edges and a four-state run would otherwise compare the start state
-  record_aligned : assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid == valid[RECORD_LEAD-1]);
+  record_aligned : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) in_valid == valid[RECORD_LEAD-1]);
 
   // gate checks
   // the gate is shut while the unit is idle with gating on, and open while forced. The gated clock

@@ -205,8 +205,18 @@ module tess_curve_buffer
   assign coefficient_record = {record_fields[STAGES-1][224:209], (REC_TAG_LSB - REC_KIND - 1)'(0),
                                record_fields[STAGES-1][208:0]};
 
+  // the checks below hold from the first reset on: from a random start state they hold nothing before
+  // it. The flag only feeds checks, so synthesis drops it
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!(write_valid && stored == 9'(DEPTH)))
         else $error("tess_curve_buffer: write into a full buffer");
       assert (credit <= 9'(DEPTH))

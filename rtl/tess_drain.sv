@@ -227,8 +227,18 @@ module tess_drain
     end
   end
 
+  // the checks below hold from the first reset on: from a random start state they hold nothing before
+  // it. The flag only feeds checks, so synthesis drops it
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (int'(committed) == int'(issue_valid) + int'(fetch_valid) + int'(skid_count));
       assert (!push || int'(skid_count) < SKID);
       assert (!vout_valid || vout_mask inside {4'b0001, 4'b0011, 4'b0111, 4'b1111});

@@ -86,8 +86,18 @@ module tess_intake
     end
   end
 
+  // the checks below hold from the first reset on: from a random start state they hold nothing before
+  // it. The flag only feeds checks, so synthesis drops it
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (occupancy <= 9'(DEPTH))
         else $error("tess_intake: occupancy %0d above %0d", occupancy, DEPTH);
       assert (!(buffer_release && occupancy == '0))

@@ -434,8 +434,18 @@ module tess_scheduler
     end
   end
 
+  // the checks below hold from the first reset on: from a random start state they hold nothing before
+  // it. The flag only feeds checks, so synthesis drops it
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (9'(queue_pop) <= queue_available);
       assert (queue_read_valid != 2'b10);
       assert (int'(held) + int'(arrivals) <= DEPTH);
