@@ -153,6 +153,8 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``stitch-check-1``  ebb1360 2      scan stitching   n/a        n/a      n/a   n/a      n/a top's chains unchanged by the shared script's parameters             Lane level
 ``lane-check-1``    a124be3 3      lane views check n/a        n/a      n/a   n/a      n/a 4 models within 1.3 ps of the routed block's port slacks             Lane level
 ``lane-signoff-2``  c69cda2 3      lane, 5 checks   n/a        n/a      n/a   n/a      n/a scratch top RTL: IR 0.412%, gatesim failed                           Lane level
+``lane-signoff-3``  cf7a3d9 3      lane sign-off    +11.4      0        +8.4  0        0   FAIL: bench, coverage, mutants, gatesim, record; IR 0.412%           Lane level
+``lane-signoff-4``  200cd86 3      lane gatesim     n/a        n/a      n/a   n/a      n/a 22 of 24; core_reset seed 1 ends its traffic early                   Lane level
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).

@@ -135,6 +135,29 @@ The static drop was 0.412% (2.88 mV) against the lane's limit of 0.6%, at 27.8 m
 
 Both causes lie in the top's RTL and are left to its owner: the lane needs the top to reach other lane counts without overriding the lane's parameters, and the assertion needs to wait for reset.
 
+Sign-off after the top's fixes
+------------------------------
+
+The top's RTL was then changed as the runs above asked: the lane instance has one form with no parameter override at every lane count, the design's package taking the lane count of the testbench's lane-count runs from their define, and the top's checks wait for the core's first reset (commits cf7a3d9 and 200cd86). ``lane-signoff-3`` is the whole ``signoff run signoff/tess_lane.toml`` on the lane rebuilt from synthesis to GDS at cf7a3d9 in the main build folder (``make lane-synth`` to ``lane-finish``, four minutes at 8 threads). It gave SIGNOFF FAIL with 22 checks passed::
+
+    FAIL  bench        14 of 15 items passed, 90 s
+            fail run/test=core_reset,seed=1: BENCH FAIL: traffic ended before a core reset in test mode
+    ERROR coverage     1 of 2 items passed, 90 s
+    ERROR mutants      0 of 1 items passed, 315 s
+    FAIL  gatesim      0 of 24 items passed, 324 s
+            fail synth/test=workload: fails from seed2: %Error: tess_intake.sv:92: Assertion failed in tess_tb.dut.u_intake: tess_intake: occupancy 497 above 256
+    PASS  ir           2 of 2 items passed, 440 s
+    ERROR record       0 of 1 items passed, 0 s
+    figures: ... synth_cells=29137 ... power_mw=27.829 period_ns=0.68966 setup_slack_ns=0.011367 hold_slack_ns=0.008402
+    SIGNOFF FAIL tess_lane (not signed off): 22 passed; failed: bench, coverage, mutants, gatesim, record
+
+The design check passed (14 of 14), so the parameter override is gone. The static drop is 0.412% (2.88 mV, VSS) and 0.387% (VDD) against the lane's 0.6%. The failures have two causes:
+
+- ``core_reset`` with seed 1 fails at three lanes in the locked testbench, which ends its traffic before the reset that it waits for (listed in ``tb/lanes_misses.txt`` by run ``scheduler-9``). Coverage and mutants need every run of the bench to pass, so they stop on it as well.
+- From a random start state the top's intake check fired before any reset had acted, since its ``rst`` starts at a random 0. The checks of the intake, curve buffer, coefficient unit and queue, scheduler and drain now hold from the first reset on, by a flag that only the checks read and that synthesis drops (commit 200cd86; the top's synthesized netlist has no such register).
+
+``lane-signoff-4`` ran ``--only gatesim`` at 200cd86: 22 of 24 items passed, and the two that fail are ``core_reset`` with seed 1 on the synthesized and the final netlist, the same end of traffic as in the RTL bench.
+
 Not run or open
 ---------------
 
