@@ -28,6 +28,8 @@ PYTHON = python3
 KLAYOUT_PYTHON = $(PYTHON_EXE)
 LAYOUT_REPORT = $(LAYOUT_EXE) -no_init -threads $(REPORT_THREADS) -exit
 LAYOUT_SESSION = $(LAYOUT_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
+# the report session warns that a netlist linked without LEF can only be timed, which is all that flat timing asks
+LAYOUT_REPORT_EXPECTED_WARNINGS = LPN-0068
 
 # equivalence of the netlists with the RTL, and the four-state simulation of a netlist
 include $(ROOT)/tools/equiv.mk
