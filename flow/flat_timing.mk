@@ -1,0 +1,60 @@
+# timing of the top and its three lanes read flat, which decides every path across a lane's edge
+
+.PHONY: flat-timing flat-timing-cases
+
+FLAT_TIMING := $(BUILD)/flat_timing
+
+# the lane's routed layout, from its own build folder unless given
+LANE_BUILD ?= $(BUILD)/tess_lane
+LANE_RESULTS ?= $(LANE_BUILD)/flow/results/asap7/tess_lane/base
+LANE_REPORTS ?= $(LANE_BUILD)/flow/reports/asap7/tess_lane/base
+FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
+FLAT_LANE_SPEF_SS ?= $(LANE_REPORTS)/5_route_slow.spef
+FLAT_LANE_SPEF_FF ?= $(LANE_REPORTS)/5_route_fast.spef
+
+# the top's, with the parasitics that make route-report extracts
+FLAT_TOP_NETLIST ?= $(RESULTS)/6_final.v
+FLAT_TOP_SPEF_SS ?= $(REPORTS)/5_route_slow.spef
+FLAT_TOP_SPEF_FF ?= $(REPORTS)/5_route_fast.spef
+
+FLAT_SDC ?= $(ROOT)/constraints/tess.sdc
+FLAT_LANE_INSTANCES ?= g_lane[0].g_default.u_lane g_lane[1].g_default.u_lane g_lane[2].g_default.u_lane
+FLAT_TIMING_RUN ?= $(LAYOUT_REPORT)
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+flat_libs_SS = $(SLOW_LIB_FILES)
+flat_libs_FF = $(FAST_LIB_FILES)
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+# mode $(1) at corner $(2) with the lane's netlist $(3) and parasitics $(4), logged in $(5)
+flat_timing = SIGNOFF_MODE=$(1) CORNER_NAME=$(2) CORNER_LIB_FILES="$(flat_libs_$(2))" \
+	FLAT_SDC=$(FLAT_SDC) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
+	LANE_NETLIST=$(3) LANE_SPEF=$(4) LANE_INSTANCES="$(FLAT_LANE_INSTANCES)" \
+	FLAT_EXPECTED_WARNINGS="$(LAYOUT_REPORT_EXPECTED_WARNINGS)" \
+	$(FLAT_TIMING_RUN) $(ROOT)/flow/flat_timing.tcl > $(5) 2>&1
+
+# every mode and corner runs, and the worse exit status stands
+flat-timing:
+	mkdir -p $(FLAT_TIMING)
+	status=0; \
+	$(foreach run,$(FLAT_RUNS),$(call flat_timing,$(call flat_mode,$(run)),$(call flat_corner,$(run)),$(FLAT_LANE_NETLIST),$(strip \
+		$(FLAT_LANE_SPEF_$(call flat_corner,$(run)))),$(FLAT_TIMING)/$(run).log) \
+		|| { code=$$?; test $$code -gt $$status && status=$$code; };) \
+	grep -h "^mode \|^worst setup\|^worst hold\|^worst boundary\|^unannotated drivers\|^flat timing" $(FLAT_RUNS:%=$(FLAT_TIMING)/%.log); \
+	exit $$status
+
+# bad copies of the lane's layout in mode func at SS, each refused for its own reason: a missing SPEF and a
+# netlist with an unknown cell cannot be judged (exit 2), a net left out of the SPEF and an input wire made
+# slow fail (exit 1)
+FLAT_CASES := $(BUILD)/check_cases/flat
+FLAT_CASE_PORT ?= in_valid
+flat_case = $(call flat_timing,func,SS,$(1),$(2),$(FLAT_CASES)/$(3).log); test $$? -eq $(4) || exit 1; \
+	grep "^flat timing: FAIL, $(5)" $(FLAT_CASES)/$(3).log
+
+flat-timing-cases:
+	$(PYTHON) $(ROOT)/tests/cases/flat_cases.py $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF_SS) $(FLAT_CASES) $(FLAT_CASE_PORT)
+	$(call flat_case,$(FLAT_LANE_NETLIST),$(FLAT_CASES)/missing.spef,missing,2,missing input)
+	$(call flat_case,$(FLAT_CASES)/lane_unknown_cell.v,$(FLAT_LANE_SPEF_SS),unknown_cell,2,link)
+	$(call flat_case,$(FLAT_LANE_NETLIST),$(FLAT_CASES)/lane_dropped.spef,dropped,1,unannotated drivers with loads)
+	$(call flat_case,$(FLAT_LANE_NETLIST),$(FLAT_CASES)/lane_slow_input.spef,slow_input,1,negative slack)
+	grep "^worst boundary max in .*: slack -" $(FLAT_CASES)/slow_input.log
