@@ -137,10 +137,13 @@ foreach name $drivers {
     if {[llength $pin] != 1} {
         fail 2 "report_parasitic_annotation names $name, which is no single pin or port"
     }
-    # one step from a driver reaches its loads over the wire, and also the other outputs of its own cell
-    # (FAx1's CON reaches SN), which are no loads
+    # one step from a driver reaches the driver itself, its loads over the wire, and the other outputs of
+    # its own cell (FAx1's CON reaches SN), which are no loads
     set loads 0
     foreach reached [get_fanout -from $pin -flat -pin_levels 1] {
+        if {[get_full_name $reached] eq [get_full_name $pin]} {
+            continue
+        }
         if {[get_property $reached direction] in {input inout} || [get_property $reached is_port]} {
             incr loads
         }

@@ -20,8 +20,8 @@ if not first:
     sys.exit("flat_cases: no cell in the lane's netlist")
 (out / "lane_unknown_cell.v").write_text(text[:first.start(2)] + "UNKNOWN_ASAP7_75t_R" + text[first.end(2):])
 
-# parasitics without the first net that has a driver and a load, and with the wire from PORT made
-# a thousand times as resistive
+# parasitics without the first net that has a driver and a load, and with the wire from PORT given a
+# thousand times its resistance and a hundred times its capacitance to ground
 names = {}
 dropped = None
 slowed = None
@@ -62,13 +62,13 @@ with open(spef) as source, open(out / "lane_dropped.spef", "w") as drop, \
             for index, row in enumerate(net):
                 if row.startswith("*"):
                     section = row.split()[0]
-                elif section == "*RES" and row.strip():
+                elif (section, len(row.split())) in (("*RES", 4), ("*CAP", 3)):
                     fields = row.split()
-                    fields[3] = f"{float(fields[3]) * 1000:g}"
+                    fields[-1] = f"{float(fields[-1]) * (1000 if section == '*RES' else 100):g}"
                     net[index] = " ".join(fields) + "\n"
         slow.writelines(net)
 if dropped is None:
     sys.exit("flat_cases: no net with a driver and a load in the lane's SPEF")
 if slowed is None:
     sys.exit(f"flat_cases: no net of port {port} in the lane's SPEF")
-print(f"bad copies in {out}: cell {first.group(2)} unknown, net {dropped} dropped, wire of {slowed} a thousand times as resistive")
+print(f"bad copies in {out}: cell {first.group(2)} unknown, net {dropped} dropped, wire of {slowed} slowed")
