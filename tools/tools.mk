@@ -24,6 +24,8 @@ REPORT_THREADS ?= $(LAYOUT_THREADS)
 OPENROAD = openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -exit
 OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit
+# OpenSTA for flat timing across the levels, on the report sessions' thread count
+STA_RUN = sta -no_init -threads $(REPORT_THREADS) -exit
 PYTHON = python3
 KLAYOUT_PYTHON = $(PYTHON_EXE)
 LAYOUT_REPORT = $(LAYOUT_EXE) -no_init -threads $(REPORT_THREADS) -exit
