@@ -116,6 +116,10 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``signoff-15``      89667ed 2      make release     +15.4      0        +8.6  0        0   release 2.0: SIGNOFF PASS with --release, 23.8 minutes               Sign-off runs
 ``ci-7``            a9fc049 2      make ci, to GDS  +10.6      0        +8.7  0        0   .ci/run on a clean clone, machine otherwise idle, 8.5 minutes        Sign-off runs
 ``sim-tb-1``        0a92be5 2      RTL testbench    n/a        n/a      n/a   n/a      n/a the simulator stops at time 0 on the testbench; Verilator stands in  Tools (Steps)
+``flat-1``          865c504 3      flat timing      -40.90     -168.45  +9.31 n/a      n/a the router's session: a lane path 53 ps under the lane alone         Flat timing across the levels
+``flat-2``          865c504 3      flat timing      +6.40      0        +9.31 n/a      n/a OpenSTA: func passes, shift leaves gated registers unclocked         Flat timing across the levels
+``flat-3``          6bd6771 3      flat timing      +1.17      0        +9.31 n/a      n/a func and shift at SS and FF pass, +4.04 ps into the lanes            Flat timing across the levels
+``flat-4``          6bd6771 3      flat cases       n/a        n/a      n/a   n/a      n/a four bad copies of the lane refused, each for its own reason         Flat timing across the levels
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
