@@ -19,7 +19,7 @@ FLAT_TOP_SPEF_FF ?= $(REPORTS)/5_route_fast.spef
 
 FLAT_SDC ?= $(ROOT)/constraints/tess.sdc
 FLAT_LANE_INSTANCES ?= g_lane[0].g_default.u_lane g_lane[1].g_default.u_lane g_lane[2].g_default.u_lane
-# the router's report session timed the lanes' adder carries slower flat than in the lane alone (tools README)
+# the router's report session timed the lanes' adder carries slower flat than in the lane alone (Tools, Steps)
 FLAT_TIMING_RUN ?= $(STA_RUN)
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 flat_libs_SS = $(SLOW_LIB_FILES)
