@@ -1,7 +1,6 @@
 # timing of the top with its lanes at one corner, both levels' netlists and parasitics read flat.
 # Exit 1 where the design fails (negative slack, a net without parasitics, a check_setup item), 2 where it
-# cannot be judged
-# (a missing input, a link or read fault, a report that cannot be read)
+# cannot be judged (a missing input, a link or read fault, a report that cannot be read)
 
 proc fail {status reason} {
     puts "flat timing: FAIL, $reason"
