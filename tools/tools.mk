@@ -26,10 +26,14 @@ REPORT_THREADS ?= $(LAYOUT_THREADS)
 OPENROAD = openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -exit
 OPENROAD_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit
+# OpenSTA for flat timing across the levels, on the report sessions' thread count
+STA_RUN = sta -no_init -threads $(REPORT_THREADS) -exit
 PYTHON = python3
 KLAYOUT_PYTHON = $(PYTHON_EXE)
 LAYOUT_REPORT = $(LAYOUT_EXE) -no_init -threads $(REPORT_THREADS) -exit
 LAYOUT_SESSION = $(LAYOUT_EXE) -no_init -threads $(LAYOUT_THREADS) -exit
+# the report session warns that a netlist linked without LEF can only be timed, which is all that flat timing asks
+LAYOUT_REPORT_EXPECTED_WARNINGS = LPN-0068
 
 # equivalence of the netlists with the RTL, and the four-state simulation of a netlist
 include $(ROOT)/tools/equiv.mk
