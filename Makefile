@@ -187,16 +187,6 @@ times:
 	@grep -H "Elapsed time" $(LOGS)/*.log | sed 's|.*/||'
 
 # checks
-cells-check: cells
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(SYNTH_DIR)/tess.v
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(RESULTS)/3_place.v
-
-# hand-written cases: one that passes, and two that must fail (exit 1, where 2 means the check could not run)
-cells-check-cases: cells
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_approved.v
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_excluded.v; test $$? -eq 1
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_slvt.v; test $$? -eq 1
-
 FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
 floorplan-check:
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FLOORPLAN_DEF) \

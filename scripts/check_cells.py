@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# usage: check_cells.py --cells DIR [--macro NAME ...] [--top NAME] [--max-slvt PCT] [--slvt-open] [--units REPORT] FILE.v|FILE.gds
+# usage: check_cells.py --cells DIR [--macro NAME ...] [--top NAME] [--max-slvt PCT] [--slvt-open] [--units REPORT]
+#            [--block NAME=FILE [--instances COUNT]] FILE.v|FILE.gds
 
 import argparse
 import collections
@@ -135,7 +136,20 @@ def netlist_counts(path, top):
     return flat, by_unit
 
 
-def gds_counts(path, top):
+def child_counts(cell):
+    cells = collections.Counter()
+    geometry = collections.Counter()
+    for instance in cell.each_inst():
+        name = instance.cell.name
+        count = instance.size()
+        if GEOMETRY_CELL.match(name) and instance.cell.child_cells() == 0:
+            geometry[name] += count
+        else:
+            cells[name] += count
+    return cells, geometry
+
+
+def gds_counts(path, top, blocks=()):
     try:
         import klayout.db as kdb
     except ImportError:
@@ -158,19 +172,87 @@ def gds_counts(path, top):
 
     # every child of the top is a placed cell or a via. Anything else, a via with cells inside it too, counts as a
     # cell and meets the list
-    flat = collections.Counter()
-    geometry = collections.Counter()
-    for instance in cell.each_inst():
-        name = instance.cell.name
-        count = instance.size()
-        if GEOMETRY_CELL.match(name) and instance.cell.child_cells() == 0:
-            geometry[name] += count
-        else:
-            flat[name] += count
+    flat, geometry = child_counts(cell)
     print(f"top cell: {cell.name}")
     if geometry:
         print(f"geometry cells (vias, fill): {sum(geometry.values())} in {len(geometry)} kinds")
-    return flat, None
+
+    # the cells inside a hardened block, where the merge put them into this GDS
+    contents = {}
+    for name in blocks:
+        block = layout.cell(name)
+        if block is not None and block.child_cells():
+            contents[name] = child_counts(block)[0]
+    return flat, None, contents
+
+
+def is_gds(path):
+    return path.suffix in {".gds", ".gds2", ".gz"} and ".gds" in path.name
+
+
+def counts_of(path, top, blocks=()):
+    if not path.exists():
+        fail(f"{path} does not exist")
+    if is_gds(path):
+        flat, units, contents = gds_counts(path, top, blocks)
+    else:
+        flat, units = netlist_counts(path, top)
+        contents = {}
+    if not flat:
+        fail(f"no instance in {path}")
+    return flat, units, contents
+
+
+def tally(flat, approved, physical, macros):
+    by_flavour = collections.Counter()
+    logic = 0
+    for kind, count in flat.items():
+        if kind in approved and kind not in physical:
+            flavour = kind.rsplit("_", 1)[-1]
+            by_flavour[FLAVOURS.get(flavour, flavour)] += count
+            logic += count
+    return {
+        "outside": {kind: count for kind, count in flat.items() if kind not in approved and kind not in macros},
+        "flavours": by_flavour,
+        "logic": logic,
+        "macros": sum(count for kind, count in flat.items() if kind in macros),
+        "physical": sum(count for kind, count in flat.items() if kind in physical),
+        "share": 100.0 * by_flavour["SLVT"] / logic if logic else 0.0,
+    }
+
+
+def print_tally(title, figures, limit):
+    if title:
+        print(title)
+    print(f"standard cells: {figures['logic']} (fill, tap and decap: {figures['physical']}), macros: {figures['macros']}")
+    for flavour in ("LVT", "RVT", "SLVT"):
+        print(f"  {flavour}: {figures['flavours'][flavour]}")
+    print(f"SLVT share: {figures['share']:.2f}% (limit {limit:g}%)")
+
+
+# a hardened block inside the design is counted from its own netlist or GDS once for each of its instances. A GDS
+# that holds the block's cells as well must hold the same ones as the block's own file
+def whole_block(flat, contents, design, name, path, instances):
+    count = flat.pop(name, 0)
+    if count == 0:
+        fail(f"{design} holds no instance of {name}")
+    consistent = True
+    if instances is not None and count != instances:
+        consistent = False
+        print(f"FAIL: {design} holds {count} instances of {name}, where {instances} are required")
+    block = counts_of(path, name)[0]
+    if name in contents:
+        inside = contents[name]
+        changed = sorted(kind for kind in set(inside) | set(block) if inside[kind] != block[kind])
+        if changed:
+            consistent = False
+            print(f"FAIL: the cell {name} in {design} differs from {path} in {len(changed)} kinds, first {changed[:5]}")
+        else:
+            print(f"the cell {name} in {design} holds the same cells as {path}")
+    whole = collections.Counter(flat)
+    for kind, number in block.items():
+        whole[kind] += count * number
+    return block, whole, count, consistent
 
 
 def main():
@@ -182,37 +264,37 @@ def main():
     # the share over its limit is listed in tb/pending: a share over it is reported, one within it fails
     parser.add_argument("--slvt-open", action="store_true")
     parser.add_argument("--units", type=pathlib.Path)
+    # the whole block: the design's instances of the block NAME counted as the cells of FILE, each
+    parser.add_argument("--block", metavar="NAME=FILE")
+    parser.add_argument("--instances", type=int, help="instances of the block that the design must hold")
     parser.add_argument("design", type=pathlib.Path)
     args = parser.parse_args()
 
     approved, physical = read_lists(args.cells)
     macros = set(args.macro)
-    if not args.design.exists():
-        fail(f"{args.design} does not exist")
-    if args.design.suffix in {".gds", ".gds2", ".gz"} and ".gds" in args.design.name:
-        flat, units = gds_counts(args.design, args.top)
-    else:
-        flat, units = netlist_counts(args.design, args.top)
-    if not flat:
-        fail(f"no instance in {args.design}")
-
-    outside = {kind: count for kind, count in flat.items() if kind not in approved and kind not in macros}
-    by_flavour = collections.Counter()
-    logic = 0
-    for kind, count in flat.items():
-        if kind in approved and kind not in physical:
-            flavour = kind.rsplit("_", 1)[-1]
-            by_flavour[FLAVOURS.get(flavour, flavour)] += count
-            logic += count
-    macro_count = sum(count for kind, count in flat.items() if kind in macros)
-    physical_count = sum(count for kind, count in flat.items() if kind in physical)
-    share = 100.0 * by_flavour["SLVT"] / logic if logic else 0.0
+    block_name = None
+    if args.block:
+        block_name, _, block_path = args.block.partition("=")
+        if not block_name or not block_path:
+            fail(f"--block {args.block}: NAME=FILE is needed")
+        macros.discard(block_name)
+    elif args.instances is not None:
+        fail("--instances needs --block")
+    flat, units, contents = counts_of(args.design, args.top, [block_name] if block_name else [])
 
     print(f"design: {args.design}")
-    print(f"standard cells: {logic} (fill, tap and decap: {physical_count}), macros: {macro_count}")
-    for flavour in ("LVT", "RVT", "SLVT"):
-        print(f"  {flavour}: {by_flavour[flavour]}")
-    print(f"SLVT share: {share:.2f}% (limit {args.max_slvt:g}%)")
+    failed = False
+    if block_name:
+        print_tally(f"level {args.top or 'top'}, {block_name} as a macro:",
+                    tally(flat, approved, physical, macros | {block_name}), args.max_slvt)
+        block, flat, count, whole_ok = whole_block(flat, contents, args.design, block_name, pathlib.Path(block_path),
+                                               args.instances)
+        failed = not whole_ok
+        print_tally(f"level {block_name} ({block_path}), counted {count} times:",
+                    tally(block, approved, physical, macros), args.max_slvt)
+    figures = tally(flat, approved, physical, macros)
+    print_tally("whole block:" if block_name else None, figures, args.max_slvt)
+    share = figures["share"]
 
     if args.units:
         if units is None:
@@ -223,13 +305,13 @@ def main():
         lines.append(f"{'total':40} {sum(units.values()):8}")
         args.units.write_text("\n".join(lines) + "\n")
 
-    failed = False
+    outside = figures["outside"]
     if outside:
         failed = True
         print(f"FAIL: {sum(outside.values())} instances outside the approved list")
         for kind, count in sorted(outside.items()):
             print(f"  {kind}: {count}")
-    if logic == 0:
+    if figures["logic"] == 0:
         failed = True
         print("FAIL: no standard-cell instance")
     if share > args.max_slvt and args.slvt_open:

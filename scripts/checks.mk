@@ -1,6 +1,25 @@
 # layout checks on the flow's results, each with a case target that runs it on inputs it must refuse
 
-.PHONY: utilization-check utilization-check-cases clock-check clock-check-cases gds-cells-check gds-cells-check-cases
+.PHONY: cells-check cells-check-cases utilization-check utilization-check-cases clock-check clock-check-cases gds-cells-check \
+	gds-cells-check-cases
+
+# the lane is hardened in a flow of its own and placed three times in the top
+LANE_MODULE := tess_lane
+LANE_INSTANCES := 3
+CHECK_LANE_BUILD ?= $(BUILD)/tess_lane
+CHECK_LANE_RESULTS ?= $(CHECK_LANE_BUILD)/flow/results/asap7/tess_lane/base
+CHECK_LANE_SYNTH ?= $(CHECK_LANE_BUILD)/synth/tess_lane.v
+CHECK_LANE_PLACED ?= $(CHECK_LANE_RESULTS)/3_place.v
+CHECK_LANE_PLACED_DEF ?= $(CHECK_LANE_RESULTS)/3_place.def
+CHECK_LANE_DEF ?= $(CHECK_LANE_RESULTS)/6_final.def
+CHECK_LANE_NETLIST ?= $(CHECK_LANE_RESULTS)/6_final.v
+CHECK_LANE_GDS ?= $(CHECK_LANE_RESULTS)/6_final.gds
+CHECK_LANE_SPEF ?= $(CHECK_LANE_RESULTS)/6_final.spef
+CHECK_LANE_SPEF_SLOW ?= $(CHECK_LANE_SPEF)
+CHECK_LANE_SPEF_FAST ?= $(CHECK_LANE_SPEF)
+CHECK_LANE_LEF ?= $(CHECK_LANE_BUILD)/views/tess_lane.lef
+# the top reads the lane's abstract in place of any other copy
+CHECK_TOP_LEF_FILES = $(filter-out %/$(LANE_MODULE).lef,$(LEF_FILES)) $(CHECK_LANE_LEF)
 
 CHECK_DEF ?= $(RESULTS)/6_final.def
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
@@ -56,19 +75,61 @@ clock-check-cases:
 	$(call clock_tree,fast,$(CHECK_DEF),$(CHECK_SPEF_FAST),$(FAST_LIB_FILES),MACRO_ADVANCE_MIN=0 MACRO_ADVANCE_OPEN=1); \
 		test $$? -eq 1
 
-# cells of the final netlist and of the GDS
+# cells of each level and of the whole block
 cells_of = $(1) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(2)
 
-CELLS_SLVT_OPEN := $(if $(shell grep -s '^cells_slvt_share ' $(PENDING)),--slvt-open)
+# a share over the limit that tb/pending lists: cells_slvt_share for the top, _lane and _whole for the others
+slvt_open = $(if $(shell grep -s '^cells_slvt_share$(1) ' $(PENDING)),--slvt-open)
 
-gds-cells-check: cells
+# the top with the lane as a macro, the lane, then the whole block with the lane's cells counted for each of the
+# top's instances. Every step runs, and the worst exit status stands
+worst = || { code=$$?; test $$code -gt $$status && status=$$code; }
+cells_levels = $(call cells_of,$(1),$(call slvt_open,) --macro $(LANE_MODULE) $(2)) $(worst); \
+	$(call cells_of,$(1),$(call slvt_open,_lane) $(3)) $(worst); \
+	$(call cells_of,$(1),$(call slvt_open,_whole) --block $(LANE_MODULE)=$(3) --instances $(LANE_INSTANCES) $(2)) $(worst)
+
+# synthesized and placed netlists
+cells-check: cells
 	status=0; \
-	$(call cells_of,$(PYTHON),$(CELLS_SLVT_OPEN) $(CHECK_NETLIST)) || status=$$?; \
-	$(call cells_of,$(KLAYOUT_PYTHON),$(CELLS_SLVT_OPEN) $(CHECK_GDS)) || { code=$$?; test $$code -gt $$status && status=$$code; }; \
+	$(call cells_levels,$(PYTHON),$(SYNTH_DIR)/tess.v,$(CHECK_LANE_SYNTH)); \
+	$(call cells_levels,$(PYTHON),$(RESULTS)/3_place.v,$(CHECK_LANE_PLACED)); \
 	exit $$status
 
+# final netlists and GDS
+gds-cells-check: cells
+	status=0; \
+	$(call cells_levels,$(PYTHON),$(CHECK_NETLIST),$(CHECK_LANE_NETLIST)); \
+	$(call cells_levels,$(KLAYOUT_PYTHON),$(CHECK_GDS),$(CHECK_LANE_GDS)); \
+	exit $$status
+
+# a case run whose output must hold the reason it is refused for
+CELLS_CASES := $(ROOT)/tests/cases
+refused_for = $(1) > $(CHECK_CASES)/$(2).log; status=$$?; cat $(CHECK_CASES)/$(2).log; \
+	test $$status -eq 1 && grep -q "$(3)" $(CHECK_CASES)/$(2).log
+
+# hand-written netlists: one that passes and two that must fail (exit 1, where 2 means the check could not run).
+# At two levels, a top at 20% SLVT with three lanes at 40% passes counted once (26.7%) and fails counted three
+# times (32%); at 20% each the whole block passes, and it fails where the top holds other than three lanes. The lane
+# at 20% is the one at 40% with an SLVT gate swapped for its RVT twin
+cells-check-cases: cells
+	mkdir -p $(CHECK_CASES)
+	sed 's/NAND2x1_ASAP7_75t_SL u_nand/NAND2x1_ASAP7_75t_R u_nand/' $(CELLS_CASES)/cells_levels_lane.v \
+		> $(CHECK_CASES)/cells_levels_lane_within.v
+	$(call cells_of,$(PYTHON),$(CELLS_CASES)/cells_approved.v)
+	$(call cells_of,$(PYTHON),$(CELLS_CASES)/cells_excluded.v); test $$? -eq 1
+	$(call cells_of,$(PYTHON),$(CELLS_CASES)/cells_slvt.v); test $$? -eq 1
+	$(call cells_of,$(PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/cells_levels_lane_within.v --instances 3 \
+		$(CELLS_CASES)/cells_levels_top.v)
+	$(call refused_for,$(call cells_of,$(PYTHON),--block $(LANE_MODULE)=$(CELLS_CASES)/cells_levels_lane.v \
+		--instances 3 $(CELLS_CASES)/cells_levels_top.v),cells_levels_over,^FAIL: SLVT share 32.00%)
+	$(call refused_for,$(call cells_of,$(PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/cells_levels_lane_within.v \
+		--instances 4 $(CELLS_CASES)/cells_levels_top.v),cells_levels_count,^FAIL: .* 3 instances of $(LANE_MODULE))
+	$(call cells_of,$(PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/missing.v $(CELLS_CASES)/cells_levels_top.v); \
+		test $$? -eq 2
+
 # layouts written here, one of approved cells, one with an unapproved cell in the top, one with it inside a via
-# and one over the SLVT share
+# and one over the SLVT share. At two levels the lane over the share puts the whole block over it only when it is
+# counted three times, and a top whose lane cell holds other cells than the lane's own GDS is refused
 gds-cells-check-cases: cells
 	mkdir -p $(CHECK_CASES)
 	$(KLAYOUT_PYTHON) $(ROOT)/tests/cases/cells_gds.py $(CHECK_CASES)
@@ -79,3 +140,11 @@ gds-cells-check-cases: cells
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/cells_slvt.gds); test $$? -eq 1
 	$(call cells_of,$(KLAYOUT_PYTHON),--slvt-open $(CHECK_CASES)/cells_slvt.gds)
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/missing.gds); test $$? -eq 2
+	$(call cells_of,$(KLAYOUT_PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/levels_lane_within.gds --instances 3 \
+		$(CHECK_CASES)/levels_merged.gds)
+	$(call refused_for,$(call cells_of,$(KLAYOUT_PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/levels_lane_over.gds \
+		--instances 3 $(CHECK_CASES)/levels_top.gds),levels_over,^FAIL: SLVT share 30.43%)
+	$(call refused_for,$(call cells_of,$(KLAYOUT_PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/levels_lane_within.gds \
+		--instances 3 $(CHECK_CASES)/levels_merged_other.gds),levels_merged_other,^FAIL: the cell $(LANE_MODULE) .* differs)
+	$(call cells_of,$(KLAYOUT_PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/missing.gds $(CHECK_CASES)/levels_top.gds); \
+		test $$? -eq 2

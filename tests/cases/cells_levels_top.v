@@ -1,0 +1,21 @@
+module tess (input a, input b, input clk, output q);
+  wire [2:0] lane_out;
+  wire n;
+  wire m;
+  wire p;
+  NAND2x1_ASAP7_75t_SL u_nand0 (.A(a), .B(b), .Y(n));
+  NAND2x1_ASAP7_75t_R u_nand1 (.A(n), .B(b), .Y(m));
+  NAND2x1_ASAP7_75t_R u_nand2 (.A(m), .B(lane_out[0]), .Y(p));
+  INVx2_ASAP7_75t_SL u_inv0 (.A(p), .Y(q));
+  INVx2_ASAP7_75t_R u_inv1 (.A(lane_out[1]), .Y());
+  INVx2_ASAP7_75t_L u_inv2 (.A(lane_out[2]), .Y());
+  BUFx2_ASAP7_75t_R u_buf0 (.A(a), .Y());
+  BUFx2_ASAP7_75t_R u_buf1 (.A(b), .Y());
+  DFFHQNx1_ASAP7_75t_R u_flop0 (.CLK(clk), .D(m), .QN());
+  DFFHQNx1_ASAP7_75t_L u_flop1 (.CLK(clk), .D(p), .QN());
+  TAPCELL_ASAP7_75t_R u_tap0 ();
+  fakeregfile_128x64 u_macro (.clk(clk));
+  tess_lane \g_lane[0].g_default.u_lane  (.clk(clk), .in_valid(n), .out_valid(lane_out[0]));
+  tess_lane \g_lane[1].g_default.u_lane  (.clk(clk), .in_valid(n), .out_valid(lane_out[1]));
+  tess_lane \g_lane[2].g_default.u_lane  (.clk(clk), .in_valid(n), .out_valid(lane_out[2]));
+endmodule
