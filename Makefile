@@ -19,7 +19,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/config.mk)
 
-.PHONY: cells synth synth-lanes floorplan place cts clock-check-cts grt route eco finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
+.PHONY: cells synth synth-lanes floorplan place cts clock-check-cts grt route eco finish route-report route-check place-report picture times
 
 # approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -186,27 +186,12 @@ picture:
 times:
 	@grep -H "Elapsed time" $(LOGS)/*.log | sed 's|.*/||'
 
-# checks
-FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
-floorplan-check:
-	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FLOORPLAN_DEF) \
-		MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
-		MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-		MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
-		$(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl
-
-# a hand-written floorplan that breaks each rule, which the check must refuse
-floorplan-check-cases:
-	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ROOT)/tests/cases/floorplan_bad.def \
-		MIN_ROUTING_LAYER=M1 MAX_ROUTING_LAYER=M9 MIN_CLK_ROUTING_LAYER=M2 \
-		$(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl; test $$? -eq 1
-
 # continuous integration: specification's checks on the sources, the model, then the layout as far as it goes
 SIGNOFF = signoff
 SIGNOFF_CONFIG = $(ROOT)/signoff/tess.toml
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: ci signoff release model-test bench signoff-source signoff-early signoff-rebuilt floorplan-check-final digests
+.PHONY: ci signoff release model-test bench signoff-source signoff-early signoff-rebuilt digests
 
 model-test:
 	$(PYTHON) $(ROOT)/model/test_model.py
@@ -235,9 +220,6 @@ LAYOUT_CHECKS = cells-check cells-check-cases floorplan-check floorplan-check-fi
 	scan-check scan-check-cases scan-sim scan-sim-cases utilization-check utilization-check-cases \
 	clock-check clock-check-cases gds-cells-check gds-cells-check-cases \
 	equiv-synth equiv-final equiv-cases xsim xsim-cases
-
-floorplan-check-final:
-	$(MAKE) floorplan-check FLOORPLAN_DEF=$(RESULTS)/6_final.def
 
 # the views that sign-off compares with the committed ones, and those that the views check reads
 VIEWS_BUILT = views-lef views-lib views-tables views-netlist views-sdc views-spef

@@ -1,5 +1,5 @@
-# usage: openroad -exit scripts/check_floorplan.tcl, with LEF_FILES, DEF_FILE and the flow's
-# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and MIN_CLK_ROUTING_LAYER in the environment
+# usage: openroad -exit scripts/check_floorplan.tcl, with LEF_FILES, DEF_FILE, FLOORPLAN_LEVEL (top or lane) and the
+# flow's MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and MIN_CLK_ROUTING_LAYER in the environment
 
 set failures 0
 proc fail {message} {
@@ -11,16 +11,25 @@ proc note {message} {
     puts "  $message"
 }
 
-foreach name {LEF_FILES DEF_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
+foreach name {LEF_FILES DEF_FILE FLOORPLAN_LEVEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "error: $name is not set"
+        exit 2
+    }
+}
+foreach file [concat $::env(LEF_FILES) [list $::env(DEF_FILE)]] {
+    if {![file readable $file]} {
+        puts "error: cannot read $file"
         exit 2
     }
 }
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
-read_def $::env(DEF_FILE)
+if {[catch {read_def $::env(DEF_FILE)} message]} {
+    puts "error: reading $::env(DEF_FILE): $message"
+    exit 2
+}
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
     puts "error: no design in $::env(DEF_FILE)"
@@ -33,16 +42,39 @@ proc um {value} {
     return [expr {double($value) / $dbu}]
 }
 
-# rules of the floorplan
-set utilization_low 60.0
-set utilization_high 70.0
+# rules of the floorplan, common to both levels
 set halo_limit 1.0
 set keep_out 1.0
 set signal_layers {M2 M7}
 set clock_layer M4
-set supply_layers {M1 M2 M5 M6 M7 M8 M9}
-set macro_orients {R0 MY}
-set pin_sides {cin_* left vout_* right ring_* top core_clk top core_rst_n top scan_* bottom}
+set macro_orients {fakeregfile_128x64 {R0 MY} tess_lane {R0 MX}}
+# lane blocks stand on the grid where the M4 and M6 tracks meet the rows again
+set lane_master tess_lane
+set lane_grid 8.64
+
+# rules of each level
+set level $::env(FLOORPLAN_LEVEL)
+switch $level {
+    top {
+        set utilization_window {60.0 70.0}
+        set supply_layers {M1 M2 M5 M6 M7 M8 M9}
+        set supply_pin_layer M9
+        set pin_sides {cin_* left vout_* right ring_* top core_clk top core_rst_n top scan_* bottom}
+        set pin_layers {}
+    }
+    lane {
+        set utilization_window {}
+        set supply_layers {M1 M2 M5 M6 M7 M8}
+        set supply_pin_layer M8
+        set pin_sides {}
+        set pin_layers {INPUT {M4 M6}}
+    }
+    default {
+        puts "error: FLOORPLAN_LEVEL is $level, not top or lane"
+        exit 2
+    }
+}
+puts "level: $level ($::env(DEF_FILE))"
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -68,21 +100,41 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 note [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height [um [$core dx]] [um [$core dy]]]
 note [format "cells and taps %.1f um2, macros %.1f um2 (%d), utilization %.2f%%" $cell_area $macro_area [llength $macros] $utilization]
-if {abs($die_width - 2 * $die_height) > 0.54} {
+if {$level eq "top" && abs($die_width - 2 * $die_height) > 0.54} {
     fail [format "die is %.3f x %.3f um, not 2:1" $die_width $die_height]
 }
-if {$utilization < $utilization_low || $utilization > $utilization_high} {
-    fail [format "utilization %.2f%% outside %.0f to %.0f%%" $utilization $utilization_low $utilization_high]
+# a lane in MX keeps its pins and straps on the top's grid only if its height is a whole number of grid steps
+set grid_dbu [expr {round($lane_grid * $dbu)}]
+if {$level eq "lane" && [$die dy] % $grid_dbu} {
+    fail [format "die height %.3f um is not a multiple of %.2f um" $die_height $lane_grid]
+}
+if {[llength $utilization_window]} {
+    lassign $utilization_window utilization_low utilization_high
+    if {$utilization < $utilization_low || $utilization > $utilization_high} {
+        fail [format "utilization %.2f%% outside %.0f to %.0f%%" $utilization $utilization_low $utilization_high]
+    }
+} else {
+    note "utilization is bounded by the utilization check alone at this level"
 }
 
 # macros
 puts "macros"
 set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+set lanes 0
 foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
-    if {[$inst getOrient] ni $macro_orients} {
-        fail "$name is in [$inst getOrient], not in R0 or MY"
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_orients $master]} {
+        fail "$name is a $master, which has no orientation rule"
+    } elseif {[$inst getOrient] ni [dict get $macro_orients $master]} {
+        fail "$name is in [$inst getOrient], not in [join [dict get $macro_orients $master] { or }]"
+    }
+    if {$master eq $lane_master} {
+        incr lanes
+        if {[$box yMin] % $grid_dbu} {
+            fail [format "%s has its origin at y = %.3f um, off the %.2f um grid" $name [um [$box yMin]] $lane_grid]
+        }
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
         fail "$name is off the manufacturing grid"
@@ -118,7 +170,7 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
         }
     }
 }
-note "[llength $macros] macros checked"
+note "[llength $macros] macros checked, $lanes of them lane blocks"
 
 # keep-outs
 puts "keep-outs"
@@ -175,7 +227,11 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set name [$bterm getName]
+    set direction [$bterm getIoType]
     set wanted ""
+    if {$level eq "lane"} {
+        set wanted [expr {$direction eq "INPUT" ? "left" : $direction eq "OUTPUT" ? "right" : ""}]
+    }
     foreach {pattern side} $pin_sides {
         if {[string match $pattern $name]} {
             set wanted $side
@@ -185,6 +241,10 @@ foreach bterm [$block getBTerms] {
     if {$wanted eq ""} {
         fail "pin $name has no side in the plan"
         continue
+    }
+    set allowed {}
+    if {[dict exists $pin_layers $direction]} {
+        set allowed [dict get $pin_layers $direction]
     }
     set pins [$bterm getBPins]
     if {![llength $pins]} {
@@ -197,9 +257,11 @@ foreach bterm [$block getBTerms] {
             if {$wanted ni $sides} {
                 fail "pin $name lies on [expr {$sides eq {} ? {no edge} : $sides}], not on $wanted"
             }
-            set level [[$box getTechLayer] getRoutingLevel]
-            if {$level < $low || $level > $high} {
-                fail "pin $name is on [[$box getTechLayer] getName]"
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high} {
+                fail "pin $name is on [$layer getName]"
+            } elseif {[llength $allowed] && [$layer getName] ni $allowed} {
+                fail "pin $name is on [$layer getName], not on [join $allowed { or }]"
             }
             # north and south pins stay clear of macros that touch their edge
             if {$wanted in {top bottom} && $wanted in $sides} {
@@ -283,7 +345,19 @@ foreach supply {VDD VSS} {
             fail "$supply has shapes on $layer"
         }
     }
-    note "$supply on [lsort [dict keys $layers]]"
+    set pin_layers_found {}
+    set bterm [$block findBTerm $supply]
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict set pin_layers_found [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+    if {[dict keys $pin_layers_found] ne [list $supply_pin_layer]} {
+        fail "$supply has its pins on [expr {[dict size $pin_layers_found] ? [lsort [dict keys $pin_layers_found]] : {no layer}}], not on $supply_pin_layer alone"
+    }
+    note "$supply on [lsort [dict keys $layers]], pins on [lsort [dict keys $pin_layers_found]]"
 }
 
 # scan flops

@@ -1,6 +1,6 @@
 # layout checks on the flow's results, each with a case target that runs it on inputs it must refuse
 
-.PHONY: cells-check cells-check-cases utilization-check utilization-check-cases clock-check clock-check-cases gds-cells-check \
+.PHONY: cells-check cells-check-cases floorplan-check floorplan-check-final floorplan-check-cases utilization-check utilization-check-cases clock-check clock-check-cases gds-cells-check \
 	gds-cells-check-cases
 
 # the lane is hardened in a flow of its own and placed three times in the top
@@ -28,6 +28,45 @@ CHECK_SPEF_FAST ?= $(CHECK_SPEF)
 CHECK_NETLIST ?= $(RESULTS)/6_final.v
 CHECK_GDS ?= $(RESULTS)/6_final.gds
 CHECK_CASES := $(BUILD)/check_cases
+
+# floorplan of each level, placed and final, each against its own rules
+FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
+FLOORPLAN_LANE_DEF ?= $(CHECK_LANE_PLACED_DEF)
+LANE_FLOW_CONFIG := $(ROOT)/flow/lane/config.mk
+lane_flow_setting = $(shell sed -n 's/^export $(1) *?*= *//p' $(LANE_FLOW_CONFIG))
+
+# level, LEF files, DEF and the flow configuration's routing layers
+floorplan = FLOORPLAN_LEVEL=$(1) LEF_FILES="$(2)" DEF_FILE=$(3) MIN_ROUTING_LAYER=$(4) MAX_ROUTING_LAYER=$(5) \
+	MIN_CLK_ROUTING_LAYER=$(6) $(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl
+floorplan_top = $(call floorplan,top,$(CHECK_TOP_LEF_FILES),$(1),$(call flow_setting,MIN_ROUTING_LAYER),$(strip \
+	$(call flow_setting,MAX_ROUTING_LAYER)),$(call flow_setting,MIN_CLK_ROUTING_LAYER))
+floorplan_lane = $(call floorplan,lane,$(filter-out %/$(LANE_MODULE).lef,$(LEF_FILES)),$(1),$(strip \
+	$(call lane_flow_setting,MIN_ROUTING_LAYER)),$(call lane_flow_setting,MAX_ROUTING_LAYER),$(strip \
+	$(call lane_flow_setting,MIN_CLK_ROUTING_LAYER)))
+
+floorplan-check:
+	status=0; \
+	$(call floorplan_top,$(FLOORPLAN_DEF)) $(worst); \
+	$(call floorplan_lane,$(FLOORPLAN_LANE_DEF)) $(worst); \
+	exit $$status
+
+floorplan-check-final:
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(CHECK_DEF) FLOORPLAN_LANE_DEF=$(CHECK_LANE_DEF)
+
+# a case run whose failures must be exactly those listed in the case's .expected file
+refused_exactly = $(1) > $(CHECK_CASES)/$(2).log; status=$$?; cat $(CHECK_CASES)/$(2).log; test $$status -eq 1 && \
+	grep '^FAIL' $(CHECK_CASES)/$(2).log | diff - $(ROOT)/tests/cases/$(2).expected
+
+# hand-written floorplans, which the check must refuse: one that breaks each rule of the top, a top whose lane
+# blocks stand off the 8.64 um grid or in the register file's orientation, and a lane with pins and supply
+# shapes off their sides and layers
+floorplan-check-cases:
+	mkdir -p $(CHECK_CASES)
+	$(call floorplan,top,$(LEF_FILES),$(ROOT)/tests/cases/floorplan_bad.def,M1,M9,M2); test $$? -eq 1
+	$(call refused_exactly,$(call floorplan,top,$(filter-out %/$(LANE_MODULE).lef,$(LEF_FILES)) \
+		$(ROOT)/tests/cases/tess_lane_case.lef,$(ROOT)/tests/cases/floorplan_levels.def,M2,M7,M4),floorplan_levels)
+	$(call refused_exactly,$(call floorplan,lane,$(LEF_FILES),$(ROOT)/tests/cases/floorplan_lane_bad.def,M2,M7,M4),$(strip \
+		floorplan_lane_bad))
 
 # utilization, percent of the core. The plan gives 62% at floorplan and no bound after it, so the flow's upper limit
 # of 75% stands until it does
