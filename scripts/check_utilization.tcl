@@ -1,5 +1,7 @@
 # usage: openroad -exit scripts/check_utilization.tcl, with LEF_FILES, DEF_FILE and UTILIZATION_MAX (percent of
-# the core) in the environment, and optionally UTILIZATION_PLANNED and FREE_UTILIZATION_MAX (percent of the free area)
+# the core) in the environment, and optionally UTILIZATION_PLANNED and FREE_UTILIZATION_MAX (percent of the free area).
+# FIGURES_FILE names a file to write this design's areas to, and BLOCK_FIGURES lists such files of hardened blocks
+# that the design holds, whose cells then count inside their blocks for the whole design
 
 proc refuse {message} {
     puts "error: $message"
@@ -111,22 +113,108 @@ if {$free_area <= 0} {
     refuse "no free row area in $::env(DEF_FILE)"
 }
 
-# table
+# areas of each hardened block, from the block's own run
+set blocks {}
+if {[info exists ::env(BLOCK_FIGURES)]} {
+    foreach path $::env(BLOCK_FIGURES) {
+        if {![file readable $path]} {
+            refuse "cannot read the block figures $path"
+        }
+        set channel [open $path]
+        set figures [string trim [read $channel]]
+        close $channel
+        if {[catch {dict size $figures}]} {
+            refuse "$path holds no block figures"
+        }
+        foreach key {design width height cells taps macros free} {
+            if {![dict exists $figures $key]} {
+                refuse "$path gives no $key"
+            }
+        }
+        dict set blocks [dict get $figures design] $figures
+    }
+}
+
+# instances of each block in the design, which must have the block's size
+set placed {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[dict exists $blocks $name]} {
+        set size [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+        set built [list [dict get $blocks $name width] [dict get $blocks $name height]]
+        if {abs([lindex $size 0] - [lindex $built 0]) > 1e-3 || abs([lindex $size 1] - [lindex $built 1]) > 1e-3} {
+            refuse "$name is [join $size { x }] um in this design and [join $built { x }] um in its figures"
+        }
+        dict incr placed $name
+    }
+}
+dict for {name figures} $blocks {
+    if {![dict exists $placed $name]} {
+        refuse "figures of $name are given, and $::env(DEF_FILE) holds no instance of it"
+    }
+}
+
+proc row {label count area core free} {
+    set line [format "%-30s %9s %12.2f" $label $count $area]
+    if {$core ne ""} {
+        append line [format " %8.2f%%" [expr {100 * $area / $core}]]
+    }
+    if {$free ne ""} {
+        append line [format " %8.2f%%" [expr {100 * $area / $free}]]
+    }
+    puts $line
+}
+
+# table of this design, blocks as macros
 set used [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area macros]}]
 set utilization [expr {100 * $used / $core_area}]
 set free_utilization [expr {100 * [dict get $area cells] / $free_area}]
 puts "design: $::env(DEF_FILE)"
 puts [format "%-30s %9s %12s %9s %9s" "" instances "area (um2)" "of core" "of free"]
-puts [format "%-30s %9d %12.2f %8.2f%% %8.2f%%" "standard cells" [dict get $count cells] [dict get $area cells] \
-    [expr {100 * [dict get $area cells] / $core_area}] $free_utilization]
-puts [format "%-30s %9d %12.2f %8.2f%%" taps [dict get $count taps] [dict get $area taps] \
-    [expr {100 * [dict get $area taps] / $core_area}]]
-puts [format "%-30s %9d %12.2f %8.2f%%" macros [dict get $count macros] [dict get $area macros] \
-    [expr {100 * [dict get $area macros] / $core_area}]]
-puts [format "%-30s %9s %12.2f %8.2f%%" "cells, taps and macros" "" $used $utilization]
-puts [format "%-30s %9d %12.2f" "fill and decap (left out)" [dict get $count fill] [dict get $area fill]]
-puts [format "%-30s %9s %12.2f" core "" $core_area]
-puts [format "%-30s %9s %12.2f" "free (rows less macros, taps)" "" $free_area]
+row "standard cells" [dict get $count cells] [dict get $area cells] $core_area $free_area
+row taps [dict get $count taps] [dict get $area taps] $core_area ""
+row macros [dict get $count macros] [dict get $area macros] $core_area ""
+row "cells, taps and macros" "" $used $core_area ""
+row "fill and decap (left out)" [dict get $count fill] [dict get $area fill] "" ""
+row core "" $core_area "" ""
+row "free (rows less macros, taps)" "" $free_area "" ""
+
+if {[info exists ::env(FIGURES_FILE)] && $::env(FIGURES_FILE) ne ""} {
+    set channel [open $::env(FIGURES_FILE) w]
+    puts $channel [list design [$block getName] width [expr {[[$block getDieArea] dx] / double($dbu)}] \
+        height [expr {[[$block getDieArea] dy] / double($dbu)}] cells [dict get $area cells] taps [dict get $area taps] \
+        macros [dict get $area macros] free $free_area]
+    close $channel
+}
+
+# the whole design: each block's cells, taps and macros in place of its outline, and its free area added
+if {[dict size $blocks]} {
+    set cells [dict get $area cells]
+    set taps [dict get $area taps]
+    set macros [dict get $area macros]
+    set free $free_area
+    dict for {name figures} $blocks {
+        set instances [dict get $placed $name]
+        set master [[ord::get_db] findMaster $name]
+        set outline [square_um [expr {[$master getWidth] * [$master getHeight]}]]
+        puts [format "%s: %d instances of %.2f um2, each with %.2f um2 of cells, %.2f of taps and %.2f of macros" $name \
+            $instances $outline [dict get $figures cells] [dict get $figures taps] [dict get $figures macros]]
+        set cells [expr {$cells + $instances * [dict get $figures cells]}]
+        set taps [expr {$taps + $instances * [dict get $figures taps]}]
+        set macros [expr {$macros - $instances * $outline + $instances * [dict get $figures macros]}]
+        set free [expr {$free + $instances * [dict get $figures free]}]
+    }
+    set used [expr {$cells + $taps + $macros}]
+    set utilization [expr {100 * $used / $core_area}]
+    set free_utilization [expr {100 * $cells / $free}]
+    puts "whole block, each block's cells counted inside it:"
+    row "standard cells" "" $cells $core_area $free
+    row taps "" $taps $core_area ""
+    row macros "" $macros $core_area ""
+    row "cells, taps and macros" "" $used $core_area ""
+    row "free (rows less macros, taps)" "" $free "" ""
+}
 
 # bounds
 set failures 0

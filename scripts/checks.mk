@@ -19,7 +19,8 @@ CHECK_LANE_SPEF_SLOW ?= $(CHECK_LANE_SPEF)
 CHECK_LANE_SPEF_FAST ?= $(CHECK_LANE_SPEF)
 CHECK_LANE_LEF ?= $(CHECK_LANE_BUILD)/views/tess_lane.lef
 # the top reads the lane's abstract in place of any other copy
-CHECK_TOP_LEF_FILES = $(filter-out %/$(LANE_MODULE).lef,$(LEF_FILES)) $(CHECK_LANE_LEF)
+CHECK_LANE_LEF_FILES = $(filter-out %/$(LANE_MODULE).lef,$(LEF_FILES))
+CHECK_TOP_LEF_FILES = $(CHECK_LANE_LEF_FILES) $(CHECK_LANE_LEF)
 
 CHECK_DEF ?= $(RESULTS)/6_final.def
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
@@ -40,7 +41,7 @@ floorplan = FLOORPLAN_LEVEL=$(1) LEF_FILES="$(2)" DEF_FILE=$(3) MIN_ROUTING_LAYE
 	MIN_CLK_ROUTING_LAYER=$(6) $(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl
 floorplan_top = $(call floorplan,top,$(CHECK_TOP_LEF_FILES),$(1),$(call flow_setting,MIN_ROUTING_LAYER),$(strip \
 	$(call flow_setting,MAX_ROUTING_LAYER)),$(call flow_setting,MIN_CLK_ROUTING_LAYER))
-floorplan_lane = $(call floorplan,lane,$(filter-out %/$(LANE_MODULE).lef,$(LEF_FILES)),$(1),$(strip \
+floorplan_lane = $(call floorplan,lane,$(CHECK_LANE_LEF_FILES),$(1),$(strip \
 	$(call lane_flow_setting,MIN_ROUTING_LAYER)),$(call lane_flow_setting,MAX_ROUTING_LAYER),$(strip \
 	$(call lane_flow_setting,MIN_CLK_ROUTING_LAYER)))
 
@@ -63,28 +64,62 @@ refused_exactly = $(1) > $(CHECK_CASES)/$(2).log; status=$$?; cat $(CHECK_CASES)
 floorplan-check-cases:
 	mkdir -p $(CHECK_CASES)
 	$(call floorplan,top,$(LEF_FILES),$(ROOT)/tests/cases/floorplan_bad.def,M1,M9,M2); test $$? -eq 1
-	$(call refused_exactly,$(call floorplan,top,$(filter-out %/$(LANE_MODULE).lef,$(LEF_FILES)) \
-		$(ROOT)/tests/cases/tess_lane_case.lef,$(ROOT)/tests/cases/floorplan_levels.def,M2,M7,M4),floorplan_levels)
+	$(call refused_exactly,$(call floorplan,top,$(CHECK_LANE_LEF_FILES) $(ROOT)/tests/cases/tess_lane_case.lef,$(strip \
+		)$(ROOT)/tests/cases/floorplan_levels.def,M2,M7,M4),floorplan_levels)
 	$(call refused_exactly,$(call floorplan,lane,$(LEF_FILES),$(ROOT)/tests/cases/floorplan_lane_bad.def,M2,M7,M4),$(strip \
 		floorplan_lane_bad))
 
 # utilization, percent of the core. The plan gives 62% at floorplan and no bound after it, so the flow's upper limit
-# of 75% stands until it does
+# of 75% stands until it does. The lane is bounded in its own core. At the top, each lane block counts with the
+# cells, taps and macros inside it rather than its outline, because the bound keeps room to place and route cells
+# and the lane's own free rows are no cells; the figure is then the one that release 2's flat block reported. The
+# top with the lane blocks as macros is printed beside it and not bounded
 UTILIZATION_PLANNED ?= 62
 UTILIZATION_MAX ?= 75
+UTILIZATION_FIGURES := $(BUILD)/utilization
 
-utilization = LEF_FILES="$(LEF_FILES)" DEF_FILE=$(1) UTILIZATION_MAX=$(2) FREE_UTILIZATION_MAX=$(3) \
-	UTILIZATION_PLANNED=$(UTILIZATION_PLANNED) $(OPENROAD_RUN) $(ROOT)/scripts/check_utilization.tcl
+# LEF files, DEF, limits of the core and the free area, and further settings
+utilization = LEF_FILES="$(1)" DEF_FILE=$(2) UTILIZATION_MAX=$(3) FREE_UTILIZATION_MAX=$(4) $(5) \
+	$(OPENROAD_RUN) $(ROOT)/scripts/check_utilization.tcl
 
+# the lane first, whose areas the top's whole-block figure reads
 utilization-check:
-	$(call utilization,$(CHECK_DEF),$(UTILIZATION_MAX),$(FREE_UTILIZATION_MAX))
+	mkdir -p $(UTILIZATION_FIGURES)
+	rm -f $(UTILIZATION_FIGURES)/$(LANE_MODULE).txt
+	status=0; \
+	$(call utilization,$(CHECK_LANE_LEF_FILES),$(CHECK_LANE_DEF),$(UTILIZATION_MAX),$(FREE_UTILIZATION_MAX),$(strip \
+		FIGURES_FILE=$(UTILIZATION_FIGURES)/$(LANE_MODULE).txt)) $(worst); \
+	$(call utilization,$(CHECK_TOP_LEF_FILES),$(CHECK_DEF),$(UTILIZATION_MAX),$(FREE_UTILIZATION_MAX),$(strip \
+		UTILIZATION_PLANNED=$(UTILIZATION_PLANNED) BLOCK_FIGURES=$(UTILIZATION_FIGURES)/$(LANE_MODULE).txt)) $(worst); \
+	exit $$status
 
-# a small layout at 84% of its core and 83% of its free area, refused on each bound, and layouts that cannot be read
+# a small layout at 84% of its core and 83% of its free area, refused on each bound, and layouts that cannot be read.
+# At two levels, a lane at 87.83% of its core is refused, and so is the top that holds three of it (76.95% of its
+# core), where three lanes at 67.00% leave it at 62.18%. Figures that are missing or of a block of another size
+# cannot be used
+UTILIZATION_CASES := $(CHECK_CASES)/utilization
+case_lefs = $(CHECK_LANE_LEF_FILES) $(ROOT)/tests/cases/tess_lane_case.lef
 utilization-check-cases:
-	$(call utilization,$(ROOT)/tests/cases/utilization_over.def,$(UTILIZATION_MAX),); test $$? -eq 1
-	$(call utilization,$(ROOT)/tests/cases/utilization_over.def,90,80); test $$? -eq 1
-	$(call utilization,$(ROOT)/tests/cases/utilization_unparsed.def,$(UTILIZATION_MAX),); test $$? -eq 2
-	$(call utilization,$(CHECK_CASES)/missing.def,$(UTILIZATION_MAX),); test $$? -eq 2
+	$(call utilization,$(LEF_FILES),$(ROOT)/tests/cases/utilization_over.def,$(UTILIZATION_MAX),); test $$? -eq 1
+	$(call utilization,$(LEF_FILES),$(ROOT)/tests/cases/utilization_over.def,90,80); test $$? -eq 1
+	$(call utilization,$(LEF_FILES),$(ROOT)/tests/cases/utilization_unparsed.def,$(UTILIZATION_MAX),); test $$? -eq 2
+	$(call utilization,$(LEF_FILES),$(CHECK_CASES)/missing.def,$(UTILIZATION_MAX),); test $$? -eq 2
+	rm -rf $(UTILIZATION_CASES)
+	$(PYTHON) $(ROOT)/tests/cases/utilization_levels.py $(UTILIZATION_CASES)
+	$(call refused_exactly,$(call utilization,$(CHECK_LANE_LEF_FILES),$(UTILIZATION_CASES)/utilization_lane_over.def,$(strip \
+		$(UTILIZATION_MAX)),,FIGURES_FILE=$(UTILIZATION_CASES)/lane_over.txt),utilization_lane_over)
+	$(call refused_exactly,$(call utilization,$(case_lefs),$(UTILIZATION_CASES)/utilization_top.def,$(UTILIZATION_MAX),,$(strip \
+		BLOCK_FIGURES=$(UTILIZATION_CASES)/lane_over.txt)),utilization_top_over)
+	$(call utilization,$(CHECK_LANE_LEF_FILES),$(UTILIZATION_CASES)/utilization_lane_within.def,$(UTILIZATION_MAX),,$(strip \
+		FIGURES_FILE=$(UTILIZATION_CASES)/lane_within.txt))
+	$(call utilization,$(case_lefs),$(UTILIZATION_CASES)/utilization_top.def,$(UTILIZATION_MAX),,$(strip \
+		BLOCK_FIGURES=$(UTILIZATION_CASES)/lane_within.txt))
+	$(call utilization,$(case_lefs),$(UTILIZATION_CASES)/utilization_top.def,$(UTILIZATION_MAX),,$(strip \
+		BLOCK_FIGURES=$(UTILIZATION_CASES)/missing.txt)); test $$? -eq 2
+	sed 's/ width 34.56 / width 30.24 /' $(UTILIZATION_CASES)/lane_within.txt > $(UTILIZATION_CASES)/lane_narrow.txt
+	! cmp -s $(UTILIZATION_CASES)/lane_within.txt $(UTILIZATION_CASES)/lane_narrow.txt
+	$(call utilization,$(case_lefs),$(UTILIZATION_CASES)/utilization_top.def,$(UTILIZATION_MAX),,$(strip \
+		BLOCK_FIGURES=$(UTILIZATION_CASES)/lane_narrow.txt)); test $$? -eq 2
 
 # clock tree at each corner, in a session of its own (ps)
 CLOCK_INSERTION_MAX ?= 300
