@@ -92,9 +92,14 @@ cts: cells
 	$(call stage_inputs,write,$(RESULTS)/inputs_cts.txt,cts)
 
 # the clock check on the tree as built, with parasitics estimated from placement. On plan-3 and plan-4 that estimate
-# was tens of ps off the routed tree in insertion and register-file advance, so the routed clock-check decides
+# was tens of ps off the routed tree in insertion and register-file advance, so the routed clock-check decides. The
+# lane blocks are abstracts here, so only their clock pins are measured, not their registers
 clock-check-cts:
-	$(MAKE) clock-check CHECK_DEF=$(RESULTS)/4_cts.def CHECK_SPEF=
+	status=0; \
+	$(call clock_tree,slow,$(RESULTS)/4_cts.def,,$(SLOW_LIB_FILES)) $(worst); \
+	$(call clock_tree,fast,$(RESULTS)/4_cts.def,,$(FAST_LIB_FILES),MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) \
+		MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN)) $(worst); \
+	exit $$status
 
 grt: cells
 	$(call stage_inputs,check,$(RESULTS)/inputs_cts.txt,cts)

@@ -14,9 +14,8 @@ CHECK_LANE_PLACED_DEF ?= $(CHECK_LANE_RESULTS)/3_place.def
 CHECK_LANE_DEF ?= $(CHECK_LANE_RESULTS)/6_final.def
 CHECK_LANE_NETLIST ?= $(CHECK_LANE_RESULTS)/6_final.v
 CHECK_LANE_GDS ?= $(CHECK_LANE_RESULTS)/6_final.gds
-CHECK_LANE_SPEF ?= $(CHECK_LANE_RESULTS)/6_final.spef
-CHECK_LANE_SPEF_SLOW ?= $(CHECK_LANE_SPEF)
-CHECK_LANE_SPEF_FAST ?= $(CHECK_LANE_SPEF)
+CHECK_LANE_SPEF_SLOW ?= $(CHECK_LANE_BUILD)/views/tess_lane_SS.spef
+CHECK_LANE_SPEF_FAST ?= $(CHECK_LANE_BUILD)/views/tess_lane_FF.spef
 CHECK_LANE_LEF ?= $(CHECK_LANE_BUILD)/views/tess_lane.lef
 # the top reads the lane's abstract in place of any other copy
 CHECK_LANE_LEF_FILES = $(filter-out %/$(LANE_MODULE).lef,$(LEF_FILES))
@@ -129,25 +128,54 @@ CLOCK_PORT_OFFSET_MAX ?= 30
 CLOCK_MACRO_ADVANCE_MIN ?= 29
 CLOCK_MACRO_ADVANCE_OPEN := $(if $(shell grep -s '^clock_register_file_advance ' $(PENDING)),1,0)
 
-clock_tree = LEF_FILES="$(LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB_FILES="$(4)" CORNER=$(1) \
-	SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
+# a DEF, in which the lane blocks are abstracts whose registers the session cannot see
+clock_tree = LEF_FILES="$(CHECK_TOP_LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB_FILES="$(4)" CORNER=$(1) \
+	SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) HARDENED_MASTERS=$(LANE_MODULE) \
+	INSERTION_MAX=$(CLOCK_INSERTION_MAX) SKEW_MAX=$(CLOCK_SKEW_MAX) PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) $(5) \
+	$(OPENROAD_RUN) $(ROOT)/scripts/clock_tree.tcl
+
+# both levels linked flat from the final netlists, so that the lanes' registers are timed through the top's tree
+# and the lane's own. The top's SPEF is read first, then the lanes' under their paths, each port net joined to the
+# top's net at the lane pin. The lane's abstract and timing model stay out of the session
+LANE_INSTANCE_NAMES := $(foreach index,0 1 2,g_lane[$(index)].g_default.u_lane)
+CLOCK_LEVELS := $(BUILD)/clock_check
+lanes_spef = $(PYTHON) $(ROOT)/scripts/spef_stitch.py --top $(1) --require clk -o $(3) \
+	$(foreach instance,$(LANE_INSTANCE_NAMES),'--block=$(instance)=$(2)')
+# the joined parasitics of both corners into a folder of the job's own
+lanes_spefs = mkdir -p $(1) && rm -f $(1)/lanes_slow.spef $(1)/lanes_fast.spef && \
+	$(call lanes_spef,$(CHECK_SPEF_SLOW),$(CHECK_LANE_SPEF_SLOW),$(1)/lanes_slow.spef) && \
+	$(call lanes_spef,$(CHECK_SPEF_FAST),$(CHECK_LANE_SPEF_FAST),$(1)/lanes_fast.spef) || exit 2
+clock_levels = LEF_FILES="$(CHECK_LANE_LEF_FILES)" NETLIST_FILES="$(CHECK_NETLIST) $(CHECK_LANE_NETLIST)" TOP=tess \
+	LANE_INSTANCES="$(LANE_INSTANCE_NAMES)" SPEF_FILE=$(2) LANE_SPEF=$(3) LIB_FILES="$(filter-out %$(LANE_MODULE)%,$(4))" \
+	CORNER=$(1) SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
 	INSERTION_MAX=$(CLOCK_INSERTION_MAX) SKEW_MAX=$(CLOCK_SKEW_MAX) PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) $(5) \
 	$(OPENROAD_RUN) $(ROOT)/scripts/clock_tree.tcl
 
 # both corners run, and the worse exit status stands
 clock-check:
+	$(call lanes_spefs,$(CLOCK_LEVELS))
 	status=0; \
-	$(call clock_tree,slow,$(CHECK_DEF),$(CHECK_SPEF_SLOW),$(SLOW_LIB_FILES)) || status=$$?; \
-	$(call clock_tree,fast,$(CHECK_DEF),$(CHECK_SPEF_FAST),$(FAST_LIB_FILES),MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) \
-		MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN)) || { code=$$?; test $$code -gt $$status && status=$$code; }; \
+	$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CLOCK_LEVELS)/lanes_slow.spef,$(SLOW_LIB_FILES)) $(worst); \
+	$(call clock_levels,fast,$(CHECK_SPEF_FAST),$(CLOCK_LEVELS)/lanes_fast.spef,$(FAST_LIB_FILES),$(strip \
+		MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN))) $(worst); \
 	exit $$status
 
-# the placed design has ideal clocks and no tree, and a SPEF that does not exist cannot give a result
+# the placed design has ideal clocks and no tree, a SPEF that does not exist cannot give a result, and an advance
+# that is listed open while it is met fails. Lane 1's clock pin reached through 5 kohm more of the top's wire puts its
+# registers late against the others, which the skew bound must refuse, and the levels without the lanes' parasitics
+# cannot be timed
+CLOCK_CASES := $(CHECK_CASES)/clock
 clock-check-cases:
+	$(call lanes_spefs,$(CLOCK_CASES))
 	$(call clock_tree,slow,$(RESULTS)/3_place.def,,$(SLOW_LIB_FILES)); test $$? -eq 1
 	$(call clock_tree,fast,$(RESULTS)/3_place.def,$(CHECK_CASES)/missing.spef,$(FAST_LIB_FILES)); test $$? -eq 2
-	$(call clock_tree,fast,$(CHECK_DEF),$(CHECK_SPEF_FAST),$(FAST_LIB_FILES),MACRO_ADVANCE_MIN=0 MACRO_ADVANCE_OPEN=1); \
-		test $$? -eq 1
+	$(call clock_levels,fast,$(CHECK_SPEF_FAST),$(CLOCK_CASES)/lanes_fast.spef,$(FAST_LIB_FILES),$(strip \
+		MACRO_ADVANCE_MIN=0 MACRO_ADVANCE_OPEN=1)); test $$? -eq 1
+	$(PYTHON) $(ROOT)/tests/cases/clock_late_lane.py --pin '$(word 2,$(LANE_INSTANCE_NAMES)):clk' --ohms 5000 \
+		$(CLOCK_CASES)/lanes_slow.spef $(CLOCK_CASES)/lanes_late.spef
+	$(call refused_for,$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CLOCK_CASES)/lanes_late.spef,$(strip \
+		$(SLOW_LIB_FILES))),clock_late_lane,^FAIL: core_clk skew among registers)
+	$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CHECK_CASES)/missing.spef,$(SLOW_LIB_FILES)); test $$? -eq 2
 
 # cells of each level and of the whole block
 cells_of = $(1) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(2)

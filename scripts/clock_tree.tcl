@@ -1,13 +1,22 @@
 # usage: openroad -exit scripts/clock_tree.tcl, with LEF_FILES, DEF_FILE, LIB_FILES, CORNER, SDC_FILE, INSERTION_MAX,
 # SKEW_MAX and PORT_OFFSET_MAX (ps) in the environment. SPEF_FILE, BOUNDED_CLOCKS (core_clk), MACRO_ADVANCE_MIN (ps) and
-# MACRO_ADVANCE_OPEN (1 where tb/pending lists the advance) are optional, and without a SPEF_FILE parasitics are estimated from placement with PLATFORM_DIR's setRC.tcl
+# MACRO_ADVANCE_OPEN (1 where tb/pending lists the advance) are optional, and without a SPEF_FILE parasitics are estimated from placement with PLATFORM_DIR's setRC.tcl.
+# Both levels are linked flat from NETLIST_FILES (the top's netlist, then the lane's) in place of DEF_FILE, with TOP
+# naming the top module, LANE_INSTANCES the lanes and LANE_SPEF the lanes' parasitics under their paths, joined to
+# the top's nets at their pins (scripts/spef_stitch.py); SPEF_FILE is then the top's own. In a DEF, instances of the
+# masters in HARDENED_MASTERS are blocks whose registers this session cannot see
 
 proc refuse {message} {
     puts "error: $message"
     exit 2
 }
 
-foreach name {LEF_FILES DEF_FILE LIB_FILES CORNER SDC_FILE INSERTION_MAX SKEW_MAX PORT_OFFSET_MAX} {
+set netlists {}
+if {[info exists ::env(NETLIST_FILES)]} {
+    set netlists $::env(NETLIST_FILES)
+}
+set layout [expr {[llength $netlists] ? {TOP} : {DEF_FILE}}]
+foreach name [list LEF_FILES $layout LIB_FILES CORNER SDC_FILE INSERTION_MAX SKEW_MAX PORT_OFFSET_MAX] {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         refuse "$name is not set"
     }
@@ -32,7 +41,36 @@ set spef ""
 if {[info exists ::env(SPEF_FILE)]} {
     set spef $::env(SPEF_FILE)
 }
-foreach file [concat $::env(LIB_FILES) $::env(LEF_FILES) [list $::env(DEF_FILE) $::env(SDC_FILE)] $spef] {
+set lanes {}
+if {[info exists ::env(LANE_INSTANCES)]} {
+    set lanes $::env(LANE_INSTANCES)
+}
+set lane_spef ""
+if {[llength $lanes]} {
+    if {![llength $netlists] || $spef eq "" || ![info exists ::env(LANE_SPEF)] || $::env(LANE_SPEF) eq ""} {
+        refuse "LANE_INSTANCES needs NETLIST_FILES, SPEF_FILE and LANE_SPEF"
+    }
+    set lane_spef $::env(LANE_SPEF)
+}
+
+# the lane instance that a flat instance name lies in, or top
+proc level_of {instance} {
+    global lanes
+    set plain [string map {\\ ""} $instance]
+    foreach level $lanes {
+        if {[string first "[string map {\\ ""} $level]/" $plain] == 0} {
+            return $level
+        }
+    }
+    return top
+}
+
+set hardened {}
+if {[info exists ::env(HARDENED_MASTERS)]} {
+    set hardened $::env(HARDENED_MASTERS)
+}
+set design [expr {[llength $netlists] ? $netlists : $::env(DEF_FILE)}]
+foreach file [concat $::env(LIB_FILES) $::env(LEF_FILES) $design [list $::env(SDC_FILE)] $spef $lane_spef] {
     if {![file readable $file]} {
         refuse "cannot read $file"
     }
@@ -47,12 +85,21 @@ foreach lef $::env(LEF_FILES) {
         refuse "reading $lef: $message"
     }
 }
-if {[catch {read_def $::env(DEF_FILE)} message]} {
+if {[llength $netlists]} {
+    foreach file $netlists {
+        if {[catch {read_verilog $file} message]} {
+            refuse "reading $file: $message"
+        }
+    }
+    if {[catch {link_design $::env(TOP)} message]} {
+        refuse "linking $::env(TOP): $message"
+    }
+} elseif {[catch {read_def $::env(DEF_FILE)} message]} {
     refuse "reading $::env(DEF_FILE): $message"
 }
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
-    refuse "no design in $::env(DEF_FILE)"
+    refuse "no design in $design"
 }
 if {[catch {read_sdc $::env(SDC_FILE)} message]} {
     refuse "reading $::env(SDC_FILE): $message"
@@ -74,6 +121,12 @@ if {$spef ne ""} {
         refuse "reading $spef: $message"
     }
     set parasitics "extracted ($spef)"
+    if {$lane_spef ne ""} {
+        if {[catch {read_spef $lane_spef} message]} {
+            refuse "reading $lane_spef: $message"
+        }
+        append parasitics " with the lanes' ($lane_spef)"
+    }
 
     # a SPEF of another layout leaves nets bare, so every clock net must be annotated
     with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -86,7 +139,7 @@ if {$spef ne ""} {
     foreach line [split $annotation "\n"] {
         set pin [get_pins -quiet [string trim $line]]
         if {$pin ne "" && [sta::is_clock $pin]} {
-            refuse "clock pin [get_full_name $pin] drives a net without parasitics in $spef"
+            refuse "clock pin [get_full_name $pin] is on a net without parasitics"
         }
     }
 } else {
@@ -97,17 +150,26 @@ if {$spef ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
-puts "design: $::env(DEF_FILE)"
+puts "design: $design"
 puts "corner $::env(CORNER), parasitics $parasitics, clocks propagated, no derates"
 
-# macros and the kind of each master
+
+# register files, hardened blocks seen as abstracts, and the kind of each master
 set macros {}
+set abstracts {}
 set macro_masters {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [[$inst getMaster] getName]
+    if {$master in $hardened} {
+        lappend abstracts [$inst getName]
+        dict set macro_masters $master 1
+    } elseif {[[$inst getMaster] isBlock]} {
         lappend macros [$inst getName]
-        dict set macro_masters [[$inst getMaster] getName] 1
+        dict set macro_masters $master 1
     }
+}
+if {[llength $abstracts]} {
+    puts "[llength $abstracts] blocks are abstracts here, so their registers are not measured in this session"
 }
 set kinds {}
 proc master_kind {master} {
@@ -135,6 +197,22 @@ proc arrival {pin} {
         return ""
     }
     return $time
+}
+
+# input clock pins of the instances that clock NAME reaches, with their arrivals
+proc clock_pins {instances name} {
+    set found {}
+    foreach instance $instances {
+        foreach pin [get_pins -quiet -of_objects [sta::find_instance $instance]] {
+            if {[get_property $pin direction] eq "input" && [sta::is_clock $pin] && $name in [lmap item [get_property $pin clocks] {get_name $item}]} {
+                set time [arrival $pin]
+                if {$time ne ""} {
+                    dict set found [get_full_name $pin] $time
+                }
+            }
+        }
+    }
+    return $found
 }
 
 proc summary {times} {
@@ -258,6 +336,7 @@ foreach clock [get_clocks *] {
     # register and register-file clock pins
     set registers {}
     set ports {}
+    set by_level {}
     set unreached 0
     foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
@@ -274,18 +353,10 @@ foreach clock [get_clocks *] {
         if {[dict exists $port_instances $instance]} {
             dict set ports [get_full_name $pin] $time
         }
+        dict set by_level [level_of $instance] [get_full_name $pin] $time
     }
-    set macro_pins {}
-    foreach instance $macros {
-        foreach pin [get_pins -quiet -of_objects [sta::find_instance $instance]] {
-            if {[get_property $pin direction] eq "input" && [sta::is_clock $pin] && $name in [lmap item [get_property $pin clocks] {get_name $item}]} {
-                set time [arrival $pin]
-                if {$time ne ""} {
-                    dict set macro_pins [get_full_name $pin] $time
-                }
-            }
-        }
-    }
+    set macro_pins [clock_pins $macros $name]
+    set abstract_pins [clock_pins $abstracts $name]
     if {![dict size $registers]} {
         if {$unreached} {
             fail "$name reaches none of its $unreached registers"
@@ -310,6 +381,30 @@ foreach clock [get_clocks *] {
         puts [format "  port registers lie %.1f to %+.1f ps from the register mean" [expr {$port_low - $mean}] [expr {$port_high - $mean}]]
     } else {
         puts "  no port register on $name"
+    }
+    # each level on its own, and how far each lane's registers lie from the top's
+    if {[llength $lanes]} {
+        if {[dict exists $by_level top]} {
+            lassign [summary [dict values [dict get $by_level top]]] - - top_mean
+        }
+        foreach level [concat top $lanes] {
+            if {![dict exists $by_level $level]} {
+                fail "$name reaches no register in $level"
+                continue
+            }
+            lassign [summary [dict values [dict get $by_level $level]]] level_count level_low level_mean level_high level_skew
+            puts [format "  %-22s %6d %9.1f %9.1f %9.1f %9.1f" [expr {$level eq "top" ? "top registers" : $level}] \
+                $level_count $level_low $level_mean $level_high $level_skew]
+            if {$level ne "top" && [info exists top_mean]} {
+                puts [format "    mean %+.1f ps from the top's register mean" [expr {$level_mean - $top_mean}]]
+            }
+        }
+        unset -nocomplain top_mean
+    }
+    if {[dict size $abstract_pins]} {
+        lassign [summary [dict values $abstract_pins]] block_count block_low block_mean block_high block_skew
+        puts [format "  %-22s %6d %9.1f %9.1f %9.1f %9.1f" "block clock pins" $block_count $block_low $block_mean $block_high $block_skew]
+        puts [format "  block clock pins lie %.1f to %.1f ps ahead of the register mean" [expr {$mean - $block_high}] [expr {$mean - $block_low}]]
     }
     if {[dict size $macro_pins]} {
         lassign [summary [dict values $macro_pins]] macro_count macro_low macro_mean macro_high macro_skew
