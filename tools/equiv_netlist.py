@@ -105,7 +105,7 @@ def cone(nets, drivers):
     return gates, registers, sources
 
 
-def pick(text, old, port):
+def pick(text, old, port, register):
     drivers = {}
     cells = {}
     for cell, name, pins in instances(text):
@@ -114,13 +114,19 @@ def pick(text, old, port):
             if pin_name in OUTPUT_PINS:
                 for net in nets:
                     drivers[net] = (cell, name, pins)
-    outputs = [net for net in drivers if re.fullmatch(re.escape(port) + r"(\[\d+\])?", net)]
-    if not outputs:
-        raise SystemExit(f"mutate: no output {port}")
 
-    # a gate between a register loaded from the inputs alone and one that drives the port,
-    # so that a difference shows within three clocks whatever state the designs power up in
-    _, last, _ = cone(outputs, drivers)
+    # a gate between a register loaded from the inputs alone and one that drives the port, so that a difference
+    # shows within three clocks whatever state the designs power up in; or one between such registers and the
+    # register named, from which a difference takes the register's own path to the outputs
+    if register:
+        if register not in cells:
+            raise SystemExit(f"mutate: no register {register}")
+        last = {register}
+    else:
+        outputs = [net for net in drivers if re.fullmatch(re.escape(port) + r"(\[\d+\])?", net)]
+        if not outputs:
+            raise SystemExit(f"mutate: no output {port}")
+        _, last, _ = cone(outputs, drivers)
     found = set()
     for register in sorted(last):
         gates, _, _ = cone(cells[register][1].get("D", []), drivers)
@@ -159,7 +165,9 @@ def main():
 
     swap = sub.add_parser("mutate")
     swap.add_argument("--swap", action="append", required=True, help="CELL:NEW, the first that fits is taken")
-    swap.add_argument("--port", required=True, help="output whose registers the gate feeds")
+    target = swap.add_mutually_exclusive_group(required=True)
+    target.add_argument("--port", help="output whose registers the gate feeds")
+    target.add_argument("--register", help="register whose input the gate feeds")
     swap.add_argument("source")
     swap.add_argument("target")
 
@@ -171,12 +179,13 @@ def main():
     else:
         for pair in args.swap:
             old, new = pair.split(":")
-            name = pick(text, old, args.port)
+            name = pick(text, old, args.port, args.register)
             if name is not None:
                 text = mutate(text, name, new)
                 break
         else:
-            raise SystemExit(f"mutate: none of {', '.join(args.swap)} fits between input registers and {args.port}")
+            raise SystemExit(f"mutate: none of {', '.join(args.swap)} fits between input registers and "
+                             f"{args.port or args.register}")
     with open(args.target, "w") as stream:
         stream.write(text)
 

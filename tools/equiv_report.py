@@ -4,18 +4,19 @@ import json
 import re
 import sys
 
-# kinds of the reference's findings that the job's keys answer for; any other stops the check
-KNOWN_KINDS = {"file", "module", "wire", "memory", "x"}
+# kinds of the reference's findings that the job's keys answer for; any other stops the check. A box is a black box
+# whose pins come from the RTL (the lane at the top), which both designs read from the reference's .boxes file
+KNOWN_KINDS = {"file", "module", "wire", "memory", "x", "box"}
 # Reads that the reference finds can pass the ends of their arrays, at index values that the logic never
 # forms; golden_x: dont_care covers the x there. Each index is held in range, where it is used, by an
-# assertion of the RTL beside the read, which every testbench run checks: the lane's select of a valid input
-# names one of the broadcast records, a run of the scheduler retires at most two curves (the pop and place
+# assertion of the RTL beside the read, which every testbench run checks: the lane's registered select of a
+# valid input names one of the registered broadcast records, a run of the scheduler retires at most two curves (the pop and place
 # tables hold three entries, the counts above two more than the held ones), the drain's pointers name a lane
 # (its lane reads take their index modulo LANES from them) and its skid head and tail stay below the skid's
 # depth. The assertions are checked in simulation at the lane counts the testbench runs, and are not proved.
 KNOWN_WARNINGS = (
     re.compile(r"the output scan_out is left out$"),
-    re.compile(r"\S*/tess_lane\.sv:\d+: this read of in_records can pass the end "),
+    re.compile(r"\S*/tess_lane\.sv:\d+: this read of in_records(_q)? can pass the end "),
     re.compile(r"\S*/tess_scheduler\.sv:\d+: this read of (pop_after|first_place|second_place|count_above|short_above|reserved_after) can pass the end "),
     re.compile(r"\S*/tess_drain\.sv:\d+: this read of (unread|take|lane_data|skid_data|skid_mask) can pass the end "),
 )
