@@ -4,10 +4,15 @@ XSIM_THREADS ?= 2
 XSIM_FLAGS = -nospecify --threads $(XSIM_THREADS) --build-threads $(XSIM_THREADS) --seed 1 --top tess_xsim_tb
 XSIM_DIR = $(BUILD)/xsim
 NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_place.v)
+# the whole block: the top's netlist holds the three lanes as instances of the lane's final netlist
+XSIM_LANE_RESULTS ?= $(BUILD)/tess_lane/flow/results/asap7/tess_lane/base
+XSIM_LANE_NETLIST ?= $(XSIM_LANE_RESULTS)/6_final.v
 
-# netlist, simulation log, expected exit status
+# top netlist, simulation log, expected exit status
 define xsim_run
-	printf '%s\n' $(ROOT)/tests/xsim/tess_xsim_tb.sv $(1) $(ROOT)/sim/fakeregfile_128x64.sv \
+	test -f $(XSIM_LANE_NETLIST)
+	grep -q '^module tess_lane\b' $(XSIM_LANE_NETLIST)
+	printf '%s\n' $(ROOT)/tests/xsim/tess_xsim_tb.sv $(1) $(XSIM_LANE_NETLIST) $(ROOT)/sim/fakeregfile_128x64.sv \
 		-f $(XSIM_DIR)/cells/cells.f > $(XSIM_DIR)/$(2).f
 	cd $(XSIM_DIR) && { /usr/bin/time -f "xsim: %e s, %M KB" $(XSIM) $(XSIM_FLAGS) -f $(XSIM_DIR)/$(2).f \
 		> $(XSIM_DIR)/$(2).log 2>&1; status=$$?; grep -h "^xsim\|XSIM FAIL" $(XSIM_DIR)/$(2).log; \
@@ -26,9 +31,14 @@ xsim: xsim-models
 	$(call xsim_run,$(NETLIST),netlist,0)
 	grep -q "^xsim: [0-9]* checks passed, 0 failed" $(XSIM_DIR)/netlist.log
 
-# the core reset cut at the synchronizer's first flop, so that the core's control outputs stay unknown
+# the core reset cut at the synchronizer's first flop, so that the core's control outputs stay unknown, and the
+# top's reset wire to lane 1 cut, which only the whole netlist shows
 xsim-cases: xsim-models
 	test -f $(NETLIST)
 	$(PYTHON) $(ROOT)/tests/xsim/cut_pin.py --instance u_reset_sync.sync_first --pin D $(NETLIST) $(XSIM_DIR)/reset_cut.v
 	$(call xsim_run,$(XSIM_DIR)/reset_cut.v,reset_cut,1)
 	grep -q "XSIM FAIL.*cin_ready is x" $(XSIM_DIR)/reset_cut.log
+	$(PYTHON) $(ROOT)/tests/xsim/cut_pin.py --instance 'g_lane[1].g_default.u_lane' --pin rst $(NETLIST) \
+		$(XSIM_DIR)/lane_reset_cut.v
+	$(call xsim_run,$(XSIM_DIR)/lane_reset_cut.v,lane_reset_cut,1)
+	grep -q "XSIM FAIL.*vout_valid is x" $(XSIM_DIR)/lane_reset_cut.log
