@@ -1,5 +1,7 @@
 # usage: openroad -exit scripts/check_floorplan.tcl, with LEF_FILES, DEF_FILE, FLOORPLAN_LEVEL (top or lane) and the
-# flow's MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and MIN_CLK_ROUTING_LAYER in the environment
+# flow's MIN_ROUTING_LAYER, MAX_ROUTING_LAYER and MIN_CLK_ROUTING_LAYER in the environment. FIGURES_FILE names a file
+# to write the design's cell and macro areas to, and BLOCK_FIGURES lists such files of the blocks that the design
+# holds, whose cells then count in the utilization in place of their outlines
 
 set failures 0
 proc fail {message} {
@@ -100,6 +102,45 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 note [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height [um [$core dx]] [um [$core dy]]]
 note [format "cells and taps %.1f um2, macros %.1f um2 (%d), utilization %.2f%%" $cell_area $macro_area [llength $macros] $utilization]
+if {[info exists ::env(FIGURES_FILE)] && $::env(FIGURES_FILE) ne ""} {
+    set channel [open $::env(FIGURES_FILE) w]
+    puts $channel [list design [$block getName] width $die_width height $die_height cells $cell_area macros $macro_area]
+    close $channel
+}
+
+# the whole block: each hardened block's cells and macros in place of its outline
+if {[info exists ::env(BLOCK_FIGURES)] && $::env(BLOCK_FIGURES) ne ""} {
+    foreach path $::env(BLOCK_FIGURES) {
+        if {![file readable $path]} {
+            puts "error: cannot read the block figures $path"
+            exit 2
+        }
+        set channel [open $path]
+        set figures [string trim [read $channel]]
+        close $channel
+        if {[catch {dict get $figures design} name] || [catch {dict get $figures cells}] || [catch {dict get $figures macros}]} {
+            puts "error: $path holds no block figures"
+            exit 2
+        }
+        set count 0
+        foreach inst $macros {
+            set master [$inst getMaster]
+            if {[$master getName] eq $name} {
+                incr count
+                set macro_area [expr {$macro_area - [um [$master getWidth]] * [um [$master getHeight]] + [dict get $figures macros]}]
+                set cell_area [expr {$cell_area + [dict get $figures cells]}]
+            }
+        }
+        if {!$count} {
+            puts "error: figures of $name are given, and $::env(DEF_FILE) holds no instance of it"
+            exit 2
+        }
+        note [format "%d instances of %s counted as their cells and taps (%.1f um2 each) and macros (%.1f um2 each)" \
+            $count $name [dict get $figures cells] [dict get $figures macros]]
+    }
+    set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+    note [format "whole block: cells and taps %.1f um2, macros %.1f um2, utilization %.2f%%" $cell_area $macro_area $utilization]
+}
 if {$level eq "top" && abs($die_width - 2 * $die_height) > 0.54} {
     fail [format "die is %.3f x %.3f um, not 2:1" $die_width $die_height]
 }

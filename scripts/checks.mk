@@ -17,9 +17,9 @@ CHECK_LANE_GDS ?= $(CHECK_LANE_RESULTS)/6_final.gds
 CHECK_LANE_SPEF_SLOW ?= $(CHECK_LANE_BUILD)/views/tess_lane_SS.spef
 CHECK_LANE_SPEF_FAST ?= $(CHECK_LANE_BUILD)/views/tess_lane_FF.spef
 CHECK_LANE_LEF ?= $(CHECK_LANE_BUILD)/views/tess_lane.lef
-# the top reads the lane's abstract in place of any other copy
+# the top reads the lane's abstract that its layout read, or the lane's own where LEF_FILES names none
 CHECK_LANE_LEF_FILES = $(filter-out %/$(LANE_MODULE).lef,$(LEF_FILES))
-CHECK_TOP_LEF_FILES = $(CHECK_LANE_LEF_FILES) $(CHECK_LANE_LEF)
+CHECK_TOP_LEF_FILES = $(if $(filter %/$(LANE_MODULE).lef,$(LEF_FILES)),$(LEF_FILES),$(LEF_FILES) $(CHECK_LANE_LEF))
 
 CHECK_DEF ?= $(RESULTS)/6_final.def
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
@@ -44,10 +44,15 @@ floorplan_lane = $(call floorplan,lane,$(CHECK_LANE_LEF_FILES),$(1),$(strip \
 	$(call lane_flow_setting,MIN_ROUTING_LAYER)),$(call lane_flow_setting,MAX_ROUTING_LAYER),$(strip \
 	$(call lane_flow_setting,MIN_CLK_ROUTING_LAYER)))
 
+# the lane first, whose cell area the top's utilization counts in place of the lane blocks' outlines, as the plan's
+# utilization at floorplan counts the flat block's cells
+FLOORPLAN_FIGURES = $(BUILD)/floorplan_check/$(notdir $(FLOORPLAN_LANE_DEF)).txt
 floorplan-check:
+	mkdir -p $(dir $(FLOORPLAN_FIGURES))
+	rm -f $(FLOORPLAN_FIGURES)
 	status=0; \
-	$(call floorplan_top,$(FLOORPLAN_DEF)) $(worst); \
-	$(call floorplan_lane,$(FLOORPLAN_LANE_DEF)) $(worst); \
+	FIGURES_FILE=$(FLOORPLAN_FIGURES) $(call floorplan_lane,$(FLOORPLAN_LANE_DEF)) $(worst); \
+	BLOCK_FIGURES=$(FLOORPLAN_FIGURES) $(call floorplan_top,$(FLOORPLAN_DEF)) $(worst); \
 	exit $$status
 
 floorplan-check-final:
@@ -130,7 +135,7 @@ CLOCK_MACRO_ADVANCE_OPEN := $(if $(shell grep -s '^clock_register_file_advance '
 
 # a DEF, in which the lane blocks are abstracts whose registers the session cannot see
 clock_tree = LEF_FILES="$(CHECK_TOP_LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB_FILES="$(4)" CORNER=$(1) \
-	SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) HARDENED_MASTERS=$(LANE_MODULE) \
+	SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_MASTERS=$(LANE_MODULE) \
 	INSERTION_MAX=$(CLOCK_INSERTION_MAX) SKEW_MAX=$(CLOCK_SKEW_MAX) PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) $(5) \
 	$(OPENROAD_RUN) $(ROOT)/scripts/clock_tree.tcl
 
@@ -145,8 +150,9 @@ lanes_spef = $(PYTHON) $(ROOT)/scripts/spef_stitch.py --top $(1) --require clk -
 lanes_spefs = mkdir -p $(1) && rm -f $(1)/lanes_slow.spef $(1)/lanes_fast.spef && \
 	$(call lanes_spef,$(CHECK_SPEF_SLOW),$(CHECK_LANE_SPEF_SLOW),$(1)/lanes_slow.spef) && \
 	$(call lanes_spef,$(CHECK_SPEF_FAST),$(CHECK_LANE_SPEF_FAST),$(1)/lanes_fast.spef) || exit 2
+without_lane_models = $(foreach file,$(1),$(if $(findstring /$(LANE_MODULE)_,$(file)),,$(file)))
 clock_levels = LEF_FILES="$(CHECK_LANE_LEF_FILES)" NETLIST_FILES="$(CHECK_NETLIST) $(CHECK_LANE_NETLIST)" TOP=tess \
-	LANE_INSTANCES="$(LANE_INSTANCE_NAMES)" SPEF_FILE=$(2) LANE_SPEF=$(3) LIB_FILES="$(filter-out %$(LANE_MODULE)%,$(4))" \
+	LANE_INSTANCES="$(LANE_INSTANCE_NAMES)" SPEF_FILE=$(2) LANE_SPEF=$(3) LIB_FILES="$(call without_lane_models,$(4))" \
 	CORNER=$(1) SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
 	INSERTION_MAX=$(CLOCK_INSERTION_MAX) SKEW_MAX=$(CLOCK_SKEW_MAX) PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) $(5) \
 	$(OPENROAD_RUN) $(ROOT)/scripts/clock_tree.tcl
@@ -186,15 +192,17 @@ slvt_open = $(if $(shell grep -s '^cells_slvt_share$(1) ' $(PENDING)),--slvt-ope
 # the top with the lane as a macro, the lane, then the whole block with the lane's cells counted for each of the
 # top's instances. Every step runs, and the worst exit status stands
 worst = || { code=$$?; test $$code -gt $$status && status=$$code; }
-cells_levels = $(call cells_of,$(1),$(call slvt_open,) --macro $(LANE_MODULE) $(2)) $(worst); \
-	$(call cells_of,$(1),$(call slvt_open,_lane) $(3)) $(worst); \
-	$(call cells_of,$(1),$(call slvt_open,_whole) --block $(LANE_MODULE)=$(3) --instances $(LANE_INSTANCES) $(2)) $(worst)
+cells_levels = $(call cells_of,$(1),$(4) $(call slvt_open,) --macro $(LANE_MODULE) $(2)) $(worst); \
+	$(call cells_of,$(1),$(4) $(call slvt_open,_lane) $(3)) $(worst); \
+	$(call cells_of,$(1),$(4) $(call slvt_open,_whole) --block $(LANE_MODULE)=$(3) --instances $(LANE_INSTANCES) $(2)) $(worst)
 
-# synthesized and placed netlists
+# synthesized and placed netlists, against SLVT_BEFORE_RECOVERY_MAX where it is set, since the flavour recovery comes
+# after placement
+cells_before_recovery = $(if $(SLVT_BEFORE_RECOVERY_MAX),--max-slvt $(SLVT_BEFORE_RECOVERY_MAX))
 cells-check: cells
 	status=0; \
-	$(call cells_levels,$(PYTHON),$(SYNTH_DIR)/tess.v,$(CHECK_LANE_SYNTH)); \
-	$(call cells_levels,$(PYTHON),$(RESULTS)/3_place.v,$(CHECK_LANE_PLACED)); \
+	$(call cells_levels,$(PYTHON),$(SYNTH_DIR)/tess.v,$(CHECK_LANE_SYNTH),$(cells_before_recovery)); \
+	$(call cells_levels,$(PYTHON),$(RESULTS)/3_place.v,$(CHECK_LANE_PLACED),$(cells_before_recovery)); \
 	exit $$status
 
 # final netlists and GDS

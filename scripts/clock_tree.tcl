@@ -4,7 +4,7 @@
 # Both levels are linked flat from NETLIST_FILES (the top's netlist, then the lane's) in place of DEF_FILE, with TOP
 # naming the top module, LANE_INSTANCES the lanes and LANE_SPEF the lanes' parasitics under their paths, joined to
 # the top's nets at their pins (scripts/spef_stitch.py); SPEF_FILE is then the top's own. In a DEF, instances of the
-# masters in HARDENED_MASTERS are blocks whose registers this session cannot see
+# masters in BLOCK_MASTERS are blocks whose registers this session cannot see
 
 proc refuse {message} {
     puts "error: $message"
@@ -66,8 +66,8 @@ proc level_of {instance} {
 }
 
 set hardened {}
-if {[info exists ::env(HARDENED_MASTERS)]} {
-    set hardened $::env(HARDENED_MASTERS)
+if {[info exists ::env(BLOCK_MASTERS)]} {
+    set hardened $::env(BLOCK_MASTERS)
 }
 set design [expr {[llength $netlists] ? $netlists : $::env(DEF_FILE)}]
 foreach file [concat $::env(LIB_FILES) $::env(LEF_FILES) $design [list $::env(SDC_FILE)] $spef $lane_spef] {
@@ -389,7 +389,11 @@ foreach clock [get_clocks *] {
         }
         foreach level [concat top $lanes] {
             if {![dict exists $by_level $level]} {
-                fail "$name reaches no register in $level"
+                if {$limited} {
+                    fail "$name reaches no register in $level"
+                } else {
+                    puts "  no register of $name in $level"
+                }
                 continue
             }
             lassign [summary [dict values [dict get $by_level $level]]] level_count level_low level_mean level_high level_skew

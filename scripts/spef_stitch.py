@@ -14,9 +14,9 @@ import sys
 HEADER = ("*DESIGN", "*DIVIDER", "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT")
 SAME = ("*DIVIDER", "*DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT")
 INDEX = re.compile(r"^\*(\d+)(:.*)?$")
-# internal nodes of the block's part of a joined net, and the pin where the two parts meet, numbered above the top's
-BLOCK_NODE_BASE = 5000000
-JOIN_NODE = 9000000
+# the pins where the top's net meets the blocks' nets, and the nodes of each block's part, numbered above the top's
+JOIN_BASE = 9000000
+BLOCK_NODE_STEP = 10000000
 
 
 class Unreadable(Exception):
@@ -108,6 +108,24 @@ def net_lines(parts, node, skip):
     return conn, caps, resistors
 
 
+# a node of the block's net of PORT as the joined net names it: the port at the join, the net's own nodes numbered
+# in a range of the join's own, and pins under the instance's path
+def block_node(spef, path, port, inner_name, instance, name, join, number):
+    own = spef.resolve(inner_name)
+
+    def node(token):
+        owner, rest = spef.node(token)
+        if rest is None:
+            if owner != port:
+                raise SystemExit(f"spef_stitch: {path}: node {token} in the net of {port}")
+            return join
+        if owner == own:
+            return f"{name}:{BLOCK_NODE_STEP * (number + 1) + int(rest)}"
+        return f"{instance}/{owner}:{rest}"
+
+    return node
+
+
 def write_net(out, name, total, conn, caps, resistors):
     out.write(f"*D_NET {name} {total:g}\n*CONN\n")
     out.writelines(f"{line}\n" for line in conn)
@@ -187,6 +205,38 @@ def main():
                 out.write(f"*{index + number * step} {instance}/{name}\n")
         out.write("\n")
 
+        # each of the top's nets at the block pins once, with every block net that it reaches joined to it
+        by_net = {}
+        for (key, port), (name, total, lines, pin_token) in outer.items():
+            by_net.setdefault(name, (total, lines, []))[2].append((key, port, pin_token))
+        joined = {key: 0 for key in instances}
+        for name, (total, lines, pins) in sorted(by_net.items()):
+            joins = {}
+            inner_parts = []
+            for number, (key, port, pin_token) in enumerate(sorted(pins, key=lambda pin: pin[:2])):
+                instance, path = instances[key]
+                spef, port_nets = blocks[path]
+                inner_name, inner_total, inner_lines = port_nets[port]
+                joins[pin_token] = f"{name}:{JOIN_BASE + number}"
+                node = block_node(spef, path, port, inner_name, instance, name, joins[pin_token], number)
+                inner_parts.append((inner_total, net_lines(sections(inner_lines), node, lambda words: words[0] == "*P")))
+                out.write(f"// joined at {instance}:{port}, node {joins[pin_token]}\n")
+                joined[key] += 1
+
+            def top_node(token):
+                if token in joins:
+                    return joins[token]
+                owner, rest = top.node(token)
+                return owner if rest is None else f"{owner}:{rest}"
+
+            conn, caps, resistors = net_lines(sections(lines), top_node, lambda words: words[1] in joins)
+            for inner_total, (inner_conn, inner_caps, inner_resistors) in inner_parts:
+                total += inner_total
+                conn += inner_conn
+                caps += inner_caps
+                resistors += inner_resistors
+            write_net(out, name, total, conn, caps, resistors)
+
         for number, (key, (instance, path)) in enumerate(instances.items()):
             spef, port_nets = blocks[path]
             offset = number * step
@@ -198,41 +248,16 @@ def main():
                 return f"{instance}/{token}"
 
             # a port that no net of the top reaches keeps the block's net alone, its pin an inner node
-            joined = 0
-            for port, (inner_name, inner_total, inner_lines) in sorted(port_nets.items()):
-                if (key, port) not in outer:
-                    alone = moved(inner_name)
+            open_ports = sorted(port for port in port_nets if (key, port) not in outer)
+            for port in open_ports:
+                inner_name, inner_total, inner_lines = port_nets[port]
+                alone = moved(inner_name)
 
-                    def alone_node(token):
-                        return f"{alone}:{JOIN_NODE}" if token == port else moved(token)
+                def alone_node(token):
+                    return f"{alone}:{JOIN_BASE}" if token == port else moved(token)
 
-                    write_net(out, alone, inner_total,
-                              *net_lines(sections(inner_lines), alone_node, lambda words: words[0] == "*P"))
-                    continue
-                name, total, lines, pin_token = outer[(key, port)]
-                join = f"{name}:{JOIN_NODE}"
-
-                def top_node(token):
-                    if token == pin_token:
-                        return join
-                    owner, rest = top.node(token)
-                    return owner if rest is None else f"{owner}:{rest}"
-
-                def block_node(token):
-                    owner, rest = spef.node(token)
-                    if rest is None:
-                        if owner not in port_nets:
-                            raise SystemExit(f"spef_stitch: {path}: node {token} in the net of {port}")
-                        return join
-                    if owner == spef.resolve(inner_name):
-                        return f"{name}:{BLOCK_NODE_BASE + int(rest)}"
-                    return f"{instance}/{owner}:{rest}"
-
-                conn, caps, resistors = net_lines(sections(lines), top_node, lambda words: words[1] == pin_token)
-                inner = net_lines(sections(inner_lines), block_node, lambda words: words[0] == "*P")
-                out.write(f"// joined at {instance}:{port}, node {join}\n")
-                write_net(out, name, total + inner_total, conn + inner[0], caps + inner[1], resistors + inner[2])
-                joined += 1
+                write_net(out, alone, inner_total,
+                          *net_lines(sections(inner_lines), alone_node, lambda words: words[0] == "*P"))
 
             inside = 0
             for name, total, lines in spef.nets():
@@ -240,8 +265,7 @@ def main():
                     continue
                 write_net(out, moved(name), total, *net_lines(sections(lines), moved, lambda words: False))
                 inside += 1
-            open_ports = sorted(port for port in port_nets if (key, port) not in outer)
-            print(f"spef_stitch: {instance}: {joined} port nets joined to the top's, {inside} nets inside"
+            print(f"spef_stitch: {instance}: {joined[key]} port nets joined to the top's, {inside} nets inside"
                   + (f", {len(open_ports)} ports that no net of the top reaches ({', '.join(open_ports[:4])})"
                      if open_ports else ""))
 
