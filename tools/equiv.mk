@@ -36,6 +36,10 @@ equiv_synth_top = $(SYNTH_DIR)/tess.v
 equiv_synth_lane = $(EQUIV_LANE_SYNTH)
 equiv_final_top = $(NETLIST)
 equiv_final_lane = $(EQUIV_LANE_NETLIST)
+# the scan outputs come off each netlist copy, and at the top the lanes' scan inputs are tied low as the RTL ties
+# them, because layout stitches the top's chains through the lanes
+equiv_strip_top = --port scan_out --tie tess_lane:scan_in
+equiv_strip_lane = --port scan_out
 equiv_settings_top = SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS)" \
 	SYNTH_BLOCK_SOURCES="$(SYNTH_BLOCK_SOURCES)"
 equiv_settings_lane = SYNTH_PARAMETERS= SYNTH_BLOCK_LIBS= SYNTH_BLOCK_SOURCES=
@@ -64,7 +68,7 @@ equiv_run = $(equiv_boxed_hints) \
 define equiv_stage
 	status=0; \
 	$(foreach level,$(EQUIV_LEVELS),{ test -f $(equiv_$(1)_$(level)) && \
-		$(PYTHON) $(ROOT)/tools/equiv_netlist.py strip --port scan_out $(equiv_$(1)_$(level)) \
+		$(PYTHON) $(ROOT)/tools/equiv_netlist.py strip $(equiv_strip_$(level)) $(equiv_$(1)_$(level)) \
 			$(EQUIV_DIR)/in/$(level)_$(1).v && $(call equiv_run,$(level)_$(1),$(level),0); } \
 		|| { code=$$?; test $$code -gt $$status && status=$$code; };) \
 	exit $$status
@@ -107,7 +111,7 @@ equiv_mutation_lane = --swap NOR2x1:OR2x2 --swap AND2x2:NAND2x1 --register 'vali
 equiv-cases: equiv-ref equiv-stages
 	status=0; \
 	$(foreach level,$(EQUIV_LEVELS),{ test -f $(equiv_final_$(level)) && \
-		$(PYTHON) $(ROOT)/tools/equiv_netlist.py strip --port scan_out $(equiv_final_$(level)) \
+		$(PYTHON) $(ROOT)/tools/equiv_netlist.py strip $(equiv_strip_$(level)) $(equiv_final_$(level)) \
 			$(EQUIV_DIR)/in/$(level)_cases.v && \
 		$(PYTHON) $(ROOT)/tools/equiv_netlist.py mutate $(equiv_mutation_$(level)) $(EQUIV_DIR)/in/$(level)_cases.v \
 			$(EQUIV_DIR)/in/$(level)_bad_gate.v && \

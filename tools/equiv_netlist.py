@@ -31,6 +31,34 @@ def strip_ports(text, ports):
     return text
 
 
+# each instance of CELL gets PIN tied low, as many bits as the netlist connects
+def tie_low(text, cell, pin):
+    instance = re.compile(r"^(\s*" + re.escape(cell) + r"\s+(?:\\\S+|\w+)\s*\()(.*?)(\);)", re.M | re.S)
+    tied = 0
+
+    def tie(found):
+        nonlocal tied
+        connections = split_top(found.group(2), ",")
+        for index, connection in enumerate(connections):
+            named = re.match(r"^(\s*\." + re.escape(pin) + r"\s*\()(.*)(\)\s*)$", connection, re.S)
+            if named:
+                width = sum(int(item.split("'")[0]) if re.match(r"\d+'", item) else 1 for item in nets_of(named.group(2)))
+                if width == 0:
+                    raise SystemExit(f"strip: {cell} pin {pin} is open")
+                connections[index] = f"{named.group(1)}{width}'b{'0' * width}{named.group(3)}"
+                tied += 1
+                break
+        else:
+            raise SystemExit(f"strip: an instance of {cell} has no pin {pin}")
+        return found.group(1) + ",".join(connections) + found.group(3)
+
+    text = instance.sub(tie, text)
+    if tied == 0:
+        raise SystemExit(f"strip: no instance of {cell}")
+    print(f"strip: {pin} tied low on {tied} instances of {cell}", file=sys.stderr)
+    return text
+
+
 def split_top(text, separator):
     # escaped names run to the next blank and may hold any character
     parts = []
@@ -160,6 +188,7 @@ def main():
 
     strip = sub.add_parser("strip")
     strip.add_argument("--port", action="append", required=True)
+    strip.add_argument("--tie", action="append", default=[], metavar="CELL:PIN", help="a pin of every instance tied low")
     strip.add_argument("source")
     strip.add_argument("target")
 
@@ -176,6 +205,9 @@ def main():
         text = stream.read()
     if args.command == "strip":
         text = strip_ports(text, args.port)
+        for item in args.tie:
+            cell, _, pin = item.partition(":")
+            text = tie_low(text, cell, pin)
     else:
         for pair in args.swap:
             old, new = pair.split(":")
