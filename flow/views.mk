@@ -142,19 +142,33 @@ VIEWS_MODEL_TOLERANCE ?= 5
 
 views_check_pins = $(PYTHON) $(ROOT)/scripts/check_views.py pins --lef $(1) --def $(FINAL_DEF) --netlist $(VIEWS)/tess.v
 
-# constraints $(2) and parasitics $(3) on the final netlist at corner $(1), logged in $(4)
-views_check_netlist = mkdir -p $(dir $(4)) && VIEWS_CHECK_STEP=netlist LIB_FILES="$(views_libs_$(1))" \
-	NETLIST_FILE=$(VIEWS)/tess.v SDC_FILE=$(2) SPEF_FILE=$(3) $(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4) 2>&1; \
-	$(PYTHON) $(ROOT)/scripts/check_views.py netlist $(4)
+# the lane's model of the session's mode and corner, read in every session in place of any other; a missing one stops
+# the step, since the top's netlist does not link without it
+VIEWS_LANE_MODELS ?= $(BUILD)/tess_lane/views
+views_lane_model = $(VIEWS_LANE_MODELS)/tess_lane_$(1)_$(2).lib
+views_check_libs = $(foreach file,$(views_libs_$(2)),$(if $(findstring /tess_lane_,$(file)),,$(file))) $(3)
+views_lane_guard = { test -f $(1) || { echo "views check: no model of the lane $(1)"; exit 2; }; }
+
+# constraints $(3) and parasitics $(4) on the final netlist in mode $(1) at corner $(2), logged in $(5), with the lane's
+# model $(6), whose pins must be those that the netlist connects on each lane
+views_check_netlist = ( mkdir -p $(dir $(5)) && $(call views_lane_guard,$(6)) && VIEWS_CHECK_STEP=netlist \
+	LIB_FILES="$(call views_check_libs,$(1),$(2),$(6))" NETLIST_FILE=$(VIEWS)/tess.v SDC_FILE=$(3) SPEF_FILE=$(4) \
+	$(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(5) 2>&1; \
+	status=0; $(PYTHON) $(ROOT)/scripts/check_views.py netlist $(5) || status=$$?; \
+	$(PYTHON) $(ROOT)/scripts/check_views.py macro-pins --netlist $(VIEWS)/tess.v --model $(6) --cell tess_lane \
+		|| { code=$$?; test $$code -gt $$status && status=$$code; }; \
+	exit $$status )
 
 # model $(2) in a wrapper against the routed block, in mode $(1) at corner $(3); work files start with $(4)
-views_check_model = mkdir -p $(dir $(4)) && { \
-	VIEWS_CHECK_STEP=block LIB_FILES="$(views_libs_$(3))" FINAL_ODB=$(FINAL_ODB) SPEF_FILE=$(VIEWS)/tess_$(3).spef \
+views_check_model = mkdir -p $(dir $(4)) && $(call views_lane_guard,$(call views_lane_model,$(1),$(3))) && { \
+	VIEWS_CHECK_STEP=block LIB_FILES="$(call views_check_libs,$(1),$(3),$(call views_lane_model,$(1),$(3)))" \
+		FINAL_ODB=$(FINAL_ODB) SPEF_FILE=$(VIEWS)/tess_$(3).spef \
 		SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=$(1) OUT=$(4)_block \
 		$(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4)_block.log 2>&1 && \
 	$(PYTHON) $(ROOT)/scripts/check_views.py wrapper --netlist $(VIEWS)/tess.v --sdc $(4)_block.sdc \
 		--clocks $(4)_block.txt --verilog $(4)_wrapper.v --wrapper-sdc $(4)_wrapper.sdc; } || exit 2; \
-	VIEWS_CHECK_STEP=model LIB_FILES="$(views_libs_$(3))" MODEL_FILE=$(2) WRAPPER_VERILOG=$(4)_wrapper.v \
+	VIEWS_CHECK_STEP=model LIB_FILES="$(call views_check_libs,$(1),$(3),$(call views_lane_model,$(1),$(3)))" \
+		MODEL_FILE=$(2) WRAPPER_VERILOG=$(4)_wrapper.v \
 		WRAPPER_SDC=$(4)_wrapper.sdc OUT=$(4)_model $(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4)_model.log 2>&1; \
 	$(PYTHON) $(ROOT)/scripts/check_views.py slacks --block $(4)_block.slacks --model $(4)_model.slacks \
 		--sdc $(4)_block.sdc --netlist $(VIEWS)/tess.v --tolerance $(VIEWS_MODEL_TOLERANCE)
@@ -165,22 +179,29 @@ views-check-pins:
 	$(call views_check_pins,$(VIEWS)/tess.lef)
 
 views-check-netlist-%:
-	$(call views_check_netlist,$(call model_corner,$*),$(VIEWS)/tess_$(call model_mode,$*).sdc,$(strip \
-		$(VIEWS)/tess_$(call model_corner,$*).spef),$(VIEWS_CHECK)/netlist_$*.log)
+	$(call views_check_netlist,$(call model_mode,$*),$(call model_corner,$*),$(VIEWS)/tess_$(call model_mode,$*).sdc,$(strip \
+		$(VIEWS)/tess_$(call model_corner,$*).spef),$(VIEWS_CHECK)/netlist_$*.log,$(strip \
+		$(call views_lane_model,$(call model_mode,$*),$(call model_corner,$*))))
 
 views-check-model-%:
 	$(call views_check_model,$(call model_mode,$*),$(VIEWS)/tess_$*.lib,$(call model_corner,$*),$(VIEWS_CHECK)/$*)
 
-# bad copies of the views, each of which the check must refuse (exit 1), and a missing view (exit 2)
+# bad copies of the views, each of which the check must refuse (exit 1), and a missing view (exit 2). The lane's model
+# without one of its pins leaves a lane pin of the top's netlist unlinked, and without the lane's model the top's
+# netlist cannot be linked
 VIEWS_CASES := $(CHECK_CASES)/views
 
 views-check-cases:
-	$(PYTHON) $(ROOT)/tests/cases/views_cases.py $(VIEWS) $(VIEWS_CASES)
+	$(PYTHON) $(ROOT)/tests/cases/views_cases.py $(VIEWS) $(VIEWS_CASES) $(call views_lane_model,func,SS)
 	$(call views_check_pins,$(VIEWS_CASES)/tess_moved_pin.lef); test $$? -eq 1
 	$(call views_check_pins,$(VIEWS_CASES)/tess_covered_pin.lef); test $$? -eq 1
 	$(call views_check_pins,$(VIEWS_CASES)/missing.lef); test $$? -eq 2
-	$(call views_check_netlist,SS,$(VIEWS_CASES)/tess_func_renamed.sdc,$(VIEWS)/tess_SS.spef,$(VIEWS_CASES)/netlist_sdc.log); \
-		test $$? -eq 1
-	$(call views_check_netlist,SS,$(VIEWS)/tess_func.sdc,$(VIEWS_CASES)/tess_SS_dropped.spef,$(VIEWS_CASES)/netlist_spef.log); \
-		test $$? -eq 1
+	$(call views_check_netlist,func,SS,$(VIEWS_CASES)/tess_func_renamed.sdc,$(VIEWS)/tess_SS.spef,$(strip \
+		$(VIEWS_CASES)/netlist_sdc.log),$(call views_lane_model,func,SS)); test $$? -eq 1
+	$(call views_check_netlist,func,SS,$(VIEWS)/tess_func.sdc,$(VIEWS_CASES)/tess_SS_dropped.spef,$(strip \
+		$(VIEWS_CASES)/netlist_spef.log),$(call views_lane_model,func,SS)); test $$? -eq 1
+	$(call views_check_netlist,func,SS,$(VIEWS)/tess_func.sdc,$(VIEWS)/tess_SS.spef,$(VIEWS_CASES)/netlist_lane.log,$(strip \
+		$(VIEWS_CASES)/tess_lane_func_SS_short.lib)); test $$? -eq 1
+	$(call views_check_netlist,func,SS,$(VIEWS)/tess_func.sdc,$(VIEWS)/tess_SS.spef,$(VIEWS_CASES)/netlist_nolane.log,$(strip \
+		$(VIEWS_CASES)/missing.lib)); test $$? -eq 2
 	$(call views_check_model,func,$(VIEWS_CASES)/tess_func_SS_late.lib,SS,$(VIEWS_CASES)/model); test $$? -eq 1

@@ -3,6 +3,7 @@
 #        check_views.py wrapper --netlist V --sdc SDC --clocks ARRIVALS --verilog OUT.v --wrapper-sdc OUT.sdc
 #        check_views.py slacks --block SLACKS --model SLACKS --sdc SDC --netlist V --tolerance PS
 #        check_views.py netlist LOG
+#        check_views.py macro-pins --netlist V --model LIB --cell NAME
 # Exit 1 on a fault in a view, 2 where an input is missing or cannot be read.
 import argparse
 import math
@@ -322,6 +323,52 @@ def check_netlist(args):
     return 1 if faults else 0
 
 
+# the pins that the netlist connects on each instance of a macro, by bus, against the macro's timing model
+
+def connection_widths(expression):
+    expression = expression.strip()
+    if not expression:
+        return 0
+    items = [item.strip() for item in expression[1:-1].split(",")] if expression.startswith("{") else [expression]
+    width = 0
+    for item in items:
+        sliced = re.search(r"\[(\d+):(\d+)\]$", item)
+        constant = re.match(r"(\d+)'[bhd]", item)
+        width += abs(int(sliced.group(1)) - int(sliced.group(2))) + 1 if sliced else int(constant.group(1)) if constant else 1
+    return width
+
+
+def check_macro_pins(args):
+    text = read(args.netlist)
+    model = read(args.model)
+    cell = re.search(r'^\s*cell\s*\(\s*"?' + re.escape(args.cell) + r'"?\s*\)', model, re.M)
+    if not cell:
+        raise Unreadable(f"{args.model}: no cell {args.cell}")
+    widths = {}
+    for name in re.findall(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', model[cell.end():], re.M):
+        base = name.split("[")[0]
+        widths[base] = widths.get(base, 0) + 1
+    instance = re.compile(r"^\s*" + re.escape(args.cell) + r"\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    faults = []
+    count = 0
+    for found in instance.finditer(text):
+        count += 1
+        name = found.group(1).lstrip("\\")
+        for port, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", found.group(2)):
+            width = connection_widths(expression)
+            if port not in widths:
+                faults.append(f"{name}: pin {port} is not in the model")
+            elif width and width != widths[port]:
+                faults.append(f"{name}: pin {port} has {width} bits in the netlist and {widths[port]} in the model")
+    if count == 0:
+        raise Unreadable(f"{args.netlist}: no instance of {args.cell}")
+    for fault in faults[:30]:
+        print(f"fault: {fault}")
+    print(f"macro pins: {count} instances of {args.cell}, {len(widths)} pins and buses in {args.model}")
+    print(f"macro pins check: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -344,10 +391,15 @@ def main():
     slacks.add_argument("--netlist", required=True)
     slacks.add_argument("--module", default="tess")
     slacks.add_argument("--tolerance", type=float, required=True)
+    macro = commands.add_parser("macro-pins")
+    macro.add_argument("--netlist", required=True)
+    macro.add_argument("--model", required=True)
+    macro.add_argument("--cell", required=True)
     netlist = commands.add_parser("netlist")
     netlist.add_argument("log")
     args = parser.parse_args()
-    run = {"pins": check_pins, "wrapper": check_wrapper, "slacks": check_slacks, "netlist": check_netlist}
+    run = {"pins": check_pins, "wrapper": check_wrapper, "slacks": check_slacks, "netlist": check_netlist,
+           "macro-pins": check_macro_pins}
     try:
         return run[args.command](args)
     except (Unreadable, OSError, ValueError) as error:

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-# usage: views_cases.py VIEWS OUT
-# Writes bad copies of the built views into OUT, one fault in each, for make views-check-cases.
+# usage: views_cases.py VIEWS OUT LANE_MODEL
+# Writes bad copies of the built views and of the lane's model into OUT, one fault in each, for make views-check-cases.
 
 import re
 import sys
 from pathlib import Path
 
-views, out = Path(sys.argv[1]), Path(sys.argv[2])
+views, out, lane_model = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
 out.mkdir(parents=True, exist_ok=True)
 (out / "missing.lef").unlink(missing_ok=True)
+(out / "missing.lib").unlink(missing_ok=True)
 
 
 def replace_once(text, pattern, replacement, what):
@@ -90,4 +91,19 @@ for index, line in enumerate(lines):
 if not shifted:
     sys.exit("views_cases: no setup check at cin_valid")
 (out / "tess_func_SS_late.lib").write_text("".join(lines))
-print(f"bad copies in {out}: pin moved, pin covered, port renamed, net {dropped} dropped, {shifted} rows of setup 20 ps late")
+
+# the lane's model without its pin gate_force
+model = lane_model.read_text()
+start = re.search(r'^\s*pin\s*\(\s*"?gate_force"?\s*\)\s*\{', model, re.M)
+if start is None:
+    sys.exit("views_cases: no pin gate_force in the lane's model")
+depth = 0
+for end in range(start.end() - 1, len(model)):
+    depth += {"{": 1, "}": -1}.get(model[end], 0)
+    if depth == 0:
+        break
+else:
+    sys.exit("views_cases: the lane's pin gate_force has no end")
+(out / "tess_lane_func_SS_short.lib").write_text(model[:start.start()] + model[end + 1:])
+print(f"bad copies in {out}: pin moved, pin covered, port renamed, net {dropped} dropped, {shifted} rows of setup 20 ps late, "
+      f"lane pin gate_force dropped")
