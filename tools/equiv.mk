@@ -41,8 +41,8 @@ equiv_final_lane = $(EQUIV_LANE_NETLIST)
 equiv_strip_top = --port scan_out --tie tess_lane:scan_in
 equiv_strip_lane = --port scan_out
 equiv_settings_top = SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS)" \
-	SYNTH_BLOCK_SOURCES="$(SYNTH_BLOCK_SOURCES)"
-equiv_settings_lane = SYNTH_PARAMETERS= SYNTH_BLOCK_LIBS= SYNTH_BLOCK_SOURCES=
+	SYNTH_BLOCK_SOURCES="$(SYNTH_BLOCK_SOURCES)" SYNTH_EFFORT="$(SYNTH_EFFORT)"
+equiv_settings_lane = SYNTH_PARAMETERS= SYNTH_BLOCK_LIBS= SYNTH_BLOCK_SOURCES= SYNTH_EFFORT=
 
 # The stages of the top name the lane's cell, which the checker finds only in the reference's boxes file. Each job of
 # a level with boxes therefore reads a copy of the stages with that file appended to every stage
