@@ -116,6 +116,16 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``signoff-15``      89667ed 2      make release     +15.4      0        +8.6  0        0   release 2.0: SIGNOFF PASS with --release, 23.8 minutes               Sign-off runs
 ``ci-7``            a9fc049 2      make ci, to GDS  +10.6      0        +8.7  0        0   .ci/run on a clean clone, machine otherwise idle, 8.5 minutes        Sign-off runs
 ``sim-tb-1``        0a92be5 2      RTL testbench    n/a        n/a      n/a   n/a      n/a the simulator stops at time 0 on the testbench; Verilator stands in  Tools (Steps)
+``checks-levels-1`` ebaca42 3      project checks   n/a        n/a      n/a   n/a      n/a top-plan-5 and lane-gds-1: SLVT, floorplan band, fast advance fail   Checks at two levels
+``checks-levels-2`` ebaca42 3      project checks   n/a        n/a      n/a   n/a      n/a top layout of 03:11: skew 35.8 ps, insertion 326.3 ps fail           Checks at two levels
+``equiv-levels-1``  437f2a9 3      equivalence      n/a        n/a      n/a   n/a      n/a top with no answer after 1,792 s, its stages left out                Checks at two levels
+``equiv-levels-2``  437f2a9 3      equivalence      n/a        n/a      n/a   n/a      n/a both levels' synthesized and the lane's final netlist equal          Checks at two levels
+``equiv-levels-3``  437f2a9 3      equivalence      n/a        n/a      n/a   n/a      n/a top-plan-5 final different at a lane's scan_in                       Checks at two levels
+``equiv-levels-4``  d062a73 3      equivalence      n/a        n/a      n/a   n/a      n/a top-plan-5 and lane-gds-1 final netlists equal, mutants different    Checks at two levels
+``equiv-levels-5``  1a10587 3      equivalence      n/a        n/a      n/a   n/a      n/a layout of 03:11: both levels equal, mutants different                Checks at two levels
+``xsim-levels-1``   56c4495 3      four-state sim.  n/a        n/a      n/a   n/a      n/a whole netlist of top-plan-5: 4,269 checks passed                     Checks at two levels
+``xsim-levels-2``   1a10587 3      four-state sim.  n/a        n/a      n/a   n/a      n/a whole netlist of the layout of 03:11: 4,269 checks passed            Checks at two levels
+``views-levels-1``  97f01cd 3      views check      n/a        n/a      n/a   n/a      n/a func models pass, shift models refused at scan_in[0] to [5]          Checks at two levels
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
