@@ -19,7 +19,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/config.mk)
 
-.PHONY: cells synth synth-lanes floorplan place cts clock-check-cts grt route eco finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
+.PHONY: cells synth synth-lanes floorplan place cts clock-check-cts grt route eco finish route-report route-check place-report picture times
 
 # approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -92,9 +92,14 @@ cts: cells
 	$(call stage_inputs,write,$(RESULTS)/inputs_cts.txt,cts)
 
 # the clock check on the tree as built, with parasitics estimated from placement. On plan-3 and plan-4 that estimate
-# was tens of ps off the routed tree in insertion and register-file advance, so the routed clock-check decides
+# was tens of ps off the routed tree in insertion and register-file advance, so the routed clock-check decides. The
+# lane blocks are abstracts here, so only their clock pins are measured, not their registers
 clock-check-cts:
-	$(MAKE) clock-check CHECK_DEF=$(RESULTS)/4_cts.def CHECK_SPEF=
+	status=0; \
+	$(call clock_tree,slow,$(RESULTS)/4_cts.def,,$(SLOW_LIB_FILES)) $(worst); \
+	$(call clock_tree,fast,$(RESULTS)/4_cts.def,,$(FAST_LIB_FILES),MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) \
+		MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN)) $(worst); \
+	exit $$status
 
 grt: cells
 	$(call stage_inputs,check,$(RESULTS)/inputs_cts.txt,cts)
@@ -186,37 +191,12 @@ picture:
 times:
 	@grep -H "Elapsed time" $(LOGS)/*.log | sed 's|.*/||'
 
-# checks
-cells-check: cells
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(SYNTH_DIR)/tess.v
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(RESULTS)/3_place.v
-
-# hand-written cases: one that passes, and two that must fail (exit 1, where 2 means the check could not run)
-cells-check-cases: cells
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_approved.v
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_excluded.v; test $$? -eq 1
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_slvt.v; test $$? -eq 1
-
-FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
-floorplan-check:
-	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FLOORPLAN_DEF) \
-		MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
-		MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-		MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
-		$(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl
-
-# a hand-written floorplan that breaks each rule, which the check must refuse
-floorplan-check-cases:
-	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ROOT)/tests/cases/floorplan_bad.def \
-		MIN_ROUTING_LAYER=M1 MAX_ROUTING_LAYER=M9 MIN_CLK_ROUTING_LAYER=M2 \
-		$(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl; test $$? -eq 1
-
 # continuous integration: specification's checks on the sources, the model, then the layout as far as it goes
 SIGNOFF = signoff
 SIGNOFF_CONFIG = $(ROOT)/signoff/tess.toml
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: ci signoff release model-test bench signoff-source signoff-early signoff-rebuilt floorplan-check-final digests
+.PHONY: ci signoff release model-test bench signoff-source signoff-early signoff-rebuilt digests
 
 model-test:
 	$(PYTHON) $(ROOT)/model/test_model.py
@@ -245,9 +225,6 @@ LAYOUT_CHECKS = cells-check cells-check-cases floorplan-check floorplan-check-fi
 	scan-check scan-check-cases scan-sim scan-sim-cases utilization-check utilization-check-cases \
 	clock-check clock-check-cases gds-cells-check gds-cells-check-cases \
 	equiv-synth equiv-final equiv-cases xsim xsim-cases
-
-floorplan-check-final:
-	$(MAKE) floorplan-check FLOORPLAN_DEF=$(RESULTS)/6_final.def
 
 # the views that sign-off compares with the committed ones, and those that the views check reads
 VIEWS_BUILT = views-lef views-lib views-tables views-netlist views-sdc views-spef

@@ -159,6 +159,16 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``flat-2``          865c504 3      flat timing      +6.40      0        +9.31 n/a      n/a OpenSTA: func passes, shift leaves gated registers unclocked         Flat timing across the levels
 ``flat-3``          6bd6771 3      flat timing      +1.17      0        +9.31 n/a      n/a func and shift at SS and FF pass, +4.04 ps into the lanes            Flat timing across the levels
 ``flat-4``          6bd6771 3      flat cases       n/a        n/a      n/a   n/a      n/a four bad copies of the lane refused, each for its own reason         Flat timing across the levels
+``checks-levels-1`` ebaca42 3      project checks   n/a        n/a      n/a   n/a      n/a top-plan-5 and lane-gds-1: SLVT, floorplan band, fast advance fail   Checks at two levels
+``checks-levels-2`` ebaca42 3      project checks   n/a        n/a      n/a   n/a      n/a top layout of 03:11: skew 35.8 ps, insertion 326.3 ps fail           Checks at two levels
+``equiv-levels-1``  437f2a9 3      equivalence      n/a        n/a      n/a   n/a      n/a top with no answer after 1,792 s, its stages left out                Checks at two levels
+``equiv-levels-2``  437f2a9 3      equivalence      n/a        n/a      n/a   n/a      n/a both levels' synthesized and the lane's final netlist equal          Checks at two levels
+``equiv-levels-3``  437f2a9 3      equivalence      n/a        n/a      n/a   n/a      n/a top-plan-5 final different at a lane's scan_in                       Checks at two levels
+``equiv-levels-4``  d062a73 3      equivalence      n/a        n/a      n/a   n/a      n/a top-plan-5 and lane-gds-1 final netlists equal, mutants different    Checks at two levels
+``equiv-levels-5``  1a10587 3      equivalence      n/a        n/a      n/a   n/a      n/a layout of 03:11: both levels equal, mutants different                Checks at two levels
+``xsim-levels-1``   56c4495 3      four-state sim.  n/a        n/a      n/a   n/a      n/a whole netlist of top-plan-5: 4,269 checks passed                     Checks at two levels
+``xsim-levels-2``   1a10587 3      four-state sim.  n/a        n/a      n/a   n/a      n/a whole netlist of the layout of 03:11: 4,269 checks passed            Checks at two levels
+``views-levels-1``  97f01cd 3      views check      n/a        n/a      n/a   n/a      n/a func models pass, shift models refused at scan_in[0] to [5]          Checks at two levels
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).

@@ -1,6 +1,25 @@
 # layout checks on the flow's results, each with a case target that runs it on inputs it must refuse
 
-.PHONY: utilization-check utilization-check-cases clock-check clock-check-cases gds-cells-check gds-cells-check-cases
+.PHONY: cells-check cells-check-cases floorplan-check floorplan-check-final floorplan-check-cases utilization-check utilization-check-cases clock-check clock-check-cases gds-cells-check \
+	gds-cells-check-cases
+
+# the lane is hardened in a flow of its own and placed three times in the top
+LANE_MODULE := tess_lane
+LANE_INSTANCES := 3
+CHECK_LANE_BUILD ?= $(BUILD)/tess_lane
+CHECK_LANE_RESULTS ?= $(CHECK_LANE_BUILD)/flow/results/asap7/tess_lane/base
+CHECK_LANE_SYNTH ?= $(CHECK_LANE_BUILD)/synth/tess_lane.v
+CHECK_LANE_PLACED ?= $(CHECK_LANE_RESULTS)/3_place.v
+CHECK_LANE_PLACED_DEF ?= $(CHECK_LANE_RESULTS)/3_place.def
+CHECK_LANE_DEF ?= $(CHECK_LANE_RESULTS)/6_final.def
+CHECK_LANE_NETLIST ?= $(CHECK_LANE_RESULTS)/6_final.v
+CHECK_LANE_GDS ?= $(CHECK_LANE_RESULTS)/6_final.gds
+CHECK_LANE_SPEF_SLOW ?= $(CHECK_LANE_BUILD)/views/tess_lane_SS.spef
+CHECK_LANE_SPEF_FAST ?= $(CHECK_LANE_BUILD)/views/tess_lane_FF.spef
+CHECK_LANE_LEF ?= $(CHECK_LANE_BUILD)/views/tess_lane.lef
+# the top reads the lane's abstract that its layout read, or the lane's own where LEF_FILES names none
+CHECK_LANE_LEF_FILES = $(filter-out %/$(LANE_MODULE).lef,$(LEF_FILES))
+CHECK_TOP_LEF_FILES = $(if $(filter %/$(LANE_MODULE).lef,$(LEF_FILES)),$(LEF_FILES),$(LEF_FILES) $(CHECK_LANE_LEF))
 
 CHECK_DEF ?= $(RESULTS)/6_final.def
 CHECK_SPEF ?= $(RESULTS)/6_final.spef
@@ -10,23 +29,101 @@ CHECK_NETLIST ?= $(RESULTS)/6_final.v
 CHECK_GDS ?= $(RESULTS)/6_final.gds
 CHECK_CASES := $(BUILD)/check_cases
 
+# floorplan of each level, placed and final, each against its own rules
+FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
+FLOORPLAN_LANE_DEF ?= $(CHECK_LANE_PLACED_DEF)
+LANE_FLOW_CONFIG := $(ROOT)/flow/lane/config.mk
+lane_flow_setting = $(shell sed -n 's/^export $(1) *?*= *//p' $(LANE_FLOW_CONFIG))
+
+# level, LEF files, DEF and the flow configuration's routing layers
+floorplan = FLOORPLAN_LEVEL=$(1) LEF_FILES="$(2)" DEF_FILE=$(3) MIN_ROUTING_LAYER=$(4) MAX_ROUTING_LAYER=$(5) \
+	MIN_CLK_ROUTING_LAYER=$(6) $(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl
+floorplan_top = $(call floorplan,top,$(CHECK_TOP_LEF_FILES),$(1),$(call flow_setting,MIN_ROUTING_LAYER),$(strip \
+	$(call flow_setting,MAX_ROUTING_LAYER)),$(call flow_setting,MIN_CLK_ROUTING_LAYER))
+floorplan_lane = $(call floorplan,lane,$(CHECK_LANE_LEF_FILES),$(1),$(strip \
+	$(call lane_flow_setting,MIN_ROUTING_LAYER)),$(call lane_flow_setting,MAX_ROUTING_LAYER),$(strip \
+	$(call lane_flow_setting,MIN_CLK_ROUTING_LAYER)))
+
+# the lane first, whose cell area the top's utilization counts in place of the lane blocks' outlines, as the plan's
+# utilization at floorplan counts the flat block's cells
+FLOORPLAN_FIGURES = $(BUILD)/floorplan_check/$(notdir $(FLOORPLAN_LANE_DEF)).txt
+floorplan-check:
+	mkdir -p $(dir $(FLOORPLAN_FIGURES))
+	rm -f $(FLOORPLAN_FIGURES)
+	status=0; \
+	FIGURES_FILE=$(FLOORPLAN_FIGURES) $(call floorplan_lane,$(FLOORPLAN_LANE_DEF)) $(worst); \
+	BLOCK_FIGURES=$(FLOORPLAN_FIGURES) $(call floorplan_top,$(FLOORPLAN_DEF)) $(worst); \
+	exit $$status
+
+floorplan-check-final:
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(CHECK_DEF) FLOORPLAN_LANE_DEF=$(CHECK_LANE_DEF)
+
+# a case run whose failures must be exactly those listed in the case's .expected file
+refused_exactly = $(1) > $(CHECK_CASES)/$(2).log; status=$$?; cat $(CHECK_CASES)/$(2).log; test $$status -eq 1 && \
+	grep '^FAIL' $(CHECK_CASES)/$(2).log | diff - $(ROOT)/tests/cases/$(2).expected
+
+# hand-written floorplans, which the check must refuse: one that breaks each rule of the top, a top whose lane
+# blocks stand off the 8.64 um grid or in the register file's orientation, and a lane with pins and supply
+# shapes off their sides and layers
+floorplan-check-cases:
+	mkdir -p $(CHECK_CASES)
+	$(call floorplan,top,$(LEF_FILES),$(ROOT)/tests/cases/floorplan_bad.def,M1,M9,M2); test $$? -eq 1
+	$(call refused_exactly,$(call floorplan,top,$(CHECK_LANE_LEF_FILES) $(ROOT)/tests/cases/tess_lane_case.lef,$(strip \
+		)$(ROOT)/tests/cases/floorplan_levels.def,M2,M7,M4),floorplan_levels)
+	$(call refused_exactly,$(call floorplan,lane,$(LEF_FILES),$(ROOT)/tests/cases/floorplan_lane_bad.def,M2,M7,M4),$(strip \
+		floorplan_lane_bad))
+
 # utilization, percent of the core. The plan gives 62% at floorplan and no bound after it, so the flow's upper limit
-# of 75% stands until it does
+# of 75% stands until it does. The lane is bounded in its own core. At the top, each lane block counts with the
+# cells, taps and macros inside it rather than its outline, because the bound keeps room to place and route cells
+# and the lane's own free rows are no cells; the figure is then the one that release 2's flat block reported. The
+# top with the lane blocks as macros is printed beside it and not bounded
 UTILIZATION_PLANNED ?= 62
 UTILIZATION_MAX ?= 75
+UTILIZATION_FIGURES := $(BUILD)/utilization
 
-utilization = LEF_FILES="$(LEF_FILES)" DEF_FILE=$(1) UTILIZATION_MAX=$(2) FREE_UTILIZATION_MAX=$(3) \
-	UTILIZATION_PLANNED=$(UTILIZATION_PLANNED) $(OPENROAD_RUN) $(ROOT)/scripts/check_utilization.tcl
+# LEF files, DEF, limits of the core and the free area, and further settings
+utilization = LEF_FILES="$(1)" DEF_FILE=$(2) UTILIZATION_MAX=$(3) FREE_UTILIZATION_MAX=$(4) $(5) \
+	$(OPENROAD_RUN) $(ROOT)/scripts/check_utilization.tcl
 
+# the lane first, whose areas the top's whole-block figure reads
 utilization-check:
-	$(call utilization,$(CHECK_DEF),$(UTILIZATION_MAX),$(FREE_UTILIZATION_MAX))
+	mkdir -p $(UTILIZATION_FIGURES)
+	rm -f $(UTILIZATION_FIGURES)/$(LANE_MODULE).txt
+	status=0; \
+	$(call utilization,$(CHECK_LANE_LEF_FILES),$(CHECK_LANE_DEF),$(UTILIZATION_MAX),$(FREE_UTILIZATION_MAX),$(strip \
+		FIGURES_FILE=$(UTILIZATION_FIGURES)/$(LANE_MODULE).txt)) $(worst); \
+	$(call utilization,$(CHECK_TOP_LEF_FILES),$(CHECK_DEF),$(UTILIZATION_MAX),$(FREE_UTILIZATION_MAX),$(strip \
+		UTILIZATION_PLANNED=$(UTILIZATION_PLANNED) BLOCK_FIGURES=$(UTILIZATION_FIGURES)/$(LANE_MODULE).txt)) $(worst); \
+	exit $$status
 
-# a small layout at 84% of its core and 83% of its free area, refused on each bound, and layouts that cannot be read
+# a small layout at 84% of its core and 83% of its free area, refused on each bound, and layouts that cannot be read.
+# At two levels, a lane at 87.83% of its core is refused, and so is the top that holds three of it (76.95% of its
+# core), where three lanes at 67.00% leave it at 62.18%. Figures that are missing or of a block of another size
+# cannot be used
+UTILIZATION_CASES := $(CHECK_CASES)/utilization
+case_lefs = $(CHECK_LANE_LEF_FILES) $(ROOT)/tests/cases/tess_lane_case.lef
 utilization-check-cases:
-	$(call utilization,$(ROOT)/tests/cases/utilization_over.def,$(UTILIZATION_MAX),); test $$? -eq 1
-	$(call utilization,$(ROOT)/tests/cases/utilization_over.def,90,80); test $$? -eq 1
-	$(call utilization,$(ROOT)/tests/cases/utilization_unparsed.def,$(UTILIZATION_MAX),); test $$? -eq 2
-	$(call utilization,$(CHECK_CASES)/missing.def,$(UTILIZATION_MAX),); test $$? -eq 2
+	$(call utilization,$(LEF_FILES),$(ROOT)/tests/cases/utilization_over.def,$(UTILIZATION_MAX),); test $$? -eq 1
+	$(call utilization,$(LEF_FILES),$(ROOT)/tests/cases/utilization_over.def,90,80); test $$? -eq 1
+	$(call utilization,$(LEF_FILES),$(ROOT)/tests/cases/utilization_unparsed.def,$(UTILIZATION_MAX),); test $$? -eq 2
+	$(call utilization,$(LEF_FILES),$(CHECK_CASES)/missing.def,$(UTILIZATION_MAX),); test $$? -eq 2
+	rm -rf $(UTILIZATION_CASES)
+	$(PYTHON) $(ROOT)/tests/cases/utilization_levels.py $(UTILIZATION_CASES)
+	$(call refused_exactly,$(call utilization,$(CHECK_LANE_LEF_FILES),$(UTILIZATION_CASES)/utilization_lane_over.def,$(strip \
+		$(UTILIZATION_MAX)),,FIGURES_FILE=$(UTILIZATION_CASES)/lane_over.txt),utilization_lane_over)
+	$(call refused_exactly,$(call utilization,$(case_lefs),$(UTILIZATION_CASES)/utilization_top.def,$(UTILIZATION_MAX),,$(strip \
+		BLOCK_FIGURES=$(UTILIZATION_CASES)/lane_over.txt)),utilization_top_over)
+	$(call utilization,$(CHECK_LANE_LEF_FILES),$(UTILIZATION_CASES)/utilization_lane_within.def,$(UTILIZATION_MAX),,$(strip \
+		FIGURES_FILE=$(UTILIZATION_CASES)/lane_within.txt))
+	$(call utilization,$(case_lefs),$(UTILIZATION_CASES)/utilization_top.def,$(UTILIZATION_MAX),,$(strip \
+		BLOCK_FIGURES=$(UTILIZATION_CASES)/lane_within.txt))
+	$(call utilization,$(case_lefs),$(UTILIZATION_CASES)/utilization_top.def,$(UTILIZATION_MAX),,$(strip \
+		BLOCK_FIGURES=$(UTILIZATION_CASES)/missing.txt)); test $$? -eq 2
+	sed 's/ width 34.56 / width 30.24 /' $(UTILIZATION_CASES)/lane_within.txt > $(UTILIZATION_CASES)/lane_narrow.txt
+	! cmp -s $(UTILIZATION_CASES)/lane_within.txt $(UTILIZATION_CASES)/lane_narrow.txt
+	$(call utilization,$(case_lefs),$(UTILIZATION_CASES)/utilization_top.def,$(UTILIZATION_MAX),,$(strip \
+		BLOCK_FIGURES=$(UTILIZATION_CASES)/lane_narrow.txt)); test $$? -eq 2
 
 # clock tree at each corner, in a session of its own (ps)
 CLOCK_INSERTION_MAX ?= 300
@@ -36,39 +133,113 @@ CLOCK_PORT_OFFSET_MAX ?= 30
 CLOCK_MACRO_ADVANCE_MIN ?= 29
 CLOCK_MACRO_ADVANCE_OPEN := $(if $(shell grep -s '^clock_register_file_advance ' $(PENDING)),1,0)
 
-clock_tree = LEF_FILES="$(LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB_FILES="$(4)" CORNER=$(1) \
-	SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
+# a DEF, in which the lane blocks are abstracts whose registers the session cannot see
+clock_tree = LEF_FILES="$(CHECK_TOP_LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB_FILES="$(4)" CORNER=$(1) \
+	SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_MASTERS=$(LANE_MODULE) \
+	INSERTION_MAX=$(CLOCK_INSERTION_MAX) SKEW_MAX=$(CLOCK_SKEW_MAX) PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) $(5) \
+	$(OPENROAD_RUN) $(ROOT)/scripts/clock_tree.tcl
+
+# both levels linked flat from the final netlists, so that the lanes' registers are timed through the top's tree
+# and the lane's own. The top's SPEF is read first, then the lanes' under their paths, each port net joined to the
+# top's net at the lane pin. The lane's abstract and timing model stay out of the session
+LANE_INSTANCE_NAMES := $(foreach index,0 1 2,g_lane[$(index)].g_default.u_lane)
+CLOCK_LEVELS := $(BUILD)/clock_check
+lanes_spef = $(PYTHON) $(ROOT)/scripts/spef_stitch.py --top $(1) --require clk -o $(3) \
+	$(foreach instance,$(LANE_INSTANCE_NAMES),'--block=$(instance)=$(2)')
+# the joined parasitics of both corners into a folder of the job's own
+lanes_spefs = mkdir -p $(1) && rm -f $(1)/lanes_slow.spef $(1)/lanes_fast.spef && \
+	$(call lanes_spef,$(CHECK_SPEF_SLOW),$(CHECK_LANE_SPEF_SLOW),$(1)/lanes_slow.spef) && \
+	$(call lanes_spef,$(CHECK_SPEF_FAST),$(CHECK_LANE_SPEF_FAST),$(1)/lanes_fast.spef) || exit 2
+without_lane_models = $(foreach file,$(1),$(if $(findstring /$(LANE_MODULE)_,$(file)),,$(file)))
+clock_levels = LEF_FILES="$(CHECK_LANE_LEF_FILES)" NETLIST_FILES="$(CHECK_NETLIST) $(CHECK_LANE_NETLIST)" TOP=tess \
+	LANE_INSTANCES="$(LANE_INSTANCE_NAMES)" SPEF_FILE=$(2) LANE_SPEF=$(3) LIB_FILES="$(call without_lane_models,$(4))" \
+	CORNER=$(1) SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
 	INSERTION_MAX=$(CLOCK_INSERTION_MAX) SKEW_MAX=$(CLOCK_SKEW_MAX) PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) $(5) \
 	$(OPENROAD_RUN) $(ROOT)/scripts/clock_tree.tcl
 
 # both corners run, and the worse exit status stands
 clock-check:
+	$(call lanes_spefs,$(CLOCK_LEVELS))
 	status=0; \
-	$(call clock_tree,slow,$(CHECK_DEF),$(CHECK_SPEF_SLOW),$(SLOW_LIB_FILES)) || status=$$?; \
-	$(call clock_tree,fast,$(CHECK_DEF),$(CHECK_SPEF_FAST),$(FAST_LIB_FILES),MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) \
-		MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN)) || { code=$$?; test $$code -gt $$status && status=$$code; }; \
+	$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CLOCK_LEVELS)/lanes_slow.spef,$(SLOW_LIB_FILES)) $(worst); \
+	$(call clock_levels,fast,$(CHECK_SPEF_FAST),$(CLOCK_LEVELS)/lanes_fast.spef,$(FAST_LIB_FILES),$(strip \
+		MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN))) $(worst); \
 	exit $$status
 
-# the placed design has ideal clocks and no tree, and a SPEF that does not exist cannot give a result
+# the placed design has ideal clocks and no tree, a SPEF that does not exist cannot give a result, and an advance
+# that is listed open while it is met fails. Lane 1's clock pin reached through 5 kohm more of the top's wire puts its
+# registers late against the others, which the skew bound must refuse, and the levels without the lanes' parasitics
+# cannot be timed
+CLOCK_CASES := $(CHECK_CASES)/clock
 clock-check-cases:
+	$(call lanes_spefs,$(CLOCK_CASES))
 	$(call clock_tree,slow,$(RESULTS)/3_place.def,,$(SLOW_LIB_FILES)); test $$? -eq 1
 	$(call clock_tree,fast,$(RESULTS)/3_place.def,$(CHECK_CASES)/missing.spef,$(FAST_LIB_FILES)); test $$? -eq 2
-	$(call clock_tree,fast,$(CHECK_DEF),$(CHECK_SPEF_FAST),$(FAST_LIB_FILES),MACRO_ADVANCE_MIN=0 MACRO_ADVANCE_OPEN=1); \
-		test $$? -eq 1
+	$(call clock_levels,fast,$(CHECK_SPEF_FAST),$(CLOCK_CASES)/lanes_fast.spef,$(FAST_LIB_FILES),$(strip \
+		MACRO_ADVANCE_MIN=0 MACRO_ADVANCE_OPEN=1)); test $$? -eq 1
+	$(PYTHON) $(ROOT)/tests/cases/clock_late_lane.py --pin '$(word 2,$(LANE_INSTANCE_NAMES)):clk' --ohms 5000 \
+		$(CLOCK_CASES)/lanes_slow.spef $(CLOCK_CASES)/lanes_late.spef
+	$(call refused_for,$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CLOCK_CASES)/lanes_late.spef,$(strip \
+		$(SLOW_LIB_FILES))),clock_late_lane,^FAIL: core_clk skew among registers)
+	$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CHECK_CASES)/missing.spef,$(SLOW_LIB_FILES)); test $$? -eq 2
 
-# cells of the final netlist and of the GDS
+# cells of each level and of the whole block
 cells_of = $(1) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(2)
 
-CELLS_SLVT_OPEN := $(if $(shell grep -s '^cells_slvt_share ' $(PENDING)),--slvt-open)
+# a share over the limit that tb/pending lists: cells_slvt_share for the top, _lane and _whole for the others
+slvt_open = $(if $(shell grep -s '^cells_slvt_share$(1) ' $(PENDING)),--slvt-open)
 
-gds-cells-check: cells
+# the top with the lane as a macro, the lane, then the whole block with the lane's cells counted for each of the
+# top's instances. Every step runs, and the worst exit status stands
+worst = || { code=$$?; test $$code -gt $$status && status=$$code; }
+cells_levels = $(call cells_of,$(1),$(4) $(call slvt_open,) --macro $(LANE_MODULE) $(2)) $(worst); \
+	$(call cells_of,$(1),$(4) $(call slvt_open,_lane) $(3)) $(worst); \
+	$(call cells_of,$(1),$(4) $(call slvt_open,_whole) --block $(LANE_MODULE)=$(3) --instances $(LANE_INSTANCES) $(2)) $(worst)
+
+# synthesized and placed netlists, against SLVT_BEFORE_RECOVERY_MAX where it is set, since the flavour recovery comes
+# after placement
+cells_before_recovery = $(if $(SLVT_BEFORE_RECOVERY_MAX),--max-slvt $(SLVT_BEFORE_RECOVERY_MAX))
+cells-check: cells
 	status=0; \
-	$(call cells_of,$(PYTHON),$(CELLS_SLVT_OPEN) $(CHECK_NETLIST)) || status=$$?; \
-	$(call cells_of,$(KLAYOUT_PYTHON),$(CELLS_SLVT_OPEN) $(CHECK_GDS)) || { code=$$?; test $$code -gt $$status && status=$$code; }; \
+	$(call cells_levels,$(PYTHON),$(SYNTH_DIR)/tess.v,$(CHECK_LANE_SYNTH),$(cells_before_recovery)); \
+	$(call cells_levels,$(PYTHON),$(RESULTS)/3_place.v,$(CHECK_LANE_PLACED),$(cells_before_recovery)); \
 	exit $$status
 
+# final netlists and GDS
+gds-cells-check: cells
+	status=0; \
+	$(call cells_levels,$(PYTHON),$(CHECK_NETLIST),$(CHECK_LANE_NETLIST)); \
+	$(call cells_levels,$(KLAYOUT_PYTHON),$(CHECK_GDS),$(CHECK_LANE_GDS)); \
+	exit $$status
+
+# a case run whose output must hold the reason it is refused for
+CELLS_CASES := $(ROOT)/tests/cases
+refused_for = $(1) > $(CHECK_CASES)/$(2).log; status=$$?; cat $(CHECK_CASES)/$(2).log; \
+	test $$status -eq 1 && grep -q "$(3)" $(CHECK_CASES)/$(2).log
+
+# hand-written netlists: one that passes and two that must fail (exit 1, where 2 means the check could not run).
+# At two levels, a top at 20% SLVT with three lanes at 40% passes counted once (26.7%) and fails counted three
+# times (32%); at 20% each the whole block passes, and it fails where the top holds other than three lanes. The lane
+# at 20% is the one at 40% with an SLVT gate swapped for its RVT twin
+cells-check-cases: cells
+	mkdir -p $(CHECK_CASES)
+	sed 's/NAND2x1_ASAP7_75t_SL u_nand/NAND2x1_ASAP7_75t_R u_nand/' $(CELLS_CASES)/cells_levels_lane.v \
+		> $(CHECK_CASES)/cells_levels_lane_within.v
+	$(call cells_of,$(PYTHON),$(CELLS_CASES)/cells_approved.v)
+	$(call cells_of,$(PYTHON),$(CELLS_CASES)/cells_excluded.v); test $$? -eq 1
+	$(call cells_of,$(PYTHON),$(CELLS_CASES)/cells_slvt.v); test $$? -eq 1
+	$(call cells_of,$(PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/cells_levels_lane_within.v --instances 3 \
+		$(CELLS_CASES)/cells_levels_top.v)
+	$(call refused_for,$(call cells_of,$(PYTHON),--block $(LANE_MODULE)=$(CELLS_CASES)/cells_levels_lane.v \
+		--instances 3 $(CELLS_CASES)/cells_levels_top.v),cells_levels_over,^FAIL: SLVT share 32.00%)
+	$(call refused_for,$(call cells_of,$(PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/cells_levels_lane_within.v \
+		--instances 4 $(CELLS_CASES)/cells_levels_top.v),cells_levels_count,^FAIL: .* 3 instances of $(LANE_MODULE))
+	$(call cells_of,$(PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/missing.v $(CELLS_CASES)/cells_levels_top.v); \
+		test $$? -eq 2
+
 # layouts written here, one of approved cells, one with an unapproved cell in the top, one with it inside a via
-# and one over the SLVT share
+# and one over the SLVT share. At two levels the lane over the share puts the whole block over it only when it is
+# counted three times, and a top whose lane cell holds other cells than the lane's own GDS is refused
 gds-cells-check-cases: cells
 	mkdir -p $(CHECK_CASES)
 	$(KLAYOUT_PYTHON) $(ROOT)/tests/cases/cells_gds.py $(CHECK_CASES)
@@ -79,3 +250,11 @@ gds-cells-check-cases: cells
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/cells_slvt.gds); test $$? -eq 1
 	$(call cells_of,$(KLAYOUT_PYTHON),--slvt-open $(CHECK_CASES)/cells_slvt.gds)
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/missing.gds); test $$? -eq 2
+	$(call cells_of,$(KLAYOUT_PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/levels_lane_within.gds --instances 3 \
+		$(CHECK_CASES)/levels_merged.gds)
+	$(call refused_for,$(call cells_of,$(KLAYOUT_PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/levels_lane_over.gds \
+		--instances 3 $(CHECK_CASES)/levels_top.gds),levels_over,^FAIL: SLVT share 30.43%)
+	$(call refused_for,$(call cells_of,$(KLAYOUT_PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/levels_lane_within.gds \
+		--instances 3 $(CHECK_CASES)/levels_merged_other.gds),levels_merged_other,^FAIL: the cell $(LANE_MODULE) .* differs)
+	$(call cells_of,$(KLAYOUT_PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/missing.gds $(CHECK_CASES)/levels_top.gds); \
+		test $$? -eq 2

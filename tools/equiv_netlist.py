@@ -31,6 +31,34 @@ def strip_ports(text, ports):
     return text
 
 
+# each instance of CELL gets PIN tied low, as many bits as the netlist connects
+def tie_low(text, cell, pin):
+    instance = re.compile(r"^(\s*" + re.escape(cell) + r"\s+(?:\\\S+|\w+)\s*\()(.*?)(\);)", re.M | re.S)
+    tied = 0
+
+    def tie(found):
+        nonlocal tied
+        connections = split_top(found.group(2), ",")
+        for index, connection in enumerate(connections):
+            named = re.match(r"^(\s*\." + re.escape(pin) + r"\s*\()(.*)(\)\s*)$", connection, re.S)
+            if named:
+                width = sum(int(item.split("'")[0]) if re.match(r"\d+'", item) else 1 for item in nets_of(named.group(2)))
+                if width == 0:
+                    raise SystemExit(f"strip: {cell} pin {pin} is open")
+                connections[index] = f"{named.group(1)}{width}'b{'0' * width}{named.group(3)}"
+                tied += 1
+                break
+        else:
+            raise SystemExit(f"strip: an instance of {cell} has no pin {pin}")
+        return found.group(1) + ",".join(connections) + found.group(3)
+
+    text = instance.sub(tie, text)
+    if tied == 0:
+        raise SystemExit(f"strip: no instance of {cell}")
+    print(f"strip: {pin} tied low on {tied} instances of {cell}", file=sys.stderr)
+    return text
+
+
 def split_top(text, separator):
     # escaped names run to the next blank and may hold any character
     parts = []
@@ -105,7 +133,7 @@ def cone(nets, drivers):
     return gates, registers, sources
 
 
-def pick(text, old, port):
+def pick(text, old, port, register):
     drivers = {}
     cells = {}
     for cell, name, pins in instances(text):
@@ -114,13 +142,19 @@ def pick(text, old, port):
             if pin_name in OUTPUT_PINS:
                 for net in nets:
                     drivers[net] = (cell, name, pins)
-    outputs = [net for net in drivers if re.fullmatch(re.escape(port) + r"(\[\d+\])?", net)]
-    if not outputs:
-        raise SystemExit(f"mutate: no output {port}")
 
-    # a gate between a register loaded from the inputs alone and one that drives the port,
-    # so that a difference shows within three clocks whatever state the designs power up in
-    _, last, _ = cone(outputs, drivers)
+    # a gate between a register loaded from the inputs alone and one that drives the port, so that a difference
+    # shows within three clocks whatever state the designs power up in; or one between such registers and the
+    # register named, from which a difference takes the register's own path to the outputs
+    if register:
+        if register not in cells:
+            raise SystemExit(f"mutate: no register {register}")
+        last = {register}
+    else:
+        outputs = [net for net in drivers if re.fullmatch(re.escape(port) + r"(\[\d+\])?", net)]
+        if not outputs:
+            raise SystemExit(f"mutate: no output {port}")
+        _, last, _ = cone(outputs, drivers)
     found = set()
     for register in sorted(last):
         gates, _, _ = cone(cells[register][1].get("D", []), drivers)
@@ -154,12 +188,15 @@ def main():
 
     strip = sub.add_parser("strip")
     strip.add_argument("--port", action="append", required=True)
+    strip.add_argument("--tie", action="append", default=[], metavar="CELL:PIN", help="a pin of every instance tied low")
     strip.add_argument("source")
     strip.add_argument("target")
 
     swap = sub.add_parser("mutate")
     swap.add_argument("--swap", action="append", required=True, help="CELL:NEW, the first that fits is taken")
-    swap.add_argument("--port", required=True, help="output whose registers the gate feeds")
+    target = swap.add_mutually_exclusive_group(required=True)
+    target.add_argument("--port", help="output whose registers the gate feeds")
+    target.add_argument("--register", help="register whose input the gate feeds")
     swap.add_argument("source")
     swap.add_argument("target")
 
@@ -168,15 +205,19 @@ def main():
         text = stream.read()
     if args.command == "strip":
         text = strip_ports(text, args.port)
+        for item in args.tie:
+            cell, _, pin = item.partition(":")
+            text = tie_low(text, cell, pin)
     else:
         for pair in args.swap:
             old, new = pair.split(":")
-            name = pick(text, old, args.port)
+            name = pick(text, old, args.port, args.register)
             if name is not None:
                 text = mutate(text, name, new)
                 break
         else:
-            raise SystemExit(f"mutate: none of {', '.join(args.swap)} fits between input registers and {args.port}")
+            raise SystemExit(f"mutate: none of {', '.join(args.swap)} fits between input registers and "
+                             f"{args.port or args.register}")
     with open(args.target, "w") as stream:
         stream.write(text)
 
