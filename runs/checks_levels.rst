@@ -13,7 +13,7 @@ run                 inputs                                           result
 ``checks-levels-2`` top layout of 03:11, ``lane-gds-1``              the same checks, below
 ``equiv-levels-1``  ``top-plan-2`` and ``lane-syn-1`` synthesized    lane equal in 31 s; top with no answer after 1,792 s, its stages left out
 ``equiv-levels-2``  the same, and ``lane-gds-1``                     all equal (top 21 s, lane 29 s and 32 s); the lane's mutant different
-``equiv-levels-3``  ``top-plan-5`` final                             different at ``g_lane[0].g_default.u_lane.scan_in[1]``
+``equiv-levels-3``  ``top-plan-5`` final                             different at ``g_lane[0].u_lane.scan_in[1]``
 ``equiv-levels-4``  as ``equiv-levels-2``, ``top-plan-5`` final      all equal (top 22 s and 23 s, lane 30 s and 32 s), both mutants different
 ``equiv-levels-5``  ``top-plan-5`` synthesized, layout of 03:11      all equal (top 27 s and 31 s, lane 33 s and 34 s), both mutants different
 ``xsim-levels-1``   ``top-plan-5`` final, ``lane-gds-1``             4,269 checks passed, none failed; both cases refused
@@ -44,7 +44,7 @@ The flat clock session reads each lane's parasitics under its instance path. The
 In ``checks-levels-1`` at the slow corner::
 
     top registers            9674     258.1     268.0     287.6      29.5
-    g_lane[0].g_default.u_lane   5375     260.5     268.5     273.0      12.5
+    g_lane[0].u_lane   5375     260.5     268.5     273.0      12.5
       mean +0.5 ps from the top's register mean
 
 At the fast corner the lanes' registers lie 3.4 to 5.4 ps ahead of the top's, and the mean of both levels is 168.5 ps against the top's 171.1 ps. Nine register-file pins of the curve buffer and the coefficient queue are then 27.5 to 29.0 ps ahead of that mean, under the 29 ps that their hold needs. Against the top's registers alone, as the top's own clock check reads the lanes as abstracts, the least advance is 30.1 ps.

@@ -142,7 +142,7 @@ clock_tree = LEF_FILES="$(CHECK_TOP_LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB
 # both levels linked flat from the final netlists, so that the lanes' registers are timed through the top's tree
 # and the lane's own. The top's SPEF is read first, then the lanes' under their paths, each port net joined to the
 # top's net at the lane pin. The lane's abstract and timing model stay out of the session
-LANE_INSTANCE_NAMES := $(foreach index,0 1 2,g_lane[$(index)].g_default.u_lane)
+LANE_INSTANCE_NAMES := $(foreach index,0 1 2,g_lane[$(index)].u_lane)
 CLOCK_LEVELS := $(BUILD)/clock_check
 lanes_spef = $(PYTHON) $(ROOT)/scripts/spef_stitch.py --top $(1) --require clk -o $(3) \
 	$(foreach instance,$(LANE_INSTANCE_NAMES),'--block=$(instance)=$(2)')

@@ -38,7 +38,7 @@ xsim-cases: xsim-models
 	$(PYTHON) $(ROOT)/tests/xsim/cut_pin.py --instance u_reset_sync.sync_first --pin D $(NETLIST) $(XSIM_DIR)/reset_cut.v
 	$(call xsim_run,$(XSIM_DIR)/reset_cut.v,reset_cut,1)
 	grep -q "XSIM FAIL.*cin_ready is x" $(XSIM_DIR)/reset_cut.log
-	$(PYTHON) $(ROOT)/tests/xsim/cut_pin.py --instance 'g_lane[1].g_default.u_lane' --pin rst $(NETLIST) \
+	$(PYTHON) $(ROOT)/tests/xsim/cut_pin.py --instance 'g_lane[1].u_lane' --pin rst $(NETLIST) \
 		$(XSIM_DIR)/lane_reset_cut.v
 	$(call xsim_run,$(XSIM_DIR)/lane_reset_cut.v,lane_reset_cut,1)
 	grep -q "XSIM FAIL.*vout_valid is x" $(XSIM_DIR)/lane_reset_cut.log

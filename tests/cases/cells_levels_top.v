@@ -15,7 +15,7 @@ module tess (input a, input b, input clk, output q);
   DFFHQNx1_ASAP7_75t_L u_flop1 (.CLK(clk), .D(p), .QN());
   TAPCELL_ASAP7_75t_R u_tap0 ();
   fakeregfile_128x64 u_macro (.clk(clk));
-  tess_lane \g_lane[0].g_default.u_lane  (.clk(clk), .in_valid(n), .out_valid(lane_out[0]));
-  tess_lane \g_lane[1].g_default.u_lane  (.clk(clk), .in_valid(n), .out_valid(lane_out[1]));
-  tess_lane \g_lane[2].g_default.u_lane  (.clk(clk), .in_valid(n), .out_valid(lane_out[2]));
+  tess_lane \g_lane[0].u_lane  (.clk(clk), .in_valid(n), .out_valid(lane_out[0]));
+  tess_lane \g_lane[1].u_lane  (.clk(clk), .in_valid(n), .out_valid(lane_out[1]));
+  tess_lane \g_lane[2].u_lane  (.clk(clk), .in_valid(n), .out_valid(lane_out[2]));
 endmodule

@@ -59,7 +59,7 @@ def lane(path, flops):
 
 
 def top(path):
-    components = [(f"g_lane\\[{index}\\].g_default.u_lane", "tess_lane", x, y, "N", "FIXED")
+    components = [(f"g_lane\\[{index}\\].u_lane", "tess_lane", x, y, "N", "FIXED")
                   for index, (x, y) in enumerate(LANE_PLACES)]
     row_list = rows(*TOP)
     for x, y, orient, _ in row_list:
