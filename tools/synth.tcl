@@ -17,6 +17,17 @@ foreach flavour {RVT LVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
+# hardened blocks: each block's Liberty makes it a macro cell, and its RTL, named in SYNTH_BLOCK_SOURCES, is left out
+if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
+    foreach path $::env(SYNTH_BLOCK_LIBS) {
+        read_liberty $path
+    }
+}
+set left_out {}
+if {[info exists ::env(SYNTH_BLOCK_SOURCES)]} {
+    set left_out [lmap path $::env(SYNTH_BLOCK_SOURCES) {file normalize $path}]
+}
+
 # approved list
 set channel [open $cells/dont_use.txt]
 set barred [split [string trim [read $channel]] "\n"]
@@ -33,7 +44,7 @@ set_keep_hierarchy -all -across
 
 set sources [list $root/rtl/tess_pkg.sv]
 foreach path [lsort [glob $root/rtl/*.sv]] {
-    if {$path ni $sources} {
+    if {$path ni $sources && [file normalize $path] ni $left_out} {
         lappend sources $path
     }
 }
