@@ -8,18 +8,39 @@ RESULTS := $(FLOW_DIR)/results/asap7/tess/base
 LOGS := $(FLOW_DIR)/logs/asap7/tess/base
 REPORTS := $(FLOW_DIR)/reports/asap7/tess/base
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-MACROS := fakeregfile_128x64
+MACROS := fakeregfile_128x64 tess_lane
 # the open items: the locked list of the testbench, which sign-off reads as the only one
 PENDING := $(ROOT)/tb/pending
 
 include $(ROOT)/tools/tools.mk
 
+# the lane block's views: the lane level's own build unless LANE_VIEWS names another folder that holds them.
+# Each lane is an instance of the block's cell, whose RTL the top's synthesis leaves out
+LANE_VIEWS ?= $(BUILD)/tess_lane/views
+export LANE_VIEWS
+LANE_LEF := $(LANE_VIEWS)/tess_lane.lef
+LANE_GDS := $(LANE_VIEWS)/tess_lane.gds
+LANE_CHAINS := $(LANE_VIEWS)/scan_chains.txt
+lane_lib = $(LANE_VIEWS)/tess_lane_$(1)_$(2).lib
+LANE_SOURCES := $(ROOT)/rtl/tess_lane.sv $(ROOT)/rtl/tess_lane_divider_stage.sv
+SYNTH_BLOCK_LIBS ?= $(call lane_lib,func,SS)
+SYNTH_BLOCK_SOURCES ?= $(LANE_SOURCES)
+
+$(LANE_VIEWS)/%:
+	@echo "the lane's view $@ is missing: build the lane level, or set LANE_VIEWS to a folder that holds its views"; exit 1
+
+# the first pass's copies of the lane's views, linked where the lane's build would write them
+LANE_DROP ?= /var/cache/lane-drop
+lane-drop-views:
+	mkdir -p $(BUILD)/tess_lane/views
+	for path in $(LANE_DROP)/*; do ln -sfn $$path $(BUILD)/tess_lane/views/; done
+
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LANE_LEF)
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/config.mk)
 
-.PHONY: cells synth synth-lanes floorplan place cts clock-check-cts grt route eco finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
+.PHONY: lane-drop-views cells synth synth-lanes floorplan place cts clock-check-cts grt route eco finish route-report route-check place-report picture times cells-check cells-check-cases floorplan-check floorplan-check-cases
 
 # approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -28,36 +49,39 @@ $(CELLS_DIR)/dont_use.txt: $(ROOT)/scripts/approved_cells.tcl
 	tclsh $< $(PLATFORM_DIR) $(CELLS_DIR)
 
 # synthesis
-synth: cells
+synth: cells $(SYNTH_BLOCK_LIBS)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_DIR)/inputs.txt
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(call stage_inputs,write,$(SYNTH_DIR)/inputs.txt,synth)
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) --units $(SYNTH_DIR)/units.rpt $(SYNTH_DIR)/tess.v
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) --units $(SYNTH_DIR)/units.rpt $(SYNTH_DIR)/tess.v
 	cat $(SYNTH_DIR)/units.rpt
 
 # trial synthesis at other lane counts, each in a folder of its own, for the sizing rule
 SYNTH_LANES ?= 2 3 4
 synth-lanes: cells
 	for lanes in $(SYNTH_LANES); do \
-		$(MAKE) synth BUILD=$(BUILD)/lanes$$lanes CELLS_DIR=$(CELLS_DIR) SYNTH_PARAMETERS="LANES=$$lanes" || exit 1; \
+		$(MAKE) synth BUILD=$(BUILD)/lanes$$lanes CELLS_DIR=$(CELLS_DIR) SYNTH_PARAMETERS="LANES=$$lanes" \
+			SYNTH_BLOCK_LIBS= SYNTH_BLOCK_SOURCES= || exit 1; \
 	done
 
 # what each stage reads, by content: a stage starts only from a database that the present inputs built
-STAGE_READS_synth = $(ROOT)/rtl $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(CELLS_DIR)/dont_use.txt
+STAGE_READS_synth = $(ROOT)/rtl $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(CELLS_DIR)/dont_use.txt $(SYNTH_BLOCK_LIBS)
 STAGE_READS_floorplan = $(SYNTH_DIR)/tess.v $(CELLS_DIR)/dont_use.txt $(ROOT)/constraints $(ROOT)/tools/tools.mk $(LAYOUT_EXE) \
+	$(LANE_LEF) $(foreach mode,func shift,$(foreach corner,SS FF,$(call lane_lib,$(mode),$(corner)))) \
 	$(addprefix $(ROOT)/flow/,config.mk plan.tcl outline.tcl footprint.tcl scan_swap.tcl pdn.tcl)
-STAGE_READS_place = $(STAGE_READS_floorplan) $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair.tcl placed_def.tcl)
+STAGE_READS_place = $(STAGE_READS_floorplan) $(LANE_CHAINS) $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair.tcl placed_def.tcl)
 STAGE_READS_cts = $(STAGE_READS_place) $(addprefix $(ROOT)/flow/,clock_pre.tcl clock_post.tcl)
 STAGE_READS_grt = $(STAGE_READS_cts)
 STAGE_READS_route = $(STAGE_READS_grt)
 STAGE_READS_eco = $(STAGE_READS_route) $(ROOT)/tools/eco.tcl $(ROOT)/flow/flavour_recovery.tcl
-STAGE_READS_finish = $(STAGE_READS_eco) $(ROOT)/flow/final_pre.tcl
+STAGE_READS_finish = $(STAGE_READS_eco) $(LANE_GDS) $(ROOT)/flow/final_pre.tcl
 empty :=
 space := $(empty) $(empty)
 SYNTH_PARAMETERS ?=
 STAGE_VALUES_synth = parameters=$(subst $(space),_,$(strip $(SYNTH_PARAMETERS)))
-STAGE_VALUES_floorplan = threads=$(LAYOUT_THREADS) die=$(subst $(space),x,$(strip $(TESS_DIE_SIZE))) back=$(TESS_BACK)
+STAGE_VALUES_floorplan = threads=$(LAYOUT_THREADS) die=$(subst $(space),x,$(strip $(TESS_DIE_SIZE))) back=$(TESS_BACK) \
+	stack=$(TESS_LANE_STACK)
 STAGE_VALUES_place = $(STAGE_VALUES_floorplan)
 STAGE_VALUES_cts = $(STAGE_VALUES_place) hold_margin=$(HOLD_SLACK_MARGIN)
 STAGE_VALUES_grt = $(STAGE_VALUES_cts)
@@ -69,7 +93,7 @@ stage_inputs = $(PYTHON) $(ROOT)/scripts/stage_inputs.py $(1) $(2) $(STAGE_READS
 	$(addprefix --value ,$(STAGE_VALUES_$(3)))
 
 # layout, each target restarting from the stage before it
-floorplan: cells
+floorplan: cells $(LANE_LEF) $(call lane_lib,func,SS) $(call lane_lib,func,FF)
 	$(call stage_inputs,check,$(SYNTH_DIR)/inputs.txt,synth)
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
 	mkdir -p $(RESULTS)
@@ -78,7 +102,7 @@ floorplan: cells
 	$(LAYOUT_RUN) do-1_synth do-floorplan
 	$(call stage_inputs,write,$(RESULTS)/inputs_floorplan.txt,floorplan)
 
-place: cells
+place: cells $(LANE_CHAINS)
 	$(call stage_inputs,check,$(RESULTS)/inputs_floorplan.txt,floorplan)
 	rm -f $(RESULTS)/3_* $(LOGS)/3_* $(REPORTS)/3_* $(addprefix $(RESULTS)/inputs_,$(addsuffix .txt,place cts grt route eco finish))
 	$(LAYOUT_RUN) do-place
@@ -130,7 +154,7 @@ eco: cells
 	cp $(RESULTS)/5_5_recovery.odb $(RESULTS)/5_route.odb
 	$(call stage_inputs,write,$(RESULTS)/inputs_eco.txt,eco)
 
-finish: cells
+finish: cells $(LANE_GDS)
 	$(call stage_inputs,check,$(RESULTS)/inputs_eco.txt,eco)
 	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_* $(RESULTS)/inputs_finish.txt
 	$(LAYOUT_RUN) do-finish do-gds
@@ -139,9 +163,11 @@ finish: cells
 # the flow reads the 211120 release of the simple cells, and the later file would define them twice
 corner_libs = $(filter-out %_250407.lib.gz,$(foreach flavour,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_$(1)_nldm_*.lib*)))) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(call lane_lib,func,$(1))
 SLOW_LIB_FILES := $(call corner_libs,SS)
 FAST_LIB_FILES := $(call corner_libs,FF)
+# the lane's models of mode shift in place of those of mode func
+shift_libs = $(subst tess_lane_func_,tess_lane_shift_,$(1))
 
 place-report:
 	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -163,8 +189,8 @@ ROUTE_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/
 route-report:
 	$(call route_report,func,slow,$(SLOW_LIB_FILES))
 	$(call route_report,func,fast,$(FAST_LIB_FILES))
-	$(call route_report,shift,slow,$(SLOW_LIB_FILES))
-	$(call route_report,shift,fast,$(FAST_LIB_FILES))
+	$(call route_report,shift,slow,$(call shift_libs,$(SLOW_LIB_FILES)))
+	$(call route_report,shift,fast,$(call shift_libs,$(FAST_LIB_FILES)))
 	grep -h "extracted parasitics\|^worst slack\|^tns\|^unrouted nets\|^unconnected supply\|^router violations" $(ROUTE_REPORTS)
 
 # threshold-voltage flavours after each stage, with what each stage added, resized and swapped
@@ -188,14 +214,14 @@ times:
 
 # checks
 cells-check: cells
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(SYNTH_DIR)/tess.v
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(RESULTS)/3_place.v
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(SYNTH_DIR)/tess.v
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(RESULTS)/3_place.v
 
 # hand-written cases: one that passes, and two that must fail (exit 1, where 2 means the check could not run)
 cells-check-cases: cells
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_approved.v
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_excluded.v; test $$? -eq 1
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) --macro $(MACROS) $(ROOT)/tests/cases/cells_slvt.v; test $$? -eq 1
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(ROOT)/tests/cases/cells_approved.v
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(ROOT)/tests/cases/cells_excluded.v; test $$? -eq 1
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(ROOT)/tests/cases/cells_slvt.v; test $$? -eq 1
 
 FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
 floorplan-check:

@@ -15,17 +15,21 @@ export NUM_CORES = 8
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+# the lane block's abstract, models of mode func and layout, from LANE_VIEWS
+LANE_VIEWS ?= $(TESS_BUILD)/tess_lane/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LANE_VIEWS)/tess_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/tess_lane_func_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/tess_lane_func_FF.lib
+export ADDITIONAL_GDS = $(LANE_VIEWS)/tess_lane.gds
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan. The die (width and height in um) is fixed at the RTL freeze of release 2, from the netlist of run
-# syn-10 at 62% utilization; left empty, the floorplan derives it from the netlist. TESS_BACK sets what stands
-# along the east edge: the drain, or the vertex buffer rows
-export TESS_DIE_SIZE ?= 280.8 140.4
+# floorplan. The die (width and height in um) is set by the stack of three lane blocks with the channels north and
+# south of it, 2:1; left empty, the floorplan derives it from the netlist's area. TESS_BACK sets what stands along
+# the east edge: the drain, or the vertex buffer rows. TESS_LANE_STACK sets where the stack of lane blocks stands
+export TESS_DIE_SIZE ?= 343.44 171.72
 export TESS_BACK ?= drain
+export TESS_LANE_STACK ?= high
 export PRE_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_CONFIG_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/scan_swap.tcl
@@ -41,7 +45,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
 export PLACE_DENSITY = 0.65
-# scan chains stitched by location after the first global placement
+# scan chains stitched by location after the first global placement, through the lane blocks' chains
+export TESS_LANE_CHAINS = $(LANE_VIEWS)/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/placed_def.tcl
