@@ -1,7 +1,10 @@
-# register files stay off the tree while it is built, and clock_post.tcl hangs them back ahead of the registers
+source [file join [file dirname [info script]] plan.tcl]
+
+# register files stay off the tree while it is built, and clock_post.tcl hangs them back ahead of the registers.
+# The lane blocks stay on it: the tree builder takes each one's clock pin early by the insertion delay of its model
 set ::clock_macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || [plan_lane_index [$inst getName]] ne ""} {
         continue
     }
     foreach iterm [$inst getITerms] {

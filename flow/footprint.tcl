@@ -6,8 +6,21 @@ lassign [dict get $layout core] x0 y0 x1 y1
 set height [dict get $layout macro_height]
 set front_end [dict get $layout front_end]
 set back_start [dict get $layout back_start]
-puts [format "regions: front %.2f to %.2f um, lanes to %.2f um, back to %.2f um, %s along the east edge" $x0 $front_end \
-    $back_start $x1 [expr {[dict get $layout back] eq "drain" ? "the drain" : "the vertex buffers"}]]
+set lane_x [dict get $layout lane_x]
+set lane_east [dict get $layout lane_east]
+puts [format "regions: front %.2f to %.2f um, lanes %.2f to %.2f um, back from %.2f um, %s along the east edge" $x0 $front_end \
+    $lane_x $lane_east $back_start [expr {[dict get $layout back] eq "drain" ? "the drain" : "the vertex buffers"}]]
+lassign [dict get $layout lane_size] lane_width lane_height
+foreach lane [dict get $layout lanes] y [dict get $layout lane_ys] {
+    puts [format "lane %d: %.3f x %.3f um block at %.3f %.3f" $lane $lane_width $lane_height $lane_x $y]
+}
+lassign [dict get $layout channel_nets] crossing north_nets
+lassign [dict get $layout channel_needs] north_need south_need
+puts [format "channels (stack %s): %d nets between the front and the back, %d north ports" [dict get $layout stack] $crossing $north_nets]
+foreach name {north south} box [dict get $layout channels] need [list $north_need $south_need] {
+    puts [format "channel %s %.2f to %.2f um, %.2f um high, %.2f needed" $name [lindex $box 1] [lindex $box 3] \
+        [expr {[lindex $box 3] - [lindex $box 1]}] $need]
+}
 
 # region widths that the unit areas ask for, against those of the macro rows above
 set derived [plan_region_widths]
@@ -18,7 +31,7 @@ dict for {region units} [dict get $derived units] {
 }
 puts [format "unit %-28s %-6s %9.1f um2" other front [dict get $derived areas other]]
 puts [format "regions from unit areas at %.1f%% density of the free core" [expr {100 * [dict get $derived density]}]]
-foreach region {front lanes back} edges [list [list $x0 $front_end] [list $front_end $back_start] [list $back_start $x1]] {
+foreach region {front lanes back} edges [list [list $x0 $lane_x] [list $lane_x $lane_east] [list $lane_east $x1]] {
     puts [format "region %-6s cells %8.1f um2, macros with halos %7.1f um2, width %6.2f um, placed %6.2f um" $region \
         [dict get $derived cells $region] [dict get $derived blocked $region] [dict get $derived width $region] \
         [expr {[lindex $edges 1] - [lindex $edges 0]}]]
@@ -63,10 +76,10 @@ foreach span $spans {
     set names [lrange $names $share end]
 }
 
-# ring, clocks and resets, north over the lanes
-set_io_pin_constraint -pin_names [port_names {ring_* core_clk core_rst_n}] -region top:$front_end-$back_start
+# ring, clocks and resets, north over the lanes, whose wires run along the north channel
+set_io_pin_constraint -pin_names [port_names {ring_* core_clk core_rst_n}] -region top:$lane_x-$lane_east
 
 # scan, south over the lanes
-set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$front_end-$back_start
+set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$lane_x-$lane_east
 
 place_pins -hor_layers M4 -ver_layers M5

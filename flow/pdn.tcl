@@ -30,3 +30,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# lane blocks: the core grid keeps off them below M9, and its M9 straps join their M8 straps
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells tess_lane -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+add_pdn_connect -grid lanes -layers {M8 M9} -cut_pitch 0.114

@@ -99,6 +99,9 @@ proc plan_macros {} {
             continue
         }
         set name [string map {\\ ""} [$inst getName]]
+        if {[plan_lane_index $name] ne ""} {
+            continue
+        }
         if {[regexp {^u_curve_buffer\.g_bank\[([0-9]+)\]\.g_column\[([0-9]+)\]} $name -> bank index]} {
             dict lappend found cb$bank [list $index $inst]
         } elseif {[regexp {^u_coefficient_queue\.g_bank\[([0-9]+)\]\.g_column\[([0-9]+)\]} $name -> bank index]} {
@@ -114,6 +117,28 @@ proc plan_macros {} {
         dict set groups $group [lmap entry [lsort -integer -index 0 [dict get $found $group]] {lindex $entry 1}]
     }
     return $groups
+}
+
+# the lane a hardened lane block belongs to, from its instance path, or empty
+proc plan_lane_index {name} {
+    if {[regexp {^g_lane\[([0-9]+)\]\.g_default\.u_lane$} [string map {\\ ""} $name] -> lane]} {
+        return $lane
+    }
+    return ""
+}
+
+# lane blocks in lane order
+proc plan_lanes {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set lane [plan_lane_index [$inst getName]]
+            if {$lane ne ""} {
+                lappend found [list $lane $inst]
+            }
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 
 # macro inputs that registers drive, leaving out clocks and tied pins
@@ -203,33 +228,39 @@ proc plan_phase_x {x orient} {
 }
 
 # units of each region by instance path: the front from the intake to the scheduler with the configuration
-# and the ring node, each lane's datapath, and the vertex buffers with the drain
+# and the ring node, and the vertex buffers with the drain. The lanes are blocks of their own
 proc plan_region_units {lanes} {
     set units [dict create front {u_intake u_curve_buffer u_segment_counter u_coefficient_unit \
         u_coefficient_queue u_scheduler u_config u_ring_node u_reset_sync}]
-    dict set units lanes [lmap lane $lanes {string cat g_lane\[$lane\].u_lane}]
     dict set units back [concat [lmap lane $lanes {string cat g_lane\[$lane\].u_vertex_buffer}] u_drain]
     return $units
 }
 
-# region widths from the unit areas: each region spans the core's height and holds its macros with their
-# halos and its cells, flops at their scan size, at the one density that fills the core. Cells under no
-# unit (top-level glue) count to the front
+# region widths from the unit areas: the front and the back each span the core's height and hold their macros
+# with their halos and their cells, flops at their scan size, at the one density that fills the core beside
+# the lane blocks. Cells under no unit (top-level glue) count to the front
 proc plan_region_widths {} {
     set core [[ord::get_db_block] getCoreArea]
     set core_width [plan_um [$core dx]]
     set core_height [plan_um [$core dy]]
     set groups [plan_macros]
-    set lanes [lmap group [lsearch -all -inline [dict keys $groups] vb*] {string range $group 2 end}]
-    set units [plan_region_units $lanes]
+    set lanes [plan_lanes]
+    set units [plan_region_units [lsort -integer [lmap lane $lanes {plan_lane_index [$lane getName]}]]]
     set areas [plan_unit_areas [concat {*}[dict values $units]] 1]
     set sample [[lindex [dict get $groups cb0] 0] getMaster]
     set blocked_macro [expr {([plan_um [$sample getWidth]] + 2 * $::plan_halo) * ([plan_um [$sample getHeight]] + $::plan_halo)}]
-    set macro_counts [dict create front [llength [concat {*}[dict values [dict filter $groups key c*]]]] lanes 0 \
+    set macro_counts [dict create front [llength [concat {*}[dict values [dict filter $groups key c*]]]] \
         back [llength [concat {*}[dict values [dict filter $groups key vb*]]]]]
+    set lane_area 0.0
+    set lane_width 0.0
+    foreach lane $lanes {
+        set master [$lane getMaster]
+        set lane_width [plan_um [$master getWidth]]
+        set lane_area [expr {$lane_area + [plan_um [$master getWidth]] * [plan_um [$master getHeight]]}]
+    }
     set total_cells 0.0
     set total_blocked 0.0
-    foreach region {front lanes back} {
+    foreach region {front back} {
         set cells [expr {$region eq "front" ? [dict get $areas other] : 0.0}]
         foreach unit [dict get $units $region] {
             if {[dict get $areas $unit] == 0} {
@@ -242,10 +273,14 @@ proc plan_region_widths {} {
         set total_cells [expr {$total_cells + $cells}]
         set total_blocked [expr {$total_blocked + [dict get $region_blocked $region]}]
     }
-    set density [expr {$total_cells / ($core_width * $core_height - $total_blocked)}]
-    foreach region {front lanes back} {
+    set free [expr {$core_width * $core_height - $total_blocked - $lane_area}]
+    set density [expr {$total_cells / $free}]
+    foreach region {front back} {
         dict set region_width $region [expr {([dict get $region_cells $region] / $density + [dict get $region_blocked $region]) / $core_height}]
     }
+    dict set region_cells lanes 0.0
+    dict set region_blocked lanes $lane_area
+    dict set region_width lanes $lane_width
     return [dict create units $units areas $areas density $density cells $region_cells blocked $region_blocked width $region_width]
 }
 
@@ -281,21 +316,117 @@ proc plan_pairs_east {macros limit y} {
     }
 }
 
+# a setting of the environment, one of the words allowed, the first being the default
+proc plan_choice {name allowed} {
+    set value [lindex $allowed 0]
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set value $::env($name)
+    }
+    if {$value ni $allowed} {
+        error "plan: $name is $value, not one of [join $allowed {, }]"
+    }
+    return $value
+}
+
 # the back's arrangement: "drain" puts the drain in a column along the east edge with the vertex buffer rows
 # west of it, "buffers" puts the rows against the east edge with the drain and the vout_* pins in the strips
 # under them
 proc plan_back {} {
-    set back drain
-    if {[info exists ::env(TESS_BACK)] && $::env(TESS_BACK) ne ""} {
-        set back $::env(TESS_BACK)
-    }
-    if {$back ni {drain buffers}} {
-        error "plan: TESS_BACK is $back, not drain or buffers"
-    }
-    return $back
+    return [plan_choice TESS_BACK {drain buffers}]
 }
 
-# macro places as {inst {x y orient}}, region boxes and east pin spans, from the core box
+# the lane blocks stand one above the other without a channel between them, since each origin keeps to the block
+# period and a channel between two blocks would take a whole period. "high" puts the stack as far north as the
+# north channel's need allows, "middle" in the middle of the core, each on the period
+proc plan_stack {} {
+    return [plan_choice TESS_LANE_STACK {high middle}]
+}
+
+proc plan_gcd {a b} {
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return $a
+}
+
+# the period (dbu) on which a block's origin keeps its tracks on the top's: the least common multiple of the
+# pitches of the routing layers that run across that axis, and for y also of the row height
+proc plan_block_period {axis} {
+    set tech [ord::get_db_tech]
+    set period 1
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set across [expr {$axis eq "x" ? "VERTICAL" : "HORIZONTAL"}]
+        if {[$layer getDirection] eq $across} {
+            set pitch [$layer getPitch]
+            set period [expr {$period / [plan_gcd $period $pitch] * $pitch}]
+        }
+    }
+    if {$axis eq "y"} {
+        set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+        set period [expr {$period / [plan_gcd $period $height] * $height}]
+    }
+    return $period
+}
+
+# nets that run between the front and the back, which pass the lanes in the channels along the north and south
+# edges, and the ports on the north edge, whose wires run along the north channel
+proc plan_channel_nets {lanes} {
+    set units [plan_region_units $lanes]
+    set front [dict get $units front]
+    set back [dict get $units back]
+    set crossing 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        # top-level glue stands where its loads are, so it counts to neither side
+        set sides {}
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[plan_unit_of $name $front] ne "other"} {
+                dict set sides front 1
+            } elseif {[plan_unit_of $name $back] ne "other"} {
+                dict set sides back 1
+            }
+        }
+        if {[dict size $sides] == 2} {
+            incr crossing
+        }
+    }
+    set north 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match ring_* [$bterm getName]] || [$bterm getName] in {core_clk core_rst_n}} {
+            incr north
+        }
+    }
+    return [list $crossing $north]
+}
+
+# the height (um) that an east-west channel needs for its nets on the horizontal layers between the lowest and
+# the highest signal layer but M2, which the cells use, at the planned share of their tracks, and never less
+# than a halo on each side of a band of rows for its buffers
+set ::plan_channel_usage 0.5
+set ::plan_channel_rows 8
+proc plan_channel_height {nets} {
+    set tech [ord::get_db_tech]
+    set low [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+    set high [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set tracks 0.0
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL" && [$layer getName] ne "M2" \
+                && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
+            set tracks [expr {$tracks + 1.0 / [plan_um [$layer getPitch]]}]
+        }
+    }
+    set row [plan_um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+    set least [expr {2 * $::plan_halo + $::plan_channel_rows * $row}]
+    return [expr {max($least, $nets / ($tracks * $::plan_channel_usage))}]
+}
+
+# macro places as {inst {x y orient}}, region boxes, channels and east pin spans, from the core box
 proc plan_layout {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -304,6 +435,11 @@ proc plan_layout {} {
     set x1 [plan_um [$core xMax]]
     set y1 [plan_um [$core yMax]]
     set groups [plan_macros]
+    set lanes [plan_lanes]
+    if {![llength $lanes]} {
+        error "plan: no lane blocks"
+    }
+    set lane_indices [lmap lane $lanes {plan_lane_index [$lane getName]}]
     set sample [[lindex [dict get $groups cb0] 0] getMaster]
     set height [plan_um [$sample getHeight]]
     set gap [expr {2 * $::plan_halo}]
@@ -319,16 +455,33 @@ proc plan_layout {} {
         set front_end [expr {max($front_end, $east + $::plan_halo)}]
     }
 
-    # back: each lane's vertex buffer as one row of facing pairs, the rows north to south in lane order, each at
-    # the top of its lane's band. The read pins lie at the macros' lower ends and open onto the strip under the
-    # row, so no row stands on the south edge. Lanes that do not fit in one column take further columns westward
+    # lane blocks, lane 0 north, each origin on the block period so that its tracks and rows continue the top's.
+    # The channels' heights come from the nets they carry, the crossing nets shared between the two
+    set lane_master [[lindex $lanes 0] getMaster]
+    set lane_width [plan_um [$lane_master getWidth]]
+    set lane_height [plan_um [$lane_master getHeight]]
+    set period_x [plan_um [plan_block_period x]]
+    set period_y [plan_um [plan_block_period y]]
+    set stack [plan_stack]
+    lassign [plan_channel_nets $lane_indices] crossing north_nets
+    set share [expr {int(ceil($crossing / 2.0))}]
+    set north_need [plan_channel_height [expr {$north_nets + $share}]]
+    set south_need [plan_channel_height $share]
+    set stack_height [expr {[llength $lanes] * $lane_height}]
+    if {$stack eq "high"} {
+        set bottom [expr {floor(($y1 - $north_need - $stack_height) / $period_y + 1e-9) * $period_y}]
+    } else {
+        set bottom [expr {round(($y0 + $y1 - $stack_height) / 2.0 / $period_y) * $period_y}]
+    }
+    set lane_ys [lmap lane $lanes {expr {$bottom + $stack_height - ([lsearch $lanes $lane] + 1) * $lane_height}}]
+    if {$bottom - $y0 < $south_need - 1e-6 || $y1 - $bottom - $stack_height < $north_need - 1e-6} {
+        error [format "plan: the lane blocks and their channels (%.2f um north for %d nets, %.2f south) need %.2f um of the core height %.2f, stacked at %.2f um" \
+            $north_need [expr {$north_nets + $share}] $south_need [expr {$stack_height + $north_need + $south_need}] [expr {$y1 - $y0}] $bottom]
+    }
+
+    # back: each lane's vertex buffer as one row of facing pairs east of its block, the row's top at the block's.
+    # The read pins lie at the macros' lower ends and open onto the strip under the row
     set back [plan_back]
-    set lanes [llength [lsearch -all -inline [dict keys $groups] vb*]]
-    set strip_min [expr {4 * $::plan_halo}]
-    set fit [expr {max(1, int(($y1 - $y0) / ($height + $strip_min)))}]
-    set columns [expr {int(ceil($lanes / double($fit)))}]
-    set rows [expr {int(ceil($lanes / double($columns)))}]
-    set pitch [expr {($y1 - $y0) / $rows}]
     if {$back eq "drain"} {
         set limit [expr {$x1 - [plan_unit_area u_drain] / ($::plan_density * ($y1 - $y0)) - $::plan_halo}]
     } else {
@@ -336,49 +489,45 @@ proc plan_layout {} {
     }
     set back_start $x1
     set strips {}
-    for {set column 0} {$column < $columns} {incr column} {
-        set column_start $limit
-        for {set row 0} {$row < $rows} {incr row} {
-            set lane [expr {$row * $columns + $column}]
-            if {$lane >= $lanes} {
-                continue
-            }
-            set y [plan_track_y $sample [expr {$y1 - $row * $pitch - $height}] -1]
-            lassign [plan_pairs_east [dict get $groups vb$lane] $limit $y] row_places west east
-            set places [dict merge $places $row_places]
-            set column_start [expr {min($column_start, $west)}]
-            if {$column == 0} {
-                set below [expr {$row == $rows - 1 ? $y0 : $y1 - ($row + 1) * $pitch + $::plan_halo}]
-                lappend strips [list $below [expr {$y - $::plan_halo}]]
-            }
-        }
-        set back_start [expr {min($back_start, $column_start - $::plan_halo)}]
-        set limit [expr {$column_start - $gap}]
-    }
-    if {$back_start <= $front_end} {
-        error "plan: the macro rows need [format %.1f [expr {$front_end - $x0 + $x1 - $back_start}]] um of the core width [format %.1f [expr {$x1 - $x0}]]"
+    foreach lane $lane_indices y $lane_ys {
+        set row_y [plan_track_y $sample [expr {$y + $lane_height - $height}] -1]
+        lassign [plan_pairs_east [dict get $groups vb$lane] $limit $row_y] row_places west east
+        set places [dict merge $places $row_places]
+        set back_start [expr {min($back_start, $west - $::plan_halo)}]
+        lappend strips [list [expr {$y + $::plan_halo}] [expr {$row_y - $::plan_halo}]]
     }
 
-    # regions: the front and the back over the full height, and one band a lane between them, lane 0 north
-    set regions [list front [list $x0 $y0 $front_end $y1]]
-    set band [expr {($y1 - $y0) / $lanes}]
-    for {set lane 0} {$lane < $lanes} {incr lane} {
-        lappend regions lane$lane [list $front_end [expr {$y1 - ($lane + 1) * $band}] $back_start [expr {$y1 - $lane * $band}]]
+    # lanes as far east as the vertex buffers allow, which leaves the front's logic the room west of them
+    set lane_x [expr {floor(($back_start - $::plan_halo - $lane_width) / $period_x + 1e-9) * $period_x}]
+    if {$lane_x < $front_end + $gap} {
+        error [format "plan: the macro rows and lane blocks need %.1f um of the core width %.1f" \
+            [expr {$front_end - $x0 + $gap + $lane_width + $x1 - $back_start}] [expr {$x1 - $x0}]]
     }
-    lappend regions back [list $back_start $y0 $x1 $y1]
+    foreach lane $lanes y $lane_ys {
+        dict set places $lane [list $lane_x $y R0]
+    }
+    set lane_east [expr {$lane_x + $lane_width}]
+
+    # regions: the front west of the lanes, each lane block, the channels north and south of them and the back
+    set regions [list front [list $x0 $y0 $lane_x $y1]]
+    foreach lane $lane_indices y $lane_ys {
+        lappend regions lane$lane [list $lane_x $y $lane_east [expr {$y + $lane_height}]]
+    }
+    set channel_boxes [list [list $lane_x [expr {$bottom + $stack_height}] $lane_east $y1] [list $lane_x $y0 $lane_east $bottom]]
+    lappend regions north [lindex $channel_boxes 0] south [lindex $channel_boxes 1]
+    lappend regions back [list $lane_east $y0 $x1 $y1]
 
     return [dict create places $places front_end $front_end back_start $back_start regions $regions \
         east_pins [expr {$back eq "drain" ? [list [list $y0 $y1]] : $strips}] core [list $x0 $y0 $x1 $y1] \
-        macro_height $height lanes $lanes back $back]
+        macro_height $height lanes $lane_indices back $back stack $stack lane_x $lane_x lane_east $lane_east \
+        lane_ys $lane_ys lane_size [list $lane_width $lane_height] channels $channel_boxes \
+        channel_needs [list $north_need $south_need] channel_nets [list $crossing $north_nets]]
 }
 
-# home units of each region of plan_layout
+# home units of each region of plan_layout; the lane blocks and the channels are home to none
 proc plan_region_homes {lanes} {
     set units [plan_region_units $lanes]
     set homes [dict create front [dict get $units front]]
-    foreach lane $lanes {
-        dict set homes lane$lane [list g_lane\[$lane\].u_lane]
-    }
     dict set homes back [dict get $units back]
     return $homes
 }

@@ -79,8 +79,11 @@ dict for {region box} $regions {
     }
     set macro [expr {[dict exists $macros $region] ? [dict get $macros $region] : 0.0}]
     set area [expr {($high_x - $low_x) * ($high_y - $low_y)}]
-    puts [format "%-7s %7.2f-%-8.2f %7.2f-%-8.2f %10.1f %10.1f %10.1f %7.1f%%" $region $low_x $high_x $low_y $high_y \
-        $sum $macro $area [expr {100 * $sum / ($area - $macro)}]]
+    # a lane block covers its region whole
+    set free [expr {$area - $macro}]
+    set density [expr {$free > 0.01 ? [format "%.1f%%" [expr {100 * $sum / $free}]] : "-"}]
+    puts [format "%-7s %7.2f-%-8.2f %7.2f-%-8.2f %10.1f %10.1f %10.1f %8s" $region $low_x $high_x $low_y $high_y \
+        $sum $macro $area $density]
 }
 
 set names [dict keys $regions]
