@@ -120,6 +120,12 @@ if {[catch {
             dict with chains $current {
                 lappend flops $fields
             }
+        } elseif {[lindex $fields 0] eq "block" && [llength $fields] == 5 && $current ne "" \
+                && [string is integer -strict [lindex $fields 2]] && [string is integer -strict [lindex $fields 3]] \
+                && [string is integer -strict [lindex $fields 4]]} {
+            dict with chains $current {
+                lappend flops [lrange $fields 1 end]
+            }
         } else {
             cannot_run "$::env(SCAN_CHAINS):$line_number: unparsed line"
         }
@@ -193,15 +199,30 @@ if {[catch {
         if {$clock ne [dict get $chain_clocks $chain]} {
             fail chain "chain $chain is on $clock, not [dict get $chain_clocks $chain]"
         }
-        if {$length != [llength $flops] || $length == 0} {
-            fail chain "chain $chain lists [llength $flops] flops for a length of $length"
+        set listed 0
+        foreach entry $flops {
+            incr listed [expr {[llength $entry] == 4 ? [lindex $entry 2] : 1}]
+        }
+        if {$length != $listed || $length == 0} {
+            fail chain "chain $chain lists $listed flops for a length of $length"
         }
         set insts {}
         set mixed 0
         foreach entry $flops {
             set name [lindex $entry 0]
             set inst [$block findInst $name]
-            if {$inst eq "NULL" || ![is_scan_flop $inst]} {
+            if {[llength $entry] == 4} {
+                # a block's own chain: its scan ports, and its clock
+                lassign $entry - index
+                if {$inst eq "NULL" || ![[$inst getMaster] isBlock] || [$inst findITerm "scan_in\[$index\]"] eq "NULL" \
+                        || [$inst findITerm "scan_out\[$index\]"] eq "NULL"} {
+                    fail chain "chain $chain lists [plain $name] chain $index, which is no block with those scan ports"
+                    set inst NULL
+                } elseif {[dict exists $domain $inst] && [dict get $domain $inst] ne $clock && $mixed < 1} {
+                    fail mixed "chain $chain mixes clocks: [plain $name] is on [dict get $domain $inst]"
+                    incr mixed
+                }
+            } elseif {$inst eq "NULL" || ![is_scan_flop $inst]} {
                 fail chain "chain $chain lists [plain $name], which is no scan flop of the design"
                 set inst NULL
             } else {
@@ -215,7 +236,7 @@ if {[catch {
         }
         dict set chains $chain insts $insts
         if {$clock eq "core_clk"} {
-            lappend core_lengths [llength $flops]
+            lappend core_lengths $listed
         }
     }
     foreach chain [dict keys $chain_clocks] {
@@ -272,7 +293,7 @@ if {[catch {
     }
     dict for {chain content} $chains {
         set last [lindex [dict get $content insts] end]
-        if {$last eq "NULL" || $last eq "" || ![dict exists $domain $last]} {
+        if {$last eq "NULL" || $last eq "" || ![dict exists $domain $last] || [[$last getMaster] isBlock]} {
             continue
         }
         set own [dict get $domain $last]
@@ -296,7 +317,18 @@ if {[catch {
         set broken 0
         foreach inst $insts entry $flops {
             lassign $entry name inversions
-            if {$inst ne "NULL"} {
+            if {[llength $entry] == 4 && $inst ne "NULL"} {
+                # the block's inversions are its own chain file's, so only its ports' wiring is checked here
+                lassign $entry name index - inversions
+                set source [source_of [[$inst findITerm "scan_in\[$index\]"] getNet]]
+                if {[lrange $source 0 1] ne $expected} {
+                    if {!$broken} {
+                        fail stitch "chain $chain: block $position ([plain $name]) takes scan_in\[$index\] from [describe $source], not [describe $expected]"
+                    }
+                    incr broken
+                }
+                set expected [list pin [$inst findITerm "scan_out\[$index\]"]]
+            } elseif {$inst ne "NULL"} {
                 set source [source_of [[$inst findITerm SI] getNet]]
                 set wanted [expr {($previous_inversions + [lindex $source 2] + 1) % 2}]
                 if {[lrange $source 0 1] ne $expected} {

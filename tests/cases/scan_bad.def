@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN scan_bad ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
-COMPONENTS 22 ;
+COMPONENTS 23 ;
     - c0a SDFHx1_ASAP7_75t_R ;
     - c0b SDFHx1_ASAP7_75t_R ;
     - c0c SDFHx1_ASAP7_75t_R ;
@@ -27,6 +27,7 @@ COMPONENTS 22 ;
     - crossing_buffer BUFx2_ASAP7_75t_R ;
     - enable_tie TIELOx1_ASAP7_75t_R ;
     - output_tie TIELOx1_ASAP7_75t_R ;
+    - lane_b scan_block_case ;
 END COMPONENTS
 PINS 21 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK ;
@@ -53,7 +54,7 @@ PINS 21 ;
 END PINS
 NETS 34 ;
     - core_clk ( PIN core_clk ) ( clock_buffer A ) ;
-    - core_clk_tree ( clock_buffer Y ) ( c0a CLK ) ( c0b CLK ) ( c0c CLK ) ( c0d CLK ) ( c1 CLK ) ( c2 CLK ) ( c3 CLK ) ( c4 CLK ) ( c9 CLK ) ( clock_gate CLK ) ;
+    - core_clk_tree ( clock_buffer Y ) ( c0a CLK ) ( c0b CLK ) ( c0c CLK ) ( c0d CLK ) ( c1 CLK ) ( c2 CLK ) ( c3 CLK ) ( c4 CLK ) ( c9 CLK ) ( clock_gate CLK ) ( lane_b clk ) ;
     - gated_clk ( clock_gate GCLK ) ( c5 CLK ) ( c5b CLK ) ( c6 CLK ) ( c7 CLK ) ;
     - ring_clk ( PIN ring_clk ) ( r0 CLK ) ( r1 CLK ) ( r2 CLK ) ;
     - scan_en ( PIN scan_en ) ( c0a SE ) ( c0b SE ) ( c0c SE ) ( c0d SE ) ( c1 SE ) ( c2 SE ) ( r2 SE ) ( c3 SE ) ( c4 SE ) ( c5 SE ) ( c5b SE ) ( c6 SE ) ( c7 SE ) ( r0 SE ) ( r1 SE ) ( clock_gate SE ) ;

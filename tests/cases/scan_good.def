@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN scan_good ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 10000 ) ;
-COMPONENTS 17 ;
+COMPONENTS 18 ;
     - c0a SDFHx1_ASAP7_75t_R ;
     - c0b SDFHx1_ASAP7_75t_R ;
     - c1 SDFHx1_ASAP7_75t_R ;
@@ -22,6 +22,7 @@ COMPONENTS 17 ;
     - enable_b BUFx4_ASAP7_75t_R ;
     - chain_inverter INVx1_ASAP7_75t_R ;
     - crossing_buffer BUFx2_ASAP7_75t_R ;
+    - lane_a scan_block_case ;
 END COMPONENTS
 PINS 21 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK ;
@@ -46,9 +47,9 @@ PINS 21 ;
     - scan_out[7] + NET q_c7 + DIRECTION OUTPUT + USE SIGNAL ;
     - scan_out[8] + NET q_r1 + DIRECTION OUTPUT + USE SIGNAL ;
 END PINS
-NETS 29 ;
+NETS 30 ;
     - core_clk ( PIN core_clk ) ( clock_buffer A ) ;
-    - core_clk_tree ( clock_buffer Y ) ( c0a CLK ) ( c0b CLK ) ( c1 CLK ) ( c2 CLK ) ( c3 CLK ) ( c4 CLK ) ( clock_gate CLK ) ;
+    - core_clk_tree ( clock_buffer Y ) ( c0a CLK ) ( c0b CLK ) ( c1 CLK ) ( c2 CLK ) ( c3 CLK ) ( c4 CLK ) ( clock_gate CLK ) ( lane_a clk ) ;
     - gated_clk ( clock_gate GCLK ) ( c5 CLK ) ( c6 CLK ) ( c7 CLK ) ;
     - ring_clk ( PIN ring_clk ) ( r0 CLK ) ( r1 CLK ) ;
     - scan_en ( PIN scan_en ) ( enable_a A ) ( enable_b A ) ;
@@ -58,7 +59,8 @@ NETS 29 ;
     - q_c0a ( c0a QN ) ( c0a D ) ( chain_inverter A ) ;
     - n_c0a ( chain_inverter Y ) ( c0b SI ) ;
     - q_c0b ( c0b QN ) ( c0b D ) ( PIN scan_out[0] ) ;
-    - scan_in[1] ( PIN scan_in[1] ) ( c1 SI ) ;
+    - scan_in[1] ( PIN scan_in[1] ) ( lane_a scan_in[0] ) ;
+    - lane_a_out ( lane_a scan_out[0] ) ( c1 SI ) ;
     - q_c1 ( c1 QN ) ( c1 D ) ( crossing_buffer A ) ( PIN scan_out[1] ) ;
     - scan_in[2] ( PIN scan_in[2] ) ( c2 SI ) ;
     - q_c2 ( c2 QN ) ( c2 D ) ( PIN scan_out[2] ) ;

@@ -6,6 +6,8 @@ SCAN_WORK = $(BUILD)/scan_test
 SCAN_SIM_FLAGS =
 SCAN_SIM = $(PYTHON) $(ROOT)/tests/scan/run_scan.py --platform $(PLATFORM_DIR) --netlist $(SCAN_NETLIST) $(SCAN_SIM_FLAGS)
 SCAN_MUTATE = $(PYTHON) $(ROOT)/tests/scan/mutate_chains.py
+# the hand-written designs hold a small block with a scan chain of its own
+SCAN_CASE_LEFS = $(filter-out $(LANE_LEF),$(LEF_FILES)) $(ROOT)/tests/cases/scan_block.lef
 
 .PHONY: scan-check scan-check-cases scan-sim scan-sim-cases
 
@@ -17,9 +19,9 @@ scan-check:
 # then the placed design against its chain file with two flops swapped
 scan-check-cases:
 	mkdir -p $(SCAN_WORK)
-	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ROOT)/tests/cases/scan_good.def SCAN_CHAINS=$(ROOT)/tests/cases/scan_good_chains.txt \
+	LEF_FILES="$(SCAN_CASE_LEFS)" DEF_FILE=$(ROOT)/tests/cases/scan_good.def SCAN_CHAINS=$(ROOT)/tests/cases/scan_good_chains.txt \
 		SCAN_FANOUT=8 $(OPENROAD_RUN) $(ROOT)/scripts/check_scan.tcl
-	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(ROOT)/tests/cases/scan_bad.def SCAN_CHAINS=$(ROOT)/tests/cases/scan_bad_chains.txt \
+	LEF_FILES="$(SCAN_CASE_LEFS)" DEF_FILE=$(ROOT)/tests/cases/scan_bad.def SCAN_CHAINS=$(ROOT)/tests/cases/scan_bad_chains.txt \
 		SCAN_FANOUT=8 $(OPENROAD_RUN) $(ROOT)/scripts/check_scan.tcl > $(SCAN_WORK)/check_bad.log 2>&1; \
 		status=$$?; cat $(SCAN_WORK)/check_bad.log; test $$status -eq 1
 	while read -r message; do \
