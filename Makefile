@@ -18,7 +18,6 @@ include $(ROOT)/tools/tools.mk
 # Each lane is an instance of the block's cell, whose RTL the top's synthesis leaves out
 LANE_VIEWS ?= $(BUILD)/tess_lane/views
 export LANE_VIEWS
-LANE_LEF := $(LANE_VIEWS)/tess_lane.lef
 LANE_GDS := $(LANE_VIEWS)/tess_lane.gds
 LANE_CHAINS := $(LANE_VIEWS)/scan_chains.txt
 lane_lib = $(LANE_VIEWS)/tess_lane_$(1)_$(2).lib
@@ -28,6 +27,13 @@ SYNTH_BLOCK_SOURCES ?= $(LANE_SOURCES)
 
 $(LANE_VIEWS)/%:
 	@echo "the lane's view $@ is missing: build the lane level, or set LANE_VIEWS to a folder that holds its views"; exit 1
+
+# the lane's abstract as the top reads it, with the metal of the lane's GDS in the strips along its pin edges in place
+# of the abstract's own obstructions there
+LANE_LEF := $(BUILD)/tess_lane/top/tess_lane.lef
+$(LANE_LEF): $(LANE_VIEWS)/tess_lane.lef $(LANE_GDS) $(ROOT)/flow/lane_abstract.py
+	mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) $(ROOT)/flow/lane_abstract.py $(LANE_VIEWS)/tess_lane.lef $(LANE_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt $@
 
 # the first pass's copies of the lane's views, linked where the lane's build would write them
 LANE_DROP ?= /var/cache/lane-drop
@@ -68,14 +74,15 @@ synth-lanes: cells
 # what each stage reads, by content: a stage starts only from a database that the present inputs built
 STAGE_READS_synth = $(ROOT)/rtl $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(CELLS_DIR)/dont_use.txt $(SYNTH_BLOCK_LIBS)
 STAGE_READS_floorplan = $(SYNTH_DIR)/tess.v $(CELLS_DIR)/dont_use.txt $(ROOT)/constraints $(ROOT)/tools/tools.mk $(LAYOUT_EXE) \
-	$(LANE_LEF) $(foreach mode,func shift,$(foreach corner,SS FF,$(call lane_lib,$(mode),$(corner)))) \
+	$(LANE_LEF) $(LANE_VIEWS)/tess_lane.lef $(LANE_GDS) $(ROOT)/flow/lane_abstract.py \
+	$(foreach mode,func shift,$(foreach corner,SS FF,$(call lane_lib,$(mode),$(corner)))) \
 	$(addprefix $(ROOT)/flow/,config.mk plan.tcl outline.tcl footprint.tcl scan_swap.tcl pdn.tcl)
 STAGE_READS_place = $(STAGE_READS_floorplan) $(LANE_CHAINS) $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair.tcl placed_def.tcl)
 STAGE_READS_cts = $(STAGE_READS_place) $(addprefix $(ROOT)/flow/,clock_pre.tcl clock_post.tcl)
 STAGE_READS_grt = $(STAGE_READS_cts)
 STAGE_READS_route = $(STAGE_READS_grt)
 STAGE_READS_eco = $(STAGE_READS_route) $(ROOT)/tools/eco.tcl $(ROOT)/flow/flavour_recovery.tcl
-STAGE_READS_finish = $(STAGE_READS_eco) $(LANE_GDS) $(ROOT)/flow/final_pre.tcl
+STAGE_READS_finish = $(STAGE_READS_eco) $(ROOT)/flow/final_pre.tcl
 empty :=
 space := $(empty) $(empty)
 SYNTH_PARAMETERS ?=
@@ -154,7 +161,7 @@ eco: cells
 	cp $(RESULTS)/5_5_recovery.odb $(RESULTS)/5_route.odb
 	$(call stage_inputs,write,$(RESULTS)/inputs_eco.txt,eco)
 
-finish: cells $(LANE_GDS)
+finish: cells
 	$(call stage_inputs,check,$(RESULTS)/inputs_eco.txt,eco)
 	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_* $(RESULTS)/inputs_finish.txt
 	$(LAYOUT_RUN) do-finish do-gds

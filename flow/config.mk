@@ -15,9 +15,9 @@ export NUM_CORES = 8
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-# the lane block's abstract, models of mode func and layout, from LANE_VIEWS
+# the lane block's abstract as the top reads it, its models of mode func and its layout, from LANE_VIEWS
 LANE_VIEWS ?= $(TESS_BUILD)/tess_lane/views
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LANE_VIEWS)/tess_lane.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TESS_BUILD)/tess_lane/top/tess_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/tess_lane_func_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/tess_lane_func_FF.lib
