@@ -135,19 +135,32 @@ proc clock_remove {inst} {
     }
 }
 
-# repeaters on a row's feed, one a span of 60 um up to three, the first beside the root buffer so that the
+# repeaters on a row's feed, one a span of 60 um up to six, the first beside the root buffer so that the
 # feed's wire leaves the root's net and the others sharing the way to the row buffer. Each repeater costs a
 # buffer's delay, so the count that leaves the row's latest pin furthest ahead by the estimate is kept. An
 # unrepeated feed's delay grows with the square of its length and depends most on the wire model: on a 278 um
 # feed the clock check's estimate put the row 12 ps later than the router's estimate that this plan steers
 # by, so a feed over 150 um always keeps one repeater at least
-proc clock_feed {row count trunk from to} {
-    lassign $from from_x from_y
-    lassign $to to_x to_y
+proc clock_feed {row count trunk path} {
+    set lengths {}
+    set total 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set span [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend lengths $span
+        set total [expr {$total + $span}]
+    }
     set input $trunk
     set repeaters {}
     for {set step 0} {$step < $count} {incr step} {
-        set share [expr {double($step) / $count}]
+        set along [expr {$total * $step / $count}]
+        set leg 0
+        while {$leg < [llength $lengths] - 1 && $along > [lindex $lengths $leg]} {
+            set along [expr {$along - [lindex $lengths $leg]}]
+            incr leg
+        }
+        lassign [lindex $path $leg] from_x from_y
+        lassign [lindex $path [expr {$leg + 1}]] to_x to_y
+        set share [expr {[lindex $lengths $leg] > 0 ? $along / [lindex $lengths $leg] : 0.0}]
         set x [expr {$from_x + $share * ($to_x - $from_x)}]
         set y [expr {$from_y + $share * ($to_y - $from_y)}]
         set repeater [clock_buffer $::env(TESS_ROW_CLOCK_BUFFER) clkbuf_regfile_${row}_feed$step $x $y $input]
@@ -157,17 +170,55 @@ proc clock_feed {row count trunk from to} {
     return [list $repeaters $input]
 }
 
+# the way from the root buffer to a row (dbu): straight on one side of the lane blocks, which take every layer the
+# tree uses, and otherwise along the channel, north or south, that is the shorter way
+set ::regions [plan_read_regions [file join $::env(RESULTS_DIR) regions.txt]]
+proc clock_feed_path {from to} {
+    lassign [dict get $::regions north] lane_x north_low - north_high
+    lassign [dict get $::regions south] - south_low lane_east south_high
+    set west [plan_dbu [expr {$lane_x - 2 * $::plan_halo}]]
+    set east [plan_dbu [expr {$lane_east + 2 * $::plan_halo}]]
+    set sides {}
+    set edges {}
+    foreach point [list $from $to] {
+        set x [lindex $point 0]
+        lappend sides [expr {$x < $west ? "west" : ($x > $east ? "east" : "over")}]
+        lappend edges [expr {$x < $west ? $west : ($x > $east ? $east : $x)}]
+    }
+    if {[lindex $sides 0] eq [lindex $sides 1] && [lindex $sides 0] ne "over"} {
+        return [list $from $to]
+    }
+    set best ""
+    foreach low [list $north_low $south_low] high [list $north_high $south_high] {
+        set y [plan_dbu [expr {($low + $high) / 2.0}]]
+        set length [expr {abs([lindex $from 1] - $y) + abs([lindex $to 1] - $y)}]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $y]
+        }
+    }
+    set y [lindex $best 1]
+    return [list $from [list [lindex $edges 0] $y] [list [lindex $edges 1] $y] $to]
+}
+
+proc clock_path_length {path} {
+    set total 0.0
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        set total [expr {$total + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return [plan_um $total]
+}
+
 set feed_span 60.0
-set feed_most 3
+set feed_most 6
 set feed_bare 150.0
 dict for {row iterms} $row_pins {
     set head [dict get $row_heads $row]
-    set place [dict get $row_places $row]
-    set length [plan_um [expr {abs([lindex $place 0] - $root_x) + abs([lindex $place 1] - $root_y)}]]
+    set path [clock_feed_path [list $root_x $root_y] [dict get $row_places $row]]
+    set length [clock_path_length $path]
     set best ""
     set kept 0
     for {set count [expr {$length > $feed_bare ? 1 : 0}]} {$count <= min($feed_most, int(ceil($length / $feed_span)))} {incr count} {
-        lassign [clock_feed $row $count $trunk [list $root_x $root_y] $place] repeaters input
+        lassign [clock_feed $row $count $trunk $path] repeaters input
         clock_rewire $head $input
         estimate_parasitics -placement
         set ahead [clock_row_advance $iterms [clock_register_mean]]
@@ -181,7 +232,7 @@ dict for {row iterms} $row_pins {
             set kept $count
         }
     }
-    clock_rewire $head [lindex [clock_feed $row $kept $trunk [list $root_x $root_y] $place] 1]
+    clock_rewire $head [lindex [clock_feed $row $kept $trunk $path] 1]
     dict set row_feeds $row $kept
 }
 global_connect
@@ -250,6 +301,55 @@ dict for {row iterms} $row_pins {
     puts [format "clock plan: row %s, %d register file clock pins, %.1f to %.1f ps ahead of the register mean at the fast corner, %d feed repeaters, %d delay buffers%s" \
         $row [llength $iterms] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict get $row_feeds $row] [dict get $row_delays $row] \
         [expr {[tcl::mathfunc::min {*}$times] < $advance ? ", short of the aim" : ""}]]
+}
+
+# the insertion delay of a block's clock pin in its model (ps), the middle of its earliest and latest clock tree
+# paths at the given slew, from the rising tables
+proc clock_model_insertion {path pin slew} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "clock plan: no pin $pin in $path"
+    }
+    set delays {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"} $kind]
+        if {![regexp -start $start $pattern $text -> template values]} {
+            error "clock plan: no $kind of $pin in $path"
+        }
+        set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"} $template]
+        if {![regexp $pattern $text -> index]} {
+            error "clock plan: no template $template in $path"
+        }
+        set index [split $index ,]
+        set values [split $values ,]
+        set last [expr {[llength $index] - 1}]
+        set at 0
+        while {$at < $last - 1 && $slew > [lindex $index [expr {$at + 1}]]} {
+            incr at
+        }
+        lassign [lrange $index $at [expr {$at + 1}]] low high
+        lassign [lrange $values $at [expr {$at + 1}]] low_value high_value
+        set share [expr {min(1.0, max(0.0, ($slew - $low) / ($high - $low)))}]
+        lappend delays [expr {$low_value + $share * ($high_value - $low_value)}]
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# lane blocks: the tree builder took each clock pin early by the block's insertion delay, so that the block's
+# registers are clocked about at the register mean
+set lane_model [lsearch -inline -glob $::env(FAST_LIB_FILES) */tess_lane_func_FF.lib]
+if {$lane_model eq ""} {
+    error "clock plan: no fast model of the lane block"
+}
+foreach lane [plan_lanes] {
+    set pin [get_pins [$lane getName]/clk]
+    set arrival [get_property $pin arrival_min_rise]
+    set insertion [clock_model_insertion $lane_model clk [get_property $pin slew_min_rise]]
+    puts [format "clock plan: %s clock pin at %.1f ps, insertion %.1f ps by its model, its registers %.1f ps from the register mean at the fast corner" \
+        [$lane getName] $arrival $insertion [expr {$arrival + $insertion - $mean}]]
 }
 
 # timing repair at both corners against the built tree
