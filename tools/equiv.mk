@@ -11,7 +11,7 @@ NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_place.v)
 
 EQUIV_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*.lib*))) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SYNTH_BLOCK_LIBS)
 EQUIV_SOURCES := $(ROOT)/rtl/tess_pkg.sv $(filter-out %/tess_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 equiv_comma := ,
 equiv_space := $(subst x, ,x)
@@ -45,7 +45,7 @@ equiv-stages: $(CELLS_DIR)/dont_use.txt
 	test -f $(SYNTH_DIR)/tess.v
 	mkdir -p $(EQUIV_DIR)/out
 	rm -rf $(EQUIV_DIR)/in/stages $(EQUIV_DIR)/synth
-	$(EQUIV_SYNTH) $(ROOT)/tools/equiv_stages.tcl $(EQUIV_DIR)/synth $(CELLS_DIR) $(EQUIV_DIR)/in/stages $(EQUIV_THREADS) \
+	$(SYNTH_ENV) $(EQUIV_SYNTH) $(ROOT)/tools/equiv_stages.tcl $(EQUIV_DIR)/synth $(CELLS_DIR) $(EQUIV_DIR)/in/stages $(EQUIV_THREADS) \
 		> $(EQUIV_DIR)/out/stages.log 2>&1 || { tail -20 $(EQUIV_DIR)/out/stages.log; exit 1; }
 	cmp $(EQUIV_DIR)/synth/tess.v $(SYNTH_DIR)/tess.v || { echo "equiv-stages: the rerun gave another netlist than $(SYNTH_DIR)/tess.v"; exit 1; }
 

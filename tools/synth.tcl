@@ -63,7 +63,12 @@ read_sdc -read_dir /opt/signoff $root/constraints/$top.sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_cells -hierarchical *u_bypass]
 
-synthesize
+# SYNTH_EFFORT, where set, is the effort of the mapping (low, medium, high or max)
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    synthesize -effort $::env(SYNTH_EFFORT)
+} else {
+    synthesize
+}
 
 file mkdir $out
 write_netlist -flat -paths $out/$top.v

@@ -1,7 +1,8 @@
 # synthesis
 SYNTHESIS = gatesyn
-SYNTH_RUN = SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS)" \
-	SYNTH_BLOCK_SOURCES="$(SYNTH_BLOCK_SOURCES)" $(SYNTHESIS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)
+SYNTH_ENV = SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS)" \
+	SYNTH_BLOCK_SOURCES="$(SYNTH_BLOCK_SOURCES)" SYNTH_EFFORT="$(SYNTH_EFFORT)"
+SYNTH_RUN = $(SYNTH_ENV) $(SYNTHESIS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)
 # the thread count that the synthesis script sets, which make ci counts for the synthesis job
 SYNTH_THREADS := $(shell sed -n 's/^set_thread_count \([0-9]*\)$$/\1/p' $(ROOT)/tools/synth.tcl)
 
