@@ -12,8 +12,6 @@ MACROS := fakeregfile_128x64 tess_lane
 # the open items: the locked list of the testbench, which sign-off reads as the only one
 PENDING := $(ROOT)/tb/pending
 
-include $(ROOT)/tools/tools.mk
-
 # the lane block's views: the lane level's own build unless LANE_VIEWS names another folder that holds them.
 # Each lane is an instance of the block's cell, whose RTL the top's synthesis leaves out
 LANE_VIEWS ?= $(BUILD)/tess_lane/views
@@ -24,9 +22,13 @@ lane_lib = $(LANE_VIEWS)/tess_lane_$(1)_$(2).lib
 LANE_SOURCES := $(ROOT)/rtl/tess_lane.sv $(ROOT)/rtl/tess_lane_divider_stage.sv
 SYNTH_BLOCK_LIBS ?= $(call lane_lib,func,SS)
 SYNTH_BLOCK_SOURCES ?= $(LANE_SOURCES)
+# the top's mapping at high effort, which estimated the clock missed by 43 ps where the default left 257 ps
+SYNTH_EFFORT ?= high
 
 $(LANE_VIEWS)/%:
 	@echo "the lane's view $@ is missing: build the lane level, or set LANE_VIEWS to a folder that holds its views"; exit 1
+
+include $(ROOT)/tools/tools.mk
 
 # the lane's abstract as the top reads it, with the metal of the lane's GDS in the strips along its pin edges in place
 # of the abstract's own obstructions there
@@ -86,7 +88,7 @@ STAGE_READS_finish = $(STAGE_READS_eco) $(ROOT)/flow/final_pre.tcl
 empty :=
 space := $(empty) $(empty)
 SYNTH_PARAMETERS ?=
-STAGE_VALUES_synth = parameters=$(subst $(space),_,$(strip $(SYNTH_PARAMETERS)))
+STAGE_VALUES_synth = parameters=$(subst $(space),_,$(strip $(SYNTH_PARAMETERS))) effort=$(SYNTH_EFFORT)
 STAGE_VALUES_floorplan = threads=$(LAYOUT_THREADS) die=$(subst $(space),x,$(strip $(TESS_DIE_SIZE))) back=$(TESS_BACK) \
 	stack=$(TESS_LANE_STACK)
 STAGE_VALUES_place = $(STAGE_VALUES_floorplan)

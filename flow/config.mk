@@ -66,5 +66,10 @@ export TESS_MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
 export TESS_ROW_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TESS_ROW_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
 
+# global routing without the repair behind it, which on the three lane blocks buffered 6,268 nets into or over
+# blocks and left the global routes 5,249 tracks over capacity (run top-plan-2); the ECO stage repairs setup and
+# hold on the routed design instead
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # final report and GDS
 export PRE_FINAL_REPORT_TCL = $(FLOW_CONFIG_DIR)/final_pre.tcl
