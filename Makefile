@@ -56,13 +56,17 @@ cells: $(CELLS_DIR)/dont_use.txt
 $(CELLS_DIR)/dont_use.txt: $(ROOT)/scripts/approved_cells.tcl
 	tclsh $< $(PLATFORM_DIR) $(CELLS_DIR)
 
-# synthesis
+# synthesis. The SLVT limit of 28% holds for the final netlist (gds-cells-check), after the flavour recovery; before
+# it the synthesized and placed netlists are held to a looser bound, since the top's mapping at high effort takes
+# 31.5% SLVT and the recovery took the routed share from 32.3% to 20.6% in run top-plan-3
+SLVT_BEFORE_RECOVERY_MAX ?= 35
 synth: cells $(SYNTH_BLOCK_LIBS)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_DIR)/inputs.txt
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(call stage_inputs,write,$(SYNTH_DIR)/inputs.txt,synth)
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) --units $(SYNTH_DIR)/units.rpt $(SYNTH_DIR)/tess.v
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) --max-slvt $(SLVT_BEFORE_RECOVERY_MAX) \
+		--units $(SYNTH_DIR)/units.rpt $(SYNTH_DIR)/tess.v
 	cat $(SYNTH_DIR)/units.rpt
 
 # trial synthesis at other lane counts, each in a folder of its own, for the sizing rule
@@ -223,8 +227,10 @@ times:
 
 # checks
 cells-check: cells
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(SYNTH_DIR)/tess.v
-	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(RESULTS)/3_place.v
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) --max-slvt $(SLVT_BEFORE_RECOVERY_MAX) \
+		$(SYNTH_DIR)/tess.v
+	$(PYTHON) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) --max-slvt $(SLVT_BEFORE_RECOVERY_MAX) \
+		$(RESULTS)/3_place.v
 
 # hand-written cases: one that passes, and two that must fail (exit 1, where 2 means the check could not run)
 cells-check-cases: cells
