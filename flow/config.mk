@@ -26,9 +26,11 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan. The die (width and height in um) is set by the stack of three lane blocks with the channels north and
 # south of it, 2:1; left empty, the floorplan derives it from the netlist's area. TESS_BACK sets what stands along
-# the east edge: the drain, or the vertex buffer rows. TESS_LANE_STACK sets where the stack of lane blocks stands
+# the east edge: the vertex buffer rows, with the drain and the vout_* pins in the strips under them, or the drain.
+# The rows at the edge leave the strip west of the lanes 5.8 um wider, and the drain's column left the global
+# routes there over capacity (top-plan-4). TESS_LANE_STACK sets where the stack of lane blocks stands
 export TESS_DIE_SIZE ?= 343.44 171.72
-export TESS_BACK ?= drain
+export TESS_BACK ?= buffers
 export TESS_LANE_STACK ?= high
 export PRE_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_CONFIG_DIR)/footprint.tcl
