@@ -38,7 +38,7 @@ CLOCK_MACRO_ADVANCE_OPEN := $(if $(shell grep -s '^clock_register_file_advance '
 
 clock_tree = LEF_FILES="$(LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB_FILES="$(4)" CORNER=$(1) \
 	SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
-	INSERTION_MAX=$(CLOCK_INSERTION_MAX) SKEW_MAX=$(CLOCK_SKEW_MAX) PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) $(5) \
+	INSERTION_MAX=$(CLOCK_INSERTION_MAX) SKEW_MAX=$(CLOCK_SKEW_MAX) PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) BLOCK_MASTERS=tess_lane $(5) \
 	$(OPENROAD_RUN) $(ROOT)/scripts/clock_tree.tcl
 
 # both corners run, and the worse exit status stands

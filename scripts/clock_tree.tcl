@@ -100,12 +100,22 @@ if {$spef ne ""} {
 puts "design: $::env(DEF_FILE)"
 puts "corner $::env(CORNER), parasitics $parasitics, clocks propagated, no derates"
 
-# macros and the kind of each master
+# macros and the kind of each master. Hardened blocks (BLOCK_MASTERS) have trees of their own, so their clock pins
+# are reported apart from the register files
+set block_masters {}
+if {[info exists ::env(BLOCK_MASTERS)]} {
+    set block_masters $::env(BLOCK_MASTERS)
+}
 set macros {}
+set blocks {}
 set macro_masters {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        lappend macros [$inst getName]
+        if {[[$inst getMaster] getName] in $block_masters} {
+            lappend blocks [$inst getName]
+        } else {
+            lappend macros [$inst getName]
+        }
         dict set macro_masters [[$inst getMaster] getName] 1
     }
 }
@@ -275,17 +285,22 @@ foreach clock [get_clocks *] {
             dict set ports [get_full_name $pin] $time
         }
     }
-    set macro_pins {}
-    foreach instance $macros {
-        foreach pin [get_pins -quiet -of_objects [sta::find_instance $instance]] {
-            if {[get_property $pin direction] eq "input" && [sta::is_clock $pin] && $name in [lmap item [get_property $pin clocks] {get_name $item}]} {
-                set time [arrival $pin]
-                if {$time ne ""} {
-                    dict set macro_pins [get_full_name $pin] $time
+    proc clock_input_pins {instances name} {
+        set found {}
+        foreach instance $instances {
+            foreach pin [get_pins -quiet -of_objects [sta::find_instance $instance]] {
+                if {[get_property $pin direction] eq "input" && [sta::is_clock $pin] && $name in [lmap item [get_property $pin clocks] {get_name $item}]} {
+                    set time [arrival $pin]
+                    if {$time ne ""} {
+                        dict set found [get_full_name $pin] $time
+                    }
                 }
             }
         }
+        return $found
     }
+    set macro_pins [clock_input_pins $macros $name]
+    set block_pins [clock_input_pins $blocks $name]
     if {![dict size $registers]} {
         if {$unreached} {
             fail "$name reaches none of its $unreached registers"
@@ -316,6 +331,9 @@ foreach clock [get_clocks *] {
         puts [format "  %-22s %6d %9.1f %9.1f %9.1f %9.1f" "register-file pins" $macro_count $macro_low $macro_mean $macro_high $macro_skew]
         puts [format "  register-file advance on the register mean: %.1f to %.1f ps, mean %.1f ps" \
             [expr {$mean - $macro_high}] [expr {$mean - $macro_low}] [expr {$mean - $macro_mean}]]
+    }
+    dict for {pin time} $block_pins {
+        puts [format "  block clock pin %s at %.1f ps, %.1f ps ahead of the register mean" $pin $time [expr {$mean - $time}]]
     }
 
     if {!$limited} {
