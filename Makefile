@@ -404,10 +404,11 @@ readme-picture:
 	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(ROOT)/doc/images/tess_placed.png IMAGE_WIDTH=$(README_WIDTH) \
 		$(OPENROAD_PICTURE) $(ROOT)/flow/picture.tcl
 
-# the routed layout for the README
+# the routed layout at three lanes; release 2.0's picture, which the README shows, is doc/images/tess_routed.png
+ROUTED_IMAGE ?= $(ROOT)/doc/images/tess3_routed.png
 routed-picture:
 	mkdir -p $(ROOT)/doc/images
-	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(ROOT)/doc/images/tess_routed.png IMAGE_WIDTH=$(README_WIDTH) \
+	LEF_FILES="$(LEF_FILES)" DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(ROUTED_IMAGE) IMAGE_WIDTH=$(README_WIDTH) \
 		$(OPENROAD_PICTURE) $(ROOT)/flow/picture.tcl
 
 # negative setup slack after placement fails unless tb/pending lists it
