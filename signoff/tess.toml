@@ -20,6 +20,14 @@ vars = { SIGNOFF_MODE = "shift" }
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# the hardened lane: its abstract as the top's layout reads it (make builds it from the lane's LEF and GDS), and the
+# lane level's GDS and models of mode func, which make lane-drop-views links until the lane's own build writes them
+[[macro]]
+name = "tess_lane"
+lef = "build/tess_lane/top/tess_lane.lef"
+gds = "build/tess_lane/views/tess_lane.gds"
+lib = { slow = "build/tess_lane/views/tess_lane_func_SS.lib", fast = "build/tess_lane/views/tess_lane_func_FF.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
