@@ -208,22 +208,33 @@ proc clock_path_length {path} {
     return [plan_um $total]
 }
 
+# rows beyond the lane blocks are fed from a buffer of their own on the clock port's net beside the root buffer,
+# which drives the whole tree: behind it the farthest row came out 31 ps ahead at best by the estimate (top-plan-6)
+set far ""
+dict for {row place} $row_places {
+    if {$far eq "" && [llength [clock_feed_path [list $root_x $root_y] $place]] > 2} {
+        set far [[[clock_buffer $::env(TESS_ROW_CLOCK_BUFFER) clkbuf_regfile_far $root_x $root_y $port_net] findITerm Y] getNet]
+    }
+}
+
 set feed_span 60.0
 set feed_most 6
 set feed_bare 150.0
 dict for {row iterms} $row_pins {
     set head [dict get $row_heads $row]
     set path [clock_feed_path [list $root_x $root_y] [dict get $row_places $row]]
+    set source [expr {[llength $path] > 2 ? $far : $trunk}]
+    clock_rewire $head $source
     set length [clock_path_length $path]
     set best ""
     set kept 0
     for {set count [expr {$length > $feed_bare ? 1 : 0}]} {$count <= min($feed_most, int(ceil($length / $feed_span)))} {incr count} {
-        lassign [clock_feed $row $count $trunk $path] repeaters input
+        lassign [clock_feed $row $count $source $path] repeaters input
         clock_rewire $head $input
         estimate_parasitics -placement
         set ahead [clock_row_advance $iterms [clock_register_mean]]
         puts [format "clock plan: row %s, feed %.0f um, %.1f ps ahead with %d repeaters" $row $length $ahead $count]
-        clock_rewire $head $trunk
+        clock_rewire $head $source
         foreach repeater [lreverse $repeaters] {
             clock_remove $repeater
         }
@@ -232,7 +243,7 @@ dict for {row iterms} $row_pins {
             set kept $count
         }
     }
-    clock_rewire $head [lindex [clock_feed $row $kept $trunk $path] 1]
+    clock_rewire $head [lindex [clock_feed $row $kept $source $path] 1]
     dict set row_feeds $row $kept
 }
 global_connect
