@@ -116,6 +116,19 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``signoff-15``      89667ed 2      make release     +15.4      0        +8.6  0        0   release 2.0: SIGNOFF PASS with --release, 23.8 minutes               Sign-off runs
 ``ci-7``            a9fc049 2      make ci, to GDS  +10.6      0        +8.7  0        0   .ci/run on a clean clone, machine otherwise idle, 8.5 minutes        Sign-off runs
 ``sim-tb-1``        0a92be5 2      RTL testbench    n/a        n/a      n/a   n/a      n/a the simulator stops at time 0 on the testbench; Verilator stands in  Tools (Steps)
+``top-plan-1``      e102020 3      global route     -11.4 (pl) -40.6    n/a   34,509   n/a lanes as blocks, drain column; failed on overflow                    Top level at three lanes
+``top-plan-2``      e102020 3      routed report    -26.38     -1,325   +5.15 389      0   vertex-buffer rows at the east edge, medium mapping                  Top level at three lanes
+``top-plan-3``      1123fda 3      routed report    +6.30      0        +10.4 265      0   rows at the east edge, high mapping, 48,710 cells                    Top level at three lanes
+``top-plan-4``      ebd1d10 3      global route     +16.1 (pl) 0        n/a   5,598    n/a as top-plan-3 with the drain column; failed on overflow              Top level at three lanes
+``top-plan-5``      f3f1d31 3      GDS              +6.30      0        +10.4 265      0   first lane abstract; sign-off refused 5,409 end-of-line faults       Top level at three lanes
+``top-partial-1``   29ce9b3 3      sign-off, some   n/a        n/a      n/a   n/a      n/a placement, grid, macros pass; timing needs a typical lane model      Top level at three lanes
+``top-plan-6``      29ce9b3 3      GDS              +0.96      0        +10.2 174      0   pins joined in the lane abstract, 1 nm short on the east edge        Top level at three lanes
+``top-partial-2``   29ce9b3 3      sign-off, some   n/a        n/a      n/a   n/a      n/a routing: 390 end-of-line faults left on M6 at the east pins          Top level at three lanes
+``top-plan-7``      83e4345 3      GDS              +8.90      0        +10.1 292      0   joined pins to the nanometre, own feed for the far rows              Top level at three lanes
+``top-plan-8``      83e4345 3      GDS              +8.90      0        +10.1 292      0   trial: far rows branch off earlier feeds; not chosen                 Top level at three lanes
+``top-plan-9``      83e4345 3      GDS              +9.32      0        +10.2 n/a      0   trial: BUFx24 far feeds, tree skew bound 15 ps; not kept             Top level at three lanes
+``top-plan-10``     caa440f 3      GDS              +8.90      0        +10.1 292      0   343.44 x 171.72 um, 73.26%, layout of record at three lanes          Top level at three lanes
+``top-partial-4``   caa440f 3      sign-off, some   n/a        n/a      n/a   n/a      0   placement, grid, macros, routing pass; levels fails (no lane run)    Top level at three lanes
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
-``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size).
+``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

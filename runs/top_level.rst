@@ -1,0 +1,212 @@
+Top level at three lanes
+========================
+
+The runs below take the top level through layout with the three lanes as hardened blocks. Each uses the lane's routed views of run ``lane-gds-1`` (GDS, LEF, models of ``func`` and ``shift`` at SS and FF, chain file), copied from the lane level's hand-off into ``/var/cache/wt-top-build/lane-views/lane-gds-1`` and given as ``LANE_VIEWS``, so that a later hand-off does not change a run under way. Every stage ran at 8 threads, one layout at a time, in a build folder of its own under ``/var/cache/wt-top-build``.
+
+================ ======= ========= ============================== ===================== ==========================
+run              commit  mapping   east edge                      stage reached         build folder
+================ ======= ========= ============================== ===================== ==========================
+``top-plan-1``   e102020 medium    drain's column                 global route (failed) ``build`` (then reused)
+``top-plan-2``   e102020 medium    vertex-buffer rows, drain      routed report         ``plan2``
+                                   under them
+``top-plan-3``   1123fda high      vertex-buffer rows             routed report         ``plan3``
+``top-plan-4``   ebd1d10 high      drain's column                 global route (failed) ``plan4``
+``top-plan-5``   f3f1d31 high      vertex-buffer rows             GDS, project checks   ``build``
+``top-plan-6``   29ce9b3 high      vertex-buffer rows             GDS, project checks   ``build``
+``top-plan-7``   83e4345 high      vertex-buffer rows             GDS                   ``build``
+``top-plan-8``   83e4345 high      vertex-buffer rows             GDS, clock check      ``build``
+``top-plan-9``   83e4345 high      vertex-buffer rows             GDS, clock check      ``build``
+``top-plan-10``  caa440f high      vertex-buffer rows             GDS, project checks   ``build``
+================ ======= ========= ============================== ===================== ==========================
+
+Runs 6 to 9 ran on the working tree of the commit named, with the change that the next commit holds: ``top-plan-6`` the first joined pins of the lane abstract, ``top-plan-7`` the abstract and the clock feed of caa440f, ``top-plan-8`` and ``top-plan-9`` two trials on the clock that were not kept (below). ``top-plan-10`` is the layout of record, built from caa440f with the committed settings, and gave ``top-plan-7``'s figures to the last digit.
+
+``top-plan-3`` ran before the SLVT bound for the stages ahead of the recovery was committed (ebd1d10): its synthesis stopped on the cell check's 28% at 31.49%, and its input record was written by hand from the same command the synthesis step runs. ``top-plan-5`` is that layout from the committed scripts and settings, and gave the same netlist and the same figures to the last digit at every stage.
+
+Synthesis
+---------
+
+The lane's slow model of mode ``func`` is read as a macro cell and ``rtl/tess_lane.sv`` and ``rtl/tess_lane_divider_stage.sv`` are left out, so that each lane is one instance ``g_lane[l].g_default.u_lane`` of the cell ``tess_lane``.
+
+=============================================== ============== ==============
+figure                                          medium effort  high effort
+=============================================== ============== ==============
+standard cells of the top                       48,786         48,710
+registers                                       9,938          9,938
+clock miss estimated by synthesis (ps)          257            43
+SLVT share                                      10.28%         31.49%
+standard-cell area (um2)                        n/a            7,292.0
+=============================================== ============== ==============
+
+The high-effort netlist holds 48,710 standard cells, the 32 register files and the three lanes. With the lane's own synthesized count, 29,137 cells (the lane level's synthesis log, read in its build folder), all levels come to 48,710 + 3 x 29,137 = 136,121 cells, against the goal of 164,000 and the top's own limit of 53,000. The coefficient unit grew from 9,541 to 10,221 cells at high effort and the segment counter shrank from 20,668 to 20,030.
+
+Floorplan
+---------
+
+The lane block is 146.88 x 51.84 um and must stand with its origin on a multiple of 8.64 um in y. Three blocks take 155.52 um of the height. The lowest block cannot stand below 8.64 um, so the core needs 164.16 um plus the north channel, and the die is 343.44 x 171.72 um (2:1), with the lanes at y = 112.32, 60.48 and 8.64 um. The channel heights, the placement of the lanes and the alternatives are in the Plan (Floorplan at three lanes).
+
+A first placement on the lane's early views (run ``lane-abstract-1``) met timing at +4.4 ps. On the routed views, global routing first stopped because 401 of the lane's 727 pins had no access point (DRT-0073). The lane's abstract fills the strips along its west and east edges between the pins, and the spacing to those wide shapes leaves a wire no way in. The abstract that the top reads now carries the metal of the lane's GDS in those strips (``flow/lane_abstract.py``), which is 24 nm wide wire and pins on the tracks only. Global routing then ran, and overflowed at the south-west corner of the stack (133% of what detailed routing can fill at 134.5, 5.7 um). The strip between the front's rows and the lanes was 5 um wide, and every lane pin that faces a register-file row must turn there to M5 or M7.
+
+The alternative follows from that picture: the vertex-buffer rows at the east edge with the drain and the ``vout_*`` pins under them leaves the drain column's width to the strip west of the lanes (10.7 um). Both were run on both netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-plan-1``
+     - ``top-plan-2``
+     - ``top-plan-4``
+     - ``top-plan-3``
+   * - mapping, east edge
+     - medium, drain
+     - medium, rows
+     - high, drain
+     - high, rows
+   * - lanes from x (um)
+     - 135.36
+     - 141.12
+     - 135.36
+     - 141.12
+   * - setup WNS / TNS after placement (ps)
+     - -11.41 / -40.6
+     - -24.66 / -933.8
+     - +16.13 / 0
+     - +14.80 / 0
+   * - endpoints within 34.5 ps after placement
+     - 473
+     - 639
+     - 383
+     - 131
+   * - congestion estimate after placement (tracks over)
+     - 4,954
+     - 626
+     - 8,318
+     - 2,337
+   * - setup WNS / TNS after the tree's repairs (ps)
+     - -14.39 / -227.6
+     - -35.78 / -1,353.8
+     - +2.19 / 0
+     - +6.56 / 0
+   * - global route
+     - failed (GRT-0232)
+     - 389 tracks over
+     - failed (GRT-0116)
+     - 265 tracks over
+   * - wire at global routing (um)
+     - 776,419
+     - 748,157
+     - 833,235
+     - 754,278
+   * - setup WNS / TNS at global routing (ps)
+     - n/a
+     - -43.02 / -2,216.6
+     - n/a
+     - -23.96 / -63.6
+
+Slack is at the slow corner, after placement from ``make place-report``, at global routing from the flow's report with global-routing parasitics. Tracks over are the global router's count over the adjusted capacity; where it says so, every such edge still has free tracks. ``top-plan-1`` ran the flow's repair after global routing, which inserted 10,566 buffers and ended 34,509 tracks over; ``top-plan-2`` was routed again without that repair, and its figures are those. ``top-plan-4`` stopped with 5,598 tracks over on 3,264 edges, at the same corner (143% at 134.5, 5.7 um).
+
+The rows at the east edge are kept: with the same netlist they routed globally where the drain's column did not, with 9.5% less wire. The drain's column placed 1.3 ps better, but its congestion estimate after placement was already 8,318 tracks over against 2,337.
+
+Repair after global routing
+---------------------------
+
+On ``top-plan-2`` the flow's repair after global routing reported 4,834 nets "into or over blocks that need sharper edges" and 3,150 long wires, inserted 6,268 buffers in 5,108 nets and left the routes 5,249 tracks over the adjusted capacity, against 389 without it. The layout therefore skips that repair (``SKIP_INCREMENTAL_REPAIR``) and leaves setup and hold to the ECO stage on the routed design. The repair that follows the tree still runs, with its 10 ps aims.
+
+Mapping
+-------
+
+At medium effort the routed ``top-plan-2`` missed setup by 26.38 ps (TNS -1,325) in the coefficient unit, from ``operand_factor_complement`` to ``product_carried_y_complement``, a path of 651 ps of logic with about 12 ps lost to derates on the tree below the unit's clock gate. The ECO stopped there ("further steps gained less than they cost"), and a trial with area priced lower against period in the ECO moved it by 0.4 ps; the trial was not kept. At high effort the same path class left the placement at +14.8 ps, and the routed design meets setup. The high-effort netlist maps 31.49% SLVT, above the 28% limit; the flavour recovery took the routed share from 32.27% to 20.57% in ``top-plan-3``. The checks on the synthesized and placed netlists hold it to 35% since then, and the final netlist's to 28%.
+
+Lane abstract and the routing check
+-----------------------------------
+
+The sign-off's routing check on ``top-plan-5`` (run ``top-partial-1``) found 5,409 end-of-line keep-out faults between top nets and the lane blocks, 2,190 on M4 and 3,219 on M6, all at the blocks' pin edges, while the router reported none::
+
+    fail rules/Lef58EolKeepOut/M4: 2190 in .../top-partial-1/routing/violations.txt: _0468_ and inst:g_lane[2].g_default.u_lane at 141.204 46.080 um, ...
+    fail rules/Lef58EolKeepOut/M6: 3219 in .../top-partial-1/routing/violations.txt: _0507_ and inst:g_lane[1].g_default.u_lane at 141.189 106.048 um, ...
+
+The lane's pins are 84 nm long, and the wire that leaves each pin inward had become an obstruction of its own in the top's abstract, so the pin seemed to end where its wire goes on, with other shapes inside the end-of-line keep-out (48 nm on M4 and M6). The abstract now joins that wire to its pin. On ``top-plan-6`` the check (``top-partial-2``) found no fault on M4 and 390 on M6, all at the east pins, whose joined pieces stopped 1 nm short of the pin through rounding to 5 figures; rounded to the nanometre (``top-plan-10``, run ``top-partial-4``) the check passes::
+
+    PASS  placement    4 of 4 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 45 s
+    PASS  macros       11 of 11 items passed, 199 s
+    PASS  routing      6 of 6 items passed, 274 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tess_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+A run of the routing check on ``top-plan-7`` (``top-partial-3``) passed too, but the build folder was rebuilt by ``top-plan-8`` while it read it, so its result is not counted.
+
+Routed design
+-------------
+
+``top-plan-10``, ``make synth floorplan place cts grt route eco finish`` with ``LANE_VIEWS`` as above, then ``make route-report``:
+
+========== ======= ================= =============== ================ ===============
+mode       corner  setup WNS (ps)    setup TNS (ps)  hold WNS (ps)    hold TNS (ps)
+========== ======= ================= =============== ================ ===============
+``func``   SS      +8.90             0               +23.51           0
+``func``   FF      +140.55           0               +10.08           0
+``shift``  SS      +7,115.57         0               +23.51           0
+``shift``  FF      +7,538.26         0               +10.08           0
+========== ======= ================= =============== ================ ===============
+
+::
+
+    mode func, corner slow, extracted parasitics
+    worst slack max 8.90
+    worst slack min 23.51
+    tns max 0.00
+    unrouted nets 0
+    unconnected supply pins 0
+    router violations 0
+
+The placement met setup at +6.79 ps, the tree's repairs at +11.45 ps, and global routing read -53.49 ps (TNS -357.4) with 292 tracks over the adjusted capacity; the ECO on the routed design closed it. The router left no violation and no unrouted net, with 609,676 um of wire. The final design has 74,266 standard cells (tap and fill cells aside) at 17.80% SLVT, and 73.26% of the core is taken, lane blocks and register files included (``make utilization-check``). The GDS merges the lane's GDS (``6_1_merge.log`` reads ``tess_lane.gds``, and no cell is left without a layout but the register file, which ``GDS_ALLOW_EMPTY`` names).
+
+The project's checks on ``top-plan-10``:
+
+=========================== ====== =============================================================================
+check                       result note
+=========================== ====== =============================================================================
+``cells-check``             pass   synthesized and placed netlists within the approved list, SLVT 31.49% and
+                                   31.74% under 35%
+``gds-cells-check``         pass   final netlist and GDS, SLVT 17.80% under 28%
+``utilization-check``       pass   73.26%, limit 75%
+``route-check``             pass   every mode and corner
+``scan-check``              pass   chains 0 to 7 of 3,224 or 3,225 flops, 9,942 stitches
+``slack-check``             pass   placement
+``clock-check``             fail   insertion 326.3 ps at SS (limit 300), skew 35.8 ps at SS and 36.0 ps at FF
+                                   (limit 30)
+``floorplan-check``         fail   utilization 72.24% outside 60 to 70%; every other rule passes
+=========================== ====== =============================================================================
+
+The floorplan check's band of 60 to 70% was set for the flat block. The lane blocks count whole at the top, 22,842.8 um2 of the 57,867 um2 core, and the band was not changed here.
+
+Clock
+-----
+
+The tree builder takes each lane's clock pin early by the insertion delay in the lane's model, and the register files keep their own branches. On the routed design (``make clock-check``, no derates):
+
+===================================== ================= =================
+pins                                  slow (ps)         fast (ps)
+===================================== ================= =================
+register insertion                    290.5 to 326.3    187.3 to 223.3
+register skew                         35.8              36.0
+register-file advance on the mean     57.7 to 83.2      44.6 to 58.5
+lane clock pins ahead of the mean     161.0 to 161.7    109.8 to 111.0
+===================================== ================= =================
+
+The lane's model puts 100.6 to 101.9 ps between its clock pin and its registers at the fast corner and about 153 ps at the slow one, so the lane registers lie 8 to 9 ps ahead of the register mean by the routed check; the placement estimate after the tree put them -2.9 to +3.3 ps from it.
+
+The clock check fails on two counts. The latest registers are the scheduler's broadcast stage (``u_scheduler.stage_complement``), which stands in the strip west of the lanes, 15 to 20 ps behind the mean; the tree builder kept 36 ps of its 20 ps bound in reserve for routing and balanced the tree to 7.5 ps, which routing did not hold there. The insertion passes 300 ps because the register-file row of lane 2 came out short of the 35 ps aim by the estimate after legalization, so the registers' tree went behind one more buffer (9.9 ps at the fast corner). That row's feed runs 316 um from the root buffer round the stack, and it stood 39.0 ps ahead by the estimate and at least 44.6 ps after routing. ``top-plan-5``, with the pins of the first abstract, passed the clock check (insertion 287.6 ps, skew 29.5 ps at SS), and needed no such buffer.
+
+Three changes were tried on the clock. A buffer of its own for the rows beyond the lanes, on the clock port's net beside the root buffer, raised lane 2's row from 31.4 to 41.3 ps ahead by the estimate and is kept (``top-plan-7``). Branching lane 2's feed off the repeaters of lanes 0 and 1 gave 37.6 ps at best and was not chosen by the plan (``top-plan-8``). BUFx24 repeaters on those feeds with the tree's skew bound at 15 ps left lane 2's row at 31.2 ps, the skew at 35.0 ps and the insertion at 319.4 ps (``top-plan-9``); neither was kept.
+
+Not run or not checked
+----------------------
+
+- The sign-off's timing, size and power checks: they need a typical model of the lane, which the lane's hand-off does not hold (run ``top-partial-1`` stopped on "a macro's lib has no entry for TT"). The routed timing above is the project's own report, which times each lane by its model as given. The check ``levels`` fails until the lane level has a whole sign-off run of its own on the GDS used here.
+- The clock check's insertion and skew, above.
+- IR drop and power at three lanes, and the denser grid over the register-file rows that the Plan asks for.
+- The scan shift simulation: ``tests/scan/run_scan.py`` cannot read the chain file's block lines and stops as unable to run, and it has no model of the lane's chains.
+- Equivalence of the top's netlists with the lanes as boxes, the four-state simulation and the views of the top.
+- A second seed, and the lane stack placed ``middle`` (on this die it gives the same positions as ``high``).
