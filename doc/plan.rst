@@ -376,3 +376,107 @@ Scan
 
 Every flop but the two of the reset synchronizer is swapped for the kit's SDFH scan flop after the floorplan (18,902 in run ``route-12``). Its output is QN only, so the chains invert, and ``scan_out[i]`` gives the bit shifted in L cycles earlier, inverted where the chain's length L is odd. There are eight chains on ``core_clk`` of 2,329 or 2,330 flops and one on ``ring_clk`` of 264; each stays within one clock, found by tracing the clock nets from the ports, so no lockup latch is needed. The chains are stitched by location after the first global placement, which the stitching step runs itself since the flow skips it when the pins are placed already. No chain ends on a flop that takes data from the other clock: the ring chain's last flop is swapped with one that does not. Each run writes the chains' order and lengths to ``scan_chains.txt`` beside its results, which the scan check and the shift simulation read. ``scan_en`` gets a tree of buffers with at most 30 loads each, kept from later repair (22 BUFx10 under the port and 631 BUFx4 leaves in run ``route-12``).
 
+
+Three lanes in two levels
+-------------------------
+
+From release 3 the block has three lanes (``DEFAULT_LANES`` = 3) and two levels. The evaluation lane ``tess_lane`` is hardened as a block of its own and placed three times in the top, which holds everything else: the front, the 32 register files, the vertex buffers and the drain. The top's synthesis reads the lane's slow model of mode ``func`` as a macro cell and leaves the lane's RTL out, so that each lane is one instance ``g_lane[l].g_default.u_lane``, while ``design.json`` keeps every RTL file and the lane is simulated as RTL at the top. The top maps at high effort, which its synthesis estimated to miss the clock by 43 ps against 257 ps at the default.
+
+=============================== ================ =========================================
+figure                          value            run
+=============================== ================ =========================================
+top's standard cells            48,710           ``top-plan-10`` (limit 53,000)
+registers                       9,938            ``top-plan-10``
+standard-cell area              7,292.0 um2      ``top-plan-10``
+lane's synthesized cells        29,137           the lane level's synthesis
+all levels                      136,121          goal 164,000
+=============================== ================ =========================================
+
+Floorplan at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane block is 146.88 x 51.84 um with its input pins on the west edge (386 on M4, 274 on M6) and its outputs on the east edge, and it is placed in R0. Its origin must lie on the period that carries its tracks and rows over into the top's. That period is the least common multiple of the pitches that run across the axis, 8.64 um in y (the M2, M4, M6 and M8 pitches and the 0.27 um row) and 2.88 um in x. The floorplan derives both from the technology and finds the blocks and the register files by query.
+
+The three blocks stand one above the other, lane 0 north, with no channel between them, since a channel between two blocks would take a whole period of 8.64 um. The lowest block cannot stand below 8.64 um, because the core starts 1.08 um inside the die, so the stack runs from 8.64 to 164.16 um. East-west wires pass the stack in a channel along each edge:
+
+=============== ================== ========== ========== ==================================================================
+channel         y (um)             needed     placed     carries
+=============== ================== ========== ========== ==================================================================
+north           164.16 to 170.64   6.20 um    6.48 um    the 102 ring, clock and reset pins, the ring node and part of the
+                                                         configuration, half the 21 nets between front and back, the clock
+                                                         feed of lane 0's register files
+south           1.08 to 8.64       4.16 um    7.56 um    the scan pins, the other half of the nets between front and back,
+                                                         the clock feed of lane 2's register files
+=============== ================== ========== ========== ==================================================================
+
+A channel needs its nets on M4 and M6 at half their tracks, 36.5 tracks a um between them, and never less than a halo on each side of eight rows for its buffers. With the north channel's 6.20 um the core's top lies at 170.36 um or above, 170.64 um in whole steps of four rows, so the die is 171.72 um high and, at 2:1, 343.44 um wide. The netlist then takes 69.35% of the core at the floorplan and 73.26% after routing, with the lane blocks counted whole (22,842.8 um2). By the planned 62% of the cells and macros of both levels the die would be 322 x 161 um, but the stack of 51.84 um blocks on their period does not fit in it.
+
+The front keeps release 2's rows: the curve buffer and coefficient queue in facing pairs along the north and south edges up to 129.40 um, with the intake, the segment counter, the coefficient unit and the scheduler between them. Each lane's four vertex-buffer register files stand east of its block as one row of two facing pairs at the east edge, the row's top at the block's top, and the drain and the ``vout_*`` pins share the strips under the rows. The lane blocks stand as far east as those rows allow, from 141.12 um, at y = 112.32, 60.48 and 8.64 um. That leaves a strip of 10.72 um between the front's rows and the blocks, where every lane pin that faces a register-file row (those of lane 0 above 133.92 um and of lane 2 below 35.76 um) turns to M5 or M7. ``cin_*`` stays on the west edge between the front's rows, the ring, clock and reset pins on the north edge over the stack, and scan on the south edge under it.
+
+The drain in a column along the east edge, as in release 2, was the first layout (``top-plan-1``, ``top-plan-4``). It leaves the strip west of the lanes 5 um wide, and global routing failed there at the stack's south-west corner. It was compared with the rows at the east edge on the same netlist (run record *Top level at three lanes*):
+
+=============================================== ================= =================
+figure                                          drain's column    rows at the edge
+=============================================== ================= =================
+run                                             ``top-plan-4``    ``top-plan-3``
+setup WNS after placement, SS (ps)              +16.13            +14.80
+congestion estimate after placement             8,318 over        2,337 over
+setup WNS after the tree's repairs, SS (ps)     +2.19             +6.56
+global routing                                  failed, 5,598     265 tracks over
+                                                tracks over
+wire at global routing (um)                     833,235           754,278
+setup WNS / TNS at global routing, SS (ps)      n/a               -23.96 / -63.6
+=============================================== ================= =================
+
+The rows at the edge are kept. The lane's abstract fills the strips along its pin edges between the pins, and the spacing to those wide shapes left 401 of its 727 pins without an access point, so the top reads an abstract whose strips hold the metal of the lane's GDS there instead (``flow/lane_abstract.py``). In it the wire that leaves a pin inward joins the pin: as an obstruction of its own it made each pin end where its wire goes on, inside the end-of-line keep-out of its neighbours, which the sign-off's routing check refused 5,409 times.
+
+Area per region after placement, run ``top-plan-10`` (``make region-report``):
+
+=========== ================== ================== ============ ============ ==========
+region      x (um)             y (um)             cells (um2)  macros (um2) density
+=========== ================== ================== ============ ============ ==========
+front       1.08 to 141.12     1.08 to 170.64     8,334.8      5,617.9      46.0%
+north       141.12 to 288.00   164.16 to 170.64   276.3        0            29.0%
+south       141.12 to 288.00   1.08 to 8.64       282.0        0            25.4%
+back        288.00 to 342.36   1.08 to 170.64     1,079.5      3,370.8      18.5%
+=========== ================== ================== ============ ============ ==========
+
+The ring node and part of the configuration stand in the north channel under their pins, and part of the scheduler in the south channel.
+
+Power grid at three lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside the lane blocks the top's grid is release 2's. Over each block the grid below M9 is left out, with a 1 um halo, so that the top's M8 straps never meet the block's M8 supply pins. The top's M9 straps (1.6 um at 10.8 um pitch) continue over the blocks and land on each block's six VDD and six VSS straps on M8, which run the block's whole width at 8.64 um pitch, through V8 arrays at a 0.114 um cut pitch: 78 a net over each block. The grid over the register-file rows is still release 2's; the denser grid that four more register files ask for to hold the top's 1.4% is not built, and the drop at three lanes has not been measured.
+
+Clocks at three lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters each lane block at one pin, ``clk``, and the block has its own tree behind it. The lane's registers must be clocked at the mean arrival of the top's registers, so the top's tree reaches each lane's clock pin early by the insertion delay of the block's model, the middle of its earliest and latest clock tree paths. The lane pins stay on the tree while it is built, and the tree builder takes them early by that delay; the clock plan then reports each pin against the register mean. The register files' rule is unchanged: their pins leave the tree and are hung 35 ps or more ahead of the register mean at the fast corner. A feed to a register-file row on the other side of the lane blocks runs along the nearer channel, with its repeaters on that way.
+
+=================================================== ================== ==================
+routed, run ``top-plan-10``                         slow corner        fast corner
+=================================================== ================== ==================
+lane insertion by its model                         about 153 ps       100.6 to 101.9 ps
+lane clock pins ahead of the register mean          161.0 to 161.7 ps  109.8 to 111.0 ps
+register insertion                                  290.5 to 326.3 ps  187.3 to 223.3 ps
+register skew                                       35.8 ps            36.0 ps
+register-file advance on the register mean          57.7 to 83.2 ps    44.6 to 58.5 ps
+=================================================== ================== ==================
+
+The figures are ``make clock-check``'s, which times without derates. The lane registers thus lie 8 to 9 ps ahead of the top's register mean, and the register files' latest pin is 15.6 ps above the 29 ps that their hold needs at the fast corner. The rows beyond the lane blocks are fed from a buffer of their own on the clock port's net beside the root buffer, and their feeds run 212 to 316 um round the stack. The farthest, lane 2's, still fell short of the aim by the estimate, so the registers' tree went behind one more buffer, which takes the insertion past the 300 ps aimed at. The skew among registers, 36 ps against the 30 ps aimed at, comes from the scheduler's broadcast registers in the strip west of the lanes, whose leaves routing made 15 to 20 ps late. Both are open (run record *Top level at three lanes*).
+
+Scan at three lanes
+~~~~~~~~~~~~~~~~~~~
+
+Each lane stitches its own two chains, with ``scan_in[1:0]`` and ``scan_out[1:0]`` on the block, and the RTL ties the lane's scan inputs low. The top's stitch takes the lane chains' lengths from the lane's chain file and runs core chains 0 to 5 each through one lane chain: the chain's ``scan_in`` pin feeds the lane's scan input, whose tie goes, and the lane's scan output feeds the chain's own flops. Chains 6 and 7 hold top flops only. The top's 9,672 flops on ``core_clk`` are shared so that all eight chains come out within one flop of each other over both levels, and chain 8 holds the 264 flops on ``ring_clk``. Every chain stays within one clock.
+
+=========== ================================== ============ ============
+chains      lane chain                         top flops    length
+=========== ================================== ============ ============
+0 to 5      lane l = chain / 2, its chain      536 to 538   3,224 or 3,225
+            chain mod 2 (2,687 or 2,688)
+6, 7        none                               3,225        3,225
+8           none (``ring_clk``)                264          264
+=========== ================================== ============ ============
+
+The chain file lists a lane segment as ``block INSTANCE CHAIN LENGTH INVERSIONS``, where the inversions are counted from the chain's ``scan_in`` to the block's scan output, ahead of the chain's flops. The scan check reads those lines, counts their lengths in each chain's length and balance, and checks that the block's scan ports are wired in the chain's order; the wiring inside the block is the lane's own check.
