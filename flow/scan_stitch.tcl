@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] plan.tcl]
+
 set ::scan_block [ord::get_db_block]
 # the first clock port's flops share the core chains, and every further clock port gets one chain of its own
 set ::scan_clock_ports [expr {[info exists ::env(SCAN_CLOCK_PORTS)] ? $::env(SCAN_CLOCK_PORTS) : {core_clk ring_clk}}]
@@ -172,7 +174,67 @@ proc scan_snake {insts} {
     return $order
 }
 
-# the core chains share the first clock's flops in stripes from west to east, matched to their scan_in pins in the same order
+# the lane blocks' own chains, as the lane's chain file gives them, in lane order
+proc scan_block_chains {path} {
+    if {![file readable $path]} {
+        error "scan stitch: no lane chain file $path"
+    }
+    set lengths {}
+    set clocks {}
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^chain ([0-9]+) (\S+) ([0-9]+) ([0-9]+)$} $line -> index clock length inversions]} {
+            dict set lengths $index [list $length $inversions]
+            dict set clocks $clock 1
+        }
+    }
+    close $file
+    if {![dict size $lengths] || [dict size $clocks] != 1} {
+        error "scan stitch: $path holds no chain or chains on more than one clock"
+    }
+    set segments {}
+    foreach entry [lsort -integer -index 0 [lmap inst [plan_lanes] {list [plan_lane_index [$inst getName]] $inst}]] {
+        set inst [lindex $entry 1]
+        foreach index [lsort -integer [dict keys $lengths]] {
+            if {[$inst findITerm "scan_in\[$index\]"] eq "NULL" || [$inst findITerm "scan_out\[$index\]"] eq "NULL"} {
+                error "scan stitch: [$inst getName] has no scan port of chain $index"
+            }
+            lappend segments [list $inst $index {*}[dict get $lengths $index]]
+        }
+    }
+    return $segments
+}
+# a level without blocks (the lane itself) has no chain file
+set segments {}
+if {[info exists ::env(TESS_LANE_CHAINS)]} {
+    set segments [scan_block_chains $::env(TESS_LANE_CHAINS)]
+}
+if {[llength $segments] > $::scan_core_chains} {
+    error "scan stitch: [llength $segments] lane chains for $::scan_core_chains core chains"
+}
+
+# each of the first core chains runs through one lane chain, and the first clock's flops are shared so that all
+# core chains come out within one flop of each other
+set total [llength [dict get $groups [lindex $::scan_clock_ports 0]]]
+foreach segment $segments {
+    incr total [lindex $segment 2]
+}
+set ::scan_segment {}
+set counts {}
+for {set chain 0} {$chain < $::scan_core_chains} {incr chain} {
+    set count [expr {$total * ($chain + 1) / $::scan_core_chains - $total * $chain / $::scan_core_chains}]
+    if {$chain < [llength $segments]} {
+        set segment [lindex $segments $chain]
+        dict set ::scan_segment $chain $segment
+        set count [expr {$count - [lindex $segment 2]}]
+        if {$count < 1} {
+            error "scan stitch: lane chain of [lindex $segment 2] flops is longer than a core chain"
+        }
+    }
+    dict set counts $chain $count
+}
+
+# the first clock's flops in stripes from west to east, matched to their scan_in pins in the same order
 proc scan_port_x {name} {
     set bterm [$::scan_block findBTerm $name]
     set box [$bterm getBBox]
@@ -186,10 +248,11 @@ for {set chain 0} {$chain < $::scan_core_chains} {incr chain} {
 }
 set indices [lmap entry [lsort -integer -index 0 $indices] {lindex $entry 1}]
 set chains {}
-for {set stripe 0} {$stripe < $::scan_core_chains} {incr stripe} {
-    set first [expr {$stripe * [llength $core] / $::scan_core_chains}]
-    set last [expr {($stripe + 1) * [llength $core] / $::scan_core_chains - 1}]
-    dict set chains [lindex $indices $stripe] [scan_snake [lrange $core $first $last]]
+set first 0
+foreach chain $indices {
+    set last [expr {$first + [dict get $counts $chain] - 1}]
+    dict set chains $chain [scan_snake [lrange $core $first $last]]
+    set first [expr {$last + 1}]
 }
 set chain $::scan_core_chains
 foreach port [lrange $::scan_clock_ports 1 end] {
@@ -255,8 +318,24 @@ proc scan_release {net} {
     }
 }
 
+# a lane chain comes first, from the chain's scan_in pin, and the lane's scan input leaves its tie
 dict for {chain order} $chains {
     set previous [scan_port_net "scan_in\[$chain\]"]
+    if {[dict exists $::scan_segment $chain]} {
+        lassign [dict get $::scan_segment $chain] inst index
+        set input [$inst findITerm "scan_in\[$index\]"]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $previous
+        if {$old ne "NULL"} {
+            scan_release $old
+        }
+        set output [$inst findITerm "scan_out\[$index\]"]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $::scan_block scan_chain${chain}_lane]
+        }
+        set previous [$output getNet]
+    }
     set position 0
     foreach inst $order {
         set input [$inst findITerm SI]
@@ -352,14 +431,26 @@ puts "scan stitch: scan_en tree of [llength $buffers] buffers on $level levels, 
 # chain file
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $file "# generated by flow/scan_stitch.tcl after the first global placement"
-puts $file "# chain index clock length inversions, then each flop from scan_in to scan_out with the inversions up to its output"
+puts $file "# chain index clock length inversions, then each lane block's chain (block instance, the block's chain, its"
+puts $file "# length and the inversions up to its scan output) and each flop from scan_in to scan_out with the inversions up to its output"
 dict for {chain order} [lsort -stride 2 -integer -index 0 $chains] {
     set clock [dict get $::scan_domain [lindex $order 0]]
-    puts $file "chain $chain $clock [llength $order] [llength $order]"
-    set position 0
-    foreach inst $order {
-        puts $file "[$inst getName] [incr position]"
+    set length [llength $order]
+    set inversions 0
+    set block ""
+    if {[dict exists $::scan_segment $chain]} {
+        lassign [dict get $::scan_segment $chain] inst index block_length block_inversions
+        incr length $block_length
+        set inversions $block_inversions
+        set block "block [$inst getName] $index $block_length $block_inversions"
     }
-    puts "scan stitch: chain $chain on $clock, [llength $order] flops"
+    puts $file "chain $chain $clock $length [expr {$inversions + [llength $order]}]"
+    if {$block ne ""} {
+        puts $file $block
+    }
+    foreach inst $order {
+        puts $file "[$inst getName] [incr inversions]"
+    }
+    puts "scan stitch: chain $chain on $clock, $length flops[expr {$block ne "" ? ", [lindex $block 3] of them in [lindex $block 1]" : ""}]"
 }
 close $file
