@@ -49,6 +49,10 @@ lane_flow_values = LANE_DIE_SIZE="$(LANE_DIE_SIZE)" LANE_UTILIZATION=$(LANE_UTIL
 
 # synthesis of the lane alone, at its default parameters
 lane-synth: SYNTH_DIR = $(LANE_SYNTH)
+# the lane is synthesized whole, at the tool's default effort, with none of the top's block settings
+lane-synth: SYNTH_BLOCK_LIBS =
+lane-synth: SYNTH_BLOCK_SOURCES =
+lane-synth: SYNTH_EFFORT =
 lane-synth: cells
 	mkdir -p $(LANE_SYNTH)
 	rm -f $(LANE_SYNTH)/inputs.txt
