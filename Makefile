@@ -235,7 +235,8 @@ SIGNOFF = signoff
 SIGNOFF_CONFIG = $(ROOT)/signoff/tess.toml
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: ci signoff release model-test bench signoff-source signoff-early signoff-rebuilt digests
+.PHONY: ci signoff release model-test bench signoff-source signoff-early signoff-rebuilt digests lane-signoff-source \
+	lane-signoff-early
 
 model-test:
 	$(PYTHON) $(ROOT)/model/test_model.py
@@ -256,6 +257,16 @@ signoff-source:
 
 signoff-early:
 	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --early $(PLACED_DEF) -j $(SIGNOFF_EARLY_JOBS)
+
+# the same runs of the lane level, which the top's bench tests where it stands, on the lane's own placed design
+LANE_PLACED_DEF = $(LANE_RESULTS)/3_place.def
+lane-signoff-source:
+	cd $(ROOT) && $(SIGNOFF) run signoff/tess_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_SOURCE_JOBS) \
+		--out $(BUILD)/signoff/lane-source
+
+lane-signoff-early:
+	cd $(ROOT) && $(SIGNOFF) run signoff/tess_lane.toml --early $(LANE_PLACED_DEF) -j $(SIGNOFF_EARLY_JOBS) \
+		--out $(BUILD)/signoff/lane-early
 
 # the layout at full size to GDS, and the project's own checks on it, each beside its failing cases
 LAYOUT_STAGES = synth floorplan place cts grt route eco finish
@@ -293,8 +304,15 @@ ci_equiv_after = equiv-ref,equiv-stages
 # each lane count's bench and the scan simulation build with two compile jobs, then run on one
 CI_BENCH_THREADS = 2
 CI_SCAN_SIM_THREADS = 2
+# the flat timing's four sessions run side by side, each on the reports' thread count
+ci_flat_threads = $(shell echo $$((4 * $(CI_REPORT_THREADS))))
 
-CI_LAYOUT_JOBS = 'synth|$(SYNTH_THREADS)|-|build|synth' \
+# the lane level first: the top's synthesis reads its model, and the top's layout its abstract and GDS
+LANE_STAGES = lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-finish
+CI_LANE_JOBS = 'lane-synth|$(SYNTH_THREADS)|-|build|lane-synth' \
+	'lane-layout|$(LAYOUT_THREADS)|lane-synth|build|$(filter-out lane-synth,$(LANE_STAGES)) $(ci_layout)' \
+	'lane-views|$(CI_REPORT_THREADS)|lane-layout|build|lane-views $(ci_report)'
+CI_LAYOUT_JOBS = $(CI_LANE_JOBS) 'synth|$(SYNTH_THREADS)|lane-views|build|synth' \
 	'place|$(LAYOUT_THREADS)|synth|build|floorplan place $(ci_layout)' \
 	'layout|$(LAYOUT_THREADS)|place|build|cts grt route eco finish $(ci_layout)'
 CI_SOURCE_JOBS = 'model-test|1|-|build|model-test' \
@@ -332,19 +350,26 @@ CI_LAYOUT_CHECKS = 'equiv-cases|$(EQUIV_THREADS)|$(ci_equiv_after),layout|check|
 	'gds-cells-check|1|layout|check|gds-cells-check' \
 	'xsim-models|1|-|check|xsim-models' \
 	'xsim|$(XSIM_THREADS)|xsim-models,layout|check|-o xsim-models xsim' \
-	'xsim-cases|$(XSIM_THREADS)|xsim-models,layout|check|-o xsim-models xsim-cases'
+	'xsim-cases|$(XSIM_THREADS)|xsim-models,layout|check|-o xsim-models xsim-cases' \
+	'lane-route-report|$(CI_REPORT_THREADS)|lane-layout|check|lane-route-report $(ci_report)' \
+	'flat-timing|$(ci_flat_threads)|route-report,lane-route-report|check|flat-timing $(ci_report)' \
+	'flat-timing-cases|$(ci_flat_threads)|lane-route-report|check|flat-timing-cases $(ci_report)' \
+	'backlog|$(CI_BENCH_THREADS)|-|check|backlog'
 
 CI_JOBS = $(CI_LAYOUT_JOBS) 'signoff-source|$(SIGNOFF_SOURCE_JOBS)|layout|build|signoff-source' \
+	'lane-signoff-source|$(SIGNOFF_SOURCE_JOBS)|signoff-source|build|lane-signoff-source' \
 	$(CI_SOURCE_JOBS) \
 	$(CI_EARLY_CHECKS) 'signoff-early|$(SIGNOFF_EARLY_JOBS)|place|check|signoff-early' \
+	'lane-signoff-early|$(SIGNOFF_EARLY_JOBS)|lane-layout|check|lane-signoff-early' \
 	$(CI_LAYOUT_CHECKS) 'signoff-rebuilt|$(SIGNOFF_REBUILT_JOBS)|views|check|signoff-rebuilt'
 SIGNOFF_JOBS = $(CI_LAYOUT_JOBS) $(CI_SOURCE_JOBS) $(CI_EARLY_CHECKS) $(CI_LAYOUT_CHECKS)
 
 # what each run must make, each target in one job: the runner refuses a job list that drops or adds one. The
 # equivalence reference and stages and the simulation's cell models are made once, by jobs of their own
-SIGNOFF_TARGETS = model-test $(BENCH_LANES:%=bench-lanes-%) $(LAYOUT_STAGES) $(VIEWS_BUILT) $(LAYOUT_CHECKS) \
-	views-check views-check-cases equiv-ref equiv-stages xsim-models
-CI_TARGETS = $(SIGNOFF_TARGETS) signoff-source signoff-early signoff-rebuilt
+SIGNOFF_TARGETS = model-test $(BENCH_LANES:%=bench-lanes-%) $(LANE_STAGES) lane-views $(LAYOUT_STAGES) $(VIEWS_BUILT) \
+	$(LAYOUT_CHECKS) views-check views-check-cases equiv-ref equiv-stages xsim-models flat-timing flat-timing-cases backlog \
+	lane-route-report
+CI_TARGETS = $(SIGNOFF_TARGETS) signoff-source signoff-early signoff-rebuilt lane-signoff-source lane-signoff-early
 
 ci_run = $(PYTHON) $(ROOT)/scripts/ci_jobs.py --threads $(CI_THREADS) --root $(ROOT) --log-dir $(CI_LOGS) \
 	--make $(MAKE) $(addprefix --make-flag=,$(CI_MAKE_FLAGS))

@@ -34,13 +34,13 @@ flat_timing = SIGNOFF_MODE=$(1) CORNER_NAME=$(2) CORNER_LIB_FILES="$(flat_libs_$
 	FLAT_EXPECTED_WARNINGS="$(LAYOUT_REPORT_EXPECTED_WARNINGS)" \
 	$(FLAT_TIMING_RUN) $(ROOT)/flow/flat_timing.tcl > $(5) 2>&1
 
-# every mode and corner runs, and the worse exit status stands
+# every mode and corner runs, the four sessions side by side, and the worse exit status stands
 flat-timing:
 	mkdir -p $(FLAT_TIMING)
-	status=0; \
-	$(foreach run,$(FLAT_RUNS),$(call flat_timing,$(call flat_mode,$(run)),$(call flat_corner,$(run)),$(FLAT_LANE_NETLIST),$(strip \
-		$(FLAT_LANE_SPEF_$(call flat_corner,$(run)))),$(FLAT_TIMING)/$(run).log) \
-		|| { code=$$?; test $$code -gt $$status && status=$$code; };) \
+	status=0; pids=; \
+	$(foreach run,$(FLAT_RUNS),{ $(call flat_timing,$(call flat_mode,$(run)),$(call flat_corner,$(run)),$(FLAT_LANE_NETLIST),$(strip \
+		$(FLAT_LANE_SPEF_$(call flat_corner,$(run)))),$(FLAT_TIMING)/$(run).log); } & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || { code=$$?; test $$code -gt $$status && status=$$code; }; done; \
 	grep -h "^mode \|^worst setup\|^worst hold\|^worst boundary\|^unannotated drivers\|^flat timing" $(FLAT_RUNS:%=$(FLAT_TIMING)/%.log); \
 	exit $$status
 
@@ -49,13 +49,21 @@ flat-timing:
 # slow fail (exit 1)
 FLAT_CASES := $(BUILD)/check_cases/flat
 FLAT_CASE_PORT ?= in_valid
-flat_case = $(call flat_timing,func,SS,$(1),$(2),$(FLAT_CASES)/$(3).log); test $$? -eq $(4) || exit 1; \
-	grep "^flat timing: FAIL, $(5)" $(FLAT_CASES)/$(3).log
+flat_case_run = { $(call flat_timing,func,SS,$(1),$(2),$(FLAT_CASES)/$(3).log); echo $$? > $(FLAT_CASES)/$(3).status; } &
+flat_case = test "$$(cat $(FLAT_CASES)/$(1).status)" -eq $(2) || { echo "flat timing case $(1): exit $$(cat $(FLAT_CASES)/$(1).status), not $(2)"; exit 1; }; \
+	grep "^flat timing: FAIL, $(3)" $(FLAT_CASES)/$(1).log
 
+# the four cases run side by side, and each is then held to its exit status and reason
 flat-timing-cases:
 	$(PYTHON) $(ROOT)/tests/cases/flat_cases.py $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF_SS) $(FLAT_CASES) $(FLAT_CASE_PORT)
-	$(call flat_case,$(FLAT_LANE_NETLIST),$(FLAT_CASES)/missing.spef,missing,2,missing input)
-	$(call flat_case,$(FLAT_CASES)/lane_unknown_cell.v,$(FLAT_LANE_SPEF_SS),unknown_cell,2,link)
-	$(call flat_case,$(FLAT_LANE_NETLIST),$(FLAT_CASES)/lane_dropped.spef,dropped,1,unannotated drivers with loads)
-	$(call flat_case,$(FLAT_LANE_NETLIST),$(FLAT_CASES)/lane_slow_input.spef,slow_input,1,negative slack)
+	rm -f $(FLAT_CASES)/*.status
+	$(call flat_case_run,$(FLAT_LANE_NETLIST),$(FLAT_CASES)/missing.spef,missing) \
+	$(call flat_case_run,$(FLAT_CASES)/lane_unknown_cell.v,$(FLAT_LANE_SPEF_SS),unknown_cell) \
+	$(call flat_case_run,$(FLAT_LANE_NETLIST),$(FLAT_CASES)/lane_dropped.spef,dropped) \
+	$(call flat_case_run,$(FLAT_LANE_NETLIST),$(FLAT_CASES)/lane_slow_input.spef,slow_input) \
+	wait
+	$(call flat_case,missing,2,missing input)
+	$(call flat_case,unknown_cell,2,link)
+	$(call flat_case,dropped,1,unannotated drivers with loads)
+	$(call flat_case,slow_input,1,negative slack)
 	grep "^worst boundary max in .*: slack -" $(FLAT_CASES)/slow_input.log
