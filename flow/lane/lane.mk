@@ -20,6 +20,9 @@ LANE_LAYOUT_TARGETS := lane-floorplan lane-place lane-cts lane-grt lane-route la
 $(LANE_LAYOUT_TARGETS): FLOW_DIR = $(LANE_FLOW)
 $(LANE_LAYOUT_TARGETS): RESULTS = $(LANE_RESULTS)
 $(LANE_LAYOUT_TARGETS): LAYOUT_CONFIG = $(LANE_CONFIG)
+# the cells and the register file at each corner, without the lane's own models that the top's lists hold
+$(LANE_LAYOUT_TARGETS): SLOW_LIB_FILES = $(filter-out $(LANE_VIEWS)/%,$(call corner_libs,SS))
+$(LANE_LAYOUT_TARGETS): FAST_LIB_FILES = $(filter-out $(LANE_VIEWS)/%,$(call corner_libs,FF))
 
 # what each stage reads, by content
 LANE_FLOW_FILES = $(addprefix $(ROOT)/flow/,lane/config.mk lane/outline.tcl lane/pins.tcl lane/pdn.tcl plan.tcl scan_swap.tcl)
@@ -46,6 +49,12 @@ LANE_DIE_SIZE ?= $(call lane_setting,LANE_DIE_SIZE)
 LANE_UTILIZATION ?= $(call lane_setting,LANE_UTILIZATION)
 LANE_PLACE_DENSITY ?= $(call lane_setting,PLACE_DENSITY)
 lane_flow_values = LANE_DIE_SIZE="$(LANE_DIE_SIZE)" LANE_UTILIZATION=$(LANE_UTILIZATION) PLACE_DENSITY=$(LANE_PLACE_DENSITY)
+
+# the lane's sessions read the cells and the register file at each corner, never the lane's own models that the
+# top's lists hold
+lane_libs = $(filter-out $(LANE_VIEWS)/%,$(1))
+LANE_SLOW_LIB_FILES = $(call lane_libs,$(SLOW_LIB_FILES))
+LANE_FAST_LIB_FILES = $(call lane_libs,$(FAST_LIB_FILES))
 
 # synthesis of the lane alone, at its default parameters
 lane-synth: SYNTH_DIR = $(LANE_SYNTH)
@@ -115,8 +124,8 @@ lane-eco: cells
 	rm -f $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_5_* $(addprefix $(LANE_RESULTS)/inputs_,$(addsuffix .txt,eco finish))
 	$(ECO_RUN) > $(LANE_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LANE_LOGS)/5_4_eco.log; exit 1; }
 	grep "^worst slack" $(LANE_LOGS)/5_4_eco.log
-	$(call lane_flavour_step,setup,$(SLOW_LIB_FILES))
-	$(call lane_flavour_step,hold,$(FAST_LIB_FILES))
+	$(call lane_flavour_step,setup,$(LANE_SLOW_LIB_FILES))
+	$(call lane_flavour_step,hold,$(LANE_FAST_LIB_FILES))
 	grep -h "^flavours\|^recovery\|^worst slack" $(LANE_LOGS)/5_5_recovery_setup.log $(LANE_LOGS)/5_5_recovery_hold.log
 	cp $(LANE_RESULTS)/5_5_recovery.odb $(LANE_RESULTS)/5_route.odb
 	$(call stage_inputs,write,$(LANE_RESULTS)/inputs_eco.txt,lane_eco)
@@ -129,7 +138,7 @@ lane-finish: cells
 
 # reports
 lane-place-report:
-	SLOW_LIB_FILES="$(SLOW_LIB_FILES)" RESULTS_DIR=$(LANE_RESULTS) REPORTS_DIR=$(LANE_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_LIB_FILES="$(LANE_SLOW_LIB_FILES)" RESULTS_DIR=$(LANE_RESULTS) REPORTS_DIR=$(LANE_REPORTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		MIN_ROUTING_LAYER=$(call lane_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call lane_setting,MAX_ROUTING_LAYER) \
 		MIN_CLK_ROUTING_LAYER=$(call lane_setting,MIN_CLK_ROUTING_LAYER) \
 		$(LAYOUT_REPORT) $(ROOT)/flow/place_report.tcl > $(LANE_REPORTS)/3_place_slow.rpt 2>&1
@@ -143,10 +152,10 @@ lane_route_report = SIGNOFF_MODE=$(1) CORNER_NAME=$(2) CORNER_LIB_FILES="$(3)" R
 LANE_ROUTE_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(LANE_REPORTS)/5_route_$(mode)_$(corner).rpt))
 
 lane-route-report:
-	$(call lane_route_report,func,slow,$(SLOW_LIB_FILES))
-	$(call lane_route_report,func,fast,$(FAST_LIB_FILES))
-	$(call lane_route_report,shift,slow,$(SLOW_LIB_FILES))
-	$(call lane_route_report,shift,fast,$(FAST_LIB_FILES))
+	$(call lane_route_report,func,slow,$(LANE_SLOW_LIB_FILES))
+	$(call lane_route_report,func,fast,$(LANE_FAST_LIB_FILES))
+	$(call lane_route_report,shift,slow,$(LANE_SLOW_LIB_FILES))
+	$(call lane_route_report,shift,fast,$(LANE_FAST_LIB_FILES))
 	grep -H "extracted parasitics\|^worst slack\|^tns\|^unrouted nets\|^unconnected supply\|^router violations" $(LANE_ROUTE_REPORTS)
 
 # clock insertion delay and the port paths at each corner, on extracted parasitics where a SPEF is given
@@ -159,8 +168,8 @@ lane_clock_report = CORNER_NAME=$(1) CORNER_LIB_FILES="$(2)" STAGE_DB=$(LANE_CLO
 
 lane-clock-report:
 	mkdir -p $(LANE_REPORTS)
-	$(call lane_clock_report,slow,$(SLOW_LIB_FILES),$(LANE_CLOCK_SPEF_slow))
-	$(call lane_clock_report,fast,$(FAST_LIB_FILES),$(LANE_CLOCK_SPEF_fast))
+	$(call lane_clock_report,slow,$(LANE_SLOW_LIB_FILES),$(LANE_CLOCK_SPEF_slow))
+	$(call lane_clock_report,fast,$(LANE_FAST_LIB_FILES),$(LANE_CLOCK_SPEF_fast))
 	grep -h "^clock\|^ports" $(LANE_REPORTS)/clock_slow.rpt $(LANE_REPORTS)/clock_fast.rpt
 
 # approved cells and SLVT share of the final netlist

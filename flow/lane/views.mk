@@ -35,7 +35,7 @@ $(LANE_VIEWS)/$(LANE).lef:
 	tail -1 $(LANE_VIEWS_WORK)/lef.log
 
 $(LANE_VIEWS)/$(LANE)_%.spef:
-	LIB_FILES="$(views_libs_$*)" FINAL_ODB=$(LANE_VIEWS_ODB) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(VIEWS_RCX_RULES) \
+	LIB_FILES="$(call lane_libs,$(views_libs_$*))" FINAL_ODB=$(LANE_VIEWS_ODB) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(VIEWS_RCX_RULES) \
 		CORNER_NAME=$* VIEWS_SPEF=$@ $(call lane_views_session,views_spef.tcl,spef_$*)
 	grep -q '^\*D_NET' $@
 
@@ -49,7 +49,7 @@ $(LANE_VIEWS_WORK)/$(LANE)_model.sdc: $(LANE_SDC)
 $(foreach model,$(LANE_VIEWS_MODELS),$(eval $(LANE_VIEWS)/$(LANE)_$(model).lib: \
 	$(if $(LANE_VIEWS_ROUTED),$(LANE_VIEWS)/$(LANE)_$(call model_corner,$(model)).spef)))
 $(LANE_VIEWS)/$(LANE)_%.lib: $(LANE_VIEWS_WORK)/$(LANE)_model.sdc
-	LIB_FILES="$(views_libs_$(call model_corner,$*))" FINAL_ODB=$(LANE_VIEWS_ODB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIB_FILES="$(call lane_libs,$(views_libs_$(call model_corner,$*)))" FINAL_ODB=$(LANE_VIEWS_ODB) PLATFORM_DIR=$(PLATFORM_DIR) \
 		SPEF_FILE=$(LANE_DROP_SPEF_$(call model_corner,$*)) MODEL_SDC=$< SIGNOFF_MODE=$(call model_mode,$*) \
 		CORNER_NAME=$(call model_corner,$*) VIEWS_CELL=$(LANE) VIEWS_STAMP="$(lane_views_stamp)" VIEWS_LIB=$@ \
 		$(call lane_views_session,views_model.tcl,lib_$*)
@@ -77,12 +77,12 @@ lane-drop:
 # each model in a wrapper against the routed block, in its mode at its corner, within VIEWS_MODEL_TOLERANCE (ps)
 LANE_VIEWS_CHECK := $(LANE_DIR)/views_check
 lane_views_check_model = mkdir -p $(LANE_VIEWS_CHECK) && { \
-	VIEWS_CHECK_STEP=block LIB_FILES="$(views_libs_$(3))" FINAL_ODB=$(LANE_RESULTS)/6_final.odb \
+	VIEWS_CHECK_STEP=block LIB_FILES="$(call lane_libs,$(views_libs_$(3)))" FINAL_ODB=$(LANE_RESULTS)/6_final.odb \
 		SPEF_FILE=$(LANE_VIEWS)/$(LANE)_$(3).spef SDC_FILE=$(LANE_SDC) SIGNOFF_MODE=$(1) OUT=$(4)_block \
 		$(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4)_block.log 2>&1 && \
 	$(PYTHON) $(ROOT)/scripts/check_views.py wrapper --module $(LANE) --netlist $(LANE_VIEWS)/$(LANE).v \
 		--sdc $(4)_block.sdc --clocks $(4)_block.txt --verilog $(4)_wrapper.v --wrapper-sdc $(4)_wrapper.sdc; } || exit 2; \
-	VIEWS_CHECK_STEP=model VIEWS_CHECK_MODULE=$(LANE) LIB_FILES="$(views_libs_$(3))" MODEL_FILE=$(2) \
+	VIEWS_CHECK_STEP=model VIEWS_CHECK_MODULE=$(LANE) LIB_FILES="$(call lane_libs,$(views_libs_$(3)))" MODEL_FILE=$(2) \
 		WRAPPER_VERILOG=$(4)_wrapper.v WRAPPER_SDC=$(4)_wrapper.sdc OUT=$(4)_model \
 		$(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4)_model.log 2>&1; \
 	$(PYTHON) $(ROOT)/scripts/check_views.py slacks --module $(LANE) --block $(4)_block.slacks --model $(4)_model.slacks \
