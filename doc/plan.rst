@@ -515,7 +515,7 @@ Most of the lane's SLVT cells lie within 30 ps of the clock, and at the top's re
 Three lanes in two levels
 -------------------------
 
-From release 3 the block has three lanes (``DEFAULT_LANES`` = 3) and two levels. The evaluation lane ``tess_lane`` is hardened as a block of its own and placed three times in the top, which holds everything else: the front, the 32 register files, the vertex buffers and the drain. The top's synthesis reads the lane's slow model of mode ``func`` as a macro cell and leaves the lane's RTL out, so that each lane is one instance ``g_lane[l].g_default.u_lane``, while ``design.json`` keeps every RTL file and the lane is simulated as RTL at the top. The top maps at high effort, which its synthesis estimated to miss the clock by 43 ps against 257 ps at the default.
+From release 3 the block has three lanes (``DEFAULT_LANES`` = 3) and two levels. The evaluation lane ``tess_lane`` is hardened as a block of its own and placed three times in the top, which holds everything else: the front, the 32 register files, the vertex buffers and the drain. The top's synthesis reads the lane's slow model of mode ``func`` as a macro cell and leaves the lane's RTL out, so that each lane is one instance ``g_lane[l].u_lane``, while ``design.json`` keeps every RTL file and the lane is simulated as RTL at the top. The top maps at high effort, which its synthesis estimated to miss the clock by 43 ps against 257 ps at the default.
 
 =============================== ================ =========================================
 figure                          value            run

@@ -121,7 +121,7 @@ proc plan_macros {} {
 
 # the lane a hardened lane block belongs to, from its instance path, or empty
 proc plan_lane_index {name} {
-    if {[regexp {^g_lane\[([0-9]+)\]\.g_default\.u_lane$} [string map {\\ ""} $name] -> lane]} {
+    if {[regexp {^g_lane\[([0-9]+)\]\.u_lane$} [string map {\\ ""} $name] -> lane]} {
         return $lane
     }
     return ""

@@ -26,7 +26,7 @@ Runs 6 to 9 ran on the working tree of the commit named, with the change that th
 Synthesis
 ---------
 
-The lane's slow model of mode ``func`` is read as a macro cell and ``rtl/tess_lane.sv`` and ``rtl/tess_lane_divider_stage.sv`` are left out, so that each lane is one instance ``g_lane[l].g_default.u_lane`` of the cell ``tess_lane``.
+The lane's slow model of mode ``func`` is read as a macro cell and ``rtl/tess_lane.sv`` and ``rtl/tess_lane_divider_stage.sv`` are left out, so that each lane is one instance ``g_lane[l].g_default.u_lane`` (``g_lane[l].u_lane`` from commit cf7a3d9, which took the generate block out) of the cell ``tess_lane``.
 
 =============================================== ============== ==============
 figure                                          medium effort  high effort
