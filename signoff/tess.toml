@@ -26,7 +26,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "tess_lane"
 lef = "build/tess_lane/top/tess_lane.lef"
 gds = "build/tess_lane/views/tess_lane.gds"
-lib = { slow = "build/tess_lane/views/tess_lane_func_SS.lib", fast = "build/tess_lane/views/tess_lane_func_FF.lib" }
+lib = { slow = "build/tess_lane/views/tess_lane_func_SS.lib", typical = "build/tess_lane/views/tess_lane_func_TT.lib", fast = "build/tess_lane/views/tess_lane_func_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

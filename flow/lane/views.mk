@@ -7,8 +7,8 @@ LANE_VIEWS := $(LANE_DIR)/views
 LANE_VIEWS_WORK := $(LANE_DIR)/views_work
 LANE_VIEWS_ODB = $(LANE_RESULTS)/$(LANE_VIEWS_STAGE).odb
 LANE_VIEWS_ROUTED = $(filter 6_final,$(LANE_VIEWS_STAGE))
-LANE_VIEWS_CORNERS := SS FF
-LANE_VIEWS_MODELS := func_SS func_FF shift_SS shift_FF
+LANE_VIEWS_CORNERS := SS TT FF
+LANE_VIEWS_MODELS := func_SS func_TT func_FF shift_SS shift_FF
 lane_views_stamp = make lane-views (flow/lane/views.mk) from $(LANE_VIEWS_STAGE).odb
 lane_views_session = $(LAYOUT_REPORT) $(ROOT)/flow/$(1) > $(LANE_VIEWS_WORK)/$(2).log 2>&1 \
 	|| { tail -20 $(LANE_VIEWS_WORK)/$(2).log; exit 1; }
