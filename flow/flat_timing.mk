@@ -4,13 +4,11 @@
 
 FLAT_TIMING := $(BUILD)/flat_timing
 
-# the lane's routed layout, from its own build folder unless given
-LANE_BUILD ?= $(BUILD)/tess_lane
-LANE_RESULTS ?= $(LANE_BUILD)/flow/results/asap7/tess_lane/base
-LANE_REPORTS ?= $(LANE_BUILD)/flow/reports/asap7/tess_lane/base
-FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-FLAT_LANE_SPEF_SS ?= $(LANE_REPORTS)/5_route_slow.spef
-FLAT_LANE_SPEF_FF ?= $(LANE_REPORTS)/5_route_fast.spef
+# the lane's routed layout as its views hand it to the top: the final netlist and the parasitics extracted from the
+# same database
+FLAT_LANE_NETLIST ?= $(LANE_VIEWS)/tess_lane.v
+FLAT_LANE_SPEF_SS ?= $(LANE_VIEWS)/tess_lane_SS.spef
+FLAT_LANE_SPEF_FF ?= $(LANE_VIEWS)/tess_lane_FF.spef
 
 # the top's, with the parasitics that make route-report extracts
 FLAT_TOP_NETLIST ?= $(RESULTS)/6_final.v
