@@ -20,8 +20,9 @@ FLAT_LANE_INSTANCES ?= g_lane[0].u_lane g_lane[1].u_lane g_lane[2].u_lane
 # the router's report session timed the lanes' adder carries slower flat than in the lane alone (Tools, Steps)
 FLAT_TIMING_RUN ?= $(STA_RUN)
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
-flat_libs_SS = $(SLOW_LIB_FILES)
-flat_libs_FF = $(FAST_LIB_FILES)
+# the cells and the register file; the lane is its netlist here, never its timing model, which the top's lists hold
+flat_libs_SS = $(filter-out $(LANE_VIEWS)/%,$(SLOW_LIB_FILES))
+flat_libs_FF = $(filter-out $(LANE_VIEWS)/%,$(FAST_LIB_FILES))
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
