@@ -416,9 +416,6 @@ foreach clock [get_clocks *] {
         puts [format "  register-file advance on the register mean: %.1f to %.1f ps, mean %.1f ps" \
             [expr {$mean - $macro_high}] [expr {$mean - $macro_low}] [expr {$mean - $macro_mean}]]
     }
-    dict for {pin time} $block_pins {
-        puts [format "  block clock pin %s at %.1f ps, %.1f ps ahead of the register mean" $pin $time [expr {$mean - $time}]]
-    }
 
     if {!$limited} {
         puts "  $name: reported only, the clock plan sets no bound on it"
