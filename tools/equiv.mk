@@ -35,7 +35,7 @@ endef
 equiv-ref:
 	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
 	rm -f $(EQUIV_DIR)/in/ref.*
-	$(EQUIV_REF) --top tess $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox $(MACROS) --remove-port scan_out \
+	$(EQUIV_REF) --top tess $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MACROS)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_SOURCES) \
 		> $(EQUIV_DIR)/out/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/out/ref.log; exit 1; }
 	$(PYTHON) $(ROOT)/tools/equiv_report.py findings $(EQUIV_DIR)/in/ref.findings
@@ -55,13 +55,13 @@ equiv-synth: equiv-ref equiv-stages
 
 equiv-final: equiv-ref equiv-stages
 	test -f $(NETLIST)
-	$(PYTHON) $(ROOT)/tools/equiv_netlist.py strip --port scan_out $(NETLIST) $(EQUIV_DIR)/in/final.v
+	$(PYTHON) $(ROOT)/tools/equiv_netlist.py strip --port scan_out --tie tess_lane/scan_in $(NETLIST) $(EQUIV_DIR)/in/final.v
 	$(call equiv_run,final,0)
 
 # one gate of the ring's forwarding path changed, which the check must prove different (exit 1)
 equiv-cases: equiv-ref equiv-stages
 	test -f $(NETLIST)
-	$(PYTHON) $(ROOT)/tools/equiv_netlist.py strip --port scan_out $(NETLIST) $(EQUIV_DIR)/in/cases.v
+	$(PYTHON) $(ROOT)/tools/equiv_netlist.py strip --port scan_out --tie tess_lane/scan_in $(NETLIST) $(EQUIV_DIR)/in/cases.v
 	$(PYTHON) $(ROOT)/tools/equiv_netlist.py mutate --swap NAND2x1:AND2x2 --swap AND2x2:NAND2x1 --port ring_out_data \
 		$(EQUIV_DIR)/in/cases.v $(EQUIV_DIR)/in/bad_gate.v
 	rm $(EQUIV_DIR)/in/cases.v

@@ -31,6 +31,36 @@ def strip_ports(text, ports):
     return text
 
 
+def tie_pins(text, cell, pin):
+    # every instance of the cell gets the pin tied low, as the RTL ties it before layout stitches it
+    count = 0
+    start = 0
+    head = re.compile(r"^\s*" + re.escape(cell) + r"\s+(\\\S+|\w+)\s*\(", re.M)
+    while True:
+        found = head.search(text, start)
+        if found is None:
+            break
+        end = text.index(";", found.end())
+        while text[found.end():end].count(")") != text[found.end():end].count("(") + 1:
+            end = text.index(";", end + 1)
+        place = text.find("." + pin + "(", found.end(), end)
+        if place < 0:
+            raise SystemExit(f"strip: {found.group(1)} has no pin {pin}")
+        open_at = place + len(pin) + 1
+        depth = 0
+        for close_at in range(open_at, end):
+            depth += {"(": 1, ")": -1}.get(text[close_at], 0)
+            if depth == 0:
+                break
+        width = len(nets_of(text[open_at + 1:close_at]))
+        text = text[:open_at + 1] + f"{{{width}{{1'b0}}}}" + text[close_at:]
+        start = found.end()
+        count += 1
+    if not count:
+        raise SystemExit(f"strip: no instance of {cell}")
+    return text
+
+
 def split_top(text, separator):
     # escaped names run to the next blank and may hold any character
     parts = []
@@ -154,6 +184,7 @@ def main():
 
     strip = sub.add_parser("strip")
     strip.add_argument("--port", action="append", required=True)
+    strip.add_argument("--tie", action="append", default=[], help="CELL/PIN, tied low at every instance of the cell")
     strip.add_argument("source")
     strip.add_argument("target")
 
@@ -168,6 +199,9 @@ def main():
         text = stream.read()
     if args.command == "strip":
         text = strip_ports(text, args.port)
+        for item in args.tie:
+            cell, pin = item.split("/")
+            text = tie_pins(text, cell, pin)
     else:
         for pair in args.swap:
             old, new = pair.split(":")

@@ -20,6 +20,11 @@ KNOWN_WARNINGS = (
     re.compile(r"\S*/tess_drain\.sv:\d+: this read of (unread|take|lane_data|skid_data|skid_mask) can pass the end "),
 )
 
+# the hardened lane's cell stands for its RTL, so both sides hold it as a box and it is compared at its pins
+KNOWN_LIBRARY = (
+    re.compile(r"\S*/tess_lane\.sv:\d+: the library has a cell 'tess_lane', which takes the place of this text$"),
+)
+
 
 def findings(path):
     problems = []
@@ -32,6 +37,8 @@ def findings(path):
             kind, _, place = line.partition(" ")
             counts[kind] = counts.get(kind, 0) + 1
             if kind == "warning" and any(known.match(place) for known in KNOWN_WARNINGS):
+                continue
+            if kind == "library" and any(known.match(place) for known in KNOWN_LIBRARY):
                 continue
             if kind not in KNOWN_KINDS:
                 problems.append(line)
