@@ -129,6 +129,8 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``top-plan-9``      83e4345 3      GDS              +9.32      0        +10.2 n/a      0   trial: BUFx24 far feeds, tree skew bound 15 ps; not kept             Top level at three lanes
 ``top-plan-10``     caa440f 3      GDS              +8.90      0        +10.1 292      0   343.44 x 171.72 um, 73.26%, layout of record at three lanes          Top level at three lanes
 ``top-partial-4``   caa440f 3      sign-off, some   n/a        n/a      n/a   n/a      0   placement, grid, macros, routing pass; levels fails (no lane run)    Top level at three lanes
+``eq-4``            4b94e6d 3      equivalence      n/a        n/a      n/a   n/a      n/a synthesized netlist of top-plan-10 equal to the RTL, 35 boxes        Top level at three lanes
+``eq-5``            4b94e6d 3      equivalence      n/a        n/a      n/a   n/a      n/a final netlist of top-plan-10 equal to the RTL, 35 boxes              Top level at three lanes
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

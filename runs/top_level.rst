@@ -181,6 +181,17 @@ check                       result note
 
 The floorplan check's band of 60 to 70% was set for the flat block. The lane blocks count whole at the top, 22,842.8 um2 of the 57,867 um2 core, and the band was not changed here.
 
+Equivalence
+-----------
+
+At commit 4b94e6d, on ``top-plan-10``'s netlists, ``make equiv-synth`` (run ``eq-4``) and ``make equiv-final`` (run ``eq-5``) proved both equal to the RTL with the 32 register files and the three lanes as boxes compared at their pins, and ``make equiv-cases`` refused the netlist with one gate changed (exit 1, NOT-EQUIVALENT)::
+
+    final: EQUIVALENT, exit 0, 28 s, 1508 MB
+      under: inputs held at constants: scan_en=0
+      under: boxes, compared at their pins alone: 35
+
+The first try of ``equiv-final`` found the netlists apart at ``g_lane[0].g_default.u_lane.scan_in[1]``, which the stitch drives and the RTL ties low; the copy of the final netlist now ties those pins as the RTL does, so the lanes' scan inputs are not compared.
+
 Clock
 -----
 
@@ -208,5 +219,5 @@ Not run or not checked
 - The clock check's insertion and skew, above.
 - IR drop and power at three lanes, and the denser grid over the register-file rows that the Plan asks for.
 - The scan shift simulation: ``tests/scan/run_scan.py`` cannot read the chain file's block lines and stops as unable to run, and it has no model of the lane's chains.
-- Equivalence of the top's netlists with the lanes as boxes, the four-state simulation and the views of the top.
+- The lanes' insides in the equivalence, which compares them at their pins, the four-state simulation and the views of the top.
 - A second seed, and the lane stack placed ``middle`` (on this die it gives the same positions as ``high``).
