@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: mutate_chains.py swap|move SOURCE TARGET, for a copy of a chain file that disagrees with the design."""
+"""Usage: mutate_chains.py swap|move|block SOURCE TARGET, for a copy of a chain file that disagrees with the design."""
 
 import argparse
 import sys
@@ -27,7 +27,7 @@ def read(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mutation", choices=("swap", "move"))
+    parser.add_argument("mutation", choices=("swap", "move", "block"))
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
@@ -36,8 +36,14 @@ def main():
     if sorted(chains) != list(range(9)) or any(len(chain["flops"]) < 4 for chain in chains.values()):
         print(f"mutate: {args.source} is no chain file of nine chains")
         sys.exit(2)
-    # two neighbouring flops in the middle of chain 3 change places, or the last flop of chain 0 moves to chain 1
-    if args.mutation == "swap":
+    # two neighbouring flops in the middle of chain 3 change places, the last flop of chain 0 moves to chain 1, or
+    # chains 0 and 1 trade their block segments
+    if args.mutation == "block":
+        if not chains[0]["blocks"] or not chains[1]["blocks"]:
+            print(f"mutate: chains 0 and 1 of {args.source} hold no block segment")
+            sys.exit(2)
+        chains[0]["blocks"], chains[1]["blocks"] = chains[1]["blocks"], chains[0]["blocks"]
+    elif args.mutation == "swap":
         flops = chains[3]["flops"]
         middle = len(flops) // 2
         flops[middle], flops[middle + 1] = flops[middle + 1], flops[middle]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Usage: run_scan.py --chains FILE --netlist FILE --platform DIR --work DIR [--full]. Exit 1 on a mismatch, 2 when it can't run."""
+"""Usage: run_scan.py --chains FILE --netlist FILE --platform DIR --work DIR [--block CELL=NETLIST:CHAINS] [--full].
+Exit 1 on a mismatch, 2 when it can't run."""
 
 import argparse
 import glob
@@ -36,10 +37,58 @@ def read_chains(path):
                 chains[index] = current
             elif len(fields) == 2 and current is not None and fields[1].isdigit():
                 current["flops"].append((fields[0], int(fields[1])))
+            elif fields[0] == "block" and len(fields) == 5 and current is not None and all(
+                    field.isdigit() for field in fields[2:]):
+                current["flops"].append(("block", fields[1], int(fields[2]), int(fields[3]), int(fields[4])))
             else:
                 cannot_run(f"{path}:{number}: unparsed line")
     if sorted(chains) != list(range(CHAINS)):
         cannot_run(f"{path} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+    return chains
+
+
+def read_block_chains(path):
+    chains = {}
+    current = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "chain" and len(fields) == 5 and fields[1].isdigit():
+                current = {"inversions": int(fields[4]), "flops": []}
+                chains[int(fields[1])] = current
+            elif len(fields) == 2 and current is not None and fields[1].isdigit():
+                current["flops"].append((fields[0], int(fields[1])))
+            else:
+                cannot_run(f"{path}:{number}: unparsed line")
+    if not chains:
+        cannot_run(f"no chain in {path}")
+    return chains
+
+
+# a block's own chains, each flop under the block's instance, with its inversions counted on from those ahead of it
+def expand_blocks(chains, blocks, instances, path):
+    for index, chain in chains.items():
+        flops = []
+        inversions = 0
+        for entry in chain["flops"]:
+            if entry[0] != "block":
+                flops.append(entry)
+                inversions = entry[1]
+                continue
+            _, instance, block_chain, length, block_inversions = entry
+            cell = instances.get(instance.replace("\\", ""))
+            if cell not in blocks or block_chain not in blocks[cell]:
+                cannot_run(f"{path}: chain {index} names {instance} chain {block_chain}, which no block chain file holds")
+            own = blocks[cell][block_chain]
+            if len(own["flops"]) != length or inversions + own["inversions"] != block_inversions:
+                cannot_run(f"{path}: chain {index}: {instance} chain {block_chain} has {len(own['flops'])} flops and "
+                           f"{own['inversions']} inversions in its own file")
+            for name, count in own["flops"]:
+                flops.append(((instance, name), inversions + count))
+            inversions = block_inversions
+        chain["flops"] = flops
     for index, chain in chains.items():
         if len(chain["flops"]) != chain["length"] or chain["length"] == 0:
             cannot_run(f"{path}: chain {index} lists {len(chain['flops'])} flops for a length of {chain['length']}")
@@ -58,9 +107,11 @@ def module_texts(paths):
     return texts
 
 
-def write_models(netlist, platform, work):
-    with open(netlist) as handle:
-        text = handle.read()
+def write_models(netlists, platform, work):
+    text = ""
+    for netlist in netlists:
+        with open(netlist) as handle:
+            text += handle.read()
     defined = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
     used = set(re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", text, re.M)) - defined - {"module"}
     stdcell = os.path.join(platform, "verilog", "stdcell")
@@ -110,7 +161,7 @@ def output_pins(text):
 
 # keep the cells that can reach a flop's SI, SE or CLK or a scan output; the rest only feeds D pins,
 # whose values a shift ignores. A flop whose SE were low would load its D net, now undriven, and so still fail the shift
-def prune(netlist, outputs, work):
+def prune(netlist, outputs, blocks, work):
     with open(netlist) as handle:
         text = handle.read()
     start = text.index("module ")
@@ -132,6 +183,18 @@ def prune(netlist, outputs, work):
                 drivers[net] = index
     keep = set()
     pending = [f"scan_out[{index}]" for index in range(CHAINS)]
+    # a block stays whole; its scan outputs drive the chain on, and its clock, scan enable and scan inputs are followed
+    for index, (cell, _, statement) in enumerate(cells):
+        if cell not in blocks:
+            continue
+        keep.add(index)
+        for pin, expression in re.findall(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+|[^()\s]*)\s*\)", statement):
+            nets = [net.strip() for net in expression.strip("{}").split(",") if net.strip()]
+            if pin in outputs.get(cell, ()):
+                for net in nets:
+                    drivers[net] = index
+            elif pin in ("clk", "scan_en", "scan_in"):
+                pending.extend(nets)
     for index, (cell, pins, _) in enumerate(cells):
         if re.match(r"(SDFH|DFFHQN)x", cell):
             keep.add(index)
@@ -144,7 +207,7 @@ def prune(netlist, outputs, work):
         seen.add(net)
         index = drivers[net]
         cell, pins, _ = cells[index]
-        if re.match(r"(SDFH|DFFHQN)x", cell):
+        if re.match(r"(SDFH|DFFHQN)x", cell) or cell in blocks:
             continue
         keep.add(index)
         pending.extend(net for pin, net in pins.items() if pin not in outputs.get(cell, ()))
@@ -189,7 +252,8 @@ def write_header(chains, work):
     lines.append("wire [MAX_LENGTH-1:0] state [CHAINS];")
     for index, chain in enumerate(order):
         for position, (name, _) in enumerate(chain["flops"]):
-            lines.append(f"assign state[{index}][{position}] = dut.{verilog_name(name)}.QN;")
+            path = ".".join(verilog_name(part) for part in name) if isinstance(name, tuple) else verilog_name(name)
+            lines.append(f"assign state[{index}][{position}] = dut.{path}.QN;")
         if chain["length"] < longest:
             lines.append(f"assign state[{index}][MAX_LENGTH-1:{chain['length']}] = '0;")
     path = os.path.join(work, "scan_chains.svh")
@@ -207,18 +271,34 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--full", action="store_true", help="simulate every cell, not only the scan path")
+    parser.add_argument("--block", action="append", default=[], help="CELL=NETLIST:CHAINS of a hardened block")
     args = parser.parse_args()
 
+    blocks = {}
+    block_netlists = []
+    for item in args.block:
+        cell, _, files = item.partition("=")
+        netlist, _, chain_file = files.partition(":")
+        for path in (netlist, chain_file):
+            if not os.path.isfile(path):
+                cannot_run(f"no file {path}")
+        blocks[cell] = read_block_chains(chain_file)
+        block_netlists.append(netlist)
     for path in (args.chains, args.netlist):
         if not os.path.isfile(path):
             cannot_run(f"no file {path}")
     os.makedirs(args.work, exist_ok=True)
-    chains = read_chains(args.chains)
-    models, outputs = write_models(args.netlist, args.platform, args.work)
+    with open(args.netlist) as handle:
+        instances = {name.replace("\\", ""): cell for cell, name in
+                     re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", handle.read(), re.M) if cell in blocks}
+    chains = expand_blocks(read_chains(args.chains), blocks, instances, args.chains)
+    models, outputs = write_models([args.netlist] + block_netlists, args.platform, args.work)
+    for netlist in block_netlists:
+        outputs.update({cell: output_pins(text) for cell, text in module_texts([netlist]).items()})
     write_header(chains, args.work)
     netlist = args.netlist
     if not args.full:
-        netlist, kept, total = prune(args.netlist, outputs, args.work)
+        netlist, kept, total = prune(args.netlist, outputs, blocks, args.work)
         print(f"scan shift: {kept} of {total} cells on the scan path")
     print(f"scan shift: {sum(chain['length'] for chain in chains.values())} flops in {CHAINS} chains")
 
@@ -231,7 +311,7 @@ def main():
              "--no-assert",
              # the generated code runs for a second, so an unoptimized compile is the quicker build
              "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", f"+incdir+{args.work}",
-             os.path.join(HERE, "scan_tb.sv"), models, netlist]
+             os.path.join(HERE, "scan_tb.sv"), models, netlist] + block_netlists
     try:
         result = subprocess.run(build, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 timeout=args.timeout)
@@ -258,7 +338,8 @@ def main():
         match = re.match(r"chain (\d+): flop (\d+) ", line)
         if match:
             chain, position = int(match.group(1)), int(match.group(2))
-            line += f" [{chains[chain]['flops'][position][0]}]"
+            name = chains[chain]["flops"][position][0]
+            line += f" [{'.'.join(name) if isinstance(name, tuple) else name}]"
         print(line)
         if line.startswith("scan shift: PASS"):
             verdict = 0

@@ -4,7 +4,8 @@ SCAN_NETLIST = $(RESULTS)/6_final.v
 SCAN_WORK = $(BUILD)/scan_test
 # SCAN_SIM_FLAGS=--full simulates every cell, not only those on the scan path (about four times as long)
 SCAN_SIM_FLAGS =
-SCAN_SIM = $(PYTHON) $(ROOT)/tests/scan/run_scan.py --platform $(PLATFORM_DIR) --netlist $(SCAN_NETLIST) $(SCAN_SIM_FLAGS)
+SCAN_SIM = $(PYTHON) $(ROOT)/tests/scan/run_scan.py --platform $(PLATFORM_DIR) --netlist $(SCAN_NETLIST) \
+	--block tess_lane=$(LANE_VIEWS)/tess_lane.v:$(LANE_CHAINS) $(SCAN_SIM_FLAGS)
 SCAN_MUTATE = $(PYTHON) $(ROOT)/tests/scan/mutate_chains.py
 # the hand-written designs hold a small block with a scan chain of its own
 SCAN_CASE_LEFS = $(filter-out $(LANE_LEF),$(LEF_FILES)) $(ROOT)/tests/cases/scan_block.lef
@@ -34,10 +35,13 @@ scan-check-cases:
 scan-sim:
 	$(SCAN_SIM) --chains $(SCAN_CHAINS) --work $(SCAN_WORK)/sim
 
-# chain files with two flops swapped and with a flop moved to another chain, which the shift must refuse
+# chain files with two flops swapped, with a flop moved to another chain and with two chains' lane segments traded,
+# which the shift must refuse
 scan-sim-cases:
 	mkdir -p $(SCAN_WORK)
 	$(SCAN_MUTATE) swap $(SCAN_CHAINS) $(SCAN_WORK)/chains_swap.txt
 	$(SCAN_SIM) --chains $(SCAN_WORK)/chains_swap.txt --work $(SCAN_WORK)/sim_swap; test $$? -eq 1
 	$(SCAN_MUTATE) move $(SCAN_CHAINS) $(SCAN_WORK)/chains_move.txt
 	$(SCAN_SIM) --chains $(SCAN_WORK)/chains_move.txt --work $(SCAN_WORK)/sim_move; test $$? -eq 1
+	$(SCAN_MUTATE) block $(SCAN_CHAINS) $(SCAN_WORK)/chains_block.txt
+	$(SCAN_SIM) --chains $(SCAN_WORK)/chains_block.txt --work $(SCAN_WORK)/sim_block; test $$? -eq 1
