@@ -21,7 +21,8 @@ def cannot_run(message):
     sys.exit(2)
 
 
-def read_chains(path):
+# a chain file's chains by index; clocks names the clocks allowed, and a block's own file holds no block lines
+def parse_chains(path, clocks=None):
     chains = {}
     current = None
     with open(path) as handle:
@@ -29,41 +30,28 @@ def read_chains(path):
             fields = line.split()
             if not fields or fields[0].startswith("#"):
                 continue
-            if fields[0] == "chain" and len(fields) == 5:
+            if fields[0] == "chain" and len(fields) == 5 and all(field.isdigit() for field in fields[1:2] + fields[3:]):
                 index, clock, length, inversions = int(fields[1]), fields[2], int(fields[3]), int(fields[4])
-                if index in chains or clock not in ("core_clk", "ring_clk"):
+                if index in chains or (clocks is not None and clock not in clocks):
                     cannot_run(f"{path}:{number}: bad chain line")
                 current = {"clock": clock, "length": length, "inversions": inversions, "flops": []}
                 chains[index] = current
             elif len(fields) == 2 and current is not None and fields[1].isdigit():
                 current["flops"].append((fields[0], int(fields[1])))
-            elif fields[0] == "block" and len(fields) == 5 and current is not None and all(
+            elif clocks is not None and fields[0] == "block" and len(fields) == 5 and current is not None and all(
                     field.isdigit() for field in fields[2:]):
                 current["flops"].append(("block", fields[1], int(fields[2]), int(fields[3]), int(fields[4])))
             else:
                 cannot_run(f"{path}:{number}: unparsed line")
-    if sorted(chains) != list(range(CHAINS)):
-        cannot_run(f"{path} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+    if not chains:
+        cannot_run(f"no chain in {path}")
     return chains
 
 
-def read_block_chains(path):
-    chains = {}
-    current = None
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.split()
-            if not fields or fields[0].startswith("#"):
-                continue
-            if fields[0] == "chain" and len(fields) == 5 and fields[1].isdigit():
-                current = {"inversions": int(fields[4]), "flops": []}
-                chains[int(fields[1])] = current
-            elif len(fields) == 2 and current is not None and fields[1].isdigit():
-                current["flops"].append((fields[0], int(fields[1])))
-            else:
-                cannot_run(f"{path}:{number}: unparsed line")
-    if not chains:
-        cannot_run(f"no chain in {path}")
+def read_chains(path):
+    chains = parse_chains(path, ("core_clk", "ring_clk"))
+    if sorted(chains) != list(range(CHAINS)):
+        cannot_run(f"{path} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
     return chains
 
 
@@ -282,7 +270,7 @@ def main():
         for path in (netlist, chain_file):
             if not os.path.isfile(path):
                 cannot_run(f"no file {path}")
-        blocks[cell] = read_block_chains(chain_file)
+        blocks[cell] = parse_chains(chain_file)
         block_netlists.append(netlist)
     for path in (args.chains, args.netlist):
         if not os.path.isfile(path):
