@@ -479,4 +479,4 @@ chains      lane chain                         top flops    length
 8           none (``ring_clk``)                264          264
 =========== ================================== ============ ============
 
-The chain file lists a lane segment as ``block INSTANCE CHAIN LENGTH INVERSIONS``, where the inversions are counted from the chain's ``scan_in`` to the block's scan output, ahead of the chain's flops. The scan check reads those lines, counts their lengths in each chain's length and balance, and checks that the block's scan ports are wired in the chain's order; the wiring inside the block is the lane's own check.
+The chain file lists a lane segment as ``block INSTANCE CHAIN LENGTH INVERSIONS``, where the inversions are counted from the chain's ``scan_in`` to the block's scan output, ahead of the chain's flops. The scan check reads those lines, counts their lengths in each chain's length and balance, and checks that the block's scan ports are wired in the chain's order; the wiring inside the block is the lane's own check. The shift simulation expands each segment from the lane's own chain file and simulates the lane's final netlist, so it checks every flop of both levels at its place (run ``scan-top-1``).

@@ -173,6 +173,7 @@ check                       result note
 ``utilization-check``       pass   73.26%, limit 75%
 ``route-check``             pass   every mode and corner
 ``scan-check``              pass   chains 0 to 7 of 3,224 or 3,225 flops, 9,942 stitches
+``scan-sim``                pass   26,061 flops shifted, lanes included
 ``slack-check``             pass   placement
 ``clock-check``             fail   insertion 326.3 ps at SS (limit 300), skew 35.8 ps at SS and 36.0 ps at FF
                                    (limit 30)
@@ -191,6 +192,18 @@ At commit 4b94e6d, on ``top-plan-10``'s netlists, ``make equiv-synth`` (run ``eq
       under: boxes, compared at their pins alone: 35
 
 The first try of ``equiv-final`` found the netlists apart at ``g_lane[0].g_default.u_lane.scan_in[1]``, which the stitch drives and the RTL ties low; the copy of the final netlist now ties those pins as the RTL does, so the lanes' scan inputs are not compared.
+
+Scan shift
+----------
+
+``make scan-sim`` on ``top-plan-10`` at commit 1df7e91 (run ``scan-top-1``) simulated the final netlist's scan path, 14,431 of its 74,301 cells, with the lane's final netlist whole in each of the three lanes, and shifted random bits through the 9 chains for as many edges as the longest chain and 256 more. Every one of the 26,061 flops, the 16,125 in the lanes included, held the bit it should after every edge, and every ``scan_out`` followed::
+
+    chain 0: 3224 flops on core_clk, 3224 inversions, 258 scan_out checks, 0 scan_out and 0 flop mismatches
+    chain 6: 3225 flops on core_clk, 3225 inversions, 257 scan_out checks, 0 scan_out and 0 flop mismatches
+    chain 8: 264 flops on ring_clk, 264 inversions, 257 scan_out checks, 0 scan_out and 0 flop mismatches
+    scan shift: PASS
+
+``make scan-sim-cases`` refused a chain file with two flops swapped, one with a flop moved to another chain, and one whose chains 0 and 1 trade their lane segments (``scan shift: FAIL (2 chains)``); ``make scan-check-cases`` refused its bad design with every expected message, the open scan input of a block among them.
 
 Clock
 -----
@@ -218,6 +231,5 @@ Not run or not checked
 - The sign-off's timing, size and power checks: they need a typical model of the lane, which the lane's hand-off does not hold (run ``top-partial-1`` stopped on "a macro's lib has no entry for TT"). The routed timing above is the project's own report, which times each lane by its model as given. The check ``levels`` fails until the lane level has a whole sign-off run of its own on the GDS used here.
 - The clock check's insertion and skew, above.
 - IR drop and power at three lanes, and the denser grid over the register-file rows that the Plan asks for.
-- The scan shift simulation: ``tests/scan/run_scan.py`` cannot read the chain file's block lines and stops as unable to run, and it has no model of the lane's chains.
 - The lanes' insides in the equivalence, which compares them at their pins, the four-state simulation and the views of the top.
 - A second seed, and the lane stack placed ``middle`` (on this die it gives the same positions as ``high``).
