@@ -257,8 +257,9 @@ estimate_parasitics -placement
 set mean [clock_register_mean]
 set short {}
 dict for {row iterms} $row_pins {
-    if {[clock_row_advance $iterms $mean] < $advance} {
-        lappend short $row
+    set ahead [clock_row_advance $iterms $mean]
+    if {$ahead < $advance} {
+        lappend short [format "%s (%.1f ps)" $row $ahead]
     }
 }
 if {[llength $short]} {
