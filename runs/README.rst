@@ -128,6 +128,7 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``top-plan-8``      83e4345 3      GDS              +8.90      0        +10.1 292      0   trial: far rows branch off earlier feeds; not chosen                 Top level at three lanes
 ``top-plan-9``      83e4345 3      GDS              +9.32      0        +10.2 n/a      0   trial: BUFx24 far feeds, tree skew bound 15 ps; not kept             Top level at three lanes
 ``top-plan-10``     caa440f 3      GDS              +8.90      0        +10.1 292      0   343.44 x 171.72 um, 73.26%, layout of record at three lanes          Top level at three lanes
+``top-plan-11``     caa440f 3      GDS              +1.91      0        +9.49 n/a      0   trial: rows on the root net fed first, trials legalized; not kept    Top level at three lanes
 ``top-partial-4``   caa440f 3      sign-off, some   n/a        n/a      n/a   n/a      0   placement, grid, macros, routing pass; levels fails (no lane run)    Top level at three lanes
 ``eq-4``            4b94e6d 3      equivalence      n/a        n/a      n/a   n/a      n/a synthesized netlist of top-plan-10 equal to the RTL, 35 boxes        Top level at three lanes
 ``eq-5``            4b94e6d 3      equivalence      n/a        n/a      n/a   n/a      n/a final netlist of top-plan-10 equal to the RTL, 35 boxes              Top level at three lanes

@@ -17,9 +17,10 @@ run              commit  mapping   east edge                      stage reached 
 ``top-plan-8``   83e4345 high      vertex-buffer rows             GDS, clock check      ``build``
 ``top-plan-9``   83e4345 high      vertex-buffer rows             GDS, clock check      ``build``
 ``top-plan-10``  caa440f high      vertex-buffer rows             GDS, project checks   ``build``
+``top-plan-11``  caa440f high      vertex-buffer rows             GDS, clock check      ``build``
 ================ ======= ========= ============================== ===================== ==========================
 
-Runs 6 to 9 ran on the working tree of the commit named, with the change that the next commit holds: ``top-plan-6`` the first joined pins of the lane abstract, ``top-plan-7`` the abstract and the clock feed of caa440f, ``top-plan-8`` and ``top-plan-9`` two trials on the clock that were not kept (below). ``top-plan-10`` is the layout of record, built from caa440f with the committed settings, and gave ``top-plan-7``'s figures to the last digit.
+Runs 6 to 9 ran on the working tree of the commit named, with the change that the next commit holds: ``top-plan-6`` the first joined pins of the lane abstract, ``top-plan-7`` the abstract and the clock feed of caa440f, ``top-plan-8``, ``top-plan-9`` and ``top-plan-11`` trials on the clock that were not kept (below). ``top-plan-10`` is the layout of record, built from caa440f with the committed settings, and gave ``top-plan-7``'s figures to the last digit; after ``top-plan-11`` it was built again from the tree on at commit a88a274, with the same figures.
 
 ``top-plan-3`` ran before the SLVT bound for the stages ahead of the recovery was committed (ebd1d10): its synthesis stopped on the cell check's 28% at 31.49%, and its input record was written by hand from the same command the synthesis step runs. ``top-plan-5`` is that layout from the committed scripts and settings, and gave the same netlist and the same figures to the last digit at every stage.
 
@@ -221,9 +222,9 @@ lane clock pins ahead of the mean     161.0 to 161.7    109.8 to 111.0
 
 The lane's model puts 100.6 to 101.9 ps between its clock pin and its registers at the fast corner and about 153 ps at the slow one, so the lane registers lie 8 to 9 ps ahead of the register mean by the routed check; the placement estimate after the tree put them -2.9 to +3.3 ps from it.
 
-The clock check fails on two counts. The latest registers are the scheduler's broadcast stage (``u_scheduler.stage_complement``), which stands in the strip west of the lanes, 15 to 20 ps behind the mean; the tree builder kept 36 ps of its 20 ps bound in reserve for routing and balanced the tree to 7.5 ps, which routing did not hold there. The insertion passes 300 ps because the register-file row of lane 2 came out short of the 35 ps aim by the estimate after legalization, so the registers' tree went behind one more buffer (9.9 ps at the fast corner). That row's feed runs 316 um from the root buffer round the stack, and it stood 39.0 ps ahead by the estimate and at least 44.6 ps after routing. ``top-plan-5``, with the pins of the first abstract, passed the clock check (insertion 287.6 ps, skew 29.5 ps at SS), and needed no such buffer.
+The clock check fails on two counts. The latest registers are the scheduler's broadcast stage (``u_scheduler.stage_complement``), which stands in the strip west of the lanes, 15 to 20 ps behind the mean; the tree builder kept 36 ps of its 20 ps bound in reserve for routing and balanced the tree to 7.5 ps, which routing did not hold there. The insertion passes 300 ps because the register-file row of lane 2 came out at 29.4 ps, short of the 35 ps aim, by the estimate once every row was fed, so the registers' tree went behind one more buffer (9.9 ps at the fast corner). That row's feed runs 316 um from the root buffer round the stack. Behind the extra buffer it stood 39.0 ps ahead by the estimate and at least 44.6 ps after routing. ``top-plan-5``, with the pins of the first abstract, passed the clock check (insertion 287.6 ps, skew 29.5 ps at SS), and needed no such buffer.
 
-Three changes were tried on the clock. A buffer of its own for the rows beyond the lanes, on the clock port's net beside the root buffer, raised lane 2's row from 31.4 to 41.3 ps ahead by the estimate and is kept (``top-plan-7``). Branching lane 2's feed off the repeaters of lanes 0 and 1 gave 37.6 ps at best and was not chosen by the plan (``top-plan-8``). BUFx24 repeaters on those feeds with the tree's skew bound at 15 ps left lane 2's row at 31.2 ps, the skew at 35.0 ps and the insertion at 319.4 ps (``top-plan-9``); neither was kept.
+Four changes were tried on the clock. A buffer of its own for the rows beyond the lanes, on the clock port's net beside the root buffer, raised lane 2's best feed from 31.4 to 41.3 ps ahead by the estimate and is kept (``top-plan-7``). Branching lane 2's feed off the repeaters of lanes 0 and 1 gave 37.6 ps at best and was not chosen by the plan (``top-plan-8``). BUFx24 repeaters on those feeds with the tree's skew bound at 15 ps left lane 2's row at 31.2 ps, the skew at 35.0 ps and the insertion at 319.4 ps (``top-plan-9``). The plan feeds the rows in turn, and it timed lane 2's feeds while the front's rows still hung on the root buffer's net unrepeated; feeding the rows on that net first and legalizing each trial gave lane 2's best feed as 30.0 ps, so the extra buffer stayed, and the routed design came out at +1.91 ps of setup and 38.9 ps of skew (``top-plan-11``). Neither of the last three was kept.
 
 Not run or not checked
 ----------------------
