@@ -4,10 +4,12 @@ XSIM_THREADS ?= 2
 XSIM_FLAGS = -nospecify --threads $(XSIM_THREADS) --build-threads $(XSIM_THREADS) --seed 1 --top tess_xsim_tb
 XSIM_DIR = $(BUILD)/xsim
 NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(RESULTS)/3_place.v)
+# final netlists of hardened blocks, simulated inside the top's
+XSIM_BLOCK_NETLISTS ?=
 
 # netlist, simulation log, expected exit status
 define xsim_run
-	printf '%s\n' $(ROOT)/tests/xsim/tess_xsim_tb.sv $(1) $(ROOT)/sim/fakeregfile_128x64.sv \
+	printf '%s\n' $(ROOT)/tests/xsim/tess_xsim_tb.sv $(1) $(XSIM_BLOCK_NETLISTS) $(ROOT)/sim/fakeregfile_128x64.sv \
 		-f $(XSIM_DIR)/cells/cells.f > $(XSIM_DIR)/$(2).f
 	cd $(XSIM_DIR) && { /usr/bin/time -f "xsim: %e s, %M KB" $(XSIM) $(XSIM_FLAGS) -f $(XSIM_DIR)/$(2).f \
 		> $(XSIM_DIR)/$(2).log 2>&1; status=$$?; grep -h "^xsim\|XSIM FAIL" $(XSIM_DIR)/$(2).log; \
