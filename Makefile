@@ -24,6 +24,7 @@ SYNTH_BLOCK_LIBS ?= $(call lane_lib,func,SS)
 SYNTH_BLOCK_SOURCES ?= $(LANE_SOURCES)
 # the top's mapping at high effort, which estimated the clock missed by 43 ps where the default left 257 ps
 SYNTH_EFFORT ?= high
+XSIM_BLOCK_NETLISTS = $(LANE_VIEWS)/tess_lane.v
 
 $(LANE_VIEWS)/%:
 	@echo "the lane's view $@ is missing: build the lane level, or set LANE_VIEWS to a folder that holds its views"; exit 1
