@@ -206,6 +206,11 @@ Scan shift
 
 ``make scan-sim-cases`` refused a chain file with two flops swapped, one with a flop moved to another chain, and one whose chains 0 and 1 trade their lane segments (``scan shift: FAIL (2 chains)``); ``make scan-check-cases`` refused its bad design with every expected message, the open scan input of a block among them.
 
+Four-state simulation
+---------------------
+
+``make xsim`` (run ``xsim-top-1``) simulated the final netlist of ``top-plan-10`` with the lane's final netlist in each of the three lanes, from an unknown start: three curves gave 11 vertices, and 4,269 checks passed with none failed. ``make xsim-cases`` refused the netlist with the core reset cut at the synchronizer (``cin_ready`` unknown).
+
 Clock
 -----
 
@@ -232,5 +237,5 @@ Not run or not checked
 - The sign-off's timing, size and power checks: they need a typical model of the lane, which the lane's hand-off does not hold (run ``top-partial-1`` stopped on "a macro's lib has no entry for TT"). The routed timing above is the project's own report, which times each lane by its model as given. The check ``levels`` fails until the lane level has a whole sign-off run of its own on the GDS used here.
 - The clock check's insertion and skew, above.
 - IR drop and power at three lanes, and the denser grid over the register-file rows that the Plan asks for.
-- The lanes' insides in the equivalence, which compares them at their pins, the four-state simulation and the views of the top.
+- The lanes' insides in the equivalence, which compares them at their pins, and the views of the top.
 - A second seed, and the lane stack placed ``middle`` (on this die it gives the same positions as ``high``).
