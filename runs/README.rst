@@ -134,6 +134,7 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``eq-5``            4b94e6d 3      equivalence      n/a        n/a      n/a   n/a      n/a final netlist of top-plan-10 equal to the RTL, 35 boxes              Top level at three lanes
 ``scan-top-1``      1df7e91 3      scan shift       n/a        n/a      n/a   n/a      n/a 26,061 flops in 9 chains shifted across both levels, no mismatch     Top level at three lanes
 ``xsim-top-1``      ac9fc1c 3      four-state sim   n/a        n/a      n/a   n/a      n/a final netlist with the lanes' netlists: 4,269 checks passed          Top level at three lanes
+``top-partial-5``   77cd16d 3      sign-off, some   n/a        n/a      n/a   n/a      n/a power and ir stop: the lane has no typical model                     Top level at three lanes
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

@@ -236,6 +236,6 @@ Not run or not checked
 
 - The sign-off's timing, size and power checks: they need a typical model of the lane, which the lane's hand-off does not hold (run ``top-partial-1`` stopped on "a macro's lib has no entry for TT"). The routed timing above is the project's own report, which times each lane by its model as given. The check ``levels`` fails until the lane level has a whole sign-off run of its own on the GDS used here.
 - The clock check's insertion and skew, above.
-- IR drop and power at three lanes, and the denser grid over the register-file rows that the Plan asks for.
+- IR drop and power at three lanes, for the same missing typical model (run ``top-partial-5`` on ``top-plan-10``: power and ir stopped on "a macro's lib has no entry for TT"), and the denser grid over the register-file rows that the Plan asks for, which is not built without a drop to size it by.
 - The lanes' insides in the equivalence, which compares them at their pins, and the views of the top.
 - A second seed, and the lane stack placed ``middle`` (on this die it gives the same positions as ``high``).
