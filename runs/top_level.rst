@@ -46,7 +46,7 @@ Floorplan
 
 The lane block is 146.88 x 51.84 um and must stand with its origin on a multiple of 8.64 um in y. Three blocks take 155.52 um of the height. The lowest block cannot stand below 8.64 um, so the core needs 164.16 um plus the north channel, and the die is 343.44 x 171.72 um (2:1), with the lanes at y = 112.32, 60.48 and 8.64 um. The channel heights, the placement of the lanes and the alternatives are in the Plan (Floorplan at three lanes).
 
-A first placement on the lane's early views (run ``lane-abstract-1``) met timing at +4.4 ps. On the routed views, global routing first stopped because 401 of the lane's 727 pins had no access point (DRT-0073). The lane's abstract fills the strips along its west and east edges between the pins, and the spacing to those wide shapes leaves a wire no way in. The abstract that the top reads now carries the metal of the lane's GDS in those strips (``flow/lane_abstract.py``), which is 24 nm wide wire and pins on the tracks only. Global routing then ran, and overflowed at the south-west corner of the stack (133% of what detailed routing can fill at 134.5, 5.7 um). The strip between the front's rows and the lanes was 5 um wide, and every lane pin that faces a register-file row must turn there to M5 or M7.
+A first placement on the lane's early views, those of the lane's run ``lane-abstract-1``, met timing at +4.4 ps; it is not kept as a run of its own. On the routed views, global routing first stopped because 401 of the lane's 727 pins had no access point (DRT-0073). The lane's abstract fills the strips along its west and east edges between the pins, and the spacing to those wide shapes leaves a wire no way in. The abstract that the top reads now carries the metal of the lane's GDS in those strips (``flow/lane_abstract.py``), which is 24 nm wide wire and pins on the tracks only. Global routing then ran, and overflowed at the south-west corner of the stack (133% of what detailed routing can fill at 134.5, 5.7 um). The strip between the front's rows and the lanes was 5 um wide, and every lane pin that faces a register-file row must turn there to M5 or M7.
 
 The alternative follows from that picture: the vertex-buffer rows at the east edge with the drain and the ``vout_*`` pins under them leaves the drain column's width to the strip west of the lanes (10.7 um). Both were run on both netlists.
 
