@@ -17,9 +17,10 @@ run              commit  mapping   east edge                      stage reached 
 ``top-plan-8``   83e4345 high      vertex-buffer rows             GDS, clock check      ``build``
 ``top-plan-9``   83e4345 high      vertex-buffer rows             GDS, clock check      ``build``
 ``top-plan-10``  caa440f high      vertex-buffer rows             GDS, project checks   ``build``
+``top-plan-11``  caa440f high      vertex-buffer rows             GDS, clock check      ``build``
 ================ ======= ========= ============================== ===================== ==========================
 
-Runs 6 to 9 ran on the working tree of the commit named, with the change that the next commit holds: ``top-plan-6`` the first joined pins of the lane abstract, ``top-plan-7`` the abstract and the clock feed of caa440f, ``top-plan-8`` and ``top-plan-9`` two trials on the clock that were not kept (below). ``top-plan-10`` is the layout of record, built from caa440f with the committed settings, and gave ``top-plan-7``'s figures to the last digit.
+Runs 6 to 9 ran on the working tree of the commit named, with the change that the next commit holds: ``top-plan-6`` the first joined pins of the lane abstract, ``top-plan-7`` the abstract and the clock feed of caa440f, ``top-plan-8``, ``top-plan-9`` and ``top-plan-11`` trials on the clock that were not kept (below). ``top-plan-10`` is the layout of record, built from caa440f with the committed settings, and gave ``top-plan-7``'s figures to the last digit; after ``top-plan-11`` it was built again from the tree on at commit a88a274, with the same figures.
 
 ``top-plan-3`` ran before the SLVT bound for the stages ahead of the recovery was committed (ebd1d10): its synthesis stopped on the cell check's 28% at 31.49%, and its input record was written by hand from the same command the synthesis step runs. ``top-plan-5`` is that layout from the committed scripts and settings, and gave the same netlist and the same figures to the last digit at every stage.
 
@@ -45,7 +46,7 @@ Floorplan
 
 The lane block is 146.88 x 51.84 um and must stand with its origin on a multiple of 8.64 um in y. Three blocks take 155.52 um of the height. The lowest block cannot stand below 8.64 um, so the core needs 164.16 um plus the north channel, and the die is 343.44 x 171.72 um (2:1), with the lanes at y = 112.32, 60.48 and 8.64 um. The channel heights, the placement of the lanes and the alternatives are in the Plan (Floorplan at three lanes).
 
-A first placement on the lane's early views (run ``lane-abstract-1``) met timing at +4.4 ps. On the routed views, global routing first stopped because 401 of the lane's 727 pins had no access point (DRT-0073). The lane's abstract fills the strips along its west and east edges between the pins, and the spacing to those wide shapes leaves a wire no way in. The abstract that the top reads now carries the metal of the lane's GDS in those strips (``flow/lane_abstract.py``), which is 24 nm wide wire and pins on the tracks only. Global routing then ran, and overflowed at the south-west corner of the stack (133% of what detailed routing can fill at 134.5, 5.7 um). The strip between the front's rows and the lanes was 5 um wide, and every lane pin that faces a register-file row must turn there to M5 or M7.
+A first placement on the lane's early views, those of the lane's run ``lane-abstract-1``, met timing at +4.4 ps; it is not kept as a run of its own. On the routed views, global routing first stopped because 401 of the lane's 727 pins had no access point (DRT-0073). The lane's abstract fills the strips along its west and east edges between the pins, and the spacing to those wide shapes leaves a wire no way in. The abstract that the top reads now carries the metal of the lane's GDS in those strips (``flow/lane_abstract.py``), which is 24 nm wide wire and pins on the tracks only. Global routing then ran, and overflowed at the south-west corner of the stack (133% of what detailed routing can fill at 134.5, 5.7 um). The strip between the front's rows and the lanes was 5 um wide, and every lane pin that faces a register-file row must turn there to M5 or M7.
 
 The alternative follows from that picture: the vertex-buffer rows at the east edge with the drain and the ``vout_*`` pins under them leaves the drain column's width to the strip west of the lanes (10.7 um). Both were run on both netlists.
 
@@ -173,6 +174,7 @@ check                       result note
 ``utilization-check``       pass   73.26%, limit 75%
 ``route-check``             pass   every mode and corner
 ``scan-check``              pass   chains 0 to 7 of 3,224 or 3,225 flops, 9,942 stitches
+``scan-sim``                pass   26,061 flops shifted, lanes included
 ``slack-check``             pass   placement
 ``clock-check``             fail   insertion 326.3 ps at SS (limit 300), skew 35.8 ps at SS and 36.0 ps at FF
                                    (limit 30)
@@ -180,6 +182,34 @@ check                       result note
 =========================== ====== =============================================================================
 
 The floorplan check's band of 60 to 70% was set for the flat block. The lane blocks count whole at the top, 22,842.8 um2 of the 57,867 um2 core, and the band was not changed here.
+
+Equivalence
+-----------
+
+At commit 4b94e6d, on ``top-plan-10``'s netlists, ``make equiv-synth`` (run ``eq-4``) and ``make equiv-final`` (run ``eq-5``) proved both equal to the RTL with the 32 register files and the three lanes as boxes compared at their pins, and ``make equiv-cases`` refused the netlist with one gate changed (exit 1, NOT-EQUIVALENT)::
+
+    final: EQUIVALENT, exit 0, 28 s, 1508 MB
+      under: inputs held at constants: scan_en=0
+      under: boxes, compared at their pins alone: 35
+
+The first try of ``equiv-final`` found the netlists apart at ``g_lane[0].g_default.u_lane.scan_in[1]``, which the stitch drives and the RTL ties low; the copy of the final netlist now ties those pins as the RTL does, so the lanes' scan inputs are not compared.
+
+Scan shift
+----------
+
+``make scan-sim`` on ``top-plan-10`` at commit 1df7e91 (run ``scan-top-1``) simulated the final netlist's scan path, 14,431 of its 74,301 cells, with the lane's final netlist whole in each of the three lanes, and shifted random bits through the 9 chains for as many edges as the longest chain and 256 more. Every one of the 26,061 flops, the 16,125 in the lanes included, held the bit it should after every edge, and every ``scan_out`` followed::
+
+    chain 0: 3224 flops on core_clk, 3224 inversions, 258 scan_out checks, 0 scan_out and 0 flop mismatches
+    chain 6: 3225 flops on core_clk, 3225 inversions, 257 scan_out checks, 0 scan_out and 0 flop mismatches
+    chain 8: 264 flops on ring_clk, 264 inversions, 257 scan_out checks, 0 scan_out and 0 flop mismatches
+    scan shift: PASS
+
+``make scan-sim-cases`` refused a chain file with two flops swapped, one with a flop moved to another chain, and one whose chains 0 and 1 trade their lane segments (``scan shift: FAIL (2 chains)``); ``make scan-check-cases`` refused its bad design with every expected message, the open scan input of a block among them.
+
+Four-state simulation
+---------------------
+
+``make xsim`` (run ``xsim-top-1``) simulated the final netlist of ``top-plan-10`` with the lane's final netlist in each of the three lanes, from an unknown start: three curves gave 11 vertices, and 4,269 checks passed with none failed. ``make xsim-cases`` refused the netlist with the core reset cut at the synchronizer (``cin_ready`` unknown).
 
 Clock
 -----
@@ -197,16 +227,15 @@ lane clock pins ahead of the mean     161.0 to 161.7    109.8 to 111.0
 
 The lane's model puts 100.6 to 101.9 ps between its clock pin and its registers at the fast corner and about 153 ps at the slow one, so the lane registers lie 8 to 9 ps ahead of the register mean by the routed check; the placement estimate after the tree put them -2.9 to +3.3 ps from it.
 
-The clock check fails on two counts. The latest registers are the scheduler's broadcast stage (``u_scheduler.stage_complement``), which stands in the strip west of the lanes, 15 to 20 ps behind the mean; the tree builder kept 36 ps of its 20 ps bound in reserve for routing and balanced the tree to 7.5 ps, which routing did not hold there. The insertion passes 300 ps because the register-file row of lane 2 came out short of the 35 ps aim by the estimate after legalization, so the registers' tree went behind one more buffer (9.9 ps at the fast corner). That row's feed runs 316 um from the root buffer round the stack, and it stood 39.0 ps ahead by the estimate and at least 44.6 ps after routing. ``top-plan-5``, with the pins of the first abstract, passed the clock check (insertion 287.6 ps, skew 29.5 ps at SS), and needed no such buffer.
+The clock check fails on two counts. The latest registers are the scheduler's broadcast stage (``u_scheduler.stage_complement``), which stands in the strip west of the lanes, 15 to 20 ps behind the mean; the tree builder kept 36 ps of its 20 ps bound in reserve for routing and balanced the tree to 7.5 ps, which routing did not hold there. The insertion passes 300 ps because the register-file row of lane 2 came out at 29.4 ps, short of the 35 ps aim, by the estimate once every row was fed, so the registers' tree went behind one more buffer (9.9 ps at the fast corner). That row's feed runs 316 um from the root buffer round the stack. Behind the extra buffer it stood 39.0 ps ahead by the estimate and at least 44.6 ps after routing. ``top-plan-5``, with the pins of the first abstract, passed the clock check (insertion 287.6 ps, skew 29.5 ps at SS), and needed no such buffer.
 
-Three changes were tried on the clock. A buffer of its own for the rows beyond the lanes, on the clock port's net beside the root buffer, raised lane 2's row from 31.4 to 41.3 ps ahead by the estimate and is kept (``top-plan-7``). Branching lane 2's feed off the repeaters of lanes 0 and 1 gave 37.6 ps at best and was not chosen by the plan (``top-plan-8``). BUFx24 repeaters on those feeds with the tree's skew bound at 15 ps left lane 2's row at 31.2 ps, the skew at 35.0 ps and the insertion at 319.4 ps (``top-plan-9``); neither was kept.
+Four changes were tried on the clock. A buffer of its own for the rows beyond the lanes, on the clock port's net beside the root buffer, raised lane 2's best feed from 31.4 to 41.3 ps ahead by the estimate and is kept (``top-plan-7``). Branching lane 2's feed off the repeaters of lanes 0 and 1 gave 37.6 ps at best and was not chosen by the plan (``top-plan-8``). BUFx24 repeaters on those feeds with the tree's skew bound at 15 ps left lane 2's row at 31.2 ps, the skew at 35.0 ps and the insertion at 319.4 ps (``top-plan-9``). The plan feeds the rows in turn, and it timed lane 2's feeds while the front's rows still hung on the root buffer's net unrepeated; feeding the rows on that net first and legalizing each trial gave lane 2's best feed as 30.0 ps, so the extra buffer stayed, and the routed design came out at +1.91 ps of setup and 38.9 ps of skew (``top-plan-11``). Neither of the last three was kept.
 
 Not run or not checked
 ----------------------
 
 - The sign-off's timing, size and power checks: they need a typical model of the lane, which the lane's hand-off does not hold (run ``top-partial-1`` stopped on "a macro's lib has no entry for TT"). The routed timing above is the project's own report, which times each lane by its model as given. The check ``levels`` fails until the lane level has a whole sign-off run of its own on the GDS used here.
 - The clock check's insertion and skew, above.
-- IR drop and power at three lanes, and the denser grid over the register-file rows that the Plan asks for.
-- The scan shift simulation: ``tests/scan/run_scan.py`` cannot read the chain file's block lines and stops as unable to run, and it has no model of the lane's chains.
-- Equivalence of the top's netlists with the lanes as boxes, the four-state simulation and the views of the top.
+- IR drop and power at three lanes, for the same missing typical model (run ``top-partial-5`` on ``top-plan-10``: power and ir stopped on "a macro's lib has no entry for TT"), and the denser grid over the register-file rows that the Plan asks for, which is not built without a drop to size it by.
+- The lanes' insides in the equivalence, which compares them at their pins, and the views of the top.
 - A second seed, and the lane stack placed ``middle`` (on this die it gives the same positions as ``high``).
