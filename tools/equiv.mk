@@ -36,9 +36,9 @@ equiv_synth_top = $(SYNTH_DIR)/tess.v
 equiv_synth_lane = $(EQUIV_LANE_SYNTH)
 equiv_final_top = $(NETLIST)
 equiv_final_lane = $(EQUIV_LANE_NETLIST)
-# the scan outputs come off each netlist copy, and at the top the lanes' scan inputs are tied low as the RTL ties
-# them, because layout stitches the top's chains through the lanes
-equiv_strip_top = --port scan_out --tie tess_lane:scan_in
+# the scan outputs come off each netlist copy. The lanes' scan inputs stay: the RTL wires each to the top's scan input
+# that layout stitches into it
+equiv_strip_top = --port scan_out
 equiv_strip_lane = --port scan_out
 equiv_settings_top = SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS)" \
 	SYNTH_BLOCK_SOURCES="$(SYNTH_BLOCK_SOURCES)" SYNTH_EFFORT="$(SYNTH_EFFORT)"
