@@ -79,7 +79,8 @@
  "spec": "doc/interface.rst",
  "model": "model/tess_model.py",
  "macros": [
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "tess_lane"
  ],
  "platform": "asap7",
  "flow": {

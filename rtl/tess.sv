@@ -231,7 +231,8 @@ module tess #(
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     // the lane is the hardened block, which carries no parameter override: its lane count is the
-    // package's, as the top's is
+    // package's, as the top's is. Core chains 2 l and 2 l + 1 enter the block's two chains first, as
+    // layout stitches them, and the lane's scan outputs are joined to the rest of those chains in layout
     tess_lane u_lane (
       .clk        (core_clk),
       .rst        (rst),
@@ -243,7 +244,7 @@ module tess #(
       .in_records (broadcast),
       .out_valid  (vertex_valid[l]),
       .out_vertex (vertex[l]),
-      .scan_in    (2'b00),
+      .scan_in    (scan_in[2*l +: 2]),
       .scan_out   ()
     );
 
@@ -281,7 +282,7 @@ module tess #(
     .east_stall    (east_stall)
   );
 
-  // chains are stitched in layout
+  // chains are stitched in layout, which also joins each lane's scan outputs to the top's flops
   assign scan_out = '0;
 
 endmodule

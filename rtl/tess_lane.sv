@@ -95,6 +95,16 @@ module tess_lane #(
   gate_stopped : assert property (@(negedge clk) !scan_en && !gate_force_q && !in_valid_q && valid == '0 |=> !clk_gated);
   gate_running : assert property (@(negedge clk) gate_force_q |=> clk_gated);
 
+  // the checks hold from the first reset on: from a random start state they hold nothing before it.
+  // The flag only feeds checks, so synthesis drops it
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // stage 0: selected record, coefficients of 2 N(k) and D(k) by kind, and n^2
   logic [ENTRY_BITS-1:0] selected;
   logic                  selected_conic;
@@ -104,7 +114,7 @@ module tess_lane #(
 
   // the select of a valid slot names one of the broadcast records, which the equivalence reference
   // lists as a read that can pass the end of in_records
-  select_range : assert property (@(posedge clk) disable iff (rst_q) in_valid_q |-> int'(in_select_q) < RECORDS);
+  select_range : assert property (@(posedge clk) disable iff (rst_q || !checks_on) in_valid_q |-> int'(in_select_q) < RECORDS);
   assign selected_conic = selected[ENT_KIND];
   assign selected_count = selected[ENT_COUNT_LSB +: COUNT_BITS];
 

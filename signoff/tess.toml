@@ -86,6 +86,13 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# in func the scan inputs reach the lane blocks' scan ports, which hold them off every flop while scan_en is low;
+# the budget is the shift mode's
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
 # scan ports in shift, on the chain's clock, from the interface document
 [[timing.port]]
 name = "scan_in*"
@@ -131,6 +138,13 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
 reason = "asynchronous core reset, synchronized on both edges by two flip-flops on core_clk; the ring side sees only the synchronized reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+reason = "scan data into the lane blocks' chains, which no flop captures in func: scan_en holds every scan flop on its functional input"
 
 [[crossing]]
 scheme = "other"
