@@ -28,6 +28,7 @@ flat_corner = $(word 2,$(subst _, ,$(1)))
 
 # mode $(1) at corner $(2) with the lane's netlist $(3) and parasitics $(4), logged in $(5)
 flat_timing = SIGNOFF_MODE=$(1) CORNER_NAME=$(2) CORNER_LIB_FILES="$(flat_libs_$(2))" \
+	SLACK_OPEN=$(if $(shell grep -s '^flat_slack_$(1)_$(2) ' $(PENDING)),1,0) \
 	FLAT_SDC=$(FLAT_SDC) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
 	LANE_NETLIST=$(3) LANE_SPEF=$(4) LANE_INSTANCES="$(FLAT_LANE_INSTANCES)" \
 	FLAT_EXPECTED_WARNINGS="$(LAYOUT_REPORT_EXPECTED_WARNINGS)" \

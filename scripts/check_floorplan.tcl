@@ -151,8 +151,18 @@ if {$level eq "lane" && [$die dy] % $grid_dbu} {
 }
 if {[llength $utilization_window]} {
     lassign $utilization_window utilization_low utilization_high
-    if {$utilization < $utilization_low || $utilization > $utilization_high} {
+    # UTILIZATION_OPEN = 1 where the pending list holds the miss: it is then reported as open, and a band that is met
+    # while listed fails
+    set utilization_open [expr {[info exists ::env(UTILIZATION_OPEN)] && $::env(UTILIZATION_OPEN) eq "1"}]
+    set outside [expr {$utilization < $utilization_low || $utilization > $utilization_high}]
+    if {$outside && $utilization_open} {
+        note [format "open (listed in the pending list): utilization %.2f%% outside %.0f to %.0f%%" $utilization \
+            $utilization_low $utilization_high]
+    } elseif {$outside} {
         fail [format "utilization %.2f%% outside %.0f to %.0f%%" $utilization $utilization_low $utilization_high]
+    } elseif {$utilization_open} {
+        fail [format "utilization %.2f%% is within %.0f to %.0f%%, but the pending list holds it as open" $utilization \
+            $utilization_low $utilization_high]
     }
 } else {
     note "utilization is bounded by the utilization check alone at this level"

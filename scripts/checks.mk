@@ -44,6 +44,11 @@ floorplan_lane = $(call floorplan,lane,$(CHECK_LANE_LEF_FILES),$(1),$(strip \
 	$(call lane_flow_setting,MIN_ROUTING_LAYER)),$(call lane_flow_setting,MAX_ROUTING_LAYER),$(strip \
 	$(call lane_flow_setting,MIN_CLK_ROUTING_LAYER)))
 
+# 1 where the pending list holds a row of the key given, else 0
+pending_open = $(if $(shell grep -s '^$(1) ' $(PENDING)),1,0)
+# the stage whose utilization the top's band judges, which names its row in the pending list
+FLOORPLAN_STAGE ?= placed
+
 # the lane first, whose cell area the top's utilization counts in place of the lane blocks' outlines, as the plan's
 # utilization at floorplan counts the flat block's cells
 FLOORPLAN_FIGURES = $(BUILD)/floorplan_check/$(notdir $(FLOORPLAN_LANE_DEF)).txt
@@ -52,11 +57,12 @@ floorplan-check:
 	rm -f $(FLOORPLAN_FIGURES)
 	status=0; \
 	FIGURES_FILE=$(FLOORPLAN_FIGURES) $(call floorplan_lane,$(FLOORPLAN_LANE_DEF)) $(worst); \
-	BLOCK_FIGURES=$(FLOORPLAN_FIGURES) $(call floorplan_top,$(FLOORPLAN_DEF)) $(worst); \
+	UTILIZATION_OPEN=$(call pending_open,floorplan_utilization_$(FLOORPLAN_STAGE)) BLOCK_FIGURES=$(FLOORPLAN_FIGURES) \
+		$(call floorplan_top,$(FLOORPLAN_DEF)) $(worst); \
 	exit $$status
 
 floorplan-check-final:
-	$(MAKE) floorplan-check FLOORPLAN_DEF=$(CHECK_DEF) FLOORPLAN_LANE_DEF=$(CHECK_LANE_DEF)
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(CHECK_DEF) FLOORPLAN_LANE_DEF=$(CHECK_LANE_DEF) FLOORPLAN_STAGE=final
 
 # a case run whose failures must be exactly those listed in the case's .expected file
 refused_exactly = $(1) > $(CHECK_CASES)/$(2).log; status=$$?; cat $(CHECK_CASES)/$(2).log; test $$status -eq 1 && \
@@ -161,7 +167,8 @@ clock_levels = LEF_FILES="$(CHECK_LANE_LEF_FILES)" NETLIST_FILES="$(CHECK_NETLIS
 clock-check:
 	$(call lanes_spefs,$(CLOCK_LEVELS))
 	status=0; \
-	$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CLOCK_LEVELS)/lanes_slow.spef,$(SLOW_LIB_FILES)) $(worst); \
+	$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CLOCK_LEVELS)/lanes_slow.spef,$(SLOW_LIB_FILES),$(strip \
+		INSERTION_OPEN=$(call pending_open,clock_insertion_slow))) $(worst); \
 	$(call clock_levels,fast,$(CHECK_SPEF_FAST),$(CLOCK_LEVELS)/lanes_fast.spef,$(FAST_LIB_FILES),$(strip \
 		MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN))) $(worst); \
 	exit $$status
@@ -192,17 +199,18 @@ slvt_open = $(if $(shell grep -s '^cells_slvt_share$(1) ' $(PENDING)),--slvt-ope
 # the top with the lane as a macro, the lane, then the whole block with the lane's cells counted for each of the
 # top's instances. Every step runs, and the worst exit status stands
 worst = || { code=$$?; test $$code -gt $$status && status=$$code; }
-cells_levels = $(call cells_of,$(1),$(4) $(call slvt_open,) --macro $(LANE_MODULE) $(2)) $(worst); \
-	$(call cells_of,$(1),$(4) $(call slvt_open,_lane) $(3)) $(worst); \
-	$(call cells_of,$(1),$(4) $(call slvt_open,_whole) --block $(LANE_MODULE)=$(3) --instances $(LANE_INSTANCES) $(2)) $(worst)
+cells_levels = $(call cells_of,$(1),$(4) $(call slvt_open,$(5)) --macro $(LANE_MODULE) $(2)) $(worst); \
+	$(call cells_of,$(1),$(4) $(call slvt_open,$(5)_lane) $(3)) $(worst); \
+	$(call cells_of,$(1),$(4) $(call slvt_open,$(5)_whole) --block $(LANE_MODULE)=$(3) --instances $(LANE_INSTANCES) $(2)) $(worst)
 
 # synthesized and placed netlists, against SLVT_BEFORE_RECOVERY_MAX where it is set, since the flavour recovery comes
-# after placement
+# after placement. A share over that bound is open where the pending list has cells_slvt_share_STAGE[_LEVEL], with
+# STAGE synth or placed and LEVEL lane or whole (none for the top)
 cells_before_recovery = $(if $(SLVT_BEFORE_RECOVERY_MAX),--max-slvt $(SLVT_BEFORE_RECOVERY_MAX))
 cells-check: cells
 	status=0; \
-	$(call cells_levels,$(PYTHON),$(SYNTH_DIR)/tess.v,$(CHECK_LANE_SYNTH),$(cells_before_recovery)); \
-	$(call cells_levels,$(PYTHON),$(RESULTS)/3_place.v,$(CHECK_LANE_PLACED),$(cells_before_recovery)); \
+	$(call cells_levels,$(PYTHON),$(SYNTH_DIR)/tess.v,$(CHECK_LANE_SYNTH),$(cells_before_recovery),_synth); \
+	$(call cells_levels,$(PYTHON),$(RESULTS)/3_place.v,$(CHECK_LANE_PLACED),$(cells_before_recovery),_placed); \
 	exit $$status
 
 # final netlists and GDS

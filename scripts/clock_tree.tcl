@@ -421,8 +421,17 @@ foreach clock [get_clocks *] {
         puts "  $name: reported only, the clock plan sets no bound on it"
         continue
     }
-    if {$high > $::env(INSERTION_MAX)} {
+    # INSERTION_OPEN = 1 where the pending list holds the insertion miss of this corner: it is reported as open then,
+    # and an insertion within the bound that is listed fails
+    set insertion_open [expr {[info exists ::env(INSERTION_OPEN)] && $::env(INSERTION_OPEN) eq "1" && $name eq "core_clk"}]
+    if {$high > $::env(INSERTION_MAX) && $insertion_open} {
+        puts [format "open (listed in tb/pending): %s insertion delay reaches %.1f ps, above %g ps" $name $high \
+            $::env(INSERTION_MAX)]
+    } elseif {$high > $::env(INSERTION_MAX)} {
         fail [format "%s insertion delay reaches %.1f ps, above %g ps" $name $high $::env(INSERTION_MAX)]
+    } elseif {$insertion_open} {
+        fail [format "%s insertion delay reaches %.1f ps, within %g ps, but tb/pending lists it as open" $name $high \
+            $::env(INSERTION_MAX)]
     }
     if {$skew > $::env(SKEW_MAX)} {
         set ranked [lsort -real -stride 2 -index 1 $registers]
