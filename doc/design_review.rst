@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case, its severity, the fix taken into the plan or the reason for none, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, and R13 from a second one. The review of the first full pass and the reviews of release 2 follow in sections of their own.
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case, its severity, the fix taken into the plan or the reason for none, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, and R13 from a second one. The review of the first full pass, the reviews of release 2 and the review of the release 3 plan follow in sections of their own.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,43 @@ Release 2's plan (area recovery and the lane count set again) was reviewed befor
      - medium
      - Every row of register files has its own branch from the root buffer, with feed repeaters where the estimate gains and the registers' tree one buffer later where a row falls short.
      - the clock check on the routed layout (``route-10``)
+
+Review of the release 3 plan
+----------------------------
+
+Release 3's plan (three lanes in two levels) was reviewed before the work, by working its parts against each other and against the sign-off command's rules for levels, layout, timing and closing. Rows L1 to L5 give what that review found, with the test or run of this release that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - L1
+     - A 1.0% top share of the 2% static drop lies below what release 2.0's register-file region already drops (1.39%), and the top keeps all 32 register files.
+     - high
+     - The drop is split 1.4% for the top and 0.6% for the lane. The split may be set again at the RTL freeze from the first full pass, the sum kept at 2%.
+     - the IR check of each level's whole sign-off run: ``lane-signoff-5`` 0.412% (VSS) against 0.6%; ``top-signoff-1`` 1.167% (VSS, at a register-file clock buffer) and 1.090% (VDD) against 1.4%. The denser grid over the register-file rows was not built in this pass.
+   * - L2
+     - Registering every lane input puts ``scan_en`` behind a scan flop, which shifts chain data into the lane's scan enables and stops case analysis; a registered reset arrives a cycle late.
+     - high
+     - The lane registers its data and control inputs (``in_valid``, ``in_k``, ``in_select``, ``in_records``) and its reset and gate force on the free clock; ``clk``, ``scan_en`` and the scan ports are not registered. The Interface document's minimum core reset length counts the lane's reset register (Resets).
+     - RTL of commit f86f275; the lane's sign-off ``crossings``, ``structure`` and ``clocks`` (``lane-signoff-5``); the scan check at the top (chains through the lane segments, ``top-plan-10``); the testbench's reset runs at the minimum length (``core_reset`` with seed 1 is a listed miss that ends its traffic before the reset, ``scheduler-9``). The scan shift simulation shifts every chain of the whole netlist, lane segments included (``scan-top-1``, 26,061 flops).
+   * - L3
+     - A mirrored lane fails the R0-or-MY rule of the register files, and a lane placed on the row grid alone puts its west pins off the top's M4 and M6 tracks.
+     - medium
+     - The floorplan check holds each macro class to its own rule (lane blocks R0 or MX, register files R0 or MY) and each lane origin to a multiple of 8.64 um in y. The lane is 51.84 um high (six periods), and all three stand in R0, since MX would need a height that keeps mirrored pins on track.
+     - ``make floorplan-check-cases`` (a lane off the 8.64 um grid and one in MY, refused with exactly their listed failures); the router's pin access at the top: 401 of 727 lane pins had no access point on the first abstract and all routed once the abstract carried the lane's pin-strip metal (run record Top level at three lanes, ``top-plan-6`` on)
+   * - L4
+     - The outline estimate scaled the register files with the cells, and the lane stack is denser than planned.
+     - medium
+     - The lane block is sized from its measured area: 146.88 x 51.84 um at 66.5% at the floorplan. The top's outline follows from the stack of three blocks on their 8.64 um period with the channels' heights: 343.44 x 171.72 um, against 322 x 161 um from areas.
+     - the lane's placement and global route (``lane-place-1`` 71% and +9.8 ps, ``lane-grt-1`` one track over); the top's comparison at placement and global route (``top-plan-1`` to ``top-plan-4``)
+   * - L5
+     - Two queued count-1 curves give four vertices, issued as three and one, so "every lane busy while the queue is not empty" fails at the tail of any backlog.
+     - low
+     - The rule is: with the east port ready, every lane is busy in every cycle while at least LANES vertices wait to be issued. The scheduler was redesigned for it (Plan, Scheduler).
+     - the scheduler's unit test (``scheduler-1`` fails on release 2.0's scheduler, ``scheduler-2`` passes 96 of 96) and the block's backlog test (``backlog-1`` 0.7781 on release 2.0's scheduler, ``backlog-2`` 1.0000 over 456 cycles)
