@@ -104,8 +104,10 @@ $(VIEWS_WORK)/tess_model.sdc: $(ROOT)/constraints/tess.sdc
 
 # a timing model for each mode and corner, each in a session of its own
 $(foreach model,$(VIEWS_MODELS),$(eval $(VIEWS)/tess_$(model).lib: $(VIEWS)/tess_$(call model_corner,$(model)).spef))
+# each mode's model of the block reads the lane's model of that mode
+views_model_libs = $(subst tess_lane_func_,tess_lane_$(1)_,$(views_libs_$(2)))
 $(VIEWS)/tess_%.lib: $(FINAL_ODB) $(VIEWS_WORK)/tess_model.sdc
-	LIB_FILES="$(views_libs_$(call model_corner,$*))" FINAL_ODB=$< SPEF_FILE=$(VIEWS)/tess_$(call model_corner,$*).spef \
+	LIB_FILES="$(call views_model_libs,$(call model_mode,$*),$(call model_corner,$*))" FINAL_ODB=$< SPEF_FILE=$(VIEWS)/tess_$(call model_corner,$*).spef \
 		MODEL_SDC=$(VIEWS_WORK)/tess_model.sdc SIGNOFF_MODE=$(call model_mode,$*) CORNER_NAME=$(call model_corner,$*) \
 		VIEWS_LIB=$@ $(call views_session,views_model.tcl,lib_$*)
 	grep -q 'cell *( *"\?tess"\? *)' $@
