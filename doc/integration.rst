@@ -3,7 +3,7 @@ Integration notes
 
 ``tess`` is one of the four tessellators of the geometry front end. It abuts path transform on its west edge, faces raster setup across a channel on its east edge, and sits on the register ring along its north edge. These notes are the top level's reference for placing, timing, powering and testing the block from its hand-off views. The ports, formats, registers and resets are specified in the Interface document.
 
-The figures of these notes are release 2's, and each names its run: layout ``route-12`` (LANES = 2, 280.80 x 140.40 um, 28 register files, commit 684652d), whose views are committed in ``views/``, and the whole sign-off on it, run ``signoff-12``. Later commits give the same netlists and layout (run ``syn-15``, and the content digests of every stage in ``signoff-15``). Release 2.0 (tag ``release-2.0``) is signed off by run ``signoff-15``, whose figures equal those of ``signoff-12`` and of the sign-off of record ``signoff-13`` on the same layout. Release 1.0, one lane, is commit 2337d4f (tag ``release-1.0``), which the README's releases table names, and a top that integrates it takes its views and notes from that commit.
+The views committed in ``views/`` are those of release 3's first full pass (layout ``top-route-2``, three lanes as hardened blocks, 343.44 x 171.72 um, 32 register files), which is not signed off; release 2.0's views stand at its commit, 89667ed. The figures below are still release 2's and each names its run; they are redone for release 3 once it signs off. The figures of these notes are release 2's, and each names its run: layout ``route-12`` (LANES = 2, 280.80 x 140.40 um, 28 register files, commit 684652d), whose views are committed in ``views/``, and the whole sign-off on it, run ``signoff-12``. Later commits give the same netlists and layout (run ``syn-15``, and the content digests of every stage in ``signoff-15``). Release 2.0 (tag ``release-2.0``) is signed off by run ``signoff-15``, whose figures equal those of ``signoff-12`` and of the sign-off of record ``signoff-13`` on the same layout. Release 1.0, one lane, is commit 2337d4f (tag ``release-1.0``), which the README's releases table names, and a top that integrates it takes its views and notes from that commit.
 
 Outline and pins
 ----------------
