@@ -168,9 +168,10 @@ clock-check:
 	$(call lanes_spefs,$(CLOCK_LEVELS))
 	status=0; \
 	$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CLOCK_LEVELS)/lanes_slow.spef,$(SLOW_LIB_FILES),$(strip \
-		INSERTION_OPEN=$(call pending_open,clock_insertion_slow))) $(worst); \
+		INSERTION_OPEN=$(call pending_open,clock_insertion_slow) SKEW_OPEN=$(call pending_open,clock_skew_slow))) $(worst); \
 	$(call clock_levels,fast,$(CHECK_SPEF_FAST),$(CLOCK_LEVELS)/lanes_fast.spef,$(FAST_LIB_FILES),$(strip \
-		MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN))) $(worst); \
+		MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN) \
+		INSERTION_OPEN=$(call pending_open,clock_insertion_fast) SKEW_OPEN=$(call pending_open,clock_skew_fast))) $(worst); \
 	exit $$status
 
 # the placed design has ideal clocks and no tree, a SPEF that does not exist cannot give a result, and an advance

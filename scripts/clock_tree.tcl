@@ -1,6 +1,6 @@
 # usage: openroad -exit scripts/clock_tree.tcl, with LEF_FILES, DEF_FILE, LIB_FILES, CORNER, SDC_FILE, INSERTION_MAX,
 # SKEW_MAX and PORT_OFFSET_MAX (ps) in the environment. SPEF_FILE, BOUNDED_CLOCKS (core_clk), MACRO_ADVANCE_MIN (ps) and
-# MACRO_ADVANCE_OPEN (1 where tb/pending lists the advance) are optional, and without a SPEF_FILE parasitics are estimated from placement with PLATFORM_DIR's setRC.tcl.
+# MACRO_ADVANCE_OPEN, INSERTION_OPEN and SKEW_OPEN (1 where tb/pending lists that miss) are optional, and without a SPEF_FILE parasitics are estimated from placement with PLATFORM_DIR's setRC.tcl.
 # Both levels are linked flat from NETLIST_FILES (the top's netlist, then the lane's) in place of DEF_FILE, with TOP
 # naming the top module, LANE_INSTANCES the lanes and LANE_SPEF the lanes' parasitics under their paths, joined to
 # the top's nets at their pins (scripts/spef_stitch.py); SPEF_FILE is then the top's own. In a DEF, instances of the
@@ -433,10 +433,20 @@ foreach clock [get_clocks *] {
         fail [format "%s insertion delay reaches %.1f ps, within %g ps, but tb/pending lists it as open" $name $high \
             $::env(INSERTION_MAX)]
     }
+    # SKEW_OPEN likewise for the skew of this corner
+    set skew_open [expr {[info exists ::env(SKEW_OPEN)] && $::env(SKEW_OPEN) eq "1" && $name eq "core_clk"}]
     if {$skew > $::env(SKEW_MAX)} {
         set ranked [lsort -real -stride 2 -index 1 $registers]
-        fail [format "%s skew among registers is %.1f ps, above %g ps (earliest %s, latest %s)" $name $skew \
+        set message [format "%s skew among registers is %.1f ps, above %g ps (earliest %s, latest %s)" $name $skew \
             $::env(SKEW_MAX) [lindex $ranked 0] [lindex $ranked end-1]]
+        if {$skew_open} {
+            puts "open (listed in tb/pending): $message"
+        } else {
+            fail $message
+        }
+    } elseif {$skew_open} {
+        fail [format "%s skew among registers is %.1f ps, within %g ps, but tb/pending lists it as open" $name $skew \
+            $::env(SKEW_MAX)]
     }
     set far 0
     dict for {pin time} $ports {
