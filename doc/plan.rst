@@ -187,7 +187,7 @@ unit                        function                                            
 top level                   reset synchronizer, reset distribution, glue                                  n/a      300            n/a
 =========================== ============================================================================= ======== ============== ===========
 
-The idle latency, from the core edge on which the west port accepts a curve to the edge on which its first vertex leaves the east port, is 54 cycles at LANES = 2 against the bound of 64, and the testbench measures 53 to 54 at one to four lanes (run ``scheduler-8``). The table counts every register on that path at LANES = 2. A trace of one idle cubic and one idle conic through release 2.0's RTL (run ``trace-1``) gave its edges, two cycles later in the scheduler than now: 55 cycles when the first read issues at once and 56 with the parity wait.
+The idle latency, from the core edge on which the west port accepts a curve to the edge on which its first vertex leaves the east port, is 55 cycles at LANES = 3 against the bound of 64. The table counts every register on that path at LANES = 3, the lane's port registers included (commit f86f275). The testbench at the default of three lanes measures 54 to 55 (the sign-off's bench in ``lane-signoff-5`` and ``top-signoff-1``: 54 in ``workload``, 55 in ``latency`` and ``extremes``); before the lane's port registers it measured 53 to 54 at one to four lanes (run ``scheduler-8``). A trace of one idle cubic and one idle conic through release 2.0's RTL (run ``trace-1``) gave its edges, two cycles later in the scheduler than now and one earlier in the lane: 55 cycles when the first read issues at once and 56 with the parity wait. The trace was not repeated at three lanes.
 
 ================================================================ ================= ====== =====
 stage                                                            unit              cycles total
@@ -203,10 +203,11 @@ queue write                                                      coefficient que
 prefetch pop, in the cycle after the write                       scheduler         0      30
 read command, register file read, read data                      coefficient queue 3      33
 run of the arrival, lane inputs                                  scheduler         1      34
-lane stages 0 to 14 (start values, stepping, divider, rounding)  lane              15     49
-vertex buffer write                                              vertex buffer     1      50
-read command, register file read                                 drain             2      52
-east register, east transfer                                     drain             2      54
+lane port registers (slot, index, select, records)               lane              1      35
+lane stages 0 to 14 (start values, stepping, divider, rounding)  lane              15     50
+vertex buffer write                                              vertex buffer     1      51
+read command, register file read                                 drain             2      53
+east register, east transfer                                     drain             2      55
 ================================================================ ================= ====== =====
 
 Under the Interface document's form of the bound, a curve that arrives behind another counts from the previous curve's last departure. Count-1 curves back to back at LANES = 2 leave one a cycle, each first vertex one edge after the previous curve's last, and with a gap of g idle cycles the delay is g to g + 2, the parity wait adding the cycle; from a gap of 54 cycles on, the idle figure applies. No case exceeded 56 (run ``trace-1``, on release 2.0's scheduler). The trace was not repeated on the present scheduler, whose path from the queue write to the run is two cycles shorter.
