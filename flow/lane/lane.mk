@@ -188,3 +188,9 @@ lane-flavour-report:
 		| tee $(LANE_REPORTS)/flavours.txt
 
 include $(ROOT)/flow/lane/views.mk
+
+# the lane's routed layout, for the Plan and the README
+lane-routed-picture:
+	mkdir -p $(ROOT)/doc/images
+	LEF_FILES="$(filter-out $(LANE_LEF),$(LEF_FILES))" DEF_FILE=$(LANE_RESULTS)/6_final.def \
+		IMAGE_FILE=$(ROOT)/doc/images/tess_lane_routed.png IMAGE_WIDTH=$(README_WIDTH) $(OPENROAD_PICTURE) $(ROOT)/flow/picture.tcl
