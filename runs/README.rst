@@ -188,6 +188,15 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``scan-top-1``      1df7e91 3      scan shift       n/a        n/a      n/a   n/a      n/a 26,061 flops in 9 chains shifted across both levels, no mismatch     Top level at three lanes
 ``xsim-top-1``      ac9fc1c 3      four-state sim   n/a        n/a      n/a   n/a      n/a final netlist with the lanes' netlists: 4,269 checks passed          Top level at three lanes
 ``top-partial-5``   77cd16d 3      sign-off, some   n/a        n/a      n/a   n/a      n/a power and ir stop: the lane has no typical model                     Top level at three lanes
+``lane-gds-2``      7a931be 3      lane GDS         +7.7       0        +9.3  0        0   main build folder, lane's stages on the merged Makefile              Lane level
+``top-route-1``     eb5c58f 3      top GDS          -3.03      -3.03    +9.9  0        0   343.44 x 171.72 um; coefficient unit 3 ps short                      Top level at three lanes
+``lane-signoff-5``  7a931be 3      lane sign-off    +11.4      0        +8.4  0        0   FAIL: bench, coverage, mutants, gatesim, record; IR 0.412%           Lane level
+``flat-5``          44c3575 3      flat timing      -3.00      n/a      +7.8  n/a      n/a top-route-1 with lane-gds-2: boundary +10.89 in, +35.31 out          Flat timing
+``top-signoff-1``   44c3575 3      top sign-off     +1.1       0        +9.8  0        0   FAIL: 11 checks; IR 1.167%, 463.6 mW, 48,688 cells                   Top level at three lanes
+``lane-gds-3``      fbd17d6 3      lane GDS         +7.7       0        +9.3  0        0   the lane's index check waits for reset                               Lane level
+``top-route-2``     fbd17d6 3      top GDS          +8.49      0        +9.9  0        0   lanes' scan inputs wired in the RTL; placed -57.65                   Top level at three lanes
+``lane-signoff-6``  fbd17d6 3      lane sign-off    +11.4      0        +8.4  0        0   FAIL: bench, coverage, mutants, gatesim, record (all listed)         Lane level
+``flat-6``          3940370 3      flat timing      +7.99      0        +8.5  n/a      n/a top-route-2 with lane-gds-3: PASS in both modes at SS and FF         Flat timing
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

@@ -71,3 +71,19 @@ Not checked
 -----------
 
 The TT corner was not run. The top's port budgets are taken by ``at_mean_arrival`` over every register of the flat design, lanes included, so the slack at the top's own ports can differ slightly from the top's run; the paths across the lanes' edges do not depend on them. Crosstalk is not timed here, as in the level runs. ``make flat-timing`` is not among the jobs of ``make ci``. The holding low of the clock gates' SE in ``shift`` finds the gates by the cell name ``ICG*``, and the check_setup notes it lets through are matched by the timer's message text.
+
+Runs on the main build
+----------------------
+
+``flat-5`` and ``flat-6`` ran ``make flat-timing REPORT_THREADS=2`` in the main build folder, with the lane's netlist and parasitics from its views (one database) and the lane's timing models left out of the libraries, so that each lane links to its netlist.
+
+``flat-5`` (layout ``top-route-1`` with ``lane-gds-2``) failed in mode ``func`` at SS on -3.00 ps inside the top's coefficient unit, the path that the top's own routed report gave at -3.03 ps; every path across a lane's edge passed. ``flat-6`` (``top-route-2`` with ``lane-gds-3``) passed in both modes at SS and FF: setup +7.99 ps at SS and hold +8.52 ps at FF. Its worst paths across the lanes' edges::
+
+    mode func, corner SS
+    worst boundary max in g_lane[0].u_lane: slack 10.71 from u_scheduler.stage_complement[210]$_DFFE_PP_/QN to g_lane[0].u_lane/in_records_q[210]$_DFF_P_/D (launch 404.5, start level 374.6, crossing wire 4.9, end level 121.1)
+    worst boundary max out g_lane[1].u_lane: slack 42.43 from g_lane[1].u_lane/valid[14]$_DFF_P_/QN to g_lane[1].u_vertex_buffer.written[9]$_DFF_P_/D (launch 387.8, start level 110.9, crossing wire 6.1, end level 374.7)
+    mode func, corner FF
+    worst boundary min in g_lane[2].u_lane: slack 28.33 from scan_in[5] to g_lane[2].u_lane/tag_delay[12]$_DFF_P_/SI (launch 172.9, start level 17.9, crossing wire 4.8, end level 51.3)
+    worst boundary min out g_lane[0].u_lane: slack 27.01 from g_lane[0].u_lane/vertex_complement[28]$_DFF_P_/QN to g_lane[0].u_vertex_buffer.write_data[28]$_DFF_P_/D (launch 207.5, start level 18.7, crossing wire 1.2, end level 0.0)
+
+The path into a lane spends 374.6 ps in the top (the scheduler's broadcast stage through its fan-out to three lanes), 4.9 ps on the wire across the edge and 121.1 ps in the lane up to its records register, which leaves 10.71 ps; that is the tightest boundary path, as in ``flat-3``. The lane's share of the port budget (0.40 ns of external delay in its constraints) is therefore close to what the top uses, and the split is revisited at the freeze.
