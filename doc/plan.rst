@@ -604,7 +604,7 @@ The figures are ``make clock-check``'s, which times without derates. The lane re
 Scan at three lanes
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane stitches its own two chains, with ``scan_in[1:0]`` and ``scan_out[1:0]`` on the block, and the RTL ties the lane's scan inputs low. The top's stitch takes the lane chains' lengths from the lane's chain file and runs core chains 0 to 5 each through one lane chain: the chain's ``scan_in`` pin feeds the lane's scan input, whose tie goes, and the lane's scan output feeds the chain's own flops. Chains 6 and 7 hold top flops only. The top's 9,672 flops on ``core_clk`` are shared so that all eight chains come out within one flop of each other over both levels, and chain 8 holds the 264 flops on ``ring_clk``. Every chain stays within one clock.
+Each lane stitches its own two chains, with ``scan_in[1:0]`` and ``scan_out[1:0]`` on the block, and the RTL wires lane l's scan inputs to the top's ``scan_in[2l]`` and ``scan_in[2l+1]``, the core chains that layout stitches into the lane first (commit fbd17d6; before it the RTL tied them low, and the sign-off's equivalence and rtl checks failed on those six macro pins in ``top-signoff-1``). The top's stitch takes the lane chains' lengths from the lane's chain file and runs core chains 0 to 5 each through one lane chain: the chain's ``scan_in`` pin feeds the lane's scan input, whose tie goes, and the lane's scan output feeds the chain's own flops. Chains 6 and 7 hold top flops only. The top's 9,672 flops on ``core_clk`` are shared so that all eight chains come out within one flop of each other over both levels, and chain 8 holds the 264 flops on ``ring_clk``. Every chain stays within one clock.
 
 =========== ================================== ============ ============
 chains      lane chain                         top flops    length
