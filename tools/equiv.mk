@@ -16,7 +16,7 @@ EQUIV_LEVELS ?= top lane
 
 EQUIV_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*.lib*))) \
-	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(SYNTH_BLOCK_LIBS)
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 EQUIV_SOURCES := $(ROOT)/rtl/tess_pkg.sv $(filter-out %/tess_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 equiv_comma := ,
 equiv_space := $(subst x, ,x)
