@@ -327,10 +327,10 @@ CI_EARLY_CHECKS = 'equiv-ref|1|-|check|equiv-ref' \
 	'slack-check|1|place|check|slack-check' \
 	'cells-check-cases|1|synth|check|cells-check-cases' \
 	'gds-cells-check-cases|1|synth|check|gds-cells-check-cases' \
-	'floorplan-check-cases|1|-|check|floorplan-check-cases' \
+	'floorplan-check-cases|1|lane-views|check|floorplan-check-cases' \
 	'slack-check-cases|1|-|check|slack-check-cases' \
 	'route-check-cases|1|-|check|route-check-cases' \
-	'utilization-check-cases|1|-|check|utilization-check-cases'
+	'utilization-check-cases|1|lane-views|check|utilization-check-cases'
 # checks of the finished layout, the longest first. The scan check's cases write the swapped chain file that the scan
 # simulation's cases read, so the simulation's wait for them
 CI_LAYOUT_CHECKS = 'equiv-cases|$(EQUIV_THREADS)|$(ci_equiv_after),layout|check|$(ci_equiv) equiv-cases' \
@@ -416,15 +416,16 @@ routed-picture:
 slack-check:
 	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(REPORTS)/3_detailed_place.rpt $(PENDING)
 
+# the cases are judged against an empty list of open items, so that a listed item cannot make them pass
 slack-check-cases:
-	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(ROOT)/tests/cases/slack_negative.rpt $(PENDING); test $$? -eq 1
+	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(ROOT)/tests/cases/slack_negative.rpt /dev/null; test $$? -eq 1
 
 # the routed design: setup, hold and constraints at both corners, then wiring, supply and router counts
 route-check:
 	$(PYTHON) $(ROOT)/scripts/check_slack.py route $(PENDING) $(ROUTE_REPORTS)
 
 route-check-cases:
-	$(PYTHON) $(ROOT)/scripts/check_slack.py route $(PENDING) $(ROOT)/tests/cases/route_bad.rpt; test $$? -eq 1
+	$(PYTHON) $(ROOT)/scripts/check_slack.py route /dev/null $(ROOT)/tests/cases/route_bad.rpt; test $$? -eq 1
 
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/tb/lanes.mk

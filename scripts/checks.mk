@@ -71,7 +71,7 @@ refused_exactly = $(1) > $(CHECK_CASES)/$(2).log; status=$$?; cat $(CHECK_CASES)
 # hand-written floorplans, which the check must refuse: one that breaks each rule of the top, a top whose lane
 # blocks stand off the 8.64 um grid or in the register file's orientation, and a lane with pins and supply
 # shapes off their sides and layers
-floorplan-check-cases:
+floorplan-check-cases: $(LANE_LEF)
 	mkdir -p $(CHECK_CASES)
 	$(call floorplan,top,$(LEF_FILES),$(ROOT)/tests/cases/floorplan_bad.def,M1,M9,M2); test $$? -eq 1
 	$(call refused_exactly,$(call floorplan,top,$(CHECK_LANE_LEF_FILES) $(ROOT)/tests/cases/tess_lane_case.lef,$(strip \
@@ -109,7 +109,7 @@ utilization-check:
 # cannot be used
 UTILIZATION_CASES := $(CHECK_CASES)/utilization
 case_lefs = $(CHECK_LANE_LEF_FILES) $(ROOT)/tests/cases/tess_lane_case.lef
-utilization-check-cases:
+utilization-check-cases: $(LANE_LEF)
 	$(call utilization,$(LEF_FILES),$(ROOT)/tests/cases/utilization_over.def,$(UTILIZATION_MAX),); test $$? -eq 1
 	$(call utilization,$(LEF_FILES),$(ROOT)/tests/cases/utilization_over.def,90,80); test $$? -eq 1
 	$(call utilization,$(LEF_FILES),$(ROOT)/tests/cases/utilization_unparsed.def,$(UTILIZATION_MAX),); test $$? -eq 2
