@@ -231,6 +231,50 @@ The clock check fails on two counts. The latest registers are the scheduler's br
 
 Four changes were tried on the clock. A buffer of its own for the rows beyond the lanes, on the clock port's net beside the root buffer, raised lane 2's best feed from 31.4 to 41.3 ps ahead by the estimate and is kept (``top-plan-7``). Branching lane 2's feed off the repeaters of lanes 0 and 1 gave 37.6 ps at best and was not chosen by the plan (``top-plan-8``). BUFx24 repeaters on those feeds with the tree's skew bound at 15 ps left lane 2's row at 31.2 ps, the skew at 35.0 ps and the insertion at 319.4 ps (``top-plan-9``). The plan feeds the rows in turn, and it timed lane 2's feeds while the front's rows still hung on the root buffer's net unrepeated; feeding the rows on that net first and legalizing each trial gave lane 2's best feed as 30.0 ps, so the extra buffer stayed, and the routed design came out at +1.91 ps of setup and 38.9 ps of skew (``top-plan-11``). Neither of the last three was kept.
 
+Main build and whole sign-off
+-----------------------------
+
+After the top, the lane level, the checks and the scheduler were merged, the whole block was built again in the main build folder, the lane first: ``top-route-1`` at commit eb5c58f (with the present scheduler, whose pop leaves without a register) and ``top-route-2`` at fbd17d6 (the lanes' scan inputs wired in the RTL), each from synthesis to GDS in about five minutes after the lane's eight. The routed report of ``top-route-1`` missed setup at SS by 3.03 ps in the coefficient unit (one endpoint); ``top-route-2`` met it:
+
+========== ======= ================= =============== ================
+mode       corner  setup WNS (ps)    setup TNS (ps)  hold WNS (ps)
+========== ======= ================= =============== ================
+``func``   SS      +8.49             0               +23.52
+``func``   FF      +152.09           0               +9.91
+``shift``  SS      +7,091.13         0               +23.52
+``shift``  FF      +7,526.36         0               +9.91
+========== ======= ================= =============== ================
+
+Its placement missed setup at SS by 57.65 ps (TNS -4,649 ps, 278 endpoints), where ``top-plan-10`` placed at +6.79 ps: the coefficient unit's operand-to-product path (-57.6 ps), the segment counter's span sum (-40.7 ps) and the curve buffer's record into the coefficient unit (-39.5 ps). The synthesis of this RTL estimated a miss of 47 ps against 43 ps before. The ECO on the routed design closed it, but the placed miss is more than the 5% of the period that the RTL should leave at placement, and it is listed open (``place_slack``).
+
+The whole sign-off ran on each: ``top-signoff-1`` on ``top-route-1`` at commit 44c3575 and ``top-signoff-2`` on ``top-route-2`` at 3940370, each after the lane's own run on the same lane layout (``lane-signoff-5``, ``lane-signoff-6``). ``top-signoff-1`` gave SIGNOFF FAIL with 20 checks passed::
+
+    FAIL  design       13 of 14 items passed
+            fail macros: 1 macros of the RTL are missing from "macros": tess_lane
+    FAIL  crossings    7 of 8 items passed
+            fail unlisted/func: 6 crossings with no [[crossing]] entry: scan_in[5] (asynchronous) to g_lane[2].u_lane.scan_in[1] (core_clk)
+    FAIL  gatesim      0 of 24 items passed
+            fail synth/test=both_reset,seed=1: fails from seed1, seed2, seed3: %Error: tess_lane.sv:107: Assertion failed in tess_tb.dut.u_g_lane[0].u_lane.select_range
+    FAIL  equiv        5 of 6 items passed
+            fail macros: 6 of 6652 macro inputs differ from the synthesised netlist: g_lane[2].u_lane/scan_in[0], ...
+    FAIL  sdc          20 of 21 items passed
+            fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 3 more: no [[timing.port]] gives input_ns
+    FAIL  rtl          4 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF FAIL tess (not signed off): 20 passed; failed: design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, sdc, levels, record
+
+Each had its fix in commit fbd17d6 and the commits before it: the lane a macro of the design file; the lanes' scan inputs wired in the RTL to the top's scan inputs that layout stitches into them, with their budget and their crossing in func; the lane's index check from its first reset. ``top-signoff-2`` then passed design, crossings, equiv, rtl and sdc, and gave SIGNOFF FAIL with 25 checks passed::
+
+    FAIL  bench        15 of 16 items passed
+            fail run/test=core_reset,seed=1: BENCH FAIL: traffic ended before a core reset in test mode
+    FAIL  gatesim      22 of 24 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    figures: bench_vertices_per_lane_cycle=1 bench_first_vertex_cycles=54 synth_cells=48881 die_area_um2=58976 ... power_mw=463.48 period_ns=0.68966 setup_slack_ns=0.013345 hold_slack_ns=0.009...
+    SIGNOFF FAIL tess (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, levels, record
+
+Its remaining failures are the locked testbench's run ``core_reset`` with seed 1 (bench, and coverage and mutants, which stop on it, and the gate-level runs), the lane's own failing run (levels) and the record of release 2.0's figures; each stands in ``tb/pending``, which was committed while this run was under way, so that the run still reads FAIL. A run of ``--only record,levels`` afterwards gave both as open. In ``top-signoff-2`` the sign-off's own timing gave setup +13.3 ps at SS and hold +9.8 ps at FF; the static drop 1.106% on VSS (at a register-file clock buffer, ``clkbuf_regfile_29``) and 1.089% on VDD (at lane 2's vertex-buffer register file) against the top's 1.4% (``top-signoff-1``: 1.167% and 1.090%); power 463.5 mW at TT, each lane counted at the 27.8 mW of its own run; the top's own cells 48,501, buffers and ties aside, against 53,000 (48,881 synthesized).
+
 Not run or not checked
 ----------------------
 
