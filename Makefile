@@ -388,10 +388,13 @@ ci-list:
 # everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, then the views.
 # SIGNOFF_ARGS takes --record or --release; the views name the layout run of record
 SIGNOFF_ARGS ?=
-VIEWS_RUN ?= route-12
+VIEWS_RUN ?= top-route-2
 signoff:
 	@$(ci_run) --name signoff --expect "$(SIGNOFF_TARGETS)" $(SIGNOFF_JOBS)
-	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml $(SIGNOFF_ARGS)
+	cd $(ROOT) && status=0; \
+		$(SIGNOFF) run signoff/tess_lane.toml $(SIGNOFF_ARGS) || status=$$?; \
+		$(SIGNOFF) run signoff/tess.toml $(SIGNOFF_ARGS) || status=$$?; \
+		exit $$status
 	$(MAKE) views VIEWS_RUN=$(VIEWS_RUN)
 
 # the release run: nothing may be open
