@@ -382,3 +382,10 @@ Run ``signoff-15`` was ``make release`` on a clean checkout of 89667ed (tag ``re
 Every recorded figure equalled ``signoff-13``'s, the eight committed views equalled the rebuilt ones, and ``signoff/pending`` was empty. Coverage reached 1,204 of 1,204 lines and 423 of 423 branches, and the mutant check caught 29 of 30 and 17 of 20 (survivors 18, 90, 94 and 107, run record Mutants). Setup at SS is +15.4 ps in mode ``func`` and +7.35 ns in mode ``shift``, hold at FF +8.6 ps in both, IR drop 1.39% on VDD, power 368.2 mW at TT. ``make digests`` gave the same content digest for every stage from synthesis to GDS in its build as in the working build of route-12 at 684652d.
 
 Run ``ci-7`` was ``.ci/run`` on a clean clone of a9fc049 (release 2.0 and its records) with an empty home folder and no other work on the machine: 43 of 43 jobs passed, in 8.5 minutes of jobs and 512 s for ``.ci/run``.
+
+Continuous integration at two levels
+------------------------------------
+
+``ci-9`` ran ``.ci/run`` on a clean clone of commit 3940370 with an empty home folder, while the top's whole sign-off ran beside it. 44 jobs passed and 7 failed in 23.2 minutes: the equivalence reference read the lane's timing model, which the lane's views had not yet written (and the three equivalence jobs behind it did not start), the floorplan and utilization cases read the lane's abstract before it existed, and the slack check's negative case passed as open, because the list of open items held the placement slack. The reference now reads the cells and the register file only, the two cases wait for the lane's views, and the slack cases are judged against an empty list.
+
+``ci-10`` ran ``.ci/run`` on a clean clone of commit 8adca14 with an empty home folder, alone on the machine: all 51 jobs passed in 20.4 minutes of jobs side by side (20 minutes 21 seconds for ``.ci/run``). That is both levels through detailed routing and GDS (lane synthesis 0.2 minutes, its layout and views, then the top), ``signoff run --only lock,design,bench,coverage,mutants`` and ``--early`` at both levels (open on the rows of ``tb/pending``), the flat timing and its cases, every own check of both levels with its cases, equivalence, the four-state simulation and the scan shift simulation of the whole netlist, the views and their check, and the sign-off's comparison of the committed views.
