@@ -200,6 +200,7 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``top-signoff-2``   3940370 3      top sign-off     +13.3      0        +9.8  0        0   FAIL: bench, coverage, mutants, gatesim, levels, record; IR 1.106%   Top level at three lanes
 ``ci-9``            3940370 3      make ci          n/a        n/a      n/a   n/a      n/a clean clone: 44 passed, 7 failed (lane model read too early; cases)  Sign-off runs
 ``ci-10``           8adca14 3      make ci          +8.49      0        +9.9  0        0   clean clone, empty home: 51 of 51 jobs passed in 20.4 minutes        Sign-off runs
+``ci-11``           efb379e 3      make ci          +8.49      0        +9.9  0        0   clean clone, empty home: 51 of 51 jobs passed in 20.7 minutes        Sign-off runs
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.
