@@ -419,9 +419,16 @@ routed-picture:
 slack-check:
 	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(REPORTS)/3_detailed_place.rpt $(PENDING)
 
-# the cases are judged against an empty list of open items, so that a listed item cannot make them pass
+# the cases are judged against an empty list of open items, so that a listed item cannot make them pass; then a met
+# slack that a list holds as open must fail
 slack-check-cases:
 	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(ROOT)/tests/cases/slack_negative.rpt /dev/null; test $$? -eq 1
+	mkdir -p $(CHECK_CASES)
+	sed 's/^worst slack max -12.50$$/worst slack max 12.50/' $(ROOT)/tests/cases/slack_negative.rpt > $(CHECK_CASES)/slack_met.rpt
+	grep -q '^worst slack max 12.50$$' $(CHECK_CASES)/slack_met.rpt
+	echo 'place_slack  a case: listed while met' > $(CHECK_CASES)/pending_place_slack
+	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(CHECK_CASES)/slack_met.rpt /dev/null
+	$(PYTHON) $(ROOT)/scripts/check_slack.py place $(CHECK_CASES)/slack_met.rpt $(CHECK_CASES)/pending_place_slack; test $$? -eq 1
 
 # the routed design: setup, hold and constraints at both corners, then wiring, supply and router counts
 route-check:
