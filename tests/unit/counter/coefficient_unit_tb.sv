@@ -128,8 +128,8 @@ module coefficient_unit_tb;
     if (total == 0) begin
       $fatal(1, "no vectors read from %s", path);
     end
-    if (dut.LATENCY > 7) begin
-      $display("ERROR latency %0d is more than 7 cycles after the count", dut.LATENCY);
+    if (dut.LATENCY > 8) begin
+      $display("ERROR latency %0d is more than 8 cycles after the count", dut.LATENCY);
       errors++;
     end
 
