@@ -22,8 +22,6 @@ lane_lib = $(LANE_VIEWS)/tess_lane_$(1)_$(2).lib
 LANE_SOURCES := $(ROOT)/rtl/tess_lane.sv $(ROOT)/rtl/tess_lane_divider_stage.sv
 SYNTH_BLOCK_LIBS ?= $(call lane_lib,func,SS)
 SYNTH_BLOCK_SOURCES ?= $(LANE_SOURCES)
-# the top's mapping at high effort, which estimated the clock missed by 43 ps where the default left 257 ps
-SYNTH_EFFORT ?= high
 XSIM_BLOCK_NETLISTS = $(LANE_VIEWS)/tess_lane.v
 
 $(LANE_VIEWS)/%:

@@ -77,3 +77,5 @@ report_cell_usage
 report_wns
 report_tns
 report_checks -path_count 10 -group_path_count 10
+# the estimate behind the closing note: the latest paths of each kind and the largest operators
+report_estimate -path_count 4

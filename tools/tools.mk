@@ -1,5 +1,9 @@
 # synthesis
 SYNTHESIS = gatesyn
+# the top's mapping effort. On the RTL with the coefficient unit's split products, max met the clock by the estimate
+# (0 ps to spare) where high missed it by 83 ps (runs syn-17 and syn-16); high's miss of 47 ps on the earlier
+# RTL placed 57.65 ps short (top-route-2)
+SYNTH_EFFORT ?= max
 SYNTH_ENV = SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS)" \
 	SYNTH_BLOCK_SOURCES="$(SYNTH_BLOCK_SOURCES)" SYNTH_EFFORT="$(SYNTH_EFFORT)"
 SYNTH_RUN = $(SYNTH_ENV) $(SYNTHESIS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)
