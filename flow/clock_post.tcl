@@ -52,7 +52,9 @@ proc clock_macro_row {name} {
 # at the row's middle that drives one buffer beside each macro's clock pins, since the macros' hold does not
 # shrink at the fast corner and their clock must lead the registers' there. Fed from the clock port, the
 # branches' wires loaded the port's net and put some 35 ps on every register's insertion delay
-set advance 35.0
+# the aim by the estimate: the routed rows came out up to 7 ps behind it (the front's south row of top-route-3, 34.5
+# ps aimed and 27.0 ps routed), against the 29 ps that the register files' hold needs
+set advance 40.0
 set block [ord::get_db_block]
 set port_net [$block findNet [lindex [lindex $::clock_macro_pins 0] 2]]
 set trunk ""
@@ -251,25 +253,32 @@ detailed_placement
 estimate_parasitics -placement
 
 # where a row falls short of the aim however it is fed, every load of the root buffer's net but the
-# register-file feeds goes behind one more buffer beside the root buffer. That leaves the root buffer driving
-# the feeds alone and holds the registers back by a buffer's delay: at one lane it took the rows' latest pins
-# from 27 to 36 ps ahead by the estimate, and from 29.2 to 40.5 ps after routing
-set mean [clock_register_mean]
-set short {}
-dict for {row iterms} $row_pins {
-    set ahead [clock_row_advance $iterms $mean]
-    if {$ahead < $advance} {
-        lappend short [format "%s (%.1f ps)" $row $ahead]
+# register-file feeds goes behind one more buffer beside the root buffer, and behind a second one where a row is
+# still short. That leaves the root buffer driving the feeds alone and holds the registers back by a buffer's delay
+# each: at one lane one buffer took the rows' latest pins from 27 to 36 ps ahead by the estimate, and from 29.2 to
+# 40.5 ps after routing; at three lanes one buffer left lane 2's row 26.6 ps ahead, which routed at 26.2 ps
+# (top-route-3). Each costs its delay in insertion
+set later_most 2
+for {set later_count 0} {$later_count < $later_most} {incr later_count} {
+    set mean [clock_register_mean]
+    set short {}
+    dict for {row iterms} $row_pins {
+        set ahead [clock_row_advance $iterms $mean]
+        if {$ahead < $advance} {
+            lappend short [format "%s (%.1f ps)" $row $ahead]
+        }
     }
-}
-if {[llength $short]} {
+    if {![llength $short]} {
+        break
+    }
     set loads {}
     foreach iterm [$trunk getITerms] {
         if {[$iterm isInputSignal] && ![string match clkbuf_regfile_* [[$iterm getInst] getName]]} {
             lappend loads $iterm
         }
     }
-    set later [clock_buffer $::env(TESS_ROW_CLOCK_BUFFER) clkbuf_registers_later $root_x $root_y $trunk]
+    set later [clock_buffer $::env(TESS_ROW_CLOCK_BUFFER) clkbuf_registers_later[expr {$later_count ? $later_count : ""}] \
+        $root_x $root_y $trunk]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect [[$later findITerm Y] getNet]
@@ -277,8 +286,8 @@ if {[llength $short]} {
     global_connect
     detailed_placement
     estimate_parasitics -placement
-    puts [format "clock plan: rows %s short of the aim, the registers' tree %.1f ps later behind one buffer" [join $short {, }] \
-        [expr {[clock_register_mean] - $mean}]]
+    puts [format "clock plan: rows %s short of the aim, the registers' tree %.1f ps later behind one more buffer" \
+        [join $short {, }] [expr {[clock_register_mean] - $mean}]]
 }
 
 # delay buffers, one at a time, ahead of the row buffer while the row's worst pin stays at the aim or further
