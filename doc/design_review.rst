@@ -287,3 +287,23 @@ Release 3's plan (three lanes in two levels) was reviewed before the work, by wo
      - low
      - The rule is: with the east port ready, every lane is busy in every cycle while at least LANES vertices wait to be issued. The scheduler was redesigned for it (Plan, Scheduler).
      - the scheduler's unit test (``scheduler-1`` fails on release 2.0's scheduler, ``scheduler-2`` passes 96 of 96) and the block's backlog test (``backlog-1`` 0.7781 on release 2.0's scheduler, ``backlog-2`` 1.0000 over 456 cycles)
+
+Found in the first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One finding of the first full pass at both levels was not among L1 to L5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - L6
+     - The top's placement missed setup at SS by 57.65 ps (``top-route-2``), beyond the about 5% of the period that the RTL should leave at placement. The coefficient unit formed each of its two products whole in one stage, and the top's mapping missed its clock by its own estimate (47 ps), under which it aims every path at what is in reach, so whole units reached placement short of the clock.
+     - high
+     - The coefficient unit forms each product in two stages, the multiplicand by the low and by the high bits of the factor and then their sum, with the entry at count + 8 and the first vertex at 56 cycles (Plan, Units and pipeline); the top is mapped at the highest effort, which met the clock by its estimate. The RTL is frozen at that change.
+     - placement of ``top-plan-12`` and ``top-route-3``: +18.60 ps at SS, no endpoint failing (``top-route-2``: -57.65 ps); routed +9.87 ps (``top-route-3``); the coefficient unit's unit test at latency 8 (20,000 curves) and ``bench-16``

@@ -168,7 +168,7 @@ Units and pipeline
 
 Every unit is a fixed-latency pipeline without internal stalls. Flow control is by credits at three points: the intake against the curve buffer, the curve buffer against the coefficient queue, and the scheduler against each lane's vertex buffer.
 
-The depths are the RTL's. Cells are from the synthesis of run ``syn-10`` (LANES = 2, on the approved list), and the budget is release 2's at three lanes (run record *Area recovery for release 2*). The scheduler's cells are those of release 2.0's scheduler, and section Scheduler gives the present ones.
+The depths are the RTL's. Cells are from the synthesis of run ``syn-10`` (LANES = 2, on the approved list), and the budget is release 2's at three lanes (run record *Area recovery for release 2*). The scheduler's cells are those of release 2.0's scheduler, and section Scheduler gives the present ones. The coefficient unit's products, split over two stages each since commit a39ac46, take 10,887 cells in the unit's trial synthesis against 9,672 before (run ``unit-coef-9``), 421 of them registers.
 
 =========================== ============================================================================= ======== ============== ===========
 unit                        function                                                                      depth    cells          budget
@@ -176,7 +176,7 @@ unit                        function                                            
 ``tess_intake``             port registers, accepted-record register, ``cin_ready``                       2        864            n/a
 ``tess_curve_buffer``       256 records in 10 SRAMs, 2 banks by index parity, two reads                   3        2,107          n/a
 ``tess_segment_counter``    spans, table roots, count chain, count and clamp                              16       21,365         8,000
-``tess_coefficient_unit``   products by n and n^2 from the second read                                    count+7  9,653          6,500
+``tess_coefficient_unit``   products by n and n^2 from the second read                                    count+8  9,653          6,500
 ``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity                  3        2,081          n/a
 ``tess_scheduler``          prefetch of 4 to 9 entries by record, pop without a register, runs, credits   0 + 1    6,544          6,500
 ``tess_lane``               stride-LANES forward differences of 2 N and D, SRT divide per axis, rounding  15       25,212 each    18,500 each
@@ -187,7 +187,7 @@ unit                        function                                            
 top level                   reset synchronizer, reset distribution, glue                                  n/a      300            n/a
 =========================== ============================================================================= ======== ============== ===========
 
-The idle latency, from the core edge on which the west port accepts a curve to the edge on which its first vertex leaves the east port, is 55 cycles at LANES = 3 against the bound of 64. The table counts every register on that path at LANES = 3, the lane's port registers included (commit f86f275). The testbench at the default of three lanes measures 54 to 55 (the sign-off's bench in ``lane-signoff-5`` and ``top-signoff-1``: 54 in ``workload``, 55 in ``latency`` and ``extremes``); before the lane's port registers it measured 53 to 54 at one to four lanes (run ``scheduler-8``). A trace of one idle cubic and one idle conic through release 2.0's RTL (run ``trace-1``) gave its edges, two cycles later in the scheduler than now and one earlier in the lane: 55 cycles when the first read issues at once and 56 with the parity wait. The trace was not repeated at three lanes.
+The idle latency, from the core edge on which the west port accepts a curve to the edge on which its first vertex leaves the east port, is 56 cycles at LANES = 3 against the bound of 64. The table counts every register on that path at LANES = 3, the lane's port registers and the coefficient unit's split products included (commit a39ac46). The testbench at the default of three lanes measures 55 to 56 (run ``bench-16``: 55 in ``workload`` and ``both_reset``, 56 in ``latency``, ``extremes`` and the other runs that give the figure); before the coefficient unit's fifth stage it measured 54 to 55 (the sign-off's bench in ``lane-signoff-5`` and ``top-signoff-1``), and before the lane's port registers 53 to 54 at one to four lanes (run ``scheduler-8``). A trace of one idle cubic and one idle conic through release 2.0's RTL (run ``trace-1``) gave its edges, two cycles later in the scheduler than now and one earlier in the lane: 55 cycles when the first read issues at once and 56 with the parity wait. The trace was not repeated at three lanes.
 
 ================================================================ ================= ====== =====
 stage                                                            unit              cycles total
@@ -198,23 +198,23 @@ parity wait of the first read (0 or 1)                           curve buffer   
 first read command, register file read, read data                curve buffer      3      6
 count stages 0 to 15                                             segment counter   16     22
 count line to the second read's record                           coefficient unit  3      25
-operands, first product, second product, entry                   coefficient unit  4      29
-queue write                                                      coefficient queue 1      30
-prefetch pop, in the cycle after the write                       scheduler         0      30
-read command, register file read, read data                      coefficient queue 3      33
-run of the arrival, lane inputs                                  scheduler         1      34
-lane port registers (slot, index, select, records)               lane              1      35
-lane stages 0 to 14 (start values, stepping, divider, rounding)  lane              15     50
-vertex buffer write                                              vertex buffer     1      51
-read command, register file read                                 drain             2      53
-east register, east transfer                                     drain             2      55
+operands, first product's halves and sum, second's halves, entry coefficient unit  5      30
+queue write                                                      coefficient queue 1      31
+prefetch pop, in the cycle after the write                       scheduler         0      31
+read command, register file read, read data                      coefficient queue 3      34
+run of the arrival, lane inputs                                  scheduler         1      35
+lane port registers (slot, index, select, records)               lane              1      36
+lane stages 0 to 14 (start values, stepping, divider, rounding)  lane              15     51
+vertex buffer write                                              vertex buffer     1      52
+read command, register file read                                 drain             2      54
+east register, east transfer                                     drain             2      56
 ================================================================ ================= ====== =====
 
 Under the Interface document's form of the bound, a curve that arrives behind another counts from the previous curve's last departure. Count-1 curves back to back at LANES = 2 leave one a cycle, each first vertex one edge after the previous curve's last, and with a gap of g idle cycles the delay is g to g + 2, the parity wait adding the cycle; from a gap of 54 cycles on, the idle figure applies. No case exceeded 56 (run ``trace-1``, on release 2.0's scheduler). The trace was not repeated on the present scheduler, whose path from the queue write to the run is two cycles shorter.
 
 LANES is set by the sizing rule: the value from 1 to 4 whose synthesized total comes nearest 82,000 cells and that sign-off fits on one machine (about 110,000). At the RTL of ``syn-10`` the block has 63,303 cells at one lane (``syn-11``), 98,013 at two (``syn-10``), 136,645 at three (``syn-12``) and 163,222 at four (``syn-13``), so LANES = 2, 16,013 cells from 82,000 against 18,697 at one lane. At two lanes the block has 28 SRAM macros (10 curve buffer, 10 coefficient queue, 4 a lane in the vertex buffers) and sends two vertices a cycle. Three lanes are held back by the lane (25,212 cells each against 18,500) and the segment counter (21,365 against 8,000). The run record gives each unit's attempts and what limits it.
 
-Each record is read from the curve buffer twice. The first read, for the segment counter, is issued on a cycle whose parity equals the record's index parity, which costs at most one cycle and none while records are queued. The second read, for the coefficient unit, follows SEGMENT_LATENCY + 3 cycles later, an odd number, so the two reads of one cycle always fall in different banks. Its record reaches the coefficient unit three cycles after the count, which leaves four stages before the entry at count + 7: the operands, the first product, the second product and the entry, one product a stage. The entry is released to the intake at the second read; the coefficient queue's credit is taken at the first.
+Each record is read from the curve buffer twice. The first read, for the segment counter, is issued on a cycle whose parity equals the record's index parity, which costs at most one cycle and none while records are queued. The second read, for the coefficient unit, follows SEGMENT_LATENCY + 3 cycles later, an odd number, so the two reads of one cycle always fall in different banks. Its record reaches the coefficient unit three cycles after the count, which leaves five stages before the entry at count + 8: the operands, the first product's two halves (the multiplicand by the factor's low and high bits), their sum with the choice of the second product's operands, the second product's two halves with the conic's square term, and their sum in the entry. Split so, no stage holds a whole multiplier and its carry-propagate adder; with one product a stage and the entry at count + 7, the top's placement of ``top-route-2`` missed setup at SS by 57.65 ps in the first product. The entry is released to the intake at the second read; the coefficient queue's credit is taken at the first.
 
 Scheduler
 ~~~~~~~~~
@@ -356,7 +356,7 @@ Clocks
 
 ``core_clk`` enters on the north edge and drives one tree, built of SLVT buffers (BUFx4f to BUFx24) with its skew bounded at 20 ps. The targets are an insertion delay of 300 ps or less and a skew of 30 ps or less among registers, with the registers on port paths within 30 ps of the mean arrival, which is the reference of every port budget. ``ring_clk`` drives a small tree of its own. After the tree is built the constraints are read again, so that the port budgets count from the mean arrival of this tree, and timing is repaired at both corners.
 
-The register files have a single typical view, so their 50 ps hold does not shrink at the fast corner and carries the 10% derate (55 ps). Their clock pins are taken off the tree before it is built. The advance A is set by the fast corner: a write register's clock-to-output there is about 32 ps and its wire about 2 ps, so A + 32 + 2 >= 55 + 8 (hold uncertainty) needs A of at least 29 ps at every register-file clock pin, and 35 ps is aimed at for the latest pin of each row. The register files form rows: the front's north and south rows and one row a lane. Each row gets a branch of its own from the output of the tree's root buffer, in which a BUFx16f at the middle of the row drives a BUFx6f beside each macro's clock pins. The feed from the root buffer to the row buffer can take one BUFx16f repeater for each 60 um, up to three, the first beside the root buffer. Each repeater costs a buffer's delay, so a feed is repeated only where that leaves the row further ahead by the placement estimate, and a feed over 150 um keeps one repeater at least, since a bare feed's delay grows with the square of its length and depends most on the wire model. Where a row still falls short of the aim, every other load of the root buffer's net goes behind one more BUFx16f beside the root buffer, so that the root buffer drives the feeds alone and the registers' tree starts one buffer later. BUFx4f delay buffers are then added ahead of each row buffer, one at a time, while the row's latest pin stays 35 ps or more ahead of the register mean by the estimate. Tree delays are about twice as long at the slow corner, so the advance is about twice as large there, which the write paths spare because their registers sit in the macros' channels. Hold left over is fixed with BUFx2 and wider, since the kit's hold buffers are fractional-drive cells and are not approved.
+The register files have a single typical view, so their 50 ps hold does not shrink at the fast corner and carries the 10% derate (55 ps). Their clock pins are taken off the tree before it is built. The advance A is set by the fast corner: a write register's clock-to-output there is about 32 ps and its wire about 2 ps, so A + 32 + 2 >= 55 + 8 (hold uncertainty) needs A of at least 29 ps at every register-file clock pin, and 40 ps is aimed at for the latest pin of each row by the placement estimate (35 ps up to release 3's ``top-route-3``, whose routed rows came out up to 7 ps behind the estimate). The register files form rows: the front's north and south rows and one row a lane. Each row gets a branch of its own from the output of the tree's root buffer, in which a BUFx16f at the middle of the row drives a BUFx6f beside each macro's clock pins. The feed from the root buffer to the row buffer can take one BUFx16f repeater for each 60 um, up to six, the first beside the root buffer. Each repeater costs a buffer's delay, so a feed is repeated only where that leaves the row further ahead by the placement estimate, and a feed over 150 um keeps one repeater at least, since a bare feed's delay grows with the square of its length and depends most on the wire model. Where a row still falls short of the aim, every other load of the root buffer's net goes behind one more BUFx16f beside the root buffer, so that the root buffer drives the feeds alone and the registers' tree starts one buffer later, and behind a second one where a row is still short. BUFx4f delay buffers are then added ahead of each row buffer, one at a time, while the row's latest pin stays at the aim or further ahead of the register mean by the estimate. Tree delays are about twice as long at the slow corner, so the advance is about twice as large there, which the write paths spare because their registers sit in the macros' channels. Hold left over is fixed with BUFx2 and wider, since the kit's hold buffers are fractional-drive cells and are not approved.
 
 Routed advance of each row on the register mean at the fast corner, run ``plan-3`` (``make clock-check``, extracted parasitics):
 
@@ -587,19 +587,18 @@ Outside the lane blocks the top's grid is release 2's. Over each block the grid 
 Clocks at three lanes
 ~~~~~~~~~~~~~~~~~~~~~
 
-``core_clk`` enters each lane block at one pin, ``clk``, and the block has its own tree behind it. The lane's registers must be clocked at the mean arrival of the top's registers, so the top's tree reaches each lane's clock pin early by the insertion delay of the block's model, the middle of its earliest and latest clock tree paths. The lane pins stay on the tree while it is built, and the tree builder takes them early by that delay; the clock plan then reports each pin against the register mean. The register files' rule is unchanged: their pins leave the tree and are hung 35 ps or more ahead of the register mean at the fast corner. A feed to a register-file row on the other side of the lane blocks runs along the nearer channel, with its repeaters on that way.
+``core_clk`` enters each lane block at one pin, ``clk``, and the block has its own tree behind it. The lane's registers must be clocked at the mean arrival of the top's registers, so the top's tree reaches each lane's clock pin early by the insertion delay of the block's model, the middle of its earliest and latest clock tree paths. The lane pins stay on the tree while it is built, and the tree builder takes them early by that delay; the clock plan then reports each pin against the register mean. The register files' rule is unchanged: their pins leave the tree and are hung ahead of the register mean at the fast corner, 29 ps or more after routing, aimed at 40 ps by the placement estimate. A feed to a register-file row on the other side of the lane blocks runs along the nearer channel, with its repeaters on that way.
 
 =================================================== ================== ==================
-routed, run ``top-plan-10``                         slow corner        fast corner
+routed, run ``top-route-4``                         slow corner        fast corner
 =================================================== ================== ==================
-lane insertion by its model                         about 153 ps       100.6 to 101.9 ps
-lane clock pins ahead of the register mean          161.0 to 161.7 ps  109.8 to 111.0 ps
-register insertion                                  290.5 to 326.3 ps  187.3 to 223.3 ps
-register skew                                       35.8 ps            36.0 ps
-register-file advance on the register mean          57.7 to 83.2 ps    44.6 to 58.5 ps
+register insertion                                  299.3 to 324.4 ps  189.2 to 211.7 ps
+register skew                                       25.1 ps            22.5 ps
+lane registers' mean from the top's register mean   -5.5 to -0.3 ps    -5.9 to -1.7 ps
+register-file advance on the register mean          51.6 to 87.6 ps    36.7 to 51.8 ps
 =================================================== ================== ==================
 
-The figures are ``make clock-check``'s, which times without derates. The lane registers thus lie 8 to 9 ps ahead of the top's register mean, and the register files' latest pin is 15.6 ps above the 29 ps that their hold needs at the fast corner. The rows beyond the lane blocks are fed from a buffer of their own on the clock port's net beside the root buffer, and their feeds run 212 to 316 um round the stack. The farthest, lane 2's, still fell short of the aim by the estimate, so the registers' tree went behind one more buffer, which takes the insertion past the 300 ps aimed at. The skew among registers, 36 ps against the 30 ps aimed at, comes from the scheduler's broadcast registers in the strip west of the lanes, whose leaves routing made 15 to 20 ps late. Both are open (run record *Top level at three lanes*).
+The figures are ``make clock-check``'s, which times without derates, with the lanes' own parasitics stitched into the top's. The register files' latest pin is 7.7 ps above the 29 ps that their hold needs at the fast corner. The rows beyond the lane blocks are fed from a buffer of their own on the clock port's net beside the root buffer, and their feeds run 243 to 333 um round the stack. The farthest, lane 2's, fell short of the aim by the estimate however its feed was repeated (21.3 ps ahead at best), so the registers' tree went behind one buffer and then a second (5.3 and 4.8 ps later at the fast corner), which takes the insertion past the 300 ps aimed at; that is open (run record *Top level at three lanes*). With one such buffer and an aim of 35 ps (run ``top-route-3``), 24 register-file pins of lane 2's row and the front's south row came out 26.2 to 27.6 ps ahead after routing, under the 29 ps, and the insertion reached 306.0 ps. On ``top-plan-10`` the skew among registers was 36 ps, from the scheduler's broadcast registers in the strip west of the lanes; on ``top-route-4`` it is 25.1 ps.
 
 Scan at three lanes
 ~~~~~~~~~~~~~~~~~~~
