@@ -7,6 +7,8 @@ SYNTH_EFFORT ?= max
 SYNTH_ENV = SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS)" \
 	SYNTH_BLOCK_SOURCES="$(SYNTH_BLOCK_SOURCES)" SYNTH_EFFORT="$(SYNTH_EFFORT)"
 SYNTH_RUN = $(SYNTH_ENV) $(SYNTHESIS) $(ROOT)/tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)
+# the closing lines of a synthesis log: cells and the estimated slack, and the slack of the tool's own timing
+SYNTH_SUMMARY = grep -h "FLOW-040\|^wns\|^tns"
 # the thread count that the synthesis script sets, which make ci counts for the synthesis job
 SYNTH_THREADS := $(shell sed -n 's/^set_thread_count \([0-9]*\)$$/\1/p' $(ROOT)/tools/synth.tcl)
 

@@ -67,7 +67,7 @@ lane-synth: cells
 	rm -f $(LANE_SYNTH)/inputs.txt
 	$(SYNTH_RUN) $(LANE) > $(LANE_SYNTH)/synth.log 2>&1 || { tail -20 $(LANE_SYNTH)/synth.log; exit 1; }
 	$(call stage_inputs,write,$(LANE_SYNTH)/inputs.txt,lane_synth)
-	grep -h "FLOW-040\|^wns\|^tns" $(LANE_SYNTH)/synth.log
+	$(SYNTH_SUMMARY) $(LANE_SYNTH)/synth.log
 
 # layout, each target restarting from the stage before it
 lane-floorplan: cells
