@@ -201,6 +201,21 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``ci-9``            3940370 3      make ci          n/a        n/a      n/a   n/a      n/a clean clone: 44 passed, 7 failed (lane model read too early; cases)  Sign-off runs
 ``ci-10``           8adca14 3      make ci          +8.49      0        +9.9  0        0   clean clone, empty home: 51 of 51 jobs passed in 20.4 minutes        Sign-off runs
 ``ci-11``           efb379e 3      make ci          +8.49      0        +9.9  0        0   clean clone, empty home: 51 of 51 jobs passed in 20.7 minutes        Sign-off runs
+``syn-16``          a39ac46 3      synthesis        -83 (est)  n/a      n/a   n/a      n/a 48,475 cells at high effort                                          Top level at three lanes
+``syn-17``          a39ac46 3      synthesis        0 (est)    n/a      n/a   n/a      n/a 49,032 cells at the highest effort                                   Top level at three lanes
+``syn-18``          a39ac46 3      synthesis        -3 (est)   n/a      n/a   n/a      n/a 50,217 cells, high effort, best of four draws                        Top level at three lanes
+``syn-19``          6239cfb 3      synthesis        -15 (est)  n/a      n/a   n/a      n/a highest effort on the earlier RTL; SLVT 35.86%, fails                Top level at three lanes
+``unit-coef-9``     a39ac46 any    unit synthesis   +2 (est)   n/a      n/a   n/a      n/a 10,887 cells against 9,672 (6239cfb)                                 Top level at three lanes
+``bench-16``        a39ac46 3      RTL testbench    n/a        n/a      n/a   n/a      n/a 11 of 12 (listed miss), first vertex 55 to 56                        Top level at three lanes
+``backlog-5``       a39ac46 3      backlog test     n/a        n/a      n/a   n/a      n/a 1.0000 in 454 cycles, passes                                         Top level at three lanes
+``top-plan-12``     a39ac46 3      detailed place   +18.60     0        n/a   n/a      n/a split products, highest effort, 7 threads                            Top level at three lanes
+``top-route-3``     1bc4c40 3      top GDS          +9.87      0        +10.3 0        0   RTL freeze; placed +18.60; 24 register-file pins 26.2 ps ahead       Top level at three lanes
+``ci-12``           1bc4c40 3      make ci          +9.87      0        +10.3 0        0   main build: 48 of 51, slack and clock checks, views                  Top level at three lanes
+``top-route-4``     f914db1 3      top GDS          +9.91      0        +10.3 0        0   clock plan aim 40 ps, two buffers; advance 36.7 ps, 324.4 ps         Top level at three lanes
+``ci-13``           9b607ae 3      make ci          +9.91      0        +10.3 0        0   main build: 50 of 51, committed views of top-route-2                 Top level at three lanes
+``flat-7``          9b607ae 3      flat timing      +7.99      0        +9.3  n/a      n/a top-route-4 with the lane of its build: boundary +9.46, +37.96       Flat timing
+``lane-signoff-7``  8713567 3      lane sign-off    +11.4      0        +8.4  0        0   OPEN: bench, coverage, mutants, gatesim, record (all listed)         Lane level
+``top-signoff-3``   8713567 3      top sign-off     +15.4      0        +10.2 0        0   OPEN: bench, coverage, mutants, gatesim, levels, record; IR 1.093%   Top level at three lanes
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

@@ -87,3 +87,14 @@ Runs on the main build
     worst boundary min out g_lane[0].u_lane: slack 27.01 from g_lane[0].u_lane/vertex_complement[28]$_DFF_P_/QN to g_lane[0].u_vertex_buffer.write_data[28]$_DFF_P_/D (launch 207.5, start level 18.7, crossing wire 1.2, end level 0.0)
 
 The path into a lane spends 374.6 ps in the top (the scheduler's broadcast stage through its fan-out to three lanes), 4.9 ps on the wire across the edge and 121.1 ps in the lane up to its records register, which leaves 10.71 ps; that is the tightest boundary path, as in ``flat-3``. The lane's share of the port budget (0.40 ns of external delay in its constraints) is therefore close to what the top uses, and the split is revisited at the freeze.
+
+``flat-7`` ran in ``make ci`` on the main build at commit 9b607ae (``ci-13``), on layout ``top-route-4`` and the lane as built in the same run, and passed in both modes at SS and FF: setup +7.99 ps at SS and hold +9.31 ps at FF in mode ``func``, the setup figure again inside a lane. Its worst paths across the lanes' edges::
+
+    mode func, corner SS
+    worst boundary max in g_lane[0].u_lane: slack 9.46 from u_scheduler.stage_complement[1179]$_DFFE_PP_/QN to g_lane[0].u_lane/in_records_q[539]$_DFF_P_/D (launch 421.6, start level 358.6, crossing wire 3.5, end level 145.7)
+    worst boundary max out g_lane[1].u_lane: slack 37.96 from g_lane[1].u_lane/valid[14]$_DFF_P_/QN to g_lane[1].u_vertex_buffer.written[9]$_DFF_P_/D (launch 402.8, start level 110.8, crossing wire 6.0, end level 382.3)
+    mode func, corner FF
+    worst boundary min in g_lane[2].u_lane: slack 27.16 from scan_in[4] to g_lane[2].u_lane/in_records_q[375]$_DFF_P_/SI (launch 182.9, start level 15.1, crossing wire 0.6, end level 57.6)
+    worst boundary min out g_lane[2].u_lane: slack 26.17 from g_lane[2].u_lane/vertex_complement[2]$_DFF_P_/QN to g_lane[2].u_vertex_buffer.write_data[2]$_DFF_P_/D (launch 219.7, start level 18.5, crossing wire 1.2, end level 0.0)
+
+The tightest boundary path is again the scheduler's broadcast stage into lane 0's records register, 1.25 ps tighter than in ``flat-6``, on a new placement and clock tree of the top; where the 1.25 ps went was not traced. The port budget split between the levels is kept at the freeze: the lane's share stays 0.40 ns of external delay on its inputs, which this path meets.

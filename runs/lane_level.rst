@@ -158,6 +158,8 @@ The design check passed (14 of 14), so the parameter override is gone. The stati
 
 ``lane-signoff-4`` ran ``--only gatesim`` at 200cd86: 22 of 24 items passed, and the two that fail are ``core_reset`` with seed 1 on the synthesized and the final netlist, the same end of traffic as in the RTL bench.
 
+``lane-signoff-7`` ran the whole sign-off on the lane again at the RTL freeze (commit 8713567, main build after ``ci-13``), whose lane netlist is byte for byte that of ``lane-syn-1``, ahead of the top's ``top-signoff-3``. With every open item now in ``tb/pending`` before the run, it gave ``SIGNOFF OPEN tess_lane (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, record``, with the figures above (setup +11.4 ps, hold +8.4 ps, drop 0.412%, 27.8 mW) and the bench's first vertex at 55 to 56 cycles through the top.
+
 Not run or open
 ---------------
 

@@ -275,6 +275,67 @@ Each had its fix in commit fbd17d6 and the commits before it: the lane a macro o
 
 Its remaining failures are the locked testbench's run ``core_reset`` with seed 1 (bench, and coverage and mutants, which stop on it, and the gate-level runs), the lane's own failing run (levels) and the record of release 2.0's figures; each stands in ``tb/pending``, which was committed while this run was under way, so that the run still reads FAIL. A run of ``--only record,levels`` afterwards gave both as open. In ``top-signoff-2`` the sign-off's own timing gave setup +13.3 ps at SS and hold +9.8 ps at FF; the static drop 1.106% on VSS (at a register-file clock buffer, ``clkbuf_regfile_29``) and 1.089% on VDD (at lane 2's vertex-buffer register file) against the top's 1.4% (``top-signoff-1``: 1.167% and 1.090%); power 463.5 mW at TT, each lane counted at the 27.8 mW of its own run; the top's own cells 48,501, buffers and ties aside, against 53,000 (48,881 synthesized).
 
+RTL freeze
+----------
+
+The placement of ``top-route-2`` was read path by path (the placement report's worst path of each pair of units, and a report of each path's cells with their places). The segment counter's span sum ran 14 um from end to end, so its miss was logic, not wire; the coefficient unit's first product took 25 cells from its operand register through the multiplier, its carry-propagate adder and the choice by kind, and the second product as many. The synthesis log put the cause beside it: the top's mapping at high effort missed its clock by 47 ps by its own estimate, and once the clock is missed the mapping no longer builds each path to it, so whole units came to placement short of the clock. The paths of that estimate, which the synthesis log now lists (Tools), ran 81 to 83 ps short in three units at once on the next RTL, each at nearly the same figure.
+
+Two changes followed, each tried before it was kept:
+
+- The coefficient unit forms each product in two stages, the multiplicand by the low and by the high bits of the factor and then their sum (commit a39ac46). The entry moves from count + 7 to count + 8 and the first vertex from 55 to 56 cycles (Plan, Units and pipeline). Its unit test passes 20,000 curves at latency 8, and its three faults still fail it; its trial synthesis takes 10,887 cells against 9,672 (``unit-coef-9``), and the top's synthesis 10,230 against the 9,653 of ``syn-10``.
+- The top is mapped at the highest effort (commit 1bc4c40).
+
+============ ======= =================================== ============================ ==================================================
+run          commit  RTL                                 mapping                      result
+============ ======= =================================== ============================ ==================================================
+``syn-16``   a39ac46 split products                      high effort                  clock missed by 83 ps by the estimate, 48,475 cells
+``syn-17``   a39ac46 split products                      highest effort, 56 s         met with 0 ps to spare, 49,032 cells
+``syn-18``   a39ac46 split products                      high, best of four draws     missed by 3 ps (at the ``vout_valid`` port), 50,217 cells
+``syn-19``   6239cfb one product a stage                 highest effort               missed by 15 ps in the first product; 35.86% SLVT, over the approved list's 35%
+============ ======= =================================== ============================ ==================================================
+
+Runs 16 to 18 ran on the working tree that commit a39ac46 holds, each on 7 threads with the estimate's paths written to the log; ``syn-19`` on the tree of 6239cfb.
+
+``top-plan-12`` placed the netlist of ``syn-17`` at 7 threads, beside ``syn-19``'s, which stopped at the cells check: +18.60 ps at SS after detailed placement (+17.07 ps after the global placement's repair), no endpoint failing and 79 within 5% of the period. The worst paths of each pair of units were then the segment counter's span sum (+18.6 ps), the coefficient unit's first half products (+21.7 ps), the scheduler (+24.3 ps), the curve buffer into the counter (+32.0 ps) and the configuration's divider (+32.9 ps). The RTL is frozen at commit a39ac46, the last RTL change.
+
+``top-route-3`` built the frozen RTL in the main build at 8 threads from synthesis to GDS (commit 1bc4c40): the same placement, +18.60 ps, and routed +9.87 ps of setup at SS and +10.29 ps of hold at FF. Its clock check failed at the fast corner: 24 register-file clock pins of lane 2's row and of the front's south row came out 26.2 to 27.6 ps ahead of the register mean, under the 29 ps that the register files' hold needs; insertion at SS was 306.0 ps and skew 24.5 ps. The clock plan had left lane 2's row 26.6 ps ahead by its estimate (its feed runs 333 um round the stack from a root buffer at 138.7, 110.2 um) and the front's south row at 34.5 ps, which routed 7 ps lower. The clock plan now aims the rows at 40 ps and puts the registers' tree behind a second buffer where a row is still short (commit f914db1). ``top-route-4`` rebuilt from the tree on: every register-file pin routed 36.7 to 51.8 ps ahead at FF, at an insertion of 324.4 ps at SS (listed open), skew 25.1 ps at SS and 22.5 ps at FF.
+
+========== ======= ================= =============== ================
+mode       corner  setup WNS (ps)    setup TNS (ps)  hold WNS (ps)
+========== ======= ================= =============== ================
+``func``   SS      +9.91             0               +23.48
+``func``   FF      +147.87           0               +10.27
+``shift``  SS      +7,150.32         0               +23.48
+``shift``  FF      +7,551.52         0               +10.27
+========== ======= ================= =============== ================
+
+The figures are the routed report's of ``top-route-4`` with extracted parasitics. ``make ci`` on the main build at commit 9b607ae (``ci-13``) built both levels again and passed 50 of 51 jobs; the one failure was the sign-off's comparison of the committed views, which were then ``top-route-2``'s and were written anew from this layout (commit 8713567). The flat timing of both levels (``flat-7``) gave +7.99 ps of setup at SS and +9.31 ps of hold at FF in mode ``func``; the tightest boundary path runs from the scheduler's broadcast stage into lane 0's records register (+9.46 ps), and out of lane 1 +37.96 ps; hold across the boundary +27.16 ps into lane 2 and +26.17 ps out of it at FF.
+
+The outline measured from the frozen netlist: the top's own 48,997 standard cells and 35 macros (32 register files, three lanes) place at 59.46% of the core with the lanes counted by their cells, against the floorplan band of 60 to 70% (listed open), and 61.30% after routing. The outline stays 343.44 x 171.72 um, since the stack of three 51.84 um lane blocks on their 8.64 um period sets its height; the lane block stays 146.88 x 51.84 um, whose netlist did not change.
+
+Whole sign-off at the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off ran on both levels in the main build after ``ci-13``, at commit 8713567 (the views of ``top-route-4`` committed): ``lane-signoff-7`` on the lane, then ``top-signoff-3`` on the top. Both gave SIGNOFF OPEN, every failing item being a row of ``tb/pending``; no check failed outside the list. The top's run::
+
+    OPEN  bench        15 of 16 items passed
+    OPEN  coverage     1 of 2 items passed
+    OPEN  mutants      0 of 1 items passed
+    OPEN  gatesim      22 of 24 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  levels       0 of 1 items passed
+            fail tess_lane: build/signoff/tess_lane/report.json says OPEN
+    OPEN  record       10 of 17 items passed
+    SIGNOFF OPEN tess (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels, record; not applicable: frozen, antenna, faults
+
+and the lane's::
+
+    SIGNOFF OPEN tess_lane (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+``top-signoff-3`` gave setup +15.4 ps at SS and hold +10.2 ps at FF in mode ``func`` (mode ``shift`` +7.16 ns and +10.2 ps), a static drop of 1.093% against the top's 1.4%, power 463.5 mW at TT, the top's own 48,997 synthesized cells (48,757 logic cells after layout) against 53,000, and 135,679 cells over all levels against the goal of 164,000; the bench's first vertex came at 55 to 56 cycles. ``lane-signoff-7`` gave the lane's figures of ``lane-signoff-6`` again (setup +11.4 ps, hold +8.4 ps, drop 0.412%, 27.8 mW), its netlist and layout being unchanged. The sign-off's equivalence of the top notes that 898 of its 38,046 compare points, among them the coefficient unit's new half-product registers, rest on 20,000 random cycles rather than a proof; the project's own equivalence of the synthesized and final netlists with the RTL passed in ``ci-13``.
+
 Not run or not checked
 ----------------------
 
