@@ -266,7 +266,7 @@ Release 3's plan (three lanes in two levels) was reviewed before the work, by wo
      - A 1.0% top share of the 2% static drop lies below what release 2.0's register-file region already drops (1.39%), and the top keeps all 32 register files.
      - high
      - The drop is split 1.4% for the top and 0.6% for the lane. The split may be set again at the RTL freeze from the first full pass, the sum kept at 2%.
-     - the IR check of each level's whole sign-off run: ``lane-signoff-5`` 0.412% (VSS) against 0.6%; ``top-signoff-1`` 1.167% (VSS, at a register-file clock buffer) and 1.090% (VDD) against 1.4%. The denser grid over the register-file rows was not built in this pass.
+     - the IR check of each level's whole sign-off run: ``lane-signoff-5`` 0.412% (VSS) against 0.6%; ``top-signoff-1`` 1.167% (VSS, at a register-file clock buffer) and 1.090% (VDD) against 1.4%; at the RTL freeze ``lane-signoff-7`` 0.412% and ``top-signoff-3`` 1.093%, and the split is kept. The denser grid over the register-file rows was not built in this pass.
    * - L2
      - Registering every lane input puts ``scan_en`` behind a scan flop, which shifts chain data into the lane's scan enables and stops case analysis; a registered reset arrives a cycle late.
      - high
@@ -303,7 +303,7 @@ One finding of the first full pass at both levels was not among L1 to L5:
      - fix or reason
      - covered by
    * - L6
-     - The top's placement missed setup at SS by 57.65 ps (``top-route-2``), beyond the about 5% of the period that the RTL should leave at placement. The coefficient unit formed each of its two products whole in one stage, and the top's mapping missed its clock by its own estimate (47 ps), under which it aims every path at what is in reach, so whole units reached placement short of the clock.
+     - The top's placement missed setup at SS by 57.65 ps (``top-route-2``), beyond the about 5% of the period that the RTL should leave at placement. The coefficient unit formed each of its two products whole in one stage, and the top's mapping missed its clock by its own estimate (47 ps), after which it no longer builds each path to the clock, so whole units reached placement short of it.
      - high
      - The coefficient unit forms each product in two stages, the multiplicand by the low and by the high bits of the factor and then their sum, with the entry at count + 8 and the first vertex at 56 cycles (Plan, Units and pipeline); the top is mapped at the highest effort, which met the clock by its estimate. The RTL is frozen at that change.
      - placement of ``top-plan-12`` and ``top-route-3``: +18.60 ps at SS, no endpoint failing (``top-route-2``: -57.65 ps); routed +9.87 ps (``top-route-3``); the coefficient unit's unit test at latency 8 (20,000 curves) and ``bench-16``
