@@ -389,3 +389,5 @@ Continuous integration at two levels
 ``ci-9`` ran ``.ci/run`` on a clean clone of commit 3940370 with an empty home folder, while the top's whole sign-off ran beside it. 44 jobs passed and 7 failed in 23.2 minutes: the equivalence reference read the lane's timing model, which the lane's views had not yet written (and the three equivalence jobs behind it did not start), the floorplan and utilization cases read the lane's abstract before it existed, and the slack check's negative case passed as open, because the list of open items held the placement slack. The reference now reads the cells and the register file only, the two cases wait for the lane's views, and the slack cases are judged against an empty list.
 
 ``ci-10`` ran ``.ci/run`` on a clean clone of commit 8adca14 with an empty home folder, alone on the machine: all 51 jobs passed in 20.4 minutes of jobs side by side (20 minutes 21 seconds for ``.ci/run``). That is both levels through detailed routing and GDS (lane synthesis 0.2 minutes, its layout and views, then the top), ``signoff run --only lock,design,bench,coverage,mutants`` and ``--early`` at both levels (open on the rows of ``tb/pending``), the flat timing and its cases, every own check of both levels with its cases, equivalence, the four-state simulation and the scan shift simulation of the whole netlist, the views and their check, and the sign-off's comparison of the committed views.
+
+``ci-14`` ran ``.ci/run`` on a clean clone of commit 1e1b0d6, the RTL freeze with its records, with an empty home folder and no other work on the machine: all 51 jobs passed in 16.1 minutes of jobs side by side (964 s for ``.ci/run``), the committed views of ``top-route-4`` equal to the rebuilt ones.
