@@ -70,3 +70,9 @@ max = 64
 [[goal]]
 figure = "all_levels_cells"
 max = 164000
+
+# frozen outline of release 3: 343.44 x 171.72 um, 2:1, its height set by the stack of three lane blocks and its two channels
+[[goal]]
+figure = "die_area_um2"
+min = 58970
+max = 58981
