@@ -1,5 +1,10 @@
 module tess_tb;
 
+  // the testbench's own time unit and precision: the half period and drive_delay are fractions of
+  // a nanosecond, which a precision of 1 ns would round to zero
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import tess_tb_pkg::*;
 
   // runs at other lane counts define TESS_TB_LANES, which is passed to the design; without it the
@@ -13,6 +18,8 @@ module tess_tb;
   localparam real RATE_GOAL = 0.999;
   localparam int HISTORY = 4096;
   localparam int IDLE_LIMIT = 100000;
+  // the longest wait that the reset tests draw between the first curve taken and a reset in traffic
+  localparam int RESET_WAIT_MAX = 200;
 
   localparam int EAST_READY = 0;
   localparam int EAST_STALL = 1;
@@ -591,6 +598,26 @@ module tess_tb;
       if (cases.item_kind[i] == ITEM_CURVE) begin
         send_queue.push_back(cases.item_index[i]);
       end
+    end
+  endfunction
+
+  // copies of a group's curves that outlast a wait of up to wait_cycles core cycles counted from the
+  // first curve taken: the west port takes at most one curve a cycle at any lane count, so more than
+  // wait_cycles + 1 curves queued leave some still to send when the wait ends, however fast the lanes
+  // drain the curve buffer
+  function automatic void push_to_outlast(int first, int last, int wait_cycles);
+    int group_curves;
+    int copies;
+    group_curves = 0;
+    for (int i = first; i <= last; i++) begin
+      group_curves += (cases.item_kind[i] == ITEM_CURVE);
+    end
+    if (group_curves == 0) begin
+      fail("push_to_outlast: a group without curves");
+    end
+    copies = (wait_cycles + 1) / group_curves + 2;
+    for (int r = 0; r < copies; r++) begin
+      push_items(first, last);
     end
   endfunction
 
@@ -1195,13 +1222,11 @@ module tess_tb;
     find_group(mixed, 0, config_item, first, last);
     apply_config(cases.item_index[config_item]);
     snapshot_exact({"before ", context_text});
-    for (int r = 0; r < 8; r++) begin
-      push_items(first, last);
-    end
+    push_to_outlast(first, last, RESET_WAIT_MAX);
     while (count_curves == 0) begin
       @(posedge core_clk);
     end
-    core_cycles($urandom_range(200, 20));
+    core_cycles($urandom_range(RESET_WAIT_MAX, 20));
     if (send_queue.size() == 0) begin
       fail({"traffic ended before ", context_text});
     end
@@ -1325,6 +1350,7 @@ module tess_tb;
     if (send_queue.size() == 0 || expect_curve.size() == 0) begin
       fail("traffic ended before the ring reset");
     end
+    $display("the ring reset at cycle %0d, %0d curves still queued", core_cycle, send_queue.size());
     ids[0] = ring.issue(ring_word(OPCODE_READ, 0, 0, REG_TOLERANCE, 0));
     ids[1] = ring.issue(ring_word(OPCODE_READ, 0, 0, REG_CLAMP, 0));
     ids[2] = ring.issue(ring_word(OPCODE_READ, 0, 0, REG_ENABLE, 0));
@@ -1409,16 +1435,15 @@ module tess_tb;
     find_group(mixed, 0, config_item, first, last);
     apply_config(cases.item_index[config_item]);
     snapshot_exact("before both resets");
-    for (int r = 0; r < 8; r++) begin
-      push_items(first, last);
-    end
+    push_to_outlast(first, last, RESET_WAIT_MAX);
     while (count_curves == 0) begin
       @(posedge core_clk);
     end
-    core_cycles($urandom_range(200, 20));
+    core_cycles($urandom_range(RESET_WAIT_MAX, 20));
     if (send_queue.size() == 0) begin
       fail("traffic ended before the resets");
     end
+    $display("both resets at cycle %0d, %0d curves still queued", core_cycle, send_queue.size());
 
     // both fall on one ring drive point
     @(posedge ring_clk);

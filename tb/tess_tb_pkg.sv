@@ -1,5 +1,9 @@
 package tess_tb_pkg;
 
+  // the testbench's own time unit and precision, so that no simulator default applies
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int ITEM_CONFIG = 0;
   localparam int ITEM_CURVE = 1;
 
@@ -94,7 +98,7 @@ package tess_tb_pkg;
       for (int i = 0; i < line.len(); i++) begin
         byte c;
         c = line[i];
-        if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+        if (c == " " || c == "\t" || c == "\n" || c == 8'h0d) begin
           if (word.len() > 0) begin
             words.push_back(word);
           end

@@ -7,6 +7,9 @@ module tess_tb_ring (
   input  logic [47:0] ring_out_data
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import tess_tb_pkg::*;
 
   // a word sampled on edge e leaves from the output register loaded on edge e + 1
