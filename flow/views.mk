@@ -1,7 +1,7 @@
 # views of the finished block for the top level, from the flow's final database
 
 .PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-approved views-tables views-signoff views-update \
-	views-check views-check-cases
+	views-check views-check-cases views-check-pins views-check-gds views-check-lane-pins
 
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
@@ -10,6 +10,10 @@ FINAL_DEF ?= $(RESULTS)/6_final.def
 FINAL_GDS ?= $(RESULTS)/6_final.gds
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SIGNOFF_REPORT ?= $(BUILD)/signoff/tess/report.json
+LANE_SIGNOFF_REPORT ?= $(BUILD)/signoff/tess_lane/report.json
+# the lane's layout as its own sign-off names it; the top reads the lane's views from LANE_VIEWS
+VIEWS_LANE_DEF ?= $(CHECK_LANE_DEF)
+VIEWS_LANE_GDS ?= $(CHECK_LANE_GDS)
 VIEWS_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # the layout's run as the run table names it, which the manifest records
@@ -29,32 +33,47 @@ model_corner = $(word 2,$(subst _, ,$(1)))
 # one session for each view, its log kept beside the others
 views_session = $(LAYOUT_REPORT) $(ROOT)/flow/$(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -20 $(VIEWS_WORK)/$(2).log; exit 1; }
 
-# the sign-off results first, so that views of a layout without a whole sign-off run stop at once
-VIEWS_FILES := signoff.txt tess.gds tess.v tess_physical.v tess.lef $(VIEWS_MODELS:%=tess_%.lib) $(VIEWS_CORNERS:%=tess_%.spef) \
-	$(VIEWS_MODES:%=tess_%.sdc) scan_chains.txt pins.rst scan.rst approved/dont_use.txt
+# the sign-off results first, so that views of a layout without a whole sign-off run of each level stop at once
+VIEWS_LANE_FILES := tess_lane.v $(VIEWS_CORNERS:%=tess_lane_%.spef) tess_lane_signoff.txt
+VIEWS_FILES := signoff.txt tess_lane_signoff.txt tess.gds tess.v tess_physical.v tess_lane.v tess.lef $(VIEWS_MODELS:%=tess_%.lib) \
+	$(VIEWS_CORNERS:%=tess_%.spef) $(VIEWS_CORNERS:%=tess_lane_%.spef) $(VIEWS_MODES:%=tess_%.sdc) scan_chains.txt pins.rst scan.rst \
+	approved/dont_use.txt
 
 views: $(addprefix $(VIEWS)/,$(VIEWS_FILES))
-	$(PYTHON) $(ROOT)/flow/views_record.py manifest $(VIEWS) --root $(ROOT) --run "$(VIEWS_RUN)" --odb $(FINAL_ODB)
+	$(PYTHON) $(ROOT)/flow/views_record.py manifest $(VIEWS) --root $(ROOT) --run "$(VIEWS_RUN)" --odb $(FINAL_ODB) \
+		--lane $(VIEWS_LANE_FILES) --both tess.gds
 	cat $(VIEWS)/manifest.txt
 
 views-gds: $(VIEWS)/tess.gds
 views-lef: $(VIEWS)/tess.lef
 views-lib: $(VIEWS_MODELS:%=$(VIEWS)/tess_%.lib)
-views-netlist: $(VIEWS)/tess.v $(VIEWS)/tess_physical.v
-views-spef: $(VIEWS_CORNERS:%=$(VIEWS)/tess_%.spef)
+views-netlist: $(VIEWS)/tess.v $(VIEWS)/tess_physical.v $(VIEWS)/tess_lane.v
+views-spef: $(VIEWS_CORNERS:%=$(VIEWS)/tess_%.spef) $(VIEWS_CORNERS:%=$(VIEWS)/tess_lane_%.spef)
 views-sdc: $(VIEWS_MODES:%=$(VIEWS)/tess_%.sdc)
 views-approved: $(VIEWS)/approved/dont_use.txt
 views-tables: $(VIEWS)/pins.rst $(VIEWS)/scan.rst
-views-signoff: $(VIEWS)/signoff.txt
+views-signoff: $(VIEWS)/signoff.txt $(VIEWS)/tess_lane_signoff.txt
 
-# layout and netlists
-$(VIEWS)/tess.gds: $(FINAL_GDS)
+# the GDS with every cell of both levels laid out: the lane's cell holds exactly the lane's own GDS, and only the
+# kit's register file, which has no layout, stays empty
+views_check_gds = $(KLAYOUT_PYTHON) $(ROOT)/scripts/check_views.py gds --gds $(1) --netlist $(VIEWS)/tess_physical.v \
+	--lane-gds $(2) --lane-netlist $(VIEWS)/tess_lane.v --allow-empty '$(call flow_setting,GDS_ALLOW_EMPTY)'
+
+# layout and netlists. The flow merges the lane's GDS into the top's (ADDITIONAL_GDS), so the final GDS is
+# delivered as it was signed off, once the check finds it whole
+$(VIEWS)/tess.gds: $(FINAL_GDS) $(LANE_GDS) $(VIEWS)/tess_physical.v $(VIEWS)/tess_lane.v
 	mkdir -p $(VIEWS)
 	cp $< $@
+	$(call views_check_gds,$@,$(LANE_GDS)) || { rm -f $@; exit 1; }
 
 $(VIEWS)/tess.v: $(FINAL_NETLIST)
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+$(VIEWS)/tess_lane.v: $(LANE_VIEWS)/tess_lane.v
+	mkdir -p $(VIEWS)
+	cp $< $@
+	grep -q '^module tess_lane ' $@
 
 $(VIEWS)/tess_physical.v: $(FINAL_ODB)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -72,6 +91,11 @@ $(VIEWS)/tess_%.spef: $(FINAL_ODB)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	LIB_FILES="$(views_libs_$*)" FINAL_ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(VIEWS_RCX_RULES) CORNER_NAME=$* \
 		VIEWS_SPEF=$@ $(call views_session,views_spef.tcl,spef_$*)
+	grep -q '^\*D_NET' $@
+
+$(VIEWS)/tess_lane_%.spef: $(LANE_VIEWS)/tess_lane_%.spef
+	mkdir -p $(VIEWS)
+	cp $< $@
 	grep -q '^\*D_NET' $@
 
 # constraints of each mode as the timer reads them, for every corner
@@ -124,10 +148,19 @@ $(VIEWS)/approved/dont_use.txt: $(ROOT)/scripts/approved_cells.tcl $(CELLS_DIR)/
 	done
 	printf '%s\n' 'tclsh approved_cells.tcl $$FLOW_HOME/platforms/asap7 .' > $(VIEWS)/approved/command.txt
 
-# verdict and figures of the whole sign-off run on this layout
+# verdict and figures of the whole sign-off run of each level on this layout. The lane's must be of the GDS that
+# the top merged
 $(VIEWS)/signoff.txt: $(FINAL_DEF) $(FINAL_GDS) FORCE
 	mkdir -p $(VIEWS)
-	$(PYTHON) $(ROOT)/flow/views_record.py signoff $(SIGNOFF_REPORT) $@ --root $(ROOT) --def $(FINAL_DEF) --gds $(FINAL_GDS)
+	rm -f $@
+	$(PYTHON) $(ROOT)/flow/views_record.py signoff $(SIGNOFF_REPORT) $@ --root $(ROOT) --build $(BUILD) --level tess \
+		--def $(FINAL_DEF) --gds $(FINAL_GDS)
+
+$(VIEWS)/tess_lane_signoff.txt: $(VIEWS_LANE_DEF) $(VIEWS_LANE_GDS) FORCE
+	mkdir -p $(VIEWS)
+	rm -f $@
+	$(PYTHON) $(ROOT)/flow/views_record.py signoff $(LANE_SIGNOFF_REPORT) $@ --root $(ROOT) --build $(BUILD) --level tess_lane \
+		--def $(VIEWS_LANE_DEF) --gds $(VIEWS_LANE_GDS) --merged $(LANE_GDS)
 
 .PHONY: FORCE
 FORCE:
@@ -175,10 +208,30 @@ views_check_model = mkdir -p $(dir $(4)) && $(call views_lane_guard,$(call views
 	$(PYTHON) $(ROOT)/scripts/check_views.py slacks --block $(4)_block.slacks --model $(4)_model.slacks \
 		--sdc $(4)_block.sdc --netlist $(VIEWS)/tess.v --tolerance $(VIEWS_MODEL_TOLERANCE)
 
-views-check: views-check-pins $(VIEWS_MODELS:%=views-check-netlist-%) $(VIEWS_MODELS:%=views-check-model-%)
+# the lane's netlist $(3) with its parasitics $(2) at corner $(1) and its own constraints of mode func, logged in $(4)
+views_check_lane_netlist = ( mkdir -p $(dir $(4)) && VIEWS_CHECK_STEP=netlist VIEWS_CHECK_MODULE=tess_lane SIGNOFF_MODE=func \
+	LIB_FILES="$(call lane_libs,$(views_libs_$(1)))" NETLIST_FILE=$(3) SDC_FILE=$(LANE_SDC) SPEF_FILE=$(2) \
+	$(LAYOUT_REPORT) $(ROOT)/scripts/check_views.tcl > $(4) 2>&1; \
+	$(PYTHON) $(ROOT)/scripts/check_views.py netlist $(4) )
+
+# the lane's netlist against the lane's abstract and final DEF
+views_check_lane_pins = $(PYTHON) $(ROOT)/scripts/check_views.py pins --module tess_lane --lef $(LANE_VIEWS)/tess_lane.lef \
+	--def $(VIEWS_LANE_DEF) --netlist $(1)
+
+views-check: views-check-pins $(VIEWS_MODELS:%=views-check-netlist-%) $(VIEWS_MODELS:%=views-check-model-%) views-check-gds \
+	views-check-lane-pins $(VIEWS_CORNERS:%=views-check-lane-netlist-%)
 
 views-check-pins:
 	$(call views_check_pins,$(VIEWS)/tess.lef)
+
+views-check-gds: $(VIEWS)/tess.gds
+	$(call views_check_gds,$<,$(LANE_GDS))
+
+views-check-lane-pins:
+	$(call views_check_lane_pins,$(VIEWS)/tess_lane.v)
+
+views-check-lane-netlist-%:
+	$(call views_check_lane_netlist,$*,$(VIEWS)/tess_lane_$*.spef,$(VIEWS)/tess_lane.v,$(VIEWS_CHECK)/lane_netlist_$*.log)
 
 views-check-netlist-%:
 	$(call views_check_netlist,$(call model_mode,$*),$(call model_corner,$*),$(VIEWS)/tess_$(call model_mode,$*).sdc,$(strip \
@@ -190,11 +243,20 @@ views-check-model-%:
 
 # bad copies of the views, each of which the check must refuse (exit 1), and a missing view (exit 2). The lane's model
 # without one of its pins leaves a lane pin of the top's netlist unlinked, and without the lane's model the top's
-# netlist cannot be linked
+# netlist cannot be linked. A lane cell left as a bare reference, or a lane GDS with one shape less than the merged
+# one, fails the GDS check, and a missing sign-off report of the lane stops the views
 VIEWS_CASES := $(CHECK_CASES)/views
 
 views-check-cases:
-	$(PYTHON) $(ROOT)/tests/cases/views_cases.py $(VIEWS) $(VIEWS_CASES) $(call views_lane_model,func,SS)
+	$(KLAYOUT_PYTHON) $(ROOT)/tests/cases/views_cases.py $(VIEWS) $(VIEWS_CASES) $(call views_lane_model,func,SS) $(LANE_GDS)
+	$(call views_check_gds,$(VIEWS_CASES)/tess_lane_reference.gds,$(LANE_GDS)); test $$? -eq 1
+	$(call views_check_gds,$(VIEWS)/tess.gds,$(VIEWS_CASES)/tess_lane_short.gds); test $$? -eq 1
+	$(call views_check_gds,$(VIEWS)/tess.gds,$(VIEWS_CASES)/missing.gds); test $$? -eq 2
+	$(call views_check_lane_pins,$(VIEWS_CASES)/tess_lane_renamed.v); test $$? -eq 1
+	$(call views_check_lane_netlist,SS,$(VIEWS_CASES)/tess_lane_SS_dropped.spef,$(VIEWS)/tess_lane.v,$(strip \
+		$(VIEWS_CASES)/lane_netlist_spef.log)); test $$? -eq 1
+	$(PYTHON) $(ROOT)/flow/views_record.py signoff $(VIEWS_CASES)/missing.json $(VIEWS_CASES)/tess_lane_signoff.txt --root $(ROOT) \
+		--build $(BUILD) --level tess_lane --def $(VIEWS_LANE_DEF) --gds $(VIEWS_LANE_GDS); test $$? -eq 1
 	$(call views_check_pins,$(VIEWS_CASES)/tess_moved_pin.lef); test $$? -eq 1
 	$(call views_check_pins,$(VIEWS_CASES)/tess_covered_pin.lef); test $$? -eq 1
 	$(call views_check_pins,$(VIEWS_CASES)/missing.lef); test $$? -eq 2

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# usage: views_record.py signoff REPORT OUT --root ROOT --def DEF --gds GDS
-#        views_record.py manifest VIEWS --root ROOT --run NAME --odb ODB
+# usage: views_record.py signoff REPORT OUT --root ROOT --build BUILD --level NAME --def DEF --gds GDS [--merged GDS]
+#        views_record.py manifest VIEWS --root ROOT --run NAME --odb ODB [--lane FILE ...] [--both FILE ...]
 # Exit 1 where the sign-off report is missing, partial or of another layout, or the run is not in the run table.
 
 import argparse
@@ -34,7 +34,8 @@ def figure(value):
 def signoff(args):
     report_path = Path(args.report)
     if not report_path.is_file():
-        fail(f"{report_path} is missing: run the whole sign-off (make signoff) on this layout first")
+        fail(f"no sign-off report of {args.level} ({report_path}): the views need a whole sign-off run of each level "
+             f"on this layout (make signoff), and one of {args.level} is missing or still running")
     report = json.loads(report_path.read_text())
     for key in ("verdict", "checks", "figures", "inputs", "not_run"):
         if key not in report:
@@ -42,15 +43,30 @@ def signoff(args):
     if report["not_run"] or report["verdict"] == "PARTIAL":
         fail(f"{report_path} is of a partial run (not run: {', '.join(report['not_run'])})")
 
-    # the report must be of this very layout
+    # the report must be of this very layout. The sign-off names files in the build folder as build/..., wherever
+    # that folder stands
+    def name_of(path):
+        path = os.path.abspath(path)
+        build = os.path.abspath(args.build)
+        if os.path.commonpath([path, build]) == build:
+            return os.path.join("build", os.path.relpath(path, build))
+        return os.path.relpath(path, os.path.abspath(args.root))
+
     layout = []
     for path in (args.def_file, args.gds):
-        name = os.path.relpath(os.path.abspath(path), os.path.abspath(args.root))
+        name = name_of(path)
         if name not in report["inputs"]:
             fail(f"{report_path} does not name {name} among its inputs")
         if report["inputs"][name] != sha256(path):
             fail(f"{report_path} is of another {name} than the one in the build")
         layout.append(f"{name} sha256 {report['inputs'][name]}")
+
+    # the copy that the top merged must be the layout that this report judged
+    if args.merged:
+        name = name_of(args.merged)
+        if sha256(args.merged) != report["inputs"][name_of(args.gds)]:
+            fail(f"{name}, which the top merges, is another GDS than the one that {report_path} judged")
+        layout.append(f"merged into the top from {name}, the same sha256")
 
     lines = [f"sign-off of {report.get('name', '?')}: SIGNOFF {report['verdict']}, whole run"]
     lines += [f"layout: {entry}" for entry in layout]
@@ -118,18 +134,27 @@ def manifest(args):
         "",
     ]
     width = max(len(str(path.relative_to(views))) for path in files)
+    lanes, both = set(args.lane), set(args.both)
+    for name in sorted((lanes | both) - {str(path.relative_to(views)) for path in files}):
+        fail(f"{name} is not among the views")
+    lines.append(f"{'file':{width}} {'bytes':>11} {'sha256':64} level")
     digests = {}
     for path in files:
         digest = sha256(path)
         digests.setdefault(digest, []).append(str(path.relative_to(views)))
-        lines.append(f"{str(path.relative_to(views)):{width}} {path.stat().st_size:>11} {digest}")
+        name = str(path.relative_to(views))
+        level = "tess_lane" if name in lanes else "tess+tess_lane" if name in both else "tess"
+        lines.append(f"{name:{width}} {path.stat().st_size:>11} {digest} {level}")
     for names in digests.values():
         if len(names) > 1:
             lines.append(f"equal content: {', '.join(names)}")
 
-    # the corners' parasitics, net by net
-    spefs = [path for path in files if path.suffix == ".spef"]
-    if len(spefs) > 1:
+    # the corners' parasitics of each level, net by net
+    for level in ("tess", "tess_lane"):
+        spefs = [path for path in files if path.suffix == ".spef" and
+                 ("tess_lane" if path.name in lanes else "tess") == level]
+        if len(spefs) < 2:
+            continue
         first = net_capacitances(spefs[0])
         differing = 0
         for path in spefs[1:]:
@@ -137,9 +162,9 @@ def manifest(args):
             differing = max(differing, len(set(first) ^ set(other)) + sum(1 for net in first if net in other and not math.isclose(other[net], first[net], rel_tol=1e-5)))
         names = ", ".join(path.name for path in spefs)
         if differing:
-            lines.append(f"parasitics: {names} differ at {differing} nets")
+            lines.append(f"parasitics of {level}: {names} differ at {differing} nets")
         else:
-            lines.append(f"parasitics: {names} give each of {len(first)} nets the same total capacitance, to five digits")
+            lines.append(f"parasitics of {level}: {names} give each of {len(first)} nets the same total capacitance, to five digits")
     (views / "manifest.txt").write_text("\n".join(lines) + "\n")
     print(f"manifest: {len(files)} files of run {args.run}")
 
@@ -151,13 +176,18 @@ def main():
     report.add_argument("report")
     report.add_argument("out")
     report.add_argument("--root", required=True)
+    report.add_argument("--build", required=True)
+    report.add_argument("--level", required=True)
     report.add_argument("--def", dest="def_file", required=True)
     report.add_argument("--gds", required=True)
+    report.add_argument("--merged", default="")
     listing = commands.add_parser("manifest")
     listing.add_argument("views")
     listing.add_argument("--root", required=True)
     listing.add_argument("--run", default="")
     listing.add_argument("--odb", required=True)
+    listing.add_argument("--lane", nargs="*", default=[])
+    listing.add_argument("--both", nargs="*", default=[])
     args = parser.parse_args()
     {"signoff": signoff, "manifest": manifest}[args.command](args)
 

@@ -4,6 +4,7 @@
 #        check_views.py slacks --block SLACKS --model SLACKS --sdc SDC --netlist V --tolerance PS
 #        check_views.py netlist LOG
 #        check_views.py macro-pins --netlist V --model LIB --cell NAME
+#        check_views.py gds --gds GDS --netlist V --lane-gds GDS --lane-netlist V [--allow-empty REGEX]
 # Exit 1 on a fault in a view, 2 where an input is missing or cannot be read.
 import argparse
 import math
@@ -369,6 +370,127 @@ def check_macro_pins(args):
     return 1 if faults else 0
 
 
+# the merged layout: every cell of both netlists present with its layout, and each lane cell the lane's own GDS
+
+def cell_types(path):
+    keywords = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
+    types = {}
+    for kind in re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", read(path), re.M):
+        if kind not in keywords:
+            types[kind] = types.get(kind, 0) + 1
+    if not types:
+        raise Unreadable(f"{path}: no instances")
+    return types
+
+
+def cell_content(layout, cell):
+    shapes = set()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        shapes.update((info.layer, info.datatype, str(shape)) for shape in cell.shapes(index).each())
+    instances = sorted((layout.cell(instance.cell_index).name, str(instance.cplx_trans), instance.na, instance.nb,
+                        str(instance.a), str(instance.b)) for instance in cell.each_inst())
+    return shapes, instances
+
+
+def subtree(layout, cell):
+    return [cell] + [layout.cell(index) for index in cell.called_cells()]
+
+
+def check_gds(args):
+    import klayout.db as db
+
+    def load(path):
+        if not Path(path).is_file():
+            raise Unreadable(f"{path} does not exist")
+        layout = db.Layout()
+        layout.read(path)
+        return layout
+
+    top = load(args.gds)
+    lane = load(args.lane_gds)
+    types = cell_types(args.netlist)
+    lane_types = cell_types(args.lane_netlist)
+    allowed = re.compile(args.allow_empty) if args.allow_empty else None
+    faults = []
+    notes = []
+
+    tops = [cell.name for cell in top.top_cells()]
+    if tops != [args.module]:
+        faults.append(f"top cells {tops}, not {args.module} alone")
+    if top.dbu != lane.dbu:
+        faults.append(f"database unit {top.dbu} um, the lane's {lane.dbu} um")
+
+    # cells without layout: only those that the kit gives none, and each by name
+    empty = []
+    for cell in top.each_cell():
+        if cell.is_ghost_cell() or cell.is_empty():
+            if allowed and allowed.fullmatch(cell.name):
+                empty.append(cell.name)
+            else:
+                faults.append(f"cell {cell.name} has no layout")
+    for kind in sorted(types):
+        if top.cell(kind) is None:
+            faults.append(f"cell {kind} of the netlist ({types[kind]} instances) is not in the GDS")
+
+    # the lane cell, its places and its content
+    lane_cell = top.cell(args.lane)
+    lane_top = lane.cell(args.lane)
+    if lane_top is None or [cell.name for cell in lane.top_cells()] != [args.lane]:
+        raise Unreadable(f"{args.lane_gds}: top cell is not {args.lane}")
+    for kind in sorted(lane_types):
+        if lane.cell(kind) is None:
+            faults.append(f"cell {kind} of the lane's netlist ({lane_types[kind]} instances) is not in the lane's GDS")
+    places = []
+    if lane_cell is None:
+        faults.append(f"no cell {args.lane}")
+    else:
+        parent = top.cell(args.module)
+        for instance in parent.each_inst() if parent else []:
+            if instance.cell_index != lane_cell.cell_index():
+                continue
+            if instance.is_regular_array():
+                faults.append(f"{args.lane} placed as an array")
+            place = instance.dcplx_trans
+            places.append((place.disp.y, f"{place.disp.x:.2f} {place.disp.y:.2f} {'M' if place.is_mirror() else 'R'}{place.angle:.0f}"))
+        places = [text for _, text in sorted(places)]
+        if len(places) != types.get(args.lane, 0):
+            faults.append(f"{len(places)} placements of {args.lane} in the GDS, {types.get(args.lane, 0)} instances in the netlist")
+        ours = {cell.name: cell for cell in subtree(top, lane_cell)}
+        theirs = {cell.name: cell for cell in subtree(lane, lane_top)}
+        for name in sorted(set(ours) ^ set(theirs)):
+            faults.append(f"cell {name} under {args.lane}: only in {'the merged GDS' if name in ours else 'the lane GDS'}")
+        doubled = 0
+        shapes = 0
+        for name in sorted(set(ours) & set(theirs)):
+            merged, own = cell_content(top, ours[name]), cell_content(lane, theirs[name])
+            shapes += len(own[0])
+            if merged[0] != own[0]:
+                faults.append(f"cell {name} under {args.lane}: {len(merged[0] - own[0])} shapes only in the merged GDS, "
+                              f"{len(own[0] - merged[0])} only in the lane GDS")
+            if merged[1] != own[1]:
+                faults.append(f"cell {name} under {args.lane}: its instances differ from the lane GDS's")
+            copies = sum(ours[name].shapes(index).size() for index in top.layer_indexes())
+            if copies > sum(theirs[name].shapes(index).size() for index in lane.layer_indexes()):
+                doubled += 1
+        if shapes == 0:
+            faults.append(f"{args.lane} holds no shapes in either GDS")
+        notes.append(f"{args.lane}: {len(ours)} cells and {shapes} distinct shapes, equal to {args.lane_gds}")
+        if doubled:
+            notes.append(f"{doubled} cells under {args.lane} hold a shape more than once where the lane GDS holds it once "
+                         "(cells of the kit that both levels' GDS define, joined by name in the merge); compared as sets")
+
+    for fault in faults[:30]:
+        print(f"fault: {fault}")
+    for note in notes:
+        print(f"note: {note}")
+    print(f"gds: {top.cells()} cells, {len(types)} cell types in the netlist; {len(places)} placements of {args.lane} "
+          f"(x y in um, orientation): {', '.join(places) or 'none'}")
+    print(f"empty cells allowed by name: {', '.join(sorted(empty)) or 'none'}")
+    print(f"gds check: {'FAIL' if faults else 'PASS'}, {len(faults)} faults")
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -395,11 +517,19 @@ def main():
     macro.add_argument("--netlist", required=True)
     macro.add_argument("--model", required=True)
     macro.add_argument("--cell", required=True)
+    layout = commands.add_parser("gds")
+    layout.add_argument("--gds", required=True)
+    layout.add_argument("--netlist", required=True)
+    layout.add_argument("--module", default="tess")
+    layout.add_argument("--lane", default="tess_lane")
+    layout.add_argument("--lane-gds", required=True)
+    layout.add_argument("--lane-netlist", required=True)
+    layout.add_argument("--allow-empty", default="")
     netlist = commands.add_parser("netlist")
     netlist.add_argument("log")
     args = parser.parse_args()
     run = {"pins": check_pins, "wrapper": check_wrapper, "slacks": check_slacks, "netlist": check_netlist,
-           "macro-pins": check_macro_pins}
+           "macro-pins": check_macro_pins, "gds": check_gds}
     try:
         return run[args.command](args)
     except (Unreadable, OSError, ValueError) as error:

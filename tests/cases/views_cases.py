@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
-# usage: views_cases.py VIEWS OUT LANE_MODEL
-# Writes bad copies of the built views and of the lane's model into OUT, one fault in each, for make views-check-cases.
+# usage: views_cases.py VIEWS OUT LANE_MODEL LANE_GDS
+# Writes bad copies of the built views and of the lane's model and GDS into OUT, one fault in each, for
+# make views-check-cases. Run it in a Python that has KLayout's module.
 
 import re
 import sys
 from pathlib import Path
 
-views, out, lane_model = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
+import klayout.db as db
+
+views, out, lane_model, lane_gds = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4])
 out.mkdir(parents=True, exist_ok=True)
-(out / "missing.lef").unlink(missing_ok=True)
-(out / "missing.lib").unlink(missing_ok=True)
+for name in ("missing.lef", "missing.lib", "missing.gds", "missing.json"):
+    (out / name).unlink(missing_ok=True)
 
 
 def replace_once(text, pattern, replacement, what):
@@ -58,19 +61,55 @@ sdc = (views / "tess_func.sdc").read_text()
     replace_once(sdc, r"(set_input_delay [^\n]*\[get_ports \{)cin_valid(\}\])", r"\1cin_valid_in\2", "cin_valid's delay"))
 
 # parasitics without the first net, which has a driver and loads
-dropped = None
-with open(views / "tess_SS.spef") as source, open(out / "tess_SS_dropped.spef", "w") as target:
-    skipping = False
-    for line in source:
-        if dropped is None and line.startswith("*D_NET "):
-            dropped = line.split()[1]
-            skipping = True
-        if not skipping:
-            target.write(line)
-        elif line.startswith("*END"):
-            skipping = False
-if dropped is None:
-    sys.exit("views_cases: no net in the SPEF")
+def drop_first_net(source_path, target_path):
+    dropped = None
+    with open(source_path) as source, open(target_path, "w") as target:
+        skipping = False
+        for line in source:
+            if dropped is None and line.startswith("*D_NET "):
+                dropped = line.split()[1]
+                skipping = True
+            if not skipping:
+                target.write(line)
+            elif line.startswith("*END"):
+                skipping = False
+    if dropped is None:
+        sys.exit(f"views_cases: no net in {source_path}")
+    return dropped
+
+
+dropped = drop_first_net(views / "tess_SS.spef", out / "tess_SS_dropped.spef")
+lane_dropped = drop_first_net(views / "tess_lane_SS.spef", out / "tess_lane_SS_dropped.spef")
+
+# the lane's netlist with its port gate_force renamed
+netlist = (views / "tess_lane.v").read_text()
+(out / "tess_lane_renamed.v").write_text(
+    replace_once(netlist, r"^(\s*input\s+)gate_force(\s*;)", r"\1gate_force_in\2", "the lane's input gate_force"))
+
+# the top's GDS with the lane cell emptied, as a merge that left only the reference
+layout = db.Layout()
+layout.read(str(views / "tess.gds"))
+lane_cell = layout.cell("tess_lane")
+if lane_cell is None or lane_cell.is_empty():
+    sys.exit("views_cases: no lane cell with layout in the GDS")
+lane_cell.clear()
+layout.write(str(out / "tess_lane_reference.gds"))
+
+# the lane's GDS with one shape of its own cell removed
+layout = db.Layout()
+layout.read(str(lane_gds))
+lane_cell = layout.cell("tess_lane")
+removed = None
+for index in layout.layer_indexes():
+    shapes = lane_cell.shapes(index)
+    if shapes.size():
+        removed = next(iter(shapes.each()))
+        what = f"{layout.get_info(index)} {removed}"
+        shapes.erase(removed)
+        break
+if removed is None:
+    sys.exit("views_cases: no shape in the lane cell")
+layout.write(str(out / "tess_lane_short.gds"))
 
 # model of mode func at SS whose setup checks at cin_valid are 20 ps late
 lines = (views / "tess_func_SS.lib").read_text().splitlines(keepends=True)
@@ -106,4 +145,5 @@ else:
     sys.exit("views_cases: the lane's pin gate_force has no end")
 (out / "tess_lane_func_SS_short.lib").write_text(model[:start.start()] + model[end + 1:])
 print(f"bad copies in {out}: pin moved, pin covered, port renamed, net {dropped} dropped, {shifted} rows of setup 20 ps late, "
-      f"lane pin gate_force dropped")
+      f"lane pin gate_force dropped; lane netlist with gate_force renamed, lane net {lane_dropped} dropped, "
+      f"lane cell emptied in the GDS, lane GDS without {what}")
