@@ -1,7 +1,8 @@
 # the lane as a hardened block of its own: synthesis, layout to GDS, reports and the views the top reads
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-finish lane-place-report \
-	lane-route-report lane-clock-report lane-cells-check lane-flavour-report lane-views lane-abstract lane-drop
+	lane-route-report lane-boundary-report lane-clock-report lane-cells-check lane-flavour-report lane-views \
+	lane-abstract lane-drop
 
 LANE := tess_lane
 LANE_DIR := $(BUILD)/$(LANE)
@@ -157,6 +158,26 @@ lane-route-report:
 	$(call lane_route_report,shift,slow,$(LANE_SLOW_LIB_FILES))
 	$(call lane_route_report,shift,fast,$(LANE_FAST_LIB_FILES))
 	grep -H "extracted parasitics\|^worst slack\|^tns\|^unrouted nets\|^unconnected supply\|^router violations" $(LANE_ROUTE_REPORTS)
+
+# where the registers behind the west pins stand, and their input paths at each corner. A routed stage reads the
+# SPEF of the route report, a placed one estimates its wires
+LANE_BOUNDARY_STAGE ?= 5_route
+LANE_BOUNDARY_PATHS ?= 10
+lane_boundary_spef = $(if $(filter 5_route,$(LANE_BOUNDARY_STAGE)),$(LANE_REPORTS)/5_route_$(1).spef)
+lane_boundary_report = CORNER_NAME=$(1) CORNER_LIB_FILES="$(2)" STAGE_DB=$(LANE_RESULTS)/$(LANE_BOUNDARY_STAGE).odb \
+	SPEF_FILE=$(call lane_boundary_spef,$(1)) LANE_SDC=$(LANE_SDC) BOUNDARY_PATHS=$(LANE_BOUNDARY_PATHS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_REPORT) $(ROOT)/flow/lane/boundary_report.tcl \
+	> $(LANE_REPORTS)/boundary_$(LANE_BOUNDARY_STAGE)_$(1).rpt 2>&1 \
+	|| { tail -20 $(LANE_REPORTS)/boundary_$(LANE_BOUNDARY_STAGE)_$(1).rpt; exit 1; }
+
+lane-boundary-report:
+	test -f $(LANE_RESULTS)/$(LANE_BOUNDARY_STAGE).odb
+	$(if $(call lane_boundary_spef,slow),test -f $(call lane_boundary_spef,slow) && test -f $(call lane_boundary_spef,fast))
+	$(call lane_boundary_report,slow,$(LANE_SLOW_LIB_FILES))
+	$(call lane_boundary_report,fast,$(LANE_FAST_LIB_FILES))
+	sed -n '/^summary by group/,/^$$/p' $(LANE_REPORTS)/boundary_$(LANE_BOUNDARY_STAGE)_slow.rpt
+	grep -h "^max paths\|^min paths" $(LANE_REPORTS)/boundary_$(LANE_BOUNDARY_STAGE)_slow.rpt \
+		$(LANE_REPORTS)/boundary_$(LANE_BOUNDARY_STAGE)_fast.rpt
 
 # clock insertion delay and the port paths at each corner, on extracted parasitics where a SPEF is given
 LANE_CLOCK_DB ?= $(LANE_VIEWS_ODB)
