@@ -119,8 +119,17 @@ path_table $ports min $::env(BOUNDARY_PATHS)
 report_checks -from $ports -path_delay max -format full_clock_expanded
 report_checks -from $ports -path_delay min -format full_clock_expanded
 
-puts "\nregisters (um)"
-puts [format "%-14s %-34s %-18s %9s %9s %9s %9s %6s" group register pin x y edge "to pin" cells]
+# every register with its own setup path from the pin
+puts "\nregisters (um, ps)"
+puts [format "%-14s %-34s %-18s %9s %9s %9s %9s %6s %8s %8s" group register pin x y edge "to pin" cells slack delay]
 foreach row [lsort -real -decreasing -index 5 $rows] {
-    puts [format "%-14s %-34s %-18s %9.3f %9.3f %9.2f %9.2f %6d" {*}$row]
+    set name [lindex $row 1]
+    set path [lindex [find_timing_paths -from [get_ports [lindex $row 2]] -to [get_pins $name/D] -path_delay max] 0]
+    if {$path eq ""} {
+        puts "error: no setup path from [lindex $row 2] to $name/D"
+        exit 1
+    }
+    set points [get_property $path points]
+    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    puts [format "%-14s %-34s %-18s %9.3f %9.3f %9.2f %9.2f %6d %8.1f %8.1f" {*}$row [get_property $path slack] $delay]
 }
