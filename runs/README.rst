@@ -217,6 +217,8 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``lane-signoff-7``  8713567 3      lane sign-off    +11.4      0        +8.4  0        0   OPEN: bench, coverage, mutants, gatesim, record (all listed)         Lane level
 ``top-signoff-3``   8713567 3      top sign-off     +15.4      0        +10.2 0        0   OPEN: bench, coverage, mutants, gatesim, levels, record; IR 1.093%   Top level at three lanes
 ``ci-14``           1e1b0d6 3      make ci          +9.91      0        +10.3 0        0   clean clone, empty home: 51 of 51 jobs passed in 16.1 minutes        Sign-off runs
+``lane-boundary-1`` dccdfec 3      boundary report  n/a        n/a      n/a   n/a      n/a placed lane of ci-13: registers 2.1 to 12.8 um from the west edge    Lane level
+``lane-boundary-2`` dccdfec 3      boundary report  n/a        n/a      n/a   n/a      n/a routed: 2 to 4 hold buffers a record input, pin to register 168 ps   Lane level
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

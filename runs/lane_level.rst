@@ -25,6 +25,8 @@ run                 commit  what was run
 ``lane-check-1``    a124be3 ``make lane-views-check lane-clock-report`` on ``lane-gds-1``'s views
 ``lane-signoff-2``  c69cda2 ``lane-signoff-1`` with ``--only design,structure,power,ir,gatesim``, in a scratch clone
                             whose ``rtl/tess.sv`` lacks the top's branch for other lane counts (not committed)
+``lane-boundary-1`` dccdfec ``make lane-boundary-report LANE_BOUNDARY_STAGE=3_place`` on the placed lane of ``ci-13``
+``lane-boundary-2`` dccdfec ``make lane-boundary-report`` on the routed lane of ``ci-13``, with its SPEF at each corner
 =================== ======= ========================================================================================
 
 ``lane-syn-1``, ``lane-floor-1`` and ``lane-design-1`` ran on working trees whose files were then committed unchanged at the commits named.
@@ -159,6 +161,42 @@ The design check passed (14 of 14), so the parameter override is gone. The stati
 ``lane-signoff-4`` ran ``--only gatesim`` at 200cd86: 22 of 24 items passed, and the two that fail are ``core_reset`` with seed 1 on the synthesized and the final netlist, the same end of traffic as in the RTL bench.
 
 ``lane-signoff-7`` ran the whole sign-off on the lane again at the RTL freeze (commit 8713567, main build after ``ci-13``), whose lane netlist is byte for byte that of ``lane-syn-1``, ahead of the top's ``top-signoff-3``. With every open item now in ``tb/pending`` before the run, it gave ``SIGNOFF OPEN tess_lane (not signed off): 22 passed; open: bench, coverage, mutants, gatesim, record``, with the figures above (setup +11.4 ps, hold +8.4 ps, drop 0.412%, 27.8 mW) and the bench's first vertex at 55 to 56 cycles through the top.
+
+Boundary registers
+------------------
+
+The registers behind the lane's west pins stand within 13.5 um of them, and the time that a record input spends in the lane before its register goes to hold buffers, not to wire. The tightest boundary path of ``flat-7`` (+9.46 ps at SS) spends 145.7 ps in lane 0 from the pin ``in_records[539]`` to ``in_records_q[539]``, of which 47.6 ps are the input buffer and 98.1 ps three hold buffers::
+
+    831.27 ^ g_lane[0].u_lane/input586/Y (BUFx2_ASAP7_75t_R)
+    868.83 ^ g_lane[0].u_lane/hold8414/Y (BUFx4_ASAP7_75t_R)
+    902.33 ^ g_lane[0].u_lane/hold8415/Y (BUFx4_ASAP7_75t_R)
+    929.35 ^ g_lane[0].u_lane/hold48750/Y (BUFx2_ASAP7_75t_R)
+
+``make lane-boundary-report`` finds the registers from the input pins, following each pin's net through buffers and inverters to the data input of a register. For each register it gives the place, the distance from the west edge, the Manhattan distance between the centres of the pin and the register, the cells between them, and the setup slack and delay of its own path from the pin. It also lists the ten worst setup and hold paths from the pins. It reads the routed database with the SPEF of ``make lane-route-report`` at each corner, or with ``LANE_BOUNDARY_STAGE=3_place`` the placed database with estimated wires and ideal clocks, and writes ``boundary_<stage>_slow.rpt`` and ``boundary_<stage>_fast.rpt`` among the lane's reports. A port with no register behind it stops the report with an error, which was seen once with ``scan_en`` put among the ports.
+
+``lane-boundary-1`` and ``-2`` read copies of the placed and routed databases and the SPEF files of the main build's lane, the one that ``ci-13`` built and on which ``flat-7`` and ``lane-signoff-7`` ran. They ran in ``/var/cache/tess-trial-lane`` at 4 threads. Both found all 635 registers, each named after its pin: 620 of ``in_records`` (the record bits that no logic reads have none), 11 of ``in_k``, and ``in_select_q[0]``, ``in_valid_q``, ``rst_q`` and ``gate_force_q``.
+
+=============================================== ===================== =====================
+figure                                          lane-boundary-1       lane-boundary-2
+=============================================== ===================== =====================
+stage, parasitics                               placed, estimated     routed, extracted
+``in_records_q``: from the west edge, min       2.51 um               1.86 um
+``in_records_q``: from the west edge, median    6.13 um               6.43 um
+``in_records_q``: from the west edge, max       10.61 um              10.83 um
+``in_records_q``: within 10 um, 20 um           608, 620 of 620       593, 620 of 620
+``in_records_q``: from the pin, median, max     6.47, 12.50 um        6.72, 12.50 um
+other 15 registers: farthest from the edge      12.77 um              12.77 um
+``in_records_q``: cells after the pin           1                     3 to 5 (mean 3.5)
+``in_records[539]`` to its register, SS         31.0 ps, +193.7 ps    149.7 ps, +73.9 ps
+worst record input, SS                          32.3 ps, +192.0 ps    167.7 ps, +55.7 ps
+worst hold from the pins, FF                    +3.1 ps               +12.6 ps
+=============================================== ===================== =====================
+
+Delays are from the pin to the register's data input, followed by the path's slack. The worst record inputs are ``in_records[86]`` placed and ``in_records[282]`` routed, and the worst hold paths ``in_records[573]`` and ``in_records[254]``. The placed figures take ideal clocks and come before any hold repair.
+
+The placer did not pull the registers toward their loads. At placement each record register has only the input buffer before it, and its path from the pin takes 26 to 32 ps at SS. Those 5 um or more from their pin take 2.4 ps more on average than the nearer ones, so the wire is worth a few ps at most. The registers stayed in place through routing (``in_records_q[539]`` at 9.42 um from the edge at both stages). In between, the repairs after the tree and after global routing and the ECO put 1,548 hold buffers on the record inputs and 33 on the other registered inputs, 1,581 of the block's 1,864. At SS the record paths then take 123.4 ps on average with two hold buffers (313 registers), 153.2 ps with three (306) and 167.7 ps with four (one).
+
+These buffers answer the hold check of the lane's own constraints, whose inputs have a minimum external delay of 0 (Plan, Lane block, Port budgets). With them the worst hold slack from the pins at FF is +12.6 ps, near the repairs' margin of 10 ps. No placement step was added and the lane's flow is unchanged, since registers still nearer their pins would save only the few ps of wire. The delay in the lane would shrink with a minimum input delay that the top guarantees: in ``flat-7`` every data path into a records register held +69.13 ps or more of hold at FF at the top (``in_records_q[457]`` of lane 2). That change lies in the lane's constraints and the port budget split, and it was not tried. How many buffers it would free was not computed, and no placement or routing was run for this record.
 
 Not run or open
 ---------------
