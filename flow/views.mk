@@ -224,8 +224,8 @@ views-check: views-check-pins $(VIEWS_MODELS:%=views-check-netlist-%) $(VIEWS_MO
 views-check-pins:
 	$(call views_check_pins,$(VIEWS)/tess.lef)
 
-views-check-gds: $(VIEWS)/tess.gds
-	$(call views_check_gds,$<,$(LANE_GDS))
+views-check-gds:
+	$(call views_check_gds,$(VIEWS)/tess.gds,$(LANE_GDS))
 
 views-check-lane-pins:
 	$(call views_check_lane_pins,$(VIEWS)/tess_lane.v)
