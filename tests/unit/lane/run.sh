@@ -39,7 +39,7 @@ for lanes in 1 2 3 4; do
     "$build/curves$lanes.txt" > "$build/broken$lanes.txt"
 
   binary=$build/lanes$lanes/tess_lane_tb
-  verilator --binary --timing --assert -j 2 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -I"$root/rtl" \
+  verilator --binary --timing --assert -j 2 -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-BLKSEQ -Wno-PROCASSINIT -I"$root/rtl" \
     -GLANES=$lanes -GRECORDS=$records $sources "$here/tess_lane_tb.sv" --top-module tess_lane_tb \
     -Mdir "$build/lanes$lanes" -o tess_lane_tb > "$build/lanes$lanes.log" 2>&1
   status=$?

@@ -85,6 +85,22 @@ module tess_lane_tb;
     gated_edges++;
   end
 
+  // the records register's clock runs only for a slot offered before the edge, or with the gate
+  // forced one cycle earlier, since the lane registers gate_force
+  longint records_edges;
+  longint records_edges_seen;
+  logic   records_allowed;
+  logic   force_before;
+
+  always @(posedge u_lane.clk_records) begin
+    records_edges++;
+  end
+
+  always @(posedge clk) begin
+    records_allowed = in_valid || force_before;
+    force_before = gate_force;
+  end
+
   task automatic error(input string text);
     errors++;
     if (errors <= 10) begin
@@ -119,6 +135,10 @@ module tess_lane_tb;
       error("gated clock ran while the lane was idle");
     end
     gated_edges_seen = gated_edges;
+    if (records_edges != records_edges_seen && !records_allowed) begin
+      error("records clock ran without a slot or a forced gate");
+    end
+    records_edges_seen = records_edges;
     quiet = (expected.size() == 0 && !driven && !rst) ? quiet + 1 : 0;
   end
 
@@ -183,6 +203,9 @@ module tess_lane_tb;
     checked = 0;
     errors = 0;
     quiet = 0;
+    records_edges = 0;
+    records_edges_seen = 0;
+    force_before = 1'b1;
     rst = 1'b1;
     gate_force = 1'b1;
     in_valid = 1'b0;
