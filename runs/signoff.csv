@@ -14,3 +14,17 @@ tess,setup_slack_ns,0.015367
 tess,synth_cells,97985
 tess,timed_endpoints,80477
 tess,wire_length_um,625659
+tess_lane,bench_first_vertex_cycles,55
+tess_lane,bench_vertices_per_lane_cycle,1
+tess_lane,cell_area_um2,5288.49
+tess_lane,core_area_um2,7189.69
+tess_lane,die_area_um2,7614.26
+tess_lane,excepted_endpoints,4
+tess_lane,exceptions,4
+tess_lane,hold_slack_ns,0.008402
+tess_lane,period_ns,0.689655
+tess_lane,power_mw,27.8263
+tess_lane,setup_slack_ns,0.011367
+tess_lane,synth_cells,29137
+tess_lane,timed_endpoints,21616
+tess_lane,wire_length_um,134571
