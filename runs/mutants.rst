@@ -154,3 +154,35 @@ Their reasons were read again against the release 2 RTL and stand, at the new nu
 * 107 (``tess_vertex_buffer.sv`` line 26, ``write_valid | (|bank_write)`` stuck at 1, new at release 2): the write side's clock runs on every edge. On an added edge ``write_valid`` and ``bank_write`` are low, so ``written`` adds 0, ``bank_write`` loads 0 again, and ``write_address`` loads ``written[8:2]``, which it already holds: after the last write's two edges it was loaded with the count after that write, and the count has not moved. Only ``write_data`` loads another value, and a bank writes it only under ``bank_write``, which is low until the edge that loads ``write_data`` with the next vertex. The banks, and so every read and port, are unchanged.
 
 Each of the four was built by hand into a scratch copy of the RTL at commit 6b682c5 and run with the testbench, whose build runs the RTL's assertions (testbench document, section Clock gates). 90, 94 and 107 (built into both vertex buffers) failed all twelve runs, at the first idle cycle after the first set applies ENABLE bit 1 high: ``tess_segment_counter.sv:51: Assertion failed in tess_tb.dut.u_segment_counter.gate_stopped`` (46.9 ns), ``tess.sv:108: Assertion failed in tess_tb.dut.gate_setting`` (46.6 ns) and ``tess_vertex_buffer.sv:48: Assertion failed in tess_tb.dut.g_lane[0].u_vertex_buffer.gate_stopped`` (46.9 ns). 18, lane 0's force taken from ENABLE bit 1 without its inversion, passed all twelve: the lane's own assertions read the force it receives, which is forced whenever gating is on, and ``gate_setting`` reads the block's force, which the mutant leaves alone. No check of the testbench or the RTL ties the force that each unit receives to ENABLE bit 1; the testbench document lists this. The mutant check reads the RTL without its assertions in any case, so the four stand as survivors with the reasons above.
+
+Release 3: the lane level
+-------------------------
+
+Run ``lane-signoff-8`` was the first whole run of the lane after the testbench's reset traffic was mended (commit 9d15211), and ``lane-signoff-9`` (commit dd5fa87) the recorded one. The lane is tested where it stands, by the top's testbench through ``tess_tb.dut.g_lane[0..2].u_lane``. Both drew the same mutants and gave::
+
+    PASS  mutants      2 of 2 items passed, 614 s
+    all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    control  75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+The five survivors are all in ``tess_lane.sv`` and change only what the lane does on a gated edge without a slot in stage 1:
+
+* 92 and 94 (line 317, ``valid[1] && loaded`` stuck at 1 in the logic of ``jerk_x_complement`` and ``jerk_y_complement``): the jerk registers load stage 1's third difference on every gated edge.
+* 101 (line 317, ``valid[1]`` stuck at 1 in the logic of ``curvature_x_complement``): the x curvature register loads stage 1's second difference whenever stage 1's ``loaded`` is high, with or without a slot.
+* 96 (line 59, ``u_records_gate.enable`` stuck at 1): the records register loads on every edge.
+* 107 (line 49, ``gate_force_q`` stuck at 1): the lane's gates are forced open in every cycle.
+
+Why the block's testbench cannot see them. Stage 1 of the lane is loaded on every gated edge from the records register, picked by the registered ``in_select``. The scheduler drives a lane's select and k only from its pending slots, and holds them while it stalls, and the records register keeps the broadcast of the lane's last slot. On a gated edge without a slot, stage 1 therefore holds the differences of the curve that the lane is stepping, or of the next curve that the lane will load, and a register loaded from it (92, 94, 101) takes the value that it already holds, or one that the next load replaces. 96 loads records that stage 0 reads only under a slot, and 107 adds gated edges, which the valid pipeline and the stepping registers ignore (section The lane's gate force). So in the block no port changes, and the check's own proof did not settle them.
+
+Better test. The lane's unit test (``tests/unit/lane``) drives random k, select and records on every cycle without a slot, which a lane must ignore, and checks the gated clock. It now also checks that the records register's clock runs only for a slot or a forced gate. Each survivor was built by hand into a scratch copy of the RTL and run with ``tests/unit/lane/run.sh 3000 1`` (run ``mut-lane-1``), which runs 48 results at one to four lanes:
+
+========= ====================================================== ===============================
+mutant    failing results of ``run.sh``                           first failure
+========= ====================================================== ===============================
+92        24 of 48 (every run with gaps)                          2,276 of 3,956 vertices wrong
+94        24 of 48                                                2,335 of 3,956 vertices wrong
+101       22 of 48                                                1,960 of 3,956 vertices wrong
+96        28 of 48 (the records clock check)                      records clock without a slot
+107       28 of 48 (the records clock check, gate forced)         records clock without a slot
+========= ====================================================== ===============================
+
+The unmutated RTL passes 48 of 48. The mutant check runs only the block's testbench, so the five stay survivors there; the control bar of 70% is met without them.
