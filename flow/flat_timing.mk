@@ -26,9 +26,10 @@ flat_libs_FF = $(filter-out $(LANE_VIEWS)/%,$(FAST_LIB_FILES))
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
 
-# mode $(1) at corner $(2) with the lane's netlist $(3) and parasitics $(4), logged in $(5)
+# mode $(1) at corner $(2) with the lane's netlist $(3) and parasitics $(4), logged in $(5), with the rows of the list
+# $(6) (tb/pending unless given)
 flat_timing = SIGNOFF_MODE=$(1) CORNER_NAME=$(2) CORNER_LIB_FILES="$(flat_libs_$(2))" \
-	SLACK_OPEN=$(if $(shell grep -s '^flat_slack_$(1)_$(2) ' $(PENDING)),1,0) \
+	SLACK_OPEN=$(call pending_open,flat_slack_$(1)_$(2),$(6)) \
 	FLAT_SDC=$(FLAT_SDC) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
 	LANE_NETLIST=$(3) LANE_SPEF=$(4) LANE_INSTANCES="$(FLAT_LANE_INSTANCES)" \
 	FLAT_EXPECTED_WARNINGS="$(LAYOUT_REPORT_EXPECTED_WARNINGS)" \
@@ -53,7 +54,16 @@ flat_case_run = { $(call flat_timing,func,SS,$(1),$(2),$(FLAT_CASES)/$(3).log); 
 flat_case = test "$$(cat $(FLAT_CASES)/$(1).status)" -eq $(2) || { echo "flat timing case $(1): exit $$(cat $(FLAT_CASES)/$(1).status), not $(2)"; exit 1; }; \
 	grep "^flat timing: FAIL, $(3)" $(FLAT_CASES)/$(1).log
 
-# the four cases run side by side, and each is then held to its exit status and reason
+# the routed top with the lane's views in run $(1) (MODE_CORNER), where slack is met, with the list $(2): empty, or
+# holding the row of that mode and corner alone
+FLAT_LISTED := $(FLAT_CASES)/listed
+flat_listed_run = { $(call flat_timing,$(call flat_mode,$(1)),$(call flat_corner,$(1)),$(FLAT_LANE_NETLIST),$(strip \
+	$(FLAT_LANE_SPEF_$(call flat_corner,$(1)))),$(FLAT_CASES)/$(3).log,$(2)); echo $$? > $(FLAT_CASES)/$(3).status; } &
+flat_passed = test "$$(cat $(FLAT_CASES)/$(1).status)" -eq 0 || { echo "flat timing case $(1): exit $$(cat $(FLAT_CASES)/$(1).status), not 0"; exit 1; }; \
+	grep "^flat timing: PASS" $(FLAT_CASES)/$(1).log
+
+# the four cases run side by side, and each is then held to its exit status and reason. Then each mode and corner
+# passes against an empty list and fails where the list holds its slack open while it is met, four sessions at a time
 flat-timing-cases:
 	$(PYTHON) $(ROOT)/tests/cases/flat_cases.py $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF_SS) $(FLAT_CASES) $(FLAT_CASE_PORT)
 	rm -f $(FLAT_CASES)/*.status
@@ -67,3 +77,9 @@ flat-timing-cases:
 	$(call flat_case,dropped,1,unannotated drivers with loads)
 	$(call flat_case,slow_input,1,negative slack)
 	grep "^worst boundary max in .*: slack -" $(FLAT_CASES)/slow_input.log
+	rm -rf $(FLAT_LISTED) && mkdir -p $(FLAT_LISTED)
+	$(foreach run,$(FLAT_RUNS),echo 'flat_slack_$(run)  a case: listed while met' > $(FLAT_LISTED)/flat_slack_$(run);)
+	$(foreach run,$(FLAT_RUNS),$(call flat_listed_run,$(run),/dev/null,met_$(run))) wait
+	$(foreach run,$(FLAT_RUNS),$(call flat_listed_run,$(run),$(FLAT_LISTED)/flat_slack_$(run),listed_$(run))) wait
+	$(foreach run,$(FLAT_RUNS),{ $(call flat_passed,met_$(run)); } &&) true
+	$(foreach run,$(FLAT_RUNS),{ $(call flat_case,listed_$(run),1,slack met .* (row flat_slack_$(run))); } &&) true

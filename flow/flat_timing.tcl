@@ -274,16 +274,17 @@ foreach problem $setup_problems {
 if {$::env(SIGNOFF_MODE) eq "func" && [llength $untimed]} {
     lappend faults "no timed path across an edge in mode func: [join $untimed {, }]"
 }
-# a path across a lane's edge with negative slack always fails. SLACK_OPEN = 1 where the pending list holds this mode
-# and corner: negative slack that lies inside one level is then open (each level's own routed report lists it
-# too), and slack that is met while listed fails
+# a path across a lane's edge with negative slack always fails. SLACK_OPEN names the row of the pending list that
+# holds this mode and corner, 0 where none does: negative slack that lies inside one level is then open (each
+# level's own routed report lists it too), and slack that is met while listed fails
 set boundary_negative 0
 dict for {key entry} $worst_boundary {
     if {[lindex $entry 0] < 0} {
         set boundary_negative 1
     }
 }
-set slack_open [expr {[info exists ::env(SLACK_OPEN)] && $::env(SLACK_OPEN) eq "1"}]
+set slack_row [expr {[info exists ::env(SLACK_OPEN)] ? $::env(SLACK_OPEN) : ""}]
+set slack_open [expr {$slack_row ni {"" 0}}]
 if {$boundary_negative} {
     lappend faults "negative slack across a lane's edge"
 }
@@ -292,7 +293,7 @@ if {($setup < 0 || $hold < 0) && $slack_open && !$boundary_negative} {
 } elseif {$setup < 0 || $hold < 0} {
     lappend faults "negative slack, setup $setup, hold $hold"
 } elseif {$slack_open} {
-    lappend faults "slack met (setup $setup, hold $hold), but tb/pending lists it as open"
+    lappend faults "slack met (setup $setup, hold $hold), but tb/pending lists it as open (row $slack_row)"
 }
 foreach fault $faults {
     puts "flat timing: FAIL, $fault"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: check_cells.py --cells DIR [--macro NAME ...] [--top NAME] [--max-slvt PCT] [--slvt-open] [--units REPORT]
+# usage: check_cells.py --cells DIR [--macro NAME ...] [--top NAME] [--max-slvt PCT] [--slvt-open ROW] [--units REPORT]
 #            [--block NAME=FILE [--instances COUNT]] FILE.v|FILE.gds
 
 import argparse
@@ -261,8 +261,8 @@ def main():
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--top")
     parser.add_argument("--max-slvt", type=float, default=28.0)
-    # the share over its limit is listed in tb/pending: a share over it is reported, one within it fails
-    parser.add_argument("--slvt-open", action="store_true")
+    # ROW of tb/pending lists the share over its limit: a share over it is reported, one within it fails
+    parser.add_argument("--slvt-open", metavar="ROW")
     parser.add_argument("--units", type=pathlib.Path)
     # the whole block: the design's instances of the block NAME counted as the cells of FILE, each
     parser.add_argument("--block", metavar="NAME=FILE")
@@ -321,7 +321,8 @@ def main():
         print(f"FAIL: SLVT share {share:.2f}% above {args.max_slvt:g}%")
     elif args.slvt_open:
         failed = True
-        print(f"FAIL: SLVT share {share:.2f}% is within {args.max_slvt:g}%, but tb/pending lists it as open")
+        print(f"FAIL: SLVT share {share:.2f}% is within {args.max_slvt:g}%, but tb/pending lists it as open"
+              f" (row {args.slvt_open})")
     print("cells check: " + ("FAIL" if failed else "PASS"))
     sys.exit(1 if failed else 0)
 

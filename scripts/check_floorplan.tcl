@@ -151,9 +151,10 @@ if {$level eq "lane" && [$die dy] % $grid_dbu} {
 }
 if {[llength $utilization_window]} {
     lassign $utilization_window utilization_low utilization_high
-    # UTILIZATION_OPEN = 1 where the pending list holds the miss: it is then reported as open, and a band that is met
-    # while listed fails
-    set utilization_open [expr {[info exists ::env(UTILIZATION_OPEN)] && $::env(UTILIZATION_OPEN) eq "1"}]
+    # UTILIZATION_OPEN names the row of the pending list that holds the miss, 0 or empty where none does: the miss is
+    # then reported as open, and a band that is met while listed fails
+    set utilization_row [expr {[info exists ::env(UTILIZATION_OPEN)] ? $::env(UTILIZATION_OPEN) : ""}]
+    set utilization_open [expr {$utilization_row ni {"" 0}}]
     set outside [expr {$utilization < $utilization_low || $utilization > $utilization_high}]
     if {$outside && $utilization_open} {
         note [format "open (listed in the pending list): utilization %.2f%% outside %.0f to %.0f%%" $utilization \
@@ -161,8 +162,8 @@ if {[llength $utilization_window]} {
     } elseif {$outside} {
         fail [format "utilization %.2f%% outside %.0f to %.0f%%" $utilization $utilization_low $utilization_high]
     } elseif {$utilization_open} {
-        fail [format "utilization %.2f%% is within %.0f to %.0f%%, but the pending list holds it as open" $utilization \
-            $utilization_low $utilization_high]
+        fail [format "utilization %.2f%% is within %.0f to %.0f%%, but the pending list holds it as open (row %s)" \
+            $utilization $utilization_low $utilization_high $utilization_row]
     }
 } else {
     note "utilization is bounded by the utilization check alone at this level"

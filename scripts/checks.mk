@@ -44,8 +44,9 @@ floorplan_lane = $(call floorplan,lane,$(CHECK_LANE_LEF_FILES),$(1),$(strip \
 	$(call lane_flow_setting,MIN_ROUTING_LAYER)),$(call lane_flow_setting,MAX_ROUTING_LAYER),$(strip \
 	$(call lane_flow_setting,MIN_CLK_ROUTING_LAYER)))
 
-# 1 where the pending list holds a row of the key given, else 0
-pending_open = $(if $(shell grep -s '^$(1) ' $(PENDING)),1,0)
+# the row $(1) where the list $(2) (tb/pending unless given) holds it, else 0. The shell looks it up as the recipe
+# line runs, because make expands a whole recipe before its first line and a case writes its list in an earlier one
+pending_open = $$(grep -qs '^$(1) ' $(or $(2),$(PENDING)) && echo $(1) || echo 0)
 # the stage whose utilization the top's band judges, which names its row in the pending list
 FLOORPLAN_STAGE ?= placed
 
@@ -68,9 +69,19 @@ floorplan-check-final:
 refused_exactly = $(1) > $(CHECK_CASES)/$(2).log; status=$$?; cat $(CHECK_CASES)/$(2).log; test $$status -eq 1 && \
 	grep '^FAIL' $(CHECK_CASES)/$(2).log | diff - $(ROOT)/tests/cases/$(2).expected
 
+# a case run that must pass, whose output must hold the figure given
+passed_with = $(1) > $(CHECK_CASES)/$(2).log; status=$$?; cat $(CHECK_CASES)/$(2).log; \
+	test $$status -eq 0 && grep -q "$(3)" $(CHECK_CASES)/$(2).log
+
+# a top within the utilization band, judged with the list $(2) that may hold the band of stage $(1) open
+FLOORPLAN_CASES := $(CHECK_CASES)/floorplan
+floorplan_band = UTILIZATION_OPEN=$(call pending_open,floorplan_utilization_$(1),$(2)) $(strip \
+	)$(call floorplan,top,$(case_lefs),$(FLOORPLAN_CASES)/band_met.def,M2,M7,M4)
+
 # hand-written floorplans, which the check must refuse: one that breaks each rule of the top, a top whose lane
 # blocks stand off the 8.64 um grid or in the register file's orientation, and a lane with pins and supply
-# shapes off their sides and layers
+# shapes off their sides and layers. Then a top at 67.13% that keeps every rule passes against an empty list and
+# fails where the list holds its band open, at either stage
 floorplan-check-cases: $(LANE_LEF)
 	mkdir -p $(CHECK_CASES)
 	$(call floorplan,top,$(LEF_FILES),$(ROOT)/tests/cases/floorplan_bad.def,M1,M9,M2); test $$? -eq 1
@@ -78,6 +89,15 @@ floorplan-check-cases: $(LANE_LEF)
 		)$(ROOT)/tests/cases/floorplan_levels.def,M2,M7,M4),floorplan_levels)
 	$(call refused_exactly,$(call floorplan,lane,$(LEF_FILES),$(ROOT)/tests/cases/floorplan_lane_bad.def,M2,M7,M4),$(strip \
 		floorplan_lane_bad))
+	rm -rf $(FLOORPLAN_CASES)
+	$(PYTHON) $(ROOT)/tests/cases/floorplan_band.py $(FLOORPLAN_CASES)/band_met.def
+	$(call passed_with,$(call floorplan_band,placed,/dev/null),floorplan_band_met,utilization 67.13%)
+	$(foreach stage,placed final,echo 'floorplan_utilization_$(stage)  a case: listed while met' \
+		> $(FLOORPLAN_CASES)/pending_$(stage);)
+	$(call refused_for,$(call floorplan_band,placed,$(FLOORPLAN_CASES)/pending_placed),floorplan_band_placed,$(strip \
+		)^FAIL: utilization 67.13% is within .* (row floorplan_utilization_placed))
+	$(call refused_for,$(call floorplan_band,final,$(FLOORPLAN_CASES)/pending_final),floorplan_band_final,$(strip \
+		)^FAIL: utilization 67.13% is within .* (row floorplan_utilization_final))
 
 # utilization, percent of the core. The plan gives 62% at floorplan and no bound after it, so the flow's upper limit
 # of 75% stands until it does. The lane is bounded in its own core. At the top, each lane block counts with the
@@ -137,7 +157,7 @@ CLOCK_SKEW_MAX ?= 30
 CLOCK_PORT_OFFSET_MAX ?= 30
 # the register files' advance at the fast corner, which their hold needs
 CLOCK_MACRO_ADVANCE_MIN ?= 29
-CLOCK_MACRO_ADVANCE_OPEN := $(if $(shell grep -s '^clock_register_file_advance ' $(PENDING)),1,0)
+CLOCK_MACRO_ADVANCE_OPEN = $(call pending_open,clock_register_file_advance)
 
 # a DEF, in which the lane blocks are abstracts whose registers the session cannot see
 clock_tree = LEF_FILES="$(CHECK_TOP_LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB_FILES="$(4)" CORNER=$(1) \
@@ -163,28 +183,56 @@ clock_levels = LEF_FILES="$(CHECK_LANE_LEF_FILES)" NETLIST_FILES="$(CHECK_NETLIS
 	INSERTION_MAX=$(CLOCK_INSERTION_MAX) SKEW_MAX=$(CLOCK_SKEW_MAX) PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) $(5) \
 	$(OPENROAD_RUN) $(ROOT)/scripts/clock_tree.tcl
 
+# each corner with the joined parasitics in the folder $(1), the rows of the list $(2) (tb/pending unless given) and
+# further settings $(3)
+clock_slow = $(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(1)/lanes_slow.spef,$(SLOW_LIB_FILES),$(strip \
+	INSERTION_OPEN=$(call pending_open,clock_insertion_slow,$(2)) SKEW_OPEN=$(call pending_open,clock_skew_slow,$(2)) $(3)))
+clock_fast = $(call clock_levels,fast,$(CHECK_SPEF_FAST),$(1)/lanes_fast.spef,$(FAST_LIB_FILES),$(strip \
+	MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) MACRO_ADVANCE_OPEN=$(call pending_open,clock_register_file_advance,$(2)) \
+	INSERTION_OPEN=$(call pending_open,clock_insertion_fast,$(2)) SKEW_OPEN=$(call pending_open,clock_skew_fast,$(2)) $(3)))
+
 # both corners run, and the worse exit status stands
 clock-check:
 	$(call lanes_spefs,$(CLOCK_LEVELS))
 	status=0; \
-	$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CLOCK_LEVELS)/lanes_slow.spef,$(SLOW_LIB_FILES),$(strip \
-		INSERTION_OPEN=$(call pending_open,clock_insertion_slow) SKEW_OPEN=$(call pending_open,clock_skew_slow))) $(worst); \
-	$(call clock_levels,fast,$(CHECK_SPEF_FAST),$(CLOCK_LEVELS)/lanes_fast.spef,$(FAST_LIB_FILES),$(strip \
-		MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN) \
-		INSERTION_OPEN=$(call pending_open,clock_insertion_fast) SKEW_OPEN=$(call pending_open,clock_skew_fast))) $(worst); \
+	$(call clock_slow,$(CLOCK_LEVELS)) $(worst); \
+	$(call clock_fast,$(CLOCK_LEVELS)) $(worst); \
 	exit $$status
 
-# the placed design has ideal clocks and no tree, a SPEF that does not exist cannot give a result, and an advance
-# that is listed open while it is met fails. Lane 1's clock pin reached through 5 kohm more of the top's wire puts its
-# registers late against the others, which the skew bound must refuse, and the levels without the lanes' parasitics
-# cannot be timed
+# the routed levels against bounds that they meet by far, so that these cases hold while the layout changes
+CLOCK_CASE_BOUNDS := INSERTION_MAX=1000 SKEW_MAX=100
+CLOCK_ROWS := clock_insertion_slow clock_skew_slow clock_insertion_fast clock_skew_fast clock_register_file_advance
+
+# the placed design has ideal clocks and no tree, and a SPEF that does not exist cannot give a result. The routed
+# levels pass at each corner against an empty list and fail where the list holds a met figure open, one row at a
+# time, with no advance asked of the register files. Lane 1's clock pin reached through 5 kohm more of the top's wire
+# puts its registers late against the others, which the skew bound must refuse, and the levels without the lanes'
+# parasitics cannot be timed
 CLOCK_CASES := $(CHECK_CASES)/clock
+CLOCK_LISTED := $(CLOCK_CASES)/listed
 clock-check-cases:
 	$(call lanes_spefs,$(CLOCK_CASES))
 	$(call clock_tree,slow,$(RESULTS)/3_place.def,,$(SLOW_LIB_FILES)); test $$? -eq 1
 	$(call clock_tree,fast,$(RESULTS)/3_place.def,$(CHECK_CASES)/missing.spef,$(FAST_LIB_FILES)); test $$? -eq 2
-	$(call clock_levels,fast,$(CHECK_SPEF_FAST),$(CLOCK_CASES)/lanes_fast.spef,$(FAST_LIB_FILES),$(strip \
-		MACRO_ADVANCE_MIN=0 MACRO_ADVANCE_OPEN=1)); test $$? -eq 1
+	rm -rf $(CLOCK_LISTED) && mkdir -p $(CLOCK_LISTED)
+	$(foreach row,$(CLOCK_ROWS),echo '$(row)  a case: listed while met' > $(CLOCK_LISTED)/$(row);)
+	$(call passed_with,$(call clock_slow,$(CLOCK_CASES),/dev/null,$(CLOCK_CASE_BOUNDS)),clock_met_slow,$(strip \
+		)^clock tree check (slow): PASS)
+	$(call refused_for,$(call clock_slow,$(CLOCK_CASES),$(CLOCK_LISTED)/clock_insertion_slow,$(CLOCK_CASE_BOUNDS)),$(strip \
+		clock_listed_insertion_slow),^FAIL: core_clk insertion delay .* (row clock_insertion_slow))
+	$(call refused_for,$(call clock_slow,$(CLOCK_CASES),$(CLOCK_LISTED)/clock_skew_slow,$(CLOCK_CASE_BOUNDS)),$(strip \
+		clock_listed_skew_slow),^FAIL: core_clk skew among registers .* (row clock_skew_slow))
+	$(call passed_with,$(call clock_fast,$(CLOCK_CASES),/dev/null,$(CLOCK_CASE_BOUNDS) MACRO_ADVANCE_MIN=0),$(strip \
+		clock_met_fast),^clock tree check (fast): PASS)
+	$(call refused_for,$(call clock_fast,$(CLOCK_CASES),$(CLOCK_LISTED)/clock_insertion_fast,$(strip \
+		$(CLOCK_CASE_BOUNDS) MACRO_ADVANCE_MIN=0)),clock_listed_insertion_fast,$(strip \
+		)^FAIL: core_clk insertion delay .* (row clock_insertion_fast))
+	$(call refused_for,$(call clock_fast,$(CLOCK_CASES),$(CLOCK_LISTED)/clock_skew_fast,$(strip \
+		$(CLOCK_CASE_BOUNDS) MACRO_ADVANCE_MIN=0)),clock_listed_skew_fast,$(strip \
+		)^FAIL: core_clk skew among registers .* (row clock_skew_fast))
+	$(call refused_for,$(call clock_fast,$(CLOCK_CASES),$(CLOCK_LISTED)/clock_register_file_advance,$(strip \
+		$(CLOCK_CASE_BOUNDS) MACRO_ADVANCE_MIN=0)),clock_listed_advance,$(strip \
+		)^FAIL: every register-file pin of core_clk .* (row clock_register_file_advance))
 	$(PYTHON) $(ROOT)/tests/cases/clock_late_lane.py --pin '$(word 2,$(LANE_INSTANCE_NAMES)):clk' --ohms 5000 \
 		$(CLOCK_CASES)/lanes_slow.spef $(CLOCK_CASES)/lanes_late.spef
 	$(call refused_for,$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CLOCK_CASES)/lanes_late.spef,$(strip \
@@ -194,15 +242,17 @@ clock-check-cases:
 # cells of each level and of the whole block
 cells_of = $(1) $(ROOT)/scripts/check_cells.py --cells $(CELLS_DIR) $(addprefix --macro ,$(MACROS)) $(2)
 
-# a share over the limit that tb/pending lists: cells_slvt_share for the top, _lane and _whole for the others
-slvt_open = $(if $(shell grep -s '^cells_slvt_share$(1) ' $(PENDING)),--slvt-open)
+# a share over the limit that the list $(2) (tb/pending unless given) holds open: the row cells_slvt_share$(1), with
+# $(1) empty for the top and _lane or _whole for the others, named to the check where the list has it
+slvt_open = $$(grep -qs '^cells_slvt_share$(1) ' $(or $(2),$(PENDING)) && echo --slvt-open cells_slvt_share$(1))
 
 # the top with the lane as a macro, the lane, then the whole block with the lane's cells counted for each of the
 # top's instances. Every step runs, and the worst exit status stands
 worst = || { code=$$?; test $$code -gt $$status && status=$$code; }
-cells_levels = $(call cells_of,$(1),$(4) $(call slvt_open,$(5)) --macro $(LANE_MODULE) $(2)) $(worst); \
-	$(call cells_of,$(1),$(4) $(call slvt_open,$(5)_lane) $(3)) $(worst); \
-	$(call cells_of,$(1),$(4) $(call slvt_open,$(5)_whole) --block $(LANE_MODULE)=$(3) --instances $(LANE_INSTANCES) $(2)) $(worst)
+cells_levels = $(call cells_of,$(1),$(4) $(call slvt_open,$(5),$(6)) --macro $(LANE_MODULE) $(2)) $(worst); \
+	$(call cells_of,$(1),$(4) $(call slvt_open,$(5)_lane,$(6)) $(3)) $(worst); \
+	$(call cells_of,$(1),$(4) $(call slvt_open,$(5)_whole,$(6)) --block $(LANE_MODULE)=$(3) --instances $(LANE_INSTANCES) $(strip \
+		$(2))) $(worst)
 
 # synthesized and placed netlists, against SLVT_BEFORE_RECOVERY_MAX where it is set, since the flavour recovery comes
 # after placement. A share over that bound is open where the pending list has cells_slvt_share_STAGE[_LEVEL], with
@@ -226,10 +276,22 @@ CELLS_CASES := $(ROOT)/tests/cases
 refused_for = $(1) > $(CHECK_CASES)/$(2).log; status=$$?; cat $(CHECK_CASES)/$(2).log; \
 	test $$status -eq 1 && grep -q "$(3)" $(CHECK_CASES)/$(2).log
 
+# the three levels of the top's synthesized netlist and the lane's placed one with its SLVT cells swapped for their
+# RVT twins, all within the bound before the flavour recovery, at stage $(1) with the list $(2). The top's placed
+# netlist is not read, because make ci runs these cases once synthesis is done
+CELLS_LISTED := $(CHECK_CASES)/cells_listed
+CELLS_ROWS := _synth _synth_lane _synth_whole _placed _placed_lane _placed_whole
+cells_listed = (status=0; $(call cells_levels,$(PYTHON),$(SYNTH_DIR)/tess.v,$(CELLS_LISTED)/lane_placed_rvt.v,$(strip \
+	$(cells_before_recovery)),$(1),$(2)); exit $$status)
+# stage $(1) with the list that holds the row cells_slvt_share$(2) alone
+cells_listed_row = $(call refused_for,$(call cells_listed,$(1),$(CELLS_LISTED)/cells_slvt_share$(2)),cells_listed$(2),$(strip \
+	)^FAIL: SLVT share .* (row cells_slvt_share$(2)))
+
 # hand-written netlists: one that passes and two that must fail (exit 1, where 2 means the check could not run).
 # At two levels, a top at 20% SLVT with three lanes at 40% passes counted once (26.7%) and fails counted three
 # times (32%); at 20% each the whole block passes, and it fails where the top holds other than three lanes. The lane
-# at 20% is the one at 40% with an SLVT gate swapped for its RVT twin
+# at 20% is the one at 40% with an SLVT gate swapped for its RVT twin. Then the levels within the share pass against
+# an empty list and fail where the list holds the share of one level and stage open
 cells-check-cases: cells
 	mkdir -p $(CHECK_CASES)
 	sed 's/NAND2x1_ASAP7_75t_SL u_nand/NAND2x1_ASAP7_75t_R u_nand/' $(CELLS_CASES)/cells_levels_lane.v \
@@ -245,19 +307,40 @@ cells-check-cases: cells
 		--instances 4 $(CELLS_CASES)/cells_levels_top.v),cells_levels_count,^FAIL: .* 3 instances of $(LANE_MODULE))
 	$(call cells_of,$(PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/missing.v $(CELLS_CASES)/cells_levels_top.v); \
 		test $$? -eq 2
+	rm -rf $(CELLS_LISTED) && mkdir -p $(CELLS_LISTED)
+	sed 's/_ASAP7_75t_SL /_ASAP7_75t_R /g' $(CHECK_LANE_PLACED) > $(CELLS_LISTED)/lane_placed_rvt.v
+	grep -q '_ASAP7_75t_SL ' $(CHECK_LANE_PLACED)
+	! grep -q '_ASAP7_75t_SL ' $(CELLS_LISTED)/lane_placed_rvt.v
+	$(foreach row,$(CELLS_ROWS),echo 'cells_slvt_share$(row)  a case: listed while met' > $(CELLS_LISTED)/cells_slvt_share$(row);)
+	$(call passed_with,$(call cells_listed,_synth,/dev/null),cells_listed_none,^SLVT share: 0.00%)
+	$(call cells_listed_row,_synth,_synth)
+	$(call cells_listed_row,_synth,_synth_lane)
+	$(call cells_listed_row,_synth,_synth_whole)
+	$(call cells_listed_row,_placed,_placed)
+	$(call cells_listed_row,_placed,_placed_lane)
+	$(call cells_listed_row,_placed,_placed_whole)
+
+# the three levels of the top that holds the lane at 20% SLVT, with the list $(1)
+GDS_LISTED := $(CHECK_CASES)/gds_listed
+GDS_ROWS := cells_slvt_share cells_slvt_share_lane cells_slvt_share_whole
+gds_listed = (status=0; $(call cells_levels,$(KLAYOUT_PYTHON),$(CHECK_CASES)/levels_merged.gds,$(strip \
+	$(CHECK_CASES)/levels_lane_within.gds),,,$(1)); exit $$status)
+gds_listed_row = $(call refused_for,$(call gds_listed,$(GDS_LISTED)/cells_slvt_share$(1)),gds_listed$(1),$(strip \
+	)^FAIL: SLVT share .* (row cells_slvt_share$(1)))
 
 # layouts written here, one of approved cells, one with an unapproved cell in the top, one with it inside a via
 # and one over the SLVT share. At two levels the lane over the share puts the whole block over it only when it is
-# counted three times, and a top whose lane cell holds other cells than the lane's own GDS is refused
+# counted three times, and a top whose lane cell holds other cells than the lane's own GDS is refused. Then the
+# levels within the share pass against an empty list and fail where the list holds the share of one level open
 gds-cells-check-cases: cells
 	mkdir -p $(CHECK_CASES)
 	$(KLAYOUT_PYTHON) $(ROOT)/tests/cases/cells_gds.py $(CHECK_CASES)
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/cells_approved.gds)
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/cells_excluded.gds); test $$? -eq 1
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/cells_hidden.gds); test $$? -eq 1
-	$(call cells_of,$(KLAYOUT_PYTHON),--slvt-open $(CHECK_CASES)/cells_approved.gds); test $$? -eq 1
+	$(call cells_of,$(KLAYOUT_PYTHON),--slvt-open cells_slvt_share $(CHECK_CASES)/cells_approved.gds); test $$? -eq 1
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/cells_slvt.gds); test $$? -eq 1
-	$(call cells_of,$(KLAYOUT_PYTHON),--slvt-open $(CHECK_CASES)/cells_slvt.gds)
+	$(call cells_of,$(KLAYOUT_PYTHON),--slvt-open cells_slvt_share $(CHECK_CASES)/cells_slvt.gds)
 	$(call cells_of,$(KLAYOUT_PYTHON),$(CHECK_CASES)/missing.gds); test $$? -eq 2
 	$(call cells_of,$(KLAYOUT_PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/levels_lane_within.gds --instances 3 \
 		$(CHECK_CASES)/levels_merged.gds)
@@ -267,3 +350,9 @@ gds-cells-check-cases: cells
 		--instances 3 $(CHECK_CASES)/levels_merged_other.gds),levels_merged_other,^FAIL: the cell $(LANE_MODULE) .* differs)
 	$(call cells_of,$(KLAYOUT_PYTHON),--block $(LANE_MODULE)=$(CHECK_CASES)/missing.gds $(CHECK_CASES)/levels_top.gds); \
 		test $$? -eq 2
+	rm -rf $(GDS_LISTED) && mkdir -p $(GDS_LISTED)
+	$(foreach row,$(GDS_ROWS),echo '$(row)  a case: listed while met' > $(GDS_LISTED)/$(row);)
+	$(call passed_with,$(call gds_listed,/dev/null),gds_listed_none,^SLVT share: 20.00%)
+	$(call gds_listed_row,)
+	$(call gds_listed_row,_lane)
+	$(call gds_listed_row,_whole)

@@ -1,6 +1,6 @@
 # usage: openroad -exit scripts/clock_tree.tcl, with LEF_FILES, DEF_FILE, LIB_FILES, CORNER, SDC_FILE, INSERTION_MAX,
 # SKEW_MAX and PORT_OFFSET_MAX (ps) in the environment. SPEF_FILE, BOUNDED_CLOCKS (core_clk), MACRO_ADVANCE_MIN (ps) and
-# MACRO_ADVANCE_OPEN, INSERTION_OPEN and SKEW_OPEN (1 where tb/pending lists that miss) are optional, and without a SPEF_FILE parasitics are estimated from placement with PLATFORM_DIR's setRC.tcl.
+# MACRO_ADVANCE_OPEN, INSERTION_OPEN and SKEW_OPEN (the row of tb/pending that lists that miss, 0 where none does) are optional, and without a SPEF_FILE parasitics are estimated from placement with PLATFORM_DIR's setRC.tcl.
 # Both levels are linked flat from NETLIST_FILES (the top's netlist, then the lane's) in place of DEF_FILE, with TOP
 # naming the top module, LANE_INSTANCES the lanes and LANE_SPEF the lanes' parasitics under their paths, joined to
 # the top's nets at their pins (scripts/spef_stitch.py); SPEF_FILE is then the top's own. In a DEF, instances of the
@@ -34,7 +34,15 @@ set advance_min ""
 if {[info exists ::env(MACRO_ADVANCE_MIN)]} {
     set advance_min $::env(MACRO_ADVANCE_MIN)
 }
-set advance_open [expr {[info exists ::env(MACRO_ADVANCE_OPEN)] && $::env(MACRO_ADVANCE_OPEN) eq "1"}]
+# the row of tb/pending that an *_OPEN variable names, empty where it names none
+proc listed_row {name} {
+    if {![info exists ::env($name)] || $::env($name) in {"" 0}} {
+        return ""
+    }
+    return $::env($name)
+}
+set advance_row [listed_row MACRO_ADVANCE_OPEN]
+set advance_open [expr {$advance_row ne ""}]
 
 # design
 set spef ""
@@ -421,20 +429,22 @@ foreach clock [get_clocks *] {
         puts "  $name: reported only, the clock plan sets no bound on it"
         continue
     }
-    # INSERTION_OPEN = 1 where the pending list holds the insertion miss of this corner: it is reported as open then,
-    # and an insertion within the bound that is listed fails
-    set insertion_open [expr {[info exists ::env(INSERTION_OPEN)] && $::env(INSERTION_OPEN) eq "1" && $name eq "core_clk"}]
+    # INSERTION_OPEN names the row of the pending list that holds the insertion miss of this corner: it is reported
+    # as open then, and an insertion within the bound that is listed fails
+    set insertion_row [listed_row INSERTION_OPEN]
+    set insertion_open [expr {$insertion_row ne "" && $name eq "core_clk"}]
     if {$high > $::env(INSERTION_MAX) && $insertion_open} {
         puts [format "open (listed in tb/pending): %s insertion delay reaches %.1f ps, above %g ps" $name $high \
             $::env(INSERTION_MAX)]
     } elseif {$high > $::env(INSERTION_MAX)} {
         fail [format "%s insertion delay reaches %.1f ps, above %g ps" $name $high $::env(INSERTION_MAX)]
     } elseif {$insertion_open} {
-        fail [format "%s insertion delay reaches %.1f ps, within %g ps, but tb/pending lists it as open" $name $high \
-            $::env(INSERTION_MAX)]
+        fail [format "%s insertion delay reaches %.1f ps, within %g ps, but tb/pending lists it as open (row %s)" $name \
+            $high $::env(INSERTION_MAX) $insertion_row]
     }
     # SKEW_OPEN likewise for the skew of this corner
-    set skew_open [expr {[info exists ::env(SKEW_OPEN)] && $::env(SKEW_OPEN) eq "1" && $name eq "core_clk"}]
+    set skew_row [listed_row SKEW_OPEN]
+    set skew_open [expr {$skew_row ne "" && $name eq "core_clk"}]
     if {$skew > $::env(SKEW_MAX)} {
         set ranked [lsort -real -stride 2 -index 1 $registers]
         set message [format "%s skew among registers is %.1f ps, above %g ps (earliest %s, latest %s)" $name $skew \
@@ -445,8 +455,8 @@ foreach clock [get_clocks *] {
             fail $message
         }
     } elseif {$skew_open} {
-        fail [format "%s skew among registers is %.1f ps, within %g ps, but tb/pending lists it as open" $name $skew \
-            $::env(SKEW_MAX)]
+        fail [format "%s skew among registers is %.1f ps, within %g ps, but tb/pending lists it as open (row %s)" $name \
+            $skew $::env(SKEW_MAX) $skew_row]
     }
     set far 0
     dict for {pin time} $ports {
@@ -479,7 +489,8 @@ foreach clock [get_clocks *] {
             fail "[expr {$late - 10}] more register-file pins of $name with an advance under $advance_min ps"
         }
         if {$late == 0 && $advance_open} {
-            fail "every register-file pin of $name is $advance_min ps ahead or more, but tb/pending lists the advance as open"
+            fail "every register-file pin of $name is $advance_min ps ahead or more, but tb/pending lists the advance as open\
+                (row $advance_row)"
         }
     }
 }
