@@ -219,6 +219,11 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``ci-14``           1e1b0d6 3      make ci          +9.91      0        +10.3 0        0   clean clone, empty home: 51 of 51 jobs passed in 16.1 minutes        Sign-off runs
 ``lane-boundary-1`` dccdfec 3      boundary report  n/a        n/a      n/a   n/a      n/a placed lane of ci-13: registers 2.1 to 12.8 um from the west edge    Lane level
 ``lane-boundary-2`` dccdfec 3      boundary report  n/a        n/a      n/a   n/a      n/a routed: 2 to 4 hold buffers a record input, pin to register 168 ps   Lane level
+``utilization-1``   530c90f 3      measurement      n/a        n/a      n/a   n/a      n/a whole block, lanes by cells: 55.04% floorplan, 59.46% placed         Top level at three lanes
+``backlog-6``       89ccd08 4      backlog test     n/a        n/a      n/a   n/a      n/a lanes left at three: record select assertion, fails                  Figures at four lanes
+``backlog-7``       89ccd08 4      backlog test     n/a        n/a      n/a   n/a      n/a package at four lanes: 1.0000 in 230 cycles, passes                  Figures at four lanes
+``backlog-8``       89ccd08 2      backlog test     n/a        n/a      n/a   n/a      n/a 1.0000 in 2,484 cycles with the lanes at three, passes               Figures at four lanes
+``bench-17``        89ccd08 4      RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12, workload 1.0000, first vertex 55 to 56                     Figures at four lanes
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

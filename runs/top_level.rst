@@ -336,6 +336,29 @@ and the lane's::
 
 ``top-signoff-3`` gave setup +15.4 ps at SS and hold +10.2 ps at FF in mode ``func`` (mode ``shift`` +7.16 ns and +10.2 ps), a static drop of 1.093% against the top's 1.4%, power 463.5 mW at TT, the top's own 48,997 synthesized cells (48,757 logic cells after layout) against 53,000, and 135,679 cells over all levels against the goal of 164,000; the bench's first vertex came at 55 to 56 cycles. ``lane-signoff-7`` gave the lane's figures of ``lane-signoff-6`` again (setup +11.4 ps, hold +8.4 ps, drop 0.412%, 27.8 mW), its netlist and layout being unchanged. The sign-off's equivalence of the top notes that 898 of its 38,046 compare points, among them the coefficient unit's new half-product registers, rest on 20,000 random cycles rather than a proof; the project's own equivalence of the synthesized and final netlists with the RTL passed in ``ci-13``.
 
+Utilization at the floorplan
+----------------------------
+
+The requirements' 62% counts the cells and register files of both levels over the top's core, each lane by its own cells. ``scripts/utilization_levels.tcl`` (commit 530c90f) read the floorplan, placed and final databases of both levels in the main build, the layouts of ``ci-13``, in the layout's report session at 4 threads: each stage of the lane first, then the top's with the lane's figures of the same stage (run ``utilization-1``). The top's closing lines at the floorplan::
+
+    tess_lane: 3 copies, each 29210 cells of 4761.3 um2 and 24.3 um2 of taps (2_floorplan)
+    whole block, each hardened block counted by its cells:
+    cells and register files                         31546.5    54.52%
+    cells, taps and register files                   31852.2    55.04%
+
+=========== ================== ================== ================== ===========
+stage       top's cells (um2)  a lane's cells     whole block (um2)  utilization
+                               (um2)
+=========== ================== ================== ================== ===========
+floorplan   8,274.0            4,761.3            31,852.2           55.04%
+placed      9,903.6            5,069.6            34,406.8           59.46%
+routed      10,305.6           5,288.5            35,465.4           61.29%
+=========== ================== ================== ================== ===========
+
+The whole block adds the top's 232.8 um2 of taps, the 32 register files' 8,988.7 um2 and each lane's 24.3 um2 of taps. Against the floorplan, placement added 18,846 cells at the top (1,676.0 um2; 15,990 of them repair buffers, 1,405.8 um2) and removed 855 (99.3 um2), and 4,247 cells to each lane (355.5 um2) while removing 999 (93.5 um2). Routing's stages then added 4,912 cells at the top (3,067 hold and 482 clock buffers) and 1,983 to each lane (1,864 hold and 116 clock buffers). The placed figure is the floorplan check's 59.46% and the routed one the utilization check's 61.29% on the same build. The band that these figures give the floorplan check, 55 to 68%, is derived in the Plan (Three lanes in two levels, Utilization).
+
+The script refused, with exit 2, a database that does not exist, lane figures of another width than the block's abstract, lane figures without their cell count and an unparsed line of an earlier stage's instance list. It is not a make target. The floorplan check keeps its band of 60 to 70%, and no second layout was measured.
+
 Not run or not checked
 ----------------------
 
