@@ -168,24 +168,27 @@ Units and pipeline
 
 Every unit is a fixed-latency pipeline without internal stalls. Flow control is by credits at three points: the intake against the curve buffer, the curve buffer against the coefficient queue, and the scheduler against each lane's vertex buffer.
 
-The depths are the RTL's. Cells are from the synthesis of run ``syn-10`` (LANES = 2, on the approved list), and the budget is release 2's at three lanes (run record *Area recovery for release 2*). The scheduler's cells are those of release 2.0's scheduler, and section Scheduler gives the present ones. The coefficient unit's products, split over two stages each since commit a39ac46, take 10,887 cells in the unit's trial synthesis against 9,672 before (run ``unit-coef-9``), 421 of them registers.
+The depths are the RTL's. The estimate of each unit is its budget at three lanes from release 2 (run record *Area recovery for release 2*), and for a unit without a budget its count at three lanes in release 1.0 (run ``syn-6``). Cells are the standard cells of the frozen netlists: the top's synthesis at the freeze (run ``syn-17``, 49,032 instances with the 32 register files and the three lanes, which ``ci-13`` gave again in the main build), by unit from its units report less the register files, and the lane's own synthesis (run ``lane-syn-1``). The scheduler alone takes 7,292 cells (section Scheduler), and the coefficient unit alone 10,887 (run ``unit-coef-9``).
 
-=========================== ============================================================================= ======== ============== ===========
-unit                        function                                                                      depth    cells          budget
-=========================== ============================================================================= ======== ============== ===========
-``tess_intake``             port registers, accepted-record register, ``cin_ready``                       2        864            n/a
-``tess_curve_buffer``       256 records in 10 SRAMs, 2 banks by index parity, two reads                   3        2,107          n/a
-``tess_segment_counter``    spans, table roots, count chain, count and clamp                              16       21,365         8,000
-``tess_coefficient_unit``   products by n and n^2 from the second read                                    count+8  9,653          6,500
-``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity                  3        2,081          n/a
-``tess_scheduler``          prefetch of 4 to 9 entries by record, pop without a register, runs, credits   0 + 1    6,544          6,500
-``tess_lane``               stride-LANES forward differences of 2 N and D, SRT divide per axis, rounding  15       25,212 each    18,500 each
-``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index                           1        212 and 213    n/a
-``tess_drain``              a vertex of each lane a beat, 3-beat skid buffer, east register               3        2,247          4,500
-``tess_config``             configuration capture, tolerance reciprocal, counters                         n/a      1,370          n/a
-``tess_ring_node``          ring registers, commands, handshakes                                          n/a      633            n/a
-top level                   reset synchronizer, reset distribution, glue                                  n/a      300            n/a
-=========================== ============================================================================= ======== ============== ===========
+=========================== ============================================================================= ======== ============== ===============
+unit                        function                                                                      depth    estimate       cells
+=========================== ============================================================================= ======== ============== ===============
+``tess_intake``             port registers, accepted-record register, ``cin_ready``                       2        864            863
+``tess_curve_buffer``       256 records in 10 SRAMs, 2 banks by index parity, two reads                   3        2,117          2,109
+``tess_segment_counter``    spans, table roots, count chain, count and clamp                              16       8,000          20,191
+``tess_coefficient_unit``   products by n and n^2 from the second read                                    count+8  6,500          10,230
+``tess_coefficient_queue``  256 entries of 320 bits, 10 SRAMs in 2 banks by index parity                  3        2,450          2,127
+``tess_scheduler``          prefetch of 4 to 9 entries by record, pop without a register, runs, credits   0 + 1    6,500          7,067
+``tess_lane``               stride-LANES forward differences of 2 N and D, SRT divide per axis, rounding  15       18,500 each    29,137 each
+``tess_vertex_buffer``      512 vertices a lane in 4 SRAM banks by vertex index                           1        698 for three  203, 206, 204
+``tess_drain``              a vertex of each lane a beat, 3-beat skid buffer, east register               3        4,500          3,534
+``tess_config``             configuration capture, tolerance reciprocal, counters                         n/a      1,357          1,288
+``tess_ring_node``          ring registers, commands, handshakes                                          n/a      637            625
+top level                   reset synchronizer, reset distribution, glue                                  n/a      1,087          350
+total at three lanes                                                                                               90,210         136,408
+=========================== ============================================================================= ======== ============== ===============
+
+The top's own cells come to 48,997 and the three lanes to 87,411. Against the estimates the lanes take 31,911 cells more, the segment counter 12,191, the coefficient unit 3,730 and the scheduler 567, while the drain takes 966 fewer and the other units 1,235 fewer.
 
 The idle latency, from the core edge on which the west port accepts a curve to the edge on which its first vertex leaves the east port, is 56 cycles at LANES = 3 against the bound of 64. The table counts every register on that path at LANES = 3, the lane's port registers and the coefficient unit's split products included (commit a39ac46). The testbench at the default of three lanes measures 55 to 56 (run ``bench-16``: 55 in ``workload`` and ``both_reset``, 56 in ``latency``, ``extremes`` and the other runs that give the figure); before the coefficient unit's fifth stage it measured 54 to 55 (the sign-off's bench in ``lane-signoff-5`` and ``top-signoff-1``), and before the lane's port registers 53 to 54 at one to four lanes (run ``scheduler-8``). A trace of one idle cubic and one idle conic through release 2.0's RTL (run ``trace-1``) gave its edges, two cycles later in the scheduler than now and one earlier in the lane: 55 cycles when the first read issues at once and 56 with the parity wait. The trace was not repeated at three lanes.
 
@@ -212,7 +215,7 @@ east register, east transfer                                     drain          
 
 Under the Interface document's form of the bound, a curve that arrives behind another counts from the previous curve's last departure. Count-1 curves back to back at LANES = 2 leave one a cycle, each first vertex one edge after the previous curve's last, and with a gap of g idle cycles the delay is g to g + 2, the parity wait adding the cycle; from a gap of 54 cycles on, the idle figure applies. No case exceeded 56 (run ``trace-1``, on release 2.0's scheduler). The trace was not repeated on the present scheduler, whose path from the queue write to the run is two cycles shorter.
 
-LANES is set by the sizing rule: the value from 1 to 4 whose synthesized total comes nearest 82,000 cells and that sign-off fits on one machine (about 110,000). At the RTL of ``syn-10`` the block has 63,303 cells at one lane (``syn-11``), 98,013 at two (``syn-10``), 136,645 at three (``syn-12``) and 163,222 at four (``syn-13``), so LANES = 2, 16,013 cells from 82,000 against 18,697 at one lane. At two lanes the block has 28 SRAM macros (10 curve buffer, 10 coefficient queue, 4 a lane in the vertex buffers) and sends two vertices a cycle. Three lanes are held back by the lane (25,212 cells each against 18,500) and the segment counter (21,365 against 8,000). The run record gives each unit's attempts and what limits it.
+LANES is set by the sizing rule: the value from 1 to 4 whose synthesized total comes nearest 82,000 cells and that sign-off fits on one machine (about 110,000). At the RTL of ``syn-10`` the block has 63,303 cells at one lane (``syn-11``), 98,013 at two (``syn-10``), 136,645 at three (``syn-12``) and 163,222 at four (``syn-13``), so LANES = 2, 16,013 cells from 82,000 against 18,697 at one lane. At two lanes the block has 28 SRAM macros (10 curve buffer, 10 coefficient queue, 4 a lane in the vertex buffers) and sends two vertices a cycle. Three lanes are held back by the lane (25,212 cells each against 18,500) and the segment counter (21,365 against 8,000). The run record gives each unit's attempts and what limits it. Release 3 takes the requirements' three lanes in two levels, so that each level's sign-off fits on one machine (the top's 48,997 cells and the lane's 29,137). The planned total at three lanes is then the estimates' 90,210 cells, and the frozen netlists take 136,408 synthesized cells over all levels and 135,679 by the sign-off's count (run ``top-signoff-3``), within the goal of 164,000, twice the rule's 82,000.
 
 Each record is read from the curve buffer twice. The first read, for the segment counter, is issued on a cycle whose parity equals the record's index parity, which costs at most one cycle and none while records are queued. The second read, for the coefficient unit, follows SEGMENT_LATENCY + 3 cycles later, an odd number, so the two reads of one cycle always fall in different banks. Its record reaches the coefficient unit three cycles after the count, which leaves five stages before the entry at count + 8: the operands, the first product's two halves (the multiplicand by the factor's low and high bits), their sum with the choice of the second product's operands, the second product's two halves with the conic's square term, and their sum in the entry. Split so, no stage holds a whole multiplier and its carry-propagate adder; with one product a stage and the entry at count + 7, the top's placement of ``top-route-2`` missed setup at SS by 57.65 ps in the first product. The entry is released to the intake at the second read; the coefficient queue's credit is taken at the first.
 
@@ -240,10 +243,10 @@ measure                                           LANES release 2.0 now    runs
 unit test, count-1 curves from a full queue       3     0.7798      1.0000 ``scheduler-1``, ``scheduler-2``
 unit test, count-1 curves from a full queue       4     0.6038      1.0000 ``scheduler-1``, ``scheduler-2``
 block, count-1 curves queued behind the east port 3     0.7781      1.0000 ``backlog-1``, ``backlog-2``
-block, count-1 curves queued behind the east port 4     0.6016      1.0000 ``backlog-3``
+block, count-1 curves queued behind the east port 4     0.6016      1.0000 ``backlog-3``, ``backlog-7``
 ================================================= ===== =========== ====== ================================
 
-The figures are vertices per lane-cycle over the cycles under the rule. The scheduler's unit test requires a full run in every such cycle for every mix at one to four lanes, and the block's backlog test (``make backlog``) requires 0.999 at three lanes and compares every vertex.
+The figures are vertices per lane-cycle over the cycles under the rule. The scheduler's unit test requires a full run in every such cycle for every mix at one to four lanes, and the block's backlog test (``make backlog``) requires 0.999 at three lanes and compares every vertex. Since the lanes take their lane count from the design package, a backlog run at another count must set the package's count as well; with the test's own count alone the lanes stay at three, which four lanes refuse at the lane's record select (run ``backlog-6``) and count-1 curves at two lanes do not show (run ``backlog-8``).
 
 Order of slots
 ~~~~~~~~~~~~~~
@@ -394,6 +397,8 @@ The repairs do not bound the flavour themselves, and they swap cells to SLVT bef
 
 The floor is set well above the 10 ps aim of setup, so that a later ECO finds both setup slack and room in the SLVT share. In run ``route-12`` the recovery swapped 9,964 cells and took the share from 30.92% to 21.87%, which leaves 6.1 points (about 6,700 cells) below the limit. The share after every stage is written by ``make flavour-report``.
 
+At two levels the limit holds for the final netlist of each level and for the whole block, each lane counted three times. The synthesized and placed netlists are held to 35% by the cells check. That bound is the project's, not the specification's. The recovery gives back only the SLVT that no path needs, so the bound stops a netlist before routing whose share the recovery could not be expected to bring under 28%. It was set from the top's first netlist mapped at high effort, which held 31.49% SLVT and whose routed share the recovery took from 32.27% to 20.57% (run ``top-plan-3``). The levels' figures are in the lane's section.
+
 Power grid
 ----------
 
@@ -513,6 +518,18 @@ Threshold-voltage flavours
 
 Most of the lane's SLVT cells lie within 30 ps of the clock, and at the top's recovery floor of 30 ps the share stayed at 31.57% (run ``lane-eco-1``). The lane's floor is 15 ps, still above the ECO's aim of 8 ps, and gives 25.13% (run ``lane-eco-2``).
 
+The SLVT share of both levels at each stage of the frozen netlists (run ``ci-13``: the cells checks, and the recovery's counts before it swaps):
+
+=========== ============ ========== ================ ==========
+level       synthesized  placed     before recovery  final
+=========== ============ ========== ================ ==========
+top         28.69%       24.93%     24.03%           11.24%
+lane        34.92%       38.14%     36.28%           25.13%
+whole block 32.69%       32.66%     31.21%           19.38%
+=========== ============ ========== ================ ==========
+
+The lane's placed netlist exceeds the bound of 35% before the recovery, because its placement repairs swap cells to SLVT before they size or buffer them and most of its paths lie within 30 ps of the clock. The miss is accepted. The specification bounds the recovery's result, and on this netlist the recovery at the lane's floor takes the share to 25.13%, 2.87 points (987 cells) under 28%, with setup and hold met at sign-off (run ``lane-signoff-7``), so what the bound is there to foresee has been measured. Meeting 35% at placement would take SLVT out of the lane's placement repairs. On release 2's block that trial (run ``route-11``) left the placement 61 ps short, and the repair after the tree then swapped 25,010 cells to SLVT, so the share moved to a later stage rather than falling. The open list keeps the lane's placed share as a listed miss, so that a lane netlist that changes is judged again.
+
 Three lanes in two levels
 -------------------------
 
@@ -545,7 +562,7 @@ south           1.08 to 8.64       4.16 um    7.56 um    the scan pins, the othe
                                                          the clock feed of lane 2's register files
 =============== ================== ========== ========== ==================================================================
 
-A channel needs its nets on M4 and M6 at half their tracks, 36.5 tracks a um between them, and never less than a halo on each side of eight rows for its buffers. With the north channel's 6.20 um the core's top lies at 170.36 um or above, 170.64 um in whole steps of four rows, so the die is 171.72 um high and, at 2:1, 343.44 um wide. The netlist then takes 69.35% of the core at the floorplan and 73.26% after routing, with the lane blocks counted whole (22,842.8 um2). By the planned 62% of the cells and macros of both levels the die would be 322 x 161 um, but the stack of 51.84 um blocks on their period does not fit in it.
+A channel needs its nets on M4 and M6 at half their tracks, 36.5 tracks a um between them, and never less than a halo on each side of eight rows for its buffers. With the north channel's 6.20 um the core's top lies at 170.36 um or above, 170.64 um in whole steps of four rows, so the die is 171.72 um high and, at 2:1, 343.44 um wide. With the lane blocks counted whole (22,842.8 um2) the frozen netlist takes 69.63% of the core at the floorplan by the floorplan step's measure and 73.22% after routing (run ``ci-13``). The planned 62% counts the cells and register files of both levels, each lane by its own cells, and by it the die would be 322 x 161 um, but the stack of 51.84 um blocks on their period does not fit in it (Utilization, below).
 
 The front keeps release 2's rows: the curve buffer and coefficient queue in facing pairs along the north and south edges up to 129.40 um, with the intake, the segment counter, the coefficient unit and the scheduler between them. Each lane's four vertex-buffer register files stand east of its block as one row of two facing pairs at the east edge, the row's top at the block's top, and the drain and the ``vout_*`` pins share the strips under the rows. The lane blocks stand as far east as those rows allow, from 141.12 um, at y = 112.32, 60.48 and 8.64 um. That leaves a strip of 10.72 um between the front's rows and the blocks, where every lane pin that faces a register-file row (those of lane 0 above 133.92 um and of lane 2 below 35.76 um) turns to M5 or M7. ``cin_*`` stays on the west edge between the front's rows, the ring, clock and reset pins on the north edge over the stack, and scan on the south edge under it.
 
@@ -578,6 +595,35 @@ back        288.00 to 342.36   1.08 to 170.64     1,079.5      3,370.8      18.5
 =========== ================== ================== ============ ============ ==========
 
 The ring node and part of the configuration stand in the north channel under their pins, and part of the scheduler in the south channel.
+
+Utilization
+^^^^^^^^^^^
+
+The requirements size the outline at 62% utilization at the floorplan, counting the standard cells and register files of both levels over the top's core, with each lane by its own cells rather than its outline. ``scripts/utilization_levels.tcl`` measures it from each level's database of a stage, the lane's first, whose figures the top's run then counts three times. On the frozen netlists (run ``utilization-1``, on the layouts of ``ci-13``), over the top's core of 341.28 x 169.56 um (57,867.4 um2):
+
+=================================== ============ ============ ============
+area (um2)                          floorplan    placed       routed
+=================================== ============ ============ ============
+top's standard cells                8,274.0      9,903.6      10,305.6
+top's taps                          232.8        232.8        232.8
+32 register files                   8,988.7      8,988.7      8,988.7
+three lanes' cells and taps         14,356.7     15,281.7     15,938.3
+whole block                         31,852.2     34,406.8     35,465.4
+utilization                         55.04%       59.46%       61.29%
+=================================== ============ ============ ============
+
+At the floorplan each level's netlist holds every flop in its scan twin, and the top's 2,139 tie cells as well (the top 51,133 cells, each lane 29,210). Without the taps the block takes 54.52% at the floorplan and 58.93% placed.
+
+The floorplan figure lies 6.96 points under the planned 62% because the outline is set by the lane stack and not by area. Three 51.84 um blocks on the 8.64 um period, the lowest at 8.64 um, and the north channel make the die 171.72 um high and, at 2:1, give a core of 57,867.4 um2. At 62% the same areas need a core of 51,374.5 um2, about 322 x 161 um of die, which cannot hold the stack.
+
+Placement adds 2,554.6 um2 (4.41 points). The top's timing repair inserts 15,990 buffers (1,405.8 um2), and with remapped gates, fanout and port buffers and the ``scan_en`` tree, less the cells that these replace, the top's cells grow by 1,629.6 um2. Each lane grows by 308.3 um2 (2,375 repair buffers, 982 remapped gates, 637 input buffers and 186 ``scan_en`` buffers). The clock trees and the hold repair add 1,058.6 um2 more by the routed design: 3,067 hold buffers and 482 clock buffers at the top, and 1,864 and 116 in each lane.
+
+The floorplan check holds the placed figure of the whole block to a band. The band of 60 to 70% was set for the flat block, whose outline was sized at 62% of its own area, so that its placed figure, 62% plus the placement's growth, lay inside it. For this outline the band is derived from the outline and the areas above:
+
+- The lower bound keeps the outline from growing past what the netlists and the stack need. The frozen netlists take 55.04% of this core at the floorplan, and placement adds area on balance (4.41 points here, after the 0.66 points of cells that it removes and rebuilds). A placed figure under 55% therefore means a larger outline or cells missing from the count, such as a lane's figures from another layout. The lower bound is 55%.
+- The upper bound keeps the top routable and bounds the lane's density. Global placement spreads each level's cells to its target density, 0.65 of the top's free rows (22,271.9 um2, the rows less the register files, the lane blocks and the taps) and 0.72 of the lane's (7,165.4 um2), and refuses a level whose cells take more of its free rows than that. With both levels at their targets (the top's cells at 14,476.7 um2, each lane's at 5,159.1 um2) and the taps and register files as measured, the whole block takes 39,248.3 um2, 67.82% of the core. Above that one level stands past its target, and the first to run out of tracks are the top's strip west of the stack and its channels, or the lane's rows. The upper bound is 68%. The lane's density is also bounded in its own core, at 75% by the utilization check.
+
+The derived band is 55 to 68%. The placed figure of 59.46% lies within it because this outline's floorplan figure is 55.04%, not the 62% from which the old band was set, and placement adds 4.41 points to it. It stands 8.36 points under the upper bound, and the routed 61.29% is inside the band as well. The floorplan check still holds 60 to 70%, so the placed figure stays open in its list until the check takes the derived band.
 
 Power grid at three lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
