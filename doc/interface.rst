@@ -115,6 +115,17 @@ Flow control and throughput
 
 With the east port ready and curves waiting, every lane produces one vertex per cycle at LANES = 1 to 4, so the block sends LANES vertices per cycle on average, also through a long run of count-1 curves already queued (the plan, section Scheduler). Because the west port accepts one curve per cycle, a stream of curves whose counts average c gives at most c + 1 vertices per cycle, so the block sends the smaller of LANES and c + 1 vertices per cycle. Curves of count 1 therefore limit it to two vertices per cycle, and the mixes 1, 1, 5 and 1, 1, 1, 5 (3.33 and 3 vertices a curve) to that many at four lanes.
 
+The rate of count-1 curves already queued behind the east port, counted in the cycles with LANES vertices waiting and a credit in every lane (``make backlog``), and the delay of an idle block to its first vertex, measured on the frozen RTL:
+
+===== ======================================== ===================== ===========================
+LANES vertices per lane-cycle (cycles counted) first vertex (cycles) runs
+===== ======================================== ===================== ===========================
+3     1.0000 (454)                             55 to 56              ``backlog-5``, ``bench-16``
+4     1.0000 (230)                             55 to 56              ``backlog-7``, ``bench-17``
+===== ======================================== ===================== ===========================
+
+The block is built at three lanes. The figures at four lanes are simulations of the same RTL with the design package's lane count at four, so that the lanes hold three broadcast records.
+
 Latency
 -------
 
