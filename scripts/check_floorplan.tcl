@@ -58,7 +58,9 @@ set lane_grid 8.64
 set level $::env(FLOORPLAN_LEVEL)
 switch $level {
     top {
-        set utilization_window {60.0 70.0}
+        # from the frozen netlists' floorplan figure (55.04%) to both levels at their placers' target density
+        # (67.82%), Plan, Floorplan at three lanes
+        set utilization_window {55.0 68.0}
         set supply_layers {M1 M2 M5 M6 M7 M8 M9}
         set supply_pin_layer M9
         set pin_sides {cin_* left vout_* right ring_* top core_clk top core_rst_n top scan_* bottom}

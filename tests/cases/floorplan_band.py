@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # usage: floorplan_band.py FILE.def
 # Writes a top of 130 x 65 um that keeps every rule of the top's floorplan check. Its three lane blocks of the case
-# abstract's size (tests/cases/tess_lane_case.lef) and one scan flop fill 67.1% of the core, within the band of 60
-# to 70%
+# abstract's size (tests/cases/tess_lane_case.lef) and one scan flop fill 67.1% of the core, within the band of 55
+# to 68%
 
 import pathlib
 import sys
