@@ -13,7 +13,7 @@ bench=(tb/tess_tb_pkg.sv tb/tess_tb_ring.sv tests/backlog/backlog_tb.sv)
 
 echo "building the backlog testbench with LANES = $lanes from $rtl"
 if ! verilator --binary --timing --assert -Wno-fatal -j 2 --top-module backlog_tb -Mdir "$build/obj" -o backlog_tb \
-    +define+BACKLOG_LANES=$lanes "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
+    +define+BACKLOG_LANES=$lanes +define+TESS_TB_LANES=$lanes "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   grep '%Error' "$build/build.log" | head -n 20
   echo "BACKLOG FAIL: build failed, log in $build/build.log"
   exit 1
