@@ -1,19 +1,19 @@
 name,figure,value
 tess,bench_first_vertex_cycles,55
 tess,bench_vertices_per_lane_cycle,1
-tess,cell_area_um2,17007.3
-tess,core_area_um2,38519.2
-tess,die_area_um2,39424.3
+tess,cell_area_um2,10305.6
+tess,core_area_um2,57867.4
+tess,die_area_um2,58975.5
 tess,excepted_endpoints,552
 tess,exceptions,10
-tess,hold_slack_ns,0.008561
+tess,hold_slack_ns,0.010196
 tess,max_delays_ns,15.6897
 tess,period_ns,0.689655
-tess,power_mw,368.187
-tess,setup_slack_ns,0.015367
-tess,synth_cells,97985
-tess,timed_endpoints,80477
-tess,wire_length_um,625659
+tess,power_mw,463.487
+tess,setup_slack_ns,0.015434
+tess,synth_cells,48997
+tess,timed_endpoints,50845
+tess,wire_length_um,609724
 tess_lane,bench_first_vertex_cycles,55
 tess_lane,bench_vertices_per_lane_cycle,1
 tess_lane,cell_area_um2,5288.49
