@@ -352,7 +352,7 @@ CI_LAYOUT_CHECKS = 'equiv-cases|$(EQUIV_THREADS)|$(ci_equiv_after),layout|check|
 	'xsim-cases|$(XSIM_THREADS)|xsim-models,layout|check|-o xsim-models xsim-cases' \
 	'lane-route-report|$(CI_REPORT_THREADS)|lane-layout|check|lane-route-report $(ci_report)' \
 	'flat-timing|$(ci_flat_threads)|route-report|check|flat-timing $(ci_report)' \
-	'flat-timing-cases|$(ci_flat_threads)|lane-views|check|flat-timing-cases $(ci_report)' \
+	'flat-timing-cases|$(ci_flat_threads)|route-report|check|flat-timing-cases $(ci_report)' \
 	'backlog|$(CI_BENCH_THREADS)|-|check|backlog'
 
 CI_JOBS = $(CI_LAYOUT_JOBS) 'signoff-source|$(SIGNOFF_SOURCE_JOBS)|layout|build|signoff-source' \
