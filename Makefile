@@ -276,7 +276,7 @@ LAYOUT_CHECKS = cells-check cells-check-cases floorplan-check floorplan-check-fi
 	equiv-synth equiv-final equiv-cases xsim xsim-cases
 
 # the views that sign-off compares with the committed ones, and those that the views check reads
-VIEWS_BUILT = views-lef views-lib views-tables views-netlist views-sdc views-spef
+VIEWS_BUILT = views-lef views-lib views-tables views-netlist views-sdc views-spef views-gds
 
 signoff-rebuilt:
 	cd $(ROOT) && $(SIGNOFF) run signoff/tess.toml --only rebuilt -j $(SIGNOFF_REBUILT_JOBS) --out $(BUILD)/signoff/rebuilt
