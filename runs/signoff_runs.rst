@@ -391,3 +391,32 @@ Continuous integration at two levels
 ``ci-10`` ran ``.ci/run`` on a clean clone of commit 8adca14 with an empty home folder, alone on the machine: all 51 jobs passed in 20.4 minutes of jobs side by side (20 minutes 21 seconds for ``.ci/run``). That is both levels through detailed routing and GDS (lane synthesis 0.2 minutes, its layout and views, then the top), ``signoff run --only lock,design,bench,coverage,mutants`` and ``--early`` at both levels (open on the rows of ``tb/pending``), the flat timing and its cases, every own check of both levels with its cases, equivalence, the four-state simulation and the scan shift simulation of the whole netlist, the views and their check, and the sign-off's comparison of the committed views.
 
 ``ci-14`` ran ``.ci/run`` on a clean clone of commit 1e1b0d6, the RTL freeze with its records, with an empty home folder and no other work on the machine: all 51 jobs passed in 16.1 minutes of jobs side by side (964 s for ``.ci/run``), the committed views of ``top-route-4`` equal to the rebuilt ones.
+
+Release 3: both levels signed off
+---------------------------------
+
+With the testbench's reset traffic mended (commit 9d15211), the first whole run of the lane, ``lane-signoff-8`` (commit 31eb5ca's layout, the freeze's), failed only on the open list: bench, coverage, gate-level simulation and mutants passed, and each of their rows failed with "nothing fails under the pending row ... remove the row". Those rows were removed at both levels, and the records' rows with them. ``lane-signoff-9`` (commit dd5fa87, ``--record``) and then ``top-signoff-4`` (commit 02edc88's list, ``--record``) were whole runs on the same GDS and RTL, one at a time, 10.4 and 33 minutes on 8 cores::
+
+   SIGNOFF PASS tess_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS tess: 30 passed; not applicable: frozen, antenna, faults, record
+
+The top's ``levels`` check passed on the lane's run, and ``rebuilt`` found the eight committed views equal to the rebuilt ones. Neither run used ``--release``, since the open list still held two of the project's own rows.
+
+========================== ====================== ======================
+figure                     ``lane-signoff-9``     ``top-signoff-4``
+========================== ====================== ======================
+setup, func, SS (ps)       +11.4                  +15.4
+hold, func, FF (ps)        +8.4                   +10.2
+setup, shift, SS (ns)      +7.80                  +7.16
+hold, shift, FF (ps)       +8.4                   +10.2
+static IR drop (limit)     0.412% VSS (0.6%)      1.093% VSS (1.4%)
+power at the workload, TT  27.83 mW               463.5 mW
+synthesized cells          29,137                 48,997
+coverage, lines            183 of 183             1,272 of 1,272
+coverage, branches         32 of 32               450 of 450
+mutants, all               30 of 30               29 of 30
+mutants, control           15 of 20               18 of 20
+gate-level runs            24 of 24               24 of 24
+========================== ====================== ======================
+
+The lane's five survivors and their unit test are in the run record Mutants. The top's three (18, 90 and 93: lane 0's gate force and two clock-gate enables) are the ones of release 2, with the reasons given there.
