@@ -47,7 +47,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LANE_LEF)
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' $(ROOT)/flow/config.mk)
 
-.PHONY: lane-drop-views cells synth synth-lanes floorplan place cts clock-check-cts grt route eco finish route-report route-check place-report picture times
+.PHONY: lane-drop-views cells synth synth-lanes floorplan place cts clock-check-cts clock-rows grt route eco finish route-report route-check place-report picture times
 
 # approved cell list
 cells: $(CELLS_DIR)/dont_use.txt
@@ -136,6 +136,19 @@ clock-check-cts:
 	$(call clock_tree,fast,$(RESULTS)/4_cts.def,,$(FAST_LIB_FILES),MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) \
 		MACRO_ADVANCE_OPEN=$(CLOCK_MACRO_ADVANCE_OPEN)) $(worst); \
 	exit $$status
+
+# the clock at each corner on a stage's database: the registers, each register-file row's advance on the register
+# mean and the way from the port to its latest pin, and the lanes' registers by their model. CLOCK_ROWS_PARASITICS
+# is placement (the clock plan's estimate) or a SPEF
+CLOCK_ROWS_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_ROWS_PARASITICS ?= placement
+clock_rows = CORNER_NAME=$(1) CORNER_LIB_FILES="$(2)" CLOCK_DB=$(CLOCK_ROWS_DB) CLOCK_PARASITICS=$(3) \
+	TESS_SDC=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYOUT_REPORT) $(ROOT)/flow/clock_rows.tcl
+clock-rows:
+	@$(call clock_rows,slow,$(SLOW_LIB_FILES),$(CLOCK_ROWS_PARASITICS)) > $(REPORTS)/clock_rows_slow.rpt 2>&1
+	@$(call clock_rows,fast,$(FAST_LIB_FILES),$(CLOCK_ROWS_PARASITICS)) > $(REPORTS)/clock_rows_fast.rpt 2>&1
+	@grep -h "^clock rows\|^registers\|^row\|^lane pin\|^both levels" $(REPORTS)/clock_rows_slow.rpt $(REPORTS)/clock_rows_fast.rpt
 
 grt: cells
 	$(call stage_inputs,check,$(RESULTS)/inputs_cts.txt,cts)
