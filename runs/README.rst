@@ -229,6 +229,14 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``backlog-7``       89ccd08 4      backlog test     n/a        n/a      n/a   n/a      n/a package at four lanes: 1.0000 in 230 cycles, passes                  Figures at four lanes
 ``backlog-8``       89ccd08 2      backlog test     n/a        n/a      n/a   n/a      n/a 1.0000 in 2,484 cycles with the lanes at three, passes               Figures at four lanes
 ``bench-17``        89ccd08 4      RTL testbench    n/a        n/a      n/a   n/a      n/a 12 of 12, workload 1.0000, first vertex 55 to 56                     Figures at four lanes
+``top-clock-1``     e5cd765 3      clock tree       +19.42     0        +10.0 n/a      n/a trial copy of the main build: top-route-4's tree, same database      Top level at three lanes
+``top-clock-2``     7e2445e 3      top GDS          +9.28      0        +10.5 0        0   lane rows fed from the port: 310.4 ps, skew 32.9 ps, fails           Top level at three lanes
+``top-clock-3``     7e2445e 3      clock tree       +15.98     0        +10.0 n/a      n/a every feed repeated: two rows short, a buffer before the registers   Top level at three lanes
+``top-clock-4``     7e2445e 3      clock tree       +18.80     0        +10.0 n/a      n/a every macro buffer BUFx16f: no row short, mean 168.1 ps at FF        Top level at three lanes
+``top-clock-5``     7e2445e 3      top GDS          +9.62      0        +10.1 0        0   short rows' macro buffers upsized: 297.9 ps, advance 48.8 ps         Top level at three lanes
+``top-clock-6``     7e2445e 3      clock tree       +15.20     0        +10.0 n/a      n/a trial: root buffer BUFx16f and BUFx24, registers later; not kept     Top level at three lanes
+``top-clock-7``     7e2445e 3      clock tree       +18.79     0        +10.0 n/a      n/a trial: lane feeds behind one port buffer, lane 2 short; not kept     Top level at three lanes
+``top-clock-8``     7e2445e 3      top GDS          +9.62      0        +10.1 0        0   committed plan: 297.9 ps at SS, skew 25.9 ps, advance 48.8 ps        Top level at three lanes
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

@@ -359,6 +359,68 @@ The whole block adds the top's 232.8 um2 of taps, the 32 register files' 8,988.7
 
 The script refused, with exit 2, a database that does not exist, lane figures of another width than the block's abstract, lane figures without their cell count and an unparsed line of an earlier stage's instance list. It is not a make target. The floorplan check keeps its band of 60 to 70%, and no second layout was measured.
 
+Clock insertion at release 3
+----------------------------
+
+``top-route-4`` reached 324.4 ps of insertion at SS over both levels against the 300 ps bound. The clock plan's log of its tree gives the cause. The rows beyond the lane blocks were fed from a buffer beside the root buffer at 138.7, 110.2 um, so every such feed first ran back north to the channel, and lane 2's ran 333 um round the stack's south end. Its best feed left that row 21.6 ps ahead of the register mean by the estimate, and lane 1's came out 31.7 ps ahead once every row was fed::
+
+    clock plan: rows lane1 (31.7 ps), lane2 (21.3 ps) short of the aim, the registers' tree 5.3 ps later behind one more buffer
+    clock plan: rows lane1 (36.7 ps), lane2 (26.4 ps) short of the aim, the registers' tree 10.1 ps later behind one more buffer
+
+From the root buffer's input to the first branch of the registers' tree the routed tree spent 89.3 ps at SS through the two buffers, and 51.2 ps without them (``top-clock-8``). The front's two feeds hung about 280 um of unrepeated wire on the root buffer's net, which slowed the registers' tree as well. The plan chose them bare because the advance that it maximizes grows when the registers come later. The chains from the port to each row and to the latest register were read with ``make clock-rows`` (``flow/clock_rows.tcl``). It times a stage's database at both corners, with the plan's estimate or a SPEF, and places each lane's registers by the clock tree paths of its model.
+
+The clock port stands at 142.0, 171.7 um, at the west end of the north channel. The clock plan now feeds each lane row on a branch of its own from the port: a repeater at the port, then the channel east to the row. Lane 2's feed is 290 um long and lane 0's 187 um, against 333 and 243 um before. Every feed keeps one repeater at least at its source, so that no feed wire loads the root buffer's net. A row that is still short of the 40 ps aim once fed takes ``TESS_ROW_CLOCK_BUFFER`` for its macro buffers. Each macro buffer drives two register-file clock pins of 25 fF, on which the smaller master spent about 30 ps at FF. The registers' tree goes behind another buffer only where a row is short after that, which none was.
+
+The runs were made in a copy of the main build (``/var/cache/tess-trial-clock``) from the tree on, at 4 threads. Each ran on the working tree of commit e5cd765 with a stage of the clock plan that commit 7e2445e holds, ``top-clock-8`` with that commit's script. The copied placement's input stamp differed from the present inputs only in the folder's name, the thread count and the tools' make include, whose later change touches synthesis logs only. It was written again for these inputs. ``top-clock-1`` rebuilt the tree with the plan unchanged and gave the database of ``top-route-4`` to the last byte.
+
+=================== ===================================================== ==================================================
+run                 change                                                result
+=================== ===================================================== ==================================================
+``top-clock-1``     none                                                  the tree of ``top-route-4``, same database
+``top-clock-2``     lane rows fed from the port                           routed: 310.4 ps, skew 32.9 ps at SS, fails
+``top-clock-3``     and every feed repeated                               tree: lane 2 and the front's south row short, one
+                                                                          buffer before the registers again
+``top-clock-4``     and every macro buffer ``BUFx16f``, on the command    tree: no row short, register mean 168.1 ps at FF
+                    line
+``top-clock-5``     ``top-clock-3`` with the short rows' macro buffers    routed: 297.9 ps, skew 25.9 ps at SS
+                    upsized, as committed
+``top-clock-6``     ``top-clock-5`` with the root buffer ``BUFx16f`` or   tree: register mean 168.9 and 171.7 ps at FF, not
+                    ``BUFx24``                                            kept
+``top-clock-7``     ``top-clock-5`` with the lanes' feeds behind one      tree: lane 2 short, one buffer before the
+                    buffer at the port                                    registers, not kept
+``top-clock-8``     ``top-clock-5`` again from the committed script       routed: the figures of ``top-clock-5``
+=================== ===================================================== ==================================================
+
+The tree figures are the clock plan's at FF and the repair's closing slack. At global routing, setup is the flow's report (no repair runs there). Routed figures come from ``make clock-check`` on the final netlists and extracted parasitics of both levels, ``make route-report`` and ``make route-check``. The top's tree is the port to the lane's clock pin, and the lane's own tree the rest, from the routed check at SS.
+
+=============================================== ==================== ==================== ====================
+figure                                          ``top-route-4``      ``top-clock-2``      ``top-clock-8``
+=============================================== ==================== ==================== ====================
+buffers before the registers' tree              2                    0                    0
+register mean at FF, estimate (ps)              193.7                181.8                168.1
+latest row's advance at FF, estimate (ps)       36.2                 39.2                 41.4
+setup at SS / hold at FF after the repair (ps)  +19.42 / +10.02      +15.52 / +10.00      +17.44 / +10.00
+setup at global routing (ps)                    -83.01 (TNS -439)    n/a                  -39.66 (TNS -204)
+top's tree to the lane pins at SS (ps)          149.6 to 154.7       n/a                  121.9 to 129.7
+lane's own tree at SS (ps)                      163.2 to 163.3       n/a                  163.4 to 163.6
+insertion at SS, top / lanes (ps)               324.4 / 318.0        310.4 / 297.2        297.9 / 293.3
+register skew at SS / FF (ps)                   25.1 / 22.5          32.9 / 30.3          25.9 / 23.3
+register-file advance at FF (ps)                36.7 to 51.8         39.9 to 53.4         48.8 to 61.9
+routed setup at SS / hold at FF (ps)            +9.91 / +10.27       +9.28 / +10.48       +9.62 / +10.11
+=============================================== ==================== ==================== ====================
+
+``top-clock-2``'s routed setup and hold are the ECO's closing figures, not the route report's. On ``top-clock-8`` the routed report passed in both modes at both corners with no unrouted net and no router violation. The clock check's slow corner reported::
+
+    registers               26222     272.1     285.7     297.9      25.9
+    register-file advance on the register mean: 76.5 to 98.0 ps, mean 82.1 ps
+    FAIL: core_clk insertion delay reaches 297.9 ps, within 300 ps, but tb/pending lists it as open (row clock_insertion_slow)
+
+The fast corner passed, with the register files 48.8 to 61.9 ps ahead. The slow corner fails only because the open list still holds ``clock_insertion_slow``, which must go when the main build takes this plan. The main build restarts from the tree (``make cts``, then grt, route, eco and finish), since placement does not change.
+
+The three repeaters at the port added 8.4 ps at SS before the root buffer (32.8 to 41.2 ps at its input), so the bound is met by 2.1 ps only. ``top-clock-7`` took that load off the port, but its extra stage left lane 2 short by the plan's estimate. On ``top-clock-8`` the estimate put the rows 41.4 to 50.4 ps ahead, and they routed 48.8 to 61.9 ps ahead. Row by row against the top's register mean, the estimate is now low by 9 to 18 ps, where it was high by up to 7.5 ps on an unrepeated feed (``top-route-3``). The plan still times the lane rows before the front's rows are fed, so their repeater counts are chosen against a register mean that the front's feeds then lower (``top-plan-11``).
+
+The clock check on the tree (``make clock-check-cts``) estimates from placement without the plan's wire model. On ``top-clock-8`` it gave 414.4 ps at SS, and register files from 21.8 ps ahead at FF, against 451.8 ps and -5.7 ps on ``top-route-4``. Both fail, as that check does on every tree, and the routed check decides. Neither the whole sign-off nor the flat timing of both levels was run on the trial layouts.
+
 Not run or not checked
 ----------------------
 
