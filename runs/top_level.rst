@@ -419,6 +419,8 @@ The fast corner passed, with the register files 48.8 to 61.9 ps ahead. The slow 
 
 The three repeaters at the port added 8.4 ps at SS before the root buffer (32.8 to 41.2 ps at its input), so the bound is met by 2.1 ps only. ``top-clock-7`` took that load off the port, but its extra stage left lane 2 short by the plan's estimate. On ``top-clock-8`` the estimate put the rows 41.4 to 50.4 ps ahead, and they routed 48.8 to 61.9 ps ahead. Row by row against the top's register mean, the estimate is now low by 9 to 18 ps, where it was high by up to 7.5 ps on an unrepeated feed (``top-route-3``). The plan still times the lane rows before the front's rows are fed, so their repeater counts are chosen against a register mean that the front's feeds then lower (``top-plan-11``).
 
+The sign-off runs of release 3 (``top-signoff-4``) judged ``top-route-4``, whose tree is the earlier plan's. Commit 1f3f487 therefore takes the clock plan back to that plan, so that the committed flow rebuilds the signed-off layout, and ``clock_insertion_slow`` stays open until the top is laid out again with commit 7e2445e's plan and signed off on it. Neither the sign-off nor the flat timing was run on ``top-clock-8``.
+
 The clock check on the tree (``make clock-check-cts``) estimates from placement without the plan's wire model. On ``top-clock-8`` it gave 414.4 ps at SS, and register files from 21.8 ps ahead at FF, against 451.8 ps and -5.7 ps on ``top-route-4``. Both fail, as that check does on every tree, and the routed check decides. Neither the whole sign-off nor the flat timing of both levels was run on the trial layouts.
 
 Not run or not checked
