@@ -69,19 +69,19 @@ Listed but met
 
 A limit that is missed passes only while a row of the open list names it, and a row whose figure is met fails the check with a message that names the row. The row is now looked up as the check runs, from the open list or from a list that a case writes, and each case target below judges a met input once against an empty list, which must pass, and once for each row against a list that holds that row alone, which must fail with exit 1 and name it. The cases that read a layout read the main build of ``ci-13``.
 
-The floorplan check reads ``floorplan_utilization_placed`` and, for ``floorplan-check-final``, ``floorplan_utilization_final``. ``floorplan-check-cases`` writes a top of 130 x 65 um whose three case lane blocks fill 67.13% of the core and that keeps every other rule of the top. It passed against ``/dev/null`` and failed with exit 1 for each row (``utilization 67.13% is within 60 to 70%, but the pending list holds it as open (row floorplan_utilization_placed)``). The utilization check reads no row.
+The floorplan check reads ``floorplan_utilization_placed`` and, for ``floorplan-check-final``, ``floorplan_utilization_final``. ``floorplan-check-cases`` writes a top of 130 x 65 um whose three case lane blocks fill 67.13% of the core and that keeps every other rule of the top. It passed against ``/dev/null`` and failed with exit 1 for each row (at the band of that run, ``utilization 67.13% is within 60 to 70%, but the pending list holds it as open (row floorplan_utilization_placed)``). The utilization check reads no row.
 
 The clock check reads ``clock_insertion_slow``, ``clock_skew_slow``, ``clock_insertion_fast``, ``clock_skew_fast`` and ``clock_register_file_advance``. ``clock-check-cases`` times the routed levels at each corner against an insertion bound of 1,000 ps, a skew bound of 100 ps and no advance, which they meet by far, so that the cases hold while the layout changes. Both corners passed against ``/dev/null``, and each of the five rows failed with exit 1 on its own line, for example ``core_clk insertion delay reaches 324.4 ps, within 1000 ps, but tb/pending lists it as open (row clock_insertion_slow)``.
 
 The cells check reads ``cells_slvt_share_STAGE`` with the suffix ``_lane`` or ``_whole`` or none, STAGE being ``synth`` or ``placed``, and the final check reads ``cells_slvt_share``, ``cells_slvt_share_lane`` and ``cells_slvt_share_whole``. ``cells-check-cases`` copies the lane's placed netlist with every SLVT cell swapped for its RVT twin (0.00% SLVT, the top's synthesized netlist at 28.69% and the whole block at 9.60%, against 35%). The three levels passed against ``/dev/null``, and each of the six rows failed with exit 1 at its level. ``gds-cells-check-cases`` does the same for its three rows on the case GDS of a top at 12.50% with three lanes at 20.00% (whole block 17.39%, against 28%).
 
-The flat timing reads ``flat_slack_func_SS``, ``flat_slack_func_FF``, ``flat_slack_shift_SS`` and ``flat_slack_shift_FF``. ``flat-timing-cases`` times the top with the lane's own views in each mode at each corner, where no slack is negative. Each passed against ``/dev/null``, and each failed with exit 1 against the list that holds its row, for example ``slack met (setup 7.99, hold 23.47), but tb/pending lists it as open (row flat_slack_func_SS)``. The eight sessions run four at a time after the target's four earlier cases, and the target took 14.7 minutes on a loaded machine.
+The flat timing reads ``flat_slack_func_SS``, ``flat_slack_func_FF``, ``flat_slack_shift_SS`` and ``flat_slack_shift_FF``. ``flat-timing-cases`` times the top with the lane's own views in each mode at each corner, where no slack is negative. Each passed against ``/dev/null``, and each failed with exit 1 against the list that holds its row, for example ``slack met (setup 7.99, hold 23.47), but tb/pending lists it as open (row flat_slack_func_SS)``. The eight sessions run four at a time after the target's four earlier cases, and the target took 14.7 minutes on a loaded machine. In ``ci-15`` the target took 12.3 of the 34.0 minutes, after ``flat-timing``, so the runs against ``/dev/null`` were dropped from it: they time the same layout against a list without those rows, as ``flat-timing`` itself does, which passes in the same CI run.
 
 Open
 ----
 
 - The SLVT share of the synthesized lane and of the placed netlists is over 28%, and the placed lane and whole block are over 35% as well.
-- The top's placed floorplan is under the band of 60 to 70%, a band set for the flat block of release 2 and kept here for the whole block.
+- The top's placed floorplan was under the band of 60 to 70%, a band set for the flat block of release 2; the band is now 55 to 68%, derived in the Plan (Floorplan at three lanes), and 59.46% meets it.
 - The register files' advance at the fast corner of ``top-plan-5``, against the register mean of both levels, and the insertion and skew of the layout of 03:11.
 - The top's shift models, which need the lane's shift models when they are written, and every check at TT.
 - The scan check and the scan shift simulation were not changed or run here.
