@@ -63,7 +63,8 @@ flat_passed = test "$$(cat $(FLAT_CASES)/$(1).status)" -eq 0 || { echo "flat tim
 	grep "^flat timing: PASS" $(FLAT_CASES)/$(1).log
 
 # the four cases run side by side, and each is then held to its exit status and reason. Then each mode and corner
-# passes against an empty list and fails where the list holds its slack open while it is met, four sessions at a time
+# fails where the list holds its slack open while it is met, four sessions at a time; that the same layout passes
+# against a list without those rows is shown by flat-timing itself
 flat-timing-cases:
 	$(PYTHON) $(ROOT)/tests/cases/flat_cases.py $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF_SS) $(FLAT_CASES) $(FLAT_CASE_PORT)
 	rm -f $(FLAT_CASES)/*.status
@@ -79,7 +80,5 @@ flat-timing-cases:
 	grep "^worst boundary max in .*: slack -" $(FLAT_CASES)/slow_input.log
 	rm -rf $(FLAT_LISTED) && mkdir -p $(FLAT_LISTED)
 	$(foreach run,$(FLAT_RUNS),echo 'flat_slack_$(run)  a case: listed while met' > $(FLAT_LISTED)/flat_slack_$(run);)
-	$(foreach run,$(FLAT_RUNS),$(call flat_listed_run,$(run),/dev/null,met_$(run))) wait
 	$(foreach run,$(FLAT_RUNS),$(call flat_listed_run,$(run),$(FLAT_LISTED)/flat_slack_$(run),listed_$(run))) wait
-	$(foreach run,$(FLAT_RUNS),{ $(call flat_passed,met_$(run)); } &&) true
 	$(foreach run,$(FLAT_RUNS),{ $(call flat_case,listed_$(run),1,slack met .* (row flat_slack_$(run))); } &&) true
