@@ -223,6 +223,7 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``top-signoff-4``   02edc88 3      top sign-off     +15.4      0        +10.2 0        0   SIGNOFF PASS, recorded, levels and rebuilt pass; IR 1.093%           Sign-off runs
 ``bench-18``        9d15211 1-4    make bench-seeds n/a        n/a      n/a   n/a      n/a 12 of 12 and 75 of 75 reset runs at each lane count                  Testbench document
 ``ci-15``           b7afd0d 3      make ci          +9.91      0        +10.3 0        0   clean clone, empty home: 51 of 51 jobs passed in 34.0 minutes        Sign-off runs
+``ci-16``           2775622 3      make ci          +9.91      0        +10.3 0        0   clean clone, flat cases shortened: 51 of 51 in 28.6 minutes          Sign-off runs
 ``lane-boundary-1`` dccdfec 3      boundary report  n/a        n/a      n/a   n/a      n/a placed lane of ci-13: registers 2.1 to 12.8 um from the west edge    Lane level
 ``lane-boundary-2`` dccdfec 3      boundary report  n/a        n/a      n/a   n/a      n/a routed: 2 to 4 hold buffers a record input, pin to register 168 ps   Lane level
 ``utilization-1``   530c90f 3      measurement      n/a        n/a      n/a   n/a      n/a whole block, lanes by cells: 55.04% floorplan, 59.46% placed         Top level at three lanes

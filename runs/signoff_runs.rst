@@ -422,3 +422,5 @@ gate-level runs            24 of 24               24 of 24
 The lane's five survivors and their unit test are in the run record Mutants. The top's three (18, 90 and 93: lane 0's gate force and two clock-gate enables) are the ones of release 2, with the reasons given there.
 
 ``ci-15`` ran ``.ci/run`` on a clean clone of commit b7afd0d with an empty home folder, with no other run on the machine: all 51 jobs passed in 34.0 minutes of jobs side by side (2,041 s for ``.ci/run``), over the 30 minutes allowed. The sign-off's source checks now run the mutants at both levels (6.4 minutes for the top's, 3.3 for the lane's), and ``flat-timing-cases`` took 12.3 minutes after ``flat-timing``, with its new cases for rows listed while met.
+
+``ci-16`` ran the same on a clean clone of commit 2775622 with the flat cases' runs against an empty list left out (the next commit): all 51 jobs passed in 28.6 minutes (1,717 s for ``.ci/run``).
