@@ -101,6 +101,7 @@ dict for {row iterms} $rows {
         $iterm connect [[[dict get $macro_buffers [$inst getName]] findITerm Y] getNet]
     }
     dict set row_pins $row $iterms
+    dict set row_macro_buffers $row [dict values $macro_buffers]
     dict set row_heads $row $row_buffer
     dict set row_places $row [list $row_x $row_y]
 }
@@ -137,12 +138,10 @@ proc clock_remove {inst} {
     }
 }
 
-# repeaters on a row's feed, one a span of 60 um up to six, the first beside the root buffer so that the
-# feed's wire leaves the root's net and the others sharing the way to the row buffer. Each repeater costs a
-# buffer's delay, so the count that leaves the row's latest pin furthest ahead by the estimate is kept. An
-# unrepeated feed's delay grows with the square of its length and depends most on the wire model: on a 278 um
-# feed the clock check's estimate put the row 12 ps later than the router's estimate that this plan steers
-# by, so a feed over 150 um always keeps one repeater at least
+# repeaters on a row's feed, one a span of 60 um up to six, the first at the feed's source so that the feed's wire
+# leaves the source's net and the others sharing the way to the row buffer. Each repeater costs a buffer's delay, so
+# the count that leaves the row's latest pin furthest ahead by the estimate is kept. The front's feeds, left bare on
+# the root buffer's net, put some 280 um of wire on it and held the whole registers' tree back
 proc clock_feed {row count trunk path} {
     set lengths {}
     set total 0.0
@@ -210,27 +209,31 @@ proc clock_path_length {path} {
     return [plan_um $total]
 }
 
-# rows beyond the lane blocks are fed from a buffer of their own on the clock port's net beside the root buffer,
-# which drives the whole tree: behind it the farthest row came out 31 ps ahead at best by the estimate (top-plan-6)
-set far ""
-dict for {row place} $row_places {
-    if {$far eq "" && [llength [clock_feed_path [list $root_x $root_y] $place]] > 2} {
-        set far [[[clock_buffer $::env(TESS_ROW_CLOCK_BUFFER) clkbuf_regfile_far $root_x $root_y $port_net] findITerm Y] getNet]
-    }
-}
+# rows beyond the lane blocks are fed from the clock port, which stands at the north channel's west end, each on a
+# branch of its own whose first repeater sits at the port. From a buffer beside the root buffer every such feed ran
+# back north along the root's way and lane 2's round the stack's south end, and that row came out 21 ps ahead at
+# best by the estimate, so the registers' tree went behind two more buffers (top-route-4). The three repeaters'
+# inputs on the port's net cost about 8 ps of insertion at the slow corner (top-clock-5)
+set port [$block findBTerm [$port_net getName]]
+lassign [$port getFirstPinLocation] found port_x port_y
 
 set feed_span 60.0
 set feed_most 6
-set feed_bare 150.0
 dict for {row iterms} $row_pins {
     set head [dict get $row_heads $row]
-    set path [clock_feed_path [list $root_x $root_y] [dict get $row_places $row]]
-    set source [expr {[llength $path] > 2 ? $far : $trunk}]
+    set place [dict get $row_places $row]
+    if {[llength [clock_feed_path [list $root_x $root_y] $place]] > 2} {
+        set path [clock_feed_path [list $port_x $port_y] $place]
+        set source $port_net
+    } else {
+        set path [clock_feed_path [list $root_x $root_y] $place]
+        set source $trunk
+    }
     clock_rewire $head $source
     set length [clock_path_length $path]
     set best ""
     set kept 0
-    for {set count [expr {$length > $feed_bare ? 1 : 0}]} {$count <= min($feed_most, int(ceil($length / $feed_span)))} {incr count} {
+    for {set count 1} {$count <= min($feed_most, int(ceil($length / $feed_span)))} {incr count} {
         lassign [clock_feed $row $count $source $path] repeaters input
         clock_rewire $head $input
         estimate_parasitics -placement
@@ -251,6 +254,25 @@ dict for {row iterms} $row_pins {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# a row short of the aim once fed takes the row buffer's master for its macro buffers. Each drives two register-file
+# clock pins of 25 fF, and the smaller master spent some 30 ps at the fast corner on them
+set mean [clock_register_mean]
+set sized {}
+dict for {row iterms} $row_pins {
+    set ahead [clock_row_advance $iterms $mean]
+    if {$ahead < $advance} {
+        foreach buffer [dict get $row_macro_buffers $row] {
+            $buffer swapMaster [[ord::get_db] findMaster $::env(TESS_ROW_CLOCK_BUFFER)]
+        }
+        lappend sized [format "%s (%.1f ps)" $row $ahead]
+    }
+}
+if {[llength $sized]} {
+    detailed_placement
+    estimate_parasitics -placement
+    puts "clock plan: macro buffers of rows [join $sized {, }] take $::env(TESS_ROW_CLOCK_BUFFER)"
+}
 
 # where a row falls short of the aim however it is fed, every load of the root buffer's net but the
 # register-file feeds goes behind one more buffer beside the root buffer, and behind a second one where a row is
