@@ -45,7 +45,10 @@ export PLACE_DENSITY ?= 0.72
 export SCAN_CLOCK_PORTS = clk
 export SCAN_CORE_CHAINS = 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SHARED_FLOW_DIR)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(SHARED_FLOW_DIR)/repair.tcl
+export POST_RESIZE_TCL = $(LANE_CONFIG_DIR)/place_repair.tcl
+# the repairs swap a cell to SLVT before they size or buffer it, and took the lane's placed share to 38.14% against
+# the bound of 35% before the routed recovery (run ci-13); the placement gives back what keeps this floor
+export PLACE_RECOVERY_FLOOR ?= 30
 export POST_DETAIL_PLACE_TCL = $(SHARED_FLOW_DIR)/placed_def.tcl
 
 # clock tree, then timing repaired at both corners against the port budgets of the built tree

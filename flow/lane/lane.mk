@@ -30,7 +30,8 @@ LANE_FLOW_FILES = $(addprefix $(ROOT)/flow/,lane/config.mk lane/outline.tcl lane
 STAGE_READS_lane_synth = $(ROOT)/rtl $(LANE_SDC) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(CELLS_DIR)/dont_use.txt
 STAGE_READS_lane_floorplan = $(LANE_SYNTH)/$(LANE).v $(CELLS_DIR)/dont_use.txt $(LANE_SDC) $(ROOT)/tools/tools.mk \
 	$(LAYOUT_EXE) $(LANE_FLOW_FILES)
-STAGE_READS_lane_place = $(STAGE_READS_lane_floorplan) $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair.tcl placed_def.tcl)
+STAGE_READS_lane_place = $(STAGE_READS_lane_floorplan) $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair.tcl placed_def.tcl \
+	lane/place_repair.tcl flavour_procs.tcl)
 STAGE_READS_lane_cts = $(STAGE_READS_lane_place) $(addprefix $(ROOT)/flow/lane/,clock_pre.tcl clock_post.tcl)
 STAGE_READS_lane_grt = $(STAGE_READS_lane_cts)
 STAGE_READS_lane_route = $(STAGE_READS_lane_grt)
@@ -39,7 +40,7 @@ STAGE_READS_lane_finish = $(STAGE_READS_lane_eco) $(ROOT)/flow/final_pre.tcl
 STAGE_VALUES_lane_synth =
 STAGE_VALUES_lane_floorplan = threads=$(LAYOUT_THREADS) die=$(subst $(space),x,$(strip $(LANE_DIE_SIZE))) \
 	utilization=$(LANE_UTILIZATION)
-STAGE_VALUES_lane_place = $(STAGE_VALUES_lane_floorplan) density=$(LANE_PLACE_DENSITY)
+STAGE_VALUES_lane_place = $(STAGE_VALUES_lane_floorplan) density=$(LANE_PLACE_DENSITY) place_recovery_floor=$(LANE_PLACE_RECOVERY_FLOOR)
 STAGE_VALUES_lane_cts = $(STAGE_VALUES_lane_place) hold_margin=$(call lane_setting,HOLD_SLACK_MARGIN)
 STAGE_VALUES_lane_grt = $(STAGE_VALUES_lane_cts)
 STAGE_VALUES_lane_route = $(STAGE_VALUES_lane_grt)
@@ -49,7 +50,9 @@ STAGE_VALUES_lane_finish = $(STAGE_VALUES_lane_eco)
 LANE_DIE_SIZE ?= $(call lane_setting,LANE_DIE_SIZE)
 LANE_UTILIZATION ?= $(call lane_setting,LANE_UTILIZATION)
 LANE_PLACE_DENSITY ?= $(call lane_setting,PLACE_DENSITY)
-lane_flow_values = LANE_DIE_SIZE="$(LANE_DIE_SIZE)" LANE_UTILIZATION=$(LANE_UTILIZATION) PLACE_DENSITY=$(LANE_PLACE_DENSITY)
+LANE_PLACE_RECOVERY_FLOOR ?= $(call lane_setting,PLACE_RECOVERY_FLOOR)
+lane_flow_values = LANE_DIE_SIZE="$(LANE_DIE_SIZE)" LANE_UTILIZATION=$(LANE_UTILIZATION) PLACE_DENSITY=$(LANE_PLACE_DENSITY) \
+	PLACE_RECOVERY_FLOOR=$(LANE_PLACE_RECOVERY_FLOOR)
 
 # the lane's sessions read the cells and the register file at each corner, never the lane's own models that the
 # top's lists hold
