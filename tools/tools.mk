@@ -54,7 +54,7 @@ ECO_FILL_CELLS = $(foreach flavour,L R SL,$(addsuffix $(flavour),FILLERxp5_ASAP7
 ECO_RUN = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
 	FAST_LIB_FILES="$(FAST_LIB_FILES)" FILL_CELLS="$(ECO_FILL_CELLS)" \
 	DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt) DFFHQx4_ASAP7_75t_*" \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) \
 	$(LAYOUT_SESSION) $(ROOT)/tools/eco.tcl
 
 # trial synthesis of one unit as the top under constraints of its own, for example
