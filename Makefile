@@ -99,7 +99,7 @@ STAGE_VALUES_cts = $(STAGE_VALUES_place) hold_margin=$(HOLD_SLACK_MARGIN)
 STAGE_VALUES_grt = $(STAGE_VALUES_cts)
 STAGE_VALUES_route = $(STAGE_VALUES_grt)
 STAGE_VALUES_eco = $(STAGE_VALUES_route) eco_setup_margin=$(ECO_SETUP_MARGIN) eco_hold_margin=$(ECO_HOLD_MARGIN) \
-	recovery_floor=$(RECOVERY_FLOOR)
+	recovery_floor=$(RECOVERY_FLOOR) eco_clock_skew=$(ECO_CLOCK_SKEW)
 STAGE_VALUES_finish = $(STAGE_VALUES_eco)
 stage_inputs = $(PYTHON) $(ROOT)/scripts/stage_inputs.py $(1) $(2) $(STAGE_READS_$(3)) --root $(ROOT) \
 	$(addprefix --value ,$(STAGE_VALUES_$(3)))
@@ -168,6 +168,8 @@ route: cells
 # above the ECO's aim, so that a later ECO has both slack and SLVT share to spend
 ECO_SETUP_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 8
+# the top's routed clock tree is evened out within this skew (ps) before the ECO's repairs (tools/README.rst)
+ECO_CLOCK_SKEW ?= 20
 RECOVERY_FLOOR ?= 30
 flavour_step = RECOVERY_STEP=$(1) CORNER_LIB_FILES="$(2)" RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	ROUTED_SDC=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func RECOVERY_FLOOR=$(RECOVERY_FLOOR) \

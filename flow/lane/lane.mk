@@ -119,6 +119,8 @@ lane-route: cells
 # the lane's SLVT cells lie within 30 ps of the clock, and the top's floor left 31.6% of them (run lane-eco-1), so
 # the lane's floor is 15 ps, still above the ECO's aim
 LANE_RECOVERY_FLOOR ?= 15
+# the lane's tree meets its clock check as built, so its ECO leaves the tree as it is
+lane-eco: ECO_CLOCK_SKEW =
 lane_flavour_step = RECOVERY_STEP=$(1) CORNER_LIB_FILES="$(2)" RESULTS_DIR=$(LANE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	ROUTED_SDC=$(LANE_SDC) SIGNOFF_MODE=func RECOVERY_FLOOR=$(LANE_RECOVERY_FLOOR) RECOVERY_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	$(LAYOUT_SESSION) $(ROOT)/flow/flavour_recovery.tcl > $(LANE_LOGS)/5_5_recovery_$(1).log 2>&1 \
