@@ -168,7 +168,7 @@ route: cells
 # above the ECO's aim, so that a later ECO has both slack and SLVT share to spend
 ECO_SETUP_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 8
-# the top's routed clock tree is evened out within this skew (ps) before the ECO's repairs (tools/README.rst)
+# the top's routed clock tree is evened out within this skew (ps) before the ECO's repairs (Tools, Steps)
 ECO_CLOCK_SKEW ?= 20
 RECOVERY_FLOOR ?= 30
 flavour_step = RECOVERY_STEP=$(1) CORNER_LIB_FILES="$(2)" RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -516,19 +516,31 @@ All 5,375 flops of the lane are swapped for SDFH after the floorplan and stitche
 Threshold-voltage flavours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Most of the lane's SLVT cells lie within 30 ps of the clock, and at the top's recovery floor of 30 ps the share stayed at 31.57% (run ``lane-eco-1``). The lane's floor is 15 ps, still above the ECO's aim of 8 ps, and gives 25.13% (run ``lane-eco-2``).
+Most of the lane's SLVT cells lie within 30 ps of the clock, and at the top's recovery floor of 30 ps the share stayed at 31.57% (run ``lane-eco-1``). The lane's floor is 15 ps, still above the ECO's aim of 8 ps, and gave 25.13% (run ``lane-eco-2``) before the placement's recovery below.
 
-The SLVT share of both levels at each stage of the frozen netlists (run ``ci-13``: the cells checks, and the recovery's counts before it swaps):
+The lane's placement repairs swap cells to SLVT before they size or buffer them, and left its placed netlist at 38.14% against the bound of 35% (run ``ci-13``). The timing-driven global placement and the repair take more SLVT than the placement's paths keep a need for, so the lane's placement now ends with the flavour recovery's own steps (``flow/lane/place_repair.tcl``): an SLVT cell off the clock network goes back to LVT where the placement's estimate keeps 30 ps of setup slack through it and through the nets that drive it, and every swap along a path that falls under the floor is taken back. The repair after the tree swaps to SLVT again where the built tree needs it, and the routed recovery gives back what is left over at the lane's floor of 15 ps. The share fell at every later stage, not only at placement, and the lane's setup and hold slack rose (trial ``lane-slvt-1``, the same lane in ``ci-18``):
+
+====================================== ================ ===================
+lane                                   ``ci-13``        ``ci-18``
+====================================== ================ ===================
+placed (the cells check)               38.14%           30.53% (38.14% before the placement's recovery, 2,471 cells swapped)
+before the routed recovery             36.28%           29.53%
+final                                  25.13%           22.39%
+cells, final                           34,441           34,234
+ECO's slack, setup SS / hold FF        +7.81 / +9.30 ps +8.54 / +10.24 ps
+====================================== ================ ===================
+
+The SLVT share of both levels at each stage (run ``ci-18``: the cells checks, and the recovery's counts before it swaps). The top's netlist changed with the lane's models, which its synthesis reads:
 
 =========== ============ ========== ================ ==========
 level       synthesized  placed     before recovery  final
 =========== ============ ========== ================ ==========
-top         28.69%       24.93%     24.03%           11.24%
-lane        34.92%       38.14%     36.28%           25.13%
-whole block 32.69%       32.66%     31.21%           19.38%
+top         32.78%       31.02%     30.02%           11.57%
+lane        34.92%       30.53%     29.53%           22.39%
+whole block 34.15%       30.73%     29.74%           17.89%
 =========== ============ ========== ================ ==========
 
-The lane's placed netlist exceeds the bound of 35% before the recovery, because its placement repairs swap cells to SLVT before they size or buffer them and most of its paths lie within 30 ps of the clock. The miss is accepted. The specification bounds the recovery's result, and on this netlist the recovery at the lane's floor takes the share to 25.13%, 2.87 points (987 cells) under 28%, with setup and hold met at sign-off (run ``lane-signoff-7``), so what the bound is there to foresee has been measured. Meeting 35% at placement would take SLVT out of the lane's placement repairs. On release 2's block that trial (run ``route-11``) left the placement 61 ps short, and the repair after the tree then swapped 25,010 cells to SLVT, so the share moved to a later stage rather than falling. The open list keeps the lane's placed share as a listed miss, so that a lane netlist that changes is judged again.
+Every level is within the bound of 35% before the recovery and within the specification's 28% at the end. The top's placement keeps no recovery of its own, since its placed share was within the bound. The bound itself is unchanged.
 
 Three lanes in two levels
 -------------------------
@@ -618,12 +630,23 @@ The floorplan figure lies 6.96 points under the planned 62% because the outline 
 
 Placement adds 2,554.6 um2 (4.41 points). The top's timing repair inserts 15,990 buffers (1,405.8 um2), and with remapped gates, fanout and port buffers and the ``scan_en`` tree, less the cells that these replace, the top's cells grow by 1,629.6 um2. Each lane grows by 308.3 um2 (2,375 repair buffers, 982 remapped gates, 637 input buffers and 186 ``scan_en`` buffers). The clock trees and the hold repair add 1,058.6 um2 more by the routed design: 3,067 hold buffers and 482 clock buffers at the top, and 1,864 and 116 in each lane.
 
+The layouts of release 3.0 changed both netlists after these figures: the lane's placement gives back SLVT (section Threshold-voltage flavours), which changes its models, and the top's synthesis reads them. On those layouts (run ``utilization-2``, ``ci-18``'s build, by the same script):
+
+=================================== ============ ============ ============
+area (um2)                          floorplan    placed       routed
+=================================== ============ ============ ============
+top's standard cells                8,344.8      9,996.7      10,334.5
+three lanes' cells and taps         14,356.8     15,281.7     15,876.3
+whole block                         31,923.0     34,499.9     35,432.1
+utilization                         55.17%       59.62%       61.23%
+=================================== ============ ============ ============
+
 The floorplan check holds the placed figure of the whole block to a band. The band of 60 to 70% was set for the flat block, whose outline was sized at 62% of its own area, so that its placed figure, 62% plus the placement's growth, lay inside it. For this outline the band is derived from the outline and the areas above:
 
 - The lower bound keeps the outline from growing past what the netlists and the stack need. The frozen netlists take 55.04% of this core at the floorplan, and placement adds area on balance (4.41 points here, after the 0.66 points of cells that it removes and rebuilds). A placed figure under 55% therefore means a larger outline or cells missing from the count, such as a lane's figures from another layout. The lower bound is 55%.
 - The upper bound keeps the top routable and bounds the lane's density. Global placement spreads each level's cells to its target density, 0.65 of the top's free rows (22,271.9 um2, the rows less the register files, the lane blocks and the taps) and 0.72 of the lane's (7,165.4 um2), and refuses a level whose cells take more of its free rows than that. With both levels at their targets (the top's cells at 14,476.7 um2, each lane's at 5,159.1 um2) and the taps and register files as measured, the whole block takes 39,248.3 um2, 67.82% of the core. Above that one level stands past its target, and the first to run out of tracks are the top's strip west of the stack and its channels, or the lane's rows. The upper bound is 68%. The lane's density is also bounded in its own core, at 75% by the utilization check.
 
-The derived band is 55 to 68%. The placed figure of 59.46% lies within it because this outline's floorplan figure is 55.04%, not the 62% from which the old band was set, and placement adds 4.41 points to it. It stands 8.36 points under the upper bound, and the routed 61.29% is inside the band as well. The floorplan check still holds 60 to 70%, so the placed figure stays open in its list until the check takes the derived band.
+The derived band is 55 to 68%. The placed figure of 59.46% lies within it because this outline's floorplan figure is 55.04%, not the 62% from which the old band was set, and placement adds 4.41 points to it. It stands 8.36 points under the upper bound, and the routed 61.29% is inside the band as well. The floorplan check holds the derived band since commit 177f6f8; on the layouts of release 3.0 the placed figure is 59.62%.
 
 Power grid at three lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,15 +659,19 @@ Clocks at three lanes
 ``core_clk`` enters each lane block at one pin, ``clk``, and the block has its own tree behind it. The lane's registers must be clocked at the mean arrival of the top's registers, so the top's tree reaches each lane's clock pin early by the insertion delay of the block's model, the middle of its earliest and latest clock tree paths. The lane pins stay on the tree while it is built, and the tree builder takes them early by that delay; the clock plan then reports each pin against the register mean. The register files' rule is unchanged: their pins leave the tree and are hung ahead of the register mean at the fast corner, 29 ps or more after routing, aimed at 40 ps by the placement estimate. A feed to a register-file row on the other side of the lane blocks runs along the nearer channel, with its repeaters on that way.
 
 =================================================== ================== ==================
-routed, run ``top-route-4``                         slow corner        fast corner
+routed, run ``ci-18``                               slow corner        fast corner
 =================================================== ================== ==================
-register insertion                                  299.3 to 324.4 ps  189.2 to 211.7 ps
-register skew                                       25.1 ps            22.5 ps
-lane registers' mean from the top's register mean   -5.5 to -0.3 ps    -5.9 to -1.7 ps
-register-file advance on the register mean          51.6 to 87.6 ps    36.7 to 51.8 ps
+register insertion                                  273.4 to 295.2 ps  170.0 to 194.8 ps
+register skew                                       21.9 ps            24.9 ps
+lane registers' mean from the top's register mean   +7.9 to +8.7 ps    +0.7 to +8.8 ps
+register-file advance on the register mean          64.8 to 102.0 ps   43.3 to 61.2 ps
 =================================================== ================== ==================
 
-The figures are ``make clock-check``'s, which times without derates, with the lanes' own parasitics stitched into the top's. The register files' latest pin is 7.7 ps above the 29 ps that their hold needs at the fast corner. The rows beyond the lane blocks are fed from a buffer of their own on the clock port's net beside the root buffer, and their feeds run 243 to 333 um round the stack. The farthest, lane 2's, fell short of the aim by the estimate however its feed was repeated (21.3 ps ahead at best), so the registers' tree went behind one buffer and then a second (5.3 and 4.8 ps later at the fast corner), which takes the insertion past the 300 ps aimed at; that is open (run record *Top level at three lanes*). With one such buffer and an aim of 35 ps (run ``top-route-3``), 24 register-file pins of lane 2's row and the front's south row came out 26.2 to 27.6 ps ahead after routing, under the 29 ps, and the insertion reached 306.0 ps. On ``top-plan-10`` the skew among registers was 36 ps, from the scheduler's broadcast registers in the strip west of the lanes; on ``top-route-4`` it is 25.1 ps.
+The figures are ``make clock-check``'s, which times without derates, with the lanes' own parasitics stitched into the top's. The register files' latest pin is 14.3 ps above the 29 ps that their hold needs at the fast corner.
+
+Each lane block's register-file row, and the front's rows beyond the stack, is fed on a branch of its own from the clock port's net, with a repeater at the feed's source and one every 60 um at most, the count that puts the row furthest ahead by the estimate (commit 7e2445e). A row still short of the aim takes BUFx16f for its macro buffers. Only where a row is still short does the registers' tree go behind one more buffer. On the layout of ``ci-18`` the front's south row was 39.8 ps ahead by the estimate, 0.2 ps short of the aim, so the registers' tree went 9.5 ps later behind one buffer. Before this plan lane 2's row was fed round the stack from a buffer beside the root buffer and fell short however its feed was repeated, so the registers' tree went behind two buffers and the insertion reached 324.4 ps (run ``top-route-4``); with one such buffer and an aim of 35 ps, 24 register-file pins came out 26.2 to 27.6 ps ahead after routing, under the 29 ps, at 306.0 ps of insertion (run ``top-route-3``).
+
+The tree builder balances the registers' tree by its own estimate; routed, the same tree can spread. On ``ci-17``'s top (the netlist of ``ci-18``, before the step below) one branch of the tree fed 27 leaf buffers south of the lane stack over 100 um, and the scheduler's broadcast registers behind it came 20 ps later than the rest: 260.6 to 308.0 ps of insertion and 47.4 ps of skew at SS, 36.6 ps at FF, where the builder had counted 13.5 ps. The top's ECO stage therefore evens out the routed tree first, within 20 ps, and reroutes what it changes (Tools, Steps); that took the same layout to the figures above (trial ``top-eco-1``, then ``ci-18``), with setup at +13.47 ps and hold at +10.30 ps after the ECO. The register files' advance is not undone by it: their feeds stand apart from the registers' tree. On ``top-plan-10`` the skew among registers was 36 ps, also from the scheduler's broadcast registers in the strip west of the lanes.
 
 Scan at three lanes
 ~~~~~~~~~~~~~~~~~~~

@@ -239,6 +239,13 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``top-clock-6``     7e2445e 3      clock tree       +15.20     0        +10.0 n/a      n/a trial: root buffer BUFx16f and BUFx24, registers later; not kept     Top level at three lanes
 ``top-clock-7``     7e2445e 3      clock tree       +18.79     0        +10.0 n/a      n/a trial: lane feeds behind one port buffer, lane 2 short; not kept     Top level at three lanes
 ``top-clock-8``     7e2445e 3      top GDS          +9.62      0        +10.1 0        0   committed plan: 297.9 ps at SS, skew 25.9 ps, advance 48.8 ps        Top level at three lanes
+``top-route-5``     5cfb415 3      top GDS          +9.62      0        +10.2 0        0   lane rows fed from the port, lane of ci-13; clock check not run      Top level at three lanes
+``lane-slvt-1``     796bec5 3      lane GDS         +8.47      0        +10.2 0        0   trial: placement's recovery, SLVT placed 30.53%, final 22.39%        Flavour recovery
+``ci-17``           796bec5 3      make ci          +15.46     0        +10.1 0        0   main build: 49 of 51; clock 308.0 ps, skew 47.4 ps at SS, fails      Top level at three lanes
+``top-eco-1``       be4c7dc 3      top GDS          +13.47     0        +10.3 0        0   trial on ci-17's top: routed tree evened out, 295.2 ps, skew 21.9 ps Top level at three lanes
+``ci-18``           12fed0d 3      make ci          +13.47     0        +10.3 0        0   main build: 50 of 51 (committed views stale), clock check passes     Top level at three lanes
+``utilization-2``   acbf8f4 3      measurement      n/a        n/a      n/a   n/a      n/a layouts of ci-18: 55.17% floorplan, 59.62% placed, 61.23% routed     Top level at three lanes
+``lane-signoff-10`` acbf8f4 3      lane sign-off    +12.3      0        +10.1 0        0   SIGNOFF PASS, recorded; IR 0.366%, 27.53 mW                          Sign-off runs
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

@@ -96,3 +96,19 @@ IR drop, VDD                            1.39%         1.39%
 The sign-off's power is taken at the typical corner, where the leakage that the swaps save is small beside the register files' 292 mW. signoff-12 failed only ``rebuilt`` (the views had not been built in its folder) and left ``record`` open.
 
 Not checked: the recovery times mode ``func`` alone. Mode ``shift`` has 7.3 ns of setup slack, and a swap only slows a data path, so shift hold can only gain; the routed report and the sign-off time both modes.
+
+The lane's placement at release 3
+---------------------------------
+
+The lane's placed netlist of ``ci-13`` held 38.14% SLVT against the bound of 35% before the recovery. Of its 11,715 combinational SLVT cells off the clock network, 10,588 had 15 ps of setup slack or more at placement, 5,547 had 30 ps and 1,412 had 60 ps (a count on ``3_place.odb`` with the placement's parasitics, not kept as a script). Trial ``lane-slvt-1`` (a worktree of commit 5cfb415 with the change that commit 796bec5 holds, in a build folder of its own, lane only) ran the flavour recovery's steps at the end of the lane's placement repair at a floor of 30 ps, and the lane's stages on from there:
+
+::
+
+    flavours before the placement's recovery: LVT 8839, RVT 11238, SLVT 12381 of 32458 cells, SLVT share 38.14%
+    recovery: 2483 of 11715 SLVT cells off the clock network swapped to LVT at a floor of 30 ps
+    recovery: round 0, 6 swaps taken back on paths under the floor
+    recovery: round 1, 6 swaps taken back on paths under the floor
+    recovery: round 2, 0 swaps taken back on paths under the floor
+    flavours after the placement's recovery: LVT 11310, RVT 11238, SLVT 9910 of 32458 cells, SLVT share 30.53%
+
+The repair after the tree then swapped less to SLVT than before, and the routed recovery at the lane's floor of 15 ps swapped 2,446 cells (3,845 before): 29.53% before it and 22.39% after, against 36.28% and 25.13%. The ECO closed at +8.54 ps setup at SS and +10.24 ps hold at FF, against +7.81 and +9.30 ps, with 207 cells fewer (34,234). ``ci-18`` repeated these figures in the main build, and the lane's whole sign-off passed on that layout (``lane-signoff-10``: setup +12.26 ps at SS, hold +10.08 ps at FF, IR 0.366%, 27.53 mW). The top's placement keeps no such step, since its placed share was within the bound.

@@ -423,11 +423,42 @@ The sign-off runs of release 3 (``top-signoff-4``) judged ``top-route-4``, whose
 
 The clock check on the tree (``make clock-check-cts``) estimates from placement without the plan's wire model. On ``top-clock-8`` it gave 414.4 ps at SS, and register files from 21.8 ps ahead at FF, against 451.8 ps and -5.7 ps on ``top-route-4``. Both fail, as that check does on every tree, and the routed check decides. Neither the whole sign-off nor the flat timing of both levels was run on the trial layouts.
 
+The layouts of release 3.0
+--------------------------
+
+Commit 5cfb415 put 7e2445e's clock plan back in the committed flow. ``top-route-5`` then laid out the top again in the main build from synthesis (tools' make include changed since the last placement, so every stage ran; the synthesized netlist came out byte for byte the one before), with the lane of ``ci-13``: the ECO closed at +10.12 ps setup and +10.19 ps hold and the recovery at +9.62 ps, as in ``top-clock-8``. Its clock check was not run, since the next layouts replaced it.
+
+The lane's placement then gained its own flavour recovery (commit 796bec5, trial ``lane-slvt-1``; Plan, Threshold-voltage flavours). That changed the lane's models, and the top's synthesis, which reads the slow one, gave another netlist: 49,983 cells at 32.78% SLVT against 28.69%. On it (``ci-17``, main build, every job but two passing) the clock check failed::
+
+    registers               26222     260.6     289.2     308.0      47.4
+    FAIL: core_clk insertion delay reaches 308.0 ps, above 300 ps
+    FAIL: core_clk skew among registers is 47.4 ps, above 30 ps (earliest u_drain.read_enable[3]$_DFF_P_/CLK, latest u_scheduler.stage_complement[1565]$_DFFE_PP_/CLK)
+
+and 36.6 ps of skew at FF. Two causes, read from the clock plan's log and the routed tree:
+
+- The front's south row came out 39.8 ps ahead by the estimate, 0.2 ps short of the 40 ps aimed at, so the registers' tree went behind one more buffer, 9.5 ps later.
+- The tree builder counted 13.5 ps of skew (``top-route-4``: 7.7 ps). Routed, the branch that feeds the scheduler's broadcast registers south of the lane stack held one level more than the drain's: its last branch buffer, BUFx16f at 161.5, 7.3 um, drove 27 leaf buffers over 100 um (35.7 ps at SS), and its leaves reached 265 ps at their inputs against about 245 ps for the rest.
+
+The top's ECO stage now evens out the routed tree before it repairs setup and hold (commits be4c7dc and 12fed0d). On a copy of ``ci-17``'s build (trial ``top-eco-1``) and again in ``ci-18`` from a fresh layout:
+
+=============================================== ==================== ====================
+figure                                          ``ci-17``            ``ci-18``
+=============================================== ==================== ====================
+insertion at SS (ps)                            260.6 to 308.0       273.4 to 295.2
+register skew at SS / FF (ps)                   47.4 / 36.6          21.9 / 24.9
+register-file advance at FF (ps)                46.7 to 64.6         43.3 to 61.2
+ECO's closing setup at SS / hold at FF (ps)     +12.90 / +10.11      +13.69 / +10.39
+after the recovery, setup at SS (ps)            +15.46               +13.47
+final SLVT share of the top                     11.85%               11.57%
+=============================================== ==================== ====================
+
+The clock check passed at both corners with an empty open list, and ``clock_insertion_slow`` left it. ``ring_clk``'s registers came 112.5 ps after its port at SS against 72.8 ps before the step; the clock plan sets no bound on it, and the sign-off's timing judges its ports. The tool's own skew figure counts the register files' intended advance (131.1 ps before, 118.1 ps after the step). ``ci-18`` passed 50 of its 51 jobs; ``signoff-rebuilt`` failed because the committed views were still those of ``top-route-4``, and ``make views-update`` then wrote them (commit acbf8f4).
+
 Not run or not checked
 ----------------------
 
 - The sign-off's timing, size and power checks: they need a typical model of the lane, which the lane's hand-off does not hold (run ``top-partial-1`` stopped on "a macro's lib has no entry for TT"). The routed timing above is the project's own report, which times each lane by its model as given. The check ``levels`` fails until the lane level has a whole sign-off run of its own on the GDS used here.
-- The clock check's insertion and skew, above.
+- The clock check's insertion and skew on ``top-route-5``, whose layout ``ci-18``'s replaced.
 - IR drop and power at three lanes, for the same missing typical model (run ``top-partial-5`` on ``top-plan-10``: power and ir stopped on "a macro's lib has no entry for TT"), and the denser grid over the register-file rows that the Plan asks for, which is not built without a drop to size it by.
 - The lanes' insides in the equivalence, which compares them at their pins, and the views of the top.
 - A second seed, and the lane stack placed ``middle`` (on this die it gives the same positions as ``high``).
