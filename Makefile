@@ -82,7 +82,8 @@ STAGE_READS_floorplan = $(SYNTH_DIR)/tess.v $(CELLS_DIR)/dont_use.txt $(ROOT)/co
 	$(LANE_LEF) $(LANE_VIEWS)/tess_lane.lef $(LANE_GDS) $(ROOT)/flow/lane_abstract.py \
 	$(foreach mode,func shift,$(foreach corner,SS FF,$(call lane_lib,$(mode),$(corner)))) \
 	$(addprefix $(ROOT)/flow/,config.mk plan.tcl outline.tcl footprint.tcl scan_swap.tcl pdn.tcl)
-STAGE_READS_place = $(STAGE_READS_floorplan) $(LANE_CHAINS) $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair.tcl placed_def.tcl)
+STAGE_READS_place = $(STAGE_READS_floorplan) $(LANE_CHAINS) $(addprefix $(ROOT)/flow/,scan_stitch.tcl repair.tcl placed_def.tcl \
+	place_repair.tcl)
 STAGE_READS_cts = $(STAGE_READS_place) $(addprefix $(ROOT)/flow/,clock_pre.tcl clock_post.tcl)
 STAGE_READS_grt = $(STAGE_READS_cts)
 STAGE_READS_route = $(STAGE_READS_grt)

@@ -50,7 +50,9 @@ export PLACE_DENSITY = 0.65
 # scan chains stitched by location after the first global placement, through the lane blocks' chains
 export TESS_LANE_CHAINS = $(LANE_VIEWS)/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/repair.tcl
+export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/place_repair.tcl
+# the port buffers that the top adds back: buffer_ports' own size in LVT, which the flavour recovery leaves alone
+export TESS_PORT_BUFFER = BUFx3_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/placed_def.tcl
 
 # clock tree: register files off the tree, then hung ahead of it, and timing repaired at both corners afterwards
