@@ -3,7 +3,9 @@ Integration notes
 
 ``tess`` is one of the four tessellators of the geometry front end. It abuts path transform on its west edge, faces raster setup across a channel on its east edge, and sits on the register ring along its north edge. These notes are the top level's reference for placing, timing, powering and testing the block from its hand-off views. The ports, formats, registers and resets are specified in the Interface document.
 
-Release 3 builds the block in two levels: the top ``tess`` and three copies of one hardened lane block, ``tess_lane``, inside it. The hand-off is one hard macro, and the lanes need no views of their own at the top level (see Lanes inside the block). The figures quoted here are those of release 3's RTL freeze (commit a39ac46), and each is given once, with its run, in the table under Figures: the layout ``top-route-4``, the whole sign-off runs ``top-signoff-3`` on the top and ``lane-signoff-7`` on the lane, and the flat timing run ``flat-7``. Both sign-off runs end SIGNOFF OPEN on listed items only, so the block is not signed off. The release's own runs will replace these figures. Release 2.0's notes stand at its commit, 89667ed.
+Release 3 builds the block in two levels: the top ``tess`` and three copies of one hardened lane block, ``tess_lane``, inside it. The hand-off is one hard macro, and the lanes need no views of their own at the top level (see Lanes inside the block). Release 2.0's notes stand at its commit, 89667ed.
+
+The figures quoted here are those of release 3.0's layouts, built from the RTL frozen at commit a39ac46, and each is given once, with its run, in the table under Figures. The layout of record is that of run ``ci-19`` (commit 7ed76b5, views committed in 8599d0f), which also holds the flat timing of both levels. The whole sign-off runs are ``top-signoff-6`` on the top and ``lane-signoff-10`` on the lane. ``lane-signoff-10`` passed. ``top-signoff-6`` ended SIGNOFF FAIL on its ``levels`` and ``goals`` checks, with the other 28 checks passing, so the block is not signed off on this layout (see What was not run).
 
 Outline and pins
 ----------------
@@ -33,10 +35,12 @@ The top's GDS holds the lane's GDS. The layout flow merges it by name when it wr
 
 The lane has its own tree behind its clock pin ``clk``, and the top's tree reaches each lane's clock pin early by the insertion delay of the lane's model, so that the lane's registers are clocked with the top's. The top's M9 straps land on each lane's six ``VDD`` and six ``VSS`` straps on M8. The lane's scan inputs and outputs are segments of the top's chains (see Scan).
 
+In ``ci-19`` the lane's final netlist holds 34,234 standard cells, 22.39% of them SLVT, since its placement gives back the SLVT cells that no path needs (commit 796bec5). Its own whole sign-off, ``lane-signoff-10``, passed on the lane of ``ci-18``. ``ci-19`` rebuilt the lane with the same final DEF, byte for byte, but not the same GDS, and the top's sign-off asks for a lane run on the GDS that it merges (see What was not run). The top's sign-off times each lane by its model, while the project's flat timing reads the lanes' netlists and parasitics in place (see Timing models).
+
 Register files
 --------------
 
-The block holds 32 register files, each the kit's ``fakeregfile_128x64`` (8.36 x 33.60 um): 10 in the curve buffer, 10 in the coefficient queue and 4 in each lane's vertex buffer, which stands at the top level east of its lane block. Each instance is ``NAME.u_sram.u_macro``. Lower-left corners are from the die's south-west corner, as in the final DEF of ``top-route-4``.
+The block holds 32 register files, each the kit's ``fakeregfile_128x64`` (8.36 x 33.60 um): 10 in the curve buffer, 10 in the coefficient queue and 4 in each lane's vertex buffer, which stands at the top level east of its lane block. Each instance is ``NAME.u_sram.u_macro``. Lower-left corners are from the die's south-west corner, as in the final DEF of ``ci-19``.
 
 ================================================= ===== ======== ======================================== ==================
 instances                                         count y (um)   x (um), in index order                   orientation
@@ -59,12 +63,14 @@ The block is fed at its M9 pins only: 32 ``VDD`` and 32 ``VSS`` straps, 1.6 um w
 
 The static IR-drop limit of 2% per rail is the block's share of the chip's budget, and the top level's drop up to the M9 pins adds to it. Inside the block the 2% is split between the levels by the locked limits, 1.4% for the top and 0.6% for each lane. Each level is analysed statically at the workload's power with ideal sources at its own supply pins (the top's M9 pins, the lane's M8 pins). A lane's cells see the lane's own drop on top of the top's drop at the lane's pins, so the block meets its share where each level meets its own. The figures are in the table under Figures.
 
+Note that ``top-signoff-6`` counted each lane at 0 mW (see What was not run), so the top's drop that it measured leaves out the current that the lanes draw through the top's straps. ``top-signoff-5``, on the top of ``ci-18`` with each lane at 27.53 mW, measured 1.158% (8.11 mV) for the top, within its 1.4%.
+
 Clocks
 ------
 
 ``core_clk`` runs at 1.45 GHz (689.655 ps) and ``ring_clk`` at 200 MHz, with no phase relation between them. In mode ``shift`` both run at 100 MHz. Port budgets count from the mean arrival of each clock at the block's registers, so the top level balances its own registers against that mean, not against the clock pin. The timing models carry the latency in their arcs.
 
-The Plan (Clocks) sets an insertion of at most 300 ps and a skew of at most 30 ps among registers, port registers within 30 ps of the mean, and every register-file clock pin at least 29 ps ahead of the register mean at FF, which their hold needs. The clock check times the top's and the three lanes' registers together, flat, without derates. The register files' clock pins are taken off the tree and fed ahead of it on branches of their own, one for each row, and the lanes' registers are clocked within a few ps of the top's register mean. The insertion at SS is over 300 ps, because the registers' tree stands behind two buffers that let lane 2's register-file row, fed round the lane stack, keep its lead. It is listed open. The mean arrivals, the insertion, the skew and the register files' lead are in the table under Figures.
+The Plan (Clocks) sets an insertion of at most 300 ps and a skew of at most 30 ps among registers, port registers within 30 ps of the mean, and every register-file clock pin at least 29 ps ahead of the register mean at FF, which their hold needs. The clock check times the top's and the three lanes' registers together, flat, without derates. The register files' clock pins are taken off the tree and fed ahead of it on branches of their own, one for each row. Each lane's row is fed from the clock port's net (commit 5cfb415), and the top's ECO evens out the routed tree (commits be4c7dc and 12fed0d). The lanes' registers are clocked within 4 ps of the top's register mean. On ``ci-19`` every one of these targets is met at both corners, and the register files' least lead at FF is 16.4 ps more than the 29 ps. The Plan sets no bound on the tree of ``ring_clk``. The mean arrivals, the insertion, the skew and the register files' lead are in the table under Figures.
 
 Resets
 ------
@@ -99,20 +105,20 @@ The top level times the models as follows:
 
 ``make views-check`` times each model in a one-instance wrapper under its mode's port budgets, moved to the clock pin by the arrival of the block's reference register, and compares every port's setup and hold slack with the routed block's at that corner. The block is timed there without reconvergence credit, because the top level's registers share no part of the block's tree. The tolerance is 5 ps, under 1% of the ``core_clk`` period. A model takes each input's wire as a lumped pin capacitance, and the table lookups interpolate, which accounts for the differences below. The setup check of ``core_rst_n`` is not compared, because its bound ignores clock latency and a model arc cannot hold that.
 
-The table gives the port slacks of ``make views-check`` on the views of ``top-route-4``, which passed every model with no port beyond 5 ps. A positive difference is a model that reads better than the block.
+The table gives the port slacks of ``make views-check`` on the views of ``ci-19``, which passed every model with no port beyond 5 ps. A positive difference is a model that reads better than the block.
 
 ========== ===================== ===================== ============================
 model      least setup slack     least hold slack      largest difference
            block / model (ps)    block / model (ps)    setup / hold (ps)
 ========== ===================== ===================== ============================
-func SS    14.00 / 15.50         38.20 / 39.26         -3.04 / +2.22
-func TT    103.08 / 105.11       22.19 / 23.02         -3.42 / -2.84
-func FF    148.87 / 151.04       13.22 / 13.50         -3.39 / -2.96
-shift SS   7150.32 / 7149.84     38.20 / 39.26         -3.04 / +2.22
-shift FF   7551.52 / 7551.14     13.22 / 13.50         -3.39 / -2.96
+func SS    30.02 / 29.96         40.45 / 40.09         -1.70 / +1.16
+func TT    109.56 / 109.59       24.44 / 24.05         -1.68 / +1.15
+func FF    151.79 / 151.82       11.40 / 11.47         -1.82 / +1.30
+shift SS   7133.55 / 7133.61     40.45 / 40.09         -1.76 / +1.16
+shift FF   7553.14 / 7553.63     11.40 / 11.47         -1.82 / +1.30
 ========== ===================== ===================== ============================
 
-The least setup slack is at ``vout_ready`` in mode ``func`` and at ``ring_rst_n`` in mode ``shift``, and the least hold slack at ``ring_in_data[5]`` in the block. The block's hold can read 4 to 6 ps worse at a top than in the block alone, which is why the Plan (Clocks) sets the hold repair's aim at 8 ps on the routed design.
+The least setup slack is at ``vout_ready`` in mode ``func`` and at ``ring_rst_n`` in mode ``shift``, in the block and in the models. The least hold slack is at ``ring_in_data[14]`` at SS and TT and at ``cin_data[159]`` at FF in the block, and at ``ring_in_data[47]`` and ``cin_data[161]`` in the models. The block's hold can read 4 to 6 ps worse at a top than in the block alone, which is why the Plan (Clocks) sets the hold repair's aim at 8 ps on the routed design.
 
 What the models leave out, and why it is safe:
 
@@ -121,19 +127,21 @@ What the models leave out, and why it is safe:
 * Reconvergence credit inside the block. The models include none, as the top level's own timing of the block gets none.
 * Power. The models hold no power tables, and the block's power is the sign-off figure below.
 
-A top level that times the block flat reads ``tess.v`` and ``tess_lane.v``, and each corner's ``tess_CORNER.spef`` with ``tess_lane_CORNER.spef`` annotated once under each lane instance. The project's own flat timing of both levels is run ``flat-7``.
+A top level that times the block flat reads ``tess.v`` and ``tess_lane.v``, and each corner's ``tess_CORNER.spef`` with ``tess_lane_CORNER.spef`` annotated once under each lane instance. The project's own flat timing of both levels runs in ``make ci``, and its figures of ``ci-19`` are under Figures. Its worst setup path at SS lies inside lane 2. Its worst path into a lane runs from the scheduler's ``stage_complement`` registers to lane 0's ``in_records_q`` registers at +12.36 ps, where ``top-signoff-6``, which ends the same path at the lane model's setup arc, reads +22.98 ps.
 
 Power
 -----
 
 Power is the sign-off's figure for the workload test of the testbench, in mode ``func`` at TT, with activity from a run without cell delays, so glitch power is left out. Each lane counts at the power of its own run, and each register file at its own Liberty power plus ``power.macro_mw`` of the locked limits, 2.5 mW a macro. The register files have a typical view only, with the fakeregfile's power tables, so the power and the IR drop are estimates that rest on that view. The figures are in the table under Figures.
 
+``top-signoff-6`` found no lane run on the merged lane GDS and counted each lane at 0 mW, so its 379.5 mW holds the top's cells and the 32 register files only, and its workload energy leaves the lanes out as well. With each lane at the 27.53 mW of ``lane-signoff-10`` the block takes 462.1 mW. That is a sum of the two runs' figures, and no run has measured the block with its lanes on this layout.
+
 Scan
 ----
 
 Mode ``shift`` holds ``scan_en`` and ``scan_mode`` high. Every flop but the two of the core reset synchronizer is a scan flop whose output is QN only, so each chain inverts at every flop, and ``scan_out[i]`` gives the bit shifted into ``scan_in[i]`` L edges earlier, inverted where the chain's length L is odd. Chains 0 to 7 shift on ``core_clk`` and chain 8 on ``ring_clk``. No chain mixes clocks, so none needs a lockup latch. Each lane has two chains of its own, and chain c of lane l starts the top's chain 2l + c, so chains 0 to 5 each pass through one lane block and chains 6 and 7 hold the top's flops only.
 
-The chains are stitched by location after the first global placement, which writes their order, lengths and inversions to ``scan_chains.txt``. ``make views`` copies that file into the views, and the tester's patterns are built from it. The lengths of ``top-route-4``, lanes included, generated by ``make views``:
+The chains are stitched by location after the first global placement, which writes their order, lengths and inversions to ``scan_chains.txt``. ``make views`` copies that file into the views, and the tester's patterns are built from it. The lengths of ``ci-19``, lanes included, generated by ``make views``:
 
 .. include:: ../views/scan.rst
 
@@ -192,42 +200,49 @@ The kit's extraction rules hold one model, so the corners' SPEF files of a level
 Figures
 -------
 
-Figures at release 3's RTL freeze. Timing is in mode ``func`` unless the row names ``shift``.
+Figures of release 3.0's layouts. Timing is in mode ``func`` unless the row names ``shift``. The top's power, energy and leakage leave out the three lanes (see Power).
 
-================================================= ======================================== =====================
-figure                                            value                                    run
-================================================= ======================================== =====================
-setup slack at SS, top                            +15.4 ps                                 ``top-signoff-3``
-hold slack at FF, top (``func`` and ``shift``)    +10.2 ps                                 ``top-signoff-3``
-setup slack at SS in ``shift``, top               +7.16 ns                                 ``top-signoff-3``
-setup slack at SS / hold slack at FF, lane        +11.4 ps / +8.4 ps                       ``lane-signoff-7``
-setup at SS / hold at FF, both levels flat        +7.99 ps / +9.31 ps                      ``flat-7``
-``core_clk`` mean arrival at SS / TT / FF         308.1 / 236.4 / 200.1 ps                 ``top-signoff-3``
-``ring_clk`` mean arrival at SS / TT / FF         102.7 / 80.1 / 68.3 ps                   ``top-signoff-3``
-register insertion, SS                            299.3 to 324.4 ps (300 ps aimed at)      ``top-route-4``
-register insertion, FF                            189.2 to 211.7 ps                        ``top-route-4``
-register skew, SS / FF                            25.1 / 22.5 ps                           ``top-route-4``
-lane registers' mean from the register mean       -5.5 to -0.3 ps (SS), -5.9 to -1.7 (FF)  ``top-route-4``
-register-file lead on the register mean           51.6 to 87.6 ps (SS), 36.7 to 51.8 (FF)  ``top-route-4``
-static IR drop, top (limit 1.4%)                  1.093% (7.65 mV)                         ``top-signoff-3``
-static IR drop, lane (limit 0.6%)                 0.412% (2.88 mV)                         ``lane-signoff-7``
-power at the workload, TT, whole block            463.5 mW                                 ``top-signoff-3``
-of it, register files and lanes                   417.8 mW                                 ``top-signoff-3``
-of it, the top's registers / logic / clock tree   20.4 / 14.9 / 10.5 mW                    ``top-signoff-3``
-power of one lane at the workload, TT             27.8 mW                                  ``lane-signoff-7``
-leakage, whole block                              4.3 mW                                   ``top-signoff-3``
-workload test                                     7,319.9 ns, 3,392.7 nJ                   ``top-signoff-3``
-SLVT share, top / whole block                     11.24% / 19.38%                          ``top-route-4``
-SLVT share, lane                                  25.13%                                   ``lane-eco-2``
-cells, top's own synthesized / all levels         48,997 / 135,679                         ``top-signoff-3``
-wire capacitance of the top                       106.77 pF                                ``top-signoff-3``
-================================================= ======================================== =====================
+================================================= ========================================= =====================
+figure                                            value                                     run
+================================================= ========================================= =====================
+setup slack at SS, top                            +22.98 ps                                 ``top-signoff-6``
+hold slack at FF, top (``func`` and ``shift``)    +10.06 ps                                 ``top-signoff-6``
+setup slack at SS in ``shift``, top               +7.15 ns                                  ``top-signoff-6``
+setup slack at SS / hold slack at FF, lane        +12.26 ps / +10.08 ps                     ``lane-signoff-10``
+setup slack at SS in ``shift``, lane              +7.76 ns                                  ``lane-signoff-10``
+setup at SS / hold at FF, both levels flat        +8.54 ps / +10.12 ps                      ``ci-19``
+setup at SS / hold at FF in ``shift``, flat       +7,133.44 ps / +10.12 ps                  ``ci-19``
+worst path into a lane at SS, flat                +12.36 ps (lane 0)                        ``ci-19``
+``core_clk`` mean arrival, top's registers        277.9 / 210.2 / 174.9 ps at SS / TT / FF  ``top-signoff-6``
+``ring_clk`` mean arrival, top's registers        138.6 / 104.5 / 86.6 ps at SS / TT / FF   ``top-signoff-6``
+``core_clk`` register insertion, SS (limit 300)   274.6 to 293.0 ps                         ``ci-19``
+``core_clk`` register insertion, FF               169.4 to 187.2 ps                         ``ci-19``
+register skew, SS / FF (limit 30 ps)              18.3 / 17.8 ps                            ``ci-19``
+lane registers' mean from the register mean       +0.0 to +0.7 ps (SS), +2.9 to +3.9 (FF)   ``ci-19``
+register-file lead on the register mean           63.6 to 102.7 ps (SS), 45.4 to 57.9 (FF)  ``ci-19``
+``ring_clk`` register insertion, SS / FF          136.4 to 138.1 / 84.5 to 86.4 ps          ``ci-19``
+static IR drop, top (limit 1.4%)                  1.106% (7.74 mV), lanes drawing none      ``top-signoff-6``
+static IR drop, lane (limit 0.6%)                 0.366% (2.56 mV)                          ``lane-signoff-10``
+power at the workload, TT, top                    379.5 mW                                  ``top-signoff-6``
+of it, register files                             334.3 mW                                  ``top-signoff-6``
+of it, the top's registers / logic / clock tree   20.4 / 15.0 / 9.9 mW                      ``top-signoff-6``
+power of one lane at the workload, TT             27.53 mW                                  ``lane-signoff-10``
+leakage, top with register files / one lane       4.27 / 0.11 mW                            ``top-signoff-6``, ``lane-signoff-10``
+workload test, top                                7,319.9 ns, 2,778.2 nJ                    ``top-signoff-6``
+workload energy of one lane                       201.5 nJ                                  ``lane-signoff-10``
+SLVT share, top / lane / whole block              10.12% / 22.39% / 17.27%                  ``ci-19``
+cells, top's own synthesized / lane's             49,983 / 29,137                           ``top-signoff-6``, ``lane-signoff-10``
+cells, all levels                                 not measured (``levels`` failed)          ``top-signoff-6``
+wire capacitance of the top                       108.49 pF                                 ``top-signoff-6``
+================================================= ========================================= =====================
 
 What was not run
 ----------------
 
-Metal fill was not run, because the platform gives ASAP7 no fill rules. Antenna checks were not run, because the kit has no antenna rules, and the abstract has no antenna figures for the top level to check against. The register file has no layout, so DRC and LVS saw it only as its LEF pins. The kit has no LVS deck: the sign-off traced the GDS's metal and vias to the cells' pins and extracted no device, and it traced the lanes to their pins without checking inside them, which the lane's own run does. The DRC deck ran on 126 of the die's 630 windows in ``top-signoff-3`` and found no violation. Markers in rules that stock blocks break too are not judged, and the other windows were not checked.
+Metal fill was not run, because the platform gives ASAP7 no fill rules. Antenna checks were not run, because the kit has no antenna rules, and the abstract has no antenna figures for the top level to check against. The register file has no layout, so DRC and LVS saw it only as its LEF pins. The kit has no LVS deck: the sign-off traced the GDS's metal and vias to the cells' pins and extracted no device, and it traced the lanes to their pins without checking inside them, which the lane's own run does. The DRC deck ran on 126 of the die's 630 windows in ``top-signoff-6`` and found no violation. The 161,564 markers in 15 rules that stock blocks break too are not judged, and the other windows were not checked.
 
 In the merged GDS each cell of the kit that both levels' GDS define holds its shapes twice, since the merge joins the two cells of one name. The copies are identical, and the views check compares the lane cell with the lane's GDS shape for shape as sets, so it does not count them.
 
-The sign-off's equivalence of the top compares the lanes at their pins, and rests part of its compare points on random cycles rather than a proof (``top-signoff-3``). The clock's insertion over 300 ps and the sign-off items that stay open at both levels are listed in the open list.
+The sign-off's equivalence of the top compares the lanes at their pins, and rests 901 of its 38,046 compare points on 20,000 random cycles rather than a proof (``top-signoff-6``).
+
+``top-signoff-6`` failed two checks. ``levels`` failed because no run of the lane has judged the lane GDS that ``ci-19`` merged. ``lane-signoff-10`` judged the lane of ``ci-18``, whose final DEF is the same file as ``ci-19``'s but whose GDS differs. ``goals`` then stopped on the figure ``all_levels_cells``, which the ``levels`` check gives, so the cells of all levels were not measured. Without the lane's run the sign-off counted each lane at 0 mW, which leaves the lanes out of the top's power, energy and IR drop (see Power and Supply). The same lane run is needed for the lane's sign-off record in the views, so ``signoff.txt``, ``tess_lane_signoff.txt`` and the manifest were not written for ``ci-19``, and only the committed views (the abstract, the timing models and the two tables) stand for it. The project's open list is empty and does not list these two checks.
