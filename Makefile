@@ -402,7 +402,7 @@ ci-list:
 # everything from a clean checkout to GDS, the project's own checks, the whole sign-off run, then the views.
 # SIGNOFF_ARGS takes --record or --release; the views name the layout run of record
 SIGNOFF_ARGS ?=
-VIEWS_RUN ?= top-route-4
+VIEWS_RUN ?= ci-19
 signoff:
 	@$(ci_run) --name signoff --expect "$(SIGNOFF_TARGETS)" $(SIGNOFF_JOBS)
 	cd $(ROOT) && status=0; \

@@ -530,14 +530,14 @@ cells, final                           34,441           34,234
 ECO's slack, setup SS / hold FF        +7.81 / +9.30 ps +8.54 / +10.24 ps
 ====================================== ================ ===================
 
-The SLVT share of both levels at each stage (run ``ci-18``: the cells checks, and the recovery's counts before it swaps). The top's netlist changed with the lane's models, which its synthesis reads:
+The SLVT share of both levels at each stage (run ``ci-19``: the cells checks, and the recovery's counts before it swaps). The top's netlist changed with the lane's models, which its synthesis reads:
 
 =========== ============ ========== ================ ==========
 level       synthesized  placed     before recovery  final
 =========== ============ ========== ================ ==========
-top         32.78%       31.02%     30.02%           11.57%
+top         32.78%       31.02%     28.10%           10.12%
 lane        34.92%       30.53%     29.53%           22.39%
-whole block 34.15%       30.73%     29.74%           17.89%
+whole block 34.15%       30.73%     28.94%           17.27%
 =========== ============ ========== ================ ==========
 
 Every level is within the bound of 35% before the recovery and within the specification's 28% at the end. The top's placement keeps no recovery of its own, since its placed share was within the bound. The bound itself is unchanged.
@@ -630,14 +630,14 @@ The floorplan figure lies 6.96 points under the planned 62% because the outline 
 
 Placement adds 2,554.6 um2 (4.41 points). The top's timing repair inserts 15,990 buffers (1,405.8 um2), and with remapped gates, fanout and port buffers and the ``scan_en`` tree, less the cells that these replace, the top's cells grow by 1,629.6 um2. Each lane grows by 308.3 um2 (2,375 repair buffers, 982 remapped gates, 637 input buffers and 186 ``scan_en`` buffers). The clock trees and the hold repair add 1,058.6 um2 more by the routed design: 3,067 hold buffers and 482 clock buffers at the top, and 1,864 and 116 in each lane.
 
-The layouts of release 3.0 changed both netlists after these figures: the lane's placement gives back SLVT (section Threshold-voltage flavours), which changes its models, and the top's synthesis reads them. On those layouts (run ``utilization-2``, ``ci-18``'s build, by the same script):
+The layouts of release 3.0 changed both netlists after these figures: the lane's placement gives back SLVT (section Threshold-voltage flavours), which changes its models, and the top's synthesis reads them. On those layouts (run ``utilization-3``, ``ci-19``'s build, by the same script):
 
 =================================== ============ ============ ============
 area (um2)                          floorplan    placed       routed
 =================================== ============ ============ ============
-top's standard cells                8,344.8      9,996.7      10,334.5
+top's standard cells                8,344.8      9,996.9      10,333.0
 three lanes' cells and taps         14,356.8     15,281.7     15,876.3
-whole block                         31,923.0     34,499.9     35,432.1
+whole block                         31,923.0     34,500.1     35,430.6
 utilization                         55.17%       59.62%       61.23%
 =================================== ============ ============ ============
 
@@ -659,19 +659,19 @@ Clocks at three lanes
 ``core_clk`` enters each lane block at one pin, ``clk``, and the block has its own tree behind it. The lane's registers must be clocked at the mean arrival of the top's registers, so the top's tree reaches each lane's clock pin early by the insertion delay of the block's model, the middle of its earliest and latest clock tree paths. The lane pins stay on the tree while it is built, and the tree builder takes them early by that delay; the clock plan then reports each pin against the register mean. The register files' rule is unchanged: their pins leave the tree and are hung ahead of the register mean at the fast corner, 29 ps or more after routing, aimed at 40 ps by the placement estimate. A feed to a register-file row on the other side of the lane blocks runs along the nearer channel, with its repeaters on that way.
 
 =================================================== ================== ==================
-routed, run ``ci-18``                               slow corner        fast corner
+routed, run ``ci-19``                               slow corner        fast corner
 =================================================== ================== ==================
-register insertion                                  273.4 to 295.2 ps  170.0 to 194.8 ps
-register skew                                       21.9 ps            24.9 ps
-lane registers' mean from the top's register mean   +7.9 to +8.7 ps    +0.7 to +8.8 ps
-register-file advance on the register mean          64.8 to 102.0 ps   43.3 to 61.2 ps
+register insertion                                  274.6 to 293.0 ps  169.4 to 187.2 ps
+register skew                                       18.3 ps            17.8 ps
+lane registers' mean from the top's register mean   +0.0 to +0.7 ps    +2.9 to +3.9 ps
+register-file advance on the register mean          63.6 to 102.7 ps   45.4 to 57.9 ps
 =================================================== ================== ==================
 
-The figures are ``make clock-check``'s, which times without derates, with the lanes' own parasitics stitched into the top's. The register files' latest pin is 14.3 ps above the 29 ps that their hold needs at the fast corner.
+The figures are ``make clock-check``'s, which times without derates, with the lanes' own parasitics stitched into the top's. The register files' latest pin is 16.4 ps above the 29 ps that their hold needs at the fast corner.
 
 Each lane block's register-file row, and the front's rows beyond the stack, is fed on a branch of its own from the clock port's net, with a repeater at the feed's source and one every 60 um at most, the count that puts the row furthest ahead by the estimate (commit 7e2445e). A row still short of the aim takes BUFx16f for its macro buffers. Only where a row is still short does the registers' tree go behind one more buffer. On the layout of ``ci-18`` the front's south row was 39.8 ps ahead by the estimate, 0.2 ps short of the aim, so the registers' tree went 9.5 ps later behind one buffer. Before this plan lane 2's row was fed round the stack from a buffer beside the root buffer and fell short however its feed was repeated, so the registers' tree went behind two buffers and the insertion reached 324.4 ps (run ``top-route-4``); with one such buffer and an aim of 35 ps, 24 register-file pins came out 26.2 to 27.6 ps ahead after routing, under the 29 ps, at 306.0 ps of insertion (run ``top-route-3``).
 
-The tree builder balances the registers' tree by its own estimate; routed, the same tree can spread. On ``ci-17``'s top (the netlist of ``ci-18``, before the step below) one branch of the tree fed 27 leaf buffers south of the lane stack over 100 um, and the scheduler's broadcast registers behind it came 20 ps later than the rest: 260.6 to 308.0 ps of insertion and 47.4 ps of skew at SS, 36.6 ps at FF, where the builder had counted 13.5 ps. The top's ECO stage therefore evens out the routed tree first, within 20 ps, and reroutes what it changes (Tools, Steps); that took the same layout to the figures above (trial ``top-eco-1``, then ``ci-18``), with setup at +13.47 ps and hold at +10.30 ps after the ECO. The register files' advance is not undone by it: their feeds stand apart from the registers' tree. On ``top-plan-10`` the skew among registers was 36 ps, also from the scheduler's broadcast registers in the strip west of the lanes.
+The tree builder balances the registers' tree by its own estimate; routed, the same tree can spread. On ``ci-17``'s top (the netlist of ``ci-18``, before the step below) one branch of the tree fed 27 leaf buffers south of the lane stack over 100 um, and the scheduler's broadcast registers behind it came 20 ps later than the rest: 260.6 to 308.0 ps of insertion and 47.4 ps of skew at SS, 36.6 ps at FF, where the builder had counted 13.5 ps. The top's ECO stage therefore evens out the routed tree first, within 20 ps, and reroutes what it changes (Tools, Steps); that took the same layout to 295.2 ps of insertion and 21.9 and 24.9 ps of skew (trial ``top-eco-1``, then ``ci-18``), with setup at +13.47 ps and hold at +10.30 ps after the ECO; the figures above are those of ``ci-19``, whose top adds two port buffers (run record *Top level at three lanes*, The layouts of release 3.0). The register files' advance is not undone by it: their feeds stand apart from the registers' tree. On ``top-plan-10`` the skew among registers was 36 ps, also from the scheduler's broadcast registers in the strip west of the lanes.
 
 Scan at three lanes
 ~~~~~~~~~~~~~~~~~~~

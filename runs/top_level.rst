@@ -454,6 +454,12 @@ final SLVT share of the top                     11.85%               11.57%
 
 The clock check passed at both corners with an empty open list, and ``clock_insertion_slow`` left it. ``ring_clk``'s registers came 112.5 ps after its port at SS against 72.8 ps before the step; the clock plan sets no bound on it, and the sign-off's timing judges its ports. The tool's own skew figure counts the register files' intended advance (131.1 ps before, 118.1 ps after the step). ``ci-18`` passed 50 of its 51 jobs; ``signoff-rebuilt`` failed because the committed views were still those of ``top-route-4``, and ``make views-update`` then wrote them (commit acbf8f4).
 
+The first whole sign-off of that layout, ``top-signoff-5`` (commit acbf8f4, ``--record``), failed one item of ``electrical``::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: vout_ready
+
+The flow buffers the top's ports before global placement (334 input buffers), and on ``top-route-4`` a wire-length buffer happened to stand at ``vout_ready``. On the new netlist the placement repair rebuilt the port's two loads and removed its buffer: the port had a buffer in ``3_3_place_gp.odb`` and none in ``3_4_place_resized.odb``. The top's placement repair now ends by adding a buffer back at every signal port whose loads (for an input) or driver (for an output) are not all buffers, marked ``set_dont_touch`` so that later repairs keep it (``flow/place_repair.tcl``, commit 7ed76b5). It added two, at ``vout_ready`` and ``scan_mode`` (held constant by case analysis in both modes, so the sign-off does not ask for one there). The first try used buffer_ports' own cell, BUFx3 in SLVT, and the flavour recovery then stopped on it, since a cell marked so may not change its master; the port buffers are LVT since. ``ci-19`` (commit 7ed76b5, main build) passed 50 of 51 jobs, ``signoff-rebuilt`` failing only on the committed views, which ``make views-update`` then wrote (commit 8599d0f). On its layout every signal port but ``scan_en`` (two buffers, one for each branch of its tree) has one buffer; setup at SS +12.60 ps, hold at FF +10.12 ps after the recovery; clock insertion 274.6 to 293.0 ps with 18.3 ps of skew at SS, 17.8 ps at FF and the register files 45.4 ps or more ahead at FF; the top's final SLVT share 10.12%, the whole block's 17.27%.
+
 Not run or not checked
 ----------------------
 
