@@ -358,7 +358,6 @@ CI_LAYOUT_CHECKS = 'equiv-cases|$(EQUIV_THREADS)|$(ci_equiv_after),layout|check|
 	'scan-sim|$(CI_SCAN_SIM_THREADS)|layout|check|scan-sim' \
 	'equiv-final|$(EQUIV_THREADS)|$(ci_equiv_after),layout|check|$(ci_equiv) equiv-final' \
 	'floorplan-check-final|1|layout|check|floorplan-check-final' \
-	'route-report|$(CI_REPORT_THREADS)|layout|check|$(ci_report) route-report' \
 	'route-check|1|route-report|check|route-check' \
 	'scan-check|1|layout|check|scan-check' \
 	'utilization-check|1|layout|check|utilization-check' \
@@ -367,17 +366,22 @@ CI_LAYOUT_CHECKS = 'equiv-cases|$(EQUIV_THREADS)|$(ci_equiv_after),layout|check|
 	'xsim|$(XSIM_THREADS)|xsim-models,layout|check|-o xsim-models xsim' \
 	'xsim-cases|$(XSIM_THREADS)|xsim-models,layout|check|-o xsim-models xsim-cases' \
 	'lane-route-report|$(CI_REPORT_THREADS)|lane-layout|check|lane-route-report $(ci_report)' \
-	'flat-timing|$(ci_flat_threads)|route-report|check|flat-timing $(ci_report)' \
-	'flat-timing-cases|$(ci_flat_threads)|route-report|check|flat-timing-cases $(ci_report)' \
 	'backlog|$(CI_BENCH_THREADS)|-|check|backlog'
 
-CI_JOBS = $(CI_LAYOUT_JOBS) 'signoff-source|$(SIGNOFF_SOURCE_JOBS)|layout|build|signoff-source' \
+# the flat timing and its cases hold 8 threads each for the longest chain after the layout, so they are taken
+# before the sign-off's source checks, which would otherwise hold their threads (ci-19: 30.5 minutes, of which the
+# flat jobs waited 9.5 for threads)
+CI_FLAT_JOBS = 'route-report|$(CI_REPORT_THREADS)|layout|check|$(ci_report) route-report' \
+	'flat-timing|$(ci_flat_threads)|route-report|check|flat-timing $(ci_report)' \
+	'flat-timing-cases|$(ci_flat_threads)|route-report|check|flat-timing-cases $(ci_report)'
+
+CI_JOBS = $(CI_LAYOUT_JOBS) $(CI_FLAT_JOBS) 'signoff-source|$(SIGNOFF_SOURCE_JOBS)|layout|build|signoff-source' \
 	'lane-signoff-source|$(SIGNOFF_SOURCE_JOBS)|signoff-source|build|lane-signoff-source' \
 	$(CI_SOURCE_JOBS) \
 	$(CI_EARLY_CHECKS) 'signoff-early|$(SIGNOFF_EARLY_JOBS)|place|check|signoff-early' \
 	'lane-signoff-early|$(SIGNOFF_EARLY_JOBS)|lane-layout|check|lane-signoff-early' \
 	$(CI_LAYOUT_CHECKS) 'signoff-rebuilt|$(SIGNOFF_REBUILT_JOBS)|views|check|signoff-rebuilt'
-SIGNOFF_JOBS = $(CI_LAYOUT_JOBS) $(CI_SOURCE_JOBS) $(CI_EARLY_CHECKS) $(CI_LAYOUT_CHECKS)
+SIGNOFF_JOBS = $(CI_LAYOUT_JOBS) $(CI_FLAT_JOBS) $(CI_SOURCE_JOBS) $(CI_EARLY_CHECKS) $(CI_LAYOUT_CHECKS)
 
 # what each run must make, each target in one job: the runner refuses a job list that drops or adds one. The
 # equivalence reference and stages and the simulation's cell models are made once, by jobs of their own
