@@ -246,6 +246,12 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``ci-18``           12fed0d 3      make ci          +13.47     0        +10.3 0        0   main build: 50 of 51 (committed views stale), clock check passes     Top level at three lanes
 ``utilization-2``   acbf8f4 3      measurement      n/a        n/a      n/a   n/a      n/a layouts of ci-18: 55.17% floorplan, 59.62% placed, 61.23% routed     Top level at three lanes
 ``lane-signoff-10`` acbf8f4 3      lane sign-off    +12.3      0        +10.1 0        0   SIGNOFF PASS, recorded; IR 0.366%, 27.53 mW                          Sign-off runs
+``top-signoff-5``   acbf8f4 3      top sign-off     +15.8      0        +10.0 0        0   FAIL: electrical, vout_ready has no port buffer; IR 1.158%           Sign-off runs
+``ci-19``           7ed76b5 3      make ci          +12.60     0        +10.1 0        0   main build: 50 of 51 (committed views stale) in 30.5 minutes         Top level at three lanes
+``utilization-3``   8599d0f 3      measurement      n/a        n/a      n/a   n/a      n/a layouts of ci-19: 55.17% floorplan, 59.62% placed, 61.23% routed     Top level at three lanes
+``top-signoff-6``   8599d0f 3      top sign-off     +23.0      0        +10.1 0        0   FAIL: levels and goals, the lane's GDS from another build; recorded  Sign-off runs
+``lane-signoff-11`` 8599d0f 3      lane sign-off    +12.3      0        +10.1 0        0   SIGNOFF PASS on ci-19's lane, recorded; IR 0.366%                    Sign-off runs
+``top-power-1``     8599d0f 3      power only       n/a        n/a      n/a   n/a      n/a 462.1 mW with the lanes at 27.53 mW each, recorded                   Sign-off runs
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

@@ -424,3 +424,20 @@ The lane's five survivors and their unit test are in the run record Mutants. The
 ``ci-15`` ran ``.ci/run`` on a clean clone of commit b7afd0d with an empty home folder, with no other run on the machine: all 51 jobs passed in 34.0 minutes of jobs side by side (2,041 s for ``.ci/run``), over the 30 minutes allowed. The sign-off's source checks now run the mutants at both levels (6.4 minutes for the top's, 3.3 for the lane's), and ``flat-timing-cases`` took 12.3 minutes after ``flat-timing``, with its new cases for rows listed while met.
 
 ``ci-16`` ran the same on a clean clone of commit 2775622 with the flat cases' runs against an empty list left out (the next commit): all 51 jobs passed in 28.6 minutes (1,717 s for ``.ci/run``).
+
+Release 3.0
+-----------
+
+The layouts were built again for release 3.0: the lane with its placement's flavour recovery, the top with the lane rows' register files fed from the clock port, its routed tree evened out in the ECO and its port buffers added back (run records *Flavour recovery* and *Top level at three lanes*). The whole runs on them, one at a time on 8 cores:
+
+======================= ======= ============================== ==================================================================
+run                     commit  layout                         verdict
+======================= ======= ============================== ==================================================================
+``lane-signoff-10``     acbf8f4 lane of ``ci-18``              SIGNOFF PASS, recorded
+``top-signoff-5``       acbf8f4 ``ci-18``                      FAIL: ``electrical`` (``vout_ready`` meets logic with no buffer)
+``top-signoff-6``       8599d0f ``ci-19``                      FAIL: ``levels``, ``goals`` (the lane's GDS of another build)
+``lane-signoff-11``     8599d0f lane of ``ci-19``              SIGNOFF PASS, recorded
+``top-power-1``         8599d0f ``ci-19``                      ``--only power,levels,goals --record``: power recorded
+======================= ======= ============================== ==================================================================
+
+``top-signoff-6`` failed ``levels`` with "tess_lane: no run of its own has judged this GDS". ``ci-19`` had built the lane again from the same inputs, and its DEF equalled the one that ``lane-signoff-10`` judged while its GDS did not (the stream holds its own write time), so the lane's run no longer matched. ``goals`` then had no all-levels cell count, and ``power`` counted each lane at 0 mW (379.5 mW for the block). ``lane-signoff-11`` judged the lane of ``ci-19``, and ``top-power-1`` measured the block's power again with each lane at its run's 27.53 mW (462.1 mW) and wrote it to the record. Every other figure of the record is ``top-signoff-6``'s.
