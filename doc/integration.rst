@@ -5,7 +5,7 @@ Integration notes
 
 Release 3 builds the block in two levels: the top ``tess`` and three copies of one hardened lane block, ``tess_lane``, inside it. The hand-off is one hard macro, and the lanes need no views of their own at the top level (see Lanes inside the block). Release 2.0's notes stand at its commit, 89667ed.
 
-The figures quoted here are those of release 3.0's layouts, built from the RTL frozen at commit a39ac46, and each is given once, with its run, in the table under Figures. The layout of record is that of run ``ci-19`` (commit 7ed76b5, views committed in 8599d0f), which also holds the flat timing of both levels. The whole sign-off runs are ``top-signoff-6`` on the top and ``lane-signoff-10`` on the lane. ``lane-signoff-10`` passed. ``top-signoff-6`` ended SIGNOFF FAIL on its ``levels`` and ``goals`` checks, with the other 28 checks passing, so the block is not signed off on this layout (see What was not run).
+The figures quoted here are those of release 3.0's layouts, built from the RTL frozen at commit a39ac46, and each is given once, with its run, in the table under Figures. The layout of record is that of run ``ci-19`` (commit 7ed76b5, views committed in 8599d0f), which also holds the flat timing of both levels. The release run ``release-3-2`` built these layouts again from the committed files and signed off both levels, the lane first, with the release bars.
 
 Outline and pins
 ----------------
@@ -35,7 +35,7 @@ The top's GDS holds the lane's GDS. The layout flow merges it by name when it wr
 
 The lane has its own tree behind its clock pin ``clk``, and the top's tree reaches each lane's clock pin early by the insertion delay of the lane's model, so that the lane's registers are clocked with the top's. The top's M9 straps land on each lane's six ``VDD`` and six ``VSS`` straps on M8. The lane's scan inputs and outputs are segments of the top's chains (see Scan).
 
-In ``ci-19`` the lane's final netlist holds 34,234 standard cells, 22.39% of them SLVT, since its placement gives back the SLVT cells that no path needs (commit 796bec5). Its own whole sign-off, ``lane-signoff-10``, passed on the lane of ``ci-18``. ``ci-19`` rebuilt the lane with the same final DEF, byte for byte, but not the same GDS, and the top's sign-off asks for a lane run on the GDS that it merges (see What was not run). The top's sign-off times each lane by its model, while the project's flat timing reads the lanes' netlists and parasitics in place (see Timing models).
+In ``ci-19`` the lane's final netlist holds 34,234 standard cells, 22.39% of them SLVT, since its placement gives back the SLVT cells that no path needs (commit 796bec5). Its whole sign-off passed in the release run ``release-3-2``, on the GDS that the top merges, which the top's sign-off asks for (see What was not run). The top's sign-off times each lane by its model, while the project's flat timing reads the lanes' netlists and parasitics in place (see Timing models).
 
 Register files
 --------------
@@ -62,8 +62,6 @@ Supply
 The block is fed at its M9 pins only: 32 ``VDD`` and 32 ``VSS`` straps, 1.6 um wide, each net's straps at a 10.8 um pitch (``VSS`` from x = 1.78 um, ``VDD`` from x = 4.38 um, left edges), running from y = 1.071 um to 170.649 um. The top level's grid lands on these straps. The block's own M8 straps run east-west under them, so the abstract closes M8 over the whole block.
 
 The static IR-drop limit of 2% per rail is the block's share of the chip's budget, and the top level's drop up to the M9 pins adds to it. Inside the block the 2% is split between the levels by the locked limits, 1.4% for the top and 0.6% for each lane. Each level is analysed statically at the workload's power with ideal sources at its own supply pins (the top's M9 pins, the lane's M8 pins). A lane's cells see the lane's own drop on top of the top's drop at the lane's pins, so the block meets its share where each level meets its own. The figures are in the table under Figures.
-
-Note that ``top-signoff-6`` counted each lane at 0 mW (see What was not run), so the top's drop that it measured leaves out the current that the lanes draw through the top's straps. ``top-signoff-5``, on the top of ``ci-18`` with each lane at 27.53 mW, measured 1.158% (8.11 mV) for the top, within its 1.4%.
 
 Clocks
 ------
@@ -134,8 +132,6 @@ Power
 
 Power is the sign-off's figure for the workload test of the testbench, in mode ``func`` at TT, with activity from a run without cell delays, so glitch power is left out. Each lane counts at the power of its own run, and each register file at its own Liberty power plus ``power.macro_mw`` of the locked limits, 2.5 mW a macro. The register files have a typical view only, with the fakeregfile's power tables, so the power and the IR drop are estimates that rest on that view. The figures are in the table under Figures.
 
-``top-signoff-6`` found no lane run on the merged lane GDS and counted each lane at 0 mW, so its 379.5 mW holds the top's cells and the 32 register files only, and its workload energy leaves the lanes out as well. With each lane at the 27.53 mW of ``lane-signoff-10`` the block takes 462.1 mW. That is a sum of the two runs' figures, and no run has measured the block with its lanes on this layout.
-
 Scan
 ----
 
@@ -200,49 +196,49 @@ The kit's extraction rules hold one model, so the corners' SPEF files of a level
 Figures
 -------
 
-Figures of release 3.0's layouts. Timing is in mode ``func`` unless the row names ``shift``. The top's power, energy and leakage leave out the three lanes (see Power).
+Figures of release 3.0's layouts. Timing is in mode ``func`` unless the row names ``shift``. The sign-off figures are those of the release run ``release-3-2``, in which each level had its own whole run on the same GDS and RTL.
 
 ================================================= ========================================= =====================
 figure                                            value                                     run
 ================================================= ========================================= =====================
-setup slack at SS, top                            +22.98 ps                                 ``top-signoff-6``
-hold slack at FF, top (``func`` and ``shift``)    +10.06 ps                                 ``top-signoff-6``
-setup slack at SS in ``shift``, top               +7.15 ns                                  ``top-signoff-6``
-setup slack at SS / hold slack at FF, lane        +12.26 ps / +10.08 ps                     ``lane-signoff-10``
-setup slack at SS in ``shift``, lane              +7.76 ns                                  ``lane-signoff-10``
+setup slack at SS, top                            +22.98 ps                                 ``release-3-2``
+hold slack at FF, top (``func`` and ``shift``)    +10.06 ps                                 ``release-3-2``
+setup slack at SS in ``shift``, top               +7.15 ns                                  ``release-3-2``
+setup slack at SS / hold slack at FF, lane        +12.26 ps / +10.08 ps                     ``release-3-2``
+setup slack at SS in ``shift``, lane              +7.76 ns                                  ``release-3-2``
 setup at SS / hold at FF, both levels flat        +8.54 ps / +10.12 ps                      ``ci-19``
 setup at SS / hold at FF in ``shift``, flat       +7,133.44 ps / +10.12 ps                  ``ci-19``
 worst path into a lane at SS, flat                +12.36 ps (lane 0)                        ``ci-19``
-``core_clk`` mean arrival, top's registers        277.9 / 210.2 / 174.9 ps at SS / TT / FF  ``top-signoff-6``
-``ring_clk`` mean arrival, top's registers        138.6 / 104.5 / 86.6 ps at SS / TT / FF   ``top-signoff-6``
+``core_clk`` mean arrival, top's registers        277.9 / 210.2 / 174.9 ps at SS / TT / FF  ``release-3-2``
+``ring_clk`` mean arrival, top's registers        138.6 / 104.5 / 86.6 ps at SS / TT / FF   ``release-3-2``
 ``core_clk`` register insertion, SS (limit 300)   274.6 to 293.0 ps                         ``ci-19``
 ``core_clk`` register insertion, FF               169.4 to 187.2 ps                         ``ci-19``
 register skew, SS / FF (limit 30 ps)              18.3 / 17.8 ps                            ``ci-19``
 lane registers' mean from the register mean       +0.0 to +0.7 ps (SS), +2.9 to +3.9 (FF)   ``ci-19``
 register-file lead on the register mean           63.6 to 102.7 ps (SS), 45.4 to 57.9 (FF)  ``ci-19``
 ``ring_clk`` register insertion, SS / FF          136.4 to 138.1 / 84.5 to 86.4 ps          ``ci-19``
-static IR drop, top (limit 1.4%)                  1.106% (7.74 mV), lanes drawing none      ``top-signoff-6``
-static IR drop, lane (limit 0.6%)                 0.366% (2.56 mV)                          ``lane-signoff-10``
-power at the workload, TT, top                    379.5 mW                                  ``top-signoff-6``
-of it, register files                             334.3 mW                                  ``top-signoff-6``
-of it, the top's registers / logic / clock tree   20.4 / 15.0 / 9.9 mW                      ``top-signoff-6``
-power of one lane at the workload, TT             27.53 mW                                  ``lane-signoff-10``
-leakage, top with register files / one lane       4.27 / 0.11 mW                            ``top-signoff-6``, ``lane-signoff-10``
-workload test, top                                7,319.9 ns, 2,778.2 nJ                    ``top-signoff-6``
-workload energy of one lane                       201.5 nJ                                  ``lane-signoff-10``
+static IR drop, top (limit 1.4%)                  1.106% (7.74 mV)                          ``release-3-2``
+static IR drop, lane (limit 0.6%)                 0.366% (2.56 mV)                          ``release-3-2``
+power at the workload, TT, whole block            462.1 mW                                  ``release-3-2``
+of it, register files and lanes                   416.9 mW                                  ``release-3-2``
+of it, the top's registers / logic / clock tree   20.4 / 15.0 / 9.9 mW                      ``release-3-2``
+power of one lane at the workload, TT             27.53 mW                                  ``release-3-2``
+leakage, top with register files / one lane       4.27 / 0.11 mW                            ``release-3-2``
+workload test, whole block                        7,319.9 ns, 3,382.8 nJ                    ``release-3-2``
+workload energy of one lane                       201.5 nJ                                  ``release-3-2``
 SLVT share, top / lane / whole block              10.12% / 22.39% / 17.27%                  ``ci-19``
-cells, top's own synthesized / lane's             49,983 / 29,137                           ``top-signoff-6``, ``lane-signoff-10``
-cells, all levels                                 not measured (``levels`` failed)          ``top-signoff-6``
-wire capacitance of the top                       108.49 pF                                 ``top-signoff-6``
+cells, top's own synthesized / lane's             49,983 / 29,137                           ``release-3-2``
+cells, all levels                                 136,520                                   ``release-3-2``
+wire capacitance of the top                       108.49 pF                                 ``release-3-2``
 ================================================= ========================================= =====================
 
 What was not run
 ----------------
 
-Metal fill was not run, because the platform gives ASAP7 no fill rules. Antenna checks were not run, because the kit has no antenna rules, and the abstract has no antenna figures for the top level to check against. The register file has no layout, so DRC and LVS saw it only as its LEF pins. The kit has no LVS deck: the sign-off traced the GDS's metal and vias to the cells' pins and extracted no device, and it traced the lanes to their pins without checking inside them, which the lane's own run does. The DRC deck ran on 126 of the die's 630 windows in ``top-signoff-6`` and found no violation. The 161,564 markers in 15 rules that stock blocks break too are not judged, and the other windows were not checked.
+Metal fill was not run, because the platform gives ASAP7 no fill rules. Antenna checks were not run, because the kit has no antenna rules, and the abstract has no antenna figures for the top level to check against. The register file has no layout, so DRC and LVS saw it only as its LEF pins. The kit has no LVS deck: the sign-off traced the GDS's metal and vias to the cells' pins and extracted no device, and it traced the lanes to their pins without checking inside them, which the lane's own run does. The DRC deck ran on 126 of the die's 630 windows in ``release-3-2`` and found no violation. The 161,564 markers in 15 rules that stock blocks break too are not judged, and the other windows were not checked.
 
 In the merged GDS each cell of the kit that both levels' GDS define holds its shapes twice, since the merge joins the two cells of one name. The copies are identical, and the views check compares the lane cell with the lane's GDS shape for shape as sets, so it does not count them.
 
-The sign-off's equivalence of the top compares the lanes at their pins, and rests 901 of its 38,046 compare points on 20,000 random cycles rather than a proof (``top-signoff-6``).
+The sign-off's equivalence of the top compares the lanes at their pins, and rests 901 of its 38,046 compare points on 20,000 random cycles rather than a proof (``release-3-2``).
 
-``top-signoff-6`` failed two checks. ``levels`` failed because no run of the lane has judged the lane GDS that ``ci-19`` merged. ``lane-signoff-10`` judged the lane of ``ci-18``, whose final DEF is the same file as ``ci-19``'s but whose GDS differs. ``goals`` then stopped on the figure ``all_levels_cells``, which the ``levels`` check gives, so the cells of all levels were not measured. Without the lane's run the sign-off counted each lane at 0 mW, which leaves the lanes out of the top's power, energy and IR drop (see Power and Supply). The same lane run is needed for the lane's sign-off record in the views, so ``signoff.txt``, ``tess_lane_signoff.txt`` and the manifest were not written for ``ci-19``, and only the committed views (the abstract, the timing models and the two tables) stand for it. The project's open list is empty and does not list these two checks.
+The first whole run of the top on these layouts, ``top-signoff-6``, failed ``levels`` because the lane's own run had judged the GDS of an earlier build of the same lane: a GDS stream holds its write time, so a lane built again needs its own run before the top's is accepted (run record *Sign-off runs*). The release run made both runs in one build and passed.

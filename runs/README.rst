@@ -252,6 +252,8 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``top-signoff-6``   8599d0f 3      top sign-off     +23.0      0        +10.1 0        0   FAIL: levels and goals, the lane's GDS from another build; recorded  Sign-off runs
 ``lane-signoff-11`` 8599d0f 3      lane sign-off    +12.3      0        +10.1 0        0   SIGNOFF PASS on ci-19's lane, recorded; IR 0.366%                    Sign-off runs
 ``top-power-1``     8599d0f 3      power only       n/a        n/a      n/a   n/a      n/a 462.1 mW with the lanes at 27.53 mW each, recorded                   Sign-off runs
+``release-3-1``     efe8d70 3      make release     +23.0      0        +10.1 0        0   both levels SIGNOFF PASS --release; views' run table, exit 2         Sign-off runs
+``release-3-2``     1b1ec41 3      make release     +23.0      0        +10.1 0        0   clean clone, empty home: SIGNOFF PASS --release at both, 2,861 s     Sign-off runs
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

@@ -441,3 +441,29 @@ run                     commit  layout                         verdict
 ======================= ======= ============================== ==================================================================
 
 ``top-signoff-6`` failed ``levels`` with "tess_lane: no run of its own has judged this GDS". ``ci-19`` had built the lane again from the same inputs, and its DEF equalled the one that ``lane-signoff-10`` judged while its GDS did not (the stream holds its own write time), so the lane's run no longer matched. ``goals`` then had no all-levels cell count, and ``power`` counted each lane at 0 mW (379.5 mW for the block). ``lane-signoff-11`` judged the lane of ``ci-19``, and ``top-power-1`` measured the block's power again with each lane at its run's 27.53 mW (462.1 mW) and wrote it to the record. Every other figure of the record is ``top-signoff-6``'s.
+
+Run ``release-3-1`` was ``make release`` on a clean clone of efe8d70 with an empty home folder. Its jobs passed in 24.7 minutes and both whole runs passed with the release bars, ``record``, ``levels`` and ``rebuilt`` included::
+
+   SIGNOFF PASS tess_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS tess: 31 passed; not applicable: frozen, antenna, faults
+
+``make views`` then stopped, in 3,101 s, on "run ci-19 is not in the run table", since the run table of that commit did not yet list the layout's run, and ``make release`` exited with 2. With the table committed (1b1ec41), run ``release-3-2`` repeated ``make release`` on a fresh clean clone with an empty home folder: its jobs passed in 21.7 minutes, both whole runs passed with the release bars as above, with the same figures, and the views were written, in 2,861 s in all. Release 3.0 is commit 1b1ec41.
+
+======================== ====================== ======================
+figure                   ``tess_lane``          ``tess``
+======================== ====================== ======================
+setup, func, SS (ps)     +12.26                 +22.98
+hold, func, FF (ps)      +10.08                 +10.06
+setup, shift, SS (ns)    +7.76                  +7.15
+hold, shift, FF (ps)     +10.08                 +10.06
+static IR drop (limit)   0.366% (0.6%)          1.106% (1.4%)
+power, workload, TT      27.53 mW               462.1 mW
+synthesized cells        29,137                 49,983; 136,520 all levels
+coverage, lines          183 of 183             1,272 of 1,272
+coverage, branches       32 of 32               450 of 450
+mutants, all             30 of 30               29 of 30
+mutants, control         15 of 20               18 of 20
+gate-level runs          24 of 24               24 of 24
+======================== ====================== ======================
+
+The survivors are those of ``top-signoff-4`` and ``lane-signoff-9`` (run record Mutants). The top's comparison with the RTL rests 901 of its 38,046 compare points on 20,000 random cycles; the DRC deck ran on 126 of the die's 630 windows.
