@@ -71,8 +71,9 @@ max = 64
 figure = "all_levels_cells"
 max = 164000
 
-# frozen outline of release 3: 343.44 x 171.72 um, 2:1, its height set by the stack of three lane blocks and its two channels
+# outline of release 4: 2:1 at 62% of the cells, taps and register files of both levels at the floorplan (31,923 um2 on
+# release 3.0's netlists), from 62.5% to 61.5%, about 324 x 162 um
 [[goal]]
 figure = "die_area_um2"
-min = 58970
-max = 58981
+min = 52118
+max = 52957
