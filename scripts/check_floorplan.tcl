@@ -49,10 +49,10 @@ set halo_limit 1.0
 set keep_out 1.0
 set signal_layers {M2 M7}
 set clock_layer M4
-set macro_orients {fakeregfile_128x64 {R0 MY} tess_lane {R0 MX}}
-# lane blocks stand on the grid where the M4 and M6 tracks meet the rows again
+# a lane in MX puts an M4 pin at H - y, and the M4 tracks start 3 nm off the lane period, so no height keeps a
+# mirrored lane's pins on track
+set macro_orients {fakeregfile_128x64 {R0 MY} tess_lane {R0}}
 set lane_master tess_lane
-set lane_grid 8.64
 
 # rules of each level
 set level $::env(FLOORPLAN_LEVEL)
@@ -79,6 +79,70 @@ switch $level {
     }
 }
 puts "level: $level ($::env(DEF_FILE))"
+
+# lane period in y: the least common multiple of the pitches of the horizontal layers that carry the lane's signal
+# pins. The rows and M8 do not enter, because the top's rows stop at the block's halo and the top's M9 straps land
+# on the block's M8 straps at any height. The lane level reads its own pins, from which its abstract is written
+proc greatest_divisor {first second} {
+    while {$second} {
+        lassign [list $second [expr {$first % $second}]] first second
+    }
+    return $first
+}
+set lane_pin_layers {}
+if {$level eq "lane"} {
+    set lane_source "the design [$block getName]"
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    dict set lane_pin_layers [[$box getTechLayer] getName] [$box getTechLayer]
+                }
+            }
+        }
+    }
+} else {
+    set lane_source ""
+    set master [[ord::get_db] findMaster $lane_master]
+    if {$master ne "NULL"} {
+        set lane_source "the abstract of $lane_master"
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        dict set lane_pin_layers [[$box getTechLayer] getName] [$box getTechLayer]
+                    }
+                }
+            }
+        }
+    }
+}
+set lane_period 0
+set period_layers {}
+set period_pitches {}
+dict for {name layer} $lane_pin_layers {
+    if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL"} {
+        lappend period_layers [list [$layer getRoutingLevel] $name [$layer getPitchY]]
+    }
+}
+foreach entry [lsort -integer -index 0 $period_layers] {
+    lassign $entry routing_level name pitch
+    if {$pitch <= 0} {
+        puts "error: $name carries lane pins and has no pitch in the technology"
+        exit 2
+    }
+    set lane_period [expr {$lane_period ? $lane_period * $pitch / [greatest_divisor $lane_period $pitch] : $pitch}]
+    lappend period_pitches [format "%s (%.3f um)" $name [um $pitch]]
+}
+if {$lane_source eq ""} {
+    puts "lane period: none, since no $lane_master is in the session"
+} elseif {!$lane_period} {
+    puts "error: no signal pin of $lane_source lies on a horizontal routing layer, so the lane period cannot be derived"
+    exit 2
+} else {
+    puts [format "lane period: %.3f um in y, from the pitches of %s, which carry signal pins of %s" [um $lane_period] \
+        [join $period_pitches { and }] $lane_source]
+}
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -146,10 +210,10 @@ if {[info exists ::env(BLOCK_FIGURES)] && $::env(BLOCK_FIGURES) ne ""} {
 if {$level eq "top" && abs($die_width - 2 * $die_height) > 0.54} {
     fail [format "die is %.3f x %.3f um, not 2:1" $die_width $die_height]
 }
-# a lane in MX keeps its pins and straps on the top's grid only if its height is a whole number of grid steps
-set grid_dbu [expr {round($lane_grid * $dbu)}]
-if {$level eq "lane" && [$die dy] % $grid_dbu} {
-    fail [format "die height %.3f um is not a multiple of %.2f um" $die_height $lane_grid]
+# the top stacks lane blocks with no channel between them, so the next block's origin stays on the period only if
+# the height is a multiple of it
+if {$level eq "lane" && [$die dy] % $lane_period} {
+    fail [format "die height %.3f um is not a multiple of the %.3f um period" $die_height [um $lane_period]]
 }
 if {[llength $utilization_window]} {
     lassign $utilization_window utilization_low utilization_high
@@ -186,8 +250,9 @@ foreach inst $macros {
     }
     if {$master eq $lane_master} {
         incr lanes
-        if {[$box yMin] % $grid_dbu} {
-            fail [format "%s has its origin at y = %.3f um, off the %.2f um grid" $name [um [$box yMin]] $lane_grid]
+        if {([$box yMin] - [$die yMin]) % $lane_period} {
+            fail [format "%s has its origin at y = %.3f um, off the %.3f um period" $name \
+                [um [expr {[$box yMin] - [$die yMin]}]] [um $lane_period]]
         }
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} {

@@ -78,18 +78,45 @@ FLOORPLAN_CASES := $(CHECK_CASES)/floorplan
 floorplan_band = UTILIZATION_OPEN=$(call pending_open,floorplan_utilization_$(1),$(2)) $(strip \
 	)$(call floorplan,top,$(case_lefs),$(FLOORPLAN_CASES)/band_met.def,M2,M7,M4)
 
+# the levels case's top, with the lane abstract $(1)
+levels_case = $(call floorplan,top,$(CHECK_LANE_LEF_FILES) $(1),$(ROOT)/tests/cases/floorplan_levels.def,M2,M7,M4)
+
 # hand-written floorplans, which the check must refuse: one that breaks each rule of the top, a top whose lane
-# blocks stand off the 8.64 um grid or in the register file's orientation, and a lane with pins and supply
-# shapes off their sides and layers. Then a top at 67.13% that keeps every rule passes against an empty list and
-# fails where the list holds its band open, at either stage
+# blocks stand off the lane period or in the register file's orientation, and a lane with pins and supply shapes off
+# their sides and layers and a height off the period. The period follows the case abstract's pin layers: 0.192 um
+# from M4 and M6, 0.576 um with the output pin moved from M4 to M2, and none with every signal pin on M5, which the
+# check cannot judge. A lane whose height is on the period, off 8.64 and 0.27 um, loses only its height failure.
+# Then a top at 67.13% that keeps every rule passes against an empty list and fails where the list holds its band
+# open, at either stage, and the same top with one lane block in MX fails on that alone
 floorplan-check-cases: $(LANE_LEF)
 	mkdir -p $(CHECK_CASES)
 	$(call floorplan,top,$(LEF_FILES),$(ROOT)/tests/cases/floorplan_bad.def,M1,M9,M2); test $$? -eq 1
-	$(call refused_exactly,$(call floorplan,top,$(CHECK_LANE_LEF_FILES) $(ROOT)/tests/cases/tess_lane_case.lef,$(strip \
-		)$(ROOT)/tests/cases/floorplan_levels.def,M2,M7,M4),floorplan_levels)
+	$(call refused_exactly,$(call levels_case,$(ROOT)/tests/cases/tess_lane_case.lef),floorplan_levels)
+	grep -q '^lane period: 0.192 um in y, from the pitches of M4 (0.048 um) and M6 (0.064 um),' \
+		$(CHECK_CASES)/floorplan_levels.log
 	$(call refused_exactly,$(call floorplan,lane,$(LEF_FILES),$(ROOT)/tests/cases/floorplan_lane_bad.def,M2,M7,M4),$(strip \
 		floorplan_lane_bad))
 	rm -rf $(FLOORPLAN_CASES)
+	mkdir -p $(FLOORPLAN_CASES)
+	sed '/PIN out_valid/,/END out_valid/s/LAYER M4 ;/LAYER M2 ;/' $(ROOT)/tests/cases/tess_lane_case.lef \
+		> $(FLOORPLAN_CASES)/tess_lane_m2.lef
+	! cmp -s $(ROOT)/tests/cases/tess_lane_case.lef $(FLOORPLAN_CASES)/tess_lane_m2.lef
+	$(call refused_exactly,$(call levels_case,$(FLOORPLAN_CASES)/tess_lane_m2.lef),floorplan_levels_m2)
+	grep -q '^lane period: 0.576 um in y, from the pitches of M2 (0.036 um) and M4 (0.048 um) and M6 (0.064 um),' \
+		$(CHECK_CASES)/floorplan_levels_m2.log
+	sed 's/LAYER M[46] ;/LAYER M5 ;/' $(ROOT)/tests/cases/tess_lane_case.lef > $(FLOORPLAN_CASES)/tess_lane_m5.lef
+	! grep -q 'LAYER M[46] ;' $(FLOORPLAN_CASES)/tess_lane_m5.lef
+	$(call levels_case,$(FLOORPLAN_CASES)/tess_lane_m5.lef) > $(CHECK_CASES)/floorplan_levels_m5.log; test $$? -eq 2
+	grep -q '^error: no signal pin of the abstract of tess_lane lies on a horizontal routing layer' \
+		$(CHECK_CASES)/floorplan_levels_m5.log
+	sed 's/^DIEAREA ( 0 0 ) ( 34560 51300 ) ;$$/DIEAREA ( 0 0 ) ( 34560 50112 ) ;/' \
+		$(ROOT)/tests/cases/floorplan_lane_bad.def > $(FLOORPLAN_CASES)/lane_on_period.def
+	! cmp -s $(ROOT)/tests/cases/floorplan_lane_bad.def $(FLOORPLAN_CASES)/lane_on_period.def
+	sed '/^FAIL: die height /d' $(ROOT)/tests/cases/floorplan_lane_bad.expected > $(FLOORPLAN_CASES)/lane_on_period.expected
+	! cmp -s $(ROOT)/tests/cases/floorplan_lane_bad.expected $(FLOORPLAN_CASES)/lane_on_period.expected
+	$(call floorplan,lane,$(LEF_FILES),$(FLOORPLAN_CASES)/lane_on_period.def,M2,M7,M4) \
+		> $(CHECK_CASES)/floorplan_lane_on_period.log; test $$? -eq 1
+	grep '^FAIL' $(CHECK_CASES)/floorplan_lane_on_period.log | diff - $(FLOORPLAN_CASES)/lane_on_period.expected
 	$(PYTHON) $(ROOT)/tests/cases/floorplan_band.py $(FLOORPLAN_CASES)/band_met.def
 	$(call passed_with,$(call floorplan_band,placed,/dev/null),floorplan_band_met,utilization 67.13%)
 	$(foreach stage,placed final,echo 'floorplan_utilization_$(stage)  a case: listed while met' \
@@ -98,6 +125,9 @@ floorplan-check-cases: $(LANE_LEF)
 		)^FAIL: utilization 67.13% is within .* (row floorplan_utilization_placed))
 	$(call refused_for,$(call floorplan_band,final,$(FLOORPLAN_CASES)/pending_final),floorplan_band_final,$(strip \
 		)^FAIL: utilization 67.13% is within .* (row floorplan_utilization_final))
+	$(PYTHON) $(ROOT)/tests/cases/floorplan_band.py --mirror 1 $(FLOORPLAN_CASES)/band_mirrored.def
+	$(call refused_exactly,$(call floorplan,top,$(case_lefs),$(FLOORPLAN_CASES)/band_mirrored.def,M2,M7,M4),$(strip \
+		floorplan_lane_mx))
 
 # utilization, percent of the core. The plan gives 62% at floorplan and no bound after it, so the flow's upper limit
 # of 75% stands until it does. The lane is bounded in its own core. At the top, each lane block counts with the

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-# usage: floorplan_band.py FILE.def
+# usage: floorplan_band.py [--mirror INDEX] FILE.def
 # Writes a top of 130 x 65 um that keeps every rule of the top's floorplan check. Its three lane blocks of the case
 # abstract's size (tests/cases/tess_lane_case.lef) and one scan flop fill 67.1% of the core, within the band of 55
-# to 68%
+# to 68%. With --mirror, lane INDEX stands in MX (FS) at the same place, which breaks the lanes' orientation rule
+# alone
 
+import argparse
 import pathlib
-import sys
 
 SITE = 54
 ROW = 270
@@ -16,9 +17,11 @@ SUPPLY_LAYERS = ["M1", "M2", "M5", "M6", "M7", "M8", "M9"]
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: floorplan_band.py FILE.def")
-    path = pathlib.Path(sys.argv[1])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--mirror", type=int, choices=range(len(LANE_PLACES)))
+    parser.add_argument("path", type=pathlib.Path)
+    arguments = parser.parse_args()
+    path = arguments.path
     path.parent.mkdir(parents=True, exist_ok=True)
     width, height = DIE
     count = (height - 2 * MARGIN) // ROW
@@ -33,7 +36,8 @@ def main():
 
     lines.append(f"COMPONENTS {len(LANE_PLACES) + 1} ;")
     for index, (x, y) in enumerate(LANE_PLACES):
-        lines.append(f"    - g_lane\\[{index}\\].u_lane tess_lane + FIXED ( {x} {y} ) N ;")
+        orient = "FS" if index == arguments.mirror else "N"
+        lines.append(f"    - g_lane\\[{index}\\].u_lane tess_lane + FIXED ( {x} {y} ) {orient} ;")
     lines.append(f"    - u_scan.flop SDFHx1_ASAP7_75t_R + PLACED ( {2 * MARGIN} {MARGIN} ) N ;")
     lines.append("END COMPONENTS")
 

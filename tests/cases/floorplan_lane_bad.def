@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN tess_lane ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 34560 50000 ) ;
+DIEAREA ( 0 0 ) ( 34560 51300 ) ;
 ROW row0 asap7sc7p5t 1080 1080 N DO 600 BY 1 STEP 54 0 ;
 COMPONENTS 2 ;
     - u_port.in_valid SDFHx1_ASAP7_75t_R + PLACED ( 5000 1080 ) N ;
