@@ -88,7 +88,7 @@ STAGE_READS_cts = $(STAGE_READS_place) $(addprefix $(ROOT)/flow/,clock_pre.tcl c
 STAGE_READS_grt = $(STAGE_READS_cts)
 STAGE_READS_route = $(STAGE_READS_grt)
 STAGE_READS_eco = $(STAGE_READS_route) $(ROOT)/tools/eco.tcl $(ROOT)/flow/flavour_recovery.tcl $(ROOT)/flow/flavour_procs.tcl
-STAGE_READS_finish = $(STAGE_READS_eco) $(ROOT)/flow/final_pre.tcl
+STAGE_READS_finish = $(STAGE_READS_eco) $(ROOT)/flow/final_pre.tcl $(ROOT)/flow/final_gds.py
 empty :=
 space := $(empty) $(empty)
 SYNTH_PARAMETERS ?=
@@ -187,10 +187,15 @@ eco: cells
 	cp $(RESULTS)/5_5_recovery.odb $(RESULTS)/5_route.odb
 	$(call stage_inputs,write,$(RESULTS)/inputs_eco.txt,eco)
 
+# the flow's merge adds each cell of the lane's GDS to the top's cell of the same name, so the kit's cells and vias
+# that both levels use hold their layout twice, and it dates the stream. The final GDS is written again from the
+# merge with each cell once and without dates, so that a build from the same inputs gives the same file
+FINAL_GDS_RUN = $(KLAYOUT_PYTHON) $(ROOT)/flow/final_gds.py
 finish: cells
 	$(call stage_inputs,check,$(RESULTS)/inputs_eco.txt,eco)
 	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_* $(RESULTS)/inputs_finish.txt
 	$(LAYOUT_RUN) do-finish do-gds
+	$(FINAL_GDS_RUN) $(RESULTS)/6_1_merged.gds $(RESULTS)/6_final.gds --block $(LANE_GDS)
 	$(call stage_inputs,write,$(RESULTS)/inputs_finish.txt,finish)
 
 # the flow reads the 211120 release of the simple cells, and the later file would define them twice

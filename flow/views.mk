@@ -54,13 +54,16 @@ views-approved: $(VIEWS)/approved/dont_use.txt
 views-tables: $(VIEWS)/pins.rst $(VIEWS)/scan.rst
 views-signoff: $(VIEWS)/signoff.txt $(VIEWS)/tess_lane_signoff.txt
 
-# the GDS with every cell of both levels laid out: the lane's cell holds exactly the lane's own GDS, and only the
-# kit's register file, which has no layout, stays empty
+# the GDS with every cell of both levels laid out: the lane's cell holds exactly the lane's own GDS, only the kit's
+# register file, which has no layout, stays empty, and no cell is written twice. The kit's cells are held to the
+# kit's GDS of each flavour that the layout reads
+VIEWS_KIT_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 views_check_gds = $(KLAYOUT_PYTHON) $(ROOT)/scripts/check_views.py gds --gds $(1) --netlist $(VIEWS)/tess_physical.v \
-	--lane-gds $(2) --lane-netlist $(VIEWS)/tess_lane.v --allow-empty '$(call flow_setting,GDS_ALLOW_EMPTY)'
+	--lane-gds $(2) --lane-netlist $(VIEWS)/tess_lane.v --kit-gds $(VIEWS_KIT_GDS) \
+	--allow-empty '$(call flow_setting,GDS_ALLOW_EMPTY)'
 
-# layout and netlists. The flow merges the lane's GDS into the top's (ADDITIONAL_GDS), so the final GDS is
-# delivered as it was signed off, once the check finds it whole
+# layout and netlists. The flow merges the lane's GDS into the top's (ADDITIONAL_GDS) and the finish stage writes
+# it again with each cell once, so the final GDS is delivered as it was signed off, once the check finds it whole
 $(VIEWS)/tess.gds: $(FINAL_GDS) $(LANE_GDS) $(VIEWS)/tess_physical.v $(VIEWS)/tess_lane.v
 	mkdir -p $(VIEWS)
 	cp $< $@
@@ -243,14 +246,17 @@ views-check-model-%:
 
 # bad copies of the views, each of which the check must refuse (exit 1), and a missing view (exit 2). The lane's model
 # without one of its pins leaves a lane pin of the top's netlist unlinked, and without the lane's model the top's
-# netlist cannot be linked. A lane cell left as a bare reference, or a lane GDS with one shape less than the merged
-# one, fails the GDS check, and a missing sign-off report of the lane stops the views
+# netlist cannot be linked. A lane cell left as a bare reference, a lane GDS with one shape less than the merged
+# one, the lane's cells holding their layout twice, or a cell of both levels renamed into two, fails the GDS check,
+# and a missing sign-off report of the lane stops the views
 VIEWS_CASES := $(CHECK_CASES)/views
 
 views-check-cases:
 	$(KLAYOUT_PYTHON) $(ROOT)/tests/cases/views_cases.py $(VIEWS) $(VIEWS_CASES) $(call views_lane_model,func,SS) $(LANE_GDS)
 	$(call views_check_gds,$(VIEWS_CASES)/tess_lane_reference.gds,$(LANE_GDS)); test $$? -eq 1
 	$(call views_check_gds,$(VIEWS)/tess.gds,$(VIEWS_CASES)/tess_lane_short.gds); test $$? -eq 1
+	$(call refused_for,$(call views_check_gds,$(VIEWS_CASES)/tess_doubled.gds,$(LANE_GDS)),views/gds_doubled,shapes or instances beyond)
+	$(call refused_for,$(call views_check_gds,$(VIEWS_CASES)/tess_renamed.gds,$(LANE_GDS)),views/gds_renamed,renamed in the merge)
 	$(call views_check_gds,$(VIEWS)/tess.gds,$(VIEWS_CASES)/missing.gds); test $$? -eq 2
 	$(call views_check_lane_pins,$(VIEWS_CASES)/tess_lane_renamed.v); test $$? -eq 1
 	$(call views_check_lane_netlist,SS,$(VIEWS_CASES)/tess_lane_SS_dropped.spef,$(VIEWS)/tess_lane.v,$(strip \

@@ -4,9 +4,10 @@
 #        check_views.py slacks --block SLACKS --model SLACKS --sdc SDC --netlist V --tolerance PS
 #        check_views.py netlist LOG
 #        check_views.py macro-pins --netlist V --model LIB --cell NAME
-#        check_views.py gds --gds GDS --netlist V --lane-gds GDS --lane-netlist V [--allow-empty REGEX]
+#        check_views.py gds --gds GDS --netlist V --lane-gds GDS --lane-netlist V --kit-gds GDS... [--allow-empty REGEX]
 # Exit 1 on a fault in a view, 2 where an input is missing or cannot be read.
 import argparse
+import collections
 import math
 import re
 import sys
@@ -397,6 +398,39 @@ def subtree(layout, cell):
     return [cell] + [layout.cell(index) for index in cell.called_cells()]
 
 
+def content_counts(layout, cell):
+    counts = collections.Counter()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        counts.update((info.layer, info.datatype, str(shape)) for shape in cell.shapes(index).each())
+    counts.update((layout.cell(instance.cell_index).name, str(instance.cplx_trans), instance.na, instance.nb,
+                   str(instance.a), str(instance.b)) for instance in cell.each_inst())
+    return counts
+
+
+# a cell written twice: a second cell of one name renamed by the merge, or one cell holding a shape or an
+# instance more often than its source does. The kit's own cells hold a few labels twice, so each is held to
+# the kit's GDS, and every other cell to one of each
+def doubled_cells(top, kit, lane_names):
+    faults = []
+    names = {cell.name for cell in top.each_cell()}
+    for cell in top.each_cell():
+        renamed = re.fullmatch(r"(.+)\$\d+", cell.name)
+        if renamed and (renamed.group(1) in names or renamed.group(1) in kit or renamed.group(1) in lane_names):
+            faults.append(f"cell {cell.name} is doubled: a second cell {renamed.group(1)}, renamed in the merge")
+    for cell in top.each_cell():
+        if cell.is_ghost_cell():
+            continue
+        source = kit.get(cell.name, collections.Counter())
+        surplus = 0
+        for key, count in content_counts(top, cell).items():
+            surplus += max(0, count - max(1, source[key]))
+        if surplus:
+            faults.append(f"cell {cell.name} is doubled: {surplus} shapes or instances beyond "
+                          f"{'its layout in the kit' if cell.name in kit else 'one of each'}")
+    return faults
+
+
 def check_gds(args):
     import klayout.db as db
 
@@ -409,6 +443,10 @@ def check_gds(args):
 
     top = load(args.gds)
     lane = load(args.lane_gds)
+    kit = {}
+    for path in args.kit_gds:
+        library = load(path)
+        kit.update((cell.name, content_counts(library, cell)) for cell in library.each_cell())
     types = cell_types(args.netlist)
     lane_types = cell_types(args.lane_netlist)
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
@@ -460,7 +498,6 @@ def check_gds(args):
         theirs = {cell.name: cell for cell in subtree(lane, lane_top)}
         for name in sorted(set(ours) ^ set(theirs)):
             faults.append(f"cell {name} under {args.lane}: only in {'the merged GDS' if name in ours else 'the lane GDS'}")
-        doubled = 0
         shapes = 0
         for name in sorted(set(ours) & set(theirs)):
             merged, own = cell_content(top, ours[name]), cell_content(lane, theirs[name])
@@ -470,15 +507,15 @@ def check_gds(args):
                               f"{len(own[0] - merged[0])} only in the lane GDS")
             if merged[1] != own[1]:
                 faults.append(f"cell {name} under {args.lane}: its instances differ from the lane GDS's")
-            copies = sum(ours[name].shapes(index).size() for index in top.layer_indexes())
-            if copies > sum(theirs[name].shapes(index).size() for index in lane.layer_indexes()):
-                doubled += 1
         if shapes == 0:
             faults.append(f"{args.lane} holds no shapes in either GDS")
         notes.append(f"{args.lane}: {len(ours)} cells and {shapes} distinct shapes, equal to {args.lane_gds}")
-        if doubled:
-            notes.append(f"{doubled} cells under {args.lane} hold a shape more than once where the lane GDS holds it once "
-                         "(cells of the kit that both levels' GDS define, joined by name in the merge); compared as sets")
+
+    doubled = doubled_cells(top, kit, {cell.name for cell in lane.each_cell()})
+    faults.extend(doubled)
+    held = sum(1 for cell in top.each_cell() if cell.name in kit)
+    notes.append(f"doubled cells: {len(doubled)}; {held} cells held to the kit's GDS, the other {top.cells() - held} to one "
+                 "of each shape and instance")
 
     for fault in faults[:30]:
         print(f"fault: {fault}")
@@ -524,6 +561,7 @@ def main():
     layout.add_argument("--lane", default="tess_lane")
     layout.add_argument("--lane-gds", required=True)
     layout.add_argument("--lane-netlist", required=True)
+    layout.add_argument("--kit-gds", nargs="+", required=True)
     layout.add_argument("--allow-empty", default="")
     netlist = commands.add_parser("netlist")
     netlist.add_argument("log")

@@ -36,7 +36,7 @@ STAGE_READS_lane_cts = $(STAGE_READS_lane_place) $(addprefix $(ROOT)/flow/lane/,
 STAGE_READS_lane_grt = $(STAGE_READS_lane_cts)
 STAGE_READS_lane_route = $(STAGE_READS_lane_grt)
 STAGE_READS_lane_eco = $(STAGE_READS_lane_route) $(ROOT)/tools/eco.tcl $(ROOT)/flow/flavour_recovery.tcl
-STAGE_READS_lane_finish = $(STAGE_READS_lane_eco) $(ROOT)/flow/final_pre.tcl
+STAGE_READS_lane_finish = $(STAGE_READS_lane_eco) $(ROOT)/flow/final_pre.tcl $(ROOT)/flow/final_gds.py
 STAGE_VALUES_lane_synth =
 STAGE_VALUES_lane_floorplan = threads=$(LAYOUT_THREADS) die=$(subst $(space),x,$(strip $(LANE_DIE_SIZE))) \
 	utilization=$(LANE_UTILIZATION)
@@ -136,10 +136,12 @@ lane-eco: cells
 	cp $(LANE_RESULTS)/5_5_recovery.odb $(LANE_RESULTS)/5_route.odb
 	$(call stage_inputs,write,$(LANE_RESULTS)/inputs_eco.txt,lane_eco)
 
+# the final GDS written again without dates, as at the top
 lane-finish: cells
 	$(call stage_inputs,check,$(LANE_RESULTS)/inputs_eco.txt,lane_eco)
 	rm -f $(LANE_RESULTS)/6_* $(LANE_LOGS)/6_* $(LANE_REPORTS)/6_* $(LANE_RESULTS)/inputs_finish.txt
 	$(LAYOUT_RUN) $(lane_flow_values) do-finish do-gds
+	$(FINAL_GDS_RUN) $(LANE_RESULTS)/6_1_merged.gds $(LANE_RESULTS)/6_final.gds
 	$(call stage_inputs,write,$(LANE_RESULTS)/inputs_finish.txt,lane_finish)
 
 # reports

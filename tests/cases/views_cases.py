@@ -95,6 +95,41 @@ if lane_cell is None or lane_cell.is_empty():
 lane_cell.clear()
 layout.write(str(out / "tess_lane_reference.gds"))
 
+# the top's GDS with each cell under the lane cell holding its shapes twice, as a merge that joins two cells of one
+# name leaves them
+layout = db.Layout()
+layout.read(str(views / "tess.gds"))
+lane_cell = layout.cell("tess_lane")
+doubled_cells = 0
+for index in lane_cell.called_cells():
+    for layer in layout.layer_indexes():
+        shapes = layout.cell(index).shapes(layer)
+        for shape in list(shapes.each()):
+            shapes.insert(shape)
+    doubled_cells += 1
+if not doubled_cells:
+    sys.exit("views_cases: no cell under the lane cell")
+layout.write(str(out / "tess_doubled.gds"))
+
+# the top's GDS with a cell that both levels place written a second time under a new name, which the top's own
+# instances take, as a merge that renames the second cell of one name leaves it
+layout = db.Layout()
+layout.read(str(views / "tess.gds"))
+top, lane_cell = layout.cell("tess"), layout.cell("tess_lane")
+under_lane = {layout.cell(index).name for index in lane_cell.called_cells()}
+shared = sorted(layout.cell(index).name for index in top.each_child_cell()
+                if layout.cell(index).name in under_lane and not layout.cell(index).is_empty())
+if not shared:
+    sys.exit("views_cases: no cell that both levels place")
+original = layout.cell(shared[0])
+renamed = f"{original.name}$1"
+copy = layout.create_cell(renamed)
+copy.copy_shapes(original)
+moved = [instance for instance in top.each_inst() if instance.cell_index == original.cell_index()]
+for instance in moved:
+    instance.cell_index = copy.cell_index()
+layout.write(str(out / "tess_renamed.gds"))
+
 # the lane's GDS with one shape of its own cell removed
 layout = db.Layout()
 layout.read(str(lane_gds))
@@ -146,4 +181,5 @@ else:
 (out / "tess_lane_func_SS_short.lib").write_text(model[:start.start()] + model[end + 1:])
 print(f"bad copies in {out}: pin moved, pin covered, port renamed, net {dropped} dropped, {shifted} rows of setup 20 ps late, "
       f"lane pin gate_force dropped; lane netlist with gate_force renamed, lane net {lane_dropped} dropped, "
-      f"lane cell emptied in the GDS, lane GDS without {what}")
+      f"lane cell emptied in the GDS, {doubled_cells} cells under the lane cell doubled, {len(moved)} of the top's "
+      f"{shared[0]} moved to {renamed}, lane GDS without {what}")
