@@ -24,12 +24,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/te
 export ADDITIONAL_GDS = $(LANE_VIEWS)/tess_lane.gds
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan. The die (width and height in um) is set by the stack of three lane blocks with the channels north and
-# south of it, 2:1; left empty, the floorplan derives it from the netlist's area. TESS_BACK sets what stands along
+# floorplan. The die (width and height in um) is 2:1 at 62% of the cells, taps and register files of both levels at
+# the floorplan; left empty, the floorplan derives it from the netlist's area. TESS_BACK sets what stands along
 # the east edge: the vertex buffer rows, with the drain and the vout_* pins in the strips under them, or the drain.
-# The rows at the edge leave the strip west of the lanes 5.8 um wider, and the drain's column left the global
-# routes there over capacity (top-plan-4). TESS_LANE_STACK sets where the stack of lane blocks stands
-export TESS_DIE_SIZE ?= 343.44 171.72
+# The rows at the edge leave the strip west of the lanes wider, and the drain's column left the global routes there
+# over capacity (top-plan-4). TESS_LANE_STACK sets where the stack of lane blocks stands
+export TESS_DIE_SIZE ?= 324.0 162.0
 export TESS_BACK ?= buffers
 export TESS_LANE_STACK ?= high
 export PRE_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/outline.tcl
@@ -46,13 +46,22 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
-export PLACE_DENSITY = 0.65
+# at 62% the front holds its logic at about 53% of its free core, and a target of 0.65 left the global routes 1,952
+# tracks over capacity where 0.72 left 119 (top-r4-plan-3)
+export PLACE_DENSITY = 0.72
+# the placer's timing-driven loop buffered the broadcast and reset nets during global placement (3,954 buffers east of
+# the stack) and moved the scheduler's credit logic into the back, 25,641 tracks over capacity; without it the
+# scheduler stays west of the stack and the global routes are 119 over (top-r4-plan-3)
+export GPL_TIMING_DRIVEN = 0
 # scan chains stitched by location after the first global placement, through the lane blocks' chains
 export TESS_LANE_CHAINS = $(LANE_VIEWS)/scan_chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/place_repair.tcl
 # the port buffers that the top adds back: buffer_ports' own size in LVT, which the flavour recovery leaves alone
 export TESS_PORT_BUFFER = BUFx3_ASAP7_75t_L
+# ports that no mode switches get none: scan_mode is held by case analysis in both modes, and the sign-off's
+# electrical check passed with it unbuffered (top-signoff-4 and -5)
+export TESS_STATIC_PORTS = scan_mode
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/placed_def.tcl
 
 # clock tree: register files off the tree, then hung ahead of it, and timing repaired at both corners afterwards

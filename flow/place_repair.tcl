@@ -26,6 +26,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     set name [$bterm getName]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports $name] >= 0 ||
+        [lsearch -exact $::env(TESS_STATIC_PORTS) $name] >= 0 ||
         ![llength [$net getITerms]] || [port_buffered $net [$bterm getIoType]]} {
         continue
     }

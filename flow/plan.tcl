@@ -4,8 +4,9 @@ set ::plan_utilization 0.62
 set ::plan_density 0.65
 set ::plan_halo 1.0
 set ::plan_margin 1.08
-# every macro input needs about 50 ps of hold at each corner, which takes up to five BUFx2 in the channel
-set ::plan_hold_buffers 5
+# buffers a register-file input takes in the channel. The register files are clocked ahead of the registers, and
+# the fullest channel of release 3.0's routed top held 160 flops and 157 buffers for its 160 register pins
+set ::plan_hold_buffers 1
 set ::plan_channel_flop SDFHx1_ASAP7_75t_L
 set ::plan_channel_buffer BUFx2_ASAP7_75t_L
 set ::plan_scan_exclude {u_reset_sync.*}
@@ -349,24 +350,42 @@ proc plan_gcd {a b} {
     return $a
 }
 
-# the period (dbu) on which a block's origin keeps its tracks on the top's: the least common multiple of the
-# pitches of the routing layers that run across that axis, and for y also of the row height
-proc plan_block_period {axis} {
+# the period (dbu) on which a block's origin keeps its pins on the top's tracks. In y it is the least common multiple
+# of the pitches of the horizontal layers that carry the block's signal pins. The row height and the supply layers
+# need not enter, because the top's rows stop at the block's halo and its M9 straps meet the block's M8 straps at any
+# height. In x it is that of the vertical routing layers
+proc plan_block_period {axis master} {
     set tech [ord::get_db_tech]
     set period 1
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING"} {
-            continue
+    if {$axis eq "y"} {
+        set layers {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [$box getTechLayer]
+                    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL"} {
+                        dict set layers [$layer getName] $layer
+                    }
+                }
+            }
         }
-        set across [expr {$axis eq "x" ? "VERTICAL" : "HORIZONTAL"}]
-        if {[$layer getDirection] eq $across} {
+        if {![dict size $layers]} {
+            error "plan: [$master getName] has no signal pin on a horizontal layer"
+        }
+        foreach layer [dict values $layers] {
             set pitch [$layer getPitch]
             set period [expr {$period / [plan_gcd $period $pitch] * $pitch}]
         }
+        return $period
     }
-    if {$axis eq "y"} {
-        set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
-        set period [expr {$period / [plan_gcd $period $height] * $height}]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL"} {
+            set pitch [$layer getPitch]
+            set period [expr {$period / [plan_gcd $period $pitch] * $pitch}]
+        }
     }
     return $period
 }
@@ -460,8 +479,8 @@ proc plan_layout {} {
     set lane_master [[lindex $lanes 0] getMaster]
     set lane_width [plan_um [$lane_master getWidth]]
     set lane_height [plan_um [$lane_master getHeight]]
-    set period_x [plan_um [plan_block_period x]]
-    set period_y [plan_um [plan_block_period y]]
+    set period_x [plan_um [plan_block_period x $lane_master]]
+    set period_y [plan_um [plan_block_period y $lane_master]]
     set stack [plan_stack]
     lassign [plan_channel_nets $lane_indices] crossing north_nets
     set share [expr {int(ceil($crossing / 2.0))}]

@@ -19,13 +19,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# floorplan. The height is six steps of 8.64 um, where the M4 and M6 tracks meet the rows again, so that the
-# pins stay on the top's tracks wherever the top places the block on that grid. Left empty, the die's width is
-# derived from the netlist at LANE_UTILIZATION and rounded up to 1.728 um. It is fixed at the width derived in
-# run lane-floor-1, which the top is built on
-export LANE_HEIGHT ?= 51.84
-export LANE_UTILIZATION ?= 0.67
-export LANE_DIE_SIZE ?= 146.88 51.84
+# floorplan. The height is the largest multiple of the 0.192 um block period (M4 and M6 pitches) that fits the
+# top's stack between its channels. Left empty, the die's width is derived from the netlist at LANE_UTILIZATION and
+# rounded up to 1.728 um. The lane placed and routed clean alone at 69.5, 71.2 and 76.8% (runs lane-r4-1 to -3), and
+# each point of its density gives the top's front about 1.8 um of width
+export LANE_HEIGHT ?= 49.728
+export LANE_UTILIZATION ?= 0.77
+export LANE_DIE_SIZE ?=
 export PRE_FLOORPLAN_TCL = $(LANE_CONFIG_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(LANE_CONFIG_DIR)/pins.tcl
 # the flow places the pins again after the first global placement, on these layers and under the same constraints
@@ -40,7 +40,8 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
-export PLACE_DENSITY ?= 0.72
+# above the floorplan's 77%, which placement and its repairs raise to about 81%
+export PLACE_DENSITY ?= 0.84
 # two scan chains on clk, stitched by location after the first global placement
 export SCAN_CLOCK_PORTS = clk
 export SCAN_CORE_CHAINS = 2
