@@ -58,9 +58,9 @@ set lane_master tess_lane
 set level $::env(FLOORPLAN_LEVEL)
 switch $level {
     top {
-        # from the frozen netlists' floorplan figure (55.04%) to both levels at their placers' target density
-        # (67.82%), Plan, Floorplan at three lanes
-        set utilization_window {55.0 68.0}
+        # from the netlists' floorplan figure in the outline at 62% (61.93%) to both levels at their placers' target
+        # densities (74.70%), Plan, Outline at 62%
+        set utilization_window {61.0 75.0}
         set supply_layers {M1 M2 M5 M6 M7 M8 M9}
         set supply_pin_layer M9
         set pin_sides {cin_* left vout_* right ring_* top core_clk top core_rst_n top scan_* bottom}

@@ -130,12 +130,15 @@ floorplan-check-cases: $(LANE_LEF)
 		floorplan_lane_mx))
 
 # utilization, percent of the core. The plan gives 62% at floorplan and no bound after it, so the flow's upper limit
-# of 75% stands until it does. The lane is bounded in its own core. At the top, each lane block counts with the
+# of 75% stands for the top until it does. The lane is bounded in its own core at the density of the densest lane
+# that placed, routed clean and met timing alone (84.28% routed, run lane-r4-3), since the plan sets the lane's width
+# by what its own placement and global route accept. At the top, each lane block counts with the
 # cells, taps and macros inside it rather than its outline, because the bound keeps room to place and route cells
 # and the lane's own free rows are no cells; the figure is then the one that release 2's flat block reported. The
 # top with the lane blocks as macros is printed beside it and not bounded
 UTILIZATION_PLANNED ?= 62
 UTILIZATION_MAX ?= 75
+LANE_UTILIZATION_MAX ?= 85
 UTILIZATION_FIGURES := $(BUILD)/utilization
 
 # LEF files, DEF, limits of the core and the free area, and further settings
@@ -147,7 +150,7 @@ utilization-check:
 	mkdir -p $(UTILIZATION_FIGURES)
 	rm -f $(UTILIZATION_FIGURES)/$(LANE_MODULE).txt
 	status=0; \
-	$(call utilization,$(CHECK_LANE_LEF_FILES),$(CHECK_LANE_DEF),$(UTILIZATION_MAX),$(FREE_UTILIZATION_MAX),$(strip \
+	$(call utilization,$(CHECK_LANE_LEF_FILES),$(CHECK_LANE_DEF),$(LANE_UTILIZATION_MAX),$(FREE_UTILIZATION_MAX),$(strip \
 		FIGURES_FILE=$(UTILIZATION_FIGURES)/$(LANE_MODULE).txt)) $(worst); \
 	$(call utilization,$(CHECK_TOP_LEF_FILES),$(CHECK_DEF),$(UTILIZATION_MAX),$(FREE_UTILIZATION_MAX),$(strip \
 		UTILIZATION_PLANNED=$(UTILIZATION_PLANNED) BLOCK_FIGURES=$(UTILIZATION_FIGURES)/$(LANE_MODULE).txt)) $(worst); \
@@ -167,10 +170,10 @@ utilization-check-cases: $(LANE_LEF)
 	rm -rf $(UTILIZATION_CASES)
 	$(PYTHON) $(ROOT)/tests/cases/utilization_levels.py $(UTILIZATION_CASES)
 	$(call refused_exactly,$(call utilization,$(CHECK_LANE_LEF_FILES),$(UTILIZATION_CASES)/utilization_lane_over.def,$(strip \
-		$(UTILIZATION_MAX)),,FIGURES_FILE=$(UTILIZATION_CASES)/lane_over.txt),utilization_lane_over)
+		$(LANE_UTILIZATION_MAX)),,FIGURES_FILE=$(UTILIZATION_CASES)/lane_over.txt),utilization_lane_over)
 	$(call refused_exactly,$(call utilization,$(case_lefs),$(UTILIZATION_CASES)/utilization_top.def,$(UTILIZATION_MAX),,$(strip \
 		BLOCK_FIGURES=$(UTILIZATION_CASES)/lane_over.txt)),utilization_top_over)
-	$(call utilization,$(CHECK_LANE_LEF_FILES),$(UTILIZATION_CASES)/utilization_lane_within.def,$(UTILIZATION_MAX),,$(strip \
+	$(call utilization,$(CHECK_LANE_LEF_FILES),$(UTILIZATION_CASES)/utilization_lane_within.def,$(LANE_UTILIZATION_MAX),,$(strip \
 		FIGURES_FILE=$(UTILIZATION_CASES)/lane_within.txt))
 	$(call utilization,$(case_lefs),$(UTILIZATION_CASES)/utilization_top.def,$(UTILIZATION_MAX),,$(strip \
 		BLOCK_FIGURES=$(UTILIZATION_CASES)/lane_within.txt))
@@ -188,6 +191,11 @@ CLOCK_PORT_OFFSET_MAX ?= 30
 # the register files' advance at the fast corner, which their hold needs
 CLOCK_MACRO_ADVANCE_MIN ?= 29
 CLOCK_MACRO_ADVANCE_OPEN = $(call pending_open,clock_register_file_advance)
+# how far ahead of a lane's register mean the registers that drive its data, control, reset and gate-force pins may
+# be clocked, at each corner. The lane's input hold rests on it (constraints/tess_lane.sdc), and release 3.0's routed
+# levels give 9.9 ps at the fast corner and 7.3 ps at the slow one
+CLOCK_LAUNCH_ADVANCE_MAX ?= 15
+CLOCK_LAUNCH_PORTS := rst gate_force in_valid in_k in_select in_records
 
 # a DEF, in which the lane blocks are abstracts whose registers the session cannot see
 clock_tree = LEF_FILES="$(CHECK_TOP_LEF_FILES)" DEF_FILE=$(2) SPEF_FILE=$(3) LIB_FILES="$(4)" CORNER=$(1) \
@@ -210,7 +218,8 @@ without_lane_models = $(foreach file,$(1),$(if $(findstring /$(LANE_MODULE)_,$(f
 clock_levels = LEF_FILES="$(CHECK_LANE_LEF_FILES)" NETLIST_FILES="$(CHECK_NETLIST) $(CHECK_LANE_NETLIST)" TOP=tess \
 	LANE_INSTANCES="$(LANE_INSTANCE_NAMES)" SPEF_FILE=$(2) LANE_SPEF=$(3) LIB_FILES="$(call without_lane_models,$(4))" \
 	CORNER=$(1) SDC_FILE=$(ROOT)/constraints/tess.sdc SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) \
-	INSERTION_MAX=$(CLOCK_INSERTION_MAX) SKEW_MAX=$(CLOCK_SKEW_MAX) PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) $(5) \
+	INSERTION_MAX=$(CLOCK_INSERTION_MAX) SKEW_MAX=$(CLOCK_SKEW_MAX) PORT_OFFSET_MAX=$(CLOCK_PORT_OFFSET_MAX) \
+	LAUNCH_ADVANCE_MAX=$(CLOCK_LAUNCH_ADVANCE_MAX) LANE_LAUNCH_PORTS="$(CLOCK_LAUNCH_PORTS)" $(5) \
 	$(OPENROAD_RUN) $(ROOT)/scripts/clock_tree.tcl
 
 # each corner with the joined parasitics in the folder $(1), the rows of the list $(2) (tb/pending unless given) and
@@ -230,14 +239,15 @@ clock-check:
 	exit $$status
 
 # the routed levels against bounds that they meet by far, so that these cases hold while the layout changes
-CLOCK_CASE_BOUNDS := INSERTION_MAX=1000 SKEW_MAX=100
+CLOCK_CASE_BOUNDS := INSERTION_MAX=1000 SKEW_MAX=100 LAUNCH_ADVANCE_MAX=100
 CLOCK_ROWS := clock_insertion_slow clock_skew_slow clock_insertion_fast clock_skew_fast clock_register_file_advance
 
 # the placed design has ideal clocks and no tree, and a SPEF that does not exist cannot give a result. The routed
 # levels pass at each corner against an empty list and fail where the list holds a met figure open, one row at a
 # time, with no advance asked of the register files. Lane 1's clock pin reached through 5 kohm more of the top's wire
-# puts its registers late against the others, which the skew bound must refuse, and the levels without the lanes'
-# parasitics cannot be timed
+# puts its registers late against the others, which the skew bound must refuse. With the skew left loose, the same
+# late lane puts the registers that drive it too far ahead of its mean, and the levels without the lanes' parasitics
+# cannot be timed
 CLOCK_CASES := $(CHECK_CASES)/clock
 CLOCK_LISTED := $(CLOCK_CASES)/listed
 clock-check-cases:
@@ -267,6 +277,9 @@ clock-check-cases:
 		$(CLOCK_CASES)/lanes_slow.spef $(CLOCK_CASES)/lanes_late.spef
 	$(call refused_for,$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CLOCK_CASES)/lanes_late.spef,$(strip \
 		$(SLOW_LIB_FILES))),clock_late_lane,^FAIL: core_clk skew among registers)
+	$(call refused_for,$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CLOCK_CASES)/lanes_late.spef,$(SLOW_LIB_FILES),$(strip \
+		$(CLOCK_CASE_BOUNDS) LAUNCH_ADVANCE_MAX=$(CLOCK_LAUNCH_ADVANCE_MAX))),clock_late_launch,$(strip \
+		)^FAIL: register .* ahead of g_lane.1..u_lane .*above $(CLOCK_LAUNCH_ADVANCE_MAX) ps)
 	$(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(CHECK_CASES)/missing.spef,$(SLOW_LIB_FILES)); test $$? -eq 2
 
 # cells of each level and of the whole block
