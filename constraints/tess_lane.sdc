@@ -42,6 +42,9 @@ set output_budget 400
 # slot, records and control, west
 set lane_inputs [get_ports {rst gate_force in_valid in_k[*] in_select[*] in_records[*]}]
 set_input_delay {*}$core_outside -max $input_budget $lane_inputs
+# The top's clock check holds every register that drives these pins to 15 ps or less ahead of the lane's mean clock
+# arrival. No flop of the kit switches within 21.1 ps of its clock at FF with the early derate (DFFHQNx1 SLVT), so
+# even with 5 ps kept for the derates on the top's branch to the lane's clock pin the data holds until the mean
 set_input_delay {*}$core_outside -min 0 $lane_inputs
 
 # vertex output, east

@@ -193,7 +193,7 @@ CLOCK_MACRO_ADVANCE_MIN ?= 29
 CLOCK_MACRO_ADVANCE_OPEN = $(call pending_open,clock_register_file_advance)
 # how far ahead of a lane's register mean the registers that drive its data, control, reset and gate-force pins may
 # be clocked, at each corner. The lane's input hold rests on it (constraints/tess_lane.sdc), and release 3.0's routed
-# levels give 9.9 ps at the fast corner and 7.3 ps at the slow one
+# levels give 9.9 ps at the fast corner and 8.4 ps at the slow one
 CLOCK_LAUNCH_ADVANCE_MAX ?= 15
 CLOCK_LAUNCH_PORTS := rst gate_force in_valid in_k in_select in_records
 

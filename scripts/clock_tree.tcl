@@ -3,8 +3,9 @@
 # MACRO_ADVANCE_OPEN, INSERTION_OPEN and SKEW_OPEN (the row of tb/pending that lists that miss, 0 where none does) are optional, and without a SPEF_FILE parasitics are estimated from placement with PLATFORM_DIR's setRC.tcl.
 # Both levels are linked flat from NETLIST_FILES (the top's netlist, then the lane's) in place of DEF_FILE, with TOP
 # naming the top module, LANE_INSTANCES the lanes and LANE_SPEF the lanes' parasitics under their paths, joined to
-# the top's nets at their pins (scripts/spef_stitch.py); SPEF_FILE is then the top's own. In a DEF, instances of the
-# masters in BLOCK_MASTERS are blocks whose registers this session cannot see
+# the top's nets at their pins (scripts/spef_stitch.py); SPEF_FILE is then the top's own. LAUNCH_ADVANCE_MAX (ps) then
+# bounds how far ahead of a lane's register mean the registers that drive its LANE_LAUNCH_PORTS are clocked. In a DEF,
+# instances of the masters in BLOCK_MASTERS are blocks whose registers this session cannot see
 
 proc refuse {message} {
     puts "error: $message"
@@ -21,7 +22,7 @@ foreach name [list LEF_FILES $layout LIB_FILES CORNER SDC_FILE INSERTION_MAX SKE
         refuse "$name is not set"
     }
 }
-foreach name {INSERTION_MAX SKEW_MAX PORT_OFFSET_MAX MACRO_ADVANCE_MIN} {
+foreach name {INSERTION_MAX SKEW_MAX PORT_OFFSET_MAX MACRO_ADVANCE_MIN LAUNCH_ADVANCE_MAX} {
     if {[info exists ::env($name)] && $::env($name) ne "" && ![string is double -strict $::env($name)]} {
         refuse "$name is $::env($name), not a number of ps"
     }
@@ -59,6 +60,17 @@ if {[llength $lanes]} {
         refuse "LANE_INSTANCES needs NETLIST_FILES, SPEF_FILE and LANE_SPEF"
     }
     set lane_spef $::env(LANE_SPEF)
+}
+set launch_max ""
+if {[info exists ::env(LAUNCH_ADVANCE_MAX)]} {
+    set launch_max $::env(LAUNCH_ADVANCE_MAX)
+}
+set launch_ports {}
+if {[info exists ::env(LANE_LAUNCH_PORTS)]} {
+    set launch_ports $::env(LANE_LAUNCH_PORTS)
+}
+if {$launch_max ne "" && (![llength $lanes] || ![llength $launch_ports])} {
+    refuse "LAUNCH_ADVANCE_MAX needs LANE_INSTANCES and LANE_LAUNCH_PORTS"
 }
 
 # the lane instance that a flat instance name lies in, or top
@@ -271,6 +283,63 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin 
     }
 }
 
+# the lane's cell pins on the named input ports, read from the lane's netlist as {instance pin} pairs
+proc port_loads {file ports} {
+    set loads {}
+    set found {}
+    set instance ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> name]} {
+            set instance [string trimleft $name \\]
+        }
+        foreach {-> pin net base} [regexp -all -inline {\.(\w+)\((([A-Za-z_]\w*)(?:\[\d+\])?)\)} $line] {
+            if {$base in $ports} {
+                lappend loads [list $instance $pin]
+                dict set found $base 1
+            }
+        }
+    }
+    close $channel
+    foreach port $ports {
+        if {![dict exists $found $port]} {
+            refuse "no cell of $file is on the port $port"
+        }
+    }
+    return $loads
+}
+
+# clock pins of the registers that drive each lane's launch ports
+set launchers {}
+if {[llength $launch_ports] && [llength $lanes]} {
+    set loads [port_loads [lindex $netlists end] $launch_ports]
+    foreach lane $lanes {
+        set pins {}
+        foreach load $loads {
+            lassign $load instance pin
+            set name "[string map {\\ ""} $lane]/$instance/$pin"
+            set found [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+            if {$found eq "NULL" || $found eq ""} {
+                set found [sta::find_pin $name]
+            }
+            if {$found eq "NULL" || $found eq ""} {
+                refuse "no pin $name in the linked design"
+            }
+            lappend pins $found
+        }
+        set starts {}
+        foreach start [get_fanin -to $pins -startpoints_only -flat] {
+            if {![get_property $start is_port] && [get_property $start is_register_clock]} {
+                lappend starts $start
+            }
+        }
+        if {![llength $starts]} {
+            refuse "no register drives the ports $launch_ports of $lane"
+        }
+        dict set launchers $lane $starts
+    }
+}
+
 set failures 0
 proc fail {message} {
     global failures
@@ -412,6 +481,54 @@ foreach clock [get_clocks *] {
             }
         }
         unset -nocomplain top_mean
+    }
+    # registers that drive the lanes' launch ports, ahead of each lane's register mean
+    if {[dict size $launchers] && $limited} {
+        set advances {}
+        set worst ""
+        set beyond {}
+        foreach lane $lanes {
+            if {![dict exists $by_level $lane]} {
+                continue
+            }
+            lassign [summary [dict values [dict get $by_level $lane]]] - - lane_mean
+            foreach start [dict get $launchers $lane] {
+                if {$name ni [lmap item [get_property $start clocks] {get_name $item}]} {
+                    continue
+                }
+                set time [arrival $start]
+                if {$time eq ""} {
+                    fail "[get_full_name $start], which drives $lane, has no arrival of $name"
+                    continue
+                }
+                set advance [expr {$lane_mean - $time}]
+                lappend advances $advance
+                set pair [format "%s at %.1f ps, %.1f ps ahead of %s (mean %.1f ps)" [get_full_name $start] $time $advance \
+                    $lane $lane_mean]
+                if {$worst eq "" || $advance > [lindex $worst 0]} {
+                    set worst [list $advance $pair]
+                }
+                if {$launch_max ne "" && $advance > $launch_max} {
+                    lappend beyond [list $advance $pair]
+                }
+            }
+        }
+        if {![llength $advances]} {
+            fail "no register of $name drives the ports $launch_ports of a lane"
+        } else {
+            puts [format "  lane port drivers: %d register and lane pairs, %.1f to %.1f ps ahead of the lane's register mean" \
+                [llength $advances] [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
+            puts "    worst: [lindex $worst 1]"
+        }
+        if {$launch_max eq ""} {
+            puts "  lane port drivers: reported only, LAUNCH_ADVANCE_MAX is not set"
+        }
+        foreach item [lrange [lsort -real -decreasing -index 0 $beyond] 0 9] {
+            fail "register [lindex $item 1], above $launch_max ps"
+        }
+        if {[llength $beyond] > 10} {
+            fail "[expr {[llength $beyond] - 10}] more lane port drivers of $name above $launch_max ps ahead"
+        }
     }
     if {[dict size $abstract_pins]} {
         lassign [summary [dict values $abstract_pins]] block_count block_low block_mean block_high block_skew
