@@ -195,6 +195,11 @@ CLOCK_MACRO_ADVANCE_OPEN = $(call pending_open,clock_register_file_advance)
 # be clocked, at each corner. The lane's input hold rests on it (constraints/tess_lane.sdc), and release 3.0's routed
 # levels give 9.9 ps at the fast corner and 8.4 ps at the slow one
 CLOCK_LAUNCH_ADVANCE_MAX ?= 15
+# ring_clk's insertion at each corner (ps). Its tree serves the ring node's 264 registers in a strip about 138 x 8 um
+# along the north edge, whose port stands at the strip's west end: a root at the port, one branch level and about 13
+# leaves come to 70 to 80 ps at SS (Plan, Clocks at 62%)
+CLOCK_RING_INSERTION_SLOW ?= 100
+CLOCK_RING_INSERTION_FAST ?= 65
 CLOCK_LAUNCH_PORTS := rst gate_force in_valid in_k in_select in_records
 
 # a DEF, in which the lane blocks are abstracts whose registers the session cannot see
@@ -225,10 +230,12 @@ clock_levels = LEF_FILES="$(CHECK_LANE_LEF_FILES)" NETLIST_FILES="$(CHECK_NETLIS
 # each corner with the joined parasitics in the folder $(1), the rows of the list $(2) (tb/pending unless given) and
 # further settings $(3)
 clock_slow = $(call clock_levels,slow,$(CHECK_SPEF_SLOW),$(1)/lanes_slow.spef,$(SLOW_LIB_FILES),$(strip \
-	INSERTION_OPEN=$(call pending_open,clock_insertion_slow,$(2)) SKEW_OPEN=$(call pending_open,clock_skew_slow,$(2)) $(3)))
+	INSERTION_OPEN=$(call pending_open,clock_insertion_slow,$(2)) SKEW_OPEN=$(call pending_open,clock_skew_slow,$(2)) \
+	CLOCK_OWN_BOUNDS="ring_clk $(CLOCK_RING_INSERTION_SLOW)" $(3)))
 clock_fast = $(call clock_levels,fast,$(CHECK_SPEF_FAST),$(1)/lanes_fast.spef,$(FAST_LIB_FILES),$(strip \
 	MACRO_ADVANCE_MIN=$(CLOCK_MACRO_ADVANCE_MIN) MACRO_ADVANCE_OPEN=$(call pending_open,clock_register_file_advance,$(2)) \
-	INSERTION_OPEN=$(call pending_open,clock_insertion_fast,$(2)) SKEW_OPEN=$(call pending_open,clock_skew_fast,$(2)) $(3)))
+	INSERTION_OPEN=$(call pending_open,clock_insertion_fast,$(2)) SKEW_OPEN=$(call pending_open,clock_skew_fast,$(2)) \
+	CLOCK_OWN_BOUNDS="ring_clk $(CLOCK_RING_INSERTION_FAST)" $(3)))
 
 # both corners run, and the worse exit status stands
 clock-check:
@@ -244,7 +251,8 @@ CLOCK_ROWS := clock_insertion_slow clock_skew_slow clock_insertion_fast clock_sk
 
 # the placed design has ideal clocks and no tree, and a SPEF that does not exist cannot give a result. The routed
 # levels pass at each corner against an empty list and fail where the list holds a met figure open, one row at a
-# time, with no advance asked of the register files. Lane 1's clock pin reached through 5 kohm more of the top's wire
+# time, with no advance asked of the register files, and fail when ring_clk's own bound is set under its insertion
+# (50 ps against about 72 ps at SS). Lane 1's clock pin reached through 5 kohm more of the top's wire
 # puts its registers late against the others, which the skew bound must refuse. With the skew left loose, the same
 # late lane puts the registers that drive it too far ahead of its mean, and the levels without the lanes' parasitics
 # cannot be timed
@@ -258,6 +266,8 @@ clock-check-cases:
 	$(foreach row,$(CLOCK_ROWS),echo '$(row)  a case: listed while met' > $(CLOCK_LISTED)/$(row);)
 	$(call passed_with,$(call clock_slow,$(CLOCK_CASES),/dev/null,$(CLOCK_CASE_BOUNDS)),clock_met_slow,$(strip \
 		)^clock tree check (slow): PASS)
+	$(call refused_for,$(call clock_slow,$(CLOCK_CASES),/dev/null,$(CLOCK_CASE_BOUNDS) CLOCK_OWN_BOUNDS="ring_clk 50"),$(strip \
+		clock_ring_insertion),^FAIL: ring_clk insertion delay reaches .* above its own 50 ps)
 	$(call refused_for,$(call clock_slow,$(CLOCK_CASES),$(CLOCK_LISTED)/clock_insertion_slow,$(CLOCK_CASE_BOUNDS)),$(strip \
 		clock_listed_insertion_slow),^FAIL: core_clk insertion delay .* (row clock_insertion_slow))
 	$(call refused_for,$(call clock_slow,$(CLOCK_CASES),$(CLOCK_LISTED)/clock_skew_slow,$(CLOCK_CASE_BOUNDS)),$(strip \

@@ -1,5 +1,6 @@
 # usage: openroad -exit scripts/clock_tree.tcl, with LEF_FILES, DEF_FILE, LIB_FILES, CORNER, SDC_FILE, INSERTION_MAX,
-# SKEW_MAX and PORT_OFFSET_MAX (ps) in the environment. SPEF_FILE, BOUNDED_CLOCKS (core_clk), MACRO_ADVANCE_MIN (ps) and
+# SKEW_MAX and PORT_OFFSET_MAX (ps) in the environment. CLOCK_OWN_BOUNDS gives other clocks an insertion bound of
+# their own. SPEF_FILE, BOUNDED_CLOCKS (core_clk), MACRO_ADVANCE_MIN (ps) and
 # MACRO_ADVANCE_OPEN, INSERTION_OPEN and SKEW_OPEN (the row of tb/pending that lists that miss, 0 where none does) are optional, and without a SPEF_FILE parasitics are estimated from placement with PLATFORM_DIR's setRC.tcl.
 # Both levels are linked flat from NETLIST_FILES (the top's netlist, then the lane's) in place of DEF_FILE, with TOP
 # naming the top module, LANE_INSTANCES the lanes and LANE_SPEF the lanes' parasitics under their paths, joined to
@@ -30,6 +31,19 @@ foreach name {INSERTION_MAX SKEW_MAX PORT_OFFSET_MAX MACRO_ADVANCE_MIN LAUNCH_AD
 set bounded core_clk
 if {[info exists ::env(BOUNDED_CLOCKS)]} {
     set bounded $::env(BOUNDED_CLOCKS)
+}
+# clocks held to an insertion bound of their own, as clock and ps pairs, in place of the reported-only figure
+set own_bounds {}
+if {[info exists ::env(CLOCK_OWN_BOUNDS)]} {
+    set own_bounds $::env(CLOCK_OWN_BOUNDS)
+    if {[llength $own_bounds] % 2} {
+        refuse "CLOCK_OWN_BOUNDS is $own_bounds, not clock and ps pairs"
+    }
+    foreach {clock bound} $own_bounds {
+        if {![string is double -strict $bound]} {
+            refuse "CLOCK_OWN_BOUNDS gives $clock $bound, not a number of ps"
+        }
+    }
 }
 set advance_min ""
 if {[info exists ::env(MACRO_ADVANCE_MIN)]} {
@@ -542,6 +556,15 @@ foreach clock [get_clocks *] {
             [expr {$mean - $macro_high}] [expr {$mean - $macro_low}] [expr {$mean - $macro_mean}]]
     }
 
+    if {!$limited && [dict exists $own_bounds $name]} {
+        set bound [dict get $own_bounds $name]
+        if {$high > $bound} {
+            fail [format "%s insertion delay reaches %.1f ps, above its own %g ps" $name $high $bound]
+        } else {
+            puts [format "  %s: insertion %.1f ps, within its own %g ps" $name $high $bound]
+        }
+        continue
+    }
     if {!$limited} {
         puts "  $name: reported only, the clock plan sets no bound on it"
         continue
