@@ -67,7 +67,7 @@ def main():
     lines = [f'tess_lane views from {stage.group(1)} at commit {commit(args.root)}', '']
     if args.note:
         lines += [args.note, '']
-    lines.append(f'block: {width:g} x {height:g} um, to be placed in R0 with its origin on multiples of 8.64 um in y')
+    lines.append(f'block: {width:g} x {height:g} um, to be placed in R0 with its origin on multiples of 0.192 um in y')
     for direction in sorted(layers):
         counts = ', '.join(f'{count} on {layer}' for layer, count in sorted(layers[direction].items()))
         lines.append(f'{direction} pins: {counts}')
