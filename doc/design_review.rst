@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case, its severity, the fix taken into the plan or the reason for none, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, and R13 from a second one. The review of the first full pass, the reviews of release 2 and the review of the release 3 plan follow in sections of their own.
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case, its severity, the fix taken into the plan or the reason for none, and the test or run that covers it. Rows R1 to R12 come from the first review of the plan, and R13 from a second one. The review of the first full pass, the reviews of release 2 and the reviews of the release 3 and release 4 plans follow in sections of their own.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +307,58 @@ One finding of the first full pass at both levels was not among L1 to L5:
      - high
      - The coefficient unit forms each product in two stages, the multiplicand by the low and by the high bits of the factor and then their sum, with the entry at count + 8 and the first vertex at 56 cycles (Plan, Units and pipeline); the top is mapped at the highest effort, which met the clock by its estimate. The RTL is frozen at that change.
      - placement of ``top-plan-12`` and ``top-route-3``: +18.60 ps at SS, no endpoint failing (``top-route-2``: -57.65 ps); routed +9.87 ps (``top-route-3``); the coefficient unit's unit test at latency 8 (20,000 curves) and ``bench-16``
+
+Review of the release 4 plan
+----------------------------
+
+Release 4's plan (both levels laid out again at the planned 62% utilization) was reviewed before the work by working its section of the plan against its own budgets, the requirements and the kit's pitches and register-file size. Rows U1 to U8 give what that review found, with the test or run of this release that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - U1
+     - With the channels' halos counted outside their needs and the origin rounded to the period, the lane drops to 48.96 um and, at 66.5%, widens to 155.5 um, and front, strip and back must then fit 166.5 um.
+     - high
+     - The channels' needs hold a halo on each side (4.16 um south is a halo, eight rows and a halo), and the lane is the largest period multiple that fits, 49.728 um (259 periods of 0.192 um). The width table (Plan, Outline at 62%) sets each width from release 3.0's placed areas.
+     - the Plan's table with the laid-out figures; the lane at 49.728 um placed and routed alone at 69.5, 71.2 and 76.8% (``lane-r4-1`` to ``-3``). Front, strip and back came to 188.78 um, beside a lane of 133.056 um at 76.8%
+   * - U2
+     - The plan dropped the 660 west inputs that set release 3's lane height; at 49.7 um the west edge has about 1,813 M4 and M6 tracks, 2.75 a pin.
+     - high
+     - The lane's pins were placed and the lane routed alone at the candidate height before the top was built, with M2 in reserve.
+     - ``lane-r4-1`` to ``-3``: 660 inputs on M4 and M6 (380 and 280 at 76.8%), no standard-cell pin without an access point, global routing 0 to 8 tracks over and detailed routing with no violation; no pin needed M2. At the top the lane pins routed with no violation (``top-r4-plan-3``)
+   * - U3
+     - The top keeps 0.375 W and 32 register files in about 29,000 um2 outside the lanes instead of 35,000, so its drop rises from 1.106% toward 1.3%, and a lane at 70% drops about 0.43%.
+     - medium
+     - Static drop measured on the first top floorplan laid out; a denser grid over the register-file rows past 1.3%; the split moved only from the first full pass, the sum kept at 2%.
+     - the sign-off's IR check: on the first layout at 62% the top dropped 1.45% (VDD) and 1.448% (VSS) on release 3's grid (``top-signoff-7``), and 1.229% and 1.128% with M8 and M9 at 5.4 um (``grid-1``); the lane 0.408% at 76.8% (``lane-signoff-12``). The split is kept
+   * - U4
+     - The M4 tracks start 3 nm off the period, so a lane in MX puts its M4 pins 6 nm off the top's tracks at any height on the 0.192 um period.
+     - medium
+     - Every lane block stands in R0, and the floorplan check allows R0 only for lane blocks.
+     - ``make floorplan-check-cases``: the clean top with lane 1 in MX fails on that alone (commit 061733a), and a lane off the 0.192 um period fails
+   * - U5
+     - Two register files stacked (67.2 um) do not fit a lane's band, a column along the east edge needs the drain's column back, and the strip west of the stack can give at most about 5 um.
+     - medium
+     - The width comes from the front's ten pin channels and the lane's density, both judged by placement and global routing.
+     - the pin channels from 7.34 to 5.33 um and the lane at 76.8% (``top-r4-plan-1`` to ``-3``); the strip stayed at 17.92 um. The narrower channels routed with no violation
+   * - U6
+     - A broadcast register may stand beside lane 1's west pins with almost no wire, and with 30 ps of skew the top guarantees only the flop's clock-to-output at FF less 30 ps, which is not positive.
+     - medium
+     - The clock check holds every register that drives a lane's data, control, reset or gate-force pin to 15 ps or less ahead of that lane's register mean at each corner, which makes the lane's minimum input delay of 0 a derived figure (21.1 ps of clock-to-output at FF, less the bound and 5 ps of derates). A positive minimum would be about 4 ps, under the 16.5 ps of one hold buffer, so the lane's hold buffers stay (Plan, Clocks at 62%).
+     - ``make clock-check``: at most 13.0 ps ahead on the first layout at 62% and 4.0 ps on the layout of ``r4-pass-2``; ``make clock-check-cases``: lane 1's clock pin made late fails on this bound alone (79.4 ps ahead); the flat timing run's hold into the lanes at FF, +26.19 ps (``r4-pass-2``)
+   * - U7
+     - 62% is not tied to a stage, while the placed figure lies about 4.5 points above the floorplan's.
+     - low
+     - 62% is the floorplan figure, before placement. The floorplan check's band is derived again for the new outline: 61 to 75%.
+     - ``utilization-5``: 61.93% at the floorplan, 66.59% placed, 68.16% routed; ``make floorplan-check-cases`` with the new band
+   * - U8
+     - The front's north register-file row stands on the north edge, so ring pins over the front would land in its pin channels.
+     - low
+     - The ring pins stay on the north edge over the lane column, and the north channel keeps its need (6.14 um from its nets on this netlist, 6.17 um placed).
+     - the floorplan check's pin sides, passing on the layouts of ``top-r4-plan-3``

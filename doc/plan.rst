@@ -460,7 +460,7 @@ The worst input path is mostly hold repair. With a minimum input delay of 0 at t
 Outline and density
 ~~~~~~~~~~~~~~~~~~~
 
-The height is 51.84 um, six times 8.64 um, and the width is derived from the measured area of the synthesized netlist at 67% of the core and rounded up to 1.728 um. The core lies 1.08 um inside the die. The die was then fixed (``LANE_DIE_SIZE``) so that the top is built on one outline.
+From release 4 the block is 133.056 x 49.728 um at 76.8% (section Outline at 62%); the figures below are release 3's. The height is 51.84 um, six times 8.64 um, and the width is derived from the measured area of the synthesized netlist at 67% of the core and rounded up to 1.728 um. The core lies 1.08 um inside the die. The die was then fixed (``LANE_DIE_SIZE``) so that the top is built on one outline.
 
 ================================== ===================================================================
 figure                             value
@@ -480,7 +480,7 @@ The placement and the global routing judged the density before the top was built
 Layers and grid
 ~~~~~~~~~~~~~~~
 
-Signals use M2 to M7 and the clock M4 to M7. The 660 inputs are on the west edge and the 67 outputs on the east edge, on M4 and M6 (in run ``lane-gds-1``, 386 and 274 inputs, 41 and 26 outputs). The pins lie on the block's M4 and M6 tracks, and on the top's as well wherever the top places the block with its origin on a multiple of 8.64 um in y, since 8.64 um holds 180 M4 pitches, 135 M6 pitches and 32 rows. The width holds a whole number of sites and of the M1, M3, M5 and M7 pitches, so an x origin on a multiple of 1.728 um keeps them on the top's as well. A copy in MX would put a pin at H - y, which stays on track only if the height H is 24 nm past a multiple of the M4 pitch and 32 nm past one of the M6 pitch. No multiple of 8.64 um is, so every copy is placed in R0.
+Signals use M2 to M7 and the clock M4 to M7. From release 4 the block's origin period is 0.192 um, from its M4 and M6 pins alone, and every copy stands in R0 (section Outline at 62%); the rest of this paragraph gives release 3's derivation. The 660 inputs are on the west edge and the 67 outputs on the east edge, on M4 and M6 (in run ``lane-gds-1``, 386 and 274 inputs, 41 and 26 outputs). The pins lie on the block's M4 and M6 tracks, and on the top's as well wherever the top places the block with its origin on a multiple of 8.64 um in y, since 8.64 um holds 180 M4 pitches, 135 M6 pitches and 32 rows. The width holds a whole number of sites and of the M1, M3, M5 and M7 pitches, so an x origin on a multiple of 1.728 um keeps them on the top's as well. A copy in MX would put a pin at H - y, which stays on track only if the height H is 24 nm past a multiple of the M4 pitch and 32 nm past one of the M6 pitch. No multiple of 8.64 um is, so every copy is placed in R0.
 
 ============ ============================== ============ ==========================================
 layer        use                            width (um)   pitch (um)
@@ -560,7 +560,7 @@ all levels                      136,121          goal 164,000
 Floorplan at three lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane block is 146.88 x 51.84 um with its input pins on the west edge (386 on M4, 274 on M6) and its outputs on the east edge, and it is placed in R0. Its origin must lie on the period that carries its tracks and rows over into the top's. That period is the least common multiple of the pitches that run across the axis, 8.64 um in y (the M2, M4, M6 and M8 pitches and the 0.27 um row) and 2.88 um in x. The floorplan derives both from the technology and finds the blocks and the register files by query.
+This section gives release 3's floorplan; release 4's outline at 62% follows in section Outline at 62%. The lane block is 146.88 x 51.84 um with its input pins on the west edge (386 on M4, 274 on M6) and its outputs on the east edge, and it is placed in R0. Its origin must lie on the period that carries its tracks and rows over into the top's. That period is the least common multiple of the pitches that run across the axis, 8.64 um in y (the M2, M4, M6 and M8 pitches and the 0.27 um row) and 2.88 um in x. The floorplan derives both from the technology and finds the blocks and the register files by query.
 
 The three blocks stand one above the other, lane 0 north, with no channel between them, since a channel between two blocks would take a whole period of 8.64 um. The lowest block cannot stand below 8.64 um, because the core starts 1.08 um inside the die, so the stack runs from 8.64 to 164.16 um. East-west wires pass the stack in a channel along each edge:
 
@@ -651,7 +651,7 @@ The derived band is 55 to 68%. The placed figure of 59.46% lies within it becaus
 Power grid at three lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Outside the lane blocks the top's grid is release 2's. Over each block the grid below M9 is left out, with a 1 um halo, so that the top's M8 straps never meet the block's M8 supply pins. The top's M9 straps (1.6 um at 10.8 um pitch) continue over the blocks and land on each block's six VDD and six VSS straps on M8, which run the block's whole width at 8.64 um pitch, through V8 arrays at a 0.114 um cut pitch: 78 a net over each block. The grid over the register-file rows is still release 2's; the denser grid that four more register files ask for to hold the top's 1.4% is not built, and the drop at three lanes has not been measured.
+Outside the lane blocks the top's grid is release 2's. Over each block the grid below M9 is left out, with a 1 um halo, so that the top's M8 straps never meet the block's M8 supply pins. The top's M9 straps (1.6 um at 10.8 um pitch) continue over the blocks and land on each block's six VDD and six VSS straps on M8, which run the block's whole width at 8.64 um pitch, through V8 arrays at a 0.114 um cut pitch: 78 a net over each block. At three lanes each level's sign-off measured the drop on this grid: 1.106% at the top and 0.366% in the lane for release 3.0 (``release-3-2``), within their 1.4% and 0.6%. The outline at 62% needed the denser mesh of section Power grid at 62%.
 
 Clocks at three lanes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -676,15 +676,102 @@ The tree builder balances the registers' tree by its own estimate; routed, the s
 Scan at three lanes
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane stitches its own two chains, with ``scan_in[1:0]`` and ``scan_out[1:0]`` on the block, and the RTL wires lane l's scan inputs to the top's ``scan_in[2l]`` and ``scan_in[2l+1]``, the core chains that layout stitches into the lane first (commit fbd17d6; before it the RTL tied them low, and the sign-off's equivalence and rtl checks failed on those six macro pins in ``top-signoff-1``). The top's stitch takes the lane chains' lengths from the lane's chain file and runs core chains 0 to 5 each through one lane chain: the chain's ``scan_in`` pin feeds the lane's scan input, whose tie goes, and the lane's scan output feeds the chain's own flops. Chains 6 and 7 hold top flops only. The top's 9,672 flops on ``core_clk`` are shared so that all eight chains come out within one flop of each other over both levels, and chain 8 holds the 264 flops on ``ring_clk``. Every chain stays within one clock.
+Each lane stitches its own two chains, with ``scan_in[1:0]`` and ``scan_out[1:0]`` on the block, and the RTL wires lane l's scan inputs to the top's ``scan_in[2l]`` and ``scan_in[2l+1]``, the core chains that layout stitches into the lane first (commit fbd17d6; before it the RTL tied them low, and the sign-off's equivalence and rtl checks failed on those six macro pins in ``top-signoff-1``). The top's stitch takes the lane chains' lengths from the lane's chain file and runs core chains 0 to 5 each through one lane chain: the chain's ``scan_in`` pin feeds the lane's scan input, whose tie goes, and the lane's scan output feeds the chain's own flops. Chains 6 and 7 hold top flops only. The top's 10,095 flops on ``core_clk`` (the RTL freeze's netlist) are shared so that all eight chains come out within one flop of each other over both levels, and chain 8 holds the 264 flops on ``ring_clk``. Every chain stays within one clock. The table is that of ``views/scan.rst``, which ``make views`` writes from the layout's chain file:
 
 =========== ================================== ============ ============
 chains      lane chain                         top flops    length
 =========== ================================== ============ ============
-0 to 5      lane l = chain / 2, its chain      536 to 538   3,224 or 3,225
+0 to 5      lane l = chain / 2, its chain      590          3,277 or 3,278
             chain mod 2 (2,687 or 2,688)
-6, 7        none                               3,225        3,225
+6, 7        none                               3,277, 3,278 3,277 or 3,278
 8           none (``ring_clk``)                264          264
 =========== ================================== ============ ============
 
 The chain file lists a lane segment as ``block INSTANCE CHAIN LENGTH INVERSIONS``, where the inversions are counted from the chain's ``scan_in`` to the block's scan output, ahead of the chain's flops. The scan check reads those lines, counts their lengths in each chain's length and balance, and checks that the block's scan ports are wired in the chain's order; the wiring inside the block is the lane's own check. The shift simulation expands each segment from the lane's own chain file and simulates the lane's final netlist, so it checks every flop of both levels at its place (run ``scan-top-1``).
+
+Outline at 62%
+~~~~~~~~~~~~~~
+
+From release 4 the outline is sized as the requirements ask: 62% utilization at the floorplan, before placement, counting the cells, taps and register files of both levels over the top's core, each lane by its own cells. Release 3.0's netlists take 31,923.0 um2 by that measure (run ``utilization-3``), which needs a core of 51,488.7 um2. At 2:1 with the core 1.08 um inside the die that is a die of 324.14 x 162.07 um; the die is 324.00 x 162.00 um (52,488 um2), whose core of 321.84 x 159.84 um is 592 rows high. The netlists laid out in it take 61.93% at the floorplan.
+
+Release 3's stack did not fit such an outline because its origin period in y counted every horizontal routing layer and the 0.27 um row (8.64 um). A hard block needs neither. The top's rows stop at the block's halo and the block's rails and taps are its own, and the top's M9 straps land on the block's M8 straps at any height. Only the block's pins must fall on the top's tracks, so the period is the least common multiple of the pitches of the layers that carry its pins: 0.192 um for M4 (48 nm) and M6 (64 nm), 0.576 um if M2 (36 nm) carries pins too. The lane's pins are on M4 and M6, so the period is 0.192 um. The floorplan and the floorplan check both derive it from the lane's pins. The M4 tracks start 3 nm off the period, so a lane in MX puts its M4 pins 6 nm off the top's tracks at any height, and every lane block stands in R0; the floorplan check refuses a lane in MX.
+
+The table gives each figure as the plan of record set it before the first layout and as laid out (runs ``lane-r4-3`` and ``top-r4-plan-3``). Heights and widths are in um.
+
+=============================== ==================================================== ============================ ===========================
+figure                          derivation                                           plan                         laid out
+=============================== ==================================================== ============================ ===========================
+die                             62% of 31,923.0 um2 at the floorplan, 2:1            about 324 x 162              324.00 x 162.00
+core                            1.08 um inside the die                               about 321.8 x 159.9          321.84 x 159.84, 592 rows
+lane period in y                M4 and M6 pitches                                    0.192                        0.192
+south channel                   a halo, eight rows and a halo                        4.16                         4.49 (1.08 to 5.57)
+north channel                   half the M4 and M6 tracks for its 112 nets           6.20                         6.17 (154.75 to 160.92)
+stack                           three blocks from the first period above the south   about 149.2                  5.568 to 154.752
+                                channel's need, abutting
+lane height                     largest period multiple in the stack                 49.728 (259 periods)         49.728
+lane width                      its cells at the density its own placement and       about 153 at 66.5%,          133.056 at 76.8%
+                                global route accept                                  145 at 70%
+front                           ten register files a row, five channels, four gaps   \-                           1.08 to 120.32 (119.24)
+pin channel of a facing pair    one flop and one buffer a register pin at 65%,       \-                           5.328
+                                and two halos
+strip west of the stack         what the core's width leaves                         at least 6, release 3's      17.92
+                                                                                     failed strip was 5
+back                            two facing pairs and their halos                     \-                           271.30 to 322.92 (51.62)
+front, strip and back           core width less the lane                             169 beside 66.5%,            188.78
+                                                                                     177 beside 70%
+=============================== ==================================================== ============================ ===========================
+
+The north channel's need is computed from its nets (the 102 ring, clock and reset pins and half the 20 nets between front and back) and came to 6.14 um on this netlist, so the stack stands one period higher than the south channel's need alone would put it.
+
+The widths did not come out as planned. The pin channels were 7.34 um at release 3.0, sized for five hold buffers an input. Release 3.0's fullest channel held 160 flops and 157 buffers for its 160 register pins, since the register files are clocked ahead of their write registers, so a channel is sized for one of each and is 5.33 um. The front then ends at 120.32 um, and with a lane at 70% (lane block 146.88 um) the strip is 6.4 um. That floorplan placed with the scheduler split across the stack and the global routes 33,986 tracks over capacity, and a lane at 71.2% (strip 9.28 um) fared no better (run record *Top level at three lanes*, The outline at 62%). Two causes were found. The global placer's timing-driven loop buffered nets during placement and moved a thousand of the scheduler's cells through the lane blocks into the back, so it is off at the top. The lane itself placed and routed clean at 76.8%, and each point of its density gives the front about 1.8 um. The lane is therefore 133.056 um wide, the strip 17.92 um, and the front, strip and back take 188.78 um, about 12 um more than the plan allowed beside a lane of 70%.
+
+The lane's density is bounded in its own core at 85% by the utilization check, above the 84.28% of the routed lane of ``lane-r4-3``; the flow's 75% stands for the top.
+
+Utilization at 62%
+^^^^^^^^^^^^^^^^^^
+
+Measured with ``scripts/utilization_levels.tcl`` on the layouts of ``r4-pass-2`` (run ``utilization-5``; ``utilization-4`` on those of ``top-r4-plan-3``, before the denser grid, gave the same floorplan figure and 66.00% placed, 67.97% routed), over the top's core of 51,442.9 um2:
+
+=================================== ============ ============ ============
+area (um2)                          floorplan    placed       routed
+=================================== ============ ============ ============
+top's standard cells                8,289.0      9,884.6      10,124.3
+top's taps                          224.9        224.9        224.9
+32 register files                   8,988.7      8,988.7      8,988.7
+three lanes' cells and taps         14,353.5     15,155.7     15,727.2
+whole block                         31,856.2     34,254.0     35,065.3
+utilization                         61.93%       66.59%       68.16%
+=================================== ============ ============ ============
+
+Placement adds 4.66 points and routing 1.57 more. The floorplan check holds the placed and routed figures of the whole block to a band derived as at release 3:
+
+- The lower bound keeps the outline from growing past what the netlists need. They take 61.93% of this core at the floorplan and placement only adds on balance, so the lower bound is 61%.
+- The upper bound is both levels at their placers' target densities: 0.72 of the top's free rows (18,786.8 um2, the rows less the register files, the lane blocks and the taps) and 0.84 of each lane's (6,196.9 um2), with the taps and register files as measured. That is 38,426.1 um2, 74.70% of the core, so the upper bound is 75%.
+
+The band is 61 to 75%. Placed at 66.59% and routed at 68.16%, the block lies inside it, 8.4 and 6.8 points under the upper bound.
+
+Power grid at 62%
+^^^^^^^^^^^^^^^^^
+
+The top keeps its share of the block's 0.46 W and all 32 register files in about 29,000 um2 outside the lanes instead of about 35,000 um2. On the first layout at 62%, with release 3's grid, the sign-off's static drop was 1.45% on VDD and 1.448% on VSS against the top's 1.4%, at the register files' clock buffers in the mouths of the front's pin channels (``top-signoff-7``). M8 and M9 carry no signal, so their straps went from 10.8 to 5.4 um pitch over the whole core, which also gives the blocks twice the M9 straps on their M8 pins: 1.229% on VDD and 1.128% on VSS (``grid-1``), under the 1.3% past which the Plan asked for more. The lane alone drops 0.408% (2.86 mV) of its 0.6% at 76.8% (``lane-signoff-12``). The split stays 1.4% and 0.6%.
+
+Clocks at 62%
+^^^^^^^^^^^^^
+
+``core_clk`` keeps release 3's plan. ``make clock-check`` times both levels linked flat:
+
+=================================================== ==================== ====================
+figure                                              ``top-r4-plan-3``    ``r4-pass-2``
+=================================================== ==================== ====================
+register insertion at SS (limit 300 ps)             268.1 to 296.2 ps    268.1 to 284.6 ps
+register skew at SS / FF (limit 30 ps)              28.1 / 20.7 ps       16.5 / 14.5 ps
+register-file advance at FF (at least 29 ps)        49.9 to 68.0 ps      43.2 to 57.1 ps
+lane port drivers ahead of the lane's mean, SS / FF 13.0 / 9.3 ps        -0.5 / 4.0 ps
+``ring_clk`` insertion at SS / FF                   72.1 / 45.0 ps       92.1 / 59.1 ps
+=================================================== ==================== ====================
+
+``r4-pass-2`` is the layout with the denser grid below, of which the views are written.
+
+The lane's input hold rests on the clock arrival of the registers that drive its pins. Each lane's inputs are constrained at a minimum of 0 against the lane's register mean, and a broadcast register may stand beside a lane's west pins with almost no wire, so the clock check holds every register that drives a lane's data, control, reset or gate-force pin to 15 ps or less ahead of that lane's register mean at each corner. No flop of the kit switches within 21.1 ps of its clock at FF with the early derate, so with 5 ps kept for the derates on the top's branch to the lane's clock pin the data holds until the mean. The layouts at 62% give at most 13.0 ps (table above). A positive minimum delay derived the same way would be about 4 ps at a bound of 12 ps. A record input needs about 23 ps after its input buffer and each hold buffer gives about 16.5 ps, so that would free almost none of the lane's hold buffers, and the minimum stays 0. The lane at 62% carries 1,620 hold buffers (152.6 um2), against 1,864 at release 3.0.
+
+``ring_clk`` serves the ring node's 264 registers, which stand in a strip about 138 x 8 um along the north edge with the port at its west end. A root at the port, one branch level and about 13 leaves come to 70 to 80 ps at SS, so its insertion is bounded at 100 ps at SS and 65 ps at FF. The layouts at 62% give 72.1 and 45.0 ps, and 92.1 and 59.1 ps with the denser grid, whose tree the builder made of 17 buffers in 3 levels instead of 10 in 2. Release 3.0's 137 ps at SS came from the tree as built, whose root stood 78 um from the port with 84 um of unbuffered wire before it. The top's ECO left that tree as it was (136 to 138 ps before and after it); its log compared a placement estimate with extracted wires.

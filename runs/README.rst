@@ -254,6 +254,23 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``top-power-1``     8599d0f 3      power only       n/a        n/a      n/a   n/a      n/a 462.1 mW with the lanes at 27.53 mW each, recorded                   Sign-off runs
 ``release-3-1``     efe8d70 3      make release     +23.0      0        +10.1 0        0   both levels SIGNOFF PASS --release; views' run table, exit 2         Sign-off runs
 ``release-3-2``     1b1ec41 3      make release     +23.0      0        +10.1 0        0   clean clone, empty home: SIGNOFF PASS --release at both, 2,861 s     Sign-off runs
+``lane-r4-1``       a8ae73f 3      lane to GDS      +2.23      0        +8.9  0        0   146.88 x 49.728 um at 69.47%, placement +9.95 ps                     Top level at three lanes
+``lane-r4-2``       a8ae73f 3      lane to GDS      +8.28      0        +10.3 n/a      0   143.424 x 49.728 um at 71.16%, placement +10.97 ps                   Top level at three lanes
+``lane-r4-3``       a8ae73f 3      lane to GDS      +7.62      0        +8.9  8        0   133.056 x 49.728 um at 76.76%, 84.28% routed                         Top level at three lanes
+``top-r4-plan-1``   a8ae73f 3      detailed place   -85.9      n/a      n/a   33,986   n/a 324 x 162 um, lane of lane-r4-1, strip 6.40 um                       Top level at three lanes
+``top-r4-plan-1c``  a8ae73f 3      detailed place   -286.7     n/a      n/a   56,303   n/a as plan-1, channels blocked, density 0.72                            Top level at three lanes
+``top-r4-plan-2``   a8ae73f 3      detailed place   -506.2     n/a      n/a   47,281   n/a lane of lane-r4-2, strip 9.28 um                                     Top level at three lanes
+``top-r4-plan-3a``  a8ae73f 3      detailed place   -638.5     n/a      n/a   25,641   n/a lane of lane-r4-3, strip 17.92 um, timing-driven                     Top level at three lanes
+``top-r4-plan-3``   a8ae73f 3      GDS              +9.59      0        +10.0 42       0   without the timing-driven loop; placement -104.0 ps, 119 over        Top level at three lanes
+``utilization-4``   a8ae73f 3      measurement      n/a        n/a      n/a   n/a      n/a 61.93% floorplan, 66.00% placed, 67.97% routed                       Top level at three lanes
+``utilization-5``   3213386 3      measurement      n/a        n/a      n/a   n/a      n/a layouts of r4-pass-2: 61.93% floorplan, 66.59% placed, 68.16% routed Top level at three lanes
+``r4-pass-1``       1385c5a 3      make signoff     +9.59      0        +10.0 42       0   jobs 44 of 46 (slack-check, clock-check-cases), 19.3 min             Top level at three lanes
+``lane-signoff-12`` 1385c5a 3      lane sign-off    +12.6      0        +8.4  0        0   FAIL: record only; IR 0.408%, 27.23 mW                               Sign-off runs
+``top-signoff-7``   1385c5a 3      top sign-off     +14.5      0        +10.0 0        0   FAIL: ir 1.45%, rebuilt, levels, record                              Sign-off runs
+``grid-1``          1385c5a 3      GDS, IR          +9.06      0        +9.3  15       0   M8 and M9 at 5.4 um: IR 1.229% (VDD), 1.128% (VSS)                   Top level at three lanes
+``r4-pass-2``       3213386 3      make signoff     +9.06      0        +9.3  15       0   46 of 46 jobs in 23.1 min, then both levels SIGNOFF PASS, recorded   Sign-off runs
+``lane-signoff-13`` 3213386 3      lane sign-off    +12.6      0        +8.4  0        0   SIGNOFF PASS, recorded; IR 0.408%, 27.23 mW, 6,616.6 um2             Sign-off runs
+``top-signoff-8``   3213386 3      top sign-off     +14.6      0        +9.2  0        0   SIGNOFF PASS, recorded; IR 1.229%, 460.1 mW, 52,488 um2              Sign-off runs
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.

@@ -467,3 +467,21 @@ gate-level runs          24 of 24               24 of 24
 ======================== ====================== ======================
 
 The survivors are those of ``top-signoff-4`` and ``lane-signoff-9`` (run record Mutants). The top's comparison with the RTL rests 901 of its 38,046 compare points on 20,000 random cycles; the DRC deck ran on 126 of the die's 630 windows.
+
+Release 4: the first full pass at 62%
+-------------------------------------
+
+Both levels were laid out again in the outline at 62% (run record Top level at three lanes, The outline at 62%) and judged by whole runs, the lane first, each from a checkout of its own commit:
+
+======================= ======= ================================================================================
+run                     commit  verdict
+======================= ======= ================================================================================
+``lane-signoff-12``     1385c5a FAIL on ``record`` only: the figures of a new layout (die 6,616.6 against 7,614.3 um2)
+``top-signoff-7``       1385c5a FAIL on ``ir`` (1.45%), ``rebuilt`` (release 3.0's views), ``levels`` (the lane's
+                                failing run) and ``record``
+``grid-1``              1385c5a ``--only ir`` on the top with M8 and M9 at 5.4 um: PARTIAL, ``ir`` passing at 1.229%
+``lane-signoff-13``     3213386 ``--record``: SIGNOFF PASS tess_lane, 26 passed
+``top-signoff-8``       3213386 ``--record``: SIGNOFF PASS tess, 30 passed, ``levels`` and ``rebuilt`` passing
+======================= ======= ================================================================================
+
+``top-signoff-7``'s other checks passed on the first layout: setup +14.51 ps at SS, hold +9.96 ps at FF, power 460.3 mW, and the die of 52,488 um2 within the locked goal of 52,118 to 52,957 um2. The last two runs are those of ``r4-pass-2``, on the layouts with the denser grid; their figures are in the run record (First full pass at both levels). The survivors are release 3.0's: top 29 of 30 and 18 of 20 (18, 90, 93), lane 30 of 30 and 15 of 20 (92, 94, 96, 101, 107; run record Mutants). Coverage is 1,272 of 1,272 lines and 450 of 450 branches at the top, 183 of 183 and 32 of 32 in the lane, and the gate-level runs pass 24 of 24 at each level. The top's comparison with the RTL rests 893 of its 38,046 compare points on 20,000 random cycles, and the DRC deck ran on 113 of the die's 561 windows. No run was made with ``--release``.
