@@ -271,6 +271,7 @@ run                 commit  LANES  stage reached    WNS (ps)   TNS (ps) hold  ov
 ``r4-pass-2``       3213386 3      make signoff     +9.06      0        +9.3  15       0   46 of 46 jobs in 23.1 min, then both levels SIGNOFF PASS, recorded   Sign-off runs
 ``lane-signoff-13`` 3213386 3      lane sign-off    +12.6      0        +8.4  0        0   SIGNOFF PASS, recorded; IR 0.408%, 27.23 mW, 6,616.6 um2             Sign-off runs
 ``top-signoff-8``   3213386 3      top sign-off     +14.6      0        +9.2  0        0   SIGNOFF PASS, recorded; IR 1.229%, 460.1 mW, 52,488 um2              Sign-off runs
+``ci-20``           cdef568 3      .ci/run          +9.06      0        +9.3  15       0   clean clone, empty home: 51 of 51 jobs in 1,468 s; GDS as r4-pass-2  Top level at three lanes
 =================== ======= ====== ================ ========== ======== ===== ======== === ==================================================================== =========================
 
 ``route-0`` was a trial on the flow's stock clock tree with macros moved off the floorplan's exact places. From ``route-3`` on, WNS and hold are the routed report's with extracted parasitics in mode ``func``, hold at the fast corner, and the area column gives the utilization of the core; DRC is the router's violation count. ``place-1`` used the netlist of an earlier synthesis at the same commit's units (189,232 cells, before the scheduler's prefetch was cut to its final size). At three lanes the lanes are hardened blocks, the cells are the top's own, and WNS marked (pl) is the placement's where global routing failed; overflow there is the global router's tracks over its adjusted capacity.
