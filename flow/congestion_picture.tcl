@@ -65,6 +65,10 @@ dict for {window box} $regions {
             }
         }
     }
+    if {![llength $values]} {
+        puts [format "%-10s %s" $window "every grid cell lies over a block"]
+        continue
+    }
     set values [lsort -real $values]
     puts [format "%-10s %10.1f %10.1f %9.1f%%" $window [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
         [lindex $values [expr {int(0.9 * ([llength $values] - 1))}]] [expr {100.0 * $over / [llength $values]}]]
