@@ -121,6 +121,7 @@ module tess_tb;
   int unsigned previous_last_departure = 0;
   int unsigned max_first_vertex = 0;
   int unsigned max_idle_first_vertex = 0;
+  int unsigned max_accepted_first_vertex = 0;
   longint unsigned vertices_checked = 0;
   int unsigned departure[$];
 
@@ -391,6 +392,9 @@ module tess_tb;
 
     if (expect_k == 0) begin
       start = expect_accept[0];
+      if (edge_index - start > max_accepted_first_vertex) begin
+        max_accepted_first_vertex = edge_index - start;
+      end
       if (previous_departed && previous_last_departure > start) begin
         start = previous_last_departure;
       end else if (edge_index - start > max_idle_first_vertex) begin
@@ -1770,7 +1774,10 @@ module tess_tb;
     $display("ring words checked %0d", ring.words_checked);
     if (!east_backpressure) begin
       $display("largest first-vertex delay from an idle block %0d cycles", max_idle_first_vertex);
-      $display("FIGURE first_vertex_cycles %0d", max_first_vertex);
+      $display("largest first-vertex delay from the later of acceptance and the previous curve's last vertex %0d cycles",
+               max_first_vertex);
+      // the requirement's bound counts from the curve's acceptance
+      $display("FIGURE first_vertex_cycles %0d", max_accepted_first_vertex);
     end
     $display("BENCH PASS");
     $finish;
