@@ -3,8 +3,9 @@ HERE := $(ROOT)/tests/unit/ring
 RTL ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/ring
 
-SOURCES := $(RTL)/tess_sync.sv $(RTL)/tess_reset_sync.sv $(RTL)/tess_config.sv $(RTL)/tess_ring_node.sv \
-  $(HERE)/tb_ring.sv
+# the reset synchronizer's bypass is a kit cell, whose model is in sim/
+SOURCES := $(RTL)/tess_sync.sv $(RTL)/tess_reset_sync.sv $(ROOT)/sim/AO22x1_ASAP7_75t_L.sv $(RTL)/tess_config.sv \
+  $(RTL)/tess_ring_node.sv $(HERE)/tb_ring.sv
 BINARY := $(BUILD)/obj/Vtb_ring
 ITOL := $(BUILD)/itol.txt
 
