@@ -117,6 +117,26 @@ module tess_ring_node (
     end
   end
 
+  // acknowledges after a ring reset
+  // an acknowledge raised just before a ring reset can still be high, or on its way, when the
+  // reset takes the request down. the core lowers it within four core_clk edges of seeing the
+  // fall, and the constraints bound the crossing into the core by one core_clk period and the one
+  // out of it by one ring_clk period, so it has fallen at the synchronizer 8.5 ns after the reset
+  // edge. samples taken before the third edge after the reset are ignored. the request may rise
+  // again on the second edge, since the core then sees it low for two ring cycles.
+  logic [2:0] ack_hold;
+  logic       ack_ignored;
+
+  assign ack_ignored = ack_hold != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_hold <= 3'd4;
+    end else if (ack_ignored) begin
+      ack_hold <= ack_hold - 3'd1;
+    end
+  end
+
   // configuration transfer
   // busy without request waits for the acknowledge to fall. a reset enters
   // that state, so an acknowledge still in flight is never taken for the
@@ -134,9 +154,9 @@ module tess_ring_node (
     end else if (config_start) begin
       config_request <= 1'b1;
       config_busy <= 1'b1;
-    end else if (config_request & config_acked) begin
+    end else if (config_request & config_acked & ~ack_ignored) begin
       config_request <= 1'b0;
-    end else if (~config_request & ~config_acked) begin
+    end else if (~config_request & (~config_acked | ack_ignored)) begin
       config_busy <= 1'b0;
     end
   end
@@ -167,7 +187,7 @@ module tess_ring_node (
   logic [31:0] stalls;
 
   assign snapshot_start = do_snapshot & ~snapshot_busy & ~core_reset;
-  assign snapshot_done = snapshot_request & snapshot_acked;
+  assign snapshot_done = snapshot_request & snapshot_acked & ~ack_ignored;
 
   always_ff @(posedge clk) begin
     if (rst | core_reset) begin

@@ -9,7 +9,7 @@ SOURCES := $(RTL)/tess_sync.sv $(RTL)/tess_reset_sync.sv $(ROOT)/sim/AO22x1_ASAP
 BINARY := $(BUILD)/obj/Vtb_ring
 ITOL := $(BUILD)/itol.txt
 
-TESTS := access burst snapshot ring_reset core_reset transfer_ring_reset both_resets hops latency itol
+TESTS := access burst snapshot ring_reset core_reset transfer_ring_reset both_resets hops latency late_ack itol
 SEEDS := 1 2 3 4
 itol: SEEDS := 1
 

@@ -90,6 +90,11 @@ module tb_ring;
   logic        config_ack;
   logic        snapshot_request;
   logic        snapshot_ack;
+  logic        config_request_core;
+  logic        snapshot_request_core;
+  logic        config_ack_ring;
+  logic        snapshot_ack_ring;
+  logic [95:0] snapshot_data_ring;
   logic [95:0] snapshot_data;
   logic        curve_accepted = 1'b0;
   logic [2:0]  vertices_sent = 3'd0;
@@ -100,6 +105,30 @@ module tb_ring;
   logic [10:0] cfg_clamp;
   logic        cfg_intake_enable;
   logic        cfg_gate_enable;
+
+  // crossing delays, used by the late_ack test only: a transport delay on each request into the
+  // core and on each acknowledge and the snapshot into the ring node, within the constraints'
+  // bounds of one core_clk period into the core and one ring_clk period out of it
+  bit          crossing_delayed = 1'b0;
+  realtime     request_delay = 0.0;
+  realtime     ack_delay = 0.0;
+  logic        config_request_late = 1'b0;
+  logic        snapshot_request_late = 1'b0;
+  logic        config_ack_late = 1'b0;
+  logic        snapshot_ack_late = 1'b0;
+  logic [95:0] snapshot_data_late = '0;
+
+  always @(config_request) config_request_late <= #(request_delay) config_request;
+  always @(snapshot_request) snapshot_request_late <= #(request_delay) snapshot_request;
+  always @(config_ack) config_ack_late <= #(ack_delay) config_ack;
+  always @(snapshot_ack) snapshot_ack_late <= #(ack_delay) snapshot_ack;
+  always @(snapshot_data) snapshot_data_late <= #(ack_delay) snapshot_data;
+
+  assign config_request_core = crossing_delayed ? config_request_late : config_request;
+  assign snapshot_request_core = crossing_delayed ? snapshot_request_late : snapshot_request;
+  assign config_ack_ring = crossing_delayed ? config_ack_late : config_ack;
+  assign snapshot_ack_ring = crossing_delayed ? snapshot_ack_late : snapshot_ack;
+  assign snapshot_data_ring = crossing_delayed ? snapshot_data_late : snapshot_data;
 
   tess_reset_sync u_reset_sync (
     .clk       (core_clk),
@@ -115,10 +144,10 @@ module tb_ring;
   tess_config u_config (
     .clk               (core_clk),
     .rst               (rst),
-    .config_request    (config_request),
+    .config_request    (config_request_core),
     .config_data       (config_data),
     .config_ack        (config_ack),
-    .snapshot_request  (snapshot_request),
+    .snapshot_request  (snapshot_request_core),
     .snapshot_ack      (snapshot_ack),
     .snapshot_data     (snapshot_data),
     .curve_accepted    (curve_accepted),
@@ -142,10 +171,10 @@ module tb_ring;
     .core_in_reset    (rst_port),
     .config_request   (config_request),
     .config_data      (config_data),
-    .config_ack       (config_ack),
+    .config_ack       (config_ack_ring),
     .snapshot_request (snapshot_request),
-    .snapshot_ack     (snapshot_ack),
-    .snapshot_data    (snapshot_data)
+    .snapshot_ack     (snapshot_ack_ring),
+    .snapshot_data    (snapshot_data_ring)
   );
 
   // reference reciprocals
@@ -408,15 +437,15 @@ module tb_ring;
   logic [31:0] request_samples = '0;
   logic [31:0] snapshot_samples = '0;
 
-  always @(posedge config_request) begin
+  always @(posedge config_request_core) begin
     request_core_edges = core_edges;
   end
 
-  always @(negedge config_request) begin
+  always @(negedge config_request_core) begin
     release_core_edges = core_edges;
   end
 
-  always @(posedge snapshot_request) begin
+  always @(posedge snapshot_request_core) begin
     snapshot_core_edges = core_edges;
   end
 
@@ -480,8 +509,8 @@ module tb_ring;
     snapshot_data_before = snapshot_data;
     fields_before = core_fields();
     counters_before = {model_stalls, model_vertices, model_curves};
-    request_samples = {request_samples[30:0], config_request};
-    snapshot_samples = {snapshot_samples[30:0], snapshot_request};
+    request_samples = {request_samples[30:0], config_request_core};
+    snapshot_samples = {snapshot_samples[30:0], snapshot_request_core};
     if (rst) begin
       model_curves = '0;
       model_vertices = '0;
@@ -560,7 +589,9 @@ module tb_ring;
     cycles = 0;
     idle(2);
     while (cycles < 200 && (u_ring_node.config_busy || u_ring_node.config_pending || u_ring_node.snapshot_busy
-                            || u_ring_node.core_reset || rst_port || config_ack || snapshot_ack)) begin
+                            || u_ring_node.core_reset || rst_port || config_ack || snapshot_ack
+                            || config_ack_ring || snapshot_ack_ring || config_request_core !== config_request
+                            || snapshot_request_core !== snapshot_request)) begin
       idle(1);
       cycles++;
     end
@@ -855,6 +886,61 @@ module tb_ring;
     end
   endtask
 
+  // a ring reset just after the core raised an acknowledge that the ring side has not yet seen,
+  // with each crossing delayed by up to the constraints' bound of one ring_clk period. the
+  // written set or the snapshot is then abandoned, and a late acknowledge of it must not be taken
+  // for that of the reset set or of a snapshot started on the first edge after the release
+  task automatic test_late_ack();
+    realtime delays [6] = '{2500.0, 3000.0, 3500.0, 4000.0, 4500.0, 4900.0};
+    int cases;
+    int failed [2];
+    int errors_before;
+    cases = 0;
+    failed = '{0, 0};
+    crossing_delayed = 1'b1;
+    foreach (delays[i]) begin
+      ack_delay = delays[i];
+      for (int round = 0; round < 10; round++) begin
+        // configuration: the reset 2 to 6 ring cycles after the edge that executes the write,
+        // the request into the core undelayed
+        request_delay = 0.0;
+        for (int offset = 2; offset <= 6; offset++) begin
+          shift_phase();
+          settle();
+          errors_before = errors;
+          write_register(ADDR_TOLERANCE, {16'h0, 16'h1234 ^ 16'(round)});
+          idle(offset);
+          ring_reset();
+          settle();
+          failed[0] += int'(errors != errors_before);
+          cases++;
+        end
+        // snapshot: the reset 1 to 4 ring cycles after the edge that executes the command, a new
+        // command on the first edge after the release, and the request delayed as well
+        request_delay = 650.0;
+        for (int offset = 1; offset <= 4; offset++) begin
+          shift_phase();
+          settle();
+          errors_before = errors;
+          snapshot();
+          idle(offset);
+          ring_reset();
+          snapshot();
+          idle(12);
+          check_snapshot(1'b1, acked_snapshot);
+          failed[1] += int'(errors != errors_before);
+          cases++;
+        end
+      end
+    end
+    request_delay = 0.0;
+    ack_delay = 0.0;
+    settle();
+    crossing_delayed = 1'b0;
+    $display("late acknowledges: %0d cases, delays out of the core 2.5 to 4.9 ns, %0d configuration and %0d snapshot cases failed",
+             cases, failed[0], failed[1]);
+  endtask
+
   task automatic check_measure(input string name, input int low, input int high);
     if (!measure_min.exists(name)) begin
       fail($sformatf("no measurement of %s", name));
@@ -933,6 +1019,7 @@ module tb_ring;
       "hops": test_hops();
       "itol": test_itol();
       "latency": test_latency();
+      "late_ack": test_late_ack();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     settle();
