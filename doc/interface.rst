@@ -129,9 +129,9 @@ The block is built at three lanes. The figures at four lanes are simulations of 
 Latency
 -------
 
-With ``vout_ready`` held high, the first vertex of a curve leaves the east port at most 64 cycles after the later of two events: the curve's acceptance on the west port, and the departure of the last vertex of the curve accepted before it. A curve that enters an idle block therefore leaves within 64 cycles. A curve that waits behind earlier curves waits for their vertices, at three per cycle at plan, and that wait is not part of the bound. Raster setup's bin scheduler must allow for it.
+With ``vout_ready`` held high, the first vertex of a curve leaves the east port at most 64 cycles after the later of two events: the curve's acceptance on the west port, and the departure of the last vertex of the curve accepted before it. This is the block's own bound. A curve that enters an idle block leaves within it, after 56 cycles at most (the plan's pipeline table).
 
-The measured delay of an idle block is given in the plan's pipeline table.
+The requirements' bound, a first vertex within 64 cycles of the curve's acceptance without back-pressure, is not met. The west port takes a record whenever the curve buffer has room, so a curve accepted behind others waits for their vertices, which leave at LANES a cycle. The wait grows while the curves average more than LANES - 1 segments, until the curve buffer and the coefficient queue are full. From acceptance the testbench measures up to 6,074 cycles (run ``bench-19``: 6,074 in ``core_reset`` with seed 2, 5,503 in ``extremes``, 2,252 in ``workload``, 453 in ``latency``). Raster setup's bin scheduler must allow for that wait.
 
 Register ring
 -------------
@@ -239,7 +239,7 @@ Each reset clears its own domain and leaves the other running. Both clocks must 
 
 The ring side sees the core reset through its own synchronizer on ``ring_clk``, as STATUS bit 2, which rises on the second ``ring_clk`` edge after the core reset takes effect (the third at most). While it is high both requests are low, both transfers are abandoned and the set is pending. The transfer of the set starts on the second ring edge after STATUS bit 2 falls.
 
-``ring_rst_n`` is sampled on each rising edge of ``ring_clk`` by every control register of the ring, so every node leaves reset on the same edge. Words inside a node when the reset is sampled are lost, and a command sampled on the first edge after the release is executed. After a ring reset sampled on edge 0, the request of the configuration transfer rises on edge 2. It rises later if an acknowledge from before the reset is still high, because the ring side waits for that acknowledge to fall before it starts a transfer.
+``ring_rst_n`` is sampled on each rising edge of ``ring_clk`` by every control register of the ring, so every node leaves reset on the same edge. Words inside a node when the reset is sampled are lost, and a command sampled on the first edge after the release is executed. After a ring reset sampled on edge 0, the request of the configuration transfer rises on edge 2 unless STATUS bit 2 is high, so the core sees it low for two ring cycles. The ring side ignores both acknowledges as sampled before edge 3. An acknowledge raised before the reset has fallen at its synchronizer by then, since the core lowers it within four ``core_clk`` edges of seeing the request fall and the constraints bound the crossing into the core by one ``core_clk`` period and the one out of it by one ``ring_clk`` period (8.5 ns in all).
 
 =================================== ================================================================
 event                               effect
@@ -304,14 +304,14 @@ The table gives the outcome wherever two requests can meet on one register, memo
      - Every command is executed on the ring side. A write updates its register and marks the set pending. A STATUS read returns bits 2 and 1 high and bit 0 low, and a counter read returns snapshot valid 0. STATUS bit 2 falls on the second ring edge after the core reset synchronizer releases (the third at most), and the transfer of the set starts on the second ring edge after that.
      - ``core_reset`` (STATUS read on every ring cycle of the reset and after it, and a set written during the reset applied after it)
    * - command in a ring reset and in the first ring cycles after it
-     - A word sampled on a ring edge at which ``ring_rst_n`` is low is lost, and so is the word sampled on the edge before, which is being executed. A lost word has no effect and leaves nothing at ``ring_out``. For a reset sampled on one ring edge, counted here as edge 0, a word sampled on edge 1 is executed. Reads from edge 1 return the reset values, counters of 0 with snapshot valid 0, and STATUS bit 1 high until the transfer of the reset set has ended. That transfer starts on edge 2 unless an acknowledge from before the reset is still high (`Resets`_). A write sampled on edge 1 then goes in the next transfer, which starts on edge 10, and the core applies the reset set before the written one. A snapshot command sampled on edge 1 starts a snapshot.
+     - A word sampled on a ring edge at which ``ring_rst_n`` is low is lost, and so is the word sampled on the edge before, which is being executed. A lost word has no effect and leaves nothing at ``ring_out``. For a reset sampled on one ring edge, counted here as edge 0, a word sampled on edge 1 is executed. Reads from edge 1 return the reset values, counters of 0 with snapshot valid 0, and STATUS bit 1 high until the transfer of the reset set has ended. That transfer starts on edge 2 (`Resets`_). A write sampled on edge 1 then goes in the next transfer, which starts on edge 10, and the core applies the reset set before the written one. A snapshot command sampled on edge 1 starts a snapshot.
      - ``ring_reset`` (reads on the first five ring cycles after the release, and a write being executed at the reset edge). No run checks a command sampled on a reset edge, or a write or snapshot command in the first cycles after the release.
    * - ring reset during a configuration transfer
-     - The ring side lowers the request, takes the reset values and waits for the acknowledge to fall before it sends the reset set. A set that the core has already applied stays in force until the reset set is applied, and a set that the core is still deriving is dropped.
-     - ``ring_reset`` (a reset on each of the ten ring edges after a write, then curves under the reset set)
+     - The ring side lowers the request on edge 0, takes the reset values and raises the request of the reset set on edge 2. The core sees the request low in between, so it drops a set that it is still deriving or lowers the acknowledge of one that it has applied, and then takes the reset set. An applied set stays in force until the reset set is applied. The ring side takes no acknowledge sampled before edge 3 (`Resets`_), so a late acknowledge of the abandoned set never ends the transfer of the reset set.
+     - ``ring_reset`` (a reset on each of the ten ring edges after a write, then curves under the reset set); ring unit test ``late_ack`` (a reset 2 to 6 ring cycles after the edge that executes a write, with 2.5 to 4.9 ns on the acknowledge)
    * - ring reset during a snapshot transfer
-     - The snapshot is abandoned, the read registers read 0 with snapshot valid 0, and a snapshot command sampled on the first edge after the release starts a new snapshot. That snapshot does not wait for the acknowledge of the abandoned one to fall. It relies on the core lowering the acknowledge within four ``core_clk`` edges of the request's fall, which is less than one ``ring_clk`` cycle at the plan's clock frequencies.
-     - No run checks it.
+     - The snapshot is abandoned, the read registers read 0 with snapshot valid 0, and a snapshot command sampled on the first edge after the release starts a new snapshot, which completes on edge 5 (6 at most). The ring side takes no acknowledge sampled before edge 3 (`Resets`_), so the new snapshot never completes on the abandoned one's acknowledge.
+     - ring unit test ``late_ack`` (a reset 1 to 4 ring cycles after the edge that executes a snapshot command and a new command on the first edge after it, with 2.5 to 4.9 ns on the acknowledge and the snapshot word)
    * - both resets together
      - Both domains are at their reset values, and the reset set is sent once both are released, as given in `Resets`_.
      - ``both_reset``
