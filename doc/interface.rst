@@ -42,6 +42,8 @@ port                         dir   width    clock       function
 ``scan_out``                 out   9                    scan chain outputs
 ============================ ===== ======== =========== ==================================================
 
+In mode ``func`` the block is specified with ``core_clk`` at 1.45 GHz and ``ring_clk`` at 200 MHz. Other frequencies are outside this specification.
+
 Every ``cin_*`` and ``ring_in_*`` input goes straight into a register, and every ``vout_*`` and ``ring_out_*`` output and ``cin_ready`` comes straight from one. ``vout_ready`` is the one data input that reaches logic before a register: it enables the east output register.
 
 A transfer takes place on a rising edge of ``core_clk`` at which valid and ready are both high. Valid and ready change only after a rising edge of ``core_clk``. Ready may fall while valid is high, and valid may be offered without waiting for ready.
@@ -101,7 +103,7 @@ A beat carries up to four vertices in slots 0 to 3 (slot i at bits [64i+63:64i])
 Segment count
 -------------
 
-The count n of a curve is computed from its control points and the configuration in force when the curve reaches the segment counter. It lies in 1 to ``clamp`` and is never below the exact count defined in the plan (chapter Arithmetic) and at most one above it. A tolerance of 0, or a conic weight of 0, gives ``clamp``. ``clamp`` is the CLAMP register when it lies in 1 to 1,024, and 1,024 when the register is 0 or above 1,024.
+The count n of a curve is computed from its control points and the configuration in force when the curve reaches the segment counter. It lies in 1 to ``clamp``, is never below the smaller of ``clamp`` and the exact count defined in the plan (chapter Arithmetic), and is at most one above the exact count. A tolerance of 0, or a conic weight of 0, gives ``clamp``. ``clamp`` is the CLAMP register when it lies in 1 to 1,024, and 1,024 when the register is 0 or above 1,024.
 
 Vertex values
 -------------
@@ -111,7 +113,7 @@ Points between the endpoints are evaluated at t = k/n by the arithmetic of the p
 Flow control and throughput
 ---------------------------
 
-``cin_ready`` is high while the block is out of reset, has received a configuration since its last core reset, has the intake enabled (ENABLE bit 0) and has room in the 256-record curve buffer. It may fall for reasons internal to the block for a few cycles at a time, and the west port must not depend on it staying high.
+``cin_ready`` is high while the block is out of reset, has received a configuration since its last core reset, has the intake enabled (ENABLE bit 0) and has room in the 256-record curve buffer. It is low for no other reason.
 
 With the east port ready and curves waiting, every lane produces one vertex per cycle at LANES = 1 to 4, so the block sends LANES vertices per cycle on average, also through a long run of count-1 curves already queued (the plan, section Scheduler). Because the west port accepts one curve per cycle, a stream of curves whose counts average c gives at most c + 1 vertices per cycle, so the block sends the smaller of LANES and c + 1 vertices per cycle. Curves of count 1 therefore limit it to two vertices per cycle, and the mixes 1, 1, 5 and 1, 1, 1, 5 (3.33 and 3 vertices a curve) to that many at four lanes.
 
@@ -214,7 +216,7 @@ Every curve accepted on edge A − 5 or later therefore uses the new set. When a
 Counter snapshot
 ~~~~~~~~~~~~~~~~
 
-A snapshot command (opcode 2) starts a snapshot transfer by the same kind of handshake, through its own pair of synchronizers. The core copies all three counters on one ``core_clk`` edge when it sees the request rise, so the three values belong to one cycle, and it raises the acknowledge on the same edge. When the ring side sees the acknowledge, it copies the values into its read registers, sets the snapshot valid bit and lowers the request. A snapshot command is ignored while a snapshot is busy and while STATUS bit 2 is high.
+A snapshot command (opcode 2) starts a snapshot transfer by the same kind of handshake, through its own pair of synchronizers. The core copies all three counters on one ``core_clk`` edge when it sees the request rise, so the three values belong to one cycle, and it raises the acknowledge on the same edge. When the ring side sees the acknowledge, it copies the values into its read registers, sets the snapshot valid bit and lowers the request. The address of a snapshot command is ignored. A snapshot command is ignored while a snapshot is busy and while STATUS bit 2 is high.
 
 For a snapshot command sampled on ring edge 0:
 
@@ -235,7 +237,7 @@ Resets
 
 Each reset clears its own domain and leaves the other running. Both clocks must run during a reset. Traffic that is inside the block when the core is reset is lost.
 
-``core_rst_n`` is synchronized on both edges by two flip-flops on ``core_clk``. The synchronizer's output rises at the second rising edge of ``core_clk`` after ``core_rst_n`` falls. The registers that drive ``cin_ready`` and ``vout_valid`` take it directly, so both are low from the third rising edge on. The rest of the core takes the reset one edge later, through a distribution register, and each lane one edge after that, through the register at its reset input, so no port accepts a transfer while the logic behind it is in reset, and both port handshakes change only on an edge of ``core_clk``. A lane that takes the reset one edge late may still write a vertex into its vertex buffer on that edge, which the buffer, already in reset, drops. A record accepted at the third edge is lost with the rest of the traffic inside the block. Release follows the same path: the synchronizer's output falls at the second rising edge after ``core_rst_n`` rises, and the core leaves reset one edge later. In modes that hold ``scan_mode`` high the synchronizer is bypassed and ``core_rst_n`` acts on the next edge.
+``core_rst_n`` is synchronized on both edges by two flip-flops on ``core_clk``. The synchronizer's output rises at the second rising edge of ``core_clk`` after ``core_rst_n`` falls. The registers that drive ``cin_ready`` and ``vout_valid`` take it directly, so both are low from the third rising edge on. The rest of the core takes the reset one edge later, through a distribution register, and each lane one edge after that, through the register at its reset input, so no port accepts a transfer while the logic behind it is in reset, and both port handshakes change only on an edge of ``core_clk``. A lane that takes the reset one edge late may still write a vertex into its vertex buffer on that edge, which the buffer, already in reset, drops. A record accepted at the third edge is lost with the rest of the traffic inside the block. Release follows the same path: the synchronizer's output falls at the second rising edge after ``core_rst_n`` rises, and the core leaves reset one edge later. In modes that hold ``scan_mode`` high the synchronizer is bypassed and ``core_rst_n`` acts on the next edge, and STATUS bit 2 rises on the second ``ring_clk`` edge after ``core_rst_n`` falls and falls on the second after it rises.
 
 The ring side sees the core reset through its own synchronizer on ``ring_clk``, as STATUS bit 2, which rises on the second ``ring_clk`` edge after the core reset takes effect (the third at most). While it is high both requests are low, both transfers are abandoned and the set is pending. The transfer of the set starts on the second ring edge after STATUS bit 2 falls.
 
@@ -295,7 +297,7 @@ The table gives the outcome wherever two requests can meet on one register, memo
      - While STATUS bit 2 is high the command is answered and ignored. A command executed after the core reset takes effect but before STATUS bit 2 rises starts a snapshot, which the ring side abandons on the edge after bit 2 rises. Snapshot valid reads 0 until a snapshot started after bit 2 falls has completed.
      - ``core_reset`` (a snapshot command executed while bit 2 is high)
    * - core reset during a snapshot transfer
-     - The ring side abandons the snapshot on the edge after STATUS bit 2 rises. The read registers keep the previous snapshot, or take the one in progress (counted before the reset) when the ring side saw the acknowledge before it saw the reset. In both cases snapshot valid reads 0. The first snapshot command executed after bit 2 falls starts a new snapshot of the counters counted from the reset.
+     - The ring side abandons the snapshot on the edge after STATUS bit 2 rises. The read registers keep the previous snapshot, or take the one in progress (counted before the reset) when the ring side saw the acknowledge before it saw the reset. When it sees both on one edge, the previous snapshot stays. In each case snapshot valid reads 0. The first snapshot command executed after bit 2 falls starts a new snapshot of the counters counted from the reset.
      - No run checks it.
    * - core reset during a configuration transfer
      - The core drops the set that it is deriving or has applied, and ``cin_ready`` is low. The ring side lowers the request on the edge after STATUS bit 2 rises, marks the set pending and waits for the acknowledge to fall. The whole set, with every write executed in the meantime, is sent again from the second ring edge after bit 2 falls, and ``cin_ready`` stays low until the core has applied it. A request or acknowledge left over from before the reset is never taken for a new one.
@@ -316,7 +318,7 @@ The table gives the outcome wherever two requests can meet on one register, memo
      - Both domains are at their reset values, and the reset set is sent once both are released, as given in `Resets`_.
      - ``both_reset``
    * - new set applied with curves in flight
-     - The core applies every field on one ``core_clk`` edge A. A curve takes the tolerance and the clamp once, as it enters the segment counter. It therefore uses the set before the switch or the new set whole, and curves switch in acceptance order. The curve at which the new set starts is given in `Configuration transfer`_. When the set clears ENABLE bit 0, a record can still be accepted on edge A + 1 and none after it. ENABLE bit 1 changes the clock gating only.
+     - The core applies every field on one ``core_clk`` edge A. A curve takes the tolerance and the clamp once, as it enters the segment counter. It therefore uses the set before the switch or the new set whole, and curves switch in acceptance order. The curve at which the new set starts is given in `Configuration transfer`_. When the set clears ENABLE bit 0, a record can still be accepted on edge A + 1 and none after it. A set applied on edge A that lets the intake take records (the first set after a core reset, or one that sets ENABLE bit 0) raises ``cin_ready`` on edge A + 1, so the first record can be accepted on edge A + 2. ENABLE bit 1 changes the clock gating only.
      - ``ring`` (configuration switches in traffic, every curve compared under the set that `Configuration transfer`_ gives it, and ``cin_ready`` low once STATUS shows a set with ENABLE bit 0 low applied). No run checks the edge at which ``cin_ready`` falls.
    * - transfers on the ports when the core is reset
      - Records accepted on the first three rising edges of ``core_clk`` after ``core_rst_n`` falls are lost with every record and vertex inside the block, and a beat can still be taken on those edges. ``cin_ready`` and ``vout_valid`` fall on the third edge, so a beat offered with ``vout_ready`` low is withdrawn there without being taken. After the release ``cin_ready`` stays low until a whole set has been applied.
