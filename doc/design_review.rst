@@ -20,8 +20,8 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R2
      - A curve accepted one cycle after a curve of count 26 leaves 65 cycles after its acceptance, and about 400 behind a curve of count 1,024. No in-order block that buffers 256 records can bound every curve's wait from acceptance.
      - high
-     - The bound is stated as the block's own delay, from the later of a curve's acceptance and the previous curve's last departure (interface document, Latency), and the integration notes say so.
-     - bench runs without east back-pressure print ``first_vertex_cycles`` for every curve; run ``latency`` covers first counts from 1 to 1,024 and streams of count 8
+     - Not fixed. The block keeps its own bound, from the later of a curve's acceptance and the previous curve's last departure (Interface document, Latency). The requirements' bound from acceptance is not met and stands open with its figure. Holding records back at the west port would need each curve's count at its acceptance, and the counter gives it 22 cycles later.
+     - bench runs without east back-pressure print ``first_vertex_cycles`` from acceptance (up to 6,074 cycles in run ``bench-19``) and hold every curve to 64 cycles under the block's own bound; run ``latency`` covers first counts from 1 to 1,024 and streams of count 8
    * - R3
      - Scan flops have no reset pin, so a synchronized reset left ``cin_ready`` high for several edges after ``core_rst_n`` fell, and a credit counter behind a closed clock gate kept a random value through reset.
      - high
@@ -185,7 +185,7 @@ Release 2's plan (area recovery and the lane count set again) was reviewed befor
    * - E2
      - Three count-1 curves accepted on edges 0, 1 and 2 at one lane: the third curve's first vertex leaves 65 cycles after its acceptance.
      - medium
-     - The bound is the block's own delay, counted from the later of a curve's acceptance and the previous curve's last departure (Interface document, Latency), which is what raster setup's scheduler relies on; the idle latency is now 56 cycles. The Plan gives the latency table and the worst case under that form.
+     - The idle latency is now 56 cycles. Under the block's own bound, counted from the later of a curve's acceptance and the previous curve's last departure (Interface document, Latency), no case exceeds 64. The requirements' bound from acceptance is not met (R2). The Plan gives the latency table and the worst case under the block's bound.
      - ``first_vertex_cycles`` in every run without back-pressure; run ``trace-1`` (count-1 curves with gaps of 1 to 71 cycles, at most 56)
    * - E3
      - A cubic with collinear, evenly spaced points or a conic with three equal points reaches root(0), which the Plan did not define.
@@ -362,3 +362,21 @@ Release 4's plan (both levels laid out again at the planned 62% utilization) was
      - low
      - The ring pins stay on the north edge over the lane column, and the north channel keeps its need (6.14 um from its nets on this netlist, 6.17 um placed).
      - the floorplan check's pin sides, passing on the layouts of ``top-r4-plan-3``
+
+Found after release 4's first full pass
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - V1
+     - A write of TOLERANCE = 0x1234, then a ring reset 3 to 5 ring cycles later, just after the core raised the acknowledge, with 3 ns or more on the acknowledge's route into the ring node, which the constraints allow: the old acknowledge ends the reset set's transfer before the core has applied it, so the ring registers read the reset values with STATUS bit 1 low while the core keeps 0x1234. A snapshot command on the first edge after the release can complete on the abandoned snapshot's acknowledge in the same way.
+     - high
+     - After a ring reset the ring node ignores both acknowledges as sampled before the third ring edge, by which time a left-over acknowledge has fallen under the constraints' bounds (8.5 ns after the reset edge). The reset set's request still rises on edge 2 (Interface document, Resets).
+     - ring unit test ``late_ack``: 41 to 50 of 300 configuration cases and 192 to 193 of 240 snapshot cases failed before the fix (``ring-unit-1``), none after it (``ring-unit-2``)

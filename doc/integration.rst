@@ -89,7 +89,7 @@ reset           clock                    asserted           minimum low time
 Behaviour at the ports
 ----------------------
 
-Each lane's vertex buffer holds 512 vertices. The drain restores curve order and sends up to four 64-bit vertices per 256-bit valid/ready beat on the east port, with a valid mask (``vout_mask``). A beat takes at most one vertex from each lane, so at LANES = 3 it holds at most three (Plan, Order of slots). The behaviour that the top level must allow for at the ports is specified in the Interface document: the handshakes and the throughput (Flow control and throughput), the bound on a curve's first vertex (Latency), the ring protocol (Register ring), and when a new configuration applies (Configuration transfer).
+Each lane's vertex buffer holds 512 vertices. The drain restores curve order and sends up to four 64-bit vertices per 256-bit valid/ready beat on the east port, with a valid mask (``vout_mask``). A beat takes at most one vertex from each lane, so at LANES = 3 it holds at most three (Plan, Order of slots). The behaviour that the top level must allow for at the ports is specified in the Interface document: the handshakes and the throughput (Flow control and throughput), the bound on a curve's first vertex (Latency), the ring protocol (Register ring), and when a new configuration applies (Configuration transfer). The block does not meet the requirements' bound of 64 cycles from a curve's acceptance to its first vertex: a curve waits for the vertices of the curves accepted before it, up to 6,074 cycles in the testbench, and raster setup's bin scheduler must allow for that wait.
 
 Timing models
 -------------

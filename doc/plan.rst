@@ -190,7 +190,7 @@ total at three lanes                                                            
 
 The top's own cells come to 48,997 and the three lanes to 87,411. Against the estimates the lanes take 31,911 cells more, the segment counter 12,191, the coefficient unit 3,730 and the scheduler 567, while the drain takes 966 fewer and the other units 1,235 fewer.
 
-The idle latency, from the core edge on which the west port accepts a curve to the edge on which its first vertex leaves the east port, is 56 cycles at LANES = 3 against the bound of 64. The table counts every register on that path at LANES = 3, the lane's port registers and the coefficient unit's split products included (commit a39ac46). The testbench at the default of three lanes measures 55 to 56 (run ``bench-16``: 55 in ``workload`` and ``both_reset``, 56 in ``latency``, ``extremes`` and the other runs that give the figure); before the coefficient unit's fifth stage it measured 54 to 55 (the sign-off's bench in ``lane-signoff-5`` and ``top-signoff-1``), and before the lane's port registers 53 to 54 at one to four lanes (run ``scheduler-8``). A trace of one idle cubic and one idle conic through release 2.0's RTL (run ``trace-1``) gave its edges, two cycles later in the scheduler than now and one earlier in the lane: 55 cycles when the first read issues at once and 56 with the parity wait. The trace was not repeated at three lanes.
+The idle latency, from the core edge on which the west port accepts a curve to the edge on which its first vertex leaves the east port, is 56 cycles at LANES = 3, within the block's own bound of 64 cycles from the later of a curve's acceptance and the previous curve's last departure (Interface document, Latency). The table counts every register on that path at LANES = 3, the lane's port registers and the coefficient unit's split products included (commit a39ac46). Under that form the testbench at the default of three lanes measures 55 to 56 (run ``bench-16``: 55 in ``workload`` and ``both_reset``, 56 in ``latency``, ``extremes`` and the other runs that give the figure, and the same in run ``bench-19``); before the coefficient unit's fifth stage it measured 54 to 55 (the sign-off's bench in ``lane-signoff-5`` and ``top-signoff-1``), and before the lane's port registers 53 to 54 at one to four lanes (run ``scheduler-8``). A trace of one idle cubic and one idle conic through release 2.0's RTL (run ``trace-1``) gave its edges, two cycles later in the scheduler than now and one earlier in the lane: 55 cycles when the first read issues at once and 56 with the parity wait. The trace was not repeated at three lanes.
 
 ================================================================ ================= ====== =====
 stage                                                            unit              cycles total
@@ -213,7 +213,7 @@ read command, register file read                                 drain          
 east register, east transfer                                     drain             2      56
 ================================================================ ================= ====== =====
 
-Under the Interface document's form of the bound, a curve that arrives behind another counts from the previous curve's last departure. Count-1 curves back to back at LANES = 2 leave one a cycle, each first vertex one edge after the previous curve's last, and with a gap of g idle cycles the delay is g to g + 2, the parity wait adding the cycle; from a gap of 54 cycles on, the idle figure applies. No case exceeded 56 (run ``trace-1``, on release 2.0's scheduler). The trace was not repeated on the present scheduler, whose path from the queue write to the run is two cycles shorter.
+The requirements' bound, 64 cycles from the curve's acceptance alone, is not met. The intake raises ``cin_ready`` whenever the curve buffer has room, and a curve's count is known only when it leaves the segment counter, 22 cycles after its acceptance, so records cannot be held back by the work ahead of them without a count at the west port. A curve accepted behind others waits for their vertices, and the testbench measures up to 6,074 cycles from acceptance (run ``bench-19``, Interface document, Latency). Under the block's own bound, a curve that arrives behind another counts from the previous curve's last departure. Count-1 curves back to back at LANES = 2 leave one a cycle, each first vertex one edge after the previous curve's last, and with a gap of g idle cycles the delay is g to g + 2, the parity wait adding the cycle; from a gap of 54 cycles on, the idle figure applies. No case exceeded 56 (run ``trace-1``, on release 2.0's scheduler). The trace was not repeated on the present scheduler, whose path from the queue write to the run is two cycles shorter.
 
 LANES is set by the sizing rule: the value from 1 to 4 whose synthesized total comes nearest 82,000 cells and that sign-off fits on one machine (about 110,000). At the RTL of ``syn-10`` the block has 63,303 cells at one lane (``syn-11``), 98,013 at two (``syn-10``), 136,645 at three (``syn-12``) and 163,222 at four (``syn-13``), so LANES = 2, 16,013 cells from 82,000 against 18,697 at one lane. At two lanes the block has 28 SRAM macros (10 curve buffer, 10 coefficient queue, 4 a lane in the vertex buffers) and sends two vertices a cycle. Three lanes are held back by the lane (25,212 cells each against 18,500) and the segment counter (21,365 against 8,000). The run record gives each unit's attempts and what limits it. Release 3 takes the requirements' three lanes in two levels, so that each level's sign-off fits on one machine (the top's 48,997 cells and the lane's 29,137). The planned total at three lanes is then the estimates' 90,210 cells, and the frozen netlists take 136,408 synthesized cells over all levels and 135,679 by the sign-off's count (run ``top-signoff-3``), within the goal of 164,000, twice the rule's 82,000.
 
@@ -676,7 +676,7 @@ The tree builder balances the registers' tree by its own estimate; routed, the s
 Scan at three lanes
 ~~~~~~~~~~~~~~~~~~~
 
-Each lane stitches its own two chains, with ``scan_in[1:0]`` and ``scan_out[1:0]`` on the block, and the RTL wires lane l's scan inputs to the top's ``scan_in[2l]`` and ``scan_in[2l+1]``, the core chains that layout stitches into the lane first (commit fbd17d6; before it the RTL tied them low, and the sign-off's equivalence and rtl checks failed on those six macro pins in ``top-signoff-1``). The top's stitch takes the lane chains' lengths from the lane's chain file and runs core chains 0 to 5 each through one lane chain: the chain's ``scan_in`` pin feeds the lane's scan input, whose tie goes, and the lane's scan output feeds the chain's own flops. Chains 6 and 7 hold top flops only. The top's 10,095 flops on ``core_clk`` (the RTL freeze's netlist) are shared so that all eight chains come out within one flop of each other over both levels, and chain 8 holds the 264 flops on ``ring_clk``. Every chain stays within one clock. The table is that of ``views/scan.rst``, which ``make views`` writes from the layout's chain file:
+Each lane stitches its own two chains, with ``scan_in[1:0]`` and ``scan_out[1:0]`` on the block, and the RTL wires lane l's scan inputs to the top's ``scan_in[2l]`` and ``scan_in[2l+1]``, the core chains that layout stitches into the lane first (commit fbd17d6; before it the RTL tied them low, and the sign-off's equivalence and rtl checks failed on those six macro pins in ``top-signoff-1``). The top's stitch takes the lane chains' lengths from the lane's chain file and runs core chains 0 to 5 each through one lane chain: the chain's ``scan_in`` pin feeds the lane's scan input, whose tie goes, and the lane's scan output feeds the chain's own flops. Chains 6 and 7 hold top flops only. The top's 10,095 flops on ``core_clk`` (the RTL freeze's netlist) are shared so that all eight chains come out within one flop of each other over both levels, and chain 8 holds the 267 flops on ``ring_clk``. Every chain stays within one clock. The table is that of ``views/scan.rst``, which ``make views`` writes from the layout's chain file:
 
 =========== ================================== ============ ============
 chains      lane chain                         top flops    length
@@ -684,7 +684,7 @@ chains      lane chain                         top flops    length
 0 to 5      lane l = chain / 2, its chain      590          3,277 or 3,278
             chain mod 2 (2,687 or 2,688)
 6, 7        none                               3,277, 3,278 3,277 or 3,278
-8           none (``ring_clk``)                264          264
+8           none (``ring_clk``)                267          267
 =========== ================================== ============ ============
 
 The chain file lists a lane segment as ``block INSTANCE CHAIN LENGTH INVERSIONS``, where the inversions are counted from the chain's ``scan_in`` to the block's scan output, ahead of the chain's flops. The scan check reads those lines, counts their lengths in each chain's length and balance, and checks that the block's scan ports are wired in the chain's order; the wiring inside the block is the lane's own check. The shift simulation expands each segment from the lane's own chain file and simulates the lane's final netlist, so it checks every flop of both levels at its place (run ``scan-top-1``).
@@ -774,4 +774,4 @@ lane port drivers ahead of the lane's mean, SS / FF 13.0 / 9.3 ps        -0.5 / 
 
 The lane's input hold rests on the clock arrival of the registers that drive its pins. Each lane's inputs are constrained at a minimum of 0 against the lane's register mean, and a broadcast register may stand beside a lane's west pins with almost no wire, so the clock check holds every register that drives a lane's data, control, reset or gate-force pin to 15 ps or less ahead of that lane's register mean at each corner. No flop of the kit switches within 21.1 ps of its clock at FF with the early derate, so with 5 ps kept for the derates on the top's branch to the lane's clock pin the data holds until the mean. The layouts at 62% give at most 13.0 ps (table above). A positive minimum delay derived the same way would be about 4 ps at a bound of 12 ps. A record input needs about 23 ps after its input buffer and each hold buffer gives about 16.5 ps, so that would free almost none of the lane's hold buffers, and the minimum stays 0. The lane at 62% carries 1,620 hold buffers (152.6 um2), against 1,864 at release 3.0.
 
-``ring_clk`` serves the ring node's 264 registers, which stand in a strip about 138 x 8 um along the north edge with the port at its west end. A root at the port, one branch level and about 13 leaves come to 70 to 80 ps at SS, so its insertion is bounded at 100 ps at SS and 65 ps at FF. The layouts at 62% give 72.1 and 45.0 ps, and 92.1 and 59.1 ps with the denser grid, whose tree the builder made of 17 buffers in 3 levels instead of 10 in 2. Release 3.0's 137 ps at SS came from the tree as built, whose root stood 78 um from the port with 84 um of unbuffered wire before it. The top's ECO left that tree as it was (136 to 138 ps before and after it); its log compared a placement estimate with extracted wires.
+``ring_clk`` serves the ring node's 267 registers, which stand in a strip about 138 x 8 um along the north edge with the port at its west end. A root at the port, one branch level and about 13 leaves come to 70 to 80 ps at SS, so its insertion is bounded at 100 ps at SS and 65 ps at FF. The layouts at 62% give 72.1 and 45.0 ps, and 92.1 and 59.1 ps with the denser grid, whose tree the builder made of 17 buffers in 3 levels instead of 10 in 2. Release 3.0's 137 ps at SS came from the tree as built, whose root stood 78 um from the port with 84 um of unbuffered wire before it. The top's ECO left that tree as it was (136 to 138 ps before and after it); its log compared a placement estimate with extracted wires.
