@@ -7,7 +7,7 @@ Release 3 builds the block in two levels: the top ``tess`` and three copies of o
 
 The figures quoted here are those of release 3.0's layouts, built from the RTL frozen at commit a39ac46, and each is given once, with its run, in the table under Figures. The layout of record is that of run ``ci-19`` (commit 7ed76b5, views committed in 8599d0f), which also holds the flat timing of both levels. The release run ``release-3-2`` built these layouts again from the committed files and signed off both levels, the lane first, with the release bars.
 
-The views committed in ``views/`` since commit 3213386 are those of release 4's first full pass in the outline at 62% (324.00 x 162.00 um, run record Top level at three lanes, The outline at 62%), which is not signed off. Release 3.0's views, which these notes describe, stand at its commit 1b1ec41. These notes are written again for release 4 when it signs off.
+The views committed in ``views/`` since commit 00fb79a are those of release 4's second part in the outline at 62% (324.00 x 162.00 um, runs ``r5-pass-1`` and ``r5-pass-2``, run record Sign-off runs), with the ring node's acknowledge mask after a ring reset (Interface document, Resets). The lane signs off there, and the top's sign-off is open on the first-vertex goal alone (Interface document, Latency). Release 3.0's views, which these notes describe, stand at its commit 1b1ec41. These notes are written again for release 4 when it signs off.
 
 Outline and pins
 ----------------

@@ -760,18 +760,18 @@ Clocks at 62%
 
 ``core_clk`` keeps release 3's plan. ``make clock-check`` times both levels linked flat:
 
-=================================================== ==================== ====================
-figure                                              ``top-r4-plan-3``    ``r4-pass-2``
-=================================================== ==================== ====================
-register insertion at SS (limit 300 ps)             268.1 to 296.2 ps    268.1 to 284.6 ps
-register skew at SS / FF (limit 30 ps)              28.1 / 20.7 ps       16.5 / 14.5 ps
-register-file advance at FF (at least 29 ps)        49.9 to 68.0 ps      43.2 to 57.1 ps
-lane port drivers ahead of the lane's mean, SS / FF 13.0 / 9.3 ps        -0.5 / 4.0 ps
-``ring_clk`` insertion at SS / FF                   72.1 / 45.0 ps       92.1 / 59.1 ps
-=================================================== ==================== ====================
+=================================================== ==================== ==================== ====================
+figure                                              ``top-r4-plan-3``    ``r4-pass-2``        ``r5-pass-2``
+=================================================== ==================== ==================== ====================
+register insertion at SS (limit 300 ps)             268.1 to 296.2 ps    268.1 to 284.6 ps    281.9 to 303.3 ps
+register skew at SS / FF (limit 30 ps)              28.1 / 20.7 ps       16.5 / 14.5 ps       21.4 / 21.4 ps
+register-file advance at FF (at least 29 ps)        49.9 to 68.0 ps      43.2 to 57.1 ps      52.8 to 61.6 ps
+lane port drivers ahead of the lane's mean, SS / FF 13.0 / 9.3 ps        -0.5 / 4.0 ps        3.0 / 12.1 ps
+``ring_clk`` insertion at SS / FF                   72.1 / 45.0 ps       92.1 / 59.1 ps       88.0 / 57.0 ps
+=================================================== ==================== ==================== ====================
 
-``r4-pass-2`` is the layout with the denser grid below, of which the views are written.
+``r4-pass-2`` is the layout with the denser grid below, and ``r5-pass-2`` the same flow on the top's netlist with the ring node's acknowledge mask, of which the views are written. Its insertion is over the limit and listed open. The tree builder reached the coefficient unit's clock gate through five buffer levels (184.8 ps at SS), whose own tree takes 118.5 ps, and the lanes' clock pins at about 141 ps, 136 to 159 ps ahead of their registers. Every other register was padded to match, so the whole tree lies about 15 ps later than on ``r4-pass-2``. The routed tree reached 306.2 ps with 29.3 ps of skew before the ECO evened it out.
 
 The lane's input hold rests on the clock arrival of the registers that drive its pins. Each lane's inputs are constrained at a minimum of 0 against the lane's register mean, and a broadcast register may stand beside a lane's west pins with almost no wire, so the clock check holds every register that drives a lane's data, control, reset or gate-force pin to 15 ps or less ahead of that lane's register mean at each corner. No flop of the kit switches within 21.1 ps of its clock at FF with the early derate, so with 5 ps kept for the derates on the top's branch to the lane's clock pin the data holds until the mean. The layouts at 62% give at most 13.0 ps (table above). A positive minimum delay derived the same way would be about 4 ps at a bound of 12 ps. A record input needs about 23 ps after its input buffer and each hold buffer gives about 16.5 ps, so that would free almost none of the lane's hold buffers, and the minimum stays 0. The lane at 62% carries 1,620 hold buffers (152.6 um2), against 1,864 at release 3.0.
 
-``ring_clk`` serves the ring node's 267 registers, which stand in a strip about 138 x 8 um along the north edge with the port at its west end. A root at the port, one branch level and about 13 leaves come to 70 to 80 ps at SS, so its insertion is bounded at 100 ps at SS and 65 ps at FF. The layouts at 62% give 72.1 and 45.0 ps, and 92.1 and 59.1 ps with the denser grid, whose tree the builder made of 17 buffers in 3 levels instead of 10 in 2. Release 3.0's 137 ps at SS came from the tree as built, whose root stood 78 um from the port with 84 um of unbuffered wire before it. The top's ECO left that tree as it was (136 to 138 ps before and after it); its log compared a placement estimate with extracted wires.
+``ring_clk`` serves the ring node's 267 registers, which stand in a strip about 138 x 8 um along the north edge with the port at its west end. A root at the port, one branch level and about 13 leaves come to 70 to 80 ps at SS, so its insertion is bounded at 100 ps at SS and 65 ps at FF. The layouts at 62% give 72.1 and 45.0 ps, and 92.1 and 59.1 ps with the denser grid, whose tree the builder made of 17 buffers in 3 levels instead of 10 in 2 (88.0 and 57.0 ps with 15 buffers on ``r5-pass-2``). Release 3.0's 137 ps at SS came from the tree as built, whose root stood 78 um from the port with 84 um of unbuffered wire before it. The top's ECO left that tree as it was (136 to 138 ps before and after it); its log compared a placement estimate with extracted wires.
